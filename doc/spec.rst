@@ -1,0 +1,259 @@
+Blairmore-AIM specification
+===========================
+
+Blairmore-AIM is one slice of the array-intersect materializer. A query
+brings rows, each a list of 64-bit keys. The slice holds a build set of up
+to 200 keys, keeps the keys of each list that are in the set, drops repeats
+within the list and sends the surviving keys out as a new list, row by row
+and in row order. One slice serves one 64-bit LPDDR5X-8000 interface, whose
+64 GB/s over a 64-byte beat gives the 1.0 GHz core clock, so a 512-bit value
+beat of eight keys arrives every cycle.
+
+The ports, registers and commands are in the interface note. This note
+covers the units inside, the partitions' ports, the floorplan and the
+clocks.
+
+Units
+-----
+
+========================= =========== =========================================
+Unit                      Level       Job
+========================= =========== =========================================
+Ingest                    aim_slice   Port registers for both input streams
+Dealer                    aim_slice   Splits value beats into lists and deals
+                                      each list to one pipe
+Command and register bank aim_slice   Commands, seeds, status, counters; the
+                                      register-port crossing
+probe_tile (four)         partition   Two pipes and a build engine
+compactor                 partition   Survivor staging and the output packer
+========================= =========== =========================================
+
+Data flow
+~~~~~~~~~
+
+Ingest registers both input streams at the west edge. The dealer turns
+the offsets into list lengths, walks the value lanes against them and deals
+each whole list to one of the eight pipes. Every lane of a beat travels on
+one 512-bit bus that all four tiles see, with a valid mask for each pipe.
+The row order goes to the compactor on ``order_``. A pipe hashes each key,
+looks it up in its two cuckoo tables, decides whether the hit is seen for
+the first time in its list and passes the result to the compactor on
+``surv_``. The compactor stages each pipe's survivors and packs them, row
+by row in the order of ``order_``, into result beats.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Cycles count from the cycle in which the value beat is held in the port
+register (cycle 1) to the cycle in which its survivor is held in the
+compactor's combining register. The count applies to a key that finds its
+pipe's queue empty.
+
+===== ================================================ ============
+Cycle Stage                                            Where
+===== ================================================ ============
+1     Port registers for values and offsets            top
+2     List boundaries and row numbers                  dealer
+3     Pipe choice and lane select                      dealer
+4     Repeater register beside the notch corner        top
+5     Tile input register, queue write                 probe_tile
+6     Queue read, hash first half                      pipe
+7     Hash second half, table address registered       pipe
+8     Table read                                       pipe
+9     Key compare, hit slot registered                 pipe
+10    Seen-set read                                    pipe
+11    First-seen decision, seen-set write              pipe
+12    Tile output register on ``surv_``                probe_tile
+13    Combining register                               compactor
+===== ================================================ ============
+
+That leaves one cycle of the 14 allowed. Every partition input is taken
+into a register first, and every partition output comes straight from a
+register.
+
+Dealer
+------
+
+The dealer holds a window of two value beats. A beat enters the window when
+its lanes' list boundaries are known from the offsets. New lists are given
+pipes in row order as their beat enters the window, and the lanes are then
+sent to their pipes as queue space allows, oldest beat first. Lanes of a
+later list can so go to another pipe while one pipe's queue is full.
+
+Pipe choice
+~~~~~~~~~~~
+
+Once a cycle the dealer ranks the pipes by free queue entries, from
+registered counts, ties to the lower pipe number. The k-th new list of a
+beat goes to the k-th ranked pipe. A pipe is left out of the ranking while
+it has no row-end credit, while it waits for an epoch-wrap clear, or while
+its epoch copy is 65,535. The ranking needs one sort of eight counts a
+cycle, not eight dependent maximum searches, so it fits in the cycle.
+
+Exact occupancy
+~~~~~~~~~~~~~~~
+
+A pipe issues one element every cycle in which its queue is not empty and
+never pauses for any other reason, so the dealer keeps an exact copy of
+each queue's occupancy: plus the lanes it deals, minus one each cycle that
+the copy is not zero. No count comes back from a tile. The testbench
+compares the copy with the queue.
+
+Credits
+~~~~~~~
+
+======================== ======= ==============================================
+Credit                   Initial Returned
+======================== ======= ==============================================
+Staging, each pipe       256     For an element that does not survive, when it
+                                 reaches the compactor; for a survivor, when the
+                                 packer has taken it
+Row (order slots)        128     When the packer retires the slot
+Row end, each pipe       16      When the packer retires a non-empty row of
+                                 that pipe
+======================== ======= ==============================================
+
+An element is dealt only with a staging credit of its pipe. A row, empty or
+not, and the end marker of a query are put on ``order_`` only with a row
+credit. A non-empty row is given to a pipe only with that pipe's row-end
+credit.
+
+Epoch wrap
+~~~~~~~~~~
+
+The dealer counts the lists started in each pipe, which is the pipe's
+epoch. At 65,535 the pipe is taken out of the ranking. Once its queue copy
+is zero the dealer pulses ``deal_clear`` for it and waits ``WRAP_HOLD``
+(144) cycles. The tile lets the pipe's last element write its seen-set,
+writes 0 to the 128 words and sets the epoch to 0. The dealer then sets
+its copy to 0 and ranks the pipe again.
+
+Probe tile
+----------
+
+Each tile has two pipes and one build engine.
+
+Pipe
+~~~~
+
+* Dispatch queue of ``DISPATCH_DEPTH`` entries that accepts up to eight
+  elements a cycle, in lane order, and issues one a cycle. An entry holds
+  the key and the list's first and last flags.
+* Hashes h0 and h1. Output bit ``j`` of a hash is the parity of the key
+  ANDed with the seed rotated left by ``8j`` bits (``aim_pkg::seeded_hash``).
+* Two 256x64 tables, T0 addressed by h0 and T1 by h1, and a valid bit for
+  each slot in flip-flops. A key is in the set when a valid slot at its
+  address in either table holds it. The hit slot is the table bit and the
+  8-bit index.
+* Seen-set: a 128x64 register file with a bit write mask. Word
+  ``slot[7:1]`` holds the 16-bit epochs of four slots, at lane
+  ``{table, slot[0]}``. A hit is first-seen when the stored epoch differs
+  from the element's epoch.
+
+The first element of a list increments the pipe's epoch in its decision
+cycle, so the next list starts with no idle cycle. The register file
+returns the old word when it is read in the cycle of a write. So the
+decision compares the hit slot with that of the element one cycle ahead,
+and where they share a word, takes that element's written epoch for the
+lane it wrote. An element two or more cycles ahead has already written.
+
+Build engine
+~~~~~~~~~~~~
+
+The engine takes a beat of up to eight build keys, inserts them one at a
+time into both pipes' tables at once and keeps both copies equal. For each
+key it reads both candidate slots. A key found there is skipped. Otherwise
+it goes to a free candidate slot, T0 first, or displaces T0's occupant,
+which then moves to its other table, and so on. After ``MAX_KICKS`` (32)
+displacements the insertion fails, the key in hand is lost and
+``stat_fail`` rises. At the start of a load the engine clears the valid
+bits, clears both seen-sets over 128 cycles and loads the epochs from
+``cfg_epoch_init``.
+
+Compactor
+---------
+
+Each pipe has a 64x256 single-port staging memory, four survivors a word.
+Survivors are gathered four at a time in a combining register and written
+as one word, and the packer can read a partly filled word from that
+register. A flip-flop queue of ``ROWEND_DEPTH`` survivor counts for each
+pipe records the row ends. The packer follows the order slots, takes each
+row's survivors from its pipe in row order and fills result beats of eight
+keys and sixteen offsets. It retires up to sixteen order slots and eight
+survivors a cycle.
+
+Partition ports
+---------------
+
+All partition ports are on ``core_clk``. ``core_rst_n`` of a partition is
+the top's synchronized reset, used synchronously. In the tables, ``p`` is a
+pipe (0 to 7 at the compactor, 0 or 1 in a tile) and ``l`` a lane.
+
+probe_tile
+~~~~~~~~~~
+
+================ ==== ===== ===================================================
+Port             Dir  Bits  Meaning
+================ ==== ===== ===================================================
+core_clk         in   1
+core_rst_n       in   1     Synchronous reset
+deal_key         in   512   Lane keys, broadcast to all tiles
+deal_valid       in   16    Bit ``8p + l``: lane ``l`` goes to local pipe ``p``
+deal_first       in   8     Lane is the first element of its list
+deal_last        in   8     Lane is the last element of its list
+deal_clear       in   2     One-cycle pulse: epoch-wrap clear of local pipe
+build_valid      in   8     Lane of ``deal_key`` is a build key
+build_start      in   1     One-cycle pulse: a load starts
+cfg_seed0        in   64    Active seed of h0, sampled at ``build_start``
+cfg_seed1        in   64    Active seed of h1, sampled at ``build_start``
+cfg_epoch_init   in   16    Sampled at ``build_start``
+surv_valid       out  2     An element leaves the pipe
+surv_hit         out  2     It survives
+surv_last        out  2     It is the last of its list
+surv_key         out  128   Its key
+stat_busy        out  1     The engine or a load-time clear is busy
+stat_fail        out  1     An insertion failed since ``build_start``
+stat_keys        out  8     Distinct keys inserted since ``build_start``
+scan_en          in   1
+scan_in          in   4
+scan_out         out  4
+================ ==== ===== ===================================================
+
+``stat_busy`` is 1 no later than three cycles after the tile's input
+register has taken ``build_start`` or a build beat, and stays 1 until the
+work is done. The top looks at it ``BUILD_GAP`` (8) cycles after it drove
+the beat. A build beat is sent only when every tile's ``stat_busy`` is 0.
+
+compactor
+~~~~~~~~~
+
+================ ==== ===== ===================================================
+Port             Dir  Bits  Meaning
+================ ==== ===== ===================================================
+core_clk         in   1
+core_rst_n       in   1     Synchronous reset
+surv_valid       in   8     As at the tiles, pipe ``p`` = 2 x tile + local pipe
+surv_hit         in   8
+surv_last        in   8
+surv_key         in   512
+order_count      in   5     Order slots this cycle, 0 to 16
+order_slot       in   80    Slot ``i`` in bits ``5i+4:5i``: kind (1:0 of
+                            the upper bits) and pipe (2:0)
+credit_stage     out  32    Bits ``4p+3:4p``: staging credits returned to pipe
+credit_row       out  5     Row credits returned, 0 to 16
+credit_rowend    out  16    Bits ``2p+1:2p``: row-end credits returned to pipe
+out_val_*        both       Result value stream, to the top-level ports
+out_off_*        both       Result offset stream, to the top-level ports
+stat_survivors   out  4     Survivors sent on ``out_val`` this cycle
+scan_en          in   1
+scan_in          in   4
+scan_out         out  4
+================ ==== ===== ===================================================
+
+Order slot kinds are ``ORDER_EMPTY`` (a row with no elements),
+``ORDER_ROW`` (a non-empty row in the named pipe) and ``ORDER_END`` (the
+query's end marker, after its last row). Slots of one cycle are in row
+order, slot 0 first.
+
+The result ports of the compactor drive the top-level ports with no
+register between, so their budgets are the compactor's.
