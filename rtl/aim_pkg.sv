@@ -39,6 +39,11 @@ package aim_pkg;
   localparam logic [1:0] ORDER_ROW   = 2'd1;
   localparam logic [1:0] ORDER_END   = 2'd2;
 
+  // OUTPUT
+  // Cycles from a survivor held in the combining register of an idle
+  // compactor to its beat on out_val, with the streams ready
+  localparam int PACK_LATENCY   = 3;
+
   // SCAN
   localparam int TILE_CHAINS    = 4;
   localparam int COMPACTOR_CHAINS = 4;
