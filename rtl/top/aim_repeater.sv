@@ -1,0 +1,68 @@
+// Repeater register stage for the dealt lanes and build beats beside the notch corner.
+module aim_repeater (
+  input  logic         core_clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // FROM THE DEALER AND THE LOAD PATH
+  input  logic [511:0] dealer_key,
+  input  logic [63:0]  dealer_valid,
+  input  logic [7:0]   dealer_first,
+  input  logic [7:0]   dealer_last,
+  input  logic [7:0]   dealer_clear,
+  input  logic [511:0] build_key,
+  input  logic [7:0]   build_valid,
+  input  logic         build_start,
+
+  // TO THE TILES
+  output logic [511:0] deal_key,
+  output logic [63:0]  deal_valid,
+  output logic [7:0]   deal_first,
+  output logic [7:0]   deal_last,
+  output logic [7:0]   deal_clear,
+  output logic [7:0]   tile_build_valid,
+  output logic         tile_build_start
+);
+
+  logic key_enable;
+  logic key_clock;
+
+  assign key_enable = (|dealer_valid) | (|build_valid);
+
+  aim_clock_gate u_key_gate (
+    .clk         (core_clk),
+    .enable      (key_enable),
+    .test_enable (scan_en),
+    .gated_clk   (key_clock)
+  );
+
+  // KEY BUS
+  // Loads run only while the dealer is idle, so the two sources never meet.
+  always_ff @(posedge key_clock) begin
+    if (|build_valid) begin
+      deal_key <= build_key;
+    end else begin
+      deal_key <= dealer_key;
+    end
+  end
+
+  // CONTROL
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      deal_valid <= '0;
+      deal_first <= '0;
+      deal_last <= '0;
+      deal_clear <= '0;
+      tile_build_valid <= '0;
+      tile_build_start <= 1'b0;
+    end else begin
+      deal_valid <= dealer_valid;
+      deal_first <= dealer_first;
+      deal_last <= dealer_last;
+      deal_clear <= dealer_clear;
+      tile_build_valid <= build_valid;
+      tile_build_start <= build_start;
+    end
+  end
+
+endmodule
