@@ -30,22 +30,30 @@ logic uses the synchronized reset synchronously.
 A core reset clears the dealer, the queues, the pipes, the compactor, the
 command slot, the counters and the status. The build set is lost, so
 ``STATUS.LOADED`` is 0 and a load must precede the next query. The seed and
-``EPOCH_INIT`` registers return to their reset values. While the core is in
-reset and for 4 ``core_clk`` cycles after the synchronized reset ends,
-``in_val_tready``, ``in_off_tready``, ``out_val_tvalid`` and
-``out_off_tvalid`` are 0. A result packet that was being sent is cut short,
+``EPOCH_INIT`` registers return to their reset values. ``out_val_tvalid``
+and ``out_off_tvalid`` are 0 from at most four ``core_clk`` cycles after
+``core_rst_n`` falls until results of a new query are ready. A result packet that was being sent is cut short,
 so the receiver of the result streams must be reset with the core.
 
-A register-port reset returns the port's handshake to idle and drops
-``reg_ack``. The core domain and its registers keep their state, and traffic
-on the streams goes on.
+A register-port reset returns the port's handshake to idle. ``reg_ack``
+falls within three ``reg_clk`` cycles of ``reg_rst_n`` falling and stays 0
+until the reset ends. The core domain and its registers keep their state,
+and traffic on the streams goes on. A request that is still raised when
+the register-port reset ends is taken as a new access.
 
-No port accepts a transfer while the logic behind it is in reset. The
-register port gives no ``reg_ack`` while either reset is active. An access
-that is pending when the core enters reset is completed after the core
-reset ends, against the reset values. An access whose request is dropped by
-a register-port reset is either completed in the core or not at all, and
-is never acknowledged.
+No port accepts a transfer while the logic behind it is in reset.
+
+* ``in_val_tready`` and ``in_off_tready`` stay 0 until at least 6
+  ``core_clk`` cycles after ``core_rst_n`` rises, and then until a command
+  opens a packet.
+* The register port starts no access while the core reset, seen through a
+  synchronizer in the ``reg_clk`` domain, is active. A request raised then
+  is performed and acknowledged after the core reset ends, against the
+  reset values.
+* A core reset that meets an access already under way either lets it
+  finish, with ``reg_ack`` and then the reset clearing its effect, or
+  repeats it after the reset ends. A host must take every register as reset
+  after a core reset, whichever happened.
 
 Streams
 -------
@@ -100,7 +108,13 @@ including 0. A result offset packet of ``R + 1`` offsets is
 The input may use either form for its last beat: a partial beat, or a full
 beat with ``tlast``, or a full beat followed by an empty beat with ``tlast``.
 Data in invalid lanes is ignored, and so is ``tdata`` in a beat with no
-valid lane.
+valid lane. A partial beat that is not the last, or a ``tkeep`` that is not
+a prefix of whole lanes, gives undefined results until the next core reset.
+
+Because the last result beat always holds the remainder, a packet whose
+length is a multiple of the beat ends with an empty beat. This costs one
+output cycle a query in that case only, and it lets the packer send each
+full beat as soon as it is full.
 
 Queries
 ~~~~~~~
@@ -117,8 +131,15 @@ result value packet. The result row ``i`` holds, in input order, each key of
 input row ``i`` that is in the build set and has not appeared earlier in
 row ``i``. The result offsets start at 0 and count survivors, so the
 result offset ``i + 1`` minus offset ``i`` is the number of survivors of
-row ``i``. Results leave in query order, and the two result streams are
-independent: either may run ahead of the other.
+row ``i``. Results leave in query order.
+
+The two input streams are taken independently within limits. The offset
+stream may run ahead of the value stream by any amount, but a value beat is
+taken only once the offsets that cover it have been taken. A source must
+therefore never hold back offsets until its values are sent. Likewise, the
+two result streams run independently only within the staging capacity, so
+a receiver must never wait for the end of one result packet before it takes
+beats of the other.
 
 Load
 ~~~~
@@ -160,24 +181,34 @@ QUERY        2     The next value packet, with the next offset packet, is a
 STREAM       3     Every value packet from the next one on is a query.
 ============ ===== ============================================================
 
-Commands meet as follows.
+Both input streams are closed between packets. A query opens both at its
+start, and a load opens only the value stream, so ``in_off_tready`` is 0
+during a load. Commands meet as follows.
 
 * A command is pending from its write until its packet starts. A second
-  write while one is pending replaces it.
+  write while one is pending replaces it. ``COMMAND`` reads the pending op.
 * A write during a packet, or during stream mode, is pending until the
-  packet in progress ends. Stream mode ends at that boundary.
+  packet in progress ends. Stream mode ends at that boundary. A write in
+  the cycle in which a stream-mode packet starts belongs to the next
+  boundary.
 * ``QUERY`` or ``STREAM`` written while ``STATUS.LOADED`` is 0 is refused.
-  It sets ``STATUS.REFUSED`` and leaves the pending slot as it was.
-  A query command that is pending when a load ends in failure is dropped
-  and sets ``STATUS.REFUSED``.
+  It sets ``STATUS.REFUSED`` and leaves the pending slot as it was. Note
+  that ``LOADED`` is 0 throughout a load, so a query must be written after
+  the load has finished.
 * ``LOAD`` starts only once the queries before it have left the pipes and
-  the compactor. Their results may still be waiting at the result ports.
-  The new seeds take effect at that point, and ``STATUS.LOADED`` falls.
+  the compactor, and every epoch-wrap clear has ended. Their results may
+  still be waiting at the result ports. ``STATUS.LOADED`` stays 1 until the
+  load starts, so a query command written in that time is accepted as
+  pending. It is dropped, with ``STATUS.REFUSED``, if the load then fails.
+* The new seeds and ``EPOCH_INIT`` take effect when the load starts. A
+  write of them in that same cycle takes effect at the next load.
 * A load is finished when every key is inserted, the failure check is done
   and the seen-sets are cleared. ``STATUS.LOADED`` or
   ``STATUS.LOAD_FAILED`` then rises, and the next command may start.
 * A query may start while earlier queries are still in the pipes. Results
   never mix between queries.
+* Any accepted write of ``COMMAND``, ``NONE`` included, clears
+  ``STATUS.REFUSED``.
 
 Register port
 -------------
@@ -227,7 +258,8 @@ Address Name        Mode Reset                  Contents
                                                 wrap, all pipes
 ======= =========== ==== ====================== ===============================
 
-RC counters count up and wrap at 2^32. Any write clears the counter.
+RC counters count up and wrap at 2^32. Any write clears the counter, and
+events of the cycle of the write are not counted.
 
 STATUS bits:
 
@@ -245,7 +277,8 @@ Bit Name         Meaning
 8   IDLE         No query is in the pipes or the compactor
 === ============ ================================================================
 
-Writes to the seeds take effect at the start of the next load, so a seed
+``BUILD_KEYS`` counts the distinct keys that the last load inserted, up to
+its failure if it failed. Writes to the seeds take effect at the start of the next load, so a seed
 written during a query never changes its lookups. ``EPOCH_INIT`` takes
 effect at the start of the next load too. A value of 65,530, for example,
 brings every pipe to an epoch wrap after five lists.
@@ -265,3 +298,4 @@ Chains 0 to 15 run through the tiles (four each, tile ``t`` holding chains
 4t to 4t+3), 16 to 19 through the compactor, 20 to 22 through the top
 level's ``core_clk`` registers and 23 through its ``reg_clk`` registers.
 The chains are stitched after placement, so in the RTL ``scan_out`` is 0.
+In scan shift both ``core_clk`` and ``reg_clk`` run at 100 MHz.

@@ -80,12 +80,22 @@ pipes in row order as their beat enters the window, and the lanes are then
 sent to their pipes as queue space allows, oldest beat first. Lanes of a
 later list can so go to another pipe while one pipe's queue is full.
 
+Rows are walked in order. A list is given its pipe and its order slot as
+soon as its own boundaries are known, without waiting for the boundaries of
+later lists in the same beat. So a value beat whose lanes are split by a
+long run of empty rows is dealt up to the run, the run's order slots follow
+as row credits allow, and the rest of the beat follows them.
+
 Pipe choice
 ~~~~~~~~~~~
 
 Once a cycle the dealer ranks the pipes by free queue entries, from
-registered counts, ties to the lower pipe number. The k-th new list of a
-beat goes to the k-th ranked pipe. A pipe is left out of the ranking while
+registered counts, ties to the lower pipe number. The count of a pipe
+includes the lanes already committed to it and not yet sent, in the window
+and in lists that continue into the next beat, so a pipe that has just
+taken a long list is not chosen again at once. The k-th new list of a beat
+goes to the k-th ranked pipe. When fewer pipes are eligible than a beat has
+new lists, the lists beyond them wait for the next cycle. A pipe is left out of the ranking while
 it has no row-end credit, while it waits for an epoch-wrap clear, or while
 its epoch copy is 65,535. The ranking needs one sort of eight counts a
 cycle, not eight dependent maximum searches, so it fits in the cycle.
@@ -177,7 +187,10 @@ Each pipe has a 64x256 single-port staging memory, four survivors a word.
 Survivors are gathered four at a time in a combining register and written
 as one word, and the packer can read a partly filled word from that
 register. A flip-flop queue of ``ROWEND_DEPTH`` survivor counts for each
-pipe records the row ends. The packer follows the order slots, takes each
+pipe records the row ends. At most three non-empty rows of one pipe are
+retired in a cycle, which is what ``credit_rowend`` can return. Each result
+stream leaves through a two-entry register slice, so ``out_val_tready`` and
+``out_off_tready`` load only the slices' control flops. The packer follows the order slots, takes each
 row's survivors from its pipe in row order and fills result beats of eight
 keys and sixteen offsets. It retires up to sixteen order slots and eight
 survivors a cycle.
@@ -257,3 +270,73 @@ order, slot 0 first.
 
 The result ports of the compactor drive the top-level ports with no
 register between, so their budgets are the compactor's.
+
+Clocks and resets
+-----------------
+
+========= ============== ============= ===================================
+Clock     Function       Scan shift    Reaches
+========= ============== ============= ===================================
+core_clk  1.0 GHz        100 MHz       All partitions and the top's datapath
+reg_clk   200 MHz        100 MHz       The register port's handshake only
+========= ============== ============= ===================================
+
+The two clocks are asynchronous. The register handshake is the only
+crossing: the request level crosses into ``core_clk`` through a two-flop
+synchronizer, the access is made in the core domain, the read data is held
+in a core register, and the acknowledge level crosses back through another
+synchronizer. The read data is taken in the ``reg_clk`` domain only once
+the synchronized acknowledge is seen, so it has been stable for at least
+two ``reg_clk`` cycles. Both crossings and the reset inputs are bounded to
+one core period in the constraints.
+
+Each reset is synchronized into its own domain by two flip-flops and used
+synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
+The core reset then passes one register stage to the partitions, which
+take it as an ordinary synchronous input. So a core reset reaches every
+register within four ``core_clk`` cycles of its assertion, and the minimum
+length of 16 cycles leaves room for the packer's and the dealer's state to
+be cleared with the streams held idle. The register port's reset reaches
+its registers within three ``reg_clk`` cycles, and its minimum length is 4.
+
+The memories are not reset. Slot valid bits are flip-flops, and the
+seen-sets are cleared at every load, so no memory word is read before it is
+written.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is replaced by an SDFH scan flip-flop after the floorplan,
+and the chains are stitched by location after global placement. A chain
+stays within one clock domain, and none ends on a synchronizer's first
+stage.
+
+============== ====== ========= =================================
+Level          Chains Clock     Top-level scan ports
+============== ====== ========= =================================
+u_tile0 to 3   4 each core_clk  ``scan_in[15:0]``, ``scan_out[15:0]``
+u_compactor    4      core_clk  ``scan_in[19:16]``, ``scan_out[19:16]``
+aim_slice      3      core_clk  ``scan_in[22:20]``, ``scan_out[22:20]``
+aim_slice      1      reg_clk   ``scan_in[23]``, ``scan_out[23]``
+============== ====== ========= =================================
+
+Clock gates are ICG cells behind the wrapper ``aim_clock_gate``, with the
+test enable on ``scan_en``, so every register shifts in scan mode.
+
+Measured figures
+----------------
+
+The sustained workload loads a full build set and then sends queries of
+back-to-back lists of 1 to ``DISPATCH_DEPTH`` keys with both result
+streams always ready. ``elements_per_cycle`` is the number of value keys
+accepted at ``in_val`` divided by the cycles of the measuring window,
+which leaves out the start and the tail of the run.
+
+``latency_cycles`` is counted from the cycle in which the value beat is in
+the port register to the cycle in which the survivor is in the compactor's
+combining register, for a key that finds its queue empty. The testbench
+sees only the ports, so it measures from the accepting clock edge at
+``in_val`` to the edge at which the result beat carrying the key is seen
+on ``out_val``, and subtracts ``PACK_LATENCY`` (3), which is the fixed
+number of cycles from the combining register to ``out_val`` in an idle
+compactor with both streams ready.

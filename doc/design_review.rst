@@ -1,0 +1,219 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and got only the requirements and the plan. Each finding below came with a
+failing case. The plan has been changed for every finding, and each one has
+a run or a check that covers it. Run names are those of the testbench
+(``+test=NAME``), described in the verification note.
+
+First review of the architecture
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Lists of 1 to 8 elements back to back, with the dealer waiting for
+       free counts from the tiles: about six of eight queue entries are in
+       transit, and the model gives 5.1 to 7.0 elements a cycle.
+     - serious
+     - The dealer keeps an exact copy of each queue's occupancy. A pipe
+       issues whenever its queue is not empty, and every pause is decided
+       at the dealer.
+     - ``workload`` (FIGURE ``elements_per_cycle``); the dealer's
+       assertion that its copy never passes ``DISPATCH_DEPTH`` and the
+       queue's assertion that it is never written past full.
+   * - 2
+     - Rows alternating 0 and 1 element need 16 rows a cycle. As marker
+       entries in the pipes, with 8 rows a cycle at the packer, they run
+       at 4.0 elements a cycle.
+     - serious
+     - Empty lists go to no pipe and only take an order slot. The packer
+       retires up to 16 slots a cycle.
+     - ``empty_rows``
+   * - 3
+     - Results held off for 300 cycles while 4,800 empty or all-miss lists
+       arrive: the order queue and row-end queues overflow.
+     - serious
+     - Row credits (128 order slots) and row-end credits (16 for each
+       pipe) held by the dealer and returned by the packer.
+     - ``backpressure``, ``epoch_wrap``
+   * - 4
+     - A list of three in one beat reaches staging in cycles 13, 14 and 15.
+     - moderate
+     - The 14-cycle figure applies to an element that finds its queue
+       empty.
+     - ``latency`` (FIGURE ``latency_cycles``)
+   * - 5
+     - Seen-sets cleared after a load: the first query's key waits about
+       140 cycles.
+     - moderate
+     - The seen-sets are cleared during the load, which finishes only
+       when insertion, failure check and clearing are done.
+     - ``latency`` starts right after a load.
+   * - 6
+     - A register bit switched the load phase with no point in the stream,
+       so key beats still at the port were dealt as query values.
+     - serious
+     - Commands govern exactly the next value packet, and seeds are
+       shadowed until a load starts.
+     - ``commands``
+   * - 7
+     - The epoch-wrap clear collided with seen-set writes still in the
+       pipe, so a repeated key was sent twice or a new key dropped.
+     - serious
+     - Stop dealing, drain the pipe until its last element has written,
+       then clear, in ``WRAP_HOLD`` (144) cycles.
+     - ``epoch_wrap``
+   * - 8
+     - Result pins on the compactor's south edge leave stepping B's route
+       to the notch edge 125 to 260 um long over a frozen block.
+     - serious
+     - The compactor's result pins are on the upper part of its east
+       edge, 8 um from the notch, and its ``out_*`` budget comes from
+       stepping B.
+     - Trial global route with the stepping-B pins; the compactor's
+       output budget in its SDC.
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 9
+     - A load armed while idle waits for a ``tlast`` that the build keys
+       themselves carry, so the keys are taken as query values. After a
+       failed load no query beat is accepted, so no ``tlast`` comes and
+       the reload never starts.
+     - serious
+     - ``in_val_tready`` is 0 between packets until a command is armed,
+       and each command governs the next packet to start after the write.
+     - ``commands``, ``build``
+   * - 10
+     - A query with no values or no hits has no defined end on the value
+       streams, so a receiver waiting for ``tlast`` hangs.
+     - serious
+     - Exactly one packet per query in each direction. The last result
+       beat always holds the remainder of the packet and ends it, with
+       ``tkeep`` 0 when the remainder is 0.
+     - ``empty_rows``, ``commands``
+   * - 11
+     - Eight one-element lists in a beat, each sent to the pipe with the
+       most free entries: eight dependent maximum searches do not fit in
+       one cycle.
+     - serious
+     - The pipes are ranked once a cycle from registered counts, and the
+       k-th new list of a beat goes to the k-th ranked pipe. The dealer's
+       throughput model was rerun with this rule.
+     - ``workload``; synthesis timing of the dealer.
+
+Review of the specification
+---------------------------
+
+The specification was reviewed in the same way before the RTL was written,
+by a reader who got only the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - Lists of seven keys: the ranking saw pipe 1 as empty while six
+       lanes of a list were committed to it, gave it the next list too, and
+       the model ran at 5.6 elements a cycle (6.4 on lists of 1 to 8).
+     - serious
+     - The ranking counts lanes already committed to a pipe.
+     - ``workload``; the dealer's throughput model.
+   * - 13
+     - The seeded hash was linear, so keys 0, 8, ..., 1592 reach only 64
+       slots of T0 and 128 of T1, and 200 of them can never be loaded.
+     - serious
+     - A keyed non-linear mix (two rounds of a chi step with a rotation
+       between) replaces the parity hash. Random sets of 200 keys still
+       fail in about 1% of loads, which a reload with new seeds cures.
+     - ``build`` (strided and sequential key sets)
+   * - 14
+     - Sixteen all-miss rows of pipe 0 retired in one cycle need 16
+       row-end credits, and ``credit_rowend`` carries 3, so credits leak
+       until no row can be dealt.
+     - serious
+     - At most three non-empty rows of one pipe retire in a cycle.
+     - ``backpressure``; the compactor's assertion on the row-end queue.
+   * - 15
+     - A load written during an epoch-wrap hold started at once, and the
+       build engine's clear, the wrap clear and the epoch loads met.
+     - serious
+     - A load waits until every wrap hold has ended, and the dealer's
+       idle includes the holds.
+     - ``epoch_wrap``
+   * - 16
+     - A value beat split by 200 empty rows cannot enter the window until
+       offset 201 is read, while the empty rows' order slots wait for the
+       beat: a circular wait on row credits.
+     - serious
+     - Rows are walked in order and each list is dealt once its own
+       boundaries are known.
+     - ``empty_rows``
+   * - 17
+     - The floorplan, clocks, power grid, scan and stepping-B plans were
+       missing from the specification.
+     - serious
+     - Clocks, resets, scan and clock gating are in the specification,
+       the floorplan and power grid in the floorplan note.
+     - Floorplan check in CI.
+   * - 18
+     - Stream mode with one-row queries of eight keys: every result value
+       packet is a full beat and an empty ``tlast`` beat, so the output
+       runs at 4 keys a cycle.
+     - moderate
+     - None. The packer would have to hold every full beat until it knows
+       whether another survivor follows, which can be a whole pipe's
+       latency. The cost is one cycle a query when the survivors are a
+       multiple of 8.
+     - ``empty_rows`` checks the format.
+   * - 19
+     - The result ``tready`` pins drive the packer's enables directly.
+     - moderate
+     - A two-entry register slice on each result stream.
+     - Port budgets in the compactor's constraints.
+   * - 20
+     - A core reset half a cycle after a register write could give
+       ``reg_ack`` during the reset or repeat the write afterwards.
+     - moderate
+     - The register port sees the core reset through its own
+       synchronizer and starts no access while it is active. The
+       interface states that an access under way at a core reset may
+       either finish or be repeated.
+     - ``resets``
+   * - 21
+     - Values sent ahead of their offsets, or a receiver that drains one
+       result stream before the other, deadlock.
+     - moderate
+     - The interface states how far each stream may run ahead.
+     - ``workload`` sends the streams independently.
+   * - 22
+     - The 14-cycle latency is internal and could not be measured at the
+       ports.
+     - minor
+     - The testbench measures at the ports and subtracts the fixed idle
+       packer latency.
+     - ``latency``
