@@ -1,0 +1,3 @@
+LEVELS := probe_tile compactor aim_slice
+
+include tools/synth.mk

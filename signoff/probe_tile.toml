@@ -1,0 +1,47 @@
+include = "signoff/probe_tile.limits.toml"
+design = "designs/probe_tile.json"
+
+[files]
+synth = "build/synth/probe_tile/synth.v"
+def = "build/layout/probe_tile/final.def"
+gds = "build/layout/probe_tile/final.gds"
+
+# MEMORIES
+# The kit's own models are missing or have other ports, so the project's stand in.
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# PORT BUDGETS
+# Every port has a register behind it, and the top level takes 670 ps of the
+# period outside the partition.
+[[timing.port]]
+name = ["deal_*", "build_*", "cfg_*", "surv_*", "stat_*", "core_rst_n", "scan_*"]
+input_ns = [0.0, 0.67]
+output_ns = [0.0, 0.67]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["core_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/probe_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/probe_tile.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
