@@ -1,0 +1,194 @@
+// Survivor staging of one pipe: combining register, staging memory and head tracking.
+module aim_survivor_stage (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         surv_valid,
+  input  logic         surv_hit,
+  input  logic         surv_last,
+  input  logic [63:0]  surv_key,
+  input  logic [2:0]   take,          // survivors the packer takes from the head
+  input  logic         take_enable,
+  output logic [2:0]   available,     // survivors that can be routed in the next cycle
+  output logic [1:0]   head_lane,
+  output logic         from_comb,     // next cycle's data comes from the combining register
+  output logic [255:0] comb_data,
+  output logic [255:0] read_data,
+  output logic         miss,
+  output logic         row_end,
+  output logic [7:0]   row_count
+);
+
+  // INPUT FLAGS
+  logic valid_q;
+  logic hit_q;
+  logic last_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      hit_q <= 1'b0;
+      last_q <= 1'b0;
+    end else begin
+      valid_q <= surv_valid;
+      hit_q <= surv_hit;
+      last_q <= surv_last;
+    end
+  end
+
+  // COMBINING REGISTER
+  logic       arrive;
+  logic [1:0] write_lane;             // lane of the next survivor
+  logic [6:0] comb_word;              // word index held in the combining register
+
+  assign arrive = surv_valid & surv_hit & rst_n;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic lane_clk;
+
+    aim_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arrive & (write_lane == lane)),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      comb_data[64*lane +: 64] <= surv_key;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_lane <= 2'd0;
+      comb_word <= 7'h7F;
+    end else if (arrive) begin
+      write_lane <= write_lane + 2'd1;
+      if (write_lane == 2'd0) begin
+        comb_word <= comb_word + 7'd1;
+      end
+    end
+  end
+
+  // HEAD AND OCCUPANCY
+  logic [8:0] head;                   // next survivor to take
+  logic [8:0] count;                  // survivors arrived and not taken
+  logic [2:0] fill;                   // survivors of comb_word in the combining register
+  logic       write_now;
+  logic       head_in_comb;
+  logic       lane_zero_hazard;
+  logic       comb_ok;
+  logic       head_in_ram;
+  logic       ram_ok;
+
+  assign fill = (write_lane == 2'd0) ? 3'd4 : {1'b0, write_lane};
+  assign write_now = valid_q & hit_q & (write_lane == 2'd0);
+  assign head_in_comb = (count != 9'd0) && (count[8:3] == 6'd0) && (count[2:0] <= fill);
+
+  // The next survivor overwrites lane 0 of a full combining register, so a
+  // head in that lane is read back from the memory instead.
+  assign lane_zero_hazard = (write_lane == 2'd0) && (count == 9'd4);
+  assign comb_ok = head_in_comb & ~lane_zero_hazard;
+  assign head_in_ram = (count != 9'd0) & ~comb_ok;
+
+  // A write returns the old word on the read port, so a read word is lost
+  // in any cycle with a write.
+  assign ram_ok = head_in_ram & ~write_now;
+
+  always_comb begin
+    if (comb_ok) begin
+      available = count[2:0];
+    end else if (ram_ok) begin
+      available = 3'd4 - {1'b0, head[1:0]};
+    end else begin
+      available = 3'd0;
+    end
+  end
+
+  assign from_comb = comb_ok;
+  assign head_lane = head[1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= 9'd0;
+      count <= 9'd0;
+    end else begin
+      if (take_enable) begin
+        head <= head + {6'd0, take};
+      end
+      if (take_enable && arrive) begin
+        count <= count - {6'd0, take} + 9'd1;
+      end else if (take_enable) begin
+        count <= count - {6'd0, take};
+      end else if (arrive) begin
+        count <= count + 9'd1;
+      end
+    end
+  end
+
+  // STAGING MEMORY
+  logic [6:0] head_word;
+  logic [6:0] read_word;
+  logic       read_valid;
+  logic       read_hit;
+  logic       issue;
+
+  assign head_word = head[8:2];
+  assign read_hit = read_valid && (read_word == head_word);
+  assign issue = head_in_ram & ~read_hit & ~write_now;
+
+  aim_ram_64x256 u_ram (
+    .clk        (clk),
+    .enable     (write_now | issue),
+    .write      (write_now),
+    .address    (write_now ? comb_word[5:0] : head_word[5:0]),
+    .write_data (comb_data),
+    .read_data  (read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else if (write_now) begin
+      read_valid <= 1'b0;
+    end else if (issue) begin
+      read_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_word <= head_word;
+    end
+  end
+
+  // ROW ENDS AND MISSES
+  logic [7:0] row_survivors;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_survivors <= 8'd0;
+    end else if (valid_q && last_q) begin
+      row_survivors <= 8'd0;
+    end else if (valid_q && hit_q) begin
+      row_survivors <= row_survivors + 8'd1;
+    end
+  end
+
+  assign row_end = valid_q & last_q;
+  assign row_count = row_survivors + {7'd0, hit_q};
+  assign miss = valid_q & ~hit_q;
+
+  // CHECKS
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (count <= 9'd256)
+        else $error("staging of a pipe holds more than 256 survivors");
+      assert (!take_enable || ({6'd0, take} <= count))
+        else $error("packer takes a survivor that has not arrived");
+    end
+  end
+`endif
+
+endmodule
