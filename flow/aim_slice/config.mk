@@ -1,0 +1,49 @@
+export DESIGN_NAME     = aim_slice
+export DESIGN_NICKNAME ?= aim_slice
+export PLATFORM        = asap7
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export LAYOUT_COMMON := $(abspath $(TOP_FLOW_DIR)/../common)
+
+# INPUTS
+# The netlist, constraints and partition views are handed in by the make include
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE            = $(TOP_SDC)
+export ADDITIONAL_LEFS     = $(PARTITION_LEFS)
+export ADDITIONAL_LIBS     = $(PARTITION_LIBS)
+
+# LIBRARIES
+export CORNER         = WC
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_LIBS)
+
+# FLOORPLAN
+# The die is an L: the bounding box less the memory controller's notch in
+# the northeast. The core keeps 1.08 um (four rows) inside every edge.
+export DIE_AREA  = 0 0 476 0 476 133 240 133 240 295 0 295
+export CORE_AREA = 1.08 1.08 474.92 1.08 474.92 131.92 238.92 131.92 238.92 293.92 1.08 293.92
+export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
+export RESULT_EDGE        ?= south
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
+export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export MACRO_PLACE_HALO    = 1.08 1.08
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GLOBAL_PLACEMENT_ARGS = -timing_driven
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/stitch.tcl
+
+# ROUTING
+# The top crosses partitions on M6 and M7 only. Their abstracts block M1 to M5.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+export SKIP_REPORT_METRICS = 1

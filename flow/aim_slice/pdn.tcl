@@ -1,0 +1,36 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails and M5 straps serve the cells in the strips and channels. The M6
+# and M7 mesh spans the whole L and is fed from its M7 straps, which are
+# the block's supply pins.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.70
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.70
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Cuts between M6 and M7 are spread to 78 nm, because the default array
+# breaks the V6 spacing rule.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# PARTITIONS
+# Their supply pins are M5 straps, joined from the top's M6 straps
+set partition_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] == "BLOCK" && [lsearch -exact $partition_cells [$master getName]] < 0 } {
+    lappend partition_cells [$master getName]
+  }
+}
+define_pdn_grid -macro -cells $partition_cells -name partitions -voltage_domains CORE \
+  -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M5 M6}

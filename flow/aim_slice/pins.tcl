@@ -1,0 +1,113 @@
+# Pin order of a stream: valid, ready and last, then each byte lane's eight
+# data bits followed by its keep bit, lane 0 first
+proc stream_pins { stream } {
+  set names [list ${stream}_tvalid ${stream}_tready ${stream}_tlast]
+  for { set lane 0 } { $lane < 64 } { incr lane } {
+    for { set bit 0 } { $bit < 8 } { incr bit } {
+      lappend names "${stream}_tdata\[[expr { 8 * $lane + $bit }]\]"
+    }
+    lappend names "${stream}_tkeep\[$lane\]"
+  }
+  return $names
+}
+
+proc bus_pins { name width } {
+  set names {}
+  for { set bit 0 } { $bit < $width } { incr bit } {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+# Track offset and pitch across the pin, and half the pin's length
+set ::pin_layers {
+  M4 {0.012 0.048 0.042}
+  M5 {0.012 0.048 0.042}
+  M6 {0.016 0.064 0.035}
+  M7 {0.016 0.064 0.035}
+}
+
+proc on_track { layer position } {
+  lassign [dict get $::pin_layers $layer] offset pitch
+  return [expr { $offset + round(($position - $offset) / $pitch) * $pitch }]
+}
+
+# Places one pin against an edge, inside the die: the edge is given by the
+# coordinate that it keeps and the side on which the die lies (+1 or -1)
+proc place_edge_pin { name layer edge fixed inside position } {
+  set half_length [lindex [dict get $::pin_layers $layer] 2]
+  set across [expr { $fixed + $inside * $half_length }]
+  set along [on_track $layer $position]
+  if { $edge == "vertical" } {
+    place_pin -pin_name $name -layer $layer -location [list $across $along]
+  } else {
+    place_pin -pin_name $name -layer $layer -location [list $along $across]
+  }
+}
+
+# Places pins in pairs every 0.128 um from start: the first of a pair on
+# the lower layer, the second on the upper one, so that each layer keeps
+# two tracks between pins
+proc place_edge_pins { names edge fixed inside start } {
+  if { $edge == "vertical" } {
+    set layers {M4 M6}
+  } else {
+    set layers {M5 M7}
+  }
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr { $index % 2 }]]
+    set position [expr { $start + ($index / 2) * 0.128 + ($index % 2) * 0.064 }]
+    place_edge_pin $name $layer $edge $fixed $inside $position
+    incr index
+  }
+}
+
+# DIE OUTLINE
+# The notch corner is the one vertex of the L that is not on its bounding box.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set die_width [expr { [$die xMax] / double($dbu) }]
+set die_height [expr { [$die yMax] / double($dbu) }]
+set notch_corner {}
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if { $x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax] } {
+    set notch_corner [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  }
+}
+if { $notch_corner == {} } {
+  utl::error FLW 111 "The die has no notch corner."
+}
+lassign $notch_corner notch_x notch_y
+
+# INGEST, WEST EDGE
+# Centred on the channel between the compactor and the upper tiles (at
+# y = 162 um), values on the side of the tiles
+set ingest [concat [stream_pins in_off] [stream_pins in_val]]
+place_edge_pins $ingest vertical 0 1 [expr { 162.0 - [llength $ingest] * 0.064 / 2 }]
+
+# RESULTS
+# Stepping A puts them on the south edge, centred on the channel between
+# the compactor and u_tile2 (at x = 234 um). Stepping B puts them on the
+# notch's vertical edge, from 1.5 um above the notch corner upward. The
+# order is the same on both edges.
+set results [concat [stream_pins out_val] [stream_pins out_off]]
+if { $::env(RESULT_EDGE) == "notch" } {
+  place_edge_pins $results vertical $notch_x -1 [expr { $notch_y + 1.5 }]
+} else {
+  place_edge_pins $results horizontal 0 1 [expr { 234.0 - [llength $results] * 0.064 / 2 }]
+}
+
+# REGISTER PORT, CLOCKS AND SCAN, NORTH EDGE
+# The register bank sits at the north end of the west strip
+set north [concat {reg_clk reg_rst_n reg_req reg_write} [bus_pins reg_addr 8] \
+  [bus_pins reg_wdata 32] reg_ack [bus_pins reg_rdata 32] \
+  {core_rst_n scan_en} [bus_pins scan_in 24] [bus_pins scan_out 24]]
+place_edge_pins $north horizontal $die_height -1 2.0
+
+# CORE CLOCK
+# On the notch's lower edge, 1.5 um from its corner, so that the insertion
+# delay to the five partitions is about equal
+place_edge_pin core_clk M7 horizontal $notch_y -1 [expr { $notch_x + 1.5 }]
