@@ -1,0 +1,106 @@
+# LAYOUT OF THE TOP LEVEL
+# OpenROAD-flow-scripts runs every stage with laypnr in place of openroad.
+# aim_slice is stepping A. aim_slice_b is the same layout with the stepping-B
+# result pins, for the trial global route. Each works in build/LEVEL/pnr and
+# leaves build/LEVEL/placed.def and placed.png.
+TOP_LAYOUTS := aim_slice aim_slice_b
+TOP_ROOT    := $(CURDIR)
+TOP_CORES   ?= 6
+FLOW_HOME   ?= /opt/orfs/flow
+SYNTH_DIR   ?= build/synth
+TOP_NETLIST_FILE := $(TOP_ROOT)/$(SYNTH_DIR)/aim_slice/synth.v
+TOP_STUB    := $(TOP_ROOT)/build/aim_slice/stub
+ASAP7_LEF   := $(FLOW_HOME)/platforms/asap7/lef
+
+top_work    = $(TOP_ROOT)/build/$(1)/pnr
+top_results = $(call top_work,$(1))/results/asap7/$(1)/base
+top_logs    = $(call top_work,$(1))/logs/asap7/$(1)/base
+
+# A partition's abstract once its layout has written one, else the
+# preliminary view made from its size and the specification's ports
+partition_view = $(firstword $(wildcard $(TOP_ROOT)/build/$(1)/abstract/$(1).$(2)) $(TOP_STUB)/$(1).$(2))
+partition_views = $(call partition_view,probe_tile,$(1)) $(call partition_view,compactor,$(1))
+
+top_flow = cd $(TOP_ROOT) && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(TOP_ROOT)/flow/$(1)/config.mk \
+    WORK_HOME=$(call top_work,$(1)) \
+    FLOW_HOME=$(FLOW_HOME) \
+    OPENROAD_EXE=/usr/local/bin/laypnr \
+    NUM_CORES=$(TOP_CORES) \
+    TOP_NETLIST=$(TOP_NETLIST_FILE) \
+    TOP_SDC=$(TOP_ROOT)/constraints/aim_slice.sdc \
+    PARTITION_LEFS="$(call partition_views,lef)" \
+    PARTITION_LIBS="$(call partition_views,lib)" \
+    DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*' \
+    -o $(call top_results,$(1))/1_2_yosys.v \
+    -o $(call top_results,$(1))/1_2_yosys.sdc
+
+# The netlist and SDC are copied in and named old, so make never runs Yosys.
+# A changed input removes 1_synth.odb, and every later stage is redone.
+define top_inputs
+	@mkdir -p $(call top_results,$(1)) $(call top_logs,$(1))
+	@for pair in "$(TOP_NETLIST_FILE) 1_2_yosys.v" "constraints/aim_slice.sdc 1_2_yosys.sdc"; do \
+	  set -- $$pair; \
+	  if ! cmp -s $$1 $(call top_results,$(1))/$$2; then \
+	    cp $$1 $(call top_results,$(1))/$$2; \
+	    rm -f $(call top_results,$(1))/1_synth.odb; \
+	  fi; \
+	done
+endef
+
+.PHONY: top-views $(addprefix floorplan-,$(TOP_LAYOUTS)) $(addprefix place-,$(TOP_LAYOUTS)) \
+        $(addprefix picture-,$(TOP_LAYOUTS)) trial-route-aim_slice_b \
+        check-floorplan check-floorplan-bad
+
+# PRELIMINARY PARTITION VIEWS
+$(TOP_STUB)/probe_tile.lef $(TOP_STUB)/compactor.lef &: flow/aim_slice/partition_stub.py \
+    flow/probe_tile/config.mk flow/compactor/config.mk
+	python3 flow/aim_slice/partition_stub.py --flow flow --out $(TOP_STUB)
+
+top-views: $(TOP_STUB)/probe_tile.lef
+
+$(addprefix floorplan-,$(TOP_LAYOUTS)): floorplan-%: $(TOP_NETLIST_FILE) top-views
+	$(call top_inputs,$*)
+	$(call top_flow,$*) floorplan
+
+$(addprefix place-,$(TOP_LAYOUTS)): place-%: $(TOP_NETLIST_FILE) top-views
+	$(call top_inputs,$*)
+	$(call top_flow,$*) place
+	ODB_FILE=$(call top_results,$*)/3_place.odb DEF_FILE=$(TOP_ROOT)/build/$*/placed.def \
+	  /usr/local/bin/laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl > $(call top_logs,$*)/3_write_def.log
+	@grep -h -E 'GPL-1019|DPL-0009' $(call top_logs,$*)/3_*.log || true
+
+$(addprefix picture-,$(TOP_LAYOUTS)): picture-%:
+	cd $(TOP_ROOT)/build/$* && QT_QPA_PLATFORM=offscreen \
+	  LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(call partition_views,lef)" \
+	  DEF=placed.def IMAGE=placed.png openroad -no_splash -exit $(TOP_ROOT)/flow/common/picture.tcl
+
+# TRIAL GLOBAL ROUTE OF STEPPING B
+trial-route-aim_slice_b: place-aim_slice_b
+	mkdir -p $(TOP_ROOT)/build/aim_slice_b/trial
+	PLACED_ODB=$(call top_results,aim_slice_b)/3_place.odb TRIAL_DIR=$(TOP_ROOT)/build/aim_slice_b/trial \
+	  /usr/local/bin/laypnr -threads $(TOP_CORES) -exit flow/aim_slice_b/trial_route.tcl \
+	  > $(TOP_ROOT)/build/aim_slice_b/trial/trial_route.log 2>&1
+	@grep -E 'GRT-(9038|9011|9012|0018|0115)' $(TOP_ROOT)/build/aim_slice_b/trial/trial_route.log | tail -6
+
+# FLOORPLAN AND SCAN CHECKS
+# One OpenROAD session a level, each on its placed DEF and flow settings
+check_lefs = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_128x64.lef $(ASAP7_LEF)/fakeram7_64x256.lef
+
+check_level = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(check_lefs) $(3)" \
+  CHECK_CONFIG_DIR=$(TOP_ROOT)/flow CHECK_RESULT_EDGE=$(4) \
+  openroad -no_splash -exit checks/floorplan.tcl
+
+check-floorplan:
+	$(call check_level,probe_tile,build/probe_tile/placed.def,,)
+	$(call check_level,compactor,build/compactor/placed.def,,)
+	$(call check_level,aim_slice,build/aim_slice/placed.def,$(call partition_views,lef),south)
+
+# The bad floorplan must fail: this target exits non-zero when the check works.
+check-floorplan-bad: top-views
+	mkdir -p build/aim_slice/bad
+	CASE_LEFS="$(check_lefs) $(call partition_views,lef)" CASE_DEF=build/aim_slice/bad/bad.def \
+	  openroad -no_splash -exit tests/cases/floorplan_bad/make_bad.tcl > build/aim_slice/bad/make_bad.log
+	$(call check_level,aim_slice,build/aim_slice/bad/bad.def,$(call partition_views,lef),south)
