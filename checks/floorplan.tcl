@@ -370,21 +370,29 @@ if { $level != "aim_slice" } {
 
 # TOP LEVEL
 # Die outline: an L whose notch corner is the one vertex off the bounding box
+set file [open $::env(CHECK_DEF)]
+set text [read $file]
+close $file
+if { ![regexp {DIEAREA\s+([^;]*);} $text -> outline] } {
+  fault "$::env(CHECK_DEF) has no DIEAREA"
+  finish
+}
+set points {}
+foreach {x y} [regexp -all -inline {[-\d.]+} $outline] {
+  lappend points [list [um $x] [um $y]]
+}
 set die [$block getDieArea]
 set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
 lassign $die_box die_x0 die_y0 die_x1 die_y1
-set points [[$block getDieAreaPolygon] getPoints]
 set notch {}
 foreach point $points {
   lassign $point x y
-  set x [um $x]
-  set y [um $y]
   if { $x != $die_x0 && $x != $die_x1 && $y != $die_y0 && $y != $die_y1 } {
     set notch [list $x $y]
   }
 }
-if { [llength $points] != 6 || $notch == {} } {
-  fault "the die is not an L: $points"
+if { [llength $points] != 6 || [llength $notch] != 2 } {
+  fault "the die is not an L: $outline"
   finish
 }
 lassign $notch notch_x notch_y
@@ -409,6 +417,10 @@ foreach inst [$block getInsts] {
   }
   if { [overlaps [inst_box $inst] $notch_box] } {
     fault "[$inst getName] reaches into the notch"
+  }
+  lassign [inst_box $inst] x0 y0 x1 y1
+  if { $x0 < $die_x0 || $y0 < $die_y0 || $x1 > $die_x1 || $y1 > $die_y1 } {
+    fault "[$inst getName] reaches outside the die"
   }
 }
 foreach name {u_tile0 u_tile1 u_tile2 u_tile3 u_compactor} {

@@ -65,16 +65,19 @@ proc place_edge_pins { names edge fixed inside start } {
 
 # DIE OUTLINE
 # The notch corner is the one vertex of the L that is not on its bounding box.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set die [$block getDieArea]
-set die_width [expr { [$die xMax] / double($dbu) }]
-set die_height [expr { [$die yMax] / double($dbu) }]
+set outline $::env(DIE_AREA)
+set xs {}
+set ys {}
+foreach {x y} $outline {
+  lappend xs $x
+  lappend ys $y
+}
+set die_height [tcl::mathfunc::max {*}$ys]
 set notch_corner {}
-foreach point [[$block getDieAreaPolygon] getPoints] {
-  lassign $point x y
-  if { $x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax] } {
-    set notch_corner [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+foreach {x y} $outline {
+  if { $x != [tcl::mathfunc::min {*}$xs] && $x != [tcl::mathfunc::max {*}$xs] &&
+       $y != [tcl::mathfunc::min {*}$ys] && $y != $die_height } {
+    set notch_corner [list $x $y]
   }
 }
 if { $notch_corner == {} } {
