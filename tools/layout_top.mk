@@ -51,7 +51,7 @@ endef
 
 .PHONY: top-views $(addprefix floorplan-,$(TOP_LAYOUTS)) $(addprefix place-,$(TOP_LAYOUTS)) \
         $(addprefix picture-,$(TOP_LAYOUTS)) trial-route-aim_slice_b \
-        check-floorplan check-floorplan-bad
+        check-floorplan check-floorplan-bad check-floorplan-missing
 
 # PRELIMINARY PARTITION VIEWS
 $(TOP_STUB)/probe_tile.lef $(TOP_STUB)/compactor.lef &: flow/aim_slice/partition_stub.py \
@@ -98,9 +98,13 @@ check-floorplan:
 	$(call check_level,compactor,build/compactor/placed.def,,)
 	$(call check_level,aim_slice,build/aim_slice/placed.def,$(call partition_views,lef),south)
 
-# The bad floorplan must fail: this target exits non-zero when the check works.
+# Both must fail: these targets exit non-zero when the check works. The
+# first gives a floorplan with a fault of each kind, the second a DEF that
+# does not exist.
 check-floorplan-bad: top-views
 	mkdir -p build/aim_slice/bad
-	CASE_LEFS="$(check_lefs) $(call partition_views,lef)" CASE_DEF=build/aim_slice/bad/bad.def \
-	  openroad -no_splash -exit tests/cases/floorplan_bad/make_bad.tcl > build/aim_slice/bad/make_bad.log
+	CASE_DEF=build/aim_slice/bad/bad.def tclsh tests/cases/floorplan_bad/make_bad.tcl
 	$(call check_level,aim_slice,build/aim_slice/bad/bad.def,$(call partition_views,lef),south)
+
+check-floorplan-missing: top-views
+	$(call check_level,aim_slice,build/aim_slice/bad/missing.def,$(call partition_views,lef),south)
