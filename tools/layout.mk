@@ -1,0 +1,86 @@
+# LAYOUT OF THE PARTITIONS
+# OpenROAD-flow-scripts runs every stage with laypnr in place of openroad.
+# Each level works in build/LEVEL/pnr and leaves for the others:
+#   build/LEVEL/placed.def              placed layout (sign-off --early, picture)
+#   build/LEVEL/placed.png              picture of the placed layout
+#   build/LEVEL/abstract/LEVEL.lef      abstract for the top level
+LAYOUT_LEVELS := probe_tile compactor
+FLOW_HOME     ?= /opt/orfs/flow
+LAYOUT_ROOT   := $(CURDIR)
+LAYOUT_CORES  ?= 3
+
+layout_work    = $(LAYOUT_ROOT)/build/$(1)/pnr
+layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
+layout_logs    = $(call layout_work,$(1))/logs/asap7/$(1)/base
+
+# The flow takes gatesyn's netlist as it stands: 1_2_yosys.v and .sdc are
+# copied in here and named old with -o, so make never runs Yosys. A changed
+# netlist or SDC removes 1_synth.odb, and every stage after it is redone.
+layout_flow = cd $(LAYOUT_ROOT) && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/$(1)/config.mk \
+    WORK_HOME=$(call layout_work,$(1)) \
+    FLOW_HOME=$(FLOW_HOME) \
+    OPENROAD_EXE=/usr/local/bin/laypnr \
+    NUM_CORES=$(LAYOUT_CORES) \
+    LEVEL_NETLIST=$(LAYOUT_ROOT)/$(SYNTH_DIR)/$(1)/synth.v \
+    LEVEL_SDC=$(LAYOUT_ROOT)/constraints/$(1).sdc \
+    DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*' \
+    -o $(call layout_results,$(1))/1_2_yosys.v \
+    -o $(call layout_results,$(1))/1_2_yosys.sdc
+
+define layout_inputs
+	@mkdir -p $(call layout_results,$(1)) $(call layout_logs,$(1))
+	@for pair in "$(SYNTH_DIR)/$(1)/synth.v 1_2_yosys.v" "constraints/$(1).sdc 1_2_yosys.sdc"; do \
+	  set -- $$pair; \
+	  if ! cmp -s $$1 $(call layout_results,$(1))/$$2; then \
+	    cp $$1 $(call layout_results,$(1))/$$2; \
+	    rm -f $(call layout_results,$(1))/1_synth.odb; \
+	  fi; \
+	done
+endef
+
+# Constraints that match nothing are only warnings to the tool, so the logs
+# are searched for them and the target fails.
+define layout_sdc_check
+	@if grep -H -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' \
+	    $(call layout_logs,$(1))/1_*.log; then \
+	  echo "$(1): a constraint matches nothing"; exit 1; \
+	fi
+endef
+
+.PHONY: $(addprefix floorplan-,$(LAYOUT_LEVELS)) $(addprefix place-,$(LAYOUT_LEVELS)) \
+        $(addprefix abstract-,$(LAYOUT_LEVELS)) $(addprefix picture-,$(LAYOUT_LEVELS))
+
+$(addprefix floorplan-,$(LAYOUT_LEVELS)): floorplan-%: $(SYNTH_DIR)/%/synth.v
+	$(call layout_inputs,$*)
+	$(call layout_flow,$*) floorplan
+	$(call layout_sdc_check,$*)
+
+# Through detailed placement. The last stage's hook checks constraints,
+# macros, supplies and legality, and fails the target on any fault.
+$(addprefix place-,$(LAYOUT_LEVELS)): place-%: $(SYNTH_DIR)/%/synth.v
+	$(call layout_inputs,$*)
+	$(call layout_flow,$*) place
+	$(call layout_sdc_check,$*)
+	ODB_FILE=$(call layout_results,$*)/3_place.odb DEF_FILE=$(LAYOUT_ROOT)/build/$*/placed.def \
+	  /usr/local/bin/laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl > $(call layout_logs,$*)/3_write_def.log
+	@grep -h -E '^(worst slack|tns|Design area)|FLW-040' $(call layout_logs,$*)/3_5_place_dp.log
+
+# Picture by OpenROAD itself, which reads the DEF but not laypnr's database
+$(addprefix picture-,$(LAYOUT_LEVELS)): picture-%:
+	cd $(LAYOUT_ROOT)/build/$* && QT_QPA_PLATFORM=offscreen LEVEL=$* \
+	  LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef" \
+	  DEF=placed.def IMAGE=placed_full.png openroad -no_splash -exit $(LAYOUT_ROOT)/flow/common/picture.tcl
+	convert $(LAYOUT_ROOT)/build/$*/placed_full.png -colors 8 $(LAYOUT_ROOT)/build/$*/placed.png
+
+# ABSTRACTS
+# Written from the latest stage that exists, so the top can start from the
+# placed partition and move to the routed one without a change of path.
+$(addprefix abstract-,$(LAYOUT_LEVELS)): abstract-%:
+	@mkdir -p $(LAYOUT_ROOT)/build/$*/abstract
+	source=$$(for stem in 6_final 5_route 4_cts 3_place; do \
+	  [ -f $(call layout_results,$*)/$$stem.odb ] && { echo $$stem; break; }; done); \
+	  [ -n "$$source" ] || { echo "$*: no placed layout"; exit 1; }; \
+	  $(call layout_flow,$*) ABSTRACT_SOURCE=$$source do-generate_abstract
+	cp $(call layout_results,$*)/$*.lef $(LAYOUT_ROOT)/build/$*/abstract/$*.lef
