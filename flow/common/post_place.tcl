@@ -10,6 +10,16 @@ report_design_area
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
   > $::env(REPORTS_DIR)/place_setup_paths.rpt
 
+# The flow times scan_en at the functional period. Sign-off holds it low in
+# function and times shift at 100 MHz, so slack is also reported that way.
+set_case_analysis 0 [get_ports scan_en]
+puts "Function, scan_en low:"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  > $::env(REPORTS_DIR)/place_function_paths.rpt
+unset_case_analysis [get_ports scan_en]
+
 # The buffer tree of scan_en, by the widest fanout of a net in it
 set widest 0
 set nets [list [[$block findBTerm scan_en] getNet]]
