@@ -50,7 +50,8 @@ define layout_sdc_check
 endef
 
 .PHONY: $(addprefix floorplan-,$(LAYOUT_LEVELS)) $(addprefix place-,$(LAYOUT_LEVELS)) \
-        $(addprefix abstract-,$(LAYOUT_LEVELS)) $(addprefix picture-,$(LAYOUT_LEVELS))
+        $(addprefix abstract-,$(LAYOUT_LEVELS)) $(addprefix picture-,$(LAYOUT_LEVELS)) \
+        $(addprefix flow-,$(LAYOUT_LEVELS))
 
 $(addprefix floorplan-,$(LAYOUT_LEVELS)): floorplan-%: $(SYNTH_DIR)/%/synth.v
 	$(call layout_inputs,$*)
@@ -65,7 +66,7 @@ $(addprefix place-,$(LAYOUT_LEVELS)): place-%: $(SYNTH_DIR)/%/synth.v
 	$(call layout_sdc_check,$*)
 	ODB_FILE=$(call layout_results,$*)/3_place.odb DEF_FILE=$(LAYOUT_ROOT)/build/$*/placed.def \
 	  /usr/local/bin/laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl > $(call layout_logs,$*)/3_write_def.log
-	@grep -h -E '^(worst slack|tns|Design area)|FLW-040' $(call layout_logs,$*)/3_5_place_dp.log
+	@grep -h -E '^(worst slack|tns|Design area|Function)|FLW-040' $(call layout_logs,$*)/3_5_place_dp.log
 
 # Picture by OpenROAD itself, which reads the DEF but not laypnr's database
 $(addprefix picture-,$(LAYOUT_LEVELS)): picture-%:
@@ -84,3 +85,9 @@ $(addprefix abstract-,$(LAYOUT_LEVELS)): abstract-%:
 	  [ -n "$$source" ] || { echo "$*: no placed layout"; exit 1; }; \
 	  $(call layout_flow,$*) ABSTRACT_SOURCE=$$source do-generate_abstract
 	cp $(call layout_results,$*)/$*.lef $(LAYOUT_ROOT)/build/$*/abstract/$*.lef
+
+# RESTART FROM A STAGE
+# For example: make flow-probe_tile FLOW_TARGET='do-3_5_place_dp do-3_place'
+$(addprefix flow-,$(LAYOUT_LEVELS)): flow-%:
+	$(call layout_inputs,$*)
+	$(call layout_flow,$*) $(FLOW_TARGET)
