@@ -1,14 +1,14 @@
-# Pin order of a stream: valid, ready and last, then each byte lane's eight
-# data bits followed by its keep bit, lane 0 first
+# Pin order of a stream, the compactor's own: data, keep, last, valid and
+# ready, each bus from bit 0
 proc stream_pins { stream } {
-  set names [list ${stream}_tvalid ${stream}_tready ${stream}_tlast]
-  for { set lane 0 } { $lane < 64 } { incr lane } {
-    for { set bit 0 } { $bit < 8 } { incr bit } {
-      lappend names "${stream}_tdata\[[expr { 8 * $lane + $bit }]\]"
-    }
-    lappend names "${stream}_tkeep\[$lane\]"
+  set names {}
+  for { set bit 0 } { $bit < 512 } { incr bit } {
+    lappend names "${stream}_tdata\[$bit\]"
   }
-  return $names
+  for { set bit 0 } { $bit < 64 } { incr bit } {
+    lappend names "${stream}_tkeep\[$bit\]"
+  }
+  return [concat $names ${stream}_tlast ${stream}_tvalid ${stream}_tready]
 }
 
 proc bus_pins { name width } {
@@ -93,10 +93,11 @@ place_edge_pins $ingest vertical 0 1 [expr { 162.0 - [llength $ingest] * 0.064 /
 
 # RESULTS
 # Stepping A puts them on the south edge, centred on the channel between
-# the compactor and u_tile2 (at x = 234 um). Stepping B puts them on the
-# notch's vertical edge, from 1.5 um above the notch corner upward. The
-# order is the same on both edges.
-set results [concat [stream_pins out_val] [stream_pins out_off]]
+# the compactor and u_tile2 (at x = 234 um), from west to east. Stepping B
+# puts them on the notch's vertical edge, from 1.5 um above the notch corner
+# upward. Both keep the order of the compactor's east edge from south to
+# north, so that no two result wires need to cross.
+set results [concat [stream_pins out_off] [stream_pins out_val]]
 if { $::env(RESULT_EDGE) == "notch" } {
   place_edge_pins $results vertical $notch_x -1 [expr { $notch_y + 1.5 }]
 } else {
