@@ -3,8 +3,8 @@ design = "designs/probe_tile.json"
 
 [files]
 synth = "build/synth/probe_tile/synth.v"
-def = "build/layout/probe_tile/final.def"
-gds = "build/layout/probe_tile/final.gds"
+def = "build/probe_tile/final.def"
+gds = "build/probe_tile/final.gds"
 
 # MEMORIES
 # The kit's own models are missing or have other ports, so the project's stand in.
