@@ -1,0 +1,144 @@
+Blairmore-AIM verification
+==========================
+
+The top-level testbench ``aim_slice_tb`` checks ``aim_slice`` at its ports
+against a reference model written from the interface note and the
+specification. It stands the design once as ``dut``, reaches nothing
+inside it and writes no files, so the same bench runs on the RTL, on
+netlists and from a random start state.
+
+Bench and model
+---------------
+
+The model (``aim_model``) holds the build set as two 256-entry cuckoo
+tables with the exact insertion of the specification's build engine, so it
+predicts ``BUILD_KEYS`` and every failed load. From the loaded set it
+computes each query's result keys and offsets, with repeats dropped within
+a row. A small command model follows the packet stream and gives the
+expected ``STATUS``.
+
+The bench has these parts:
+
+* Two stream sources, one for values and one for offsets. They build
+  packets in every form that the interface note allows for inputs (partial
+  last beat, full last beat, full beat followed by an empty ``tlast`` beat)
+  and fill unused lanes with random data.
+* Two result monitors. Each checks the packet format (full beats, then a
+  last beat of ``n mod W`` lanes, ``tkeep`` a whole-lane prefix), that a
+  stalled beat holds, and the contents against the model, in query order.
+* A register host with the four-phase handshake on ``reg_clk``.
+* Reset checks: no stream transfer and no ``tvalid`` from the 15th cycle
+  of a core reset until 4 cycles after its release, no ``reg_ack`` during
+  either reset, and no acknowledge without a request.
+
+Inputs are driven on the falling edge and outputs sampled a quarter cycle
+before the rising edge, which keeps the bench free of races in zero-delay
+netlists. The core clock period comes from ``+period_ns`` (1.0 ns by
+default) and ``reg_clk`` runs at 5.0 ns with an offset. Every run starts
+with both resets at their minimum length (16 ``core_clk`` and 4
+``reg_clk`` cycles) and takes its random numbers from its own ``+seed``
+(default 1), so a run repeats exactly. A watchdog ends a run after 400,000
+core cycles.
+
+Runs
+----
+
+Runs are selected with ``+test=NAME``. A run ends with ``BENCH PASS`` or
+``BENCH FAIL`` as its last line. ``tests/run_bench.sh`` builds the bench
+with Verilator and runs all twelve, or those named on its command line.
+
+============= =================================================================
+Run           What it checks
+============= =================================================================
+workload      A load of 200 keys, then four queries of 800 rows in stream
+              mode, lists of 1 to ``DISPATCH_DEPTH`` keys (uniform), 60% hits,
+              repeats inside lists, results always ready. Prints FIGURE
+              ``elements_per_cycle`` and fails below 7.92. Checks the
+              counters. Its activity is the one used for power.
+latency       Right after a load, 16 queries of one row with one hitting key
+              and 8 queries of eight such rows, each sent with the slice
+              idle. Prints FIGURE ``latency_cycles`` and fails above 14.
+longlist      A list of 1,000 keys between short lists, paced at one key a
+              cycle, lists of ``DISPATCH_DEPTH`` and one more, a list of all
+              200 keys twice (200 survivors) and one of 600 misses.
+build         Exactly 200 keys (with keys 0 and all ones), 230 keys
+              (``OVERFLOW``, ``LOAD_FAILED``, queries refused), repeated keys
+              (``BUILD_KEYS``), 210 keys of which 150 distinct, all-zero
+              seeds with two keys (works) and three keys (fails), a reload
+              with new seeds and an empty load.
+repeats       Lists built from two set keys that share a seen-set word, the
+              same key at the end of one list and the start of the next in
+              the same pipe, and heavy repeats of a few keys within and
+              across lists.
+empty         8,000 rows alternating 0 and 1 key (fails below 7.92 keys a
+              cycle), mostly empty rows, queries of empty rows only, a query
+              with no rows, and row counts at the offset beat edges.
+backpressure  Both result streams held for 700 cycles while 7,400 rows of
+              empty and all-miss lists (and some hits) are offered, then
+              released with random gaps. Input must stop while results are
+              held, and every result must arrive whole and in order.
+epoch         ``EPOCH_INIT`` 65530 with lists that repeat three keys, so every
+              pipe wraps with repeats in flight. ``WRAPS`` must read 8. Then a
+              load at 65535, where every pipe clears before its first list.
+modes         ``LOAD`` written during a query, seeds written during a query
+              (that query and the next keep their lookups, the next load
+              uses the new seeds), stream mode ended by ``NONE`` during its
+              last packet, ``QUERY`` written while a load runs (refused),
+              a command replacing a pending one and ``NONE`` clearing one.
+review        A ``LOAD`` armed while idle takes the next packet, a query with
+              no rows, queries with no hits, survivors ending on a beat
+              edge, and a failed load followed by a reload.
+registers     Reset values, read and write, ignored low address bits, writes
+              to read-only and unmapped addresses, commands before any load,
+              counters that clear on any write.
+resets        A core reset, a register-port reset and both, each asserted at
+              every core cycle of a register transfer in turn, with an access
+              in the first cycle after they end. A long core reset during an
+              access. Each reset alone in mid-traffic, then traffic again.
+============= =================================================================
+
+Design review findings
+----------------------
+
+============================================= =================================
+Finding                                       Covered by
+============================================= =================================
+1. The dealer's free-count loop eats the      workload (FIGURE
+queue                                         ``elements_per_cycle``)
+2. Empty lists take pipe and packer slots     empty
+3. Rows in flight had no bound                backpressure, epoch
+4. The latency figure cannot hold for every   latency
+element
+5. Clearing the seen-sets after a load        latency (first query right after
+delayed the first query                       a load)
+6. A register switched the load phase with    modes, review
+no point in the stream
+7. The epoch-wrap clear collided with writes  epoch
+still in the pipe
+8. Stepping B's result paths had no room      Not a bench matter: the trial
+                                              global route and the compactor's
+                                              port budgets
+============================================= =================================
+
+The specification asks the testbench to compare the dealer's occupancy copy
+with each queue. The bench reaches nothing inside the design, so that
+comparison must be an assertion in the RTL. The bench sees its effect only
+as throughput and as lost or repeated keys.
+
+Figures
+-------
+
+``elements_per_cycle`` is measured in the workload run over the accepted
+value beats of its four queries. The first and last tenth of the beats are
+left out, and the figure is the keys in the remaining beats divided by the
+cycles between the first and the last of them.
+
+``latency_cycles`` is defined from the acceptance of the value beat to the
+survivor's cycle in the compactor's combining register, which the ports do
+not show. We measure it at the ports as the edge at which the result beat
+carrying the key is first seen valid, less the edge at which the value beat
+was accepted, less ``PACK_LATENCY``, the packer's own cycles from the
+combining register to ``out_val`` when idle. Both edges are those at which
+the handshake is sampled, so the figure counts cycles the same way as the
+specification's pipeline table (cycle 1 holds the port register). The run
+prints the largest value over its queries.
