@@ -158,7 +158,7 @@ module aim_build_engine
         end
       end
       STATE_PICK: begin
-        if (pending == '0) begin
+        if (pending == '0 || fail) begin
           state_next = STATE_IDLE;
         end else begin
           state_next = STATE_HASH;
@@ -191,6 +191,8 @@ module aim_build_engine
       state <= state_next;
       if (beat_taken) begin
         pending <= beat_valid;
+      end else if (state == STATE_PICK && fail) begin
+        pending <= '0;
       end else if (state == STATE_PICK) begin
         pending[pick_lane] <= 1'b0;
       end
@@ -276,11 +278,8 @@ module aim_build_engine
   end
 
   // STATUS
-  // A key counts once it is known to be new. A failed insertion loses a
-  // key already counted, and the load has failed then anyway.
-  logic               new_key;
-
-  assign new_key = (state == STATE_DECIDE) && probe_both && !duplicate;
+  // A key counts when its insertion ends in a free slot. After a failure the
+  // rest of the load is dropped, because the set is no longer usable.
   assign busy = (state != STATE_IDLE);
 
   always_ff @(posedge clk) begin
@@ -291,7 +290,7 @@ module aim_build_engine
       if (give_up) begin
         fail <= 1'b1;
       end
-      if (new_key) begin
+      if (|place) begin
         key_count <= key_count + 1'b1;
       end
     end

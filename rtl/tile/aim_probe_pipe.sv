@@ -208,7 +208,7 @@ module aim_probe_pipe
   end
 
   // STAGE 9: KEY COMPARE
-  // A key is held in one slot at most, so T0 wins only in form.
+  // A key is held in one slot at most, so the order of the two tests does not matter.
   logic [1:0]        table_match;
   logic              hit;
   logic [SLOT_W-1:0] hit_slot;

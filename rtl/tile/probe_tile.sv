@@ -41,6 +41,8 @@ module probe_tile
   logic [KEY_W-1:0]                cfg_seed1_q;
   logic [EPOCH_W-1:0]              cfg_epoch_init_q;
 
+  // The reset takes one register stage like every other input, which the
+  // minimum reset length allows for.
   always_ff @(posedge core_clk) begin
     reset_n <= core_rst_n;
   end

@@ -1,2 +1,0 @@
-source $::env(LAYOUT_COMMON)/scan.tcl
-scan_swap_flops
