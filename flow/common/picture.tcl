@@ -3,7 +3,7 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# Outlines of cells and macros only, about 500 pixels wide. Smaller, the
+# Outlines of cells and macros only, at 0.2 um a pixel. Coarser, the
 # standard cells are no longer drawn.
 set options {}
 foreach {control visible} {
@@ -14,4 +14,4 @@ foreach {control visible} {
 } {
   lappend options -display_option [list $control $visible]
 }
-save_image -width 500 {*}$options $::env(IMAGE)
+save_image -resolution 0.2 {*}$options $::env(IMAGE)

@@ -1,0 +1,46 @@
+export DESIGN_NAME     = compactor
+export DESIGN_NICKNAME = compactor
+export PLATFORM        = asap7
+
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export LAYOUT_COMMON := $(abspath $(LEVEL_DIR)/../common)
+
+# INPUTS
+# The netlist and constraints are handed in by the make include.
+export SYNTH_NETLIST_FILES = $(LEVEL_NETLIST)
+export SDC_FILE            = $(LEVEL_SDC)
+
+# LIBRARIES
+export CORNER       = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# FLOORPLAN
+# Sized for 46% from the first synthesis (see the floorplan note). The core
+# keeps four rows (1.08 um) off every edge, clear of the pins.
+export DIE_AREA  = 0 0 258 180
+export CORE_AREA = 1.08 1.08 256.92 178.92
+export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(LAYOUT_COMMON)/partition_pdn.tcl
+
+# PINS
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M3
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_COMMON)/post_place.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,2 @@
+source $::env(LAYOUT_COMMON)/scan.tcl
+scan_swap_flops

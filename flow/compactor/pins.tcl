@@ -1,0 +1,37 @@
+source $::env(LAYOUT_COMMON)/pin_groups.tcl
+
+# NORTH EDGE
+# Pipes 0 to 3 arrive from the tiles above, each under its tile's own
+# survivor pins. Row order and credits face the dealer at the west end.
+pin_group top 5 12 [concat {surv_valid[0] surv_hit[0] surv_last[0]} [bits surv_key 0 63]]
+pin_group top 97 104 [concat {surv_valid[1] surv_hit[1] surv_last[1]} [bits surv_key 64 127]]
+pin_group top 126 133 [concat {surv_valid[2] surv_hit[2] surv_last[2]} [bits surv_key 128 191]]
+pin_group top 218 225 [concat {surv_valid[3] surv_hit[3] surv_last[3]} [bits surv_key 192 255]]
+pin_group top 14 26 [concat [ports order_*] [ports credit_*]]
+pin_group top 29 31 [concat {core_rst_n scan_en} [ports stat_*]]
+
+# The clock enters at the notch corner, north-east of the compactor.
+pin_group top 254 255 {core_clk}
+
+# SCAN
+# Chain k runs through the k-th quarter from the west.
+pin_group top 32 33 {scan_in[0] scan_out[0]}
+pin_group top 95 96 {scan_in[1] scan_out[1]}
+pin_group top 161 162 {scan_in[2] scan_out[2]}
+pin_group top 227 228 {scan_in[3] scan_out[3]}
+
+# EAST EDGE
+# Pipes 4 to 7 come up from the lower tiles on the east. The results take
+# the rest of the edge up to its top, where the notch's vertical edge lies
+# 8 um away.
+set survivors {}
+for {set pipe 4} {$pipe < 8} {incr pipe} {
+  lappend survivors "surv_valid\[$pipe\]" "surv_hit\[$pipe\]" "surv_last\[$pipe\]"
+  lappend survivors {*}[bits surv_key [expr {64 * $pipe}] [expr {64 * $pipe + 63}]]
+}
+pin_group right 1 28 $survivors
+
+foreach {stream from to} {off 30 102 val 104 178} {
+  pin_group right $from $to [concat [ports out_${stream}_tdata*] [ports out_${stream}_tkeep*] \
+    "out_${stream}_tlast" "out_${stream}_tvalid" "out_${stream}_tready"]
+}
