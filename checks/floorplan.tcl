@@ -401,6 +401,21 @@ puts [format "die %.1f x %.1f um, notch corner at %.1f %.1f (%.0f%% of the box)"
   $die_x1 $die_y1 $notch_x $notch_y \
   [expr { 100.0 * ($die_x1 - $notch_x) * ($die_y1 - $notch_y) / ($die_x1 * $die_y1) }]]
 
+# Routing keep-out over the notch on every layer up to the top's limit
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [um [$box xMin]] <= $notch_x && [um [$box yMin]] <= $notch_y &&
+       [um [$box xMax]] >= $die_x1 && [um [$box yMax]] >= $die_y1 } {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+foreach layer [lrange $layer_order 0 [layer_rank $limit]] {
+  if { $layer ni $blocked } {
+    fault "the notch is open to routing on $layer"
+  }
+}
+
 # Partitions and their orientation
 set partitions {}
 foreach inst [$block getInsts] {

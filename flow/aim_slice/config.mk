@@ -26,7 +26,7 @@ export DIE_AREA  = 0 0 476 0 476 133 240 133 240 295 0 295
 export CORE_AREA = 1.08 1.08 474.92 1.08 474.92 131.92 238.92 131.92 238.92 293.92 1.08 293.92
 export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
 export RESULT_EDGE        ?= south
-export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
 export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
@@ -38,6 +38,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export PLACE_DENSITY = 0.60
 export GLOBAL_PLACEMENT_ARGS = -timing_driven
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_place.tcl
 
 # ROUTING
 # The top crosses partitions on M6 and M7 only. Their abstracts block M1 to M5.

@@ -112,6 +112,7 @@ set north [concat {reg_clk reg_rst_n reg_req reg_write} [bus_pins reg_addr 8] \
 place_edge_pins $north horizontal $die_height -1 2.0
 
 # CORE CLOCK
-# On the notch's lower edge, 1.5 um from its corner, so that the insertion
-# delay to the five partitions is about equal
-place_edge_pin core_clk M7 horizontal $notch_y -1 [expr { $notch_x + 1.5 }]
+# On the notch's lower edge near its corner, so that the insertion delay to
+# the five partitions is about equal. The pin stands 4 um from the corner,
+# between two pairs of M7 straps, which would otherwise shut it in.
+place_edge_pin core_clk M7 horizontal $notch_y -1 [expr { $notch_x + 4.0 }]

@@ -1,0 +1,33 @@
+# NOTCH KEEP-OUT
+# The global router works on the die's bounding box and would route through
+# the notch, so every routing layer is blocked there.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+set xs {}
+set ys {}
+foreach {x y} $::env(DIE_AREA) {
+  lappend xs [expr { round($x * $dbu) }]
+  lappend ys [expr { round($y * $dbu) }]
+}
+set die_x1 [tcl::mathfunc::max {*}$xs]
+set die_y1 [tcl::mathfunc::max {*}$ys]
+foreach {x y} $::env(DIE_AREA) {
+  set x [expr { round($x * $dbu) }]
+  set y [expr { round($y * $dbu) }]
+  if { $x != [tcl::mathfunc::min {*}$xs] && $x != $die_x1 &&
+       $y != [tcl::mathfunc::min {*}$ys] && $y != $die_y1 } {
+    foreach layer [$tech getLayers] {
+      if { [$layer getType] == "ROUTING" } {
+        odb::dbObstruction_create $block $layer $x $y $die_x1 $die_y1
+      }
+    }
+    odb::dbBlockage_create $block $x $y $die_x1 $die_y1
+    utl::info FLW 121 [format "Notch from %.2f %.2f um blocked on every layer." \
+      [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  }
+}
+
+# SCAN FLOPS
+source $::env(LAYOUT_COMMON)/scan.tcl
+scan_swap_flops
