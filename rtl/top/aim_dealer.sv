@@ -1,0 +1,606 @@
+// Dealer that deals every list of a query to one of the eight pipes.
+module aim_dealer
+  import aim_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         rst_n,
+
+  // QUERY STREAMS FROM THE PORT REGISTERS
+  input  logic [511:0] val_data,
+  input  logic [7:0]   val_lanes,
+  input  logic         val_last,
+  input  logic         val_valid,
+  output logic         val_ready,
+  input  logic [511:0] off_data,
+  input  logic [15:0]  off_lanes,
+  input  logic         off_last,
+  input  logic         off_valid,
+  output logic         off_ready,
+
+  // QUERY CONTROL
+  input  logic         query_go,
+  output logic         query_taken,
+  output logic         idle,
+  input  logic         epoch_load,
+  input  logic [15:0]  epoch_init,
+
+  // DEALT LANES
+  output logic [511:0] deal_key,
+  output logic [63:0]  deal_valid,
+  output logic [7:0]   deal_first,
+  output logic [7:0]   deal_last,
+  output logic [7:0]   deal_clear,
+
+  // ORDER SLOTS
+  output logic [4:0]   order_count,
+  output logic [79:0]  order_slot,
+
+  // CREDITS FROM THE COMPACTOR
+  input  logic [31:0]  credit_stage,
+  input  logic [4:0]   credit_row,
+  input  logic [15:0]  credit_rowend,
+
+  // COUNTER EVENTS
+  output logic [4:0]   rows_accepted,
+  output logic [3:0]   elements_accepted,
+  output logic [3:0]   wraps_started
+);
+
+  localparam int COPY_W  = OCC_W + 1;
+  localparam int LOAD_W  = 6;
+  localparam int STAGE_W = $clog2(STAGE_CREDITS + 1);
+  localparam int ROW_W   = $clog2(ROW_CREDITS + 1);
+  localparam int ROWEND_W = $clog2(ROWEND_DEPTH + 1);
+  localparam int HOLD_W  = $clog2(WRAP_HOLD + 1);
+
+  // CREDIT INPUT REGISTERS
+  logic [31:0] credit_stage_q;
+  logic [4:0]  credit_row_q;
+  logic [15:0] credit_rowend_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      credit_stage_q <= '0;
+      credit_row_q <= '0;
+      credit_rowend_q <= '0;
+    end else begin
+      credit_stage_q <= credit_stage;
+      credit_row_q <= credit_row;
+      credit_rowend_q <= credit_rowend;
+    end
+  end
+
+  // LIST BOUNDARIES
+  logic                      advance;
+  logic                      seg_valid;
+  logic [LANES-1:0]          seg_lane;
+  logic [LANES-1:0]          seg_first;
+  logic [LANES-1:0]          seg_last;
+  logic [LANES-1:0]          seg_cont;
+  logic [3*LANES-1:0]        seg_rank;
+  logic [3:0]                seg_lists;
+  logic [4*LANES-1:0]        seg_length;
+  logic [3:0]                seg_cont_count;
+  logic [4:0]                seg_slots;
+  logic [2*OFFSET_LANES-1:0] seg_kind;
+  logic [OFFSET_LANES-1:0]   seg_slot_cont;
+  logic [3*OFFSET_LANES-1:0] seg_slot_rank;
+  logic                      seg_end;
+  logic                      rows_busy;
+
+  aim_dealer_rows u_rows (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .val_lanes      (val_lanes),
+    .val_last       (val_last),
+    .val_valid      (val_valid),
+    .val_ready      (val_ready),
+    .off_data       (off_data),
+    .off_lanes      (off_lanes),
+    .off_last       (off_last),
+    .off_valid      (off_valid),
+    .off_ready      (off_ready),
+    .query_go       (query_go),
+    .query_taken    (query_taken),
+    .busy           (rows_busy),
+    .advance        (advance),
+    .seg_valid      (seg_valid),
+    .seg_lane       (seg_lane),
+    .seg_first      (seg_first),
+    .seg_last       (seg_last),
+    .seg_cont       (seg_cont),
+    .seg_rank       (seg_rank),
+    .seg_lists      (seg_lists),
+    .seg_length     (seg_length),
+    .seg_cont_count (seg_cont_count),
+    .seg_slots      (seg_slots),
+    .seg_kind       (seg_kind),
+    .seg_slot_cont  (seg_slot_cont),
+    .seg_slot_rank  (seg_slot_rank),
+    .seg_end        (seg_end)
+  );
+
+  // WINDOW REGISTERS
+  // The new segment takes its pipes in the first cycle it is here and may be
+  // dealt in that cycle. The held segment keeps lanes that could not go yet.
+  logic                      new_valid;
+  logic                      new_assigned;
+  logic [LANES-1:0]          new_lane;
+  logic [KEY_W-1:0]          new_key [LANES];
+  logic [LANES-1:0]          new_first;
+  logic [LANES-1:0]          new_last;
+  logic [LANES-1:0]          new_cont;
+  logic [2:0]                new_rank [LANES];
+  logic [2:0]                new_pipe [LANES];
+  logic [3:0]                new_lists;
+  logic [3:0]                new_length [LANES];
+  logic [3:0]                new_cont_count;
+  logic [4:0]                new_slots;
+  logic [2*OFFSET_LANES-1:0] new_kind;
+  logic [OFFSET_LANES-1:0]   new_slot_cont;
+  logic [2:0]                new_slot_rank [OFFSET_LANES];
+  logic                      new_end;
+
+  logic [LANES-1:0]          held_lane;
+  logic [KEY_W-1:0]          held_key [LANES];
+  logic [LANES-1:0]          held_first;
+  logic [LANES-1:0]          held_last;
+  logic [2:0]                held_pipe [LANES];
+
+  // PIPE STATE
+  logic [COPY_W-1:0]   previous_copy [PIPES];   // queue copy of the last cycle
+  logic [LOAD_W-1:0]   load [PIPES];            // queue copy plus lanes in the window
+  logic [STAGE_W-1:0]  stage_credit [PIPES];
+  logic [ROWEND_W-1:0] rowend_credit [PIPES];
+  logic [EPOCH_W-1:0]  epoch [PIPES];
+  logic [HOLD_W-1:0]   hold [PIPES];
+  logic [ROW_W-1:0]    row_credit;
+  logic [2:0]          open_pipe;               // pipe of the list left open by the last segment
+
+  // QUEUE COPIES
+  // The lanes of the last cycle are still on deal_valid, so the exact copy
+  // of this cycle is the copy of the last one plus those lanes, less its issue.
+  logic [3:0]          sent_last [PIPES];
+  logic [COPY_W-1:0]   copy [PIPES];
+  logic [PIPES-1:0]    issue;
+  logic [STAGE_W-1:0]  stage_free [PIPES];
+  logic [LANES-1:0]    fit [PIPES];             // bit i: the pipe can take i + 1 lanes
+
+  always_comb begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      logic [COPY_W-1:0] room;
+      sent_last[pipe] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        sent_last[pipe] = sent_last[pipe] + 4'(deal_valid[LANES*pipe + lane]);
+      end
+      copy[pipe] = previous_copy[pipe] + COPY_W'(sent_last[pipe]) - COPY_W'(previous_copy[pipe] != '0);
+      issue[pipe] = (copy[pipe] != '0);
+      room = COPY_W'(DISPATCH_DEPTH) - copy[pipe] + COPY_W'(issue[pipe]);
+      stage_free[pipe] = stage_credit[pipe] - STAGE_W'(sent_last[pipe]);
+      for (int count = 0; count < LANES; count++) begin
+        fit[pipe][count] = (COPY_W'(count) < room) && (STAGE_W'(count) < stage_free[pipe]);
+      end
+    end
+  end
+
+  // PIPE RANKING
+  logic [PIPES-1:0]    eligible;
+  logic [6*PIPES-1:0]  rank_load;
+  logic [3*PIPES-1:0]  rank_flat;
+  logic [2:0]          rank [PIPES];
+  logic [3:0]          eligible_count;
+  logic                new_has_cont;
+
+  assign new_has_cont = |(new_lane & new_cont);
+
+  always_comb begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      eligible[pipe] = (rowend_credit[pipe] != '0) && (hold[pipe] == '0) && (epoch[pipe] != '1)
+                       && !(new_has_cont && open_pipe == 3'(pipe));
+      rank_load[6*pipe +: 6] = 6'(load[pipe]);
+      rank[pipe] = rank_flat[3*pipe +: 3];
+    end
+  end
+
+  aim_dealer_rank u_rank (
+    .load           (rank_load),
+    .eligible       (eligible),
+    .rank           (rank_flat),
+    .eligible_count (eligible_count)
+  );
+
+  // ASSIGNMENT
+  logic             assign_now;
+  logic             new_active;
+  logic [PIPES-1:0] lane_pipe_hot [LANES];
+  logic [2:0]       lane_pipe [LANES];
+  logic [PIPES-1:0] list_pipe;
+
+  assign assign_now = new_valid && !new_assigned && (eligible_count >= new_lists)
+                      && (32'(row_credit) >= 32'(new_slots));
+  assign new_active = new_valid && (new_assigned || assign_now);
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_pipe[lane] = '0;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (new_assigned) begin
+          lane_pipe_hot[lane][pipe] = (new_pipe[lane] == 3'(pipe));
+        end else if (new_cont[lane]) begin
+          lane_pipe_hot[lane][pipe] = (open_pipe == 3'(pipe));
+        end else begin
+          lane_pipe_hot[lane][pipe] = (rank[pipe] == new_rank[lane]);
+        end
+        if (lane_pipe_hot[lane][pipe]) begin
+          lane_pipe[lane] = lane_pipe[lane] | 3'(pipe);
+        end
+      end
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      list_pipe[pipe] = assign_now && eligible[pipe] && (4'(rank[pipe]) < new_lists);
+    end
+  end
+
+  // HELD LANES
+  // A held pipe whose lanes all fit goes first. One that cannot finish
+  // yields the bus lanes that the new segment holds, to avoid stepping the
+  // new segment down one lane a cycle behind it.
+  logic [PIPES-1:0] held_pipe_hot [LANES];
+  logic [3:0]       waiting [PIPES];
+  logic [PIPES-1:0] held_has;
+  logic [PIPES-1:0] finishing;
+  logic [LANES-1:0] held_finish;
+  logic [LANES-1:0] held_trickle;
+  logic [LANES-1:0] held_go;
+  logic [LANES-1:0] new_here;
+
+  assign new_here = new_valid ? new_lane : '0;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        held_pipe_hot[lane][pipe] = held_lane[lane] && (held_pipe[lane] == 3'(pipe));
+      end
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      waiting[pipe] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        waiting[pipe] = waiting[pipe] + 4'(held_pipe_hot[lane][pipe]);
+      end
+      held_has[pipe] = (waiting[pipe] != '0);
+      finishing[pipe] = !held_has[pipe] || fit[pipe][3'(waiting[pipe] - 4'd1)];
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [3:0] index;
+      logic       clear;
+      index = '0;
+      clear = !new_here[lane];
+      for (int earlier = 0; earlier < lane; earlier++) begin
+        if (held_lane[earlier] && held_pipe[earlier] == held_pipe[lane]) begin
+          index = index + 4'd1;
+          clear = clear && !new_here[earlier];
+        end
+      end
+      held_finish[lane] = held_lane[lane] && finishing[held_pipe[lane]];
+      held_trickle[lane] = held_lane[lane] && !finishing[held_pipe[lane]] && clear
+                        && fit[held_pipe[lane]][index[2:0]];
+    end
+    held_go = held_finish | held_trickle;
+  end
+
+  // NEW LANES
+  // A lane of the new segment goes on its own bus lane when that lane is
+  // free, its pipe has no held lanes, and every lane earlier it in its list goes.
+  logic [LANES-1:0] new_go;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [3:0] index;
+      logic       blocked;
+      logic       fits;
+      index = '0;
+      blocked = held_finish[lane];
+      for (int earlier = 0; earlier < lane; earlier++) begin
+        if (new_lane[earlier] && (new_cont[earlier] ? new_cont[lane]
+                                                  : (!new_cont[lane] && new_rank[earlier] == new_rank[lane]))) begin
+          index = index + 4'd1;
+          blocked = blocked || held_finish[earlier];
+        end
+      end
+      fits = 1'b0;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        fits = fits || (lane_pipe_hot[lane][pipe] && !held_has[pipe] && fit[pipe][index[2:0]]);
+      end
+      new_go[lane] = new_active && new_lane[lane] && fits && !blocked;
+    end
+  end
+
+  // WINDOW SHIFT
+  // Both segments may share the held register when their lanes and pipes
+  // are apart, so that the next segment can come in.
+  logic [LANES-1:0] held_left;
+  logic [LANES-1:0] new_left;
+  logic [PIPES-1:0] held_left_pipes;
+  logic [PIPES-1:0] new_left_pipes;
+  logic             merge;
+  logic             new_moves;
+
+  always_comb begin
+    held_left = held_lane & ~held_go;
+    new_left = new_lane & ~new_go;
+    held_left_pipes = '0;
+    new_left_pipes = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (held_left[lane]) begin
+        held_left_pipes = held_left_pipes | held_pipe_hot[lane];
+      end
+      if (new_left[lane]) begin
+        new_left_pipes = new_left_pipes | lane_pipe_hot[lane];
+      end
+    end
+    merge = ((held_left & new_left) == '0) && ((held_left_pipes & new_left_pipes) == '0);
+    new_moves = new_active && merge;
+  end
+
+  assign advance = !new_valid || new_moves;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      new_valid <= 1'b0;
+      new_assigned <= 1'b0;
+      new_lane <= '0;
+      held_lane <= '0;
+    end else begin
+      if (new_moves) begin
+        held_lane <= held_left | new_left;
+      end else begin
+        held_lane <= held_left;
+      end
+      if (advance) begin
+        new_valid <= seg_valid;
+        new_assigned <= 1'b0;
+        new_lane <= seg_lane;
+      end else begin
+        new_assigned <= new_active;
+        new_lane <= new_active ? new_left : new_lane;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (new_moves && new_left[lane]) begin
+        held_key[lane] <= new_key[lane];
+        held_first[lane] <= new_first[lane];
+        held_last[lane] <= new_last[lane];
+        held_pipe[lane] <= lane_pipe[lane];
+      end
+    end
+    if (advance && seg_valid) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        new_key[lane] <= val_data[KEY_W*lane +: KEY_W];
+        new_rank[lane] <= seg_rank[3*lane +: 3];
+        new_length[lane] <= seg_length[4*lane +: 4];
+      end
+      for (int slot = 0; slot < OFFSET_LANES; slot++) begin
+        new_slot_rank[slot] <= seg_slot_rank[3*slot +: 3];
+      end
+      new_first <= seg_first;
+      new_last <= seg_last;
+      new_cont <= seg_cont;
+      new_lists <= seg_lists;
+      new_cont_count <= seg_cont_count;
+      new_slots <= seg_slots;
+      new_kind <= seg_kind;
+      new_slot_cont <= seg_slot_cont;
+      new_end <= seg_end;
+    end else if (assign_now) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        new_pipe[lane] <= lane_pipe[lane];
+      end
+    end
+  end
+
+  // DEALT BEAT
+  logic [LANES*PIPES-1:0] deal_valid_next;
+  logic [BEAT_W-1:0]      deal_key_next;
+  logic [LANES-1:0]       deal_first_next;
+  logic [LANES-1:0]       deal_last_next;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        deal_valid_next[LANES*pipe + lane] = (held_go[lane] && held_pipe_hot[lane][pipe])
+                                             || (new_go[lane] && lane_pipe_hot[lane][pipe]);
+      end
+      if (held_go[lane]) begin
+        deal_key_next[KEY_W*lane +: KEY_W] = held_key[lane];
+        deal_first_next[lane] = held_first[lane];
+        deal_last_next[lane] = held_last[lane];
+      end else if (new_go[lane]) begin
+        deal_key_next[KEY_W*lane +: KEY_W] = new_key[lane];
+        deal_first_next[lane] = new_first[lane];
+        deal_last_next[lane] = new_last[lane];
+      end else begin
+        deal_key_next[KEY_W*lane +: KEY_W] = '0;
+        deal_first_next[lane] = 1'b0;
+        deal_last_next[lane] = 1'b0;
+      end
+    end
+  end
+
+  // ORDER SLOTS
+  logic [2:0]  rank_pipe [LANES];
+  logic [79:0] order_slot_next;
+  logic [4:0]  order_rows;
+
+  always_comb begin
+    for (int position = 0; position < LANES; position++) begin
+      rank_pipe[position] = '0;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (rank[pipe] == 3'(position)) begin
+          rank_pipe[position] = rank_pipe[position] | 3'(pipe);
+        end
+      end
+    end
+    for (int slot = 0; slot < OFFSET_LANES; slot++) begin
+      logic [1:0] kind;
+      logic [2:0] pipe;
+      kind = new_kind[2*slot +: 2];
+      if (kind != ORDER_ROW) begin
+        pipe = '0;
+      end else if (new_slot_cont[slot]) begin
+        pipe = open_pipe;
+      end else begin
+        pipe = rank_pipe[new_slot_rank[slot]];
+      end
+      order_slot_next[5*slot +: 5] = {kind, pipe};
+    end
+    order_rows = new_slots - 5'(new_end);
+  end
+
+  // OPEN LIST
+  logic       open_update;
+  logic [2:0] open_next;
+
+  always_comb begin
+    open_update = 1'b0;
+    open_next = open_pipe;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (new_lane[lane] && !new_cont[lane]) begin
+        open_update = 1'b1;
+        open_next = lane_pipe[lane];
+      end
+    end
+  end
+
+  // EPOCH WRAP
+  // A pipe at epoch 65535 takes no new list. Once nothing of it is left in
+  // the window or its queue, it gets its clear pulse and rests WRAP_HOLD cycles.
+  logic [PIPES-1:0] clear_now;
+
+  always_comb begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      clear_now[pipe] = (epoch[pipe] == '1) && (hold[pipe] == '0) && (load[pipe] == '0);
+    end
+  end
+
+  // PIPE BOOKKEEPING
+  logic [3:0] assigned_lanes [PIPES];
+
+  always_comb begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      assigned_lanes[pipe] = '0;
+      if (list_pipe[pipe]) begin
+        assigned_lanes[pipe] = new_length[rank[pipe]];
+      end
+      if (assign_now && new_has_cont && open_pipe == 3'(pipe)) begin
+        assigned_lanes[pipe] = assigned_lanes[pipe] + new_cont_count;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        previous_copy[pipe] <= '0;
+        load[pipe] <= '0;
+        stage_credit[pipe] <= STAGE_W'(STAGE_CREDITS);
+        rowend_credit[pipe] <= ROWEND_W'(ROWEND_DEPTH);
+        epoch[pipe] <= '0;
+        hold[pipe] <= '0;
+      end
+      row_credit <= ROW_W'(ROW_CREDITS);
+      open_pipe <= '0;
+    end else begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        previous_copy[pipe] <= copy[pipe];
+        load[pipe] <= load[pipe] - LOAD_W'(issue[pipe]) + LOAD_W'(assigned_lanes[pipe]);
+        stage_credit[pipe] <= stage_free[pipe] + STAGE_W'(credit_stage_q[4*pipe +: 4]);
+        rowend_credit[pipe] <= rowend_credit[pipe] - ROWEND_W'(list_pipe[pipe])
+                               + ROWEND_W'(credit_rowend_q[2*pipe +: 2]);
+        if (epoch_load) begin
+          epoch[pipe] <= epoch_init;
+        end else if (list_pipe[pipe]) begin
+          epoch[pipe] <= epoch[pipe] + 1'b1;
+        end else if (hold[pipe] == HOLD_W'(1)) begin
+          epoch[pipe] <= '0;
+        end
+        if (clear_now[pipe]) begin
+          hold[pipe] <= HOLD_W'(WRAP_HOLD);
+        end else if (hold[pipe] != '0) begin
+          hold[pipe] <= hold[pipe] - 1'b1;
+        end
+      end
+      row_credit <= row_credit - (assign_now ? ROW_W'(new_slots) : '0) + ROW_W'(credit_row_q);
+      if (assign_now && open_update) begin
+        open_pipe <= open_next;
+      end
+    end
+  end
+
+  // OUTPUT REGISTERS
+  logic [3:0] elements_now;
+  logic [3:0] clears_now;
+
+  always_comb begin
+    elements_now = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      elements_now = elements_now + 4'(val_lanes[lane]);
+    end
+    clears_now = '0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      clears_now = clears_now + 4'(clear_now[pipe]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      deal_valid <= '0;
+      deal_first <= '0;
+      deal_last <= '0;
+      deal_clear <= '0;
+      order_count <= '0;
+      rows_accepted <= '0;
+      elements_accepted <= '0;
+      wraps_started <= '0;
+    end else begin
+      deal_valid <= deal_valid_next;
+      deal_first <= deal_first_next;
+      deal_last <= deal_last_next;
+      deal_clear <= clear_now;
+      order_count <= assign_now ? new_slots : '0;
+      rows_accepted <= assign_now ? order_rows : '0;
+      elements_accepted <= (val_ready && val_valid) ? elements_now : '0;
+      wraps_started <= clears_now;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    deal_key <= deal_key_next;
+    order_slot <= order_slot_next;
+  end
+
+  // IDLE
+  logic pipes_quiet;
+
+  always_comb begin
+    pipes_quiet = 1'b1;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pipes_quiet = pipes_quiet && (load[pipe] == '0) && (hold[pipe] == '0) && (epoch[pipe] != '1)
+                    && (stage_credit[pipe] == STAGE_W'(STAGE_CREDITS)) && (deal_valid[LANES*pipe +: LANES] == '0)
+                    && (rowend_credit[pipe] == ROWEND_W'(ROWEND_DEPTH));
+    end
+  end
+
+  assign idle = pipes_quiet && !rows_busy && !new_valid && (held_lane == '0) && (row_credit == ROW_W'(ROW_CREDITS))
+                && (credit_stage_q == '0) && (credit_row_q == '0) && (credit_rowend_q == '0);
+
+  // ASSERTIONS
+  for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_check
+    a_copy_bound : assert property (@(posedge core_clk) disable iff (!rst_n)
+      copy[pipe] <= COPY_W'(DISPATCH_DEPTH))
+      else $error("queue copy of pipe %0d above the dispatch depth", pipe);
+  end
+
+endmodule
