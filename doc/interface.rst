@@ -151,6 +151,13 @@ keys after the 200th are dropped, the load fails and ``STATUS.OVERFLOW`` is
 set. When the insertion of a key needs more than ``MAX_KICKS`` (32)
 displacements, the load fails. A failed load leaves no usable set.
 
+The hashes are ``aim_pkg::seeded_hash`` of the key under ``SEED0`` (table
+T0) and ``SEED1`` (table T1), and the insertion order is given in the
+specification, so whether a set loads can be predicted exactly. Three
+distinct keys with equal h0 and equal h1 can never all be placed, so a load
+that holds them always fails. About 1% of random sets of 200 keys fail
+too, and a reload with new seeds is the cure.
+
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -50,13 +50,36 @@ package aim_pkg;
   localparam int TOP_CHAINS     = 24;
 
   // SEEDED HASH
-  // Output bit j is the parity of the key under the seed rotated left by 8*j.
-  function automatic logic [7:0] seeded_hash(input logic [63:0] key, input logic [63:0] seed);
-    logic [7:0] result;
-    for (int j = 0; j < 8; j++) begin
-      result[j] = ^(key & ((seed << (8 * j)) | (seed >> ((64 - 8 * j) % 64))));
+  // A keyed mix in two halves, one for each pipeline stage. A parity hash
+  // is linear, and strided key sets then reach only a fraction of the
+  // slots, so each half applies a non-linear chi step.
+  function automatic logic [63:0] rotate_left(input logic [63:0] value, input int amount);
+    return (value << amount) | (value >> (64 - amount));
+  endfunction
+
+  function automatic logic [63:0] chi_step(input logic [63:0] value);
+    return value ^ (~rotate_left(value, 1) & rotate_left(value, 2));
+  endfunction
+
+  function automatic logic [63:0] hash_first_half(input logic [63:0] key, input logic [63:0] seed);
+    logic [63:0] mixed;
+    mixed = chi_step(key ^ seed);
+    return mixed ^ rotate_left(mixed, 29) ^ rotate_left(mixed, 47);
+  endfunction
+
+  function automatic logic [7:0] hash_second_half(input logic [63:0] partial);
+    logic [63:0] mixed;
+    logic [7:0]  result;
+    mixed = chi_step(partial);
+    result = '0;
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      result = result ^ mixed[8 * byte_index +: 8];
     end
     return result;
+  endfunction
+
+  function automatic logic [7:0] seeded_hash(input logic [63:0] key, input logic [63:0] seed);
+    return hash_second_half(hash_first_half(key, seed));
   endfunction
 
 endpackage

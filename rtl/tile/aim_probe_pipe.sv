@@ -39,8 +39,7 @@ module aim_probe_pipe
   output logic [KEY_W-1:0]        surv_key
 );
 
-  localparam int HASH_GROUPS = 4;
-  localparam int PARTIAL_W   = 8 * HASH_GROUPS;
+  localparam int PARTIAL_W   = KEY_W;
 
   // STAGE 5 AND 6: DISPATCH QUEUE
   logic             head_valid;
@@ -68,17 +67,13 @@ module aim_probe_pipe
   logic [PARTIAL_W-1:0] head_partial0;
   logic [PARTIAL_W-1:0] head_partial1;
 
-  aim_hash_partial #(
-    .GROUPS (HASH_GROUPS)
-  ) u_partial0 (
+  aim_hash_partial u_partial0 (
     .key     (head_key),
     .seed    (seed0),
     .partial (head_partial0)
   );
 
-  aim_hash_partial #(
-    .GROUPS (HASH_GROUPS)
-  ) u_partial1 (
+  aim_hash_partial u_partial1 (
     .key     (head_key),
     .seed    (seed1),
     .partial (head_partial1)
@@ -111,12 +106,8 @@ module aim_probe_pipe
   // STAGE 7: HASH SECOND HALF
   logic [1:0][7:0] hash;
 
-  always_comb begin
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      hash[0][bit_index] = ^stage7_partial0[HASH_GROUPS*bit_index +: HASH_GROUPS];
-      hash[1][bit_index] = ^stage7_partial1[HASH_GROUPS*bit_index +: HASH_GROUPS];
-    end
-  end
+  assign hash[0] = hash_second_half(stage7_partial0);
+  assign hash[1] = hash_second_half(stage7_partial1);
 
   // TABLE PORT REGISTERS
   // The build engine has the port only during a load, when the pipe is empty.

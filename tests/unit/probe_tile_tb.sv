@@ -362,6 +362,27 @@ module probe_tile_tb;
   endtask
 
   // KEY CHOICE
+  // Random keys are hashed until three share both h0 and h1, which takes
+  // about 3,000 keys for 65,536 slot pairs.
+  task automatic make_colliding_keys(logic [63:0] seed0, logic [63:0] seed1, output logic [63:0] keys [$]);
+    logic [63:0] seen [logic [15:0]][$];
+    logic [63:0] key;
+    logic [15:0] pair;
+    keys = {};
+    forever begin
+      key = random_key();
+      pair = {seeded_hash(key, seed0), seeded_hash(key, seed1)};
+      if (seen.exists(pair) && key inside {seen[pair]}) begin
+        continue;
+      end
+      seen[pair].push_back(key);
+      if (seen[pair].size() == 3) begin
+        keys = seen[pair];
+        break;
+      end
+    end
+  endtask
+
   function automatic logic [63:0] random_key();
     return {$urandom(), $urandom()};
   endfunction
@@ -716,9 +737,9 @@ module probe_tile_tb;
     // Single-key lists for the empty-queue latency
     run_traffic(600, 5, 1, 70);
 
-    // A load that must fail: both hashes are 0 for every key
-    make_keys(3, 0, keys);
-    load(keys, 64'd0, 64'd0, 16'd0);
+    // A load that must fail: three keys that share both candidate slots
+    make_colliding_keys(SEED0_RESET, SEED1_RESET, keys);
+    load(keys, SEED0_RESET, SEED1_RESET, 16'd0);
     if (!model_fail) begin
       fail_check("zero seeds did not fail in the model");
     end
