@@ -18,11 +18,12 @@ module aim_offset_packer (
   input  logic [7:0]   second_ready,
   output logic [15:0]  consume,
 
-  // row positions, pipe p in bits 12p+11:12p
-  output logic [15:0]  resolve,
+  // placed rows, pipe p in bits 12p+11:12p
+  output logic [15:0]  place,
   output logic [95:0]  first_position,
   output logic [95:0]  second_position,
-  output logic [1:0]   resolve_tag,
+  output logic [1:0]   place_tag,
+  input  logic [7:0]   row_pop,
 
   // query totals
   output logic         total_push,
@@ -44,11 +45,21 @@ module aim_offset_packer (
   localparam int OFFSETS = OFFSET_LANES;
 
   // OUTPUT BUFFER STATE
-  logic          skid_valid;
+  logic          parked;             // a complete beat waits in the accumulator
   logic          advance;
 
-  // The whole offset pipeline holds while the skid register is full.
-  assign advance = ~skid_valid;
+  // The whole offset pipeline holds while a complete beat waits for the
+  // output register.
+  assign advance = ~parked;
+
+  logic stage_clk;
+
+  aim_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
 
   // WINDOW REGISTER
   logic [3:0]       fill;              // first offset lane of the beat not yet written
@@ -78,6 +89,30 @@ module aim_offset_packer (
 
   assign end_allowed = (totals_held < 2'd2);
 
+  // PLACED-ROW RESERVATIONS
+  // Each pipe's placed-row queue holds four rows, so a row is retired only
+  // while its pipe has room for it.
+  logic [2:0] reserved [PIPES];
+  logic [7:0] room_first;
+  logic [7:0] room_second;
+
+  always_comb begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      room_first[pipe] = (reserved[pipe] < 3'd4);
+      room_second[pipe] = (reserved[pipe] < 3'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (!rst_n) begin
+        reserved[pipe] <= 3'd0;
+      end else begin
+        reserved[pipe] <= reserved[pipe] + {1'b0, consume[2*pipe +: 2]} - {2'd0, row_pop[pipe]};
+      end
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < OFFSETS; lane++) begin
       candidate[lane] = window_ready & window_lane_valid[lane] & (4'(lane) >= fill);
@@ -103,9 +138,9 @@ module aim_offset_packer (
     for (int lane = 0; lane < OFFSETS; lane++) begin
       logic row_ready;
       if (second_of_pipe[lane]) begin
-        row_ready = ~third_of_pipe[lane] & second_ready[window_pipe[lane]];
+        row_ready = ~third_of_pipe[lane] & second_ready[window_pipe[lane]] & room_second[window_pipe[lane]];
       end else begin
-        row_ready = first_ready[window_pipe[lane]];
+        row_ready = first_ready[window_pipe[lane]] & room_first[window_pipe[lane]];
       end
       slot_ok[lane] = is_empty[lane] | (is_end[lane] & end_allowed) | (is_row[lane] & row_ready);
     end
@@ -138,7 +173,11 @@ module aim_offset_packer (
     end
   end
 
-  assign write_lane = go & (is_row | is_empty);
+  // The first batch of a query also writes its leading offset 0 in lane 0,
+  // where the lane sum is 0 and the running total has been cleared.
+  logic query_start;
+
+  assign write_lane = (go & (is_row | is_empty)) | {15'd0, query_start & (|go)};
   assign query_done = |(go & is_end);
   assign beat_done = go[OFFSETS-1] & ~is_end[OFFSETS-1];
 
@@ -183,6 +222,7 @@ module aim_offset_packer (
       fill <= 4'd1;
       base <= 8'hFF;
       query_tag <= 2'd0;
+      query_start <= 1'b1;
       totals_held <= 2'd0;
       retired <= 5'd0;
     end else begin
@@ -190,6 +230,11 @@ module aim_offset_packer (
       window_ready <= ~query_done;
       retired <= go_count;
       totals_held <= totals_held + {1'b0, query_done} - {1'b0, total_pop};
+      if (query_done) begin
+        query_start <= 1'b1;
+      end else if (|go) begin
+        query_start <= 1'b0;
+      end
       if (query_done) begin
         fill <= 4'd1;
         base <= base + {4'd0, end_lane};
@@ -223,19 +268,17 @@ module aim_offset_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      sum_write <= write_lane;
-      sum_row <= go & is_row;
-      sum_second <= second_of_pipe;
-      sum_beat_done <= beat_done;
-      sum_query_done <= query_done;
-      sum_end_lane <= end_lane;
-      sum_tag <= query_tag;
-      for (int lane = 0; lane < OFFSETS; lane++) begin
-        sum_pipe[lane] <= window_pipe[lane];
-        sum_count[lane] <= lane_count[lane];
-      end
+  always_ff @(posedge stage_clk) begin
+    sum_write <= write_lane;
+    sum_row <= go & is_row;
+    sum_second <= second_of_pipe;
+    sum_beat_done <= beat_done;
+    sum_query_done <= query_done;
+    sum_end_lane <= end_lane;
+    sum_tag <= query_tag;
+    for (int lane = 0; lane < OFFSETS; lane++) begin
+      sum_pipe[lane] <= window_pipe[lane];
+      sum_count[lane] <= lane_count[lane];
     end
   end
 
@@ -252,59 +295,99 @@ module aim_offset_packer (
     end
   end
 
-  // STAGE 3: OFFSETS AND ROW POSITIONS
+  // STAGE 3: SUMS ACROSS GROUPS
+  logic             group_valid;
+  logic [OFFSETS-1:0] group_write;
+  logic [OFFSETS-1:0] group_row;
+  logic [OFFSETS-1:0] group_second;
+  logic [2:0]       group_pipe [OFFSETS];
+  logic [9:0]       group_inner [OFFSETS];
+  logic             group_beat_done;
+  logic             group_query_done;
+  logic [3:0]       group_end_lane;
+  logic [1:0]       group_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+    end else if (advance) begin
+      group_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    group_write <= sum_write;
+    group_row <= sum_row;
+    group_second <= sum_second;
+    group_beat_done <= sum_beat_done;
+    group_query_done <= sum_query_done;
+    group_end_lane <= sum_end_lane;
+    group_tag <= sum_tag;
+    for (int lane = 0; lane < OFFSETS; lane++) begin
+      group_pipe[lane] <= sum_pipe[lane];
+      group_inner[lane] <= group_prefix[lane];
+    end
+  end
+
+  logic [11:0] lane_sum [OFFSETS];    // survivors of the batch up to and including the lane
+
+  always_comb begin
+    for (int lane = 0; lane < OFFSETS; lane++) begin
+      logic [11:0] sum;
+      sum = {2'd0, group_inner[lane]};
+      for (int group = 0; group < lane / 4; group++) begin
+        sum = sum + {2'd0, group_inner[4*group+3]};
+      end
+      lane_sum[lane] = sum;
+    end
+  end
+
+  // STAGE 4: OFFSETS AND ROW POSITIONS
   logic             place_valid;
   logic [OFFSETS-1:0] place_write;
   logic [OFFSETS-1:0] place_row;
   logic [OFFSETS-1:0] place_second;
   logic [2:0]       place_pipe [OFFSETS];
-  logic [9:0]       place_prefix [OFFSETS];
+  logic [11:0]      place_sum [OFFSETS];
   logic             place_beat_done;
   logic             place_query_done;
   logic [3:0]       place_end_lane;
-  logic [1:0]       place_tag;
+  logic [1:0]       place_batch_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       place_valid <= 1'b0;
     end else if (advance) begin
-      place_valid <= sum_valid;
+      place_valid <= group_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      place_write <= sum_write;
-      place_row <= sum_row;
-      place_second <= sum_second;
-      place_beat_done <= sum_beat_done;
-      place_query_done <= sum_query_done;
-      place_end_lane <= sum_end_lane;
-      place_tag <= sum_tag;
-      for (int lane = 0; lane < OFFSETS; lane++) begin
-        place_pipe[lane] <= sum_pipe[lane];
-        place_prefix[lane] <= group_prefix[lane];
-      end
+  always_ff @(posedge stage_clk) begin
+    place_write <= group_write;
+    place_row <= group_row;
+    place_second <= group_second;
+    place_beat_done <= group_beat_done;
+    place_query_done <= group_query_done;
+    place_end_lane <= group_end_lane;
+    place_batch_tag <= group_tag;
+    for (int lane = 0; lane < OFFSETS; lane++) begin
+      place_pipe[lane] <= group_pipe[lane];
+      place_sum[lane] <= lane_sum[lane];
     end
   end
 
   logic [31:0] running_total;         // survivors of the query in retired rows
-  logic [11:0] group_base [OFFSETS / 4];
   logic [31:0] lane_value [OFFSETS];
   logic [11:0] lane_position [OFFSETS];
-  logic        place;
+  logic        placing;
   logic        land;
 
-  assign place = advance & place_valid;
-  assign land = place & (place_beat_done | place_query_done);
+  assign placing = advance & place_valid;
+  assign land = placing & (place_beat_done | place_query_done);
 
   always_comb begin
-    group_base[0] = 12'd0;
-    for (int group = 1; group < OFFSETS / 4; group++) begin
-      group_base[group] = group_base[group-1] + {2'd0, place_prefix[4*group-1]};
-    end
     for (int lane = 0; lane < OFFSETS; lane++) begin
-      lane_value[lane] = running_total + {20'd0, group_base[lane/4] + {2'd0, place_prefix[lane]}};
+      lane_value[lane] = running_total + {20'd0, place_sum[lane]};
     end
     lane_position[0] = running_total[11:0];
     for (int lane = 1; lane < OFFSETS; lane++) begin
@@ -315,20 +398,20 @@ module aim_offset_packer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running_total <= 32'd0;
-    end else if (place && place_query_done) begin
+    end else if (placing && place_query_done) begin
       running_total <= 32'd0;
-    end else if (place) begin
+    end else if (placing) begin
       running_total <= lane_value[OFFSETS-1];
     end
   end
 
   always_comb begin
-    resolve = '0;
+    place = '0;
     first_position = '0;
     second_position = '0;
     for (int lane = 0; lane < OFFSETS; lane++) begin
-      if (place && place_row[lane]) begin
-        resolve[2*place_pipe[lane] +: 2] = resolve[2*place_pipe[lane] +: 2] + 2'd1;
+      if (placing && place_row[lane]) begin
+        place[2*place_pipe[lane] +: 2] = place[2*place_pipe[lane] +: 2] + 2'd1;
         if (place_second[lane]) begin
           second_position[12*place_pipe[lane] +: 12] = lane_position[lane];
         end else begin
@@ -338,13 +421,11 @@ module aim_offset_packer (
     end
   end
 
-  assign resolve_tag = place_tag;
-  assign total_push = place & place_query_done;
+  assign place_tag = place_batch_tag;
+  assign total_push = placing & place_query_done;
   assign total = lane_value[OFFSETS-1];
 
   // BEAT ACCUMULATOR
-  // Lane 0 of a new query holds its leading offset 0, so the accumulator is
-  // cleared when a query ends.
   logic [31:0]      beat_lane [OFFSETS];
   logic [511:0]     beat_merged;
   logic [OFFSETS-1:0] beat_keep;
@@ -354,35 +435,29 @@ module aim_offset_packer (
 
     aim_clock_gate u_gate (
       .clk         (clk),
-      .enable      (~rst_n | (place & (place_write[lane] | place_query_done))),
+      .enable      (placing & place_write[lane]),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
 
     always_ff @(posedge lane_clk) begin
-      if (!rst_n || place_query_done) begin
-        beat_lane[lane] <= 32'd0;
-      end else begin
-        beat_lane[lane] <= lane_value[lane];
-      end
+      beat_lane[lane] <= lane_value[lane];
     end
 
-    assign beat_merged[32*lane +: 32] = place_write[lane] ? lane_value[lane] : beat_lane[lane];
+    assign beat_merged[32*lane +: 32] = (placing & place_write[lane]) ? lane_value[lane] : beat_lane[lane];
     assign beat_keep[lane] = ~place_query_done | (4'(lane) < place_end_lane);
   end
 
-  // OUTPUT AND SKID REGISTERS
-  logic [511:0]     skid_data;
-  logic [OFFSETS-1:0] skid_keep;
-  logic             skid_last;
+  // OUTPUT REGISTER
+  logic [OFFSETS-1:0] parked_keep;
+  logic               parked_last;
   logic [OFFSETS-1:0] out_keep;
-  logic             out_load;
-  logic             skid_load;
-  logic             out_clk;
-  logic             skid_clk;
+  logic               offer;
+  logic               out_load;
+  logic               out_clk;
 
+  assign offer = land | parked;
   assign out_load = ~out_off_tvalid | out_off_tready;
-  assign skid_load = land & out_off_tvalid & ~out_off_tready;
 
   aim_clock_gate u_out_gate (
     .clk         (clk),
@@ -391,19 +466,8 @@ module aim_offset_packer (
     .gated_clk   (out_clk)
   );
 
-  aim_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
   always_ff @(posedge out_clk) begin
-    out_off_tdata <= skid_valid ? skid_data : beat_merged;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= beat_merged;
+    out_off_tdata <= beat_merged;
   end
 
   always_ff @(posedge clk) begin
@@ -411,23 +475,19 @@ module aim_offset_packer (
       out_off_tvalid <= 1'b0;
       out_keep <= '0;
       out_off_tlast <= 1'b0;
-      skid_valid <= 1'b0;
-      skid_keep <= '0;
-      skid_last <= 1'b0;
+      parked <= 1'b0;
+      parked_keep <= '0;
+      parked_last <= 1'b0;
     end else begin
+      parked <= offer & ~out_load;
       if (out_load) begin
-        out_off_tvalid <= skid_valid | land;
-        out_keep <= skid_valid ? skid_keep : beat_keep;
-        out_off_tlast <= skid_valid ? skid_last : place_query_done;
+        out_off_tvalid <= offer;
+        out_keep <= parked ? parked_keep : beat_keep;
+        out_off_tlast <= parked ? parked_last : place_query_done;
       end
-      if (skid_valid) begin
-        skid_valid <= ~out_off_tready;
-      end else begin
-        skid_valid <= skid_load;
-      end
-      if (skid_load) begin
-        skid_keep <= beat_keep;
-        skid_last <= place_query_done;
+      if (land) begin
+        parked_keep <= beat_keep;
+        parked_last <= place_query_done;
       end
     end
   end
@@ -438,8 +498,19 @@ module aim_offset_packer (
 
   // CHECKS
 `ifndef SYNTHESIS
+  // Checks start with the first reset, since the state is unknown before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(land && parked))
+        else $error("offset beat landed over a parked beat");
       assert (!(total_push && total_pop && totals_held == 2'd0))
         else $error("query total taken before it was sent");
     end

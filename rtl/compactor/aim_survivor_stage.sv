@@ -37,18 +37,22 @@ module aim_survivor_stage (
   end
 
   // COMBINING REGISTER
-  logic       arrive;
-  logic [1:0] write_lane;             // lane of the next survivor
-  logic [6:0] comb_word;              // word index held in the combining register
+  // The port only enables a lane, and every count below is updated from the
+  // registered flags, so the input path ends at the clock gates.
+  logic       arrived;                // a survivor entered the combining register
+  logic [1:0] lane_base;              // survivors before the current one, modulo 4
+  logic [1:0] arrival_lane;
+  logic [6:0] comb_word;              // word of the survivors before the current one
 
-  assign arrive = surv_valid & surv_hit & rst_n;
+  assign arrived = valid_q & hit_q;
+  assign arrival_lane = lane_base + {1'b0, arrived};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic lane_clk;
 
     aim_clock_gate u_gate (
       .clk         (clk),
-      .enable      (arrive & (write_lane == lane)),
+      .enable      (surv_valid & surv_hit & (arrival_lane == lane)),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
@@ -60,11 +64,11 @@ module aim_survivor_stage (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_lane <= 2'd0;
+      lane_base <= 2'd0;
       comb_word <= 7'h7F;
-    end else if (arrive) begin
-      write_lane <= write_lane + 2'd1;
-      if (write_lane == 2'd0) begin
+    end else if (arrived) begin
+      lane_base <= lane_base + 2'd1;
+      if (lane_base == 2'd0) begin
         comb_word <= comb_word + 7'd1;
       end
     end
@@ -72,8 +76,9 @@ module aim_survivor_stage (
 
   // HEAD AND OCCUPANCY
   logic [8:0] head;                   // next survivor to take
+  logic [8:0] held;                   // survivors before the current one, not taken
   logic [8:0] count;                  // survivors arrived and not taken
-  logic [2:0] fill;                   // survivors of comb_word in the combining register
+  logic [2:0] fill;                   // survivors of the newest word in the combining register
   logic       write_now;
   logic       head_in_comb;
   logic       lane_zero_hazard;
@@ -81,13 +86,14 @@ module aim_survivor_stage (
   logic       head_in_ram;
   logic       ram_ok;
 
-  assign fill = (write_lane == 2'd0) ? 3'd4 : {1'b0, write_lane};
-  assign write_now = valid_q & hit_q & (write_lane == 2'd0);
+  assign count = held + {8'd0, arrived};
+  assign fill = (arrival_lane == 2'd0) ? 3'd4 : {1'b0, arrival_lane};
+  assign write_now = arrived & (lane_base == 2'd3);
   assign head_in_comb = (count != 9'd0) && (count[8:3] == 6'd0) && (count[2:0] <= fill);
 
   // The next survivor overwrites lane 0 of a full combining register, so a
   // head in that lane is read back from the memory instead.
-  assign lane_zero_hazard = (write_lane == 2'd0) && (count == 9'd4);
+  assign lane_zero_hazard = (arrival_lane == 2'd0) && (count == 9'd4);
   assign comb_ok = head_in_comb & ~lane_zero_hazard;
   assign head_in_ram = (count != 9'd0) & ~comb_ok;
 
@@ -111,18 +117,12 @@ module aim_survivor_stage (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= 9'd0;
-      count <= 9'd0;
+      held <= 9'd0;
+    end else if (take_enable) begin
+      head <= head + {6'd0, take};
+      held <= count - {6'd0, take};
     end else begin
-      if (take_enable) begin
-        head <= head + {6'd0, take};
-      end
-      if (take_enable && arrive) begin
-        count <= count - {6'd0, take} + 9'd1;
-      end else if (take_enable) begin
-        count <= count - {6'd0, take};
-      end else if (arrive) begin
-        count <= count + 9'd1;
-      end
+      held <= count;
     end
   end
 
@@ -181,8 +181,17 @@ module aim_survivor_stage (
 
   // CHECKS
 `ifndef SYNTHESIS
+  // Checks start with the first reset, since the state is unknown before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (count <= 9'd256)
         else $error("staging of a pipe holds more than 256 survivors");
       assert (!take_enable || ({6'd0, take} <= count))

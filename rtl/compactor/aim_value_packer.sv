@@ -67,25 +67,17 @@ module aim_value_packer (
   assign query_total = total_table[total_read];
 
   // OUTPUT BUFFER STATE
-  logic route_emit;                   // the routing in this cycle completes a beat
-  logic skid_valid;
-  logic popped;
-  logic stall;
+  logic       route_emit;             // the routing in this cycle completes a beat
+  logic       parked;                 // a complete beat waits in the accumulator
+  logic       skid_valid;
+  logic       popped;
+  logic       stall;
 
-  // A beat decided now lands in the output buffer in the next cycle, so the
-  // decision waits unless the buffer is sure to have room then. The ready
-  // input only selects the hold of the decision registers.
+  // A complete beat that finds the output and skid registers full stays in
+  // the accumulator, and the decisions wait for it. This keeps the ready
+  // input out of the decision logic.
   assign popped = out_val_tvalid & out_val_tready;
-
-  always_comb begin
-    if (skid_valid) begin
-      stall = ~(popped & ~route_emit);
-    end else if (out_val_tvalid) begin
-      stall = route_emit & ~popped;
-    end else begin
-      stall = 1'b0;
-    end
-  end
+  assign stall = parked | (route_emit & skid_valid);
 
   // BEAT STATE
   logic [31:0] beat_base;             // query position of lane 0
@@ -213,11 +205,16 @@ module aim_value_packer (
 
   always_ff @(posedge clk) begin
     route_source <= from_comb;
-    route_last <= last_here;
-    route_keep <= needed;
-    route_keys <= last_here ? {1'b0, query_total[2:0]} : 4'd8;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       route_rotate[pipe] <= rotate[pipe];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      route_last <= last_here;
+      route_keep <= needed;
+      route_keys <= last_here ? {1'b0, query_total[2:0]} : 4'd8;
     end
   end
 
@@ -274,13 +271,19 @@ module aim_value_packer (
   logic [3:0]   skid_keys;
   logic [7:0]   out_keep;
   logic [3:0]   out_keys;
+  logic         offer;
+  logic         room;
+  logic         land;
   logic         out_load;
   logic         skid_load;
   logic         out_clk;
   logic         skid_clk;
 
+  assign offer = route_emit | parked;
+  assign room = ~skid_valid | out_val_tready;
+  assign land = offer & room;
   assign out_load = ~out_val_tvalid | out_val_tready;
-  assign skid_load = route_emit & out_val_tvalid & ~out_val_tready;
+  assign skid_load = land & (skid_valid | (out_val_tvalid & ~out_val_tready));
 
   aim_clock_gate u_out_gate (
     .clk         (clk),
@@ -314,16 +317,18 @@ module aim_value_packer (
       skid_keep <= 8'd0;
       skid_keys <= 4'd0;
       skid_last <= 1'b0;
+      parked <= 1'b0;
       stat_survivors <= 4'd0;
     end else begin
+      parked <= offer & ~room;
       if (out_load) begin
-        out_val_tvalid <= skid_valid | route_emit;
+        out_val_tvalid <= skid_valid | land;
         out_keep <= skid_valid ? skid_keep : route_keep;
         out_keys <= skid_valid ? skid_keys : route_keys;
         out_val_tlast <= skid_valid ? skid_last : route_last;
       end
       if (skid_valid) begin
-        skid_valid <= ~out_val_tready;
+        skid_valid <= ~out_val_tready | land;
       end else begin
         skid_valid <= skid_load;
       end
@@ -342,10 +347,19 @@ module aim_value_packer (
 
   // CHECKS
 `ifndef SYNTHESIS
+  // Checks start with the first reset, since the state is unknown before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(skid_valid && route_emit))
-        else $error("value beat landed on a full output buffer");
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(parked && route_emit))
+        else $error("value beat routed over a parked beat");
       assert (!total_push || total_held != 2'd2)
         else $error("query total queue overflow");
     end

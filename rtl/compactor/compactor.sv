@@ -32,6 +32,15 @@ module compactor (
   // Chains are stitched after placement.
   assign scan_out = 4'd0;
 
+  // RESET
+  // The synchronized reset from the top is taken into a register first, like
+  // every other input, and that register drives the whole partition.
+  logic rst_n;
+
+  always_ff @(posedge core_clk) begin
+    rst_n <= core_rst_n;
+  end
+
   // STAGING
   logic [23:0]   available;
   logic [15:0]   head_lane;
@@ -47,7 +56,7 @@ module compactor (
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_stage
     aim_survivor_stage u_stage (
       .clk         (core_clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (rst_n),
       .scan_en     (scan_en),
       .surv_valid  (surv_valid[pipe]),
       .surv_hit    (surv_hit[pipe]),
@@ -72,10 +81,10 @@ module compactor (
   logic [7:0]  first_ready;
   logic [7:0]  second_ready;
   logic [15:0] consume;
-  logic [15:0] resolve;
+  logic [15:0] place;
   logic [95:0] first_position;
   logic [95:0] second_position;
-  logic [1:0]  resolve_tag;
+  logic [1:0]  place_tag;
   logic [7:0]  row_resolved;
   logic [63:0] row_count;
   logic [95:0] row_position;
@@ -85,7 +94,8 @@ module compactor (
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_rowend
     aim_rowend_queue u_rowend (
       .clk             (core_clk),
-      .rst_n           (core_rst_n),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .push            (row_end[pipe]),
       .push_count      (row_end_count[8*pipe +: 8]),
       .first_count     (first_count[8*pipe +: 8]),
@@ -93,11 +103,11 @@ module compactor (
       .first_ready     (first_ready[pipe]),
       .second_ready    (second_ready[pipe]),
       .consume         (consume[2*pipe +: 2]),
-      .resolve         (resolve[2*pipe +: 2]),
+      .place           (place[2*pipe +: 2]),
       .first_position  (first_position[12*pipe +: 12]),
       .second_position (second_position[12*pipe +: 12]),
-      .resolve_tag     (resolve_tag),
-      .head_resolved   (row_resolved[pipe]),
+      .place_tag       (place_tag),
+      .head_valid      (row_resolved[pipe]),
       .head_count      (row_count[8*pipe +: 8]),
       .head_position   (row_position[12*pipe +: 12]),
       .head_tag        (row_tag[2*pipe +: 2]),
@@ -114,7 +124,8 @@ module compactor (
 
   aim_order_queue u_order (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .order_count       (order_count),
     .order_slot        (order_slot),
     .base              (order_base),
@@ -132,7 +143,7 @@ module compactor (
 
   aim_offset_packer u_offsets (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (rst_n),
     .scan_en           (scan_en),
     .base              (order_base),
     .window            (window),
@@ -144,10 +155,11 @@ module compactor (
     .first_ready       (first_ready),
     .second_ready      (second_ready),
     .consume           (consume),
-    .resolve           (resolve),
+    .place             (place),
     .first_position    (first_position),
     .second_position   (second_position),
-    .resolve_tag       (resolve_tag),
+    .place_tag         (place_tag),
+    .row_pop           (row_pop),
     .total_push        (total_push),
     .total             (total),
     .total_pop         (total_pop),
@@ -162,7 +174,7 @@ module compactor (
   // VALUES
   aim_value_packer u_values (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .available      (available),
     .head_lane      (head_lane),
@@ -189,7 +201,7 @@ module compactor (
 
   // CREDITS
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       credit_stage <= 32'd0;
       credit_row <= 5'd0;
       credit_rowend <= 16'd0;
