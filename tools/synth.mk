@@ -18,3 +18,21 @@ EQUIV_DIR := build/eqcheck
 .PHONY: $(addprefix eqcheck-,$(LEVELS))
 $(addprefix eqcheck-,$(LEVELS)): eqcheck-%: $(SYNTH_DIR)/%/synth.v
 	tools/eqcheck/check.sh $* $< $(EQUIV_DIR)/$*/synth $(SYNTH_DIR)/$*/stages $(call design_files,$*)
+
+# PLACED NETLISTS
+# The layout's database after placement, with scan swapped and stitched, is
+# written out and proved against the synthesized netlist, which the target
+# before proves against the RTL. Proved straight against the RTL, the swapped
+# probe tile gave a difference at frame 1378 that the two steps disprove.
+placed_odb = build/$(1)/pnr/results/asap7/$(1)/base/3_place.odb
+placed_input = build/$(1)/pnr/results/asap7/$(1)/base/1_2_yosys.v
+
+.PHONY: $(addprefix eqcheck-placed-,$(LEVELS))
+$(addprefix eqcheck-placed-,$(LEVELS)): eqcheck-placed-%: eqcheck-%
+	@cmp -s $(SYNTH_DIR)/$*/synth.v $(call placed_input,$*) \
+	  || { echo "$*: the placed layout was built from another netlist than $(SYNTH_DIR)/$*/synth.v"; exit 1; }
+	@mkdir -p $(EQUIV_DIR)/$*
+	ODB_FILE=$(call placed_odb,$*) NETLIST_FILE=$(EQUIV_DIR)/$*/placed.v \
+	  laypnr -threads 4 -exit tools/eqcheck/write_netlist.tcl > $(EQUIV_DIR)/$*/write_netlist.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/$*/write_netlist.log; exit 1; }
+	tools/eqcheck/check.sh $* $(EQUIV_DIR)/$*/placed.v $(EQUIV_DIR)/$*/placed $(SYNTH_DIR)/$*/synth.v $(call design_files,$*)

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
+# The reference is the RTL, guided by the synthesis stages, or an earlier
+# netlist of the same level that was itself proved against the RTL.
 level=$1
 netlist=$2
 work=$3
-stages=$4
+reference=$4
 shift 4
 sources=("$@")
 tools=$(cd "$(dirname "$0")" && pwd)
@@ -44,11 +46,16 @@ work=$(cd "$work" && pwd -P)
 rm -rf "$work/in"
 mkdir -p "$work/in"
 tclsh "$tools/strip_netlist.tcl" "$netlist" "$work/in/net.v" "$level" scan_out
-if [[ -d $stages ]]; then
-  cp -r "$stages" "$work/in/stages"
+golden=in/ref.v
+reading="coarse_cells: true"
+hints=""
+if [[ -d $reference ]]; then
+  cp -r "$reference" "$work/in/stages"
   hints="hints: ['in/stages']"
 else
-  hints=""
+  tclsh "$tools/strip_netlist.tcl" "$reference" "$work/in/golden.v" "$level" scan_out
+  golden=in/golden.v
+  reading=""
 fi
 
 # REFERENCE
@@ -59,9 +66,9 @@ done
 gatesyn ref --top "$level" "${lib_args[@]}" "${boxes[@]}" --remove-port scan_out \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}"
 
-# Where the reference holds an unknown value, the netlist may take either one.
+# Where the RTL holds an unknown value, the netlist may take either one.
 golden_x=free
-if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+if [[ $golden == in/ref.v ]] && grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
   golden_x=dont_care
 fi
 
@@ -69,14 +76,14 @@ fi
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['$golden', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: $golden_x
-coarse_cells: true
+$reading
 clock: $clocks
 constants: {scan_en: 0}
 $control
