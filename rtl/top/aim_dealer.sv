@@ -156,6 +156,7 @@ module aim_dealer
   logic [HOLD_W-1:0]   hold [PIPES];
   logic [ROW_W-1:0]    row_credit;
   logic [2:0]          open_pipe;               // pipe of the list left open by the last segment
+  logic                open_active;             // that list has lanes still to come
 
   // QUEUE COPIES
   // The lanes of the last cycle are still on deal_valid, so the exact copy
@@ -462,26 +463,36 @@ module aim_dealer
   // OPEN LIST
   logic       open_update;
   logic [2:0] open_next;
+  logic       lanes_update;
+  logic       open_active_next;
 
   always_comb begin
     open_update = 1'b0;
     open_next = open_pipe;
+    lanes_update = 1'b0;
+    open_active_next = open_active;
     for (int lane = 0; lane < LANES; lane++) begin
       if (new_lane[lane] && !new_cont[lane]) begin
         open_update = 1'b1;
         open_next = lane_pipe[lane];
+      end
+      if (new_lane[lane]) begin
+        lanes_update = 1'b1;
+        open_active_next = !new_last[lane];
       end
     end
   end
 
   // EPOCH WRAP
   // A pipe at epoch 65535 takes no new list. Once nothing of it is left in
-  // the window or its queue, it gets its clear pulse and rests WRAP_HOLD cycles.
+  // the window or its queue, and its last list has no lanes still to come,
+  // it gets its clear pulse and rests WRAP_HOLD cycles.
   logic [PIPES-1:0] clear_now;
 
   always_comb begin
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      clear_now[pipe] = (epoch[pipe] == '1) && (hold[pipe] == '0) && (load[pipe] == '0);
+      clear_now[pipe] = (epoch[pipe] == '1) && (hold[pipe] == '0) && (load[pipe] == '0)
+                        && !(open_active && open_pipe == 3'(pipe));
     end
   end
 
@@ -512,6 +523,7 @@ module aim_dealer
       end
       row_credit <= ROW_W'(ROW_CREDITS);
       open_pipe <= '0;
+      open_active <= 1'b0;
     end else begin
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         previous_copy[pipe] <= copy[pipe];
@@ -535,6 +547,9 @@ module aim_dealer
       row_credit <= row_credit - (assign_now ? ROW_W'(new_slots) : '0) + ROW_W'(credit_row_q);
       if (assign_now && open_update) begin
         open_pipe <= open_next;
+      end
+      if (assign_now && lanes_update) begin
+        open_active <= open_active_next;
       end
     end
   end

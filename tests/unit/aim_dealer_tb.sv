@@ -1,0 +1,569 @@
+// Unit testbench of the dealer with models of the queues and of the compactor's credits.
+`timescale 1ns / 1ps
+
+module aim_dealer_tb;
+  import aim_pkg::*;
+
+  localparam int PIPE_DELAY = 2;     // repeater and tile input register
+  localparam int MAX_CYCLES = 400000;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [511:0] val_data;
+  logic [7:0]   val_lanes;
+  logic         val_last;
+  logic         val_valid;
+  logic         val_ready;
+  logic [511:0] off_data;
+  logic [15:0]  off_lanes;
+  logic         off_last;
+  logic         off_valid;
+  logic         off_ready;
+  logic         query_go;
+  logic         query_taken;
+  logic         idle;
+  logic         epoch_load;
+  logic [15:0]  epoch_init;
+  logic [511:0] deal_key;
+  logic [63:0]  deal_valid;
+  logic [7:0]   deal_first;
+  logic [7:0]   deal_last;
+  logic [7:0]   deal_clear;
+  logic [4:0]   order_count;
+  logic [79:0]  order_slot;
+  logic [31:0]  credit_stage;
+  logic [4:0]   credit_row;
+  logic [15:0]  credit_rowend;
+  logic [4:0]   rows_accepted;
+  logic [3:0]   elements_accepted;
+  logic [3:0]   wraps_started;
+
+  aim_dealer dut (.core_clk(clk), .*);
+
+  always #0.5 clk = ~clk;
+
+  // QUERY SOURCE
+  typedef logic [63:0] key_list_t [$];
+
+  int          row_length [$];      // every row of every query, in order
+  int          query_rows [$];      // rows of each query
+  logic [63:0] row_keys [$][$];
+  logic [63:0] value_beats_data [$];
+  int          errors = 0;
+  int          queries_done = 0;
+  int          next_key = 0;
+
+  // Value beats and offset beats of one query, pushed as whole beats
+  typedef struct {
+    logic [511:0] data;
+    logic [15:0]  lanes;
+    logic         last;
+  } beat_t;
+
+  beat_t value_queue [$];
+  beat_t offset_queue [$];
+  int    query_starts [$];          // number of queries waiting to start
+
+  task automatic make_query(input int rows, input int min_length, input int max_length,
+                            input int empty_percent);
+    int          offsets [$];
+    logic [63:0] keys [$];
+    int          base;
+    beat_t       beat;
+    base = $urandom_range(0, 1000) - 500;
+    offsets.push_back(base);
+    for (int row = 0; row < rows; row++) begin
+      int length;
+      logic [63:0] this_row [$];
+      length = ($urandom_range(0, 99) < empty_percent) ? 0 : $urandom_range(min_length, max_length);
+      for (int element = 0; element < length; element++) begin
+        logic [63:0] key;
+        key = {16'hA11D, 16'(query_rows.size()), 32'(next_key)};
+        next_key++;
+        keys.push_back(key);
+        this_row.push_back(key);
+      end
+      row_length.push_back(length);
+      row_keys.push_back(this_row);
+      offsets.push_back(offsets[$] + length);
+    end
+    query_rows.push_back(rows);
+
+    // Offset beats, with an empty closing beat now and then
+    for (int start = 0; start < offsets.size(); start += 16) begin
+      beat.data = '0;
+      beat.lanes = '0;
+      for (int lane = 0; lane < 16 && start + lane < offsets.size(); lane++) begin
+        beat.data[32*lane +: 32] = offsets[start + lane];
+        beat.lanes[lane] = 1'b1;
+      end
+      beat.last = (start + 16 >= offsets.size());
+      if (beat.last && beat.lanes == '1 && $urandom_range(0, 1)) begin
+        beat.last = 1'b0;
+        offset_queue.push_back(beat);
+        beat.data = '0;
+        beat.lanes = '0;
+        beat.last = 1'b1;
+      end
+      offset_queue.push_back(beat);
+    end
+
+    // Value beats
+    if (keys.size() == 0) begin
+      beat.data = '0;
+      beat.lanes = '0;
+      beat.last = 1'b1;
+      value_queue.push_back(beat);
+    end
+    for (int start = 0; start < keys.size(); start += 8) begin
+      beat.data = '0;
+      beat.lanes = '0;
+      for (int lane = 0; lane < 8 && start + lane < keys.size(); lane++) begin
+        beat.data[64*lane +: 64] = keys[start + lane];
+        beat.lanes[lane] = 1'b1;
+      end
+      beat.last = (start + 8 >= keys.size());
+      if (beat.last && beat.lanes[7:0] == '1 && $urandom_range(0, 1)) begin
+        beat.last = 1'b0;
+        value_queue.push_back(beat);
+        beat.data = '0;
+        beat.lanes = '0;
+        beat.last = 1'b1;
+      end
+      value_queue.push_back(beat);
+    end
+    query_starts.push_back(1);
+  endtask
+
+  // STREAM DRIVERS
+  int  valid_percent = 100;
+  bit  query_running = 0;
+  bit  value_open = 0;
+  bit  offset_open = 0;
+  int  value_sent = 0;
+  int  offset_sent = 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      val_valid <= 1'b0;
+      off_valid <= 1'b0;
+      query_go <= 1'b0;
+      query_running <= 0;
+    end else begin
+      query_go <= 1'b0;
+      if (query_taken) begin
+        query_running <= 0;
+        queries_done <= queries_done + 1;
+      end
+      if (!query_running && !query_taken && !query_go && query_starts.size() > 0 && !epoch_load) begin
+        void'(query_starts.pop_front());
+        query_go <= 1'b1;
+        query_running <= 1;
+        value_open <= 1;
+        offset_open <= 1;
+      end
+
+      if (val_valid && val_ready) begin
+        if (val_last) begin
+          value_open <= 0;
+        end
+      end
+      if (!val_valid || val_ready) begin
+        if (value_open && !(val_valid && val_ready && val_last) && !query_go
+            && value_queue.size() > 0 && $urandom_range(1, 100) <= valid_percent) begin
+          beat_t beat;
+          beat = value_queue.pop_front();
+          val_data <= beat.data;
+          val_lanes <= beat.lanes[7:0];
+          val_last <= beat.last;
+          val_valid <= 1'b1;
+        end else begin
+          val_valid <= 1'b0;
+        end
+      end
+
+      if (off_valid && off_ready) begin
+        if (off_last) begin
+          offset_open <= 0;
+        end
+      end
+      if (!off_valid || off_ready) begin
+        if (offset_open && !(off_valid && off_ready && off_last) && !query_go
+            && offset_queue.size() > 0 && $urandom_range(1, 100) <= valid_percent) begin
+          beat_t beat;
+          beat = offset_queue.pop_front();
+          off_data <= beat.data;
+          off_lanes <= beat.lanes;
+          off_last <= beat.last;
+          off_valid <= 1'b1;
+        end else begin
+          off_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // QUEUE MODELS
+  logic [63:0] deal_valid_line [PIPE_DELAY];
+  logic [511:0] deal_key_line [PIPE_DELAY];
+  logic [7:0]  deal_first_line [PIPE_DELAY];
+  logic [7:0]  deal_last_line [PIPE_DELAY];
+  logic [7:0]  deal_clear_line [PIPE_DELAY];
+
+  typedef struct {
+    logic [63:0] key;
+    logic        first;
+    logic        last;
+  } entry_t;
+
+  entry_t      queue [PIPES][$];
+  logic [63:0] building [PIPES][$];
+  key_list_t   finished [PIPES][$];
+  int          issued [PIPES];
+  int          epoch_count [PIPES];
+  int          rest [PIPES];
+
+  // Credit returns, kept as counts due in future cycles
+  int stage_due [PIPES][int];
+  int rowend_due [PIPES][int];
+  int row_due [int];
+  int stage_waiting [PIPES];
+  int rowend_waiting [PIPES];
+  int row_waiting;
+  int cycle = 0;
+  int credit_delay_max = 12;
+
+  // A due cycle is drawn into a variable first, so that the read and the
+  // write of its count use the same cycle.
+  function automatic int due_cycle(input int least);
+    return cycle + $urandom_range(least, credit_delay_max);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+    deal_valid_line[0] <= rst_n ? deal_valid : '0;
+    deal_key_line[0] <= deal_key;
+    deal_first_line[0] <= deal_first;
+    deal_last_line[0] <= deal_last;
+    deal_clear_line[0] <= rst_n ? deal_clear : '0;
+    for (int stage = 1; stage < PIPE_DELAY; stage++) begin
+      deal_valid_line[stage] <= deal_valid_line[stage-1];
+      deal_key_line[stage] <= deal_key_line[stage-1];
+      deal_first_line[stage] <= deal_first_line[stage-1];
+      deal_last_line[stage] <= deal_last_line[stage-1];
+      deal_clear_line[stage] <= deal_clear_line[stage-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        int written;
+        int free;
+        int when;
+        logic issue;
+        issue = (queue[pipe].size() > 0);
+        free = DISPATCH_DEPTH - queue[pipe].size() + int'(issue);
+
+        // Issue one element
+        if (issue) begin
+          entry_t head;
+          head = queue[pipe].pop_front();
+          issued[pipe]++;
+          if (head.first && building[pipe].size() != 0) begin
+            $error("pipe %0d: list started before the last one ended", pipe);
+            errors++;
+          end
+          if (head.first) begin
+            epoch_count[pipe]++;
+          end
+          building[pipe].push_back(head.key);
+          when = due_cycle(2);
+          stage_due[pipe][when] = stage_due[pipe][when] + 1;
+          if (head.last) begin
+            finished[pipe].push_back(building[pipe]);
+            building[pipe] = {};
+          end
+        end
+
+        // Take the lanes of the beat in lane order
+        written = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (deal_valid_line[PIPE_DELAY-1][LANES*pipe + lane]) begin
+            entry_t entry;
+            entry.key = deal_key_line[PIPE_DELAY-1][64*lane +: 64];
+            entry.first = deal_first_line[PIPE_DELAY-1][lane];
+            entry.last = deal_last_line[PIPE_DELAY-1][lane];
+            queue[pipe].push_back(entry);
+            written++;
+          end
+        end
+        if (written > free) begin
+          $error("pipe %0d: %0d lanes written with %0d free entries", pipe, written, free);
+          errors++;
+        end
+        if (written > 0 && rest[pipe] > 0) begin
+          $error("pipe %0d: dealt to during its wrap hold", pipe);
+          errors++;
+        end
+      end
+    end
+  end
+
+  // Clear pulses and the hold after them
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (rest[pipe] > 0) begin
+          rest[pipe]--;
+        end
+        if (deal_clear_line[PIPE_DELAY-1][pipe]) begin
+          if (queue[pipe].size() != 0 || building[pipe].size() != 0) begin
+            $error("pipe %0d: clear pulse with %0d elements in the queue, %0d in the list", pipe, queue[pipe].size(), building[pipe].size());
+            errors++;
+          end
+          if (epoch_count[pipe] != 65535) begin
+            $error("pipe %0d: clear pulse at epoch %0d", pipe, epoch_count[pipe]);
+            errors++;
+          end
+          epoch_count[pipe] = 0;
+          rest[pipe] = WRAP_HOLD;
+        end
+        if (epoch_count[pipe] > 65535) begin
+          $error("pipe %0d: epoch past 65535", pipe);
+          errors++;
+        end
+      end
+    end
+  end
+
+  // ORDER CHECK
+  typedef struct {
+    logic [1:0] kind;
+    logic [2:0] pipe;
+  } slot_t;
+
+  slot_t slots [$];
+  int    row_index = 0;
+  int    query_index = 0;
+  int    rows_in_query = 0;
+  int    rows_counted = 0;
+  int    elements_counted = 0;
+  int    wraps_counted = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      rows_counted <= rows_counted + rows_accepted;
+      elements_counted <= elements_counted + elements_accepted;
+      wraps_counted <= wraps_counted + wraps_started;
+      for (int slot = 0; slot < int'(order_count); slot++) begin
+        slot_t entry;
+        entry.kind = order_slot[5*slot + 3 +: 2];
+        entry.pipe = order_slot[5*slot +: 3];
+        slots.push_back(entry);
+      end
+
+      // Match slots to rows while the lists are there
+      while (slots.size() > 0) begin
+        slot_t entry;
+        int    when;
+        entry = slots[0];
+        if (entry.kind == ORDER_END) begin
+          if (rows_in_query != query_rows[query_index]) begin
+            $error("query %0d: end after %0d of %0d rows", query_index, rows_in_query, query_rows[query_index]);
+            errors++;
+          end
+          query_index++;
+          rows_in_query = 0;
+          when = due_cycle(1);
+          row_due[when] = row_due[when] + 1;
+          void'(slots.pop_front());
+        end else if (entry.kind == ORDER_EMPTY) begin
+          if (row_length[row_index] != 0) begin
+            $error("row %0d: empty slot for a row of %0d", row_index, row_length[row_index]);
+            errors++;
+          end
+          row_index++;
+          rows_in_query++;
+          when = due_cycle(1);
+          row_due[when] = row_due[when] + 1;
+          void'(slots.pop_front());
+        end else if (entry.kind == ORDER_ROW) begin
+          if (finished[entry.pipe].size() == 0) begin
+            break;
+          end
+          if (row_length[row_index] == 0) begin
+            $error("row %0d: row slot for an empty row", row_index);
+            errors++;
+          end
+          if (finished[entry.pipe][0] != row_keys[row_index]) begin
+            $error("row %0d: pipe %0d holds a different list (%0d keys, %0d expected)", row_index,
+                   entry.pipe, finished[entry.pipe][0].size(), row_keys[row_index].size());
+            errors++;
+          end
+          void'(finished[entry.pipe].pop_front());
+          row_index++;
+          rows_in_query++;
+          when = due_cycle(1);
+          row_due[when] = row_due[when] + 1;
+          when = due_cycle(1);
+          rowend_due[entry.pipe][when] = rowend_due[entry.pipe][when] + 1;
+          void'(slots.pop_front());
+        end else begin
+          $error("unknown slot kind");
+          errors++;
+          void'(slots.pop_front());
+        end
+      end
+    end
+  end
+
+  // CREDIT RETURNS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_stage <= '0;
+      credit_row <= '0;
+      credit_rowend <= '0;
+    end else begin
+      int amount;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (stage_due[pipe].exists(cycle)) begin
+          stage_waiting[pipe] += stage_due[pipe][cycle];
+          stage_due[pipe].delete(cycle);
+        end
+        if (rowend_due[pipe].exists(cycle)) begin
+          rowend_waiting[pipe] += rowend_due[pipe][cycle];
+          rowend_due[pipe].delete(cycle);
+        end
+        amount = (stage_waiting[pipe] > 9) ? 9 : stage_waiting[pipe];
+        stage_waiting[pipe] -= amount;
+        credit_stage[4*pipe +: 4] <= 4'(amount);
+        amount = (rowend_waiting[pipe] > 3) ? 3 : rowend_waiting[pipe];
+        rowend_waiting[pipe] -= amount;
+        credit_rowend[2*pipe +: 2] <= 2'(amount);
+      end
+      if (row_due.exists(cycle)) begin
+        row_waiting += row_due[cycle];
+        row_due.delete(cycle);
+      end
+      amount = (row_waiting > 16) ? 16 : row_waiting;
+      row_waiting -= amount;
+      credit_row <= 5'(amount);
+    end
+  end
+
+  // PHASES
+  task automatic wait_done();
+    int start;
+    start = cycle;
+    while (query_starts.size() > 0 || query_running || value_queue.size() > 0 || !idle
+           || query_index < query_rows.size()) begin
+      @(posedge clk);
+      if (cycle - start > MAX_CYCLES) begin
+        $display("debug rows_busy %0d new_valid %0d held %b row_credit %0d", dut.rows_busy, dut.new_valid, dut.held_lane, dut.row_credit);
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          $display("debug pipe %0d load %0d stage %0d rowend %0d hold %0d epoch %0d queue %0d", pipe, dut.load[pipe],
+                   dut.stage_credit[pipe], dut.rowend_credit[pipe], dut.hold[pipe], dut.epoch[pipe], queue[pipe].size());
+        end
+        $error("timeout: %0d queries started, %0d ended, %0d slots waiting, running %0d, idle %0d",
+               query_rows.size(), query_index, slots.size(), query_running, idle);
+        errors++;
+        $finish;
+      end
+    end
+  endtask
+
+  int first_element;
+  int first_cycle;
+
+  initial begin
+    val_data = '0;
+    val_lanes = '0;
+    val_last = 1'b0;
+    off_data = '0;
+    off_lanes = '0;
+    off_last = 1'b0;
+    epoch_load = 1'b0;
+    epoch_init = '0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      issued[pipe] = 0;
+      epoch_count[pipe] = 0;
+      rest[pipe] = 0;
+      stage_waiting[pipe] = 0;
+      rowend_waiting[pipe] = 0;
+    end
+    row_waiting = 0;
+    repeat (16) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    if (!idle) begin
+      $error("not idle after reset");
+      errors++;
+    end
+
+    // Mixed rows with empties and long lists, ragged streams
+    valid_percent = 70;
+    for (int query = 0; query < 40; query++) begin
+      make_query($urandom_range(0, 40), 1, 2 * DISPATCH_DEPTH + 3, 30);
+    end
+    wait_done();
+    $display("mixed queries: %0d rows, %0d queries", row_index, query_index);
+
+    // Empty queries and rows that are mostly empty
+    valid_percent = 100;
+    make_query(0, 1, 1, 0);
+    make_query(5, 1, 1, 100);
+    make_query(60, 1, 1, 50);
+    make_query(100, 1, 3, 80);
+    make_query(3, 1, 1, 0);
+    wait_done();
+    $display("empty rows: %0d rows, %0d queries", row_index, query_index);
+
+    // Epoch wrap: every pipe wraps after five lists
+    @(posedge clk);
+    epoch_init = 16'd65530;
+    epoch_load = 1'b1;
+    @(posedge clk);
+    epoch_load = 1'b0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      epoch_count[pipe] = 65530;
+    end
+    make_query(120, 1, DISPATCH_DEPTH, 10);
+    wait_done();
+    $display("epoch wrap: %0d clears", wraps_counted);
+    if (wraps_counted < PIPES) begin
+      $error("expected every pipe to wrap, saw %0d clears", wraps_counted);
+      errors++;
+    end
+
+    // Sustained lists of 1 to DISPATCH_DEPTH keys with prompt credits
+    credit_delay_max = 4;
+    for (int query = 0; query < 4; query++) begin
+      make_query(2000, 1, DISPATCH_DEPTH, 0);
+    end
+    repeat (200) @(posedge clk);
+    first_element = elements_counted;
+    first_cycle = cycle;
+    repeat (4000) @(posedge clk);
+    $display("FIGURE elements_per_cycle %0.3f", real'(elements_counted - first_element) / real'(cycle - first_cycle));
+    wait_done();
+
+    // Counters
+    if (rows_counted != row_index) begin
+      $error("rows_accepted counted %0d rows, %0d expected", rows_counted, row_index);
+      errors++;
+    end
+    if (elements_counted != next_key) begin
+      $error("elements_accepted counted %0d keys, %0d expected", elements_counted, next_key);
+      errors++;
+    end
+
+    if (errors == 0) begin
+      $display("PASS aim_dealer_tb");
+    end else begin
+      $display("FAIL aim_dealer_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

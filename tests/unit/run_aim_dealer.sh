@@ -1,0 +1,15 @@
+#!/bin/sh
+# Builds and runs the dealer's unit testbench in Verilator.
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/dealer/unit}
+mkdir -p "$build"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert \
+  --top-module aim_dealer_tb --Mdir "$build" -o aim_dealer_tb \
+  "$root/rtl/aim_pkg.sv" \
+  "$root/rtl/top/aim_dealer_rank.sv" \
+  "$root/rtl/top/aim_dealer_rows.sv" \
+  "$root/rtl/top/aim_dealer.sv" \
+  "$root/tests/unit/aim_dealer_tb.sv" > "$build/build.log"
+"$build/aim_dealer_tb" "$@" | tee "$build/run.log"
+grep -q '^PASS aim_dealer_tb' "$build/run.log"
