@@ -76,15 +76,11 @@ module aim_dealer
   logic [LANES-1:0]          seg_lane;
   logic [LANES-1:0]          seg_first;
   logic [LANES-1:0]          seg_last;
-  logic [LANES-1:0]          seg_cont;
-  logic [3*LANES-1:0]        seg_rank;
-  logic [3:0]                seg_lists;
-  logic [4*LANES-1:0]        seg_length;
-  logic [3:0]                seg_cont_count;
-  logic [4:0]                seg_slots;
-  logic [2*OFFSET_LANES-1:0] seg_kind;
-  logic [OFFSET_LANES-1:0]   seg_slot_cont;
-  logic [3*OFFSET_LANES-1:0] seg_slot_rank;
+  logic                      seg_open;
+  logic [2*OFFSET_LANES-1:0] seg_nonempty;
+  logic [3:0]                seg_held_head;
+  logic [4:0]                seg_held_taken;
+  logic [4:0]                seg_taken;
   logic                      seg_end;
   logic                      rows_busy;
 
@@ -108,15 +104,11 @@ module aim_dealer
     .seg_lane       (seg_lane),
     .seg_first      (seg_first),
     .seg_last       (seg_last),
-    .seg_cont       (seg_cont),
-    .seg_rank       (seg_rank),
-    .seg_lists      (seg_lists),
-    .seg_length     (seg_length),
-    .seg_cont_count (seg_cont_count),
-    .seg_slots      (seg_slots),
-    .seg_kind       (seg_kind),
-    .seg_slot_cont  (seg_slot_cont),
-    .seg_slot_rank  (seg_slot_rank),
+    .seg_open       (seg_open),
+    .seg_nonempty   (seg_nonempty),
+    .seg_held_head  (seg_held_head),
+    .seg_held_taken (seg_held_taken),
+    .seg_taken      (seg_taken),
     .seg_end        (seg_end)
   );
 
@@ -129,23 +121,65 @@ module aim_dealer
   logic [KEY_W-1:0]          new_key [LANES];
   logic [LANES-1:0]          new_first;
   logic [LANES-1:0]          new_last;
-  logic [LANES-1:0]          new_cont;
-  logic [2:0]                new_rank [LANES];
-  logic [2:0]                new_pipe [LANES];
-  logic [3:0]                new_lists;
-  logic [3:0]                new_length [LANES];
-  logic [3:0]                new_cont_count;
-  logic [4:0]                new_slots;
-  logic [2*OFFSET_LANES-1:0] new_kind;
-  logic [OFFSET_LANES-1:0]   new_slot_cont;
-  logic [2:0]                new_slot_rank [OFFSET_LANES];
+  logic [LANES-1:0]          new_span;
+  logic                      new_open;
+  logic [2*OFFSET_LANES-1:0] new_nonempty;
+  logic [3:0]                new_held_head;
+  logic [4:0]                new_held_taken;
+  logic [4:0]                new_taken;
   logic                      new_end;
+  logic [2:0]                new_pipe [LANES];
 
   logic [LANES-1:0]          held_lane;
   logic [KEY_W-1:0]          held_key [LANES];
   logic [LANES-1:0]          held_first;
   logic [LANES-1:0]          held_last;
   logic [2:0]                held_pipe [LANES];
+
+  // LISTS OF THE NEW SEGMENT
+  logic [LANES-1:0]          new_cont;
+  logic [3*LANES-1:0]        new_rank_flat;
+  logic [2:0]                new_rank [LANES];
+  logic [3:0]                new_lists;
+  logic [4*LANES-1:0]        new_length_flat;
+  logic [3:0]                new_length [LANES];
+  logic [3:0]                new_cont_count;
+  logic [4:0]                new_slots;
+  logic [2*OFFSET_LANES-1:0] new_kind;
+  logic [OFFSET_LANES-1:0]   new_slot_cont;
+  logic [3*OFFSET_LANES-1:0] new_slot_rank_flat;
+  logic [2:0]                new_slot_rank [OFFSET_LANES];
+
+  aim_dealer_lists u_lists (
+    .span       (new_span),
+    .first      (new_first),
+    .last       (new_last),
+    .open       (new_open),
+    .nonempty   (new_nonempty),
+    .held_head  (new_held_head),
+    .held_taken (new_held_taken),
+    .taken      (new_taken),
+    .row_end    (new_end),
+    .cont       (new_cont),
+    .rank       (new_rank_flat),
+    .lists      (new_lists),
+    .length     (new_length_flat),
+    .cont_count (new_cont_count),
+    .slots      (new_slots),
+    .kind       (new_kind),
+    .slot_cont  (new_slot_cont),
+    .slot_rank  (new_slot_rank_flat)
+  );
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_rank[lane] = new_rank_flat[3*lane +: 3];
+      new_length[lane] = new_length_flat[4*lane +: 4];
+    end
+    for (int slot = 0; slot < OFFSET_LANES; slot++) begin
+      new_slot_rank[slot] = new_slot_rank_flat[3*slot +: 3];
+    end
+  end
 
   // PIPE STATE
   logic [COPY_W-1:0]   previous_copy [PIPES];   // queue copy of the last cycle
@@ -380,20 +414,15 @@ module aim_dealer
     if (advance && seg_valid) begin
       for (int lane = 0; lane < LANES; lane++) begin
         new_key[lane] <= val_data[KEY_W*lane +: KEY_W];
-        new_rank[lane] <= seg_rank[3*lane +: 3];
-        new_length[lane] <= seg_length[4*lane +: 4];
       end
-      for (int slot = 0; slot < OFFSET_LANES; slot++) begin
-        new_slot_rank[slot] <= seg_slot_rank[3*slot +: 3];
-      end
+      new_span <= seg_lane;
       new_first <= seg_first;
       new_last <= seg_last;
-      new_cont <= seg_cont;
-      new_lists <= seg_lists;
-      new_cont_count <= seg_cont_count;
-      new_slots <= seg_slots;
-      new_kind <= seg_kind;
-      new_slot_cont <= seg_slot_cont;
+      new_open <= seg_open;
+      new_nonempty <= seg_nonempty;
+      new_held_head <= seg_held_head;
+      new_held_taken <= seg_held_taken;
+      new_taken <= seg_taken;
       new_end <= seg_end;
     end else if (assign_now) begin
       for (int lane = 0; lane < LANES; lane++) begin

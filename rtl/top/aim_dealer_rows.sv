@@ -27,15 +27,11 @@ module aim_dealer_rows
   output logic [LANES-1:0]           seg_lane,
   output logic [LANES-1:0]           seg_first,
   output logic [LANES-1:0]           seg_last,
-  output logic [LANES-1:0]           seg_cont,     // lane belongs to the list left open before the segment
-  output logic [3*LANES-1:0]         seg_rank,     // rank index of the lane's list
-  output logic [3:0]                 seg_lists,    // lists started in the segment
-  output logic [4*LANES-1:0]         seg_length,   // lanes of each list, by rank index
-  output logic [3:0]                 seg_cont_count,
-  output logic [4:0]                 seg_slots,
-  output logic [2*OFFSET_LANES-1:0]  seg_kind,
-  output logic [OFFSET_LANES-1:0]    seg_slot_cont,
-  output logic [3*OFFSET_LANES-1:0]  seg_slot_rank,
+  output logic                       seg_open,     // a list left open before the segment goes on
+  output logic [2*OFFSET_LANES-1:0]  seg_nonempty, // held rows, then port rows
+  output logic [3:0]                 seg_held_head,
+  output logic [4:0]                 seg_held_taken,
+  output logic [4:0]                 seg_taken,
   output logic                       seg_end
 );
 
@@ -91,31 +87,46 @@ module aim_dealer_rows
   end
 
   // ROW ENDS AGAINST THE BEAT
+  // An unread row never ends before the beat, so a compare with the end of a
+  // full beat and the low bits of the distance place it. Offsets are signed,
+  // and the end of the beat takes a 33rd bit so that it cannot wrap. The lane mask is a
+  // prefix, so a position within a short beat is a bit of the mask.
+  logic [32:0]     beat_end;
+  logic [ROWS-1:0] row_near;         // ends within a full beat
   logic [ROWS-1:0] row_within;       // ends at or before the end of the beat
   logic [ROWS-1:0] row_beyond;       // ends at or after the end of the beat
   logic [3:0]      row_position [ROWS];
+  logic [8:0]      size_reaches;     // bit q: the beat holds at least q keys
 
   always_comb begin
+    size_reaches[0] = 1'b1;
+    for (int position = 1; position <= LANES; position++) begin
+      size_reaches[position] = !value_done && val_lanes[position-1];
+    end
     for (int row = 0; row < ROWS; row++) begin
-      logic [31:0] distance;
-      distance = row_offset[row] - beat_base;
-      row_position[row] = distance[3:0];
-      row_within[row] = row_valid[row] && (distance <= 32'(size));
-      row_beyond[row] = row_valid[row] && (distance >= 32'(size));
+      row_near[row] = ($signed({row_offset[row][31], row_offset[row]}) <= $signed(beat_end));
+      row_position[row] = row_offset[row][3:0] - beat_base[3:0];
+      row_within[row] = row_valid[row] && row_near[row] && size_reaches[row_position[row]];
+      if (row_position[row] >= 4'd8) begin
+        row_beyond[row] = row_valid[row];
+      end else begin
+        row_beyond[row] = row_valid[row] && (!row_near[row] || !size_reaches[row_position[row] + 4'd1]);
+      end
     end
   end
 
   // ROWS TAKEN
-  // Held rows are a contiguous run from held_head and come first, so the
-  // port rows taken are a prefix of the rest of the sixteen slots.
-  logic [4:0]              held_within;
-  logic [4:0]              held_count;
-  logic [4:0]              port_within;
-  logic [4:0]              port_count;
-  logic [4:0]              port_taken;
-  logic [4:0]              taken;
-  logic                    all_within_taken;
-  logic                    complete;
+  // At most sixteen rows are taken a cycle. When the held rows and the port
+  // rows would pass that, only the held rows are taken and the port rows
+  // wait a cycle.
+  logic [4:0] held_within;
+  logic [4:0] held_count;
+  logic [4:0] port_within;
+  logic [4:0] port_count;
+  logic       port_fits;
+  logic [4:0] taken;
+  logic       all_within_taken;
+  logic       complete;
 
   always_comb begin
     held_within = '0;
@@ -128,83 +139,94 @@ module aim_dealer_rows
       port_within = port_within + 5'(row_within[OFFSET_LANES + row]);
       port_count = port_count + 5'(row_valid[OFFSET_LANES + row]);
     end
-    if (port_within > 5'd16 - held_within) begin
-      port_taken = 5'd16 - held_within;
-    end else begin
-      port_taken = port_within;
-    end
-    taken = held_within + port_taken;
-    all_within_taken = (port_taken == port_within);
+    port_fits = (6'(held_within) + 6'(port_within) <= 6'd16);
+    taken = port_fits ? held_within + port_within : held_within;
+    all_within_taken = port_fits || (port_within == '0);
     complete = all_within_taken && ((|row_beyond) || all_visible);
   end
 
-  // SLOTS IN ROW ORDER
-  logic [3:0]              slot_position [OFFSET_LANES];
-  logic [3:0]              previous_position [OFFSET_LANES];
-  logic [OFFSET_LANES-1:0] slot_used;
-  logic [OFFSET_LANES-1:0] slot_nonempty;
+  logic [ROWS-1:0] row_taken;
+
+  assign row_taken = {row_within[ROWS-1:OFFSET_LANES] & {OFFSET_LANES{port_fits}},
+                      row_within[OFFSET_LANES-1:0]};
+
+  // ROW KINDS
+  // A row is empty when it ends where the row before it ended. The row
+  // before the first held row ended at segment_low when a boundary is held
+  // there, and before it otherwise, so 15 never matches.
+  logic [ROWS-1:0] row_nonempty;
+  logic [3:0]      start_position;
+  logic [3:0]      held_top_position;
+  logic [3:0]      previous_position [ROWS];
 
   always_comb begin
-    for (int slot = 0; slot < OFFSET_LANES; slot++) begin
-      if (5'(slot) < held_within) begin
-        slot_position[slot] = row_position[5'(held_head) + 5'(slot)];
-      end else begin
-        slot_position[slot] = row_position[OFFSET_LANES + 32'(5'(slot) - held_within)];
+    start_position = boundary ? segment_low : 4'hF;
+    held_top_position = start_position;
+    for (int row = 0; row < OFFSET_LANES; row++) begin
+      if (row_taken[row]) begin
+        held_top_position = row_position[row];
       end
-      slot_used[slot] = 5'(slot) < taken;
     end
-    // The row before the first slot ended at segment_low when a boundary is
-    // held there, and before it otherwise, so 15 never matches.
-    previous_position[0] = boundary ? segment_low : 4'hF;
-    for (int slot = 1; slot < OFFSET_LANES; slot++) begin
-      previous_position[slot] = slot_position[slot-1];
-    end
-    for (int slot = 0; slot < OFFSET_LANES; slot++) begin
-      slot_nonempty[slot] = slot_used[slot] && (slot_position[slot] != previous_position[slot]);
+    for (int row = 0; row < ROWS; row++) begin
+      if (row == 0 || row == 32'(held_head)) begin
+        previous_position[row] = start_position;
+      end else if (row == OFFSET_LANES) begin
+        previous_position[row] = held_top_position;
+      end else begin
+        previous_position[row] = row_position[row-1];
+      end
+      row_nonempty[row] = row_taken[row] && (row_position[row] != previous_position[row]);
     end
   end
 
   // SEGMENT END
+  // Positions of taken rows rise with the row, so the last one ends furthest.
+  logic [8:0] end_at;
+  logic [8:0] end_after;          // bit q: a taken row ends after position q
   logic [3:0] segment_high;
-  logic [3:0] last_position;
+  logic       last_at_high;
   logic       boundary_next;
 
   always_comb begin
-    last_position = segment_low;
-    for (int slot = 0; slot < OFFSET_LANES; slot++) begin
-      if (slot_used[slot]) begin
-        last_position = slot_position[slot];
+    end_at = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      if (row_taken[row] && row_position[row] <= 4'd8) begin
+        end_at[row_position[row]] = 1'b1;
       end
     end
-    if (complete) begin
-      segment_high = size;
-    end else begin
-      segment_high = last_position;
+    for (int position = 0; position <= 8; position++) begin
+      end_after[position] = 1'b0;
+      for (int later = position + 1; later <= 8; later++) begin
+        end_after[position] = end_after[position] || end_at[later];
+      end
     end
-    if (taken != '0) begin
-      boundary_next = (last_position == segment_high);
-    end else if (segment_high == segment_low) begin
-      boundary_next = boundary;
+    segment_high = segment_low;
+    for (int position = 0; position <= 8; position++) begin
+      if (end_at[position]) begin
+        segment_high = 4'(position);
+      end
+    end
+    last_at_high = (taken != '0);
+    if (complete) begin
+      last_at_high = end_at[size];
+      segment_high = size;
+    end
+    if (taken != '0 || segment_high != segment_low) begin
+      boundary_next = last_at_high;
     end else begin
-      boundary_next = 1'b0;
+      boundary_next = boundary;
     end
   end
 
   // LANE FLAGS
-  logic [8:0]       end_at;
   logic [LANES-1:0] lane_in;
   logic [LANES-1:0] lane_first;
   logic [LANES-1:0] lane_last;
 
   always_comb begin
-    end_at = '0;
-    for (int slot = 0; slot < OFFSET_LANES; slot++) begin
-      if (slot_used[slot] && slot_position[slot] <= 4'd8) begin
-        end_at[slot_position[slot]] = 1'b1;
-      end
-    end
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_in[lane] = beat_present && (4'(lane) >= segment_low) && (4'(lane) < segment_high);
+      lane_in[lane] = beat_present && (4'(lane) >= segment_low)
+                      && (complete ? val_lanes[lane] : end_after[lane]);
       if (4'(lane) == segment_low) begin
         lane_first[lane] = lane_in[lane] && boundary;
       end else begin
@@ -214,75 +236,13 @@ module aim_dealer_rows
     end
   end
 
-  // LISTS OF THE SEGMENT
-  // A list that runs past the end of the segment takes rank 0, because it is
-  // the one most likely to fill its queue. The others follow in row order.
-  logic [3:0]       list_count;
-  logic [3:0]       lane_list [LANES];
-  logic [LANES-1:0] lane_cont;
-  logic             spill;
-  logic [2:0]       lane_rank [LANES];
-  logic [3:0]       list_length [LANES];
-  logic [3:0]       cont_count;
-
-  always_comb begin
-    list_count = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      list_count = list_count + 4'(lane_first[lane]);
-      lane_list[lane] = list_count - 4'd1;
-      lane_cont[lane] = lane_in[lane] && (list_count == '0);
-    end
-    spill = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_in[lane] && !lane_cont[lane] && 4'(lane) == segment_high - 4'd1 && !lane_last[lane]) begin
-        spill = list_count > 4'd1;
-      end
-    end
-    cont_count = '0;
-    for (int list = 0; list < LANES; list++) begin
-      list_length[list] = '0;
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (!spill || lane_list[lane] == list_count - 4'd1) begin
-        lane_rank[lane] = spill ? 3'd0 : lane_list[lane][2:0];
-      end else begin
-        lane_rank[lane] = lane_list[lane][2:0] + 3'd1;
-      end
-      if (lane_cont[lane]) begin
-        cont_count = cont_count + 4'd1;
-      end else if (lane_in[lane]) begin
-        list_length[lane_rank[lane]] = list_length[lane_rank[lane]] + 4'd1;
-      end
-    end
-  end
-
-  // SLOT REFERENCES
-  // A non-empty row either closes the list left open before the segment or
-  // closes one that started in it.
-  logic [OFFSET_LANES-1:0] slot_cont;
-  logic [2:0]              slot_rank [OFFSET_LANES];
-
-  always_comb begin
-    logic [3:0] closed;
-    closed = '0;
-    for (int slot = 0; slot < OFFSET_LANES; slot++) begin
-      slot_cont[slot] = slot_nonempty[slot] && !boundary && (closed == '0);
-      if (spill) begin
-        slot_rank[slot] = 3'(closed - 4'(!boundary)) + 3'd1;
-      end else begin
-        slot_rank[slot] = 3'(closed - 4'(!boundary));
-      end
-      closed = closed + 4'(slot_nonempty[slot]);
-    end
-  end
-
   // QUERY END
   logic end_due;
   logic value_complete;
 
   assign value_complete = value_done || (beat_present && complete && val_last);
   assign end_due = query_open && value_complete && all_visible && (held_within == held_count)
-                   && (port_taken == port_count) && (taken < 5'd16);
+                   && port_fits && (port_within == port_count) && (taken < 5'd16);
 
   // STEP
   logic step;
@@ -293,39 +253,22 @@ module aim_dealer_rows
   assign step = query_open && (value_done || val_valid) && advance;
   assign take_base = base_pending && !query_open && off_valid;
   assign beat_done = step && beat_present && complete;
-  assign refill = step && port_visible && (held_within == held_count);
+  assign refill = step && port_visible && (held_within == held_count) && port_fits;
 
   assign val_ready = beat_done;
   assign off_ready = take_base || refill;
 
   // OUTPUTS
-  assign seg_valid = step && ((segment_high != segment_low && beat_present) || taken != '0 || end_due);
+  assign seg_valid = step && ((|lane_in) || taken != '0 || end_due);
   assign seg_lane = lane_in;
   assign seg_first = lane_first;
   assign seg_last = lane_last;
-  assign seg_cont = lane_cont;
-  assign seg_lists = list_count;
-  assign seg_cont_count = cont_count;
+  assign seg_open = !boundary;
+  assign seg_nonempty = row_nonempty;
+  assign seg_held_head = held_head;
+  assign seg_held_taken = held_within;
+  assign seg_taken = taken;
   assign seg_end = end_due;
-  assign seg_slots = taken + 5'(end_due);
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      seg_rank[3*lane +: 3] = lane_rank[lane];
-      seg_length[4*lane +: 4] = list_length[lane];
-    end
-    for (int slot = 0; slot < OFFSET_LANES; slot++) begin
-      if (slot_used[slot]) begin
-        seg_kind[2*slot +: 2] = slot_nonempty[slot] ? ORDER_ROW : ORDER_EMPTY;
-      end else if (5'(slot) == taken && end_due) begin
-        seg_kind[2*slot +: 2] = ORDER_END;
-      end else begin
-        seg_kind[2*slot +: 2] = ORDER_EMPTY;
-      end
-      seg_slot_cont[slot] = slot_cont[slot];
-      seg_slot_rank[3*slot +: 3] = slot_rank[slot];
-    end
-  end
 
   // QUERY FRAMING
   logic value_last_now;
@@ -377,8 +320,8 @@ module aim_dealer_rows
       end else if (step) begin
         // Held rows
         if (refill) begin
-          held_valid <= off_lanes & ~((OFFSET_LANES'(1) << port_taken) - OFFSET_LANES'(1));
-          held_head <= port_taken[3:0];
+          held_valid <= off_lanes & ~((OFFSET_LANES'(1) << port_within) - OFFSET_LANES'(1));
+          held_head <= port_within[3:0];
           held_last <= off_last;
         end else begin
           held_valid <= held_valid & ~(((OFFSET_LANES'(1) << held_within) - OFFSET_LANES'(1)) << held_head);
@@ -409,8 +352,10 @@ module aim_dealer_rows
   always_ff @(posedge clk) begin
     if (take_base) begin
       beat_base <= off_data[31:0];
+      beat_end <= {off_data[31], off_data[31:0]} + 33'd8;
     end else if (beat_done) begin
       beat_base <= beat_base + 32'(size);
+      beat_end <= {beat_base[31], beat_base} + 33'(size) + 33'd8;
     end
   end
 

@@ -9,6 +9,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert \
   "$root/rtl/aim_pkg.sv" \
   "$root/rtl/top/aim_dealer_rank.sv" \
   "$root/rtl/top/aim_dealer_rows.sv" \
+  "$root/rtl/top/aim_dealer_lists.sv" \
   "$root/rtl/top/aim_dealer.sv" \
   "$root/tests/unit/aim_dealer_tb.sv" > "$build/build.log"
 "$build/aim_dealer_tb" "$@" | tee "$build/run.log"
