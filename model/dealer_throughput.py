@@ -18,6 +18,7 @@ CREDIT_DELAY = 14        # cycles from an element's issue to its row-end credit
 
 # Rule steps, each on by default; --plain turns them all off for comparison
 STEPS = ("spare_entry", "window_load", "skip_open", "spill_first", "yield_lanes", "merge")
+OPTIONS = ("skid",)
 
 
 def make_beats(depth, elements, rng):
@@ -59,6 +60,8 @@ def run(depth, elements, seed, steps, warmup=1000):
     dealt = 0
     cycle = 0
     window_start = None
+    loaded = True        # the new-beat register holds a beat not yet given pipes
+    skid = False         # a beat waits in the skid register
 
     while dealt < elements:
         cycle += 1
@@ -68,7 +71,7 @@ def run(depth, elements, seed, steps, warmup=1000):
             rowend[pipe] += count
 
         # New beat enters and takes its pipes
-        if new is None and next_beat < len(beats):
+        if new is None and next_beat < len(beats) and (loaded or "skid" not in steps):
             flags = beats[next_beat]
             load = list(occupancy)
             if "window_load" in steps:
@@ -150,6 +153,20 @@ def run(depth, elements, seed, steps, warmup=1000):
         else:
             held, new = remaining_held, remaining_new
 
+        # With the skid register the boundary stage runs only while the skid
+        # register was empty at the start of the cycle, so a stall costs a
+        # cycle of supply afterwards.
+        advance = not skid
+        if new is None:
+            if skid:
+                loaded, skid = True, False
+            else:
+                loaded = advance
+        else:
+            loaded = False
+            if advance:
+                skid = True
+
         # The tail, once the last beat has entered, is left out
         if next_beat == len(beats):
             break
@@ -164,8 +181,10 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--plain", action="store_true", help="turn every rule step off")
     parser.add_argument("--without", action="append", default=[], choices=STEPS)
+    parser.add_argument("--with", dest="options", action="append", default=[], choices=OPTIONS)
     args = parser.parse_args()
     steps = set() if args.plain else set(STEPS) - set(args.without)
+    steps |= set(args.options)
     for depth in (4, 8, 16):
         rate = run(depth, args.elements, args.seed, steps)
         print(f"FIGURE elements_per_cycle depth {depth:2d}: {rate:6.3f}")
