@@ -377,8 +377,59 @@ module aim_dealer
     new_moves = new_active && merge;
   end
 
-  assign advance = !new_valid || new_moves;
+  // SKID REGISTER
+  // A segment made while the new register stays full waits here. The
+  // boundary stage runs only while it is empty, which is known from a
+  // register, so the window's shift decision does not reach the offset and
+  // port registers.
+  logic                      new_free;
+  logic                      skid_valid;
+  logic [KEY_W-1:0]          skid_key [LANES];
+  logic [LANES-1:0]          skid_lane;
+  logic [LANES-1:0]          skid_first;
+  logic [LANES-1:0]          skid_last;
+  logic                      skid_open;
+  logic [2*OFFSET_LANES-1:0] skid_nonempty;
+  logic [3:0]                skid_held_head;
+  logic [4:0]                skid_held_taken;
+  logic [4:0]                skid_taken;
+  logic                      skid_end;
+  logic                      from_skid;
+  logic                      from_rows;
 
+  assign advance = !skid_valid;
+  assign new_free = !new_valid || new_moves;
+  assign from_skid = new_free && skid_valid;
+  assign from_rows = new_free && !skid_valid && seg_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (from_skid) begin
+      skid_valid <= 1'b0;
+    end else if (!new_free && seg_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!new_free && !skid_valid && seg_valid) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        skid_key[lane] <= val_data[KEY_W*lane +: KEY_W];
+      end
+      skid_lane <= seg_lane;
+      skid_first <= seg_first;
+      skid_last <= seg_last;
+      skid_open <= seg_open;
+      skid_nonempty <= seg_nonempty;
+      skid_held_head <= seg_held_head;
+      skid_held_taken <= seg_held_taken;
+      skid_taken <= seg_taken;
+      skid_end <= seg_end;
+    end
+  end
+
+  // NEW REGISTER
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       new_valid <= 1'b0;
@@ -391,10 +442,10 @@ module aim_dealer
       end else begin
         held_lane <= held_left;
       end
-      if (advance) begin
-        new_valid <= seg_valid;
+      if (new_free) begin
+        new_valid <= skid_valid || seg_valid;
         new_assigned <= 1'b0;
-        new_lane <= seg_lane;
+        new_lane <= skid_valid ? skid_lane : seg_lane;
       end else begin
         new_assigned <= new_active;
         new_lane <= new_active ? new_left : new_lane;
@@ -411,7 +462,18 @@ module aim_dealer
         held_pipe[lane] <= lane_pipe[lane];
       end
     end
-    if (advance && seg_valid) begin
+    if (from_skid) begin
+      new_key <= skid_key;
+      new_span <= skid_lane;
+      new_first <= skid_first;
+      new_last <= skid_last;
+      new_open <= skid_open;
+      new_nonempty <= skid_nonempty;
+      new_held_head <= skid_held_head;
+      new_held_taken <= skid_held_taken;
+      new_taken <= skid_taken;
+      new_end <= skid_end;
+    end else if (from_rows) begin
       for (int lane = 0; lane < LANES; lane++) begin
         new_key[lane] <= val_data[KEY_W*lane +: KEY_W];
       end
@@ -637,7 +699,7 @@ module aim_dealer
     end
   end
 
-  assign idle = pipes_quiet && !rows_busy && !new_valid && (held_lane == '0) && (row_credit == ROW_W'(ROW_CREDITS))
+  assign idle = pipes_quiet && !rows_busy && !new_valid && !skid_valid && (held_lane == '0) && (row_credit == ROW_W'(ROW_CREDITS))
                 && (credit_stage_q == '0) && (credit_row_q == '0) && (credit_rowend_q == '0);
 
   // ASSERTIONS

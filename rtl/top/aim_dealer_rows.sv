@@ -41,7 +41,6 @@ module aim_dealer_rows
   logic                     base_pending;
   logic                     query_open;
   logic                     value_done;
-  logic [31:0]              beat_base;          // offset value of lane 0 of the current beat
   logic [3:0]               segment_low;
   logic                     boundary;           // a row ended at segment_low
   logic [31:0]              held_offset [OFFSET_LANES];
@@ -52,20 +51,22 @@ module aim_dealer_rows
   logic                     offset_last_taken;
 
   // VALUE BEAT SIZE
-  logic [3:0] beat_size;
+  // The beat base moves by a full beat only. After the last beat it stays,
+  // and the lanes of that beat are kept to place the rows that end with it.
+  logic [LANES-1:0] last_lanes;
+  logic [LANES-1:0] lanes;
+  logic [3:0]       size;
+  logic             beat_present;
+
+  assign lanes = value_done ? last_lanes : val_lanes;
+  assign beat_present = query_open && !value_done && val_valid;
 
   always_comb begin
-    beat_size = '0;
+    size = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      beat_size = beat_size + 4'(val_lanes[lane]);
+      size = size + 4'(lanes[lane]);
     end
   end
-
-  logic       beat_present;
-  logic [3:0] size;
-
-  assign beat_present = query_open && !value_done && val_valid;
-  assign size = value_done ? 4'd0 : beat_size;
 
   // ROW WINDOW
   // Rows 0 to 15 are the held offset beat, rows 16 to 31 the beat in the port register.
@@ -91,7 +92,7 @@ module aim_dealer_rows
   // full beat and the low bits of the distance place it. Offsets are signed,
   // and the end of the beat takes a 33rd bit so that it cannot wrap. The lane mask is a
   // prefix, so a position within a short beat is a bit of the mask.
-  logic [32:0]     beat_end;
+  logic [32:0]     beat_end;         // offset value just after a full beat
   logic [ROWS-1:0] row_near;         // ends within a full beat
   logic [ROWS-1:0] row_within;       // ends at or before the end of the beat
   logic [ROWS-1:0] row_beyond;       // ends at or after the end of the beat
@@ -101,11 +102,11 @@ module aim_dealer_rows
   always_comb begin
     size_reaches[0] = 1'b1;
     for (int position = 1; position <= LANES; position++) begin
-      size_reaches[position] = !value_done && val_lanes[position-1];
+      size_reaches[position] = lanes[position-1];
     end
     for (int row = 0; row < ROWS; row++) begin
       row_near[row] = ($signed({row_offset[row][31], row_offset[row]}) <= $signed(beat_end));
-      row_position[row] = row_offset[row][3:0] - beat_base[3:0];
+      row_position[row] = row_offset[row][3:0] - (beat_end[3:0] ^ 4'd8);
       row_within[row] = row_valid[row] && row_near[row] && size_reaches[row_position[row]];
       if (row_position[row] >= 4'd8) begin
         row_beyond[row] = row_valid[row];
@@ -330,11 +331,11 @@ module aim_dealer_rows
 
         // Beat position
         boundary <= boundary_next;
-        if (beat_done) begin
+        if (beat_done && val_last) begin
+          segment_low <= size;
+          value_done <= 1'b1;
+        end else if (beat_done) begin
           segment_low <= '0;
-          if (val_last) begin
-            value_done <= 1'b1;
-          end
         end else begin
           segment_low <= segment_high;
         end
@@ -351,11 +352,12 @@ module aim_dealer_rows
 
   always_ff @(posedge clk) begin
     if (take_base) begin
-      beat_base <= off_data[31:0];
       beat_end <= {off_data[31], off_data[31:0]} + 33'd8;
-    end else if (beat_done) begin
-      beat_base <= beat_base + 32'(size);
-      beat_end <= {beat_base[31], beat_base} + 33'(size) + 33'd8;
+    end else if (beat_done && !val_last) begin
+      beat_end <= beat_end + 33'd8;
+    end
+    if (beat_done && val_last) begin
+      last_lanes <= val_lanes;
     end
   end
 
