@@ -186,6 +186,7 @@ package aim_bench_pkg;
 
     function void distinct(int count, ref key_t keys[$]);
       bit taken[key_t];
+      taken.delete();
       keys.delete();
       while (keys.size() < count) begin
         key_t key;

@@ -670,6 +670,7 @@ module aim_slice_tb;
   // LOADS
   task automatic push_load(key_t load_keys[$], bit empty_tail);
     logic [63:0] items[$];
+    items.delete();
     foreach (load_keys[k]) items.push_back(load_keys[k]);
     aim_format::make_beats(items, LANES, empty_tail, random, -1, 0, val_beats);
     val_packets_pushed++;
@@ -709,13 +710,15 @@ module aim_slice_tb;
     do begin
       register_read(ADDR_STATUS, status);
       polls++;
-    end while (!status[STATUS_LOADED] && !status[STATUS_LOAD_FAILED] && polls < LOAD_POLLS);
+    end while ((status[STATUS_LOADING] || !(status[STATUS_LOADED] || status[STATUS_LOAD_FAILED])) &&
+               polls < LOAD_POLLS);
     if (polls >= LOAD_POLLS) fail($sformatf("%s: load not finished, STATUS %h", what, status));
     control.load_done(!build_set.usable, build_set.overflow);
     status_expect({what, " STATUS after load"});
     if (!build_set.failed) register_expect(ADDR_BUILD_KEYS, 32'(build_set.distinct_keys), {what, " BUILD_KEYS"});
     if (build_set.usable) begin
       key_t taken[$];
+      taken.delete();
       foreach (build_set.slot_valid[t, i]) if (build_set.slot_valid[t][i]) taken.push_back(build_set.slot_key[t][i]);
       keys.set_members(taken);
     end else begin
@@ -974,6 +977,7 @@ module aim_slice_tb;
     query = new_query();
     foreach (load_keys[k]) begin
       key_t row[$];
+      row.delete();
       row = {load_keys[k], keys.fresh(), load_keys[k]};
       query.add_row(row);
     end
@@ -1013,6 +1017,7 @@ module aim_slice_tb;
     query = new_query();
     for (int r = 0; r < 6; r++) begin
       key_t row[$];
+      row.delete();
       row = {load_keys[r % 2], keys.fresh(), load_keys[(r + 1) % 2], load_keys[r % 2]};
       query.add_row(row);
     end
@@ -1065,6 +1070,7 @@ module aim_slice_tb;
     query = new_query();
     for (int r = 0; r < 400; r++) begin
       key_t row[$];
+      row.delete();
       case (random.below(6))
         0: row = {same_word[0]};
         1: row = {same_word[0], same_word[0]};
@@ -1084,6 +1090,7 @@ module aim_slice_tb;
       for (int r = 0; r < 300; r++) begin
         key_t row[$];
         int   length;
+        row.delete();
         length = random.range(1, 2 * DISPATCH_DEPTH);
         for (int e = 0; e < length; e++)
           row.push_back(random.chance(85) ? group[random.below(group.size())] : keys.fresh());
@@ -1110,6 +1117,7 @@ module aim_slice_tb;
     query = new_query();
     for (int r = 0; r < 8000; r++) begin
       key_t row[$];
+      row.delete();
       if (r % 2 == 1) row = {random.chance(80) ? keys.hit() : keys.fresh()};
       query.add_row(row);
     end
@@ -1127,6 +1135,7 @@ module aim_slice_tb;
       query = new_query();
       for (int r = 0; r < 15 + 16 * q; r++) begin
         key_t row[$];
+        row.delete();
         query.add_row(row);
       end
       push_query(query);
@@ -1187,6 +1196,7 @@ module aim_slice_tb;
       for (int r = 0; r < 120; r++) begin
         key_t row[$];
         int   length;
+        row.delete();
         length = random.range(1, DISPATCH_DEPTH);
         for (int e = 0; e < length; e++)
           row.push_back(random.chance(80) ? group[random.below(group.size())] : keys.hit());
@@ -1325,6 +1335,7 @@ module aim_slice_tb;
     query = new_query();
     foreach (later_keys[k]) begin
       key_t row[$];
+      row.delete();
       row = {later_keys[k], load_keys[k]};
       query.add_row(row);
     end
@@ -1338,6 +1349,7 @@ module aim_slice_tb;
     query = new_query();
     for (int r = 0; r < 4; r++) begin
       key_t row[$];
+      row.delete();
       row = {load_keys[4*r], load_keys[4*r+1], load_keys[4*r+2], load_keys[4*r+3]};
       query.add_row(row);
     end
