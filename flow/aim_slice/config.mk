@@ -21,9 +21,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_LIBS)
 
 # FLOORPLAN
 # The die is an L: the bounding box less the memory controller's notch in
-# the northeast. The core keeps 1.08 um (four rows) inside every edge.
-export DIE_AREA  = 0 0 476 0 476 133 240 133 240 295 0 295
-export CORE_AREA = 1.08 1.08 474.92 1.08 474.92 131.92 238.92 131.92 238.92 293.92 1.08 293.92
+# the northeast. Its size and the partitions' places follow from the
+# partitions' sizes and the channel widths. The core keeps 1.08 um (four
+# rows) inside every edge.
+outline = $(shell python3 $(TOP_FLOW_DIR)/outline.py --flow $(TOP_FLOW_DIR)/.. $(1))
+export DIE_AREA        := $(call outline,die)
+export CORE_AREA       := $(call outline,core)
+export PARTITION_SLOTS := $(call outline,slots)
 export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
 export RESULT_EDGE        ?= south
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/floorplan.tcl

@@ -1,13 +1,14 @@
 # PARTITION SLOTS
-# Lower-left corner in um and the point that the partition's signal pins
-# should face: the channel or corner from which its feed arrives
-set slots {
-  u_compactor { 12   6 {240 162}   {R0} }
-  u_tile0     { 12 168 {66.5 162}  {R0 MX MY R180} }
-  u_tile1     {125 168 {179.5 162} {R0 MX MY R180} }
-  u_tile2     {240   6 {234 130}   {R0 MX MY R180} }
-  u_tile3     {361   6 {355 130}   {R0 MX MY R180} }
+# Lower-left corners in um come from the outline's derivation. Each
+# partition's feed is the point its signal pins should face: the middle of
+# the channel below an upper tile, and the corner north-west of a lower one,
+# where the dealt data arrives from the notch corner.
+set slots {}
+foreach {name x y} $::env(PARTITION_SLOTS) {
+  dict set slots $name [list $x $y]
 }
+set compactor_y [lindex [dict get $slots u_compactor] 1]
+set allowed {R0 MX MY R180}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -39,7 +40,7 @@ foreach inst [$block getInsts] {
   if { ![dict exists $slots $name] } {
     continue
   }
-  lassign [dict get $slots $name] x y feed orientations
+  lassign [dict get $slots $name] x y
   set master [$inst getMaster]
   if { [$master getType] != "BLOCK" } {
     utl::error FLW 101 "$name is not a block ([$master getName])"
@@ -47,6 +48,16 @@ foreach inst [$block getInsts] {
   set width [expr { [$master getWidth] / double($dbu) }]
   set height [expr { [$master getHeight] / double($dbu) }]
   lassign [pin_centroid $master] pin_x pin_y
+  if { $name == "u_compactor" } {
+    set orientations {R0}
+    set feed [list [expr { $x + $width }] [expr { $y + $height }]]
+  } elseif { $y > $compactor_y } {
+    set orientations $allowed
+    set feed [list [expr { $x + $width / 2 }] [expr { $y - 6.0 }]]
+  } else {
+    set orientations $allowed
+    set feed [list [expr { $x - 6.0 }] [expr { $y + $height + 3.0 }]]
+  }
 
   set best ""
   set best_distance 1e9

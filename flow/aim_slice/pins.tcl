@@ -85,15 +85,24 @@ if { $notch_corner == {} } {
 }
 lassign $notch_corner notch_x notch_y
 
+# CHANNELS
+# The channel above the compactor ends 6 um below the upper tiles, and the
+# channel beside it 6 um west of u_tile2
+foreach {name x y} $::env(PARTITION_SLOTS) {
+  dict set slots $name [list $x $y]
+}
+set upper_channel_y [expr { [lindex [dict get $slots u_tile0] 1] - 6.0 }]
+set east_channel_x [expr { [lindex [dict get $slots u_tile2] 0] - 6.0 }]
+
 # INGEST, WEST EDGE
-# Centred on the channel between the compactor and the upper tiles (at
-# y = 162 um), values on the side of the tiles
+# Centred on the channel between the compactor and the upper tiles, values
+# on the side of the tiles
 set ingest [concat [stream_pins in_off] [stream_pins in_val]]
-place_edge_pins $ingest vertical 0 1 [expr { 162.0 - [llength $ingest] * 0.064 / 2 }]
+place_edge_pins $ingest vertical 0 1 [expr { $upper_channel_y - [llength $ingest] * 0.064 / 2 }]
 
 # RESULTS
 # Stepping A puts them on the south edge, centred on the channel between
-# the compactor and u_tile2 (at x = 234 um), from west to east. Stepping B
+# the compactor and u_tile2, from west to east. Stepping B
 # puts them on the notch's vertical edge, from 1.5 um above the notch corner
 # upward. Both keep the order of the compactor's east edge from south to
 # north, so that no two result wires need to cross.
@@ -101,7 +110,7 @@ set results [concat [stream_pins out_off] [stream_pins out_val]]
 if { $::env(RESULT_EDGE) == "notch" } {
   place_edge_pins $results vertical $notch_x -1 [expr { $notch_y + 1.5 }]
 } else {
-  place_edge_pins $results horizontal 0 1 [expr { 234.0 - [llength $results] * 0.064 / 2 }]
+  place_edge_pins $results horizontal 0 1 [expr { $east_channel_x - [llength $results] * 0.064 / 2 }]
 }
 
 # REGISTER PORT, CLOCKS AND SCAN, NORTH EDGE

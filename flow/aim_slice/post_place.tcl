@@ -6,7 +6,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
-report_checks -path_delay max -group_path_count 30 -fields {slew cap fanout} \
+report_checks -path_delay max -group_path_count 30 -sort_by_slack -fields {slew cap fanout} \
   > $::env(REPORTS_DIR)/place_setup_paths.rpt
 
 # Sign-off holds scan_en low in function, so slack is also reported that way.
@@ -14,7 +14,7 @@ set_case_analysis 0 [get_ports scan_en]
 puts "Function, scan_en low:"
 report_worst_slack -max -digits 1
 report_tns -digits 1
-report_checks -path_delay max -group_path_count 30 -fields {slew cap fanout} \
+report_checks -path_delay max -group_path_count 30 -sort_by_slack -fields {slew cap fanout} \
   > $::env(REPORTS_DIR)/place_function_paths.rpt
 unset_case_analysis [get_ports scan_en]
 
@@ -71,10 +71,12 @@ if { [catch { check_placement -verbose } message] } {
   lappend faults "placement: $message"
 }
 
+# A failed check keeps its database, so that the faults can be looked at.
 if { [llength $faults] > 0 } {
   foreach fault $faults {
     puts "Placement check: $fault"
   }
+  write_db $::env(RESULTS_DIR)/3_5_place_dp-failed.odb
   utl::error FLW 401 "[llength $faults] placement checks failed."
 }
 utl::info FLW 402 "Placement checks passed: $partitions partitions, constraints, supplies."
