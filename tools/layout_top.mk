@@ -17,8 +17,10 @@ top_results = $(call top_work,$(1))/results/asap7/$(1)/base
 top_logs    = $(call top_work,$(1))/logs/asap7/$(1)/base
 
 # A partition's abstract once its layout has written one, else the
-# preliminary view made from its size and the specification's ports
-partition_view = $(firstword $(wildcard $(TOP_ROOT)/build/$(1)/abstract/$(1).$(2)) $(TOP_STUB)/$(1).$(2))
+# preliminary view made from its size and the specification's ports. The
+# timing view is the slow corner's, which the partition's flow names typ.
+partition_view = $(firstword $(wildcard $(TOP_ROOT)/build/$(1)/abstract/$(1).$(2) \
+  $(TOP_ROOT)/build/$(1)/pnr/results/asap7/$(1)/base/$(1)_typ.$(2)) $(TOP_STUB)/$(1).$(2))
 partition_views = $(call partition_view,probe_tile,$(1)) $(call partition_view,compactor,$(1))
 
 top_flow = cd $(TOP_ROOT) && \
