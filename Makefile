@@ -1,3 +1,72 @@
-LEVELS := probe_tile compactor aim_slice
+LEVELS     := probe_tile compactor aim_slice
+PARTITIONS := probe_tile compactor
+FLOW_HOME  ?= /opt/orfs/flow
+export FLOW_HOME
 
+.PHONY: all
+all: $(addprefix synth-,$(LEVELS))
+
+# SYNTHESIS, EQUIVALENCE AND BENCH RUNS
 include tools/synth.mk
+include tools/sim.mk
+
+# LAYOUT
+-include tools/layout.mk
+-include tools/layout_top.mk
+
+# UNIT TESTS
+.PHONY: unit
+unit:
+	BUILD_DIR=$(CURDIR)/build/unit/probe_tile tests/unit/run_probe_tile.sh
+
+# EARLY CONSTRAINT CHECKS
+# A level that CI places is checked on its placed DEF, the others on their
+# synthesized netlists.
+early_input = $(if $(filter $(1),probe_tile),build/$(1)/placed.def,$(SYNTH_DIR)/$(1)/synth.v)
+
+.PHONY: $(addprefix early-,$(LEVELS))
+$(addprefix early-,$(LEVELS)): early-%: $$(call early_input,$$*)
+	signoff run signoff/$*.toml --early $<
+
+# CONTINUOUS INTEGRATION
+# Bench runs on the RTL, the probe tile through placement with its placed
+# netlist proved against the RTL, the early checks of every level and the
+# floorplan and scan targets of the placed tile.
+.PHONY: ci ci-bench ci-floorplan
+ci: ci-bench place-probe_tile eqcheck-placed-probe_tile $(addprefix early-,$(LEVELS)) ci-floorplan
+
+ci-bench:
+	signoff run signoff/aim_slice.toml --only lock,design,bench
+
+ci-floorplan: place-probe_tile
+	$(call check_level,probe_tile,build/probe_tile/placed.def,,)
+
+# SIGN-OFF
+# Every level is rebuilt to GDS and run whole, the partitions first, since
+# the top level's run needs theirs.
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+signoff: $(addprefix signoff-,$(LEVELS))
+
+signoff-aim_slice: $(addprefix signoff-,$(PARTITIONS))
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: build/%/final.def build/%/final.gds
+	signoff run signoff/$*.toml
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing views and SDC of every level, with the final netlist
+# and parasitics that the sign-off run extracted.
+HANDOFF_DIR := build/handoff
+CORNERS     := slow typical fast
+
+.PHONY: handoff
+handoff: $(addprefix handoff-,$(LEVELS))
+
+.PHONY: $(addprefix handoff-,$(LEVELS))
+$(addprefix handoff-,$(LEVELS)): handoff-%: signoff-%
+	mkdir -p $(HANDOFF_DIR)/$*
+	cp build/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp build/signoff/$*/layout/final.v $(HANDOFF_DIR)/$*/$*.v
+	cp build/signoff/$*/parasitics/*.spef $(HANDOFF_DIR)/$*/
+	cp constraints/$*.sdc $(HANDOFF_DIR)/$*/$*.sdc
+	$(if $(filter $*,$(PARTITIONS)),cp build/$*/abstract/$*.lef $(HANDOFF_DIR)/$*/$*.lef)
+	$(if $(filter $*,$(PARTITIONS)),$(foreach corner,$(CORNERS),cp build/$*/abstract/$*_$(corner).lib $(HANDOFF_DIR)/$*/;))
