@@ -25,6 +25,7 @@
     "rtl/top/aim_command.sv",
     "rtl/top/aim_dealer_rows.sv",
     "rtl/top/aim_dealer_rank.sv",
+    "rtl/top/aim_dealer_lists.sv",
     "rtl/top/aim_dealer.sv",
     "rtl/top/aim_repeater.sv",
     "rtl/top/aim_reg_port.sv",
