@@ -118,7 +118,6 @@ module aim_dealer
   logic                      new_valid;
   logic                      new_assigned;
   logic [LANES-1:0]          new_lane;
-  logic [KEY_W-1:0]          new_key [LANES];
   logic [LANES-1:0]          new_first;
   logic [LANES-1:0]          new_last;
   logic [LANES-1:0]          new_span;
@@ -131,10 +130,30 @@ module aim_dealer
   logic [2:0]                new_pipe [LANES];
 
   logic [LANES-1:0]          held_lane;
-  logic [KEY_W-1:0]          held_key [LANES];
-  logic [LANES-1:0]          held_first;
-  logic [LANES-1:0]          held_last;
   logic [2:0]                held_pipe [LANES];
+
+  // LANE STORE
+  // Every bus lane has three entries for the held, the new and the skid
+  // segment. Lanes keep their bus lane, so a segment that moves on only
+  // changes the roles of the entries, and no key is copied. The skid entry
+  // is always free when the boundary stage runs, so arriving lanes go there.
+  localparam int ENTRY_W = KEY_W + 2;
+
+  logic [ENTRY_W-1:0] entry [3][LANES];
+  logic [1:0]         held_entry [LANES];
+  logic [1:0]         new_entry [LANES];
+  logic [1:0]         skid_entry [LANES];
+  logic [KEY_W-1:0]   held_key [LANES];
+  logic [LANES-1:0]   held_first;
+  logic [LANES-1:0]   held_last;
+  logic [KEY_W-1:0]   new_key [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      {held_first[lane], held_last[lane], held_key[lane]} = entry[held_entry[lane]][lane];
+      new_key[lane] = entry[new_entry[lane]][lane][KEY_W-1:0];
+    end
+  end
 
   // LISTS OF THE NEW SEGMENT
   logic [LANES-1:0]          new_cont;
@@ -384,7 +403,6 @@ module aim_dealer
   // port registers.
   logic                      new_free;
   logic                      skid_valid;
-  logic [KEY_W-1:0]          skid_key [LANES];
   logic [LANES-1:0]          skid_lane;
   logic [LANES-1:0]          skid_first;
   logic [LANES-1:0]          skid_last;
@@ -413,10 +431,35 @@ module aim_dealer
   end
 
   always_ff @(posedge core_clk) begin
-    if (!new_free && !skid_valid && seg_valid) begin
+    if (!skid_valid && seg_valid) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        skid_key[lane] <= val_data[KEY_W*lane +: KEY_W];
+        entry[skid_entry[lane]][lane] <= {seg_first[lane], seg_last[lane], val_data[KEY_W*lane +: KEY_W]};
       end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        held_entry[lane] <= 2'd0;
+        new_entry[lane] <= 2'd1;
+        skid_entry[lane] <= 2'd2;
+      end
+    end else if (new_free) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        new_entry[lane] <= skid_entry[lane];
+        if (new_moves && new_left[lane]) begin
+          held_entry[lane] <= new_entry[lane];
+          skid_entry[lane] <= held_entry[lane];
+        end else begin
+          skid_entry[lane] <= new_entry[lane];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!new_free && !skid_valid && seg_valid) begin
       skid_lane <= seg_lane;
       skid_first <= seg_first;
       skid_last <= seg_last;
@@ -456,14 +499,10 @@ module aim_dealer
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (new_moves && new_left[lane]) begin
-        held_key[lane] <= new_key[lane];
-        held_first[lane] <= new_first[lane];
-        held_last[lane] <= new_last[lane];
         held_pipe[lane] <= lane_pipe[lane];
       end
     end
     if (from_skid) begin
-      new_key <= skid_key;
       new_span <= skid_lane;
       new_first <= skid_first;
       new_last <= skid_last;
@@ -474,9 +513,6 @@ module aim_dealer
       new_taken <= skid_taken;
       new_end <= skid_end;
     end else if (from_rows) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        new_key[lane] <= val_data[KEY_W*lane +: KEY_W];
-      end
       new_span <= seg_lane;
       new_first <= seg_first;
       new_last <= seg_last;
@@ -522,9 +558,18 @@ module aim_dealer
   end
 
   // ORDER SLOTS
-  logic [2:0]  rank_pipe [LANES];
-  logic [79:0] order_slot_next;
-  logic [4:0]  order_rows;
+  // The slots of a segment are taken with the ranking of its assignment
+  // cycle and written out one cycle later, since nothing waits on them that soon.
+  logic [2:0]                rank_pipe [LANES];
+  logic                      order_valid;
+  logic [2*OFFSET_LANES-1:0] order_kind;
+  logic [OFFSET_LANES-1:0]   order_cont;
+  logic [2:0]                order_rank [OFFSET_LANES];
+  logic [2:0]                order_rank_pipe [LANES];
+  logic [2:0]                order_open_pipe;
+  logic [4:0]                order_slots;
+  logic [4:0]                order_rows;
+  logic [79:0]               order_slot_next;
 
   always_comb begin
     for (int position = 0; position < LANES; position++) begin
@@ -535,20 +580,42 @@ module aim_dealer
         end
       end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      order_valid <= 1'b0;
+    end else begin
+      order_valid <= assign_now;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (assign_now) begin
+      order_kind <= new_kind;
+      order_cont <= new_slot_cont;
+      order_rank <= new_slot_rank;
+      order_rank_pipe <= rank_pipe;
+      order_open_pipe <= open_pipe;
+      order_slots <= new_slots;
+      order_rows <= new_slots - 5'(new_end);
+    end
+  end
+
+  always_comb begin
     for (int slot = 0; slot < OFFSET_LANES; slot++) begin
       logic [1:0] kind;
       logic [2:0] pipe;
-      kind = new_kind[2*slot +: 2];
+      kind = order_kind[2*slot +: 2];
       if (kind != ORDER_ROW) begin
         pipe = '0;
-      end else if (new_slot_cont[slot]) begin
-        pipe = open_pipe;
+      end else if (order_cont[slot]) begin
+        pipe = order_open_pipe;
       end else begin
-        pipe = rank_pipe[new_slot_rank[slot]];
+        pipe = order_rank_pipe[order_rank[slot]];
       end
       order_slot_next[5*slot +: 5] = {kind, pipe};
     end
-    order_rows = new_slots - 5'(new_end);
   end
 
   // OPEN LIST
@@ -675,8 +742,8 @@ module aim_dealer
       deal_first <= deal_first_next;
       deal_last <= deal_last_next;
       deal_clear <= clear_now;
-      order_count <= assign_now ? new_slots : '0;
-      rows_accepted <= assign_now ? order_rows : '0;
+      order_count <= order_valid ? order_slots : '0;
+      rows_accepted <= order_valid ? order_rows : '0;
       elements_accepted <= (val_ready && val_valid) ? elements_now : '0;
       wraps_started <= clears_now;
     end
@@ -699,7 +766,7 @@ module aim_dealer
     end
   end
 
-  assign idle = pipes_quiet && !rows_busy && !new_valid && !skid_valid && (held_lane == '0) && (row_credit == ROW_W'(ROW_CREDITS))
+  assign idle = pipes_quiet && !rows_busy && !new_valid && !skid_valid && !order_valid && (held_lane == '0) && (row_credit == ROW_W'(ROW_CREDITS))
                 && (credit_stage_q == '0) && (credit_row_q == '0) && (credit_rowend_q == '0);
 
   // ASSERTIONS
