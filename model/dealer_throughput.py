@@ -118,7 +118,9 @@ def run(depth, elements, seed, steps, warmup=1000):
             slow = set()
         strong = grant([e for e in held if e[1] not in slow], room, set(), set())
         new_go = grant(new_lanes, room, set(lane for lane, _, _ in strong), held_pipes)
-        taken = set(lane for lane, _, _ in strong + new_go)
+        # Held lanes that cannot finish take only bus lanes on which the new
+        # beat has no lane at all, so that they do not wait on its grant
+        taken = set(lane for lane, _, _ in new_lanes)
         held_go = strong + grant([e for e in held if e[1] in slow], room, taken, set())
         remaining_held = [e for e in held if e not in held_go]
         remaining_new = [e for e in new_lanes if e not in new_go]
