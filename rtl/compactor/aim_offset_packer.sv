@@ -70,6 +70,29 @@ module aim_offset_packer (
   logic [2:0]       window_pipe [OFFSETS];
   logic [OFFSETS-1:0] window_lane_valid;
 
+  // Both windows are registered every cycle, and a beat that completes only
+  // selects the second one in the next cycle, which keeps the decision off
+  // the window registers' inputs.
+  logic [79:0]        held_window;
+  logic [79:0]        held_next_window;
+  logic [OFFSETS-1:0] held_valid;
+  logic [OFFSETS-1:0] held_next_valid;
+  logic               use_next;
+
+  always_comb begin
+    for (int lane = 0; lane < OFFSETS; lane++) begin
+      if (use_next) begin
+        window_kind[lane] = held_next_window[5*lane+3 +: 2];
+        window_pipe[lane] = held_next_window[5*lane +: 3];
+      end else begin
+        window_kind[lane] = held_window[5*lane+3 +: 2];
+        window_pipe[lane] = held_window[5*lane +: 3];
+      end
+    end
+  end
+
+  assign window_lane_valid = use_next ? held_next_valid : held_valid;
+
   // SLOT DECISION
   logic [OFFSETS-1:0] candidate;
   logic [OFFSETS-1:0] is_row;
@@ -84,31 +107,42 @@ module aim_offset_packer (
   logic             beat_done;
   logic             query_done;
   logic [3:0]       end_lane;
-  logic [4:0]       go_count;
   logic             end_allowed;
 
   assign end_allowed = (totals_held < 2'd2);
 
   // PLACED-ROW RESERVATIONS
-  // Each pipe's placed-row queue holds four rows, so a row is retired only
+  // Each pipe's placed-row queue holds eight rows, so a row is retired only
   // while its pipe has room for it.
-  logic [2:0] reserved [PIPES];
-  logic [7:0] room_first;
-  logic [7:0] room_second;
+  // The counters take this cycle's rows and pops a cycle late, which only
+  // counts a popped row as held for one cycle more.
+  logic [3:0]  reserved [PIPES];
+  logic [15:0] consumed;
+  logic [7:0]  popped_rows;
+  logic [7:0]  room_first;
+  logic [7:0]  room_second;
 
   always_comb begin
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      room_first[pipe] = (reserved[pipe] < 3'd4);
-      room_second[pipe] = (reserved[pipe] < 3'd3);
+      logic [3:0] held;
+      held = reserved[pipe] + {2'd0, consumed[2*pipe +: 2]};
+      room_first[pipe] = (held < 4'd8);
+      room_second[pipe] = (held < 4'd7);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int pipe = 0; pipe < PIPES; pipe++) begin
-      if (!rst_n) begin
-        reserved[pipe] <= 3'd0;
-      end else begin
-        reserved[pipe] <= reserved[pipe] + {1'b0, consume[2*pipe +: 2]} - {2'd0, row_pop[pipe]};
+    if (!rst_n) begin
+      consumed <= '0;
+      popped_rows <= '0;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        reserved[pipe] <= 4'd0;
+      end
+    end else begin
+      consumed <= consume;
+      popped_rows <= row_pop;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        reserved[pipe] <= reserved[pipe] + {2'd0, consumed[2*pipe +: 2]} - {3'd0, popped_rows[pipe]};
       end
     end
   end
@@ -162,14 +196,33 @@ module aim_offset_packer (
     end
   end
 
+  // Slots retired are counted a cycle later, off the decision path.
+  logic [OFFSETS-1:0] retired_lanes;
+  logic [4:0]         retired_count;
+
+  always_comb begin
+    retired_count = 5'd0;
+    for (int lane = 0; lane < OFFSETS; lane++) begin
+      retired_count = retired_count + {4'd0, retired_lanes[lane]};
+    end
+  end
+
+  // The next fill lane is the first lane at or above the fill lane that is
+  // not retired, found by priority rather than by counting.
+  logic [3:0] next_fill;
+
   always_comb begin
     end_lane = 4'd0;
-    go_count = 5'd0;
+    next_fill = 4'd0;
+    for (int lane = OFFSETS - 1; lane >= 0; lane--) begin
+      if (!go[lane] && 4'(lane) >= fill) begin
+        next_fill = 4'(lane);
+      end
+    end
     for (int lane = 0; lane < OFFSETS; lane++) begin
       if (go[lane] && is_end[lane]) begin
         end_lane = 4'(lane);
       end
-      go_count = go_count + {4'd0, go[lane]};
     end
   end
 
@@ -204,31 +257,30 @@ module aim_offset_packer (
 
   // WINDOW AND BEAT STATE
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < OFFSETS; lane++) begin
-      if (beat_done) begin
-        window_kind[lane] <= next_window[5*lane+3 +: 2];
-        window_pipe[lane] <= next_window[5*lane +: 3];
-      end else begin
-        window_kind[lane] <= window[5*lane+3 +: 2];
-        window_pipe[lane] <= window[5*lane +: 3];
-      end
-    end
+    held_window <= window;
+    held_next_window <= next_window;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_lane_valid <= '0;
+      held_valid <= '0;
+      held_next_valid <= '0;
+      use_next <= 1'b0;
       window_ready <= 1'b0;
       fill <= 4'd1;
       base <= 8'hFF;
       query_tag <= 2'd0;
+      retired_lanes <= '0;
       query_start <= 1'b1;
       totals_held <= 2'd0;
       retired <= 5'd0;
     end else begin
-      window_lane_valid <= beat_done ? next_window_valid : window_valid;
+      held_valid <= window_valid;
+      held_next_valid <= next_window_valid;
+      use_next <= beat_done;
       window_ready <= ~query_done;
-      retired <= go_count;
+      retired_lanes <= go;
+      retired <= retired_count;
       totals_held <= totals_held + {1'b0, query_done} - {1'b0, total_pop};
       if (query_done) begin
         query_start <= 1'b1;
@@ -243,7 +295,7 @@ module aim_offset_packer (
         fill <= 4'd0;
         base <= base + 8'd16;
       end else begin
-        fill <= fill + go_count[3:0];
+        fill <= next_fill;
       end
     end
   end
@@ -342,17 +394,17 @@ module aim_offset_packer (
     end
   end
 
-  // STAGE 4: OFFSETS AND ROW POSITIONS
-  logic             place_valid;
+  // STAGE 4: OFFSETS
+  logic               place_valid;
   logic [OFFSETS-1:0] place_write;
   logic [OFFSETS-1:0] place_row;
   logic [OFFSETS-1:0] place_second;
-  logic [2:0]       place_pipe [OFFSETS];
-  logic [11:0]      place_sum [OFFSETS];
-  logic             place_beat_done;
-  logic             place_query_done;
-  logic [3:0]       place_end_lane;
-  logic [1:0]       place_batch_tag;
+  logic [2:0]         place_pipe [OFFSETS];
+  logic [11:0]        place_sum [OFFSETS];
+  logic               place_beat_done;
+  logic               place_query_done;
+  logic [3:0]         place_end_lane;
+  logic [1:0]         place_batch_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -376,9 +428,25 @@ module aim_offset_packer (
     end
   end
 
-  logic [31:0] running_total;         // survivors of the query in retired rows
+  // Twelve-bit sums are split in two halves, and the carry of the low half
+  // picks the high half, to keep the carry chains short.
+  function automatic logic [12:0] add_split(input logic [11:0] left, input logic [11:0] right);
+    logic [6:0] low;
+    logic [6:0] high;
+    logic [6:0] high_carry;
+    low = {1'b0, left[5:0]} + {1'b0, right[5:0]};
+    high = {1'b0, left[11:6]} + {1'b0, right[11:6]};
+    high_carry = {1'b0, left[11:6]} + {1'b0, right[11:6]} + 7'd1;
+    return {low[6] ? high_carry : high, low[5:0]};
+  endfunction
+
+  // The running total keeps its upper part and that part plus one, so that
+  // the carry out of the twelve-bit sums only selects between them.
+  logic [11:0] total_low;             // survivors of the query in retired rows
+  logic [19:0] total_high;
+  logic [19:0] total_high_plus;
   logic [31:0] lane_value [OFFSETS];
-  logic [11:0] lane_position [OFFSETS];
+  logic [OFFSETS-1:0] lane_carry;
   logic        placing;
   logic        land;
 
@@ -387,43 +455,94 @@ module aim_offset_packer (
 
   always_comb begin
     for (int lane = 0; lane < OFFSETS; lane++) begin
-      lane_value[lane] = running_total + {20'd0, place_sum[lane]};
-    end
-    lane_position[0] = running_total[11:0];
-    for (int lane = 1; lane < OFFSETS; lane++) begin
-      lane_position[lane] = lane_value[lane-1][11:0];
+      logic [12:0] low;
+      low = add_split(total_low, place_sum[lane]);
+      lane_carry[lane] = low[12];
+      lane_value[lane] = {low[12] ? total_high_plus : total_high, low[11:0]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      running_total <= 32'd0;
+      total_low <= 12'd0;
+      total_high <= 20'd0;
+      total_high_plus <= 20'd1;
     end else if (placing && place_query_done) begin
-      running_total <= 32'd0;
+      total_low <= 12'd0;
+      total_high <= 20'd0;
+      total_high_plus <= 20'd1;
     end else if (placing) begin
-      running_total <= lane_value[OFFSETS-1];
+      total_low <= lane_value[OFFSETS-1][11:0];
+      if (lane_carry[OFFSETS-1]) begin
+        total_high <= total_high_plus;
+        total_high_plus <= total_high_plus + 20'd1;
+      end
     end
   end
 
+  assign total_push = placing & place_query_done;
+  assign total = lane_value[OFFSETS-1];
+
+  // A row starts at the offset of the lane before it, which stage 4 has
+  // already summed for the beat.
+  logic [11:0] first_start [PIPES];
+  logic [11:0] second_start [PIPES];
+  logic [1:0]  pipe_rows [PIPES];
+
   always_comb begin
-    place = '0;
-    first_position = '0;
-    second_position = '0;
-    for (int lane = 0; lane < OFFSETS; lane++) begin
-      if (placing && place_row[lane]) begin
-        place[2*place_pipe[lane] +: 2] = place[2*place_pipe[lane] +: 2] + 2'd1;
-        if (place_second[lane]) begin
-          second_position[12*place_pipe[lane] +: 12] = lane_position[lane];
-        end else begin
-          first_position[12*place_pipe[lane] +: 12] = lane_position[lane];
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      first_start[pipe] = 12'd0;
+      second_start[pipe] = 12'd0;
+      pipe_rows[pipe] = 2'd0;
+      for (int lane = 0; lane < OFFSETS; lane++) begin
+        logic [11:0] start;
+        start = (lane == 0) ? total_low : lane_value[(lane + OFFSETS - 1) % OFFSETS][11:0];
+        if (place_row[lane] && place_pipe[lane] == 3'(pipe) && !place_second[lane]) begin
+          first_start[pipe] = first_start[pipe] | start;
+        end
+        if (place_row[lane] && place_pipe[lane] == 3'(pipe) && place_second[lane]) begin
+          second_start[pipe] = second_start[pipe] | start;
+        end
+        if (place_row[lane] && place_pipe[lane] == 3'(pipe)) begin
+          pipe_rows[pipe] = pipe_rows[pipe] + 2'd1;
         end
       end
     end
   end
 
-  assign place_tag = place_batch_tag;
-  assign total_push = placing & place_query_done;
-  assign total = lane_value[OFFSETS-1];
+  // STAGE 5: ROW POSITIONS
+  logic        position_valid;
+  logic [11:0] position_first [PIPES];
+  logic [11:0] position_second [PIPES];
+  logic [1:0]  position_rows [PIPES];
+  logic [1:0]  position_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position_valid <= 1'b0;
+    end else begin
+      position_valid <= placing;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    position_tag <= place_batch_tag;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      position_first[pipe] <= first_start[pipe];
+      position_second[pipe] <= second_start[pipe];
+      position_rows[pipe] <= pipe_rows[pipe];
+    end
+  end
+
+  always_comb begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      place[2*pipe +: 2] = position_valid ? position_rows[pipe] : 2'd0;
+      first_position[12*pipe +: 12] = position_first[pipe];
+      second_position[12*pipe +: 12] = position_second[pipe];
+    end
+  end
+
+  assign place_tag = position_tag;
 
   // BEAT ACCUMULATOR
   logic [31:0]      beat_lane [OFFSETS];
@@ -468,27 +587,26 @@ module aim_offset_packer (
 
   always_ff @(posedge out_clk) begin
     out_off_tdata <= beat_merged;
+    out_keep <= parked ? parked_keep : beat_keep;
+    out_off_tlast <= parked ? parked_last : place_query_done;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_off_tvalid <= 1'b0;
-      out_keep <= '0;
-      out_off_tlast <= 1'b0;
       parked <= 1'b0;
-      parked_keep <= '0;
-      parked_last <= 1'b0;
     end else begin
       parked <= offer & ~out_load;
       if (out_load) begin
         out_off_tvalid <= offer;
-        out_keep <= parked ? parked_keep : beat_keep;
-        out_off_tlast <= parked ? parked_last : place_query_done;
       end
-      if (land) begin
-        parked_keep <= beat_keep;
-        parked_last <= place_query_done;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (land) begin
+      parked_keep <= beat_keep;
+      parked_last <= place_query_done;
     end
   end
 

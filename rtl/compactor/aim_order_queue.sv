@@ -29,13 +29,15 @@ module aim_order_queue (
   end
 
   // ROTATION
-  // Rotates sixteen slots of five bits down by the amount, in four levels.
-  function automatic logic [79:0] rotate_down(input logic [79:0] slots, input logic [3:0] amount);
-    logic [79:0] result;
-    result = slots;
+  // Rotates sixteen fields of the given width down by the amount, in four levels.
+  function automatic logic [95:0] rotate_down(input logic [95:0] fields, input int width, input logic [3:0] amount);
+    logic [95:0] result;
+    int          total;
+    total = 16 * width;
+    result = fields;
     for (int level = 0; level < 4; level++) begin
       if (amount[level]) begin
-        result = (result >> (5 * (1 << level))) | (result << (80 - 5 * (1 << level)));
+        result = ((result >> (width * (1 << level))) | (result << (total - width * (1 << level)))) & ((96'd1 << total) - 96'd1);
       end
     end
     return result;
@@ -44,7 +46,12 @@ module aim_order_queue (
   // BANKS
   // Slot s is held in bank s[3:0], row s[6:4], so that sixteen consecutive
   // slots always fall in sixteen different banks.
+  // Each entry also keeps bit 7 of its slot index. The entry of slot s then
+  // holds s exactly when that bit matches, since the window never reads 128
+  // or more slots past the tail. Reset sets the bit, so that no slot of the
+  // first 128 reads as written.
   logic [4:0]  bank_table [16][8];
+  logic        bank_lap [16][8];
   logic [7:0]  tail;
   logic [79:0] bank_slot;             // incoming slot of each bank
 
@@ -56,49 +63,56 @@ module aim_order_queue (
     end
   end
 
-  assign bank_slot = rotate_down(slot_q, 4'd0 - tail[3:0]);
+  assign bank_slot = 80'(rotate_down({16'd0, slot_q}, 5, 4'd0 - tail[3:0]));
 
-  logic [79:0] bank_out;
-  logic [79:0] next_bank_out;
+  logic [95:0] bank_out;                // slot and written bit of each bank
+  logic [95:0] next_bank_out;
 
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
     logic [3:0] slot_offset;
     logic [2:0] write_row;
-    logic [2:0] read_row;
+    logic [7:0] read_slot;
+    logic [7:0] next_read_slot;
+    logic       write_lap;
 
     assign slot_offset = 4'(bank) - tail[3:0];
     assign write_row = tail[6:4] + {2'd0, (4'(bank) < tail[3:0])};
+    assign write_lap = tail[7] ^ (tail[6:4] == 3'd7 && 4'(bank) < tail[3:0]);
 
     for (genvar row = 0; row < 8; row++) begin : g_row
       logic row_clk;
 
       aim_clock_gate u_gate (
         .clk         (clk),
-        .enable      (({1'b0, slot_offset} < count_q) && (write_row == 3'(row))),
+        .enable      (!rst_n || (({1'b0, slot_offset} < count_q) && (write_row == 3'(row)))),
         .test_enable (scan_en),
         .gated_clk   (row_clk)
       );
 
       always_ff @(posedge row_clk) begin
         bank_table[bank][row] <= bank_slot[5*bank +: 5];
+        bank_lap[bank][row] <= !rst_n || write_lap;
       end
     end
 
-    assign read_row = base[6:4] + {2'd0, (4'(bank) < base[3:0])};
-    assign bank_out[5*bank +: 5] = bank_table[bank][read_row];
-    assign next_bank_out[5*bank +: 5] = bank_table[bank][read_row + 3'd1];
+    assign read_slot = {base[7:4] + {3'd0, (4'(bank) < base[3:0])}, 4'(bank)};
+    assign next_read_slot = read_slot + 8'd16;
+    assign bank_out[6*bank +: 6] = {bank_lap[bank][read_slot[6:4]] == read_slot[7], bank_table[bank][read_slot[6:4]]};
+    assign next_bank_out[6*bank +: 6] = {bank_lap[bank][next_read_slot[6:4]] == next_read_slot[7], bank_table[bank][next_read_slot[6:4]]};
   end
 
   // WINDOWS
-  logic [7:0] pending;
+  logic [95:0] window_fields;
+  logic [95:0] next_window_fields;
 
-  assign pending = tail - base;
-  assign window = rotate_down(bank_out, base[3:0]);
-  assign next_window = rotate_down(next_bank_out, base[3:0]);
+  assign window_fields = rotate_down(bank_out, 6, base[3:0]);
+  assign next_window_fields = rotate_down(next_bank_out, 6, base[3:0]);
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_window
-    assign window_valid[lane] = (8'(lane) < pending);
-    assign next_window_valid[lane] = (8'(lane + 16) < pending);
+    assign window[5*lane +: 5] = window_fields[6*lane +: 5];
+    assign window_valid[lane] = window_fields[6*lane+5];
+    assign next_window[5*lane +: 5] = next_window_fields[6*lane +: 5];
+    assign next_window_valid[lane] = next_window_fields[6*lane+5];
   end
 
   // CHECKS
@@ -116,7 +130,7 @@ module aim_order_queue (
     if (rst_n && reset_seen) begin
       assert (order_count <= 5'd16)
         else $error("more than sixteen order slots in a cycle");
-      assert (pending <= 8'(aim_pkg::ROW_CREDITS + 16))
+      assert ((tail - base) <= 8'(aim_pkg::ROW_CREDITS + 16))
         else $error("order queue overflow");
     end
   end

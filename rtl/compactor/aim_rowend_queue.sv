@@ -29,12 +29,14 @@ module aim_rowend_queue (
 );
 
   localparam int DEPTH = aim_pkg::ROWEND_DEPTH;
-  localparam int PLACED = 4;          // rows placed ahead of the value packer
+  localparam int PLACED = 8;          // rows placed ahead of the value packer
 
   // COUNTS
   logic [7:0] count_table [DEPTH];
   logic [4:0] write_pointer;
   logic [4:0] read_pointer;
+  logic [1:0] consumed;                // rows read in the last cycle, not yet in read_pointer
+  logic [4:0] read_first;
   logic [3:0] head_pointer;            // oldest row held for the value packer
   logic [4:0] unread;
   logic [3:0] read_next;
@@ -43,10 +45,12 @@ module aim_rowend_queue (
     if (!rst_n) begin
       write_pointer <= 5'd0;
       read_pointer <= 5'd0;
+      consumed <= 2'd0;
       head_pointer <= 4'd0;
     end else begin
       write_pointer <= write_pointer + {4'd0, push};
-      read_pointer <= read_pointer + {3'd0, consume};
+      read_pointer <= read_pointer + {3'd0, consumed};
+      consumed <= consume;
       head_pointer <= head_pointer + {3'd0, pop};
     end
   end
@@ -66,47 +70,108 @@ module aim_rowend_queue (
     end
   end
 
-  assign unread = write_pointer - read_pointer;
-  assign read_next = read_pointer[3:0] + 4'd1;
+  // The offset packer's reads advance the pointer a cycle late, so the read
+  // ports add the last cycle's reads themselves.
+  assign read_first = read_pointer + {3'd0, consumed};
+  assign unread = write_pointer - read_first;
+  assign read_next = read_first[3:0] + 4'd1;
   assign first_ready = (unread != 5'd0);
   assign second_ready = (unread > 5'd1);
-  assign first_count = count_table[read_pointer[3:0]];
+  assign first_count = count_table[read_first[3:0]];
   assign second_count = count_table[read_next];
 
   // PLACED ROWS
+  // The oldest placed row sits in a register of its own, which the value
+  // packer reads directly. Rows behind it wait in an eight-entry queue.
   logic [11:0] position_table [PLACED];
   logic [1:0]  tag_table      [PLACED];
-  logic [2:0]  place_pointer;
-  logic [2:0]  pop_pointer;
-  logic [1:0]  place_next;
+  logic [3:0]  store_pointer;
+  logic [3:0]  load_pointer;
+  logic [3:0]  stored;
+  logic        head_held;
+  logic        renew;                 // the head register takes the next row
+  logic        from_store;
+  logic        first_to_head;
+  logic [1:0]  appended;
+  logic [11:0] append_first;
+  logic [2:0]  store_next;
 
-  assign place_next = place_pointer[1:0] + 2'd1;
+  assign stored = store_pointer - load_pointer;
+  assign renew = ~head_held | pop;
+  assign from_store = (stored != 4'd0);
+  assign first_to_head = renew & ~from_store & (place != 2'd0);
+  assign appended = place - {1'b0, first_to_head};
+  assign append_first = first_to_head ? second_position : first_position;
+  assign store_next = store_pointer[2:0] + 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      place_pointer <= 3'd0;
-      pop_pointer <= 3'd0;
+      store_pointer <= 4'd0;
+      load_pointer <= 4'd0;
+      head_held <= 1'b0;
     end else begin
-      place_pointer <= place_pointer + {1'b0, place};
-      pop_pointer <= pop_pointer + {2'd0, pop};
+      store_pointer <= store_pointer + {2'd0, appended};
+      if (renew && from_store) begin
+        load_pointer <= load_pointer + 4'd1;
+      end
+      if (renew) begin
+        head_held <= from_store | (place != 2'd0);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (place != 2'd0) begin
-      position_table[place_pointer[1:0]] <= first_position;
-      tag_table[place_pointer[1:0]] <= place_tag;
-    end
-    if (place == 2'd2) begin
-      position_table[place_next] <= second_position;
-      tag_table[place_next] <= place_tag;
+    if (renew && from_store) begin
+      head_position <= position_table[load_pointer[2:0]];
+      head_tag <= tag_table[load_pointer[2:0]];
+    end else if (first_to_head) begin
+      head_position <= first_position;
+      head_tag <= place_tag;
     end
   end
 
-  assign head_valid = (place_pointer != pop_pointer);
-  assign head_count = count_table[head_pointer];
-  assign head_position = position_table[pop_pointer[1:0]];
-  assign head_tag = tag_table[pop_pointer[1:0]];
+  for (genvar entry = 0; entry < PLACED; entry++) begin : g_placed
+    logic entry_clk;
+    logic first_here;
+
+    assign first_here = (store_pointer[2:0] == 3'(entry));
+
+    aim_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (((appended != 2'd0) && first_here) || ((appended == 2'd2) && (store_next == 3'(entry)))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      position_table[entry] <= first_here ? append_first : second_position;
+      tag_table[entry] <= place_tag;
+    end
+  end
+
+  assign head_valid = head_held;
+
+  // The head count is read a cycle ahead for both possible head pointers,
+  // which keeps the table read out of the value packer's decision. A count
+  // written in that cycle belongs to a row that is not yet placed.
+  logic [7:0] head_count_now;
+  logic [7:0] head_count_next;
+  logic       popped;
+
+  always_ff @(posedge clk) begin
+    head_count_now <= count_table[head_pointer];
+    head_count_next <= count_table[head_pointer + 4'd1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped <= 1'b0;
+    end else begin
+      popped <= pop;
+    end
+  end
+
+  assign head_count = popped ? head_count_next : head_count_now;
 
   // CHECKS
 `ifndef SYNTHESIS
@@ -135,7 +200,7 @@ module aim_rowend_queue (
         else $error("row-end queue overflow");
       assert ({3'd0, consume} <= unread)
         else $error("row-end count read before it was written");
-      assert ((place_pointer - pop_pointer) + {1'b0, place} <= 3'(PLACED))
+      assert (stored + {2'd0, appended} <= 4'(PLACED))
         else $error("placed-row queue overflow");
       assert (!pop || head_valid)
         else $error("row popped before it was placed");

@@ -40,12 +40,11 @@ module aim_survivor_stage (
   // The port only enables a lane, and every count below is updated from the
   // registered flags, so the input path ends at the clock gates.
   logic       arrived;                // a survivor entered the combining register
-  logic [1:0] lane_base;              // survivors before the current one, modulo 4
+  logic [8:0] arrivals;               // survivors before the current one
   logic [1:0] arrival_lane;
-  logic [6:0] comb_word;              // word of the survivors before the current one
 
   assign arrived = valid_q & hit_q;
-  assign arrival_lane = lane_base + {1'b0, arrived};
+  assign arrival_lane = arrivals[1:0] + {1'b0, arrived};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic lane_clk;
@@ -62,23 +61,16 @@ module aim_survivor_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_base <= 2'd0;
-      comb_word <= 7'h7F;
-    end else if (arrived) begin
-      lane_base <= lane_base + 2'd1;
-      if (lane_base == 2'd0) begin
-        comb_word <= comb_word + 7'd1;
-      end
-    end
-  end
-
   // HEAD AND OCCUPANCY
+  // Occupancy is decided by comparing word indexes rather than by a count,
+  // which keeps adders out of the packer's decision loop.
   logic [8:0] head;                   // next survivor to take
-  logic [8:0] held;                   // survivors before the current one, not taken
-  logic [8:0] count;                  // survivors arrived and not taken
+  logic [6:0] head_word;
+  logic [6:0] head_word_next;
+  logic [6:0] last_word;              // word of the survivor before the current one
+  logic [6:0] newest_word;
   logic [2:0] fill;                   // survivors of the newest word in the combining register
+  logic       empty;
   logic       write_now;
   logic       head_in_comb;
   logic       lane_zero_hazard;
@@ -86,16 +78,19 @@ module aim_survivor_stage (
   logic       head_in_ram;
   logic       ram_ok;
 
-  assign count = held + {8'd0, arrived};
+  assign head_word = head[8:2];
+  assign head_word_next = head_word + 7'd1;
+  assign newest_word = arrived ? arrivals[8:2] : last_word;
   assign fill = (arrival_lane == 2'd0) ? 3'd4 : {1'b0, arrival_lane};
-  assign write_now = arrived & (lane_base == 2'd3);
-  assign head_in_comb = (count != 9'd0) && (count[8:3] == 6'd0) && (count[2:0] <= fill);
+  assign empty = ~arrived & (arrivals == head);
+  assign write_now = arrived & (arrivals[1:0] == 2'd3);
+  assign head_in_comb = ~empty & (head_word == newest_word);
 
   // The next survivor overwrites lane 0 of a full combining register, so a
   // head in that lane is read back from the memory instead.
-  assign lane_zero_hazard = (arrival_lane == 2'd0) && (count == 9'd4);
+  assign lane_zero_hazard = (arrival_lane == 2'd0) && (head[1:0] == 2'd0);
   assign comb_ok = head_in_comb & ~lane_zero_hazard;
-  assign head_in_ram = (count != 9'd0) & ~comb_ok;
+  assign head_in_ram = ~empty & ~comb_ok;
 
   // A write returns the old word on the read port, so a read word is lost
   // in any cycle with a write.
@@ -103,7 +98,7 @@ module aim_survivor_stage (
 
   always_comb begin
     if (comb_ok) begin
-      available = count[2:0];
+      available = fill - {1'b0, head[1:0]};
     end else if (ram_ok) begin
       available = 3'd4 - {1'b0, head[1:0]};
     end else begin
@@ -116,35 +111,50 @@ module aim_survivor_stage (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      arrivals <= 9'd0;
+      last_word <= 7'h7F;
+    end else if (arrived) begin
+      arrivals <= arrivals + 9'd1;
+      last_word <= arrivals[8:2];
+    end
+  end
+
+  // The packer never takes past the end of the head word, so the lane sum
+  // carries into the word index at most once.
+  always_ff @(posedge clk) begin
+    logic [2:0] lane_sum;
+    lane_sum = {1'b0, head[1:0]} + take;
+    if (!rst_n) begin
       head <= 9'd0;
-      held <= 9'd0;
     end else if (take_enable) begin
-      head <= head + {6'd0, take};
-      held <= count - {6'd0, take};
-    end else begin
-      held <= count;
+      head <= {lane_sum[2] ? head_word_next : head_word, lane_sum[1:0]};
     end
   end
 
   // STAGING MEMORY
-  logic [6:0] head_word;
   logic [6:0] read_word;
   logic       read_valid;
   logic       read_hit;
   logic       issue;
 
-  assign head_word = head[8:2];
   assign read_hit = read_valid && (read_word == head_word);
   assign issue = head_in_ram & ~read_hit & ~write_now;
+
+  // The memory holds its words inverted. The flops have an inverted output
+  // only, so this feeds the memory without an inverter on each bit, and the
+  // packer takes either polarity at no cost.
+  logic [255:0] read_inverted;
 
   aim_ram_64x256 u_ram (
     .clk        (clk),
     .enable     (write_now | issue),
     .write      (write_now),
-    .address    (write_now ? comb_word[5:0] : head_word[5:0]),
-    .write_data (comb_data),
-    .read_data  (read_data)
+    .address    (write_now ? arrivals[7:2] : head_word[5:0]),
+    .write_data (~comb_data),
+    .read_data  (read_inverted)
   );
+
+  assign read_data = ~read_inverted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,10 +202,10 @@ module aim_survivor_stage (
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (count <= 9'd256)
+      assert ((arrivals - head) <= 9'd256)
         else $error("staging of a pipe holds more than 256 survivors");
-      assert (!take_enable || ({6'd0, take} <= count))
-        else $error("packer takes a survivor that has not arrived");
+      assert (!take_enable || (take <= available))
+        else $error("packer takes a survivor that is not available");
     end
   end
 `endif

@@ -95,6 +95,12 @@ module aim_value_packer (
   logic [7:0]  lanes          [PIPES];
   logic [1:0]  rotate         [PIPES];
   logic [7:0]  filled;
+  logic [8:0]  next_beat;             // upper position bits of the next beat
+
+  // A pipe that reaches the end of the beat moves on to the next beat's base,
+  // and a borrow out of the low bits takes a decrement made in parallel, so
+  // that no carry chain follows the take.
+  assign next_beat = beat_base[11:3] + 9'd1;
 
   always_comb begin
     filled = beat_filled;
@@ -107,6 +113,9 @@ module aim_value_packer (
       logic [3:0]  space;
       logic [2:0]  count;
       logic        finish;
+      logic [3:0]  lane_end;
+      logic [3:0]  rest_low;
+      logic [4:0]  rest_high_less;
 
       head_ok = row_resolved[pipe] & (row_tag[2*pipe +: 2] == query) & (row_count[8*pipe +: 8] != 8'd0);
       active = loaded[pipe] | head_ok;
@@ -130,8 +139,11 @@ module aim_value_packer (
       take[3*pipe +: 3] = count;
       row_pop[pipe] = ~stall & (finish | (~loaded[pipe] & row_resolved[pipe] & (row_count[8*pipe +: 8] == 8'd0)));
       next_loaded[pipe] = active & ~finish;
-      next_position[pipe] = start + {9'd0, count};
-      next_remaining[pipe] = rest - {5'd0, count};
+      lane_end = {1'b0, start[2:0]} + {1'b0, count};
+      next_position[pipe] = lane_end[3] ? {next_beat, 3'd0} : {start[11:3], lane_end[2:0]};
+      rest_high_less = loaded[pipe] ? remaining[pipe][7:3] - 5'd1 : row_count[8*pipe+3 +: 5] - 5'd1;
+      rest_low = {1'b0, rest[2:0]} - {1'b0, count};
+      next_remaining[pipe] = {rest_low[3] ? rest_high_less : rest[7:3], rest_low[2:0]};
       lanes[pipe] = ((8'd1 << count) - 8'd1) << start[2:0];
       rotate[pipe] = start[1:0] - head_lane[2*pipe +: 2];
       filled = filled | lanes[pipe];
@@ -301,41 +313,33 @@ module aim_value_packer (
 
   always_ff @(posedge out_clk) begin
     out_val_tdata <= skid_valid ? skid_data : beat_merged;
+    out_keep <= skid_valid ? skid_keep : route_keep;
+    out_keys <= skid_valid ? skid_keys : route_keys;
+    out_val_tlast <= skid_valid ? skid_last : route_last;
   end
 
   always_ff @(posedge skid_clk) begin
     skid_data <= beat_merged;
+    skid_keep <= route_keep;
+    skid_keys <= route_keys;
+    skid_last <= route_last;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_val_tvalid <= 1'b0;
-      out_keep <= 8'd0;
-      out_keys <= 4'd0;
-      out_val_tlast <= 1'b0;
       skid_valid <= 1'b0;
-      skid_keep <= 8'd0;
-      skid_keys <= 4'd0;
-      skid_last <= 1'b0;
       parked <= 1'b0;
       stat_survivors <= 4'd0;
     end else begin
       parked <= offer & ~room;
       if (out_load) begin
         out_val_tvalid <= skid_valid | land;
-        out_keep <= skid_valid ? skid_keep : route_keep;
-        out_keys <= skid_valid ? skid_keys : route_keys;
-        out_val_tlast <= skid_valid ? skid_last : route_last;
       end
       if (skid_valid) begin
         skid_valid <= ~out_val_tready | land;
       end else begin
         skid_valid <= skid_load;
-      end
-      if (skid_load) begin
-        skid_keep <= route_keep;
-        skid_keys <= route_keys;
-        skid_last <= route_last;
       end
       stat_survivors <= popped ? out_keys : 4'd0;
     end
