@@ -486,6 +486,7 @@ module aim_slice_tb;
   int           reg_completed;
   logic [31:0]  reg_result_data;
   bit           reg_result_acked;
+  real          reg_result_time;
   event         reg_done;
 
   initial begin
@@ -532,6 +533,7 @@ module aim_slice_tb;
       if (!aborted) begin
         reg_result_data = reg_rdata;
         reg_result_acked = 1'b1;
+        reg_result_time = $realtime;
         @(negedge reg_clk);
         if (!reg_host_reset) begin
           reg_req = 1'b0;
@@ -1482,6 +1484,7 @@ module aim_slice_tb;
         logic [7:0]  addr;
         logic [31:0] reset_value;
         logic [31:0] swept;
+        real         swept_time;
 
         write = (offset % 2 == 0);
         addr = write ? ADDR_SEED1_LO : ADDR_SEED0_HI;
@@ -1490,7 +1493,10 @@ module aim_slice_tb;
         if (!write) register_write(addr, pattern);
         previous = write ? seed_shadow[1][31:0] : seed_shadow[0][63:32];
         fork
-          reg_access(write, addr, pattern, swept, acked);
+          begin
+            reg_access(write, addr, pattern, swept, acked);
+            swept_time = reg_result_time;
+          end
           begin
             wait (reg_req === 1'b1);
             repeat (offset) @(posedge core_clk);
@@ -1520,7 +1526,8 @@ module aim_slice_tb;
           if (write) note_write(addr, data);
         end
         if (acked && !write && swept !== pattern && swept !== reset_value)
-          fail($sformatf("resets: offset %0d read returned %h", offset, swept));
+          fail($sformatf("resets: kind %0d offset %0d read returned %h, acknowledged %0.1f ns after the core reset was asserted",
+                         kind, offset, swept, swept_time - core_assert_time));
       end
     end
 
