@@ -1,0 +1,222 @@
+Blairmore-AIM floorplan
+=======================
+
+The slice is an L. The memory controller of the slice fills a notch in the
+northeast corner of the bounding box. The four probe tiles and the
+compactor are hardened partitions placed at the top level, and the top's
+own logic (ingest, dealer, command and register bank, repeater stage) lives
+in the strip along the west edge and in the channels between the
+partitions.
+
+With the partitions' present sizes (probe tile 109 x 121 um, compactor
+258 x 180 um) the bounding box is 518 x 325 um and the notch is 236 x 192
+um, from the notch corner at (282, 133) um to the box's corner, or 27% of
+the box. These figures follow from the rules below and change with the
+partitions' sizes.
+
+Top level
+---------
+
+Outline
+~~~~~~~
+
+We give the outline to the layout as a polygon die (``DIE_AREA`` with six
+points) and an equal polygon core 1.08 um (four rows) inside it. The
+database and DEF keep the polygon, rows are made only inside it, and the
+power grid stops at its edges. The global router works on the bounding box,
+though, and routed through the notch in a first trial, so the notch is also
+covered by a routing obstruction on every layer and a placement blockage.
+
+Derivation of the sizes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' sizes come from their own floorplans, which hold the
+utilization targets (probe tile 54%, compactor 46%). The outline and the
+partition places are then worked out by the layout from these rules:
+
+* The west strip is 12 um wide, every channel that carries top-level logic
+  is 12 um wide, and every partition stands 6 um from the die edges it
+  faces.
+* The compactor sits in the southwest corner. The lower tiles sit east of
+  it across a 12 um channel, 12 um apart.
+* The notch's vertical edge lines up with the west edge of u_tile2, 12 um
+  from the compactor, and its lower edge stands 6 um above the lower tiles.
+* The upper tiles sit above the compactor across a 12 um channel. They are
+  12 um apart, or less where u_tile1 would come closer than 6 um to the
+  notch.
+
+With the present sizes this gives:
+
+* width: 12 + 258 + 12 + 109 + 12 + 109 + 6 = 518 um
+* height: 6 + 180 + 12 + 121 + 6 = 325 um
+* notch corner: x = 12 + 258 + 12 = 282 um, y = 6 + 121 + 6 = 133 um
+
+The rules keep every gap at 12 um or less only while the compactor is 212
+to 230 um wide. Below that the upper tiles do not fit beside the notch.
+Above it, as now, the gap between u_tile1 and the notch's vertical edge
+opens to 12 + 258 + 12 - (12 + 109 + 12 + 109) = 40 um, which the floorplan
+check reports. The compactor must be reshaped to that width range (for
+example 230 x 202 um at its present area) before the floorplan can meet the
+channel target. With the compactor of 216 x 150 um from the architecture,
+the same rules gave a 476 x 295 um box and 4 um between the upper tiles.
+
+The L covers 123,038 um2. The partitions take 99,196 um2, which leaves
+23,842 um2 for the top's logic, halos and wires.
+
+Partition placement
+~~~~~~~~~~~~~~~~~~~
+
+=========== ====================== ========= ============= ============
+Instance    Lower-left corner (um) Size (um) Orientation   Pins face
+=========== ====================== ========= ============= ============
+u_compactor (12, 6)                258 x 180 R0            north, east
+u_tile0     (12, 198)              109 x 121 R0            south
+u_tile1     (133, 198)             109 x 121 R0            south
+u_tile2     (282, 6)               109 x 121 MX            north
+u_tile3     (403, 6)               109 x 121 MX            north
+=========== ====================== ========= ============= ============
+
+All four tiles share one abstract, whose signal pins are on its south edge.
+The placement script finds the partitions by their block masters and gives
+each the allowed orientation (R0, MX, MY or R180) that brings the centroid
+of its signal pins nearest to its feed: the middle of the channel below an
+upper tile, or the corner north-west of a lower tile. The upper tiles stay
+R0 and face the channel above the compactor. The lower tiles turn MX, so
+their pins face the 6 um strip below the notch, next to the corner where
+the dealt data turns south. The placer moves each partition by up to 0.03
+um onto the track grid.
+
+The data flow of the architecture follows from these places:
+
+* Ingest values and offsets enter on the west edge at the height of the
+  channel between the compactor and the upper tiles.
+* The dealt data runs east along that channel, where the upper tiles take
+  it from below, and reaches the repeater stage beside the notch corner.
+* From the corner it feeds u_tile2 along the strip below the notch, and
+  u_tile3 over u_tile2 on M6 and M7.
+* Survivors of the upper tiles enter the compactor from the north, those of
+  the lower tiles from the east.
+
+Channels
+~~~~~~~~
+
+============================================ =========== ==================
+Gap                                          Width (um)  Holds
+============================================ =========== ==================
+West strip                                   12          ingest, dealer,
+                                                         register bank
+Compactor to upper tiles                     12          dealt data
+Compactor to u_tile2 and to the notch        12          dealt data, results
+u_tile2 to u_tile3, u_tile0 to u_tile1       12
+Partitions to the other die edges            6
+u_tile1 to the notch                         40          over the target
+============================================ =========== ==================
+
+Rows stop 1.08 um short of every partition, so no top-level cell lies in a
+partition's halo. Taps stand every 25 um along every row.
+
+Pin placement
+~~~~~~~~~~~~~
+
+Pins are placed by script in pairs every 0.128 um: the first of a pair on
+the lower layer and the second on the upper one (M4 and M6 on vertical
+edges, M5 and M7 on horizontal edges), so each layer keeps two tracks
+between pins. Every pin lies inside the die against its edge.
+
+================================== =========================== ===================
+Pins                               Edge                        Span (um)
+================================== =========================== ===================
+in_off_*, then in_val_* (1,158)    west                        y 155.0 to 229.0
+out_off_*, then out_val_* (1,158)  south (stepping A)          x 239.0 to 313.0
+out_off_*, then out_val_* (1,158)  notch vertical (stepping B) y 134.5 to 208.5
+reg_clk, reg_rst_n, reg_* (77)     north                       x 2.0 to 6.9
+core_rst_n, scan_en, scan_* (50)   north                       x 6.9 to 10.0
+core_clk                           notch lower edge            x 286.0
+================================== =========================== ===================
+
+Ingest is centred on the channel above the compactor, and the stepping-A
+results on the channel beside it. The register bank sits at the north end
+of the west strip, next to its pins. The core clock enters 4 um east of the
+notch corner, near the middle of the L, so its insertion delay to the five
+partitions is about equal. It stands between two pairs of M7 straps, which
+shut in a pin closer to the corner.
+
+Pin order of the results
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both steppings use one order, that of the compactor's east edge from south
+to north:
+
+#. ``out_off_tdata[0]`` to ``out_off_tdata[511]``
+#. ``out_off_tkeep[0]`` to ``out_off_tkeep[63]``
+#. ``out_off_tlast``, ``out_off_tvalid``, ``out_off_tready``
+#. ``out_val_tdata[0]`` to ``out_val_tdata[511]``
+#. ``out_val_tkeep[0]`` to ``out_val_tkeep[63]``
+#. ``out_val_tlast``, ``out_val_tvalid``, ``out_val_tready``
+
+In stepping A the order runs from west to east along the south edge. In
+stepping B it runs from south to north along the notch's vertical edge,
+starting 1.5 um above the notch corner. Because both follow the
+compactor's order, the result wires turn from the compactor's east edge
+into the channel beside it without crossing, in either stepping. Pins at an
+even place in the list are on M5 (A) or M4 (B), those at an odd place on M7
+(A) or M6 (B). The ingest pins keep the same order for ``in_off_*`` and
+``in_val_*`` from south to north.
+
+Power grid
+~~~~~~~~~~
+
+======== ========= ========== =========== ===================================
+Layer    Width     Pitch      Direction   Serves
+======== ========= ========== =========== ===================================
+M1, M2   0.018     0.54       rails       cells in the strip and channels
+M5       0.12      2.16       vertical    cells, cut at every partition
+M6       0.544     10.8       horizontal  mesh over the whole L
+M7       0.544     10.8       vertical    mesh, and the block's supply pins
+======== ========= ========== =========== ===================================
+
+Every M7 strap is a pin of VDD or VSS, so the grid is fed from above over
+the whole L. The partitions' supplies are their M5 straps, which the top
+joins from its M6 straps by a macro grid. Cuts between M6 and M7 are spread
+to a 78 nm pitch, because the default via arrays break the V6 spacing rule.
+The top's signals cross partitions on M6 and M7 only, and the straps take
+about 11% of the tracks on those layers.
+
+IR drop
+~~~~~~~
+
+Each rail may drop 3%. We give 1% to each partition, from its M5 straps
+down to its rails, and 2% to the top, from the M7 pins down to the
+partitions' M5 straps and to the rails of the top's own cells. The top's
+share is the locked ``ir_drop_pct`` of the top level. The drop has not been
+analysed yet.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+A script run by OpenROAD on each level's placed DEF and flow settings
+holds the layout to this note and to the scan plan. It fails on any of:
+
+* a partition's utilization more than 5 points from its target (probe tile
+  54%, compactor 46%), or a memory count other than 4 + 2 a tile and 8 in
+  the compactor
+* a memory oriented other than R0 or MY, or a partition other than R0, MX,
+  MY or R180
+* a gap over 12 um on any side of a partition
+* a cell in the notch or in a partition's 1.08 um halo, a partition outside
+  the die or in the notch, or the notch open to routing on any layer
+* a top-level pin off its edge: ingest west, results south (or the notch's
+  vertical edge in stepping B), register port, scan and resets north, and
+  core_clk over 5 um from the notch corner
+* a partition's dealt-data or survivor pins facing away from their feed, or
+  the compactor's result pins off its east edge
+* a routing limit in the flow settings other than M5 for a partition and M7
+  for the top, a pin above that limit, or top supply pins off M7
+* a chain that does not end at its own ``scan_out``, mixes clocks, or
+  passes the wrong partition, and any scan flop left off a chain (four
+  chains in each partition, 24 at the top: 0 to 15 through the tiles, 16 to
+  19 through the compactor, 20 to 22 on core_clk and 23 on reg_clk)
+
+A missing file or DEF section is a failure too. The case in
+``tests/cases/floorplan_bad`` has one fault of each top-level kind, and the
+check must reject it.
