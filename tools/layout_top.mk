@@ -76,7 +76,8 @@ $(addprefix place-,$(TOP_LAYOUTS)): place-%: $(TOP_NETLIST_FILE) top-views
 $(addprefix picture-,$(TOP_LAYOUTS)): picture-%:
 	cd $(TOP_ROOT)/build/$* && QT_QPA_PLATFORM=offscreen \
 	  LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(call partition_views,lef)" \
-	  DEF=placed.def IMAGE=placed.png openroad -no_splash -exit $(TOP_ROOT)/flow/common/picture.tcl
+	  DEF=placed.def IMAGE=placed_full.png openroad -no_splash -exit $(TOP_ROOT)/flow/common/picture.tcl
+	convert $(TOP_ROOT)/build/$*/placed_full.png -resize 600x -colors 8 $(TOP_ROOT)/build/$*/placed.png
 
 # TRIAL GLOBAL ROUTE OF STEPPING B
 trial-route-aim_slice_b: place-aim_slice_b
