@@ -485,7 +485,9 @@ dict for {name box} $partitions {
   puts [format "%-12s %7.2f %7.2f %7.2f %7.2f  gaps W %.2f E %.2f S %.2f N %.2f" $name $x0 $y0 $x1 $y1 \
     [dict get $gaps west] [dict get $gaps east] [dict get $gaps south] [dict get $gaps north]]
   dict for {side gap} $gaps {
-    if { $gap > $channel_limit + 0.1 } {
+    if { $gap >= 1e9 } {
+      fault "$name faces nothing on its $side side"
+    } elseif { $gap > $channel_limit + 0.1 } {
       fault [format "%s has a %.2f um gap on its %s side, over %.0f um" $name $gap $side $channel_limit]
     }
   }
