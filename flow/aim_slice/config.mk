@@ -21,10 +21,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_LIBS)
 
 # FLOORPLAN
 # The die is an L: the bounding box less the memory controller's notch in
-# the northeast. Its size and the partitions' places follow from the
-# partitions' sizes and the channel widths. The core keeps 1.08 um (four
-# rows) inside every edge.
-outline = $(shell python3 $(TOP_FLOW_DIR)/outline.py --flow $(TOP_FLOW_DIR)/.. $(1))
+# the northeast. Its size and the partitions' places follow from the sizes
+# of the partitions' abstracts and the channel widths. The core keeps 1.08
+# um (four rows) inside every edge.
+outline = $(shell python3 $(TOP_FLOW_DIR)/outline.py --lefs "$(PARTITION_LEFS)" $(1))
 export DIE_AREA        := $(call outline,die)
 export CORE_AREA       := $(call outline,core)
 export PARTITION_SLOTS := $(call outline,slots)

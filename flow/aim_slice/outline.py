@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import os
 
 STRIP = 12.0     # west strip for ingest, dealer and register bank
 CHANNEL = 12.0   # between the compactor and its neighbours, and between the lower tiles
@@ -9,14 +8,17 @@ TILE_GAP = 12.0  # between the upper tiles, less where the notch leaves no room
 CORE_MARGIN = 1.08
 
 
-def die_size(config):
-    with open(config) as settings:
-        for line in settings:
-            words = line.split()
-            if len(words) == 7 and words[:3] == ["export", "DIE_AREA", "="]:
-                x0, y0, x1, y1 = map(float, words[3:])
-                return x1 - x0, y1 - y0
-    raise SystemExit(f"{config}: no DIE_AREA")
+def lef_size(lefs, name):
+    for lef in lefs:
+        macro = None
+        with open(lef) as view:
+            for line in view:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif macro == name and words[:1] == ["SIZE"]:
+                    return float(words[1]), float(words[3])
+    raise SystemExit(f"no abstract of {name} among {' '.join(lefs)}")
 
 
 def outline(tile, compactor):
@@ -54,12 +56,13 @@ def outline(tile, compactor):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--flow", required=True, help="folder of the partitions' flow settings")
+    parser.add_argument("--lefs", required=True, help="the partitions' abstracts")
     parser.add_argument("what", choices=["die", "core", "slots"])
     args = parser.parse_args()
 
-    tile = die_size(os.path.join(args.flow, "probe_tile", "config.mk"))
-    compactor = die_size(os.path.join(args.flow, "compactor", "config.mk"))
+    lefs = args.lefs.split()
+    tile = lef_size(lefs, "probe_tile")
+    compactor = lef_size(lefs, "compactor")
     die, core, slots = outline(tile, compactor)
     if args.what == "die":
         print(" ".join(f"{value:g}" for value in die))

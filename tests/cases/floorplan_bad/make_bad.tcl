@@ -4,8 +4,8 @@
 # an ingest pin is on the north edge, core_clk is on the west edge, the
 # supply pins are on M6 and no scan chain exists. The notch's routing
 # blockage cannot be left out, because reading a polygon DIEAREA makes it.
-set outline [exec python3 flow/aim_slice/outline.py --flow flow die]
-set slots [exec python3 flow/aim_slice/outline.py --flow flow slots]
+set outline [exec python3 flow/aim_slice/outline.py --lefs $::env(CASE_LEFS) die]
+set slots [exec python3 flow/aim_slice/outline.py --lefs $::env(CASE_LEFS) slots]
 lassign $outline - - width - - notch_y notch_x - - height
 
 proc dbu { value } {
