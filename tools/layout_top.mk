@@ -106,7 +106,8 @@ check-floorplan:
 # does not exist.
 check-floorplan-bad: top-views
 	mkdir -p build/aim_slice/bad
-	CASE_DEF=build/aim_slice/bad/bad.def tclsh tests/cases/floorplan_bad/make_bad.tcl
+	CASE_LEFS="$(call partition_views,lef)" CASE_DEF=build/aim_slice/bad/bad.def \
+	  tclsh tests/cases/floorplan_bad/make_bad.tcl
 	$(call check_level,aim_slice,build/aim_slice/bad/bad.def,$(call partition_views,lef),south)
 
 check-floorplan-missing: top-views
