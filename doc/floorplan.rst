@@ -31,8 +31,9 @@ Derivation of the sizes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The partitions' sizes come from their own floorplans, which hold the
-utilization targets (probe tile 54%, compactor 46%). The outline and the
-partition places are then worked out by the layout from these rules:
+utilization targets (probe tile 54%, compactor 46%). The layout reads them
+from the partitions' abstracts, the views that it places, and works out the
+outline and the partition places from these rules:
 
 * The west strip is 12 um wide, every channel that carries top-level logic
   is 12 um wide, and every partition stands 6 um from the die edges it

@@ -28,6 +28,7 @@ outline = $(shell python3 $(TOP_FLOW_DIR)/outline.py --lefs "$(PARTITION_LEFS)" 
 export DIE_AREA        := $(call outline,die)
 export CORE_AREA       := $(call outline,core)
 export PARTITION_SLOTS := $(call outline,slots)
+
 export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
 export RESULT_EDGE        ?= south
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/floorplan.tcl
