@@ -191,7 +191,8 @@ module aim_slice_tb;
           fail($sformatf("output tvalid %b/%b during or just after core reset", out_val_tvalid, out_off_tvalid));
       end else if (core_judge) begin
         if ($isunknown({in_val_tready, in_off_tready, out_val_tvalid, out_off_tvalid}))
-          fail("stream control output unknown after reset");
+          fail($sformatf("stream control output unknown after reset: in_val_tready %b, in_off_tready %b, out_val_tvalid %b, out_off_tvalid %b",
+                         in_val_tready, in_off_tready, out_val_tvalid, out_off_tvalid));
       end
     end
   end
@@ -870,6 +871,8 @@ module aim_slice_tb;
     register_write(ADDR_COMMAND, {30'h0, OP_STREAM});
     clear_logs();
     stream_queries(4, 800, 1, DISPATCH_DEPTH, 0, 60, 15);
+    wait_core(300);
+    status_expect_busy("STATUS in stream mode");
     wait_drained("workload");
     first = val_edge_log.size() / 10;
     last = val_edge_log.size() * 9 / 10;
