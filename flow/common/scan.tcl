@@ -147,6 +147,42 @@ proc scan_net_of {block iterm name} {
   return $net
 }
 
+# Centre of a placed port in database units, or empty while it is unplaced
+proc scan_port_location {bterm} {
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] in {PLACED FIRM LOCKED COVER}} {
+      set box [$bpin getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return ""
+}
+
+# Position in the chain of the flop nearest a pin. A flop whose output
+# already drives more than two pins counts as 50 um further away, so that a
+# lightly loaded flop drives the scan output.
+proc scan_nearest {order location} {
+  lassign $location pin_x pin_y
+  set penalty [expr {50 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach inst $order {
+    lassign [scan_location $inst] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set net [[$inst findITerm QN] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 3} {
+      set distance [expr {$distance + $penalty}]
+    }
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
 # Cuts a scan output from the constant that the RTL gives it, and removes the
 # tie cell once it drives nothing else.
 proc scan_free_output {bterm} {
@@ -227,6 +263,28 @@ proc scan_stitch_chains {clock chains {from south} {sync_pattern *first_stage*}}
     }
     set order [scan_order_band $band $from $row_height]
 
+    set in_bterm [$block findBTerm "scan_in\[$chain\]"]
+    set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+    if {$in_bterm eq "NULL" || $out_bterm eq "NULL"} {
+      utl::error FLW 313 "Ports scan_in\[$chain\] and scan_out\[$chain\] are missing."
+    }
+
+    # Once the pins are placed, the flops nearest them begin and end the
+    # chain. The output's flop drives the port in function too, so a far one
+    # costs a long wire on a timed path.
+    set location [scan_port_location $in_bterm]
+    if {$location ne ""} {
+      set position [scan_nearest $order $location]
+      set order [linsert [lreplace $order $position $position] 0 [lindex $order $position]]
+    }
+    set location [scan_port_location $out_bterm]
+    if {$location ne ""} {
+      set position [expr {[scan_nearest [lrange $order 1 end] $location] + 1}]
+      set final_flop [lindex $order $position]
+      set order [lreplace $order $position $position]
+      lappend order $final_flop
+    }
+
     # A synchronizer's first stage must not drive the scan output.
     set end [expr {[llength $order] - 1}]
     while {$end > 0 && [string match $sync_pattern [[lindex $order $end] getName]]} {
@@ -239,11 +297,6 @@ proc scan_stitch_chains {clock chains {from south} {sync_pattern *first_stage*}}
     }
 
     # CHAIN WIRING
-    set in_bterm [$block findBTerm "scan_in\[$chain\]"]
-    set out_bterm [$block findBTerm "scan_out\[$chain\]"]
-    if {$in_bterm eq "NULL" || $out_bterm eq "NULL"} {
-      utl::error FLW 313 "Ports scan_in\[$chain\] and scan_out\[$chain\] are missing."
-    }
     set previous [$in_bterm getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "scan_in\[$chain\]"]

@@ -37,8 +37,10 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M3
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/stitch.tcl
+# At 0.60 the port buffers and input registers crowded the south edge, and
+# global routing overflowed there on M2 and M4.
+export PLACE_DENSITY = 0.50
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_COMMON)/post_place.tcl
 
 # ROUTING
