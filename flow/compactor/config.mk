@@ -19,8 +19,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 # FLOORPLAN
 # Sized for 46% from the first synthesis (see the floorplan note). The core
 # keeps four rows (1.08 um) off every edge, clear of the pins.
-export DIE_AREA  = 0 0 258 180
-export CORE_AREA = 1.08 1.08 256.92 178.92
+export DIE_AREA  = 0 0 236 197
+export CORE_AREA = 1.08 1.08 234.92 195.92
 export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2
@@ -32,10 +32,12 @@ export PDN_TCL             = $(LAYOUT_COMMON)/partition_pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3
+# The results need every M4 track of the upper east edge.
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/stitch.tcl
+export PLACE_DENSITY = 0.50
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_COMMON)/post_place.tcl
 
 # ROUTING

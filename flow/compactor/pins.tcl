@@ -11,27 +11,28 @@ pin_group top 14 26 [concat [ports order_*] [ports credit_*]]
 pin_group top 29 31 [concat {core_rst_n scan_en} [ports stat_*]]
 
 # The clock enters at the notch corner, north-east of the compactor.
-pin_group top 254 255 {core_clk}
+pin_group top 232 233 {core_clk}
 
 # SCAN
 # Chain k runs through the k-th quarter from the west.
 pin_group top 32 33 {scan_in[0] scan_out[0]}
-pin_group top 95 96 {scan_in[1] scan_out[1]}
-pin_group top 161 162 {scan_in[2] scan_out[2]}
-pin_group top 227 228 {scan_in[3] scan_out[3]}
+pin_group top 88 89 {scan_in[1] scan_out[1]}
+pin_group top 147 148 {scan_in[2] scan_out[2]}
+pin_group top 206 207 {scan_in[3] scan_out[3]}
 
 # EAST EDGE
-# Pipes 4 to 7 come up from the lower tiles on the east. The results take
-# the rest of the edge up to its top, where the notch's vertical edge lies
-# 8 um away.
+# Staging memories of pipes 6 and 7 stand along the lower half, so every pin
+# is in the upper half: the survivors of pipes 4 to 7 from the lower tiles,
+# then the results up to the top, where the notch's vertical edge lies 8 um
+# away. The results take every M4 track there.
 set survivors {}
 for {set pipe 4} {$pipe < 8} {incr pipe} {
   lappend survivors "surv_valid\[$pipe\]" "surv_hit\[$pipe\]" "surv_last\[$pipe\]"
   lappend survivors {*}[bits surv_key [expr {64 * $pipe}] [expr {64 * $pipe + 63}]]
 }
-pin_group right 1 28 $survivors
+pin_group right 98 125 $survivors
 
-foreach {stream from to} {off 30 102 val 104 178} {
+foreach {stream from to} {off 127 161 val 162 196} {
   pin_group right $from $to [concat [ports out_${stream}_tdata*] [ports out_${stream}_tkeep*] \
     "out_${stream}_tlast" "out_${stream}_tvalid" "out_${stream}_tready"]
 }
