@@ -120,8 +120,13 @@ module aim_rowend_queue (
     end
   end
 
+  // The head row is reset, so that the value packer's lane masks are known
+  // before the first row is placed.
   always_ff @(posedge clk) begin
-    if (renew && from_store) begin
+    if (!rst_n) begin
+      head_position <= 12'd0;
+      head_tag <= 2'd0;
+    end else if (renew && from_store) begin
       head_position <= position_table[load_pointer[2:0]];
       head_tag <= tag_table[load_pointer[2:0]];
     end else if (first_to_head) begin

@@ -8,7 +8,6 @@ module aim_survivor_stage (
   input  logic         surv_last,
   input  logic [63:0]  surv_key,
   input  logic [2:0]   take,          // survivors the packer takes from the head
-  input  logic         take_enable,
   output logic [2:0]   available,     // survivors that can be routed in the next cycle
   output logic [1:0]   head_lane,
   output logic         from_comb,     // next cycle's data comes from the combining register
@@ -126,7 +125,7 @@ module aim_survivor_stage (
     lane_sum = {1'b0, head[1:0]} + take;
     if (!rst_n) begin
       head <= 9'd0;
-    end else if (take_enable) begin
+    end else begin
       head <= {lane_sum[2] ? head_word_next : head_word, lane_sum[1:0]};
     end
   end
@@ -204,7 +203,7 @@ module aim_survivor_stage (
     if (rst_n && reset_seen) begin
       assert ((arrivals - head) <= 9'd256)
         else $error("staging of a pipe holds more than 256 survivors");
-      assert (!take_enable || (take <= available))
+      assert (take <= available)
         else $error("packer takes a survivor that is not available");
     end
   end

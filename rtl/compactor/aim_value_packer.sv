@@ -11,7 +11,6 @@ module aim_value_packer (
   input  logic [2047:0] comb_data,
   input  logic [2047:0] read_data,
   output logic [23:0]   take,
-  output logic          take_enable,
 
   // oldest row of each pipe
   input  logic [7:0]    row_resolved,
@@ -36,6 +35,14 @@ module aim_value_packer (
 );
 
   import aim_pkg::*;
+
+  localparam int BEATS = 2;                 // beats in the ring, a power of 2
+  localparam int RING = 8 * BEATS;
+
+  // Survivors are placed in a ring of sixteen lanes, lane = position modulo
+  // 16, which holds the oldest unsent beat and the one after it. Pipes go on
+  // filling the second beat while the first waits for its last survivors or
+  // for the output register.
 
   // QUERY TOTALS
   logic [31:0] total_table [2];
@@ -66,23 +73,18 @@ module aim_value_packer (
   assign total_known = (total_held != 2'd0);
   assign query_total = total_table[total_read];
 
-  // OUTPUT BUFFER STATE
-  logic       route_emit;             // the routing in this cycle completes a beat
-  logic       parked;                 // a complete beat waits in the accumulator
-  logic       skid_valid;
-  logic       popped;
-  logic       stall;
-
-  // A complete beat that finds the output and skid registers full stays in
-  // the accumulator, and the decisions wait for it. This keeps the ready
-  // input out of the decision logic.
-  assign popped = out_val_tvalid & out_val_tready;
-  assign stall = parked | (route_emit & skid_valid);
-
-  // BEAT STATE
-  logic [31:0] beat_base;             // query position of lane 0
-  logic [7:0]  beat_filled;
+  // WINDOW STATE
+  logic [31:0] window_base;           // query position of the oldest unsent beat
+  logic [RING-1:0] filled;            // ring lanes written
+  logic        head_done;             // the oldest beat is complete
   logic [1:0]  query;
+  logic [$clog2(BEATS)-1:0] head_half;
+  logic [8:0]  next_beat;             // upper position bits of the second beat
+  logic [28:0] window_beat_next;
+
+  assign head_half = window_base[3 +: $clog2(BEATS)];
+  assign next_beat = window_base[11:3] + 9'd1;
+  assign window_beat_next = window_base[31:3] + 29'd1;
 
   // PIPE DECISIONS
   logic        loaded    [PIPES];
@@ -92,125 +94,156 @@ module aim_value_packer (
   logic [11:0] next_position  [PIPES];
   logic [7:0]  next_remaining [PIPES];
   logic        next_loaded    [PIPES];
-  logic [7:0]  lanes          [PIPES];
+  logic [RING-1:0] lanes      [PIPES];
   logic [1:0]  rotate         [PIPES];
-  logic [7:0]  filled;
-  logic [8:0]  next_beat;             // upper position bits of the next beat
+  logic [RING-1:0] written_now;
 
-  // A pipe that reaches the end of the beat moves on to the next beat's base,
-  // and a borrow out of the low bits takes a decrement made in parallel, so
-  // that no carry chain follows the take.
-  assign next_beat = beat_base[11:3] + 9'd1;
-
+  // A pipe that reaches the end of the window moves on to the base of the
+  // beat after it, and a borrow out of the low bits takes a decrement made in
+  // parallel, so that no carry chain follows the take.
   always_comb begin
-    filled = beat_filled;
+    written_now = '0;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       logic        head_ok;
       logic        active;
       logic [11:0] start;
       logic [7:0]  rest;
-      logic        in_beat;
-      logic [3:0]  space;
+      logic        in_head;
+      logic        in_next;
+      logic [8:0]  ahead;
+      logic [6:0]  space;
       logic [2:0]  count;
       logic        finish;
-      logic [3:0]  lane_end;
+      logic [4:0]  lane_end;
       logic [3:0]  rest_low;
       logic [4:0]  rest_high_less;
+      logic [2*RING-1:0] run;
 
       head_ok = row_resolved[pipe] & (row_tag[2*pipe +: 2] == query) & (row_count[8*pipe +: 8] != 8'd0);
       active = loaded[pipe] | head_ok;
       start = loaded[pipe] ? position[pipe] : row_position[12*pipe +: 12];
       rest = loaded[pipe] ? remaining[pipe] : row_count[8*pipe +: 8];
-      in_beat = active & (start[11:3] == beat_base[11:3]);
-      space = 4'd8 - {1'b0, start[2:0]};
+      ahead = start[11:3] - window_base[11:3];
+      in_head = active & (ahead < 9'(BEATS - 1));
+      in_next = active & (ahead == 9'(BEATS - 1));
+      space = 7'(RING) - {ahead[3:0], 3'd0} - {4'd0, start[2:0]};
 
       count = available[3*pipe +: 3];
       if ({5'd0, count} > rest) begin
         count = rest[2:0];
       end
-      if ({1'b0, count} > space) begin
+      if ({4'd0, count} > space) begin
         count = space[2:0];
       end
-      if (!in_beat) begin
+      if (!(in_head || in_next)) begin
         count = 3'd0;
       end
 
       finish = active & ({5'd0, count} == rest);
       take[3*pipe +: 3] = count;
-      row_pop[pipe] = ~stall & (finish | (~loaded[pipe] & row_resolved[pipe] & (row_count[8*pipe +: 8] == 8'd0)));
+      row_pop[pipe] = finish | (~loaded[pipe] & row_resolved[pipe] & (row_count[8*pipe +: 8] == 8'd0));
       next_loaded[pipe] = active & ~finish;
-      lane_end = {1'b0, start[2:0]} + {1'b0, count};
-      next_position[pipe] = lane_end[3] ? {next_beat, 3'd0} : {start[11:3], lane_end[2:0]};
+
+      lane_end = {2'd0, start[2:0]} + {2'd0, count};
+      if (lane_end[3]) begin
+        next_position[pipe] = {start[11:3] + 9'd1, lane_end[2:0]};
+      end else begin
+        next_position[pipe] = {start[11:3], lane_end[2:0]};
+      end
       rest_high_less = loaded[pipe] ? remaining[pipe][7:3] - 5'd1 : row_count[8*pipe+3 +: 5] - 5'd1;
       rest_low = {1'b0, rest[2:0]} - {1'b0, count};
       next_remaining[pipe] = {rest_low[3] ? rest_high_less : rest[7:3], rest_low[2:0]};
-      lanes[pipe] = ((8'd1 << count) - 8'd1) << start[2:0];
+
+      run = {{RING{1'b0}}, RING'((RING'(1) << count) - RING'(1))} << start[$clog2(RING)-1:0];
+      lanes[pipe] = run[RING-1:0] | run[2*RING-1:RING];
       rotate[pipe] = start[1:0] - head_lane[2*pipe +: 2];
-      filled = filled | lanes[pipe];
+      written_now = written_now | lanes[pipe];
     end
   end
 
-  assign take_enable = ~stall;
-
   // BEAT COMPLETION
-  logic       last_here;
-  logic [7:0] needed;
-  logic       complete;
+  // The oldest beat is complete when the lanes it needs are written. Its
+  // last beat needs only the query's survivors beyond the full beats.
+  logic        last_head;
+  logic        last_next;
+  logic [7:0]  needed_head;
+  logic [7:0]  needed_next;
+  logic [RING-1:0] filled_now;
+  logic [7:0]  head_filled;
+  logic [7:0]  next_filled;
+  logic        complete_head;
+  logic        complete_next;
 
-  assign last_here = total_known & (beat_base[31:3] == query_total[31:3]);
-  assign needed = last_here ? ((8'd1 << query_total[2:0]) - 8'd1) : 8'hFF;
-  assign complete = ((filled & needed) == needed);
-  assign total_pop = ~stall & complete & last_here;
+  assign last_head = total_known & (window_base[31:3] == query_total[31:3]);
+  assign last_next = total_known & (window_beat_next == query_total[31:3]);
+  assign needed_head = last_head ? ((8'd1 << query_total[2:0]) - 8'd1) : 8'hFF;
+  assign needed_next = last_next ? ((8'd1 << query_total[2:0]) - 8'd1) : 8'hFF;
+  assign filled_now = filled | written_now;
+  assign head_filled = filled_now[8*head_half +: 8];
+  assign next_filled = filled_now[8*($clog2(BEATS)'(head_half + 1)) +: 8];
+  assign complete_head = ((head_filled & needed_head) == needed_head);
+  assign complete_next = ~last_head & ((next_filled & needed_next) == needed_next);
+
+  // EMISSION
+  // The oldest beat leaves in the cycle after it is complete, merged with
+  // the survivors routed in that cycle. Only these few registers depend on
+  // the ready input.
+  logic out_load;
+  logic emit;
+
+  assign out_load = ~out_val_tvalid | out_val_tready;
+  assign emit = head_done & out_load;
+  assign total_pop = emit & last_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_base <= 32'd0;
-      beat_filled <= 8'd0;
+      window_base <= 32'd0;
+      filled <= '0;
+      head_done <= 1'b0;
       query <= 2'd0;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         loaded[pipe] <= 1'b0;
       end
-    end else if (!stall) begin
+    end else begin
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         loaded[pipe] <= next_loaded[pipe];
       end
-      if (complete) begin
-        beat_filled <= 8'd0;
-        beat_base <= last_here ? 32'd0 : beat_base + 32'd8;
-        query <= query + {1'b0, last_here};
+      if (emit && last_head) begin
+        window_base <= 32'd0;
+        filled <= '0;
+        head_done <= 1'b0;
+        query <= query + 2'd1;
+      end else if (emit) begin
+        window_base <= {window_beat_next, 3'd0};
+        filled <= filled_now & ~(RING'(8'hFF) << (8 * head_half));
+        head_done <= complete_next;
       end else begin
-        beat_filled <= filled;
+        filled <= filled_now;
+        head_done <= complete_head;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
-      for (int pipe = 0; pipe < PIPES; pipe++) begin
-        position[pipe] <= next_position[pipe];
-        remaining[pipe] <= next_remaining[pipe];
-      end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      position[pipe] <= next_position[pipe];
+      remaining[pipe] <= next_remaining[pipe];
     end
   end
 
   // ROUTING REGISTERS
-  logic [7:0] route_lanes  [PIPES];
-  logic [1:0] route_rotate [PIPES];
-  logic [7:0] route_source;           // 1 takes the combining register, 0 the memory
-  logic       route_last;
-  logic [7:0] route_keep;
-  logic [3:0] route_keys;
+  logic [RING-1:0] route_lanes [PIPES];
+  logic [1:0]  route_rotate [PIPES];
+  logic [7:0]  route_source;          // 1 takes the combining register, 0 the memory
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      route_emit <= 1'b0;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        route_lanes[pipe] <= 8'd0;
+        route_lanes[pipe] <= '0;
       end
     end else begin
-      route_emit <= ~stall & complete;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        route_lanes[pipe] <= stall ? 8'd0 : lanes[pipe];
+        route_lanes[pipe] <= lanes[pipe];
       end
     end
   end
@@ -222,18 +255,10 @@ module aim_value_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      route_last <= last_here;
-      route_keep <= needed;
-      route_keys <= last_here ? {1'b0, query_total[2:0]} : 4'd8;
-    end
-  end
-
   // ROUTING
-  logic [63:0]  rotated [PIPES][4];
-  logic [511:0] routed;
-  logic [7:0]   written;
+  logic [63:0]   rotated [PIPES][4];
+  logic [64*RING-1:0] routed;
+  logic [RING-1:0]   written;
 
   always_comb begin
     for (int pipe = 0; pipe < PIPES; pipe++) begin
@@ -246,8 +271,8 @@ module aim_value_packer (
       end
     end
     routed = '0;
-    written = 8'd0;
-    for (int lane = 0; lane < 8; lane++) begin
+    written = '0;
+    for (int lane = 0; lane < RING; lane++) begin
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         routed[64*lane +: 64] = routed[64*lane +: 64] | ({64{route_lanes[pipe][lane]}} & rotated[pipe][lane%4]);
         written[lane] = written[lane] | route_lanes[pipe][lane];
@@ -255,11 +280,14 @@ module aim_value_packer (
     end
   end
 
-  // BEAT ACCUMULATOR
-  logic [63:0]  beat_lane [8];
-  logic [511:0] beat_merged;
+  // RING
+  logic [63:0]  ring_lane [RING];
+  logic [511:0] head_routed;
+  logic [511:0] head_stored;
+  logic [7:0]   head_written;
+  logic [511:0] head_merged;
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_beat
+  for (genvar lane = 0; lane < RING; lane++) begin : g_ring
     logic lane_clk;
 
     aim_clock_gate u_gate (
@@ -270,32 +298,25 @@ module aim_value_packer (
     );
 
     always_ff @(posedge lane_clk) begin
-      beat_lane[lane] <= routed[64*lane +: 64];
+      ring_lane[lane] <= routed[64*lane +: 64];
     end
-
-    assign beat_merged[64*lane +: 64] = written[lane] ? routed[64*lane +: 64] : beat_lane[lane];
   end
 
-  // OUTPUT AND SKID REGISTERS
-  logic [511:0] skid_data;
-  logic [7:0]   skid_keep;
-  logic         skid_last;
-  logic [3:0]   skid_keys;
-  logic [7:0]   out_keep;
-  logic [3:0]   out_keys;
-  logic         offer;
-  logic         room;
-  logic         land;
-  logic         out_load;
-  logic         skid_load;
-  logic         out_clk;
-  logic         skid_clk;
+  // Only the oldest beat leaves, so only its lanes are merged with the
+  // survivors routed in this cycle.
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      head_routed[64*lane +: 64] = routed[64*(8*head_half + lane) +: 64];
+      head_stored[64*lane +: 64] = ring_lane[8*head_half + lane];
+      head_written[lane] = written[8*head_half + lane];
+      head_merged[64*lane +: 64] = head_written[lane] ? head_routed[64*lane +: 64] : head_stored[64*lane +: 64];
+    end
+  end
 
-  assign offer = route_emit | parked;
-  assign room = ~skid_valid | out_val_tready;
-  assign land = offer & room;
-  assign out_load = ~out_val_tvalid | out_val_tready;
-  assign skid_load = land & (skid_valid | (out_val_tvalid & ~out_val_tready));
+  // OUTPUT REGISTER
+  logic [7:0] out_keep;
+  logic [3:0] out_keys;
+  logic       out_clk;
 
   aim_clock_gate u_out_gate (
     .clk         (clk),
@@ -304,44 +325,22 @@ module aim_value_packer (
     .gated_clk   (out_clk)
   );
 
-  aim_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
   always_ff @(posedge out_clk) begin
-    out_val_tdata <= skid_valid ? skid_data : beat_merged;
-    out_keep <= skid_valid ? skid_keep : route_keep;
-    out_keys <= skid_valid ? skid_keys : route_keys;
-    out_val_tlast <= skid_valid ? skid_last : route_last;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= beat_merged;
-    skid_keep <= route_keep;
-    skid_keys <= route_keys;
-    skid_last <= route_last;
+    out_val_tdata <= head_merged;
+    out_keep <= needed_head;
+    out_keys <= last_head ? {1'b0, query_total[2:0]} : 4'd8;
+    out_val_tlast <= last_head;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_val_tvalid <= 1'b0;
-      skid_valid <= 1'b0;
-      parked <= 1'b0;
       stat_survivors <= 4'd0;
     end else begin
-      parked <= offer & ~room;
       if (out_load) begin
-        out_val_tvalid <= skid_valid | land;
+        out_val_tvalid <= emit;
       end
-      if (skid_valid) begin
-        skid_valid <= ~out_val_tready | land;
-      end else begin
-        skid_valid <= skid_load;
-      end
-      stat_survivors <= popped ? out_keys : 4'd0;
+      stat_survivors <= (out_val_tvalid && out_val_tready) ? out_keys : 4'd0;
     end
   end
 
@@ -362,8 +361,8 @@ module aim_value_packer (
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!(parked && route_emit))
-        else $error("value beat routed over a parked beat");
+      assert ((filled & written_now) == '0)
+        else $error("ring lane written twice");
       assert (!total_push || total_held != 2'd2)
         else $error("query total queue overflow");
     end

@@ -48,7 +48,6 @@ module compactor (
   logic [2047:0] comb_data;
   logic [2047:0] read_data;
   logic [23:0]   take;
-  logic          take_enable;
   logic [7:0]    miss;
   logic [7:0]    row_end;
   logic [63:0]   row_end_count;
@@ -63,7 +62,6 @@ module compactor (
       .surv_last   (surv_last[pipe]),
       .surv_key    (surv_key[64*pipe +: 64]),
       .take        (take[3*pipe +: 3]),
-      .take_enable (take_enable),
       .available   (available[3*pipe +: 3]),
       .head_lane   (head_lane[2*pipe +: 2]),
       .from_comb   (from_comb[pipe]),
@@ -182,7 +180,6 @@ module compactor (
     .comb_data      (comb_data),
     .read_data      (read_data),
     .take           (take),
-    .take_enable    (take_enable),
     .row_resolved   (row_resolved),
     .row_count      (row_count),
     .row_position   (row_position),
@@ -208,7 +205,7 @@ module compactor (
     end else begin
       credit_row <= retired;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        credit_stage[4*pipe +: 4] <= {3'd0, miss[pipe]} + (take_enable ? {1'b0, take[3*pipe +: 3]} : 4'd0);
+        credit_stage[4*pipe +: 4] <= {3'd0, miss[pipe]} + {1'b0, take[3*pipe +: 3]};
         credit_rowend[2*pipe +: 2] <= {1'b0, row_pop[pipe]};
       end
     end

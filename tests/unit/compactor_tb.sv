@@ -15,6 +15,7 @@ module compactor_tb;
   int ready_percent;
   int issue_percent;
   int max_delay;
+  int dealer;                         // 1 deals like the top level, 0 at random
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -220,6 +221,118 @@ module compactor_tb;
     out_off_tready = ($urandom_range(99, 0) < ready_percent);
   endtask
 
+  // BALANCED DEALER
+  // Deals like the top level: up to eight elements and sixteen slots a
+  // cycle, each non-empty row to the pipe with the fewest queued elements,
+  // a dispatch queue of DISPATCH_DEPTH elements issuing one a cycle, and the
+  // staging credit taken when the element is dealt. Elements reach the
+  // partition ten cycles after they are dealt.
+  int queued [PIPES];
+  int row_pipe_now;                   // pipe of a row split across cycles, or -1
+  int row_left;
+
+  longint stop_row_credit;
+  longint stop_rowend_credit;
+  longint stop_element;
+  longint stop_budget;
+
+  task automatic deal_balanced();
+    int slots;
+    int elements;
+    surv_valid = '0;
+    surv_hit = '0;
+    surv_last = '0;
+    order_count = '0;
+    order_slot = '0;
+    slots = 0;
+    elements = 0;
+    while (next_slot < slot_kind.size() && slots < 16 && elements < LANES) begin
+      int kind;
+      int pipe;
+      int count;
+      kind = slot_kind[next_slot];
+      count = slot_elements[next_slot];
+      if (row_left == 0) begin
+        if (row_credits == 0) begin
+          stop_row_credit++;
+          break;
+        end
+        pipe = -1;
+        if (kind == int'(ORDER_ROW)) begin
+          for (int candidate = 0; candidate < PIPES; candidate++) begin
+            if (rowend_credits[candidate] > 0 && (pipe < 0 || queued[candidate] < queued[pipe])) begin
+              pipe = candidate;
+            end
+          end
+          if (pipe < 0) begin
+            stop_rowend_credit++;
+            break;
+          end
+          rowend_credits[pipe]--;
+          row_pipe_now = pipe;
+          row_left = count;
+        end
+        order_slot[5*slots +: 5] = {2'(kind), 3'(pipe < 0 ? 0 : pipe)};
+        row_credits--;
+        slots++;
+        if (kind != int'(ORDER_ROW)) begin
+          next_slot++;
+          continue;
+        end
+      end
+      pipe = row_pipe_now;
+      while (row_left > 0 && elements < LANES && queued[pipe] < DISPATCH_DEPTH && stage_credits[pipe] > 0) begin
+        int element;
+        element = slot_first[next_slot] + count - row_left;
+        pipe_element[pipe].push_back(element);
+        pipe_last[pipe].push_back(row_left == 1);
+        pipe_ready_cycle[pipe].push_back(cycle + 10);
+        queued[pipe]++;
+        stage_credits[pipe]--;
+        elements++;
+        elements_sent++;
+        row_left--;
+      end
+      if (row_left > 0) begin
+        if (elements < LANES) begin
+          stop_element++;
+        end else begin
+          stop_budget++;
+        end
+        break;
+      end
+      next_slot++;
+    end
+    order_count = 5'(slots);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (pipe_element[pipe].size() != 0 && pipe_ready_cycle[pipe][0] <= cycle) begin
+        int element;
+        element = pipe_element[pipe].pop_front();
+        surv_valid[pipe] = 1'b1;
+        surv_hit[pipe] = element_hit[element];
+        surv_last[pipe] = pipe_last[pipe].pop_front();
+        surv_key[64*pipe +: 64] = element_key[element];
+        void'(pipe_ready_cycle[pipe].pop_front());
+        if (element_hit[element]) begin
+          survivors_sent++;
+        end
+        if (first_element_cycle < 0) begin
+          first_element_cycle = cycle;
+        end
+        last_element_cycle = cycle;
+      end else begin
+        surv_key[64*pipe +: 64] = random_key();
+      end
+      // The dispatch queue issues one element a cycle, ten cycles before
+      // the element reaches the partition.
+      if (queued[pipe] > 0) begin
+        queued[pipe]--;
+      end
+    end
+    out_val_tready = ($urandom_range(99, 0) < ready_percent);
+    out_off_tready = ($urandom_range(99, 0) < ready_percent);
+  endtask
+
   // CREDIT RETURNS
   longint rows_returned;
   longint rowends_returned;
@@ -359,6 +472,54 @@ module compactor_tb;
     end
   end
 
+`ifdef PROFILE
+  // Why pipes take nothing: no placed row, a row beyond the window, or a row
+  // in the window with no survivor ready in staging.
+  longint profile_cycles;
+  longint profile_no_row;
+  longint profile_outside;
+  longint profile_starved;
+  longint profile_taken;
+  longint profile_busy;
+
+  always @(posedge clk) begin
+    if (checking) begin
+      profile_cycles++;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        int staged;
+        staged = dut.g_stage[0].u_stage.arrivals;
+        case (pipe)
+          0: staged = dut.g_stage[0].u_stage.arrivals - dut.g_stage[0].u_stage.head;
+          1: staged = dut.g_stage[1].u_stage.arrivals - dut.g_stage[1].u_stage.head;
+          2: staged = dut.g_stage[2].u_stage.arrivals - dut.g_stage[2].u_stage.head;
+          3: staged = dut.g_stage[3].u_stage.arrivals - dut.g_stage[3].u_stage.head;
+          4: staged = dut.g_stage[4].u_stage.arrivals - dut.g_stage[4].u_stage.head;
+          5: staged = dut.g_stage[5].u_stage.arrivals - dut.g_stage[5].u_stage.head;
+          6: staged = dut.g_stage[6].u_stage.arrivals - dut.g_stage[6].u_stage.head;
+          default: staged = dut.g_stage[7].u_stage.arrivals - dut.g_stage[7].u_stage.head;
+        endcase
+        staged = staged & 511;
+        if (staged == 0) continue;
+        profile_busy++;
+        if (dut.take[3*pipe +: 3] != 0) begin
+          profile_taken += dut.take[3*pipe +: 3];
+        end else if (!(dut.u_values.loaded[pipe] || dut.row_resolved[pipe])) begin
+          profile_no_row++;
+        end else if (dut.available[3*pipe +: 3] == 0) begin
+          profile_starved++;
+        end else begin
+          profile_outside++;
+        end
+      end
+    end
+  end
+
+  final begin
+    $display("profile: %0d cycles, %0d pipe-cycles with staged survivors: taken %0d survivors, no placed row %0d, beyond the window %0d, nothing available %0d",
+             profile_cycles, profile_busy, profile_taken, profile_no_row, profile_outside, profile_starved);
+  end
+`endif
+
   // LATENCY
   // One row of one surviving key, alone in its query, in an idle partition.
   task automatic measure_latency(output longint latency);
@@ -408,6 +569,7 @@ module compactor_tb;
     if (!$value$plusargs("ready_percent=%d", ready_percent)) ready_percent = 100;
     if (!$value$plusargs("issue_percent=%d", issue_percent)) issue_percent = 100;
     if (!$value$plusargs("max_delay=%d", max_delay)) max_delay = 12;
+    if (!$value$plusargs("dealer=%d", dealer)) dealer = 0;
     void'($urandom(seed));
     errors = 0;
     first_element_cycle = -1;
@@ -438,9 +600,14 @@ module compactor_tb;
     build_workload();
     checking = 1'b1;
     limit = cycle + 200000;
+    row_left = 0;
     while ((value_query < queries || offset_query < queries) && cycle < limit) begin
       @(negedge clk);
-      drive_inputs();
+      if (dealer != 0) begin
+        deal_balanced();
+      end else begin
+        drive_inputs();
+      end
     end
     repeat (20) @(negedge clk);
 
@@ -466,6 +633,10 @@ module compactor_tb;
                real'(elements_sent) / real'(last_element_cycle - first_element_cycle + 1));
       $display("FIGURE survivors_per_cycle %0.3f",
                real'(survivors_sent) / real'(last_element_cycle - first_element_cycle + 1));
+    end
+    if (dealer != 0) begin
+      $display("dealer stops: row credit %0d, row-end credit %0d, queue or staging %0d, element budget %0d",
+               stop_row_credit, stop_rowend_credit, stop_element, stop_budget);
     end
     if (errors == 0) begin
       $display("PASS seed %0d", seed);

@@ -38,4 +38,22 @@ run small        +seed=6 +max_rows=2 +queries=200 +max_elements=3
 run gaps         +seed=7 +issue_percent=50 +ready_percent=80 +max_delay=40
 run stalled      +seed=8 +ready_percent=5 +queries=10
 run half_hits    +seed=9 +hit_percent=50 +empty_percent=0 +queries=60
+run dealt_half   +seed=10 +dealer=1 +hit_percent=50 +empty_percent=0 +queries=20 +max_rows=400
+run dealt_full   +seed=11 +dealer=1 +hit_percent=100 +empty_percent=0 +queries=20 +max_rows=400
+run dealt_empty  +seed=12 +dealer=1 +hit_percent=100 +empty_percent=50 +max_elements=1 +queries=10 +max_rows=2000
+run dealt_stall  +seed=13 +dealer=1 +hit_percent=80 +ready_percent=60 +queries=20 +max_rows=200
+# One workload in four states, so that unknown values reach the checks.
+printf "%s\n" rtl/aim_pkg.sv rtl/common/aim_clock_gate.sv rtl/common/aim_ram_64x256.sv \
+  macros/fakeram7_64x256.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+  rtl/compactor/aim_survivor_stage.sv rtl/compactor/aim_rowend_queue.sv \
+  rtl/compactor/aim_order_queue.sv rtl/compactor/aim_offset_packer.sv \
+  rtl/compactor/aim_value_packer.sv rtl/compactor/compactor.sv \
+  tests/unit/compactor_tb.sv > "$build/four_state.f"
+if poppy sim -f "$build/four_state.f" --top compactor_tb --threads 4 +seed=21 +dealer=1 \
+     > "$build/four_state.log" 2>&1 && grep -q '^PASS' "$build/four_state.log"; then
+  echo "pass  four_state  $(grep FIGURE "$build/four_state.log" | tr '\n' ' ')"
+else
+  echo "FAIL  four_state  (see $build/four_state.log)"
+  status=1
+fi
 exit $status
