@@ -43,7 +43,9 @@ module aim_dealer
   // COUNTER EVENTS
   output logic [4:0]   rows_accepted,
   output logic [3:0]   elements_accepted,
-  output logic [3:0]   wraps_started
+  output logic [3:0]   wraps_started,
+
+  input  logic         scan_en
 );
 
   localparam int COPY_W  = OCC_W + 1;
@@ -109,7 +111,8 @@ module aim_dealer
     .seg_held_head  (seg_held_head),
     .seg_held_taken (seg_held_taken),
     .seg_taken      (seg_taken),
-    .seg_end        (seg_end)
+    .seg_end        (seg_end),
+    .scan_en        (scan_en)
   );
 
   // WINDOW REGISTERS
@@ -156,47 +159,34 @@ module aim_dealer
   end
 
   // LISTS OF THE NEW SEGMENT
-  logic [LANES-1:0]          new_cont;
-  logic [3*LANES-1:0]        new_rank_flat;
-  logic [2:0]                new_rank [LANES];
-  logic [3:0]                new_lists;
-  logic [4*LANES-1:0]        new_length_flat;
-  logic [3:0]                new_length [LANES];
-  logic [3:0]                new_cont_count;
-  logic [4:0]                new_slots;
-  logic [2*OFFSET_LANES-1:0] new_kind;
-  logic [OFFSET_LANES-1:0]   new_slot_cont;
-  logic [3*OFFSET_LANES-1:0] new_slot_rank_flat;
-  logic [2:0]                new_slot_rank [OFFSET_LANES];
+  logic [LANES-1:0]   new_cont;
+  logic [3*LANES-1:0] new_rank_flat;
+  logic [2:0]         new_rank [LANES];
+  logic [3:0]         new_lists;
+  logic [4*LANES-1:0] new_length_flat;
+  logic [3:0]         new_length [LANES];
+  logic [3:0]         new_cont_count;
+  logic               new_spill;
+  logic [4:0]         new_slots;
 
   aim_dealer_lists u_lists (
     .span       (new_span),
     .first      (new_first),
     .last       (new_last),
-    .open       (new_open),
-    .nonempty   (new_nonempty),
-    .held_head  (new_held_head),
-    .held_taken (new_held_taken),
-    .taken      (new_taken),
-    .row_end    (new_end),
     .cont       (new_cont),
     .rank       (new_rank_flat),
     .lists      (new_lists),
     .length     (new_length_flat),
     .cont_count (new_cont_count),
-    .slots      (new_slots),
-    .kind       (new_kind),
-    .slot_cont  (new_slot_cont),
-    .slot_rank  (new_slot_rank_flat)
+    .spill      (new_spill)
   );
+
+  assign new_slots = new_taken + 5'(new_end);
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       new_rank[lane] = new_rank_flat[3*lane +: 3];
       new_length[lane] = new_length_flat[4*lane +: 4];
-    end
-    for (int slot = 0; slot < OFFSET_LANES; slot++) begin
-      new_slot_rank[slot] = new_slot_rank_flat[3*slot +: 3];
     end
   end
 
@@ -242,6 +232,8 @@ module aim_dealer
   logic [6*PIPES-1:0]  rank_load;
   logic [3*PIPES-1:0]  rank_flat;
   logic [2:0]          rank [PIPES];
+  logic [PIPES*PIPES-1:0] rank_hot_flat;
+  logic [PIPES-1:0]    rank_hot [PIPES];
   logic [3:0]          eligible_count;
   logic                new_has_cont;
 
@@ -253,6 +245,7 @@ module aim_dealer
                        && !(new_has_cont && open_pipe == 3'(pipe));
       rank_load[6*pipe +: 6] = 6'(load[pipe]);
       rank[pipe] = rank_flat[3*pipe +: 3];
+      rank_hot[pipe] = rank_hot_flat[PIPES*pipe +: PIPES];
     end
   end
 
@@ -260,6 +253,7 @@ module aim_dealer
     .load           (rank_load),
     .eligible       (eligible),
     .rank           (rank_flat),
+    .rank_hot       (rank_hot_flat),
     .eligible_count (eligible_count)
   );
 
@@ -306,9 +300,6 @@ module aim_dealer
   logic [LANES-1:0] held_finish;
   logic [LANES-1:0] held_trickle;
   logic [LANES-1:0] held_go;
-  logic [LANES-1:0] new_here;
-
-  assign new_here = new_valid ? new_lane : '0;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -325,21 +316,8 @@ module aim_dealer
       finishing[pipe] = !held_has[pipe] || fit[pipe][3'(waiting[pipe] - 4'd1)];
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [3:0] index;
-      logic       clear;
-      index = '0;
-      clear = !new_here[lane];
-      for (int earlier = 0; earlier < lane; earlier++) begin
-        if (held_lane[earlier] && held_pipe[earlier] == held_pipe[lane]) begin
-          index = index + 4'd1;
-          clear = clear && !new_here[earlier];
-        end
-      end
       held_finish[lane] = held_lane[lane] && finishing[held_pipe[lane]];
-      held_trickle[lane] = held_lane[lane] && !finishing[held_pipe[lane]] && clear
-                        && fit[held_pipe[lane]][index[2:0]];
     end
-    held_go = held_finish | held_trickle;
   end
 
   // NEW LANES
@@ -367,6 +345,28 @@ module aim_dealer
       end
       new_go[lane] = new_active && new_lane[lane] && fits && !blocked;
     end
+  end
+
+  // TRICKLING HELD LANES
+  // A held pipe that cannot finish sends what fits on bus lanes that no new
+  // lane takes, in lane order, and stops at the first bus lane that a new
+  // lane takes.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [3:0] index;
+      logic       clear;
+      index = '0;
+      clear = !new_go[lane];
+      for (int earlier = 0; earlier < lane; earlier++) begin
+        if (held_lane[earlier] && held_pipe[earlier] == held_pipe[lane]) begin
+          index = index + 4'd1;
+          clear = clear && !new_go[earlier];
+        end
+      end
+      held_trickle[lane] = held_lane[lane] && !finishing[held_pipe[lane]] && clear
+                        && fit[held_pipe[lane]][index[2:0]];
+    end
+    held_go = held_finish | held_trickle;
   end
 
   // WINDOW SHIFT
@@ -430,10 +430,26 @@ module aim_dealer
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!skid_valid && seg_valid) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        entry[skid_entry[lane]][lane] <= {seg_first[lane], seg_last[lane], val_data[KEY_W*lane +: KEY_W]};
+  // Each entry has its own clock gate. The skid entry is free whenever the
+  // skid register is empty, so it takes every value beat then, and only the
+  // lanes of a segment are ever read.
+  logic entry_write;
+
+  assign entry_write = !skid_valid && val_valid;
+
+  for (genvar index = 0; index < 3; index++) begin : g_entry
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic entry_clk;
+
+      aim_clock_gate u_gate (
+        .clk         (core_clk),
+        .enable      (entry_write && skid_entry[lane] == 2'(index)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry[index][lane] <= {seg_first[lane], seg_last[lane], val_data[KEY_W*lane +: KEY_W]};
       end
     end
   end
@@ -458,18 +474,27 @@ module aim_dealer
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!new_free && !skid_valid && seg_valid) begin
-      skid_lane <= seg_lane;
-      skid_first <= seg_first;
-      skid_last <= seg_last;
-      skid_open <= seg_open;
-      skid_nonempty <= seg_nonempty;
-      skid_held_head <= seg_held_head;
-      skid_held_taken <= seg_held_taken;
-      skid_taken <= seg_taken;
-      skid_end <= seg_end;
-    end
+  // The skid register follows the boundary stage while it is empty, so its
+  // load does not wait for the window's shift decision.
+  logic skid_clk;
+
+  aim_clock_gate u_skid_gate (
+    .clk         (core_clk),
+    .enable      (!skid_valid && rows_busy),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_lane <= seg_lane;
+    skid_first <= seg_first;
+    skid_last <= seg_last;
+    skid_open <= seg_open;
+    skid_nonempty <= seg_nonempty;
+    skid_held_head <= seg_held_head;
+    skid_held_taken <= seg_held_taken;
+    skid_taken <= seg_taken;
+    skid_end <= seg_end;
   end
 
   // NEW REGISTER
@@ -558,26 +583,42 @@ module aim_dealer
   end
 
   // ORDER SLOTS
-  // The slots of a segment are taken with the ranking of its assignment
-  // cycle and written out one cycle later, since nothing waits on them that soon.
+  // A segment's rows are placed in slots in the cycle after its assignment,
+  // from the ranking of the assignment cycle, and written out one cycle
+  // later still, since nothing waits on them that soon.
   logic [2:0]                rank_pipe [LANES];
   logic                      order_valid;
-  logic [2*OFFSET_LANES-1:0] order_kind;
-  logic [OFFSET_LANES-1:0]   order_cont;
-  logic [2:0]                order_rank [OFFSET_LANES];
+  logic [OFFSET_LANES-1:0]   slot_nonempty;
+  logic [OFFSET_LANES-1:0]   order_nonempty;
+  logic [4:0]                order_taken;
+  logic                      order_end;
+  logic                      order_open;
+  logic                      order_spill;
   logic [2:0]                order_rank_pipe [LANES];
   logic [2:0]                order_open_pipe;
-  logic [4:0]                order_slots;
-  logic [4:0]                order_rows;
+  logic [2*OFFSET_LANES-1:0] order_kind;
+  logic [OFFSET_LANES-1:0]   order_cont;
+  logic [3*OFFSET_LANES-1:0] order_rank;
   logic [79:0]               order_slot_next;
 
   always_comb begin
     for (int position = 0; position < LANES; position++) begin
       rank_pipe[position] = '0;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        if (rank[pipe] == 3'(position)) begin
+        if (rank_hot[pipe][position]) begin
           rank_pipe[position] = rank_pipe[position] | 3'(pipe);
         end
+      end
+    end
+  end
+
+  // Held rows come first from the held head, then the port rows.
+  always_comb begin
+    for (int slot = 0; slot < OFFSET_LANES; slot++) begin
+      if (5'(slot) < new_held_taken) begin
+        slot_nonempty[slot] = new_nonempty[5'(new_held_head) + 5'(slot)];
+      end else begin
+        slot_nonempty[slot] = new_nonempty[OFFSET_LANES + 32'(5'(slot) - new_held_taken)];
       end
     end
   end
@@ -590,15 +631,43 @@ module aim_dealer
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (assign_now) begin
-      order_kind <= new_kind;
-      order_cont <= new_slot_cont;
-      order_rank <= new_slot_rank;
-      order_rank_pipe <= rank_pipe;
-      order_open_pipe <= open_pipe;
-      order_slots <= new_slots;
-      order_rows <= new_slots - 5'(new_end);
+  logic order_clk;
+
+  aim_clock_gate u_order_gate (
+    .clk         (core_clk),
+    .enable      (assign_now),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    order_nonempty <= slot_nonempty;
+    order_taken <= new_taken;
+    order_end <= new_end;
+    order_open <= new_open;
+    order_spill <= new_spill;
+    order_rank_pipe <= rank_pipe;
+    order_open_pipe <= open_pipe;
+  end
+
+  // A non-empty row either closes the list left open before the segment or
+  // one that started in it.
+  always_comb begin
+    logic [3:0] closed;
+    closed = '0;
+    for (int slot = 0; slot < OFFSET_LANES; slot++) begin
+      logic used;
+      used = 5'(slot) < order_taken;
+      order_cont[slot] = used && order_nonempty[slot] && order_open && (closed == '0);
+      order_rank[3*slot +: 3] = 3'(closed - 4'(order_open)) + 3'(order_spill);
+      if (used) begin
+        order_kind[2*slot +: 2] = order_nonempty[slot] ? ORDER_ROW : ORDER_EMPTY;
+      end else if (5'(slot) == order_taken && order_end) begin
+        order_kind[2*slot +: 2] = ORDER_END;
+      end else begin
+        order_kind[2*slot +: 2] = ORDER_EMPTY;
+      end
+      closed = closed + 4'(used && order_nonempty[slot]);
     end
   end
 
@@ -612,7 +681,7 @@ module aim_dealer
       end else if (order_cont[slot]) begin
         pipe = order_open_pipe;
       end else begin
-        pipe = order_rank_pipe[order_rank[slot]];
+        pipe = order_rank_pipe[order_rank[3*slot +: 3]];
       end
       order_slot_next[5*slot +: 5] = {kind, pipe};
     end
@@ -658,10 +727,15 @@ module aim_dealer
   logic [3:0] assigned_lanes [PIPES];
 
   always_comb begin
+    // A rank past the segment's lists has length 0, and every rank below
+    // the list count is an eligible pipe once the segment is assigned, so
+    // the one-hot rank alone selects the length.
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       assigned_lanes[pipe] = '0;
-      if (list_pipe[pipe]) begin
-        assigned_lanes[pipe] = new_length[rank[pipe]];
+      for (int position = 0; position < LANES; position++) begin
+        if (assign_now && rank_hot[pipe][position]) begin
+          assigned_lanes[pipe] = assigned_lanes[pipe] | new_length[position];
+        end
       end
       if (assign_now && new_has_cont && open_pipe == 3'(pipe)) begin
         assigned_lanes[pipe] = assigned_lanes[pipe] + new_cont_count;
@@ -742,8 +816,8 @@ module aim_dealer
       deal_first <= deal_first_next;
       deal_last <= deal_last_next;
       deal_clear <= clear_now;
-      order_count <= order_valid ? order_slots : '0;
-      rows_accepted <= order_valid ? order_rows : '0;
+      order_count <= order_valid ? order_taken + 5'(order_end) : '0;
+      rows_accepted <= order_valid ? order_taken : '0;
       elements_accepted <= (val_ready && val_valid) ? elements_now : '0;
       wraps_started <= clears_now;
     end

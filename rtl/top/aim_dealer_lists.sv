@@ -1,106 +1,104 @@
-// Lists and order slots of the new segment, worked out beside the pipe ranking.
+// Lists of the new segment, worked out beside the pipe ranking.
 module aim_dealer_lists
   import aim_pkg::*;
 (
-  input  logic [LANES-1:0]            span,        // lanes of the segment
-  input  logic [LANES-1:0]            first,
-  input  logic [LANES-1:0]            last,
-  input  logic                        open,
-  input  logic [2*OFFSET_LANES-1:0]   nonempty,
-  input  logic [3:0]                  held_head,
-  input  logic [4:0]                  held_taken,
-  input  logic [4:0]                  taken,
-  input  logic                        row_end,
+  input  logic [LANES-1:0]   span,        // lanes of the segment
+  input  logic [LANES-1:0]   first,
+  input  logic [LANES-1:0]   last,
 
-  output logic [LANES-1:0]            cont,        // lane belongs to the list left open
-  output logic [3*LANES-1:0]          rank,        // rank index of the lane's list
-  output logic [3:0]                  lists,
-  output logic [4*LANES-1:0]          length,      // lanes of each list, by rank index
-  output logic [3:0]                  cont_count,
-  output logic [4:0]                  slots,
-  output logic [2*OFFSET_LANES-1:0]   kind,
-  output logic [OFFSET_LANES-1:0]     slot_cont,
-  output logic [3*OFFSET_LANES-1:0]   slot_rank
+  output logic [LANES-1:0]   cont,        // lane belongs to the list left open
+  output logic [3*LANES-1:0] rank,        // rank index of the lane's list
+  output logic [3:0]         lists,
+  output logic [4*LANES-1:0] length,      // lanes of each list, by rank index
+  output logic [3:0]         cont_count,
+  output logic               spill
 );
 
-  // LANES
-  // A list that runs past the end of the segment takes rank 0, because it is
-  // the one most likely to fill its queue. The others follow in row order.
-  logic [3:0] lane_list [LANES];
-  logic [2:0] lane_rank [LANES];
-  logic       spill;
-  logic [2:0] high_lane;
+  // LIST INDEX OF EACH LANE
+  // A one-hot index steps at every first flag, so no adder sits in front of
+  // the lengths.
+  logic [LANES:0]   index_hot [LANES];
+  logic [LANES-1:0] started;
+  logic [2:0]       high_lane;
 
   always_comb begin
-    lists = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [LANES:0] previous;
+      previous = (lane == 0) ? (LANES+1)'(1) : index_hot[lane-1];
+      index_hot[lane] = first[lane] ? {previous[LANES-1:0], 1'b0} : previous;
+      started[lane] = (lane == 0) ? first[0] : (started[lane-1] || first[lane]);
+      cont[lane] = span[lane] && !started[lane];
+    end
     high_lane = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lists = lists + 4'(first[lane]);
-      lane_list[lane] = lists - 4'd1;
-      cont[lane] = span[lane] && (lists == '0);
       if (span[lane]) begin
         high_lane = 3'(lane);
       end
     end
-    spill = (|span) && !last[high_lane] && !cont[high_lane] && (lists > 4'd1);
+  end
+
+  // COUNTS
+  always_comb begin
+    lists = '0;
     cont_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!spill || lane_list[lane] == lists - 4'd1) begin
-        lane_rank[lane] = spill ? 3'd0 : lane_list[lane][2:0];
-      end else begin
-        lane_rank[lane] = lane_list[lane][2:0] + 3'd1;
-      end
-      rank[3*lane +: 3] = lane_rank[lane];
+      lists = lists + 4'(first[lane]);
       cont_count = cont_count + 4'(cont[lane]);
     end
-    for (int list = 0; list < LANES; list++) begin
+    spill = (|span) && !last[high_lane] && !cont[high_lane] && (lists > 4'd1);
+  end
+
+  // LENGTHS
+  // List j holds the span lanes whose index is j + 1. The list that runs past
+  // the segment takes rank 0, because it is the one most likely to fill its
+  // queue, and the others move up one.
+  logic [3:0] row_length [LANES+1];
+
+  always_comb begin
+    for (int list = 0; list <= LANES; list++) begin
       logic [3:0] count;
       count = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        count = count + 4'(span[lane] && !cont[lane] && lane_rank[lane] == 3'(list));
+        count = count + 4'(span[lane] && index_hot[lane][list]);
       end
-      length[4*list +: 4] = count;
+      row_length[list] = count;
+    end
+    for (int list = 0; list < LANES; list++) begin
+      logic [3:0] spill_length;
+      spill_length = '0;
+      for (int count = 2; count <= LANES; count++) begin
+        if (lists == 4'(count)) begin
+          spill_length = row_length[count];
+        end
+      end
+      if (!spill) begin
+        length[4*list +: 4] = row_length[list+1];
+      end else if (list == 0) begin
+        length[4*list +: 4] = spill_length;
+      end else begin
+        length[4*list +: 4] = (4'(list) < lists) ? row_length[list] : 4'd0;
+      end
     end
   end
 
-  // SLOTS
-  // Held rows come first from held_head, then the port rows.
-  logic [OFFSET_LANES-1:0] slot_nonempty;
-
+  // RANKS
   always_comb begin
-    for (int slot = 0; slot < OFFSET_LANES; slot++) begin
-      if (5'(slot) < held_taken) begin
-        slot_nonempty[slot] = nonempty[5'(held_head) + 5'(slot)];
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [2:0] position;
+      position = '0;
+      for (int list = 1; list <= LANES; list++) begin
+        if (index_hot[lane][list]) begin
+          position = 3'(list - 1);
+        end
+      end
+      if (spill && index_hot[lane][lists]) begin
+        rank[3*lane +: 3] = 3'd0;
+      end else if (spill) begin
+        rank[3*lane +: 3] = position + 3'd1;
       end else begin
-        slot_nonempty[slot] = nonempty[OFFSET_LANES + 32'(5'(slot) - held_taken)];
+        rank[3*lane +: 3] = position;
       end
     end
-  end
-
-  // A non-empty row either closes the list left open before the segment or
-  // one that started in it.
-  always_comb begin
-    logic [3:0] closed;
-    closed = '0;
-    for (int slot = 0; slot < OFFSET_LANES; slot++) begin
-      logic used;
-      used = 5'(slot) < taken;
-      slot_cont[slot] = used && slot_nonempty[slot] && open && (closed == '0);
-      if (spill) begin
-        slot_rank[3*slot +: 3] = 3'(closed - 4'(open)) + 3'd1;
-      end else begin
-        slot_rank[3*slot +: 3] = 3'(closed - 4'(open));
-      end
-      if (used) begin
-        kind[2*slot +: 2] = slot_nonempty[slot] ? ORDER_ROW : ORDER_EMPTY;
-      end else if (5'(slot) == taken && row_end) begin
-        kind[2*slot +: 2] = ORDER_END;
-      end else begin
-        kind[2*slot +: 2] = ORDER_EMPTY;
-      end
-      closed = closed + 4'(used && slot_nonempty[slot]);
-    end
-    slots = taken + 5'(row_end);
   end
 
 endmodule

@@ -5,6 +5,7 @@ module aim_dealer_rank
   input  logic [6*PIPES-1:0]  load,          // queue copy plus lanes waiting in the window
   input  logic [PIPES-1:0]    eligible,
   output logic [3*PIPES-1:0]  rank,          // position of each pipe in the ranking
+  output logic [PIPES*PIPES-1:0] rank_hot,   // bit PIPES * pipe + position
   output logic [3:0]          eligible_count
 );
 
@@ -38,6 +39,9 @@ module aim_dealer_rank
         count = count + 4'(ahead[pipe][other]);
       end
       rank[3*pipe +: 3] = count[2:0];
+      for (int position = 0; position < PIPES; position++) begin
+        rank_hot[PIPES*pipe + position] = (count == 4'(position));
+      end
     end
     eligible_count = '0;
     for (int pipe = 0; pipe < PIPES; pipe++) begin

@@ -253,7 +253,8 @@ module aim_slice (
     .credit_rowend     (credit_rowend),
     .rows_accepted     (rows_accepted),
     .elements_accepted (elements_accepted),
-    .wraps_started     (wraps_started)
+    .wraps_started     (wraps_started),
+    .scan_en           (scan_en)
   );
 
   aim_repeater u_repeater (

@@ -37,6 +37,7 @@ module aim_dealer_tb;
   logic [4:0]   rows_accepted;
   logic [3:0]   elements_accepted;
   logic [3:0]   wraps_started;
+  logic         scan_en = 1'b0;
 
   aim_dealer dut (.core_clk(clk), .*);
 

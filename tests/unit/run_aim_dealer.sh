@@ -7,6 +7,8 @@ mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert \
   --top-module aim_dealer_tb --Mdir "$build" -o aim_dealer_tb \
   "$root/rtl/aim_pkg.sv" \
+  "$root/tb/cells/ICGx1_ASAP7_75t_R.sv" \
+  "$root/rtl/common/aim_clock_gate.sv" \
   "$root/rtl/top/aim_dealer_rank.sv" \
   "$root/rtl/top/aim_dealer_rows.sv" \
   "$root/rtl/top/aim_dealer_lists.sv" \
