@@ -118,9 +118,9 @@ def run(depth, elements, seed, steps, warmup=1000):
             slow = set()
         strong = grant([e for e in held if e[1] not in slow], room, set(), set())
         new_go = grant(new_lanes, room, set(lane for lane, _, _ in strong), held_pipes)
-        # Held lanes that cannot finish take only bus lanes on which the new
-        # beat has no lane at all, so that they do not wait on its grant
-        taken = set(lane for lane, _, _ in new_lanes)
+        # Held lanes that cannot finish take the bus lanes that no new lane
+        # is granted, up to the first one that is
+        taken = set(lane for lane, _, _ in new_go)
         held_go = strong + grant([e for e in held if e[1] in slow], room, taken, set())
         remaining_held = [e for e in held if e not in held_go]
         remaining_new = [e for e in new_lanes if e not in new_go]
@@ -187,7 +187,7 @@ def main():
     args = parser.parse_args()
     steps = set() if args.plain else set(STEPS) - set(args.without)
     steps |= set(args.options)
-    for depth in (4, 8, 16):
+    for depth in (4, 8, 12, 16):
         rate = run(depth, args.elements, args.seed, steps)
         print(f"FIGURE elements_per_cycle depth {depth:2d}: {rate:6.3f}")
 
