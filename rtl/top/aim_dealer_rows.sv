@@ -32,7 +32,9 @@ module aim_dealer_rows
   output logic [3:0]                 seg_held_head,
   output logic [4:0]                 seg_held_taken,
   output logic [4:0]                 seg_taken,
-  output logic                       seg_end
+  output logic                       seg_end,
+
+  input  logic                       scan_en
 );
 
   localparam int ROWS = 2 * OFFSET_LANES;
@@ -361,11 +363,19 @@ module aim_dealer_rows
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_base || refill) begin
-      for (int row = 0; row < OFFSET_LANES; row++) begin
-        held_offset[row] <= off_data[32*row +: 32];
-      end
+  // HELD OFFSETS
+  logic offset_clk;
+
+  aim_clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (take_base || refill),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    for (int row = 0; row < OFFSET_LANES; row++) begin
+      held_offset[row] <= off_data[32*row +: 32];
     end
   end
 
