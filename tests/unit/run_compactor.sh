@@ -42,14 +42,18 @@ run dealt_half   +seed=10 +dealer=1 +hit_percent=50 +empty_percent=0 +queries=20
 run dealt_full   +seed=11 +dealer=1 +hit_percent=100 +empty_percent=0 +queries=20 +max_rows=400
 run dealt_empty  +seed=12 +dealer=1 +hit_percent=100 +empty_percent=50 +max_elements=1 +queries=10 +max_rows=2000
 run dealt_stall  +seed=13 +dealer=1 +hit_percent=80 +ready_percent=60 +queries=20 +max_rows=200
-# One workload in four states, so that unknown values reach the checks.
+# One workload in four states, so that unknown values reach the checks. The
+# four-state simulator's command comes from FOUR_STATE_SIM, and takes a file
+# list after -f and the top after --top.
 printf "%s\n" rtl/aim_pkg.sv rtl/common/aim_clock_gate.sv rtl/common/aim_ram_64x256.sv \
   macros/fakeram7_64x256.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
   rtl/compactor/aim_survivor_stage.sv rtl/compactor/aim_rowend_queue.sv \
   rtl/compactor/aim_order_queue.sv rtl/compactor/aim_offset_packer.sv \
   rtl/compactor/aim_value_packer.sv rtl/compactor/compactor.sv \
   tests/unit/compactor_tb.sv > "$build/four_state.f"
-if poppy sim -f "$build/four_state.f" --top compactor_tb --threads 4 +seed=21 +dealer=1 \
+if [ -z "${FOUR_STATE_SIM:-}" ]; then
+  echo "not run  four_state  (FOUR_STATE_SIM is not set)"
+elif $FOUR_STATE_SIM -f "$build/four_state.f" --top compactor_tb +seed=21 +dealer=1 \
      > "$build/four_state.log" 2>&1 && grep -q '^PASS' "$build/four_state.log"; then
   echo "pass  four_state  $(grep FIGURE "$build/four_state.log" | tr '\n' ' ')"
 else
