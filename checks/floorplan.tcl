@@ -185,8 +185,9 @@ proc next_element { net } {
       continue
     }
     lappend seen $net
+    # A functional output that the same flop drives is not the chain's end.
     foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] == "OUTPUT" } {
+      if { [$bterm getIoType] == "OUTPUT" && [string match "scan_out*" [$bterm getName]] } {
         return [list port [$bterm getName]]
       }
     }

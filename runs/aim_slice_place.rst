@@ -101,5 +101,33 @@ Causes and next steps
   so that the top sees a clock-to-output near that of its other ports.
 * The top's constraints need a bound on the reset inputs.
 
+Second run, with the dealer's first pipelining
+----------------------------------------------
+
+The dealer was then split into more stages in the RTL (synthesis: 32,471
+cells, 7,557 flops, worst slack -423 ps from -734 ps), and both layouts ran
+again with no other change. The picture above is from this run.
+
+================================= ============= =============
+Figure                            aim_slice     aim_slice_b
+================================= ============= =============
+Worst setup slack (ps)            -1,415.2      -1,635.6
+Total negative slack (ps)         -4,619,776    -4,345,953
+Worst hold slack, ideal (ps)      +1.0          +1.0
+Buffers added by repair           7,096         6,584
+Trial route overflow (tracks)     130,976       154,432
+Die area above capacity           10.8%         10.6%
+Tightest gcell (% of capacity)    328           770
+================================= ============= =============
+
+The worst paths still run from the ingest's offset register into the
+dealer (``u_ingest.u_off_slice.main_data[37]`` to ``u_dealer.entry[2][110]``),
+and the miss at placement is still about 1 ns more than at synthesis, which
+is the spread of the dealer over the channels. Overflow fell by a quarter
+with the smaller logic, and the stepping-B pins still add about 18% to it.
+The floorplan check on this placement fails only on the 40 um gap beside
+u_tile1; the 24 chains (three of 2,492 flops on core_clk, one of 81 on
+reg_clk) and the partitions' own checks pass.
+
 Not yet run: the clock tree, detailed routing, the IR-drop analysis and the
 early sign-off run on the top.
