@@ -651,23 +651,38 @@ module aim_dealer
   end
 
   // A non-empty row either closes the list left open before the segment or
-  // one that started in it.
+  // one that started in it. The rows closed before each slot are counted by
+  // a prefix network, since a chain of sixteen adders does not fit the cycle.
+  logic [OFFSET_LANES-1:0] order_closing;
+  logic [3:0]              closed [OFFSET_LANES];
+
   always_comb begin
-    logic [3:0] closed;
-    closed = '0;
+    logic [3:0] sum [OFFSET_LANES];
     for (int slot = 0; slot < OFFSET_LANES; slot++) begin
-      logic used;
-      used = 5'(slot) < order_taken;
-      order_cont[slot] = used && order_nonempty[slot] && order_open && (closed == '0);
-      order_rank[3*slot +: 3] = 3'(closed - 4'(order_open)) + 3'(order_spill);
-      if (used) begin
+      order_closing[slot] = (5'(slot) < order_taken) && order_nonempty[slot];
+      sum[slot] = 4'(order_closing[slot]);
+    end
+    for (int step = 1; step < OFFSET_LANES; step = 2 * step) begin
+      logic [3:0] partial [OFFSET_LANES];
+      partial = sum;
+      for (int slot = step; slot < OFFSET_LANES; slot++) begin
+        sum[slot] = partial[slot] + partial[slot - step];
+      end
+    end
+    closed[0] = '0;
+    for (int slot = 1; slot < OFFSET_LANES; slot++) begin
+      closed[slot] = sum[slot-1];
+    end
+    for (int slot = 0; slot < OFFSET_LANES; slot++) begin
+      order_cont[slot] = order_closing[slot] && order_open && (closed[slot] == '0);
+      order_rank[3*slot +: 3] = 3'(closed[slot] - 4'(order_open)) + 3'(order_spill);
+      if (5'(slot) < order_taken) begin
         order_kind[2*slot +: 2] = order_nonempty[slot] ? ORDER_ROW : ORDER_EMPTY;
       end else if (5'(slot) == order_taken && order_end) begin
         order_kind[2*slot +: 2] = ORDER_END;
       end else begin
         order_kind[2*slot +: 2] = ORDER_EMPTY;
       end
-      closed = closed + 4'(used && order_nonempty[slot]);
     end
   end
 
@@ -729,7 +744,8 @@ module aim_dealer
   always_comb begin
     // A rank past the segment's lists has length 0, and every rank below
     // the list count is an eligible pipe once the segment is assigned, so
-    // the one-hot rank alone selects the length.
+    // the one-hot rank alone selects the length. The open pipe is never
+    // eligible while the segment continues its list, so its lanes join by OR.
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       assigned_lanes[pipe] = '0;
       for (int position = 0; position < LANES; position++) begin
@@ -738,7 +754,7 @@ module aim_dealer
         end
       end
       if (assign_now && new_has_cont && open_pipe == 3'(pipe)) begin
-        assigned_lanes[pipe] = assigned_lanes[pipe] + new_cont_count;
+        assigned_lanes[pipe] = assigned_lanes[pipe] | new_cont_count;
       end
     end
   end

@@ -15,19 +15,22 @@ module aim_dealer_lists
 );
 
   // LIST INDEX OF EACH LANE
-  // A one-hot index steps at every first flag, so no adder sits in front of
-  // the lengths.
+  // Each lane counts the first flags up to it and decodes the count, so no
+  // adder chain sits in front of the lengths.
   logic [LANES:0]   index_hot [LANES];
-  logic [LANES-1:0] started;
   logic [2:0]       high_lane;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [LANES:0] previous;
-      previous = (lane == 0) ? (LANES+1)'(1) : index_hot[lane-1];
-      index_hot[lane] = first[lane] ? {previous[LANES-1:0], 1'b0} : previous;
-      started[lane] = (lane == 0) ? first[0] : (started[lane-1] || first[lane]);
-      cont[lane] = span[lane] && !started[lane];
+      logic [3:0] count;
+      count = '0;
+      for (int earlier = 0; earlier <= lane; earlier++) begin
+        count = count + 4'(first[earlier]);
+      end
+      for (int list = 0; list <= LANES; list++) begin
+        index_hot[lane][list] = (count == 4'(list));
+      end
+      cont[lane] = span[lane] && (count == '0);
     end
     high_lane = '0;
     for (int lane = 0; lane < LANES; lane++) begin

@@ -90,11 +90,14 @@ module aim_dealer_rows
   end
 
   // ROW ENDS AGAINST THE BEAT
-  // An unread row never ends before the beat, so a compare with the end of a
-  // full beat and the low bits of the distance place it. Offsets are signed,
-  // and the end of the beat takes a 33rd bit so that it cannot wrap. The lane mask is a
-  // prefix, so a position within a short beat is a bit of the mask.
-  logic [32:0]     beat_end;         // offset value just after a full beat
+  // An unread row never ends before the beat, so its distance from the beat
+  // start is below 2^32 and needs no sign. The distance is within a full
+  // beat when its bits above 3 are zero, which is an equality of the upper
+  // offset bits with those of the beat start, or of the beat start plus 16
+  // when the low bits borrow. The lane mask is a prefix, so a position
+  // within a short beat is a bit of the mask.
+  logic [31:0]     beat_start;
+  logic [27:0]     beat_upper_next;  // beat_start[31:4] + 1
   logic [ROWS-1:0] row_near;         // ends within a full beat
   logic [ROWS-1:0] row_within;       // ends at or before the end of the beat
   logic [ROWS-1:0] row_beyond;       // ends at or after the end of the beat
@@ -107,8 +110,14 @@ module aim_dealer_rows
       size_reaches[position] = lanes[position-1];
     end
     for (int row = 0; row < ROWS; row++) begin
-      row_near[row] = ($signed({row_offset[row][31], row_offset[row]}) <= $signed(beat_end));
-      row_position[row] = row_offset[row][3:0] - (beat_end[3:0] ^ 4'd8);
+      logic borrow;
+      borrow = row_offset[row][3:0] < beat_start[3:0];
+      row_position[row] = row_offset[row][3:0] - beat_start[3:0];
+      if (borrow) begin
+        row_near[row] = (row_offset[row][31:4] == beat_upper_next) && (row_position[row] <= 4'd8);
+      end else begin
+        row_near[row] = (row_offset[row][31:4] == beat_start[31:4]) && (row_position[row] <= 4'd8);
+      end
       row_within[row] = row_valid[row] && row_near[row] && size_reaches[row_position[row]];
       if (row_position[row] >= 4'd8) begin
         row_beyond[row] = row_valid[row];
@@ -119,39 +128,44 @@ module aim_dealer_rows
   end
 
   // ROWS TAKEN
-  // At most sixteen rows are taken a cycle. When the held rows and the port
-  // rows would pass that, only the held rows are taken and the port rows
-  // wait a cycle.
-  logic [4:0] held_within;
-  logic [4:0] held_count;
-  logic [4:0] port_within;
-  logic [4:0] port_count;
-  logic       port_fits;
-  logic [4:0] taken;
-  logic       all_within_taken;
-  logic       complete;
+  // At most sixteen rows are taken a cycle, so a port row is taken only
+  // while the held rows leave room for it. The room comes from the held
+  // valid bits alone, because a port row can end within the beat only once
+  // every held row does.
+  logic [4:0]              held_count;
+  logic [OFFSET_LANES-1:0] port_room;
+  logic [ROWS-1:0]         row_taken;
+  logic [4:0]              held_within;
+  logic [4:0]              port_within;
+  logic [4:0]              taken;
+  logic                    held_all;          // every held row is taken
+  logic                    port_all;          // every port row is taken
+  logic                    any_taken;
+  logic                    taken_full;        // sixteen rows are taken
+  logic                    complete;
 
   always_comb begin
-    held_within = '0;
     held_count = '0;
-    port_within = '0;
-    port_count = '0;
     for (int row = 0; row < OFFSET_LANES; row++) begin
-      held_within = held_within + 5'(row_within[row]);
-      held_count = held_count + 5'(row_valid[row]);
-      port_within = port_within + 5'(row_within[OFFSET_LANES + row]);
-      port_count = port_count + 5'(row_valid[OFFSET_LANES + row]);
+      held_count = held_count + 5'(held_valid[row]);
     end
-    port_fits = (6'(held_within) + 6'(port_within) <= 6'd16);
-    taken = port_fits ? held_within + port_within : held_within;
-    all_within_taken = port_fits || (port_within == '0);
-    complete = all_within_taken && ((|row_beyond) || all_visible);
+    for (int row = 0; row < OFFSET_LANES; row++) begin
+      port_room[row] = (held_count + 5'(row) < 5'd16);
+    end
+    row_taken = {row_within[ROWS-1:OFFSET_LANES] & port_room, row_within[OFFSET_LANES-1:0]};
+    held_within = '0;
+    port_within = '0;
+    for (int row = 0; row < OFFSET_LANES; row++) begin
+      held_within = held_within + 5'(row_taken[row]);
+      port_within = port_within + 5'(row_taken[OFFSET_LANES + row]);
+    end
+    taken = held_within + port_within;
+    held_all = ((row_valid[OFFSET_LANES-1:0] & ~row_taken[OFFSET_LANES-1:0]) == '0);
+    port_all = ((row_valid[ROWS-1:OFFSET_LANES] & ~row_taken[ROWS-1:OFFSET_LANES]) == '0);
+    any_taken = |row_taken;
+    taken_full = held_all && (held_count[4] || row_taken[OFFSET_LANES + 15 - 32'(held_count[3:0])]);
+    complete = ((row_within & ~row_taken) == '0) && ((|row_beyond) || all_visible);
   end
-
-  logic [ROWS-1:0] row_taken;
-
-  assign row_taken = {row_within[ROWS-1:OFFSET_LANES] & {OFFSET_LANES{port_fits}},
-                      row_within[OFFSET_LANES-1:0]};
 
   // ROW KINDS
   // A row is empty when it ends where the row before it ended. The row
@@ -209,12 +223,12 @@ module aim_dealer_rows
         segment_high = 4'(position);
       end
     end
-    last_at_high = (taken != '0);
+    last_at_high = any_taken;
     if (complete) begin
       last_at_high = end_at[size];
       segment_high = size;
     end
-    if (taken != '0 || segment_high != segment_low) begin
+    if (any_taken || segment_high != segment_low) begin
       boundary_next = last_at_high;
     end else begin
       boundary_next = boundary;
@@ -244,8 +258,8 @@ module aim_dealer_rows
   logic value_complete;
 
   assign value_complete = value_done || (beat_present && complete && val_last);
-  assign end_due = query_open && value_complete && all_visible && (held_within == held_count)
-                   && port_fits && (port_within == port_count) && (taken < 5'd16);
+  assign end_due = query_open && value_complete && all_visible && held_all && port_all
+                   && !taken_full;
 
   // STEP
   logic step;
@@ -256,13 +270,13 @@ module aim_dealer_rows
   assign step = query_open && (value_done || val_valid) && advance;
   assign take_base = base_pending && !query_open && off_valid;
   assign beat_done = step && beat_present && complete;
-  assign refill = step && port_visible && (held_within == held_count) && port_fits;
+  assign refill = step && port_visible && held_all;
 
   assign val_ready = beat_done;
   assign off_ready = take_base || refill;
 
   // OUTPUTS
-  assign seg_valid = step && ((|lane_in) || taken != '0 || end_due);
+  assign seg_valid = step && ((|lane_in) || any_taken || end_due);
   assign seg_lane = lane_in;
   assign seg_first = lane_first;
   assign seg_last = lane_last;
@@ -323,11 +337,11 @@ module aim_dealer_rows
       end else if (step) begin
         // Held rows
         if (refill) begin
-          held_valid <= off_lanes & ~((OFFSET_LANES'(1) << port_within) - OFFSET_LANES'(1));
+          held_valid <= off_lanes & ~row_taken[ROWS-1:OFFSET_LANES];
           held_head <= port_within[3:0];
           held_last <= off_last;
         end else begin
-          held_valid <= held_valid & ~(((OFFSET_LANES'(1) << held_within) - OFFSET_LANES'(1)) << held_head);
+          held_valid <= held_valid & ~row_taken[OFFSET_LANES-1:0];
           held_head <= held_head + held_within[3:0];
         end
 
@@ -354,9 +368,11 @@ module aim_dealer_rows
 
   always_ff @(posedge clk) begin
     if (take_base) begin
-      beat_end <= {off_data[31], off_data[31:0]} + 33'd8;
+      beat_start <= off_data[31:0];
+      beat_upper_next <= off_data[31:4] + 28'd1;
     end else if (beat_done && !val_last) begin
-      beat_end <= beat_end + 33'd8;
+      beat_start <= beat_start + 32'd8;
+      beat_upper_next <= beat_start[31:4] + 28'(beat_start[3]) + 28'd1;
     end
     if (beat_done && val_last) begin
       last_lanes <= val_lanes;

@@ -463,7 +463,7 @@ module aim_dealer_tb;
       if (cycle - start > MAX_CYCLES) begin
         $display("debug rows low %0d boundary %0d held_valid %b head %0d held_last %0d open %0d done %0d base %0d val %0d/%b off %0d/%b complete %0d taken %0d within %b beyond %b near %b",
                  dut.u_rows.segment_low, dut.u_rows.boundary, dut.u_rows.held_valid, dut.u_rows.held_head, dut.u_rows.held_last,
-                 dut.u_rows.query_open, dut.u_rows.value_done, dut.u_rows.beat_end, val_valid, val_lanes, off_valid, off_lanes,
+                 dut.u_rows.query_open, dut.u_rows.value_done, dut.u_rows.beat_start, val_valid, val_lanes, off_valid, off_lanes,
                  dut.u_rows.complete, dut.u_rows.taken, dut.u_rows.row_within, dut.u_rows.row_beyond, dut.u_rows.row_near);
         for (int row = 0; row < 16; row++) $display("debug row %0d %0d", row, $signed(dut.u_rows.held_offset[row]));
         $display("debug rows_busy %0d new_valid %0d held %b row_credit %0d", dut.rows_busy, dut.new_valid, dut.held_lane, dut.row_credit);
