@@ -73,12 +73,14 @@ module aim_rowend_queue (
   // The offset packer's reads advance the pointer a cycle late, so the read
   // ports add the last cycle's reads themselves.
   assign read_first = read_pointer + {3'd0, consumed};
+  // A row that ends in this cycle is offered at once, one cycle before its
+  // count is in the table.
   assign unread = write_pointer - read_first;
   assign read_next = read_first[3:0] + 4'd1;
-  assign first_ready = (unread != 5'd0);
-  assign second_ready = (unread > 5'd1);
-  assign first_count = count_table[read_first[3:0]];
-  assign second_count = count_table[read_next];
+  assign first_ready = (unread != 5'd0) | push;
+  assign second_ready = (unread > 5'd1) | ((unread == 5'd1) & push);
+  assign first_count = (unread == 5'd0) ? push_count : count_table[read_first[3:0]];
+  assign second_count = (unread == 5'd1) ? push_count : count_table[read_next];
 
   // PLACED ROWS
   // The oldest placed row sits in a register of its own, which the value
@@ -203,7 +205,7 @@ module aim_rowend_queue (
     if (rst_n && reset_seen) begin
       assert (!push || ((write_pointer - pop_count) < 5'(DEPTH)))
         else $error("row-end queue overflow");
-      assert ({3'd0, consume} <= unread)
+      assert ({3'd0, consume} <= unread + {4'd0, push})
         else $error("row-end count read before it was written");
       assert (stored + {2'd0, appended} <= 4'(PLACED))
         else $error("placed-row queue overflow");
