@@ -96,6 +96,7 @@ module compactor_tb;
   int          expect_offset_beats [$];
   int          expect_offset_count [$];  // offsets of each query
   int          expect_key_count [$];     // survivors of each query
+  int          nonempty_rows;
 
   function automatic logic [63:0] random_key();
     return {$urandom, $urandom};
@@ -114,6 +115,7 @@ module compactor_tb;
         int elements;
         elements = ($urandom_range(99, 0) < empty_percent) ? 0 : $urandom_range(max_elements, 1);
         slot_kind.push_back(elements == 0 ? int'(ORDER_EMPTY) : int'(ORDER_ROW));
+        nonempty_rows += (elements != 0);
         slot_pipe.push_back($urandom_range(PIPES - 1, 0));
         slot_first.push_back(element_hit.size());
         slot_elements.push_back(elements);
@@ -617,6 +619,10 @@ module compactor_tb;
     end
     if (rows_returned != slot_kind.size() + 2) begin
       $error("row credits: %0d returned for %0d slots", rows_returned, slot_kind.size() + 2);
+      errors++;
+    end
+    if (rowends_returned != nonempty_rows + 1) begin
+      $error("row-end credits: %0d returned for %0d non-empty rows", rowends_returned, nonempty_rows + 1);
       errors++;
     end
     if (stage_returned != elements_sent + 1) begin
