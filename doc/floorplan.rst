@@ -221,3 +221,194 @@ holds the layout to this note and to the scan plan. It fails on any of:
 A missing file or DEF section is a failure too. The case in
 ``tests/cases/floorplan_bad`` has one fault of each top-level kind, and the
 check must reject it.
+
+Probe tile
+----------
+
+Size
+~~~~
+
+We size the tile from its first synthesis, counting what the utilization
+target counts: standard cells after the scan swap, taps and memories.
+
+===================================================== ============
+Item                                                  Area (um2)
+===================================================== ============
+20,801 cells of the first netlist                     3,088
+4,223 flops grown to SDFH (0.073 um2 each)            308
+Taps                                                  45
+4 fakeram_256x64 and 2 fakeregfile_128x64             3,371
+Total                                                 6,812
+===================================================== ============
+
+At 54% this needs a core of 12,615 um2. We keep the architecture's aspect
+of 1.11, which gives 106.8 x 118.8 um on the site and row grid (12,689
+um2, 53.7%), and a margin of four rows (1.08 um) on every side makes the
+die 109 x 121 um. The netlist has changed since (18,205 cells and 4,351
+flops), which reads 52% on the same die, and the size is derived again at
+RTL freeze.
+
+Memories
+~~~~~~~~
+
+Each pipe's two tables stand in a column on its own side of the tile, pipe
+0's on the west edge mirrored (MY) so that their pins face east, and pipe
+1's on the east edge (R0) facing west. The two seen-sets stand back to back
+on the north edge in the middle, pipe 0's facing west and pipe 1's facing
+east. Each pipe's logic then fills the channel between its tables and its
+seen-set (about 25 um wide), in front of all three memories' pins. The
+band along the south edge is left whole for the pins, the input registers,
+the dispatch queues and the build engine, which writes the tables of both
+pipes.
+
+The placement script finds the memories by master name and takes them in
+name order, which is pipe order, table 0 before table 1.
+
+Pins
+~~~~
+
+Every signal pin is on the south edge, on M3. The upper tiles are placed
+R0, so the pins face the channel above the compactor, and the lower tiles
+MX, which turns the same edge north toward the strip below the notch. MX
+keeps the order from west to east.
+
+================================================ ============
+Pins                                             x (um)
+================================================ ============
+scan_en                                          2 to 3
+surv_valid[0], surv_hit[0], surv_last[0],        5 to 12
+surv_key[63:0]
+scan_in[0], scan_out[0]                          13 to 14
+core_rst_n, stat_*                               14.5 to 16
+deal_valid, deal_first, deal_last, deal_clear    16.5 to 19
+deal_key[255:0]                                  19.5 to 40
+scan_in[1], scan_out[1]                          40.5 to 41.5
+build_*, cfg_epoch_init, cfg_seed0               42 to 52
+core_clk                                         54 to 55
+cfg_seed1                                        57 to 66
+scan_in[2], scan_out[2]                          67.5 to 68.5
+deal_key[511:256]                                69 to 90
+scan_in[3], scan_out[3]                          95 to 96
+surv_valid[1], surv_hit[1], surv_last[1],        97 to 104
+surv_key[127:64]
+================================================ ============
+
+Within a group the bits run in ascending order from west to east.
+
+Compactor
+---------
+
+Size
+~~~~
+
+===================================================== ============
+Item                                                  Area (um2)
+===================================================== ============
+54,609 cells of the first netlist                     7,450
+10,336 flops grown to SDFH                            753
+Taps                                                  150
+8 fakeram7_64x256                                     12,449
+Total                                                 20,800
+===================================================== ============
+
+At 46% this needs a core of 45,217 um2. The height is set by the four
+staging memories on the west edge (4 x 46.8 um), with a gap of about
+6.5 um between the second and third for rows of cells, so the core is
+194.7 um tall (721 rows) and 233.8 um wide, and the die with its margins
+is 236 x 197 um (45.7%). The first netlist was over the partition's cell
+limit of 40,000. The present one (46,050 cells, 10,035 flops) reads 44% on
+this die, and the size is derived again at RTL freeze.
+
+Memories
+~~~~~~~~
+
+The packer reads all eight staging memories, and these reads are the
+widest wiring of the slice, so every memory faces the middle of the
+compactor, where the packer is placed. Only M5 crosses a memory, so no
+memory may stand between two parts of the logic that talk east and west.
+A first floorplan with four columns of two, back to back in pairs, walled
+the packer off from half the pipes, and global routing overflowed by
+81,309 tracks.
+
+================ ======================================== ============ =====
+Place            Position                                 Orientation  Pipe
+================ ======================================== ============ =====
+west_0           west edge, top                           MY           1
+west_1           west edge, second                        MY           2
+west_2           west edge, third                         MY           4
+west_3           west edge, bottom                        MY           0
+south_west       middle of the south edge                 R0           5
+south_east       back to back with south_west             MY           6
+east_upper       east edge, second from the bottom        R0           3
+east_lower       east edge, bottom                        R0           7
+================ ======================================== ============ =====
+
+The pipes take the places that keep the longest route from their survivor
+pins to their memory shortest, about 240 um: pipe 3 comes from the
+north-east corner and takes east_upper, and pipe 0 runs down the free west
+side to west_3. The rows between west_1 and west_2 carry rails that join
+the M5 straps over the west column to the rest of the grid.
+
+Pins
+~~~~
+
+=============================================== ====== =============
+Pins                                            Edge   Span (um)
+=============================================== ====== =============
+surv_* of pipe 0                                north  x 5 to 12
+order_*, credit_*                               north  x 14 to 26
+core_rst_n, scan_en, stat_survivors             north  x 29 to 31
+scan_in[0], scan_out[0]                         north  x 32 to 33
+scan_in[1], scan_out[1]                         north  x 88 to 89
+surv_* of pipe 1                                north  x 97 to 104
+surv_* of pipe 2                                north  x 126 to 133
+scan_in[2], scan_out[2]                         north  x 147 to 148
+scan_in[3], scan_out[3]                         north  x 206 to 207
+surv_* of pipe 3                                north  x 218 to 225
+core_clk                                        north  x 232 to 233
+surv_* of pipes 4 to 7                          east   y 98 to 125
+out_off_*                                       east   y 127 to 161
+out_val_*                                       east   y 162 to 196
+=============================================== ====== =============
+
+The survivor pins of pipes 0 to 3 stand under those of the upper tiles
+with the tiles' west edges at x 0 and 121 of the compactor. Pipes 6 and 7
+stand along the lower half of the east edge, so all east pins are in its
+upper half, and the results end at the top, next to the notch. The results
+take every M4 track there (``PLACE_PINS_ARGS`` of one track), in the order
+of the top's result edges.
+
+Both partitions
+---------------
+
+Power grid
+~~~~~~~~~~
+
+======== ========= =========== ========== ==================================
+Layer    Width     Pitch       Direction  Serves
+======== ========= =========== ========== ==================================
+M1, M2   0.018     0.54        rails      cells
+M5       0.12      5.4         vertical   cells and memories; supply pins
+======== ========= =========== ========== ==================================
+
+Every M5 strap is a pin of VDD or VSS, so the top can join the partition
+from M6 anywhere, over the memories too. The straps pass over the
+memories, whose obstructions stop at M4, and join their M4 supply bars. The
+drop inside the partitions has not been analysed yet.
+
+Scan
+~~~~
+
+After the floorplan every DFFHQN flop becomes the SDFH of the same drive,
+which keeps its name and, like it, has only QN. Each partition has four
+chains on ``core_clk``. Once the pins are placed and a first global
+placement has run, the flops are cut into four bands of equal count from
+west to east, chain k in the k-th band, and each band is stitched as a U,
+out from the pin edge along its west half and back along its east half.
+The flop nearest ``scan_in[k]`` starts the chain, and the flop nearest
+``scan_out[k]`` ends it, preferring one that drives no more than two pins,
+since it drives the port in function too. ``scan_en`` goes to every SE pin, and the placement's design
+repair builds its buffer tree. No chain ends on a synchronizer's first
+stage, and the chains invert, since SDFH has only QN. The same scripts take
+the clock and the chains' bit numbers, so the top uses them for its own
+three ``core_clk`` chains and its ``reg_clk`` chain.
