@@ -86,12 +86,6 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each taken by a two-flop synchronizer in every domain that it resets"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take their scan inputs, so the reset inputs reach no register"
-
 # REGISTER-PORT CROSSING
 [[crossing]]
 scheme = "synchroniser"
