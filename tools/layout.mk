@@ -4,6 +4,8 @@
 #   build/LEVEL/placed.def              placed layout (sign-off --early, picture)
 #   build/LEVEL/placed.png              picture of the placed layout
 #   build/LEVEL/abstract/LEVEL.lef      abstract for the top level
+#   build/LEVEL/abstract/LEVEL_CORNER.lib  timing views (slow, typical, fast;
+#                                          LEVEL.lib is the slow one)
 LAYOUT_LEVELS := probe_tile compactor
 FLOW_HOME     ?= /opt/orfs/flow
 LAYOUT_ROOT   := $(CURDIR)
@@ -76,15 +78,27 @@ $(addprefix picture-,$(LAYOUT_LEVELS)): picture-%:
 	convert $(LAYOUT_ROOT)/build/$*/placed_full.png -resize 500x -colors 8 $(LAYOUT_ROOT)/build/$*/placed.png
 
 # ABSTRACTS
-# Written from the latest stage that exists, so the top can start from the
-# placed partition and move to the routed one without a change of path.
+# Written from the latest stage that is not older than the placement, so the
+# top can start from the placed partition and move to the routed one without
+# a change of path.
+# Each corner's timing view comes from a session of its own, because with
+# several corners loaded every view takes the slow clock-to-output. The flow
+# names the view of its one corner _typ; LEVEL.lib is the slow one.
+abstract_corners := WC:slow TC:typical BC:fast
+
 $(addprefix abstract-,$(LAYOUT_LEVELS)): abstract-%:
 	@mkdir -p $(LAYOUT_ROOT)/build/$*/abstract
+	results=$(call layout_results,$*); \
 	source=$$(for stem in 6_final 5_route 4_cts 3_place; do \
-	  [ -f $(call layout_results,$*)/$$stem.odb ] && { echo $$stem; break; }; done); \
+	  [ -f $$results/$$stem.odb ] && [ ! $$results/$$stem.odb -ot $$results/3_place.odb ] \
+	    && { echo $$stem; break; }; done); \
 	  [ -n "$$source" ] || { echo "$*: no placed layout"; exit 1; }; \
-	  $(call layout_flow,$*) ABSTRACT_SOURCE=$$source do-generate_abstract
+	  for pair in $(abstract_corners); do \
+	    $(call layout_flow,$*) CORNER=$${pair%%:*} ABSTRACT_SOURCE=$$source do-generate_abstract || exit 1; \
+	    cp $(call layout_results,$*)/$*_typ.lib $(LAYOUT_ROOT)/build/$*/abstract/$*_$${pair##*:}.lib; \
+	  done
 	cp $(call layout_results,$*)/$*.lef $(LAYOUT_ROOT)/build/$*/abstract/$*.lef
+	cp $(LAYOUT_ROOT)/build/$*/abstract/$*_slow.lib $(LAYOUT_ROOT)/build/$*/abstract/$*.lib
 
 # RESTART FROM A STAGE
 # For example: make flow-probe_tile FLOW_TARGET='do-3_5_place_dp do-3_place'
