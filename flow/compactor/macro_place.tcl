@@ -23,36 +23,45 @@ if {[llength $memories] != 8} {
 # STAGING MEMORIES
 # Every memory's pins face the packer in the middle of the compactor, which
 # reads all eight. Only M5 crosses a memory, so no memory stands between two
-# parts of the logic that talk east and west.
+# parts of the logic that talk east and west. There are eight places:
 #
-# Pipes 0 to 3 fill the west edge, mirrored to face east, with pipe 0 at the
-# top below its survivor pins. Pipes 4 and 5 stand back to back in the
-# middle of the south edge, facing west and east. Pipes 6 and 7 stand on the
-# lower east edge facing west, and the east edge above them is left for the
-# survivors of pipes 4 to 7 and the results.
+#   west_0 to west_3   west edge from the top, mirrored to face east
+#   south_west         middle of the south edge, facing west
+#   south_east         back to back with it, facing east
+#   east_upper         lower east edge, facing west
+#   east_lower         below it, at the south edge
+#
+# The east edge above east_upper is left for the survivors of pipes 4 to 7
+# and the results. Pipes take the places that keep the longest route from
+# their survivor pins to their memory shortest (about 240 um): pipe 3 comes
+# from the north-east corner and takes east_upper, and pipe 0 runs down the
+# free west side to west_3.
 set width 33.25
 set height 46.8
 set gap 0.48
 set back_gap 2.16
 
-proc place_memory {name x y orientation} {
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
-}
-
-# The west column leaves a few rows free between pipes 1 and 2. Their rails
-# join the M5 straps over the column to the rest of the grid, which would
-# otherwise reach these memories only through the block pins.
-set y [expr {$core_top - $height}]
-place_memory [lindex $memories 0] $core_left $y MY
-place_memory [lindex $memories 1] $core_left [expr {$y - $gap - $height}] MY
-place_memory [lindex $memories 3] $core_left $core_bottom MY
-place_memory [lindex $memories 2] $core_left [expr {$core_bottom + $height + $gap}] MY
-
 set middle [expr {($core_left + $width + $core_right - $width) / 2.0}]
-place_memory [lindex $memories 4] [expr {$middle - $back_gap / 2 - $width}] $core_bottom R0
-place_memory [lindex $memories 5] [expr {$middle + $back_gap / 2}] $core_bottom MY
-
 set east_x [expr {$core_right - $width}]
-place_memory [lindex $memories 6] $east_x [expr {$core_bottom + $height + $gap}] R0
-place_memory [lindex $memories 7] $east_x $core_bottom R0
+set west_top [expr {$core_top - $height}]
+set places [dict create \
+  west_0     [list $core_left $west_top MY] \
+  west_1     [list $core_left [expr {$west_top - $gap - $height}] MY] \
+  west_2     [list $core_left [expr {$core_bottom + $height + $gap}] MY] \
+  west_3     [list $core_left $core_bottom MY] \
+  south_west [list [expr {$middle - $back_gap / 2 - $width}] $core_bottom R0] \
+  south_east [list [expr {$middle + $back_gap / 2}] $core_bottom MY] \
+  east_upper [list $east_x [expr {$core_bottom + $height + $gap}] R0] \
+  east_lower [list $east_x $core_bottom R0]]
+
+# The west column leaves a few rows free between west_1 and west_2. Their
+# rails join the M5 straps over the column to the rest of the grid, which
+# would otherwise reach these memories only through the block pins.
+set pipe_places {west_3 west_0 west_1 east_upper west_2 south_west south_east east_lower}
+
+for {set pipe 0} {$pipe < 8} {incr pipe} {
+  set name [lindex $memories $pipe]
+  lassign [dict get $places [lindex $pipe_places $pipe]] x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  [$block findInst $name] setPlacementStatus FIRM
+}
