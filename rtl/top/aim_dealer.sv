@@ -208,21 +208,78 @@ module aim_dealer
   logic [COPY_W-1:0]   copy [PIPES];
   logic [PIPES-1:0]    issue;
   logic [STAGE_W-1:0]  stage_free [PIPES];
+  logic [COPY_W-1:0]   room [PIPES];            // free entries, counting this cycle's issue
+  logic [COPY_W-1:0]   previous_room [PIPES];
   logic [LANES-1:0]    fit [PIPES];             // bit i: the pipe can take i + 1 lanes
 
   always_comb begin
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      logic [COPY_W-1:0] room;
       sent_last[pipe] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         sent_last[pipe] = sent_last[pipe] + 4'(deal_valid[LANES*pipe + lane]);
       end
       copy[pipe] = previous_copy[pipe] + COPY_W'(sent_last[pipe]) - COPY_W'(previous_copy[pipe] != '0);
-      issue[pipe] = (copy[pipe] != '0);
-      room = COPY_W'(DISPATCH_DEPTH) - copy[pipe] + COPY_W'(issue[pipe]);
+      room[pipe] = COPY_W'(DISPATCH_DEPTH) - copy[pipe] + COPY_W'(issue[pipe]);
       stage_free[pipe] = stage_credit[pipe] - STAGE_W'(sent_last[pipe]);
+    end
+  end
+
+  // LANE FIT
+  // The room of this cycle is the room of the last one, less the lanes it
+  // sent, plus this cycle's issue. The lanes sent are sorted into a
+  // thermometer by a network of AND and OR gates, and each limit is taken
+  // from registers, so no adder sits in front of the grants.
+  function automatic logic [LANES-1:0] sorted_ones(input logic [LANES-1:0] bits);
+    logic [LANES-1:0] value;
+    value = bits;
+    for (int pass = 0; pass < 6; pass++) begin
+      for (int low = 0; low < LANES; low++) begin
+        for (int high = low + 1; high < LANES; high++) begin
+          logic pair;
+          case (pass)
+            0: pair = (high == low + 1) && (low % 2 == 0);
+            1: pair = (high == low + 2) && (low % 4 < 2);
+            2: pair = (low == 1 && high == 2) || (low == 5 && high == 6);
+            3: pair = (high == low + 4);
+            4: pair = (low == 2 && high == 4) || (low == 3 && high == 5);
+            default: pair = (high == low + 1) && (low % 2 == 1);
+          endcase
+          if (pair) begin
+            {value[low], value[high]} = {value[low] | value[high], value[low] & value[high]};
+          end
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  always_comb begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      logic [LANES-1:0] sent_at_least;          // bit k: at least k + 1 lanes were sent
+      sent_at_least = sorted_ones(deal_valid[LANES*pipe +: LANES]);
+      issue[pipe] = (previous_copy[pipe] > COPY_W'(1)) || sent_at_least[0];
       for (int count = 0; count < LANES; count++) begin
-        fit[pipe][count] = (COPY_W'(count) < room) && (STAGE_W'(count) < stage_free[pipe]);
+        int room_limit;
+        int stage_limit;
+        logic room_fits;
+        logic stage_fits;
+        room_limit = int'(previous_room[pipe]) + int'(issue[pipe]) - count;
+        stage_limit = int'(stage_credit[pipe]) - count;
+        if (room_limit > LANES) begin
+          room_fits = 1'b1;
+        end else if (room_limit <= 0) begin
+          room_fits = 1'b0;
+        end else begin
+          room_fits = !sent_at_least[room_limit - 1];
+        end
+        if (stage_limit > LANES) begin
+          stage_fits = 1'b1;
+        end else if (stage_limit <= 0) begin
+          stage_fits = 1'b0;
+        end else begin
+          stage_fits = !sent_at_least[stage_limit - 1];
+        end
+        fit[pipe][count] = room_fits && stage_fits;
       end
     end
   end
@@ -371,28 +428,25 @@ module aim_dealer
 
   // WINDOW SHIFT
   // Both segments may share the held register when their lanes and pipes
-  // are apart, so that the next segment can come in.
+  // are apart, so that the next segment can come in. A pipe keeps held lanes
+  // exactly when it cannot finish, and then none of its new lanes go, so the
+  // pipe test needs no grant.
   logic [LANES-1:0] held_left;
   logic [LANES-1:0] new_left;
-  logic [PIPES-1:0] held_left_pipes;
-  logic [PIPES-1:0] new_left_pipes;
+  logic [PIPES-1:0] new_pipes;
   logic             merge;
   logic             new_moves;
 
   always_comb begin
     held_left = held_lane & ~held_go;
     new_left = new_lane & ~new_go;
-    held_left_pipes = '0;
-    new_left_pipes = '0;
+    new_pipes = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (held_left[lane]) begin
-        held_left_pipes = held_left_pipes | held_pipe_hot[lane];
-      end
-      if (new_left[lane]) begin
-        new_left_pipes = new_left_pipes | lane_pipe_hot[lane];
+      if (new_lane[lane]) begin
+        new_pipes = new_pipes | lane_pipe_hot[lane];
       end
     end
-    merge = ((held_left & new_left) == '0) && ((held_left_pipes & new_left_pipes) == '0);
+    merge = ((held_left & new_left) == '0) && ((held_has & ~finishing & new_pipes) == '0);
     new_moves = new_active && merge;
   end
 
@@ -566,14 +620,16 @@ module aim_dealer
         deal_valid_next[LANES*pipe + lane] = (held_go[lane] && held_pipe_hot[lane][pipe])
                                              || (new_go[lane] && lane_pipe_hot[lane][pipe]);
       end
-      if (held_go[lane]) begin
-        deal_key_next[KEY_W*lane +: KEY_W] = held_key[lane];
-        deal_first_next[lane] = held_first[lane];
-        deal_last_next[lane] = held_last[lane];
-      end else if (new_go[lane]) begin
+      // A held lane and a new lane on one bus lane never both go, so the
+      // held entry is the default and only the late new grant selects.
+      if (new_go[lane]) begin
         deal_key_next[KEY_W*lane +: KEY_W] = new_key[lane];
         deal_first_next[lane] = new_first[lane];
         deal_last_next[lane] = new_last[lane];
+      end else if (held_lane[lane]) begin
+        deal_key_next[KEY_W*lane +: KEY_W] = held_key[lane];
+        deal_first_next[lane] = held_first[lane];
+        deal_last_next[lane] = held_last[lane];
       end else begin
         deal_key_next[KEY_W*lane +: KEY_W] = '0;
         deal_first_next[lane] = 1'b0;
@@ -763,6 +819,7 @@ module aim_dealer
     if (!rst_n) begin
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         previous_copy[pipe] <= '0;
+        previous_room[pipe] <= COPY_W'(DISPATCH_DEPTH);
         load[pipe] <= '0;
         stage_credit[pipe] <= STAGE_W'(STAGE_CREDITS);
         rowend_credit[pipe] <= ROWEND_W'(ROWEND_DEPTH);
@@ -775,6 +832,7 @@ module aim_dealer
     end else begin
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         previous_copy[pipe] <= copy[pipe];
+        previous_room[pipe] <= room[pipe];
         load[pipe] <= load[pipe] - LOAD_W'(issue[pipe]) + LOAD_W'(assigned_lanes[pipe]);
         stage_credit[pipe] <= stage_free[pipe] + STAGE_W'(credit_stage_q[4*pipe +: 4]);
         rowend_credit[pipe] <= rowend_credit[pipe] - ROWEND_W'(list_pipe[pipe])
