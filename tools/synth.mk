@@ -2,10 +2,15 @@
 SYNTH_DIR := build/synth
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
+# The top takes the partitions' slow-corner views once both layouts have
+# written them, and black boxes before.
+PARTITION_VIEWS := $(wildcard build/probe_tile/abstract/probe_tile_slow.lib build/compactor/abstract/compactor_slow.lib)
+SYNTH_PARTITION_LIBS := $(if $(word 2,$(PARTITION_VIEWS)),$(PARTITION_VIEWS))
+
 .SECONDEXPANSION:
 $(SYNTH_DIR)/%/synth.v: tools/synth.tcl constraints/%.sdc designs/%.json $$(call design_files,$$*)
 	@mkdir -p $(@D)
-	gatesyn tools/synth.tcl $* $(@D) $(call design_files,$*) > $(@D)/synth.log 2>&1 \
+	PARTITION_LIBS="$(SYNTH_PARTITION_LIBS)" gatesyn tools/synth.tcl $* $(@D) $(call design_files,$*) > $(@D)/synth.log 2>&1 \
 	  || { tail -40 $(@D)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
 

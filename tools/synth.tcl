@@ -23,7 +23,7 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256} {
 # The top takes its partitions as black boxes until their timing views exist.
 set partitions {probe_tile compactor}
 set partition_libs {}
-if {[info exists ::env(PARTITION_LIBS)]} {
+if {$level eq "aim_slice" && [info exists ::env(PARTITION_LIBS)]} {
   set partition_libs $::env(PARTITION_LIBS)
 }
 foreach view $partition_libs {
