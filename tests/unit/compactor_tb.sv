@@ -558,9 +558,49 @@ module compactor_tb;
     repeat (20) @(negedge clk);
   endtask
 
+  // Eight rows of one surviving key, one row in each pipe, arriving together.
+  task automatic measure_wide_latency(output longint latency);
+    longint arrival;
+    @(negedge clk);
+    order_slot = '0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      order_slot[5*pipe +: 5] = {2'(ORDER_ROW), 3'(pipe)};
+      rowend_credits[pipe]--;
+      stage_credits[pipe]--;
+    end
+    order_slot[5*PIPES +: 5] = {2'(ORDER_END), 3'd0};
+    order_count = 5'(PIPES + 1);
+    row_credits -= PIPES + 1;
+    @(negedge clk);
+    order_count = 5'd0;
+    repeat (20) @(negedge clk);
+    surv_valid = '1;
+    surv_hit = '1;
+    surv_last = '1;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      surv_key[64*pipe +: 64] = 64'hA000 + 64'(pipe);
+    end
+    @(posedge clk);
+    arrival = cycle + 1;
+    @(negedge clk);
+    surv_valid = '0;
+    while (!out_val_tvalid) begin
+      @(posedge clk);
+    end
+    latency = cycle - arrival;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (out_val_tdata[64*lane +: 64] !== 64'hA000 + 64'(lane) || out_val_tlast) begin
+        $error("wide latency beat lane %0d holds the wrong key", lane);
+        errors++;
+      end
+    end
+    repeat (20) @(negedge clk);
+  endtask
+
   // MAIN
   initial begin
     longint latency;
+    longint wide_latency;
     longint limit;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("queries=%d", queries)) queries = 40;
@@ -595,6 +635,11 @@ module compactor_tb;
     // The latency run is a query of its own ahead of the workload.
     measure_latency(latency);
     $display("FIGURE pack_latency_cycles %0d", latency);
+    measure_wide_latency(wide_latency);
+    if (wide_latency != latency) begin
+      $error("eight rows took %0d cycles, one row %0d", wide_latency, latency);
+      errors++;
+    end
     if (latency != PACK_LATENCY) begin
       $display("note: measured latency %0d differs from PACK_LATENCY %0d", latency, PACK_LATENCY);
     end
@@ -617,21 +662,21 @@ module compactor_tb;
       $error("timeout: %0d of %0d value packets, %0d offset packets", value_query, queries, offset_query);
       errors++;
     end
-    if (rows_returned != slot_kind.size() + 2) begin
-      $error("row credits: %0d returned for %0d slots", rows_returned, slot_kind.size() + 2);
+    // The latency queries add eleven slots, nine elements and nine survivors.
+    if (rows_returned != slot_kind.size() + 11) begin
+      $error("row credits: %0d returned for %0d slots", rows_returned, slot_kind.size() + 11);
       errors++;
     end
-    if (rowends_returned != nonempty_rows + 1) begin
-      $error("row-end credits: %0d returned for %0d non-empty rows", rowends_returned, nonempty_rows + 1);
+    if (rowends_returned != nonempty_rows + 9) begin
+      $error("row-end credits: %0d returned for %0d non-empty rows", rowends_returned, nonempty_rows + 9);
       errors++;
     end
-    if (stage_returned != elements_sent + 1) begin
-      $error("staging credits: %0d returned for %0d elements", stage_returned, elements_sent + 1);
+    if (stage_returned != elements_sent + 9) begin
+      $error("staging credits: %0d returned for %0d elements", stage_returned, elements_sent + 9);
       errors++;
     end
-    // The latency query adds two slots, one element and one survivor.
-    if (survivor_stat != keys_received + 1) begin
-      $error("survivor count %0d, expected %0d", survivor_stat, keys_received + 1);
+    if (survivor_stat != keys_received + 9) begin
+      $error("survivor count %0d, expected %0d", survivor_stat, keys_received + 9);
       errors++;
     end
     if (last_element_cycle > first_element_cycle) begin
