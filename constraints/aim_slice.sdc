@@ -42,16 +42,26 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set reg_outside [at_mean_arrival reg_clk]
 
+# STEPPING
+# Stepping B raises the ingest input delay to 450 ps and the results' output
+# delay to 550 ps.
+set ingest_delay 400
+set result_delay 450
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) eq "B"} {
+  set ingest_delay 450
+  set result_delay 550
+}
+
 # INGEST
 set ingest_inputs [get_ports {in_*_tdata* in_*_tkeep* in_*_tlast in_*_tvalid}]
-set_input_delay {*}$core_outside -max 400 $ingest_inputs
+set_input_delay {*}$core_outside -max $ingest_delay $ingest_inputs
 set_input_delay {*}$core_outside -min 0 $ingest_inputs
 set_output_delay {*}$core_outside -max 400 [get_ports {in_*_tready}]
 set_output_delay {*}$core_outside -min 0 [get_ports {in_*_tready}]
 
 # RESULTS
 set result_outputs [get_ports {out_*_tdata* out_*_tkeep* out_*_tlast out_*_tvalid}]
-set_output_delay {*}$core_outside -max 450 $result_outputs
+set_output_delay {*}$core_outside -max $result_delay $result_outputs
 set_output_delay {*}$core_outside -min 0 $result_outputs
 set_input_delay {*}$core_outside -max 450 [get_ports {out_*_tready}]
 set_input_delay {*}$core_outside -min 0 [get_ports {out_*_tready}]
