@@ -20,8 +20,8 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(SYNTH_DIR)/%/synth.v
 # EQUIVALENCE
 EQUIV_DIR := build/eqcheck
 
-.PHONY: $(addprefix eqcheck-,$(LEVELS))
-$(addprefix eqcheck-,$(LEVELS)): eqcheck-%: $(SYNTH_DIR)/%/synth.v
+.PHONY: $(addprefix equiv-,$(LEVELS))
+$(addprefix equiv-,$(LEVELS)): equiv-%: $(SYNTH_DIR)/%/synth.v
 	tools/eqcheck/check.sh $* $< $(EQUIV_DIR)/$*/synth $(SYNTH_DIR)/$*/stages $(call design_files,$*)
 
 # PLACED NETLISTS
@@ -32,8 +32,8 @@ $(addprefix eqcheck-,$(LEVELS)): eqcheck-%: $(SYNTH_DIR)/%/synth.v
 placed_odb = build/$(1)/pnr/results/asap7/$(1)/base/3_place.odb
 placed_input = build/$(1)/pnr/results/asap7/$(1)/base/1_2_yosys.v
 
-.PHONY: $(addprefix eqcheck-placed-,$(LEVELS))
-$(addprefix eqcheck-placed-,$(LEVELS)): eqcheck-placed-%: eqcheck-%
+.PHONY: $(addprefix equiv-placed-,$(LEVELS))
+$(addprefix equiv-placed-,$(LEVELS)): equiv-placed-%: equiv-%
 	@cmp -s $(SYNTH_DIR)/$*/synth.v $(call placed_input,$*) \
 	  || { echo "$*: the placed layout was built from another netlist than $(SYNTH_DIR)/$*/synth.v"; exit 1; }
 	@mkdir -p $(EQUIV_DIR)/$*
