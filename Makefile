@@ -33,7 +33,7 @@ $(addprefix early-,$(LEVELS)): early-%: $$(call early_input,$$*)
 # netlist proved against the RTL, the early checks of every level and the
 # floorplan and scan targets of the placed tile.
 .PHONY: ci ci-bench ci-floorplan
-ci: ci-bench place-probe_tile eqcheck-placed-probe_tile $(addprefix early-,$(LEVELS)) ci-floorplan
+ci: ci-bench place-probe_tile equiv-placed-probe_tile $(addprefix early-,$(LEVELS)) ci-floorplan
 
 ci-bench:
 	signoff run signoff/aim_slice.toml --only lock,design,bench
