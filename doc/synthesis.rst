@@ -25,7 +25,7 @@ Rules
 Cell counts
 -----------
 
-The counts below are from the RTL of the same landing as this note, at
+The counts below were taken on the RTL of the commit that added this note, at
 ``DISPATCH_DEPTH`` 8. The timing columns are the synthesis estimate with
 wires and buffers of the layout, and the worst setup slack with ideal
 clocks and wires by fan-out, before any repair.
