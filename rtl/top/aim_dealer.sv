@@ -639,9 +639,9 @@ module aim_dealer
   end
 
   // ORDER SLOTS
-  // A segment's rows are placed in slots in the cycle after its assignment,
-  // from the ranking of the assignment cycle, and written out one cycle
-  // later still, since nothing waits on them that soon.
+  // A segment's rows are placed in slots in the two cycles after its
+  // assignment, from the ranking of the assignment cycle, and written out
+  // one cycle later still, since nothing waits on them that soon.
   logic [2:0]                rank_pipe [LANES];
   logic                      order_valid;
   logic [OFFSET_LANES-1:0]   slot_nonempty;
@@ -742,17 +742,54 @@ module aim_dealer
     end
   end
 
+  // Kinds and ranks are registered before the pipe lookup, because the
+  // prefix count and the lookup together do not fit the cycle.
+  logic                      placed_valid;
+  logic [2*OFFSET_LANES-1:0] placed_kind;
+  logic [OFFSET_LANES-1:0]   placed_cont;
+  logic [3*OFFSET_LANES-1:0] placed_rank;
+  logic [2:0]                placed_rank_pipe [LANES];
+  logic [2:0]                placed_open_pipe;
+  logic [4:0]                placed_count;
+  logic [4:0]                placed_rows;
+  logic                      placed_clk;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      placed_valid <= 1'b0;
+    end else begin
+      placed_valid <= order_valid;
+    end
+  end
+
+  aim_clock_gate u_placed_gate (
+    .clk         (core_clk),
+    .enable      (order_valid),
+    .test_enable (scan_en),
+    .gated_clk   (placed_clk)
+  );
+
+  always_ff @(posedge placed_clk) begin
+    placed_kind <= order_kind;
+    placed_cont <= order_cont;
+    placed_rank <= order_rank;
+    placed_rank_pipe <= order_rank_pipe;
+    placed_open_pipe <= order_open_pipe;
+    placed_count <= order_taken + 5'(order_end);
+    placed_rows <= order_taken;
+  end
+
   always_comb begin
     for (int slot = 0; slot < OFFSET_LANES; slot++) begin
       logic [1:0] kind;
       logic [2:0] pipe;
-      kind = order_kind[2*slot +: 2];
+      kind = placed_kind[2*slot +: 2];
       if (kind != ORDER_ROW) begin
         pipe = '0;
-      end else if (order_cont[slot]) begin
-        pipe = order_open_pipe;
+      end else if (placed_cont[slot]) begin
+        pipe = placed_open_pipe;
       end else begin
-        pipe = order_rank_pipe[order_rank[3*slot +: 3]];
+        pipe = placed_rank_pipe[placed_rank[3*slot +: 3]];
       end
       order_slot_next[5*slot +: 5] = {kind, pipe};
     end
@@ -890,8 +927,8 @@ module aim_dealer
       deal_first <= deal_first_next;
       deal_last <= deal_last_next;
       deal_clear <= clear_now;
-      order_count <= order_valid ? order_taken + 5'(order_end) : '0;
-      rows_accepted <= order_valid ? order_taken : '0;
+      order_count <= placed_valid ? placed_count : '0;
+      rows_accepted <= placed_valid ? placed_rows : '0;
       elements_accepted <= (val_ready && val_valid) ? elements_now : '0;
       wraps_started <= clears_now;
     end
@@ -914,7 +951,7 @@ module aim_dealer
     end
   end
 
-  assign idle = pipes_quiet && !rows_busy && !new_valid && !skid_valid && !order_valid && (held_lane == '0) && (row_credit == ROW_W'(ROW_CREDITS))
+  assign idle = pipes_quiet && !rows_busy && !new_valid && !skid_valid && !order_valid && !placed_valid && (held_lane == '0) && (row_credit == ROW_W'(ROW_CREDITS))
                 && (credit_stage_q == '0) && (credit_row_q == '0) && (credit_rowend_q == '0);
 
   // ASSERTIONS

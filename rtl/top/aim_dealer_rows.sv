@@ -153,15 +153,28 @@ module aim_dealer_rows
       port_room[row] = (held_count + 5'(row) < 5'd16);
     end
     row_taken = {row_within[ROWS-1:OFFSET_LANES] & port_room, row_within[OFFSET_LANES-1:0]};
-    held_within = '0;
-    port_within = '0;
-    for (int row = 0; row < OFFSET_LANES; row++) begin
-      held_within = held_within + 5'(row_taken[row]);
-      port_within = port_within + 5'(row_taken[OFFSET_LANES + row]);
-    end
-    taken = held_within + port_within;
     held_all = ((row_valid[OFFSET_LANES-1:0] & ~row_taken[OFFSET_LANES-1:0]) == '0);
     port_all = ((row_valid[ROWS-1:OFFSET_LANES] & ~row_taken[ROWS-1:OFFSET_LANES]) == '0);
+  end
+
+  // Taken rows are a prefix of the unread rows, so the counts come from the
+  // first row left, and the held count is known from registers.
+  always_comb begin
+    logic [4:0] held_stop;
+    held_stop = 5'd16;
+    for (int row = OFFSET_LANES - 1; row >= 0; row--) begin
+      if (row_valid[row] && !row_taken[row]) begin
+        held_stop = 5'(row);
+      end
+    end
+    port_within = 5'd16;
+    for (int row = OFFSET_LANES - 1; row >= 0; row--) begin
+      if (!row_taken[OFFSET_LANES + row]) begin
+        port_within = 5'(row);
+      end
+    end
+    held_within = held_all ? held_count : held_stop - 5'(held_head);
+    taken = held_all ? held_count + port_within : held_stop - 5'(held_head);
     any_taken = |row_taken;
     taken_full = held_all && (held_count[4] || row_taken[OFFSET_LANES + 15 - 32'(held_count[3:0])]);
     complete = ((row_within & ~row_taken) == '0) && ((|row_beyond) || all_visible);
