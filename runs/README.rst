@@ -3,15 +3,26 @@ Runs
 
 One row a run. Slack is setup at the slow corner in ps (function, scan_en
 low, where the record gives both), hold with ideal clocks until a clock
-tree exists. Overflow is that of global routing, or of global placement
-where marked GP. Area is the placed standard cells and macros in um2.
+tree exists. Overflow is that of global routing in tracks (after the
+route's repair, where a trial route followed the placement), or of global
+placement where marked GP. Area is the placed standard cells and macros in
+um2. For the partitions, slack is taken at placement even where the run went
+on to a trial clock tree and global route.
 
 =========================== ============ ========== ========== ====== ========== ===== ======= ===================================
 Run                         Stage        WNS        TNS        Hold   Overflow   DRC   Area    Record
 =========================== ============ ========== ========== ====== ========== ===== ======= ===================================
 probe_tile place 1          placement    n/a        n/a        n/a    n/a        n/a   n/a     probe_tile_place.rst (stopped)
-probe_tile place 2          placement    +35.1      0          +18.0  0.099 GP   n/a   7,024   probe_tile_place.rst
-compactor place 1           placement    -199.1     -125,541   +22.5  0.099 GP   n/a   21,467  compactor_place.rst
+probe_tile place 2          global route +35.1      0          +18.0  264        n/a   7,024   probe_tile_place.rst, probe_tile_route_trial.rst
+probe_tile place 3          placement    n/a        n/a        n/a    n/a        n/a   n/a     probe_tile_route_trial.rst (stopped)
+probe_tile place 4          global route +48.6      0          -9.7   24         n/a   6,772   probe_tile_route_trial.rst
+probe_tile place 5          global route +17.2      0          +16.2  22         n/a   6,814   probe_tile_route_trial.rst
+probe_tile place 6          global route -0.9       -0.9       +18.4  12         n/a   6,780   probe_tile_route_trial.rst
+compactor place 1           global route -199.1     -125,541   +22.5  81,309     n/a   21,467  compactor_place.rst, compactor_floorplan.rst
+compactor place 2           global route -87.5      -5,753     -9.1   37,389     n/a   20,193  compactor_floorplan.rst
+compactor place 3           placement    n/a        n/a        n/a    n/a        n/a   n/a     compactor_floorplan.rst (stopped)
+compactor place 4           global route -114.8     -21,056    +16.5  219        n/a   20,765  compactor_floorplan.rst
+compactor place 5           global route -117.1     -7,970     +22.5  141        n/a   21,129  compactor_floorplan.rst
 aim_slice place 1           placement    -1,664.5   -4,702,057 +10.3  0.100 GP   n/a   106,217 aim_slice_place.rst
 aim_slice trial route 1     global route n/a        n/a        n/a    180,440    n/a   106,217 aim_slice_place.rst
 aim_slice_b place 1         placement    -2,625.4   -7,825,812 +10.5  0.100 GP   n/a   106,347 aim_slice_place.rst

@@ -7,7 +7,7 @@ with the constraints' derates and uncertainty, ideal clocks and placement
 parasitics. All placement checks passed, and the early sign-off run on the
 placed DEF passed lock, placement (taps), exceptions, constrained and sdc.
 
-.. image:: compactor_place.png
+.. image:: compactor_place_1.png
 
 ======================================= ============= ==============
 Figure                                  Flow SDC      scan_en low

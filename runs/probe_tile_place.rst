@@ -6,7 +6,7 @@ The first synthesized tile (20,801 cells, 4,223 flops) was placed on the
 (SS, 0.63 V, 100 C) with the constraints' 5% derates and 30 ps of setup
 uncertainty, ideal clocks and placement parasitics.
 
-.. image:: probe_tile_place.png
+.. image:: probe_tile_place_2.png
 
 First run: a macro outside the core
 -----------------------------------
