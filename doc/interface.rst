@@ -192,8 +192,12 @@ Both input streams are closed between packets. A query opens both at its
 start, and a load opens only the value stream, so ``in_off_tready`` is 0
 during a load. Commands meet as follows.
 
-* A command is pending from its write until its packet starts. A second
-  write while one is pending replaces it. ``COMMAND`` reads the pending op.
+* A command is pending from its write until the first beat of its packet
+  is taken at a port (for a query, the first beat of either stream). A
+  second write while one is pending replaces it, even when the ports have
+  already been opened for the first. ``COMMAND`` reads the pending op. A
+  beat taken in the cycle of a write belongs to the pending command, and
+  the write then waits for the next boundary.
 * A write during a packet, or during stream mode, is pending until the
   packet in progress ends. Stream mode ends at that boundary. A write in
   the cycle in which a stream-mode packet starts belongs to the next
@@ -202,11 +206,15 @@ during a load. Commands meet as follows.
   It sets ``STATUS.REFUSED`` and leaves the pending slot as it was. Note
   that ``LOADED`` is 0 throughout a load, so a query must be written after
   the load has finished.
-* ``LOAD`` starts only once the queries before it have left the pipes and
-  the compactor, and every epoch-wrap clear has ended. Their results may
-  still be waiting at the result ports. ``STATUS.LOADED`` stays 1 until the
-  load starts, so a query command written in that time is accepted as
-  pending. It is dropped, with ``STATUS.REFUSED``, if the load then fails.
+* ``LOAD`` opens the value stream only once the queries before it have
+  left the pipes and the compactor and every epoch-wrap clear has ended.
+  Their results may still be waiting at the result ports. The load starts
+  when its first beat is taken, and ``STATUS.LOADED`` falls then. A query
+  command written while the load is still pending is accepted and
+  replaces it.
+* A query command pending behind a load cannot arise from the rules
+  above, since a write replaces the pending load and a query written
+  during the load is refused.
 * The new seeds and ``EPOCH_INIT`` take effect when the load starts. A
   write of them in that same cycle takes effect at the next load.
 * A load is finished when every key is inserted, the failure check is done

@@ -16,6 +16,10 @@ module aim_command (
   // INGEST
   output logic         val_open_request,
   output logic         off_open_request,
+  output logic         val_close,          // a pending command was replaced before its packet
+  output logic         off_close,
+  input  logic         val_port_accept,    // a beat is taken at the port in this cycle
+  input  logic         off_port_accept,
   input  logic [511:0] val_data,
   input  logic [7:0]   val_lanes,
   input  logic         val_last,
@@ -24,7 +28,7 @@ module aim_command (
   output logic         query_active,       // the dealer owns both streams
 
   // DEALER
-  output logic         query_go,
+  output logic         query_go,           // at the first beat of a query's packets
   input  logic         query_taken,
   input  logic         dealer_idle,
   output logic         epoch_load,
@@ -49,8 +53,10 @@ module aim_command (
 
   typedef enum logic [2:0] {
     CONTROL_IDLE,
+    CONTROL_QUERY_ARMED,
     CONTROL_QUERY,
     CONTROL_DRAIN,
+    CONTROL_LOAD_ARMED,
     CONTROL_LOAD_GAP,
     CONTROL_LOAD_BEAT,
     CONTROL_LOAD_END
@@ -68,38 +74,60 @@ module aim_command (
   logic           gap_done;
   logic [7:0]     key_count;
   logic           load_last_seen;
-  logic           start_query;
-  logic           start_load;
+  logic           query_command;
+  logic           accepted_write;
+  logic           arm_query;
+  logic           arm_load;
   logic           drop_query;
+  logic           end_stream;
+  logic           query_start;
+  logic           load_begin;
+  logic           cancel;
   logic           beat_taken;
   logic [7:0]     room;
   logic [7:0]     kept_lanes;
   logic [3:0]     kept_keys;
-  logic           load_begin;
   logic           build_key_clock;
-  logic           query_command;
 
   assign query_command = (command_op == OP_QUERY) | (command_op == OP_STREAM);
+  assign accepted_write = command_write & ~(query_command & ~loaded);
 
-  // PACKET BOUNDARY DECISIONS
-  // Stream mode starts the next query by itself unless a command was written
+  // PACKET BOUNDARY
+  // Stream mode arms the next query by itself unless a command was written
   // since, in which case that command governs the next packet.
   always_comb begin
-    start_query = 1'b0;
-    start_load = 1'b0;
+    arm_query = 1'b0;
+    arm_load = 1'b0;
     drop_query = 1'b0;
+    end_stream = 1'b0;
     if (state == CONTROL_IDLE) begin
       if (pending_valid && pending_op == OP_LOAD) begin
-        start_load = 1'b1;
+        arm_load = 1'b1;
       end else if (pending_valid && loaded) begin
-        start_query = 1'b1;
+        arm_query = 1'b1;
       end else if (pending_valid) begin
         drop_query = 1'b1;
       end else if (stream_mode && !stream_stop && loaded) begin
-        start_query = 1'b1;
+        arm_query = 1'b1;
+      end else if (stream_mode) begin
+        end_stream = 1'b1;
       end
     end
   end
+
+  // PACKET START
+  // A command stays pending until the first beat of its packet is taken at
+  // a port, so it can still be replaced up to that cycle. A beat taken in
+  // the cycle of a write wins, and the write waits for the next boundary.
+  assign query_start = (state == CONTROL_QUERY_ARMED) & (val_port_accept | off_port_accept);
+  assign load_begin = (state == CONTROL_LOAD_ARMED) & val_port_accept;
+  assign cancel = accepted_write
+                  & (((state == CONTROL_QUERY_ARMED) & ~val_port_accept & ~off_port_accept)
+                     | ((state == CONTROL_LOAD_ARMED) & ~val_port_accept)
+                     | (state == CONTROL_DRAIN));
+  assign query_go = query_start;
+  assign val_close = cancel;
+  assign off_close = cancel;
 
   // COMMAND SLOT
   always_ff @(posedge core_clk) begin
@@ -107,19 +135,19 @@ module aim_command (
       pending_valid <= 1'b0;
       pending_op <= OP_NONE;
       refused <= 1'b0;
-    end else if (command_write && query_command && !loaded) begin
+    end else if (command_write && !accepted_write) begin
       refused <= 1'b1;
-    end else if (command_write) begin
+    end else if (accepted_write) begin
       pending_valid <= command_op != OP_NONE;
       pending_op <= command_op;
       refused <= 1'b0;
-    end else if (start_query || start_load) begin
-      pending_valid <= 1'b0;
-      pending_op <= OP_NONE;
     end else if (drop_query) begin
       pending_valid <= 1'b0;
       pending_op <= OP_NONE;
       refused <= 1'b1;
+    end else if ((query_start || load_begin) && pending_valid) begin
+      pending_valid <= 1'b0;
+      pending_op <= OP_NONE;
     end
   end
 
@@ -128,10 +156,10 @@ module aim_command (
     if (!rst_n) begin
       stream_mode <= 1'b0;
       stream_stop <= 1'b0;
-    end else if (start_query && pending_valid) begin
+    end else if (query_start && pending_valid) begin
       stream_mode <= pending_op == OP_STREAM;
-      stream_stop <= 1'b0;
-    end else if (start_load || drop_query) begin
+      stream_stop <= command_write & (pending_op == OP_STREAM);
+    end else if (load_begin || drop_query || end_stream || cancel) begin
       stream_mode <= 1'b0;
       stream_stop <= 1'b0;
     end else if (state == CONTROL_IDLE && stream_stop) begin
@@ -143,8 +171,6 @@ module aim_command (
   end
 
   // BUILD GAP
-  assign load_begin = (state == CONTROL_DRAIN) & dealer_idle;
-
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       gap_count <= '0;
@@ -182,10 +208,17 @@ module aim_command (
     end else begin
       case (state)
         CONTROL_IDLE: begin
-          if (start_query) begin
-            state <= CONTROL_QUERY;
-          end else if (start_load) begin
+          if (arm_query) begin
+            state <= CONTROL_QUERY_ARMED;
+          end else if (arm_load) begin
             state <= CONTROL_DRAIN;
+          end
+        end
+        CONTROL_QUERY_ARMED: begin
+          if (query_start) begin
+            state <= CONTROL_QUERY;
+          end else if (cancel) begin
+            state <= CONTROL_IDLE;
           end
         end
         CONTROL_QUERY: begin
@@ -194,13 +227,22 @@ module aim_command (
           end
         end
         CONTROL_DRAIN: begin
-          if (dealer_idle) begin
+          if (cancel) begin
+            state <= CONTROL_IDLE;
+          end else if (dealer_idle) begin
+            state <= CONTROL_LOAD_ARMED;
+          end
+        end
+        CONTROL_LOAD_ARMED: begin
+          if (load_begin) begin
             loaded <= 1'b0;
             load_failed <= 1'b0;
             overflow <= 1'b0;
             key_count <= '0;
             load_last_seen <= 1'b0;
             state <= CONTROL_LOAD_GAP;
+          end else if (cancel) begin
+            state <= CONTROL_IDLE;
           end
         end
         CONTROL_LOAD_GAP: begin
@@ -268,11 +310,9 @@ module aim_command (
     if (!rst_n) begin
       val_open_request <= 1'b0;
       off_open_request <= 1'b0;
-      query_go <= 1'b0;
     end else begin
-      val_open_request <= start_query | load_begin;
-      off_open_request <= start_query;
-      query_go <= start_query;
+      val_open_request <= arm_query | ((state == CONTROL_DRAIN) & dealer_idle & ~cancel);
+      off_open_request <= arm_query;
     end
   end
 
@@ -283,7 +323,7 @@ module aim_command (
     dealer_idle,
     stream_mode,
     (state == CONTROL_QUERY) | stream_mode,
-    (state == CONTROL_DRAIN) | (state == CONTROL_LOAD_GAP) | (state == CONTROL_LOAD_BEAT) | (state == CONTROL_LOAD_END),
+    (state == CONTROL_LOAD_GAP) | (state == CONTROL_LOAD_BEAT) | (state == CONTROL_LOAD_END),
     pending_valid,
     refused,
     overflow,

@@ -18,6 +18,10 @@ module aim_ingest (
   // PACKET WINDOWS FROM COMMAND CONTROL
   input  logic         val_open_request,   // one-cycle pulse: admit the next value packet
   input  logic         off_open_request,   // one-cycle pulse: admit the next offset packet
+  input  logic         val_close,          // withdraw an admission before its first beat
+  input  logic         off_close,
+  output logic         val_port_accept,
+  output logic         off_port_accept,
 
   // REGISTERED STREAMS
   output logic [511:0] val_data,
@@ -51,10 +55,13 @@ module aim_ingest (
   end
 
   // PACKET WINDOWS
+  assign val_port_accept = in_val_tvalid & in_val_tready;
+  assign off_port_accept = in_off_tvalid & in_off_tready;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       val_open <= 1'b0;
-    end else if (in_val_tvalid && in_val_tready && in_val_tlast) begin
+    end else if ((in_val_tvalid && in_val_tready && in_val_tlast) || val_close) begin
       val_open <= 1'b0;
     end else if (val_open_request) begin
       val_open <= 1'b1;
@@ -64,7 +71,7 @@ module aim_ingest (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       off_open <= 1'b0;
-    end else if (in_off_tvalid && in_off_tready && in_off_tlast) begin
+    end else if ((in_off_tvalid && in_off_tready && in_off_tlast) || off_close) begin
       off_open <= 1'b0;
     end else if (off_open_request) begin
       off_open <= 1'b1;

@@ -119,10 +119,10 @@ module aim_reg_bank (
     endcase
   end
 
+  // The read data is not reset, so an acknowledge that is still crossing
+  // when a core reset arrives carries the value that was read.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      core_rdata <= '0;
-    end else if (state == ACCESS_CAPTURED && !access_write) begin
+    if (state == ACCESS_CAPTURED && !access_write) begin
       core_rdata <= read_value;
     end
   end

@@ -68,6 +68,10 @@ module aim_slice (
   logic         off_ready;
   logic         val_open_request;
   logic         off_open_request;
+  logic         val_close;
+  logic         off_close;
+  logic         val_port_accept;
+  logic         off_port_accept;
 
   // COMMAND AND DEALER
   logic         query_active;
@@ -174,6 +178,10 @@ module aim_slice (
     .in_off_tready    (in_off_tready),
     .val_open_request (val_open_request),
     .off_open_request (off_open_request),
+    .val_close        (val_close),
+    .off_close        (off_close),
+    .val_port_accept  (val_port_accept),
+    .off_port_accept  (off_port_accept),
     .val_data         (val_data),
     .val_lanes        (val_lanes),
     .val_last         (val_last),
@@ -203,6 +211,10 @@ module aim_slice (
     .epoch_init_shadow (epoch_init_shadow),
     .val_open_request  (val_open_request),
     .off_open_request  (off_open_request),
+    .val_close         (val_close),
+    .off_close         (off_close),
+    .val_port_accept   (val_port_accept),
+    .off_port_accept   (off_port_accept),
     .val_data          (val_data),
     .val_lanes         (val_lanes),
     .val_last          (val_last),
