@@ -196,16 +196,21 @@ module aim_offset_packer (
     end
   end
 
-  // Slots retired are counted a cycle later, off the decision path.
-  logic [OFFSETS-1:0] retired_lanes;
-  logic [4:0]         retired_count;
+  // Retired lanes always run from the fill lane up, so their number is the
+  // first lane left behind less the fill lane, and no count is needed.
+  logic [4:0] first_left;
+  logic [4:0] retired_count;
 
   always_comb begin
-    retired_count = 5'd0;
-    for (int lane = 0; lane < OFFSETS; lane++) begin
-      retired_count = retired_count + {4'd0, retired_lanes[lane]};
+    first_left = 5'd16;
+    for (int lane = OFFSETS - 1; lane >= 0; lane--) begin
+      if (!go[lane] && 4'(lane) >= fill) begin
+        first_left = 5'(lane);
+      end
     end
   end
+
+  assign retired_count = first_left - {1'b0, fill};
 
   // The next fill lane is the first lane at or above the fill lane that is
   // not retired, found by priority rather than by counting.
@@ -270,7 +275,6 @@ module aim_offset_packer (
       fill <= 4'd1;
       base <= 8'hFF;
       query_tag <= 2'd0;
-      retired_lanes <= '0;
       query_start <= 1'b1;
       totals_held <= 2'd0;
       retired <= 5'd0;
@@ -279,7 +283,6 @@ module aim_offset_packer (
       held_next_valid <= next_window_valid;
       use_next <= beat_done;
       window_ready <= ~query_done;
-      retired_lanes <= go;
       retired <= retired_count;
       totals_held <= totals_held + {1'b0, query_done} - {1'b0, total_pop};
       if (query_done) begin
@@ -568,15 +571,27 @@ module aim_offset_packer (
   end
 
   // OUTPUT REGISTER
+  // Registers that drive ports hold their values inverted, so that the
+  // flops' inverted outputs reach the ports with no gate between. The port
+  // budgets leave less than a gate delay after the clock edge.
   logic [OFFSETS-1:0] parked_keep;
   logic               parked_last;
-  logic [OFFSETS-1:0] out_keep;
+  logic [511:0]       out_data_inverted;
+  logic [63:0]        out_keep_inverted;
+  logic               out_last_inverted;
+  logic               out_valid_inverted;
+  logic [OFFSETS-1:0] keep_next;
   logic               offer;
   logic               out_load;
   logic               out_clk;
 
+  assign out_off_tdata = ~out_data_inverted;
+  assign out_off_tkeep = ~out_keep_inverted;
+  assign out_off_tlast = ~out_last_inverted;
+  assign out_off_tvalid = ~out_valid_inverted;
   assign offer = land | parked;
   assign out_load = ~out_off_tvalid | out_off_tready;
+  assign keep_next = parked ? parked_keep : beat_keep;
 
   aim_clock_gate u_out_gate (
     .clk         (clk),
@@ -586,19 +601,21 @@ module aim_offset_packer (
   );
 
   always_ff @(posedge out_clk) begin
-    out_off_tdata <= beat_merged;
-    out_keep <= parked ? parked_keep : beat_keep;
-    out_off_tlast <= parked ? parked_last : place_query_done;
+    out_data_inverted <= ~beat_merged;
+    for (int lane = 0; lane < OFFSETS; lane++) begin
+      out_keep_inverted[4*lane +: 4] <= {4{~keep_next[lane]}};
+    end
+    out_last_inverted <= ~(parked ? parked_last : place_query_done);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_off_tvalid <= 1'b0;
+      out_valid_inverted <= 1'b1;
       parked <= 1'b0;
     end else begin
       parked <= offer & ~out_load;
       if (out_load) begin
-        out_off_tvalid <= offer;
+        out_valid_inverted <= ~offer;
       end
     end
   end
@@ -608,10 +625,6 @@ module aim_offset_packer (
       parked_keep <= beat_keep;
       parked_last <= place_query_done;
     end
-  end
-
-  for (genvar lane = 0; lane < OFFSETS; lane++) begin : g_keep
-    assign out_off_tkeep[4*lane +: 4] = {4{out_keep[lane]}};
   end
 
   // CHECKS

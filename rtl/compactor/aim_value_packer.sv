@@ -36,8 +36,7 @@ module aim_value_packer (
 
   import aim_pkg::*;
 
-  localparam int BEATS = 2;                 // beats in the ring, a power of 2
-  localparam int RING = 8 * BEATS;
+  localparam int RING = 16;                 // lanes of the ring, two beats
 
   // Survivors are placed in a ring of sixteen lanes, lane = position modulo
   // 16, which holds the oldest unsent beat and the one after it. Pipes go on
@@ -78,11 +77,11 @@ module aim_value_packer (
   logic [RING-1:0] filled;            // ring lanes written
   logic        head_done;             // the oldest beat is complete
   logic [1:0]  query;
-  logic [$clog2(BEATS)-1:0] head_half;
+  logic        head_half;
   logic [8:0]  next_beat;             // upper position bits of the second beat
   logic [28:0] window_beat_next;
 
-  assign head_half = window_base[3 +: $clog2(BEATS)];
+  assign head_half = window_base[3];
   assign next_beat = window_base[11:3] + 9'd1;
   assign window_beat_next = window_base[31:3] + 29'd1;
 
@@ -110,8 +109,7 @@ module aim_value_packer (
       logic [7:0]  rest;
       logic        in_head;
       logic        in_next;
-      logic [8:0]  ahead;
-      logic [6:0]  space;
+      logic [4:0]  space;
       logic [2:0]  count;
       logic        finish;
       logic [4:0]  lane_end;
@@ -123,30 +121,31 @@ module aim_value_packer (
       active = loaded[pipe] | head_ok;
       start = loaded[pipe] ? position[pipe] : row_position[12*pipe +: 12];
       rest = loaded[pipe] ? remaining[pipe] : row_count[8*pipe +: 8];
-      ahead = start[11:3] - window_base[11:3];
-      in_head = active & (ahead < 9'(BEATS - 1));
-      in_next = active & (ahead == 9'(BEATS - 1));
-      space = 7'(RING) - {ahead[3:0], 3'd0} - {4'd0, start[2:0]};
+      in_head = active & (start[11:3] == window_base[11:3]);
+      in_next = active & (start[11:3] == next_beat);
+      space = in_head ? 5'd16 - {2'd0, start[2:0]} : 5'd8 - {2'd0, start[2:0]};
 
       count = available[3*pipe +: 3];
       if ({5'd0, count} > rest) begin
         count = rest[2:0];
       end
-      if ({4'd0, count} > space) begin
+      if ({2'd0, count} > space) begin
         count = space[2:0];
       end
       if (!(in_head || in_next)) begin
         count = 3'd0;
       end
 
-      finish = active & ({5'd0, count} == rest);
+      // The row ends in this cycle when all of its rest fits, found beside
+      // the take rather than after it.
+      finish = active & (in_head | in_next) & (rest[7:3] == 5'd0) & (rest[2:0] <= available[3*pipe +: 3]) & ({2'd0, rest[2:0]} <= space);
       take[3*pipe +: 3] = count;
       row_pop[pipe] = finish | (~loaded[pipe] & row_resolved[pipe] & (row_count[8*pipe +: 8] == 8'd0));
       next_loaded[pipe] = active & ~finish;
 
       lane_end = {2'd0, start[2:0]} + {2'd0, count};
       if (lane_end[3]) begin
-        next_position[pipe] = {start[11:3] + 9'd1, lane_end[2:0]};
+        next_position[pipe] = {in_head ? next_beat : next_beat + 9'd1, lane_end[2:0]};
       end else begin
         next_position[pipe] = {start[11:3], lane_end[2:0]};
       end
@@ -154,7 +153,7 @@ module aim_value_packer (
       rest_low = {1'b0, rest[2:0]} - {1'b0, count};
       next_remaining[pipe] = {rest_low[3] ? rest_high_less : rest[7:3], rest_low[2:0]};
 
-      run = {{RING{1'b0}}, RING'((RING'(1) << count) - RING'(1))} << start[$clog2(RING)-1:0];
+      run = {{RING{1'b0}}, RING'((RING'(1) << count) - RING'(1))} << start[3:0];
       lanes[pipe] = run[RING-1:0] | run[2*RING-1:RING];
       rotate[pipe] = start[1:0] - head_lane[2*pipe +: 2];
       written_now = written_now | lanes[pipe];
@@ -163,26 +162,19 @@ module aim_value_packer (
 
   // BEAT COMPLETION
   // The oldest beat is complete when the lanes it needs are written. Its
-  // last beat needs only the query's survivors beyond the full beats.
+  // last beat needs only the query's survivors beyond the full beats. The
+  // fill register holds every lane decided up to the last cycle, whose data
+  // is routed in this cycle, so completion is found from registers alone.
   logic        last_head;
-  logic        last_next;
   logic [7:0]  needed_head;
-  logic [7:0]  needed_next;
   logic [RING-1:0] filled_now;
   logic [7:0]  head_filled;
-  logic [7:0]  next_filled;
-  logic        complete_head;
-  logic        complete_next;
 
   assign last_head = total_known & (window_base[31:3] == query_total[31:3]);
-  assign last_next = total_known & (window_beat_next == query_total[31:3]);
   assign needed_head = last_head ? ((8'd1 << query_total[2:0]) - 8'd1) : 8'hFF;
-  assign needed_next = last_next ? ((8'd1 << query_total[2:0]) - 8'd1) : 8'hFF;
   assign filled_now = filled | written_now;
-  assign head_filled = filled_now[8*head_half +: 8];
-  assign next_filled = filled_now[8*($clog2(BEATS)'(head_half + 1)) +: 8];
-  assign complete_head = ((head_filled & needed_head) == needed_head);
-  assign complete_next = ~last_head & ((next_filled & needed_next) == needed_next);
+  assign head_filled = filled[8*head_half +: 8];
+  assign head_done = ((head_filled & needed_head) == needed_head);
 
   // EMISSION
   // The oldest beat leaves in the cycle after it is complete, merged with
@@ -199,7 +191,6 @@ module aim_value_packer (
     if (!rst_n) begin
       window_base <= 32'd0;
       filled <= '0;
-      head_done <= 1'b0;
       query <= 2'd0;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         loaded[pipe] <= 1'b0;
@@ -211,15 +202,12 @@ module aim_value_packer (
       if (emit && last_head) begin
         window_base <= 32'd0;
         filled <= '0;
-        head_done <= 1'b0;
         query <= query + 2'd1;
       end else if (emit) begin
         window_base <= {window_beat_next, 3'd0};
-        filled <= filled_now & ~(RING'(8'hFF) << (8 * head_half));
-        head_done <= complete_next;
+        filled <= head_half ? {8'd0, filled_now[7:0]} : {filled_now[15:8], 8'd0};
       end else begin
         filled <= filled_now;
-        head_done <= complete_head;
       end
     end
   end
@@ -232,9 +220,11 @@ module aim_value_packer (
   end
 
   // ROUTING REGISTERS
+  // The source and rotation of each pipe are held once for each of its four
+  // word lanes, since each copy steers 64 multiplexers of every lane.
   logic [RING-1:0] route_lanes [PIPES];
-  logic [1:0]  route_rotate [PIPES];
-  logic [7:0]  route_source;          // 1 takes the combining register, 0 the memory
+  logic [1:0]  route_rotate [PIPES][4];
+  logic        route_source [PIPES][4];  // 1 takes the combining register, 0 the memory
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,9 +239,11 @@ module aim_value_packer (
   end
 
   always_ff @(posedge clk) begin
-    route_source <= from_comb;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      route_rotate[pipe] <= rotate[pipe];
+      for (int lane = 0; lane < 4; lane++) begin
+        route_source[pipe][lane] <= from_comb[pipe];
+        route_rotate[pipe][lane] <= rotate[pipe];
+      end
     end
   end
 
@@ -263,10 +255,12 @@ module aim_value_packer (
   always_comb begin
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       logic [255:0] word;
-      word = route_source[pipe] ? comb_data[256*pipe +: 256] : read_data[256*pipe +: 256];
+      for (int lane = 0; lane < 4; lane++) begin
+        word[64*lane +: 64] = route_source[pipe][lane] ? comb_data[256*pipe+64*lane +: 64] : read_data[256*pipe+64*lane +: 64];
+      end
       for (int lane = 0; lane < 4; lane++) begin
         logic [1:0] source_lane;
-        source_lane = 2'(lane) - route_rotate[pipe];
+        source_lane = 2'(lane) - route_rotate[pipe][lane];
         rotated[pipe][lane] = word[64*source_lane +: 64];
       end
     end
@@ -314,9 +308,22 @@ module aim_value_packer (
   end
 
   // OUTPUT REGISTER
-  logic [7:0] out_keep;
-  logic [3:0] out_keys;
-  logic       out_clk;
+  // Registers that drive ports hold their values inverted, so that the
+  // flops' inverted outputs reach the ports with no gate between. The port
+  // budgets leave less than a gate delay after the clock edge.
+  logic [511:0] out_data_inverted;
+  logic [63:0]  out_keep_inverted;
+  logic         out_last_inverted;
+  logic         out_valid_inverted;
+  logic [3:0]   out_keys;
+  logic [3:0]   stat_inverted;
+  logic         out_clk;
+
+  assign out_val_tdata = ~out_data_inverted;
+  assign out_val_tkeep = ~out_keep_inverted;
+  assign out_val_tlast = ~out_last_inverted;
+  assign out_val_tvalid = ~out_valid_inverted;
+  assign stat_survivors = ~stat_inverted;
 
   aim_clock_gate u_out_gate (
     .clk         (clk),
@@ -326,26 +333,24 @@ module aim_value_packer (
   );
 
   always_ff @(posedge out_clk) begin
-    out_val_tdata <= head_merged;
-    out_keep <= needed_head;
+    out_data_inverted <= ~head_merged;
+    for (int lane = 0; lane < 8; lane++) begin
+      out_keep_inverted[8*lane +: 8] <= {8{~needed_head[lane]}};
+    end
     out_keys <= last_head ? {1'b0, query_total[2:0]} : 4'd8;
-    out_val_tlast <= last_head;
+    out_last_inverted <= ~last_head;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_val_tvalid <= 1'b0;
-      stat_survivors <= 4'd0;
+      out_valid_inverted <= 1'b1;
+      stat_inverted <= 4'hF;
     end else begin
       if (out_load) begin
-        out_val_tvalid <= emit;
+        out_valid_inverted <= ~emit;
       end
-      stat_survivors <= (out_val_tvalid && out_val_tready) ? out_keys : 4'd0;
+      stat_inverted <= ~((out_val_tvalid && out_val_tready) ? out_keys : 4'd0);
     end
-  end
-
-  for (genvar lane = 0; lane < 8; lane++) begin : g_keep
-    assign out_val_tkeep[8*lane +: 8] = {8{out_keep[lane]}};
   end
 
   // CHECKS

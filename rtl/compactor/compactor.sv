@@ -33,12 +33,21 @@ module compactor (
   assign scan_out = 4'd0;
 
   // RESET
-  // The synchronized reset from the top is taken into a register first, like
-  // every other input, and that register drives the whole partition.
-  logic rst_n;
+  // The synchronized reset from the top is taken into registers first, like
+  // every other input, one for each unit, so that no single register drives
+  // the whole partition.
+  localparam int STAGE_RESET = 0;
+  localparam int ROWEND_RESET = PIPES;
+  localparam int ORDER_RESET = 2 * PIPES;
+  localparam int OFFSET_RESET = 2 * PIPES + 1;
+  localparam int VALUE_RESET = 2 * PIPES + 2;
+  localparam int CREDIT_RESET = 2 * PIPES + 3;
+  localparam int RESETS = 2 * PIPES + 4;
+
+  logic [RESETS-1:0] rst_n;
 
   always_ff @(posedge core_clk) begin
-    rst_n <= core_rst_n;
+    rst_n <= {RESETS{core_rst_n}};
   end
 
   // STAGING
@@ -55,7 +64,7 @@ module compactor (
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_stage
     aim_survivor_stage u_stage (
       .clk         (core_clk),
-      .rst_n       (rst_n),
+      .rst_n       (rst_n[STAGE_RESET + pipe]),
       .scan_en     (scan_en),
       .surv_valid  (surv_valid[pipe]),
       .surv_hit    (surv_hit[pipe]),
@@ -92,7 +101,7 @@ module compactor (
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_rowend
     aim_rowend_queue u_rowend (
       .clk             (core_clk),
-      .rst_n           (rst_n),
+      .rst_n           (rst_n[ROWEND_RESET + pipe]),
       .scan_en         (scan_en),
       .push            (row_end[pipe]),
       .push_count      (row_end_count[8*pipe +: 8]),
@@ -122,7 +131,7 @@ module compactor (
 
   aim_order_queue u_order (
     .clk               (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_n[ORDER_RESET]),
     .scan_en           (scan_en),
     .order_count       (order_count),
     .order_slot        (order_slot),
@@ -141,7 +150,7 @@ module compactor (
 
   aim_offset_packer u_offsets (
     .clk               (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_n[OFFSET_RESET]),
     .scan_en           (scan_en),
     .base              (order_base),
     .window            (window),
@@ -172,7 +181,7 @@ module compactor (
   // VALUES
   aim_value_packer u_values (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n[VALUE_RESET]),
     .scan_en        (scan_en),
     .available      (available),
     .head_lane      (head_lane),
@@ -197,16 +206,27 @@ module compactor (
   );
 
   // CREDITS
+  // Registers that drive ports hold their values inverted, so that the
+  // flops' inverted outputs reach the ports with no gate between. The port
+  // budgets leave less than a gate delay after the clock edge.
+  logic [31:0] credit_stage_inverted;
+  logic [4:0]  credit_row_inverted;
+  logic [15:0] credit_rowend_inverted;
+
+  assign credit_stage = ~credit_stage_inverted;
+  assign credit_row = ~credit_row_inverted;
+  assign credit_rowend = ~credit_rowend_inverted;
+
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      credit_stage <= 32'd0;
-      credit_row <= 5'd0;
-      credit_rowend <= 16'd0;
+    if (!rst_n[CREDIT_RESET]) begin
+      credit_stage_inverted <= '1;
+      credit_row_inverted <= '1;
+      credit_rowend_inverted <= '1;
     end else begin
-      credit_row <= retired;
+      credit_row_inverted <= ~retired;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        credit_stage[4*pipe +: 4] <= {3'd0, miss[pipe]} + {1'b0, take[3*pipe +: 3]};
-        credit_rowend[2*pipe +: 2] <= {1'b0, row_pop[pipe]};
+        credit_stage_inverted[4*pipe +: 4] <= ~({3'd0, miss[pipe]} + {1'b0, take[3*pipe +: 3]});
+        credit_rowend_inverted[2*pipe +: 2] <= ~{1'b0, row_pop[pipe]};
       end
     end
   end
