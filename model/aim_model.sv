@@ -49,6 +49,7 @@ package aim_model;
     bit          failed;         // an insertion ran out of displacements
     bit          overflow;       // more than MAX_BUILD_KEYS keys in the packet
     bit          usable;
+    int          longest_chain;  // most displacements of one successful insertion
 
     function new();
       start(SEED0_RESET, SEED1_RESET);
@@ -68,6 +69,7 @@ package aim_model;
       failed = 0;
       overflow = 0;
       usable = 0;
+      longest_chain = 0;
     endfunction
 
     function logic [7:0] index(int table_bit, key_t key);
@@ -131,6 +133,7 @@ package aim_model;
         if (!slot_valid[table_bit][i]) begin
           place(table_bit, i, hand);
           distinct_keys++;
+          if (kicks > longest_chain) longest_chain = kicks;
           return;
         end
         if (kicks == MAX_KICKS) begin
@@ -248,12 +251,14 @@ package aim_model;
         if (op == OP_STREAM) op = OP_QUERY;
       end
       in_packet = 1;
-      if (op == OP_LOAD) begin
-        loading = 1;
-        loaded = 0;
-      end
+      if (op == OP_LOAD) loading = 1;
       if (op == OP_QUERY) in_query = 1;
       return op;
+    endfunction
+
+    // The load itself starts once earlier queries have left the datapath
+    function void load_start();
+      loaded = 0;
     endfunction
 
     function void packet_end();

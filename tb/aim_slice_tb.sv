@@ -73,6 +73,7 @@ module aim_slice_tb;
   logic [63:0]  seed_shadow [2];
   logic [15:0]  epoch_shadow;
   int           next_tag;
+  bit           load_start_held;     // the run reports the start of the next load itself
 
   // expected counters since the last clear
   longint       tally_rows;
@@ -269,6 +270,7 @@ module aim_slice_tb;
       val_first_edge[beat.tag] = edge_number;
       val_packets_started++;
       op = control.packet_start();
+      if (op == OP_LOAD && !load_start_held) control.load_start();
       if (op == OP_NONE) fail($sformatf("value packet %0d accepted with no command armed", beat.tag));
       else if ((op == OP_LOAD) != (beat.tag < 0))
         fail($sformatf("value packet %0d taken as op %0d", beat.tag, op));
@@ -1043,6 +1045,95 @@ module aim_slice_tb;
     send_query(random_query(20, 1, 8, 10, 0, 20));
     wait_drained("empty load");
     check_counters("build");
+
+    // the longest displacement chain among random loads, and a load that fails by itself
+    find_chains();
+
+    // a QUERY that waits behind a failing load is dropped
+    pending_query_dropped();
+  endtask
+
+  // Searches random key sets and seeds with the model, then loads the one
+  // with the longest successful chain and the first one that fails.
+  task automatic find_chains();
+    key_t        best_keys[$];
+    key_t        failing_keys[$];
+    logic [63:0] best_seed [2];
+    logic [63:0] failing_seed [2];
+    int          best_chain;
+    aim_build_set trial;
+    trial = new();
+    best_chain = -1;
+    for (int t = 0; t < 4000 && (best_chain < 29 || failing_keys.size() == 0); t++) begin
+      key_t        trial_keys[$];
+      logic [63:0] trial_seed [2];
+      trial_seed[0] = random.next();
+      trial_seed[1] = random.next();
+      keys.distinct(MAX_BUILD_KEYS, trial_keys);
+      trial.load(trial_keys, trial_seed[0], trial_seed[1]);
+      if (trial.usable && trial.longest_chain > best_chain) begin
+        best_chain = trial.longest_chain;
+        best_keys = trial_keys;
+        best_seed = trial_seed;
+      end
+      if (!trial.usable && failing_keys.size() == 0) begin
+        failing_keys = trial_keys;
+        failing_seed = trial_seed;
+      end
+    end
+    $display("build: longest chain found %0d displacements, %0d failing loads found", best_chain,
+             failing_keys.size() == 0 ? 0 : 1);
+    write_seeds(best_seed[0], best_seed[1]);
+    do_load(best_keys, $sformatf("chain of %0d displacements", best_chain));
+    send_query(random_query(100, 1, DISPATCH_DEPTH, 5, 70, 15));
+    wait_drained("longest chain");
+    if (failing_keys.size() != 0) begin
+      write_seeds(failing_seed[0], failing_seed[1]);
+      do_load(failing_keys, "load that runs out of displacements");
+    end
+  endtask
+
+  // With the results held, the earlier query cannot leave the compactor, so
+  // a LOAD waits for it while LOADED is still 1 and a QUERY can be armed.
+  // The load then fails, and the QUERY must be dropped with REFUSED set.
+  task automatic pending_query_dropped();
+    key_t load_keys[$];
+    int   taken;
+    write_seeds(SEED0_RESET, SEED1_RESET);
+    load_random(100, "before a held query");
+    val_ready_hold = 1'b1;
+    off_ready_hold = 1'b1;
+    send_query(random_query(300, 1, DISPATCH_DEPTH, 5, 70, 10));
+    wait_started(DRAIN_CYCLES);
+    write_seeds('0, '0);
+    register_write(ADDR_COMMAND, {30'h0, OP_LOAD});
+    keys.distinct(24, load_keys);
+    load_start_held = 1'b1;
+    push_load(load_keys, 1'b0);
+    taken = 0;
+    while (val_packets_started < val_packets_pushed && taken < 400) begin
+      @(posedge core_clk);
+      taken++;
+    end
+    if (val_packets_started == val_packets_pushed) begin
+      register_write(ADDR_COMMAND, {30'h0, OP_QUERY});
+      status_expect_busy("QUERY armed while a load waits for the datapath");
+    end else begin
+      $display("build: the load packet waits for the datapath, so no QUERY can be armed behind it");
+    end
+    val_ready_hold = 1'b0;
+    off_ready_hold = 1'b0;
+    wait_sent(DRAIN_CYCLES);
+    control.load_start();
+    load_start_held = 1'b0;
+    wait_drained("held query");
+    finish_load("failing load behind a held query");
+    register_expect(ADDR_COMMAND, 32'h0, "COMMAND after the QUERY was dropped");
+    write_seeds(SEED0_RESET, SEED1_RESET);
+    load_random(50, "after the dropped query");
+    send_query(random_query(50, 1, DISPATCH_DEPTH, 5, 70, 10));
+    wait_drained("after the dropped query");
+    check_counters("after the dropped query");
   endtask
 
   // RUN: REPEATS
@@ -1625,6 +1716,7 @@ module aim_slice_tb;
     build_set = new();
     control = new();
     core_side_reset();
+    load_start_held = 1'b0;
     val_idle_percent = 0;
     off_idle_percent = 0;
     val_ready_percent = 100;
