@@ -113,9 +113,8 @@ module aim_offset_packer (
 
   // PLACED-ROW RESERVATIONS
   // Each pipe's placed-row queue holds eight rows, so a row is retired only
-  // while its pipe has room for it.
-  // The counters take this cycle's rows and pops a cycle late, which only
-  // counts a popped row as held for one cycle more.
+  // while its pipe has room for it. The counters take rows and pops a cycle
+  // late, which only counts a popped row as held for one cycle more.
   logic [3:0]  reserved [PIPES];
   logic [15:0] consumed;
   logic [7:0]  popped_rows;
@@ -303,7 +302,7 @@ module aim_offset_packer (
     end
   end
 
-  // STAGE 2: PREFIX SUMS WITHIN GROUPS OF FOUR OFFSETS
+  // STAGE 2: PREFIX SUMS WITHIN GROUPS OF FOUR LANES
   logic             sum_valid;
   logic [OFFSETS-1:0] sum_write;
   logic [OFFSETS-1:0] sum_row;

@@ -177,9 +177,9 @@ module aim_value_packer (
   assign head_done = ((head_filled & needed_head) == needed_head);
 
   // EMISSION
-  // The oldest beat leaves in the cycle after it is complete, merged with
-  // the survivors routed in that cycle. Only these few registers depend on
-  // the ready input.
+  // The oldest beat leaves as soon as the fill register shows it complete,
+  // merged with the survivors routed in that cycle. Only these few
+  // registers depend on the ready input.
   logic out_load;
   logic emit;
 
