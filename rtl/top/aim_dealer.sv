@@ -502,9 +502,13 @@ module aim_dealer
         .gated_clk   (entry_clk)
       );
 
+      logic [ENTRY_W-1:0] stored;
+
       always_ff @(posedge entry_clk) begin
-        entry[index][lane] <= {seg_first[lane], seg_last[lane], val_data[KEY_W*lane +: KEY_W]};
+        stored <= {seg_first[lane], seg_last[lane], val_data[KEY_W*lane +: KEY_W]};
       end
+
+      assign entry[index][lane] = stored;
     end
   end
 
