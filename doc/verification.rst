@@ -46,6 +46,11 @@ Runs
 Runs are selected with ``+test=NAME``. A run ends with ``BENCH PASS`` or
 ``BENCH FAIL`` as its last line. ``tests/run_bench.sh`` builds the bench
 with Verilator and runs all twelve, or those named on its command line.
+With ``RANDOM_START=1`` every flip-flop and memory starts at a random value.
+All twelve take about 3 s of simulation on a passing design.
+
+Runs that fail stay in the bench and are listed in ``tb/pending``, one row
+each with the figure or the first mismatch.
 
 ============= =================================================================
 Run           What it checks
@@ -65,7 +70,11 @@ build         Exactly 200 keys (with keys 0 and all ones), 230 keys
               (``OVERFLOW``, ``LOAD_FAILED``, queries refused), repeated keys
               (``BUILD_KEYS``), 210 keys of which 150 distinct, all-zero
               seeds with two keys (works) and three keys (fails), a reload
-              with new seeds and an empty load.
+              with new seeds and an empty load. The model then searches
+              random sets and seeds for the longest displacement chain and
+              for a set that fails by itself, and both are loaded. Last, a
+              failing load waits behind a query whose results are held, and a
+              ``QUERY`` armed behind it must be dropped with ``REFUSED`` set.
 repeats       Lists built from two set keys that share a seen-set word, the
               same key at the end of one list and the start of the next in
               the same pipe, and heavy repeats of a few keys within and
