@@ -634,7 +634,7 @@ module compactor_tb;
 
     // The latency run is a query of its own ahead of the workload.
     measure_latency(latency);
-    $display("FIGURE pack_latency_cycles %0d", latency);
+    $display("measured pack_latency_cycles %0d", latency);
     measure_wide_latency(wide_latency);
     if (wide_latency != latency) begin
       $error("eight rows took %0d cycles, one row %0d", wide_latency, latency);
@@ -680,9 +680,9 @@ module compactor_tb;
       errors++;
     end
     if (last_element_cycle > first_element_cycle) begin
-      $display("FIGURE elements_per_cycle %0.3f",
+      $display("measured elements_per_cycle %0.3f",
                real'(elements_sent) / real'(last_element_cycle - first_element_cycle + 1));
-      $display("FIGURE survivors_per_cycle %0.3f",
+      $display("measured survivors_per_cycle %0.3f",
                real'(survivors_sent) / real'(last_element_cycle - first_element_cycle + 1));
     end
     if (dealer != 0) begin

@@ -22,7 +22,7 @@ run() {
   shift
   if "$build/obj/compactor_tb" +verilator+rand+reset+2 "$@" > "$build/$name.log" 2>&1 &&
      grep -q '^PASS' "$build/$name.log"; then
-    echo "pass  $name  $(grep FIGURE "$build/$name.log" | tr '\n' ' ')"
+    echo "pass  $name  $(grep '^measured' "$build/$name.log" | tr '\n' ' ')"
   else
     echo "FAIL  $name  (see $build/$name.log)"
     status=1
@@ -55,7 +55,7 @@ if [ -z "${FOUR_STATE_SIM:-}" ]; then
   echo "not run  four_state  (FOUR_STATE_SIM is not set)"
 elif $FOUR_STATE_SIM -f "$build/four_state.f" --top compactor_tb +seed=21 +dealer=1 \
      > "$build/four_state.log" 2>&1 && grep -q '^PASS' "$build/four_state.log"; then
-  echo "pass  four_state  $(grep FIGURE "$build/four_state.log" | tr '\n' ' ')"
+  echo "pass  four_state  $(grep '^measured' "$build/four_state.log" | tr '\n' ' ')"
 else
   echo "FAIL  four_state  (see $build/four_state.log)"
   status=1
