@@ -604,6 +604,10 @@ module aim_slice_tb;
     register_expect(ADDR_STATUS, control.status(1'b1), what);
   endtask
 
+  task automatic status_expect_idle(bit idle, string what);
+    register_expect(ADDR_STATUS, control.status(idle), what);
+  endtask
+
   // IDLE is left out while a query is still in progress
   task automatic status_expect_busy(string what);
     logic [31:0] data;
@@ -1259,6 +1263,7 @@ module aim_slice_tb;
     held_beats = val_edge_log.size();
     wait_core(100);
     if (val_edge_log.size() != held_beats) fail("input still flowing after 700 cycles of output back-pressure");
+    status_expect_idle(1'b0, "STATUS while results are held");
     $display("backpressure: %0d value beats and %0d of %0d packets taken while results were held",
              held_beats, val_packets_started, val_packets_pushed);
 
@@ -1424,7 +1429,12 @@ module aim_slice_tb;
     wait_core(200);
     status_expect("LOAD armed while idle");
     do keys.distinct(77, load_keys); while (!predict_load(load_keys));
+    val_gate_open = 1'b0;
     push_load(load_keys, 1'b0);
+    val_beats[val_beats.size() - 1].gated = 1'b1;
+    wait_started(DRAIN_CYCLES);
+    status_expect("load packet in progress");
+    val_gate_open = 1'b1;
     wait_sent(DRAIN_CYCLES);
     finish_load("LOAD armed while idle");
     keys.distinct(40, later_keys);
