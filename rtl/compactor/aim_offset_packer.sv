@@ -259,6 +259,29 @@ module aim_offset_packer (
     end
   end
 
+  // The slot of a retired query end is the base plus its lane. The sums for
+  // all lanes are made from the base alone, and the retired end picks one.
+  logic [3:0]  base_high_next;
+  logic [7:0]  end_base;
+
+  assign base_high_next = base[7:4] + 4'd1;
+
+  always_comb begin
+    logic [3:0] low;
+    logic       carry;
+    low = 4'd0;
+    carry = 1'b0;
+    for (int lane = 0; lane < OFFSETS; lane++) begin
+      logic [4:0] sum;
+      sum = {1'b0, base[3:0]} + 5'(lane);
+      if (go[lane] && is_end[lane]) begin
+        low = low | sum[3:0];
+        carry = carry | sum[4];
+      end
+    end
+    end_base = {carry ? base_high_next : base[7:4], low};
+  end
+
   // WINDOW AND BEAT STATE
   always_ff @(posedge clk) begin
     held_window <= window;
@@ -291,11 +314,11 @@ module aim_offset_packer (
       end
       if (query_done) begin
         fill <= 4'd1;
-        base <= base + {4'd0, end_lane};
+        base <= end_base;
         query_tag <= query_tag + 2'd1;
       end else if (beat_done) begin
         fill <= 4'd0;
-        base <= base + 8'd16;
+        base <= {base_high_next, base[3:0]};
       end else begin
         fill <= next_fill;
       end

@@ -74,11 +74,45 @@ module aim_rowend_queue (
   // ports add the last cycle's reads themselves.
   assign read_first = read_pointer + {3'd0, consumed};
   // A row that ends in this cycle is offered at once, one cycle before its
-  // count is in the table.
+  // count is in the table. Readiness comes from flags of the written but
+  // unread counts, registered one cycle ahead, so that no subtraction is left
+  // in the offset packer's decision.
+  logic [4:0] pending;
+  logic [4:0] pending_next;
+  logic [4:1] pending_least;          // bit k: at least k counts beyond read_pointer
+
+  assign pending = write_pointer - read_pointer;
+  assign pending_next = pending + {4'd0, push} - {3'd0, consumed};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_least <= 4'd0;
+    end else begin
+      for (int least = 1; least <= 4; least++) begin
+        pending_least[least] <= (pending_next >= 5'(least));
+      end
+    end
+  end
+
+  always_comb begin
+    case (consumed)
+      2'd0: begin
+        first_ready = pending_least[1] | push;
+        second_ready = pending_least[2] | (pending_least[1] & push);
+      end
+      2'd1: begin
+        first_ready = pending_least[2] | push;
+        second_ready = pending_least[3] | (pending_least[2] & push);
+      end
+      default: begin
+        first_ready = pending_least[3] | push;
+        second_ready = pending_least[4] | (pending_least[3] & push);
+      end
+    endcase
+  end
+
   assign unread = write_pointer - read_first;
   assign read_next = read_first[3:0] + 4'd1;
-  assign first_ready = (unread != 5'd0) | push;
-  assign second_ready = (unread > 5'd1) | ((unread == 5'd1) & push);
   assign first_count = (unread == 5'd0) ? push_count : count_table[read_first[3:0]];
   assign second_count = (unread == 5'd1) ? push_count : count_table[read_next];
 
