@@ -297,7 +297,7 @@ module aim_build_engine
   end
 
   // ASSERTIONS
-  a_beat_when_idle : assert property (@(posedge clk) disable iff (!reset_n)
+  a_beat_when_idle : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     beat_taken |-> state == STATE_IDLE && !load_start)
     else $error("build beat while the engine is busy");
 

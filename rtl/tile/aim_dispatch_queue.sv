@@ -141,7 +141,7 @@ module aim_dispatch_queue
 
   assign free_entries = OFFSET_W'(DEPTH) - OFFSET_W'(occupancy) + OFFSET_W'(issue);
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (!reset_n)
+  a_no_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     write_count <= free_entries)
     else $error("dispatch queue written past its free entries");
 

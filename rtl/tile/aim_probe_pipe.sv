@@ -331,11 +331,11 @@ module aim_probe_pipe
   end
 
   // ASSERTIONS
-  a_survivor_is_element : assert property (@(posedge clk) disable iff (!reset_n)
+  a_survivor_is_element : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (surv_hit || surv_last) |-> surv_valid)
     else $error("survivor flags without an element");
 
-  a_engine_on_idle_pipe : assert property (@(posedge clk) disable iff (!reset_n)
+  a_engine_on_idle_pipe : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     engine_owns_tables |-> !stage7_valid)
     else $error("build engine took the tables from a busy pipe");
 

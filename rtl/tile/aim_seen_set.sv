@@ -181,11 +181,11 @@ module aim_seen_set
   end
 
   // ASSERTIONS
-  a_no_epoch_wrap : assert property (@(posedge clk) disable iff (!reset_n)
+  a_no_epoch_wrap : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     element_valid && element_first |-> epoch != '1)
     else $error("list started on an epoch of all ones");
 
-  a_idle_while_clearing : assert property (@(posedge clk) disable iff (!reset_n)
+  a_idle_while_clearing : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     clearing |-> !element_valid && !read_enable)
     else $error("element in the pipe during a seen-set clear");
 

@@ -960,7 +960,7 @@ module aim_dealer
 
   // ASSERTIONS
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_check
-    a_copy_bound : assert property (@(posedge core_clk) disable iff (!rst_n)
+    a_copy_bound : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
       copy[pipe] <= COPY_W'(DISPATCH_DEPTH))
       else $error("queue copy of pipe %0d above the dispatch depth", pipe);
   end
