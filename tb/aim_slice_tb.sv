@@ -868,6 +868,19 @@ module aim_slice_tb;
     off_gate_open = 1'b1;
   endtask
 
+  // Keys a cycle inside each query, from its first to its last value beat
+  function automatic void report_query_rates();
+    int first;
+    first = 0;
+    for (int b = 1; b <= val_tag_log.size(); b++) begin
+      if (b == val_tag_log.size() || val_tag_log[b] != val_tag_log[first]) begin
+        $display("query %0d: %0d value beats at %0.3f keys a cycle", val_tag_log[first], b - first,
+                 beat_rate(first, b - 1));
+        first = b;
+      end
+    end
+  endfunction
+
   // RUN: WORKLOAD
   task automatic run_workload();
     real rate;
@@ -885,6 +898,7 @@ module aim_slice_tb;
     rate = beat_rate(first, last);
     $display("workload: %0d value beats, window of beats %0d to %0d over %0d cycles",
              val_edge_log.size(), first, last, val_edge_log[last] - val_edge_log[first]);
+    report_query_rates();
     $display("FIGURE elements_per_cycle %0.3f", rate);
     if (rate < GOAL_RATE) fail($sformatf("workload: %0.3f elements a cycle, goal %0.2f", rate, GOAL_RATE));
     check_counters("workload");
