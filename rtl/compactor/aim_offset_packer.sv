@@ -1,11 +1,13 @@
 // Offset packer: retires order slots, sums row counts into result offsets and places each row.
-module aim_offset_packer (
+module aim_offset_packer #(
+  parameter int INDEX_W = $clog2(aim_pkg::ROW_CREDITS) + 1    // order slot index with its lap bit
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
 
   // order window
-  output logic [7:0]   base,
+  output logic [INDEX_W-1:0] base,
   input  logic [79:0]  window,
   input  logic [15:0]  window_valid,
   input  logic [79:0]  next_window,
@@ -261,10 +263,10 @@ module aim_offset_packer (
 
   // The slot of a retired query end is the base plus its lane. The sums for
   // all lanes are made from the base alone, and the retired end picks one.
-  logic [3:0]  base_high_next;
-  logic [7:0]  end_base;
+  logic [INDEX_W-5:0] base_high_next;
+  logic [INDEX_W-1:0] end_base;
 
-  assign base_high_next = base[7:4] + 4'd1;
+  assign base_high_next = base[INDEX_W-1:4] + 1'b1;
 
   always_comb begin
     logic [3:0] low;
@@ -279,7 +281,7 @@ module aim_offset_packer (
         carry = carry | sum[4];
       end
     end
-    end_base = {carry ? base_high_next : base[7:4], low};
+    end_base = {carry ? base_high_next : base[INDEX_W-1:4], low};
   end
 
   // WINDOW AND BEAT STATE
@@ -295,7 +297,7 @@ module aim_offset_packer (
       use_next <= 1'b0;
       window_ready <= 1'b0;
       fill <= 4'd1;
-      base <= 8'hFF;
+      base <= '1;
       query_tag <= 2'd0;
       query_start <= 1'b1;
       totals_held <= 2'd0;

@@ -1,11 +1,14 @@
 // Order-slot queue, read as the offset lanes of the current and the next offset beat.
-module aim_order_queue (
+module aim_order_queue #(
+  parameter int SLOTS = aim_pkg::ROW_CREDITS,     // a power of 2, 32 or more
+  parameter int INDEX_W = $clog2(SLOTS) + 1       // slot index with its lap bit
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [4:0]  order_count,
   input  logic [79:0] order_slot,
-  input  logic [7:0]  base,              // slot index that falls on offset lane 0
+  input  logic [INDEX_W-1:0] base,       // slot index that falls on offset lane 0
   output logic [79:0] window,            // lane l holds slot base + l
   output logic [15:0] window_valid,
   output logic [79:0] next_window,       // lane l holds slot base + 16 + l
@@ -44,22 +47,26 @@ module aim_order_queue (
   endfunction
 
   // BANKS
-  // Slot s is held in bank s[3:0], row s[6:4], so that sixteen consecutive
-  // slots always fall in sixteen different banks.
-  // Each entry also keeps bit 7 of its slot index. The entry of slot s then
-  // holds s exactly when that bit matches, since the window never reads 128
-  // or more slots past the tail. Reset sets the bit, so that no slot of the
-  // first 128 reads as written.
-  logic [4:0]  bank_table [16][8];
-  logic        bank_lap [16][8];
-  logic [7:0]  tail;
+  // Slot s is held in bank s modulo 16, so that sixteen consecutive slots
+  // always fall in sixteen different banks. Each entry also keeps the top
+  // bit of its slot index, the lap bit. The entry of slot s then holds s
+  // exactly when that bit matches, since the window never reads a whole
+  // queue or more past the tail. Reset sets the bit, so that no slot of the
+  // first lap reads as written.
+  localparam int ROWS = SLOTS / 16;
+  localparam int ROW_W = $clog2(ROWS);
+  localparam int LAP = INDEX_W - 1;
+
+  logic [4:0]  bank_table [16][ROWS];
+  logic        bank_lap [16][ROWS];
+  logic [INDEX_W-1:0] tail;
   logic [79:0] bank_slot;             // incoming slot of each bank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail <= 8'd0;
+      tail <= '0;
     end else begin
-      tail <= tail + {3'd0, count_q};
+      tail <= tail + INDEX_W'(count_q);
     end
   end
 
@@ -69,22 +76,22 @@ module aim_order_queue (
   logic [95:0] next_bank_out;
 
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
-    logic [3:0] slot_offset;
-    logic [2:0] write_row;
-    logic [7:0] read_slot;
-    logic [7:0] next_read_slot;
-    logic       write_lap;
+    logic [3:0]         slot_offset;
+    logic [ROW_W-1:0]   write_row;
+    logic [INDEX_W-1:0] read_slot;
+    logic [INDEX_W-1:0] next_read_slot;
+    logic               write_lap;
 
     assign slot_offset = 4'(bank) - tail[3:0];
-    assign write_row = tail[6:4] + {2'd0, (4'(bank) < tail[3:0])};
-    assign write_lap = tail[7] ^ (tail[6:4] == 3'd7 && 4'(bank) < tail[3:0]);
+    assign write_row = tail[4 +: ROW_W] + ROW_W'(4'(bank) < tail[3:0]);
+    assign write_lap = tail[LAP] ^ ((tail[4 +: ROW_W] == '1) && (4'(bank) < tail[3:0]));
 
-    for (genvar row = 0; row < 8; row++) begin : g_row
+    for (genvar row = 0; row < ROWS; row++) begin : g_row
       logic row_clk;
 
       aim_clock_gate u_gate (
         .clk         (clk),
-        .enable      (!rst_n || (({1'b0, slot_offset} < count_q) && (write_row == 3'(row)))),
+        .enable      (!rst_n || (({1'b0, slot_offset} < count_q) && (write_row == ROW_W'(row)))),
         .test_enable (scan_en),
         .gated_clk   (row_clk)
       );
@@ -95,10 +102,10 @@ module aim_order_queue (
       end
     end
 
-    assign read_slot = {base[7:4] + {3'd0, (4'(bank) < base[3:0])}, 4'(bank)};
-    assign next_read_slot = read_slot + 8'd16;
-    assign bank_out[6*bank +: 6] = {bank_lap[bank][read_slot[6:4]] == read_slot[7], bank_table[bank][read_slot[6:4]]};
-    assign next_bank_out[6*bank +: 6] = {bank_lap[bank][next_read_slot[6:4]] == next_read_slot[7], bank_table[bank][next_read_slot[6:4]]};
+    assign read_slot = {base[INDEX_W-1:4] + (INDEX_W-4)'(4'(bank) < base[3:0]), 4'(bank)};
+    assign next_read_slot = read_slot + INDEX_W'(16);
+    assign bank_out[6*bank +: 6] = {bank_lap[bank][read_slot[4 +: ROW_W]] == read_slot[LAP], bank_table[bank][read_slot[4 +: ROW_W]]};
+    assign next_bank_out[6*bank +: 6] = {bank_lap[bank][next_read_slot[4 +: ROW_W]] == next_read_slot[LAP], bank_table[bank][next_read_slot[4 +: ROW_W]]};
   end
 
   // WINDOWS
@@ -130,7 +137,7 @@ module aim_order_queue (
     if (rst_n && reset_seen) begin
       assert (order_count <= 5'd16)
         else $error("more than sixteen order slots in a cycle");
-      assert ((tail - base) <= 8'(aim_pkg::ROW_CREDITS + 16))
+      assert ((tail - base) <= INDEX_W'(SLOTS + 16))
         else $error("order queue overflow");
     end
   end

@@ -28,30 +28,31 @@ module aim_rowend_queue (
   input  logic        pop
 );
 
-  localparam int DEPTH = aim_pkg::ROWEND_DEPTH;
+  localparam int DEPTH = aim_pkg::ROWEND_DEPTH;    // a power of 2
+  localparam int INDEX_W = $clog2(DEPTH);
   localparam int PLACED = 8;          // rows placed ahead of the value packer
 
   // COUNTS
-  logic [7:0] count_table [DEPTH];
-  logic [4:0] write_pointer;
-  logic [4:0] read_pointer;
-  logic [1:0] consumed;                // rows read in the last cycle, not yet in read_pointer
-  logic [4:0] read_first;
-  logic [3:0] head_pointer;            // oldest row held for the value packer
-  logic [4:0] unread;
-  logic [3:0] read_next;
+  logic [7:0]         count_table [DEPTH];
+  logic [INDEX_W:0]   write_pointer;
+  logic [INDEX_W:0]   read_pointer;
+  logic [1:0]         consumed;        // rows read in the last cycle, not yet in read_pointer
+  logic [INDEX_W:0]   read_first;
+  logic [INDEX_W-1:0] head_pointer;    // oldest row held for the value packer
+  logic [INDEX_W:0]   unread;
+  logic [INDEX_W-1:0] read_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 5'd0;
-      read_pointer <= 5'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
       consumed <= 2'd0;
-      head_pointer <= 4'd0;
+      head_pointer <= '0;
     end else begin
-      write_pointer <= write_pointer + {4'd0, push};
-      read_pointer <= read_pointer + {3'd0, consumed};
+      write_pointer <= write_pointer + (INDEX_W+1)'(push);
+      read_pointer <= read_pointer + (INDEX_W+1)'(consumed);
       consumed <= consume;
-      head_pointer <= head_pointer + {3'd0, pop};
+      head_pointer <= head_pointer + INDEX_W'(pop);
     end
   end
 
@@ -60,7 +61,7 @@ module aim_rowend_queue (
 
     aim_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && (write_pointer[3:0] == 4'(entry))),
+      .enable      (push && (write_pointer[INDEX_W-1:0] == INDEX_W'(entry))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -72,24 +73,24 @@ module aim_rowend_queue (
 
   // The offset packer's reads advance the pointer a cycle late, so the read
   // ports add the last cycle's reads themselves.
-  assign read_first = read_pointer + {3'd0, consumed};
+  assign read_first = read_pointer + (INDEX_W+1)'(consumed);
   // A row that ends in this cycle is offered at once, one cycle before its
   // count is in the table. Readiness comes from flags of the written but
   // unread counts, registered one cycle ahead, so that no subtraction is left
   // in the offset packer's decision.
-  logic [4:0] pending;
-  logic [4:0] pending_next;
+  logic [INDEX_W:0] pending;
+  logic [INDEX_W:0] pending_next;
   logic [4:1] pending_least;          // bit k: at least k counts beyond read_pointer
 
   assign pending = write_pointer - read_pointer;
-  assign pending_next = pending + {4'd0, push} - {3'd0, consumed};
+  assign pending_next = pending + (INDEX_W+1)'(push) - (INDEX_W+1)'(consumed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_least <= 4'd0;
     end else begin
       for (int least = 1; least <= 4; least++) begin
-        pending_least[least] <= (pending_next >= 5'(least));
+        pending_least[least] <= (pending_next >= (INDEX_W+1)'(least));
       end
     end
   end
@@ -112,9 +113,9 @@ module aim_rowend_queue (
   end
 
   assign unread = write_pointer - read_first;
-  assign read_next = read_first[3:0] + 4'd1;
-  assign first_count = (unread == 5'd0) ? push_count : count_table[read_first[3:0]];
-  assign second_count = (unread == 5'd1) ? push_count : count_table[read_next];
+  assign read_next = read_first[INDEX_W-1:0] + 1'b1;
+  assign first_count = (unread == '0) ? push_count : count_table[read_first[INDEX_W-1:0]];
+  assign second_count = (unread == (INDEX_W+1)'(1)) ? push_count : count_table[read_next];
 
   // PLACED ROWS
   // The oldest placed row sits in a register of its own, which the value
@@ -201,7 +202,7 @@ module aim_rowend_queue (
 
   always_ff @(posedge clk) begin
     head_count_now <= count_table[head_pointer];
-    head_count_next <= count_table[head_pointer + 4'd1];
+    head_count_next <= count_table[head_pointer + 1'b1];
   end
 
   always_ff @(posedge clk) begin
@@ -225,21 +226,21 @@ module aim_rowend_queue (
     end
   end
 
-  logic [4:0] pop_count;
+  logic [INDEX_W:0] pop_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pop_count <= 5'd0;
+      pop_count <= '0;
     end else begin
-      pop_count <= pop_count + {4'd0, pop};
+      pop_count <= pop_count + (INDEX_W+1)'(pop);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!push || ((write_pointer - pop_count) < 5'(DEPTH)))
+      assert (!push || ((write_pointer - pop_count) < (INDEX_W+1)'(DEPTH)))
         else $error("row-end queue overflow");
-      assert ({3'd0, consume} <= unread + {4'd0, push})
+      assert ((INDEX_W+1)'(consume) <= unread + (INDEX_W+1)'(push))
         else $error("row-end count read before it was written");
       assert (stored + {2'd0, appended} <= 4'(PLACED))
         else $error("placed-row queue overflow");

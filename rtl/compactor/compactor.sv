@@ -123,13 +123,18 @@ module compactor (
   end
 
   // ORDER SLOTS
-  logic [7:0]  order_base;
+  localparam int ORDER_INDEX_W = $clog2(ROW_CREDITS) + 1;
+
+  logic [ORDER_INDEX_W-1:0] order_base;
   logic [79:0] window;
   logic [15:0] window_valid;
   logic [79:0] next_window;
   logic [15:0] next_window_valid;
 
-  aim_order_queue u_order (
+  aim_order_queue #(
+    .SLOTS   (ROW_CREDITS),
+    .INDEX_W (ORDER_INDEX_W)
+  ) u_order (
     .clk               (core_clk),
     .rst_n             (rst_n[ORDER_RESET]),
     .scan_en           (scan_en),
@@ -148,7 +153,9 @@ module compactor (
   logic        total_pop;
   logic [4:0]  retired;
 
-  aim_offset_packer u_offsets (
+  aim_offset_packer #(
+    .INDEX_W (ORDER_INDEX_W)
+  ) u_offsets (
     .clk               (core_clk),
     .rst_n             (rst_n[OFFSET_RESET]),
     .scan_en           (scan_en),
