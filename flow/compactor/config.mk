@@ -16,6 +16,12 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
+# Repair sees the slow corner for setup and the fast one for hold. The
+# memories have a typical view only, which serves both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # FLOORPLAN
 # Sized for 46% from the first synthesis (see the floorplan note). The core
 # keeps four rows (1.08 um) off every edge, clear of the pins.
@@ -39,6 +45,13 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.50
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_COMMON)/post_place.tcl
+
+# CLOCK TREE
+# Timing is repaired in the hook, once the port budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(LAYOUT_COMMON)/post_cts.tcl
+export LEVEL_SDC_FILE   := $(LEVEL_SDC)
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER     = M2

@@ -19,6 +19,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Repair sees the slow corner for setup and the fast one for hold. The
+# memories have a typical view only, which serves both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # FLOORPLAN
 # Sized for 54% from the first synthesis (see the floorplan note). The core
 # keeps four rows (1.08 um) off every edge, clear of the pins.
@@ -42,6 +48,13 @@ export IO_PLACER_V = M3
 export PLACE_DENSITY = 0.50
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_COMMON)/post_place.tcl
+
+# CLOCK TREE
+# Timing is repaired in the hook, once the port budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(LAYOUT_COMMON)/post_cts.tcl
+export LEVEL_SDC_FILE   := $(LEVEL_SDC)
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER     = M2
