@@ -3,6 +3,7 @@
 # Each level works in build/LEVEL/pnr and leaves for the others:
 #   build/LEVEL/placed.def              placed layout (sign-off --early, picture)
 #   build/LEVEL/placed.png              picture of the placed layout
+#   build/LEVEL/final.def, final.gds    routed layout for sign-off
 #   build/LEVEL/abstract/LEVEL.lef      abstract for the top level
 #   build/LEVEL/abstract/LEVEL_CORNER.lib  timing views (slow, typical, fast;
 #                                          LEVEL.lib is the slow one)
@@ -53,7 +54,7 @@ endef
 
 .PHONY: $(addprefix floorplan-,$(LAYOUT_LEVELS)) $(addprefix place-,$(LAYOUT_LEVELS)) \
         $(addprefix abstract-,$(LAYOUT_LEVELS)) $(addprefix picture-,$(LAYOUT_LEVELS)) \
-        $(addprefix flow-,$(LAYOUT_LEVELS))
+        $(addprefix flow-,$(LAYOUT_LEVELS)) $(addprefix final-,$(LAYOUT_LEVELS))
 
 $(addprefix floorplan-,$(LAYOUT_LEVELS)): floorplan-%: $(SYNTH_DIR)/%/synth.v
 	$(call layout_inputs,$*)
@@ -94,11 +95,22 @@ $(addprefix abstract-,$(LAYOUT_LEVELS)): abstract-%:
 	    && { echo $$stem; break; }; done); \
 	  [ -n "$$source" ] || { echo "$*: no placed layout"; exit 1; }; \
 	  for pair in $(abstract_corners); do \
-	    $(call layout_flow,$*) CORNER=$${pair%%:*} ABSTRACT_SOURCE=$$source do-generate_abstract || exit 1; \
+	    $(call layout_flow,$*) CORNERS= CORNER=$${pair%%:*} ABSTRACT_SOURCE=$$source do-generate_abstract || exit 1; \
 	    cp $(call layout_results,$*)/$*_typ.lib $(LAYOUT_ROOT)/build/$*/abstract/$*_$${pair##*:}.lib; \
 	  done
 	cp $(call layout_results,$*)/$*.lef $(LAYOUT_ROOT)/build/$*/abstract/$*.lef
 	cp $(LAYOUT_ROOT)/build/$*/abstract/$*_slow.lib $(LAYOUT_ROOT)/build/$*/abstract/$*.lib
+
+# ROUTED LAYOUT
+# Clock tree, routing, fill, the final report and the GDS merge. Sign-off
+# reads build/LEVEL/final.def and final.gds.
+$(addprefix final-,$(LAYOUT_LEVELS)): final-%: place-%
+	$(call layout_flow,$*) finish
+	cp $(call layout_results,$*)/6_final.def $(LAYOUT_ROOT)/build/$*/final.def
+	cp $(call layout_results,$*)/6_final.gds $(LAYOUT_ROOT)/build/$*/final.gds
+
+$(foreach level,$(LAYOUT_LEVELS),build/$(level)/final.def build/$(level)/final.gds): build/%: \
+  final-$$(firstword $$(subst /, ,$$*))
 
 # RESTART FROM A STAGE
 # For example: make flow-probe_tile FLOW_TARGET='do-3_5_place_dp do-3_place'
