@@ -71,12 +71,15 @@ $(addprefix place-,$(LAYOUT_LEVELS)): place-%: $(SYNTH_DIR)/%/synth.v
 	  /usr/local/bin/laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl > $(call layout_logs,$*)/3_write_def.log
 	@grep -h -E '^(worst slack|tns|Design area|Function)|FLW-040' $(call layout_logs,$*)/3_5_place_dp.log
 
-# Picture by OpenROAD itself, which reads the DEF but not laypnr's database
+# Picture by OpenROAD itself, which reads the DEF but not laypnr's database;
+# PICTURE=final draws the routed layout.
+PICTURE ?= placed
+
 $(addprefix picture-,$(LAYOUT_LEVELS)): picture-%:
 	cd $(LAYOUT_ROOT)/build/$* && QT_QPA_PLATFORM=offscreen LEVEL=$* \
 	  LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef" \
-	  DEF=placed.def IMAGE=placed_full.png openroad -no_splash -exit $(LAYOUT_ROOT)/flow/common/picture.tcl
-	convert $(LAYOUT_ROOT)/build/$*/placed_full.png -resize 500x -colors 8 $(LAYOUT_ROOT)/build/$*/placed.png
+	  DEF=$(PICTURE).def IMAGE=$(PICTURE)_full.png openroad -no_splash -exit $(LAYOUT_ROOT)/flow/common/picture.tcl
+	convert $(LAYOUT_ROOT)/build/$*/$(PICTURE)_full.png -resize 500x -colors 8 $(LAYOUT_ROOT)/build/$*/$(PICTURE).png
 
 # ABSTRACTS
 # Written from the latest stage that is not older than the placement, so the
