@@ -1,0 +1,53 @@
+Probe tile, first routed layout
+===============================
+
+Placement 6 (18,205 cells) went on through the clock tree, routing and fill
+with both corners loaded (slow for setup, fast for hold) and a hold margin
+of 10 ps.
+
+.. image:: probe_tile_route_1.png
+
+Port budgets after the tree
+---------------------------
+
+The trial routes had failed every path from a register to an output port
+by 110 to 160 ps, because the tree's 270 ps of insertion delay was charged
+against the 670 ps output delay. The constraints measure port delays from
+the mean clock arrival once ``::clock_tree_built`` is set, so the flow now
+skips its own repair after the tree and, in a hook, sets that variable,
+reads the constraints again and repairs timing then. The register-to-port
+paths met after that, and the worst paths are inside the pipes::
+
+    g_pipe[1].u_pipe.table_address[0]$_DFF_P_/D     1192.25  1176.27   15.99 (MET)
+    u_engine.table1_valid[203]$_SDFFE_PP0P_/SI       154.32   163.53    9.21 (MET)
+
+Results
+-------
+
+Timing below is from the flow's own extraction of the routed layout, read
+with both corners in one session.
+
+============================================ ============
+Figure                                       Value
+============================================ ============
+Setup, function (scan_en low), WNS / TNS     +16.0 / 0 ps
+Setup, flow constraints (scan_en at 1 GHz)   -15.4 / -220 ps
+Hold, fast corner                            +9.2 ps
+Clock tree latency and skew                  260 to 278 ps, 17.8 ps
+Hold buffers                                 2,253
+Router violations                            0
+Antenna violations                           0
+Wire length                                  219,839 um
+Utilization after routing                    56%
+Static IR drop, VDD, fed at every M5 strap   0.70% (4.4 mV)
+============================================ ============
+
+The IR figure uses the flow's default activity (50 mW), not the workload.
+The worst drop is at (35, 93) um, among the dense cells in front of pipe
+0's tables. The flow's final report, fed otherwise, gave 1.00%, right at
+the partition's share, so the grid is to be looked at again with the
+workload's power.
+
+Not run: sign-off on the routed layout, which stopped before any check
+because the project has two lists of open items. The memories have a
+typical view only, so every figure that involves them is an estimate.
