@@ -396,6 +396,17 @@ from M6 anywhere, over the memories too. The straps pass over the
 memories, whose obstructions stop at M4, and join their M4 supply bars. The
 drop inside the partitions has not been analysed yet.
 
+Clock tree and repair
+~~~~~~~~~~~~~~~~~~~~~
+
+Both corners are loaded from placement on: the slow one for setup, the
+fast one for hold, with a hold margin of 10 ps. The constraints measure
+port delays from the mean clock arrival once the tree is built, so the
+flow's own repair after the tree is skipped. A hook marks the tree as
+built, reads the constraints again and repairs timing then. Read as at
+placement, they would charge the tree's 270 to 300 ps of insertion delay to
+every path through a port.
+
 Scan
 ~~~~
 
