@@ -337,6 +337,6 @@ the port register to the cycle in which the survivor is in the compactor's
 combining register, for a key that finds its queue empty. The testbench
 sees only the ports, so it measures from the accepting clock edge at
 ``in_val`` to the edge at which the result beat carrying the key is seen
-on ``out_val``, and subtracts ``PACK_LATENCY`` (3), which is the fixed
+on ``out_val``, and subtracts ``PACK_LATENCY`` (7), which is the fixed
 number of cycles from the combining register to ``out_val`` in an idle
 compactor with both streams ready.

@@ -12,7 +12,7 @@ package aim_pkg;
   localparam int PIPE_W         = 3;
 
   // DISPATCH QUEUE
-  localparam int DISPATCH_DEPTH = 8;     // accepted range 4 to 16
+  localparam int DISPATCH_DEPTH = 4;     // accepted range 4 to 16; nearest the planned size
   localparam int OCC_W          = $clog2(DISPATCH_DEPTH + 1);
 
   // BUILD SET
@@ -42,7 +42,7 @@ package aim_pkg;
   // OUTPUT
   // Cycles from a survivor held in the combining register of an idle
   // compactor to its beat on out_val, with the streams ready
-  localparam int PACK_LATENCY   = 3;
+  localparam int PACK_LATENCY   = 7;
 
   // SCAN
   localparam int TILE_CHAINS    = 4;
