@@ -7,7 +7,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/bench}
 period=${PERIOD_NS:-1.0}
-mkdir -p "$build"
+mkdir -p "$build/runs"
 
 runs=(workload latency longlist build repeats empty backpressure epoch modes review registers resets)
 if [ $# -gt 0 ]; then
@@ -42,7 +42,7 @@ failed=0
 start=$(date +%s.%N)
 for test in "${runs[@]}"; do
   seed=1
-  log="$build/$test.log"
+  log="$build/runs/$test.log"
   (cd "$root" && "$build/obj/Vaim_slice_tb" "+test=$test" "+seed=$seed" \
       "${plusargs[@]}" "+verilator+seed+$seed" "+period_ns=$period") > "$log" 2>&1 || true
   last=$(grep -v '^- ' "$log" | tail -1)
