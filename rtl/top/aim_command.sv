@@ -20,6 +20,8 @@ module aim_command (
   output logic         off_close,
   input  logic         val_port_accept,    // a beat is taken at the port in this cycle
   input  logic         off_port_accept,
+  input  logic         val_window_open,    // the value port admits the current packet
+  input  logic         off_window_open,
   input  logic [511:0] val_data,
   input  logic [7:0]   val_lanes,
   input  logic         val_last,
@@ -88,6 +90,13 @@ module aim_command (
   logic [7:0]     kept_lanes;
   logic [3:0]     kept_keys;
   logic           build_key_clock;
+  logic           next_available;
+  logic           arm_next;
+  logic           next_armed;
+  logic           next_started;
+  logic           next_start;
+  logic           go_next;
+  logic           any_start;
 
   assign query_command = (command_op == OP_QUERY) | (command_op == OP_STREAM);
   assign accepted_write = command_write & ~(query_command & ~loaded);
@@ -123,9 +132,42 @@ module aim_command (
   assign load_begin = (state == CONTROL_LOAD_ARMED) & val_port_accept;
   assign cancel = accepted_write
                   & (((state == CONTROL_QUERY_ARMED) & ~val_port_accept & ~off_port_accept)
+                     | ((state == CONTROL_QUERY) & next_armed & ~next_started & ~val_port_accept & ~off_port_accept)
                      | ((state == CONTROL_LOAD_ARMED) & ~val_port_accept)
                      | (state == CONTROL_DRAIN));
-  assign query_go = query_start;
+  assign query_go = query_start | go_next;
+  assign any_start = query_start | next_start;
+
+  // NEXT QUERY
+  // Once both packets of the query in the dealer have passed the ports, the
+  // ports open for the next query, whose first beats wait in the port
+  // registers. The dealer gets it in the cycle after it takes the last one,
+  // so back-to-back queries lose no cycle at the ports.
+  assign next_available = loaded & (pending_valid ? (pending_op != OP_LOAD) : (stream_mode & ~stream_stop));
+  assign arm_next = (state == CONTROL_QUERY) & ~next_armed & ~val_window_open & ~off_window_open
+                    & ~val_open_request & ~off_open_request & next_available & ~query_taken;
+  assign next_start = (state == CONTROL_QUERY) & next_armed & ~next_started & (val_port_accept | off_port_accept);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      next_armed <= 1'b0;
+      next_started <= 1'b0;
+      go_next <= 1'b0;
+    end else begin
+      go_next <= (state == CONTROL_QUERY) & query_taken & (next_started | next_start);
+      if (query_taken || (cancel && state == CONTROL_QUERY)) begin
+        next_armed <= 1'b0;
+        next_started <= 1'b0;
+      end else begin
+        if (arm_next) begin
+          next_armed <= 1'b1;
+        end
+        if (next_start) begin
+          next_started <= 1'b1;
+        end
+      end
+    end
+  end
   assign val_close = cancel;
   assign off_close = cancel;
 
@@ -145,7 +187,7 @@ module aim_command (
       pending_valid <= 1'b0;
       pending_op <= OP_NONE;
       refused <= 1'b1;
-    end else if ((query_start || load_begin) && pending_valid) begin
+    end else if ((any_start || load_begin) && pending_valid) begin
       pending_valid <= 1'b0;
       pending_op <= OP_NONE;
     end
@@ -156,7 +198,7 @@ module aim_command (
     if (!rst_n) begin
       stream_mode <= 1'b0;
       stream_stop <= 1'b0;
-    end else if (query_start && pending_valid) begin
+    end else if (any_start && pending_valid) begin
       stream_mode <= pending_op == OP_STREAM;
       stream_stop <= command_write & (pending_op == OP_STREAM);
     end else if (load_begin || drop_query || end_stream || cancel) begin
@@ -222,7 +264,11 @@ module aim_command (
           end
         end
         CONTROL_QUERY: begin
-          if (query_taken) begin
+          if (query_taken && (next_started || next_start)) begin
+            state <= CONTROL_QUERY;
+          end else if (query_taken && next_armed && !cancel) begin
+            state <= CONTROL_QUERY_ARMED;
+          end else if (query_taken) begin
             state <= CONTROL_IDLE;
           end
         end
@@ -311,8 +357,8 @@ module aim_command (
       val_open_request <= 1'b0;
       off_open_request <= 1'b0;
     end else begin
-      val_open_request <= arm_query | ((state == CONTROL_DRAIN) & dealer_idle & ~cancel);
-      off_open_request <= arm_query;
+      val_open_request <= arm_query | arm_next | ((state == CONTROL_DRAIN) & dealer_idle & ~cancel);
+      off_open_request <= arm_query | arm_next;
     end
   end
 

@@ -22,6 +22,8 @@ module aim_ingest (
   input  logic         off_close,
   output logic         val_port_accept,
   output logic         off_port_accept,
+  output logic         val_window_open,
+  output logic         off_window_open,
 
   // REGISTERED STREAMS
   output logic [511:0] val_data,
@@ -57,6 +59,8 @@ module aim_ingest (
   // PACKET WINDOWS
   assign val_port_accept = in_val_tvalid & in_val_tready;
   assign off_port_accept = in_off_tvalid & in_off_tready;
+  assign val_window_open = val_open;
+  assign off_window_open = off_open;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin

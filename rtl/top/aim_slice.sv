@@ -72,6 +72,8 @@ module aim_slice (
   logic         off_close;
   logic         val_port_accept;
   logic         off_port_accept;
+  logic         val_window_open;
+  logic         off_window_open;
 
   // COMMAND AND DEALER
   logic         query_active;
@@ -182,6 +184,8 @@ module aim_slice (
     .off_close        (off_close),
     .val_port_accept  (val_port_accept),
     .off_port_accept  (off_port_accept),
+    .val_window_open  (val_window_open),
+    .off_window_open  (off_window_open),
     .val_data         (val_data),
     .val_lanes        (val_lanes),
     .val_last         (val_last),
@@ -215,6 +219,8 @@ module aim_slice (
     .off_close         (off_close),
     .val_port_accept   (val_port_accept),
     .off_port_accept   (off_port_accept),
+    .val_window_open   (val_window_open),
+    .off_window_open   (off_window_open),
     .val_data          (val_data),
     .val_lanes         (val_lanes),
     .val_last          (val_last),
