@@ -49,8 +49,12 @@ with Verilator and runs all twelve, or those named on its command line.
 With ``RANDOM_START=1`` every flip-flop and memory starts at a random value.
 All twelve take about 3 s of simulation on a passing design.
 
-Runs that fail stay in the bench and are listed in ``tb/pending``, one row
-each with the figure or the first mismatch.
+The runs check function. The figures that they print are judged by the
+sign-off's goals: ``elements_per_cycle`` at least 7.92 and
+``latency_cycles`` at most 14, as the specification's limits give them,
+and ``empty_elements_per_cycle`` at least 7.92, which the project sets for
+the review's finding on empty rows. A miss stands in ``signoff/pending``
+with its figure.
 
 ============= =================================================================
 Run           What it checks
@@ -58,11 +62,11 @@ Run           What it checks
 workload      A load of 200 keys, then four queries of 800 rows in stream
               mode, lists of 1 to ``DISPATCH_DEPTH`` keys (uniform), 60% hits,
               repeats inside lists, results always ready. Prints FIGURE
-              ``elements_per_cycle`` and fails below 7.92. Checks the
+              ``elements_per_cycle``. Checks the
               counters. Its activity is the one used for power.
 latency       Right after a load, 16 queries of one row with one hitting key
               and 8 queries of eight such rows, each sent with the slice
-              idle. Prints FIGURE ``latency_cycles`` and fails above 14.
+              idle. Prints FIGURE ``latency_cycles``.
 longlist      A list of 1,000 keys between short lists, paced at one key a
               cycle, lists of ``DISPATCH_DEPTH`` and one more, a list of all
               200 keys twice (200 survivors) and one of 600 misses.
@@ -79,8 +83,8 @@ repeats       Lists built from two set keys that share a seen-set word, the
               same key at the end of one list and the start of the next in
               the same pipe, and heavy repeats of a few keys within and
               across lists.
-empty         8,000 rows alternating 0 and 1 key (fails below 7.92 keys a
-              cycle), mostly empty rows, queries of empty rows only, a query
+empty         8,000 rows alternating 0 and 1 key (FIGURE
+              ``empty_elements_per_cycle``), mostly empty rows, queries of empty rows only, a query
               with no rows, and row counts at the offset beat edges.
 backpressure  Both result streams held for 700 cycles while 7,400 rows of
               empty and all-miss lists (and some hits) are offered, then

@@ -108,3 +108,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# GOALS
+# Rows alternating 0 and 1 key at full rate, the failing case of the
+# architecture review's finding on empty lists.
+[[goal]]
+figure = "bench_empty_elements_per_cycle"
+min = 7.92
