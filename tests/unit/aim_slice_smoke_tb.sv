@@ -145,8 +145,27 @@ module aim_slice_smoke_tb;
       repeat (40) @(posedge core_clk);
     end
 
+    // EIGHT-ROW QUERIES
+    for (int query = 0; query < 3; query++) begin
+      logic [511:0] offsets;
+      offsets = '0;
+      for (int row = 0; row <= 8; row++) offsets[32 * row +: 32] = 32'(row);
+      access(1'b1, 8'h04, 32'd2, value);
+      repeat (5) @(posedge core_clk);
+      fork
+        send_offsets(offsets, 9);
+        send_value(keys, 8, 1'b1, accepted);
+      join
+      $display("eight-row query %0d: value beat accepted at cycle %0d", query, accepted);
+      repeat (60) @(posedge core_clk);
+    end
+
     access(1'b0, 8'h38, 32'd0, value);
     $display("SURVIVORS %0d", value);
+    if (value !== 32'd27) begin
+      $display("ERROR: SURVIVORS reads %0d, expected 27", value);
+      errors++;
+    end
     if (errors == 0) $display("SMOKE PASS");
     $finish;
   end
