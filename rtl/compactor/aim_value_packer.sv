@@ -97,6 +97,27 @@ module aim_value_packer (
   logic [1:0]  rotate         [PIPES];
   logic [RING-1:0] written_now;
 
+  // NEXT-BEAT LANES
+  // Lane l of both beats shares one routed lane, so a lane of the second beat
+  // is written only once the same lane of the oldest beat has been filled in
+  // an earlier cycle. next_run[s] is the run of such lanes from lane s, up to
+  // the four that one pipe can take.
+  logic [2:0] next_run [8];
+
+  always_comb begin
+    for (int start_lane = 0; start_lane < 8; start_lane++) begin
+      logic open;
+      open = 1'b1;
+      next_run[start_lane] = 3'd0;
+      for (int step = 0; step < 4; step++) begin
+        if (start_lane + step < 8) begin
+          open = open & filled[8*head_half + start_lane + step];
+          next_run[start_lane] = next_run[start_lane] + 3'(open);
+        end
+      end
+    end
+  end
+
   // A pipe that reaches the end of the window moves on to the base of the
   // beat after it, and a borrow out of the low bits takes a decrement made in
   // parallel, so that no carry chain follows the take.
@@ -123,7 +144,7 @@ module aim_value_packer (
       rest = loaded[pipe] ? remaining[pipe] : row_count[8*pipe +: 8];
       in_head = active & (start[11:3] == window_base[11:3]);
       in_next = active & (start[11:3] == next_beat);
-      space = in_head ? 5'd16 - {2'd0, start[2:0]} : 5'd8 - {2'd0, start[2:0]};
+      space = in_head ? 5'd8 - {2'd0, start[2:0]} + {2'd0, next_run[0]} : {2'd0, next_run[start[2:0]]};
 
       count = available[3*pipe +: 3];
       if ({5'd0, count} > rest) begin
@@ -222,18 +243,21 @@ module aim_value_packer (
   // ROUTING REGISTERS
   // The source and rotation of each pipe are held once for each of its four
   // word lanes, since each copy steers 64 multiplexers of every lane.
-  logic [RING-1:0] route_lanes [PIPES];
-  logic [1:0]  route_rotate [PIPES][4];
-  logic        route_source [PIPES][4];  // 1 takes the combining register, 0 the memory
+  logic [7:0]      route_lanes [PIPES];     // lanes modulo 8
+  logic [1:0]      route_rotate [PIPES][4];
+  logic            route_source [PIPES][4]; // 1 takes the combining register, 0 the memory
+  logic [RING-1:0] written;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      written <= '0;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         route_lanes[pipe] <= '0;
       end
     end else begin
+      written <= written_now;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        route_lanes[pipe] <= lanes[pipe];
+        route_lanes[pipe] <= lanes[pipe][7:0] | lanes[pipe][15:8];
       end
     end
   end
@@ -248,9 +272,8 @@ module aim_value_packer (
   end
 
   // ROUTING
-  logic [63:0]   rotated [PIPES][4];
-  logic [64*RING-1:0] routed;
-  logic [RING-1:0]   written;
+  logic [63:0]  rotated [PIPES][4];
+  logic [511:0] routed;
 
   always_comb begin
     for (int pipe = 0; pipe < PIPES; pipe++) begin
@@ -265,18 +288,15 @@ module aim_value_packer (
       end
     end
     routed = '0;
-    written = '0;
-    for (int lane = 0; lane < RING; lane++) begin
+    for (int lane = 0; lane < 8; lane++) begin
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         routed[64*lane +: 64] = routed[64*lane +: 64] | ({64{route_lanes[pipe][lane]}} & rotated[pipe][lane%4]);
-        written[lane] = written[lane] | route_lanes[pipe][lane];
       end
     end
   end
 
   // RING
   logic [63:0]  ring_lane [RING];
-  logic [511:0] head_routed;
   logic [511:0] head_stored;
   logic [7:0]   head_written;
   logic [511:0] head_merged;
@@ -292,7 +312,7 @@ module aim_value_packer (
     );
 
     always_ff @(posedge lane_clk) begin
-      ring_lane[lane] <= routed[64*lane +: 64];
+      ring_lane[lane] <= routed[64*(lane%8) +: 64];
     end
   end
 
@@ -300,10 +320,9 @@ module aim_value_packer (
   // survivors routed in this cycle.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      head_routed[64*lane +: 64] = routed[64*(8*head_half + lane) +: 64];
       head_stored[64*lane +: 64] = ring_lane[8*head_half + lane];
       head_written[lane] = written[8*head_half + lane];
-      head_merged[64*lane +: 64] = head_written[lane] ? head_routed[64*lane +: 64] : head_stored[64*lane +: 64];
+      head_merged[64*lane +: 64] = head_written[lane] ? routed[64*lane +: 64] : head_stored[64*lane +: 64];
     end
   end
 
@@ -368,6 +387,8 @@ module aim_value_packer (
     if (rst_n && reset_seen) begin
       assert ((filled & written_now) == '0)
         else $error("ring lane written twice");
+      assert ((written_now[7:0] & written_now[15:8]) == '0)
+        else $error("routed lane taken by both beats");
       assert (!total_push || total_held != 2'd2)
         else $error("query total queue overflow");
     end
