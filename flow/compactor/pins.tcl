@@ -1,21 +1,23 @@
 source $::env(LAYOUT_COMMON)/pin_groups.tcl
 
 # NORTH EDGE
-# Pipes 0 to 3 arrive from the tiles above, each under its tile's own
-# survivor pins. Row order and credits face the dealer at the west end.
-pin_group top 5 12 [concat {surv_valid[0] surv_hit[0] surv_last[0]} [bits surv_key 0 63]]
+# Pipes 0 to 3 arrive from the tiles above, pipes 1 to 3 under their tiles'
+# own survivor pins. Row order and credits face the dealer at the west end.
+# Nothing stands over the west column of memories, where only M5 reaches
+# down, so the pins of pipe 0 and those toward the dealer start east of it.
+pin_group top 36 43 [concat {surv_valid[0] surv_hit[0] surv_last[0]} [bits surv_key 0 63]]
 pin_group top 97 104 [concat {surv_valid[1] surv_hit[1] surv_last[1]} [bits surv_key 64 127]]
 pin_group top 126 133 [concat {surv_valid[2] surv_hit[2] surv_last[2]} [bits surv_key 128 191]]
 pin_group top 218 225 [concat {surv_valid[3] surv_hit[3] surv_last[3]} [bits surv_key 192 255]]
-pin_group top 14 26 [concat [ports order_*] [ports credit_*]]
-pin_group top 29 31 [concat {core_rst_n scan_en} [ports stat_*]]
+pin_group top 44.5 56.5 [concat [ports order_*] [ports credit_*]]
+pin_group top 57 59 [concat {core_rst_n scan_en} [ports stat_*]]
 
 # The clock enters at the notch corner, north-east of the compactor.
 pin_group top 232 233 {core_clk}
 
 # SCAN
 # Chain k runs through the k-th quarter from the west.
-pin_group top 32 33 {scan_in[0] scan_out[0]}
+pin_group top 60 61 {scan_in[0] scan_out[0]}
 pin_group top 88 89 {scan_in[1] scan_out[1]}
 pin_group top 147 148 {scan_in[2] scan_out[2]}
 pin_group top 206 207 {scan_in[3] scan_out[3]}
