@@ -84,10 +84,9 @@ $(addprefix picture-,$(LAYOUT_LEVELS)): picture-%:
 # ABSTRACTS
 # Written from the latest stage that is not older than the placement, so the
 # top can start from the placed partition and move to the routed one without
-# a change of path.
-# Each corner's timing view comes from a session of its own, because with
-# several corners loaded every view takes the slow clock-to-output. The flow
-# names the view of its one corner _typ; LEVEL.lib is the slow one.
+# a change of path. Each corner's timing view comes from a session of its
+# own, because with several corners loaded every view takes the slow
+# clock-to-output. LEVEL.lib is the slow one.
 abstract_corners := WC:slow TC:typical BC:fast
 
 $(addprefix abstract-,$(LAYOUT_LEVELS)): abstract-%:
@@ -98,8 +97,11 @@ $(addprefix abstract-,$(LAYOUT_LEVELS)): abstract-%:
 	    && { echo $$stem; break; }; done); \
 	  [ -n "$$source" ] || { echo "$*: no placed layout"; exit 1; }; \
 	  for pair in $(abstract_corners); do \
-	    $(call layout_flow,$*) CORNERS= CORNER=$${pair%%:*} ABSTRACT_SOURCE=$$source do-generate_abstract || exit 1; \
-	    cp $(call layout_results,$*)/$*_typ.lib $(LAYOUT_ROOT)/build/$*/abstract/$*_$${pair##*:}.lib; \
+	    rm -f $$results/$*_$${pair##*:}.lib; \
+	    $(call layout_flow,$*) CORNERS= CORNER=$${pair%%:*} ABSTRACT_SOURCE=$$source \
+	      ABSTRACT_VIEW=$${pair##*:} RUN_SCRIPT=$(LAYOUT_ROOT)/flow/common/abstract.tcl \
+	      RUN_LOG_NAME_STEM=abstract_$${pair##*:} run; \
+	    cp $$results/$*_$${pair##*:}.lib $(LAYOUT_ROOT)/build/$*/abstract/ || exit 1; \
 	  done
 	cp $(call layout_results,$*)/$*.lef $(LAYOUT_ROOT)/build/$*/abstract/$*.lef
 	cp $(LAYOUT_ROOT)/build/$*/abstract/$*_slow.lib $(LAYOUT_ROOT)/build/$*/abstract/$*.lib
