@@ -8,9 +8,9 @@ module aim_offset_packer #(
 
   // order window
   output logic [INDEX_W-1:0] base,
-  input  logic [79:0]  window,
+  input  logic [63:0]  window,           // slot codes from the order queue
   input  logic [15:0]  window_valid,
-  input  logic [79:0]  next_window,
+  input  logic [63:0]  next_window,
   input  logic [15:0]  next_window_valid,
 
   // row-end counts, pipe p in bits 8p+7:8p
@@ -68,28 +68,27 @@ module aim_offset_packer #(
   logic             window_ready;
   logic [1:0]       query_tag;
   logic [1:0]       totals_held;       // query totals not yet taken by the value packer
-  logic [1:0]       window_kind [OFFSETS];
+  logic [OFFSETS-1:0] window_row;
+  logic [OFFSETS-1:0] window_end;
   logic [2:0]       window_pipe [OFFSETS];
   logic [OFFSETS-1:0] window_lane_valid;
 
   // Both windows are registered every cycle, and a beat that completes only
   // selects the second one in the next cycle, which keeps the decision off
   // the window registers' inputs.
-  logic [79:0]        held_window;
-  logic [79:0]        held_next_window;
+  logic [63:0]        held_window;
+  logic [63:0]        held_next_window;
   logic [OFFSETS-1:0] held_valid;
   logic [OFFSETS-1:0] held_next_valid;
   logic               use_next;
 
   always_comb begin
     for (int lane = 0; lane < OFFSETS; lane++) begin
-      if (use_next) begin
-        window_kind[lane] = held_next_window[5*lane+3 +: 2];
-        window_pipe[lane] = held_next_window[5*lane +: 3];
-      end else begin
-        window_kind[lane] = held_window[5*lane+3 +: 2];
-        window_pipe[lane] = held_window[5*lane +: 3];
-      end
+      logic [3:0] code;
+      code = use_next ? held_next_window[4*lane +: 4] : held_window[4*lane +: 4];
+      window_row[lane] = code[3];
+      window_end[lane] = ~code[3] & code[0];
+      window_pipe[lane] = code[2:0];
     end
   end
 
@@ -151,8 +150,8 @@ module aim_offset_packer #(
   always_comb begin
     for (int lane = 0; lane < OFFSETS; lane++) begin
       candidate[lane] = window_ready & window_lane_valid[lane] & (4'(lane) >= fill);
-      is_row[lane] = candidate[lane] & (window_kind[lane] == ORDER_ROW);
-      is_end[lane] = candidate[lane] & (window_kind[lane] == ORDER_END);
+      is_row[lane] = candidate[lane] & window_row[lane];
+      is_end[lane] = candidate[lane] & window_end[lane];
       is_empty[lane] = candidate[lane] & ~is_row[lane] & ~is_end[lane];
     end
   end

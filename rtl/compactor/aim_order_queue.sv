@@ -9,15 +9,17 @@ module aim_order_queue #(
   input  logic [4:0]  order_count,
   input  logic [79:0] order_slot,
   input  logic [INDEX_W-1:0] base,       // slot index that falls on offset lane 0
-  output logic [79:0] window,            // lane l holds slot base + l
+  output logic [63:0] window,            // lane l holds slot base + l
   output logic [15:0] window_valid,
-  output logic [79:0] next_window,       // lane l holds slot base + 16 + l
+  output logic [63:0] next_window,       // lane l holds slot base + 16 + l
   output logic [15:0] next_window_valid
 );
 
   // INPUT REGISTER
+  // Slots are held as four-bit codes: a row as 1 followed by its pipe, an end
+  // marker as 0001 and an empty row as 0000.
   logic [4:0]  count_q;
-  logic [79:0] slot_q;
+  logic [63:0] slot_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -28,19 +30,23 @@ module aim_order_queue #(
   end
 
   always_ff @(posedge clk) begin
-    slot_q <= order_slot;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (order_slot[5*lane+3 +: 2] == aim_pkg::ORDER_ROW) begin
+        slot_q[4*lane +: 4] <= {1'b1, order_slot[5*lane +: 3]};
+      end else begin
+        slot_q[4*lane +: 4] <= {3'd0, order_slot[5*lane+3 +: 2] == aim_pkg::ORDER_END};
+      end
+    end
   end
 
   // ROTATION
-  // Rotates sixteen fields of the given width down by the amount, in four levels.
-  function automatic logic [95:0] rotate_down(input logic [95:0] fields, input int width, input logic [3:0] amount);
-    logic [95:0] result;
-    int          total;
-    total = 16 * width;
+  // Rotates sixteen four-bit fields down by the amount, in four levels.
+  function automatic logic [63:0] rotate_down(input logic [63:0] fields, input logic [3:0] amount);
+    logic [63:0] result;
     result = fields;
     for (int level = 0; level < 4; level++) begin
       if (amount[level]) begin
-        result = ((result >> (width * (1 << level))) | (result << (total - width * (1 << level)))) & ((96'd1 << total) - 96'd1);
+        result = (result >> (4 * (1 << level))) | (result << (64 - 4 * (1 << level)));
       end
     end
     return result;
@@ -48,19 +54,13 @@ module aim_order_queue #(
 
   // BANKS
   // Slot s is held in bank s modulo 16, so that sixteen consecutive slots
-  // always fall in sixteen different banks. Each entry also keeps the top
-  // bit of its slot index, the lap bit. The entry of slot s then holds s
-  // exactly when that bit matches, since the window never reads a whole
-  // queue or more past the tail. Reset sets the bit, so that no slot of the
-  // first lap reads as written.
+  // always fall in sixteen different banks.
   localparam int ROWS = SLOTS / 16;
   localparam int ROW_W = $clog2(ROWS);
-  localparam int LAP = INDEX_W - 1;
 
-  logic [4:0]  bank_table [16][ROWS];
-  logic        bank_lap [16][ROWS];
+  logic [3:0]  bank_table [16][ROWS];
   logic [INDEX_W-1:0] tail;
-  logic [79:0] bank_slot;             // incoming slot of each bank
+  logic [63:0] bank_slot;             // incoming slot of each bank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,56 +70,53 @@ module aim_order_queue #(
     end
   end
 
-  assign bank_slot = 80'(rotate_down({16'd0, slot_q}, 5, 4'd0 - tail[3:0]));
+  assign bank_slot = rotate_down(slot_q, 4'd0 - tail[3:0]);
 
-  logic [95:0] bank_out;                // slot and written bit of each bank
-  logic [95:0] next_bank_out;
+  logic [63:0] bank_out;
+  logic [63:0] next_bank_out;
 
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
     logic [3:0]         slot_offset;
     logic [ROW_W-1:0]   write_row;
     logic [INDEX_W-1:0] read_slot;
     logic [INDEX_W-1:0] next_read_slot;
-    logic               write_lap;
 
     assign slot_offset = 4'(bank) - tail[3:0];
     assign write_row = tail[4 +: ROW_W] + ROW_W'(4'(bank) < tail[3:0]);
-    assign write_lap = tail[LAP] ^ ((tail[4 +: ROW_W] == '1) && (4'(bank) < tail[3:0]));
 
     for (genvar row = 0; row < ROWS; row++) begin : g_row
       logic row_clk;
 
       aim_clock_gate u_gate (
         .clk         (clk),
-        .enable      (!rst_n || (({1'b0, slot_offset} < count_q) && (write_row == ROW_W'(row)))),
+        .enable      (({1'b0, slot_offset} < count_q) && (write_row == ROW_W'(row))),
         .test_enable (scan_en),
         .gated_clk   (row_clk)
       );
 
       always_ff @(posedge row_clk) begin
-        bank_table[bank][row] <= bank_slot[5*bank +: 5];
-        bank_lap[bank][row] <= !rst_n || write_lap;
+        bank_table[bank][row] <= bank_slot[4*bank +: 4];
       end
     end
 
     assign read_slot = {base[INDEX_W-1:4] + (INDEX_W-4)'(4'(bank) < base[3:0]), 4'(bank)};
     assign next_read_slot = read_slot + INDEX_W'(16);
-    assign bank_out[6*bank +: 6] = {bank_lap[bank][read_slot[4 +: ROW_W]] == read_slot[LAP], bank_table[bank][read_slot[4 +: ROW_W]]};
-    assign next_bank_out[6*bank +: 6] = {bank_lap[bank][next_read_slot[4 +: ROW_W]] == next_read_slot[LAP], bank_table[bank][next_read_slot[4 +: ROW_W]]};
+    assign bank_out[4*bank +: 4] = bank_table[bank][read_slot[4 +: ROW_W]];
+    assign next_bank_out[4*bank +: 4] = bank_table[bank][next_read_slot[4 +: ROW_W]];
   end
 
   // WINDOWS
-  logic [95:0] window_fields;
-  logic [95:0] next_window_fields;
+  // A lane holds a slot when the slot lies below the tail. The window never
+  // reaches a whole queue or more past the tail, so the distance decides.
+  logic [INDEX_W-1:0] occupancy;
 
-  assign window_fields = rotate_down(bank_out, 6, base[3:0]);
-  assign next_window_fields = rotate_down(next_bank_out, 6, base[3:0]);
+  assign occupancy = tail - base;
+  assign window = rotate_down(bank_out, base[3:0]);
+  assign next_window = rotate_down(next_bank_out, base[3:0]);
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_window
-    assign window[5*lane +: 5] = window_fields[6*lane +: 5];
-    assign window_valid[lane] = window_fields[6*lane+5];
-    assign next_window[5*lane +: 5] = next_window_fields[6*lane +: 5];
-    assign next_window_valid[lane] = next_window_fields[6*lane+5];
+    assign window_valid[lane] = (occupancy > INDEX_W'(lane));
+    assign next_window_valid[lane] = (occupancy > INDEX_W'(16 + lane));
   end
 
   // CHECKS

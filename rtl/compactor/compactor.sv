@@ -126,9 +126,9 @@ module compactor (
   localparam int ORDER_INDEX_W = $clog2(ROW_CREDITS) + 1;
 
   logic [ORDER_INDEX_W-1:0] order_base;
-  logic [79:0] window;
+  logic [63:0] window;
   logic [15:0] window_valid;
-  logic [79:0] next_window;
+  logic [63:0] next_window;
   logic [15:0] next_window_valid;
 
   aim_order_queue #(
