@@ -241,9 +241,7 @@ module aim_offset_packer #(
 
   always_comb begin
     for (int lane = 0; lane < OFFSETS; lane++) begin
-      if (!(go[lane] && is_row[lane])) begin
-        lane_count[lane] = 8'd0;
-      end else if (second_of_pipe[lane]) begin
+      if (second_of_pipe[lane]) begin
         lane_count[lane] = second_count[8*window_pipe[lane] +: 8];
       end else begin
         lane_count[lane] = first_count[8*window_pipe[lane] +: 8];
@@ -360,16 +358,22 @@ module aim_offset_packer #(
     end
   end
 
+  // Counts are read for every lane and only masked here, which keeps the
+  // retire decision off the count registers' inputs.
+  logic [7:0] row_count [OFFSETS];
   logic [9:0] group_prefix [OFFSETS];
 
   always_comb begin
+    for (int lane = 0; lane < OFFSETS; lane++) begin
+      row_count[lane] = sum_row[lane] ? sum_count[lane] : 8'd0;
+    end
     for (int group = 0; group < OFFSETS / 4; group++) begin
       logic [9:0] pair;
-      pair = {2'd0, sum_count[4*group]} + {2'd0, sum_count[4*group+1]};
-      group_prefix[4*group] = {2'd0, sum_count[4*group]};
+      pair = {2'd0, row_count[4*group]} + {2'd0, row_count[4*group+1]};
+      group_prefix[4*group] = {2'd0, row_count[4*group]};
       group_prefix[4*group+1] = pair;
-      group_prefix[4*group+2] = pair + {2'd0, sum_count[4*group+2]};
-      group_prefix[4*group+3] = pair + {2'd0, sum_count[4*group+2]} + {2'd0, sum_count[4*group+3]};
+      group_prefix[4*group+2] = pair + {2'd0, row_count[4*group+2]};
+      group_prefix[4*group+3] = pair + {2'd0, row_count[4*group+2]} + {2'd0, row_count[4*group+3]};
     end
   end
 

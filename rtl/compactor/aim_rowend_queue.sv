@@ -33,7 +33,7 @@ module aim_rowend_queue (
   localparam int PLACED = 8;          // rows placed ahead of the value packer
 
   // COUNTS
-  logic [7:0]         count_table [DEPTH];
+  logic [7:0]         count_inverted [DEPTH];   // counts held inverted
   logic [INDEX_W:0]   write_pointer;
   logic [INDEX_W:0]   read_pointer;
   logic [1:0]         consumed;        // rows read in the last cycle, not yet in read_pointer
@@ -66,8 +66,10 @@ module aim_rowend_queue (
       .gated_clk   (entry_clk)
     );
 
+    // The flops have an inverted output only, so the counts are stored
+    // inverted and the four read ports take that output with no inverter.
     always_ff @(posedge entry_clk) begin
-      count_table[entry] <= push_count;
+      count_inverted[entry] <= ~push_count;
     end
   end
 
@@ -114,8 +116,8 @@ module aim_rowend_queue (
 
   assign unread = write_pointer - read_first;
   assign read_next = read_first[INDEX_W-1:0] + 1'b1;
-  assign first_count = (unread == '0) ? push_count : count_table[read_first[INDEX_W-1:0]];
-  assign second_count = (unread == (INDEX_W+1)'(1)) ? push_count : count_table[read_next];
+  assign first_count = (unread == '0) ? push_count : ~count_inverted[read_first[INDEX_W-1:0]];
+  assign second_count = (unread == (INDEX_W+1)'(1)) ? push_count : ~count_inverted[read_next];
 
   // PLACED ROWS
   // The oldest placed row sits in a register of its own, which the value
@@ -180,11 +182,14 @@ module aim_rowend_queue (
 
     aim_clock_gate u_gate (
       .clk         (clk),
-      .enable      (((appended != 2'd0) && first_here) || ((appended == 2'd2) && (store_next == 3'(entry)))),
+      .enable      (((place != 2'd0) && first_here) || ((place == 2'd2) && (store_next == 3'(entry)))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
+    // Entries are enabled by the placed rows alone, so that the value
+    // packer's pop stays off the clock gates. A row that goes straight to the
+    // head register also lands beyond the stored rows, where it is ignored.
     always_ff @(posedge entry_clk) begin
       position_table[entry] <= first_here ? append_first : second_position;
       tag_table[entry] <= place_tag;
@@ -201,8 +206,8 @@ module aim_rowend_queue (
   logic       popped;
 
   always_ff @(posedge clk) begin
-    head_count_now <= count_table[head_pointer];
-    head_count_next <= count_table[head_pointer + 1'b1];
+    head_count_now <= ~count_inverted[head_pointer];
+    head_count_next <= ~count_inverted[head_pointer + 1'b1];
   end
 
   always_ff @(posedge clk) begin

@@ -317,11 +317,24 @@ module aim_value_packer (
   end
 
   // Only the oldest beat leaves, so only its lanes are merged with the
-  // survivors routed in this cycle.
+  // survivors routed in this cycle. A copy of the window's half bit steers
+  // the 512 head multiplexers, which keeps that load off the pipe decisions.
+  logic merge_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_half <= 1'b0;
+    end else if (emit && last_head) begin
+      merge_half <= 1'b0;
+    end else if (emit) begin
+      merge_half <= window_beat_next[0];
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      head_stored[64*lane +: 64] = ring_lane[8*head_half + lane];
-      head_written[lane] = written[8*head_half + lane];
+      head_stored[64*lane +: 64] = ring_lane[8*merge_half + lane];
+      head_written[lane] = written[8*merge_half + lane];
       head_merged[64*lane +: 64] = head_written[lane] ? routed[64*lane +: 64] : head_stored[64*lane +: 64];
     end
   end
@@ -387,6 +400,8 @@ module aim_value_packer (
     if (rst_n && reset_seen) begin
       assert ((filled & written_now) == '0)
         else $error("ring lane written twice");
+      assert (merge_half == head_half)
+        else $error("copy of the window half differs");
       assert ((written_now[7:0] & written_now[15:8]) == '0)
         else $error("routed lane taken by both beats");
       assert (!total_push || total_held != 2'd2)
