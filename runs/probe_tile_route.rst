@@ -48,6 +48,30 @@ The worst drop is at (35, 93) um, among the dense cells in front of pipe
 the partition's share, so the grid is to be looked at again with the
 workload's power.
 
-Not run: sign-off on the routed layout, which stopped before any check
-because the project has two lists of open items. The memories have a
-typical view only, so every figure that involves them is an estimate.
+Sign-off
+--------
+
+The whole sign-off run on this layout passed every physical and timing
+check: placement, grid, macros, structure, electrical, parasitics,
+corners, slack, clocks, routing, drc and lvs::
+
+    PASS  slack        36 of 36 items passed, 64 s
+    PASS  routing      6 of 6 items passed, 74 s
+    PASS  drc          3 of 3 items passed, 169 s
+    figures: ... setup_slack_ns=0.032056 hold_slack_ns=0.008767
+
+Sign-off's own extraction gives 32 ps of setup slack against the flow's
+16 ps, and 8.8 ps of hold. The run failed elsewhere:
+
+* bench, coverage, mutants, gatesim, power and ir: the bench does not
+  build, because the tile's sign-off configuration gives no model for
+  ``fakeram7_64x256``, which a file in the design's list instantiates. So
+  the IR drop was not measured.
+* rtl: 402 of 3,809 registers differ from the RTL and four of the queue's
+  read pointers have no partner. The RTL of the dispatch queue changed
+  after this layout's netlist was synthesized, so the layout has to be
+  built again from the present netlist.
+* record: no row for the tile in the sign-off record yet.
+
+The memories have a typical view only, so every figure that involves them
+is an estimate.
