@@ -355,10 +355,10 @@ Pins
 =============================================== ====== =============
 Pins                                            Edge   Span (um)
 =============================================== ====== =============
-surv_* of pipe 0                                north  x 5 to 12
-order_*, credit_*                               north  x 14 to 26
-core_rst_n, scan_en, stat_survivors             north  x 29 to 31
-scan_in[0], scan_out[0]                         north  x 32 to 33
+surv_* of pipe 0                                north  x 36 to 43
+order_*, credit_*                               north  x 44.5 to 56.5
+core_rst_n, scan_en, stat_survivors             north  x 57 to 59
+scan_in[0], scan_out[0]                         north  x 60 to 61
 scan_in[1], scan_out[1]                         north  x 88 to 89
 surv_* of pipe 1                                north  x 97 to 104
 surv_* of pipe 2                                north  x 126 to 133
@@ -371,12 +371,23 @@ out_off_*                                       east   y 127 to 161
 out_val_*                                       east   y 162 to 196
 =============================================== ====== =============
 
-The survivor pins of pipes 0 to 3 stand under those of the upper tiles
-with the tiles' west edges at x 0 and 121 of the compactor. Pipes 6 and 7
-stand along the lower half of the east edge, so all east pins are in its
-upper half, and the results end at the top, next to the notch. The results
-take every M4 track there (``PLACE_PINS_ARGS`` of one track), in the order
-of the top's result edges.
+The survivor pins of pipes 1 to 3 stand under those of the upper tiles
+with the tiles' west edges at x 0 and 121 of the compactor. No pin stands
+over the west column of memories, which only M5 crosses: pins there had
+made the tightest spot of global routing, so pipe 0 and the pins toward
+the dealer start just east of it. Pipes 6 and 7 stand along the lower half
+of the east edge, so all east pins are in its upper half, and the results
+end at the top, next to the notch. The results take every M4 track there
+(``PLACE_PINS_ARGS`` of one track), in the order of the top's result edges.
+
+Port margin
+~~~~~~~~~~~
+
+For its global placement only, the compactor gives every port 100 ps less
+than its budget. After the tree, registers far from the ports are clocked
+about 40 ps after the mean arrival from which the budgets count, and with
+ideal clocks the placer had pulled the result registers 130 um into the
+packer. The stages after global placement read the constraints unchanged.
 
 Both partitions
 ---------------
