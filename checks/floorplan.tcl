@@ -46,6 +46,7 @@ set targets {
 }
 set utilization_tolerance 5.0
 set channel_limit 12.0
+set west_strip_limit 54.0  ;# ingest, dealer and register bank, sized from their area
 set halo 1.08
 set layer_limits {probe_tile M5 compactor M5 aim_slice M7}
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
@@ -486,10 +487,14 @@ dict for {name box} $partitions {
   puts [format "%-12s %7.2f %7.2f %7.2f %7.2f  gaps W %.2f E %.2f S %.2f N %.2f" $name $x0 $y0 $x1 $y1 \
     [dict get $gaps west] [dict get $gaps east] [dict get $gaps south] [dict get $gaps north]]
   dict for {side gap} $gaps {
+    set limit $channel_limit
+    if { $side == "west" && abs($gap - ($x0 - $die_x0)) < 1e-6 } {
+      set limit $west_strip_limit
+    }
     if { $gap >= 1e9 } {
       fault "$name faces nothing on its $side side"
-    } elseif { $gap > $channel_limit + 0.1 } {
-      fault [format "%s has a %.2f um gap on its %s side, over %.0f um" $name $gap $side $channel_limit]
+    } elseif { $gap > $limit + 0.1 } {
+      fault [format "%s has a %.2f um gap on its %s side, over %.0f um" $name $gap $side $limit]
     }
   }
 }

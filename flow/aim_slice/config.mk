@@ -28,6 +28,8 @@ outline = $(shell python3 $(TOP_FLOW_DIR)/outline.py --lefs "$(PARTITION_LEFS)" 
 export DIE_AREA        := $(call outline,die)
 export CORE_AREA       := $(call outline,core)
 export PARTITION_SLOTS := $(call outline,slots)
+export LOGIC_REGIONS   := $(call outline,regions)
+export TOP_FLOW_DIR
 
 export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
 export RESULT_EDGE        ?= south
@@ -35,6 +37,7 @@ export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
 export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW_DIR)/post_pdn.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
@@ -43,6 +46,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export PLACE_DENSITY = 0.60
 export GLOBAL_PLACEMENT_ARGS = -timing_driven
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/stitch.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_place.tcl
 
 # ROUTING

@@ -31,3 +31,6 @@ foreach {x y} $::env(DIE_AREA) {
 # SCAN FLOPS
 source $::env(LAYOUT_COMMON)/scan.tcl
 scan_swap_flops
+
+# REGIONS
+source $::env(TOP_FLOW_DIR)/regions.tcl

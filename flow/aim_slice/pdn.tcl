@@ -1,3 +1,31 @@
+# NOTCH EDGE
+# pdngen fills the core's bounding box and stops only at obstructions, so a
+# strap could end in the core margin beside the notch, where it shut in the
+# stepping-B result pins (DRT-0073). The margin along the notch's vertical
+# edge is blocked on the grid's layers for pdngen alone, and post_pdn.tcl
+# opens it again.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_margin 1.08
+set die_x 0
+set die_y 0
+foreach {x y} $::env(DIE_AREA) {
+  set die_x [expr { max($die_x, $x) }]
+  set die_y [expr { max($die_y, $y) }]
+}
+foreach {x y} $::env(DIE_AREA) {
+  if { $x > 0 && $x < $die_x && $y > 0 && $y < $die_y } {
+    set notch_x $x
+    set notch_y $y
+  }
+}
+set ::notch_margin_blocks {}
+foreach layer {M5 M6 M7} {
+  lappend ::notch_margin_blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr { round(($notch_x - $core_margin) * $dbu) }] [expr { round(($notch_y - $core_margin) * $dbu) }] \
+    [expr { round($notch_x * $dbu) }] [expr { round($die_y * $dbu) }]]
+}
+
 # SUPPLIES
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground

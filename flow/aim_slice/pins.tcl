@@ -102,23 +102,56 @@ place_edge_pins $ingest vertical 0 1 [expr { $upper_channel_y - [llength $ingest
 
 # RESULTS
 # Stepping A puts them on the south edge, centred on the channel between
-# the compactor and u_tile2, from west to east. Stepping B
-# puts them on the notch's vertical edge, from 1.5 um above the notch corner
-# upward. Both keep the order of the compactor's east edge from south to
-# north, so that no two result wires need to cross.
+# the compactor and u_tile2, from west to east, in the order of the
+# compactor's east edge from south to north, so that no two result wires
+# cross. Stepping B puts each one on M4 at the notch's vertical edge,
+# level with its own pin on the compactor's east edge across the channel.
 set results [concat [stream_pins out_off] [stream_pins out_val]]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 if { $::env(RESULT_EDGE) == "notch" } {
-  place_edge_pins $results vertical $notch_x -1 [expr { $notch_y + 1.5 }]
+  set compactor [[$block findInst u_compactor] getMaster]
+  lassign [dict get $slots u_compactor] - compactor_y
+  foreach name $results {
+    set box [[$compactor findMTerm $name] getBBox]
+    set y [expr { $compactor_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    place_edge_pin $name M4 vertical $notch_x -1 $y
+  }
 } else {
   place_edge_pins $results horizontal 0 1 [expr { $east_channel_x - [llength $results] * 0.064 / 2 }]
 }
 
-# REGISTER PORT, CLOCKS AND SCAN, NORTH EDGE
+# REGISTER PORT, RESET AND TOP CHAINS, NORTH EDGE
 # The register bank sits at the north end of the west strip
 set north [concat {reg_clk reg_rst_n reg_req reg_write} [bus_pins reg_addr 8] \
-  [bus_pins reg_wdata 32] reg_ack [bus_pins reg_rdata 32] \
-  {core_rst_n scan_en} [bus_pins scan_in 24] [bus_pins scan_out 24]]
+  [bus_pins reg_wdata 32] reg_ack [bus_pins reg_rdata 32] {core_rst_n scan_en}]
+for { set chain 20 } { $chain < 24 } { incr chain } {
+  lappend north "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 place_edge_pins $north horizontal $die_height -1 2.0
+
+# PARTITION CHAINS, NORTH EDGE
+# Each chain's pins stand above its own pins on the partition, so that the
+# scan ports do not cross the die. Chains of the lower tiles, which lie
+# beyond the notch, gather at the east end of the north edge.
+set chains {u_tile0 0 u_tile1 4 u_tile2 8 u_tile3 12 u_compactor 16}
+set wanted {}
+foreach {name first} $chains {
+  set master [[$block findInst $name] getMaster]
+  lassign [dict get $slots $name] slot_x
+  for { set local 0 } { $local < 4 } { incr local } {
+    set box [[$master findMTerm "scan_in\[$local\]"] getBBox]
+    set x [expr { $slot_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    lappend wanted [list [expr { min($x, $notch_x - 6.0) }] [expr { $first + $local }]]
+  }
+}
+set next_x 0.0
+foreach pair [lsort -real -index 0 $wanted] {
+  lassign $pair x chain
+  set x [expr { max($x, $next_x) }]
+  place_edge_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] horizontal $die_height -1 $x
+  set next_x [expr { $x + 0.256 }]
+}
 
 # CORE CLOCK
 # On the notch's lower edge near its corner, so that the insertion delay to

@@ -3,5 +3,6 @@
 # serves the trial global route of that pin placement.
 export DESIGN_NICKNAME = aim_slice_b
 export RESULT_EDGE     = notch
+export STEPPING        = B
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../aim_slice/config.mk

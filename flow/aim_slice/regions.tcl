@@ -1,0 +1,96 @@
+# LOGIC REGIONS
+# The ingest, dealer, command and register bank are kept in the west strip
+# around the mouth of the channel above the compactor, and the repeater
+# stage at the channel's east end beside the notch corner. Left free, the
+# placer spread the dealer over every channel of the L, and its paths lost
+# about 1 ns to wire.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set region_of_unit {
+  u_ingest dealer u_dealer dealer u_command dealer u_reg_bank dealer
+  u_repeater repeater
+}
+
+set regions {}
+foreach {name x0 y0 x1 y1} $::env(LOGIC_REGIONS) {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
+  $region setRegionType INCLUSIVE
+  dict set regions $name $region
+}
+
+# REGISTERS
+# Synthesis keeps the unit in a register's name only, so each register
+# goes by its name and every other cell by the registers that it feeds.
+set label [dict create]
+set open {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "CORE" } {
+    continue
+  }
+  if { [regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit] } {
+    dict set label $inst $unit
+  } else {
+    lappend open $inst
+  }
+}
+
+# LOGIC
+# A cell is labelled once every cell that it drives is, so the logic
+# between two registers goes with the one at its end. A cell that also
+# feeds other logic never goes with the repeater stage, or a dealer path
+# would cross the channel twice within its cycle.
+while { [llength $open] > 0 } {
+  set still_open {}
+  foreach inst $open {
+    set found ""
+    set waiting 0
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      foreach sink [[$iterm getNet] getITerms] {
+        set sink_inst [$sink getInst]
+        if { $sink_inst eq $inst || [[$sink_inst getMaster] getType] ne "CORE" } {
+          continue
+        }
+        if { ![dict exists $label $sink_inst] } {
+          set waiting 1
+        } elseif { $found eq "" || $found eq "u_repeater" } {
+          set found [dict get $label $sink_inst]
+        }
+      }
+    }
+    if { $waiting } {
+      lappend still_open $inst
+    } elseif { $found ne "" } {
+      dict set label $inst $found
+    }
+  }
+  if { [llength $still_open] == [llength $open] } {
+    break
+  }
+  set open $still_open
+}
+
+# MEMBERS
+set members [dict create]
+dict for {inst unit} $label {
+  if { [dict exists $region_of_unit $unit] } {
+    set name [dict get $region_of_unit $unit]
+    [dict get $regions $name] addInst $inst
+    dict incr members $name
+  }
+}
+dict for {name region} $regions {
+  set area 0
+  foreach inst [$region getRegionInsts] {
+    set master [$inst getMaster]
+    set area [expr { $area + [$master getWidth] * [$master getHeight] }]
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set box_area [expr { double([$box getDX]) * [$box getDY] }]
+  utl::info FLW 131 [format "Region %s: %d cells, %.0f um2, %.0f%% of its box." $name \
+    [dict get $members $name] [expr { $area / double($dbu * $dbu) }] [expr { 100.0 * $area / $box_area }]]
+}
