@@ -52,7 +52,8 @@ define top_inputs
 endef
 
 .PHONY: top-views $(addprefix floorplan-,$(TOP_LAYOUTS)) $(addprefix place-,$(TOP_LAYOUTS)) \
-        $(addprefix picture-,$(TOP_LAYOUTS)) trial-route-aim_slice_b \
+        $(addprefix placed-def-,$(TOP_LAYOUTS)) $(addprefix picture-,$(TOP_LAYOUTS)) \
+        $(addprefix trial-route-,$(TOP_LAYOUTS)) \
         check-floorplan check-floorplan-bad check-floorplan-missing
 
 # PRELIMINARY PARTITION VIEWS
@@ -69,23 +70,39 @@ $(addprefix floorplan-,$(TOP_LAYOUTS)): floorplan-%: $(TOP_NETLIST_FILE) top-vie
 $(addprefix place-,$(TOP_LAYOUTS)): place-%: $(TOP_NETLIST_FILE) top-views
 	$(call top_inputs,$*)
 	$(call top_flow,$*) place
-	ODB_FILE=$(call top_results,$*)/3_place.odb DEF_FILE=$(TOP_ROOT)/build/$*/placed.def \
-	  /usr/local/bin/laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl > $(call top_logs,$*)/3_write_def.log
+	$(MAKE) --no-print-directory placed-def-$*
 	@grep -h -E 'GPL-1019|DPL-0009' $(call top_logs,$*)/3_*.log || true
+
+# While the placement check fails, the database that it kept can be written
+# and routed with PLACED_STAGE=3_5_place_dp-failed.
+PLACED_STAGE ?= 3_place
+
+$(addprefix placed-def-,$(TOP_LAYOUTS)): placed-def-%:
+	ODB_FILE=$(call top_results,$*)/$(PLACED_STAGE).odb DEF_FILE=$(TOP_ROOT)/build/$*/placed.def \
+	  /usr/local/bin/laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl > $(call top_logs,$*)/3_write_def.log
+
+# The memories inside the partitions are drawn from the partitions' own
+# layouts.
+partition_def = $(firstword $(wildcard $(TOP_ROOT)/build/$(1)/final.def $(TOP_ROOT)/build/$(1)/placed.def))
 
 $(addprefix picture-,$(TOP_LAYOUTS)): picture-%:
 	cd $(TOP_ROOT)/build/$* && QT_QPA_PLATFORM=offscreen \
-	  LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(call partition_views,lef)" \
-	  DEF=placed.def IMAGE=placed_full.png openroad -no_splash -exit $(TOP_ROOT)/flow/common/picture.tcl
-	convert $(TOP_ROOT)/build/$*/placed_full.png -resize 600x -colors 8 $(TOP_ROOT)/build/$*/placed.png
+	  LEFS="$(check_lefs) $(call partition_views,lef)" \
+	  PARTITION_DEF_PROBE_TILE=$(call partition_def,probe_tile) PARTITION_DEF_COMPACTOR=$(call partition_def,compactor) \
+	  DEF=placed.def IMAGE=placed_full.png openroad -no_splash -exit $(TOP_ROOT)/flow/aim_slice/picture.tcl
+	convert $(TOP_ROOT)/build/$*/placed_full.png -resize 600x -colors 16 $(TOP_ROOT)/build/$*/placed.png
 
-# TRIAL GLOBAL ROUTE OF STEPPING B
-trial-route-aim_slice_b: place-aim_slice_b
-	mkdir -p $(TOP_ROOT)/build/aim_slice_b/trial
-	PLACED_ODB=$(call top_results,aim_slice_b)/3_place.odb TRIAL_DIR=$(TOP_ROOT)/build/aim_slice_b/trial \
-	  /usr/local/bin/laypnr -threads $(TOP_CORES) -exit flow/aim_slice_b/trial_route.tcl \
-	  > $(TOP_ROOT)/build/aim_slice_b/trial/trial_route.log 2>&1
-	@grep -E 'GRT-(9038|9011|9012|0018|0115)' $(TOP_ROOT)/build/aim_slice_b/trial/trial_route.log | tail -6
+# TRIAL GLOBAL ROUTE
+# Of either stepping's placement, timed on the routed wires at the end
+$(addprefix trial-route-,$(TOP_LAYOUTS)): trial-route-%:
+	mkdir -p $(TOP_ROOT)/build/$*/trial
+	PLACED_ODB=$(call top_results,$*)/$(PLACED_STAGE).odb TRIAL_DIR=$(TOP_ROOT)/build/$*/trial \
+	  TRIAL_SDC=$(call top_results,$*)/1_2_yosys.sdc PARTITION_LIBS="$(call partition_views,lib)" \
+	  STEPPING=$(if $(filter aim_slice_b,$*),B,A) FLOW_HOME=$(FLOW_HOME) \
+	  /usr/local/bin/laypnr -threads $(TOP_CORES) -exit flow/aim_slice/trial_route.tcl \
+	  > $(TOP_ROOT)/build/$*/trial/trial_route.log 2>&1 \
+	  || { tail -5 $(TOP_ROOT)/build/$*/trial/trial_route.log; exit 1; }
+	@grep -E 'GRT-(9038|9011|9012|0018|0115)|^(worst|tns)' $(TOP_ROOT)/build/$*/trial/trial_route.log | tail -9
 
 # FLOORPLAN AND SCAN CHECKS
 # One OpenROAD session a level, each on its placed DEF and flow settings
@@ -100,6 +117,7 @@ check-floorplan:
 	$(call check_level,probe_tile,build/probe_tile/placed.def,,)
 	$(call check_level,compactor,build/compactor/placed.def,,)
 	$(call check_level,aim_slice,build/aim_slice/placed.def,$(call partition_views,lef),south)
+	$(call check_level,aim_slice,build/aim_slice_b/placed.def,$(call partition_views,lef),notch)
 
 # Both must fail: these targets exit non-zero when the check works. The
 # first gives a floorplan with a fault of each kind, the second a DEF that
