@@ -249,12 +249,17 @@ module aim_offset_packer #(
     end
   end
 
+  // Each pipe's count is summed on its own, since an indexed part-select
+  // that is read and written in the same loop is built wrongly by some
+  // front ends.
   always_comb begin
-    consume = '0;
-    for (int lane = 0; lane < OFFSETS; lane++) begin
-      if (go[lane] && is_row[lane]) begin
-        consume[2*window_pipe[lane] +: 2] = consume[2*window_pipe[lane] +: 2] + 2'd1;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      logic [1:0] taken;
+      taken = 2'd0;
+      for (int lane = 0; lane < OFFSETS; lane++) begin
+        taken = taken + 2'(go[lane] & is_row[lane] & (window_pipe[lane] == 3'(pipe)));
       end
+      consume[2*pipe +: 2] = taken;
     end
   end
 
