@@ -77,3 +77,21 @@ up to 21.7 ps.
 The hold buffers are many (7,168 for 10,241 flops). Most sit on the scan
 paths between neighbouring flops and on the memories' inputs, and they are
 the next thing to look at in the tree.
+
+Sign-off
+--------
+
+The whole sign-off run on route 3 passed placement, grid, macros,
+structure, electrical, parasitics, corners, clocks, routing, drc and lvs,
+and failed slack on the clock-gate enables of pipe 5::
+
+    FAIL  slack        35 of 36 items passed, 186 s
+            fail setup/func/SS: -0.050739 ns (at least 0), surv_valid[5] to g_stage[5].u_stage.g_lane[1].u_gate.u_icg/ENA; 92 of 22948 endpoints miss, by 1.905 ns in all
+    figures: ... setup_slack_ns=-0.050739 hold_slack_ns=0.002206
+
+Hold is met by 2.2 ps. The bench-based checks (bench, coverage, mutants,
+gatesim, power, ir) did not run, because the compactor's sign-off
+configuration gives no model for ``fakeregfile_128x64``, which a file in
+the design's list instantiates, so the IR drop was not measured. The rtl
+check stopped on the package as it then stood in the working tree.
+
