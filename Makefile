@@ -16,8 +16,7 @@ include tools/sim.mk
 
 # UNIT TESTS
 .PHONY: unit
-unit:
-	BUILD_DIR=$(CURDIR)/build/unit/probe_tile tests/unit/run_probe_tile.sh
+unit: ci-unit
 
 # EARLY CONSTRAINT CHECKS
 # A level that CI places is checked on its placed DEF, the others on their
@@ -29,14 +28,22 @@ $(addprefix early-,$(LEVELS)): early-%: $$(call early_input,$$*)
 	signoff run signoff/$*.toml --early $<
 
 # CONTINUOUS INTEGRATION
-# Bench runs on the RTL, the probe tile through placement with its placed
-# netlist proved against the RTL, the early checks of every level and the
-# floorplan and scan targets of the placed tile.
-.PHONY: ci ci-bench ci-floorplan
-ci: ci-bench place-probe_tile equiv-placed-probe_tile $(addprefix early-,$(LEVELS)) ci-floorplan
+# Bench runs, coverage and mutants on the RTL, the unit tests, the probe
+# tile through placement with its placed netlist proved against the RTL,
+# the early checks of every level and the floorplan and scan targets of the
+# placed tile. The floorplan check must also reject a floorplan with a fault
+# of each kind and a missing DEF.
+.PHONY: ci ci-bench ci-unit ci-floorplan ci-floorplan-bad
+ci: ci-bench ci-unit place-probe_tile equiv-placed-probe_tile $(addprefix early-,$(LEVELS)) ci-floorplan ci-floorplan-bad
 
 ci-bench:
-	signoff run signoff/aim_slice.toml --only lock,design,bench
+	signoff run signoff/aim_slice.toml --only lock,design,bench,coverage,mutants -j 8
+
+ci-unit:
+	BUILD_DIR=$(CURDIR)/build/unit/aim_slice_smoke tests/unit/run_aim_slice_smoke.sh
+	BUILD_DIR=$(CURDIR)/build/unit/aim_dealer tests/unit/run_aim_dealer.sh > build/unit/aim_dealer.log
+	DEPTHS=4 SEEDS=1 BUILD_DIR=$(CURDIR)/build/unit/probe_tile tests/unit/run_probe_tile.sh
+	FOUR_STATE_SIM="poppy sim" BUILD_DIR=$(CURDIR)/build/unit/compactor tests/unit/run_compactor.sh
 
 # A miss of one of the project's own checks passes only while signoff/pending
 # lists it under the check's name, as the sign-off command does for its own.
@@ -44,6 +51,15 @@ own_check = { $(2); } || { grep -E '^$(1)[[:space:]]' signoff/pending || exit 1;
 
 ci-floorplan: place-probe_tile
 	$(call own_check,floorplan-probe_tile,$(call check_level,probe_tile,build/probe_tile/placed.def,,))
+
+# Each must end in the check's own verdict, not in a fault of the run.
+ci-floorplan-bad:
+	mkdir -p build/ci
+	! $(MAKE) --no-print-directory check-floorplan-bad > build/ci/floorplan_bad.log 2>&1
+	grep -q 'FAULT .* is placed R90' build/ci/floorplan_bad.log
+	grep -q '^FLOORPLAN CHECK FAIL' build/ci/floorplan_bad.log
+	! $(MAKE) --no-print-directory check-floorplan-missing > build/ci/floorplan_missing.log 2>&1
+	grep -q '^FAULT the placed DEF of aim_slice is missing' build/ci/floorplan_missing.log
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and run whole, the partitions first, since
