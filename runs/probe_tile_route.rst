@@ -75,3 +75,30 @@ Sign-off's own extraction gives 32 ps of setup slack against the flow's
 
 The memories have a typical view only, so every figure that involves them
 is an estimate.
+
+Route 2 on the present netlist
+------------------------------
+
+The tile was built again from its present netlist (15,308 cells, which
+reads 48% on the floorplan) with no change to the layout scripts. Sign-off
+passed placement, electrical, routing and slack on it:
+
+============================================ ============
+Figure                                       Value
+============================================ ============
+Setup, sign-off (function and shift)         +48.1 ps
+Hold, sign-off                               +8.7 ps
+Setup at placement, function                 +29.6 ps
+Global route overflow, before / after repair 30 / 20
+Router violations                            0
+Clock tree latency and skew                  247 to 259 ps, 12.2 ps
+Hold buffers                                 1,898
+Wire length                                  175,860 um
+Utilization after routing                    51%
+============================================ ============
+
+.. image:: probe_tile_route_2.png
+
+The abstract and the timing views in ``build/probe_tile/abstract`` come
+from this layout.
+
