@@ -76,7 +76,7 @@ $(addprefix place-,$(LAYOUT_LEVELS)): place-%: $(SYNTH_DIR)/%/synth.v
 PICTURE ?= placed
 
 $(addprefix picture-,$(LAYOUT_LEVELS)): picture-%:
-	cd $(LAYOUT_ROOT)/build/$* && QT_QPA_PLATFORM=offscreen LEVEL=$* \
+	cd $(LAYOUT_ROOT)/build/$* && QT_QPA_PLATFORM=offscreen \
 	  LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef" \
 	  DEF=$(PICTURE).def IMAGE=$(PICTURE)_full.png openroad -no_splash -exit $(LAYOUT_ROOT)/flow/common/picture.tcl
 	convert $(LAYOUT_ROOT)/build/$*/$(PICTURE)_full.png -resize 500x -colors 8 $(LAYOUT_ROOT)/build/$*/$(PICTURE).png
