@@ -198,6 +198,20 @@ package aim_bench_pkg;
       end
     endfunction
 
+    // Set keys in random order, count of them or all
+    function void shuffled(int count, ref key_t keys[$]);
+      keys = members;
+      for (int k = keys.size() - 1; k > 0; k--) begin
+        int   other;
+        key_t held;
+        other = random.below(k + 1);
+        held = keys[k];
+        keys[k] = keys[other];
+        keys[other] = held;
+      end
+      while (keys.size() > count) void'(keys.pop_back());
+    endfunction
+
     // A list with hits, misses and repeats of its own earlier keys
     function void row(int length, int hit_percent, int repeat_percent, ref key_t keys[$]);
       keys.delete();

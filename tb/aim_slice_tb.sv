@@ -13,6 +13,7 @@ module aim_slice_tb;
   localparam int    MAX_ERRORS      = 10;
   localparam int    CORE_RESET_MIN  = 16;
   localparam int    REG_RESET_MIN   = 4;
+  localparam int    LATENCY_LIMIT   = 14;      // cycles, for a key that finds its queue empty
 
   // PORTS
   logic                core_clk;
@@ -803,6 +804,11 @@ module aim_slice_tb;
     tally_elements += query.keys.size();
   endtask
 
+  // Idle cycles before each value beat from index first on
+  function automatic void space_values(int first, int gap);
+    for (int b = first; b < val_beats.size(); b++) val_beats[b].gap = gap;
+  endfunction
+
   // One query under its own QUERY command
   task automatic send_query(aim_query query, bit gate_last = 1'b0);
     wait_started(DRAIN_CYCLES);
@@ -929,6 +935,8 @@ module aim_slice_tb;
         latency = int'(result_first_edge[query.tag] - val_first_edge[query.tag]) - PACK_LATENCY;
         $display("latency: query %0d of %0d rows, %0d cycles", query.tag, query.rows(), latency);
         if (latency > worst) worst = latency;
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("latency: query %0d took %0d cycles, limit %0d", query.tag, latency, LATENCY_LIMIT));
       end else begin
         fail($sformatf("latency: query %0d has no timing", query.tag));
       end
@@ -980,6 +988,15 @@ module aim_slice_tb;
     add_rows(query, 40, 1, DISPATCH_DEPTH, 10, 70, 20);
     send_query(query);
     wait_drained("longlist all keys");
+
+    // one query of over 4,096 survivors, in rows of 16 to 24 distinct set keys
+    query = new_query();
+    for (int r = 0; r < 260; r++) begin
+      keys.shuffled(random.range(16, 24), row);
+      query.add_row(row);
+    end
+    send_query(query);
+    wait_drained("longlist over 4096 survivors");
     check_counters("longlist");
   endtask
 
@@ -1052,6 +1069,17 @@ module aim_slice_tb;
     load_random(120, "reload");
     send_query(random_query(100, 1, DISPATCH_DEPTH, 5, 60, 15));
     wait_drained("reload");
+
+    // a load whose beats come with idle cycles between them
+    do keys.distinct(180, load_keys); while (!predict_load(load_keys));
+    register_write(ADDR_COMMAND, {30'h0, OP_LOAD});
+    started = val_beats.size();
+    push_load(load_keys, 1'b0);
+    space_values(started + 1, 5);
+    wait_sent(DRAIN_CYCLES);
+    finish_load("load with gaps between beats");
+    send_query(random_query(150, 1, DISPATCH_DEPTH, 5, 70, 15));
+    wait_drained("load with gaps between beats");
 
     // an empty load gives an empty set
     load_keys.delete();
@@ -1211,6 +1239,133 @@ module aim_slice_tb;
     stream_queries(2, 300, 1, DISPATCH_DEPTH, 5, 70, 40);
     wait_drained("repeats");
     check_counters("repeats");
+    register_write(ADDR_COMMAND, {30'h0, OP_NONE});
+
+    reload_same_set();
+    lane_pair_lists();
+    query_after_small_load();
+  endtask
+
+  // A reload of the same keys with the same seeds and EPOCH_INIT brings back
+  // the same slots and list epochs, so any word that the load-time clear
+  // misses drops every key in it.
+  task automatic reload_same_set();
+    key_t     load_keys[$];
+    aim_query query;
+    do keys.distinct(MAX_BUILD_KEYS, load_keys); while (!predict_load(load_keys));
+    for (int round = 0; round < 2; round++) begin
+      do_load(load_keys, $sformatf("same set, load %0d", round + 1));
+      query = new_query();
+      for (int r = 0; r < 2 * PIPES; r++) begin
+        key_t row[$];
+        keys.shuffled(MAX_BUILD_KEYS, row);
+        query.add_row(row);
+      end
+      send_query(query);
+      wait_drained("same set");
+    end
+  endtask
+
+  // For each seen-set lane, a key A in it and a key B in another lane of the
+  // same word. Rows of B, a miss and A come right after loads with
+  // EPOCH_INIT 2^k - 1, so the first list of every pipe has epoch 2^k against
+  // cleared words. A write of B that spills into A's lane then makes A look
+  // seen, whichever epoch bit it spills.
+  task automatic lane_pair_lists();
+    key_t     load_keys[$];
+    key_t     pairs[$];
+    aim_query query;
+    aim_build_set trial;
+    trial = new();
+    for (int attempt = 0; attempt < 8 && pairs.size() < 8; attempt++) begin
+      int owner[int];
+      do keys.distinct(MAX_BUILD_KEYS, load_keys); while (!predict_load(load_keys));
+      trial.load(load_keys, seed_shadow[0], seed_shadow[1]);
+      pairs.delete();
+      foreach (load_keys[k]) owner[trial.slot_of(load_keys[k])] = k;
+      for (int lane = 0; lane < 4; lane++) begin
+        bit found;
+        found = 0;
+        foreach (owner[slot]) begin
+          int word_base;
+          if (found || {slot[8], slot[0]} != 2'(lane)) continue;
+          word_base = slot & 8'hFE;
+          for (int other = 0; other < 4 && !found; other++) begin
+            int other_slot;
+            if (other == lane) continue;
+            other_slot = ((other >> 1) << 8) | word_base | (other & 1);
+            if (owner.exists(other_slot)) begin
+              pairs.push_back(load_keys[owner[slot]]);
+              pairs.push_back(load_keys[owner[other_slot]]);
+              found = 1;
+            end
+          end
+        end
+      end
+    end
+    if (pairs.size() == 0) begin
+      fail("repeats: no set with two keys in one seen-set word");
+      return;
+    end
+    $display("repeats: %0d lanes with a word-sharing pair", pairs.size() / 2);
+
+    for (int bit_index = 0; bit_index < EPOCH_W; bit_index++) begin
+      register_write(ADDR_EPOCH_INIT, (32'd1 << bit_index) - 32'd1);
+      do_load(load_keys, $sformatf("EPOCH_INIT %0d", (1 << bit_index) - 1));
+      query = new_query();
+      for (int r = 0; r < 2 * PIPES; r++) begin
+        key_t row[$];
+        row.delete();
+        for (int p = 0; p < pairs.size(); p += 2) begin
+          row.push_back(pairs[p + 1]);
+          row.push_back(keys.fresh());
+          row.push_back(pairs[p]);
+        end
+        query.add_row(row);
+      end
+      send_query(query);
+      wait_drained("word-sharing pairs");
+    end
+    register_write(ADDR_EPOCH_INIT, 32'h0);
+  endtask
+
+  // A load of a few keys finishes long before 128 cycles of seen-set clear
+  // would, so the query armed as soon as LOADED rises shows whether the
+  // clear was still running. Repeats in every list show a lost write.
+  task automatic query_after_small_load();
+    key_t     load_keys[$];
+    aim_query query;
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] status;
+      int          polls;
+      do keys.distinct(LANES, load_keys); while (!predict_load(load_keys));
+      register_write(ADDR_COMMAND, {30'h0, OP_LOAD});
+      push_load(load_keys, 1'b0);
+      wait_sent(DRAIN_CYCLES);
+      wait_core(10 * round);
+      polls = 0;
+      do begin
+        register_read(ADDR_STATUS, status);
+        polls++;
+      end while (!status[STATUS_LOADED] && polls < LOAD_POLLS);
+      control.load_done(!build_set.usable, build_set.overflow);
+      keys.set_members(load_keys);
+
+      query = new_query();
+      for (int r = 0; r < 4 * PIPES; r++) begin
+        key_t row[$];
+        key_t repeated;
+        repeated = keys.hit();
+        row = {repeated, keys.fresh(), repeated, keys.hit()};
+        query.add_row(row);
+      end
+      fork
+        register_write(ADDR_COMMAND, {30'h0, OP_QUERY});
+      join_none
+      push_query(query);
+      wait_drained("query right after a small load");
+      status_expect("after a query right after a small load");
+    end
   endtask
 
   // RUN: EMPTY
@@ -1259,7 +1414,9 @@ module aim_slice_tb;
 
   // RUN: BACKPRESSURE
   task automatic run_backpressure();
-    int held_beats;
+    int       held_beats;
+    int       first;
+    aim_query query;
     load_random(MAX_BUILD_KEYS, "backpressure");
     register_write(ADDR_COMMAND, {30'h0, OP_STREAM});
     clear_logs();
@@ -1288,6 +1445,25 @@ module aim_slice_tb;
     val_ready_percent = 100;
     off_ready_percent = 100;
     wait_drained("backpressure");
+
+    // Rows of eight misses, one a beat and spaced so that each finds every
+    // pipe idle and goes to the lowest eligible pipe. With results held, the
+    // row-end credits alone keep pipe 0 at 16 rows in flight.
+    val_ready_hold = 1'b1;
+    off_ready_hold = 1'b1;
+    query = new_query();
+    for (int r = 0; r < 160; r++) begin
+      key_t row[$];
+      keys.row(LANES, 0, 0, row);
+      query.add_row(row);
+    end
+    first = val_beats.size();
+    push_query(query);
+    space_values(first + 1, 16);
+    wait_core(1200);
+    val_ready_hold = 1'b0;
+    off_ready_hold = 1'b0;
+    wait_drained("rows held in one pipe");
     check_counters("backpressure");
   endtask
 
@@ -1327,6 +1503,40 @@ module aim_slice_tb;
     stream_queries(2, 200, 1, DISPATCH_DEPTH, 10, 80, 50);
     wait_drained("epoch 65535");
     register_expect(ADDR_WRAPS, 32'(PIPES), "WRAPS after a load at 65535");
+    register_write(ADDR_COMMAND, {30'h0, OP_NONE});
+    wait_drained("end of stream");
+    repeat_after_gap();
+  endtask
+
+  // Each query has three one-key rows and then a row whose last key, a
+  // repeat of its first, comes one beat later after an input gap. From idle
+  // the rows go to pipes 0 to 3, so the fifth query ends with that lone
+  // repeat in each pipe's last list before its wrap.
+  task automatic repeat_after_gap();
+    aim_query query;
+    register_write(ADDR_WRAPS, 32'h0);
+    register_write(ADDR_EPOCH_INIT, 32'd65530);
+    load_random(MAX_BUILD_KEYS, "epoch repeat after a gap");
+    for (int q = 0; q < 7; q++) begin
+      key_t row[$];
+      key_t repeated;
+      int   first;
+      query = new_query();
+      for (int r = 0; r < 3; r++) begin
+        row = {keys.hit()};
+        query.add_row(row);
+      end
+      repeated = keys.hit();
+      row = {repeated, keys.fresh(), keys.hit(), keys.fresh(), keys.hit(), repeated};
+      query.add_row(row);
+      wait_started(DRAIN_CYCLES);
+      register_write(ADDR_COMMAND, {30'h0, OP_QUERY});
+      first = val_beats.size();
+      push_query(query);
+      space_values(first + 1, 12);
+      wait_drained("repeat after a gap");
+    end
+    register_expect(ADDR_WRAPS, 32'd4, "WRAPS after pipes 0 to 3 wrapped");
   endtask
 
   // RUN: MODES
@@ -1707,6 +1917,17 @@ module aim_slice_tb;
     send_query(query);
     wait_drained("both resets");
     check_counters("both resets");
+
+    // a core reset while every pipe ends a list each cycle
+    register_write(ADDR_COMMAND, {30'h0, OP_STREAM});
+    stream_queries(2, 600, 1, 1, 0, 60, 0);
+    wait_core(150);
+    core_reset(CORE_RESET_MIN);
+    status_check_after_core_reset();
+    load_random(100, "reset among list ends");
+    send_query(random_query(100, 1, DISPATCH_DEPTH, 10, 60, 15));
+    wait_drained("reset among list ends");
+    check_counters("reset among list ends");
   endtask
 
   task automatic status_check_after_core_reset();
