@@ -12,10 +12,9 @@ HALO = 1.08
 
 # Top-level logic kept together: the ingest, dealer, command and register
 # bank over the middle 60% of the compactor's and the upper tiles' heights,
-# and the repeater stage along the east end of the channel above the
-# compactor
+# and the repeater stage in the channel above the compactor, between the
+# middles of the upper tiles
 DEALER_REACH = 0.6
-REPEATER_LENGTH = 72.0
 
 
 def lef_macro(lefs, name):
@@ -91,8 +90,12 @@ def outline(tile, compactor, result_pin_y):
     channel_y = compactor_y + compactor_height
     dealer = ("dealer", m, compactor_y + compactor_height * (1 - DEALER_REACH),
               STRIP - HALO, upper_y + tile_height * DEALER_REACH)
-    repeater = ("repeater", notch_x - REPEATER_LENGTH, channel_y + HALO,
-                notch_x - m, upper_y - HALO)
+    # The repeater stage stands between the upper tiles' pin rows rather than
+    # at the notch corner. At the corner, the dealer's bus and the return of
+    # the dealt data to the upper tiles crossed the same stretch of channel,
+    # and the trial route overflowed twice as much.
+    repeater = ("repeater", upper_x + tile_width / 2, channel_y + HALO,
+                upper_x + tile_width * 1.5 + CHANNEL, upper_y - HALO)
     return die, core, slots, [dealer, repeater]
 
 

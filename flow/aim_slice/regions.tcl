@@ -1,9 +1,9 @@
 # LOGIC REGIONS
 # The ingest, dealer, command and register bank are kept in the west strip
 # around the mouth of the channel above the compactor, and the repeater
-# stage at the channel's east end beside the notch corner. Left free, the
-# placer spread the dealer over every channel of the L, and its paths lost
-# about 1 ns to wire.
+# stage in that channel under the upper tiles. Left free, the placer spread
+# the dealer over every channel of the L, and its paths lost about 1 ns to
+# wire.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set region_of_unit {
