@@ -36,4 +36,24 @@ aim_slice place 2           placement    -1,415.2   -4,619,776 +1.0   0.100 GP  
 aim_slice trial route 2     global route n/a        n/a        n/a    130,976    n/a   106,184 aim_slice_place.rst
 aim_slice_b place 2         placement    -1,635.6   -4,345,953 +1.0   0.100 GP   n/a   106,101 aim_slice_place.rst
 aim_slice_b trial route 2   global route n/a        n/a        n/a    154,432    n/a   106,101 aim_slice_place.rst
+aim_slice place 3           placement    -1,184.5   -1,569,617 +4.1   n/a        n/a   106,068 aim_slice_regions.rst
+aim_slice trial route 3     global route n/a        n/a        n/a    217,326    n/a   106,068 aim_slice_route_trial.rst
+aim_slice_b place 3         placement    -1,620.2   -2,803,902 +4.5   n/a        n/a   n/a     aim_slice_regions.rst
+aim_slice_b trial route 3   global route n/a        n/a        n/a    n/a        n/a   n/a     aim_slice_route_trial.rst (failed)
+aim_slice place 4           placement    -985.0     -1,177,927 +9.8   n/a        n/a   n/a     aim_slice_regions.rst
+aim_slice_b place 4         placement    -1,117.7   -1,336,000 +10.4  n/a        n/a   n/a     aim_slice_regions.rst
+aim_slice place 5           placement    -757.2     -217,153   +9.9   n/a        n/a   n/a     aim_slice_regions.rst
+aim_slice_b place 5         placement    -778.3     -244,709   +9.9   n/a        n/a   n/a     aim_slice_regions.rst
+aim_slice place 6           placement    -695.7     -217,388   +7.5   n/a        n/a   n/a     aim_slice_regions.rst
+aim_slice_b place 6         placement    -503.0     -264,395   +5.5   n/a        n/a   n/a     aim_slice_regions.rst
+aim_slice place 7           global route -589.4     -178,878   +10.5  308,415    n/a   n/a     aim_slice_route_trial.rst
+aim_slice_b place 7         global route -422.6     -180,912   +9.7   238,651    n/a   n/a     aim_slice_route_trial.rst
+aim_slice place 8           global route -501.5     -156,299   +11.4  251,400    n/a   n/a     aim_slice_route_trial.rst
+aim_slice_b place 8         global route -494.0     -98,954    +11.2  121,557    n/a   n/a     aim_slice_route_trial.rst
+aim_slice place 9           global route -353.7     -196,755   +11.2  367,643    n/a   n/a     aim_slice_route_trial.rst
+aim_slice_b place 9         global route -394.7     -254,350   +12.4  218,965    n/a   n/a     aim_slice_route_trial.rst
+aim_slice place 10          global route -345.3     -43,169    +5.1   261,408    n/a   n/a     aim_slice_route_trial.rst
+aim_slice_b place 10        global route -265.4     -34,151    +2.3   116,698    n/a   n/a     aim_slice_route_trial.rst
+aim_slice place 11          global route -335.5     -34,777    +2.9   155,602    n/a   105,920 aim_slice_regions.rst, aim_slice_route_trial.rst
+aim_slice_b place 11        global route -284.4     -23,056    +2.8   57,012     n/a   105,747 aim_slice_regions.rst, aim_slice_route_trial.rst
 =========================== ============ ========== ========== ====== ========== ===== ======= ===================================

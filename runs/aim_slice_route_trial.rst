@@ -1,0 +1,90 @@
+Top level, trial global routes of both steppings
+================================================
+
+Each placement of the top in the placement record was routed globally in
+trial, stepping A with its results on the south edge and stepping B with
+them on the notch's vertical edge, on M2 to M7 with a layer adjustment of
+0.25 and overflow allowed. Overflow is the router's last count of tracks
+over capacity. Timing on the routed wires is the slow corner with the
+global route's parasitics and ideal clocks, and rests on the partitions'
+views, so it is an estimate.
+
+.. image:: aim_slice_place.png
+
+The placement of run 11 (stepping A). The grey fill is the top's own
+logic: the ingest, dealer, command unit and register bank in the west
+strip, and the repeater stage in the channel under the upper tiles. The
+partitions show their memories.
+
+What the congestion map showed
+------------------------------
+
+Run 3 (the first pass's floorplan) could not route stepping B at all::
+
+    [ERROR DRT-0073] No access point for PIN/out_off_tdata[157]. 34 pins have none.
+
+The grid's M5 and M6 straps ran into the core margin beside the notch and
+ended on the M6 result pins. The margin is now kept free of straps.
+
+In run 7 the map was read in bins of 20 um. Nearly all overflow lay in
+three places: the channel above the compactor, the 12 um channel between
+the compactor and the notch, and the strip below the notch. The nets in
+the crowded gcells were, by weight, the dealt data from the repeater to
+the tiles, the results (stepping A), the dealer's and the command unit's
+buses into the repeater, and the configuration to the tiles.
+
+* The compactor's 1,158 result pins take every M4 track of 69 um of its
+  east edge. The stepping-B pins were in pairs on M4 and M6, so half the
+  results had to change layer in the channel, across the dealt data going
+  down to the lower tiles. From run 8 the compactor stands 12 um above the
+  south edge, which lifts its lowest result pin 1 um above the notch
+  corner, and every stepping-B pin lies on M4 level with its own pin on the
+  compactor. Each result is then a straight 12 um wire.
+* With the repeater stage at the notch corner, the dealer's bus (555 bits)
+  and the command unit's build keys (521) ran east along the channel above
+  the compactor, and the dealt data came back west to the upper tiles along
+  the same stretch: about 1,630 wires across one cut, beside the pin rows
+  of both upper tiles. Fenced in the channel between the upper tiles'
+  middles (run 11), the stage splits that load, and overflow halved.
+* Fencing the stage in the channel beside u_tile1 instead (run 9) put the
+  dealt data for the lower tiles down that channel, and overflow rose.
+
+Figures
+-------
+
+============================== ========== ========== ========== ==========
+Figure                         Run 7 (A)  Run 7 (B)  Run 11 (A) Run 11 (B)
+============================== ========== ========== ========== ==========
+Overflow (tracks)              308,415    238,651    155,602    57,012
+Die area above capacity        13.5%      12.0%      8.5%       4.2%
+Tightest gcell (% of capacity) 2,492      519        1,601      165
+Wire length (um)               2,259,969  2,053,269  1,854,523  1,502,448
+Worst setup slack (ps)         -820.9     -832.7     -745.6     -725.6
+Total negative slack (ps)      -807,166   -852,798   -326,057   -218,293
+============================== ========== ========== ========== ==========
+
+Run 11 (B) from the router's log::
+
+    [INFO GRT-9038] Overflow: 57012 tracks on 37406 gcell edges, 1069 edges short of tracks.
+    [INFO GRT-9011] Tightest area (100.3, 206.3) (102.6, 208.6) um: 165% of what detailed routing can fill; 4.2% of the die is above 100%.
+
+What is left
+------------
+
+* Stepping B overflows where the dealer's and the command unit's buses
+  enter the channel under u_tile0's pin row, and along the lower tiles' pin
+  rows in the strip below the notch. Selecting between build keys and dealt
+  keys before the channel, in the dealer's output stage, would take the 521
+  build-key wires out of the channel.
+* Stepping A keeps its hot spot at the notch corner (1,601%), where the
+  results turn south from the compactor's east edge. At most about 720 of
+  them can turn on M6 over the compactor, and the rest share the 12 um
+  channel with the dealt data for the lower tiles. This follows from the
+  result pins that stepping B needs, and the floorplan cannot remove it.
+* Timing on the routed wires is 400 ps worse than at placement. The
+  repair buffers of the long nets to u_tile3 lie on detours around the
+  crowded channels, and the worst path (repeater to ``u_tile3/deal_key``,
+  -725.6 ps in B) has 12 buffers with 20 to 35 fF each.
+
+Not run: repair after the global route, the clock tree, detailed routing
+and a trial of stepping B's own placement as an ECO on a routed stepping A.
