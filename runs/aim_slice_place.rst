@@ -13,7 +13,7 @@ clocks and placement parasitics. A trial global route then ran on each
 placed database. Figures that rest on the partitions' views are estimates:
 their clocks are ideal and their memories have a typical view only.
 
-.. image:: aim_slice_place.png
+.. image:: aim_slice_place_2.png
 
 The stepping-A placement. The partitions are the empty boxes, and the
 top's cells fill the west strip, every channel and the 40 um gap beside
