@@ -3,14 +3,14 @@ Blairmore-AIM floorplan
 
 The slice is an L. The memory controller of the slice fills a notch in the
 northeast corner of the bounding box. The four probe tiles and the
-compactor are hardened partitions placed at the top level, and the top's
-own logic (ingest, dealer, command and register bank, repeater stage) lives
-in the strip along the west edge and in the channels between the
-partitions.
+compactor are hardened partitions placed at the top level. The top's own
+logic (ingest, dealer, command unit and register bank) lives in a strip
+along the west edge, and its repeater stage in the channel above the
+compactor.
 
 With the partitions' present sizes (probe tile 109 x 121 um, compactor
-258 x 180 um) the bounding box is 518 x 325 um and the notch is 236 x 192
-um, from the notch corner at (282, 133) um to the box's corner, or 27% of
+236 x 197 um) the bounding box is 531 x 347 um and the notch is 235 x 209
+um, from the notch corner at (296, 138) um to the box's corner, or 27% of
 the box. These figures follow from the rules below and change with the
 partitions' sizes.
 
@@ -32,37 +32,45 @@ Derivation of the sizes
 
 The partitions' sizes come from their own floorplans, which hold the
 utilization targets (probe tile 54%, compactor 46%). The layout reads them
-from the partitions' abstracts, the views that it places, and works out the
-outline and the partition places from these rules:
+from the partitions' abstracts and works out the outline, the partition
+places and the logic regions from these rules:
 
-* The west strip is 12 um wide, every channel that carries top-level logic
-  is 12 um wide, and every partition stands 6 um from the die edges it
-  faces.
+* Every gap between two partitions, and between u_tile1 and the notch, is
+  a 12 um channel. The tiles stand 5 um from the die edges they face.
 * The compactor sits in the southwest corner. The lower tiles sit east of
-  it across a 12 um channel, 12 um apart.
-* The notch's vertical edge lines up with the west edge of u_tile2, 12 um
-  from the compactor, and its lower edge stands 6 um above the lower tiles.
-* The upper tiles sit above the compactor across a 12 um channel. They are
-  12 um apart, or less where u_tile1 would come closer than 6 um to the
-  notch.
+  it across a channel, 12 um apart, and the notch's vertical edge lines up
+  with u_tile2's west edge.
+* The strip below the notch is a full channel (12 um), because the dealt
+  data of both lower tiles and their survivors reach their pins there.
+* The compactor is raised until its lowest result pin stands 1 um above
+  the notch corner, rounded up to whole M4 tracks, but never more than a
+  channel above the south edge. Every stepping-B result then leaves the
+  compactor level with its own pin on the notch's vertical edge.
+* The upper tiles sit above the compactor across a channel, u_tile1 one
+  channel short of the notch and u_tile0 one channel west of u_tile1.
+* The west strip is 48 um wide beside the compactor and widens by what the
+  upper tiles leave (54 um beside u_tile0).
 
 With the present sizes this gives:
 
-* width: 12 + 258 + 12 + 109 + 12 + 109 + 6 = 518 um
-* height: 6 + 180 + 12 + 121 + 6 = 325 um
-* notch corner: x = 12 + 258 + 12 = 282 um, y = 6 + 121 + 6 = 133 um
+* width: 48 + 236 + 12 + 109 + 12 + 109 + 5 = 531 um
+* notch corner: x = 48 + 236 + 12 = 296 um, y = 5 + 121 + 12 = 138 um
+* compactor: lowest result pin 127.01 um above its origin, so
+  y = 138 + 1 - 127.01 = 11.99, rounded up to 12.00 um
+* height: 12 + 197 + 12 + 121 + 5 = 347 um
 
-The rules keep every gap at 12 um or less only while the compactor is 212
-to 230 um wide. Below that the upper tiles do not fit beside the notch.
-Above it, as now, the gap between u_tile1 and the notch's vertical edge
-opens to 12 + 258 + 12 - (12 + 109 + 12 + 109) = 40 um, which the floorplan
-check reports. The compactor must be reshaped to that width range (for
-example 230 x 202 um at its present area) before the floorplan can meet the
-channel target. With the compactor of 216 x 150 um from the architecture,
-the same rules gave a 476 x 295 um box and 4 um between the upper tiles.
+The L covers 135,142 um2. The partitions take 99,248 um2, which leaves
+35,894 um2 for the top's logic, halos and wires.
 
-The L covers 123,038 um2. The partitions take 99,196 um2, which leaves
-23,842 um2 for the top's logic, halos and wires.
+The west strip is sized from the top's own logic. Its first placement
+(runs, "Top level, placement with logic regions") gave 6,583 um2 of cells
+after repair: ingest 1,424, dealer 3,242, command unit 331, register bank
+and port 281, repeater stage 331, and 971 of port buffers and taps. The
+ingest, dealer, command unit and register bank come to 4,761 um2 before
+repair. Their region spans the middle 60% of the compactor's and the upper
+tiles' heights (202.8 um), and at the placement density of 60% it needs
+4,761 / 0.60 / 202.8 = 39.1 um of rows. Repair adds about a tenth, and the
+core margin and the partitions' halo take 2.16 um, so the strip is 48 um.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -70,11 +78,11 @@ Partition placement
 =========== ====================== ========= ============= ============
 Instance    Lower-left corner (um) Size (um) Orientation   Pins face
 =========== ====================== ========= ============= ============
-u_compactor (12, 6)                258 x 180 R0            north, east
-u_tile0     (12, 198)              109 x 121 R0            south
-u_tile1     (133, 198)             109 x 121 R0            south
-u_tile2     (282, 6)               109 x 121 MX            north
-u_tile3     (403, 6)               109 x 121 MX            north
+u_compactor (48, 12)               236 x 197 R0            north, east
+u_tile0     (54, 221)              109 x 121 R0            south
+u_tile1     (175, 221)             109 x 121 R0            south
+u_tile2     (296, 5)               109 x 121 MX            north
+u_tile3     (417, 5)               109 x 121 MX            north
 =========== ====================== ========= ============= ============
 
 All four tiles share one abstract, whose signal pins are on its south edge.
@@ -83,18 +91,46 @@ each the allowed orientation (R0, MX, MY or R180) that brings the centroid
 of its signal pins nearest to its feed: the middle of the channel below an
 upper tile, or the corner north-west of a lower tile. The upper tiles stay
 R0 and face the channel above the compactor. The lower tiles turn MX, so
-their pins face the 6 um strip below the notch, next to the corner where
-the dealt data turns south. The placer moves each partition by up to 0.03
-um onto the track grid.
+their pins face the strip below the notch. The placer moves each partition
+by up to 0.03 um onto the track grid.
 
-The data flow of the architecture follows from these places:
+Logic regions
+~~~~~~~~~~~~~
+
+The top's logic is fenced into two regions. The placer had spread the
+dealer over every channel of the L, and its own paths lost about 1 ns to
+wire.
+
+=========== =================================== =============================
+Region      Box (um)                            Holds
+=========== =================================== =============================
+dealer      (1.08, 90.8) to (46.92, 293.6)      ingest, dealer, command unit,
+                                                register bank
+repeater    (108.5, 210.08) to (229.5, 219.92)  repeater stage
+=========== =================================== =============================
+
+A register belongs to the unit in its name, and every other cell to the
+registers that it feeds. A cell that feeds both the repeater stage and
+other logic goes with the other logic, so that no dealer path crosses the
+channel twice in one cycle. Buffers that the placement's repair puts inside
+a region join it, because detailed placement would move them out.
+
+The repeater stage stands in the channel above the compactor, between the
+middles of the upper tiles, rather than at the notch corner. At the corner,
+the dealer's bus and the command unit's build keys ran east along the
+channel and the dealt data came back west along the same stretch, and the
+trial route overflowed twice as much. From the stage, the dealt data
+reaches u_tile3 over 330 to 400 um.
+
+The data flow follows from these places:
 
 * Ingest values and offsets enter on the west edge at the height of the
   channel between the compactor and the upper tiles.
-* The dealt data runs east along that channel, where the upper tiles take
-  it from below, and reaches the repeater stage beside the notch corner.
-* From the corner it feeds u_tile2 along the strip below the notch, and
-  u_tile3 over u_tile2 on M6 and M7.
+* The dealer's bus runs east along that channel to the repeater stage,
+  which feeds the upper tiles from below.
+* The dealt data for the lower tiles continues east along the channel,
+  down the channel beside the compactor, and along the strip below the
+  notch to u_tile2 and u_tile3.
 * Survivors of the upper tiles enter the compactor from the north, those of
   the lower tiles from the east.
 
@@ -104,13 +140,18 @@ Channels
 ============================================ =========== ==================
 Gap                                          Width (um)  Holds
 ============================================ =========== ==================
-West strip                                   12          ingest, dealer,
+West strip, beside the compactor             48          ingest, dealer,
+                                                         command unit,
                                                          register bank
-Compactor to upper tiles                     12          dealt data
+West strip, beside u_tile0                   54
+Compactor to upper tiles                     12          repeater stage,
+                                                         dealt data
 Compactor to u_tile2 and to the notch        12          dealt data, results
-u_tile2 to u_tile3, u_tile0 to u_tile1       12
-Partitions to the other die edges            6
-u_tile1 to the notch                         40          over the target
+u_tile1 to the notch                         12
+Lower tiles to the notch                     12          dealt data
+u_tile0 to u_tile1, u_tile2 to u_tile3       12
+Compactor to the south edge                  12
+Tiles to the other die edges                 5
 ============================================ =========== ==================
 
 Rows stop 1.08 um short of every partition, so no top-level cell lies in a
@@ -119,28 +160,32 @@ partition's halo. Taps stand every 25 um along every row.
 Pin placement
 ~~~~~~~~~~~~~
 
-Pins are placed by script in pairs every 0.128 um: the first of a pair on
-the lower layer and the second on the upper one (M4 and M6 on vertical
-edges, M5 and M7 on horizontal edges), so each layer keeps two tracks
-between pins. Every pin lies inside the die against its edge.
+Pins are placed by script, most in pairs every 0.128 um: the first of a
+pair on the lower layer and the second on the upper one (M4 and M6 on
+vertical edges, M5 and M7 on horizontal edges), so each layer keeps two
+tracks between pins. Every pin lies inside the die against its edge.
 
 ================================== =========================== ===================
 Pins                               Edge                        Span (um)
 ================================== =========================== ===================
-in_off_*, then in_val_* (1,158)    west                        y 155.0 to 229.0
-out_off_*, then out_val_* (1,158)  south (stepping A)          x 239.0 to 313.0
-out_off_*, then out_val_* (1,158)  notch vertical (stepping B) y 134.5 to 208.5
-reg_clk, reg_rst_n, reg_* (77)     north                       x 2.0 to 6.9
-core_rst_n, scan_en, scan_* (50)   north                       x 6.9 to 10.0
-core_clk                           notch lower edge            x 286.0
+in_off_*, then in_val_* (1,158)    west                        y 177.9 to 252.0
+out_off_*, then out_val_* (1,158)  south (stepping A)          x 252.9 to 327.0
+out_off_*, then out_val_* (1,158)  notch vertical (stepping B) y 139.0 to 201.8
+reg_*, resets, scan_en, own chains north                       x 2.0 to 7.5
+Chains 0 to 19                     north                       x 67.9 to 291.8
+core_clk                           notch lower edge            x 300.0
 ================================== =========================== ===================
 
 Ingest is centred on the channel above the compactor, and the stepping-A
-results on the channel beside it. The register bank sits at the north end
-of the west strip, next to its pins. The core clock enters 4 um east of the
-notch corner, near the middle of the L, so its insertion delay to the five
-partitions is about equal. It stands between two pairs of M7 straps, which
-shut in a pin closer to the corner.
+results on the channel beside it. The register port, both resets,
+``scan_en`` and the top's own chains (20 to 23) sit at the west end of the
+north edge. Each partition chain's ``scan_in`` and ``scan_out``
+stand above the chain's own pins on the partition, and the chains of the
+lower tiles, which lie beyond the notch, at the east end of the north edge.
+At the west end, the chains of u_tile3 had crossed the die. The core clock
+enters 4 um east of the notch corner, near the middle of the L, so its
+insertion delay to the five partitions is about equal. It stands between
+two pairs of M7 straps, which shut in a pin closer to the corner.
 
 Pin order of the results
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,14 +200,13 @@ to north:
 #. ``out_val_tkeep[0]`` to ``out_val_tkeep[63]``
 #. ``out_val_tlast``, ``out_val_tvalid``, ``out_val_tready``
 
-In stepping A the order runs from west to east along the south edge. In
-stepping B it runs from south to north along the notch's vertical edge,
-starting 1.5 um above the notch corner. Because both follow the
-compactor's order, the result wires turn from the compactor's east edge
-into the channel beside it without crossing, in either stepping. Pins at an
-even place in the list are on M5 (A) or M4 (B), those at an odd place on M7
-(A) or M6 (B). The ingest pins keep the same order for ``in_off_*`` and
-``in_val_*`` from south to north.
+In stepping A the order runs from west to east along the south edge, in
+pairs on M5 and M7. In stepping B every pin is on M4, level with its own
+pin on the compactor's east edge, so each result crosses the 12 um channel
+as one straight wire. Because both follow the compactor's order, the result
+wires leave the compactor without crossing, in either stepping. The ingest
+pins keep the same order for ``in_off_*`` and ``in_val_*`` from south to
+north.
 
 Power grid
 ~~~~~~~~~~
@@ -182,6 +226,11 @@ joins from its M6 straps by a macro grid. Cuts between M6 and M7 are spread
 to a 78 nm pitch, because the default via arrays break the V6 spacing rule.
 The top's signals cross partitions on M6 and M7 only, and the straps take
 about 11% of the tracks on those layers.
+
+The grid generator fills the core's bounding box and stops only at
+obstructions, so straps could end in the core margin beside the notch,
+where they shut in the stepping-B result pins. That margin is blocked for
+the grid generator alone and opened again after it.
 
 IR drop
 ~~~~~~~
@@ -203,7 +252,8 @@ holds the layout to this note and to the scan plan. It fails on any of:
   the compactor
 * a memory oriented other than R0 or MY, or a partition other than R0, MX,
   MY or R180
-* a gap over 12 um on any side of a partition
+* a gap over 12 um on any side of a partition, except the west strip,
+  which may be 54 um
 * a cell in the notch or in a partition's 1.08 um halo, a partition outside
   the die or in the notch, or the notch open to routing on any layer
 * a top-level pin off its edge: ingest west, results south (or the notch's
@@ -220,7 +270,7 @@ holds the layout to this note and to the scan plan. It fails on any of:
 
 A missing file or DEF section is a failure too. The case in
 ``tests/cases/floorplan_bad`` has one fault of each top-level kind, and the
-check must reject it.
+check must reject it. Both steppings' placements are checked.
 
 Probe tile
 ----------
