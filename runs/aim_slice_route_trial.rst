@@ -19,12 +19,10 @@ partitions show their memories.
 What the congestion map showed
 ------------------------------
 
-Run 3 (the first pass's floorplan) could not route stepping B at all::
-
-    [ERROR DRT-0073] No access point for PIN/out_off_tdata[157]. 34 pins have none.
-
-The grid's M5 and M6 straps ran into the core margin beside the notch and
-ended on the M6 result pins. The margin is now kept free of straps.
+Run 3 (the first pass's floorplan) could not route stepping B at all: the
+router found no access to 34 result pins on M6, from ``out_off_tdata[159]``
+up. The grid's M5 and M6 straps ran into the core margin beside the notch
+and ended on those pins. The margin is now kept free of straps.
 
 In run 7 the map was read in bins of 20 um. Nearly all overflow lay in
 three places: the channel above the compactor, the 12 um channel between
@@ -63,10 +61,22 @@ Worst setup slack (ps)         -820.9     -832.7     -745.6     -725.6
 Total negative slack (ps)      -807,166   -852,798   -326,057   -218,293
 ============================== ========== ========== ========== ==========
 
-Run 11 (B) from the router's log::
+In run 11 (B) the 57,012 tracks of overflow lie on 37,406 gcell edges, of
+which 1,069 lack free tracks. The tightest gcell, at (100.3, 206.3) um,
+asks for 165% of its capacity. The router's congestion table after its
+last pass::
 
-    [INFO GRT-9038] Overflow: 57012 tracks on 37406 gcell edges, 1069 edges short of tracks.
-    [INFO GRT-9011] Tightest area (100.3, 206.3) (102.6, 208.6) um: 165% of what detailed routing can fill; 4.2% of the die is above 100%.
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+    M2              930864        230722           24.79%             6 /  0 / 13706
+    M3             1167788        391927           33.56%             0 /  4 / 301
+    M4              868992        270873           31.17%             4 /  0 / 10466
+    M5              747155        220693           29.54%             0 /  3 / 302
+    M6             2172357        586305           26.99%             4 /  0 / 12762
+    M7             2181163        593792           27.22%             0 /  4 / 18252
+    Total          8068319       2294312           28.44%            14 / 11 / 55789
+
+The overflow is on the horizontal layers and on M7: wires running along
+the channels, and the climb to M7 at the channel beside the compactor.
 
 What is left
 ------------

@@ -1,9 +1,9 @@
 # NOTCH EDGE
 # pdngen fills the core's bounding box and stops only at obstructions, so a
-# strap could end in the core margin beside the notch, where it shut in the
-# stepping-B result pins (DRT-0073). The margin along the notch's vertical
-# edge is blocked on the grid's layers for pdngen alone, and post_pdn.tcl
-# opens it again.
+# strap could end in the core margin beside the notch, where it left the
+# router no access to the stepping-B result pins. The margin along the
+# notch's vertical edge is blocked on the grid's layers for pdngen alone,
+# and post_pdn.tcl opens it again.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_margin 1.08
