@@ -75,8 +75,8 @@ last pass::
     M7             2181163        593792           27.22%             0 /  4 / 18252
     Total          8068319       2294312           28.44%            14 / 11 / 55789
 
-The overflow is on the horizontal layers and on M7: wires running along
-the channels, and the climb to M7 at the channel beside the compactor.
+Nearly all of it is on M2, M4, M6 and M7, and hardly any on M3 and M5,
+which cannot cross a partition.
 
 What is left
 ------------
