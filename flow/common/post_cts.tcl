@@ -11,6 +11,8 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement
+source $::env(LAYOUT_COMMON)/port_buffers.tcl
+buffer_bare_ports
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -2,6 +2,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set faults {}
 
+# PORT BUFFERS
+source $::env(LAYOUT_COMMON)/port_buffers.tcl
+buffer_bare_ports
+estimate_parasitics -placement
+
 # REPORTS
 report_worst_slack -max -digits 1
 report_tns -digits 1
