@@ -95,3 +95,42 @@ configuration gives no model for ``fakeregfile_128x64``, which a file in
 the design's list instantiates, so the IR drop was not measured. The rtl
 check stopped on the package as it then stood in the working tree.
 
+Route 4 on the present netlist
+------------------------------
+
+Route 4 is the compactor built again from its present netlist (42,502
+cells, 9,938 flops, 44% on the floorplan, 164 ps short in synthesis). Its
+first sign-off check of slack and electrical failed on a port::
+
+    FAIL  electrical   12 of 13 items passed, 301 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: out_val_tready
+
+The flow had buffered every port before global placement, but the
+timing-driven placement rebuilt the logic behind ``out_val_tready`` without
+its buffer. A hook now buffers any port that reaches logic directly, once
+after detailed placement and once after the repair that follows the tree
+(one port each time in this run). The check then passed::
+
+    PASS  electrical   13 of 13 items passed, 228 s
+    FAIL  slack        34 of 36 items passed, 229 s
+            fail setup/func/SS: -0.058426 ns (at least 0), surv_valid[5] to g_stage[5].u_stage.g_lane[0].u_gate.u_icg/ENA; 117 of 22342 endpoints miss, by 2.144 ns in all
+            fail output_setup/func/SS: -0.011199 ns (at least 0), u_values.out_data_inverted[25]$_DFF_P_/QN to out_val_tdata[25]; 11 of 1217 endpoints miss, by 0.05757 ns in all
+
+============================================ ============
+Figure                                       Route 4
+============================================ ============
+Setup, sign-off, WNS / TNS                   -58.4 ps / -2.1 ns
+Setup at the result ports, sign-off          -11.2 ps (11 ports)
+Hold, sign-off                               +3.6 ps
+Global route overflow, before / after repair 245 / 202
+Router violations                            0
+Clock tree latency and skew                  285 to 309 ps, 24.2 ps
+Hold buffers                                 8,278
+Wire length                                  850,291 um
+Static IR drop, flow's estimate              0.45%
+============================================ ============
+
+The worst path is again a clock-gate enable driven from ``surv_valid``
+with no register between. The abstract and timing views in
+``build/compactor/abstract`` come from this layout.
+
