@@ -246,8 +246,8 @@ module aim_slice_tb;
         in_val_tlast = head.last;
       end else begin
         in_val_tdata = {8{val_source_random.next()}};
-        in_val_tkeep = '0;
-        in_val_tlast = 1'b0;
+        in_val_tkeep = val_source_random.next();
+        in_val_tlast = val_source_random.chance(50);
       end
       in_val_tvalid = presenting;
       #(core_period_ns / 4.0);
@@ -307,8 +307,8 @@ module aim_slice_tb;
         in_off_tlast = head.last;
       end else begin
         in_off_tdata = {8{off_source_random.next()}};
-        in_off_tkeep = '0;
-        in_off_tlast = 1'b0;
+        in_off_tkeep = off_source_random.next();
+        in_off_tlast = off_source_random.chance(50);
       end
       in_off_tvalid = presenting;
       #(core_period_ns / 4.0);
@@ -1075,7 +1075,7 @@ module aim_slice_tb;
     register_write(ADDR_COMMAND, {30'h0, OP_LOAD});
     started = val_beats.size();
     push_load(load_keys, 1'b0);
-    space_values(started + 1, 5);
+    space_values(started + 1, 60);
     wait_sent(DRAIN_CYCLES);
     finish_load("load with gaps between beats");
     send_query(random_query(150, 1, DISPATCH_DEPTH, 5, 70, 15));
@@ -1446,21 +1446,22 @@ module aim_slice_tb;
     off_ready_percent = 100;
     wait_drained("backpressure");
 
-    // Rows of eight misses, one a beat and spaced so that each finds every
+    // Rows of eight keys, one a beat and spaced so that each finds every
     // pipe idle and goes to the lowest eligible pipe. With results held, the
-    // row-end credits alone keep pipe 0 at 16 rows in flight.
+    // row-end credits alone keep pipe 0 at 16 rows in flight. Their survivor
+    // counts differ, so a row end that is lost or overwritten shows.
     val_ready_hold = 1'b1;
     off_ready_hold = 1'b1;
     query = new_query();
     for (int r = 0; r < 160; r++) begin
       key_t row[$];
-      keys.row(LANES, 0, 0, row);
+      keys.row(LANES, 30, 0, row);
       query.add_row(row);
     end
     first = val_beats.size();
     push_query(query);
     space_values(first + 1, 16);
-    wait_core(1200);
+    wait_core(3000);
     val_ready_hold = 1'b0;
     off_ready_hold = 1'b0;
     wait_drained("rows held in one pipe");
@@ -1511,12 +1512,23 @@ module aim_slice_tb;
   // Each query has three one-key rows and then a row whose last key, a
   // repeat of its first, comes one beat later after an input gap. From idle
   // the rows go to pipes 0 to 3, so the fifth query ends with that lone
-  // repeat in each pipe's last list before its wrap.
+  // repeat in pipe 3's last list before its wrap. The repeated key sits in
+  // seen-set word 0 or 1, which a clear that starts too early reaches
+  // before the repeat reads it.
   task automatic repeat_after_gap();
     aim_query query;
+    key_t     early_word[$];
     register_write(ADDR_WRAPS, 32'h0);
     register_write(ADDR_EPOCH_INIT, 32'd65530);
-    load_random(MAX_BUILD_KEYS, "epoch repeat after a gap");
+    for (int attempt = 0; attempt < 8 && early_word.size() == 0; attempt++) begin
+      load_random(MAX_BUILD_KEYS, "epoch repeat after a gap");
+      foreach (keys.members[k])
+        if ((build_set.slot_of(keys.members[k]) & 8'hFF) < 4) early_word.push_back(keys.members[k]);
+    end
+    if (early_word.size() == 0) begin
+      fail("epoch: no set with a key in seen-set word 0 or 1");
+      return;
+    end
     for (int q = 0; q < 7; q++) begin
       key_t row[$];
       key_t repeated;
@@ -1526,7 +1538,7 @@ module aim_slice_tb;
         row = {keys.hit()};
         query.add_row(row);
       end
-      repeated = keys.hit();
+      repeated = early_word[random.below(early_word.size())];
       row = {repeated, keys.fresh(), keys.hit(), keys.fresh(), keys.hit(), repeated};
       query.add_row(row);
       wait_started(DRAIN_CYCLES);
