@@ -36,6 +36,9 @@ export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(LAYOUT_COMMON)/partition_pdn.tcl
+# M5 straps every 2.7 um: at 5.4 um the rails between them dropped 1.03%
+# among the dense cells in front of pipe 0's tables.
+export PARTITION_STRAP_PITCH = 2.7
 
 # PINS
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
