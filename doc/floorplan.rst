@@ -449,13 +449,20 @@ Power grid
 Layer    Width     Pitch       Direction  Serves
 ======== ========= =========== ========== ==================================
 M1, M2   0.018     0.54        rails      cells
-M5       0.12      5.4         vertical   cells and memories; supply pins
+M5       0.12      2.7 (tile)  vertical   cells and memories; supply pins
+                   5.4 (comp.)
 ======== ========= =========== ========== ==================================
 
 Every M5 strap is a pin of VDD or VSS, so the top can join the partition
 from M6 anywhere, over the memories too. The straps pass over the
-memories, whose obstructions stop at M4, and join their M4 supply bars. The
-drop inside the partitions has not been analysed yet.
+memories, whose obstructions stop at M4, and join their M4 supply bars.
+
+The drop inside a partition may be 1% of the supply. Fed at every M5 strap,
+with the flow's power estimate (47 mW for the tile, 81 mW for the
+compactor), the routed layouts drop 0.40% (tile) and 0.45% (compactor). At
+a pitch of 5.4 um the tile's rails had dropped 1.03% among the dense cells
+in front of pipe 0's tables, so its straps are twice as close. Sign-off has
+not yet measured the drop with the workload's power.
 
 Clock tree and repair
 ~~~~~~~~~~~~~~~~~~~~~
