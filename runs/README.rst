@@ -57,4 +57,8 @@ aim_slice place 10          global route -345.3     -43,169    +5.1   261,408   
 aim_slice_b place 10        global route -265.4     -34,151    +2.3   116,698    n/a   n/a     aim_slice_route_trial.rst
 aim_slice place 11          global route -335.5     -34,777    +2.9   155,602    n/a   105,920 aim_slice_regions.rst, aim_slice_route_trial.rst
 aim_slice_b place 11        global route -284.4     -23,056    +2.8   57,012     n/a   105,747 aim_slice_regions.rst, aim_slice_route_trial.rst
+aim_slice place 12          global route -557.2     -105,714   n/a    129,114    n/a   n/a     aim_slice_route_trial.rst
+aim_slice_b place 12        global route -634.0     -118,971   n/a    25,712     n/a   n/a     aim_slice_route_trial.rst
+aim_slice place 13          global route -532.9     -44,517    +9.9   176,590    n/a   n/a     aim_slice_route_trial.rst
+aim_slice_b place 13        global route -432.4     -51,284    +2.9   63,835     n/a   n/a     aim_slice_route_trial.rst
 =========================== ============ ========== ========== ====== ========== ===== ======= ===================================

@@ -46,6 +46,12 @@ buses into the repeater, and the configuration to the tiles.
   middles (run 11), the stage splits that load, and overflow halved.
 * Fencing the stage in the channel beside u_tile1 instead (run 9) put the
   dealt data for the lower tiles down that channel, and overflow rose.
+* A fence along the whole channel above the compactor (run 12) halved the
+  overflow again (stepping B 25,712 tracks, 136 gcell edges short), but the
+  placer drew the stage west toward the dealer (half its flops west of
+  x = 131 um), and the dealt data to u_tile3 missed by 634 ps at placement.
+  A fence from u_tile0's middle to the notch (run 13) was worse than run 11
+  on both counts (63,835 tracks, -432 ps). Run 11 is kept.
 
 Figures
 -------
