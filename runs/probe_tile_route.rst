@@ -99,6 +99,36 @@ Utilization after routing                    51%
 
 .. image:: probe_tile_route_2.png
 
+IR drop and route 3
+-------------------
+
+Sign-off could not measure the IR drop, since its bench does not build, so
+we measured it on route 2 as sign-off feeds a partition, at every M5
+strap, with the flow's power estimate (47 mW)::
+
+    Worstcase IR drop: 6.52e-03 V
+    Percentage drop  : 1.03 %
+
+The worst point was at (37, 67) um, on the rails among the dense cells in
+front of pipe 0's tables, 2 to 3 um from the nearest VDD strap. Route 3
+halves the M5 strap pitch to 2.7 um, and the drop falls to 0.40%.
+
+============================================ ============ ============
+Figure                                       Route 2      Route 3
+============================================ ============ ============
+Static IR drop, VDD                          1.03%        0.40%
+Setup, sign-off                              +48.1 ps     +45.8 ps
+Hold, sign-off                               +8.7 ps      +9.5 ps
+Global route overflow, after repair          20           25
+Router violations                            0            0
+Hold buffers                                 1,898        1,812
+Wire length                                  175,860 um   177,208 um
+============================================ ============ ============
+
+Sign-off passed placement, grid, electrical, routing and slack on route 3.
+
+.. image:: probe_tile_route_3.png
+
 The abstract and the timing views in ``build/probe_tile/abstract`` come
-from this layout.
+from route 3.
 
