@@ -130,7 +130,12 @@ Wire length                                  850,291 um
 Static IR drop, flow's estimate              0.45%
 ============================================ ============
 
+.. image:: compactor_route_4.png
+
 The worst path is again a clock-gate enable driven from ``surv_valid``
-with no register between. The abstract and timing views in
+with no register between. Most hold buffers (8,278) sit in chains on the
+write data of the staging memories: the combining registers behind the
+lane clock gates are clocked at about 266 ps and the memories at 300 to
+320 ps, and the memories ask for 50 ps of hold besides. The abstract and timing views in
 ``build/compactor/abstract`` come from this layout.
 
