@@ -22,7 +22,9 @@ The bench has these parts:
 * Two stream sources, one for values and one for offsets. They build
   packets in every form that the interface note allows for inputs (partial
   last beat, full last beat, full beat followed by an empty ``tlast`` beat)
-  and fill unused lanes with random data.
+  and fill unused lanes with random data. While ``tvalid`` is 0 they drive
+  random ``tdata``, ``tkeep`` and ``tlast``, which the block must ignore.
+  A run can hold back any value beat for a given number of idle cycles.
 * Two result monitors. Each checks the packet format (full beats, then a
   last beat of ``n mod W`` lanes, ``tkeep`` a whole-lane prefix), that a
   stalled beat holds, and the contents against the model, in query order.
@@ -47,7 +49,7 @@ Runs are selected with ``+test=NAME``. A run ends with ``BENCH PASS`` or
 ``BENCH FAIL`` as its last line. ``tests/run_bench.sh`` builds the bench
 with Verilator and runs all twelve, or those named on its command line.
 With ``RANDOM_START=1`` every flip-flop and memory starts at a random value.
-All twelve take about 3 s of simulation on a passing design.
+All twelve take about 3.5 s of simulation on a passing design.
 
 The runs check function. The figures that they print are judged by the
 sign-off's goals: ``elements_per_cycle`` at least 7.92 and
@@ -64,17 +66,23 @@ workload      A load of 200 keys, then four queries of 800 rows in stream
               repeats inside lists, results always ready. Prints FIGURE
               ``elements_per_cycle``. Checks the
               counters. Its activity is the one used for power.
-latency       Right after a load, 16 queries of one row with one hitting key
-              and 8 queries of eight such rows, each sent with the slice
-              idle. Prints FIGURE ``latency_cycles``.
+latency       Right after a load, 16 queries of one row with one hitting key,
+              8 queries of eight such rows and 8 queries of eight one-key
+              rows with a single hit, so that each pipe's survivor is timed
+              alone. Each is sent with the slice idle. Prints FIGURE
+              ``latency_cycles`` and fails when a key takes more than the
+              14 cycles of the interface note.
 longlist      A list of 1,000 keys between short lists, paced at one key a
               cycle, lists of ``DISPATCH_DEPTH`` and one more, a list of all
-              200 keys twice (200 survivors) and one of 600 misses.
+              200 keys twice (200 survivors) and one of 600 misses. Then one
+              query of 260 rows of 16 to 24 distinct set keys, whose more
+              than 4,096 survivors run past the packer's 12-bit positions.
 build         Exactly 200 keys (with keys 0 and all ones), 230 keys
               (``OVERFLOW``, ``LOAD_FAILED``, queries refused), repeated keys
               (``BUILD_KEYS``), 210 keys of which 150 distinct, all-zero
               seeds with two keys (works) and three keys (fails), a reload
-              with new seeds and an empty load. The model then searches
+              with new seeds, a load of 180 keys with 60 idle cycles before
+              each beat, longer than the build gap, and an empty load. The model then searches
               random sets and seeds for the longest displacement chain and
               for a set that fails by itself, and both are loaded. Last, a
               failing load waits behind a query whose results are held, and a
@@ -82,17 +90,27 @@ build         Exactly 200 keys (with keys 0 and all ones), 230 keys
 repeats       Lists built from two set keys that share a seen-set word, the
               same key at the end of one list and the start of the next in
               the same pipe, and heavy repeats of a few keys within and
-              across lists.
+              across lists. Then the cases below the table.
 empty         8,000 rows alternating 0 and 1 key (FIGURE
               ``empty_elements_per_cycle``), mostly empty rows, queries of empty rows only, a query
               with no rows, and row counts at the offset beat edges.
 backpressure  Both result streams held for 700 cycles while 7,400 rows of
               empty and all-miss lists (and some hits) are offered, then
               released with random gaps. Input must stop while results are
-              held, and every result must arrive whole and in order.
+              held, and every result must arrive whole and in order. Then
+              160 rows of eight keys (30% hits), one a beat with 16 idle
+              cycles between beats, with both results held for 3,000
+              cycles. Each row finds every pipe idle and goes to the lowest
+              eligible pipe, so row-end credits bind before row credits.
 epoch         ``EPOCH_INIT`` 65530 with lists that repeat three keys, so every
               pipe wraps with repeats in flight. ``WRAPS`` must read 8. Then a
               load at 65535, where every pipe clears before its first list.
+              Last, a load at 65530 and seven queries sent from idle, each
+              of three one-key rows and a row whose last key repeats its
+              first and comes alone after 12 idle cycles. The fourth row
+              goes to pipe 3, so its last list before the wrap ends with
+              that lone repeat, in seen-set word 0 or 1. ``WRAPS`` must
+              read 4.
 modes         ``LOAD`` written during a query, seeds written during a query
               (that query and the next keep their lookups, the next load
               uses the new seeds), stream mode ended by ``NONE`` during its
@@ -108,7 +126,30 @@ resets        A core reset, a register-port reset and both, each asserted at
               every core cycle of a register transfer in turn, with an access
               in the first cycle after they end. A long core reset during an
               access. Each reset alone in mid-traffic, then traffic again.
+              Last, a core reset while every pipe ends a one-key list each
+              cycle.
 ============= =================================================================
+
+Seen-set cases
+~~~~~~~~~~~~~~
+
+The repeats run ends with three cases that aim at the seen-set's memory.
+
+* The same 200 keys are loaded twice with the same seeds and
+  ``EPOCH_INIT``, and after each load a query of 16 rows, each holding
+  every set key, is sent from idle. The second query meets the same
+  slots and the same list epochs as the first, so a word that the
+  load-time clear missed drops its keys.
+* For each of the four lanes of a seen-set word, the bench finds a set
+  key A in that lane and a key B in another lane of the same word. The
+  set is loaded sixteen times with ``EPOCH_INIT`` 2^k - 1 for k from 0
+  to 15, and each load is followed by rows of B, a miss and A for every
+  lane. The first list of every pipe then has epoch 2^k against cleared
+  words, so a write of B that reaches any bit of A's lane makes A look
+  seen.
+* Four loads of eight keys, each followed at once by a query whose rows
+  repeat a key after one miss. The query is armed as soon as polling
+  shows ``LOADED``.
 
 Design review findings
 ----------------------
@@ -137,6 +178,42 @@ The specification asks the testbench to compare the dealer's occupancy copy
 with each queue. The bench reaches nothing inside the design, so that
 comparison must be an assertion in the RTL. The bench sees its effect only
 as throughput and as lost or repeated keys.
+
+Mutation check
+--------------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 in
+control logic. With the cases above the bench catches 26 of 30 and 14 of
+20, which meets both bars. We found no port-level test for the
+survivors below and believe that none exists.
+
+============================================ ==================================
+Survivor                                     Why the ports do not show it
+============================================ ==================================
+Seen-set idle view without stage 7           The wrap request reaches the tile
+                                             when the pipe's last element is in
+                                             stage 7, so the clear waits on
+                                             stage 8 anyway
+Dealer rank compare, one key bit             Changes only which pipe takes a
+                                             list, which is seen as timing
+Staging credit bit 3 of pipe 0               A pipe returns at most five
+                                             staging credits a cycle
+Register address bit 1 inverted              Address bits 1:0 are ignored
+Load clear flag of the seen-set              Resets the pipe's epoch to 0
+                                             instead of ``EPOCH_INIT``, and
+                                             every word holds 0 then
+Reset value of the seen-set clear address    Every clear loads the address
+                                             before it starts
+Staging ``empty`` with a survivor arriving   Delays the packer's view by one
+                                             cycle, which no result or latency
+                                             shows
+Reset of a pipe's ``surv_last``              The compactor reads it only with
+                                             ``surv_valid``
+Beat wait in the load's state machine        Only a cycle's delay before the
+                                             next beat
+Drop of a query pending behind a load        Cannot arise under the interface
+                                             note's command rules
+============================================ ==================================
 
 Figures
 -------

@@ -914,16 +914,22 @@ module aim_slice_tb;
     int worst;
     worst = 0;
     load_random(MAX_BUILD_KEYS, "latency");
-    for (int q = 0; q < 24; q++) begin
+    for (int q = 0; q < 32; q++) begin
       aim_query query;
       key_t     row[$];
       query = new_query();
       if (q < 16) begin
         row = {keys.hit()};
         query.add_row(row);
-      end else begin
+      end else if (q < 24) begin
         for (int r = 0; r < PIPES; r++) begin
           row = {keys.members[(PIPES * q + r) % keys.members.size()]};
+          query.add_row(row);
+        end
+      end else begin
+        // one hit among misses, so that each pipe's survivor is timed alone
+        for (int r = 0; r < PIPES; r++) begin
+          row = {r == q % PIPES ? keys.hit() : keys.fresh()};
           query.add_row(row);
         end
       end
