@@ -26,10 +26,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Sized for 54% from the first synthesis (see the floorplan note). The core
-# keeps four rows (1.08 um) off every edge, clear of the pins.
-export DIE_AREA  = 0 0 109 121
-export CORE_AREA = 1.08 1.08 107.92 119.92
+# Sized for 54% from the present synthesis (see the floorplan note). The
+# core keeps four rows (1.08 um) off every edge, clear of the pins.
+export DIE_AREA  = 0 0 102.6 113.7
+export CORE_AREA = 1.08 1.08 101.52 112.62
 export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2
