@@ -8,10 +8,10 @@ logic (ingest, dealer, command unit and register bank) lives in a strip
 along the west edge, and its repeater stage in the channel above the
 compactor.
 
-With the partitions' present sizes (probe tile 109 x 121 um, compactor
-236 x 197 um) the bounding box is 531 x 347 um and the notch is 235 x 209
-um, from the notch corner at (296, 138) um to the box's corner, or 27% of
-the box. These figures follow from the rules below and change with the
+With the partitions' present sizes (probe tile 102.6 x 113.7 um,
+compactor 236 x 197 um) the bounding box is 518.2 x 332.74 um and the notch
+is 222.2 x 202.04 um, from the notch corner at (296, 130.7) um to the box's
+corner, or 26% of the box. These figures follow from the rules below and change with the
 partitions' sizes.
 
 Top level
@@ -42,25 +42,26 @@ places and the logic regions from these rules:
   with u_tile2's west edge.
 * The strip below the notch is a full channel (12 um), because the dealt
   data of both lower tiles and their survivors reach their pins there.
-* The compactor is raised until its lowest result pin stands 1 um above
-  the notch corner, rounded up to whole M4 tracks, but never more than a
-  channel above the south edge. Every stepping-B result then leaves the
-  compactor level with its own pin on the notch's vertical edge.
+* The compactor is raised until its lowest result pin stands at least 1 um
+  above the notch corner, and stands 5 to 12 um above the south edge, on
+  whole M4 tracks. Every stepping-B result then leaves the compactor level
+  with its own pin on the notch's vertical edge.
 * The upper tiles sit above the compactor across a channel, u_tile1 one
   channel short of the notch and u_tile0 one channel west of u_tile1.
 * The west strip is 48 um wide beside the compactor and widens by what the
-  upper tiles leave (54 um beside u_tile0).
+  upper tiles leave (66.8 um beside u_tile0).
 
 With the present sizes this gives:
 
-* width: 48 + 236 + 12 + 109 + 12 + 109 + 5 = 531 um
-* notch corner: x = 48 + 236 + 12 = 296 um, y = 5 + 121 + 12 = 138 um
+* width: 48 + 236 + 12 + 102.6 + 12 + 102.6 + 5 = 518.2 um
+* notch corner: x = 48 + 236 + 12 = 296 um, y = 5 + 113.7 + 12 = 130.7 um
 * compactor: lowest result pin 127.01 um above its origin, so
-  y = 138 + 1 - 127.01 = 11.99, rounded up to 12.00 um
-* height: 12 + 197 + 12 + 121 + 5 = 347 um
+  y = 130.7 + 1 - 127.01 = 4.69, raised to 5 um and to whole M4 tracks,
+  5.04 um
+* height: 5.04 + 197 + 12 + 113.7 + 5 = 332.74 um
 
-The L covers 135,142 um2. The partitions take 99,248 um2, which leaves
-35,894 um2 for the top's logic, halos and wires.
+The L covers 127,533 um2. The partitions take 93,154 um2, which leaves
+34,378 um2 for the top's logic, halos and wires.
 
 The west strip is sized from the top's own logic. Its first placement
 (runs, "Top level, placement with logic regions") gave 6,583 um2 of cells
@@ -68,8 +69,8 @@ after repair: ingest 1,424, dealer 3,242, command unit 331, register bank
 and port 281, repeater stage 331, and 971 of port buffers and taps. The
 ingest, dealer, command unit and register bank come to 4,761 um2 before
 repair. Their region spans the middle 60% of the compactor's and the upper
-tiles' heights (202.8 um), and at the placement density of 60% it needs
-4,761 / 0.60 / 202.8 = 39.1 um of rows. Repair adds about a tenth, and the
+tiles' heights (198.4 um), and at the placement density of 60% it needs
+4,761 / 0.60 / 198.4 = 40.0 um of rows. Repair adds about a tenth, and the
 core margin and the partitions' halo take 2.16 um, so the strip is 48 um.
 
 Partition placement
@@ -78,11 +79,15 @@ Partition placement
 =========== ====================== ========= ============= ============
 Instance    Lower-left corner (um) Size (um) Orientation   Pins face
 =========== ====================== ========= ============= ============
-u_compactor (48, 12)               236 x 197 R0            north, east
-u_tile0     (54, 221)              109 x 121 R0            south
-u_tile1     (175, 221)             109 x 121 R0            south
-u_tile2     (296, 5)               109 x 121 MX            north
-u_tile3     (417, 5)               109 x 121 MX            north
+u_compactor (48, 5.04)             236 x 197 R0            north, east
+u_tile0     (66.8, 214.04)         102.6 x   R0            south
+                                   113.7
+u_tile1     (181.4, 214.04)        102.6 x   R0            south
+                                   113.7
+u_tile2     (296, 5)               102.6 x   MX            north
+                                   113.7
+u_tile3     (410.6, 5)             102.6 x   MX            north
+                                   113.7
 =========== ====================== ========= ============= ============
 
 All four tiles share one abstract, whose signal pins are on its south edge.
@@ -104,9 +109,9 @@ wire.
 =========== =================================== =============================
 Region      Box (um)                            Holds
 =========== =================================== =============================
-dealer      (1.08, 90.8) to (46.92, 293.6)      ingest, dealer, command unit,
+dealer      (1.08, 83.84) to (46.92, 282.26)    ingest, dealer, command unit,
                                                 register bank
-repeater    (108.5, 210.08) to (229.5, 219.92)  repeater stage
+repeater    (118.1, 203.12) to (232.7, 212.96)  repeater stage
 =========== =================================== =============================
 
 A register belongs to the unit in its name, and every other cell to the
@@ -120,7 +125,7 @@ middles of the upper tiles, rather than at the notch corner. At the corner,
 the dealer's bus and the command unit's build keys ran east along the
 channel and the dealt data came back west along the same stretch, and the
 trial route overflowed twice as much. From the stage, the dealt data
-reaches u_tile3 over 330 to 400 um.
+reaches u_tile3 over 300 to 380 um.
 
 The data flow follows from these places:
 
@@ -143,7 +148,7 @@ Gap                                          Width (um)  Holds
 West strip, beside the compactor             48          ingest, dealer,
                                                          command unit,
                                                          register bank
-West strip, beside u_tile0                   54
+West strip, beside u_tile0                   66.8
 Compactor to upper tiles                     12          repeater stage,
                                                          dealt data
 Compactor to u_tile2 and to the notch        12          dealt data, results
@@ -253,7 +258,8 @@ holds the layout to this note and to the scan plan. It fails on any of:
 * a memory oriented other than R0 or MY, or a partition other than R0, MX,
   MY or R180
 * a gap over 12 um on any side of a partition, except the west strip,
-  which may be 54 um
+  which may be 48 um beside the compactor and wider beside the upper tiles
+  by what they leave of the compactor's width
 * a cell in the notch or in a partition's 1.08 um halo, a partition outside
   the die or in the notch, or the notch open to routing on any layer
 * a top-level pin off its edge: ingest west, results south (or the notch's
@@ -278,25 +284,28 @@ Probe tile
 Size
 ~~~~
 
-We size the tile from its first synthesis, counting what the utilization
-target counts: standard cells after the scan swap, taps and memories.
+We size the tile from its synthesized netlist, counting what the
+utilization target counts: standard cells after the scan swap, taps and
+memories.
 
-===================================================== ============
-Item                                                  Area (um2)
-===================================================== ============
-20,801 cells of the first netlist                     3,088
-4,223 flops grown to SDFH (0.073 um2 each)            308
-Taps                                                  45
-4 fakeram_256x64 and 2 fakeregfile_128x64             3,371
-Total                                                 6,812
-===================================================== ============
+================================================ ============ ============
+Item (um2)                                       First        Present
+================================================ ============ ============
+Cells of the netlist (20,801, then 15,302)       3,088        2,353
+Flops grown to SDFH, 0.073 um2 each (4,223,      308          278
+then 3,817)
+Taps                                             45           46
+4 fakeram_256x64 and 2 fakeregfile_128x64        3,371        3,371
+Total                                            6,812        6,048
+================================================ ============ ============
 
-At 54% this needs a core of 12,615 um2. We keep the architecture's aspect
-of 1.11, which gives 106.8 x 118.8 um on the site and row grid (12,689
-um2, 53.7%), and a margin of four rows (1.08 um) on every side makes the
-die 109 x 121 um. The netlist has changed since (18,205 cells and 4,351
-flops), which reads 52% on the same die, and the size is derived again at
-RTL freeze.
+At 54% the present netlist needs a core of 11,200 um2. We keep the
+architecture's aspect of 1.11, which gives 100.44 x 111.51 um on the site
+and row grid, and a margin of four rows (1.08 um) on every side makes the
+die 102.6 x 113.7 um. The first netlist had asked for 109 x 121 um, on
+which the present one reads 48.8%, outside the floorplan check's five
+points. The size is derived again whenever the netlist moves the
+utilization that far, and last at RTL freeze.
 
 Memories
 ~~~~~~~~
@@ -306,7 +315,7 @@ Each pipe's two tables stand in a column on its own side of the tile, pipe
 1's on the east edge (R0) facing west. The two seen-sets stand back to back
 on the north edge in the middle, pipe 0's facing west and pipe 1's facing
 east. Each pipe's logic then fills the channel between its tables and its
-seen-set (about 25 um wide), in front of all three memories' pins. The
+seen-set (about 22 um wide), in front of all three memories' pins. The
 band along the south edge is left whole for the pins, the input registers,
 the dispatch queues and the build engine, which writes the tables of both
 pipes.
@@ -331,15 +340,15 @@ surv_key[63:0]
 scan_in[0], scan_out[0]                          13 to 14
 core_rst_n, stat_*                               14.5 to 16
 deal_valid, deal_first, deal_last, deal_clear    16.5 to 19
-deal_key[255:0]                                  19.5 to 40
-scan_in[1], scan_out[1]                          40.5 to 41.5
-build_*, cfg_epoch_init, cfg_seed0               42 to 52
-core_clk                                         54 to 55
-cfg_seed1                                        57 to 66
-scan_in[2], scan_out[2]                          67.5 to 68.5
-deal_key[511:256]                                69 to 90
-scan_in[3], scan_out[3]                          95 to 96
-surv_valid[1], surv_hit[1], surv_last[1],        97 to 104
+deal_key[255:0]                                  19.5 to 38.2
+scan_in[1], scan_out[1]                          38.5 to 39.5
+build_*, cfg_epoch_init, cfg_seed0               40 to 48
+core_clk                                         51 to 52
+cfg_seed1                                        54 to 60
+scan_in[2], scan_out[2]                          63.5 to 64.5
+deal_key[511:256]                                65 to 84
+scan_in[3], scan_out[3]                          89 to 90
+surv_valid[1], surv_hit[1], surv_last[1],        91 to 98
 surv_key[127:64]
 ================================================ ============
 
@@ -422,7 +431,8 @@ out_val_*                                       east   y 162 to 196
 =============================================== ====== =============
 
 The survivor pins of pipes 1 to 3 stand under those of the upper tiles
-with the tiles' west edges at x 0 and 121 of the compactor. No pin stands
+when the tiles' west edges are at x 0 and 121 of the compactor, and the
+channel above the compactor takes up any other offset. No pin stands
 over the west column of memories, which only M5 crosses: pins there had
 made the tightest spot of global routing, so pipe 0 and the pins toward
 the dealer start just east of it. Pipes 6 and 7 stand along the lower half
