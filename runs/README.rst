@@ -21,6 +21,7 @@ probe_tile place 6          global route -0.9       -0.9       +18.4  12        
 probe_tile route 1          detail route +16.0      0          +9.2   12         0     7,071   probe_tile_route.rst
 probe_tile route 2          detail route +48.1      0          +8.7   20         0     6,488   probe_tile_route.rst
 probe_tile route 3          detail route +45.8      0          +9.5   25         0     6,462   probe_tile_route.rst
+probe_tile route 4          detail route +48.3      0          +8.2   64         0     6,513   probe_tile_route.rst
 compactor place 1           global route -199.1     -125,541   +22.5  81,309     n/a   21,467  compactor_place.rst, compactor_floorplan.rst
 compactor place 2           global route -87.5      -5,753     -9.1   37,389     n/a   20,193  compactor_floorplan.rst
 compactor place 3           placement    n/a        n/a        n/a    n/a        n/a   n/a     compactor_floorplan.rst (stopped)

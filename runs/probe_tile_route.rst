@@ -129,6 +129,37 @@ Sign-off passed placement, grid, electrical, routing and slack on route 3.
 
 .. image:: probe_tile_route_3.png
 
+Route 4 on a resized die
+------------------------
+
+The floorplan check in CI failed route 3's placement::
+
+    utilization 48.8% (target 54% within 5 points)
+    FAULT utilization 48.8% is off the target 54%
+
+The netlist had shrunk from 20,801 cells to 15,302 since the die was
+sized. Route 4 sizes it again for 54% (102.6 x 113.7 um, see the floorplan
+note) and keeps the pin order on the narrower south edge.
+
+============================================ ============ ============
+Figure                                       Route 3      Route 4
+============================================ ============ ============
+Die (um)                                     109 x 121    102.6 x 113.7
+Utilization, floorplan / after routing       48% / 51%    54% / 58%
+Setup at placement, function                 +30.0 ps     +8.3 ps
+Setup, sign-off                              +45.8 ps     +48.3 ps
+Hold, sign-off                               +9.5 ps      +8.2 ps
+Global route overflow, after repair          25           64
+Router violations                            0            0
+Static IR drop, VDD                          0.40%        0.77%
+Hold buffers                                 1,812        2,040
+============================================ ============ ============
+
+Sign-off passed placement, grid, electrical, routing and slack on route 4,
+and the floorplan check passes (55.7% placed).
+
+.. image:: probe_tile_route_4.png
+
 The abstract and the timing views in ``build/probe_tile/abstract`` come
-from route 3.
+from route 4.
 
