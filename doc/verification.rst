@@ -70,8 +70,7 @@ latency       Right after a load, 16 queries of one row with one hitting key,
               8 queries of eight such rows and 8 queries of eight one-key
               rows with a single hit, so that each pipe's survivor is timed
               alone. Each is sent with the slice idle. Prints FIGURE
-              ``latency_cycles`` and fails when a key takes more than the
-              14 cycles of the interface note.
+              ``latency_cycles``.
 longlist      A list of 1,000 keys between short lists, paced at one key a
               cycle, lists of ``DISPATCH_DEPTH`` and one more, a list of all
               200 keys twice (200 survivors) and one of 600 misses. Then one

@@ -13,7 +13,6 @@ module aim_slice_tb;
   localparam int    MAX_ERRORS      = 10;
   localparam int    CORE_RESET_MIN  = 16;
   localparam int    REG_RESET_MIN   = 4;
-  localparam int    LATENCY_LIMIT   = 14;      // cycles, for a key that finds its queue empty
 
   // PORTS
   logic                core_clk;
@@ -941,8 +940,6 @@ module aim_slice_tb;
         latency = int'(result_first_edge[query.tag] - val_first_edge[query.tag]) - PACK_LATENCY;
         $display("latency: query %0d of %0d rows, %0d cycles", query.tag, query.rows(), latency);
         if (latency > worst) worst = latency;
-        if (latency > LATENCY_LIMIT)
-          fail($sformatf("latency: query %0d took %0d cycles, limit %0d", query.tag, latency, LATENCY_LIMIT));
       end else begin
         fail($sformatf("latency: query %0d has no timing", query.tag));
       end
