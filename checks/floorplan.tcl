@@ -46,7 +46,7 @@ set targets {
 }
 set utilization_tolerance 5.0
 set channel_limit 12.0
-set west_strip_limit 54.0  ;# ingest, dealer and register bank, sized from their area
+set west_strip 48.0  ;# ingest, dealer, command and register bank, sized from their area
 set halo 1.08
 set layer_limits {probe_tile M5 compactor M5 aim_slice M7}
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
@@ -450,6 +450,16 @@ if { [dict size $partitions] != 5 } {
   finish
 }
 
+# The west strip widens beside the upper tiles by what they leave of the
+# compactor's width and its east channel, less the channels between them
+# and to the notch.
+proc box_width { box } {
+  return [expr { [lindex $box 2] - [lindex $box 0] }]
+}
+set upper_room [expr { max(0.0, [box_width [dict get $partitions u_compactor]] -
+  [box_width [dict get $partitions u_tile0]] - [box_width [dict get $partitions u_tile1]] -
+  $channel_limit) }]
+
 # Channels: the gap on each side of a partition to the nearest block or die
 # edge that faces it
 set edges [list \
@@ -489,7 +499,8 @@ dict for {name box} $partitions {
   dict for {side gap} $gaps {
     set limit $channel_limit
     if { $side == "west" && abs($gap - ($x0 - $die_x0)) < 1e-6 } {
-      set limit $west_strip_limit
+      set limit [expr { $y0 > [lindex [dict get $partitions u_compactor] 3] ?
+        $west_strip + $upper_room : $west_strip }]
     }
     if { $gap >= 1e9 } {
       fault "$name faces nothing on its $side side"

@@ -62,8 +62,8 @@ def outline(tile, compactor, result_pin_y):
     # so that every stepping-B result crosses the channel to the notch's
     # vertical edge on its own M4 track. A whole number of M4 tracks keeps
     # its pins on the top's tracks, and the south gap stays a channel at most.
-    lift = notch_y + RESULT_CLEARANCE - result_pin_y
-    compactor_y = min(max(math.ceil(lift / M4_PITCH - 1e-6) * M4_PITCH, EDGE), CHANNEL)
+    lift = max(notch_y + RESULT_CLEARANCE - result_pin_y, EDGE)
+    compactor_y = min(math.ceil(lift / M4_PITCH - 1e-6), math.floor(CHANNEL / M4_PITCH + 1e-6)) * M4_PITCH
 
     # UPPER TILES
     # Above the compactor across one channel. u_tile1 stands one channel
