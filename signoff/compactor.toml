@@ -12,6 +12,16 @@ gds = "build/compactor/final.gds"
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
 
+# The compactor is tested where it stands, by the top's bench, so the tiles'
+# memories need their models here too.
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
 # PORT BUDGETS
 # Every port but the results has a register behind it, and the top level
 # takes 670 ps of the period outside the partition.

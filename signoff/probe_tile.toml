@@ -16,6 +16,12 @@ model = ["macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# The tile is tested where it stands, by the top's bench, so the compactor's
+# staging memory needs its model here too.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
 # PORT BUDGETS
 # Every port has a register behind it, and the top level takes 670 ps of the
 # period outside the partition.
