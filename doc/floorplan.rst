@@ -173,11 +173,11 @@ tracks between pins. Every pin lies inside the die against its edge.
 ================================== =========================== ===================
 Pins                               Edge                        Span (um)
 ================================== =========================== ===================
-in_off_*, then in_val_* (1,158)    west                        y 177.9 to 252.0
+in_off_*, then in_val_* (1,158)    west                        y 171.0 to 245.0
 out_off_*, then out_val_* (1,158)  south (stepping A)          x 252.9 to 327.0
-out_off_*, then out_val_* (1,158)  notch vertical (stepping B) y 139.0 to 201.8
+out_off_*, then out_val_* (1,158)  notch vertical (stepping B) y 132.1 to 194.8
 reg_*, resets, scan_en, own chains north                       x 2.0 to 7.5
-Chains 0 to 19                     north                       x 67.9 to 291.8
+Chains 0 to 19                     north                       x 79.8 to 291.9
 core_clk                           notch lower edge            x 300.0
 ================================== =========================== ===================
 

@@ -63,4 +63,6 @@ aim_slice place 12          global route -557.2     -105,714   n/a    129,114   
 aim_slice_b place 12        global route -634.0     -118,971   n/a    25,712     n/a   n/a     aim_slice_route_trial.rst
 aim_slice place 13          global route -532.9     -44,517    +9.9   176,590    n/a   n/a     aim_slice_route_trial.rst
 aim_slice_b place 13        global route -432.4     -51,284    +2.9   63,835     n/a   n/a     aim_slice_route_trial.rst
+aim_slice place 15          global route -416.0     -29,712    +7.2   160,579    n/a   99,830  aim_slice_regions.rst, aim_slice_route_trial.rst
+aim_slice_b place 15        global route -339.9     -30,272    +8.5   61,047     n/a   99,689  aim_slice_regions.rst, aim_slice_route_trial.rst
 =========================== ============ ========== ========== ====== ========== ===== ======= ===================================

@@ -105,5 +105,32 @@ that the layout cannot shorten:
   0.9 ns of logic within 30 um, so the rest of that miss needs a pipeline
   stage in the RTL rather than a shorter wire.
 
+Run 15, the tiles' new abstracts
+--------------------------------
+
+During this work the probe tile's abstract shrank to 102.6 x 113.7 um.
+The outline followed by itself (518.2 x 332.74 um, compactor at 5.04 um)
+and both steppings were placed again with no other change.
+
+========================= ============ ============
+Figure                    Run 15 (A)   Run 15 (B)
+========================= ============ ============
+Worst setup slack (ps)    -416.0       -339.9
+Total negative slack (ps) -30,300      -30,767
+Function, TNS (ps)        -29,712      -30,272
+Worst hold, ideal (ps)    +7.2         +8.5
+Buffers added by repair   3,353        3,050
+Dealer to dealer (ps)     -81.3        -103.7
+========================= ============ ============
+
+The worst groups are the same as in run 11, in another order: the
+repeater stage to u_tile3 (-416.0 ps in A, -194.6 ps in B), ``stat_busy``
+and ``stat_fail`` of u_tile3 into the command unit (-339.9 ps), and the
+scan ports of u_tile3 (-232.6 ps). Between the two steppings, which differ
+only in the result pins, these groups move by up to 220 ps, so one
+placement of each is not enough to rank small changes.
+
 Not checked: the clock tree, hold at the fast corner, the early sign-off run
-and the equivalence of the placed netlist.
+and the equivalence of the placed netlist. The top's RTL has changed since
+its synthesis (the command unit's port opening), and the layouts here are
+of the earlier netlist.
