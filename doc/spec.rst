@@ -340,3 +340,35 @@ sees only the ports, so it measures from the accepting clock edge at
 on ``out_val``, and subtracts ``PACK_LATENCY`` (7), which is the fixed
 number of cycles from the combining register to ``out_val`` in an idle
 compactor with both streams ready.
+
+Floorplan and sizes
+-------------------
+
+The slice is an L whose northeast notch holds the memory controller. The
+compactor sits in the southwest corner, the upper tiles above it and the
+lower tiles east of it under the notch. The dealt data runs east in the
+channel above the compactor and turns south at the notch corner, and
+survivors enter the compactor from the north and the east. Ingest sits on
+the west edge, the register port and scan on the north edge, and the
+results on the south edge in stepping A and on the notch's vertical edge
+in stepping B. The floorplan note derives the outline, the channels, the
+pin order and the power grid from the partitions' sizes.
+
+The sizes below are from synthesis at ``DISPATCH_DEPTH`` 4, the depth in
+4 to 16 that brings the whole slice nearest its planned 117,000 cells. The
+synthesis note gives the counts at every depth.
+
+============ ============ =========== ============ ========================
+Level        Planned      Synthesized Utilization  Partition size
+============ ============ =========== ============ ========================
+probe_tile   21,000       15,302      54%          102.6 x 113.7 um
+compactor    20,000       42,502      46%          236 x 197 um
+aim_slice    13,000       31,228      (channels)   518.2 x 332.7 um box
+Whole slice  117,000      135,000     
+============ ============ =========== ============ ========================
+
+The IR-drop limit of 3% a rail is shared out as 1% inside each partition
+and 2% at the top level, because the drops add. The partitions' port
+budgets are derived in the budgets note. Every partition input goes into a
+register first and every partition output comes from a register, so a
+budget is the share of the period that the top-level wire takes.
