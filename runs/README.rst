@@ -65,4 +65,6 @@ aim_slice place 13          global route -532.9     -44,517    +9.9   176,590   
 aim_slice_b place 13        global route -432.4     -51,284    +2.9   63,835     n/a   n/a     aim_slice_route_trial.rst
 aim_slice place 15          global route -416.0     -29,712    +7.2   160,579    n/a   99,830  aim_slice_regions.rst, aim_slice_route_trial.rst
 aim_slice_b place 15        global route -339.9     -30,272    +8.5   61,047     n/a   99,689  aim_slice_regions.rst, aim_slice_route_trial.rst
+aim_slice place 16          global route -237.3     -43,309    +4.1   160,398    n/a   99,844  aim_slice_regions.rst, aim_slice_route_trial.rst
+aim_slice_b place 16        global route -224.6     -39,056    +2.6   67,417     n/a   99,679  aim_slice_regions.rst, aim_slice_route_trial.rst
 =========================== ============ ========== ========== ====== ========== ===== ======= ===================================

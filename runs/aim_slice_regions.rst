@@ -105,32 +105,45 @@ that the layout cannot shorten:
   0.9 ns of logic within 30 um, so the rest of that miss needs a pipeline
   stage in the RTL rather than a shorter wire.
 
-Run 15, the tiles' new abstracts
---------------------------------
+Runs 15 and 16, the tiles' new abstracts and the latest RTL
+-----------------------------------------------------------
 
 During this work the probe tile's abstract shrank to 102.6 x 113.7 um.
 The outline followed by itself (518.2 x 332.74 um, compactor at 5.04 um)
-and both steppings were placed again with no other change.
+and both steppings were placed again with no other change (run 15). Run 16
+is the same layout of the top synthesized again from the present RTL, with
+the command unit's new port opening (31,953 cells, 7,662 flops, -150 ps at
+synthesis).
 
-========================= ============ ============
-Figure                    Run 15 (A)   Run 15 (B)
-========================= ============ ============
-Worst setup slack (ps)    -416.0       -339.9
-Total negative slack (ps) -30,300      -30,767
-Function, TNS (ps)        -29,712      -30,272
-Worst hold, ideal (ps)    +7.2         +8.5
-Buffers added by repair   3,353        3,050
-Dealer to dealer (ps)     -81.3        -103.7
-========================= ============ ============
+========================= ============ ============ ============ ============
+Figure                    Run 15 (A)   Run 15 (B)   Run 16 (A)   Run 16 (B)
+========================= ============ ============ ============ ============
+Worst setup slack (ps)    -416.0       -339.9       -243.9       -224.6
+Total negative slack (ps) -30,300      -30,767      -85,870      -39,495
+Function, worst (ps)      -416.0       -339.9       -237.3       -224.6
+Function, TNS (ps)        -29,712      -30,272      -43,309      -39,056
+Worst hold, ideal (ps)    +7.2         +8.5         +4.1         +2.6
+Buffers added by repair   3,353        3,050        3,449        3,182
+Dealer to dealer (ps)     -81.3        -103.7       -106.3       -88.7
+========================= ============ ============ ============ ============
 
-The worst groups are the same as in run 11, in another order: the
-repeater stage to u_tile3 (-416.0 ps in A, -194.6 ps in B), ``stat_busy``
-and ``stat_fail`` of u_tile3 into the command unit (-339.9 ps), and the
-scan ports of u_tile3 (-232.6 ps). Between the two steppings, which differ
-only in the result pins, these groups move by up to 220 ps, so one
-placement of each is not enough to rank small changes.
+The worst groups in run 16 are those of run 11 in another order:
+
+============================================= ========== ==========
+Paths                                         A (ps)     B (ps)
+============================================= ========== ==========
+Command to ``u_tile3/cfg_*``                  -237.3     -210.4
+``u_tile3/scan_out`` to ``scan_out``          -215.1     -205.9
+``u_tile3/stat_busy`` to the command unit     -114.0     -224.6
+Repeater to ``u_tile3/deal_key``              -112.2     -162.7
+``scan_in`` to u_tile3                        -124.2     -105.3
+Dealer to dealer                              -106.3     -88.7
+Compactor to ``out_val_tdata`` (A only)       -67.8
+============================================= ========== ==========
+
+Between the two steppings, which differ only in the result pins, single
+groups move by up to 110 ps, so one placement of each is not enough to
+rank small changes.
 
 Not checked: the clock tree, hold at the fast corner, the early sign-off run
-and the equivalence of the placed netlist. The top's RTL has changed since
-its synthesis (the command unit's port opening), and the layouts here are
-of the earlier netlist.
+and the equivalence of the placed netlist.

@@ -11,7 +11,7 @@ views, so it is an estimate.
 
 .. image:: aim_slice_place.png
 
-The placement of run 15 (stepping A). The grey fill is the top's own
+The placement of run 16 (stepping A). The grey fill is the top's own
 logic: the ingest, dealer, command unit and register bank in the west
 strip, and the repeater stage in the channel under the upper tiles. The
 partitions show their memories.
@@ -103,20 +103,21 @@ What is left
   -725.6 ps in B) has 12 buffers with 20 to 35 fF each.
 
 Run 15, with the probe tile's new abstract (102.6 x 113.7 um) and no other
-change, routed much as run 11 did:
+change, routed much as run 11 did, and so did run 16, with the top
+synthesized again from the present RTL:
 
-============================== ========== ==========
-Figure                         Run 15 (A) Run 15 (B)
-============================== ========== ==========
-Overflow (tracks)              160,579    61,047
-Die area above capacity        8.9%       4.7%
-Tightest gcell (% of capacity) 1,612      161
-Wire length (um)               1,808,735  1,506,164
-Worst setup slack (ps)         -660.0     -645.9
-Total negative slack (ps)      -335,489   -240,375
-============================== ========== ==========
+============================== ========== ========== ========== ==========
+Figure                         Run 15 (A) Run 15 (B) Run 16 (A) Run 16 (B)
+============================== ========== ========== ========== ==========
+Overflow (tracks)              160,579    61,047     160,398    67,417
+Die area above capacity        8.9%       4.7%       9.1%       4.6%
+Tightest gcell (% of capacity) 1,612      161        1,439      164
+Wire length (um)               1,808,735  1,506,164  1,815,527  1,497,025
+Worst setup slack (ps)         -660.0     -645.9     -733.1     -750.7
+Total negative slack (ps)      -335,489   -240,375   -323,760   -229,549
+============================== ========== ========== ========== ==========
 
-The picture above is of run 15.
+The picture above is of run 16.
 
 Not run: repair after the global route, the clock tree, detailed routing
 and a trial of stepping B's own placement as an ECO on a routed stepping A.
