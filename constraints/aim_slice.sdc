@@ -100,6 +100,11 @@ set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
 # Both resets are asynchronous and enter through two-flop synchronizers. Their
 # delay is bounded by one core period so that the reset length holds for every register.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+# A zero input delay names the clock of each synchronizer that a reset feeds,
+# so its first stage is not left unconstrained. The bound above still holds.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock reg_clk -add_delay [get_ports core_rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 # Hold means nothing for an asynchronous input that the synchronizer samples.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
