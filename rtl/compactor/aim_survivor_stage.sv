@@ -2,7 +2,6 @@
 module aim_survivor_stage (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         surv_valid,
   input  logic         surv_hit,
   input  logic         surv_last,
@@ -36,8 +35,10 @@ module aim_survivor_stage (
   end
 
   // COMBINING REGISTER
-  // The port only enables a lane, and every count below is updated from the
-  // registered flags, so the input path ends at the clock gates.
+  // The free lane takes the port's key in every cycle, whether a survivor
+  // arrives or not, so the lane select comes from registers alone and the
+  // input path ends at a multiplexer. A lane that takes no survivor is
+  // not yet counted in the fill, so nothing reads it.
   logic       arrived;                // a survivor entered the combining register
   logic [8:0] arrivals;               // survivors before the current one
   logic [1:0] arrival_lane;
@@ -45,18 +46,11 @@ module aim_survivor_stage (
   assign arrived = valid_q & hit_q;
   assign arrival_lane = arrivals[1:0] + {1'b0, arrived};
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic lane_clk;
-
-    aim_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (surv_valid & surv_hit & (arrival_lane == lane)),
-      .test_enable (scan_en),
-      .gated_clk   (lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
-      comb_data[64*lane +: 64] <= surv_key;
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (arrival_lane == 2'(lane)) begin
+        comb_data[64*lane +: 64] <= surv_key;
+      end
     end
   end
 

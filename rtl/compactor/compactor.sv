@@ -65,7 +65,6 @@ module compactor (
     aim_survivor_stage u_stage (
       .clk         (core_clk),
       .rst_n       (rst_n[STAGE_RESET + pipe]),
-      .scan_en     (scan_en),
       .surv_valid  (surv_valid[pipe]),
       .surv_hit    (surv_hit[pipe]),
       .surv_last   (surv_last[pipe]),
