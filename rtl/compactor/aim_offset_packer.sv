@@ -80,19 +80,34 @@ module aim_offset_packer #(
   logic [63:0]        held_next_window;
   logic [OFFSETS-1:0] held_valid;
   logic [OFFSETS-1:0] held_next_valid;
-  logic               use_next;
+  logic [3:0]         use_next;          // one copy for each group of four lanes
+
+  logic [7:0]         pipe_select [OFFSETS];
+  logic [OFFSETS-1:0] earlier_row [OFFSETS];   // earlier valid lanes with a row of the same pipe
 
   always_comb begin
     for (int lane = 0; lane < OFFSETS; lane++) begin
       logic [3:0] code;
-      code = use_next ? held_next_window[4*lane +: 4] : held_window[4*lane +: 4];
+      code = use_next[lane / 4] ? held_next_window[4*lane +: 4] : held_window[4*lane +: 4];
       window_row[lane] = code[3];
       window_end[lane] = ~code[3] & code[0];
       window_pipe[lane] = code[2:0];
+      pipe_select[lane] = 8'd1 << code[2:0];
+    end
+    for (int lane = 0; lane < OFFSETS; lane++) begin
+      earlier_row[lane] = '0;
+      for (int earlier = 0; earlier < lane; earlier++) begin
+        earlier_row[lane][earlier] = window_lane_valid[earlier] & window_row[earlier]
+                                   & (window_pipe[earlier] == window_pipe[lane]);
+      end
     end
   end
 
-  assign window_lane_valid = use_next ? held_next_valid : held_valid;
+  always_comb begin
+    for (int lane = 0; lane < OFFSETS; lane++) begin
+      window_lane_valid[lane] = use_next[lane / 4] ? held_next_valid[lane] : held_valid[lane];
+    end
+  end
 
   // SLOT DECISION
   logic [OFFSETS-1:0] candidate;
@@ -117,17 +132,32 @@ module aim_offset_packer #(
   // while its pipe has room for it. The counters take rows and pops a cycle
   // late, which only counts a popped row as held for one cycle more.
   logic [3:0]  reserved [PIPES];
+  logic [3:0]  reserved_next [PIPES];
+  logic [3:0]  reserved_below [PIPES];   // bit k: fewer than 8 - k rows reserved
   logic [15:0] consumed;
   logic [7:0]  popped_rows;
   logic [7:0]  room_first;
   logic [7:0]  room_second;
 
+  // Room is read from flags of the reserved count, registered a cycle
+  // ahead, so that the last cycle's rows only select a flag.
   always_comb begin
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      logic [3:0] held;
-      held = reserved[pipe] + {2'd0, consumed[2*pipe +: 2]};
-      room_first[pipe] = (held < 4'd8);
-      room_second[pipe] = (held < 4'd7);
+      reserved_next[pipe] = reserved[pipe] + {2'd0, consumed[2*pipe +: 2]} - {3'd0, popped_rows[pipe]};
+      case (consumed[2*pipe +: 2])
+        2'd0: begin
+          room_first[pipe] = reserved_below[pipe][0];
+          room_second[pipe] = reserved_below[pipe][1];
+        end
+        2'd1: begin
+          room_first[pipe] = reserved_below[pipe][1];
+          room_second[pipe] = reserved_below[pipe][2];
+        end
+        default: begin
+          room_first[pipe] = reserved_below[pipe][2];
+          room_second[pipe] = reserved_below[pipe][3];
+        end
+      endcase
     end
   end
 
@@ -137,34 +167,44 @@ module aim_offset_packer #(
       popped_rows <= '0;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         reserved[pipe] <= 4'd0;
+        reserved_below[pipe] <= 4'b1111;
       end
     end else begin
       consumed <= consume;
       popped_rows <= row_pop;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        reserved[pipe] <= reserved[pipe] + {2'd0, consumed[2*pipe +: 2]} - {3'd0, popped_rows[pipe]};
+        reserved[pipe] <= reserved_next[pipe];
+        for (int least = 0; least < 4; least++) begin
+          reserved_below[pipe][least] <= (reserved_next[pipe] < 4'(8 - least));
+        end
       end
     end
   end
 
+  logic [OFFSETS-1:0] below_fill;        // lanes below the fill lane, kept beside it
+
   always_comb begin
     for (int lane = 0; lane < OFFSETS; lane++) begin
-      candidate[lane] = window_ready & window_lane_valid[lane] & (4'(lane) >= fill);
+      candidate[lane] = window_ready & window_lane_valid[lane] & ~below_fill[lane];
       is_row[lane] = candidate[lane] & window_row[lane];
       is_end[lane] = candidate[lane] & window_end[lane];
       is_empty[lane] = candidate[lane] & ~is_row[lane] & ~is_end[lane];
     end
   end
 
+  // A lane is the third of its pipe when two earlier candidate lanes hold
+  // rows of that pipe, found without a subtraction.
   always_comb begin
     for (int lane = 0; lane < OFFSETS; lane++) begin
       logic [OFFSETS-1:0] same_pipe;
-      same_pipe = '0;
-      for (int earlier = 0; earlier < lane; earlier++) begin
-        same_pipe[earlier] = is_row[earlier] & (window_pipe[earlier] == window_pipe[lane]);
+      logic               pair;
+      same_pipe = earlier_row[lane] & ~below_fill & {OFFSETS{window_ready}};
+      pair = 1'b0;
+      for (int later = 1; later < lane; later++) begin
+        pair = pair | (same_pipe[later] & (|(same_pipe & OFFSETS'((32'd1 << later) - 1))));
       end
       second_of_pipe[lane] = |same_pipe;
-      third_of_pipe[lane] = |(same_pipe & (same_pipe - 16'd1));
+      third_of_pipe[lane] = pair;
     end
   end
 
@@ -172,59 +212,43 @@ module aim_offset_packer #(
     for (int lane = 0; lane < OFFSETS; lane++) begin
       logic row_ready;
       if (second_of_pipe[lane]) begin
-        row_ready = ~third_of_pipe[lane] & second_ready[window_pipe[lane]] & room_second[window_pipe[lane]];
+        row_ready = ~third_of_pipe[lane] & (|(pipe_select[lane] & second_ready & room_second));
       end else begin
-        row_ready = first_ready[window_pipe[lane]] & room_first[window_pipe[lane]];
+        row_ready = |(pipe_select[lane] & first_ready & room_first);
       end
       slot_ok[lane] = is_empty[lane] | (is_end[lane] & end_allowed) | (is_row[lane] & row_ready);
     end
   end
 
   // Lanes are retired in order from the fill lane up to the first slot that
-  // is not ready, and at most one query end is retired in a cycle.
+  // is not ready, and at most one query end is retired in a cycle. Each
+  // lane's term is a reduction of its own, which keeps the sixteen lanes
+  // from forming a chain.
   always_comb begin
-    logic running;
-    running = advance;
+    logic [OFFSETS-1:0] pass;
+    pass = slot_ok | below_fill;
     for (int lane = 0; lane < OFFSETS; lane++) begin
-      if (4'(lane) >= fill) begin
-        running = running & slot_ok[lane];
-      end
-      go[lane] = running & (4'(lane) >= fill);
-      if (is_end[lane]) begin
-        running = 1'b0;
-      end
+      go[lane] = advance & ~below_fill[lane]
+               & (&(pass | ~OFFSETS'((32'd2 << lane) - 1)))
+               & ~(|(is_end & OFFSETS'((32'd1 << lane) - 1)));
     end
   end
 
-  // Retired lanes always run from the fill lane up, so their number is the
-  // first lane left behind less the fill lane, and no count is needed.
-  logic [4:0] first_left;
-  logic [4:0] retired_count;
+  // Retired lanes always run from the fill lane up, so the last of them
+  // alone gives the count and the next fill lane. Both are picked from
+  // values made from the fill lane ahead of the decision.
+  logic [OFFSETS-1:0] go_last;
+  logic [4:0]         retired_count;
+  logic [3:0]         next_fill;
 
   always_comb begin
-    first_left = 5'd16;
-    for (int lane = OFFSETS - 1; lane >= 0; lane--) begin
-      if (!go[lane] && 4'(lane) >= fill) begin
-        first_left = 5'(lane);
-      end
-    end
-  end
-
-  assign retired_count = first_left - {1'b0, fill};
-
-  // The next fill lane is the first lane at or above the fill lane that is
-  // not retired, found by priority rather than by counting.
-  logic [3:0] next_fill;
-
-  always_comb begin
+    retired_count = 5'd0;
+    next_fill = (|go) ? 4'd0 : fill;
     end_lane = 4'd0;
-    next_fill = 4'd0;
-    for (int lane = OFFSETS - 1; lane >= 0; lane--) begin
-      if (!go[lane] && 4'(lane) >= fill) begin
-        next_fill = 4'(lane);
-      end
-    end
     for (int lane = 0; lane < OFFSETS; lane++) begin
+      go_last[lane] = go[lane] & ((lane == OFFSETS - 1) ? 1'b1 : ~go[(lane + 1) % OFFSETS]);
+      retired_count = retired_count | ({5{go_last[lane]}} & (5'(lane + 1) - {1'b0, fill}));
+      next_fill = next_fill | ({4{go_last[lane]}} & 4'(lane + 1));
       if (go[lane] && is_end[lane]) begin
         end_lane = 4'(lane);
       end
@@ -249,17 +273,19 @@ module aim_offset_packer #(
     end
   end
 
-  // Each pipe's count is summed on its own, since an indexed part-select
-  // that is read and written in the same loop is built wrongly by some
-  // front ends.
+  // A pipe gives at most two rows a cycle, and its second row is retired
+  // only behind its first, so the count is two flags and needs no adder.
   always_comb begin
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      logic [1:0] taken;
-      taken = 2'd0;
+      logic [OFFSETS-1:0] taken;
+      logic               first_taken;
+      logic               second_taken;
       for (int lane = 0; lane < OFFSETS; lane++) begin
-        taken = taken + 2'(go[lane] & is_row[lane] & (window_pipe[lane] == 3'(pipe)));
+        taken[lane] = go[lane] & is_row[lane] & pipe_select[lane][pipe];
       end
-      consume[2*pipe +: 2] = taken;
+      first_taken = |(taken & ~second_of_pipe);
+      second_taken = |(taken & second_of_pipe);
+      consume[2*pipe +: 2] = {second_taken, first_taken & ~second_taken};
     end
   end
 
@@ -287,6 +313,12 @@ module aim_offset_packer #(
   end
 
   // WINDOW AND BEAT STATE
+  logic [1:0] totals_held_ended;
+  logic [1:0] totals_held_popped;
+
+  assign totals_held_ended = totals_held + 2'd1 - {1'b0, total_pop};
+  assign totals_held_popped = totals_held - {1'b0, total_pop};
+
   always_ff @(posedge clk) begin
     held_window <= window;
     held_next_window <= next_window;
@@ -296,9 +328,10 @@ module aim_offset_packer #(
     if (!rst_n) begin
       held_valid <= '0;
       held_next_valid <= '0;
-      use_next <= 1'b0;
+      use_next <= 4'd0;
       window_ready <= 1'b0;
       fill <= 4'd1;
+      below_fill <= 16'd1;
       base <= '1;
       query_tag <= 2'd0;
       query_start <= 1'b1;
@@ -307,10 +340,10 @@ module aim_offset_packer #(
     end else begin
       held_valid <= window_valid;
       held_next_valid <= next_window_valid;
-      use_next <= beat_done;
+      use_next <= {4{beat_done}};
       window_ready <= ~query_done;
       retired <= retired_count;
-      totals_held <= totals_held + {1'b0, query_done} - {1'b0, total_pop};
+      totals_held <= query_done ? totals_held_ended : totals_held_popped;
       if (query_done) begin
         query_start <= 1'b1;
       end else if (|go) begin
@@ -318,13 +351,16 @@ module aim_offset_packer #(
       end
       if (query_done) begin
         fill <= 4'd1;
+        below_fill <= 16'd1;
         base <= end_base;
         query_tag <= query_tag + 2'd1;
       end else if (beat_done) begin
         fill <= 4'd0;
+        below_fill <= 16'd0;
         base <= {base_high_next, base[3:0]};
       end else begin
         fill <= next_fill;
+        below_fill <= below_fill | go;
       end
     end
   end
