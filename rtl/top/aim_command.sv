@@ -36,7 +36,8 @@ module aim_command (
   output logic         epoch_load,
 
   // TILES
-  output logic [511:0] build_key,
+  input  logic [511:0] dealer_key,
+  output logic [511:0] tile_key,           // build keys during a load, else the dealer's lanes
   output logic [7:0]   build_valid,
   output logic         build_start,
   output logic [63:0]  cfg_seed0,
@@ -90,6 +91,9 @@ module aim_command (
   logic [7:0]     kept_lanes;
   logic [3:0]     kept_keys;
   logic           build_key_clock;
+  logic [511:0]   build_key;
+  logic [3:0]     busy_seen;               // tile status, registered beside the command unit
+  logic [3:0]     fail_seen;
   logic           next_available;
   logic           arm_next;
   logic           next_armed;
@@ -223,7 +227,14 @@ module aim_command (
     end
   end
 
-  assign gap_done = (gap_count == 0) & ~|tile_busy;
+  // The tiles' status crosses the die, so it is registered here first. The
+  // build gap leaves room for that cycle.
+  always_ff @(posedge core_clk) begin
+    busy_seen <= tile_busy;
+    fail_seen <= tile_fail;
+  end
+
+  assign gap_done = (gap_count == 0) & ~|busy_seen;
 
   // LOAD BEAT
   assign room = 8'(MAX_BUILD_KEYS) - key_count;
@@ -307,8 +318,8 @@ module aim_command (
           end
         end
         default: begin
-          loaded <= ~overflow & ~|tile_fail;
-          load_failed <= overflow | |tile_fail;
+          loaded <= ~overflow & ~|fail_seen;
+          load_failed <= overflow | |fail_seen;
           state <= CONTROL_IDLE;
         end
       endcase
@@ -338,6 +349,11 @@ module aim_command (
   always_ff @(posedge build_key_clock) begin
     build_key <= val_data;
   end
+
+  // KEY BUS
+  // Loads run only while the dealer is idle, so the two sources never meet.
+  // The choice is made here, beside the dealer, so one bus crosses the die.
+  assign tile_key = (|build_valid) ? build_key : dealer_key;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin

@@ -53,6 +53,7 @@ module aim_reg_bank (
   logic          clear_survivors;
   logic          clear_wraps;
   logic          write_strobe;
+  logic [3:0]    survivors_seen;           // from the compactor, registered before the adder
 
   aim_sync u_request_sync (
     .clk      (core_clk),
@@ -151,6 +152,10 @@ module aim_reg_bank (
   end
 
   // COUNTERS
+  always_ff @(posedge core_clk) begin
+    survivors_seen <= survivors_sent;
+  end
+
   assign clear_rows = write_strobe & (access_word == 6'h0C);
   assign clear_elements = write_strobe & (access_word == 6'h0D);
   assign clear_survivors = write_strobe & (access_word == 6'h0E);
@@ -176,7 +181,7 @@ module aim_reg_bank (
     if (!rst_n || clear_survivors) begin
       survivors_count <= '0;
     end else begin
-      survivors_count <= survivors_count + 32'(survivors_sent);
+      survivors_count <= survivors_count + 32'(survivors_seen);
     end
   end
 

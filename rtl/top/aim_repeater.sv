@@ -5,14 +5,16 @@ module aim_repeater (
   input  logic         scan_en,
 
   // FROM THE DEALER AND THE LOAD PATH
-  input  logic [511:0] dealer_key,
+  input  logic [511:0] tile_key,
   input  logic [63:0]  dealer_valid,
   input  logic [7:0]   dealer_first,
   input  logic [7:0]   dealer_last,
   input  logic [7:0]   dealer_clear,
-  input  logic [511:0] build_key,
   input  logic [7:0]   build_valid,
   input  logic         build_start,
+  input  logic [63:0]  seed0,
+  input  logic [63:0]  seed1,
+  input  logic [15:0]  epoch_init,
 
   // TO THE TILES
   output logic [511:0] deal_key,
@@ -21,7 +23,10 @@ module aim_repeater (
   output logic [7:0]   deal_last,
   output logic [7:0]   deal_clear,
   output logic [7:0]   tile_build_valid,
-  output logic         tile_build_start
+  output logic         tile_build_start,
+  output logic [63:0]  cfg_seed0,
+  output logic [63:0]  cfg_seed1,
+  output logic [15:0]  cfg_epoch_init
 );
 
   logic key_enable;
@@ -37,13 +42,18 @@ module aim_repeater (
   );
 
   // KEY BUS
-  // Loads run only while the dealer is idle, so the two sources never meet.
   always_ff @(posedge key_clock) begin
-    if (|build_valid) begin
-      deal_key <= build_key;
-    end else begin
-      deal_key <= dealer_key;
-    end
+    deal_key <= tile_key;
+  end
+
+  // CONFIGURATION
+  // The seeds and epoch pass the same stage as build_start, so they reach
+  // the tiles' input registers in the same cycle and the long wire to the
+  // far tiles starts here.
+  always_ff @(posedge core_clk) begin
+    cfg_seed0 <= seed0;
+    cfg_seed1 <= seed1;
+    cfg_epoch_init <= epoch_init;
   end
 
   // CONTROL

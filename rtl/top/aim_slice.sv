@@ -99,9 +99,12 @@ module aim_slice (
   logic [3:0]   wraps_started;
 
   // LOAD PATH
-  logic [511:0] build_key;
+  logic [511:0] tile_key;
   logic [7:0]   build_valid;
   logic         build_start;
+  logic [63:0]  load_seed0;
+  logic [63:0]  load_seed1;
+  logic [15:0]  load_epoch_init;
   logic [63:0]  cfg_seed0;
   logic [63:0]  cfg_seed1;
   logic [15:0]  cfg_epoch_init;
@@ -231,12 +234,13 @@ module aim_slice (
     .query_taken       (query_taken),
     .dealer_idle       (dealer_idle),
     .epoch_load        (epoch_load),
-    .build_key         (build_key),
+    .dealer_key        (dealer_key),
+    .tile_key          (tile_key),
     .build_valid       (build_valid),
     .build_start       (build_start),
-    .cfg_seed0         (cfg_seed0),
-    .cfg_seed1         (cfg_seed1),
-    .cfg_epoch_init    (cfg_epoch_init),
+    .cfg_seed0         (load_seed0),
+    .cfg_seed1         (load_seed1),
+    .cfg_epoch_init    (load_epoch_init),
     .tile_busy         (tile_busy),
     .tile_fail         (tile_fail)
   );
@@ -258,7 +262,7 @@ module aim_slice (
     .query_taken       (query_taken),
     .idle              (dealer_idle),
     .epoch_load        (epoch_load),
-    .epoch_init        (cfg_epoch_init),
+    .epoch_init        (load_epoch_init),
     .deal_key          (dealer_key),
     .deal_valid        (dealer_valid),
     .deal_first        (dealer_first),
@@ -279,21 +283,26 @@ module aim_slice (
     .core_clk         (core_clk),
     .rst_n            (core_rst_sync_n),
     .scan_en          (scan_en),
-    .dealer_key       (dealer_key),
+    .tile_key         (tile_key),
     .dealer_valid     (dealer_valid),
     .dealer_first     (dealer_first),
     .dealer_last      (dealer_last),
     .dealer_clear     (dealer_clear),
-    .build_key        (build_key),
     .build_valid      (build_valid),
     .build_start      (build_start),
+    .seed0            (load_seed0),
+    .seed1            (load_seed1),
+    .epoch_init       (load_epoch_init),
     .deal_key         (deal_key),
     .deal_valid       (deal_valid),
     .deal_first       (deal_first),
     .deal_last        (deal_last),
     .deal_clear       (deal_clear),
     .tile_build_valid (tile_build_valid),
-    .tile_build_start (tile_build_start)
+    .tile_build_start (tile_build_start),
+    .cfg_seed0        (cfg_seed0),
+    .cfg_seed1        (cfg_seed1),
+    .cfg_epoch_init   (cfg_epoch_init)
   );
 
   probe_tile u_tile0 (
