@@ -91,7 +91,9 @@ repeats       Lists built from two set keys that share a seen-set word, the
               the same pipe, and heavy repeats of a few keys within and
               across lists. Then the cases below the table.
 empty         8,000 rows alternating 0 and 1 key (FIGURE
-              ``empty_elements_per_cycle``), mostly empty rows, queries of empty rows only, a query
+              ``empty_elements_per_cycle``), queries whose trailing
+              empty rows arrive on a late offset beat after the last value
+              beat, mostly empty rows, queries of empty rows only, a query
               with no rows, and row counts at the offset beat edges.
 backpressure  Both result streams held for 700 cycles while 7,400 rows of
               empty and all-miss lists (and some hits) are offered, then

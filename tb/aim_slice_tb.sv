@@ -1411,6 +1411,20 @@ module aim_slice_tb;
     push_query(query);
     stream_queries(2, 31, 0, 3, 50, 70, 15);
     stream_queries(2, 47, 1, 2, 50, 100, 0);
+
+    // trailing empty rows whose offsets come well after the last value beat
+    for (int q = 0; q < 4; q++) begin
+      key_t row[$];
+      query = new_query();
+      keys.row(5 + q, 100, 0, row);
+      query.add_row(row);
+      for (int r = 0; r < 20 + q; r++) begin
+        row.delete();
+        query.add_row(row);
+      end
+      push_query(query);
+      off_beats[off_beats.size() - 1].gap = 40;
+    end
     wait_drained("empty");
     check_counters("empty");
   endtask
