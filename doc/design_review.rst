@@ -37,14 +37,14 @@ First review of the architecture
      - serious
      - Empty lists go to no pipe and only take an order slot. The packer
        retires up to 16 slots a cycle.
-     - ``empty_rows``
+     - ``empty``
    * - 3
      - Results held off for 300 cycles while 4,800 empty or all-miss lists
        arrive: the order queue and row-end queues overflow.
      - serious
      - Row credits (128 order slots) and row-end credits (16 for each
        pipe) held by the dealer and returned by the packer.
-     - ``backpressure``, ``epoch_wrap``
+     - ``backpressure``, ``epoch``
    * - 4
      - A list of three in one beat reaches staging in cycles 13, 14 and 15.
      - moderate
@@ -64,14 +64,14 @@ First review of the architecture
      - serious
      - Commands govern exactly the next value packet, and seeds are
        shadowed until a load starts.
-     - ``commands``
+     - ``modes``
    * - 7
      - The epoch-wrap clear collided with seen-set writes still in the
        pipe, so a repeated key was sent twice or a new key dropped.
      - serious
      - Stop dealing, drain the pipe until its last element has written,
        then clear, in ``WRAP_HOLD`` (144) cycles.
-     - ``epoch_wrap``
+     - ``epoch``
    * - 8
      - Result pins on the compactor's south edge leave stepping B's route
        to the notch edge 125 to 260 um long over a frozen block.
@@ -102,7 +102,7 @@ Second review of the plan
      - serious
      - ``in_val_tready`` is 0 between packets until a command is armed,
        and each command governs the next packet to start after the write.
-     - ``commands``, ``build``
+     - ``modes``, ``review``, ``build``
    * - 10
      - A query with no values or no hits has no defined end on the value
        streams, so a receiver waiting for ``tlast`` hangs.
@@ -110,7 +110,7 @@ Second review of the plan
      - Exactly one packet per query in each direction. The last result
        beat always holds the remainder of the packet and ends it, with
        ``tkeep`` 0 when the remainder is 0.
-     - ``empty_rows``, ``commands``
+     - ``empty``, ``review``
    * - 11
      - Eight one-element lists in a beat, each sent to the pipe with the
        most free entries: eight dependent maximum searches do not fit in
@@ -156,15 +156,18 @@ by a reader who got only the requirements and the specification.
        row-end credits, and ``credit_rowend`` carries 3, so credits leak
        until no row can be dealt.
      - serious
-     - At most three non-empty rows of one pipe retire in a cycle.
-     - ``backpressure``; the compactor's assertion on the row-end queue.
+     - At most two non-empty rows of one pipe retire in a cycle, within
+       what ``credit_rowend`` can return.
+     - ``backpressure`` holds rows with survivors in one pipe until its
+       row-end credits bind; the compactor's assertion on the row-end
+       queue.
    * - 15
      - A load written during an epoch-wrap hold started at once, and the
        build engine's clear, the wrap clear and the epoch loads met.
      - serious
      - A load waits until every wrap hold has ended, and the dealer's
        idle includes the holds.
-     - ``epoch_wrap``
+     - ``epoch``
    * - 16
      - A value beat split by 200 empty rows cannot enter the window until
        offset 201 is read, while the empty rows' order slots wait for the
@@ -172,7 +175,8 @@ by a reader who got only the requirements and the specification.
      - serious
      - Rows are walked in order and each list is dealt once its own
        boundaries are known.
-     - ``empty_rows``
+     - ``empty``, with queries whose trailing empty rows arrive on a late
+       offset beat
    * - 17
      - The floorplan, clocks, power grid, scan and stepping-B plans were
        missing from the specification.
@@ -189,7 +193,7 @@ by a reader who got only the requirements and the specification.
        whether another survivor follows, which can be a whole pipe's
        latency. The cost is one cycle a query when the survivors are a
        multiple of 8.
-     - ``empty_rows`` checks the format.
+     - ``empty`` checks the format.
    * - 19
      - The result ``tready`` pins drive the packer's enables directly.
      - moderate

@@ -187,8 +187,8 @@ Each pipe has a 64x256 single-port staging memory, four survivors a word.
 Survivors are gathered four at a time in a combining register and written
 as one word, and the packer can read a partly filled word from that
 register. A flip-flop queue of ``ROWEND_DEPTH`` survivor counts for each
-pipe records the row ends. At most three non-empty rows of one pipe are
-retired in a cycle, which is what ``credit_rowend`` can return. Each result
+pipe records the row ends. At most two non-empty rows of one pipe are
+retired in a cycle, within what ``credit_rowend`` can return. Each result
 stream leaves through a two-entry register slice, so ``out_val_tready`` and
 ``out_off_tready`` load only the slices' control flops. The packer follows the order slots, takes each
 row's survivors from its pipe in row order and fills result beats of eight

@@ -76,7 +76,8 @@ longlist      A list of 1,000 keys between short lists, paced at one key a
               200 keys twice (200 survivors) and one of 600 misses. Then one
               query of 260 rows of 16 to 24 distinct set keys, whose more
               than 4,096 survivors run past the packer's 12-bit positions.
-build         Exactly 200 keys (with keys 0 and all ones), 230 keys
+build         Exactly 200 keys (with keys 0 and all ones), 200 strided keys
+              (0, 8, ..., 1592) and 200 sequential keys, each queried, 230 keys
               (``OVERFLOW``, ``LOAD_FAILED``, queries refused), repeated keys
               (``BUILD_KEYS``), 210 keys of which 150 distinct, all-zero
               seeds with two keys (works) and three keys (fails), a reload

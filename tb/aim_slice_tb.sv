@@ -1025,6 +1025,24 @@ module aim_slice_tb;
     send_query(query);
     wait_drained("200 keys");
 
+    // strided and sequential sets, which a linear hash could never place
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      load_keys.delete();
+      for (int k = 0; k < MAX_BUILD_KEYS; k++) begin
+        load_keys.push_back(pattern == 0 ? key_t'(8 * k) : key_t'(64'h1_0000 + k));
+      end
+      if (!predict_load(load_keys)) fail($sformatf("pattern %0d does not load in the model", pattern));
+      do_load(load_keys, pattern == 0 ? "strided keys" : "sequential keys");
+      query = new_query();
+      for (int k = 0; k < MAX_BUILD_KEYS; k += 4) begin
+        key_t row[$];
+        row = {load_keys[k], load_keys[k + 1], keys.fresh(), load_keys[k]};
+        query.add_row(row);
+      end
+      send_query(query);
+      wait_drained(pattern == 0 ? "strided keys" : "sequential keys");
+    end
+
     // more than 200: the load fails and queries are refused
     keys.distinct(MAX_BUILD_KEYS + 30, load_keys);
     do_load(load_keys, "230 keys");
