@@ -133,21 +133,14 @@ module aim_survivor_stage (
   assign read_hit = read_valid && (read_word == head_word);
   assign issue = head_in_ram & ~read_hit & ~write_now;
 
-  // The memory holds its words inverted. The flops have an inverted output
-  // only, so this feeds the memory without an inverter on each bit, and the
-  // packer takes either polarity at no cost.
-  logic [255:0] read_inverted;
-
   aim_ram_64x256 u_ram (
     .clk        (clk),
     .enable     (write_now | issue),
     .write      (write_now),
     .address    (write_now ? arrivals[7:2] : head_word[5:0]),
-    .write_data (~comb_data),
-    .read_data  (read_inverted)
+    .write_data (comb_data),
+    .read_data  (read_data)
   );
-
-  assign read_data = ~read_inverted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
