@@ -313,11 +313,12 @@ module aim_offset_packer #(
   end
 
   // WINDOW AND BEAT STATE
-  logic [1:0] totals_held_ended;
+  logic [1:0] totals_held_kept;
   logic [1:0] totals_held_popped;
 
-  assign totals_held_ended = totals_held + 2'd1 - {1'b0, total_pop};
-  assign totals_held_popped = totals_held - {1'b0, total_pop};
+  // The pop follows the result stream's ready, so it makes the last choice.
+  assign totals_held_kept = query_done ? totals_held + 2'd1 : totals_held;
+  assign totals_held_popped = query_done ? totals_held : totals_held - 2'd1;
 
   always_ff @(posedge clk) begin
     held_window <= window;
@@ -343,7 +344,7 @@ module aim_offset_packer #(
       use_next <= {4{beat_done}};
       window_ready <= ~query_done;
       retired <= retired_count;
-      totals_held <= query_done ? totals_held_ended : totals_held_popped;
+      totals_held <= total_pop ? totals_held_popped : totals_held_kept;
       if (query_done) begin
         query_start <= 1'b1;
       end else if (|go) begin
@@ -454,14 +455,21 @@ module aim_offset_packer #(
 
   logic [11:0] lane_sum [OFFSETS];    // survivors of the batch up to and including the lane
 
+  // The earlier groups' totals are added as a tree, two deep at most.
+  logic [11:0] first_groups;          // groups 0 and 1
+  logic [11:0] third_group;
+
+  assign first_groups = {2'd0, group_inner[3]} + {2'd0, group_inner[7]};
+  assign third_group = {2'd0, group_inner[11]};
+
   always_comb begin
     for (int lane = 0; lane < OFFSETS; lane++) begin
-      logic [11:0] sum;
-      sum = {2'd0, group_inner[lane]};
-      for (int group = 0; group < lane / 4; group++) begin
-        sum = sum + {2'd0, group_inner[4*group+3]};
-      end
-      lane_sum[lane] = sum;
+      case (lane / 4)
+        0: lane_sum[lane] = {2'd0, group_inner[lane]};
+        1: lane_sum[lane] = {2'd0, group_inner[lane]} + {2'd0, group_inner[3]};
+        2: lane_sum[lane] = {2'd0, group_inner[lane]} + first_groups;
+        default: lane_sum[lane] = ({2'd0, group_inner[lane]} + third_group) + first_groups;
+      endcase
     end
   end
 

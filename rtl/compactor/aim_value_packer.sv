@@ -51,6 +51,13 @@ module aim_value_packer (
   logic        total_known;
   logic [31:0] query_total;
 
+  // The pop follows the result stream's ready, so it makes the last choice.
+  logic [1:0]  total_held_kept;
+  logic [1:0]  total_held_popped;
+
+  assign total_held_kept = total_push ? total_held + 2'd1 : total_held;
+  assign total_held_popped = total_push ? total_held : total_held - 2'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       total_write <= 1'b0;
@@ -59,7 +66,7 @@ module aim_value_packer (
     end else begin
       total_write <= total_write ^ total_push;
       total_read <= total_read ^ total_pop;
-      total_held <= total_held + {1'b0, total_push} - {1'b0, total_pop};
+      total_held <= total_pop ? total_held_popped : total_held_kept;
     end
   end
 
