@@ -40,7 +40,10 @@ foreach inst [$block getInsts] {
 # A cell is labelled once every cell that it drives is, so the logic
 # between two registers goes with the one at its end. A cell that also
 # feeds other logic never goes with the repeater stage, or a dealer path
-# would cross the channel twice within its cycle.
+# would cross the channel twice within its cycle. The repeater stage keeps
+# only buffers and inverters in front of its registers. A gate with two or
+# more inputs goes with the dealer, so that the choice between build and
+# dealt keys is made beside the dealer and only its result crosses.
 while { [llength $open] > 0 } {
   set still_open {}
   foreach inst $open {
@@ -60,6 +63,17 @@ while { [llength $open] > 0 } {
         } elseif { $found eq "" || $found eq "u_repeater" } {
           set found [dict get $label $sink_inst]
         }
+      }
+    }
+    if { $found eq "u_repeater" } {
+      set inputs 0
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+          incr inputs
+        }
+      }
+      if { $inputs > 1 } {
+        set found u_dealer
       }
     }
     if { $waiting } {
