@@ -375,8 +375,8 @@ staging memories on the west edge (4 x 46.8 um), with a gap of about
 6.5 um between the second and third for rows of cells, so the core is
 194.7 um tall (721 rows) and 233.8 um wide, and the die with its margins
 is 236 x 197 um (45.7%). The first netlist was over the partition's cell
-limit of 40,000. The present one (46,050 cells, 10,035 flops) reads 44% on
-this die, and the size is derived again at RTL freeze.
+limit of 40,000. The present one (47,481 cells, 9,989 flops) reads 46% on
+this die at placement, and the size is derived again at RTL freeze.
 
 Memories
 ~~~~~~~~

@@ -31,6 +31,9 @@ compactor route 1           detail route -181.4     -30,659    +6.3   76        
 compactor route 2           detail route -92.1      -12,613    +0.7   217        0     n/a     compactor_route.rst
 compactor route 3           detail route -51.7      -2,982     +2.8   210        0     21,954  compactor_route.rst
 compactor route 4           detail route -58.4      -2,144     +3.6   202        0     21,803  compactor_route.rst
+compactor route 5           detail route -41.5      -394       +9.1   n/a        0     21,681  compactor_timing.rst
+compactor route 6           detail route -96.0      -10,010    +2.9   n/a        0     22,145  compactor_timing.rst
+compactor route 7           detail route -49.3      -1,091     +8.9   277        0     21,492  compactor_timing.rst
 aim_slice place 1           placement    -1,664.5   -4,702,057 +10.3  0.100 GP   n/a   106,217 aim_slice_place.rst
 aim_slice trial route 1     global route n/a        n/a        n/a    180,440    n/a   106,217 aim_slice_place.rst
 aim_slice_b place 1         placement    -2,625.4   -7,825,812 +10.5  0.100 GP   n/a   106,347 aim_slice_place.rst
