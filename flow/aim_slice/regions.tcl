@@ -23,11 +23,29 @@ foreach {name x0 y0 x1 y1} $::env(LOGIC_REGIONS) {
 # REGISTERS
 # Synthesis keeps the unit in a register's name only, so each register
 # goes by its name and every other cell by the registers that it feeds.
+# A register that samples a partition's output directly is left free. It
+# exists to split the wire across the die into two cycles, and in the
+# dealer's fence all of that wire fell before it.
 set label [dict create]
 set open {}
+set free 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] ne "CORE" } {
     continue
+  }
+  set data [$inst findITerm D]
+  if { $data ne "NULL" && [$data getNet] ne "NULL" } {
+    set from_partition 0
+    foreach source [[$data getNet] getITerms] {
+      if { [$source isOutputSignal] && [[[$source getInst] getMaster] getType] eq "BLOCK" } {
+        set from_partition 1
+      }
+    }
+    if { $from_partition } {
+      dict set label $inst free
+      incr free
+      continue
+    }
   }
   if { [regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit] } {
     dict set label $inst $unit
@@ -97,6 +115,7 @@ dict for {inst unit} $label {
     dict incr members $name
   }
 }
+utl::info FLW 133 "$free registers that sample a partition stay outside the regions."
 dict for {name region} $regions {
   set area 0
   foreach inst [$region getRegionInsts] {
