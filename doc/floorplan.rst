@@ -117,8 +117,17 @@ repeater    (118.1, 203.12) to (232.7, 212.96)  repeater stage
 A register belongs to the unit in its name, and every other cell to the
 registers that it feeds. A cell that feeds both the repeater stage and
 other logic goes with the other logic, so that no dealer path crosses the
-channel twice in one cycle. Buffers that the placement's repair puts inside
-a region join it, because detailed placement would move them out.
+channel twice in one cycle. In front of the repeater's registers only
+buffers and inverters stay in its region, and every gate goes with the
+dealer. The choice between build keys and dealt keys is then made beside
+the dealer, and one 512-bit key bus enters the channel instead of two.
+Buffers that the placement's repair puts inside a region join it, because
+detailed placement would move them out.
+
+The registers that sample a partition's output directly (the tiles'
+``stat_busy`` and ``stat_fail``, the compactor's ``stat_survivors``) are in
+no region. They split a wire across the die into two cycles, and inside the
+dealer's region all of that wire fell before them.
 
 The repeater stage stands in the channel above the compactor, between the
 middles of the upper tiles, rather than at the notch corner. At the corner,
