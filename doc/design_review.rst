@@ -197,8 +197,12 @@ by a reader who got only the requirements and the specification.
    * - 19
      - The result ``tready`` pins drive the packer's enables directly.
      - moderate
-     - A two-entry register slice on each result stream.
-     - Port budgets in the compactor's constraints.
+     - Not fixed yet. A register slice would still leave the output
+       register's load on ``tready`` unless the port were driven through a
+       multiplexer, against the rule that partition outputs come from
+       registers. The compactor's last setup misses all start at
+       ``out_val_tready``.
+     - Sign-off slack of the compactor (open)
    * - 20
      - A core reset half a cycle after a register write could give
        ``reg_ack`` during the reset or repeat the write afterwards.

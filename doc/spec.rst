@@ -189,8 +189,8 @@ as one word, and the packer can read a partly filled word from that
 register. A flip-flop queue of ``ROWEND_DEPTH`` survivor counts for each
 pipe records the row ends. At most two non-empty rows of one pipe are
 retired in a cycle, within what ``credit_rowend`` can return. Each result
-stream leaves through a two-entry register slice, so ``out_val_tready`` and
-``out_off_tready`` load only the slices' control flops. The packer follows the order slots, takes each
+stream is driven straight from the packer's output register, which loads
+when the stream is ready or holds no beat. The packer follows the order slots, takes each
 row's survivors from its pipe in row order and fills result beats of eight
 keys and sixteen offsets. It retires up to sixteen order slots and eight
 survivors a cycle.
