@@ -70,4 +70,10 @@ aim_slice place 15          global route -416.0     -29,712    +7.2   160,579   
 aim_slice_b place 15        global route -339.9     -30,272    +8.5   61,047     n/a   99,689  aim_slice_regions.rst, aim_slice_route_trial.rst
 aim_slice place 16          global route -237.3     -43,309    +4.1   160,398    n/a   99,844  aim_slice_regions.rst, aim_slice_route_trial.rst
 aim_slice_b place 16        global route -224.6     -39,056    +2.6   67,417     n/a   99,679  aim_slice_regions.rst, aim_slice_route_trial.rst
+aim_slice place 17          global route -331.2     -87,219    +4.6   164,850    n/a   n/a     aim_slice_route_trial.rst
+aim_slice_b place 17        global route -439.3     -37,772    +3.0   63,718     n/a   n/a     aim_slice_route_trial.rst
+aim_slice place 18          global route -393.0     -56,816    +6.5   113,799    n/a   n/a     aim_slice_route_trial.rst
+aim_slice_b place 18        global route -326.2     -34,810    +4.2   27,495     n/a   n/a     aim_slice_route_trial.rst
+aim_slice place 19          global route -418.6     -56,119    +9.5   114,479    n/a   99,844  aim_slice_route_trial.rst
+aim_slice_b place 19        global route -168.1     -39,123    +2.7   28,350     n/a   99,562  aim_slice_route_trial.rst
 =========================== ============ ========== ========== ====== ========== ===== ======= ===================================

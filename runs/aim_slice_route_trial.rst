@@ -11,7 +11,7 @@ views, so it is an estimate.
 
 .. image:: aim_slice_place.png
 
-The placement of run 16 (stepping A). The grey fill is the top's own
+The placement of run 19 (stepping A). The grey fill is the top's own
 logic: the ingest, dealer, command unit and register bank in the west
 strip, and the repeater stage in the channel under the upper tiles. The
 partitions show their memories.
@@ -117,7 +117,110 @@ Worst setup slack (ps)         -660.0     -645.9     -733.1     -750.7
 Total negative slack (ps)      -335,489   -240,375   -323,760   -229,549
 ============================== ========== ========== ========== ==========
 
-The picture above is of run 16.
+The picture above is of run 19.
 
-Not run: repair after the global route, the clock tree, detailed routing
-and a trial of stepping B's own placement as an ECO on a routed stepping A.
+Runs 17 to 19, the registered status and the single key bus
+-----------------------------------------------------------
+
+The RTL then took the changes that the runs above asked for. The tiles'
+``stat_busy`` and ``stat_fail`` and the compactor's ``stat_survivors`` are
+registered where they arrive, the seeds and epoch pass the repeater stage,
+and the choice between build keys and dealt keys moved into the command
+unit beside the dealer. The constraints give the reset inputs a zero input
+delay, so the placement check now passes and every figure below is read
+from the normal placed database (``3_place.odb``). The top was synthesized
+again (31,473 cells, 7,818 flops) and placed on the present abstracts of
+both partitions. Synthesis reports -384 ps before repair, on
+``u_dealer.new_first`` to ``u_dealer.new_nonempty``, where the run before
+reported -137 ps on ``u_dealer.u_rows.boundary``.
+
+Run 17 is that netlist on the layout of run 16. Overflow did not fall,
+because the key multiplexer landed in the repeater's region. Every cell
+that feeds only repeater registers went with the repeater, so the 512
+multiplexers stood in the channel and both 512-bit sources still ran
+into it::
+
+    u_repeater.deal_key[0]$_DFF_P_ <- _44233_ OAI22x1_ASAP7_75t_R 131.7 203.3 repeater
+    OAI22x1_ASAP7_75t_R repeater 475
+    OAI22x1_ASAP7_75t_L repeater 37
+
+In run 18 the repeater's region keeps only buffers and inverters in front
+of its registers, and every gate goes with the dealer. The region fell
+from 1,450 cells to 828. Overflow fell by a third in A and by more than
+half in B, where only 112 gcell edges are left short of tracks.
+
+Run 18 then put the new status registers in the dealer's region with the
+rest of the command unit, so the whole wire from u_tile3 fell before them
+(-326.2 ps on ``u_tile3/stat_fail`` in B, with 22 buffers along the south
+edge and up the west strip). In run 19 a register that samples a
+partition's output directly is in no region, 12 of them, and the placer
+moves each along its wire. The status paths from u_tile3 met in B and
+improved to -165.6 ps in A.
+
+============================== ========== ========== ========== ========== ========== ==========
+Figure                         Run 17 (A) Run 17 (B) Run 18 (A) Run 18 (B) Run 19 (A) Run 19 (B)
+============================== ========== ========== ========== ========== ========== ==========
+Placement, worst (ps)          -331.2     -439.3     -393.0     -326.2     -418.6     -168.1
+Placement, TNS (ps)            -87,219    -37,772    -56,816    -34,810    -56,119    -39,123
+Buffers added by repair        3,796      3,336      3,889      3,058      3,872      2,037
+Dealer to dealer (ps)          -137.4     -142.4     -116.6     -102.9     -109.6     -92.3
+Overflow (tracks)              164,850    63,718     113,799    27,495     114,479    28,350
+Gcell edges short of tracks    25,614     2,439      17,879     112        18,382     381
+Die area above capacity        9.2%       5.1%       7.3%       3.5%       7.3%       2.5%
+Tightest gcell (% of capacity) 1,638      228        1,436      150        1,398      152
+Wire length (um)               1,852,795  1,488,973  1,687,441  1,371,433  1,683,764  1,296,007
+Worst setup slack, routed (ps) -733.9     -679.2     -729.4     -592.0     -816.3     -516.0
+Total negative slack (ps)      -436,185   -237,218   -369,057   -224,091   -325,189   -150,808
+============================== ========== ========== ========== ========== ========== ==========
+
+Placement slack is that of function (``scan_en`` low). Against run 16 the
+overflow of B fell from 67,417 to 28,350 tracks and the total slack on
+the routed wires from -229,549 to -150,808 ps. Stepping A keeps its hot
+spot at the notch corner (1,398%), which the result pins cause, as above.
+In run 19 (B) the tightest gcell is at (100.3, 199.5) um, where the
+dealer's bus enters the channel under u_tile0::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+    M2              889415        207640           23.35%             5 /  0 / 6848
+    M4              832106        247905           29.79%             4 /  0 / 5495
+    M6             2050511        488847           23.84%             4 /  0 / 6065
+    M7             2059133        483811           23.50%             0 /  4 / 8103
+    Total          7667975       1972660           25.73%            13 / 11 / 27277
+
+The worst paths of run 19 at placement:
+
+============================================= ========== ==========
+Paths                                         A (ps)     B (ps)
+============================================= ========== ==========
+Repeater to ``u_tile3/deal_first``, deal_key  -418.6     -58.1
+Repeater to ``u_tile2/deal_key``              -335.6
+``u_tile3/scan_out`` to ``scan_out``          -257.3     -124.6
+``u_tile3/stat_busy`` to the status register  -165.6     met
+Status register to ``u_command.loaded``                  -168.1
+Dealer to dealer                              -109.6     -92.3
+``scan_in`` to u_tile3                        -115.2     -63.2
+============================================= ========== ==========
+
+All modes, with ``scan_en`` free as the layout flow reads the constraints,
+B also misses by 534.4 ps from the ``scan_en`` port to ``u_tile3/scan_en``
+at the core clock's period.
+
+* The repeater's paths to the lower tiles run 300 to 380 um in one cycle
+  against the tile's own clock insertion (214.4 ps), and their repair
+  buffers zig-zag between the channel and the strip below the notch. On
+  the routed wires the worst (``u_repeater.deal_key[285]`` to u_tile3,
+  -816.3 ps in A) has 20 buffers, and the repeater's register (x1) drives
+  21 fF. A second register stage for the lower tiles, at the notch corner,
+  needs an RTL change.
+* In B the placer set ``u_command.fail_seen[3]`` beside u_tile3 instead
+  of midway, so the wire that came before it now comes after it, into the
+  AND5 that feeds ``u_command.loaded`` (9 buffers, 937 ps).
+* The dealer's own paths are RTL, as in run 11.
+* The scan ports to and from u_tile3 and ``scan_en`` are timed at 1 GHz in
+  the layout flow's reading of the constraints.
+
+Not run: repair after the global route, the clock tree, detailed routing,
+hold at the fast corner, the early sign-off run, the equivalence of the
+placed netlist and a trial of stepping B's own placement as an ECO on a
+routed stepping A. Every figure rests on the partitions' abstracts and is
+an estimate.
