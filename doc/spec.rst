@@ -361,11 +361,13 @@ synthesis note gives the counts at every depth.
 ============ ============ =========== ============ ========================
 Level        Planned      Synthesized Utilization  Partition size
 ============ ============ =========== ============ ========================
-probe_tile   21,000       15,302      54%          102.6 x 113.7 um
-compactor    20,000       42,502      46%          236 x 197 um
-aim_slice    13,000       31,228      (channels)   518.2 x 332.7 um box
-Whole slice  117,000      135,000     
+probe_tile   21,000       15,308      54%          102.6 x 113.7 um
+compactor    20,000       47,481      46%          236 x 197 um
+aim_slice    13,000       31,473      (channels)   518.2 x 332.7 um box
+Whole slice  117,000      140,186
 ============ ============ =========== ============ ========================
+
+SLVT cells are 5.1% of the synthesized slice, against the limit of 28%.
 
 The IR-drop limit of 3% a rail is shared out as 1% inside each partition
 and 2% at the top level, because the drops add. The partitions' port

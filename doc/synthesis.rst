@@ -25,31 +25,27 @@ Rules
 Cell counts
 -----------
 
-The counts below were taken on the RTL of the commit that added this note, at
-``DISPATCH_DEPTH`` 8. The timing columns are the synthesis estimate with
-wires and buffers of the layout, and the worst setup slack with ideal
-clocks and wires by fan-out, before any repair.
+The depth table below was taken at the first synthesis, which set
+``DISPATCH_DEPTH``. The present counts, at depth 4 and on the RTL after the
+timing changes of the compactor and the top level, are these. The worst
+slack is with ideal clocks and wires by fan-out, before any repair.
 
-============ ======== ========= ====== ===== ===== ========== ===========
-Level        Cells    Registers SLVT   LVT   RVT   Estimate   Worst slack
-============ ======== ========= ====== ===== ===== ========== ===========
-probe_tile   18,211   4,351     2.7%   3.2%  94.0% +5 ps      -104 ps
-compactor    46,511   10,035    6.7%   8.4%  84.8% -90 ps     -249 ps
-aim_slice    32,471   7,557     12.9%  14.5% 72.6% -194 ps    -423 ps
-============ ======== ========= ====== ===== ===== ========== ===========
+============ ======== ========= ====== ===== ====== ===========
+Level        Cells    Registers SLVT   LVT   RVT    Worst slack
+============ ======== ========= ====== ===== ====== ===========
+probe_tile   15,308   3,817     1.7%   3.3%  94.9%  -63 ps
+compactor    47,481   9,989     3.8%   9.3%  86.9%  -129 ps
+aim_slice    31,473   7,818     13.7%  12.5% 73.8%  -384 ps
+============ ======== ========= ====== ===== ====== ===========
 
-The whole slice is four tiles, the compactor and the top's own logic:
-4 x 18,211 + 46,511 + 32,471 = 151,826 cells, against the estimate of
-117,000. The tile is near its estimate of 21,000. The compactor is 2.3 times
-its estimate of 20,000 and the top 2.5 times its 13,000. Both lie within
-1.5 times the specification's planned sizes (60,000 and 39,000), which the
-sign-off size check allows.
-
-At the first synthesis the probe tile had 20,807 cells and the compactor
-54,617. The compactor has since been cut, and the tile's hash replaced.
-
-SLVT is 6.1% of the whole slice. The top level uses the most, because its
-dealer still misses the clock and synthesis spends SLVT on the late paths.
+The whole slice is 4 x 15,308 + 47,481 + 31,473 = 140,186 cells, against
+the estimate of 117,000. The tile is under its estimate of 21,000, the
+compactor is 2.4 times its 20,000 and the top level 2.4 times its 13,000.
+Both stay within 1.5 times the specification's planned sizes (60,000 and
+39,000), which the sign-off size check allows. The compactor's size is
+mostly its value packer's crossbar from eight staging memories into the
+output lanes and its offset packer, which retires sixteen order slots a
+cycle. SLVT is 5.1% of the whole slice.
 
 Dispatch queue depth
 --------------------
