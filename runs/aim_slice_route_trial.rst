@@ -219,8 +219,12 @@ at the core clock's period.
 * The scan ports to and from u_tile3 and ``scan_en`` are timed at 1 GHz in
   the layout flow's reading of the constraints.
 
-Not run: repair after the global route, the clock tree, detailed routing,
-hold at the fast corner, the early sign-off run, the equivalence of the
-placed netlist and a trial of stepping B's own placement as an ECO on a
-routed stepping A. Every figure rests on the partitions' abstracts and is
-an estimate.
+The equivalence check proved the synthesized netlist equal to the RTL,
+and the placed netlist of run 19 (A) equal to the synthesized one, with
+``scan_en`` held low and the five partitions compared at their pins.
+
+Not run: the equivalence of the stepping-B placement, repair after the
+global route, the clock tree, detailed routing, hold at the fast corner,
+the early sign-off run and a trial of stepping B's own placement as an ECO
+on a routed stepping A. Every figure rests on the partitions' abstracts and
+is an estimate.
