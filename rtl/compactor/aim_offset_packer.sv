@@ -316,7 +316,7 @@ module aim_offset_packer #(
   logic [1:0] totals_held_kept;
   logic [1:0] totals_held_popped;
 
-  // The pop follows the result stream's ready, so it makes the last choice.
+  // The pop comes from the value packer's emit decision, so it makes the last choice.
   assign totals_held_kept = query_done ? totals_held + 2'd1 : totals_held;
   assign totals_held_popped = query_done ? totals_held : totals_held - 2'd1;
 

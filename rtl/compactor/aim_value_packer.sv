@@ -51,7 +51,7 @@ module aim_value_packer (
   logic        total_known;
   logic [31:0] query_total;
 
-  // The pop follows the result stream's ready, so it makes the last choice.
+  // The pop follows the emit decision, so it makes the last choice.
   logic [1:0]  total_held_kept;
   logic [1:0]  total_held_popped;
 
@@ -206,13 +206,13 @@ module aim_value_packer (
 
   // EMISSION
   // The oldest beat leaves as soon as the fill register shows it complete,
-  // merged with the survivors routed in that cycle. Only these few
-  // registers depend on the ready input.
-  logic out_load;
+  // merged with the survivors routed in that cycle, unless a beat waits in
+  // the skid register. The decision never sees the ready input, which only
+  // loads the output register and the skid flag.
+  logic skid_full;
   logic emit;
 
-  assign out_load = ~out_val_tvalid | out_val_tready;
-  assign emit = head_done & out_load;
+  assign emit = head_done & ~skid_full;
   assign total_pop = emit & last_head;
 
   always_ff @(posedge clk) begin
@@ -346,6 +346,32 @@ module aim_value_packer (
     end
   end
 
+  // SKID REGISTER
+  // Takes every emitted beat. It is read only when the output register was
+  // stalled as the beat left, and then goes out next.
+  logic [511:0] skid_data_inverted;
+  logic [7:0]   skid_needed;
+  logic         skid_last;
+  logic [3:0]   skid_keys;
+  logic [3:0]   emit_keys;
+  logic         skid_clk;
+
+  assign emit_keys = last_head ? {1'b0, query_total[2:0]} : 4'd8;
+
+  aim_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_inverted <= ~head_merged;
+    skid_needed <= needed_head;
+    skid_last <= last_head;
+    skid_keys <= emit_keys;
+  end
+
   // OUTPUT REGISTER
   // Registers that drive ports hold their values inverted, so that the
   // flops' inverted outputs reach the ports with no gate between. The port
@@ -356,6 +382,8 @@ module aim_value_packer (
   logic         out_valid_inverted;
   logic [3:0]   out_keys;
   logic [3:0]   stat_inverted;
+  logic [7:0]   out_needed;
+  logic         out_load;
   logic         out_clk;
 
   assign out_val_tdata = ~out_data_inverted;
@@ -363,6 +391,8 @@ module aim_value_packer (
   assign out_val_tlast = ~out_last_inverted;
   assign out_val_tvalid = ~out_valid_inverted;
   assign stat_survivors = ~stat_inverted;
+  assign out_load = ~out_val_tvalid | out_val_tready;
+  assign out_needed = skid_full ? skid_needed : needed_head;
 
   aim_clock_gate u_out_gate (
     .clk         (clk),
@@ -372,22 +402,24 @@ module aim_value_packer (
   );
 
   always_ff @(posedge out_clk) begin
-    out_data_inverted <= ~head_merged;
+    out_data_inverted <= skid_full ? skid_data_inverted : ~head_merged;
     for (int lane = 0; lane < 8; lane++) begin
-      out_keep_inverted[8*lane +: 8] <= {8{~needed_head[lane]}};
+      out_keep_inverted[8*lane +: 8] <= {8{~out_needed[lane]}};
     end
-    out_keys <= last_head ? {1'b0, query_total[2:0]} : 4'd8;
-    out_last_inverted <= ~last_head;
+    out_keys <= skid_full ? skid_keys : emit_keys;
+    out_last_inverted <= ~(skid_full ? skid_last : last_head);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_inverted <= 1'b1;
+      skid_full <= 1'b0;
       stat_inverted <= 4'hF;
     end else begin
       if (out_load) begin
-        out_valid_inverted <= ~emit;
+        out_valid_inverted <= ~(skid_full | emit);
       end
+      skid_full <= (skid_full | emit) & ~out_load;
       stat_inverted <= ~((out_val_tvalid && out_val_tready) ? out_keys : 4'd0);
     end
   end
