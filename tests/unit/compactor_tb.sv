@@ -16,6 +16,8 @@ module compactor_tb;
   int issue_percent;
   int max_delay;
   int dealer;                         // 1 deals like the top level, 0 at random
+  int ready_toggle;                   // 1 toggles both readys every cycle, in opposite phase
+  int ready_hold;                     // with ready_toggle, cycles both readys stay low in every 4
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -148,6 +150,22 @@ module compactor_tb;
              queries, slot_kind.size(), element_hit.size(), total_keys);
   endtask
 
+  // RESULT READY
+  // Toggled, each ready is low for ready_hold cycles and then alternates
+  // for three times as long, so that beats meet a stall in every cycle of a
+  // burst.
+  task automatic drive_ready();
+    if (ready_toggle != 0) begin
+      longint phase;
+      phase = cycle % (4 * ready_hold);
+      out_val_tready = (phase >= ready_hold) && cycle[0];
+      out_off_tready = (phase >= ready_hold) && !cycle[0];
+    end else begin
+      out_val_tready = ($urandom_range(99, 0) < ready_percent);
+      out_off_tready = ($urandom_range(99, 0) < ready_percent);
+    end
+  endtask
+
   // DEALER MODEL
   int  row_credits;
   int  rowend_credits [PIPES];
@@ -219,8 +237,7 @@ module compactor_tb;
         surv_key[64*pipe +: 64] = random_key();
       end
     end
-    out_val_tready = ($urandom_range(99, 0) < ready_percent);
-    out_off_tready = ($urandom_range(99, 0) < ready_percent);
+    drive_ready();
   endtask
 
   // BALANCED DEALER
@@ -331,8 +348,7 @@ module compactor_tb;
         queued[pipe]--;
       end
     end
-    out_val_tready = ($urandom_range(99, 0) < ready_percent);
-    out_off_tready = ($urandom_range(99, 0) < ready_percent);
+    drive_ready();
   endtask
 
   // CREDIT RETURNS
@@ -474,6 +490,28 @@ module compactor_tb;
     end
   end
 
+  // STALLED BEATS
+  // A beat that is offered and not taken must stay as it is until taken.
+  logic         value_stalled = 1'b0;
+  logic [576:0] value_held;
+  logic         offset_stalled = 1'b0;
+  logic [576:0] offset_held;
+
+  always @(posedge clk) begin
+    if (value_stalled && {out_val_tvalid, out_val_tlast, out_val_tkeep, out_val_tdata} !== {1'b1, value_held}) begin
+      $error("value beat changed or withdrawn while stalled");
+      errors++;
+    end
+    if (offset_stalled && {out_off_tvalid, out_off_tlast, out_off_tkeep, out_off_tdata} !== {1'b1, offset_held}) begin
+      $error("offset beat changed or withdrawn while stalled");
+      errors++;
+    end
+    value_stalled <= rst_n && out_val_tvalid && !out_val_tready;
+    value_held <= {out_val_tlast, out_val_tkeep, out_val_tdata};
+    offset_stalled <= rst_n && out_off_tvalid && !out_off_tready;
+    offset_held <= {out_off_tlast, out_off_tkeep, out_off_tdata};
+  end
+
 `ifdef PROFILE
   // Why pipes take nothing: no placed row, a row beyond the window, or a row
   // in the window with no survivor ready in staging.
@@ -612,6 +650,8 @@ module compactor_tb;
     if (!$value$plusargs("issue_percent=%d", issue_percent)) issue_percent = 100;
     if (!$value$plusargs("max_delay=%d", max_delay)) max_delay = 12;
     if (!$value$plusargs("dealer=%d", dealer)) dealer = 0;
+    if (!$value$plusargs("ready_toggle=%d", ready_toggle)) ready_toggle = 0;
+    if (!$value$plusargs("ready_hold=%d", ready_hold)) ready_hold = 16;
     void'($urandom(seed));
     errors = 0;
     first_element_cycle = -1;
