@@ -1,0 +1,99 @@
+# FLAT TIMING ACROSS THE HIERARCHY
+# laypnr runs checks/flat_timing.tcl once for each mode and corner, each in a
+# session of its own, on the final netlists of the three levels with each
+# instance's SPEF. A session has passed only when it exits 0 and its verdict
+# is FLAT TIMING PASS.
+FLAT_DIR     := build/flat
+FLAT_THREADS ?= 2
+FLAT_MODES   := func shift
+FLAT_CORNERS := slow fast
+
+flat_results = build/$(1)/pnr/results/asap7/$(1)/base
+FLAT_TOP_NETLIST       ?= $(call flat_results,aim_slice)/6_final.v
+FLAT_TOP_SPEF          ?= $(call flat_results,aim_slice)/6_final.spef
+FLAT_TILE_NETLIST      ?= $(call flat_results,probe_tile)/6_final.v
+FLAT_TILE_SPEF         ?= $(call flat_results,probe_tile)/6_final.spef
+FLAT_COMPACTOR_NETLIST ?= $(call flat_results,compactor)/6_final.v
+FLAT_COMPACTOR_SPEF    ?= $(call flat_results,compactor)/6_final.spef
+
+# $(1) mode, $(2) corner, $(3) log, $(4) more environment
+flat_session = env SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLOW_HOME=$(FLOW_HOME) \
+  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+  FLAT_COMPACTOR_NETLIST=$(FLAT_COMPACTOR_NETLIST) FLAT_COMPACTOR_SPEF=$(FLAT_COMPACTOR_SPEF) $(4) \
+  laypnr -threads $(FLAT_THREADS) -exit checks/flat_timing.tcl > $(3) 2>&1
+
+flat_verdict = $$(grep -x 'FLAT TIMING [A-Z]* .*' $(1) | cut -d' ' -f3)
+
+# $(1) folder, $(2) more environment
+define flat_sessions
+status=0; \
+for mode in $(FLAT_MODES); do \
+  for corner in $(FLAT_CORNERS); do \
+    log=$(1)/$${mode}_$${corner}.log; \
+    $(call flat_session,$$mode,$$corner,$$log,$(2)); \
+    grep -h -E '^(FIGURE|note:|FLAT TIMING)' $$log; \
+    test "$(call flat_verdict,$$log)" = PASS || status=1; \
+  done; \
+done; \
+test $$status = 0
+endef
+
+.PHONY: flat-timing flat-timing-trial flat-timing-trial-estimated flat-timing-bad
+flat-timing:
+	@mkdir -p $(FLAT_DIR)/final
+	@$(call own_check,flat-timing,$(call flat_sessions,$(FLAT_DIR)/final,FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF)))
+
+# TRIAL ON THE PLACED TOP
+# Until the top is routed, its placed database stands in, copied first
+# because other runs rewrite it. Its netlist is written without the
+# physical cells, with a SPEF estimated from placement. Clocks stay ideal.
+# The figures are estimates, and a trial never passes.
+FLAT_PLACED_ODB := $(call flat_results,aim_slice)/3_place.odb
+FLAT_TRIAL_DIR  := $(FLAT_DIR)/trial
+FLAT_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_UNIT_LIBS  := $(FLAT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+                   $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+$(FLAT_TRIAL_DIR)/aim_slice.v: $(FLAT_PLACED_ODB) tools/flat_timing/placed.tcl
+	@mkdir -p $(@D)
+	cp $(FLAT_PLACED_ODB) $(@D)/3_place.odb
+	FLAT_LIBS="$(FLAT_UNIT_LIBS)" FLAT_ODB=$(@D)/3_place.odb FLAT_NETLIST=$@ FLAT_SPEF=$(@D)/aim_slice.spef \
+	  laypnr -threads $(FLAT_THREADS) -exit tools/flat_timing/placed.tcl > $(@D)/placed.log 2>&1 \
+	  || { tail -20 $(@D)/placed.log; exit 1; }
+
+# Each session must end in a verdict, and none may pass.
+define flat_trial
+mkdir -p $(1); \
+for mode in $(FLAT_MODES); do \
+  for corner in $(FLAT_CORNERS); do \
+    log=$(1)/$${mode}_$${corner}.log; \
+    $(call flat_session,$$mode,$$corner,$$log,FLAT_TOP_NETLIST=$(FLAT_TRIAL_DIR)/aim_slice.v FLAT_TOP_CLOCK_TREE=0 $(2)); \
+    grep -h -E '^(FIGURE|note:|FLAT TIMING)' $$log; \
+    case "$(call flat_verdict,$$log)" in ESTIMATE|FAIL) ;; *) exit 1;; esac; \
+  done; \
+done
+endef
+
+flat-timing-trial: $(FLAT_TRIAL_DIR)/aim_slice.v
+	@$(call flat_trial,$(FLAT_TRIAL_DIR)/unextracted,)
+
+flat-timing-trial-estimated: $(FLAT_TRIAL_DIR)/aim_slice.v
+	@$(call flat_trial,$(FLAT_TRIAL_DIR)/estimated,FLAT_TOP_SPEF=$(FLAT_TRIAL_DIR)/aim_slice.spef)
+
+# EXPECTED FAILURE
+# On the trial's inputs the functional fast corner holds, and a copy of the
+# constraints with half the core period must turn it into a setup failure.
+FLAT_BAD_DIR := $(FLAT_DIR)/bad
+FLAT_BAD_INPUTS := FLAT_TOP_NETLIST=$(FLAT_TRIAL_DIR)/aim_slice.v FLAT_TOP_CLOCK_TREE=0
+
+flat-timing-bad: $(FLAT_TRIAL_DIR)/aim_slice.v
+	@mkdir -p $(FLAT_BAD_DIR)
+	sed -f tests/cases/flat_timing_bad/short_period.sed constraints/aim_slice.sdc > $(FLAT_BAD_DIR)/aim_slice.sdc
+	! cmp -s constraints/aim_slice.sdc $(FLAT_BAD_DIR)/aim_slice.sdc
+	@$(call flat_session,func,fast,$(FLAT_BAD_DIR)/good.log,$(FLAT_BAD_INPUTS)) || true
+	test "$(call flat_verdict,$(FLAT_BAD_DIR)/good.log)" = ESTIMATE
+	@$(call flat_session,func,fast,$(FLAT_BAD_DIR)/bad.log,$(FLAT_BAD_INPUTS) FLAT_SDC=$(FLAT_BAD_DIR)/aim_slice.sdc) || true
+	test "$(call flat_verdict,$(FLAT_BAD_DIR)/bad.log)" = FAIL
+	grep -q '^FIGURE func fast setup_wns_ps -' $(FLAT_BAD_DIR)/bad.log
+	@grep -h '^FIGURE' $(FLAT_BAD_DIR)/good.log $(FLAT_BAD_DIR)/bad.log
+	@echo "flat-timing-bad: rejected as expected"
