@@ -110,8 +110,40 @@ if {$top_spef eq "none"} {
   puts "note: the top's wires are unextracted, so these figures are an estimate"
 }
 
+# ANNOTATION
+# Drivers without parasitics are allowed only where nothing loads their net,
+# such as an unused carry output. Once the top's SPEF is read, any other one
+# would be timed without its wire.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set bare_nets {}
+foreach line [split $annotation "\n"] {
+  if {![string match " *" $line]} {
+    puts $line
+    continue
+  }
+  set name [string trim $line]
+  set driver [get_pins -quiet $name]
+  if {[llength $driver] == 0} {
+    set driver [get_ports -quiet $name]
+  }
+  if {[llength $driver] == 0} {
+    puts "FLAT TIMING ERROR the annotation report names $name, which is no pin or port"
+    exit 2
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] + [llength $outputs] > 0} {
+    lappend bare_nets [get_full_name $net]
+  }
+}
+puts "[llength $bare_nets] loaded nets have no parasitics"
+if {$top_spef ne "none" && [llength $bare_nets] > 0} {
+  puts "FLAT TIMING ERROR [llength $bare_nets] loaded nets have no parasitics, first [lrange $bare_nets 0 4]"
+  exit 2
+}
+
 # REPORTS
-report_parasitic_annotation
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
