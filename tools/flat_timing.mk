@@ -80,9 +80,11 @@ flat-timing-trial: $(FLAT_TRIAL_DIR)/aim_slice.v
 flat-timing-trial-estimated: $(FLAT_TRIAL_DIR)/aim_slice.v
 	@$(call flat_trial,$(FLAT_TRIAL_DIR)/estimated,FLAT_TOP_SPEF=$(FLAT_TRIAL_DIR)/aim_slice.spef)
 
-# EXPECTED FAILURE
-# On the trial's inputs the functional fast corner holds, and a copy of the
-# constraints with half the core period must turn it into a setup failure.
+# EXPECTED FAILURES
+# On the trial's inputs the functional fast corner holds. A copy of the
+# constraints with half the core period must turn it into a setup failure,
+# and a top SPEF with every other net left out must stop the run before any
+# slack is reported.
 FLAT_BAD_DIR := $(FLAT_DIR)/bad
 FLAT_BAD_INPUTS := FLAT_TOP_NETLIST=$(FLAT_TRIAL_DIR)/aim_slice.v FLAT_TOP_CLOCK_TREE=0
 
@@ -90,10 +92,15 @@ flat-timing-bad: $(FLAT_TRIAL_DIR)/aim_slice.v
 	@mkdir -p $(FLAT_BAD_DIR)
 	sed -f tests/cases/flat_timing_bad/short_period.sed constraints/aim_slice.sdc > $(FLAT_BAD_DIR)/aim_slice.sdc
 	! cmp -s constraints/aim_slice.sdc $(FLAT_BAD_DIR)/aim_slice.sdc
-	@$(call flat_session,func,fast,$(FLAT_BAD_DIR)/good.log,$(FLAT_BAD_INPUTS)) || true
+	@$(call flat_session,func,fast,$(FLAT_BAD_DIR)/good.log,$(FLAT_BAD_INPUTS) FLAT_TOP_SPEF=$(FLAT_TRIAL_DIR)/aim_slice.spef) || true
 	test "$(call flat_verdict,$(FLAT_BAD_DIR)/good.log)" = ESTIMATE
-	@$(call flat_session,func,fast,$(FLAT_BAD_DIR)/bad.log,$(FLAT_BAD_INPUTS) FLAT_SDC=$(FLAT_BAD_DIR)/aim_slice.sdc) || true
-	test "$(call flat_verdict,$(FLAT_BAD_DIR)/bad.log)" = FAIL
-	grep -q '^FIGURE func fast setup_wns_ps -' $(FLAT_BAD_DIR)/bad.log
-	@grep -h '^FIGURE' $(FLAT_BAD_DIR)/good.log $(FLAT_BAD_DIR)/bad.log
+	@$(call flat_session,func,fast,$(FLAT_BAD_DIR)/period.log,$(FLAT_BAD_INPUTS) FLAT_TOP_SPEF=$(FLAT_TRIAL_DIR)/aim_slice.spef FLAT_SDC=$(FLAT_BAD_DIR)/aim_slice.sdc) || true
+	test "$(call flat_verdict,$(FLAT_BAD_DIR)/period.log)" = FAIL
+	grep -q '^FIGURE func fast setup_wns_ps -' $(FLAT_BAD_DIR)/period.log
+	@grep -h '^FIGURE' $(FLAT_BAD_DIR)/good.log $(FLAT_BAD_DIR)/period.log
+	awk -f tests/cases/flat_timing_bad/half_spef.awk $(FLAT_TRIAL_DIR)/aim_slice.spef > $(FLAT_BAD_DIR)/half.spef
+	@$(call flat_session,func,fast,$(FLAT_BAD_DIR)/half.log,$(FLAT_BAD_INPUTS) FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/half.spef) || true
+	grep -q '^FLAT TIMING ERROR [0-9]* loaded nets have no parasitics' $(FLAT_BAD_DIR)/half.log
+	! grep -q '^FIGURE' $(FLAT_BAD_DIR)/half.log
+	@grep -h '^FLAT TIMING' $(FLAT_BAD_DIR)/half.log | cut -c1-100
 	@echo "flat-timing-bad: rejected as expected"
