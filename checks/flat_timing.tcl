@@ -162,6 +162,17 @@ foreach figure [list $setup_wns $setup_tns $hold_wns $hold_tns] {
 puts [format "FIGURE %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 
+# WORST PATHS
+foreach {check delay} {setup max hold min} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 5 -sort_by_slack] {
+    lappend worst [list [expr {[$path slack] * 1e12}] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  }
+  foreach path [lrange [lsort -real -index 0 $worst] 0 4] {
+    puts [format "WORST %s %.1f %s -> %s" $check {*}$path]
+  }
+}
+
 # VERDICT
 # A run on unextracted top wires or ideal clocks never passes.
 if {$setup_wns < 0 || $hold_wns < 0} {
