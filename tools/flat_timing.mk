@@ -31,7 +31,7 @@ for mode in $(FLAT_MODES); do \
   for corner in $(FLAT_CORNERS); do \
     log=$(1)/$${mode}_$${corner}.log; \
     $(call flat_session,$$mode,$$corner,$$log,$(2)); \
-    grep -h -E '^(FIGURE|note:|FLAT TIMING)' $$log; \
+    grep -h -E '^(FIGURE|WORST|note:|FLAT TIMING)' $$log; \
     test "$(call flat_verdict,$$log)" = PASS || status=1; \
   done; \
 done; \
@@ -68,7 +68,7 @@ for mode in $(FLAT_MODES); do \
   for corner in $(FLAT_CORNERS); do \
     log=$(1)/$${mode}_$${corner}.log; \
     $(call flat_session,$$mode,$$corner,$$log,FLAT_TOP_NETLIST=$(FLAT_TRIAL_DIR)/aim_slice.v FLAT_TOP_CLOCK_TREE=0 $(2)); \
-    grep -h -E '^(FIGURE|note:|FLAT TIMING)' $$log; \
+    grep -h -E '^(FIGURE|WORST|note:|FLAT TIMING)' $$log; \
     case "$(call flat_verdict,$$log)" in ESTIMATE|FAIL) ;; *) exit 1;; esac; \
   done; \
 done
