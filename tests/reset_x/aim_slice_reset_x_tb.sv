@@ -86,8 +86,8 @@ module aim_slice_reset_x_tb;
   // RESETS
   // Both are asserted at time zero and released on a falling edge after
   // exactly their minimum number of rising edges.
-  int core_released_edges = -1;
-  int reg_released_edges = -1;
+  int core_released_edges = 0;
+  int reg_released_edges = 0;
 
   initial begin
     core_rst_n = 1'b0;

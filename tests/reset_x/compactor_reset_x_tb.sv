@@ -53,7 +53,7 @@ module compactor_reset_x_tb;
   end
 
   // CLOCK AND RESET
-  int released_edges = -1;
+  int released_edges = 0;
 
   initial begin
     core_clk = 1'b0;
