@@ -650,6 +650,9 @@ module aim_offset_packer #(
   // Registers that drive ports hold their values inverted, so that the
   // flops' inverted outputs reach the ports with no gate between. The port
   // budgets leave less than a gate delay after the clock edge.
+  // The register holds through its own multiplexers, not a clock gate. A
+  // gate's clock pin is early in the tree, and the ready input could not
+  // reach its enable within the port budget.
   logic [OFFSETS-1:0] parked_keep;
   logic               parked_last;
   logic [511:0]       out_data_inverted;
@@ -659,7 +662,6 @@ module aim_offset_packer #(
   logic [OFFSETS-1:0] keep_next;
   logic               offer;
   logic               out_load;
-  logic               out_clk;
 
   assign out_off_tdata = ~out_data_inverted;
   assign out_off_tkeep = ~out_keep_inverted;
@@ -669,19 +671,14 @@ module aim_offset_packer #(
   assign out_load = ~out_off_tvalid | out_off_tready;
   assign keep_next = parked ? parked_keep : beat_keep;
 
-  aim_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_data_inverted <= ~beat_merged;
-    for (int lane = 0; lane < OFFSETS; lane++) begin
-      out_keep_inverted[4*lane +: 4] <= {4{~keep_next[lane]}};
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_data_inverted <= ~beat_merged;
+      for (int lane = 0; lane < OFFSETS; lane++) begin
+        out_keep_inverted[4*lane +: 4] <= {4{~keep_next[lane]}};
+      end
+      out_last_inverted <= ~(parked ? parked_last : place_query_done);
     end
-    out_last_inverted <= ~(parked ? parked_last : place_query_done);
   end
 
   always_ff @(posedge clk) begin

@@ -376,6 +376,9 @@ module aim_value_packer (
   // Registers that drive ports hold their values inverted, so that the
   // flops' inverted outputs reach the ports with no gate between. The port
   // budgets leave less than a gate delay after the clock edge.
+  // The register holds through its own multiplexers, not a clock gate. A
+  // gate's clock pin is early in the tree, and the ready input could not
+  // reach its enable within the port budget.
   logic [511:0] out_data_inverted;
   logic [63:0]  out_keep_inverted;
   logic         out_last_inverted;
@@ -384,7 +387,6 @@ module aim_value_packer (
   logic [3:0]   stat_inverted;
   logic [7:0]   out_needed;
   logic         out_load;
-  logic         out_clk;
 
   assign out_val_tdata = ~out_data_inverted;
   assign out_val_tkeep = ~out_keep_inverted;
@@ -394,20 +396,15 @@ module aim_value_packer (
   assign out_load = ~out_val_tvalid | out_val_tready;
   assign out_needed = skid_full ? skid_needed : needed_head;
 
-  aim_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_data_inverted <= skid_full ? skid_data_inverted : ~head_merged;
-    for (int lane = 0; lane < 8; lane++) begin
-      out_keep_inverted[8*lane +: 8] <= {8{~out_needed[lane]}};
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_data_inverted <= skid_full ? skid_data_inverted : ~head_merged;
+      for (int lane = 0; lane < 8; lane++) begin
+        out_keep_inverted[8*lane +: 8] <= {8{~out_needed[lane]}};
+      end
+      out_keys <= skid_full ? skid_keys : emit_keys;
+      out_last_inverted <= ~(skid_full ? skid_last : last_head);
     end
-    out_keys <= skid_full ? skid_keys : emit_keys;
-    out_last_inverted <= ~(skid_full ? skid_last : last_head);
   end
 
   always_ff @(posedge clk) begin
