@@ -111,9 +111,10 @@ if {$top_spef eq "none"} {
 }
 
 # ANNOTATION
-# Drivers without parasitics are allowed only where nothing loads their net,
-# such as an unused carry output. Once the top's SPEF is read, any other one
-# would be timed without its wire.
+# A driver may lack parasitics, in whole or in part, only where nothing
+# loads its net, such as an unused carry output. Once the top's SPEF is
+# read, any other one would be timed without some of its wire. OpenSTA 3.1
+# leaves the nets that cross a partition's edge in part, and stops here.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set bare_nets {}
 foreach line [split $annotation "\n"] {
@@ -123,23 +124,24 @@ foreach line [split $annotation "\n"] {
   }
   set name [string trim $line]
   set driver [get_pins -quiet $name]
-  if {[llength $driver] == 0} {
-    set driver [get_ports -quiet $name]
+  if {[llength $driver] > 0} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set net [get_nets -quiet $name]
   }
-  if {[llength $driver] == 0} {
-    puts "FLAT TIMING ERROR the annotation report names $name, which is no pin or port"
+  if {[llength $net] != 1} {
+    puts "FLAT TIMING ERROR the annotation report names $name, whose net was not found"
     exit 2
   }
-  set net [get_nets -quiet -of_objects $driver]
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  set outputs [get_ports -quiet -filter "direction == output" [get_full_name $net]]
   if {[llength $loads] + [llength $outputs] > 0} {
     lappend bare_nets [get_full_name $net]
   }
 }
-puts "[llength $bare_nets] loaded nets have no parasitics"
+puts "[llength $bare_nets] loaded nets lack parasitics"
 if {$top_spef ne "none" && [llength $bare_nets] > 0} {
-  puts "FLAT TIMING ERROR [llength $bare_nets] loaded nets have no parasitics, first [lrange $bare_nets 0 4]"
+  puts "FLAT TIMING ERROR [llength $bare_nets] loaded nets lack parasitics, first [lrange $bare_nets 0 4]"
   exit 2
 }
 
@@ -165,8 +167,9 @@ puts [format "FIGURE %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f 
 # WORST PATHS
 foreach {check delay} {setup max hold min} {
   set worst {}
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 5 -sort_by_slack] {
-    lappend worst [list [expr {[$path slack] * 1e12}] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 5 -sort_by_slack] {
+    set start [[[$path_end path] start_path] pin]
+    lappend worst [list [expr {[$path_end slack] * 1e12}] [get_full_name $start] [get_full_name [$path_end pin]]]
   }
   foreach path [lrange [lsort -real -index 0 $worst] 0 4] {
     puts [format "WORST %s %.1f %s -> %s" $check {*}$path]
