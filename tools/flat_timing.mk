@@ -100,7 +100,7 @@ flat-timing-bad: $(FLAT_TRIAL_DIR)/aim_slice.v
 	@grep -h '^FIGURE' $(FLAT_BAD_DIR)/good.log $(FLAT_BAD_DIR)/period.log
 	awk -f tests/cases/flat_timing_bad/half_spef.awk $(FLAT_TRIAL_DIR)/aim_slice.spef > $(FLAT_BAD_DIR)/half.spef
 	@$(call flat_session,func,fast,$(FLAT_BAD_DIR)/half.log,$(FLAT_BAD_INPUTS) FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/half.spef) || true
-	grep -q '^FLAT TIMING ERROR [0-9]* loaded nets have no parasitics' $(FLAT_BAD_DIR)/half.log
+	grep -q '^FLAT TIMING ERROR [0-9]* loaded nets lack parasitics' $(FLAT_BAD_DIR)/half.log
 	! grep -q '^FIGURE' $(FLAT_BAD_DIR)/half.log
 	@grep -h '^FLAT TIMING' $(FLAT_BAD_DIR)/half.log | cut -c1-100
 	@echo "flat-timing-bad: rejected as expected"
