@@ -30,7 +30,7 @@ status=0; \
 for mode in $(FLAT_MODES); do \
   for corner in $(FLAT_CORNERS); do \
     log=$(1)/$${mode}_$${corner}.log; \
-    $(call flat_session,$$mode,$$corner,$$log,$(2)); \
+    $(call flat_session,$$mode,$$corner,$$log,$(2)) || status=1; \
     grep -h -E '^(FIGURE|WORST|note:|FLAT TIMING)' $$log; \
     test "$(call flat_verdict,$$log)" = PASS || status=1; \
   done; \
