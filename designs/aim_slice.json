@@ -28,6 +28,7 @@
     "rtl/top/aim_dealer_lists.sv",
     "rtl/top/aim_dealer.sv",
     "rtl/top/aim_repeater.sv",
+    "rtl/top/aim_scan_stage.sv",
     "rtl/top/aim_reg_port.sv",
     "rtl/top/aim_reg_bank.sv",
     "rtl/top/aim_slice.sv"

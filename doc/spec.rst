@@ -55,7 +55,7 @@ Cycle Stage                                            Where
 1     Port registers for values and offsets            top
 2     List boundaries and row numbers                  dealer
 3     Pipe choice and lane select                      dealer
-4     Repeater register beside the notch corner        top
+4     Repeater register, one copy a tile pair          top
 5     Tile input register, queue write                 probe_tile
 6     Queue read, hash first half                      pipe
 7     Hash second half, table address registered       pipe
@@ -70,6 +70,17 @@ Cycle Stage                                            Where
 That leaves one cycle of the 14 allowed. Every partition input is taken
 into a register first, and every partition output comes straight from a
 register.
+
+The repeater register has two copies. The one for ``u_tile0`` and
+``u_tile1`` stands in the channel under them, and the one for ``u_tile2``
+and ``u_tile3`` in the strip below the notch, so the wire from the dealer
+to a lower tile is split into two cycles of about 350 and 200 um instead of
+one cycle of up to 380 um after a register beside the dealer. Both copies
+take the same key bus. During a load the bus carries the build keys, and
+in a query the dealt keys. Loads run only while the dealer is idle, an
+idle dealer deals zero keys, and a build key is cleared in the cycle after
+its beat, so the two sources are merged by an OR gate and no select
+reaches the bus (assertion ``a_one_key_source``).
 
 Dealer
 ------
@@ -98,7 +109,10 @@ goes to the k-th ranked pipe. When fewer pipes are eligible than a beat has
 new lists, the lists beyond them wait for the next cycle. A pipe is left out of the ranking while
 it has no row-end credit, while it waits for an epoch-wrap clear, or while
 its epoch copy is 65,535. The ranking needs one sort of eight counts a
-cycle, not eight dependent maximum searches, so it fits in the cycle.
+cycle, not eight dependent maximum searches, so it fits in the cycle. The
+lists of a segment (each lane's list, the lengths and the list continued
+from the last beat) are worked out as the segment enters the window and
+are registered with it, so the grants start from registers.
 
 Exact occupancy
 ~~~~~~~~~~~~~~~
@@ -236,6 +250,9 @@ scan_out         out  4
 register has taken ``build_start`` or a build beat, and stays 1 until the
 work is done. The top looks at it ``BUILD_GAP`` (8) cycles after it drove
 the beat. A build beat is sent only when every tile's ``stat_busy`` is 0.
+``stat_fail`` rises at least two cycles before ``stat_busy`` falls, so the
+top takes the failures through one register more than the busy flags and
+still reads them at the end of the load.
 
 compactor
 ~~~~~~~~~
@@ -306,8 +323,8 @@ written.
 Scan and clock gating
 ---------------------
 
-Every flip-flop is replaced by an SDFH scan flip-flop after the floorplan,
-and the chains are stitched by location after global placement. A chain
+Every flip-flop but the scan-stage registers below is replaced by an SDFH
+scan flip-flop after the floorplan, and the chains are stitched by location after global placement. A chain
 stays within one clock domain, and none ends on a synchronizer's first
 stage.
 
@@ -319,6 +336,12 @@ u_compactor    4      core_clk  ``scan_in[19:16]``, ``scan_out[19:16]``
 aim_slice      3      core_clk  ``scan_in[22:20]``, ``scan_out[22:20]``
 aim_slice      1      reg_clk   ``scan_in[23]``, ``scan_out[23]``
 ============== ====== ========= =================================
+
+Each partition chain passes one register at the top on its way in and one
+on its way out (``u_scan_stage``), so that the wire between a partition's
+scan pins and the scan ports on the north edge, up to 400 um for the lower
+tiles, has a cycle of its own. These 40 registers stay plain flip-flops and
+make each partition chain two bits longer at the top-level ports.
 
 Clock gates are ICG cells behind the wrapper ``aim_clock_gate``, with the
 test enable on ``scan_en``, so every register shifts in scan mode.

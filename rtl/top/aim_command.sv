@@ -92,8 +92,11 @@ module aim_command (
   logic [3:0]     kept_keys;
   logic           build_key_clock;
   logic [511:0]   build_key;
+  logic           build_key_held;
   logic [3:0]     busy_seen;               // tile status, registered beside the command unit
   logic [3:0]     fail_seen;
+  logic           busy_any;
+  logic           fail_any;
   logic           next_available;
   logic           arm_next;
   logic           next_armed;
@@ -234,7 +237,16 @@ module aim_command (
     fail_seen <= tile_fail;
   end
 
-  assign gap_done = (gap_count == 0) & ~|busy_seen;
+  // Each flag takes one more register beside the sequencer, so the far
+  // tile's register ends a wire of its own. A busy flag still arrives at
+  // least a cycle before the build gap ends, and a failure two cycles
+  // before its tile's busy flag falls.
+  always_ff @(posedge core_clk) begin
+    busy_any <= |busy_seen;
+    fail_any <= |fail_seen;
+  end
+
+  assign gap_done = (gap_count == 0) & ~busy_any;
 
   // LOAD BEAT
   assign room = 8'(MAX_BUILD_KEYS) - key_count;
@@ -318,8 +330,8 @@ module aim_command (
           end
         end
         default: begin
-          loaded <= ~overflow & ~|fail_seen;
-          load_failed <= overflow | |fail_seen;
+          loaded <= ~overflow & ~fail_any;
+          load_failed <= overflow | fail_any;
           state <= CONTROL_IDLE;
         end
       endcase
@@ -339,21 +351,32 @@ module aim_command (
     end
   end
 
+  // The build key is cleared in the cycle after its beat, so it is zero
+  // outside the cycle of its beat at the tiles.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      build_key_held <= 1'b0;
+    end else begin
+      build_key_held <= beat_taken;
+    end
+  end
+
   aim_clock_gate u_build_key_gate (
     .clk         (core_clk),
-    .enable      (beat_taken),
+    .enable      (beat_taken | build_key_held),
     .test_enable (scan_en),
     .gated_clk   (build_key_clock)
   );
 
   always_ff @(posedge build_key_clock) begin
-    build_key <= val_data;
+    build_key <= beat_taken ? val_data : '0;
   end
 
   // KEY BUS
-  // Loads run only while the dealer is idle, so the two sources never meet.
-  // The choice is made here, beside the dealer, so one bus crosses the die.
-  assign tile_key = (|build_valid) ? build_key : dealer_key;
+  // Loads run only while the dealer is idle, and an idle dealer deals zero
+  // keys, so the two sources are merged by an OR beside the dealer. One bus
+  // then crosses the die, and no select reaches its 512 bits.
+  assign tile_key = build_key | dealer_key;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -392,5 +415,10 @@ module aim_command (
     load_failed,
     loaded
   };
+
+  // ASSERTIONS
+  a_one_key_source : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    !((|build_key) && (|dealer_key)))
+    else $error("build keys and dealt keys on the key bus together");
 
 endmodule

@@ -159,6 +159,8 @@ module aim_dealer
   end
 
   // LISTS OF THE NEW SEGMENT
+  // Worked out from the skid or boundary stage as the segment enters the new
+  // register, so the grants start from registered lists.
   logic [LANES-1:0]   new_cont;
   logic [3*LANES-1:0] new_rank_flat;
   logic [2:0]         new_rank [LANES];
@@ -168,18 +170,6 @@ module aim_dealer
   logic [3:0]         new_cont_count;
   logic               new_spill;
   logic [4:0]         new_slots;
-
-  aim_dealer_lists u_lists (
-    .span       (new_span),
-    .first      (new_first),
-    .last       (new_last),
-    .cont       (new_cont),
-    .rank       (new_rank_flat),
-    .lists      (new_lists),
-    .length     (new_length_flat),
-    .cont_count (new_cont_count),
-    .spill      (new_spill)
-  );
 
   assign new_slots = new_taken + 5'(new_end);
 
@@ -474,6 +464,33 @@ module aim_dealer
   assign from_skid = new_free && skid_valid;
   assign from_rows = new_free && !skid_valid && seg_valid;
 
+  // LISTS OF THE NEXT SEGMENT
+  logic [LANES-1:0]   next_span;
+  logic [LANES-1:0]   next_first;
+  logic [LANES-1:0]   next_last;
+  logic [LANES-1:0]   next_cont;
+  logic [3*LANES-1:0] next_rank_flat;
+  logic [3:0]         next_lists;
+  logic [4*LANES-1:0] next_length_flat;
+  logic [3:0]         next_cont_count;
+  logic               next_spill;
+
+  assign next_span = skid_valid ? skid_lane : seg_lane;
+  assign next_first = skid_valid ? skid_first : seg_first;
+  assign next_last = skid_valid ? skid_last : seg_last;
+
+  aim_dealer_lists u_lists (
+    .span       (next_span),
+    .first      (next_first),
+    .last       (next_last),
+    .cont       (next_cont),
+    .rank       (next_rank_flat),
+    .lists      (next_lists),
+    .length     (next_length_flat),
+    .cont_count (next_cont_count),
+    .spill      (next_spill)
+  );
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
@@ -584,6 +601,14 @@ module aim_dealer
       if (new_moves && new_left[lane]) begin
         held_pipe[lane] <= lane_pipe[lane];
       end
+    end
+    if (from_skid || from_rows) begin
+      new_cont <= next_cont;
+      new_rank_flat <= next_rank_flat;
+      new_lists <= next_lists;
+      new_length_flat <= next_length_flat;
+      new_cont_count <= next_cont_count;
+      new_spill <= next_spill;
     end
     if (from_skid) begin
       new_span <= skid_lane;

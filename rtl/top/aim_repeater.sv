@@ -1,32 +1,33 @@
-// Repeater register stage for the dealt lanes and build beats beside the notch corner.
-module aim_repeater (
-  input  logic         core_clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+// Register stage for the dealt lanes, build beats and configuration on their way to a pair of tiles.
+module aim_repeater #(
+  parameter int PIPES = 4                  // pipes of the tiles served
+) (
+  input  logic                 core_clk,
+  input  logic                 scan_en,
 
   // FROM THE DEALER AND THE LOAD PATH
-  input  logic [511:0] tile_key,
-  input  logic [63:0]  dealer_valid,
-  input  logic [7:0]   dealer_first,
-  input  logic [7:0]   dealer_last,
-  input  logic [7:0]   dealer_clear,
-  input  logic [7:0]   build_valid,
-  input  logic         build_start,
-  input  logic [63:0]  seed0,
-  input  logic [63:0]  seed1,
-  input  logic [15:0]  epoch_init,
+  input  logic [511:0]         tile_key,
+  input  logic [8*PIPES-1:0]   dealer_valid,
+  input  logic [7:0]           dealer_first,
+  input  logic [7:0]           dealer_last,
+  input  logic [PIPES-1:0]     dealer_clear,
+  input  logic [7:0]           build_valid,
+  input  logic                 build_start,
+  input  logic [63:0]          seed0,
+  input  logic [63:0]          seed1,
+  input  logic [15:0]          epoch_init,
 
   // TO THE TILES
-  output logic [511:0] deal_key,
-  output logic [63:0]  deal_valid,
-  output logic [7:0]   deal_first,
-  output logic [7:0]   deal_last,
-  output logic [7:0]   deal_clear,
-  output logic [7:0]   tile_build_valid,
-  output logic         tile_build_start,
-  output logic [63:0]  cfg_seed0,
-  output logic [63:0]  cfg_seed1,
-  output logic [15:0]  cfg_epoch_init
+  output logic [511:0]         deal_key,
+  output logic [8*PIPES-1:0]   deal_valid,
+  output logic [7:0]           deal_first,
+  output logic [7:0]           deal_last,
+  output logic [PIPES-1:0]     deal_clear,
+  output logic [7:0]           tile_build_valid,
+  output logic                 tile_build_start,
+  output logic [63:0]          cfg_seed0,
+  output logic [63:0]          cfg_seed1,
+  output logic [15:0]          cfg_epoch_init
 );
 
   logic key_enable;
@@ -57,22 +58,17 @@ module aim_repeater (
   end
 
   // CONTROL
+  // No reset. The dealer's outputs are reset, and the copy follows them one
+  // cycle later, as the tiles' reset does, so a tile never takes a lane
+  // from before a reset. A synchronous reset here put a gate on the long
+  // wire from the dealer.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      deal_valid <= '0;
-      deal_first <= '0;
-      deal_last <= '0;
-      deal_clear <= '0;
-      tile_build_valid <= '0;
-      tile_build_start <= 1'b0;
-    end else begin
-      deal_valid <= dealer_valid;
-      deal_first <= dealer_first;
-      deal_last <= dealer_last;
-      deal_clear <= dealer_clear;
-      tile_build_valid <= build_valid;
-      tile_build_start <= build_start;
-    end
+    deal_valid <= dealer_valid;
+    deal_first <= dealer_first;
+    deal_last <= dealer_last;
+    deal_clear <= dealer_clear;
+    tile_build_valid <= build_valid;
+    tile_build_start <= build_start;
   end
 
 endmodule

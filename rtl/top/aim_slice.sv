@@ -105,18 +105,34 @@ module aim_slice (
   logic [63:0]  load_seed0;
   logic [63:0]  load_seed1;
   logic [15:0]  load_epoch_init;
-  logic [63:0]  cfg_seed0;
-  logic [63:0]  cfg_seed1;
-  logic [15:0]  cfg_epoch_init;
 
-  // REPEATER STAGE
-  logic [511:0] deal_key;
-  logic [63:0]  deal_valid;
-  logic [7:0]   deal_first;
-  logic [7:0]   deal_last;
-  logic [7:0]   deal_clear;
-  logic [7:0]   tile_build_valid;
-  logic         tile_build_start;
+  // REPEATER STAGES
+  // One copy for the upper tiles and one for the lower, each placed along
+  // its own wire from the dealer.
+  logic [511:0] north_key;
+  logic [31:0]  north_valid;
+  logic [7:0]   north_first;
+  logic [7:0]   north_last;
+  logic [3:0]   north_clear;
+  logic [7:0]   north_build_valid;
+  logic         north_build_start;
+  logic [63:0]  north_seed0;
+  logic [63:0]  north_seed1;
+  logic [15:0]  north_epoch_init;
+  logic [511:0] south_key;
+  logic [31:0]  south_valid;
+  logic [7:0]   south_first;
+  logic [7:0]   south_last;
+  logic [3:0]   south_clear;
+  logic [7:0]   south_build_valid;
+  logic         south_build_start;
+  logic [63:0]  south_seed0;
+  logic [63:0]  south_seed1;
+  logic [15:0]  south_epoch_init;
+
+  // PARTITION SCAN PINS
+  logic [19:0]  partition_scan_in;
+  logic [19:0]  partition_scan_out;
 
   // TILE RESULTS
   logic [7:0]   surv_valid;
@@ -279,45 +295,73 @@ module aim_slice (
     .scan_en           (scan_en)
   );
 
-  aim_repeater u_repeater (
+  aim_repeater #(
+    .PIPES (4)
+  ) u_repeater_north (
     .core_clk         (core_clk),
-    .rst_n            (core_rst_sync_n),
     .scan_en          (scan_en),
     .tile_key         (tile_key),
-    .dealer_valid     (dealer_valid),
+    .dealer_valid     (dealer_valid[31:0]),
     .dealer_first     (dealer_first),
     .dealer_last      (dealer_last),
-    .dealer_clear     (dealer_clear),
+    .dealer_clear     (dealer_clear[3:0]),
     .build_valid      (build_valid),
     .build_start      (build_start),
     .seed0            (load_seed0),
     .seed1            (load_seed1),
     .epoch_init       (load_epoch_init),
-    .deal_key         (deal_key),
-    .deal_valid       (deal_valid),
-    .deal_first       (deal_first),
-    .deal_last        (deal_last),
-    .deal_clear       (deal_clear),
-    .tile_build_valid (tile_build_valid),
-    .tile_build_start (tile_build_start),
-    .cfg_seed0        (cfg_seed0),
-    .cfg_seed1        (cfg_seed1),
-    .cfg_epoch_init   (cfg_epoch_init)
+    .deal_key         (north_key),
+    .deal_valid       (north_valid),
+    .deal_first       (north_first),
+    .deal_last        (north_last),
+    .deal_clear       (north_clear),
+    .tile_build_valid (north_build_valid),
+    .tile_build_start (north_build_start),
+    .cfg_seed0        (north_seed0),
+    .cfg_seed1        (north_seed1),
+    .cfg_epoch_init   (north_epoch_init)
+  );
+
+  aim_repeater #(
+    .PIPES (4)
+  ) u_repeater_south (
+    .core_clk         (core_clk),
+    .scan_en          (scan_en),
+    .tile_key         (tile_key),
+    .dealer_valid     (dealer_valid[63:32]),
+    .dealer_first     (dealer_first),
+    .dealer_last      (dealer_last),
+    .dealer_clear     (dealer_clear[7:4]),
+    .build_valid      (build_valid),
+    .build_start      (build_start),
+    .seed0            (load_seed0),
+    .seed1            (load_seed1),
+    .epoch_init       (load_epoch_init),
+    .deal_key         (south_key),
+    .deal_valid       (south_valid),
+    .deal_first       (south_first),
+    .deal_last        (south_last),
+    .deal_clear       (south_clear),
+    .tile_build_valid (south_build_valid),
+    .tile_build_start (south_build_start),
+    .cfg_seed0        (south_seed0),
+    .cfg_seed1        (south_seed1),
+    .cfg_epoch_init   (south_epoch_init)
   );
 
   probe_tile u_tile0 (
     .core_clk       (core_clk),
     .core_rst_n     (partition_rst_n),
-    .deal_key       (deal_key),
-    .deal_valid     (deal_valid[15:0]),
-    .deal_first     (deal_first),
-    .deal_last      (deal_last),
-    .deal_clear     (deal_clear[1:0]),
-    .build_valid    (tile_build_valid),
-    .build_start    (tile_build_start),
-    .cfg_seed0      (cfg_seed0),
-    .cfg_seed1      (cfg_seed1),
-    .cfg_epoch_init (cfg_epoch_init),
+    .deal_key       (north_key),
+    .deal_valid     (north_valid[15:0]),
+    .deal_first     (north_first),
+    .deal_last      (north_last),
+    .deal_clear     (north_clear[1:0]),
+    .build_valid    (north_build_valid),
+    .build_start    (north_build_start),
+    .cfg_seed0      (north_seed0),
+    .cfg_seed1      (north_seed1),
+    .cfg_epoch_init (north_epoch_init),
     .surv_valid     (surv_valid[1:0]),
     .surv_hit       (surv_hit[1:0]),
     .surv_last      (surv_last[1:0]),
@@ -326,23 +370,23 @@ module aim_slice (
     .stat_fail      (tile_fail[0]),
     .stat_keys      (tile_keys[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[3:0]),
-    .scan_out       (scan_out[3:0])
+    .scan_in        (partition_scan_in[3:0]),
+    .scan_out       (partition_scan_out[3:0])
   );
 
   probe_tile u_tile1 (
     .core_clk       (core_clk),
     .core_rst_n     (partition_rst_n),
-    .deal_key       (deal_key),
-    .deal_valid     (deal_valid[31:16]),
-    .deal_first     (deal_first),
-    .deal_last      (deal_last),
-    .deal_clear     (deal_clear[3:2]),
-    .build_valid    (tile_build_valid),
-    .build_start    (tile_build_start),
-    .cfg_seed0      (cfg_seed0),
-    .cfg_seed1      (cfg_seed1),
-    .cfg_epoch_init (cfg_epoch_init),
+    .deal_key       (north_key),
+    .deal_valid     (north_valid[31:16]),
+    .deal_first     (north_first),
+    .deal_last      (north_last),
+    .deal_clear     (north_clear[3:2]),
+    .build_valid    (north_build_valid),
+    .build_start    (north_build_start),
+    .cfg_seed0      (north_seed0),
+    .cfg_seed1      (north_seed1),
+    .cfg_epoch_init (north_epoch_init),
     .surv_valid     (surv_valid[3:2]),
     .surv_hit       (surv_hit[3:2]),
     .surv_last      (surv_last[3:2]),
@@ -351,23 +395,23 @@ module aim_slice (
     .stat_fail      (tile_fail[1]),
     .stat_keys      (tile_keys[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:4]),
-    .scan_out       (scan_out[7:4])
+    .scan_in        (partition_scan_in[7:4]),
+    .scan_out       (partition_scan_out[7:4])
   );
 
   probe_tile u_tile2 (
     .core_clk       (core_clk),
     .core_rst_n     (partition_rst_n),
-    .deal_key       (deal_key),
-    .deal_valid     (deal_valid[47:32]),
-    .deal_first     (deal_first),
-    .deal_last      (deal_last),
-    .deal_clear     (deal_clear[5:4]),
-    .build_valid    (tile_build_valid),
-    .build_start    (tile_build_start),
-    .cfg_seed0      (cfg_seed0),
-    .cfg_seed1      (cfg_seed1),
-    .cfg_epoch_init (cfg_epoch_init),
+    .deal_key       (south_key),
+    .deal_valid     (south_valid[15:0]),
+    .deal_first     (south_first),
+    .deal_last      (south_last),
+    .deal_clear     (south_clear[1:0]),
+    .build_valid    (south_build_valid),
+    .build_start    (south_build_start),
+    .cfg_seed0      (south_seed0),
+    .cfg_seed1      (south_seed1),
+    .cfg_epoch_init (south_epoch_init),
     .surv_valid     (surv_valid[5:4]),
     .surv_hit       (surv_hit[5:4]),
     .surv_last      (surv_last[5:4]),
@@ -376,23 +420,23 @@ module aim_slice (
     .stat_fail      (tile_fail[2]),
     .stat_keys      (tile_keys[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[11:8]),
-    .scan_out       (scan_out[11:8])
+    .scan_in        (partition_scan_in[11:8]),
+    .scan_out       (partition_scan_out[11:8])
   );
 
   probe_tile u_tile3 (
     .core_clk       (core_clk),
     .core_rst_n     (partition_rst_n),
-    .deal_key       (deal_key),
-    .deal_valid     (deal_valid[63:48]),
-    .deal_first     (deal_first),
-    .deal_last      (deal_last),
-    .deal_clear     (deal_clear[7:6]),
-    .build_valid    (tile_build_valid),
-    .build_start    (tile_build_start),
-    .cfg_seed0      (cfg_seed0),
-    .cfg_seed1      (cfg_seed1),
-    .cfg_epoch_init (cfg_epoch_init),
+    .deal_key       (south_key),
+    .deal_valid     (south_valid[31:16]),
+    .deal_first     (south_first),
+    .deal_last      (south_last),
+    .deal_clear     (south_clear[3:2]),
+    .build_valid    (south_build_valid),
+    .build_start    (south_build_start),
+    .cfg_seed0      (south_seed0),
+    .cfg_seed1      (south_seed1),
+    .cfg_epoch_init (south_epoch_init),
     .surv_valid     (surv_valid[7:6]),
     .surv_hit       (surv_hit[7:6]),
     .surv_last      (surv_last[7:6]),
@@ -401,8 +445,8 @@ module aim_slice (
     .stat_fail      (tile_fail[3]),
     .stat_keys      (tile_keys[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:12]),
-    .scan_out       (scan_out[15:12])
+    .scan_in        (partition_scan_in[15:12]),
+    .scan_out       (partition_scan_out[15:12])
   );
 
   compactor u_compactor (
@@ -429,11 +473,23 @@ module aim_slice (
     .out_off_tready (out_off_tready),
     .stat_survivors (survivors_sent),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[19:16]),
-    .scan_out       (scan_out[19:16])
+    .scan_in        (partition_scan_in[19:16]),
+    .scan_out       (partition_scan_out[19:16])
   );
 
-  // Chains 20 to 23 are the top's own and are stitched in the layout.
+  // SCAN
+  // Chains 0 to 19 pass the partitions. Chains 20 to 23 are the top's own
+  // and are stitched in the layout.
+  aim_scan_stage #(
+    .CHAINS (20)
+  ) u_scan_stage (
+    .core_clk           (core_clk),
+    .port_scan_in       (scan_in[19:0]),
+    .partition_scan_in  (partition_scan_in),
+    .partition_scan_out (partition_scan_out),
+    .port_scan_out      (scan_out[19:0])
+  );
+
   assign scan_out[23:20] = 4'd0;
 
   aim_reg_port u_reg_port (
