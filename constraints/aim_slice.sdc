@@ -95,6 +95,13 @@ set_input_delay {*}$core_outside -max 200 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$reg_outside -max 200 -add_delay [get_ports scan_en]
 set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+# The layout flow leaves scan_en free so that the chains get hold repair.
+# scan_en changes only while both clocks run at the shift period, so the
+# flow bounds it by that period instead of timing it at 1 GHz, where its
+# wire to the far tiles asked for a repair that serves no mode.
+if {$mode eq "flow"} {
+  set_max_delay 10000 -from [get_ports scan_en]
+}
 
 # RESET INPUTS
 # Both resets are asynchronous and enter through two-flop synchronizers. Their

@@ -11,13 +11,17 @@ export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE            = $(TOP_SDC)
 export ADDITIONAL_LEFS     = $(PARTITION_LEFS)
 export ADDITIONAL_LIBS     = $(PARTITION_LIBS)
+export ADDITIONAL_GDS      = $(PARTITION_GDS)
+export GDS_ALLOW_EMPTY     = fake.*
 
 # LIBRARIES
 export CORNER         = WC
 export ASAP7_USE_VT   = LVT RVT SLVT
+# Each corner takes the partitions' own view of it, so hold at the fast
+# corner sees their fast clock-to-output.
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(or $(PARTITION_FAST_LIBS),$(PARTITION_LIBS))
 
 # FLOORPLAN
 # The die is an L: the bounding box less the memory controller's notch in
@@ -48,6 +52,15 @@ export GLOBAL_PLACEMENT_ARGS = -timing_driven
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/stitch.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_place.tcl
+
+# CLOCK TREE
+# The partitions' views carry their own insertion delay, which the tree
+# builder balances against. Timing is repaired in the hook, once the port
+# budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(LAYOUT_COMMON)/post_cts.tcl
+export LEVEL_SDC_FILE   := $(TOP_SDC)
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 # The top crosses partitions on M6 and M7 only. Their abstracts block M1 to M5.

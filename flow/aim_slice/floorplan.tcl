@@ -29,8 +29,9 @@ foreach {x y} $::env(DIE_AREA) {
 }
 
 # SCAN FLOPS
+# The registers on the partitions' scan pins are part of the chains already.
 source $::env(LAYOUT_COMMON)/scan.tcl
-scan_swap_flops
+scan_swap_flops u_scan_stage.*
 
 # REGIONS
 source $::env(TOP_FLOW_DIR)/regions.tcl

@@ -12,8 +12,8 @@ HALO = 1.08
 
 # Top-level logic kept together: the ingest, dealer, command and register
 # bank over the middle 60% of the compactor's and the upper tiles' heights,
-# and the repeater stage in the channel above the compactor, between the
-# middles of the upper tiles
+# and the upper tiles' repeater stage in the channel above the compactor,
+# between the middles of the upper tiles
 DEALER_REACH = 0.6
 
 
@@ -96,7 +96,13 @@ def outline(tile, compactor, result_pin_y):
     # and the trial route overflowed twice as much.
     repeater = ("repeater", upper_x + tile_width / 2, channel_y + HALO,
                 upper_x + tile_width * 1.5 + CHANNEL, upper_y - HALO)
-    return die, core, slots, [dealer, repeater]
+    # The lower tiles' copy stands in the strip below the notch, over both
+    # pin rows up to the middle of u_tile3, so that each register can sit
+    # between the tiles that it feeds, and the long leg from the dealer
+    # comes before it.
+    repeater_south = ("repeater_south", lower_x + HALO, EDGE + tile_height + HALO,
+                      lower_x + tile_width * 1.5 + CHANNEL, notch_y - m)
+    return die, core, slots, [dealer, repeater, repeater_south]
 
 
 def main():

@@ -1,3 +1,10 @@
+# SETUP REPAIR
+# The top's long wires across the die leave the electrical repair with
+# chains of small buffers, so setup is repaired here, before detailed
+# placement, on the placement's wire estimates. Hold waits for the tree.
+estimate_parasitics -placement
+repair_timing_helper -setup
+
 # REGION MEMBERS AFTER REPAIR
 # Buffers added by the repair belong to no region. Detailed placement would
 # then move those that stand inside a region out of it, away from the cells

@@ -1,14 +1,15 @@
 # LOGIC REGIONS
 # The ingest, dealer, command and register bank are kept in the west strip
-# around the mouth of the channel above the compactor, and the repeater
-# stage in that channel under the upper tiles. Left free, the placer spread
+# around the mouth of the channel above the compactor. The repeater copy of
+# the upper tiles stands in that channel under them, and the copy of the
+# lower tiles in the strip below the notch. Left free, the placer spread
 # the dealer over every channel of the L, and its paths lost about 1 ns to
 # wire.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set region_of_unit {
   u_ingest dealer u_dealer dealer u_command dealer u_reg_bank dealer
-  u_repeater repeater
+  u_repeater_north repeater u_repeater_south repeater_south
 }
 
 set regions {}
@@ -60,12 +61,14 @@ foreach inst [$block getInsts] {
 # feeds other logic never goes with the repeater stage, or a dealer path
 # would cross the channel twice within its cycle. The repeater stage keeps
 # only buffers and inverters in front of its registers. A gate with two or
-# more inputs goes with the dealer, so that the choice between build and
-# dealt keys is made beside the dealer and only its result crosses.
+# more inputs goes with the dealer, so that the merge of build and dealt
+# keys is made beside the dealer and only its result crosses, unless one
+# input comes from the copy's own registers, as its reset does.
 while { [llength $open] > 0 } {
   set still_open {}
   foreach inst $open {
     set found ""
+    set copies {}
     set waiting 0
     foreach iterm [$inst getITerms] {
       if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
@@ -78,19 +81,38 @@ while { [llength $open] > 0 } {
         }
         if { ![dict exists $label $sink_inst] } {
           set waiting 1
-        } elseif { $found eq "" || $found eq "u_repeater" } {
-          set found [dict get $label $sink_inst]
+          continue
+        }
+        set sink_label [dict get $label $sink_inst]
+        if { [string match u_repeater* $sink_label] && $sink_label ni $copies } {
+          lappend copies $sink_label
+        }
+        if { $found eq "" || [string match u_repeater* $found] } {
+          set found $sink_label
         }
       }
     }
-    if { $found eq "u_repeater" } {
+    # A cell that feeds both repeater copies stays beside the dealer, where
+    # their wires part.
+    if { [llength $copies] > 1 } {
+      set found u_dealer
+    }
+    if { [string match u_repeater* $found] } {
       set inputs 0
+      set own 0
       foreach iterm [$inst getITerms] {
-        if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-          incr inputs
+        if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+          continue
+        }
+        incr inputs
+        foreach source [[$iterm getNet] getITerms] {
+          if { [$source isOutputSignal] && [dict exists $label [$source getInst]]
+               && [dict get $label [$source getInst]] eq $found } {
+            set own 1
+          }
         }
       }
-      if { $inputs > 1 } {
+      if { $inputs > 1 && !$own } {
         set found u_dealer
       }
     }

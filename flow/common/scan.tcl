@@ -10,13 +10,19 @@ set ::scan_twins {
   DFFLQNx3 SDFLx3
 }
 
-proc scan_swap_flops {} {
+# Flops whose names match plain_pattern stay as they are.
+proc scan_swap_flops {{plain_pattern ""}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set swapped 0
+  set kept 0
   set unscannable {}
 
   foreach inst [$block getInsts] {
+    if {$plain_pattern ne "" && [string match $plain_pattern [$inst getName]]} {
+      incr kept
+      continue
+    }
     set master_name [[$inst getMaster] getName]
     if {![regexp {^(\w+?)_(ASAP7_75t_\w+)$} $master_name -> cell suffix]} {
       continue
@@ -52,7 +58,7 @@ proc scan_swap_flops {} {
   if {[llength $unscannable] > 0} {
     utl::error FLW 302 "Flops without a scan twin: [join $unscannable {, }]"
   }
-  utl::info FLW 303 "Swapped $swapped flops for scan flops."
+  utl::info FLW 303 "Swapped $swapped flops for scan flops and kept $kept plain."
   return $swapped
 }
 
