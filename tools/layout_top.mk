@@ -23,6 +23,12 @@ partition_view = $(firstword $(wildcard $(TOP_ROOT)/build/$(1)/abstract/$(1).$(2
   $(TOP_ROOT)/build/$(1)/pnr/results/asap7/$(1)/base/$(1)_typ.$(2)) $(TOP_STUB)/$(1).$(2))
 partition_views = $(call partition_view,probe_tile,$(1)) $(call partition_view,compactor,$(1))
 
+# The fast corner's views, where both partitions have written one
+partition_fast_view = $(wildcard $(TOP_ROOT)/build/$(1)/abstract/$(1)_fast.lib)
+partition_fast_views = $(if $(and $(call partition_fast_view,probe_tile),$(call partition_fast_view,compactor)),\
+  $(call partition_fast_view,probe_tile) $(call partition_fast_view,compactor))
+partition_gds = $(wildcard $(TOP_ROOT)/build/probe_tile/final.gds $(TOP_ROOT)/build/compactor/final.gds)
+
 top_flow = cd $(TOP_ROOT) && \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(TOP_ROOT)/flow/$(1)/config.mk \
@@ -34,6 +40,8 @@ top_flow = cd $(TOP_ROOT) && \
     TOP_SDC=$(TOP_ROOT)/constraints/aim_slice.sdc \
     PARTITION_LEFS="$(call partition_views,lef)" \
     PARTITION_LIBS="$(call partition_views,lib)" \
+    PARTITION_FAST_LIBS="$(call partition_fast_views)" \
+    PARTITION_GDS="$(call partition_gds)" \
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*' \
     -o $(call top_results,$(1))/1_2_yosys.v \
     -o $(call top_results,$(1))/1_2_yosys.sdc
@@ -53,7 +61,8 @@ endef
 
 .PHONY: top-views $(addprefix floorplan-,$(TOP_LAYOUTS)) $(addprefix place-,$(TOP_LAYOUTS)) \
         $(addprefix placed-def-,$(TOP_LAYOUTS)) $(addprefix picture-,$(TOP_LAYOUTS)) \
-        $(addprefix trial-route-,$(TOP_LAYOUTS)) \
+        $(addprefix trial-route-,$(TOP_LAYOUTS)) $(addprefix cts-,$(TOP_LAYOUTS)) \
+        $(addprefix final-,$(TOP_LAYOUTS)) \
         check-floorplan check-floorplan-bad check-floorplan-missing
 
 # PRELIMINARY PARTITION VIEWS
@@ -103,6 +112,21 @@ $(addprefix trial-route-,$(TOP_LAYOUTS)): trial-route-%:
 	  > $(TOP_ROOT)/build/$*/trial/trial_route.log 2>&1 \
 	  || { tail -5 $(TOP_ROOT)/build/$*/trial/trial_route.log; exit 1; }
 	@grep -E 'GRT-(9038|9011|9012|0018|0115)|^(worst|tns)' $(TOP_ROOT)/build/$*/trial/trial_route.log | tail -9
+
+# CLOCK TREE, ROUTING AND GDS
+# From the placement of the same netlist. Sign-off reads
+# build/LEVEL/final.def and final.gds.
+$(addprefix cts-,$(TOP_LAYOUTS)): cts-%:
+	$(call top_flow,$*) cts
+
+$(addprefix cts-,$(TOP_LAYOUTS)): cts-%: place-%
+
+$(addprefix final-,$(TOP_LAYOUTS)): final-%: place-%
+	$(call top_flow,$*) finish
+	cp $(call top_results,$*)/6_final.def $(TOP_ROOT)/build/$*/final.def
+	cp $(call top_results,$*)/6_final.gds $(TOP_ROOT)/build/$*/final.gds
+
+build/aim_slice/final.def build/aim_slice/final.gds: final-aim_slice
 
 # FLOORPLAN AND SCAN CHECKS
 # One OpenROAD session a level, each on its placed DEF and flow settings
