@@ -14,6 +14,10 @@ include tools/sim.mk
 -include tools/layout.mk
 -include tools/layout_top.mk
 
+# OWN CHECKS
+-include tools/reset_x.mk
+-include tools/flat_timing.mk
+
 # UNIT TESTS
 .PHONY: unit
 unit: ci-unit
@@ -34,7 +38,7 @@ $(addprefix early-,$(LEVELS)): early-%: $$(call early_input,$$*)
 # placed tile. The floorplan check must also reject a floorplan with a fault
 # of each kind and a missing DEF.
 .PHONY: ci ci-bench ci-unit ci-floorplan ci-floorplan-bad
-ci: ci-bench ci-unit place-probe_tile equiv-placed-probe_tile $(addprefix early-,$(LEVELS)) ci-floorplan ci-floorplan-bad
+ci: ci-bench ci-unit ci-reset-x place-probe_tile equiv-placed-probe_tile $(addprefix early-,$(LEVELS)) ci-floorplan ci-floorplan-bad
 
 ci-bench:
 	signoff run signoff/aim_slice.toml --only lock,design,bench,coverage,mutants -j 8
@@ -48,6 +52,10 @@ ci-unit:
 # A miss of one of the project's own checks passes only while signoff/pending
 # lists it under the check's name, as the sign-off command does for its own.
 own_check = { $(2); } || { grep -E '^$(1)[[:space:]]' signoff/pending || exit 1; echo "$(1): open"; }
+
+# The four-state reset check of every level's RTL, and its expected failure
+.PHONY: ci-reset-x
+ci-reset-x: $(addprefix reset-x-rtl-,$(LEVELS)) reset-x-bad
 
 ci-floorplan: place-probe_tile
 	$(call own_check,floorplan-probe_tile,$(call check_level,probe_tile,build/probe_tile/placed.def,,))
