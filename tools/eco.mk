@@ -1,0 +1,51 @@
+# STEPPING-B ECO
+# flow/aim_slice_b/eco.tcl runs in laypnr on the routed stepping-A top and
+# leaves 5_route.odb and .sdc in the eco variant of the aim_slice_b layout.
+# The flow's finish and GDS merge then run on that variant. Sign-off reads
+# build/aim_slice_b/final.def and final.gds, and signoff/aim_slice_b.frozen.toml
+# is written again from the same run.
+ECO_CORES   ?= 2
+ECO_VARIANT := eco
+ECO_START   ?= $(call top_results,aim_slice)/6_final.odb
+eco_results  = $(call top_work,aim_slice_b)/results/asap7/aim_slice_b/$(ECO_VARIANT)
+eco_logs     = $(call top_work,aim_slice_b)/logs/asap7/aim_slice_b/$(ECO_VARIANT)
+
+# One ECO run: start database, output folder
+eco_run = mkdir -p $(2) && \
+  ECO_START=$(1) ECO_OUT=$(2) ECO_SDC=constraints/aim_slice_b.sdc \
+  PARTITION_LIBS="$(call partition_views,lib)" FLOW_HOME=$(FLOW_HOME) \
+  /usr/local/bin/laypnr -threads $(ECO_CORES) -exit flow/aim_slice_b/eco.tcl > $(2)/eco.log 2>&1 \
+  || { tail -5 $(2)/eco.log; exit 1; }; \
+  grep -E 'FLW-03(0[6-9]|1[0-2])|GRT-(9011|9012|9014)' $(2)/eco.log
+
+.PHONY: eco-aim_slice_b eco-trial doc-stepping-b-pins
+
+eco-aim_slice_b: TOP_CORES = $(ECO_CORES)
+eco-aim_slice_b: $(ECO_START)
+	$(call eco_run,$(ECO_START),$(eco_results))
+	mkdir -p $(eco_logs)
+	$(call top_flow,aim_slice_b) TOP_SDC=$(TOP_ROOT)/constraints/aim_slice_b.sdc \
+	  FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
+	cp $(eco_results)/6_final.def build/aim_slice_b/final.def
+	cp $(eco_results)/6_final.gds build/aim_slice_b/final.gds
+	cp $(eco_results)/frozen.toml signoff/aim_slice_b.frozen.toml
+	$(call check_level,aim_slice,build/aim_slice_b/final.def,$(call partition_views,lef),notch)
+
+# TRIAL
+# On a copy of the placed stepping-A top, which has no wires, so a global
+# route stands in for the routed database and nothing is routed in detail.
+ECO_TRIAL_DIR := build/eco_trial
+
+$(ECO_TRIAL_DIR)/3_place.odb:
+	mkdir -p $(ECO_TRIAL_DIR)
+	cp $(call top_results,aim_slice)/3_place.odb $@
+
+eco-trial: $(ECO_TRIAL_DIR)/3_place.odb
+	$(call eco_run,$(ECO_TRIAL_DIR)/3_place.odb,$(ECO_TRIAL_DIR)/eco)
+	$(call check_level,aim_slice,$(ECO_TRIAL_DIR)/eco/eco.def,$(call partition_views,lef),notch)
+
+# PIN ORDER OF THE RESULTS
+# From the pins that the floorplan's pin script placed in both steppings
+doc-stepping-b-pins:
+	python3 flow/aim_slice_b/pin_table.py --south build/aim_slice/placed.def \
+	  --notch build/aim_slice_b/placed.def --out doc/stepping_b_pins.rst
