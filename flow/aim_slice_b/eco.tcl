@@ -82,7 +82,7 @@ if { !$routed } {
   global_route -allow_congestion -congestion_iterations 30 -verbose
   estimate_parasitics -global_routing
 } else {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 }
 utl::info FLW 311 [format "Worst result paths before the ECO: %.1f ps to the outputs, %.1f ps from the readys." \
   {*}[result_slack $result_outputs $result_inputs]]
@@ -390,7 +390,7 @@ filler_placement -prefix ECO_FILLER_ $fillers
 
 # RESULTS
 if { $routed } {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 } else {
   estimate_parasitics -global_routing
 }
