@@ -113,6 +113,13 @@ wires of 68 other nets. With every other net held as special wiring while
 the 20 were routed, no other net changed, and the route ended with no
 violations. The ECO holds nets so.
 
+A second try on the same copy ran the ECO's own steps for a routed start
+on 20 buffers moved 6 um: 764 fillers removed where they landed, the
+buffers legalized with every other cell locked, their 40 nets rerouted
+with the other 70,735 held, and fillers placed again. Against the routed
+compactor's DEF, no other cell moved and no other net's wires changed,
+and the detailed route ended with no violations.
+
 Not run
 -------
 
