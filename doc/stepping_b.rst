@@ -74,8 +74,8 @@ stepping-B layout with stepping A's final DEF and keeps the ports, the
 logic, the clock tree, the placement, the outline, every pin's shape and
 the wires on M1 to M7. The exceptions are what the ECO changed, which it
 lists itself in ``signoff/aim_slice_b.frozen.toml``: the result pins and
-their nets, the moved port buffers, the removed chain buffers and fillers,
-and, on a routed start, the nets that it routed again. The file is written
+their nets, the moved port buffers, the removed chain buffers and, on a
+routed start, the nets that it routed again. The file is written
 again by every ECO run, and the sign-off's own check fails on an entry that
 matches no change, so a list left over from another database cannot pass.
 

@@ -118,7 +118,11 @@ on 20 buffers moved 6 um: 764 fillers removed where they landed, the
 buffers legalized with every other cell locked, their 40 nets rerouted
 with the other 70,735 held, and fillers placed again. Against the routed
 compactor's DEF, no other cell moved and no other net's wires changed,
-and the detailed route ended with no violations.
+and the detailed route ended with no violations. The sign-off's frozen
+check on that pair, with the 20 buffers and 40 nets listed and M1 to M5
+kept, passed all 16 items (``cells_moved=20 nets_rerouted=40``). Its
+first run failed the item ``listed`` on the 764 removed fillers, which the
+check does not count as changes, so the ECO no longer lists fillers.
 
 Not run
 -------

@@ -422,8 +422,9 @@ close $nets
 
 # FROZEN EXCEPTIONS
 # What the ECO moves, removes or reroutes, for the sign-off's frozen check.
-# Nets count only where the start database had wires to compare.
-set except [concat [list "out_*"] [dict keys $moved_names] $removed_names $removed_fillers]
+# Nets count only where the start database had wires to compare. Fillers
+# are left out, because the check does not count them.
+set except [concat [list "out_*"] [dict keys $moved_names] $removed_names]
 if { $routed } {
   set nets [lsort -unique [concat [dict keys $chain_nets] [dict keys $touched]]]
   lappend except {*}[lsearch -all -inline -not -glob $nets "out_*"]
