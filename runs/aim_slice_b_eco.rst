@@ -83,6 +83,10 @@ enters the channel under u_tile0. That is close to the stepping-B
 placement of run 19 (28,350 tracks, 152%), so the results' route to the
 south edge was nearly all of the difference between the two steppings.
 
+Hold on the shortened result paths, read in a separate session at the
+fast corner with placement parasitics and ideal clocks, is +75.2 ps to
+the outputs (``out_val_tkeep[39]``) and +70.7 ps from the readys.
+
 The top level has 56,045 placed cells besides the partitions. The ECO
 moved 1,158 (2.1%), added 4 and removed 2,005, within the 12% that the
 specification allows.
@@ -130,8 +134,8 @@ Not run
 * The detailed route, the hold of other nets on the top, the router's
   pin access (the DRT-1231 stop met elsewhere) and the frozen check of the
   wire layers, none of which a placed database can show.
-* Timing with the clock tree, hold at the fast corner and sign-off timing.
-  The budgets count from ideal clocks here.
+* Timing with the clock tree and sign-off timing. The budgets count from
+  ideal clocks here.
 * The 1,158 new pins touch the notch's routing obstruction at x = 296 um
   (PPL-0217 on each). The stepping-B floorplan places the same pins before
   the obstruction exists, and its routes so far were global only, so
