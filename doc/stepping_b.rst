@@ -40,9 +40,10 @@ top and the stepping-B constraints, and takes these steps:
 
 The ECO writes ``5_route.odb`` and its constraints into the ``eco``
 variant of the stepping-B layout, and the flow's final report and GDS merge
-run on that variant. A database without wires (a placement) is routed
+run on that variant. ``make eco-aim_slice_b`` runs all of this and the
+floorplan check on the result. A database without wires (a placement) is routed
 globally first, and the detailed route is left out, so that the ECO can be
-tried before stepping A is routed.
+tried before stepping A is routed (``make eco-trial``).
 
 The result wire in stepping B crosses the 12 um channel between the
 compactor and the notch. From the compactor's output registers to the port

@@ -57,6 +57,11 @@ from -59,594 to -106,501 ps. Setup repair now runs only if a result path
 misses. That first run also had no cells barred, and the ECO now bars the
 same cells as the top's layout.
 
+A try of the routed start's timing on the compactor's routed database
+showed that the layout tool's extraction reaches the timer only with
+``-for_timing``. Without it the timer warned that the wires had no
+parasitics and timed them as zero. The ECO now gives the option.
+
 Figures
 -------
 
