@@ -45,10 +45,10 @@ proc place_edge_pin { name layer edge fixed inside position } {
   }
 }
 
-# Places pins in pairs every 0.128 um from start: the first of a pair on
-# the lower layer, the second on the upper one, so that each layer keeps
-# two tracks between pins
-proc place_edge_pins { names edge fixed inside start } {
+# Places pins in pairs every 0.128 um from start, or every pair_pitch: the
+# first of a pair on the lower layer, the second on the upper one, so that
+# each layer keeps two tracks between pins
+proc place_edge_pins { names edge fixed inside start { pair_pitch 0.128 } } {
   if { $edge == "vertical" } {
     set layers {M4 M6}
   } else {
@@ -57,7 +57,7 @@ proc place_edge_pins { names edge fixed inside start } {
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr { $index % 2 }]]
-    set position [expr { $start + ($index / 2) * 0.128 + ($index % 2) * 0.064 }]
+    set position [expr { $start + ($index / 2) * $pair_pitch + ($index % 2) * 0.064 }]
     place_edge_pin $name $layer $edge $fixed $inside $position
     incr index
   }
@@ -118,7 +118,13 @@ if { $::env(RESULT_EDGE) == "notch" } {
     place_edge_pin $name M4 vertical $notch_x -1 $y
   }
 } else {
-  place_edge_pins $results horizontal 0 1 [expr { $east_channel_x - [llength $results] * 0.064 / 2 }]
+  # Packed at the channel's mouth, the results asked for more M7 tracks than
+  # the 74 um under them hold. A pair every 0.32 um spreads them over 185 um
+  # of the compactor and u_tile2, and the M6 tracks above both carry them
+  # out from the channel.
+  set result_pair_pitch 0.32
+  set result_span [expr { [llength $results] / 2 * $result_pair_pitch }]
+  place_edge_pins $results horizontal 0 1 [expr { $east_channel_x - $result_span / 2 }] $result_pair_pitch
 }
 
 # REGISTER PORT, RESET AND TOP CHAINS, NORTH EDGE

@@ -1,3 +1,13 @@
+# SETUP REPAIR AFTER LEGALIZATION
+# Legalization moves the registers and buffers of the long wires in the
+# crowded strip below the notch, and cost up to 170 ps against the repair
+# before it. A second repair and legalization win most of it back.
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 set block [ord::get_db_block]
 set faults {}
 
