@@ -69,4 +69,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 
+# The global route overflows at the notch corner and below it (see the
+# routing record). It goes on with the overflow, and detailed routing stops
+# after a few passes, so that the first pass reaches GDS and sign-off lists
+# every miss.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 5
+
 export SKIP_REPORT_METRICS = 1
