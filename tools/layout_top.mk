@@ -6,6 +6,11 @@
 TOP_LAYOUTS := aim_slice aim_slice_b
 TOP_ROOT    := $(CURDIR)
 TOP_CORES   ?= 6
+
+# laypnr's tree builder spends skew on setup unless -max_skew bounds it. At
+# the top it left 680 ps of skew and 295 ps of hold to mend, so the tree is
+# held to 5% of the period. The buffers are the partitions'.
+TOP_CTS_ARGS := -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 50
 FLOW_HOME   ?= /opt/orfs/flow
 SYNTH_DIR   ?= build/synth
 TOP_NETLIST_FILE := $(TOP_ROOT)/$(SYNTH_DIR)/aim_slice/synth.v
@@ -36,6 +41,7 @@ top_flow = cd $(TOP_ROOT) && \
     FLOW_HOME=$(FLOW_HOME) \
     OPENROAD_EXE=/usr/local/bin/laypnr \
     NUM_CORES=$(TOP_CORES) \
+    CTS_ARGS="$(TOP_CTS_ARGS)" \
     TOP_NETLIST=$(TOP_NETLIST_FILE) \
     TOP_SDC=$(TOP_ROOT)/constraints/aim_slice.sdc \
     PARTITION_LEFS="$(call partition_views,lef)" \
