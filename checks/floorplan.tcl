@@ -120,7 +120,7 @@ foreach net [$block getNets] {
 
 # SCAN CHAINS
 # Follows one chain from its input port through buffers, inverters, scan
-# flops and partition chains to a port. Returns the list of elements
+# flops, plain pipeline registers and partition chains to a port. Returns the list of elements
 # (flop instance, or partition and chain) and the port where it ends.
 proc single_input { inst } {
   set inputs {}
@@ -204,6 +204,8 @@ proc next_element { net } {
         }
       } elseif { $pin == "SI" } {
         return [list flop $inst]
+      } elseif { $pin == "D" && [$inst findITerm CLK] != "NULL" && [$inst findITerm SI] == "NULL" } {
+        return [list stage $inst]
       } elseif { [set output [single_input $inst]] != "" && [$output getNet] != "NULL" } {
         lappend nets [$output getNet]
       }
@@ -232,6 +234,16 @@ proc trace_chain { start } {
         set inst [lindex $next 1]
         lappend elements [list flop [clock_root [$inst findITerm CLK]]]
         set net [[$inst findITerm QN] getNet]
+      }
+      stage {
+        # A plain register that the chain passes, as on the top's partition chains
+        set inst [lindex $next 1]
+        lappend elements [list stage [clock_root [$inst findITerm CLK]]]
+        set output [$inst findITerm QN]
+        if { $output == "NULL" } {
+          set output [$inst findITerm Q]
+        }
+        set net [$output getNet]
       }
       default {
         return [list $elements ""]
@@ -268,8 +280,10 @@ proc check_chains { chains } {
     set partitions {}
     foreach element $elements {
       lassign $element kind first second
-      if { $kind == "flop" } {
-        incr chained
+      if { $kind == "flop" || $kind == "stage" } {
+        if { $kind == "flop" } {
+          incr chained
+        }
         if { [lsearch -exact $clocks $first] < 0 } {
           lappend clocks $first
         }
@@ -669,6 +683,10 @@ dict for {chain entry} $summary {
   }
   if { $passes != $expected } {
     fault "chain $chain passes '$passes', not '$expected'"
+  }
+  # A partition chain passes one register of the top's scan stage at each end.
+  if { $chain < 20 && ($count != 3 || $clocks != {core_clk}) } {
+    fault "chain $chain has $count elements on '$clocks', not its two stage registers on core_clk and the partition"
   }
   if { $chain >= 20 } {
     set clock [expr { $chain == 23 ? "reg_clk" : "core_clk" }]
