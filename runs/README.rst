@@ -76,4 +76,18 @@ aim_slice place 18          global route -393.0     -56,816    +6.5   113,799   
 aim_slice_b place 18        global route -326.2     -34,810    +4.2   27,495     n/a   n/a     aim_slice_route_trial.rst
 aim_slice place 19          global route -418.6     -56,119    +9.5   114,479    n/a   99,844  aim_slice_route_trial.rst
 aim_slice_b place 19        global route -168.1     -39,123    +2.7   28,350     n/a   99,562  aim_slice_route_trial.rst
+aim_slice place 20          placement    -453.7     -48,668    n/a    n/a        n/a   n/a     aim_slice_timing.rst
+aim_slice_b place 20        placement    -357.5     -44,340    n/a    n/a        n/a   n/a     aim_slice_timing.rst
+aim_slice place 21          placement    -390.3     n/a        n/a    n/a        n/a   n/a     aim_slice_timing.rst
+aim_slice_b place 21        placement    -772.1     n/a        n/a    n/a        n/a   n/a     aim_slice_timing.rst
+aim_slice place 22          placement    -254.1     -6,973     n/a    n/a        n/a   n/a     aim_slice_timing.rst
+aim_slice_b place 22        placement    -276.3     -3,108     n/a    n/a        n/a   n/a     aim_slice_timing.rst
+aim_slice place 23          placement    -112.9     -434       n/a    n/a        n/a   n/a     aim_slice_timing.rst
+aim_slice_b place 23        placement    -85.7      -540       n/a    n/a        n/a   n/a     aim_slice_timing.rst
+aim_slice place 24          placement    -103.7     -644       n/a    n/a        n/a   n/a     aim_slice_timing.rst
+aim_slice_b place 24        placement    -156.8     -363       n/a    n/a        n/a   n/a     aim_slice_timing.rst
+aim_slice place 25          placement    -144.7     -207       n/a    n/a        n/a   n/a     aim_slice_timing.rst
+aim_slice_b place 25        placement    -156.8     -363       n/a    n/a        n/a   n/a     aim_slice_timing.rst
+aim_slice place 26          global route -11.9      -122       -3.0   207,620    n/a   100,262 aim_slice_timing.rst, aim_slice_route.rst
+aim_slice_b place 26        global route +31.2      0          -1.4   98,844     n/a   100,076 aim_slice_timing.rst, aim_slice_route.rst
 =========================== ============ ========== ========== ====== ========== ===== ======= ===================================

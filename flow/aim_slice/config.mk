@@ -75,5 +75,9 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 # every miss.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 5
+# The repair after global routing buffered against crosstalk on the long
+# wires over the partitions and raised utilization from 59 to 72%, where
+# legalization failed (DPL-0036). Setup is repaired once the tree is built.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 export SKIP_REPORT_METRICS = 1
