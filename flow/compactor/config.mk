@@ -48,6 +48,11 @@ export POST_DETAIL_PLACE_TCL = $(LAYOUT_COMMON)/post_place.tcl
 
 # CLOCK TREE
 # Timing is repaired in the hook, once the port budgets follow the tree.
+# The tree is built from SLVT buffers. Left to choose, the tree builder took
+# RVT buffers for some netlists, and those trees came out about 100 ps later,
+# which the 5% derate then charges to every path from a port.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(LAYOUT_COMMON)/post_cts.tcl
 export LEVEL_SDC_FILE   := $(LEVEL_SDC)
