@@ -72,10 +72,10 @@ into a register first, and every partition output comes straight from a
 register.
 
 The repeater register has two copies. The one for ``u_tile0`` and
-``u_tile1`` stands in the channel under them, and the one for ``u_tile2``
-and ``u_tile3`` in the strip below the notch, so the wire from the dealer
-to a lower tile is split into two cycles of about 350 and 200 um instead of
-one cycle of up to 380 um after a register beside the dealer. Both copies
+``u_tile1`` stands in the channel under them. The one for ``u_tile2`` and
+``u_tile3`` is placed along its wires, so the wire from the dealer to a
+lower tile is split into two cycles instead of running up to 380 um in one
+cycle after a register beside the dealer. Both copies
 take the same key bus. During a load the bus carries the build keys, and
 in a query the dealt keys. Loads run only while the dealer is idle, an
 idle dealer deals zero keys, and a build key is cleared in the cycle after

@@ -96,13 +96,7 @@ def outline(tile, compactor, result_pin_y):
     # and the trial route overflowed twice as much.
     repeater = ("repeater", upper_x + tile_width / 2, channel_y + HALO,
                 upper_x + tile_width * 1.5 + CHANNEL, upper_y - HALO)
-    # The lower tiles' copy stands in the strip below the notch, over both
-    # pin rows up to the middle of u_tile3, so that each register can sit
-    # between the tiles that it feeds, and the long leg from the dealer
-    # comes before it.
-    repeater_south = ("repeater_south", lower_x + HALO, EDGE + tile_height + HALO,
-                      lower_x + tile_width * 1.5 + CHANNEL, notch_y - m)
-    return die, core, slots, [dealer, repeater, repeater_south]
+    return die, core, slots, [dealer, repeater]
 
 
 def main():
