@@ -9,85 +9,92 @@ placement where marked GP. Area is the placed standard cells and macros in
 um2. For the partitions, slack is taken at placement even where the run went
 on to a trial clock tree and global route.
 
-=========================== ============ ========== ========== ====== ========== ===== ======= ===================================
-Run                         Stage        WNS        TNS        Hold   Overflow   DRC   Area    Record
-=========================== ============ ========== ========== ====== ========== ===== ======= ===================================
-probe_tile place 1          placement    n/a        n/a        n/a    n/a        n/a   n/a     probe_tile_place.rst (stopped)
-probe_tile place 2          global route +35.1      0          +18.0  264        n/a   7,024   probe_tile_place.rst, probe_tile_route_trial.rst
-probe_tile place 3          placement    n/a        n/a        n/a    n/a        n/a   n/a     probe_tile_route_trial.rst (stopped)
-probe_tile place 4          global route +48.6      0          -9.7   24         n/a   6,772   probe_tile_route_trial.rst
-probe_tile place 5          global route +17.2      0          +16.2  22         n/a   6,814   probe_tile_route_trial.rst
-probe_tile place 6          global route -0.9       -0.9       +18.4  12         n/a   6,780   probe_tile_route_trial.rst
-probe_tile route 1          detail route +16.0      0          +9.2   12         0     7,071   probe_tile_route.rst
-probe_tile route 2          detail route +48.1      0          +8.7   20         0     6,488   probe_tile_route.rst
-probe_tile route 3          detail route +45.8      0          +9.5   25         0     6,462   probe_tile_route.rst
-probe_tile route 4          detail route +48.3      0          +8.2   64         0     6,513   probe_tile_route.rst
-compactor place 1           global route -199.1     -125,541   +22.5  81,309     n/a   21,467  compactor_place.rst, compactor_floorplan.rst
-compactor place 2           global route -87.5      -5,753     -9.1   37,389     n/a   20,193  compactor_floorplan.rst
-compactor place 3           placement    n/a        n/a        n/a    n/a        n/a   n/a     compactor_floorplan.rst (stopped)
-compactor place 4           global route -114.8     -21,056    +16.5  219        n/a   20,765  compactor_floorplan.rst
-compactor place 5           global route -117.1     -7,970     +22.5  141        n/a   21,129  compactor_floorplan.rst
-compactor route 1           detail route -181.4     -30,659    +6.3   76         0     21,991  compactor_route.rst
-compactor route 2           detail route -92.1      -12,613    +0.7   217        0     n/a     compactor_route.rst
-compactor route 3           detail route -51.7      -2,982     +2.8   210        0     21,954  compactor_route.rst
-compactor route 4           detail route -58.4      -2,144     +3.6   202        0     21,803  compactor_route.rst
-compactor route 5           detail route -41.5      -394       +9.1   n/a        0     21,681  compactor_timing.rst
-compactor route 6           detail route -96.0      -10,010    +2.9   n/a        0     22,145  compactor_timing.rst
-compactor route 7           detail route -49.3      -1,091     +8.9   277        0     21,492  compactor_timing.rst
-aim_slice place 1           placement    -1,664.5   -4,702,057 +10.3  0.100 GP   n/a   106,217 aim_slice_place.rst
-aim_slice trial route 1     global route n/a        n/a        n/a    180,440    n/a   106,217 aim_slice_place.rst
-aim_slice_b place 1         placement    -2,625.4   -7,825,812 +10.5  0.100 GP   n/a   106,347 aim_slice_place.rst
-aim_slice_b trial route 1   global route n/a        n/a        n/a    255,437    n/a   106,347 aim_slice_place.rst
-aim_slice place 2           placement    -1,415.2   -4,619,776 +1.0   0.100 GP   n/a   106,184 aim_slice_place.rst
-aim_slice trial route 2     global route n/a        n/a        n/a    130,976    n/a   106,184 aim_slice_place.rst
-aim_slice_b place 2         placement    -1,635.6   -4,345,953 +1.0   0.100 GP   n/a   106,101 aim_slice_place.rst
-aim_slice_b trial route 2   global route n/a        n/a        n/a    154,432    n/a   106,101 aim_slice_place.rst
-aim_slice place 3           placement    -1,184.5   -1,569,617 +4.1   n/a        n/a   106,068 aim_slice_regions.rst
-aim_slice trial route 3     global route n/a        n/a        n/a    217,326    n/a   106,068 aim_slice_route_trial.rst
-aim_slice_b place 3         placement    -1,620.2   -2,803,902 +4.5   n/a        n/a   n/a     aim_slice_regions.rst
-aim_slice_b trial route 3   global route n/a        n/a        n/a    n/a        n/a   n/a     aim_slice_route_trial.rst (failed)
-aim_slice place 4           placement    -985.0     -1,177,927 +9.8   n/a        n/a   n/a     aim_slice_regions.rst
-aim_slice_b place 4         placement    -1,117.7   -1,336,000 +10.4  n/a        n/a   n/a     aim_slice_regions.rst
-aim_slice place 5           placement    -757.2     -217,153   +9.9   n/a        n/a   n/a     aim_slice_regions.rst
-aim_slice_b place 5         placement    -778.3     -244,709   +9.9   n/a        n/a   n/a     aim_slice_regions.rst
-aim_slice place 6           placement    -695.7     -217,388   +7.5   n/a        n/a   n/a     aim_slice_regions.rst
-aim_slice_b place 6         placement    -503.0     -264,395   +5.5   n/a        n/a   n/a     aim_slice_regions.rst
-aim_slice place 7           global route -589.4     -178,878   +10.5  308,415    n/a   n/a     aim_slice_route_trial.rst
-aim_slice_b place 7         global route -422.6     -180,912   +9.7   238,651    n/a   n/a     aim_slice_route_trial.rst
-aim_slice place 8           global route -501.5     -156,299   +11.4  251,400    n/a   n/a     aim_slice_route_trial.rst
-aim_slice_b place 8         global route -494.0     -98,954    +11.2  121,557    n/a   n/a     aim_slice_route_trial.rst
-aim_slice place 9           global route -353.7     -196,755   +11.2  367,643    n/a   n/a     aim_slice_route_trial.rst
-aim_slice_b place 9         global route -394.7     -254,350   +12.4  218,965    n/a   n/a     aim_slice_route_trial.rst
-aim_slice place 10          global route -345.3     -43,169    +5.1   261,408    n/a   n/a     aim_slice_route_trial.rst
-aim_slice_b place 10        global route -265.4     -34,151    +2.3   116,698    n/a   n/a     aim_slice_route_trial.rst
-aim_slice place 11          global route -335.5     -34,777    +2.9   155,602    n/a   105,920 aim_slice_regions.rst, aim_slice_route_trial.rst
-aim_slice_b place 11        global route -284.4     -23,056    +2.8   57,012     n/a   105,747 aim_slice_regions.rst, aim_slice_route_trial.rst
-aim_slice place 12          global route -557.2     -105,714   n/a    129,114    n/a   n/a     aim_slice_route_trial.rst
-aim_slice_b place 12        global route -634.0     -118,971   n/a    25,712     n/a   n/a     aim_slice_route_trial.rst
-aim_slice place 13          global route -532.9     -44,517    +9.9   176,590    n/a   n/a     aim_slice_route_trial.rst
-aim_slice_b place 13        global route -432.4     -51,284    +2.9   63,835     n/a   n/a     aim_slice_route_trial.rst
-aim_slice place 15          global route -416.0     -29,712    +7.2   160,579    n/a   99,830  aim_slice_regions.rst, aim_slice_route_trial.rst
-aim_slice_b place 15        global route -339.9     -30,272    +8.5   61,047     n/a   99,689  aim_slice_regions.rst, aim_slice_route_trial.rst
-aim_slice place 16          global route -237.3     -43,309    +4.1   160,398    n/a   99,844  aim_slice_regions.rst, aim_slice_route_trial.rst
-aim_slice_b place 16        global route -224.6     -39,056    +2.6   67,417     n/a   99,679  aim_slice_regions.rst, aim_slice_route_trial.rst
-aim_slice place 17          global route -331.2     -87,219    +4.6   164,850    n/a   n/a     aim_slice_route_trial.rst
-aim_slice_b place 17        global route -439.3     -37,772    +3.0   63,718     n/a   n/a     aim_slice_route_trial.rst
-aim_slice place 18          global route -393.0     -56,816    +6.5   113,799    n/a   n/a     aim_slice_route_trial.rst
-aim_slice_b place 18        global route -326.2     -34,810    +4.2   27,495     n/a   n/a     aim_slice_route_trial.rst
-aim_slice place 19          global route -418.6     -56,119    +9.5   114,479    n/a   99,844  aim_slice_route_trial.rst
-aim_slice_b place 19        global route -168.1     -39,123    +2.7   28,350     n/a   99,562  aim_slice_route_trial.rst
-aim_slice place 20          placement    -453.7     -48,668    n/a    n/a        n/a   n/a     aim_slice_timing.rst
-aim_slice_b place 20        placement    -357.5     -44,340    n/a    n/a        n/a   n/a     aim_slice_timing.rst
-aim_slice place 21          placement    -390.3     n/a        n/a    n/a        n/a   n/a     aim_slice_timing.rst
-aim_slice_b place 21        placement    -772.1     n/a        n/a    n/a        n/a   n/a     aim_slice_timing.rst
-aim_slice place 22          placement    -254.1     -6,973     n/a    n/a        n/a   n/a     aim_slice_timing.rst
-aim_slice_b place 22        placement    -276.3     -3,108     n/a    n/a        n/a   n/a     aim_slice_timing.rst
-aim_slice place 23          placement    -112.9     -434       n/a    n/a        n/a   n/a     aim_slice_timing.rst
-aim_slice_b place 23        placement    -85.7      -540       n/a    n/a        n/a   n/a     aim_slice_timing.rst
-aim_slice place 24          placement    -103.7     -644       n/a    n/a        n/a   n/a     aim_slice_timing.rst
-aim_slice_b place 24        placement    -156.8     -363       n/a    n/a        n/a   n/a     aim_slice_timing.rst
-aim_slice place 25          placement    -144.7     -207       n/a    n/a        n/a   n/a     aim_slice_timing.rst
-aim_slice_b place 25        placement    -156.8     -363       n/a    n/a        n/a   n/a     aim_slice_timing.rst
-aim_slice place 26          global route -11.9      -122       -3.0   207,620    n/a   100,262 aim_slice_timing.rst, aim_slice_route.rst
-aim_slice_b place 26        global route +31.2      0          -1.4   98,844     n/a   100,076 aim_slice_timing.rst, aim_slice_route.rst
-=========================== ============ ========== ========== ====== ========== ===== ======= ===================================
+=========================== ============ ========== ========== ====== ========== ======= ======= ===================================
+Run                         Stage        WNS        TNS        Hold   Overflow   DRC     Area    Record
+=========================== ============ ========== ========== ====== ========== ======= ======= ===================================
+probe_tile place 1          placement    n/a        n/a        n/a    n/a        n/a     n/a     probe_tile_place.rst (stopped)
+probe_tile place 2          global route +35.1      0          +18.0  264        n/a     7,024   probe_tile_place.rst, probe_tile_route_trial.rst
+probe_tile place 3          placement    n/a        n/a        n/a    n/a        n/a     n/a     probe_tile_route_trial.rst (stopped)
+probe_tile place 4          global route +48.6      0          -9.7   24         n/a     6,772   probe_tile_route_trial.rst
+probe_tile place 5          global route +17.2      0          +16.2  22         n/a     6,814   probe_tile_route_trial.rst
+probe_tile place 6          global route -0.9       -0.9       +18.4  12         n/a     6,780   probe_tile_route_trial.rst
+probe_tile route 1          detail route +16.0      0          +9.2   12         0       7,071   probe_tile_route.rst
+probe_tile route 2          detail route +48.1      0          +8.7   20         0       6,488   probe_tile_route.rst
+probe_tile route 3          detail route +45.8      0          +9.5   25         0       6,462   probe_tile_route.rst
+probe_tile route 4          detail route +48.3      0          +8.2   64         0       6,513   probe_tile_route.rst
+compactor place 1           global route -199.1     -125,541   +22.5  81,309     n/a     21,467  compactor_place.rst, compactor_floorplan.rst
+compactor place 2           global route -87.5      -5,753     -9.1   37,389     n/a     20,193  compactor_floorplan.rst
+compactor place 3           placement    n/a        n/a        n/a    n/a        n/a     n/a     compactor_floorplan.rst (stopped)
+compactor place 4           global route -114.8     -21,056    +16.5  219        n/a     20,765  compactor_floorplan.rst
+compactor place 5           global route -117.1     -7,970     +22.5  141        n/a     21,129  compactor_floorplan.rst
+compactor route 1           detail route -181.4     -30,659    +6.3   76         0       21,991  compactor_route.rst
+compactor route 2           detail route -92.1      -12,613    +0.7   217        0       n/a     compactor_route.rst
+compactor route 3           detail route -51.7      -2,982     +2.8   210        0       21,954  compactor_route.rst
+compactor route 4           detail route -58.4      -2,144     +3.6   202        0       21,803  compactor_route.rst
+compactor route 5           detail route -41.5      -394       +9.1   n/a        0       21,681  compactor_timing.rst
+compactor route 6           detail route -96.0      -10,010    +2.9   n/a        0       22,145  compactor_timing.rst
+compactor route 7           detail route -49.3      -1,091     +8.9   277        0       21,492  compactor_timing.rst
+aim_slice place 1           placement    -1,664.5   -4,702,057 +10.3  0.100 GP   n/a     106,217 aim_slice_place.rst
+aim_slice trial route 1     global route n/a        n/a        n/a    180,440    n/a     106,217 aim_slice_place.rst
+aim_slice_b place 1         placement    -2,625.4   -7,825,812 +10.5  0.100 GP   n/a     106,347 aim_slice_place.rst
+aim_slice_b trial route 1   global route n/a        n/a        n/a    255,437    n/a     106,347 aim_slice_place.rst
+aim_slice place 2           placement    -1,415.2   -4,619,776 +1.0   0.100 GP   n/a     106,184 aim_slice_place.rst
+aim_slice trial route 2     global route n/a        n/a        n/a    130,976    n/a     106,184 aim_slice_place.rst
+aim_slice_b place 2         placement    -1,635.6   -4,345,953 +1.0   0.100 GP   n/a     106,101 aim_slice_place.rst
+aim_slice_b trial route 2   global route n/a        n/a        n/a    154,432    n/a     106,101 aim_slice_place.rst
+aim_slice place 3           placement    -1,184.5   -1,569,617 +4.1   n/a        n/a     106,068 aim_slice_regions.rst
+aim_slice trial route 3     global route n/a        n/a        n/a    217,326    n/a     106,068 aim_slice_route_trial.rst
+aim_slice_b place 3         placement    -1,620.2   -2,803,902 +4.5   n/a        n/a     n/a     aim_slice_regions.rst
+aim_slice_b trial route 3   global route n/a        n/a        n/a    n/a        n/a     n/a     aim_slice_route_trial.rst (failed)
+aim_slice place 4           placement    -985.0     -1,177,927 +9.8   n/a        n/a     n/a     aim_slice_regions.rst
+aim_slice_b place 4         placement    -1,117.7   -1,336,000 +10.4  n/a        n/a     n/a     aim_slice_regions.rst
+aim_slice place 5           placement    -757.2     -217,153   +9.9   n/a        n/a     n/a     aim_slice_regions.rst
+aim_slice_b place 5         placement    -778.3     -244,709   +9.9   n/a        n/a     n/a     aim_slice_regions.rst
+aim_slice place 6           placement    -695.7     -217,388   +7.5   n/a        n/a     n/a     aim_slice_regions.rst
+aim_slice_b place 6         placement    -503.0     -264,395   +5.5   n/a        n/a     n/a     aim_slice_regions.rst
+aim_slice place 7           global route -589.4     -178,878   +10.5  308,415    n/a     n/a     aim_slice_route_trial.rst
+aim_slice_b place 7         global route -422.6     -180,912   +9.7   238,651    n/a     n/a     aim_slice_route_trial.rst
+aim_slice place 8           global route -501.5     -156,299   +11.4  251,400    n/a     n/a     aim_slice_route_trial.rst
+aim_slice_b place 8         global route -494.0     -98,954    +11.2  121,557    n/a     n/a     aim_slice_route_trial.rst
+aim_slice place 9           global route -353.7     -196,755   +11.2  367,643    n/a     n/a     aim_slice_route_trial.rst
+aim_slice_b place 9         global route -394.7     -254,350   +12.4  218,965    n/a     n/a     aim_slice_route_trial.rst
+aim_slice place 10          global route -345.3     -43,169    +5.1   261,408    n/a     n/a     aim_slice_route_trial.rst
+aim_slice_b place 10        global route -265.4     -34,151    +2.3   116,698    n/a     n/a     aim_slice_route_trial.rst
+aim_slice place 11          global route -335.5     -34,777    +2.9   155,602    n/a     105,920 aim_slice_regions.rst, aim_slice_route_trial.rst
+aim_slice_b place 11        global route -284.4     -23,056    +2.8   57,012     n/a     105,747 aim_slice_regions.rst, aim_slice_route_trial.rst
+aim_slice place 12          global route -557.2     -105,714   n/a    129,114    n/a     n/a     aim_slice_route_trial.rst
+aim_slice_b place 12        global route -634.0     -118,971   n/a    25,712     n/a     n/a     aim_slice_route_trial.rst
+aim_slice place 13          global route -532.9     -44,517    +9.9   176,590    n/a     n/a     aim_slice_route_trial.rst
+aim_slice_b place 13        global route -432.4     -51,284    +2.9   63,835     n/a     n/a     aim_slice_route_trial.rst
+aim_slice place 15          global route -416.0     -29,712    +7.2   160,579    n/a     99,830  aim_slice_regions.rst, aim_slice_route_trial.rst
+aim_slice_b place 15        global route -339.9     -30,272    +8.5   61,047     n/a     99,689  aim_slice_regions.rst, aim_slice_route_trial.rst
+aim_slice place 16          global route -237.3     -43,309    +4.1   160,398    n/a     99,844  aim_slice_regions.rst, aim_slice_route_trial.rst
+aim_slice_b place 16        global route -224.6     -39,056    +2.6   67,417     n/a     99,679  aim_slice_regions.rst, aim_slice_route_trial.rst
+aim_slice place 17          global route -331.2     -87,219    +4.6   164,850    n/a     n/a     aim_slice_route_trial.rst
+aim_slice_b place 17        global route -439.3     -37,772    +3.0   63,718     n/a     n/a     aim_slice_route_trial.rst
+aim_slice place 18          global route -393.0     -56,816    +6.5   113,799    n/a     n/a     aim_slice_route_trial.rst
+aim_slice_b place 18        global route -326.2     -34,810    +4.2   27,495     n/a     n/a     aim_slice_route_trial.rst
+aim_slice place 19          global route -418.6     -56,119    +9.5   114,479    n/a     99,844  aim_slice_route_trial.rst
+aim_slice_b place 19        global route -168.1     -39,123    +2.7   28,350     n/a     99,562  aim_slice_route_trial.rst
+aim_slice place 20          placement    -453.7     -48,668    n/a    n/a        n/a     n/a     aim_slice_timing.rst
+aim_slice_b place 20        placement    -357.5     -44,340    n/a    n/a        n/a     n/a     aim_slice_timing.rst
+aim_slice place 21          placement    -390.3     n/a        n/a    n/a        n/a     n/a     aim_slice_timing.rst
+aim_slice_b place 21        placement    -772.1     n/a        n/a    n/a        n/a     n/a     aim_slice_timing.rst
+aim_slice place 22          placement    -254.1     -6,973     n/a    n/a        n/a     n/a     aim_slice_timing.rst
+aim_slice_b place 22        placement    -276.3     -3,108     n/a    n/a        n/a     n/a     aim_slice_timing.rst
+aim_slice place 23          placement    -112.9     -434       n/a    n/a        n/a     n/a     aim_slice_timing.rst
+aim_slice_b place 23        placement    -85.7      -540       n/a    n/a        n/a     n/a     aim_slice_timing.rst
+aim_slice place 24          placement    -103.7     -644       n/a    n/a        n/a     n/a     aim_slice_timing.rst
+aim_slice_b place 24        placement    -156.8     -363       n/a    n/a        n/a     n/a     aim_slice_timing.rst
+aim_slice place 25          placement    -144.7     -207       n/a    n/a        n/a     n/a     aim_slice_timing.rst
+aim_slice_b place 25        placement    -156.8     -363       n/a    n/a        n/a     n/a     aim_slice_timing.rst
+aim_slice place 26          global route -11.9      -122       -3.0   207,620    n/a     100,262 aim_slice_timing.rst, aim_slice_route.rst
+aim_slice_b place 26        global route +31.2      0          -1.4   98,844     n/a     100,076 aim_slice_timing.rst, aim_slice_route.rst
+aim_slice route 1           clock tree   -151.2     -35,822    -294.9 n/a        n/a     n/a     aim_slice_route.rst
+aim_slice route 2           global route -111.3     -16,850    +1.9   n/a        n/a     n/a     aim_slice_route.rst (failed)
+aim_slice route 3           detail route n/a        n/a        n/a    195,741    206,708 n/a     aim_slice_route.rst (failed)
+aim_slice place 29          global route -2.8       n/a        n/a    286,357    n/a     n/a     aim_slice_route.rst
+aim_slice_b place 30        global route -68.1      n/a        n/a    106,965    n/a     n/a     aim_slice_route.rst
+aim_slice place 31          global route +16.1      0          -2.8   176,632    n/a     100,186 aim_slice_timing.rst, aim_slice_route.rst
+aim_slice_b place 31        global route +31.8      0          -2.8   46,783     n/a     99,966  aim_slice_timing.rst, aim_slice_route.rst
+=========================== ============ ========== ========== ====== ========== ======= ======= ===================================

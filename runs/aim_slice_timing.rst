@@ -12,10 +12,10 @@ mode, on the partitions' abstracts, so it is an estimate.
 
 .. image:: aim_slice_place.png
 
-The placement of run 26 (stepping A). The grey fills are the top's logic
+The placement of run 31 (stepping A). The grey fills are the top's logic
 regions: ingest, dealer, command unit and register bank in the west
-strip, the upper tiles' repeater copy in the channel under them, and the
-lower tiles' copy in the strip below the notch.
+strip, and the upper tiles' repeater copy in the channel under them. The
+lower tiles' copy has no region from run 31 on.
 
 Changes
 -------
@@ -55,6 +55,9 @@ Placement scripts:
   to 170 ps of the first repair: in run 25 (B) the repair ended at
   +19.2 ps and the legalized placement read -156.8 ps.
 * The lower copy's region runs over both lower tiles' pin rows (run 24).
+  From run 31 the lower copy has no region at all, because its region in
+  the strip below the notch doubled and tripled the trial routes'
+  overflow (see the routing record). Left free, it met setup as well.
 * Stepping A's result pins are spread over 185 um of the south edge, a
   pair every 0.32 um (run 25), because 74 um could not hold them on M7.
 * The layout flow bounds ``scan_en`` by the shift period. Timed at 1 GHz
@@ -75,10 +78,11 @@ Run    A WNS (ps)   A TNS (ps)   B WNS (ps)   B TNS (ps)   Change
 24     -103.7       -644         -156.8       -363         wider south region
 25     -144.7       -207         -156.8       -363         A's result pins spread
 26     -11.9        -122         +31.2        0            repair after legalizing
+31     +16.1        0            +31.8        0            lower copy free of a region
 ====== ============ ============ ============ ============ ================================
 
 Hold at placement with ideal clocks was -3.0 ps (A) and -1.4 ps (B) in
-run 26. The top has 33,896 cells after synthesis (8,607 registers), 2,423
+run 26, and -2.8 ps in both steppings in run 31. The top has 33,896 cells after synthesis (8,607 registers), 2,423
 more than run 19 for the second repeater copy, the registered lists and
 the scan stage.
 

@@ -1,0 +1,134 @@
+Top level, first clock tree and routing
+========================================
+
+Placement 26 of stepping A (setup -11.9 ps) went on through the clock tree,
+global routing and detailed routing, in three runs that each started from
+the stage that changed. None reached a routed database: detailed routing
+stopped with 206,708 violations and nets left open, so there is no GDS of
+the top and no sign-off run of it. Every figure rests on the partitions'
+abstracts and is an estimate.
+
+Clock tree
+----------
+
+The tree builder of route 1 ran with its defaults, which spend skew on
+setup. It delayed the dealer's registers by up to 918 ps and left 680 ps
+of skew and a clock slew of 185 ps at a register. Route 2 bounds the skew
+at 5% of the period and builds the tree from the partitions' clock buffers::
+
+    route 1   CTS-0901  Latency 238.6 - 918.1 ps, skew 679.5 ps, largest slew at a register 184.5 ps
+    route 2   CTS-0912  The tree of core_clk has a skew of 237.4 ps, and routing may add 31.6 ps.
+              CTS-0928  By the timer the registers of core_clk lie 327.5 ps apart
+
+============================== ========== ==========
+After the tree and its repair  Route 1    Route 2
+============================== ========== ==========
+Setup, slow (ps)               -151.2     -111.3
+Setup TNS (ps)                 -35,822    -16,850
+Hold, fast (ps)                -294.9     +1.9
+Clock buffers                  697        599
+============================== ========== ==========
+
+The skew limit was not met. The clock enters at the notch corner, and the
+dealer's 8,000 registers lie 300 um west of it in the strip, where buffers
+can stand only in the channels. The partitions' clock pins must lead their
+registers by their own insertion (about 215 ps for a tile, 230 ps for the
+compactor), which the builder balances against as well.
+
+Global routing
+--------------
+
+In route 2 the repair after global routing also buffered against
+crosstalk on the long wires over the partitions. Utilization rose from
+59% to 72%, and legalization failed (DPL-0036, 206,651 sites short). Route
+3 skips that repair, since setup is repaired once the tree is built::
+
+    [INFO GRT-9038] Overflow: 195741 tracks on 120008 gcell edges, 53722 edges short of tracks.
+    [WARNING GRT-9012] 11% of the die asks for more than detailed routing can fill, up to 1327%
+      near (296.4, 131.1) um.
+
+    Layer         Resource        Demand        Usage (%)
+    M2              883428        280746           31.78%
+    M3             1120284        475354           42.43%
+    M4              832106        331870           39.88%
+    M5              716526        284975           39.77%
+    M6             2050511        842009           41.06%
+    M7             2059133        840106           40.80%
+
+The layers are 40% used over the die, so the overflow is where the wires
+meet, not a shortage of tracks. In bins of 40 um, half the overflow lies
+between x = 280 and 320 um and y = 80 and 160 um: the notch corner, the
+channel between the compactor and ``u_tile2``, and the strip below the
+notch. Through that corner pass the results turning south in stepping A,
+the survivors of the lower tiles into the compactor's east edge, the key
+bus to the lower repeater copy, and that copy's lanes to ``u_tile2``. The
+router counted 3,973 nets that must cross the edge of the area from
+(283.3, 118.0) to (372.8, 152.8) um against 2,459 tracks.
+
+Detailed routing
+----------------
+
+Detailed routing of route 3 ended after its first round::
+
+    [WARNING DRT-9910] 206708 violations are left after 1 rounds; this layout does not close.
+    [INFO DRT-9984] Why: 66774 nets met in far more places than rounds can part.
+    Error: detail_route.tcl, 79 Design has unrouted nets.
+
+Trial global routes of placement 26
+-----------------------------------
+
+The trial route of each stepping, by the same script as runs 7 to 19,
+shows that the lower repeater copy in the strip below the notch costs
+routing. Placement timing improved by 400 ps, and the overflow doubled in
+stepping A and grew threefold in stepping B. On the routed wires the long
+legs detour round the crowded corner and miss by as much as before.
+
+============================== ========== ========== ========== ==========
+Trial global route             Run 19 (A) Run 19 (B) Run 26 (A) Run 26 (B)
+============================== ========== ========== ========== ==========
+Placement setup (ps)           -418.6     -168.1     -11.9      +31.2
+Overflow (tracks)              114,479    28,350     228,487    98,844
+Tightest gcell (% of capacity) 1,398      152        1,127      315
+Die area above capacity        7.3%       2.5%       10.7%      6.1%
+Setup on routed wires (ps)     -816.3     -516.0     -678.7     -658.2
+============================== ========== ========== ========== ==========
+
+Placement 31 leaves the lower copy free of a region. Its trial routes:
+
+============================== ========== ==========
+Trial global route             Run 31 (A) Run 31 (B)
+============================== ========== ==========
+Placement setup (ps)           +16.1      +31.8
+Overflow (tracks)              176,632    46,783
+Gcell edges short of tracks    27,857     203
+Tightest gcell (% of capacity) 1,234      163
+Die area above capacity        10.2%      4.6%
+Setup on routed wires (ps)     -676.1     -617.0
+============================== ========== ==========
+
+In stepping B the tightest gcell moved back to the channel under
+``u_tile0`` (143.6, 197.2 um), where run 19 had it. In stepping A the notch
+corner stays at 1,234%. On the routed wires the worst paths are still the
+long legs into the lower copy (``u_dealer.deal_key[410]`` to
+``u_repeater_south.deal_key[410]``, -676.1 ps in A), whose buffers lie on
+detours round the corner.
+
+Two changes were tried on placement 26 and dropped:
+
+* Stepping A's result pins all west of the channel, under the compactor
+  (run 29), so that the results would leave over the compactor on M6. The
+  trial overflow rose to 286,357 tracks, with the corner at 1,466%.
+* The lower copy in the channel between ``u_tile2`` and ``u_tile3``
+  (run 30, stepping B), so that its lanes would part to both pin rows. The
+  trial overflow was 106,965 tracks, and placement setup -68.1 ps.
+
+What is left
+------------
+
+* The top does not route. The notch corner and the strip below the notch
+  carry more wires than their tracks, in both steppings.
+* With one placement of the compactor's result pins, stepping A turns
+  1,158 results south at the corner that stepping B crosses straight.
+* The clock tree's skew (237 ps by the builder) is above its 50 ps bound.
+* Not run: detailed routing to the end, antenna repair, fill, GDS, the
+  sign-off run, the flat timing and the scan flush of the top.
