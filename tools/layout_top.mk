@@ -5,7 +5,7 @@
 # leaves build/LEVEL/placed.def and placed.png.
 TOP_LAYOUTS := aim_slice aim_slice_b
 TOP_ROOT    := $(CURDIR)
-TOP_CORES   ?= 6
+TOP_CORES   ?= 4
 
 # laypnr's tree builder spends skew on setup unless -max_skew bounds it. At
 # the top it left 680 ps of skew and 295 ps of hold to mend, so the tree is
