@@ -71,10 +71,10 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 
 # The global route overflows at the notch corner and below it (see the
 # routing record). It goes on with the overflow, and detailed routing stops
-# after a few passes, so that the first pass reaches GDS and sign-off lists
-# every miss.
+# after 20 passes, so that the first pass reaches GDS where it can and
+# sign-off lists every miss.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 5
+export DETAILED_ROUTE_END_ITERATION = 20
 # The repair after global routing buffered against crosstalk on the long
 # wires over the partitions and raised utilization from 59 to 72%, where
 # legalization failed (DPL-0036). Setup is repaired once the tree is built.

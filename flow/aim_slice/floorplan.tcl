@@ -1,6 +1,9 @@
 # NOTCH KEEP-OUT
 # The global router works on the die's bounding box and would route through
-# the notch, so every routing layer is blocked there.
+# the notch, so every routing layer is blocked there. Each layer's blockage
+# stands one minimum spacing off the die's edges, since the router counts
+# the blockage as metal, and stepping B's result pins and core_clk lie
+# against those edges.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
@@ -19,7 +22,9 @@ foreach {x y} $::env(DIE_AREA) {
        $y != [tcl::mathfunc::min {*}$ys] && $y != $die_y1 } {
     foreach layer [$tech getLayers] {
       if { [$layer getType] == "ROUTING" } {
-        odb::dbObstruction_create $block $layer $x $y $die_x1 $die_y1
+        set spacing [$layer getSpacing]
+        odb::dbObstruction_create $block $layer [expr { $x + $spacing }] [expr { $y + $spacing }] \
+          $die_x1 $die_y1
       }
     }
     odb::dbBlockage_create $block $x $y $die_x1 $die_y1
