@@ -70,9 +70,16 @@ random state. Its assertion is disabled only while the synchronized core
 reset is low. From a start state in which the synchronizer already holds 1,
 the assertion is armed before any reset has reached the dealer, and it
 judges the random queue copies. The copy takes no input from a tile, so
-the netlists cannot cause it. The fix is in the dealer's assertion, which
-must wait until the synchronized reset has been low once. It is not a fault
-of the tile.
+the netlists cannot cause it.
+
+To confirm this we built the whole design as RTL from the committed
+sources and ran the latency run from all ones and from random starts 1 to
+3. Every run stopped at the first edge on an assertion, either the
+command unit's ``a_one_key_source`` or a tile queue's ``a_no_overflow``.
+So the fault lies in how the assertions are held off during reset, in the
+top's units and in the tile's alike, not in the tile's netlists. Each of
+the eight assertions with ``disable iff`` on a synchronized reset must also
+wait until that reset has been low once.
 
 Mutants
 ~~~~~~~
