@@ -142,6 +142,8 @@ Not run
 * Timing with the clock tree and sign-off timing. The budgets count from
   ideal clocks here.
 * The 1,158 new pins touch the notch's routing obstruction at x = 296 um
-  (PPL-0217 on each). The stepping-B floorplan places the same pins before
-  the obstruction exists, and its routes so far were global only, so
-  whether the detailed router reaches them is open.
+  in run 19's database (PPL-0217 on each). The floorplan now stands that
+  obstruction one minimum spacing off the die's edges, because the router
+  counted violations between it and stepping B's pins, so a start database
+  from the present floorplan gives the moved pins that clearance. This
+  trial did not show it.
