@@ -376,9 +376,10 @@ module aim_value_packer (
   // Registers that drive ports hold their values inverted, so that the
   // flops' inverted outputs reach the ports with no gate between. The port
   // budgets leave less than a gate delay after the clock edge.
-  // The register holds through its own multiplexers, not a clock gate. A
-  // gate's clock pin is early in the tree, and the ready input could not
-  // reach its enable within the port budget.
+  // Each key lane has a clock gate of its own, driving 72 registers. A gate
+  // stands ahead of its registers in the tree by the depth of its subtree,
+  // and one gate for the whole register stood so far ahead that the ready
+  // input could not reach its enable within the port budget.
   logic [511:0] out_data_inverted;
   logic [63:0]  out_keep_inverted;
   logic         out_last_inverted;
@@ -396,12 +397,24 @@ module aim_value_packer (
   assign out_load = ~out_val_tvalid | out_val_tready;
   assign out_needed = skid_full ? skid_needed : needed_head;
 
+  for (genvar lane = 0; lane < 8; lane++) begin : g_out
+    logic lane_clk;
+
+    aim_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (out_load),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      out_data_inverted[64*lane +: 64] <= skid_full ? skid_data_inverted[64*lane +: 64] : ~head_merged[64*lane +: 64];
+      out_keep_inverted[8*lane +: 8] <= {8{~out_needed[lane]}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (out_load) begin
-      out_data_inverted <= skid_full ? skid_data_inverted : ~head_merged;
-      for (int lane = 0; lane < 8; lane++) begin
-        out_keep_inverted[8*lane +: 8] <= {8{~out_needed[lane]}};
-      end
       out_keys <= skid_full ? skid_keys : emit_keys;
       out_last_inverted <= ~(skid_full ? skid_last : last_head);
     end
