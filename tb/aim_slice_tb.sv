@@ -72,6 +72,8 @@ module aim_slice_tb;
   logic [15:0]  epoch_shadow;
   int           next_tag;
   bit           load_start_held;     // the run reports the start of the next load itself
+  aim_query     either_packet;       // taken as a load or as a query, as the ports show
+  bit           either_query;
 
   // expected counters since the last clear
   longint       tally_rows;
@@ -126,6 +128,8 @@ module aim_slice_tb;
   endfunction
 
   task automatic finish_run();
+    wait_drained("end of run");
+    status_expect("STATUS at the end of the run");
     if (val_beats.size() != 0 || off_beats.size() != 0)
       fail($sformatf("%0d value and %0d offset beats never accepted", val_beats.size(), off_beats.size()));
     if (expected_value_packets.size() != 0 || expected_offset_packets.size() != 0)
@@ -265,12 +269,34 @@ module aim_slice_tb;
     val_tag_log.push_back(beat.tag);
     if (beat.first) begin
       logic [1:0] op;
+      bit         either;
       val_first_edge[beat.tag] = edge_number;
       val_packets_started++;
+
+      // A query opens both streams and a load only the value stream, so the
+      // offset port tells which command took the packet. Its offsets are
+      // offered only once it is known to be a query.
+      either = (either_packet != null) && (beat.tag == either_packet.tag);
+      if (either) begin
+        either_query = (in_off_tready === 1'b1);
+        if (either_query) begin
+          logic [63:0] items[$];
+          control.write_command(OP_QUERY);
+          either_packet.expected = query_result(build_set, either_packet.keys, either_packet.lengths, either_packet.tag);
+          expected_value_packets.push_back(either_packet.expected);
+          expected_offset_packets.push_back(either_packet.expected);
+          either_packet.offsets(items);
+          aim_format::make_beats(items, OFFSET_LANES, 1'b0, random, either_packet.tag, 0, off_beats);
+          tally_rows += either_packet.rows();
+          tally_elements += either_packet.keys.size();
+        end
+      end
+
       op = control.packet_start();
       if (op == OP_LOAD && !load_start_held) control.load_start();
+      if (either && op == OP_LOAD) control.write_command(OP_QUERY);
       if (op == OP_NONE) fail($sformatf("value packet %0d accepted with no command armed", beat.tag));
-      else if ((op == OP_LOAD) != (beat.tag < 0))
+      else if (!either && (op == OP_LOAD) != (beat.tag < 0))
         fail($sformatf("value packet %0d taken as op %0d", beat.tag, op));
     end
     if (beat.last) begin
@@ -1068,7 +1094,7 @@ module aim_slice_tb;
     for (int k = 0; k < 60; k++) load_keys.push_back(load_keys[random.below(150)]);
     do_load(load_keys, "210 keys with repeats");
 
-    // all-zero seeds put every key in slot 0, so the third distinct key fails
+    // all-zero seeds, then three keys that share both slots and cannot load
     write_seeds('0, '0);
     keys.distinct(2, load_keys);
     load_keys = {load_keys[0], load_keys[1], load_keys[0], load_keys[1]};
@@ -1082,8 +1108,8 @@ module aim_slice_tb;
     end
     send_query(query);
     wait_drained("zero seeds, two keys");
-    keys.distinct(3, load_keys);
-    do_load(load_keys, "zero seeds, three keys");
+    colliding_keys(load_keys);
+    do_load(load_keys, "zero seeds, three keys in one slot pair");
 
     // new seeds and a reload that works
     write_seeds(random.next(), random.next());
@@ -1114,6 +1140,7 @@ module aim_slice_tb;
 
     // a QUERY that waits behind a failing load is dropped
     pending_query_dropped();
+    query_behind_load();
   endtask
 
   // Searches random key sets and seeds with the model, then loads the one
@@ -1168,9 +1195,9 @@ module aim_slice_tb;
     off_ready_hold = 1'b1;
     send_query(random_query(300, 1, DISPATCH_DEPTH, 5, 70, 10));
     wait_started(DRAIN_CYCLES);
-    write_seeds('0, '0);
     register_write(ADDR_COMMAND, {30'h0, OP_LOAD});
-    keys.distinct(24, load_keys);
+    colliding_keys(load_keys);
+    for (int k = 0; k < 21; k++) load_keys.push_back(keys.fresh());
     load_start_held = 1'b1;
     push_load(load_keys, 1'b0);
     taken = 0;
@@ -1198,6 +1225,82 @@ module aim_slice_tb;
     wait_drained("after the dropped query");
     check_counters("after the dropped query");
   endtask
+
+  // A QUERY written in the cycle in which a pending load takes its first
+  // beat waits for the end of that load, and a failed load must drop it with
+  // REFUSED set. The ports do not show the cycle in which a write takes
+  // effect, so the first beat is released at each core cycle of the write's
+  // handshake in turn. Releases after the write let the QUERY replace the
+  // LOAD, which ends the sweep.
+  task automatic query_behind_load();
+    key_t usable_keys[$];
+    key_t failing_keys[$];
+    int   replaced;
+    replaced = 0;
+    colliding_keys(failing_keys);
+    for (int offset = 0; offset < 60 && replaced < 2; offset++) begin
+      aim_query    query;
+      logic [63:0] items[$];
+      logic [31:0] unused;
+      bit          acked;
+
+      // a set that holds one of the three keys
+      do begin
+        keys.distinct(LANES, usable_keys);
+        usable_keys.push_back(failing_keys[0]);
+      end while (!predict_load(usable_keys));
+      do_load(usable_keys, "a set before a QUERY behind a load");
+
+      // the packet is a load, or one row of a query if the QUERY came first
+      query = new_query();
+      query.add_row(failing_keys);
+      register_write(ADDR_COMMAND, {30'h0, OP_LOAD});
+      either_packet = query;
+      val_gate_open = 1'b0;
+      query.values(items);
+      aim_format::make_beats(items, LANES, 1'b0, random, query.tag, 0, val_beats);
+      val_beats[val_beats.size() - 1].gated = 1'b1;
+      val_packets_pushed++;
+      fork
+        reg_access(1'b1, ADDR_COMMAND, {30'h0, OP_QUERY}, unused, acked);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (offset) @(posedge core_clk);
+          val_gate_open = 1'b1;
+        end
+      join
+      wait_started(DRAIN_CYCLES);
+
+      if (either_query) begin
+        replaced++;
+        wait_drained("QUERY that replaced a pending LOAD");
+        status_expect("QUERY that replaced a pending LOAD");
+      end else begin
+        build_set.load(failing_keys, seed_shadow[0], seed_shadow[1]);
+        wait_sent(DRAIN_CYCLES);
+        finish_load($sformatf("QUERY released %0d cycles into its handshake", offset));
+        register_expect(ADDR_COMMAND, 32'h0, "COMMAND after a failed load with a QUERY behind it");
+      end
+    end
+    either_packet = null;
+    if (replaced == 0) fail("build: the QUERY never replaced the pending LOAD");
+    check_counters("QUERY behind a load");
+  endtask
+
+  // Three keys with equal h0 and equal h1 under the current seeds, which no
+  // load can place
+  function automatic void colliding_keys(ref key_t found[$]);
+    key_t bucket[int][$];
+    found.delete();
+    while (found.size() == 0) begin
+      key_t key;
+      int   slots;
+      key = random.next();
+      slots = {seeded_hash(key, seed_shadow[0]), seeded_hash(key, seed_shadow[1])};
+      bucket[slots].push_back(key);
+      if (bucket[slots].size() == 3) found = bucket[slots];
+    end
+  endfunction
 
   // RUN: REPEATS
   // Hits in one seen-set word (slot bits 7:1 equal) and the same key at the
@@ -1729,8 +1832,9 @@ module aim_slice_tb;
     wait_drained("empty results");
 
     // a failed load, then a reload, must not hang
-    write_seeds('0, '0);
-    keys.distinct(5, load_keys);
+    colliding_keys(load_keys);
+    load_keys.push_back(keys.fresh());
+    load_keys.push_back(keys.fresh());
     do_load(load_keys, "failing load");
     write_seeds(random.next(), random.next());
     load_random(MAX_BUILD_KEYS, "reload after failure");
@@ -2004,6 +2108,8 @@ module aim_slice_tb;
     control = new();
     core_side_reset();
     load_start_held = 1'b0;
+    either_packet = null;
+    either_query = 1'b0;
     val_idle_percent = 0;
     off_idle_percent = 0;
     val_ready_percent = 100;
