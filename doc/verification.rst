@@ -32,6 +32,9 @@ The bench has these parts:
 * Reset checks: no stream transfer and no ``tvalid`` from the 15th cycle
   of a core reset until 4 cycles after its release, no ``reg_ack`` during
   either reset, and no acknowledge without a request.
+* An end-of-run check. Once the last results are out, ``STATUS`` must
+  match the command model with ``IDLE`` set, so a credit or a list that the
+  dealer never gets back shows in every run.
 
 Inputs are driven on the falling edge and outputs sampled a quarter cycle
 before the rising edge, which keeps the bench free of races in zero-delay
@@ -80,13 +83,14 @@ build         Exactly 200 keys (with keys 0 and all ones), 200 strided keys
               (0, 8, ..., 1592) and 200 sequential keys, each queried, 230 keys
               (``OVERFLOW``, ``LOAD_FAILED``, queries refused), repeated keys
               (``BUILD_KEYS``), 210 keys of which 150 distinct, all-zero
-              seeds with two keys (works) and three keys (fails), a reload
+              seeds with two keys (works) and three keys of equal h0 and h1
+              (fails), a reload
               with new seeds, a load of 180 keys with 60 idle cycles before
               each beat, longer than the build gap, and an empty load. The model then searches
               random sets and seeds for the longest displacement chain and
-              for a set that fails by itself, and both are loaded. Last, a
-              failing load waits behind a query whose results are held, and a
-              ``QUERY`` armed behind it must be dropped with ``REFUSED`` set.
+              for a set that fails by itself, and both are loaded. Then a
+              failing load waits behind a query whose results are held.
+              Last, the query behind a load below.
 repeats       Lists built from two set keys that share a seen-set word, the
               same key at the end of one list and the start of the next in
               the same pipe, and heavy repeats of a few keys within and
@@ -153,6 +157,27 @@ The repeats run ends with three cases that aim at the seen-set's memory.
   repeat a key after one miss. The query is armed as soon as polling
   shows ``LOADED``.
 
+Query behind a load
+~~~~~~~~~~~~~~~~~~~
+
+The interface note says that a query command cannot be pending behind a
+load. Its own rule that a beat taken in the cycle of a write belongs to the
+pending command makes one case, though: a ``QUERY`` written in the cycle in
+which a pending ``LOAD`` takes its first beat is accepted while ``LOADED``
+is still 1 and waits for the end of the load. We read ``LOAD_FAILED`` (the
+last load failed, queries are refused) as the rule for it, so after a
+failed load the bench expects ``REFUSED`` set and nothing pending.
+
+The ports do not show the core cycle in which a write takes effect. The
+build run therefore loads a set, arms a ``LOAD`` of three keys with equal
+h0 and h1, and releases its first beat 0, 1, 2 and more core cycles after
+``reg_req`` of a ``QUERY`` write rises. Early releases start the load and
+the ``QUERY`` is refused or waits behind it, and late ones let the
+``QUERY`` replace the ``LOAD``, so that the beat becomes one row of a
+query. The bench tells the two apart by ``in_off_tready`` in the cycle in
+which the beat is taken, since only a query opens the offset stream, and
+the sweep ends after two replacements.
+
 Design review findings
 ----------------------
 
@@ -185,37 +210,58 @@ Mutation check
 --------------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
-control logic. With the cases above the bench catches 26 of 30 and 14 of
-20, which meets both bars. We found no port-level test for the
-survivors below and believe that none exists.
+control logic, and needs 26 and 14 of them caught. With the cases above
+the bench catches 25 of 30 and 15 of 20 (sign-off run ``--only
+bench,coverage,mutants``). The bar for all modules is missed, and a better
+test cannot mend it: each of the five survivors of that draw changes no
+output under any input, for the reasons below. The sign-off's prover did
+not try them, because it cannot model the design's memories and a loop.
 
-============================================ ==================================
-Survivor                                     Why the ports do not show it
-============================================ ==================================
-Seen-set idle view without stage 7           The wrap request reaches the tile
-                                             when the pipe's last element is in
-                                             stage 7, so the clear waits on
-                                             stage 8 anyway
-Dealer rank compare, one key bit             Changes only which pipe takes a
-                                             list, which is seen as timing
-Staging credit bit 3 of pipe 0               A pipe returns at most five
-                                             staging credits a cycle
-Register address bit 1 inverted              Address bits 1:0 are ignored
-Load clear flag of the seen-set              Resets the pipe's epoch to 0
-                                             instead of ``EPOCH_INIT``, and
-                                             every word holds 0 then
-Reset value of the seen-set clear address    Every clear loads the address
-                                             before it starts
-Staging ``empty`` with a survivor arriving   Delays the packer's view by one
-                                             cycle, which no result or latency
-                                             shows
+============================================ ====================================
+Survivor                                     Why no output changes
+============================================ ====================================
+Seen-set idle view without stage 7           The dealer's queue copy is exact, so
+(``u_tile1`` pipe 1)                         the wrap request reaches the
+                                             seen-set only when the pipe's last
+                                             element is in stage 8 or later, and
+                                             the pipe takes no element while the
+                                             clear waits. A scratch probe of every
+                                             pipe in the epoch run found stage 7
+                                             empty in each of the 1,076 cycles
+                                             with a wrap pending.
+Dealer rank compare, bit 1 of pipe 3's key   The mutated compare is the one of
+                                             pipe 3 with itself, which is false
+                                             whatever the bit.
+``EPOCH_INIT`` bit 15 to the lower tiles     The lower tiles' epochs run 32,768
+                                             below the dealer's count. A
+                                             first-seen decision only compares
+                                             epochs for equality, every list
+                                             still gets a new epoch above 0, and
+                                             the dealer alone decides the wrap.
+Staging credit bit 3 of pipe 0               A pipe returns at most five staging
+                                             credits a cycle, one for a miss and
+                                             four survivors of one staging word.
+Register address bit 1 inverted              Address bits 1:0 are ignored.
+Load clear flag of the seen-set              The flag falls a cycle into the
+(``u_tile2`` pipe 0)                         load's clear, so the epoch is set to
+                                             0 at its end instead of kept at
+                                             ``EPOCH_INIT``, which no decision
+                                             shows, as above. The tile's other
+                                             pipe keeps ``stat_busy`` up for the
+                                             whole clear.
+Reset value of the seen-set clear address    Every clear loads the address before
+                                             it starts.
+Staging ``empty`` with a survivor arriving   It differs only while nothing of the
+(compactor stage 3)                          pipe is staged, and then no row of
+                                             the pipe waits for a survivor, so the
+                                             packer takes nothing.
 Reset of a pipe's ``surv_last``              The compactor reads it only with
-                                             ``surv_valid``
-Beat wait in the load's state machine        Only a cycle's delay before the
-                                             next beat
-Drop of a query pending behind a load        Cannot arise under the interface
-                                             note's command rules
-============================================ ==================================
+                                             ``surv_valid``, which is reset.
+Beat wait in the load's state machine        A load beat that comes after the
+                                             build gap is taken a cycle later.
+                                             The interface note sets no timing
+                                             for load beats.
+============================================ ====================================
 
 Figures
 -------
