@@ -14,9 +14,13 @@ include tools/sim.mk
 -include tools/layout.mk
 -include tools/layout_top.mk
 
+# STEPPING-B ECO
+-include tools/eco.mk
+
 # OWN CHECKS
 -include tools/reset_x.mk
 -include tools/flat_timing.mk
+-include checks/scan.mk
 
 # UNIT TESTS
 .PHONY: unit
