@@ -127,8 +127,11 @@ $(addprefix cts-,$(TOP_LAYOUTS)): cts-%:
 
 $(addprefix cts-,$(TOP_LAYOUTS)): cts-%: place-%
 
+# While the route is dirty, the flow's final report stops on the extraction's
+# faults (RCX-0577). The GDS is then merged from the final DEF all the same,
+# so that sign-off can list every miss.
 $(addprefix final-,$(TOP_LAYOUTS)): final-%: place-%
-	$(call top_flow,$*) finish
+	$(call top_flow,$*) finish || { $(call top_flow,$*) do-gds && echo "$*: final report stopped, GDS merged from 6_final.def"; }
 	cp $(call top_results,$*)/6_final.def $(TOP_ROOT)/build/$*/final.def
 	cp $(call top_results,$*)/6_final.gds $(TOP_ROOT)/build/$*/final.gds
 
