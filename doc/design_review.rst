@@ -197,12 +197,16 @@ by a reader who got only the requirements and the specification.
    * - 19
      - The result ``tready`` pins drive the packer's enables directly.
      - moderate
-     - Not fixed yet. A register slice would still leave the output
-       register's load on ``tready`` unless the port were driven through a
-       multiplexer, against the rule that partition outputs come from
-       registers. The compactor's last setup misses all start at
-       ``out_val_tready``.
-     - Sign-off slack of the compactor (open)
+     - A skid register on the value stream takes a beat that leaves while
+       the output register is stalled, so the value packer decides from a
+       flop, as the offset packer already did. ``tready`` loads only the
+       output registers (a clock gate for each key lane, multiplexers for
+       the offsets) and the valid and skid flags. The value gates' enables
+       still miss by up to 16.6 ps in sign-off, since the tree builder puts
+       each gate 172 ps ahead of the registers.
+     - Unit run ``toggled`` with its stalled-beat check; sign-off slack of
+       compactor route 13 (record "Compactor, register slice on the result
+       streams")
    * - 20
      - A core reset half a cycle after a register write could give
        ``reg_ack`` during the reset or repeat the write afterwards.

@@ -34,18 +34,18 @@ slack is with ideal clocks and wires by fan-out, before any repair.
 Level        Cells    Registers SLVT   LVT   RVT    Worst slack
 ============ ======== ========= ====== ===== ====== ===========
 probe_tile   15,308   3,817     1.7%   3.3%  94.9%  -63 ps
-compactor    47,481   9,989     3.8%   9.3%  86.9%  -129 ps
+compactor    49,665   10,515    5.0%   9.9%  85.1%  -252 ps
 aim_slice    31,473   7,818     13.7%  12.5% 73.8%  -384 ps
 ============ ======== ========= ====== ===== ====== ===========
 
-The whole slice is 4 x 15,308 + 47,481 + 31,473 = 140,186 cells, against
+The whole slice is 4 x 15,308 + 49,665 + 31,473 = 142,370 cells, against
 the estimate of 117,000. The tile is under its estimate of 21,000, the
-compactor is 2.4 times its 20,000 and the top level 2.4 times its 13,000.
+compactor is 2.5 times its 20,000 and the top level 2.4 times its 13,000.
 Both stay within 1.5 times the specification's planned sizes (60,000 and
 39,000), which the sign-off size check allows. The compactor's size is
 mostly its value packer's crossbar from eight staging memories into the
 output lanes and its offset packer, which retires sixteen order slots a
-cycle. SLVT is 5.1% of the whole slice.
+cycle. SLVT is 5.5% of the whole slice.
 
 Dispatch queue depth
 --------------------
