@@ -210,8 +210,9 @@ sdc, constrained, exceptions, lvs). The causes of the failures:
   tables. It has no view for such a memory and stops, and its second
   reader cannot parse the package's functions. We read route 7's RTL
   (commit 4403c66) the same way, outside the check, and it leaves the same
-  27 arrays, so the failure is older than the slice. The equivalence
-  check of the routed netlist against the RTL passed.
+  27 arrays, so the failure is older than the slice. Sign-off's equiv
+  check proved the routed netlist equal to the synthesized one, and
+  ``make equiv-compactor`` proved that one equal to the RTL.
 * gatesim. Every run stops at 1 ns, before any reset, on an assertion of
   the top's command unit that came with commit cb91b52. It is disabled
   only while the unit's synchronized reset is not 1, and a random or
@@ -233,5 +234,5 @@ The target ``unit-compactor-bad`` builds three RTL copies that ignore the
 skid flag or load an output register while it is stalled, and that run
 rejects each of them. The twelve bench runs passed on the RTL of routes 8,
 9 and 13, with workload 7.607, latency 14 and empty 4.000 as before. The
-project's own equivalence target was not run on the new netlists. Only the
-sign-off run's equivalence check, on route 13, was.
+equivalence target was run on route 13's netlist only, not on those of the
+other routes.
