@@ -93,7 +93,7 @@ module aim_slice_smoke_tb;
   // STAGE TRACE
   always @(posedge core_clk) begin
     if (|dut.dealer_valid) $display("cycle %0d: dealer deal_valid %h", cycle, dut.dealer_valid);
-    if (|dut.deal_valid) $display("cycle %0d: repeater deal_valid %h", cycle, dut.deal_valid);
+    if (|{dut.south_valid, dut.north_valid}) $display("cycle %0d: repeater deal_valid %h", cycle, {dut.south_valid, dut.north_valid});
     if (|dut.surv_valid) $display("cycle %0d: surv_valid %b hit %b last %b", cycle, dut.surv_valid, dut.surv_hit, dut.surv_last);
     if (dut.order_count != 0) $display("cycle %0d: order_count %0d slots %h", cycle, dut.order_count, dut.order_slot[19:0]);
     if (out_val_tvalid) $display("cycle %0d: out_val keep %h last %b key0 %h", cycle, out_val_tkeep, out_val_tlast, out_val_tdata[63:0]);
