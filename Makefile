@@ -23,6 +23,8 @@ include tools/sim.mk
 -include checks/scan.mk
 
 # UNIT TESTS
+-include tests/unit/compactor_bad.mk
+
 .PHONY: unit
 unit: ci-unit
 
@@ -42,7 +44,7 @@ $(addprefix early-,$(LEVELS)): early-%: $$(call early_input,$$*)
 # placed tile. The floorplan check must also reject a floorplan with a fault
 # of each kind and a missing DEF.
 .PHONY: ci ci-bench ci-unit ci-floorplan ci-floorplan-bad
-ci: ci-bench ci-unit ci-reset-x place-probe_tile equiv-placed-probe_tile $(addprefix early-,$(LEVELS)) ci-floorplan ci-floorplan-bad
+ci: ci-bench ci-unit unit-compactor-bad ci-reset-x place-probe_tile equiv-placed-probe_tile $(addprefix early-,$(LEVELS)) ci-floorplan ci-floorplan-bad
 
 ci-bench:
 	signoff run signoff/aim_slice.toml --only lock,design,bench,coverage,mutants -j 8

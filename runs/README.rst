@@ -97,4 +97,13 @@ aim_slice place 29          global route -2.8       n/a        n/a    286,357   
 aim_slice_b place 30        global route -68.1      n/a        n/a    106,965    n/a     n/a     aim_slice_route.rst
 aim_slice place 31          global route +16.1      0          -2.8   176,632    n/a     100,186 aim_slice_timing.rst, aim_slice_route.rst
 aim_slice_b place 31        global route +31.8      0          -2.8   46,783     n/a     99,966  aim_slice_timing.rst, aim_slice_route.rst
+compactor route 8           detail route -87.7      -6,540     +4.5   367        0       21,939  compactor_slice.rst
+compactor route 9           detail route -53.0      -11,590    +6.8   294        0       22,115  compactor_slice.rst
+compactor route 10          detail route -93.7      -9,622     +0.6   323        0       21,973  compactor_slice.rst
+compactor route 11          detail route -24.6      -1,002     +3.4   336        0       22,065  compactor_slice.rst
+compactor route 12          detail route -38.3      -6,926     +7.3   355        0       22,114  compactor_slice.rst
+compactor route 13          detail route -20.6      -626       +6.3   219        0       21,866  compactor_slice.rst
+compactor route 14          detail route -40.3      -928       +7.9   286        0       21,869  compactor_slice.rst
+probe_tile sign-off 1       sign-off     +48.3      0          +8.2   n/a        0       6,470   probe_tile_signoff.rst
+aim_slice_b eco trial 1     global route -735.4     -227,616   n/a    23,837     n/a     n/a     aim_slice_b_eco.rst
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================
