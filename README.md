@@ -18,50 +18,65 @@ are in [doc/interface.rst](doc/interface.rst), and the floorplan in
 
 ## Status
 
-The design is **not signed off**. Every level has been synthesized at full
-size and placed on its floorplan, with a trial global route of the top in
-both steppings; the probe tile and the compactor have also been routed.
-No clock tree or detailed routing of the top level, and no stepping-B ECO,
-has been run yet. The testbench passes all twelve runs on the RTL, and the
+The design is **not signed off**. Both partitions are routed and have had
+a whole sign-off run: the probe tile passes every physical, timing and
+power check, and the compactor misses setup by 20.6 ps. The top level meets
+setup at placement in both steppings, but it does not route. Its detailed
+routing in stepping A left 206,708 violations at the notch corner, where
+the results, the lower tiles' survivors and the key bus to the lower
+repeater copy all pass, so there is no routed stepping A, no stepping-B
+ECO on it and no GDS of stepping A. Stepping B, routed straight from its
+own placement as a trial, reached a GDS with 6,278 router violations. RTL
+freeze is not declared, because the top's floorplan is still open. The
 open items are listed in [signoff/pending](signoff/pending).
 
-The figures below come from the RTL of commit 9e840e0 and the bench of
-commit a1b94a6, with the runs named in [runs/README.rst](runs/README.rst).
+The figures below come from the RTL of commit d493355 and the bench of
+commit 39bb82c, with the runs named in [runs/README.rst](runs/README.rst).
 Figures that rest on the memories' typical-only views, or on the
 partitions' abstracts at the top level, are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +48.3 ps setup, +8.2 ps hold (sign-off, routed) | probe_tile route 4 | met |
-| Core clock, compactor | 1.0 GHz | -49.3 ps setup, TNS -1.09 ns, +8.9 ps hold (sign-off slack check, routed) | compactor route 7 | open |
-| Core clock, top level | 1.0 GHz | -418.6 ps (A), -168.1 ps (B) at placement, estimate | aim_slice place 19, aim_slice_b place 19 | open |
+| Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +48.3 ps setup, +8.2 ps hold, whole sign-off | probe_tile sign-off 1 | met |
+| Core clock, compactor | 1.0 GHz | -20.6 ps setup, TNS -0.63 ns, +6.3 ps hold, whole sign-off | compactor route 13 | open |
+| Core clock, top level, placement | within 5% of the period | +16.1 ps (A), +31.8 ps (B), estimate | aim_slice place 31, aim_slice_b place 31 | met |
+| Core clock, top level, routed | 1.0 GHz | no routed stepping A; -617 to -676 ps on trial-routed wires | aim_slice route 3, trial routes of place 31 | open |
+| Routing, top level | no overflow, no violations | overflow 176,632 (A) and 46,783 (B) tracks in trial; 206,708 violations (A) | aim_slice place 31, aim_slice route 3 | open |
 | Throughput | at least 7.92 elements a cycle | 7.607 at `DISPATCH_DEPTH` 4 | bench `workload` | open |
 | Latency, empty queue | at most 14 cycles | 14 | bench `latency` | met |
 | Rows alternating 0 and 1 key | 7.92 keys a cycle (review finding) | 4.00 | bench `empty` | open |
-| Size | about 117,000 cells | 140,186 after synthesis (4 x 15,308 + 47,481 + 31,473) | synthesis | over |
-| Utilization | tile 54%, compactor 46% | 54% (55.7% placed), 44% floorplan, 46% placed | probe_tile route 4, compactor route 7 | met |
-| Channels | at most 12 um | 12 um between blocks; west strip 48 to 66.8 um | aim_slice place 19 | open |
-| Edges | ingest west, results south, register port and scan north | as targeted, floorplan check passes | aim_slice place 19 | met |
-| Layers | partitions M5, top M7 | routed partitions within M5 | probe_tile route 4, compactor route 7 | met for partitions |
-| SLVT | at most 28% of cells | 5.1% of the synthesized slice | synthesis | met |
-| Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.77%, compactor 0.45% with the flow's power estimate; top not run | probe_tile route 4, compactor route 4 | estimate |
+| Size | about 117,000 cells | 144,793 after synthesis (4 x 15,308 + 49,665 + 33,896) | synthesis | over |
+| Utilization | tile 54%, compactor 46% | floorplans sized at 54% and 46%; 58.1% and 46% once placed with scan flops and repair | probe_tile sign-off 1, compactor route 13 | met at the floorplan |
+| Channels | at most 12 um | 12 um between blocks; west strip 48 to 66.8 um | aim_slice place 31 | open |
+| Edges | ingest west, results south, register port and scan north | as targeted, floorplan check passes | aim_slice place 26 | met |
+| Layers | partitions M5, top M7 | routed partitions within M5 | probe_tile sign-off 1, compactor route 13 | met for partitions |
+| SLVT | at most 28% of cells | 6.4% of the synthesized slice | synthesis | met |
+| Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.19%, compactor 0.40% at the workload's power; top not run | probe_tile sign-off 1, compactor route 13 | open for the top |
 | Coverage | 90% of lines and branches | lines 99.0%, branches 98.6% | sign-off `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 | passes both bars | sign-off `mutants` | met |
-| Stepping B | results on the notch edge at 550 ps | trial global route only, 28,350 tracks overflow | aim_slice_b place 19 | open |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30 and 15 of 20; the five survivors change no output | sign-off `mutants` | open |
+| Reset to known control outputs | no unknown control output after reset | passes on every level's RTL and on both routed partitions | `make reset-x` | met for partitions |
+| Scan chains | every chain shifts | probe tile and compactor flush on their routed netlists | `make scan-flush-probe_tile`, `scan-flush-compactor` | met for partitions |
+| Stepping B | results on the notch edge at 550 ps | ECO tried on a placed top: result paths +51.8 ps, overflow 23,837 tracks | aim_slice_b eco trial 1 | open |
 
 The throughput misses because the depth that brings the slice nearest its
 planned size is 4, and the dealer's model gives 7.66 at that depth (7.90 at
-8). The top level's worst paths run from the repeater stage to the lower
-tiles over 300 to 380 um in one cycle.
+8). The top's placement meets setup since the lower tiles got a repeater
+copy of their own, the dealer's lists are registered and setup is
+repaired after legalization (runs 20 to 31). Its routing overflows where
+the wires of the lower half meet the notch corner, and in stepping A the
+1,158 results turn south there as well (runs, top level, first clock tree
+and routing).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks on the top level,
-the unit tests, synthesis and placement of the probe tile with an
-equivalence check of the placed netlist, the early constraint checks of
-every level, and the project's floorplan and scan check (with its expected
-failures on a bad floorplan and a missing DEF).
+the unit tests with the compactor's stalled-beat bad cases, the four-state
+reset check of every level's RTL with its expected failure, synthesis and
+placement of the probe tile with an equivalence check of the placed
+netlist, the early constraint checks of every level, and the project's
+floorplan and scan check (with its expected failures on a bad floorplan
+and a missing DEF).
 
 | Target | What it does |
 |---|---|
@@ -70,6 +85,10 @@ failures on a bad floorplan and a missing DEF).
 | `make synth-LEVEL` | Synthesis of `probe_tile`, `compactor` or `aim_slice` |
 | `make place-LEVEL` | Floorplan and placement of a level |
 | `make check-floorplan` | Floorplan, pin, layer, orientation and scan-chain targets of the placed levels |
+| `make reset-x` | Four-state reset check of every level's RTL and the routed partitions |
+| `make scan-flush-LEVEL` | Scan flush of a level's final netlist through every chain |
+| `make flat-timing` | Timing of the whole slice across the hierarchy, both modes, slow and fast |
+| `make eco-aim_slice_b` | The stepping-B ECO on the routed stepping-A top |
 | `make signoff` | Every level to GDS and the whole sign-off run (partitions first) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level |
 
@@ -91,7 +110,7 @@ tools, which are described with their versions in
 | `tests/` | Unit tests and the floorplan check's bad cases |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | Floorplan, power grid, pin, macro and scan scripts of each level |
-| `checks/` | The project's floorplan and scan check |
+| `checks/` | The project's floorplan, scan flush and flat timing checks |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations, with the specification's locked limits |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `doc/` | Specification, interface, floorplan, budgets, synthesis, verification and design review |
