@@ -57,9 +57,10 @@ Ports                                Input   Output  Far end
 
 The longest top-level paths that use these budgets are:
 
-* ``deal_*`` from the repeater register beside the notch corner (236, 123)
-  to u_tile3's pins near (352, 60), about 180 um over u_tile2 on M6 and
-  M7: 100 + 126 + 60 = 286 ps against 670 ps.
+* ``deal_*`` from the lower tiles' repeater copy to u_tile3's pins. The
+  copy is placed along its wires, so this leg is shorter than the 180 um
+  over u_tile2 that a copy at the notch corner would have (100 + 126 + 60
+  = 286 ps against 670 ps).
 * ``cfg_*`` and ``stat_*`` between the register bank at the north end of
   the west strip and u_tile3, about 650 um on M6 and M7: 100 + 455 + 60 =
   615 ps against 670 ps. This is the tightest tile port and the first to

@@ -111,8 +111,13 @@ Region      Box (um)                            Holds
 =========== =================================== =============================
 dealer      (1.08, 83.84) to (46.92, 282.26)    ingest, dealer, command unit,
                                                 register bank
-repeater    (118.1, 203.12) to (232.7, 212.96)  repeater stage
+repeater    (118.1, 203.12) to (232.7, 212.96)  the upper tiles' repeater copy
 =========== =================================== =============================
+
+The lower tiles' repeater copy has no region. Fenced in the strip below
+the notch, it met setup at placement but doubled the overflow of the
+trial route in stepping A and tripled it in stepping B. Left free, the
+placer sets it along its wires, and setup was met as well (placement 31).
 
 A register belongs to the unit in its name, and every other cell to the
 registers that it feeds. A cell that feeds both the repeater stage and
@@ -129,22 +134,21 @@ The registers that sample a partition's output directly (the tiles'
 no region. They split a wire across the die into two cycles, and inside the
 dealer's region all of that wire fell before them.
 
-The repeater stage stands in the channel above the compactor, between the
-middles of the upper tiles, rather than at the notch corner. At the corner,
+The upper tiles' repeater copy stands in the channel above the compactor,
+between the middles of the upper tiles, rather than at the notch corner. At the corner,
 the dealer's bus and the command unit's build keys ran east along the
 channel and the dealt data came back west along the same stretch, and the
-trial route overflowed twice as much. From the stage, the dealt data
-reaches u_tile3 over 300 to 380 um.
+trial route overflowed twice as much. Before the lower tiles had a copy
+of their own, the dealt data reached u_tile3 from there over 300 to 380 um.
 
 The data flow follows from these places:
 
 * Ingest values and offsets enter on the west edge at the height of the
   channel between the compactor and the upper tiles.
-* The dealer's bus runs east along that channel to the repeater stage,
-  which feeds the upper tiles from below.
-* The dealt data for the lower tiles continues east along the channel,
-  down the channel beside the compactor, and along the strip below the
-  notch to u_tile2 and u_tile3.
+* The dealer's bus runs east along that channel to the upper repeater
+  copy, which feeds the upper tiles from below.
+* The bus also runs to the lower copy, and from there the dealt data goes
+  along the strip below the notch to u_tile2 and u_tile3.
 * Survivors of the upper tiles enter the compactor from the north, those of
   the lower tiles from the east.
 

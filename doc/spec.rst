@@ -385,12 +385,12 @@ synthesis note gives the counts at every depth.
 Level        Planned      Synthesized Utilization  Partition size
 ============ ============ =========== ============ ========================
 probe_tile   21,000       15,308      54%          102.6 x 113.7 um
-compactor    20,000       47,481      46%          236 x 197 um
-aim_slice    13,000       31,473      (channels)   518.2 x 332.7 um box
-Whole slice  117,000      140,186
+compactor    20,000       49,665      46%          236 x 197 um
+aim_slice    13,000       33,896      (channels)   518.2 x 332.7 um box
+Whole slice  117,000      144,793
 ============ ============ =========== ============ ========================
 
-SLVT cells are 5.1% of the synthesized slice, against the limit of 28%.
+SLVT cells are 6.4% of the synthesized slice, against the limit of 28%.
 
 The IR-drop limit of 3% a rail is shared out as 1% inside each partition
 and 2% at the top level, because the drops add. The partitions' port

@@ -35,12 +35,15 @@ Level        Cells    Registers SLVT   LVT   RVT    Worst slack
 ============ ======== ========= ====== ===== ====== ===========
 probe_tile   15,308   3,817     1.7%   3.3%  94.9%  -63 ps
 compactor    49,665   10,515    5.0%   9.9%  85.1%  -252 ps
-aim_slice    31,473   7,818     13.7%  12.5% 73.8%  -384 ps
+aim_slice    33,896   8,607     17.1%  11.7% 71.2%  -173 ps
 ============ ======== ========= ====== ===== ====== ===========
 
-The whole slice is 4 x 15,308 + 49,665 + 31,473 = 142,370 cells, against
+The whole slice is 4 x 15,308 + 49,665 + 33,896 = 144,793 cells, against
 the estimate of 117,000. The tile is under its estimate of 21,000, the
-compactor is 2.5 times its 20,000 and the top level 2.4 times its 13,000.
+compactor is 2.5 times its 20,000 and the top level 2.6 times its 13,000.
+The top grew by 2,423 cells with the lower tiles' repeater copy, the
+dealer's registered lists and the scan-stage registers (runs, top level,
+placement timing closed in the RTL and the placement).
 Both stay within 1.5 times the specification's planned sizes (60,000 and
 39,000), which the sign-off size check allows. The compactor's size is
 mostly its value packer's crossbar from eight staging memories into the
