@@ -177,14 +177,23 @@ module aim_survivor_stage (
 
   // CHECKS
 `ifndef SYNTHESIS
-  // Checks start with the first reset, since the state is unknown before it.
-  logic reset_seen = 1'b0;
+  // Checks start once the reset has been low for four cycles in a row,
+  // since the state is unknown before it and a random start can pulse the
+  // synchronized reset for a cycle or two.
+  logic [2:0] reset_cycles = '0;
+  logic       reset_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (reset_cycles == 3'd4) begin
+      reset_cycles <= reset_cycles;
+    end else if (!rst_n) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
+      reset_cycles <= '0;
     end
   end
+
+  assign reset_seen = reset_cycles == 3'd4;
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin

@@ -297,8 +297,28 @@ module aim_build_engine
   end
 
   // ASSERTIONS
-  a_beat_when_idle : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Checks start once the reset has been low for four cycles in a row,
+  // since the state is unknown before it and a random start can pulse the
+  // synchronized reset for a cycle or two.
+  logic [2:0] reset_cycles = '0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 3'd4) begin
+      reset_cycles <= reset_cycles;
+    end else if (reset_n !== 1'b1) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
+      reset_cycles <= '0;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 3'd4;
+
+  a_beat_when_idle : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     beat_taken |-> state == STATE_IDLE && !load_start)
     else $error("build beat while the engine is busy");
+`endif
 
 endmodule

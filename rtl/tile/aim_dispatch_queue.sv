@@ -137,12 +137,32 @@ module aim_dispatch_queue
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // Checks start once the reset has been low for four cycles in a row,
+  // since the state is unknown before it and a random start can pulse the
+  // synchronized reset for a cycle or two.
+  logic [2:0] reset_cycles = '0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 3'd4) begin
+      reset_cycles <= reset_cycles;
+    end else if (reset_n !== 1'b1) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
+      reset_cycles <= '0;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 3'd4;
+
   logic [OFFSET_W-1:0] free_entries;
 
   assign free_entries = OFFSET_W'(DEPTH) - OFFSET_W'(occupancy) + OFFSET_W'(issue);
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_no_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     write_count <= free_entries)
     else $error("dispatch queue written past its free entries");
+`endif
 
 endmodule

@@ -331,12 +331,32 @@ module aim_probe_pipe
   end
 
   // ASSERTIONS
-  a_survivor_is_element : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Checks start once the reset has been low for four cycles in a row,
+  // since the state is unknown before it and a random start can pulse the
+  // synchronized reset for a cycle or two.
+  logic [2:0] reset_cycles = '0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 3'd4) begin
+      reset_cycles <= reset_cycles;
+    end else if (reset_n !== 1'b1) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
+      reset_cycles <= '0;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 3'd4;
+
+  a_survivor_is_element : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     (surv_hit || surv_last) |-> surv_valid)
     else $error("survivor flags without an element");
 
-  a_engine_on_idle_pipe : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_engine_on_idle_pipe : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     engine_owns_tables |-> !stage7_valid)
     else $error("build engine took the tables from a busy pipe");
+`endif
 
 endmodule

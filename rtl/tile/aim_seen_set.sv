@@ -181,12 +181,32 @@ module aim_seen_set
   end
 
   // ASSERTIONS
-  a_no_epoch_wrap : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Checks start once the reset has been low for four cycles in a row,
+  // since the state is unknown before it and a random start can pulse the
+  // synchronized reset for a cycle or two.
+  logic [2:0] reset_cycles = '0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 3'd4) begin
+      reset_cycles <= reset_cycles;
+    end else if (reset_n !== 1'b1) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
+      reset_cycles <= '0;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 3'd4;
+
+  a_no_epoch_wrap : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     element_valid && element_first |-> epoch != '1)
     else $error("list started on an epoch of all ones");
 
-  a_idle_while_clearing : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_idle_while_clearing : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     clearing |-> !element_valid && !read_enable)
     else $error("element in the pipe during a seen-set clear");
+`endif
 
 endmodule

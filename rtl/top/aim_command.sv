@@ -417,8 +417,28 @@ module aim_command (
   };
 
   // ASSERTIONS
-  a_one_key_source : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Checks start once the reset has been low for four cycles in a row,
+  // since the state is unknown before it and a random start can pulse the
+  // synchronized reset for a cycle or two.
+  logic [2:0] reset_cycles = '0;
+  logic       reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (reset_cycles == 3'd4) begin
+      reset_cycles <= reset_cycles;
+    end else if (rst_n !== 1'b1) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
+      reset_cycles <= '0;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 3'd4;
+
+  a_one_key_source : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !((|build_key) && (|dealer_key)))
     else $error("build keys and dealt keys on the key bus together");
+`endif
 
 endmodule

@@ -984,10 +984,30 @@ module aim_dealer
                 && (credit_stage_q == '0) && (credit_row_q == '0) && (credit_rowend_q == '0);
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // Checks start once the reset has been low for four cycles in a row,
+  // since the state is unknown before it and a random start can pulse the
+  // synchronized reset for a cycle or two.
+  logic [2:0] reset_cycles = '0;
+  logic       reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (reset_cycles == 3'd4) begin
+      reset_cycles <= reset_cycles;
+    end else if (rst_n !== 1'b1) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
+      reset_cycles <= '0;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 3'd4;
+
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_check
-    a_copy_bound : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    a_copy_bound : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       copy[pipe] <= COPY_W'(DISPATCH_DEPTH))
       else $error("queue copy of pipe %0d above the dispatch depth", pipe);
   end
+`endif
 
 endmodule
