@@ -122,6 +122,39 @@ Two changes were tried on placement 26 and dropped:
   (run 30, stepping B), so that its lanes would part to both pin rows. The
   trial overflow was 106,965 tracks, and placement setup -68.1 ps.
 
+Stepping B routed from its own placement
+----------------------------------------
+
+With no routed stepping A to start the ECO from, stepping B was taken
+through the whole flow from its own placement (``make final-aim_slice_b``,
+placement 33 on four threads, with the notch blockage one spacing off the
+die's edges). This is a trial of the top's routing and of the sign-off
+checks on a top, not the stepping-B product, which the ECO makes from a
+routed stepping A.
+
+============================== ============
+Figure                         B, route 1
+============================== ============
+Placement setup (ps)           +33.0
+Clock tree skew, builder (ps)  204.5
+Registers apart, timer (ps)    296.6
+After the tree: setup (ps)     -87.3
+After the tree: TNS (ps)       -2,863
+After the tree: hold (ps)      -144.2
+Global route overflow (tracks) 52,461
+Router violations              6,018
+Extraction faults (shorts)     905
+============================== ============
+
+Detailed routing came to 6,018 violations, 2,318 of them between the pins
+on the notch's edges and the notch itself, which the router counts as an
+obstruction (DRT-9950) and no wire mends. The flow's final report then
+stopped on the extraction's 905 faults (RCX-0577), and the GDS was merged
+from the final DEF. The hold misses after the tree are on scan inputs in
+the dealer (``u_dealer.u_rows.held_offset[1][29]/SI``, -144.2 ps): the
+hold repair placed 11,442 buffers and stopped at its limit (RSZ-0508),
+because the tree leaves about 200 ps of skew.
+
 What is left
 ------------
 
@@ -130,5 +163,8 @@ What is left
 * With one placement of the compactor's result pins, stepping A turns
   1,158 results south at the corner that stepping B crosses straight.
 * The clock tree's skew (237 ps by the builder) is above its 50 ps bound.
-* Not run: detailed routing to the end, antenna repair, fill, GDS, the
-  sign-off run, the flat timing and the scan flush of the top.
+* The stepping-B trial route reached a GDS with 6,018 router violations
+  and 905 shorts, and sign-off's checks of the top ran on it with drc,
+  lvs, gate simulation and the equivalence checks left out (see below).
+* Not run: a routed stepping A, the ECO on it, the flat timing and the
+  scan flush of the top.

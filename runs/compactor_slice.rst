@@ -219,6 +219,9 @@ sdc, constrained, exceptions, lvs). The causes of the failures:
   all-ones start state sets that synchronizer's register at once. The
   bench on RTL passes. The probe tile's whole run stops at 1 ns the same
   way, on another assertion of the top (``a_copy_bound`` in the dealer).
+  Once every assertion waited for four cycles of reset (commit f38f4f1),
+  the compactor's gate-level simulation passed all 24 items
+  (``signoff run signoff/compactor.toml --only gatesim``, 275 s).
 * record. No row of the compactor stands in the sign-off record file
   yet, since no whole run has been kept with ``--record``.
 * slack. The setup and result-port misses are described above.

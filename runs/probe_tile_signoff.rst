@@ -81,6 +81,13 @@ top's units and in the tile's alike, not in the tile's netlists. Each of
 the eight assertions with ``disable iff`` on a synchronized reset must also
 wait until that reset has been low once.
 
+Every assertion of the RTL now waits until its reset has been low for four
+cycles in a row, because one cycle was not enough: from a random start the
+synchronized reset can pulse low for a cycle before the first real reset.
+With that change (commit f38f4f1) the gate-level simulation of the tile
+passes all 24 items (``signoff run signoff/probe_tile.toml --only gatesim``,
+155 s), and the bench from a random start passes its 12 runs.
+
 Mutants
 ~~~~~~~
 

@@ -83,6 +83,52 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# UNREAD INPUTS
+# Both ingest streams carry whole lanes only, so tkeep is read once a lane:
+# bit 0 of each offset's four bytes and of each value's eight.
+[[allow]]
+what = "unread_input"
+names = ["in_off_tkeep[1]", "in_off_tkeep[2]", "in_off_tkeep[3]", "in_off_tkeep[5]",
+          "in_off_tkeep[6]", "in_off_tkeep[7]", "in_off_tkeep[9]",
+          "in_off_tkeep[10]", "in_off_tkeep[11]", "in_off_tkeep[13]",
+          "in_off_tkeep[14]", "in_off_tkeep[15]", "in_off_tkeep[17]",
+          "in_off_tkeep[18]", "in_off_tkeep[19]", "in_off_tkeep[21]",
+          "in_off_tkeep[22]", "in_off_tkeep[23]", "in_off_tkeep[25]",
+          "in_off_tkeep[26]", "in_off_tkeep[27]", "in_off_tkeep[29]",
+          "in_off_tkeep[30]", "in_off_tkeep[31]", "in_off_tkeep[33]",
+          "in_off_tkeep[34]", "in_off_tkeep[35]", "in_off_tkeep[37]",
+          "in_off_tkeep[38]", "in_off_tkeep[39]", "in_off_tkeep[41]",
+          "in_off_tkeep[42]", "in_off_tkeep[43]", "in_off_tkeep[45]",
+          "in_off_tkeep[46]", "in_off_tkeep[47]", "in_off_tkeep[49]",
+          "in_off_tkeep[50]", "in_off_tkeep[51]", "in_off_tkeep[53]",
+          "in_off_tkeep[54]", "in_off_tkeep[55]", "in_off_tkeep[57]",
+          "in_off_tkeep[58]", "in_off_tkeep[59]", "in_off_tkeep[61]",
+          "in_off_tkeep[62]", "in_off_tkeep[63]", "in_val_tkeep[1]",
+          "in_val_tkeep[2]", "in_val_tkeep[3]", "in_val_tkeep[4]", "in_val_tkeep[5]",
+          "in_val_tkeep[6]", "in_val_tkeep[7]", "in_val_tkeep[9]",
+          "in_val_tkeep[10]", "in_val_tkeep[11]", "in_val_tkeep[12]",
+          "in_val_tkeep[13]", "in_val_tkeep[14]", "in_val_tkeep[15]",
+          "in_val_tkeep[17]", "in_val_tkeep[18]", "in_val_tkeep[19]",
+          "in_val_tkeep[20]", "in_val_tkeep[21]", "in_val_tkeep[22]",
+          "in_val_tkeep[23]", "in_val_tkeep[25]", "in_val_tkeep[26]",
+          "in_val_tkeep[27]", "in_val_tkeep[28]", "in_val_tkeep[29]",
+          "in_val_tkeep[30]", "in_val_tkeep[31]", "in_val_tkeep[33]",
+          "in_val_tkeep[34]", "in_val_tkeep[35]", "in_val_tkeep[36]",
+          "in_val_tkeep[37]", "in_val_tkeep[38]", "in_val_tkeep[39]",
+          "in_val_tkeep[41]", "in_val_tkeep[42]", "in_val_tkeep[43]",
+          "in_val_tkeep[44]", "in_val_tkeep[45]", "in_val_tkeep[46]",
+          "in_val_tkeep[47]", "in_val_tkeep[49]", "in_val_tkeep[50]",
+          "in_val_tkeep[51]", "in_val_tkeep[52]", "in_val_tkeep[53]",
+          "in_val_tkeep[54]", "in_val_tkeep[55]", "in_val_tkeep[57]",
+          "in_val_tkeep[58]", "in_val_tkeep[59]", "in_val_tkeep[60]",
+          "in_val_tkeep[61]", "in_val_tkeep[62]", "in_val_tkeep[63]"]
+reason = "the interface takes whole lanes only, so one tkeep bit a lane is read"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit words, and bits 1:0 are ignored, as the interface states"
+
 # MODES
 [[mode]]
 name = "func"
