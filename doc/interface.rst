@@ -212,9 +212,11 @@ during a load. Commands meet as follows.
   when its first beat is taken, and ``STATUS.LOADED`` falls then. A query
   command written while the load is still pending is accepted and
   replaces it.
-* A query command pending behind a load cannot arise from the rules
-  above, since a write replaces the pending load and a query written
-  during the load is refused.
+* A query command written in the cycle in which the load's first beat is
+  taken stays pending behind the load, because that beat belongs to the
+  load. It is started once the load has finished and ``STATUS.LOADED`` has
+  risen. If the load fails, the query is dropped, ``STATUS.REFUSED`` is
+  set and nothing stays pending.
 * The new seeds and ``EPOCH_INIT`` take effect when the load starts. A
   write of them in that same cycle takes effect at the next load.
 * A load is finished when every key is inserted, the failure check is done

@@ -163,8 +163,13 @@ Pipe
 * Dispatch queue of ``DISPATCH_DEPTH`` entries that accepts up to eight
   elements a cycle, in lane order, and issues one a cycle. An entry holds
   the key and the list's first and last flags.
-* Hashes h0 and h1. Output bit ``j`` of a hash is the parity of the key
-  ANDed with the seed rotated left by ``8j`` bits (``aim_pkg::seeded_hash``).
+* Hashes h0 and h1 (``aim_pkg::seeded_hash``), one with each seed. The
+  key XOR the seed passes a chi step (each bit XOR the inverse of the bit
+  one place below it ANDed with the bit two places below, cyclically) and
+  is XORed with its
+  rotations by 29 and 47 bits. A second chi step follows, and the eight
+  bytes of the result are XORed into the 8-bit slot address. The first
+  half is the pipe's cycle 6 and the second half cycle 7.
 * Two 256x64 tables, T0 addressed by h0 and T1 by h1, and a valid bit for
   each slot in flip-flops. A key is in the set when a valid slot at its
   address in either table holds it. The hit slot is the table bit and the

@@ -31,7 +31,8 @@ freeze is not declared, because the top's floorplan is still open. The
 open items are listed in [signoff/pending](signoff/pending).
 
 The figures below come from the RTL of commit d493355 and the bench of
-commit 39bb82c, with the runs named in [runs/README.rst](runs/README.rst).
+commit 39bb82c (commit f38f4f1 changed only the RTL's assertions, which
+synthesis does not read), with the runs named in [runs/README.rst](runs/README.rst).
 Figures that rest on the memories' typical-only views, or on the
 partitions' abstracts at the top level, are estimates.
 
