@@ -106,4 +106,6 @@ compactor route 13          detail route -20.6      -626       +6.3   219       
 compactor route 14          detail route -40.3      -928       +7.9   286        0       21,869  compactor_slice.rst
 probe_tile sign-off 1       sign-off     +48.3      0          +8.2   n/a        0       6,470   probe_tile_signoff.rst
 aim_slice_b eco trial 1     global route -735.4     -227,616   n/a    23,837     n/a     n/a     aim_slice_b_eco.rst
+aim_slice_b place 33        placement    +33.0      0          -3.0   n/a        n/a     99,972  aim_slice_route.rst
+aim_slice_b route 1         detail route -387.5     -15,670    -107.1 52,461     6,018   n/a     aim_slice_route.rst
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================

@@ -155,6 +155,48 @@ the dealer (``u_dealer.u_rows.held_offset[1][29]/SI``, -144.2 ps): the
 hold repair placed 11,442 buffers and stopped at its limit (RSZ-0508),
 because the tree leaves about 200 ps of skew.
 
+Sign-off's checks on the stepping-B trial route
+------------------------------------------------
+
+The sign-off command ran on that GDS and DEF with ``signoff/aim_slice_b.toml``
+and ``--only size,structure,crossings,placement,macros,grid,routing,antenna,
+power,ir,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``
+(``build/signoff/aim_slice_b_33``). drc, lvs, gate simulation and the
+equivalence checks were left out, because a top with 6,018 router
+violations would only add to the list, and the frozen check has no routed
+stepping A to start from::
+
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    FAIL  structure    5 of 6 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    FAIL  electrical   1 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  slack        28 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  macros       11 of 11 items passed
+    FAIL  routing      4 of 43 items passed
+
+* structure: the 106 tkeep bits beyond the first of each lane and
+  ``reg_addr[1:0]``, which the interface leaves unread. They are listed
+  under ``[[allow]]`` since, and that run had the configuration before it.
+* slack: setup -387.5 ps from ``u_repeater_south.deal_key[45]`` to
+  ``u_tile3`` (210 of 20,649 endpoints), hold -107.1 ps at the slow corner
+  and -65.9 ps at the fast one on scan inputs in the dealer, and a minimum
+  period miss of 22.0 ps at ``u_compactor/core_clk``.
+* electrical: 446 pins over the slew limit at the slow corner, the worst
+  on the lower copy's key bus (0.60 ns against 0.32), and 8 over the
+  capacitance limit.
+* routing: the router's violations, the notch and the shorts above.
+* ir: a static drop of 1.04% on VDD and 0.98% on VSS at the top, against
+  its 2%, with ideal supplies over the 48 pin shapes of each rail on M7.
+  With the probe tile's 0.19% the two levels add to 1.23% of the 3%.
+
+The clocks, sdc, constrained and exceptions checks had not ended when this
+record was written.
+
 What is left
 ------------
 

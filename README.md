@@ -41,8 +41,8 @@ partitions' abstracts at the top level, are estimates.
 | Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +48.3 ps setup, +8.2 ps hold, whole sign-off | probe_tile sign-off 1 | met |
 | Core clock, compactor | 1.0 GHz | -20.6 ps setup, TNS -0.63 ns, +6.3 ps hold, whole sign-off | compactor route 13 | open |
 | Core clock, top level, placement | within 5% of the period | +16.1 ps (A), +31.8 ps (B), estimate | aim_slice place 31, aim_slice_b place 31 | met |
-| Core clock, top level, routed | 1.0 GHz | no routed stepping A; -617 to -676 ps on trial-routed wires | aim_slice route 3, trial routes of place 31 | open |
-| Routing, top level | no overflow, no violations | overflow 176,632 (A) and 46,783 (B) tracks in trial; 206,708 violations (A) | aim_slice place 31, aim_slice route 3 | open |
+| Core clock, top level, routed | 1.0 GHz | no routed stepping A; -387.5 ps setup and -107.1 ps hold in sign-off of the stepping-B trial route | aim_slice route 3, aim_slice_b route 1 | open |
+| Routing, top level | no overflow, no violations | overflow 176,632 (A) and 46,783 (B) tracks in trial; 206,708 violations (A); stepping B routed from its own placement to a GDS with 6,018 violations | aim_slice place 31, aim_slice route 3, aim_slice_b route 1 | open |
 | Throughput | at least 7.92 elements a cycle | 7.607 at `DISPATCH_DEPTH` 4 | bench `workload` | open |
 | Latency, empty queue | at most 14 cycles | 14 | bench `latency` | met |
 | Rows alternating 0 and 1 key | 7.92 keys a cycle (review finding) | 4.00 | bench `empty` | open |
@@ -52,7 +52,7 @@ partitions' abstracts at the top level, are estimates.
 | Edges | ingest west, results south, register port and scan north | as targeted, floorplan check passes | aim_slice place 26 | met |
 | Layers | partitions M5, top M7 | routed partitions within M5 | probe_tile sign-off 1, compactor route 13 | met for partitions |
 | SLVT | at most 28% of cells | 6.4% of the synthesized slice | synthesis | met |
-| Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.19%, compactor 0.40% at the workload's power; top not run | probe_tile sign-off 1, compactor route 13 | open for the top |
+| Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.19%, compactor 0.40% at the workload's power; top 1.04% on the stepping-B trial route | probe_tile sign-off 1, compactor route 13, aim_slice_b route 1 | met, estimate |
 | Coverage | 90% of lines and branches | lines 99.0%, branches 98.6% | sign-off `coverage` | met |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 and 15 of 20; the five survivors change no output | sign-off `mutants` | open |
 | Reset to known control outputs | no unknown control output after reset | passes on every level's RTL and on both routed partitions | `make reset-x` | met for partitions |
