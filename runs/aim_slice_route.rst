@@ -113,6 +113,13 @@ long legs into the lower copy (``u_dealer.deal_key[410]`` to
 ``u_repeater_south.deal_key[410]``, -676.1 ps in A), whose buffers lie on
 detours round the corner.
 
+Placement 34 is stepping A on the present scripts, with the notch blockage
+one spacing off the die's edges. It reads -37.4 ps at placement (TNS -66
+ps), and its trial route overflows by 192,125 tracks with the notch corner
+at 1,481%. The same route with M6 and M7 derated by 10% instead of 25% gave
+111,037 tracks, but the corner stayed at 1,466%, so the corner is short of
+room rather than of track capacity, and the derating was left as it was.
+
 Two changes were tried on placement 26 and dropped:
 
 * Stepping A's result pins all west of the channel, under the compactor

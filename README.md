@@ -40,9 +40,9 @@ partitions' abstracts at the top level, are estimates.
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +48.3 ps setup, +8.2 ps hold, whole sign-off | probe_tile sign-off 1 | met |
 | Core clock, compactor | 1.0 GHz | -20.6 ps setup, TNS -0.63 ns, +6.3 ps hold, whole sign-off | compactor route 13 | open |
-| Core clock, top level, placement | within 5% of the period | +16.1 ps (A), +31.8 ps (B), estimate | aim_slice place 31, aim_slice_b place 31 | met |
+| Core clock, top level, placement | within 5% of the period | -37.4 ps (A), +33.0 ps (B) on the present scripts, estimate | aim_slice place 34, aim_slice_b place 33 | met |
 | Core clock, top level, routed | 1.0 GHz | no routed stepping A; -387.5 ps setup and -107.1 ps hold in sign-off of the stepping-B trial route | aim_slice route 3, aim_slice_b route 1 | open |
-| Routing, top level | no overflow, no violations | overflow 176,632 (A) and 46,783 (B) tracks in trial; 206,708 violations (A); stepping B routed from its own placement to a GDS with 6,018 violations | aim_slice place 31, aim_slice route 3, aim_slice_b route 1 | open |
+| Routing, top level | no overflow, no violations | overflow 192,125 (A) tracks in trial, 52,461 (B) in the flow; 206,708 violations (A); stepping B routed from its own placement to a GDS with 6,018 violations | aim_slice place 34, aim_slice route 3, aim_slice_b route 1 | open |
 | Throughput | at least 7.92 elements a cycle | 7.607 at `DISPATCH_DEPTH` 4 | bench `workload` | open |
 | Latency, empty queue | at most 14 cycles | 14 | bench `latency` | met |
 | Rows alternating 0 and 1 key | 7.92 keys a cycle (review finding) | 4.00 | bench `empty` | open |
