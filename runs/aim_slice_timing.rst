@@ -79,12 +79,17 @@ Run    A WNS (ps)   A TNS (ps)   B WNS (ps)   B TNS (ps)   Change
 25     -144.7       -207         -156.8       -363         A's result pins spread
 26     -11.9        -122         +31.2        0            repair after legalizing
 31     +16.1        0            +31.8        0            lower copy free of a region
+33, 34 -37.4        -66          +33.0        0            notch blockage off the edges
 ====== ============ ============ ============ ============ ================================
 
 Hold at placement with ideal clocks was -3.0 ps (A) and -1.4 ps (B) in
 run 26, and -2.8 ps in both steppings in run 31. The top has 33,896 cells after synthesis (8,607 registers), 2,423
 more than run 19 for the second repeater copy, the registered lists and
 the scan stage.
+
+Runs 33 (B) and 34 (A) are the present scripts, with the notch blockage
+one spacing off the die's edges. Small changes to the floorplan move the
+top's placement by some tens of picoseconds either way.
 
 The worst paths of run 26::
 
