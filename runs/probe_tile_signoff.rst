@@ -168,3 +168,24 @@ Not run
 * ASAP7 has no LVS deck, so ``lvs`` traced metal and vias to the cells'
   pins and extracted no device.
 * The top level was not run, since it has no routed layout.
+
+Second and third runs
+---------------------
+
+With the assertions waiting for four cycles of reset (commit f38f4f1), the
+tile's whole run was made twice more on the same layout. The second, with
+``--record``, passed 26 checks and failed only where ``signoff/pending``
+still listed items that no longer failed: the tile's own mutant draw was
+caught in full after eight mutants of memory idle pins and scan mode were
+set aside by rule and redrawn, and the record had been written. With those
+rows removed, the third run passed::
+
+    signoff run signoff/probe_tile.toml --out build/signoff/probe_tile_3 -j 4
+    PASS  gatesim      24 of 24 items passed, 541 s
+    PASS  drc          3 of 3 items passed, 573 s
+    PASS  mutants      2 of 2 items passed, 658 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS probe_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The figures it recorded in ``runs/signoff.csv`` are those of the first run:
+setup +48.3 ps, hold +8.2 ps, 39.8 mW, 15,302 cells after synthesis.

@@ -19,8 +19,8 @@ are in [doc/interface.rst](doc/interface.rst), and the floorplan in
 ## Status
 
 The design is **not signed off**. Both partitions are routed and have had
-a whole sign-off run: the probe tile passes every physical, timing and
-power check, and the compactor misses setup by 20.6 ps. The top level meets
+a whole sign-off run. The probe tile is signed off (SIGNOFF PASS, probe_tile
+sign-off 3), and the compactor misses setup by 20.6 ps. The top level meets
 setup at placement in both steppings, but it does not route. Its detailed
 routing in stepping A left 206,708 violations at the notch corner, where
 the results, the lower tiles' survivors and the key bus to the lower
@@ -38,7 +38,7 @@ partitions' abstracts at the top level, are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +48.3 ps setup, +8.2 ps hold, whole sign-off | probe_tile sign-off 1 | met |
+| Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +48.3 ps setup, +8.2 ps hold; SIGNOFF PASS | probe_tile sign-off 3 | met |
 | Core clock, compactor | 1.0 GHz | -20.6 ps setup, TNS -0.63 ns, +6.3 ps hold, whole sign-off | compactor route 13 | open |
 | Core clock, top level, placement | within 5% of the period | -37.4 ps (A), +33.0 ps (B) on the present scripts, estimate | aim_slice place 34, aim_slice_b place 33 | met |
 | Core clock, top level, routed | 1.0 GHz | no routed stepping A; -387.5 ps setup and -107.1 ps hold in sign-off of the stepping-B trial route | aim_slice route 3, aim_slice_b route 1 | open |
