@@ -201,8 +201,9 @@ stepping A to start from::
   its 2%, with ideal supplies over the 48 pin shapes of each rail on M7.
   With the probe tile's 0.19% the two levels add to 1.23% of the 3%.
 
-The clocks, sdc, constrained and exceptions checks had not ended when this
-record was written.
+The clocks, sdc, constrained and exceptions checks had not ended after 50
+minutes of their timing sessions, and the run was stopped, so they are not
+judged.
 
 What is left
 ------------
