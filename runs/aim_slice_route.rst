@@ -201,6 +201,11 @@ stepping A to start from::
   its 2%, with ideal supplies over the 48 pin shapes of each rail on M7.
   With the probe tile's 0.19% the two levels add to 1.23% of the 3%.
 
+The four-state reset check passed on the trial's netlist with both
+partitions' routed netlists (``make reset-x-routed-aim_slice`` with
+``RESET_X_TOP_NETLIST`` set to it): no control output is unknown once the
+resets have settled.
+
 The clocks, sdc, constrained and exceptions checks had not ended after 50
 minutes of their timing sessions, and the run was stopped, so they are not
 judged.

@@ -55,7 +55,7 @@ partitions' abstracts at the top level, are estimates.
 | Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.19%, compactor 0.40% at the workload's power; top 1.04% on the stepping-B trial route | probe_tile sign-off 1, compactor route 13, aim_slice_b route 1 | met, estimate |
 | Coverage | 90% of lines and branches | lines 99.0%, branches 98.6% | sign-off `coverage` | met |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 and 15 of 20; the five survivors change no output | sign-off `mutants` | open |
-| Reset to known control outputs | no unknown control output after reset | passes on every level's RTL and on both routed partitions | `make reset-x` | met for partitions |
+| Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, both routed partitions and the stepping-B trial route of the top | `make reset-x`, aim_slice_b route 1 | met |
 | Scan chains | every chain shifts | probe tile and compactor flush on their routed netlists | `make scan-flush-probe_tile`, `scan-flush-compactor` | met for partitions |
 | Stepping B | results on the notch edge at 550 ps | ECO tried on a placed top: result paths +51.8 ps, overflow 23,837 tracks | aim_slice_b eco trial 1 | open |
 
