@@ -53,7 +53,7 @@ partitions' abstracts at the top level, are estimates.
 | Layers | partitions M5, top M7 | routed partitions within M5 | probe_tile sign-off 1, compactor route 13 | met for partitions |
 | SLVT | at most 28% of cells | 6.4% of the synthesized slice | synthesis | met |
 | Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.19%, compactor 0.40% at the workload's power; top 1.04% on the stepping-B trial route | probe_tile sign-off 1, compactor route 13, aim_slice_b route 1 | met, estimate |
-| Coverage | 90% of lines and branches | lines 98.4%, branches 97.7% (the assertions' own lines count now) | sign-off `coverage` at commit 2f4b66a | met |
+| Coverage | 90% of lines and branches | lines 98.4%, branches 97.7%; most misses are the else of the assertions' reset counters, which a clean reset never takes | sign-off `coverage` at commit 2f4b66a | met |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 and 15 of 20; the five survivors change no output | sign-off `mutants` | open |
 | Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, both routed partitions and the stepping-B trial route of the top | `make reset-x`, aim_slice_b route 1 | met |
 | Scan chains | every chain shifts | probe tile and compactor flush on their routed netlists | `make scan-flush-probe_tile`, `scan-flush-compactor` | met for partitions |
