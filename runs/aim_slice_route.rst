@@ -206,6 +206,18 @@ partitions' routed netlists (``make reset-x-routed-aim_slice`` with
 ``RESET_X_TOP_NETLIST`` set to it): no control output is unknown once the
 resets have settled.
 
+The scan flush passed on the same netlists (``make scan-flush-aim_slice``
+with ``SCAN_NETLISTS_aim_slice`` set to them, 30 minutes to build and 29 to
+run). Every partition chain is two flops longer than the partition's own,
+for the top's scan-stage registers::
+
+    chain 0 length 956 inversion even PASS         (u_tile0, 954 in the tile)
+    chain 16 length 2630 inversion even PASS       (u_compactor, 2,628)
+    chain 20 length 2828 inversion even PASS       (the top's core_clk chains)
+    chain 23 length 81 inversion odd PASS          (the top's reg_clk chain)
+    flops on chains 34390 of 34390 PASS
+    SCAN FLUSH PASS: 24 chains, 0 failures
+
 The clocks, sdc, constrained and exceptions checks had not ended after 50
 minutes of their timing sessions, and the run was stopped, so they are not
 judged.
@@ -221,5 +233,5 @@ What is left
 * The stepping-B trial route reached a GDS with 6,018 router violations
   and 905 shorts, and sign-off's checks of the top ran on it with drc,
   lvs, gate simulation and the equivalence checks left out (see below).
-* Not run: a routed stepping A, the ECO on it, the flat timing and the
-  scan flush of the top.
+* Not run: a routed stepping A, the ECO on it, and the flat timing of the
+  top, which needs an extracted top.

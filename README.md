@@ -56,7 +56,7 @@ partitions' abstracts at the top level, are estimates.
 | Coverage | 90% of lines and branches | lines 98.4%, branches 97.7%; most misses are the else of the assertions' reset counters, which a clean reset never takes | sign-off `coverage` at commit 2f4b66a | met |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 and 15 of 20; the five survivors change no output | sign-off `mutants` | open |
 | Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, both routed partitions and the stepping-B trial route of the top | `make reset-x`, aim_slice_b route 1 | met |
-| Scan chains | every chain shifts | probe tile and compactor flush on their routed netlists | `make scan-flush-probe_tile`, `scan-flush-compactor` | met for partitions |
+| Scan chains | every chain shifts | all 24 chains of the top flush on the stepping-B trial route with both routed partitions (34,390 flops), and the partitions' own | `make scan-flush-LEVEL`, aim_slice_b route 1 | met |
 | Stepping B | results on the notch edge at 550 ps | ECO tried on a placed top: result paths +51.8 ps, overflow 23,837 tracks | aim_slice_b eco trial 1 | open |
 
 The throughput misses because the depth that brings the slice nearest its
