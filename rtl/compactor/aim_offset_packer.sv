@@ -624,12 +624,13 @@ module aim_offset_packer #(
   assign place_tag = position_tag;
 
   // BEAT ACCUMULATOR
-  logic [31:0]      beat_lane [OFFSETS];
+  logic [OFFSETS-1:0][31:0] beat_lane;
   logic [511:0]     beat_merged;
   logic [OFFSETS-1:0] beat_keep;
 
   for (genvar lane = 0; lane < OFFSETS; lane++) begin : g_beat
-    logic lane_clk;
+    logic        lane_clk;
+    logic [31:0] lane_stored;
 
     aim_clock_gate u_gate (
       .clk         (clk),
@@ -639,8 +640,10 @@ module aim_offset_packer #(
     );
 
     always_ff @(posedge lane_clk) begin
-      beat_lane[lane] <= lane_value[lane];
+      lane_stored <= lane_value[lane];
     end
+
+    assign beat_lane[lane] = lane_stored;
 
     assign beat_merged[32*lane +: 32] = (placing & place_write[lane]) ? lane_value[lane] : beat_lane[lane];
     assign beat_keep[lane] = ~place_query_done | (4'(lane) < place_end_lane);

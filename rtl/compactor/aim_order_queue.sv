@@ -58,7 +58,7 @@ module aim_order_queue #(
   localparam int ROWS = SLOTS / 16;
   localparam int ROW_W = $clog2(ROWS);
 
-  logic [3:0]  bank_table [16][ROWS];
+  logic [15:0][ROWS-1:0][3:0] bank_table;
   logic [INDEX_W-1:0] tail;
   logic [63:0] bank_slot;             // incoming slot of each bank
 
@@ -85,7 +85,8 @@ module aim_order_queue #(
     assign write_row = tail[4 +: ROW_W] + ROW_W'(4'(bank) < tail[3:0]);
 
     for (genvar row = 0; row < ROWS; row++) begin : g_row
-      logic row_clk;
+      logic       row_clk;
+      logic [3:0] row_slot;
 
       aim_clock_gate u_gate (
         .clk         (clk),
@@ -95,8 +96,10 @@ module aim_order_queue #(
       );
 
       always_ff @(posedge row_clk) begin
-        bank_table[bank][row] <= bank_slot[4*bank +: 4];
+        row_slot <= bank_slot[4*bank +: 4];
       end
+
+      assign bank_table[bank][row] = row_slot;
     end
 
     assign read_slot = {base[INDEX_W-1:4] + (INDEX_W-4)'(4'(bank) < base[3:0]), 4'(bank)};

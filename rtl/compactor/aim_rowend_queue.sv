@@ -33,7 +33,7 @@ module aim_rowend_queue (
   localparam int PLACED = 8;          // rows placed ahead of the value packer
 
   // COUNTS
-  logic [7:0]         count_inverted [DEPTH];   // counts held inverted
+  logic [DEPTH-1:0][7:0] count_inverted;   // counts held inverted
   logic [INDEX_W:0]   write_pointer;
   logic [INDEX_W:0]   read_pointer;
   logic [1:0]         consumed;        // rows read in the last cycle, not yet in read_pointer
@@ -57,7 +57,8 @@ module aim_rowend_queue (
   end
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_count
-    logic entry_clk;
+    logic       entry_clk;
+    logic [7:0] entry_count_inverted;
 
     aim_clock_gate u_gate (
       .clk         (clk),
@@ -69,8 +70,10 @@ module aim_rowend_queue (
     // The flops have an inverted output only, so the counts are stored
     // inverted and the four read ports take that output with no inverter.
     always_ff @(posedge entry_clk) begin
-      count_inverted[entry] <= ~push_count;
+      entry_count_inverted <= ~push_count;
     end
+
+    assign count_inverted[entry] = entry_count_inverted;
   end
 
   // The offset packer's reads advance the pointer a cycle late, so the read
@@ -122,8 +125,8 @@ module aim_rowend_queue (
   // PLACED ROWS
   // The oldest placed row sits in a register of its own, which the value
   // packer reads directly. Rows behind it wait in an eight-entry queue.
-  logic [11:0] position_table [PLACED];
-  logic [1:0]  tag_table      [PLACED];
+  logic [PLACED-1:0][11:0] position_table;
+  logic [PLACED-1:0][1:0]  tag_table;
   logic [3:0]  store_pointer;
   logic [3:0]  load_pointer;
   logic [3:0]  stored;
@@ -175,8 +178,10 @@ module aim_rowend_queue (
   end
 
   for (genvar entry = 0; entry < PLACED; entry++) begin : g_placed
-    logic entry_clk;
-    logic first_here;
+    logic        entry_clk;
+    logic        first_here;
+    logic [11:0] entry_position;
+    logic [1:0]  entry_tag;
 
     assign first_here = (store_pointer[2:0] == 3'(entry));
 
@@ -191,9 +196,12 @@ module aim_rowend_queue (
     // packer's pop stays off the clock gates. A row that goes straight to the
     // head register also lands beyond the stored rows, where it is ignored.
     always_ff @(posedge entry_clk) begin
-      position_table[entry] <= first_here ? append_first : second_position;
-      tag_table[entry] <= place_tag;
+      entry_position <= first_here ? append_first : second_position;
+      entry_tag <= place_tag;
     end
+
+    assign position_table[entry] = entry_position;
+    assign tag_table[entry] = entry_tag;
   end
 
   assign head_valid = head_held;

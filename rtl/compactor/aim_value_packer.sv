@@ -303,13 +303,17 @@ module aim_value_packer (
   end
 
   // RING
-  logic [63:0]  ring_lane [RING];
+  logic [RING-1:0][63:0] ring_lane;
   logic [511:0] head_stored;
   logic [7:0]   head_written;
   logic [511:0] head_merged;
 
+  // Each lane is a register of its own, not an entry of an array. Entries
+  // of one array on separate gated clocks are read as a memory, which the
+  // equivalence reader cannot map to flops.
   for (genvar lane = 0; lane < RING; lane++) begin : g_ring
-    logic lane_clk;
+    logic        lane_clk;
+    logic [63:0] lane_value;
 
     aim_clock_gate u_gate (
       .clk         (clk),
@@ -319,8 +323,10 @@ module aim_value_packer (
     );
 
     always_ff @(posedge lane_clk) begin
-      ring_lane[lane] <= routed[64*(lane%8) +: 64];
+      lane_value <= routed[64*(lane%8) +: 64];
     end
+
+    assign ring_lane[lane] = lane_value;
   end
 
   // Only the oldest beat leaves, so only its lanes are merged with the
