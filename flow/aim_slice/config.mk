@@ -49,6 +49,8 @@ export MACRO_ROWS_HALO_Y   = 1.08
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export GLOBAL_PLACEMENT_ARGS = -timing_driven
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/result_repeaters.tcl
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/stitch.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_place.tcl
@@ -58,6 +60,7 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_place.tcl
 # builder balances against. Timing is repaired in the hook, once the port
 # budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL       = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL      = $(LAYOUT_COMMON)/post_cts.tcl
 export LEVEL_SDC_FILE   := $(TOP_SDC)
 export HOLD_SLACK_MARGIN = 10

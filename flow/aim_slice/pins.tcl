@@ -101,11 +101,13 @@ set ingest [concat [stream_pins in_off] [stream_pins in_val]]
 place_edge_pins $ingest vertical 0 1 [expr { $upper_channel_y - [llength $ingest] * 0.064 / 2 }]
 
 # RESULTS
-# Stepping A puts them on the south edge, centred on the channel between
-# the compactor and u_tile2, from west to east, in the order of the
-# compactor's east edge from south to north, so that no two result wires
-# cross. Stepping B puts each one on M4 at the notch's vertical edge,
-# level with its own pin on the compactor's east edge across the channel.
+# Stepping A puts them on the south edge, mostly under the compactor, from
+# 30 um east of the channel between the compactor and u_tile2 westward.
+# The higher results go west on M6 over the compactor and down on M7, the
+# lowest down the channel, so the order from west to east is the
+# compactor's east edge from north to south, and no two result wires cross.
+# Stepping B puts each one on M4 at the notch's vertical edge, level with
+# its own pin on the compactor's east edge across the channel.
 set results [concat [stream_pins out_off] [stream_pins out_val]]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -118,13 +120,12 @@ if { $::env(RESULT_EDGE) == "notch" } {
     place_edge_pin $name M4 vertical $notch_x -1 $y
   }
 } else {
-  # Packed at the channel's mouth, the results asked for more M7 tracks than
-  # the 74 um under them hold. A pair every 0.32 um spreads them over 185 um
-  # of the compactor and u_tile2, and the M6 tracks above both carry them
-  # out from the channel.
-  set result_pair_pitch 0.32
+  # A pair every 0.192 um spreads them over 111 um, two M7 tracks in three.
+  # Wider spans lengthen the westward legs, which are the results' slowest
+  # paths.
+  set result_pair_pitch 0.192
   set result_span [expr { [llength $results] / 2 * $result_pair_pitch }]
-  place_edge_pins $results horizontal 0 1 [expr { $east_channel_x - $result_span / 2 }] $result_pair_pitch
+  place_edge_pins [lreverse $results] horizontal 0 1 [expr { $east_channel_x + 30.0 - $result_span }] $result_pair_pitch
 }
 
 # REGISTER PORT, RESET AND TOP CHAINS, NORTH EDGE

@@ -217,11 +217,29 @@ proc scan_free_output {bterm} {
   }
 }
 
+# Keeps the flops of each clock leaf together, in the order in which the
+# leaves first appear, so that a chain changes leaf only a few times. The
+# tree builder balances gated leaves against free ones coarsely, and a
+# chain that alternates between them needs a hold buffer at almost every
+# flop.
+proc scan_group_by_leaf {order} {
+  set leaves [dict create]
+  foreach inst $order {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend leaves [expr {$net eq "NULL" ? "" : [$net getName]}] $inst
+  }
+  set grouped {}
+  dict for {leaf flops} $leaves {
+    lappend grouped {*}$flops
+  }
+  return $grouped
+}
+
 # Stitches every scan flop of one clock into the chains given by their bit
 # numbers on scan_in and scan_out. The flops are cut into one band a chain
 # from west to east, so the chains' pins should stand in the same order.
 # No chain ends on a flop whose name matches sync_pattern.
-proc scan_stitch_chains {clock chains {from south} {sync_pattern *first_stage*}} {
+proc scan_stitch_chains {clock chains {from south} {sync_pattern *first_stage*} {group_by_leaf 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set row_height [expr {4.0 * $dbu}]
@@ -268,6 +286,9 @@ proc scan_stitch_chains {clock chains {from south} {sync_pattern *first_stage*}}
       lappend band [lindex $entry 0]
     }
     set order [scan_order_band $band $from $row_height]
+    if {$group_by_leaf} {
+      set order [scan_group_by_leaf $order]
+    }
 
     set in_bterm [$block findBTerm "scan_in\[$chain\]"]
     set out_bterm [$block findBTerm "scan_out\[$chain\]"]

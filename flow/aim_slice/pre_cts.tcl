@@ -1,0 +1,15 @@
+# REGIONS OFF
+# The logic regions have served global placement. The tree builder keeps
+# its buffers out of a region, so the dealer's leaf buffers stood outside
+# the west strip, up to 45 um from their registers, with 276 ps of clock
+# slew there. Later legalization moves cells by a few sites at most.
+set block [ord::get_db_block]
+set removed 0
+foreach region [$block getRegions] {
+  foreach inst [$region getRegionInsts] {
+    $region removeInst $inst
+  }
+  odb::dbRegion_destroy $region
+  incr removed
+}
+utl::info FLW 151 "$removed logic regions removed ahead of the clock tree."
