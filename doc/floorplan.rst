@@ -102,22 +102,27 @@ by up to 0.03 um onto the track grid.
 Logic regions
 ~~~~~~~~~~~~~
 
-The top's logic is fenced into two regions. The placer had spread the
+The top's logic is fenced into three regions during placement. The placer had spread the
 dealer over every channel of the L, and its own paths lost about 1 ns to
 wire.
 
-=========== =================================== =============================
-Region      Box (um)                            Holds
-=========== =================================== =============================
-dealer      (1.08, 83.84) to (46.92, 282.26)    ingest, dealer, command unit,
-                                                register bank
-repeater    (118.1, 203.12) to (232.7, 212.96)  the upper tiles' repeater copy
-=========== =================================== =============================
+============== =================================== =============================
+Region         Box (um)                            Holds
+============== =================================== =============================
+dealer         (1.08, 83.84) to (46.92, 282.26)    ingest, dealer, command unit,
+                                                   register bank
+repeater       (118.1, 203.12) to (232.7, 212.96)  the upper tiles' repeater copy
+repeater_south (399.68, 1.08) to (409.52, 117.62)  the lower tiles' repeater copy
+============== =================================== =============================
 
-The lower tiles' repeater copy has no region. Fenced in the strip below
-the notch, it met setup at placement but doubled the overflow of the
-trial route in stepping A and tripled it in stepping B. Left free, the
-placer sets it along its wires, and setup was met as well (placement 31).
+The lower tiles' repeater copy stands in the channel between them. Left
+free, the placer set a third of it in the channel above the compactor and
+a third beside the compactor's result pins, and its key bus and lanes
+crossed the notch corner where the lowest results come down. Fenced in the
+strip below the notch, it tripled the overflow, and in the channel beside
+the compactor it crowded that channel instead. Between the tiles the trial
+route of placement 47 overflows by 69,440 tracks, against 95,699 with the
+copy free, and detailed routing leaves 2,669 violations instead of 9,087.
 
 A register belongs to the unit in its name, and every other cell to the
 registers that it feeds. A cell that feeds both the repeater stage and
@@ -128,6 +133,13 @@ dealer. The choice between build keys and dealt keys is then made beside
 the dealer, and one 512-bit key bus enters the channel instead of two.
 Buffers that the placement's repair puts inside a region join it, because
 detailed placement would move them out.
+
+The regions are removed once placement is done, ahead of the clock tree.
+The tree builder keeps its own buffers out of a region, so in the first
+trees the dealer's leaf buffers stood outside the west strip, up to 45 um
+from their registers, with 276 ps of clock slew there and 166 ps of skew.
+Without the regions the tree of placement 44 has 45 ps of skew, and hold
+repair needs 1,672 buffers instead of 11,830.
 
 The registers that sample a partition's output directly (the tiles'
 ``stat_busy`` and ``stat_fail``, the compactor's ``stat_survivors``) are in
@@ -147,8 +159,9 @@ The data flow follows from these places:
   channel between the compactor and the upper tiles.
 * The dealer's bus runs east along that channel to the upper repeater
   copy, which feeds the upper tiles from below.
-* The bus also runs to the lower copy, and from there the dealt data goes
-  along the strip below the notch to u_tile2 and u_tile3.
+* The bus also crosses the compactor and u_tile2 to the lower copy between
+  the lower tiles, and from there the dealt data goes up into the strip
+  below the notch to both lower tiles' pins.
 * Survivors of the upper tiles enter the compactor from the north, those of
   the lower tiles from the east.
 
@@ -164,7 +177,8 @@ West strip, beside the compactor             48          ingest, dealer,
 West strip, beside u_tile0                   66.8
 Compactor to upper tiles                     12          repeater stage,
                                                          dealt data
-Compactor to u_tile2 and to the notch        12          dealt data, results
+Compactor to u_tile2 and to the notch        12          result repeaters,
+                                                         lower results
 u_tile1 to the notch                         12
 Lower tiles to the notch                     12          dealt data
 u_tile0 to u_tile1, u_tile2 to u_tile3       12
@@ -187,15 +201,16 @@ tracks between pins. Every pin lies inside the die against its edge.
 Pins                               Edge                        Span (um)
 ================================== =========================== ===================
 in_off_*, then in_val_* (1,158)    west                        y 171.0 to 245.0
-out_off_*, then out_val_* (1,158)  south (stepping A)          x 252.9 to 327.0
+out_off_*, then out_val_* (1,158)  south (stepping A)          x 208.8 to 320.0
 out_off_*, then out_val_* (1,158)  notch vertical (stepping B) y 132.1 to 194.8
 reg_*, resets, scan_en, own chains north                       x 2.0 to 7.5
 Chains 0 to 19                     north                       x 79.8 to 291.9
 core_clk                           notch lower edge            x 300.0
 ================================== =========================== ===================
 
-Ingest is centred on the channel above the compactor, and the stepping-A
-results on the channel beside it. The register port, both resets,
+Ingest is centred on the channel above the compactor. The stepping-A
+results end 30 um east of the channel beside the compactor and run west
+from there under the compactor, a pair every 0.192 um. The register port, both resets,
 ``scan_en`` and the top's own chains (20 to 23) sit at the west end of the
 north edge. Each partition chain's ``scan_in`` and ``scan_out``
 stand above the chain's own pins on the partition, and the chains of the
@@ -218,13 +233,45 @@ to north:
 #. ``out_val_tkeep[0]`` to ``out_val_tkeep[63]``
 #. ``out_val_tlast``, ``out_val_tvalid``, ``out_val_tready``
 
-In stepping A the order runs from west to east along the south edge, in
-pairs on M5 and M7. In stepping B every pin is on M4, level with its own
+In stepping A the order runs from east to west along the south edge, in
+pairs on M5 and M7, because the higher a result's pin on the compactor, the
+further west it turns down. In stepping B every pin is on M4, level with its own
 pin on the compactor's east edge, so each result crosses the 12 um channel
 as one straight wire. Because both follow the compactor's order, the result
 wires leave the compactor without crossing, in either stepping. The ingest
 pins keep the same order for ``in_off_*`` and ``in_val_*`` from south to
 north.
+
+Result repeaters
+~~~~~~~~~~~~~~~~
+
+Each result output has one BUFx8 repeater, fixed in the channel beside its
+own pin on the compactor's east edge and left alone by every repair. The
+results leave the compactor's east edge over 63 um, which no channel can
+carry south. From the repeater the higher results go west on M6 over the
+compactor and down on M7, and the lowest ones down the channel, so in
+stepping A none of them turns at the notch corner. In stepping B the ECO
+moves each repeater to the row end beside its new pin on the notch's edge.
+
+The repair had strung up to a dozen buffers along each result in the
+channel below the notch corner, where they met the lower tiles' dealt data
+and survivors. With the repeaters and the ports under the compactor, the
+tightest gcell of stepping A's trial route fell from 1,457% to 165% of
+what detailed routing can fill (placements 38 and 39). On the trial
+route's wires the worst result path misses by 70 ps (placement 42), 20 ps
+of it where the router detours round the crowded M6 tracks above the
+compactor's east edge.
+
+Wire estimates
+~~~~~~~~~~~~~~
+
+The platform's wire value for signals is that of M2 and M3. The top's nets
+between its units cross the partitions on M6 and M7 and run along the
+channels on M4 and M5, so the top's estimates take the average of M4 to
+M7. With the platform's value the repair put chains of up to 14 small
+buffers on the dealt keys to the lower copy, which lost 700 ps on the trial
+route's wires. With the top's own value placement meets setup (+6.2 ps,
+placement 44) and the trial route's wires miss by 204 ps.
 
 Power grid
 ~~~~~~~~~~
@@ -465,6 +512,37 @@ packer. The stages after global placement read the constraints unchanged.
 Both partitions
 ---------------
 
+Result repeaters
+~~~~~~~~~~~~~~~~
+
+Each result output has one BUFx8 repeater, fixed in the channel beside its
+own pin on the compactor's east edge and left alone by every repair. The
+results leave the compactor's east edge over 63 um, which no channel can
+carry south. From the repeater the higher results go west on M6 over the
+compactor and down on M7, and the lowest ones down the channel, so in
+stepping A none of them turns at the notch corner. In stepping B the ECO
+moves each repeater to the row end beside its new pin on the notch's edge.
+
+The repair had strung up to a dozen buffers along each result in the
+channel below the notch corner, where they met the lower tiles' dealt data
+and survivors. With the repeaters and the ports under the compactor, the
+tightest gcell of stepping A's trial route fell from 1,457% to 165% of
+what detailed routing can fill (placements 38 and 39). On the trial
+route's wires the worst result path misses by 70 ps (placement 42), 20 ps
+of it where the router detours round the crowded M6 tracks above the
+compactor's east edge.
+
+Wire estimates
+~~~~~~~~~~~~~~
+
+The platform's wire value for signals is that of M2 and M3. The top's nets
+between its units cross the partitions on M6 and M7 and run along the
+channels on M4 and M5, so the top's estimates take the average of M4 to
+M7. With the platform's value the repair put chains of up to 14 small
+buffers on the dealt keys to the lower copy, which lost 700 ps on the trial
+route's wires. With the top's own value placement meets setup (+6.2 ps,
+placement 44) and the trial route's wires miss by 204 ps.
+
 Power grid
 ~~~~~~~~~~
 
@@ -514,3 +592,11 @@ repair builds its buffer tree. No chain ends on a synchronizer's first
 stage, and the chains invert, since SDFH has only QN. The same scripts take
 the clock and the chains' bit numbers, so the top uses them for its own
 three ``core_clk`` chains and its ``reg_clk`` chain.
+
+At the top the flops of each clock gate stay together in a chain, in the
+order in which the gates' flops first appear along the U. The tree builder
+balances gated leaves against free ones within tens of ps, and a chain
+that changes leaf at almost every flop needed a hold buffer at most of
+them. Kept together, the hold repair after the tree of placement 46 needs
+1,015 buffers, against 1,672 for the same floorplan stitched by location
+alone (placement 44).

@@ -96,7 +96,13 @@ def outline(tile, compactor, result_pin_y):
     # and the trial route overflowed twice as much.
     repeater = ("repeater", upper_x + tile_width / 2, channel_y + HALO,
                 upper_x + tile_width * 1.5 + CHANNEL, upper_y - HALO)
-    return die, core, slots, [dealer, repeater]
+    # The lower tiles' copy stands in the channel between them. Its key bus
+    # then crosses the compactor and u_tile2 on M6 below the notch corner,
+    # which the lowest results need to come down.
+    between_x = lower_x + tile_width
+    repeater_south = ("repeater_south", between_x + HALO, m,
+                      between_x + CHANNEL - HALO, EDGE + tile_height - HALO)
+    return die, core, slots, [dealer, repeater, repeater_south]
 
 
 def main():

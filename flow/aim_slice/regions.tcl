@@ -1,16 +1,15 @@
 # LOGIC REGIONS
 # The ingest, dealer, command and register bank are kept in the west strip
 # around the mouth of the channel above the compactor. The repeater copy of
-# the upper tiles stands in that channel under them. The copy of the lower
-# tiles is left free: fenced in the strip below the notch, it tripled the
-# overflow there. Left free, the placer spread
+# the upper tiles stands in that channel under them, and the copy of the
+# lower tiles in the channel between them. Left free, the placer spread
 # the dealer over every channel of the L, and its paths lost about 1 ns to
 # wire.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set region_of_unit {
   u_ingest dealer u_dealer dealer u_command dealer u_reg_bank dealer
-  u_repeater_north repeater
+  u_repeater_north repeater u_repeater_south repeater_south
 }
 
 set regions {}
