@@ -1,6 +1,7 @@
 # STEPPING-B ECO
-# flow/aim_slice_b/eco.tcl runs in laypnr on the routed stepping-A top and
-# leaves 5_route.odb and .sdc in the eco variant of the aim_slice_b layout.
+# flow/aim_slice_b/eco.tcl runs in laypnr on the routed and repaired
+# stepping-A top and leaves 5_route.odb and .sdc in the eco variant of the
+# aim_slice_b layout.
 # The flow's finish and GDS merge then run on that variant; while the route
 # is dirty the final report stops on the extraction's faults, and the GDS is
 # merged from the final DEF all the same. Sign-off reads
@@ -8,7 +9,7 @@
 # is written again from the same run.
 ECO_CORES   ?= 2
 ECO_VARIANT := eco
-ECO_START   ?= $(call top_results,aim_slice)/6_final.odb
+ECO_START   ?= $(call top_work,aim_slice)/results/asap7/aim_slice/repair/6_final.odb
 eco_results  = $(call top_work,aim_slice_b)/results/asap7/aim_slice_b/$(ECO_VARIANT)
 eco_logs     = $(call top_work,aim_slice_b)/logs/asap7/aim_slice_b/$(ECO_VARIANT)
 
