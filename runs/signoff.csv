@@ -1,4 +1,19 @@
 name,figure,value
+compactor,bench_elements_per_cycle,7.607
+compactor,bench_empty_elements_per_cycle,4
+compactor,bench_latency_cycles,14
+compactor,cell_area_um2,9319
+compactor,core_area_um2,45517.7
+compactor,die_area_um2,46492
+compactor,excepted_endpoints,0
+compactor,exceptions,2
+compactor,hold_slack_ns,0.010218
+compactor,period_ns,1
+compactor,power_mw,66.432
+compactor,setup_slack_ns,0.006636
+compactor,synth_cells,49657
+compactor,timed_endpoints,49376
+compactor,wire_length_um,838428
 probe_tile,bench_elements_per_cycle,7.607
 probe_tile,bench_empty_elements_per_cycle,4
 probe_tile,bench_latency_cycles,14
