@@ -78,11 +78,13 @@ $(TOP_STUB)/probe_tile.lef $(TOP_STUB)/compactor.lef &: flow/aim_slice/partition
 
 top-views: $(TOP_STUB)/probe_tile.lef
 
-$(addprefix floorplan-,$(TOP_LAYOUTS)): floorplan-%: $(TOP_NETLIST_FILE) top-views
+# The netlist is named relative to the root here, as synthesis's own rule
+# names it: under its absolute name make found no rule and kept a stale one.
+$(addprefix floorplan-,$(TOP_LAYOUTS)): floorplan-%: $(SYNTH_DIR)/aim_slice/synth.v top-views
 	$(call top_inputs,$*)
 	$(call top_flow,$*) floorplan
 
-$(addprefix place-,$(TOP_LAYOUTS)): place-%: $(TOP_NETLIST_FILE) top-views
+$(addprefix place-,$(TOP_LAYOUTS)): place-%: $(SYNTH_DIR)/aim_slice/synth.v top-views
 	$(call top_inputs,$*)
 	$(call top_flow,$*) place
 	$(MAKE) --no-print-directory placed-def-$*
