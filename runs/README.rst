@@ -110,4 +110,7 @@ aim_slice_b place 33        placement    +33.0      0          -3.0   n/a       
 aim_slice_b route 1         detail route -387.5     -15,670    -107.1 52,461     6,018   n/a     aim_slice_route.rst
 aim_slice place 34          global route -37.4      -66        -2.9   192,125    n/a     100,182 aim_slice_route.rst
 probe_tile sign-off 3       sign-off     +48.3      0          +8.2   n/a        0       6,470   probe_tile_signoff.rst (SIGNOFF PASS)
+compactor eco 1             detail route +6.6       0          +10.2  n/a        0       21,768  compactor_signoff.rst
+compactor sign-off 1        sign-off     +6.6       0          +10.2  n/a        0       21,768  compactor_signoff.rst (record row)
+compactor sign-off 2        sign-off     +6.6       0          +10.2  n/a        0       21,768  compactor_signoff.rst (SIGNOFF PASS)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================

@@ -18,9 +18,9 @@ are in [doc/interface.rst](doc/interface.rst), and the floorplan in
 
 ## Status
 
-The design is **not signed off**. Both partitions are routed and have had
-a whole sign-off run. The probe tile is signed off (SIGNOFF PASS, probe_tile
-sign-off 3), and the compactor misses setup by 20.6 ps. The top level meets
+The design is **not signed off**. Both partitions are routed and signed
+off: the probe tile (SIGNOFF PASS, probe_tile sign-off 3) and the compactor
+(SIGNOFF PASS, compactor sign-off 2, after a timing ECO on route 13). The top level meets
 setup at placement in both steppings, but it does not route. Its detailed
 routing in stepping A left 206,708 violations at the notch corner, where
 the results, the lower tiles' survivors and the key bus to the lower
@@ -33,13 +33,16 @@ open items are listed in [signoff/pending](signoff/pending).
 The figures below come from the RTL of commit d493355 and the bench of
 commit 39bb82c (commit f38f4f1 changed only the RTL's assertions, which
 synthesis does not read), with the runs named in [runs/README.rst](runs/README.rst).
+Commit 6b3b537 recoded the compactor's register arrays with the same
+function, and the compactor's layout, built from the netlist before it, is
+proved equal to that RTL.
 Figures that rest on the memories' typical-only views, or on the
 partitions' abstracts at the top level, are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +48.3 ps setup, +8.2 ps hold; SIGNOFF PASS | probe_tile sign-off 3 | met |
-| Core clock, compactor | 1.0 GHz | -20.6 ps setup, TNS -0.63 ns, +6.3 ps hold, whole sign-off | compactor route 13 | open |
+| Core clock, compactor | 1.0 GHz | +6.6 ps setup, +10.2 ps hold; SIGNOFF PASS | compactor sign-off 2 (timing ECO 1 on route 13) | met |
 | Core clock, top level, placement | within 5% of the period | -37.4 ps (A), +33.0 ps (B) on the present scripts, estimate | aim_slice place 34, aim_slice_b place 33 | met |
 | Core clock, top level, routed | 1.0 GHz | no routed stepping A; -387.5 ps setup and -107.1 ps hold in sign-off of the stepping-B trial route | aim_slice route 3, aim_slice_b route 1 | open |
 | Routing, top level | no overflow, no violations | overflow 192,125 (A) tracks in trial, 52,461 (B) in the flow; 206,708 violations (A); stepping B routed from its own placement to a GDS with 6,018 violations | aim_slice place 34, aim_slice route 3, aim_slice_b route 1 | open |
@@ -47,14 +50,14 @@ partitions' abstracts at the top level, are estimates.
 | Latency, empty queue | at most 14 cycles | 14 | bench `latency` | met |
 | Rows alternating 0 and 1 key | 7.92 keys a cycle (review finding) | 4.00 | bench `empty` | open |
 | Size | about 117,000 cells | 144,793 after synthesis (4 x 15,308 + 49,665 + 33,896) | synthesis | over |
-| Utilization | tile 54%, compactor 46% | floorplans sized at 54% and 46%; 58.1% and 46% once placed with scan flops and repair | probe_tile sign-off 1, compactor route 13 | met at the floorplan |
+| Utilization | tile 54%, compactor 46% | floorplans sized at 54% and 46%; 58.1% and 48.1% once placed with scan flops and repair | probe_tile sign-off 1, compactor sign-off 2 | met at the floorplan |
 | Channels | at most 12 um | 12 um between blocks; west strip 48 to 66.8 um | aim_slice place 31 | open |
 | Edges | ingest west, results south, register port and scan north | as targeted, floorplan check passes | aim_slice place 26 | met |
-| Layers | partitions M5, top M7 | routed partitions within M5 | probe_tile sign-off 1, compactor route 13 | met for partitions |
+| Layers | partitions M5, top M7 | routed partitions within M5 | probe_tile sign-off 1, compactor sign-off 2 | met for partitions |
 | SLVT | at most 28% of cells | 6.4% of the synthesized slice | synthesis | met |
-| Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.19%, compactor 0.40% at the workload's power; top 1.04% on the stepping-B trial route | probe_tile sign-off 1, compactor route 13, aim_slice_b route 1 | met, estimate |
-| Coverage | 90% of lines and branches | lines 98.4%, branches 97.7%; most misses are the else of the assertions' reset counters, which a clean reset never takes | sign-off `coverage` at commit 2f4b66a | met |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30 and 15 of 20; the five survivors change no output | sign-off `mutants` | open |
+| Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.19%, compactor 0.40% at the workload's power; top 1.04% on the stepping-B trial route | probe_tile sign-off 1, compactor sign-off 2, aim_slice_b route 1 | met, estimate |
+| Coverage | 90% of lines and branches | lines 98.4%, branches 97.7%; most misses are the else of the assertions' reset counters, which a clean reset never takes | sign-off `coverage` at commit 6b3b537 | met |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 15 of 20 at the top, 27 of 30 and 15 of 20 in the compactor's own run | sign-off `mutants` at commit 6b3b537, compactor sign-off 1 | met |
 | Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, both routed partitions and the stepping-B trial route of the top | `make reset-x`, aim_slice_b route 1 | met |
 | Scan chains | every chain shifts | all 24 chains of the top flush on the stepping-B trial route with both routed partitions (34,390 flops), and the partitions' own | `make scan-flush-LEVEL`, aim_slice_b route 1 | met |
 | Stepping B | results on the notch edge at 550 ps | ECO tried on a placed top: result paths +51.8 ps, overflow 23,837 tracks | aim_slice_b eco trial 1 | open |
@@ -90,6 +93,7 @@ and a missing DEF).
 | `make scan-flush-LEVEL` | Scan flush of a level's final netlist through every chain |
 | `make flat-timing` | Timing of the whole slice across the hierarchy, both modes, slow and fast |
 | `make eco-aim_slice_b` | The stepping-B ECO on the routed stepping-A top |
+| `make eco-compactor` | The compactor's timing ECO on its routed layout (then `abstract-eco-compactor` and `install-eco-compactor`) |
 | `make signoff` | Every level to GDS and the whole sign-off run (partitions first) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level |
 
