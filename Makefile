@@ -12,6 +12,7 @@ include tools/sim.mk
 
 # LAYOUT
 -include tools/layout.mk
+-include tools/compactor_eco.mk
 -include tools/layout_top.mk
 
 # STEPPING-B ECO
