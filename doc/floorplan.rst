@@ -112,7 +112,7 @@ Region         Box (um)                            Holds
 dealer         (1.08, 83.84) to (46.92, 282.26)    ingest, dealer, command unit,
                                                    register bank
 repeater       (118.1, 203.12) to (232.7, 212.96)  the upper tiles' repeater copy
-repeater_south (399.68, 1.08) to (409.52, 117.62)  the lower tiles' repeater copy
+repeater_south (399.68, 1.08) to (409.52, 98.7)    the lower tiles' repeater copy
 ============== =================================== =============================
 
 The lower tiles' repeater copy stands in the channel between them. Left
@@ -123,6 +123,10 @@ strip below the notch, it tripled the overflow, and in the channel beside
 the compactor it crowded that channel instead. Between the tiles the trial
 route of placement 47 overflows by 69,440 tracks, against 95,699 with the
 copy free, and detailed routing leaves 2,669 violations instead of 9,087.
+With the compactor's timing ECO its views changed, and the same floorplan
+left 16,772 violations (route 6), most where the copy's lanes rise into the
+strip. The region therefore ends 20 um below the tiles' pin edge, which
+left 3,946 violations in route 7.
 
 A register belongs to the unit in its name, and every other cell to the
 registers that it feeds. A cell that feeds both the repeater stage and

@@ -98,10 +98,12 @@ def outline(tile, compactor, result_pin_y):
                 upper_x + tile_width * 1.5 + CHANNEL, upper_y - HALO)
     # The lower tiles' copy stands in the channel between them. Its key bus
     # then crosses the compactor and u_tile2 on M6 below the notch corner,
-    # which the lowest results need to come down.
+    # which the lowest results need to come down. The region stops 20 um
+    # below the tiles' pin edge, so that the copy's lanes have the channel's
+    # mouth to themselves where they rise into the strip below the notch.
     between_x = lower_x + tile_width
     repeater_south = ("repeater_south", between_x + HALO, m,
-                      between_x + CHANNEL - HALO, EDGE + tile_height - HALO)
+                      between_x + CHANNEL - HALO, EDGE + tile_height - 20.0)
     return die, core, slots, [dealer, repeater, repeater_south]
 
 
