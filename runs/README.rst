@@ -113,4 +113,24 @@ probe_tile sign-off 3       sign-off     +48.3      0          +8.2   n/a       
 compactor eco 1             detail route +6.6       0          +10.2  n/a        0       21,768  compactor_signoff.rst
 compactor sign-off 1        sign-off     +6.6       0          +10.2  n/a        0       21,768  compactor_signoff.rst (record row)
 compactor sign-off 2        sign-off     +6.6       0          +10.2  n/a        0       21,768  compactor_signoff.rst (SIGNOFF PASS)
+aim_slice place 35          global route -168.8     -39,743    n/a    359,299    n/a     n/a     aim_slice_route_2.rst
+aim_slice place 36          global route -9.4       -23        n/a    303,665    n/a     n/a     aim_slice_route_2.rst
+aim_slice place 37          global route -76.7      -16,116    n/a    243,035    n/a     n/a     aim_slice_route_2.rst
+aim_slice place 38          global route -153.2     -348       n/a    180,116    n/a     n/a     aim_slice_route_2.rst
+aim_slice place 39          global route -85.5      -19,447    n/a    94,840     n/a     n/a     aim_slice_route_2.rst
+aim_slice place 40          global route -85.5      -13,604    n/a    128,962    n/a     n/a     aim_slice_route_2.rst
+aim_slice place 41          global route -49.7      -10,012    n/a    98,581     n/a     n/a     aim_slice_route_2.rst
+aim_slice place 42          global route -45.2      -598       n/a    92,366     n/a     n/a     aim_slice_route_2.rst
+aim_slice place 43          global route -142.1     -350       n/a    141,948    n/a     n/a     aim_slice_route_2.rst
+aim_slice place 44          clock tree   +9.0       0          +10.0  91,103     n/a     n/a     aim_slice_route_2.rst
+aim_slice place 45          global route +6.2       0          n/a    141,109    n/a     n/a     aim_slice_route_2.rst
+aim_slice place 46          global route +6.2       0          n/a    95,699     n/a     n/a     aim_slice_route_2.rst
+aim_slice place 47          global route -53.7      -58        n/a    69,440     n/a     n/a     aim_slice_route_2.rst
+aim_slice route 4           detail route +20.5      0          +10.0  77,686     9,087   n/a     aim_slice_route_2.rst
+aim_slice route 5           detail route -148.5     -3,911     -2.5   49,591     2,669   n/a     aim_slice_route_2.rst (sign-off --only)
+aim_slice repair 1          detail route -61.7      -3,196     -3.1   n/a        2,669   n/a     aim_slice_route_2.rst
+aim_slice_b eco 1           detail route n/a        n/a        n/a    n/a        n/a     n/a     aim_slice_route_2.rst
+aim_slice route 6           detail route -261.1     -11,043    -1.0   77,359     16,772  n/a     aim_slice_route_2.rst
+aim_slice route 7           detail route -34.2      -117       -1.4   53,102     3,946   n/a     aim_slice_route_2.rst (sign-off --only)
+aim_slice_b eco 2           detail route n/a        n/a        n/a    n/a        3,946   n/a     aim_slice_route_2.rst
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================

@@ -10,7 +10,7 @@ The top level `aim_slice` holds ingest, the dealer and the register bank,
 and places two hardened partitions: `probe_tile` four times (two pipes
 each, 24 memories in all) and `compactor` once (eight staging memories).
 
-![Top-level placement](runs/aim_slice_place.png)
+![Top-level placement](runs/aim_slice_route_7.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the floorplan in
@@ -18,34 +18,38 @@ are in [doc/interface.rst](doc/interface.rst), and the floorplan in
 
 ## Status
 
-The design is **not signed off**. Both partitions are routed and signed
-off: the probe tile (SIGNOFF PASS, probe_tile sign-off 3) and the compactor
-(SIGNOFF PASS, compactor sign-off 2, after a timing ECO on route 13). The top level meets
-setup at placement in both steppings, but it does not route. Its detailed
-routing in stepping A left 206,708 violations at the notch corner, where
-the results, the lower tiles' survivors and the key bus to the lower
-repeater copy all pass, so there is no routed stepping A, no stepping-B
-ECO on it and no GDS of stepping A. Stepping B, routed straight from its
-own placement as a trial, reached a GDS with 6,018 router violations. RTL
-freeze is not declared, because the top's floorplan is still open. The
-open items are listed in [signoff/pending](signoff/pending).
+The design is **not signed off**. Both partitions are signed off: the
+probe tile (SIGNOFF PASS, probe_tile sign-off 3) and the compactor
+(SIGNOFF PASS, compactor sign-off 2, its timing ECO on route 13). The top
+level now routes in stepping A, with 3,946 router violations left where the
+lower tiles' repeater copy feeds the strip below the notch (aim_slice route
+7). After its routed repair it misses setup by 34.2 ps on 11 ends, hold by
+1.4 ps on one scan input, the slew limit on 344 pins and the top's IR share
+(2.36% and 2.76% against 2%). Stepping B is made from it by the ECO, and
+its result paths meet their budgets (+34.3 ps). Sign-off has run on both
+steppings only with `--only`: the clock, constraint and exception checks
+did not finish within their time-out on the top, and drc, lvs, gate
+simulation and the equivalence checks have not been run on it. The RTL is
+frozen at commit 6b3b537; later changes to it are for faults that sign-off
+or the bench finds. The open items are listed in
+[signoff/pending](signoff/pending).
 
-The figures below come from the RTL of commit d493355 and the bench of
-commit 39bb82c (commit f38f4f1 changed only the RTL's assertions, which
-synthesis does not read), with the runs named in [runs/README.rst](runs/README.rst).
-Commit 6b3b537 recoded the compactor's register arrays with the same
-function, and the compactor's layout, built from the netlist before it, is
-proved equal to that RTL.
-Figures that rest on the memories' typical-only views, or on the
-partitions' abstracts at the top level, are estimates.
+The figures below come from the RTL of commit 6b3b537 and the layout
+scripts of commit 60ea078, with the runs named in
+[runs/README.rst](runs/README.rst). The compactor's signed-off layout is
+compactor route 13 with its timing ECO, whose netlist is synthesized from
+the RTL before the recoding of its register arrays in commit 6b3b537
+(proved equal to it); a fresh `make signoff` would synthesize and lay it
+out anew. Figures that rest on the memories' typical-only views, or on the
+partitions' views at the top level, are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +48.3 ps setup, +8.2 ps hold; SIGNOFF PASS | probe_tile sign-off 3 | met |
 | Core clock, compactor | 1.0 GHz | +6.6 ps setup, +10.2 ps hold; SIGNOFF PASS | compactor sign-off 2 (timing ECO 1 on route 13) | met |
-| Core clock, top level, placement | within 5% of the period | -37.4 ps (A), +33.0 ps (B) on the present scripts, estimate | aim_slice place 34, aim_slice_b place 33 | met |
-| Core clock, top level, routed | 1.0 GHz | no routed stepping A; -387.5 ps setup and -107.1 ps hold in sign-off of the stepping-B trial route | aim_slice route 3, aim_slice_b route 1 | open |
-| Routing, top level | no overflow, no violations | overflow 192,125 (A) tracks in trial, 52,461 (B) in the flow; 206,708 violations (A); stepping B routed from its own placement to a GDS with 6,018 violations | aim_slice place 34, aim_slice route 3, aim_slice_b route 1 | open |
+| Core clock, top level, placement | within 5% of the period | -8.9 ps (A), estimate | aim_slice route 7 (its placement) | met |
+| Core clock, top level, routed | 1.0 GHz | -34.2 ps setup (11 ends), -1.4 ps hold (1 end) in A; -34.2 ps and -0.8 ps in B; sign-off --only | aim_slice route 7, aim_slice_b eco 2 | open |
+| Routing, top level | no overflow, no violations | overflow 53,102 tracks, 3,946 router violations (A, GDS merged); B by the ECO carries them | aim_slice route 7, aim_slice_b eco 2 | open |
 | Throughput | at least 7.92 elements a cycle | 7.607 at `DISPATCH_DEPTH` 4 | bench `workload` | open |
 | Latency, empty queue | at most 14 cycles | 14 | bench `latency` | met |
 | Rows alternating 0 and 1 key | 7.92 keys a cycle (review finding) | 4.00 | bench `empty` | open |
@@ -55,21 +59,21 @@ partitions' abstracts at the top level, are estimates.
 | Edges | ingest west, results south, register port and scan north | as targeted, floorplan check passes | aim_slice place 26 | met |
 | Layers | partitions M5, top M7 | routed partitions within M5 | probe_tile sign-off 1, compactor sign-off 2 | met for partitions |
 | SLVT | at most 28% of cells | 6.4% of the synthesized slice | synthesis | met |
-| Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.19%, compactor 0.40% at the workload's power; top 1.04% on the stepping-B trial route | probe_tile sign-off 1, compactor sign-off 2, aim_slice_b route 1 | met, estimate |
+| Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.19%, compactor 0.40% at the workload's power; top 2.36% (VDD) and 2.76% (VSS) against 2% | probe_tile sign-off 1, compactor sign-off 2, aim_slice route 7 | open, estimate |
 | Coverage | 90% of lines and branches | lines 98.4%, branches 97.7%; most misses are the else of the assertions' reset counters, which a clean reset never takes | sign-off `coverage` at commit 6b3b537 | met |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30 and 15 of 20 at the top, 27 of 30 and 15 of 20 in the compactor's own run | sign-off `mutants` at commit 6b3b537, compactor sign-off 1 | met |
 | Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, both routed partitions and the stepping-B trial route of the top | `make reset-x`, aim_slice_b route 1 | met |
 | Scan chains | every chain shifts | all 24 chains of the top flush on the stepping-B trial route with both routed partitions (34,390 flops), and the partitions' own | `make scan-flush-LEVEL`, aim_slice_b route 1 | met |
-| Stepping B | results on the notch edge at 550 ps | ECO tried on a placed top: result paths +51.8 ps, overflow 23,837 tracks | aim_slice_b eco trial 1 | open |
+| Stepping B | results on the notch edge at 550 ps | ECO on the routed, repaired stepping A: result paths +34.3 ps, frozen check passes | aim_slice_b eco 2 | met for the results |
 
 The throughput misses because the depth that brings the slice nearest its
 planned size is 4, and the dealer's model gives 7.66 at that depth (7.90 at
-8). The top's placement meets setup since the lower tiles got a repeater
-copy of their own, the dealer's lists are registered and setup is
-repaired after legalization (runs 20 to 31). Its routing overflows where
-the wires of the lower half meet the notch corner, and in stepping A the
-1,158 results turn south there as well (runs, top level, first clock tree
-and routing).
+8). The top routes since every result has one fixed repeater beside its
+compactor pin and leaves over the compactor, the top's wires are estimated
+on M4 to M7, the logic regions come off before the clock tree, and the
+lower tiles' repeater copy stands between the lower tiles (runs, result
+repeaters and a routed stepping A). The reset and scan rows were measured
+on the earlier stepping-B trial route and have not been run on route 7.
 
 ## Building and testing
 
@@ -92,7 +96,8 @@ and a missing DEF).
 | `make reset-x` | Four-state reset check of every level's RTL and the routed partitions |
 | `make scan-flush-LEVEL` | Scan flush of a level's final netlist through every chain |
 | `make flat-timing` | Timing of the whole slice across the hierarchy, both modes, slow and fast |
-| `make eco-aim_slice_b` | The stepping-B ECO on the routed stepping-A top |
+| `make repair-aim_slice` | The top's routed repair (threshold-voltage swaps on the paths that miss setup) |
+| `make eco-aim_slice_b` | The stepping-B ECO on the routed, repaired stepping-A top |
 | `make eco-compactor` | The compactor's timing ECO on its routed layout (then `abstract-eco-compactor` and `install-eco-compactor`) |
 | `make signoff` | Every level to GDS and the whole sign-off run (partitions first) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level |
