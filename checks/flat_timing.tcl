@@ -126,6 +126,10 @@ foreach line [split $annotation "\n"] {
   set driver [get_pins -quiet $name]
   if {[llength $driver] > 0} {
     set net [get_nets -quiet -of_objects $driver]
+    # An output pin on no net at all has no wire to annotate.
+    if {[llength $net] == 0 && [get_property $driver direction] eq "output"} {
+      continue
+    }
   } else {
     set net [get_nets -quiet $name]
   }
