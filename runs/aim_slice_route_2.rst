@@ -209,8 +209,24 @@ On route 5, with the views of compactor route 13, the drop had passed.
 Why the compactor's ECO views raise it to 2.4% has not been traced. In
 stepping B the frozen check passes 20 of its 21 items, the twenty-first
 being the pending row, which is removed. The flat timing script stops on
-route 7 with an annotation fault (``_44062_/SN`` has no net in the top's
-SPEF), which has not been traced either.
+route 7 at first, because a full adder's unused sum output
+(``_44062_/SN``) is on no net, and the script looked for a net behind every
+unannotated driver. An output pin on no net is now passed over. Flat
+timing of route 7 with both partitions' final netlists and SPEF
+(``build/flat/final``)::
+
+    FIGURE func slow setup_wns_ps -31.8 setup_tns_ps -842.8 hold_wns_ps 26.4 hold_tns_ps 0.0
+    WORST setup -31.8 u_compactor/u_values.out_data_inverted[431]$_DFF_P_/QN -> out_val_tdata[431]
+    FIGURE func fast setup_wns_ps 97.1 setup_tns_ps 0.0 hold_wns_ps -7.5 hold_tns_ps -12.9
+    WORST hold -7.5 scan_in[1] -> u_scan_stage.partition_scan_in[1]$_DFF_P_/D
+    FIGURE shift slow setup_wns_ps 716.5 setup_tns_ps 0.0 hold_wns_ps 26.4 hold_tns_ps 0.0
+    FIGURE shift fast setup_wns_ps 866.1 setup_tns_ps 0.0 hold_wns_ps -7.5 hold_tns_ps -12.9
+
+Flat, the stepping-A results miss by 31.8 ps where the partitions' views
+had them meeting, and hold at the scan inputs misses by 7.5 ps. The
+four-state reset check passes on route 7's netlist (``make
+reset-x-routed-aim_slice`` with the repaired netlist, the compactor's
+netlist of route 13).
 
 Stepping B's run gives the same setup miss (-34.2 ps, 8 ends), -0.8 ps of
 hold at ``scan_in[1]`` and 227 pins over the slew limit, and every result

@@ -62,8 +62,9 @@ partitions' views at the top level, are estimates.
 | Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.19%, compactor 0.40% at the workload's power; top 2.36% (VDD) and 2.76% (VSS) against 2% | probe_tile sign-off 1, compactor sign-off 2, aim_slice route 7 | open, estimate |
 | Coverage | 90% of lines and branches | lines 98.4%, branches 97.7%; most misses are the else of the assertions' reset counters, which a clean reset never takes | sign-off `coverage` at commit 6b3b537 | met |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30 and 15 of 20 at the top, 27 of 30 and 15 of 20 in the compactor's own run | sign-off `mutants` at commit 6b3b537, compactor sign-off 1 | met |
-| Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, both routed partitions and the stepping-B trial route of the top | `make reset-x`, aim_slice_b route 1 | met |
-| Scan chains | every chain shifts | all 24 chains of the top flush on the stepping-B trial route with both routed partitions (34,390 flops), and the partitions' own | `make scan-flush-LEVEL`, aim_slice_b route 1 | met |
+| Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, both routed partitions and route 7 of the top | `make reset-x`, `make reset-x-routed-aim_slice`, aim_slice route 7 | met |
+| Scan chains | every chain shifts | all 24 chains of the top flush on the stepping-B trial route with both routed partitions (34,390 flops), and the partitions' own | `make scan-flush-LEVEL`, aim_slice_b route 1 (not yet repeated on route 7) | met on the trial route |
+| Flat timing of the slice | setup and hold met, both modes, slow and fast | function mode -31.8 ps setup (slow) and -7.5 ps hold (fast); shift mode -7.5 ps hold (fast) | `make flat-timing`, aim_slice route 7 | open |
 | Stepping B | results on the notch edge at 550 ps | ECO on the routed, repaired stepping A: result paths +34.3 ps, frozen check passes | aim_slice_b eco 2 | met for the results |
 
 The throughput misses because the depth that brings the slice nearest its
@@ -72,8 +73,7 @@ planned size is 4, and the dealer's model gives 7.66 at that depth (7.90 at
 compactor pin and leaves over the compactor, the top's wires are estimated
 on M4 to M7, the logic regions come off before the clock tree, and the
 lower tiles' repeater copy stands between the lower tiles (runs, result
-repeaters and a routed stepping A). The reset and scan rows were measured
-on the earlier stepping-B trial route and have not been run on route 7.
+repeaters and a routed stepping A).
 
 ## Building and testing
 
