@@ -1,3 +1,8 @@
+# FOUR-STATE SIMULATOR
+# Unit test scripts take it from the environment, with a file list after -f
+# and the top after --top.
+FOUR_STATE_SIM := poppy sim --seed 1 --threads 4
+
 # BENCH RUNS
 # The simulator runs each run of the top's bench on the RTL. A run passes
 # when its last line is BENCH PASS and the simulator exits 0.
