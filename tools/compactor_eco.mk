@@ -61,3 +61,13 @@ install-eco-compactor:
 	done
 	cp $(compactor_eco_results)/compactor_slow.lib $(LAYOUT_ROOT)/build/compactor/abstract/compactor.lib
 	cp $(compactor_eco_results)/compactor.lef $(LAYOUT_ROOT)/build/compactor/abstract/compactor.lef
+
+# SIGNED-OFF COMPACTOR
+# The compactor is signed off after its ECO, so the routed layout is taken
+# through it and the ECO's layout and views are installed for sign-off and
+# the top level.
+.PHONY: signed-compactor
+signed-compactor: final-compactor
+	$(MAKE) --no-print-directory eco-compactor
+	$(MAKE) --no-print-directory abstract-eco-compactor
+	$(MAKE) --no-print-directory install-eco-compactor

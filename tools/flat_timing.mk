@@ -8,13 +8,16 @@ FLAT_THREADS ?= 2
 FLAT_MODES   := func shift
 FLAT_CORNERS := slow fast
 
+# Each level's signed-off layout: the top's routed repair keeps every wire,
+# so the extraction that it starts from is its SPEF.
 flat_results = build/$(1)/pnr/results/asap7/$(1)/base
-FLAT_TOP_NETLIST       ?= $(call flat_results,aim_slice)/6_final.v
-FLAT_TOP_SPEF          ?= $(call flat_results,aim_slice)/6_final.spef
-FLAT_TILE_NETLIST      ?= $(call flat_results,probe_tile)/6_final.v
-FLAT_TILE_SPEF         ?= $(call flat_results,probe_tile)/6_final.spef
-FLAT_COMPACTOR_NETLIST ?= $(call flat_results,compactor)/6_final.v
-FLAT_COMPACTOR_SPEF    ?= $(call flat_results,compactor)/6_final.spef
+flat_final   = $(dir $(call final_netlist,$(1)))
+FLAT_TOP_NETLIST       ?= $(call final_netlist,aim_slice)
+FLAT_TOP_SPEF          ?= $(call flat_final,aim_slice)repair_before.spef
+FLAT_TILE_NETLIST      ?= $(call final_netlist,probe_tile)
+FLAT_TILE_SPEF         ?= $(call flat_final,probe_tile)6_final.spef
+FLAT_COMPACTOR_NETLIST ?= $(call final_netlist,compactor)
+FLAT_COMPACTOR_SPEF    ?= $(call flat_final,compactor)6_final.spef
 
 # $(1) mode, $(2) corner, $(3) log, $(4) more environment
 flat_session = env SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLOW_HOME=$(FLOW_HOME) \

@@ -117,6 +117,12 @@ $(addprefix final-,$(LAYOUT_LEVELS)): final-%: place-%
 $(foreach level,$(LAYOUT_LEVELS),build/$(level)/final.def build/$(level)/final.gds): build/%: \
   final-$$(firstword $$(subst /, ,$$*))
 
+# SIGNED-OFF PROBE TILE
+# The routed layout and then its abstract, which the top level reads
+.PHONY: signed-probe_tile
+signed-probe_tile: final-probe_tile
+	$(MAKE) --no-print-directory abstract-probe_tile
+
 # RESTART FROM A STAGE
 # For example: make flow-probe_tile FLOW_TARGET='do-3_5_place_dp do-3_place'
 $(addprefix flow-,$(LAYOUT_LEVELS)): flow-%:

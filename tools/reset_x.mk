@@ -12,7 +12,7 @@ RESET_X_MEMORIES  := $(sort $(wildcard macros/*.sv))
 ASAP7_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 reset_x_design = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
-reset_x_routed = build/$(1)/pnr/results/asap7/$(1)/base/6_final.v
+reset_x_routed = $(call final_netlist,$(1))
 RESET_X_TOP_NETLIST ?= $(call reset_x_routed,aim_slice)
 
 # $(1) run, $(2) level, $(3) poppy options
