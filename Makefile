@@ -6,6 +6,14 @@ export FLOW_HOME
 .PHONY: all
 all: $(addprefix synth-,$(LEVELS))
 
+# SIGNED-OFF LAYOUTS
+# The compactor is signed off after its timing ECO and the top level after
+# its routed repair. The project's own checks read these netlists.
+final_variant_probe_tile := base
+final_variant_compactor  := eco
+final_variant_aim_slice  := repair
+final_netlist = build/$(1)/pnr/results/asap7/$(1)/$(final_variant_$(1))/6_final.v
+
 # SYNTHESIS, EQUIVALENCE AND BENCH RUNS
 include tools/synth.mk
 include tools/sim.mk
@@ -53,8 +61,8 @@ ci-bench:
 ci-unit:
 	BUILD_DIR=$(CURDIR)/build/unit/aim_slice_smoke tests/unit/run_aim_slice_smoke.sh
 	BUILD_DIR=$(CURDIR)/build/unit/aim_dealer tests/unit/run_aim_dealer.sh > build/unit/aim_dealer.log
-	DEPTHS=4 SEEDS=1 BUILD_DIR=$(CURDIR)/build/unit/probe_tile tests/unit/run_probe_tile.sh
-	FOUR_STATE_SIM="poppy sim" BUILD_DIR=$(CURDIR)/build/unit/compactor tests/unit/run_compactor.sh
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" DEPTHS=4 SEEDS=1 BUILD_DIR=$(CURDIR)/build/unit/probe_tile tests/unit/run_probe_tile.sh
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" BUILD_DIR=$(CURDIR)/build/unit/compactor tests/unit/run_compactor.sh
 
 # A miss of one of the project's own checks passes only while signoff/pending
 # lists it under the check's name, as the sign-off command does for its own.
@@ -78,11 +86,21 @@ ci-floorplan-bad:
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and run whole, the partitions first, since
-# the top level's run needs theirs.
-.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+# the top level's run needs theirs. The project's own checks follow on the
+# signed-off layouts.
+.PHONY: signoff own-checks check-floorplan-final $(addprefix signoff-,$(LEVELS))
 signoff: $(addprefix signoff-,$(LEVELS))
+	$(MAKE) --no-print-directory own-checks
+
+own-checks: $(addprefix scan-flush-,$(LEVELS)) reset-x reset-x-routed-aim_slice flat-timing check-floorplan-final
+
+check-floorplan-final:
+	$(call check_level,probe_tile,build/probe_tile/placed.def,,)
+	$(call check_level,compactor,build/compactor/placed.def,,)
+	$(call check_level,aim_slice,build/aim_slice/placed.def,$(call partition_views,lef),south)
 
 signoff-aim_slice: $(addprefix signoff-,$(PARTITIONS))
+$(addprefix signoff-,$(PARTITIONS)): signoff-%: signed-%
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: build/%/final.def build/%/final.gds
 	signoff run signoff/$*.toml

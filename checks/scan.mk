@@ -5,7 +5,7 @@
 SCAN_DIR     := build/scan
 SCAN_THREADS ?= 4
 
-scan_netlist = build/$(1)/pnr/results/asap7/$(1)/base/6_final.v
+scan_netlist = $(call final_netlist,$(1))
 
 SCAN_NETLISTS_probe_tile := $(call scan_netlist,probe_tile)
 SCAN_NETLISTS_compactor  := $(call scan_netlist,compactor)

@@ -1,6 +1,10 @@
 include = "signoff/aim_slice.limits.toml"
 design = "designs/aim_slice.json"
 
+# The top has about 1,200 ports, and the timing audit traces each of them
+# alone, before and after the exceptions: about 90 minutes in one session.
+patience = 8
+
 [files]
 synth = "build/synth/aim_slice/synth.v"
 def = "build/aim_slice/final.def"

@@ -53,7 +53,8 @@ printf "%s\n" rtl/aim_pkg.sv rtl/common/aim_clock_gate.sv rtl/common/aim_ram_64x
   rtl/compactor/aim_value_packer.sv rtl/compactor/compactor.sv \
   tests/unit/compactor_tb.sv > "$build/four_state.f"
 if [ -z "${FOUR_STATE_SIM:-}" ]; then
-  echo "not run  four_state  (FOUR_STATE_SIM is not set)"
+  echo "FAIL  four_state  (FOUR_STATE_SIM is not set)"
+  status=1
 elif $FOUR_STATE_SIM -f "$build/four_state.f" --top compactor_tb +seed=21 +dealer=1 \
      > "$build/four_state.log" 2>&1 && grep -q '^PASS' "$build/four_state.log"; then
   echo "pass  four_state  $(grep '^measured' "$build/four_state.log" | tr '\n' ' ')"

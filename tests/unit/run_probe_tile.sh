@@ -48,20 +48,23 @@ for depth in $depths; do
   done
 done
 
-# Four-state run, in which the memories start unknown
-if command -v poppy > /dev/null; then
-  work="$build/four_state"
-  mkdir -p "$work"
-  printf '%s\n' "${sources[@]}" > "$work/files.f"
-  log="$work/run.log"
-  poppy sim -f "$work/files.f" --top probe_tile_tb --seed 1 --threads 4 > "$log" 2>&1 || true
-  if grep -q "probe_tile_tb: 1 passed, 0 failed" "$log"; then
-    passed=$((passed + 1))
-    echo "four-state: pass ($(grep -m1 'elements checked' "$log"))"
-  else
-    failed=$((failed + 1))
-    echo "four-state: FAIL, see $log"
-  fi
+# Four-state run, in which the memories start unknown. The simulator's
+# command comes from FOUR_STATE_SIM, and takes a file list after -f and the
+# top after --top. Without it the run counts as failed.
+work="$build/four_state"
+mkdir -p "$work"
+printf '%s\n' "${sources[@]}" > "$work/files.f"
+log="$work/run.log"
+if [ -z "${FOUR_STATE_SIM:-}" ]; then
+  failed=$((failed + 1))
+  echo "four-state: FAIL, FOUR_STATE_SIM is not set"
+elif $FOUR_STATE_SIM -f "$work/files.f" --top probe_tile_tb > "$log" 2>&1 \
+     && grep -q "probe_tile_tb: 1 passed, 0 failed" "$log"; then
+  passed=$((passed + 1))
+  echo "four-state: pass ($(grep -m1 'elements checked' "$log"))"
+else
+  failed=$((failed + 1))
+  echo "four-state: FAIL, see $log"
 fi
 
 echo "$passed passed, $failed failed"
