@@ -44,7 +44,7 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # PLACEMENT
 export PLACE_DENSITY = 0.50
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(LAYOUT_COMMON)/post_place.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/post_place.tcl
 
 # CLOCK TREE
 # Timing is repaired in the hook, once the port budgets follow the tree.
