@@ -133,4 +133,7 @@ aim_slice_b eco 1           detail route n/a        n/a        n/a    n/a       
 aim_slice route 6           detail route -261.1     -11,043    -1.0   77,359     16,772  n/a     aim_slice_route_2.rst
 aim_slice route 7           detail route -34.2      -117       -1.4   53,102     3,946   n/a     aim_slice_route_2.rst (sign-off --only)
 aim_slice_b eco 2           detail route n/a        n/a        n/a    n/a        3,946   n/a     aim_slice_route_2.rst
+compactor place 11          placement    -162.3     -11,176    -4.2   n/a        n/a     21,154  compactor_place_2.rst
+compactor place 12          placement    +61.5      0          -3.1   n/a        n/a     21,194  compactor_place_2.rst
+compactor place 13          placement    +62.6      0          -3.2   n/a        n/a     21,204  compactor_place_2.rst
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================
