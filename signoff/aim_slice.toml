@@ -2,8 +2,8 @@ include = "signoff/aim_slice.limits.toml"
 design = "designs/aim_slice.json"
 
 # The top has about 1,200 ports, and the timing audit traces each of them
-# alone, before and after the exceptions: about 90 minutes in one session.
-patience = 8
+# alone, before and after the exceptions, at 2 to 4 s a port.
+patience = 12
 
 [files]
 synth = "build/synth/aim_slice/synth.v"

@@ -2,8 +2,8 @@ include = ["signoff/aim_slice.limits.toml", "signoff/aim_slice_b.frozen.toml"]
 design = "designs/aim_slice.json"
 
 # The top has about 1,200 ports, and the timing audit traces each of them
-# alone, before and after the exceptions: about 90 minutes in one session.
-patience = 8
+# alone, before and after the exceptions, at 2 to 4 s a port.
+patience = 12
 
 # Stepping B is an ECO on the routed stepping-A database. Its netlist before
 # the ECO is the stepping-A synthesis.
