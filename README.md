@@ -47,6 +47,8 @@ partitions' views at the top level, are estimates.
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +48.3 ps setup, +8.2 ps hold; SIGNOFF PASS | probe_tile sign-off 3 | met |
 | Core clock, compactor | 1.0 GHz | +6.6 ps setup, +10.2 ps hold; SIGNOFF PASS | compactor sign-off 2 (timing ECO 1 on route 13) | met |
+| Core clock, probe tile, placement | within 5% of the period | +8.3 ps function mode, estimate | probe_tile placement in CI at commit 6345435 | met |
+| Core clock, compactor, placement | within 5% of the period | +62.6 ps function mode (TNS 0), after the compactor's setup repair at placement, estimate | compactor place 13 | met |
 | Core clock, top level, placement | within 5% of the period | -8.9 ps (A), estimate | aim_slice route 7 (its placement) | met |
 | Core clock, top level, routed | 1.0 GHz | -34.2 ps setup (11 ends), -1.4 ps hold (1 end) in A; -34.2 ps and -0.8 ps in B; sign-off --only | aim_slice route 7, aim_slice_b eco 2 | open |
 | Routing, top level | no overflow, no violations | overflow 53,102 tracks, 3,946 router violations (A, GDS merged); B by the ECO carries them | aim_slice route 7, aim_slice_b eco 2 | open |
