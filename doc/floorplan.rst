@@ -307,8 +307,9 @@ IR drop
 Each rail may drop 3%. We give 1% to each partition, from its M5 straps
 down to its rails, and 2% to the top, from the M7 pins down to the
 partitions' M5 straps and to the rails of the top's own cells. The top's
-share is the locked ``ir_drop_pct`` of the top level. The drop has not been
-analysed yet.
+share is the locked ``ir_drop_pct`` of the top level. Sign-off measures each
+level against its share, and the sum over the levels is checked with the
+other targets of the whole slice at the end of this note.
 
 Floorplan check
 ~~~~~~~~~~~~~~~
@@ -604,3 +605,105 @@ that changes leaf at almost every flop needed a hold buffer at most of
 them. Kept together, the hold repair after the tree of placement 46 needs
 1,015 buffers, against 1,672 for the same floorplan stitched by location
 alone (placement 44).
+
+Whole slice
+-----------
+
+Target check
+~~~~~~~~~~~~
+
+Sign-off judges each level alone, so three of the specification's targets
+are checked by ``checks/targets.py`` (``make targets``) on the signed-off
+layouts of all three levels:
+
+* SLVT share. Cells are counted by the threshold at the end of their
+  master's name (``_SL``, ``_L``, ``_R``) in each level's final DEF, which
+  must be the DEF that the level's sign-off run read. Fill, decap and tap
+  cells are left out, because they hold no logic and their number follows
+  the empty row space, and so are the memories and partitions. The counts
+  then equal sign-off's ``placed_cells`` at every level. Each level and the
+  whole slice (the top, four tiles and the compactor) must stay at or
+  below 28%.
+* Static IR drop. The drops of the levels add, so on each rail the top's
+  drop plus the larger of the two partitions' drops must be at most 3%.
+  The figures are the ``drop/VDD`` and ``drop/VSS`` items of each level's
+  sign-off run, which also holds each level to its own share.
+* Clock insertion and skew. An OpenSTA session for each corner
+  (``checks/clock_arrival.tcl``) reads the top's routed netlist with
+  sign-off's parasitics, the partitions' timing views and the function
+  mode constraints with propagated clocks. It records the late arrival of
+  the rising ``core_clk`` edge at every register of the top and at each
+  partition's clock pin, and the register at the far end of every path
+  through a partition's ports. A partition's port registers are taken at
+  its pin arrival plus the mean port-register arrival of its own sign-off
+  run.
+
+The specification gives no figure for insertion delay or for skew between
+the levels. Every port budget counts from the mean clock arrival at the
+partition's port registers, so we hold each register at the far end of a
+partition's port paths, in the top or in another partition, to the bound
+that sign-off applies to a level's own port registers: 5% of the period
+or 30 ps of that mean, whichever is larger (50 ps at 1.0 GHz). Insertion
+delay is reported but not judged.
+
+The check prints one line per item and ends with ``TARGETS PASS`` or
+``TARGETS FAIL``. A missing run, DEF or arrival file, or a figure that it
+cannot read, fails it. ``make targets-bad`` runs it on
+``tests/cases/targets_bad``, which has one fault of each kind, and again
+without the slow corner's arrivals, and must see both fail with the
+check's own verdict.
+
+Results
+~~~~~~~
+
+The figures come from aim_slice route 7 (its ``sign-off --only`` run),
+probe_tile sign-off 3 and compactor sign-off 2. The drop and the clock
+arrivals are estimates, because they rest on the memories' typical-only
+views and on the partitions' views at the top level.
+
+=================== ========== ========== =======
+Level               Cells      SLVT       Share
+=================== ========== ========== =======
+probe_tile          20,683     1,291      6.2%
+compactor           64,330     6,500      10.1%
+aim_slice, own      52,130     10,361     19.9%
+Whole slice         199,192    22,025     11.1%
+=================== ========== ========== =======
+
+The synthesized slice had 6.4% SLVT, against 11.1% in the routed layouts.
+A further 28,383 SLVT decap and fill cells stand in the slice's rows and
+are not counted.
+
+===== ======== ============================ ======== =====
+Rail  Top      Worst partition              Sum      Limit
+===== ======== ============================ ======== =====
+VDD   2.363%   0.390% (compactor)           2.754%   3%
+VSS   2.757%   0.399% (compactor)           3.156%   3%
+===== ======== ============================ ======== =====
+
+The slice misses the limit on VSS by 0.16 points. The top alone is over
+its 2% share on both rails, with the worst drop over ``u_compactor`` at
+(165.5, 103.5) um, and VDD stays within 3% only because the partitions
+drop so little. The miss belongs to the slice, not to any one level's
+sign-off.
+
+================================= ================ ================
+``core_clk`` arrival (ps)         SS               FF
+================================= ================ ================
+Registers of the top (8,526)      377.6 to 430.4   242.1 to 274.0
+u_tile0 pin, port registers       140.1, 387.1     94.4, 227.6
+u_tile1 pin, port registers       137.8, 384.8     88.2, 221.3
+u_tile2 pin, port registers       144.0, 390.9     94.7, 227.9
+u_tile3 pin, port registers       159.6, 406.6     109.1, 242.3
+u_compactor pin, port registers   142.2, 388.5     91.9, 252.7
+Worst far-end register offset     +35.1 (u_tile2)  +42.3 (u_tile2)
+================================= ================ ================
+
+Every far-end register is within 50 ps of its partition's port registers
+at both corners. The margin is smallest at the fast corner, where the
+lower repeater copy's ``deal_first`` registers are clocked 42.3 ps after
+u_tile2's port registers. A tile's own tree speeds up more at the fast
+corner than the top's (133.2 ps inside a tile against 246.9 ps, 0.54
+times, while the top's registers take about 0.64 times their slow
+arrival), so the top's registers fall behind the tiles' port registers.
+Shift mode, the typical corner and stepping B were not checked.
