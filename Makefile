@@ -30,6 +30,7 @@ include tools/sim.mk
 -include tools/reset_x.mk
 -include tools/flat_timing.mk
 -include checks/scan.mk
+-include checks/targets.mk
 
 # UNIT TESTS
 -include tests/unit/compactor_bad.mk
@@ -53,7 +54,7 @@ $(addprefix early-,$(LEVELS)): early-%: $$(call early_input,$$*)
 # placed tile. The floorplan check must also reject a floorplan with a fault
 # of each kind and a missing DEF.
 .PHONY: ci ci-bench ci-unit ci-floorplan ci-floorplan-bad
-ci: ci-bench ci-unit unit-compactor-bad ci-reset-x place-probe_tile equiv-placed-probe_tile $(addprefix early-,$(LEVELS)) ci-floorplan ci-floorplan-bad
+ci: ci-bench ci-unit unit-compactor-bad ci-reset-x place-probe_tile equiv-placed-probe_tile $(addprefix early-,$(LEVELS)) ci-floorplan ci-floorplan-bad targets-bad
 
 ci-bench:
 	signoff run signoff/aim_slice.toml --only lock,design,bench,coverage,mutants -j 8
@@ -92,7 +93,7 @@ ci-floorplan-bad:
 signoff: $(addprefix signoff-,$(LEVELS))
 	$(MAKE) --no-print-directory own-checks
 
-own-checks: $(addprefix scan-flush-,$(LEVELS)) reset-x reset-x-routed-aim_slice flat-timing check-floorplan-final
+own-checks: $(addprefix scan-flush-,$(LEVELS)) reset-x reset-x-routed-aim_slice flat-timing check-floorplan-final targets
 
 check-floorplan-final:
 	$(call check_level,probe_tile,build/probe_tile/placed.def,,)

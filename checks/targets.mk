@@ -4,7 +4,7 @@
 # runs default to the signed-off partitions and route 7 of the top.
 TARGETS_DIR           ?= build/targets
 TARGETS_TOP_RUN       ?= build/signoff/aim_slice_r7
-TARGETS_TILE_RUN      ?= build/signoff/probe_tile_3
+TARGETS_TILE_RUN      ?= build/signoff/probe_tile
 TARGETS_COMPACTOR_RUN ?= build/signoff/compactor
 TARGETS_TOP_NETLIST   ?= build/aim_slice/pnr/results/asap7/aim_slice/repair/6_final.v
 
