@@ -122,3 +122,125 @@ against ``reg_clk``. The scan ports take 400 ps and ``scan_en`` 200 ps,
 against ``core_clk`` except for chain 23 and its share of ``scan_en``,
 which are timed against ``reg_clk``. The register-port crossing and both
 reset inputs are bounded by one core period (1000 ps) with no hold check.
+
+Slack against the budgets
+-------------------------
+
+We timed every port group above at three places, setup at the slow corner
+(SS) and hold at the fast corner (FF), in function mode:
+
+* Inside the partition, against its own constraints, on its signed-off
+  layout with sign-off's extraction (probe_tile sign-off 3, compactor
+  sign-off 2). Only paths that start at the group's input ports or end at
+  its output ports count.
+* At the top level of aim_slice route 7 after its routed repair, with the
+  partitions as their timing views. A group's paths end at the partitions'
+  input pins or pass through their output pins. The top's own groups start
+  or end at its ports.
+* Flat, on the same three netlists, with each partition's extraction read
+  under each of its instances and the top's own. A group's paths pass
+  through the partitions' pins.
+
+Each session follows sign-off's own: clocks are propagated, the budgets
+count from the mean clock arrival, and the constraints' derates apply on
+chip. A group takes the worst path over all of its pins, and at the top
+over all four tiles. The partition sessions find their sign-off runs'
+worst ends again (+48.3 ps and +8.2 ps in the tile, +6.6 ps and +10.2 ps
+in the compactor), and the top session those of route 7's sign-off
+(-34.2 ps and -1.4 ps). ``make budget-slack`` writes one table a level
+(``probe_tile.tsv``, ``compactor.tsv``, ``aim_slice.tsv`` and
+``flat.tsv`` in ``build/budgets``), with each group's worst start and end.
+
+In the table, the partition columns are probe_tile sign-off 3 for the tile's
+rows and compactor sign-off 2 for the compactor's. No worst path passes
+through a memory. The route 7 columns rest on the partitions' timing views,
+so they are estimates. A group's budget is its input or output delay, and
+the resets' is their maximum delay. Slack is in ps.
+
+============================================ ========== ========= ========= ========= ========= ========= =========
+Port group                                   Budget     Setup,    Setup,    Setup,    Hold,     Hold,     Hold,
+                                                        partition aim_slice flat,     partition aim_slice flat,
+                                                        sign-off  route 7   route 7   sign-off  route 7   route 7
+============================================ ========== ========= ========= ========= ========= ========= =========
+**probe_tile**
+``deal_*``, ``build_*``, ``cfg_*``           670 in     +54.9     -34.2     +55.7     +9.8      +97.1     +77.2
+``surv_*``                                   670 out    +52.4     +20.5     +163.5    +43.7     +55.2     +32.1
+``stat_*``                                   670 out    +105.9    +330.9    +396.3    +54.3     +20.7     +4.1
+``core_rst_n``                               670 in     +83.4     +74.0     +247.9    +30.9     +123.0    +108.5
+``scan_en``, ``scan_in``                     670 in     +91.9     +280.2    +303.9    +14.7     +74.2     +73.0
+``scan_out``                                 670 out    +87.8     +82.1     +113.2    +49.3     +14.8     -1.4
+**compactor**
+``surv_*``                                   670 in     +6.6      +20.5     +163.5    +19.3     +55.2     +32.1
+``order_*``                                  670 in     +13.4     +407.6    +446.0    +23.3     +97.1     +78.1
+``credit_*``, ``stat_survivors``             670 out    +42.6     +450.0    +569.6    +46.8     +77.6     +16.4
+``out_*`` data, ``tlast``, ``tvalid``        660 out    +34.7     +7.6      +26.5     +40.0     +117.3    +117.1
+``out_*_tready``                             660 in     +8.7      -12.5     +35.0     +20.0     +116.2    +60.9
+``core_rst_n``, ``scan_en``, ``scan_in``     670 in     +34.7     +485.7    +543.5    +14.4     +76.3     +51.2
+``scan_out``                                 670 out    +92.0     +535.2    +662.8    +57.4     +43.7     +36.8
+**aim_slice**
+``in_*`` data, ``tlast``, ``tvalid``         400 in     n/a       +43.8     +35.9     n/a       +11.9     +3.4
+``in_*_tready``                              400 out    n/a       +213.1    +221.0    n/a       +89.6     +98.1
+``out_*`` data, ``tlast``, ``tvalid``        450 out    n/a       +7.6      +26.5     n/a       +117.3    +117.1
+``out_*_tready``                             450 in     n/a       -12.5     +35.0     n/a       +116.2    +60.9
+``reg_*`` inputs                             2000 in    n/a       +2628.3   +2628.3   n/a       +7.3      +7.3
+``reg_ack``, ``reg_rdata``                   2000 out   n/a       +2731.7   +2731.7   n/a       +64.4     +64.4
+``core_rst_n``, ``reg_rst_n``                1000 max   n/a       +916.7    +916.7    n/a       untimed   untimed
+``scan_en``                                  200 in     n/a       untimed   untimed   n/a       untimed   untimed
+``scan_in``                                  400 in     n/a       +22.2     +14.4     n/a       -1.4      -9.9
+``scan_out``                                 400 out    n/a       +24.6     +32.5     n/a       +49.5     +58.0
+============================================ ========== ========= ========= ========= ========= ========= =========
+
+Untimed groups have no constrained path in function mode, because
+``scan_en`` is held low there by case analysis and the resets carry no hold
+check. The tile's ``surv_*`` outputs and the compactor's ``surv_*`` inputs
+share their top-level and flat paths, as do the compactor's results and the
+top's ``out_*`` ports.
+
+The tight budgets are these:
+
+* The compactor's ``surv_*`` inputs have +6.6 ps inside, which is the
+  compactor's worst path, and ``order_*`` has +13.4 ps.
+* ``out_*_tready`` has +8.7 ps inside the compactor and misses by 12.5 ps
+  at the top (``out_off_tready``), so neither side of its 660 ps split has
+  room.
+* The results meet their 450 ps output delay by 7.6 ps at the top.
+* ``build_valid[3]`` from the south repeater copy into ``u_tile2`` misses by
+  34.2 ps at the top, which is the worst path of the top level.
+* For hold, the tile's dealt inputs have +9.8 ps inside and the scan
+  inputs of both partitions under 15 ps. At the top, ``scan_in[1]`` misses
+  by 1.4 ps.
+
+Flat, setup across the boundary is better than at the top. The
+``build_valid[3]`` path meets by 55.7 ps, where the top reads -34.2 ps
+against the tile's view and probe_tile sign-off 3 gives that input
++68.6 ps. The ready inputs go from -12.5 to +35.0 ps and the results from
++7.6 to +26.5 ps. The views therefore overstate the top's boundary misses.
+
+Hold across the boundary is worse flat, because flat timing sees the clock
+skew between a partition's registers and the top's, which the budgets leave
+out by counting from the mean arrival. A scan output of ``u_tile0`` into
+``u_scan_stage`` misses hold by 1.4 ps flat, where the top reads +14.8 ps
+for the group and the tile +49.3 ps. The tile's ``stat_*``
+outputs keep only 4.1 ps.
+
+The top's own ports move by about 8 ps flat, since the mean arrival that
+their budgets count from is then taken over the partitions' registers too.
+The inputs lose about 8 ps of setup and hold (``scan_in[1]`` goes to
+-9.9 ps), and the outputs gain about 8 ps of setup. The register port is
+unchanged, because ``reg_clk`` reaches no partition.
+
+The flat session's worst setup path in the whole slice lies in none of
+these groups. It runs from ``u_command.cfg_seed0[24]`` to the south
+repeater copy inside the top level and misses by 33.7 ps, as in route 7's
+sign-off.
+
+Flat timing of route 7 (``make flat-timing``, in the layout tool's own
+timer with the flow's extraction) gave -31.8 ps of setup on the results at
+``out_val_tdata[431]`` and -7.5 ps of hold at ``scan_in[1]``, against
++26.5 ps and -9.9 ps here. Its parasitics and timer differ from sign-off's,
+and the difference was not traced further.
+
+Shift mode, which the scan groups' budgets serve, and the stepping-B
+budgets (450 ps on ingest, 550 ps on results) were not measured. In the
+flat sessions 3,196 drivers at the partitions' edges are annotated only in
+part, because each extraction ends at the partition's pins.

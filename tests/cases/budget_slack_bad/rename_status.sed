@@ -1,0 +1,1 @@
+s/\bstat_/status_/g
