@@ -29,6 +29,7 @@ include tools/sim.mk
 # OWN CHECKS
 -include tools/reset_x.mk
 -include tools/flat_timing.mk
+-include checks/budgets.mk
 -include checks/scan.mk
 -include checks/targets.mk
 
