@@ -25,7 +25,9 @@ compactor_eco_run = mkdir -p $(2)/results/asap7/compactor/eco $(2)/logs/asap7/co
   test -f $(2)/results/asap7/compactor/eco/5_route.odb
 
 .PHONY: eco-compactor eco-compactor-bad abstract-eco-compactor install-eco-compactor
-eco-compactor eco-compactor-bad abstract-eco-compactor: LAYOUT_CORES = $(COMPACTOR_ECO_CORES)
+# A LAYOUT_CORES on make's command line wins over a plain target value,
+# so the ECO's count is set with override.
+eco-compactor eco-compactor-bad abstract-eco-compactor: override LAYOUT_CORES = $(COMPACTOR_ECO_CORES)
 
 eco-compactor: $(COMPACTOR_ECO_START)
 	$(call compactor_eco_run,$(COMPACTOR_ECO_START),$(COMPACTOR_ECO_WORK))
