@@ -189,3 +189,18 @@ rows removed, the third run passed::
 
 The figures it recorded in ``runs/signoff.csv`` are those of the first run:
 setup +48.3 ps, hold +8.2 ps, 39.8 mW, 15,302 cells after synthesis.
+
+Sign-off 4
+----------
+
+The top level's run reads the probe tile's own run from its default folder,
+so the tile was run whole there once more, on the same GDS, netlist and
+constraints, after the compactor's register arrays were recoded in the RTL
+that the tile's bench shares. It passed with the same figures::
+
+    signoff run signoff/probe_tile.toml -j 4 --record
+    PASS  drc          3 of 3 items passed, 664 s
+    SIGNOFF PASS probe_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The record check is not applicable in a run that writes the record. The
+figures written equal those already in ``runs/signoff.csv``.
