@@ -46,7 +46,7 @@ partitions' views at the top level, are estimates.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +48.3 ps setup, +8.2 ps hold; SIGNOFF PASS | probe_tile sign-off 3 | met |
-| Core clock, compactor | 1.0 GHz | +6.6 ps setup, +10.2 ps hold; SIGNOFF PASS | compactor sign-off 2 (timing ECO 1 on route 13) | met |
+| Core clock, compactor | 1.0 GHz | +6.6 ps setup, +10.2 ps hold; SIGNOFF PASS. Rebuilt from the frozen RTL by the current flow: +12.9 ps, +10.0 ps; SIGNOFF PASS | compactor sign-off 2 (timing ECO 1 on route 13, used by the top); compactor sign-off 3 (route 15, ECO 2) | met |
 | Core clock, probe tile, placement | within 5% of the period | +8.3 ps function mode, estimate | probe_tile placement in CI at commit 6345435 | met |
 | Core clock, compactor, placement | within 5% of the period | +62.6 ps function mode (TNS 0), after the compactor's setup repair at placement, estimate | compactor place 13 | met |
 | Core clock, top level, placement | within 5% of the period | -8.9 ps (A), estimate | aim_slice route 7 (its placement) | met |
@@ -60,12 +60,14 @@ partitions' views at the top level, are estimates.
 | Channels | at most 12 um | 12 um between blocks; west strip 48 to 66.8 um | aim_slice place 31 | open |
 | Edges | ingest west, results south, register port and scan north | as targeted, floorplan check passes | aim_slice place 26 | met |
 | Layers | partitions M5, top M7 | routed partitions within M5 | probe_tile sign-off 1, compactor sign-off 2 | met for partitions |
-| SLVT | at most 28% of cells | 6.4% of the synthesized slice | synthesis | met |
-| Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.19%, compactor 0.40% at the workload's power; top 2.36% (VDD) and 2.76% (VSS) against 2% | probe_tile sign-off 1, compactor sign-off 2, aim_slice route 7 | open, estimate |
+| SLVT | at most 28% of cells | 11.1% of the routed slice (top 19.9%, tile 6.2%, compactor 10.1%); 6.4% after synthesis | `make targets` on aim_slice route 7 | met |
+| Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.19%, compactor 0.40% at the workload's power; top 2.36% (VDD) and 2.76% (VSS) against 2%; summed over the levels 2.75% (VDD) and 3.16% (VSS) against 3% | probe_tile sign-off 1, compactor sign-off 2, aim_slice route 7, `make targets` | open, estimate |
+| Clock skew across the levels | registers at the far end of a partition's port paths within 50 ps of its port registers | worst +42.3 ps (fast corner, u_tile2); core_clk insertion 378 to 430 ps at the top's registers (slow) | `make targets` on aim_slice route 7 | met, estimate |
+| Partition port budgets | every port group met inside, at the top and flat | met inside both partitions; at the top `build_valid[3]` -34.2 ps and `out_*_tready` -12.5 ps against the views (+55.7 and +35.0 ps flat); flat hold -1.4 ps on a tile's scan output (table in [doc/budgets.rst](doc/budgets.rst)) | `make budget-slack` on aim_slice route 7 | open |
 | Coverage | 90% of lines and branches | lines 98.4%, branches 97.7%; most misses are the else of the assertions' reset counters, which a clean reset never takes | sign-off `coverage` at commit 6b3b537 | met |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30 and 15 of 20 at the top, 27 of 30 and 15 of 20 in the compactor's own run | sign-off `mutants` at commit 6b3b537, compactor sign-off 1 | met |
-| Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, both routed partitions and route 7 of the top | `make reset-x`, `make reset-x-routed-aim_slice`, aim_slice route 7 | met |
-| Scan chains | every chain shifts | all 24 chains of the top flush on the stepping-B trial route with both routed partitions (34,390 flops), and the partitions' own | `make scan-flush-LEVEL`, aim_slice_b route 1 (not yet repeated on route 7) | met on the trial route |
+| Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, both signed-off partitions (the compactor's ECO netlist) and route 7 of the top | `make reset-x`, `make reset-x-routed-aim_slice`, aim_slice route 7 | met |
+| Scan chains | every chain shifts | all 24 chains of the top flush on route 7 with the probe tile's routed and the compactor's ECO netlists (34,390 flops), and the partitions' own | `make scan-flush-LEVEL`, aim_slice route 7 | met |
 | Flat timing of the slice | setup and hold met, both modes, slow and fast | function mode -31.8 ps setup (slow) and -7.5 ps hold (fast); shift mode -7.5 ps hold (fast) | `make flat-timing`, aim_slice route 7 | open |
 | Stepping B | results on the notch edge at 550 ps | ECO on the routed, repaired stepping A: result paths +34.3 ps, frozen check passes | aim_slice_b eco 2 | met for the results |
 
@@ -101,7 +103,10 @@ and a missing DEF).
 | `make repair-aim_slice` | The top's routed repair (threshold-voltage swaps on the paths that miss setup) |
 | `make eco-aim_slice_b` | The stepping-B ECO on the routed, repaired stepping-A top |
 | `make eco-compactor` | The compactor's timing ECO on its routed layout (then `abstract-eco-compactor` and `install-eco-compactor`) |
-| `make signoff` | Every level to GDS and the whole sign-off run (partitions first) |
+| `make signoff` | Every level to GDS as signed off (the compactor through its ECO, the top through its routed repair), the whole sign-off run of each (partitions first), then `make own-checks` |
+| `make own-checks` | The scan flush of every level, the four-state reset checks, flat timing, the floorplan check and `make targets` on the signed-off layouts |
+| `make targets` | SLVT share, IR drop summed over the levels and clock skew across the levels (bad case: `make targets-bad`) |
+| `make budget-slack` | Slack of every partition port group inside, at the top and flat |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level |
 
 The project needs these tools on the machine: the sign-off command
