@@ -3,7 +3,7 @@
 # levels, and core_clk insertion and skew across the partitions' ports. The
 # runs default to the signed-off partitions and route 7 of the top.
 TARGETS_DIR           ?= build/targets
-TARGETS_TOP_RUN       ?= build/signoff/aim_slice_r7
+TARGETS_TOP_RUN       ?= build/signoff/aim_slice
 TARGETS_TILE_RUN      ?= build/signoff/probe_tile
 TARGETS_COMPACTOR_RUN ?= build/signoff/compactor
 TARGETS_TOP_NETLIST   ?= build/aim_slice/pnr/results/asap7/aim_slice/repair/6_final.v

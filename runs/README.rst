@@ -7,7 +7,8 @@ tree exists. Overflow is that of global routing in tracks (after the
 route's repair, where a trial route followed the placement), or of global
 placement where marked GP. Area is the placed standard cells and macros in
 um2. For the partitions, slack is taken at placement even where the run went
-on to a trial clock tree and global route.
+on to a trial clock tree and global route. DRC is the router's violation count, and for the
+top's sign-off row the deck's markers on its sample of windows.
 
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================
 Run                         Stage        WNS        TNS        Hold   Overflow   DRC     Area    Record
@@ -140,4 +141,5 @@ compactor route 15          detail route -21.5      -516       +10.4  179       
 compactor eco 2             detail route +12.9      0          +10.0  n/a        0       21,928  compactor_rebuild.rst
 compactor sign-off 3        sign-off     +12.9      0          +10.0  n/a        0       21,928  compactor_rebuild.rst (SIGNOFF PASS)
 probe_tile sign-off 4       sign-off     +48.3      0          +8.2   n/a        0       6,470   probe_tile_signoff.rst (SIGNOFF PASS)
+aim_slice sign-off 1        sign-off     -34.2      -117       -1.4   n/a        834     n/a     aim_slice_signoff.rst (SIGNOFF FAIL: drc, lvs)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================

@@ -19,39 +19,43 @@ are in [doc/interface.rst](doc/interface.rst), and the floorplan in
 ## Status
 
 The design is **not signed off**. Both partitions are signed off: the
-probe tile (SIGNOFF PASS, probe_tile sign-off 3) and the compactor
-(SIGNOFF PASS, compactor sign-off 2, its timing ECO on route 13). The top
-level now routes in stepping A, with 3,946 router violations left where the
-lower tiles' repeater copy feeds the strip below the notch (aim_slice route
-7). After its routed repair it misses setup by 34.2 ps on 11 ends, hold by
-1.4 ps on one scan input, the slew limit on 344 pins and the top's IR share
-(2.36% and 2.76% against 2%). Stepping B is made from it by the ECO, and
-its result paths meet their budgets (+34.3 ps). Sign-off has run on both
-steppings only with `--only`: the clock, constraint and exception checks
-did not finish within their time-out on the top, and drc, lvs, gate
-simulation and the equivalence checks have not been run on it. The RTL is
-frozen at commit 6b3b537; later changes to it are for faults that sign-off
-or the bench finds. The open items are listed in
+probe tile (SIGNOFF PASS, probe_tile sign-off 4) and the compactor
+(SIGNOFF PASS, compactor sign-off 2, its timing ECO on route 13). The
+compactor rebuilt from the frozen RTL by the current flow, as `make
+signoff` builds it, passes too (compactor sign-off 3). The top level routes
+in stepping A (aim_slice route 7) and has had a whole sign-off run
+(aim_slice sign-off 1, SIGNOFF FAIL): 22 checks pass, among them the
+clock, constraint and exception checks, equivalence, gate simulation and
+the levels check. DRC and LVS fail where the router left 3,946 violations
+(325 shorts, among them one of `core_clk`), at the mouth of the channel
+between the lower tiles and beside the compactor's result pins. After its
+routed repair the top misses setup by 34.2 ps on 11 ends, hold by 1.4 ps on
+one scan input, the slew limit on 344 pins and the top's IR share (2.36%
+and 2.76% against 2%). Stepping B is made from it by the ECO, and its
+result paths meet their budgets (+34.3 ps); it has been run with `--only`
+only. The RTL is frozen at commit 6b3b537; later changes to it are for
+faults that sign-off or the bench finds. The open items are listed in
 [signoff/pending](signoff/pending).
 
-The figures below come from the RTL of commit 6b3b537 and the layout
-scripts of commit 60ea078, with the runs named in
-[runs/README.rst](runs/README.rst). The compactor's signed-off layout is
-compactor route 13 with its timing ECO, whose netlist is synthesized from
-the RTL before the recoding of its register arrays in commit 6b3b537
-(proved equal to it); a fresh `make signoff` would synthesize and lay it
-out anew. Figures that rest on the memories' typical-only views, or on the
-partitions' views at the top level, are estimates.
+The figures below come from the RTL of commit 6b3b537, the top's layout
+scripts of commit 60ea078 and the partitions' layouts named in each row,
+with the runs named in [runs/README.rst](runs/README.rst) and the top's
+sign-off in [runs/aim_slice_signoff.rst](runs/aim_slice_signoff.rst). The
+compactor inside the top is compactor route 13 with its timing ECO, whose
+netlist is synthesized from the RTL before the recoding of its register
+arrays in commit 6b3b537 (proved equal to it). Figures that rest on the
+memories' typical-only views, or on the partitions' views at the top
+level, are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +48.3 ps setup, +8.2 ps hold; SIGNOFF PASS | probe_tile sign-off 3 | met |
+| Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +48.3 ps setup, +8.2 ps hold; SIGNOFF PASS | probe_tile sign-off 3 and 4 | met |
 | Core clock, compactor | 1.0 GHz | +6.6 ps setup, +10.2 ps hold; SIGNOFF PASS. Rebuilt from the frozen RTL by the current flow: +12.9 ps, +10.0 ps; SIGNOFF PASS | compactor sign-off 2 (timing ECO 1 on route 13, used by the top); compactor sign-off 3 (route 15, ECO 2) | met |
 | Core clock, probe tile, placement | within 5% of the period | +8.3 ps function mode, estimate | probe_tile placement in CI at commit 6345435 | met |
 | Core clock, compactor, placement | within 5% of the period | +62.6 ps function mode (TNS 0), after the compactor's setup repair at placement, estimate | compactor place 13 | met |
 | Core clock, top level, placement | within 5% of the period | -8.9 ps (A), estimate | aim_slice route 7 (its placement) | met |
-| Core clock, top level, routed | 1.0 GHz | -34.2 ps setup (11 ends), -1.4 ps hold (1 end) in A; -34.2 ps and -0.8 ps in B; sign-off --only | aim_slice route 7, aim_slice_b eco 2 | open |
-| Routing, top level | no overflow, no violations | overflow 53,102 tracks, 3,946 router violations (A, GDS merged); B by the ECO carries them | aim_slice route 7, aim_slice_b eco 2 | open |
+| Core clock, top level, routed | 1.0 GHz | -34.2 ps setup (11 ends), -1.4 ps hold (1 end) in A; -34.2 ps and -0.8 ps in B (`--only`) | aim_slice sign-off 1 (route 7), aim_slice_b eco 2 | open |
+| Routing, top level | no overflow, no violations | overflow 53,102 tracks, 3,946 router violations (A, GDS merged), 325 shorts in LVS, 834 DRC markers on a sample of windows; B by the ECO carries them | aim_slice route 7, aim_slice sign-off 1, aim_slice_b eco 2 | open |
 | Throughput | at least 7.92 elements a cycle | 7.607 at `DISPATCH_DEPTH` 4 | bench `workload` | open |
 | Latency, empty queue | at most 14 cycles | 14 | bench `latency` | met |
 | Rows alternating 0 and 1 key | 7.92 keys a cycle (review finding) | 4.00 | bench `empty` | open |
