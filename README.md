@@ -92,7 +92,9 @@ reset check of every level's RTL with its expected failure, synthesis and
 placement of the probe tile with an equivalence check of the placed
 netlist, the early constraint checks of every level, and the project's
 floorplan and scan check (with its expected failures on a bad floorplan
-and a missing DEF).
+and a missing DEF), and the targets check's expected failure on its bad
+case. The whole sign-off runs and the project's checks on the routed
+layouts are not part of CI: the top's sign-off alone takes over two hours.
 
 | Target | What it does |
 |---|---|
