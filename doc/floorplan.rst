@@ -370,7 +370,8 @@ and row grid, and a margin of four rows (1.08 um) on every side makes the
 die 102.6 x 113.7 um. The first netlist had asked for 109 x 121 um, on
 which the present one reads 48.8%, outside the floorplan check's five
 points. The size is derived again whenever the netlist moves the
-utilization that far, and last at RTL freeze.
+utilization that far. The present netlist is that of the RTL freeze
+(commit 6b3b537), so this size stands.
 
 Memories
 ~~~~~~~~
@@ -441,7 +442,9 @@ staging memories on the west edge (4 x 46.8 um), with a gap of about
 194.7 um tall (721 rows) and 233.8 um wide, and the die with its margins
 is 236 x 197 um (45.7%). The first netlist was over the partition's cell
 limit of 40,000. The present one (47,481 cells, 9,989 flops) reads 46% on
-this die at placement, and the size is derived again at RTL freeze.
+this die at placement. The netlist of the RTL freeze (commit 6b3b537,
+49,514 cells) reads 46.5% at placement (compactor place 13), so this size
+stands.
 
 Memories
 ~~~~~~~~

@@ -402,3 +402,27 @@ and 2% at the top level, because the drops add. The partitions' port
 budgets are derived in the budgets note. Every partition input goes into a
 register first and every partition output comes from a register, so a
 budget is the share of the period that the top-level wire takes.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6b3b537. A later change to it needs a reason
+from a sign-off report, a review or a failing test. At freeze the
+utilization targets give the areas below, from which the outline can join
+the locked limits.
+
+============ ================ ========== ========== ================================
+Level        Die (um)         Die (um2)  Core (um2) Utilization at freeze
+============ ================ ========== ========== ================================
+probe_tile   102.6 x 113.7    11,666     11,200     54% (6,048 um2 of cells, taps
+                                                    and memories)
+compactor    236 x 197        46,492     45,518     46.5% at placement of the frozen
+                                                    netlist (compactor place 13)
+aim_slice    518.2 x 332.74   172,426    170,536    L of 127,533 um2, channels of
+             box                                    12 um between the blocks
+============ ================ ========== ========== ================================
+
+The frozen RTL synthesizes to 49,514 cells in the compactor, against
+49,665 for the netlist of compactor route 13 that the top places. The
+areas are those of the signed-off layouts (probe_tile sign-off 4,
+compactor sign-off 2 and 3, aim_slice sign-off 1).
