@@ -60,3 +60,8 @@ min = 7.92
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 14
+
+# bounding box of the L at RTL freeze (518.2 x 332.74 um), from the partitions' outlines and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 172500

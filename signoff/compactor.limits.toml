@@ -23,3 +23,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze, sized for 46% utilization (236 x 197 um)
+[[goal]]
+figure = "die_area_um2"
+max = 46500

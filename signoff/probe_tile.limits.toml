@@ -24,3 +24,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze, sized for 54% utilization (102.6 x 113.7 um)
+[[goal]]
+figure = "die_area_um2"
+max = 11700
