@@ -1,14 +1,16 @@
 # STEPPING-B ECO
 # flow/aim_slice_b/eco.tcl runs in laypnr on the routed and repaired
-# stepping-A top and leaves 5_route.odb and .sdc in the eco variant of the
-# aim_slice_b layout.
+# stepping-A top and leaves 5_route.odb and .sdc, the top's SPEF and its own
+# list of frozen exceptions in the eco variant of the aim_slice_b layout.
 # The flow's finish and GDS merge then run on that variant; while the route
 # is dirty the final report stops on the extraction's faults, and the GDS is
 # merged from the final DEF all the same. Sign-off reads
-# build/aim_slice_b/final.def and final.gds, and signoff/aim_slice_b.frozen.toml
-# is written again from the same run.
-ECO_CORES   ?= 2
+# build/aim_slice_b/final.def and final.gds, and its configuration includes
+# build/aim_slice_b/frozen.toml, which each ECO run writes again from the
+# database that it started from.
+ECO_CORES   ?= 4
 ECO_VARIANT := eco
+final_variant_aim_slice_b := $(ECO_VARIANT)
 ECO_START   ?= $(call top_work,aim_slice)/results/asap7/aim_slice/repair/6_final.odb
 eco_results  = $(call top_work,aim_slice_b)/results/asap7/aim_slice_b/$(ECO_VARIANT)
 eco_logs     = $(call top_work,aim_slice_b)/logs/asap7/aim_slice_b/$(ECO_VARIANT)
@@ -21,7 +23,13 @@ eco_run = mkdir -p $(2) && \
   || { tail -5 $(2)/eco.log; exit 1; }; \
   grep -E 'FLW-03(0[6-9]|1[0-2])|GRT-(9011|9012|9014)' $(2)/eco.log
 
-.PHONY: eco-aim_slice_b eco-trial doc-stepping-b-pins
+.PHONY: eco-aim_slice_b eco-trial
+
+# The stepping-A top is built by its own stages, partitions first, when its
+# repaired database is missing, so that a clean checkout rebuilds it.
+$(ECO_START):
+	$(MAKE) --no-print-directory signed-probe_tile signed-compactor
+	$(MAKE) --no-print-directory repair-aim_slice
 
 eco-aim_slice_b: TOP_CORES = $(ECO_CORES)
 eco-aim_slice_b: $(ECO_START)
@@ -31,9 +39,11 @@ eco-aim_slice_b: $(ECO_START)
 	  FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds \
 	  || { $(call top_flow,aim_slice_b) TOP_SDC=$(TOP_ROOT)/constraints/aim_slice_b.sdc \
 	    FLOW_VARIANT=$(ECO_VARIANT) do-gds && echo "aim_slice_b: final report stopped, GDS merged from 6_final.def"; }
+	mkdir -p build/aim_slice_b
 	cp $(eco_results)/6_final.def build/aim_slice_b/final.def
 	cp $(eco_results)/6_final.gds build/aim_slice_b/final.gds
-	cp $(eco_results)/frozen.toml signoff/aim_slice_b.frozen.toml
+	grep -q '^\[frozen\]' $(eco_results)/frozen.toml
+	cp $(eco_results)/frozen.toml build/aim_slice_b/frozen.toml
 	$(call check_level,aim_slice,build/aim_slice_b/final.def,$(call partition_views,lef),notch)
 
 # TRIAL
@@ -48,9 +58,3 @@ $(ECO_TRIAL_DIR)/3_place.odb:
 eco-trial: $(ECO_TRIAL_DIR)/3_place.odb
 	$(call eco_run,$(ECO_TRIAL_DIR)/3_place.odb,$(ECO_TRIAL_DIR)/eco)
 	$(call check_level,aim_slice,$(ECO_TRIAL_DIR)/eco/eco.def,$(call partition_views,lef),notch)
-
-# PIN ORDER OF THE RESULTS
-# From the pins that the floorplan's pin script placed in both steppings
-doc-stepping-b-pins:
-	python3 flow/aim_slice_b/pin_table.py --south build/aim_slice/placed.def \
-	  --notch build/aim_slice_b/placed.def --out doc/stepping_b_pins.rst

@@ -41,10 +41,20 @@ done; \
 test $$status = 0
 endef
 
-.PHONY: flat-timing flat-timing-trial flat-timing-trial-estimated flat-timing-bad
+.PHONY: flat-timing flat-timing-aim_slice_b flat-timing-trial flat-timing-trial-estimated flat-timing-bad
 flat-timing:
 	@mkdir -p $(FLAT_DIR)/final
 	@$(call own_check,flat-timing,$(call flat_sessions,$(FLAT_DIR)/final,FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF)))
+
+# STEPPING B
+# The ECO's netlist with the SPEF that the ECO extracted after its route,
+# against the stepping-B constraints
+FLAT_B_NETLIST ?= $(call final_netlist,aim_slice_b)
+FLAT_B_SPEF    ?= $(call flat_final,aim_slice_b)eco.spef
+
+flat-timing-aim_slice_b:
+	@mkdir -p $(FLAT_DIR)/aim_slice_b
+	@$(call own_check,flat-timing-aim_slice_b,$(call flat_sessions,$(FLAT_DIR)/aim_slice_b,FLAT_TOP_NETLIST=$(FLAT_B_NETLIST) FLAT_TOP_SPEF=$(FLAT_B_SPEF) FLAT_SDC=constraints/aim_slice_b.sdc))
 
 # TRIAL ON THE PLACED TOP
 # Until the top is routed, its placed database stands in, copied first

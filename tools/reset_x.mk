@@ -21,7 +21,8 @@ reset_x_sim = poppy sim $(3) -f $(RESET_X_DIR)/$(1).f --top $(2)_reset_x_tb --th
   && echo "$(1): RESET X PASS" \
   || { grep -E '^ERROR|^RESET X|^checked|error' $(RESET_X_DIR)/$(1).log | head -20; echo "$(1): RESET X FAIL"; false; }
 
-.PHONY: reset-x reset-x-bad $(addprefix reset-x-rtl-,$(RESET_X_LEVELS)) $(addprefix reset-x-routed-,$(RESET_X_LEVELS))
+.PHONY: reset-x reset-x-bad $(addprefix reset-x-rtl-,$(RESET_X_LEVELS)) $(addprefix reset-x-routed-,$(RESET_X_LEVELS)) \
+        reset-x-routed-aim_slice_b
 reset-x: $(addprefix reset-x-rtl-,$(RESET_X_LEVELS)) reset-x-routed-probe_tile reset-x-routed-compactor
 
 # RTL
@@ -49,6 +50,13 @@ reset-x-routed-aim_slice: $(RESET_X_CELLS) $(RESET_X_TOP_NETLIST) $(call reset_x
 	  $(call reset_x_routed,compactor) $(RESET_X_TOP_NETLIST) tests/reset_x/aim_slice_reset_x_tb.sv \
 	  > $(RESET_X_DIR)/routed-aim_slice.f
 	@$(call own_check,reset-x-routed-aim_slice,$(call reset_x_sim,routed-aim_slice,aim_slice,-nospecify))
+
+# Stepping B runs the top's bench on the ECO's netlist.
+reset-x-routed-aim_slice_b: $(RESET_X_CELLS) $(call reset_x_routed,aim_slice_b) $(call reset_x_routed,probe_tile) $(call reset_x_routed,compactor)
+	@printf '%s\n' $(RESET_X_CELLS) $(RESET_X_MEMORIES) $(call reset_x_routed,probe_tile) \
+	  $(call reset_x_routed,compactor) $(call reset_x_routed,aim_slice_b) tests/reset_x/aim_slice_reset_x_tb.sv \
+	  > $(RESET_X_DIR)/routed-aim_slice_b.f
+	@$(call own_check,reset-x-routed-aim_slice_b,$(call reset_x_sim,routed-aim_slice_b,aim_slice,-nospecify))
 
 # EXPECTED FAILURE
 # An RTL copy whose ingest window register has lost its reset must fail on
