@@ -1,4 +1,4 @@
-include = ["signoff/aim_slice.limits.toml", "signoff/aim_slice_b.frozen.toml"]
+include = ["signoff/aim_slice.limits.toml", "build/aim_slice_b/frozen.toml"]
 design = "designs/aim_slice.json"
 
 # The top has about 1,200 ports, and the timing audit traces each of them
@@ -16,9 +16,11 @@ gds = "build/aim_slice_b/final.gds"
 # The ECO moves the result pins to the notch's vertical edge, keeps the
 # buffer at each result port and moves it beside the new pin, and removes
 # the rest of the buffer chain that ran to the south edge. Everything else
-# must stand as it was. The ECO lists what it changed in
-# signoff/aim_slice_b.frozen.toml. The pin order is not kept, because the
-# result pins leave the south edge, but every other pin's shape is.
+# must stand as it was. The exceptions name cells and nets of the stepping-A
+# database, which a rebuild names afresh, so the ECO writes them from that
+# database into build/aim_slice_b/frozen.toml, which is included above. The
+# pin order is not kept, because the result pins leave the south edge, but
+# every other pin's shape is.
 [frozen]
 start = "build/aim_slice/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "outline", "pins"]

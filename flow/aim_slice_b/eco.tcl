@@ -388,9 +388,17 @@ if { $routed } {
 # FILL
 filler_placement -prefix ECO_FILLER_ $fillers
 
+# DATABASE
+# Written before the extraction, which drops the router's patches
+write_db $::env(ECO_OUT)/5_route.odb
+write_sdc $::env(ECO_OUT)/5_route.sdc
+write_def $::env(ECO_OUT)/eco.def
+
 # RESULTS
+# The SPEF is the top's parasitics for flat timing of stepping B.
 if { $routed } {
   extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(ECO_OUT)/eco.spef
 } else {
   estimate_parasitics -global_routing
 }
@@ -440,6 +448,3 @@ foreach name $except {
 puts $frozen "\]"
 close $frozen
 
-write_db $::env(ECO_OUT)/5_route.odb
-write_sdc $::env(ECO_OUT)/5_route.sdc
-write_def $::env(ECO_OUT)/eco.def
