@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the order of the result pins along both result edges as tables."""
 
 import argparse
 import re
@@ -9,7 +8,22 @@ import textwrap
 PIN = re.compile(r"^\s*- (out_\S+) \+ NET")
 LAYER = re.compile(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 FIXED = re.compile(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)")
-BIT = re.compile(r"^(.*)\[(\d+)\]$")
+
+# The team's order of the result pins: data, keep, last, valid and ready of
+# the offset stream, then of the value stream
+STREAMS = ("out_off", "out_val")
+FIELDS = (("tdata", 512), ("tkeep", 64), ("tlast", None), ("tvalid", None), ("tready", None))
+
+
+def team_order():
+    names = []
+    for stream in STREAMS:
+        for field, width in FIELDS:
+            if width is None:
+                names.append(f"{stream}_{field}")
+            else:
+                names.extend(f"{stream}_{field}[{bit}]" for bit in range(width))
+    return names
 
 
 def read_pins(path):
@@ -17,7 +31,11 @@ def read_pins(path):
     units = None
     name = None
     layer = None
-    with open(path) as text:
+    try:
+        text = open(path)
+    except OSError as error:
+        sys.exit(f"{path}: {error.strerror}")
+    with text:
         for line in text:
             if units is None and line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
@@ -37,52 +55,53 @@ def read_pins(path):
             if match and layer:
                 pins[name] = (layer, int(match.group(1)) / units, int(match.group(2)) / units)
                 name = None
-    if not pins:
-        sys.exit(f"{path}: no result pins")
+    missing = [name for name in team_order() if name not in pins]
+    if missing:
+        sys.exit(f"{path}: {len(missing)} result pins are not placed, {missing[0]} the first")
     return pins
 
 
-def bus_and_bit(name):
-    match = BIT.match(name)
-    if match:
-        return match.group(1), int(match.group(2))
-    return name, None
+def along(pins):
+    """The axis along the edge: 1 for x, 2 for y."""
+    xs = [pin[1] for pin in pins.values()]
+    ys = [pin[2] for pin in pins.values()]
+    return 1 if max(xs) - min(xs) > max(ys) - min(ys) else 2
 
 
-def groups(pins, along):
-    """Runs of one bus, bit after bit, on one layer or two in turn."""
-    ordered = sorted(pins, key=lambda name: pins[name][along])
-    runs = []
-    for name in ordered:
-        bus, bit = bus_and_bit(name)
-        layer, position = pins[name][0], pins[name][along]
-        if runs:
-            run = runs[-1]
-            fits = (bus == run["bus"] and bit is not None and run["last_bit"] is not None
-                    and bit == run["last_bit"] + 1
-                    and (len(run["layers"]) < 2 or layer == run["layers"][len(run["names"]) % 2]))
-            if fits:
-                run["names"].append(name)
-                run["last_bit"] = bit
-                run["last_position"] = position
-                if len(run["layers"]) < 2 and layer not in run["layers"]:
-                    run["layers"].append(layer)
-                continue
-        runs.append({"bus": bus, "names": [name], "layers": [layer], "last_bit": bit, "first_position": position, "last_position": position})
-    return runs
+def direction(pins, axis, path):
+    positions = [pins[name][axis] for name in team_order()]
+    steps = [after - before for before, after in zip(positions, positions[1:])]
+    if all(step > 0 for step in steps):
+        return {1: "west to east", 2: "south to north"}[axis]
+    if all(step < 0 for step in steps):
+        return {1: "east to west", 2: "north to south"}[axis]
+    sys.exit(f"{path}: the result pins do not stand in the team's order along the edge")
 
 
-def table(runs):
-    header = ("Pins", "Layers", "From (um)", "To (um)", "Mean pitch (um)")
+def runs(pins, axis):
     rows = []
-    for run in runs:
-        first, last = run["names"][0], run["names"][-1]
-        pins = first if first == last else f"{first} to [{bus_and_bit(last)[1]}]"
-        count = len(run["names"])
-        span = run["last_position"] - run["first_position"]
-        rows.append((pins, ", ".join(run["layers"]), f"{run['first_position']:.3f}",
-                     f"{run['last_position']:.3f}", f"{span / (count - 1):.4f}" if count > 1 else ""))
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(5)]
+    for stream in STREAMS:
+        for field, width in FIELDS:
+            if width is None:
+                names = [f"{stream}_{field}"]
+                label = names[0]
+            else:
+                names = [f"{stream}_{field}[{bit}]" for bit in range(width)]
+                label = f"{names[0]} to [{width - 1}]"
+            layers = []
+            for name in names:
+                if pins[name][0] not in layers:
+                    layers.append(pins[name][0])
+            first = pins[names[0]][axis]
+            last = pins[names[-1]][axis]
+            pitch = f"{abs(last - first) / (len(names) - 1):.4f}" if len(names) > 1 else ""
+            rows.append((label, ", ".join(layers), f"{first:.3f}", f"{last:.3f}", pitch))
+    return rows
+
+
+def table(rows):
+    header = ("Pins", "Layers", "First (um)", "Last (um)", "Mean pitch (um)")
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     lines = [rule, " ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
     for row in rows:
@@ -91,45 +110,38 @@ def table(runs):
     return "\n".join(lines)
 
 
+def edge(title, path, pins):
+    axis = along(pins)
+    across = 3 - axis
+    order = direction(pins, axis, path)
+    levels = sorted({round(pin[across], 3) for pin in pins.values()})
+    layers = sorted({pin[0] for pin in pins.values()})
+    coordinate = "xy"[across - 1]
+    position = "xy"[axis - 1]
+    lines = [title, "~" * len(title), ""]
+    lines += textwrap.wrap(
+        f"The {len(pins)} pins stand in the team's order from {order} on "
+        f"{' and '.join(layers)}. Pin centres stand at {coordinate} = "
+        f"{' or '.join(f'{level:.3f}' for level in levels)} um, and the positions below are "
+        f"{position} of the first and last pin of each group.", 76)
+    return lines + ["", table(runs(pins, axis)), ""]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--south", required=True, help="placed DEF of stepping A")
-    parser.add_argument("--notch", required=True, help="placed DEF of stepping B")
+    parser.add_argument("--south", required=True, help="final DEF of stepping A")
+    parser.add_argument("--notch", required=True, help="final DEF of stepping B")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     south = read_pins(arguments.south)
     notch = read_pins(arguments.notch)
-    if len(south) != len(notch):
-        sys.exit(f"the two placements have {len(south)} and {len(notch)} result pins")
-    south_y = sorted({round(pin[2], 3) for pin in south.values()})
-    notch_x = sorted({round(pin[1], 3) for pin in notch.values()})
-
     text = [
-        ".. Generated by flow/aim_slice_b/pin_table.py from the placed DEFs of both",
+        ".. Generated by flow/aim_slice_b/pin_table.py from the final DEFs of both",
         "   steppings. Do not edit.",
         "",
-        "South edge, stepping A",
-        "~~~~~~~~~~~~~~~~~~~~~~",
-        "",
-        *textwrap.wrap(
-        f"The {len(south)} pins run from west to east, the first of each pair on the "
-        f"lower layer. Pin centres stand at y = {' or '.join(f'{y:.3f}' for y in south_y)} um "
-        "by layer, and the positions below are x. Each pin stands on its own layer's "
-        "nearest track, so the pitch varies by a few nanometres about the mean.", 76),
-        "",
-        table(groups(south, 1)),
-        "",
-        "Notch edge, stepping B",
-        "~~~~~~~~~~~~~~~~~~~~~~",
-        "",
-        *textwrap.wrap(
-        f"The {len(notch)} pins run from south to north, each on the M4 track nearest "
-        "to its pin on the compactor's east edge. Pin centres stand at "
-        f"x = {' or '.join(f'{x:.3f}' for x in notch_x)} um, and the positions below are y.", 76),
-        "",
-        table(groups(notch, 2)),
-        "",
+        *edge("South edge, stepping A", arguments.south, south),
+        *edge("Notch edge, stepping B", arguments.notch, notch),
     ]
     with open(arguments.out, "w") as output:
         output.write("\n".join(text))
