@@ -15,12 +15,22 @@ SCAN_NETLISTS_aim_slice  := $(call scan_netlist,aim_slice) \
 scan_flush = python3 checks/scan_flush.py --top $(1) --out $(SCAN_DIR)/$(2) --threads $(SCAN_THREADS) \
   $(addprefix --netlist ,$(SCAN_NETLISTS_$(1))) $(3)
 
-.PHONY: scan-flush scan-flush-probe_tile scan-flush-compactor scan-flush-aim_slice scan-flush-bad
+.PHONY: scan-flush scan-flush-probe_tile scan-flush-compactor scan-flush-aim_slice scan-flush-aim_slice_b scan-flush-bad
 scan-flush: scan-flush-probe_tile scan-flush-compactor
 
 scan-flush-probe_tile scan-flush-compactor scan-flush-aim_slice: scan-flush-%:
 	@mkdir -p $(SCAN_DIR)
 	$(call scan_flush,$*,$*) > $(SCAN_DIR)/$*.log 2>&1; status=$$?; cat $(SCAN_DIR)/$*.log; exit $$status
+
+# Stepping B is the same top, aim_slice, with the ECO's netlist.
+SCAN_NETLISTS_aim_slice_b := $(call scan_netlist,aim_slice_b) \
+                             $(call scan_netlist,probe_tile) $(call scan_netlist,compactor)
+
+scan-flush-aim_slice_b:
+	@mkdir -p $(SCAN_DIR)
+	python3 checks/scan_flush.py --top aim_slice --out $(SCAN_DIR)/aim_slice_b --threads $(SCAN_THREADS) \
+	  $(addprefix --netlist ,$(SCAN_NETLISTS_aim_slice_b)) > $(SCAN_DIR)/aim_slice_b.log 2>&1; \
+	  status=$$?; cat $(SCAN_DIR)/aim_slice_b.log; exit $$status
 
 # The check must fail on the tile's netlist with two chains' inputs crossed,
 # which only the random pattern shows, and with one input cut. Each must end
