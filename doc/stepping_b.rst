@@ -22,9 +22,9 @@ top and the stepping-B constraints, and takes these steps:
   M4 track nearest to its own pin on the compactor's east edge, as in the
   stepping-B floorplan. The compactor and the notch corner are found in
   the database, not taken from the floorplan's settings.
-* In stepping A every result reaches the south edge through a chain of one
-  to seven buffers. The buffer at the port is kept and set at the row end
-  beside its new pin, and the rest of the chain is removed.
+* In stepping A every result reaches the south edge through a chain of
+  buffers. The buffer at the port is kept and set at the row end beside its
+  new pin, and the rest of the chain is removed.
 * The moved buffers are legalized with every other cell locked, and the
   fillers in the channel beside the notch are removed first to give them
   room.
@@ -38,12 +38,24 @@ top and the stepping-B constraints, and takes these steps:
   special wiring during the route and gets its own wires back afterwards.
   Fillers are then placed in the gaps.
 
-The ECO writes ``5_route.odb`` and its constraints into the ``eco``
-variant of the stepping-B layout, and the flow's final report and GDS merge
-run on that variant. ``make eco-aim_slice_b`` runs all of this and the
-floorplan check on the result. A database without wires (a placement) is routed
-globally first, and the detailed route is left out, so that the ECO can be
-tried before stepping A is routed (``make eco-trial``).
+The ECO writes its database before the final extraction, because the
+extraction drops the router's patches. It then writes the top's SPEF, the
+worst result paths and the list of what it changed.
+
+The ECO is a make stage on the routed stepping-A database, whose RTL,
+constraints and scripts stay as they are. ``make eco-aim_slice_b`` runs
+the ECO, the flow's final report and GDS merge on its ``eco`` variant, and
+the floorplan check on the result. Where the repaired stepping-A database
+is missing, as in a clean checkout, make first builds both partitions as
+signed off and then the stepping-A top through its routed repair. A
+database without wires (a placement) is routed globally first, and the
+detailed route is left out, so that the ECO can be tried before stepping A
+is routed (``make eco-trial``).
+
+Stepping B changes no RTL and no test. The result ports keep their names
+and function, only their places and budgets change, and the new budgets
+are a constraint file of their own. The ECO adds no logic beyond buffers,
+so there is no patch to apply to a copy of the RTL or the testbench.
 
 The result wire in stepping B crosses the 12 um channel between the
 compactor and the notch. From the compactor's output registers to the port
@@ -73,22 +85,102 @@ Sign-off
 and adds stepping B's own port budgets. Its frozen table compares the
 stepping-B layout with stepping A's final DEF and keeps the ports, the
 logic, the clock tree, the placement, the outline, every pin's shape and
-the wires on M1 to M7. The exceptions are what the ECO changed, which it
-lists itself in ``signoff/aim_slice_b.frozen.toml``: the result pins and
-their nets, the moved port buffers, the removed chain buffers and, on a
-routed start, the nets that it routed again. The file is written
-again by every ECO run, and the sign-off's own check fails on an entry that
-matches no change, so a list left over from another database cannot pass.
+the wires on M1 to M7. The exceptions are what the ECO changed: the result
+pins and their nets, the moved port buffers, the removed chain buffers and,
+on a routed start, the nets that it routed again.
+
+Those are cells and nets that the stepping-A repair and router named, and a
+rebuild names them afresh. The ECO therefore writes the exceptions from the
+database that it started from into ``build/aim_slice_b/frozen.toml``, and
+the configuration includes that file beside the limits. We chose the
+include for these reasons:
+
+* Sign-off adds up included files, so the committed configuration keeps the
+  frozen table's start, kept items and layers, and only the list of names
+  comes from the build.
+* The names cannot be given by pattern. The port buffers share their
+  prefix with every other repair buffer, and a pattern that matched them
+  would excuse those too.
+* A configuration written whole into the build folder would put the
+  budgets and exceptions, which are reviewed, outside the repository.
+* A missing list stops sign-off with a configuration error, and the check
+  fails on an entry that matches no change, so a list from another build
+  cannot pass.
+
+``make signoff-aim_slice_b`` runs the ECO, the whole sign-off of stepping B
+and then the project's own checks of stepping B.
+
+Own checks
+----------
+
+Sign-off's frozen check shows that nothing outside the list changed. It
+does not count the changes against the specification's shares, and it does
+not follow new flops into the clock tree and the scan chains.
+``checks/eco_changes.py`` compares the final DEFs of both steppings, with
+the cells' LEF views, and measures:
+
+* cells added or moved at the top, as a share of the top level's cells in
+  stepping A,
+* cells added or moved in each partition, as a share of its own cells.
+  Stepping B places the partitions' own layouts, so a partition changes
+  only where its instance moved,
+* every new flop is clocked from a clock leaf of stepping A, with the same
+  driver,
+* every new flop sits between two elements that were linked in a scan
+  chain of stepping A, counting through buffers and inverters,
+* the cells that drive clock nets keep their master and place, and every
+  clock net keeps its connections and wires, except for the sinks of new
+  flops.
+
+Fill, decap and tap cells are not counted. A miss fails the check unless
+``signoff/pending`` lists it. The other checks of stepping A run on the
+ECO's netlist as well.
+
+==================================== ===========================================
+Target                               What it runs
+==================================== ===========================================
+``make eco-changes``                 The comparison above
+``make eco-changes-bad``             The comparison on a small bad ECO, which
+                                     must fail each item, and on a missing DEF
+``make pin-table``                   The pin table below, written again from
+                                     both final DEFs and compared with the
+                                     document
+``make pin-table-bad``               The same with two rows of the table swapped
+``make scan-flush-aim_slice_b``      The scan flush of every chain
+``make reset-x-routed-aim_slice_b``  The four-state reset check
+``make flat-timing-aim_slice_b``     Flat timing with the ECO's SPEF and the
+                                     stepping-B constraints
+==================================== ===========================================
+
+On stepping-B ECO 3 (run record "Top level, stepping-B ECO 3 as a make
+stage"), the comparison passes:
+
+=========================== ============= ================= =======
+Item                        Limit         Stepping-B ECO 3  Verdict
+=========================== ============= ================= =======
+Top cells added or moved    12%           1,174 of 52,130   pass
+                                          (2.25%)
+probe_tile cells            2%            0 of 20,683       pass
+compactor cells             2%            0 of 64,330       pass
+Memories moved              none          0 of 14           pass
+Flops added                 on a leaf and 0                 pass
+                            in a chain
+Clock tree cells            unchanged     488, unchanged    pass
+Clock nets                  unchanged     490, unchanged    pass
+=========================== ============= ================= =======
+
+The reset check passes on the ECO's netlist. Flat timing misses as in
+stepping A, and is listed in ``signoff/pending``. The scan flush of the top
+needs about 30 GB and was not run on stepping B.
 
 Pin order of the results
 ------------------------
 
 Both edges keep the order of the compactor's east edge from south to north
-(floorplan note, section "Pin order of the results"). The tables below
-give each edge in order. In stepping A the pins stand in pairs every
-0.128 um, the first of a pair on M5 and the second on M7. In stepping B
-every pin is on M4, level with its own pin on the compactor, so the two
-streams are separated by the gap between the compactor's offset and value
-pins.
+(floorplan note, section "Pin order of the results"). The tables below are
+written by ``flow/aim_slice_b/pin_table.py`` from the final DEFs of both
+steppings (``make doc-stepping-b-pins``), and ``make pin-table`` fails
+where the document no longer matches them. The script stops where the
+pins along an edge leave the team's order.
 
 .. include:: stepping_b_pins.rst
