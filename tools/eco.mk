@@ -32,7 +32,10 @@ $(ECO_START):
 	$(MAKE) --no-print-directory repair-aim_slice
 
 eco-aim_slice_b: TOP_CORES = $(ECO_CORES)
+# The last run's exceptions are removed first, so that sign-off can never
+# read a list that this database did not give.
 eco-aim_slice_b: $(ECO_START)
+	rm -f build/aim_slice_b/frozen.toml $(eco_results)/frozen.toml
 	$(call eco_run,$(ECO_START),$(eco_results))
 	mkdir -p $(eco_logs)
 	$(call top_flow,aim_slice_b) TOP_SDC=$(TOP_ROOT)/constraints/aim_slice_b.sdc \
