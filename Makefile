@@ -25,6 +25,7 @@ include tools/sim.mk
 
 # STEPPING-B ECO
 -include tools/eco.mk
+-include checks/stepping_b.mk
 
 # OWN CHECKS
 -include tools/reset_x.mk
@@ -55,7 +56,7 @@ $(addprefix early-,$(LEVELS)): early-%: $$(call early_input,$$*)
 # placed tile. The floorplan check must also reject a floorplan with a fault
 # of each kind and a missing DEF.
 .PHONY: ci ci-bench ci-unit ci-floorplan ci-floorplan-bad
-ci: ci-bench ci-unit unit-compactor-bad ci-reset-x place-probe_tile equiv-placed-probe_tile $(addprefix early-,$(LEVELS)) ci-floorplan ci-floorplan-bad targets-bad
+ci: ci-bench ci-unit unit-compactor-bad ci-reset-x place-probe_tile equiv-placed-probe_tile $(addprefix early-,$(LEVELS)) ci-floorplan ci-floorplan-bad targets-bad eco-changes-bad
 
 ci-bench:
 	signoff run signoff/aim_slice.toml --only lock,design,bench,coverage,mutants -j 8
@@ -91,7 +92,7 @@ ci-floorplan-bad:
 # the top level's run needs theirs. The project's own checks follow on the
 # signed-off layouts.
 .PHONY: signoff own-checks check-floorplan-final $(addprefix signoff-,$(LEVELS))
-signoff: $(addprefix signoff-,$(LEVELS))
+signoff: $(addprefix signoff-,$(LEVELS)) signoff-aim_slice_b
 	$(MAKE) --no-print-directory own-checks
 
 own-checks: $(addprefix scan-flush-,$(LEVELS)) reset-x reset-x-routed-aim_slice flat-timing check-floorplan-final targets
@@ -102,6 +103,7 @@ check-floorplan-final:
 	$(call check_level,aim_slice,build/aim_slice/placed.def,$(call partition_views,lef),south)
 
 signoff-aim_slice: $(addprefix signoff-,$(PARTITIONS))
+signoff-aim_slice_b: signoff-aim_slice
 $(addprefix signoff-,$(PARTITIONS)): signoff-%: signed-%
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: build/%/final.def build/%/final.gds
