@@ -1,0 +1,2 @@
+1i\
+source helper.tcl

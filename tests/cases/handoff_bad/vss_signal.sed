@@ -1,0 +1,1 @@
+/^  PIN VSS$/,/^  END VSS$/s/USE GROUND/USE SIGNAL/
