@@ -143,4 +143,5 @@ compactor sign-off 3        sign-off     +12.9      0          +10.0  n/a       
 probe_tile sign-off 4       sign-off     +48.3      0          +8.2   n/a        0       6,470   probe_tile_signoff.rst (SIGNOFF PASS)
 aim_slice sign-off 1        sign-off     -34.2      -117       -1.4   n/a        834     n/a     aim_slice_signoff.rst (SIGNOFF FAIL: drc, lvs)
 aim_slice_b eco 3           detail route -23.6      -132       n/a    n/a        7,082   n/a     aim_slice_b_eco_3.rst
+aim_slice hand-off 1        hand-off     -34.2      n/a        n/a    n/a        n/a     n/a     aim_slice_handoff.rst
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================

@@ -117,7 +117,7 @@ layouts are not part of CI: the top's sign-off alone takes over two hours.
 | `make own-checks` | The scan flush of every level, the four-state reset checks, flat timing, the floorplan check and `make targets` on the signed-off layouts |
 | `make targets` | SLVT share, IR drop summed over the levels and clock skew across the levels (bad case: `make targets-bad`) |
 | `make budget-slack` | Slack of every partition port group inside, at the top and flat |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and resolved SDC of each level and both steppings, then their read-back checks (bad case: `make handoff-check-bad`); integration notes in [doc/integration.rst](doc/integration.rst) |
 
 The project needs these tools on the machine: the sign-off command
 `signoff`, which is the project's sign-off and is used as installed,
@@ -140,5 +140,5 @@ tools, which are described with their versions in
 | `checks/` | The project's floorplan, scan flush and flat timing checks |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations, with the specification's locked limits |
 | `runs/` | Table of runs and a record of each run that decided something |
-| `doc/` | Specification, interface, floorplan, budgets, synthesis, verification and design review |
+| `doc/` | Specification, interface, floorplan, budgets, integration, synthesis, verification and design review |
 | `tools/` | Everything that names the team's own tools |
