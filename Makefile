@@ -110,20 +110,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: build/%/final.def build/%/final.gds
 	signoff run signoff/$*.toml
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing views and SDC of every level, with the final netlist
-# and parasitics that the sign-off run extracted.
-HANDOFF_DIR := build/handoff
-CORNERS     := slow typical fast
-
-.PHONY: handoff
-handoff: $(addprefix handoff-,$(LEVELS))
-
-.PHONY: $(addprefix handoff-,$(LEVELS))
-$(addprefix handoff-,$(LEVELS)): handoff-%: signoff-%
-	mkdir -p $(HANDOFF_DIR)/$*
-	cp build/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
-	cp build/signoff/$*/layout/final.v $(HANDOFF_DIR)/$*/$*.v
-	cp build/signoff/$*/parasitics/*.spef $(HANDOFF_DIR)/$*/
-	cp constraints/$*.sdc $(HANDOFF_DIR)/$*/$*.sdc
-	$(if $(filter $*,$(PARTITIONS)),cp build/$*/abstract/$*.lef $(HANDOFF_DIR)/$*/$*.lef)
-	$(if $(filter $*,$(PARTITIONS)),$(foreach corner,$(CORNERS),cp build/$*/abstract/$*_$(corner).lib $(HANDOFF_DIR)/$*/;))
+# Views of every level and both steppings from the databases that
+# checks/handoff.mk names, and their read-back checks
+include tools/handoff.mk
+include checks/handoff.mk
