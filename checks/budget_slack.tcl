@@ -167,10 +167,6 @@ if {$level eq "flat"} {
   set_timing_derate -late 1.10 -cell_delay $memories
 }
 
-# ANNOTATION
-with_output_to_variable annotation {report_parasitic_annotation}
-puts $annotation
-
 # GROUPS OF THIS LEVEL
 # Each entry is a partition, its instances and its groups. A partition alone
 # is its own top, with no instance.
@@ -250,6 +246,53 @@ foreach {partition instances groups} $levels {
     }
     lappend selected [list $partition $group [expr {[lindex $instances 0] ne ""}] $pins]
   }
+}
+
+# ANNOTATION
+# A driver may lack parasitics only where nothing loads its net. Flat, a
+# net that crosses a partition's edge is timed whole only if the timer joins
+# the partition's extraction to the top's at the pin. A timer that does not
+# leaves the partition's side of the wire out, and every boundary path
+# looks faster than it is.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts "BUDGET SLACK ERROR the annotation report was not read"
+  exit 2
+}
+if {$partial > 0} {
+  puts "BUDGET SLACK ERROR $partial drivers are annotated only in part"
+  exit 2
+}
+set bare_nets {}
+foreach line [split $annotation "\n"] {
+  if {![string match " *" $line]} {
+    puts $line
+    continue
+  }
+  set name [string trim $line]
+  set driver [get_pins -quiet $name]
+  if {[llength $driver] > 0} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  # An output pin on no net has no wire to annotate.
+  if {$net in {{} NULL} && [llength $driver] > 0 && [get_property $driver direction] eq "output"} {
+    continue
+  }
+  if {[llength $net] != 1 || $net eq "NULL"} {
+    puts "BUDGET SLACK ERROR the annotation report names $name, whose net was not found"
+    exit 2
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -filter "direction == output" [get_full_name $net]]
+  if {[llength $loads] + [llength $outputs] > 0} {
+    lappend bare_nets [get_full_name $net]
+  }
+}
+if {[llength $bare_nets] > 0} {
+  puts "BUDGET SLACK ERROR [llength $bare_nets] loaded nets lack parasitics, first [lrange $bare_nets 0 4]"
+  exit 2
 }
 
 # TABLE

@@ -5,10 +5,11 @@ BUDGET_DIR     := build/budgets
 BUDGET_THREADS ?= 2
 BUDGET_LEVELS  := probe_tile compactor aim_slice flat
 
-# Sign-off's extraction of each signed-off layout, one file a corner.
-BUDGET_TILE_RUN      ?= build/signoff/probe_tile_3
+# Sign-off's extraction of each signed-off layout, one file a corner. Flat
+# timing reads the same files.
+BUDGET_TILE_RUN      ?= build/signoff/probe_tile
 BUDGET_COMPACTOR_RUN ?= build/signoff/compactor
-BUDGET_TOP_RUN       ?= build/signoff/aim_slice_r7
+BUDGET_TOP_RUN       ?= build/signoff/aim_slice
 budget_spef = $(BUDGET_$(1)_RUN)/parasitics/$(2).spef
 
 BUDGET_INPUTS = BUDGET_SEQ_DIR=$(BUDGET_DIR)/lib \
@@ -27,13 +28,21 @@ budget_sdc_compactor  := constraints/compactor.sdc
 budget_sdc_aim_slice  := constraints/aim_slice.sdc
 budget_sdc_flat       := constraints/aim_slice.sdc
 
-# $(1) level, $(2) corner, $(3) SS or FF, $(4) table, $(5) more environment
+# TIMERS
+# A level is timed in OpenROAD, as at sign-off, unless the layout include
+# names another timer for it. The flat level needs one that joins each
+# partition's extraction to the top's at the partition pins.
+BUDGET_OPENROAD = openroad -no_splash -threads $(BUDGET_THREADS)
+budget_timer = $(or $(budget_timer_$(1)),$(BUDGET_OPENROAD))
+
+# $(1) level, $(2) corner, $(3) SS or FF, $(4) table, $(5) more environment,
+# $(6) timer in place of the level's own
 budget_session = env FLOW_HOME=$(FLOW_HOME) BUDGET_LEVEL=$(1) BUDGET_CORNER=$(2) BUDGET_TABLE=$(4) \
   BUDGET_SDC=$(budget_sdc_$(1)) $(BUDGET_INPUTS) \
   BUDGET_TILE_SPEF=$(call budget_spef,TILE,$(3)) \
   BUDGET_COMPACTOR_SPEF=$(call budget_spef,COMPACTOR,$(3)) \
   BUDGET_TOP_SPEF=$(call budget_spef,TOP,$(3)) $(5) \
-  openroad -no_splash -threads $(BUDGET_THREADS) -exit checks/budget_slack.tcl
+  $(or $(6),$(call budget_timer,$(1))) -exit checks/budget_slack.tcl
 
 # SEQUENTIAL VIEWS
 # A copy of the kit's SEQ views without the enable condition on the clock
@@ -46,6 +55,9 @@ $(BUDGET_DIR)/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational/ { print ""; previous = $$0; next } \
 	  { print; previous = $$0 }' $< > $@
 	test $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $<) -gt $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $@)
+
+.PHONY: budget-libs
+budget-libs: $(addprefix $(BUDGET_DIR)/lib/,$(BUDGET_SEQ_LIBS))
 
 # TABLES
 # A session passes only when it exits 0 with its closing line. The level's
@@ -72,7 +84,9 @@ budget-slack: $(addprefix $(BUDGET_DIR)/,$(addsuffix .tsv,$(BUDGET_LEVELS)))
 # EXPECTED FAILURES
 # A missing SPEF must stop the session before any slack is written, and so
 # must a tile netlist whose status ports were renamed, since their group
-# then matches no port.
+# then matches no port. The flat level timed in OpenROAD's hierarchical
+# link must stop too, because there the nets at the partitions' edges are
+# annotated only in part.
 BUDGET_BAD_DIR := $(BUDGET_DIR)/bad
 
 budget-slack-bad: $(addprefix $(BUDGET_DIR)/lib/,$(BUDGET_SEQ_LIBS))
@@ -87,4 +101,8 @@ budget-slack-bad: $(addprefix $(BUDGET_DIR)/lib/,$(BUDGET_SEQ_LIBS))
 	  > $(BUDGET_BAD_DIR)/renamed.log 2>&1
 	grep -q '^BUDGET SLACK ERROR probe_tile group stat: stat_\* matches no pin' $(BUDGET_BAD_DIR)/renamed.log
 	test ! -e $(BUDGET_BAD_DIR)/renamed.tsv
+	! $(call budget_session,flat,slow,SS,$(BUDGET_BAD_DIR)/partial.tsv,,$(BUDGET_OPENROAD)) \
+	  > $(BUDGET_BAD_DIR)/partial.log 2>&1
+	grep -q '^BUDGET SLACK ERROR [0-9]* drivers are annotated only in part' $(BUDGET_BAD_DIR)/partial.log
+	test ! -e $(BUDGET_BAD_DIR)/partial.tsv
 	@echo "budget-slack-bad: rejected as expected"

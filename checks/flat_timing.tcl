@@ -21,6 +21,7 @@ proc readable {path} {
 set corner [input FLAT_CORNER]
 set mode [input SIGNOFF_MODE]
 set platform [input FLAT_PLATFORM [input FLOW_HOME]/platforms/asap7]
+set seq_dir [input FLAT_SEQ_DIR]
 set sdc_file [readable [input FLAT_SDC constraints/aim_slice.sdc]]
 set top_netlist [readable [input FLAT_TOP_NETLIST]]
 set tile_netlist [readable [input FLAT_TILE_NETLIST]]
@@ -44,13 +45,16 @@ puts "flat timing of aim_slice, mode $mode, corner $corner"
 
 # LIBRARIES
 # Slow is the kit's SS view and fast its FF view, in all three thresholds,
-# with the releases that the layout flow reads. The memories have one
-# typical view, which serves both corners.
+# with the releases that the layout flow reads. The SEQ views are the
+# copies in FLAT_SEQ_DIR, whose clock gates pass the clock whatever their
+# enable, as sign-off reads them. The memories have one typical view,
+# which serves both corners.
 set lib_dir $platform/lib/NLDM
 set process [dict get {slow SS fast FF} $corner]
 foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+  set dir [expr {$group eq "SEQ" ? $seq_dir : $lib_dir}]
   foreach threshold {LVT RVT SLVT} {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${threshold}_${process}_nldm_${release}.lib*]
+    set found [glob -nocomplain $dir/asap7sc7p5t_${group}_${threshold}_${process}_nldm_${release}.lib*]
     if {[llength $found] != 1} {
       puts "FLAT TIMING ERROR expected one $group $threshold $process library, found [llength $found]"
       exit 2
@@ -109,6 +113,11 @@ if {$clock_tree} {
 if {$top_spef eq "none"} {
   puts "note: the top's wires are unextracted, so these figures are an estimate"
 }
+
+# ANALYSIS
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 
 # ANNOTATION
 # A driver may lack parasitics, in whole or in part, only where nothing

@@ -130,16 +130,17 @@ We timed every port group above at three places, setup at the slow corner
 (SS) and hold at the fast corner (FF), in function mode:
 
 * Inside the partition, against its own constraints, on its signed-off
-  layout with sign-off's extraction (probe_tile sign-off 3, compactor
-  sign-off 2). Only paths that start at the group's input ports or end at
+  layout with sign-off's extraction (probe_tile sign-off 4, compactor
+  sign-off 3). Only paths that start at the group's input ports or end at
   its output ports count.
 * At the top level of aim_slice route 7 after its routed repair, with the
-  partitions as their timing views. A group's paths end at the partitions'
-  input pins or pass through their output pins. The top's own groups start
-  or end at its ports.
-* Flat, on the same three netlists, with each partition's extraction read
-  under each of its instances and the top's own. A group's paths pass
-  through the partitions' pins.
+  partitions as their timing views and the extraction of aim_slice
+  sign-off 1. A group's paths end at the partitions' input pins or pass
+  through their output pins. The top's own groups start or end at its
+  ports.
+* Flat, on the same three netlists and the same three extractions, with
+  each partition's extraction read under each of its instances. A group's
+  paths pass through the partitions' pins.
 
 Each session follows sign-off's own: clocks are propagated, the budgets
 count from the mean clock arrival, and the constraints' derates apply on
@@ -151,11 +152,18 @@ in the compactor), and the top session those of route 7's sign-off
 (``probe_tile.tsv``, ``compactor.tsv``, ``aim_slice.tsv`` and
 ``flat.tsv`` in ``build/budgets``), with each group's worst start and end.
 
-In the table, the partition columns are probe_tile sign-off 3 for the tile's
-rows and compactor sign-off 2 for the compactor's. No worst path passes
-through a memory. The route 7 columns rest on the partitions' timing views,
-so they are estimates. A group's budget is its input or output delay, and
-the resets' is their maximum delay. Slack is in ps.
+The partition and top-level sessions run in OpenROAD, as sign-off does.
+The flat sessions run in the layout tool's timer, which flat timing also
+uses, because OpenSTA times a net that crosses a partition's edge without
+the partition's side of its wire (see "Boundary nets" below). The flat
+column therefore gives the same paths and slacks as ``make flat-timing``.
+Every session stops before any slack is written if a driver is annotated
+only in part or a loaded net has no parasitics.
+
+No worst path passes through a memory. The route 7 columns rest on the
+partitions' timing views, so they are estimates. A group's budget is its
+input or output delay, and the resets' is their maximum delay. Slack is
+in ps.
 
 ============================================ ========== ========= ========= ========= ========= ========= =========
 Port group                                   Budget     Setup,    Setup,    Setup,    Hold,     Hold,     Hold,
@@ -163,31 +171,31 @@ Port group                                   Budget     Setup,    Setup,    Setu
                                                         sign-off  route 7   route 7   sign-off  route 7   route 7
 ============================================ ========== ========= ========= ========= ========= ========= =========
 **probe_tile**
-``deal_*``, ``build_*``, ``cfg_*``           670 in     +54.9     -34.2     +55.7     +9.8      +97.1     +77.2
-``surv_*``                                   670 out    +52.4     +20.5     +163.5    +43.7     +55.2     +32.1
-``stat_*``                                   670 out    +105.9    +330.9    +396.3    +54.3     +20.7     +4.1
-``core_rst_n``                               670 in     +83.4     +74.0     +247.9    +30.9     +123.0    +108.5
-``scan_en``, ``scan_in``                     670 in     +91.9     +280.2    +303.9    +14.7     +74.2     +73.0
-``scan_out``                                 670 out    +87.8     +82.1     +113.2    +49.3     +14.8     -1.4
+``deal_*``, ``build_*``, ``cfg_*``           670 in     +54.9     -34.2     -28.7     +9.8      +97.1     +97.3
+``surv_*``                                   670 out    +52.4     +20.5     +28.6     +43.7     +55.2     +53.8
+``stat_*``                                   670 out    +105.9    +330.9    +336.6    +54.3     +20.7     +18.5
+``core_rst_n``                               670 in     +83.4     +74.0     +75.3     +30.9     +123.0    +123.9
+``scan_en``, ``scan_in``                     670 in     +91.9     +280.2    +288.3    +14.7     +74.2     +73.8
+``scan_out``                                 670 out    +87.8     +82.1     +86.1     +49.3     +14.8     +13.8
 **compactor**
-``surv_*``                                   670 in     +6.6      +20.5     +163.5    +19.3     +55.2     +32.1
-``order_*``                                  670 in     +13.4     +407.6    +446.0    +23.3     +97.1     +78.1
-``credit_*``, ``stat_survivors``             670 out    +42.6     +450.0    +569.6    +46.8     +77.6     +16.4
-``out_*`` data, ``tlast``, ``tvalid``        660 out    +34.7     +7.6      +26.5     +40.0     +117.3    +117.1
-``out_*_tready``                             660 in     +8.7      -12.5     +35.0     +20.0     +116.2    +60.9
-``core_rst_n``, ``scan_en``, ``scan_in``     670 in     +34.7     +485.7    +543.5    +14.4     +76.3     +51.2
-``scan_out``                                 670 out    +92.0     +535.2    +662.8    +57.4     +43.7     +36.8
+``surv_*``                                   670 in     +6.6      +20.5     +28.6     +19.3     +55.2     +53.8
+``order_*``                                  670 in     +13.4     +407.6    +408.4    +23.3     +97.1     +94.6
+``credit_*``, ``stat_survivors``             670 out    +42.6     +450.0    +456.3    +46.8     +77.6     +76.7
+``out_*`` data, ``tlast``, ``tvalid``        660 out    +34.7     +7.6      -28.6     +40.0     +117.3    +94.1
+``out_*_tready``                             660 in     +8.7      -12.5     -14.0     +20.0     +116.2    +107.3
+``core_rst_n``, ``scan_en``, ``scan_in``     670 in     +34.7     +485.7    +488.7    +14.4     +76.3     +68.1
+``scan_out``                                 670 out    +92.0     +535.2    +549.1    +57.4     +43.7     +44.6
 **aim_slice**
-``in_*`` data, ``tlast``, ``tvalid``         400 in     n/a       +43.8     +35.9     n/a       +11.9     +3.4
-``in_*_tready``                              400 out    n/a       +213.1    +221.0    n/a       +89.6     +98.1
-``out_*`` data, ``tlast``, ``tvalid``        450 out    n/a       +7.6      +26.5     n/a       +117.3    +117.1
-``out_*_tready``                             450 in     n/a       -12.5     +35.0     n/a       +116.2    +60.9
-``reg_*`` inputs                             2000 in    n/a       +2628.3   +2628.3   n/a       +7.3      +7.3
-``reg_ack``, ``reg_rdata``                   2000 out   n/a       +2731.7   +2731.7   n/a       +64.4     +64.4
+``in_*`` data, ``tlast``, ``tvalid``         400 in     n/a       +43.8     +40.4     n/a       +11.9     +3.7
+``in_*_tready``                              400 out    n/a       +213.1    +190.2    n/a       +89.6     +66.9
+``out_*`` data, ``tlast``, ``tvalid``        450 out    n/a       +7.6      -28.6     n/a       +117.3    +94.1
+``out_*_tready``                             450 in     n/a       -12.5     -14.0     n/a       +116.2    +107.3
+``reg_*`` inputs                             2000 in    n/a       +2628.3   +2628.1   n/a       +7.3      +7.2
+``reg_ack``, ``reg_rdata``                   2000 out   n/a       +2731.7   +2730.9   n/a       +64.4     +63.9
 ``core_rst_n``, ``reg_rst_n``                1000 max   n/a       +916.7    +916.7    n/a       untimed   untimed
 ``scan_en``                                  200 in     n/a       untimed   untimed   n/a       untimed   untimed
-``scan_in``                                  400 in     n/a       +22.2     +14.4     n/a       -1.4      -9.9
-``scan_out``                                 400 out    n/a       +24.6     +32.5     n/a       +49.5     +58.0
+``scan_in``                                  400 in     n/a       +22.2     +18.8     n/a       -1.4      -9.2
+``scan_out``                                 400 out    n/a       +24.6     -15.9     n/a       +49.5     +26.8
 ============================================ ========== ========= ========= ========= ========= ========= =========
 
 Untimed groups have no constrained path in function mode, because
@@ -201,46 +209,79 @@ The tight budgets are these:
 * The compactor's ``surv_*`` inputs have +6.6 ps inside, which is the
   compactor's worst path, and ``order_*`` has +13.4 ps.
 * ``out_*_tready`` has +8.7 ps inside the compactor and misses by 12.5 ps
-  at the top (``out_off_tready``), so neither side of its 660 ps split has
-  room.
-* The results meet their 450 ps output delay by 7.6 ps at the top.
+  at the top and 14.0 ps flat (``out_off_tready``), so neither side of its
+  660 ps split has room.
+* The results meet their 450 ps output delay by 7.6 ps at the top against
+  the compactor's view, and miss it by 28.6 ps flat
+  (``out_val_tdata[490]``). The flat figure is the one we hold the layout
+  to, for the reasons below.
 * ``build_valid[3]`` from the south repeater copy into ``u_tile2`` misses by
-  34.2 ps at the top, which is the worst path of the top level.
+  34.2 ps at the top and 28.7 ps flat.
+* The top's ``scan_out[15]`` meets by 24.6 ps at the top and misses by
+  15.9 ps flat.
 * For hold, the tile's dealt inputs have +9.8 ps inside and the scan
-  inputs of both partitions under 15 ps. At the top, ``scan_in[1]`` misses
-  by 1.4 ps.
-
-Flat, setup across the boundary is better than at the top. The
-``build_valid[3]`` path meets by 55.7 ps, where the top reads -34.2 ps
-against the tile's view and probe_tile sign-off 3 gives that input
-+68.6 ps. The ready inputs go from -12.5 to +35.0 ps and the results from
-+7.6 to +26.5 ps. The views therefore overstate the top's boundary misses.
-
-Hold across the boundary is worse flat, because flat timing sees the clock
-skew between a partition's registers and the top's, which the budgets leave
-out by counting from the mean arrival. A scan output of ``u_tile0`` into
-``u_scan_stage`` misses hold by 1.4 ps flat, where the top reads +14.8 ps
-for the group and the tile +49.3 ps. The tile's ``stat_*``
-outputs keep only 4.1 ps.
-
-The top's own ports move by about 8 ps flat, since the mean arrival that
-their budgets count from is then taken over the partitions' registers too.
-The inputs lose about 8 ps of setup and hold (``scan_in[1]`` goes to
--9.9 ps), and the outputs gain about 8 ps of setup. The register port is
-unchanged, because ``reg_clk`` reaches no partition.
+  inputs of both partitions under 15 ps. ``scan_in[1]`` misses by 1.4 ps
+  at the top and 9.2 ps flat.
 
 The flat session's worst setup path in the whole slice lies in none of
 these groups. It runs from ``u_command.cfg_seed0[24]`` to the south
-repeater copy inside the top level and misses by 33.7 ps, as in route 7's
-sign-off.
+repeater copy inside the top level and misses by 33.8 ps.
 
-Flat timing of route 7 (``make flat-timing``, in the layout tool's own
-timer with the flow's extraction) gave -31.8 ps of setup on the results at
-``out_val_tdata[431]`` and -7.5 ps of hold at ``scan_in[1]``, against
-+26.5 ps and -9.9 ps here. Its parasitics and timer differ from sign-off's,
-and the difference was not traced further.
+Flat against the views
+----------------------
+
+On a path from a partition register to a top-level output port, the
+arrival at the port is almost the same in both sessions: 908.4 ps at
+``out_val_tdata[490]`` through the compactor's view and 910.2 ps flat.
+The view's arc from the compactor's clock pin to its result pin
+(521.1 ps) matches the flat path within about a picosecond. The
+difference lies in the required time, that is in the clock arrival at the
+reference register that ``at_mean_arrival`` picks for the output delay:
+
+* Which registers the mean is taken over. Against the views, these are the
+  top's 8,526 registers (mean 370.0 ps, midway between early and late).
+  Flat, they are all 34,341 registers of the slice (374.5 ps), since the
+  partitions' registers are then in the netlist. This gives the flat run
+  4.5 ps more.
+* Which side of that register's arrival is used. OpenSTA, which sign-off
+  and the top-level session run, takes the reference register's late
+  arrival for a setup check, the same side as the data path. Its capture
+  lines repeat the launch lines and show no reconvergence pessimism
+  (396.0 ps at ``u_dealer.u_rows.held_offset[4][27]``). The layout tool's
+  timer takes the early arrival, as for any capture clock under the 5%
+  derate (349.6 ps at ``u_repeater_north.cfg_seed0[42]``), and gives back
+  12.0 ps of pessimism for the tree that both clock paths share. This
+  costs the flat run 38.9 ps.
+
+With the 1.8 ps of the arrival, these make the 36.2 ps between +7.6 and
+-28.6 ps. Every output port with a reference register moves the same way
+(``scan_out[15]`` from +24.6 to -15.9 ps, ``in_*_tready`` from +213.1 to
++190.2 ps). An input delay seeds the data path on its own side in both
+timers, so the input groups move only with the mean, by up to 8 ps.
+
+We hold the results to the flat figure. It times every wire of both
+levels as routed, and it reads the external capture clock early under the
+derate that the constraints set. The views-based figure meets only
+because the reference register is read late.
+
+Hold across the boundary is worse flat, because flat timing sees the clock
+skew between a partition's registers and the top's, which the budgets
+leave out by counting from the mean arrival. The tile's ``stat_*``
+outputs keep 18.5 ps.
+
+Boundary nets
+-------------
+
+Each partition's extraction ends at its pins and the top's starts there,
+so a net that crosses the edge has two halves. OpenROAD's hierarchical
+link reads both but times the net with only one of them. In the earlier
+flat column, 3,196 drivers were annotated in part and the compactor's
+output buffers not at all: ``u_compactor/output1691`` drove 0.8 fF
+instead of 30.5 fF, and ``out_val_tdata[431]`` arrived at 793.9 ps
+instead of 897.8 ps. That column read +26.5 ps on the results, where flat
+timing read -31.8 ps. The layout tool's timer joins the two halves at the
+pin (no driver in part). ``make budget-slack-bad`` runs the flat level in
+OpenROAD and must see it stop on the partly annotated drivers.
 
 Shift mode, which the scan groups' budgets serve, and the stepping-B
-budgets (450 ps on ingest, 550 ps on results) were not measured. In the
-flat sessions 3,196 drivers at the partitions' edges are annotated only in
-part, because each extraction ends at the partition's pins.
+budgets (450 ps on ingest, 550 ps on results) were not measured.
