@@ -285,14 +285,20 @@ Layer    Width     Pitch      Direction   Serves
 ======== ========= ========== =========== ===================================
 M1, M2   0.018     0.54       rails       cells in the strip and channels
 M5       0.12      2.16       vertical    cells, cut at every partition
-M6       0.544     10.8       horizontal  mesh over the whole L
+M6       0.544     10.8       horizontal  mesh, own phase over partitions
 M7       0.544     10.8       vertical    mesh, and the block's supply pins
 ======== ========= ========== =========== ===================================
 
 Every M7 strap is a pin of VDD or VSS, so the grid is fed from above over
 the whole L. The partitions' supplies are their M5 straps, which the top
-joins from its M6 straps by a macro grid. Cuts between M6 and M7 are spread
-to a 78 nm pitch, because the default via arrays break the V6 spacing rule.
+joins from M6 by a macro grid for each partition. Over a partition the M6
+straps keep the top's width and pitch, but their phase is set from the
+partition's own pins, so that a VDD and VSS pair crosses the middle of its
+M5 straps. The IR solver feeds a partition's whole current into the middle
+of each of its supply pins, and where the die's phase left that point up to
+5.4 um of M5 from the nearest via, the top's drop over the partitions went
+past its share. Cuts between M6 and M7 are spread to a 78 nm pitch, because
+the default via arrays break the V6 spacing rule.
 The top's signals cross partitions on M6 and M7 only, and the straps take
 about 11% of the tracks on those layers.
 

@@ -51,14 +51,29 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # PARTITIONS
-# Their supply pins are M5 straps, joined from the top's M6 straps
-set partition_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if { [$master getType] == "BLOCK" && [lsearch -exact $partition_cells [$master getName]] < 0 } {
-    lappend partition_cells [$master getName]
+# Each partition gets M6 straps of its own at the top's pitch, shifted so
+# that a VDD and VSS pair crosses the middle of its M5 supply pins, because
+# the IR solver feeds a partition's whole current into the middle of each
+# pin. The top's M6 straps stop at the partition's halo. The offset names
+# the first strap's centre line.
+set strap_width 0.544
+set strap_spacing 0.096
+set strap_pitch 10.8
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] != "BLOCK" } {
+    continue
   }
+  set name [$inst getName]
+  set pins [[$inst findITerm VDD] getBBox]
+  set middle [expr { ([$pins yMin] + [$pins yMax]) / 2.0 / $dbu }]
+  set bottom [expr { [[$inst getBBox] yMin] / double($dbu) }]
+  set pair_middle [expr { ($strap_width + $strap_spacing) / 2.0 }]
+  set offset [expr { fmod($middle - $bottom - $pair_middle, $strap_pitch) }]
+  set offset [expr { round(($offset < 0 ? $offset + $strap_pitch : $offset) * $dbu) / double($dbu) }]
+  define_pdn_grid -macro -instances $name -name $name -voltage_domains CORE \
+    -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+  add_pdn_stripe -grid $name -layer M6 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $offset
+  add_pdn_connect -grid $name -layers {M5 M6}
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.078 0.078}
 }
-define_pdn_grid -macro -cells $partition_cells -name partitions -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M5 M6}
