@@ -144,4 +144,11 @@ probe_tile sign-off 4       sign-off     +48.3      0          +8.2   n/a       
 aim_slice sign-off 1        sign-off     -34.2      -117       -1.4   n/a        834     n/a     aim_slice_signoff.rst (SIGNOFF FAIL: drc, lvs)
 aim_slice_b eco 3           detail route -23.6      -132       n/a    n/a        7,082   n/a     aim_slice_b_eco_3.rst
 aim_slice hand-off 1        hand-off     -34.2      n/a        n/a    n/a        n/a     n/a     aim_slice_handoff.rst
+aim_slice ir 1              sign-off     n/a        n/a        n/a    n/a        n/a     n/a     aim_slice_ir.rst (route 7, new grid, --only ir)
+aim_slice grid route 1      detail route +19.9      0          +10.0  63,206     13,184  n/a     aim_slice_ir.rst (stopped, nets unrouted)
+aim_slice route 7 again     detail route +18.2      0          +10.0  53,102     3,946   n/a     aim_slice_ir.rst (control)
+aim_slice grid route 2      detail route n/a        n/a        n/a    47,177     3,250   n/a     aim_slice_ir.rst (route 7's tree, new grid)
+aim_slice ir 2              sign-off     n/a        n/a        n/a    n/a        n/a     n/a     aim_slice_ir.rst (--only ir)
+aim_slice ir 3              sign-off     n/a        n/a        n/a    n/a        n/a     n/a     aim_slice_ir.rst (route 7, partitions' power out)
+aim_slice ir 4              sign-off     n/a        n/a        n/a    n/a        n/a     n/a     aim_slice_ir.rst (--only ir,parasitics)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================

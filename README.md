@@ -65,7 +65,7 @@ level, are estimates.
 | Edges | ingest west, results south, register port and scan north | as targeted, floorplan check passes | aim_slice place 26 | met |
 | Layers | partitions M5, top M7 | routed partitions within M5 | probe_tile sign-off 1, compactor sign-off 2 | met for partitions |
 | SLVT | at most 28% of cells | 11.1% of the routed slice (top 19.9%, tile 6.2%, compactor 10.1%); 6.4% after synthesis | `make targets` on aim_slice route 7 | met |
-| Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.19%, compactor 0.40% at the workload's power; top 2.36% (VDD) and 2.76% (VSS) against 2%; summed over the levels 2.75% (VDD) and 3.16% (VSS) against 3% | probe_tile sign-off 1, compactor sign-off 2, aim_slice route 7, `make targets` | open, estimate |
+| Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.19%, compactor 0.40% at the workload's power; top 2.36% (VDD) and 2.76% (VSS) on route 7, 1.01% and 0.94% with the partitions' own M6 phase on route 7's placement; summed over the levels 2.75% and 3.16% on route 7, 1.40% and 1.34% with the new grid | probe_tile sign-off 1, compactor sign-off 2, aim_slice route 7, aim_slice ir 4, `make targets` | met with the new grid, open on route 7, estimate |
 | Clock skew across the levels | registers at the far end of a partition's port paths within 50 ps of its port registers | worst +42.3 ps (fast corner, u_tile2); core_clk insertion 378 to 430 ps at the top's registers (slow) | `make targets` on aim_slice route 7 | met, estimate |
 | Partition port budgets | every port group met inside, at the top and flat | met inside both partitions; at the top `build_valid[3]` -34.2 ps and `out_*_tready` -12.5 ps against the views (-28.7 and -14.0 ps flat); the results +7.6 ps against the views and -28.6 ps flat; flat hold -9.2 ps at `scan_in[1]` (table in [doc/budgets.rst](doc/budgets.rst)) | `make budget-slack` on aim_slice route 7 | open |
 | Coverage | 90% of lines and branches | lines 98.4%, branches 97.7%; most misses are the else of the assertions' reset counters, which a clean reset never takes | sign-off `coverage` at commit 6b3b537 | met |
