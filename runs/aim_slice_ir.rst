@@ -104,6 +104,10 @@ Runs
   reach of the check.
 * aim_slice ir 4: ``--only ir,parasitics`` on grid route 2, for the
   extracted wires that ``make targets`` reads.
+* ``--only grid`` on grid route 2 passes 7 of 7 items, and the floorplan
+  check passes on grid route 1's placement. Of grid route 2's router
+  violations, 580 involve a supply net (552 on route 7) and none lies
+  between supply shapes alone.
 
 Sign-off's lines on grid route 2 (aim_slice ir 2)::
 
@@ -148,9 +152,9 @@ own runs and the memories' typical-only views, so they are estimates.
 Not checked
 -----------
 
-The new grid has not been through a whole sign-off run of the top: DRC and
-LVS of the new vias, and the grid and routing checks, wait for the next
-routed top. Grid route 2 is not repaired or filled, and its timing was not
+The new grid has not been through a whole sign-off run of the top: the
+kit's DRC and LVS of the new straps and vias, and the routing check, wait
+for the next routed top. Grid route 2 is not repaired or filled, and its timing was not
 judged. The whole flow with the new grid (grid route 1) did not route, so
 the next top needs a routed result from its own floorplan before this
 grid can be said to route there.
