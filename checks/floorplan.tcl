@@ -39,9 +39,10 @@ proc setting { config name } {
 }
 
 # TARGETS
-# Utilization in percent and the allowed deviation; memories of each level
+# Utilization in percent and the allowed deviation; memories of each level,
+# and the one edge that carries every signal pin where a level has one
 set targets {
-  probe_tile {utilization 54 memories {fakeram_256x64 4 fakeregfile_128x64 2} chains {0 1 2 3}}
+  probe_tile {utilization 54 memories {fakeram_256x64 4 fakeregfile_128x64 2} chains {0 1 2 3} pin_edge east}
   compactor  {utilization 46 memories {fakeram7_64x256 8} chains {0 1 2 3}}
 }
 set utilization_tolerance 5.0
@@ -380,6 +381,35 @@ if { $level != "aim_slice" } {
     }
   }
 
+  # Signal pins on their edge
+  if { [dict exists $target pin_edge] } {
+    set edge [dict get $target pin_edge]
+    set die [$block getDieArea]
+    set edges [list west [um [$die xMin]] east [um [$die xMax]] south [um [$die yMin]] north [um [$die yMax]]]
+    set off_edge 0
+    foreach bterm [$block getBTerms] {
+      if { [$bterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set box [$bterm getBBox]
+      set distances [list west [expr { [um [$box xMin]] - [dict get $edges west] }] \
+                          east [expr { [dict get $edges east] - [um [$box xMax]] }] \
+                          south [expr { [um [$box yMin]] - [dict get $edges south] }] \
+                          north [expr { [dict get $edges north] - [um [$box yMax]] }]]
+      set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+      if { $side != $edge || [dict get $distances $side] > 0.001 } {
+        incr off_edge
+        if { $off_edge <= 10 } {
+          fault "pin [$bterm getName] is not on the $edge edge"
+        }
+      }
+    }
+    puts "signal pins off the $edge edge: $off_edge"
+    if { $off_edge > 10 } {
+      fault "[expr { $off_edge - 10 }] more pins off the $edge edge"
+    }
+  }
+
   check_chains [dict get $target chains]
   finish
 }
@@ -611,11 +641,12 @@ if { $wrong > 10 } {
 }
 
 # Partition pins as placed: each group faces its feed
+# The tiles of each pair face each other across the channel between them.
 set facing {
-  u_tile0     {deal_* {south west} surv_* {south west}}
-  u_tile1     {deal_* {south west} surv_* {south west}}
-  u_tile2     {deal_* {north west} surv_* {north west}}
-  u_tile3     {deal_* {north west} surv_* {north west}}
+  u_tile0     {deal_* {east} surv_* {east}}
+  u_tile1     {deal_* {west} surv_* {west}}
+  u_tile2     {deal_* {east} surv_* {east}}
+  u_tile3     {deal_* {west} surv_* {west}}
   u_compactor {out_* {east} surv_* {north east} order_* {north west}}
 }
 dict for {name rules} $facing {

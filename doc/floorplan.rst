@@ -336,6 +336,7 @@ holds the layout to this note and to the scan plan. It fails on any of:
 * a top-level pin off its edge: ingest west, results south (or the notch's
   vertical edge in stepping B), register port, scan and resets north, and
   core_clk over 5 um from the notch corner
+* a probe tile signal pin off the tile's east edge
 * a partition's dealt-data or survivor pins facing away from their feed, or
   the compactor's result pins off its east edge
 * a routing limit in the flow settings other than M5 for a partition and M7
@@ -347,7 +348,9 @@ holds the layout to this note and to the scan plan. It fails on any of:
 
 A missing file or DEF section is a failure too. The case in
 ``tests/cases/floorplan_bad`` has one fault of each top-level kind, and the
-check must reject it. Both steppings' placements are checked.
+check must reject it. A second case there is the placed probe tile with one
+pin moved to the south edge and a table turned R180, which the check must
+also reject. Both steppings' placements are checked.
 
 Probe tile
 ----------
@@ -382,15 +385,57 @@ utilization that far. The present netlist is that of the RTL freeze
 Memories
 ~~~~~~~~
 
-Each pipe's two tables stand in a column on its own side of the tile, pipe
-0's on the west edge mirrored (MY) so that their pins face east, and pipe
-1's on the east edge (R0) facing west. The two seen-sets stand back to back
-on the north edge in the middle, pipe 0's facing west and pipe 1's facing
-east. Each pipe's logic then fills the channel between its tables and its
-seen-set (about 22 um wide), in front of all three memories' pins. The
-band along the south edge is left whole for the pins, the input registers,
-the dispatch queues and the build engine, which writes the tables of both
-pipes.
+Every signal pin is on the east edge, and the memories block M2 and M4,
+the horizontal routing layers. A memory between the pins and the logic
+that they feed is therefore a wall for every wire from the pins. We place
+all six memories in the west half and leave the rest of the tile open to
+the east edge:
+
+* Each pipe's two tables face each other across one channel, pipe 0's in
+  the south half and pipe 1's in the north half. The west column is
+  mirrored (MY) so that its pins face east, and the east column (R0) faces
+  west.
+* Each seen-set stands back to back with its pipe's east table and faces
+  east (MY), pipe 0's at the south edge and pipe 1's at the north edge.
+* The band between the pipes' tables stays open across the whole tile. The
+  channel reaches the rest of the tile through it.
+
+The logic of both pipes, the input registers, the dispatch queues and the
+build engine fill the east part of the tile, in front of the seen-sets'
+pins and of the band. Every deal_key bit feeds the dispatch queues of both
+pipes and the build engine, so the keys need no pipe's side.
+
+Positions are derived from the core (1.08 to 101.52 um in x, 1.08 to
+112.62 um in y). Macro origins are taken down to the 48 nm grid of M4.
+
+================================ ================= ===================== ======
+Memory                           x (um)            y (um)                Orient
+================================ ================= ===================== ======
+Pipe 0, table 0                  1.08 to 17.80     1.10 to 43.10         MY
+Pipe 0, table 1                  28.80 to 45.52    1.10 to 43.10         R0
+Pipe 0, seen-set                 47.74 to 56.10    1.10 to 34.70         MY
+Pipe 1, table 0                  1.08 to 17.80     70.56 to 112.56       MY
+Pipe 1, table 1                  28.80 to 45.52    70.56 to 112.56       R0
+Pipe 1, seen-set                 47.74 to 56.10    78.96 to 112.56       MY
+================================ ================= ===================== ======
+
+* Channel between the tables: 11 um. A first channel of 20 um drew the
+  pipes' logic into it, and the band between the tables overflowed in
+  global routing (1,345 tracks). At 14 um it overflowed by 283 tracks and
+  at 11 um by 1. The channel then holds the table pins' wires and little
+  logic.
+* Band between the pipes' tables: 112.56 - 84 - 1.10 = 27.46 um.
+* Gap between an east table and its seen-set: 2.224 um. At 2.16 and 2.2 um
+  the router could not reach one or all of the seen-sets' pins beside
+  their supply bars (4 and 876 violations). At 2.224 um their pin edge
+  stands at the same offset from the M3 and M5 tracks as the west tables'
+  pins.
+* East area, from the seen-sets' halo to the core's edge: 101.52 - 56.10 -
+  2 = 43.4 um wide over the whole height.
+
+The M5 straps (2.7 um pitch, from x 1.38 um) cross every memory: six or
+seven pairs each table and three each seen-set, which tap the memories' M4
+supply bars.
 
 The placement script finds the memories by master name and takes them in
 name order, which is pipe order, table 0 before table 1.
@@ -398,33 +443,44 @@ name order, which is pipe order, table 0 before table 1.
 Pins
 ~~~~
 
-Every signal pin is on the south edge, on M3. The upper tiles are placed
-R0, so the pins face the channel above the compactor, and the lower tiles
-MX, which turns the same edge north toward the strip below the notch. MX
-keeps the order from west to east.
+Every signal pin is on the east edge, on M4. The pins follow one order
+from the south, one every 0.1275 um from y = 2 um, each on the nearest M4
+track, so neighbours are two or three tracks apart. The tiles of each pair
+face each other across the channel between them: u_tile0 is placed R0 and
+u_tile1 MY, u_tile2 MX and u_tile3 R180. MY and R180 turn the pin edge to
+the west, and MX and R180 reverse the order in y, so the lower tiles'
+survivors stand at their north end.
 
-================================================ ============
-Pins                                             x (um)
-================================================ ============
-scan_en                                          2 to 3
-surv_valid[0], surv_hit[0], surv_last[0],        5 to 12
+================================================ ==================
+Pins, from the south                             y (um)
+================================================ ==================
+surv_valid[0], surv_hit[0], surv_last[0],        1.98 to 10.43
 surv_key[63:0]
-scan_in[0], scan_out[0]                          13 to 14
-core_rst_n, stat_*                               14.5 to 16
-deal_valid, deal_first, deal_last, deal_clear    16.5 to 19
-deal_key[255:0]                                  19.5 to 38.2
-scan_in[1], scan_out[1]                          38.5 to 39.5
-build_*, cfg_epoch_init, cfg_seed0               40 to 48
-core_clk                                         51 to 52
-cfg_seed1                                        54 to 60
-scan_in[2], scan_out[2]                          63.5 to 64.5
-deal_key[511:256]                                65 to 84
-scan_in[3], scan_out[3]                          89 to 90
-surv_valid[1], surv_hit[1], surv_last[1],        91 to 98
+surv_valid[1], surv_hit[1], surv_last[1],        10.52 to 18.97
 surv_key[127:64]
-================================================ ============
+scan_en, scan_in[0], scan_out[0], core_rst_n,    19.07 to 20.75
+stat_busy, stat_fail, stat_keys
+deal_valid, deal_first, deal_last, deal_clear    20.89 to 25.07
+deal_key[255:0]                                  25.21 to 57.71
+scan_in[1], scan_out[1]                          57.85 to 58.00
+build_start, build_valid, cfg_epoch_init,        58.09 to 69.32
+cfg_seed0
+core_clk                                         69.47
+cfg_seed1                                        69.56 to 77.63
+scan_in[2], scan_out[2]                          77.72 to 77.87
+deal_key[511:256]                                78.01 to 110.51
+scan_in[3], scan_out[3]                          110.65 to 110.75
+================================================ ==================
 
-Within a group the bits run in ascending order from west to east.
+Within a group the bits run in ascending order from south to north.
+
+Scan chains
+~~~~~~~~~~~
+
+The scan flops are cut by y into four bands of equal count, chain 0 the
+southmost, so each chain's band holds its own pins. Each chain runs west
+from the east edge along the south half of its band and back east along
+its north half, and begins and ends at the flops nearest its pins.
 
 Compactor
 ---------

@@ -108,12 +108,24 @@ proc scan_location {inst} {
   return [list $x $y]
 }
 
+# Location seen with the pin edge turned to the south, for chains whose pins
+# stand on the east edge
+proc scan_frame_location {inst from} {
+  lassign [scan_location $inst] x y
+  if {$from eq "east"} {
+    return [list $y [expr {-$x}]]
+  }
+  return [list $x $y]
+}
+
 # Orders one band of flops as a U: out from the pin edge along the band's
-# west half and back along its east half, row by row.
+# west half and back along its east half, row by row. With the pins on the
+# east edge the U runs west along the band's south half and back along its
+# north half, column by column.
 proc scan_order_band {flops from row_height} {
   set keyed {}
   foreach inst $flops {
-    lassign [scan_location $inst] x y
+    lassign [scan_frame_location $inst $from] x y
     lappend keyed [list $inst $x $y]
   }
   set keyed [lsort -real -index 1 $keyed]
@@ -121,14 +133,14 @@ proc scan_order_band {flops from row_height} {
   set west [lrange $keyed 0 [expr {$half - 1}]]
   set east [lrange $keyed $half end]
 
-  set outward [expr {$from eq "south" ? "-increasing" : "-decreasing"}]
-  set inward [expr {$from eq "south" ? "-decreasing" : "-increasing"}]
+  set outward [expr {$from eq "north" ? "-decreasing" : "-increasing"}]
+  set inward [expr {$from eq "north" ? "-increasing" : "-decreasing"}]
 
   set ordered {}
   foreach {half_flops direction} [list $west $outward $east $inward] {
     set rows [dict create]
     foreach entry $half_flops {
-      set row [expr {int([lindex $entry 2] / $row_height)}]
+      set row [expr {int(floor([lindex $entry 2] / $row_height))}]
       dict lappend rows $row $entry
     }
     set row_keys [lsort -integer $direction [dict keys $rows]]
@@ -237,7 +249,8 @@ proc scan_group_by_leaf {order} {
 
 # Stitches every scan flop of one clock into the chains given by their bit
 # numbers on scan_in and scan_out. The flops are cut into one band a chain
-# from west to east, so the chains' pins should stand in the same order.
+# from west to east (from south to north when the pins are on the east
+# edge), so the chains' pins should stand in the same order.
 # No chain ends on a flop whose name matches sync_pattern.
 proc scan_stitch_chains {clock chains {from south} {sync_pattern *first_stage*} {group_by_leaf 0}} {
   set block [ord::get_db_block]
@@ -272,7 +285,7 @@ proc scan_stitch_chains {clock chains {from south} {sync_pattern *first_stage*} 
   # BANDS FROM WEST TO EAST
   set keyed {}
   foreach inst $flops {
-    lappend keyed [list $inst [lindex [scan_location $inst] 0]]
+    lappend keyed [list $inst [lindex [scan_frame_location $inst $from] 0]]
   }
   set keyed [lsort -real -index 1 $keyed]
   set total [llength $keyed]
