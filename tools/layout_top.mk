@@ -69,7 +69,7 @@ endef
         $(addprefix placed-def-,$(TOP_LAYOUTS)) $(addprefix picture-,$(TOP_LAYOUTS)) \
         $(addprefix trial-route-,$(TOP_LAYOUTS)) $(addprefix cts-,$(TOP_LAYOUTS)) \
         $(addprefix final-,$(TOP_LAYOUTS)) \
-        check-floorplan check-floorplan-bad check-floorplan-missing
+        check-floorplan check-floorplan-bad check-floorplan-missing check-floorplan-tile-bad
 
 # PRELIMINARY PARTITION VIEWS
 $(TOP_STUB)/probe_tile.lef $(TOP_STUB)/compactor.lef &: flow/aim_slice/partition_stub.py \
@@ -192,3 +192,11 @@ check-floorplan-bad: top-views
 
 check-floorplan-missing: top-views
 	$(call check_level,aim_slice,build/aim_slice/bad/missing.def,$(call partition_views,lef),south)
+
+# The placed probe tile with a signal pin off its edge and a table turned
+# R180; it must fail too.
+check-floorplan-tile-bad: build/probe_tile/placed.def
+	mkdir -p build/probe_tile/bad
+	CASE_SOURCE=build/probe_tile/placed.def CASE_DEF=build/probe_tile/bad/bad.def \
+	  tclsh tests/cases/floorplan_bad/make_bad_tile.tcl
+	$(call check_level,probe_tile,build/probe_tile/bad/bad.def,,)
