@@ -151,4 +151,13 @@ aim_slice grid route 2      detail route n/a        n/a        n/a    47,177    
 aim_slice ir 2              sign-off     n/a        n/a        n/a    n/a        n/a     n/a     aim_slice_ir.rst (--only ir)
 aim_slice ir 3              sign-off     n/a        n/a        n/a    n/a        n/a     n/a     aim_slice_ir.rst (route 7, partitions' power out)
 aim_slice ir 4              sign-off     n/a        n/a        n/a    n/a        n/a     n/a     aim_slice_ir.rst (--only ir,parasitics)
+probe_tile place 7          global route +18.9      0          -1.2   13,495     n/a     6,279   probe_tile_east.rst
+probe_tile place 8          global route +41.0      0          -3.5   1,345      n/a     6,276   probe_tile_east.rst
+probe_tile place 9          global route +32.8      0          -2.1   283        n/a     6,253   probe_tile_east.rst
+probe_tile place 10         global route +17.1      0          -0.1   1          n/a     6,253   probe_tile_east.rst
+probe_tile route 5          detail route +17.1      0          n/a    1          4       6,485   probe_tile_east.rst
+probe_tile route 6          detail route +37.4      0          n/a    3          876     6,496   probe_tile_east.rst
+probe_tile route 7          detail route +24.6      0          n/a    2          3       6,493   probe_tile_east.rst
+probe_tile route 8          detail route +9.5       0          n/a    2          0       6,462   probe_tile_east.rst
+probe_tile sign-off 5       sign-off     +42.4      0          +8.5   n/a        0       6,409   probe_tile_east.rst (SIGNOFF PASS)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================

@@ -33,15 +33,15 @@ compactor,wire_length_um,838428
 probe_tile,bench_elements_per_cycle,7.607
 probe_tile,bench_empty_elements_per_cycle,4
 probe_tile,bench_latency_cycles,14
-probe_tile,cell_area_um2,3099.26
+probe_tile,cell_area_um2,3037.64
 probe_tile,core_area_um2,11200.1
 probe_tile,die_area_um2,11665.6
 probe_tile,excepted_endpoints,0
 probe_tile,exceptions,2
-probe_tile,hold_slack_ns,0.008243
+probe_tile,hold_slack_ns,0.00852
 probe_tile,period_ns,1
-probe_tile,power_mw,39.7866
-probe_tile,setup_slack_ns,0.048304
+probe_tile,power_mw,39.8338
+probe_tile,setup_slack_ns,0.042438
 probe_tile,synth_cells,15302
 probe_tile,timed_endpoints,16780
-probe_tile,wire_length_um,178862
+probe_tile,wire_length_um,185012
