@@ -82,22 +82,25 @@ Instance    Lower-left corner (um) Size (um) Orientation   Pins face
 u_compactor (48, 5.04)             236 x 197 R0            north, east
 u_tile0     (66.8, 214.04)         102.6 x   R0            south
                                    113.7
-u_tile1     (181.4, 214.04)        102.6 x   R0            south
+u_tile1     (181.4, 214.04)        102.6 x   MY            west
                                    113.7
-u_tile2     (296, 5)               102.6 x   MX            north
+u_tile2     (296, 5)               102.6 x   MX            east
                                    113.7
-u_tile3     (410.6, 5)             102.6 x   MX            north
+u_tile3     (410.6, 5)             102.6 x   R180          west
                                    113.7
 =========== ====================== ========= ============= ============
 
-All four tiles share one abstract, whose signal pins are on its south edge.
-The placement script finds the partitions by their block masters and gives
-each the allowed orientation (R0, MX, MY or R180) that brings the centroid
-of its signal pins nearest to its feed: the middle of the channel below an
-upper tile, or the corner north-west of a lower tile. The upper tiles stay
-R0 and face the channel above the compactor. The lower tiles turn MX, so
-their pins face the strip below the notch. The placer moves each partition
-by up to 0.03 um onto the track grid.
+All four tiles share one abstract, whose signal pins are on its east edge,
+the survivors at its south end. The tiles of each pair face each other
+across the 12 um channel between them, where their repeater copy stands, so
+a key bit's pins stand at the same height on both sides of the channel and
+the copy's register for it drives two short wires. The placement script
+finds the partitions by their block masters and gives each the allowed
+orientation (R0, MX, MY or R180) that turns its pins toward its pair and its
+survivors toward the compactor: the upper tiles' survivors face down to the
+compactor's north edge, and the lower tiles' face up, level with the
+compactor's east survivor pins. The placer moves each partition by up to
+0.03 um onto the track grid.
 
 Logic regions
 ~~~~~~~~~~~~~
@@ -111,22 +114,19 @@ Region         Box (um)                            Holds
 ============== =================================== =============================
 dealer         (1.08, 83.84) to (46.92, 282.26)    ingest, dealer, command unit,
                                                    register bank
-repeater       (118.1, 203.12) to (232.7, 212.96)  the upper tiles' repeater copy
-repeater_south (399.68, 1.08) to (409.52, 98.7)    the lower tiles' repeater copy
+repeater       (170.48, 214.04) to (180.32,        the upper tiles' repeater copy
+               327.74)
+repeater_south (399.68, 5.0) to (409.52, 118.7)    the lower tiles' repeater copy
 ============== =================================== =============================
 
-The lower tiles' repeater copy stands in the channel between them. Left
-free, the placer set a third of it in the channel above the compactor and
-a third beside the compactor's result pins, and its key bus and lanes
-crossed the notch corner where the lowest results come down. Fenced in the
-strip below the notch, it tripled the overflow, and in the channel beside
-the compactor it crowded that channel instead. Between the tiles the trial
-route of placement 47 overflows by 69,440 tracks, against 95,699 with the
-copy free, and detailed routing leaves 2,669 violations instead of 9,087.
-With the compactor's timing ECO its views changed, and the same floorplan
-left 16,772 violations (route 6), most where the copy's lanes rise into the
-strip. The region therefore ends 20 um below the tiles' pin edge, which
-left 3,946 violations in route 7.
+Each repeater copy stands in the channel between the tiles that it serves.
+Until this arrangement the tiles' pins were on their south edges, the upper
+copy stood in the channel above the compactor and the lower copy between the
+lower tiles, whose pins faced the strip below the notch. The lower tiles'
+dealt data then ran lengthwise in that 12 um strip to pins packed into 19 um
+groups, and detailed routing of route 7 left 3,946 violations there and at
+the notch corner. The trials that decided the present arrangement are in the
+runs ("Top level, tiles facing across their channels").
 
 A register belongs to the unit in its name, and every other cell to the
 registers that it feeds. A cell that feeds both the repeater stage and
@@ -150,24 +150,35 @@ The registers that sample a partition's output directly (the tiles'
 no region. They split a wire across the die into two cycles, and inside the
 dealer's region all of that wire fell before them.
 
-The upper tiles' repeater copy stands in the channel above the compactor,
-between the middles of the upper tiles, rather than at the notch corner. At the corner,
-the dealer's bus and the command unit's build keys ran east along the
-channel and the dealt data came back west along the same stretch, and the
-trial route overflowed twice as much. Before the lower tiles had a copy
-of their own, the dealt data reached u_tile3 from there over 300 to 380 um.
-
 The data flow follows from these places:
 
 * Ingest values and offsets enter on the west edge at the height of the
   channel between the compactor and the upper tiles.
-* The dealer's bus runs east along that channel to the upper repeater
-  copy, which feeds the upper tiles from below.
-* The bus also crosses the compactor and u_tile2 to the lower copy between
-  the lower tiles, and from there the dealt data goes up into the strip
-  below the notch to both lower tiles' pins.
-* Survivors of the upper tiles enter the compactor from the north, those of
-  the lower tiles from the east.
+* The dealer's bus runs east to the upper copy between the upper tiles,
+  and over the compactor and u_tile2 to the lower copy between the lower
+  tiles. Each copy's outputs cross its channel to both tiles' pins.
+* Survivors of the upper tiles leave the foot of their channel and enter
+  the compactor from the north. Those of the lower tiles leave the head of
+  theirs, cross u_tile2 on M6 and enter the compactor from the east.
+
+Channel keep-outs
+~~~~~~~~~~~~~~~~~
+
+The repair at placement buffers the dealer's bus to both copies and the
+results, and each buffer is legalized into the nearest row. Over a
+partition that was the channel above the compactor or the channel east of
+it, so the bus crowded into the mouths of the copies' channels. Two soft
+placement blockages keep the repair out of them until the clock tree:
+
+================= ======================================
+Keep-out          Box (um)
+================= ======================================
+upper_channel     (49.08, 202.04) to (296, 214.04)
+east_channel      (284, 98.7) to (296, 202.04)
+================= ======================================
+
+They are removed with the regions ahead of the clock tree, so that the tree
+and the hold repair can use those rows.
 
 Channels
 ~~~~~~~~
@@ -179,13 +190,13 @@ West strip, beside the compactor             48          ingest, dealer,
                                                          command unit,
                                                          register bank
 West strip, beside u_tile0                   66.8
-Compactor to upper tiles                     12          repeater stage,
-                                                         dealt data
+Compactor to upper tiles                     12          upper survivors
 Compactor to u_tile2 and to the notch        12          result repeaters,
                                                          lower results
 u_tile1 to the notch                         12
-Lower tiles to the notch                     12          dealt data
-u_tile0 to u_tile1, u_tile2 to u_tile3       12
+Lower tiles to the notch                     12
+u_tile0 to u_tile1, u_tile2 to u_tile3       12          repeater copies,
+                                                         dealt data
 Compactor to the south edge                  12
 Tiles to the other die edges                 5
 ============================================ =========== ==================

@@ -28,11 +28,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(or $(PARTITION_FAST_LIBS),$(PARTI
 # the northeast. Its size and the partitions' places follow from the sizes
 # of the partitions' abstracts and the channel widths. The core keeps 1.08
 # um (four rows) inside every edge.
-outline = $(shell python3 $(TOP_FLOW_DIR)/outline.py --lefs "$(PARTITION_LEFS)" $(1))
+outline = $(if $(1),$(shell python3 $(TOP_FLOW_DIR)/outline.py --lefs "$(PARTITION_LEFS)" $(1)))
 export DIE_AREA        := $(call outline,die)
 export CORE_AREA       := $(call outline,core)
 export PARTITION_SLOTS := $(call outline,slots)
 export LOGIC_REGIONS   := $(call outline,regions)
+export CHANNEL_KEEPOUTS := $(call outline,keepouts)
 export TOP_FLOW_DIR
 
 export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl

@@ -40,3 +40,14 @@ scan_swap_flops u_scan_stage.*
 
 # REGIONS
 source $::env(TOP_FLOW_DIR)/regions.tcl
+
+# CHANNEL KEEP-OUTS
+# Soft placement blockages until the clock tree, named in the outline's
+# derivation. Hard ones failed the placement check over the taps and the
+# fixed result repeaters.
+foreach {name x0 y0 x1 y1} $::env(CHANNEL_KEEPOUTS) {
+  set blockage [odb::dbBlockage_create $block [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]]
+  $blockage setSoft
+  utl::info FLW 122 "Channel keep-out $name from $x0 $y0 to $x1 $y1 um."
+}

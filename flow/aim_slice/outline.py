@@ -11,9 +11,7 @@ CORE_MARGIN = 1.08
 HALO = 1.08
 
 # Top-level logic kept together: the ingest, dealer, command and register
-# bank over the middle 60% of the compactor's and the upper tiles' heights,
-# and the upper tiles' repeater stage in the channel above the compactor,
-# between the middles of the upper tiles
+# bank over the middle 60% of the compactor's and the upper tiles' heights
 DEALER_REACH = 0.6
 
 
@@ -50,8 +48,8 @@ def outline(tile, compactor, result_pin_y):
     # LOWER TILES AND NOTCH
     # The lower tiles sit east of the compactor across one channel, and the
     # notch's vertical edge lines up with u_tile2's west edge. The strip
-    # below the notch is a full channel, because the dealt data for both
-    # lower tiles and their survivors reach their pins there.
+    # below the notch keeps a full channel, as at RTL freeze, which holds
+    # the outline.
     lower_x = STRIP + compactor_width + CHANNEL
     notch_x = lower_x
     notch_y = EDGE + tile_height + CHANNEL
@@ -85,38 +83,41 @@ def outline(tile, compactor, result_pin_y):
     core = [m, m, width - m, m, width - m, notch_y - m, notch_x - m, notch_y - m,
             notch_x - m, height - m, m, height - m]
 
-    # LOGIC REGIONS
-    # Rows only, so each region keeps clear of the core margin and the halos
     channel_y = compactor_y + compactor_height
+
+    # LOGIC REGIONS
+    # Rows only, so each region keeps clear of the core margin and the halos.
+    # Each repeater copy stands in the channel between the two tiles that it
+    # serves, which face it with their pins.
     dealer = ("dealer", m, compactor_y + compactor_height * (1 - DEALER_REACH),
               STRIP - HALO, upper_y + tile_height * DEALER_REACH)
-    # The repeater stage stands between the upper tiles' pin rows rather than
-    # at the notch corner. At the corner, the dealer's bus and the return of
-    # the dealt data to the upper tiles crossed the same stretch of channel,
-    # and the trial route overflowed twice as much.
-    repeater = ("repeater", upper_x + tile_width / 2, channel_y + HALO,
-                upper_x + tile_width * 1.5 + CHANNEL, upper_y - HALO)
-    # The lower tiles' copy stands in the channel between them. Its key bus
-    # then crosses the compactor and u_tile2 on M6 below the notch corner,
-    # which the lowest results need to come down. The region stops 20 um
-    # below the tiles' pin edge, so that the copy's lanes have the channel's
-    # mouth to themselves where they rise into the strip below the notch.
-    between_x = lower_x + tile_width
-    repeater_south = ("repeater_south", between_x + HALO, m,
-                      between_x + CHANNEL - HALO, EDGE + tile_height - 20.0)
-    return die, core, slots, [dealer, repeater, repeater_south]
+    upper_between = upper_x + tile_width
+    repeater = ("repeater", upper_between + HALO, upper_y,
+                upper_between + CHANNEL - HALO, upper_y + tile_height)
+    lower_between = lower_x + tile_width
+    repeater_south = ("repeater_south", lower_between + HALO, EDGE,
+                      lower_between + CHANNEL - HALO, EDGE + tile_height)
+    # CHANNEL KEEP-OUTS
+    # The repair's buffers on the dealt data and the results are legalized
+    # into the nearest rows, which were the channel above the compactor
+    # under the upper tiles and the channel beside the compactor's pins, so
+    # the wires crowded into the mouths of the repeater channels. Both stay
+    # free of cells until the clock tree.
+    keepouts = [("upper_channel", STRIP + HALO, channel_y, lower_x, upper_y),
+                ("east_channel", STRIP + compactor_width, EDGE + tile_height - 20.0, lower_x, channel_y)]
+    return die, core, slots, [dealer, repeater, repeater_south], keepouts
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lefs", required=True, help="the partitions' abstracts")
-    parser.add_argument("what", choices=["die", "core", "slots", "regions"])
+    parser.add_argument("what", choices=["die", "core", "slots", "regions", "keepouts"])
     args = parser.parse_args()
 
     lefs = args.lefs.split()
     tile, _ = lef_macro(lefs, "probe_tile")
     compactor, result_pin_y = lef_macro(lefs, "compactor")
-    die, core, slots, regions = outline(tile, compactor, result_pin_y)
+    die, core, slots, regions, keepouts = outline(tile, compactor, result_pin_y)
     if args.what == "die":
         print(" ".join(f"{value:.3f}" for value in die))
     elif args.what == "core":
@@ -124,7 +125,8 @@ def main():
     elif args.what == "slots":
         print(" ".join(f"{name} {x:.3f} {y:.3f}" for name, x, y in slots))
     else:
-        print(" ".join(f"{name} {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}" for name, x0, y0, x1, y1 in regions))
+        boxes = regions if args.what == "regions" else keepouts
+        print(" ".join(f"{name} {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}" for name, x0, y0, x1, y1 in boxes))
 
 
 if __name__ == "__main__":

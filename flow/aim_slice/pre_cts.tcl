@@ -13,3 +13,20 @@ foreach region [$block getRegions] {
   incr removed
 }
 utl::info FLW 151 "$removed logic regions removed ahead of the clock tree."
+
+# CHANNEL KEEP-OUTS OFF
+# The notch's blockage stays.
+set dbu [$block getDefUnits]
+set starts {}
+foreach {name x0 y0 x1 y1} $::env(CHANNEL_KEEPOUTS) {
+  lappend starts [list [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }]]
+}
+set removed 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { [list [$box xMin] [$box yMin]] in $starts } {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+utl::info FLW 152 "$removed channel keep-outs removed ahead of the clock tree."

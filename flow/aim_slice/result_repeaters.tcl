@@ -8,7 +8,7 @@
 # the notch's vertical edge.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set repeater_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set compactor [$block findInst u_compactor]
 lassign [$compactor getLocation] compactor_x compactor_y
 set compactor_box [$compactor getBBox]
