@@ -1,7 +1,10 @@
 # SETUP REPAIR AFTER LEGALIZATION
 # Legalization moves the registers and buffers of the long wires in the
 # crowded strip below the notch, and cost up to 170 ps against the repair
-# before it. A second repair and legalization win most of it back.
+# before it. A second repair and legalization win most of it back. The
+# stage's session has no cell list of its own, and without one the repair
+# strung the long wires with hold buffers.
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
