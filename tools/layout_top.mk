@@ -66,7 +66,7 @@ define top_inputs
 endef
 
 .PHONY: top-views $(addprefix floorplan-,$(TOP_LAYOUTS)) $(addprefix place-,$(TOP_LAYOUTS)) \
-        $(addprefix placed-def-,$(TOP_LAYOUTS)) $(addprefix picture-,$(TOP_LAYOUTS)) \
+        $(addprefix placed-def-,$(TOP_LAYOUTS)) $(addprefix picture-,$(TOP_LAYOUTS)) $(addprefix picture-routed-,$(TOP_LAYOUTS)) \
         $(addprefix trial-route-,$(TOP_LAYOUTS)) $(addprefix cts-,$(TOP_LAYOUTS)) \
         $(addprefix final-,$(TOP_LAYOUTS)) \
         check-floorplan check-floorplan-bad check-floorplan-missing check-floorplan-tile-bad
@@ -106,8 +106,16 @@ $(addprefix picture-,$(TOP_LAYOUTS)): picture-%:
 	cd $(TOP_ROOT)/build/$* && QT_QPA_PLATFORM=offscreen \
 	  LEFS="$(check_lefs) $(call partition_views,lef)" \
 	  PARTITION_DEF_PROBE_TILE=$(call partition_def,probe_tile) PARTITION_DEF_COMPACTOR=$(call partition_def,compactor) \
-	  DEF=placed.def IMAGE=placed_full.png openroad -no_splash -exit $(TOP_ROOT)/flow/aim_slice/picture.tcl
+	  DEF=placed.def IMAGE=placed_full.png PICTURE_RESOLUTION=0.5 openroad -no_splash -exit $(TOP_ROOT)/flow/aim_slice/picture.tcl
 	convert $(TOP_ROOT)/build/$*/placed_full.png -resize 600x -colors 16 $(TOP_ROOT)/build/$*/placed.png
+
+# The routed layout with its cells and signal wires
+$(addprefix picture-routed-,$(TOP_LAYOUTS)): picture-routed-%:
+	cd $(TOP_ROOT)/build/$* && QT_QPA_PLATFORM=offscreen \
+	  LEFS="$(check_lefs) $(call partition_views,lef)" \
+	  PARTITION_DEF_PROBE_TILE=$(call partition_def,probe_tile) PARTITION_DEF_COMPACTOR=$(call partition_def,compactor) \
+	  DEF=final.def IMAGE=final_full.png PICTURE_RESOLUTION=0.25 openroad -no_splash -exit $(TOP_ROOT)/flow/aim_slice/picture.tcl
+	convert $(TOP_ROOT)/build/$*/final_full.png -resize 1200x -colors 64 $(TOP_ROOT)/build/$*/final.png
 
 # TRIAL GLOBAL ROUTE
 # Of either stepping's placement, timed on the routed wires at the end
