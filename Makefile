@@ -86,6 +86,9 @@ ci-floorplan-bad:
 	grep -q '^FLOORPLAN CHECK FAIL' build/ci/floorplan_bad.log
 	! $(MAKE) --no-print-directory check-floorplan-missing > build/ci/floorplan_missing.log 2>&1
 	grep -q '^FAULT the placed DEF of aim_slice is missing' build/ci/floorplan_missing.log
+	! $(MAKE) --no-print-directory check-floorplan-tile-bad > build/ci/floorplan_tile_bad.log 2>&1
+	grep -q 'FAULT pin deal_key\[0\] is not on the east edge' build/ci/floorplan_tile_bad.log
+	grep -q '^FLOORPLAN CHECK FAIL probe_tile' build/ci/floorplan_tile_bad.log
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and run whole, the partitions first, since

@@ -260,7 +260,7 @@ north.
 Result repeaters
 ~~~~~~~~~~~~~~~~
 
-Each result output has one BUFx8 repeater, fixed in the channel beside its
+Each result output has one BUFx12f repeater, fixed in the channel beside its
 own pin on the compactor's east edge and left alone by every repair. The
 results leave the compactor's east edge over 63 um, which no channel can
 carry south. From the repeater the higher results go west on M6 over the
@@ -596,7 +596,7 @@ Both partitions
 Result repeaters
 ~~~~~~~~~~~~~~~~
 
-Each result output has one BUFx8 repeater, fixed in the channel beside its
+Each result output has one BUFx12f repeater, fixed in the channel beside its
 own pin on the compactor's east edge and left alone by every repair. The
 results leave the compactor's east edge over 63 um, which no channel can
 carry south. From the repeater the higher results go west on M6 over the
