@@ -1,9 +1,10 @@
 # NOTCH KEEP-OUT
 # The global router works on the die's bounding box and would route through
 # the notch, so every routing layer is blocked there. Each layer's blockage
-# stands one minimum spacing off the die's edges, since the router counts
-# the blockage as metal, and stepping B's result pins and core_clk lie
-# against those edges.
+# stands two tracks off the die's edges, since the router counts the
+# blockage as metal, and stepping B's result pins and core_clk lie against
+# those edges. At one minimum spacing, the end of core_clk's M7 wire broke
+# the end-of-line rule against it.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
@@ -22,7 +23,7 @@ foreach {x y} $::env(DIE_AREA) {
        $y != [tcl::mathfunc::min {*}$ys] && $y != $die_y1 } {
     foreach layer [$tech getLayers] {
       if { [$layer getType] == "ROUTING" } {
-        set spacing [$layer getSpacing]
+        set spacing [expr { 2 * [$layer getPitch] }]
         odb::dbObstruction_create $block $layer [expr { $x + $spacing }] [expr { $y + $spacing }] \
           $die_x1 $die_y1
       }
