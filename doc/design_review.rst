@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it
 and got only the requirements and the plan. Each finding below came with a
-failing case. The plan has been changed for every finding, and each one has
-a run or a check that covers it. Run names are those of the testbench
-(``+test=NAME``), described in the verification note.
+failing case. The plan has been changed for every finding that is not
+marked open, and each one has a run or a check that covers it. Run names
+are those of the testbench (``+test=NAME``), described in the verification
+note.
 
 First review of the architecture
 --------------------------------
@@ -229,3 +230,98 @@ by a reader who got only the requirements and the specification.
      - The testbench measures at the ports and subtracts the fixed idle
        packer latency.
      - ``latency``
+
+Review of the facing tiles
+--------------------------
+
+The tiles' pins moved to one vertical edge of their abstract, the tiles of
+each pair face each other across their channel and each repeater copy
+stands in that channel (floorplan note, "Partition placement"). That
+arrangement was reviewed in the same way before the top was laid out on
+it, from the requirements and the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The dealer's bus to the lower copy runs at least 353 um from the
+       west strip (428 um to the copy's southern registers), with 238 um
+       over the compactor and 105 um over u_tile2 where no buffer can
+       stand. Placement 55 already misses by 37.0 ps on it.
+     - serious
+     - Open. The lower feed is the top's worst path (-68.0 ps on 8 ends
+       in function mode at the slow corner, ``build_key[511]`` to the
+       lower copy).
+     - Sign-off slack of the top; ``make flat-timing``
+   * - 2
+     - The tile had not been laid out with its pins on the east edge, and
+       its memory columns stood on both vertical edges.
+     - serious
+     - The tile's memories moved to its west half and the tile was closed
+       again through its own flow.
+     - probe_tile sign-off 5 (SIGNOFF PASS, +42.4 ps, +8.5 ps)
+   * - 3
+     - The orientation rule picked the pin centroid nearest a feed below
+       each tile, which gives R0 or R180 for every tile, and the floorplan
+       check still wanted the tiles' pins facing south and north.
+     - moderate
+     - Each tile takes the orientation that turns its pins toward its pair
+       and its survivors toward the compactor, and the check holds the
+       pairs to facing edges.
+     - Floorplan check on the placed top
+   * - 4
+     - The channel keep-outs are soft, so detailed placement may still put
+       repair buffers there, and they come off before the repair after
+       the tree.
+     - moderate
+     - Kept as they are: they steer global placement and its repair, and
+       the trial route fell from 8,733 to 4,931 tracks with them. Whether
+       buffers still enter them was not counted.
+     - Placements 51 and 55
+   * - 5
+     - The mouth of the upper copy's channel has about 740 vertical
+       tracks, against 718 copy inputs and 268 survivors if the bus comes
+       along the channel above the compactor.
+     - moderate
+     - The keep-out over that channel moved the bus's buffers out of it,
+       and the hot spot there is gone in placement 55's trial route.
+     - Placement 55
+   * - 6
+     - The tile's chains were cut in bands from the west, so chain 0
+       ended 75 to 100 um from its pins on the east edge.
+     - moderate
+     - The tile's chains are cut from south to north and run from the
+       east edge and back.
+     - Scan flush of the tile (3,817 flops)
+   * - 7
+     - No stepping-B trial route on the new arrangement, though the
+       results leave the compactor where the channel is most crowded.
+     - moderate
+     - Open.
+     - Stepping-B ECO on the new stepping A
+   * - 8
+     - The tiles' pins stand 0.008 to 0.020 um off the top's M4 tracks,
+       and a third of them beside a rail's via stack.
+     - minor
+     - None: the routes jog. The router ends with no violation in the
+       tile channels.
+     - aim_slice route 10
+   * - 9
+     - ``core_clk`` has signal pins 0.096 and 0.144 um away on the tile's
+       edge.
+     - minor
+     - None: its neighbours ``cfg_seed0[63]`` and ``cfg_seed1[0]`` do not
+       change in function.
+     - Sign-off clock checks
+   * - 10
+     - The trial abstract of placement 50 kept the old pin order, with
+       pipe 1's survivors at the north end.
+     - minor
+     - Placements 51 to 56 and the tile use the plan's order.
+     - probe_tile route 8
