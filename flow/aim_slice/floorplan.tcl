@@ -28,6 +28,15 @@ foreach {x y} $::env(DIE_AREA) {
           $die_x1 $die_y1
       }
     }
+    # The polygon die brings its own blockage of every layer, flush with
+    # the notch's edges. On routing layers it stands in place of the
+    # blockages above, so that core_clk's pin does not abut it.
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if { [$box xMin] == $x && [$box yMin] == $y && [[$box getTechLayer] getType] == "ROUTING" } {
+        odb::dbObstruction_destroy $obstruction
+      }
+    }
     odb::dbBlockage_create $block $x $y $die_x1 $die_y1
     utl::info FLW 121 [format "Notch from %.2f %.2f um blocked on every layer." \
       [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
