@@ -160,4 +160,18 @@ probe_tile route 6          detail route +37.4      0          n/a    3         
 probe_tile route 7          detail route +24.6      0          n/a    2          3       6,493   probe_tile_east.rst
 probe_tile route 8          detail route +9.5       0          n/a    2          0       6,462   probe_tile_east.rst
 probe_tile sign-off 5       sign-off     +42.4      0          +8.5   n/a        0       6,409   probe_tile_east.rst (SIGNOFF PASS)
+aim_slice place 48          global route +13.2      0          n/a    171,739    n/a     n/a     aim_slice_floorplan_2.rst
+aim_slice place 49          global route -68.7      n/a        n/a    40,696     n/a     n/a     aim_slice_floorplan_2.rst
+aim_slice place 50          global route +3.0       n/a        n/a    19,279     n/a     n/a     aim_slice_floorplan_2.rst
+aim_slice place 51          global route -104.4     -635       n/a    8,733      n/a     n/a     aim_slice_floorplan_2.rst
+aim_slice place 52          global route -89.2      -190       n/a    23,988     n/a     n/a     aim_slice_floorplan_2.rst
+aim_slice place 53          global route -50.8      -4,976     n/a    16,291     n/a     n/a     aim_slice_floorplan_2.rst
+aim_slice place 54          global route -65.2      -77        n/a    12,709     n/a     n/a     aim_slice_floorplan_2.rst
+aim_slice place 55          global route -37.0      -301       n/a    4,931      n/a     n/a     aim_slice_floorplan_2.rst
+aim_slice place 56          global route -27.3      -205       n/a    4,872      n/a     n/a     aim_slice_floorplan_2.rst
+aim_slice route 8           detail route +17.2      0          +10.0  14,119     3       n/a     aim_slice_floorplan_2.rst (tree)
+aim_slice route 9           detail route n/a        n/a        n/a    6,694      3       n/a     aim_slice_floorplan_2.rst
+aim_slice route 10          detail route -68.0      -111       +4.7   6,314      3       n/a     aim_slice_floorplan_2.rst (sign-off --only)
+aim_slice route 11          detail route n/a        n/a        n/a    8,636      2       n/a     aim_slice_floorplan_2.rst
+aim_slice route 12          detail route -46.2      -189       +3.7   6,472      0       101,142 aim_slice_floorplan_2.rst
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================
