@@ -19,28 +19,28 @@ INPUT_CAP_FF = 1.0
 # PORTS
 # (name, direction, width, edge, group); edges are those of orientation R0
 TILE_PORTS = [
-    ("core_clk", "input", 1, "S", "clock"),
-    ("core_rst_n", "input", 1, "S", "control"),
-    ("deal_key", "input", 512, "S", "deal"),
-    ("deal_valid", "input", 16, "S", "deal"),
-    ("deal_first", "input", 8, "S", "deal"),
-    ("deal_last", "input", 8, "S", "deal"),
-    ("deal_clear", "input", 2, "S", "deal"),
-    ("build_valid", "input", 8, "S", "deal"),
-    ("build_start", "input", 1, "S", "control"),
-    ("cfg_seed0", "input", 64, "S", "control"),
-    ("cfg_seed1", "input", 64, "S", "control"),
-    ("cfg_epoch_init", "input", 16, "S", "control"),
-    ("surv_valid", "output", 2, "S", "surv"),
-    ("surv_hit", "output", 2, "S", "surv"),
-    ("surv_last", "output", 2, "S", "surv"),
-    ("surv_key", "output", 128, "S", "surv"),
-    ("stat_busy", "output", 1, "S", "control"),
-    ("stat_fail", "output", 1, "S", "control"),
-    ("stat_keys", "output", 8, "S", "control"),
-    ("scan_en", "input", 1, "S", "control"),
-    ("scan_in", "input", 4, "S", "control"),
-    ("scan_out", "output", 4, "S", "control"),
+    ("core_clk", "input", 1, "E", "clock"),
+    ("core_rst_n", "input", 1, "E", "control"),
+    ("deal_key", "input", 512, "E", "deal"),
+    ("deal_valid", "input", 16, "E", "deal"),
+    ("deal_first", "input", 8, "E", "deal"),
+    ("deal_last", "input", 8, "E", "deal"),
+    ("deal_clear", "input", 2, "E", "deal"),
+    ("build_valid", "input", 8, "E", "deal"),
+    ("build_start", "input", 1, "E", "control"),
+    ("cfg_seed0", "input", 64, "E", "control"),
+    ("cfg_seed1", "input", 64, "E", "control"),
+    ("cfg_epoch_init", "input", 16, "E", "control"),
+    ("surv_valid", "output", 2, "E", "surv"),
+    ("surv_hit", "output", 2, "E", "surv"),
+    ("surv_last", "output", 2, "E", "surv"),
+    ("surv_key", "output", 128, "E", "surv"),
+    ("stat_busy", "output", 1, "E", "control"),
+    ("stat_fail", "output", 1, "E", "control"),
+    ("stat_keys", "output", 8, "E", "control"),
+    ("scan_en", "input", 1, "E", "control"),
+    ("scan_in", "input", 4, "E", "control"),
+    ("scan_out", "output", 4, "E", "control"),
 ]
 
 COMPACTOR_PORTS = [
@@ -73,8 +73,8 @@ COMPACTOR_PORTS = [
 
 # EDGE SPANS
 # Start and end of each group's stretch of its edge, as fractions of the edge
-TILE_SPANS = {"S": [("clock", 0.50, 0.52), ("deal", 0.04, 0.50),
-                    ("surv", 0.53, 0.72), ("control", 0.73, 0.97)]}
+TILE_SPANS = {"E": [("surv", 0.02, 0.17), ("control", 0.17, 0.30),
+                    ("deal", 0.30, 0.96), ("clock", 0.97, 0.98)]}
 COMPACTOR_SPANS = {"N": [("order", 0.02, 0.18), ("control", 0.19, 0.24),
                          ("clock", 0.25, 0.26), ("surv", 0.27, 0.98)],
                    "E": [("surv", 0.04, 0.30), ("result", 0.60, 0.99)]}
