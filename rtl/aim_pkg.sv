@@ -30,7 +30,10 @@ package aim_pkg;
 
   // CREDITS
   localparam int STAGE_CREDITS  = 256;   // survivors a pipe may have in flight or staged
-  localparam int ROW_CREDITS    = 128;   // order slots dealt and not yet retired
+  // Rows alternating 0 and 1 key need 16 slots a cycle over a loop of 16
+  // cycles from grant to returned credit. With 128 credits that case ran at
+  // 4.00 keys a cycle against 7.92.
+  localparam int ROW_CREDITS    = 256;   // order slots dealt and not yet retired
   localparam int ROWEND_DEPTH   = 16;    // non-empty rows of one pipe not yet retired
   localparam int BUILD_GAP      = 8;     // cycles before stat_busy is looked at after a build beat
 

@@ -1007,7 +1007,16 @@ module aim_dealer
     a_copy_bound : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       copy[pipe] <= COPY_W'(DISPATCH_DEPTH))
       else $error("queue copy of pipe %0d above the dispatch depth", pipe);
+
+    // A credit returned twice shows as a count above its reset value.
+    a_rowend_bound : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      rowend_credit[pipe] <= ROWEND_W'(ROWEND_DEPTH))
+      else $error("row-end credits of pipe %0d above the row-end depth", pipe);
   end
+
+  a_row_bound : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    row_credit <= ROW_W'(ROW_CREDITS))
+    else $error("row credits above ROW_CREDITS");
 `endif
 
 endmodule
