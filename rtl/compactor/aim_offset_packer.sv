@@ -19,11 +19,14 @@ module aim_offset_packer #(
   input  logic [7:0]   first_ready,
   input  logic [7:0]   second_ready,
   output logic [15:0]  consume,
+  output logic [15:0]  retired_rows,     // rows consumed in the last cycle, two bits a pipe
 
   // placed rows, pipe p in bits 12p+11:12p
   output logic [15:0]  place,
   output logic [95:0]  first_position,
   output logic [95:0]  second_position,
+  output logic [63:0]  first_place_count,
+  output logic [63:0]  second_place_count,
   output logic [1:0]   place_tag,
   input  logic [7:0]   row_pop,
 
@@ -160,6 +163,8 @@ module aim_offset_packer #(
       endcase
     end
   end
+
+  assign retired_rows = consumed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -563,24 +568,34 @@ module aim_offset_packer #(
   assign total = lane_value[OFFSETS-1];
 
   // A row starts at the offset of the lane before it, which stage 4 has
-  // already summed for the beat.
+  // already summed for the beat. Its count is the step of the batch sums at
+  // its lane, and travels with the row to the placed-row queue, because the
+  // count table entry is free once the row is retired.
   logic [11:0] first_start [PIPES];
   logic [11:0] second_start [PIPES];
+  logic [7:0]  first_count_placed [PIPES];
+  logic [7:0]  second_count_placed [PIPES];
   logic [1:0]  pipe_rows [PIPES];
 
   always_comb begin
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       first_start[pipe] = 12'd0;
       second_start[pipe] = 12'd0;
+      first_count_placed[pipe] = 8'd0;
+      second_count_placed[pipe] = 8'd0;
       pipe_rows[pipe] = 2'd0;
       for (int lane = 0; lane < OFFSETS; lane++) begin
         logic [11:0] start;
+        logic [7:0]  count;
         start = (lane == 0) ? total_low : lane_value[(lane + OFFSETS - 1) % OFFSETS][11:0];
+        count = (lane == 0) ? place_sum[0][7:0] : place_sum[lane][7:0] - place_sum[(lane + OFFSETS - 1) % OFFSETS][7:0];
         if (place_row[lane] && place_pipe[lane] == 3'(pipe) && !place_second[lane]) begin
           first_start[pipe] = first_start[pipe] | start;
+          first_count_placed[pipe] = first_count_placed[pipe] | count;
         end
         if (place_row[lane] && place_pipe[lane] == 3'(pipe) && place_second[lane]) begin
           second_start[pipe] = second_start[pipe] | start;
+          second_count_placed[pipe] = second_count_placed[pipe] | count;
         end
         if (place_row[lane] && place_pipe[lane] == 3'(pipe)) begin
           pipe_rows[pipe] = pipe_rows[pipe] + 2'd1;
@@ -593,6 +608,8 @@ module aim_offset_packer #(
   logic        position_valid;
   logic [11:0] position_first [PIPES];
   logic [11:0] position_second [PIPES];
+  logic [7:0]  position_first_count [PIPES];
+  logic [7:0]  position_second_count [PIPES];
   logic [1:0]  position_rows [PIPES];
   logic [1:0]  position_tag;
 
@@ -609,6 +626,8 @@ module aim_offset_packer #(
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       position_first[pipe] <= first_start[pipe];
       position_second[pipe] <= second_start[pipe];
+      position_first_count[pipe] <= first_count_placed[pipe];
+      position_second_count[pipe] <= second_count_placed[pipe];
       position_rows[pipe] <= pipe_rows[pipe];
     end
   end
@@ -618,6 +637,8 @@ module aim_offset_packer #(
       place[2*pipe +: 2] = position_valid ? position_rows[pipe] : 2'd0;
       first_position[12*pipe +: 12] = position_first[pipe];
       second_position[12*pipe +: 12] = position_second[pipe];
+      first_place_count[8*pipe +: 8] = position_first_count[pipe];
+      second_place_count[8*pipe +: 8] = position_second_count[pipe];
     end
   end
 

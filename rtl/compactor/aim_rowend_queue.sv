@@ -18,6 +18,8 @@ module aim_rowend_queue (
   input  logic [1:0]  place,
   input  logic [11:0] first_position,
   input  logic [11:0] second_position,
+  input  logic [7:0]  first_place_count,
+  input  logic [7:0]  second_place_count,
   input  logic [1:0]  place_tag,
 
   // value packer: oldest placed row
@@ -38,7 +40,6 @@ module aim_rowend_queue (
   logic [INDEX_W:0]   read_pointer;
   logic [1:0]         consumed;        // rows read in the last cycle, not yet in read_pointer
   logic [INDEX_W:0]   read_first;
-  logic [INDEX_W-1:0] head_pointer;    // oldest row held for the value packer
   logic [INDEX_W:0]   unread;
   logic [INDEX_W-1:0] read_next;
 
@@ -47,12 +48,10 @@ module aim_rowend_queue (
       write_pointer <= '0;
       read_pointer <= '0;
       consumed <= 2'd0;
-      head_pointer <= '0;
     end else begin
       write_pointer <= write_pointer + (INDEX_W+1)'(push);
       read_pointer <= read_pointer + (INDEX_W+1)'(consumed);
       consumed <= consume;
-      head_pointer <= head_pointer + INDEX_W'(pop);
     end
   end
 
@@ -68,7 +67,7 @@ module aim_rowend_queue (
     );
 
     // The flops have an inverted output only, so the counts are stored
-    // inverted and the four read ports take that output with no inverter.
+    // inverted and the two read ports take that output with no inverter.
     always_ff @(posedge entry_clk) begin
       entry_count_inverted <= ~push_count;
     end
@@ -124,8 +123,11 @@ module aim_rowend_queue (
 
   // PLACED ROWS
   // The oldest placed row sits in a register of its own, which the value
-  // packer reads directly. Rows behind it wait in an eight-entry queue.
+  // packer reads directly. Rows behind it wait in an eight-entry queue. The
+  // offset packer hands each row its count, since the count table entry is
+  // returned to the dealer when the row is retired.
   logic [PLACED-1:0][11:0] position_table;
+  logic [PLACED-1:0][7:0]  placed_count_table;
   logic [PLACED-1:0][1:0]  tag_table;
   logic [3:0]  store_pointer;
   logic [3:0]  load_pointer;
@@ -136,6 +138,7 @@ module aim_rowend_queue (
   logic        first_to_head;
   logic [1:0]  appended;
   logic [11:0] append_first;
+  logic [7:0]  append_first_count;
   logic [2:0]  store_next;
 
   assign stored = store_pointer - load_pointer;
@@ -144,6 +147,7 @@ module aim_rowend_queue (
   assign first_to_head = renew & ~from_store & (place != 2'd0);
   assign appended = place - {1'b0, first_to_head};
   assign append_first = first_to_head ? second_position : first_position;
+  assign append_first_count = first_to_head ? second_place_count : first_place_count;
   assign store_next = store_pointer[2:0] + 3'd1;
 
   always_ff @(posedge clk) begin
@@ -167,12 +171,15 @@ module aim_rowend_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_position <= 12'd0;
+      head_count <= 8'd0;
       head_tag <= 2'd0;
     end else if (renew && from_store) begin
       head_position <= position_table[load_pointer[2:0]];
+      head_count <= placed_count_table[load_pointer[2:0]];
       head_tag <= tag_table[load_pointer[2:0]];
     end else if (first_to_head) begin
       head_position <= first_position;
+      head_count <= first_place_count;
       head_tag <= place_tag;
     end
   end
@@ -181,6 +188,7 @@ module aim_rowend_queue (
     logic        entry_clk;
     logic        first_here;
     logic [11:0] entry_position;
+    logic [7:0]  entry_count;
     logic [1:0]  entry_tag;
 
     assign first_here = (store_pointer[2:0] == 3'(entry));
@@ -197,36 +205,16 @@ module aim_rowend_queue (
     // head register also lands beyond the stored rows, where it is ignored.
     always_ff @(posedge entry_clk) begin
       entry_position <= first_here ? append_first : second_position;
+      entry_count <= first_here ? append_first_count : second_place_count;
       entry_tag <= place_tag;
     end
 
     assign position_table[entry] = entry_position;
+    assign placed_count_table[entry] = entry_count;
     assign tag_table[entry] = entry_tag;
   end
 
   assign head_valid = head_held;
-
-  // The head count is read a cycle ahead for both possible head pointers,
-  // which keeps the table read out of the value packer's decision. A count
-  // written in that cycle belongs to a row that is not yet placed.
-  logic [7:0] head_count_now;
-  logic [7:0] head_count_next;
-  logic       popped;
-
-  always_ff @(posedge clk) begin
-    head_count_now <= ~count_inverted[head_pointer];
-    head_count_next <= ~count_inverted[head_pointer + 1'b1];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      popped <= 1'b0;
-    end else begin
-      popped <= pop;
-    end
-  end
-
-  assign head_count = popped ? head_count_next : head_count_now;
 
   // CHECKS
 `ifndef SYNTHESIS
@@ -248,19 +236,9 @@ module aim_rowend_queue (
 
   assign reset_seen = reset_cycles == 3'd4;
 
-  logic [INDEX_W:0] pop_count;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pop_count <= '0;
-    end else begin
-      pop_count <= pop_count + (INDEX_W+1)'(pop);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!push || ((write_pointer - pop_count) < (INDEX_W+1)'(DEPTH)))
+      assert (!push || ((write_pointer - read_pointer) < (INDEX_W+1)'(DEPTH)))
         else $error("row-end queue overflow");
       assert ((INDEX_W+1)'(consume) <= unread + (INDEX_W+1)'(push))
         else $error("row-end count read before it was written");

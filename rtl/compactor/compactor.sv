@@ -90,6 +90,8 @@ module compactor (
   logic [15:0] place;
   logic [95:0] first_position;
   logic [95:0] second_position;
+  logic [63:0] first_place_count;
+  logic [63:0] second_place_count;
   logic [1:0]  place_tag;
   logic [7:0]  row_resolved;
   logic [63:0] row_count;
@@ -112,6 +114,8 @@ module compactor (
       .place           (place[2*pipe +: 2]),
       .first_position  (first_position[12*pipe +: 12]),
       .second_position (second_position[12*pipe +: 12]),
+      .first_place_count  (first_place_count[8*pipe +: 8]),
+      .second_place_count (second_place_count[8*pipe +: 8]),
       .place_tag       (place_tag),
       .head_valid      (row_resolved[pipe]),
       .head_count      (row_count[8*pipe +: 8]),
@@ -151,6 +155,7 @@ module compactor (
   logic [31:0] total;
   logic        total_pop;
   logic [4:0]  retired;
+  logic [15:0] retired_rows;
 
   aim_offset_packer #(
     .INDEX_W (ORDER_INDEX_W)
@@ -168,9 +173,12 @@ module compactor (
     .first_ready       (first_ready),
     .second_ready      (second_ready),
     .consume           (consume),
+    .retired_rows      (retired_rows),
     .place             (place),
     .first_position    (first_position),
     .second_position   (second_position),
+    .first_place_count (first_place_count),
+    .second_place_count (second_place_count),
     .place_tag         (place_tag),
     .row_pop           (row_pop),
     .total_push        (total_push),
@@ -215,6 +223,8 @@ module compactor (
   // Registers that drive ports hold their values inverted, so that the
   // flops' inverted outputs reach the ports with no gate between. The port
   // budgets leave less than a gate delay after the clock edge.
+  // Row and row-end credits are taken from registers of the retire decision
+  // and not from the decision itself, which lies far from the credit pins.
   logic [31:0] credit_stage_inverted;
   logic [4:0]  credit_row_inverted;
   logic [15:0] credit_rowend_inverted;
@@ -232,7 +242,7 @@ module compactor (
       credit_row_inverted <= ~retired;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         credit_stage_inverted[4*pipe +: 4] <= ~({3'd0, miss[pipe]} + {1'b0, take[3*pipe +: 3]});
-        credit_rowend_inverted[2*pipe +: 2] <= ~{1'b0, row_pop[pipe]};
+        credit_rowend_inverted[2*pipe +: 2] <= ~retired_rows[2*pipe +: 2];
       end
     end
   end
