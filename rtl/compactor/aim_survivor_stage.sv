@@ -2,6 +2,7 @@
 module aim_survivor_stage (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         surv_valid,
   input  logic         surv_hit,
   input  logic         surv_last,
@@ -9,9 +10,9 @@ module aim_survivor_stage (
   input  logic [2:0]   take,          // survivors the packer takes from the head
   output logic [2:0]   available,     // survivors that can be routed in the next cycle
   output logic [1:0]   head_lane,
-  output logic         from_comb,     // next cycle's data comes from the combining register
+  output logic [3:0]   from_comb,     // lanes of next cycle's word taken from the combining register
   output logic [255:0] comb_data,
-  output logic [255:0] read_data,
+  output logic [255:0] read_data,     // memory word, or the copy of the head word
   output logic         miss,
   output logic         row_end,
   output logic [7:0]   row_count
@@ -86,20 +87,46 @@ module aim_survivor_stage (
   assign head_in_ram = ~empty & ~comb_ok;
 
   // A write returns the old word on the read port, so a read word is lost
-  // in any cycle with a write.
+  // in any cycle with a write. The head word is therefore copied into a
+  // register as soon as the port holds it, and the port reads the next word
+  // ahead, so that a write finds the head already in the copy. A head in
+  // lane 0 of the word being written is saved in lane 0 of the copy, and
+  // the other three lanes are still read from the combining register.
+  logic [6:0]   read_word;
+  logic         read_valid;
+  logic         read_hit;
+  logic [6:0]   copy_word;
+  logic         copy_valid;
+  logic         copy_hit;
+  logic         next_written;         // the word after the head is in the memory
+  logic         read_ahead;
+  logic         copy_load;
+  logic         issue_head;
+  logic         issue_next;
+  logic         comb_split;
+
+  assign read_hit = read_valid && (read_word == head_word);
+  assign copy_hit = copy_valid && (copy_word == head_word);
+  assign next_written = (head_word != arrivals[8:2]) && (head_word_next != arrivals[8:2]);
+  assign read_ahead = read_valid && (read_word == head_word_next);
+
+  assign copy_load = head_in_ram & ~copy_hit & read_hit & (write_now | next_written);
+  assign issue_head = head_in_ram & ~copy_hit & ~read_hit & ~write_now;
+  assign issue_next = head_in_ram & (copy_hit | read_hit) & next_written & ~read_ahead & ~write_now;
+  assign comb_split = head_in_comb & lane_zero_hazard & write_now;
   assign ram_ok = head_in_ram & ~write_now;
 
   always_comb begin
     if (comb_ok) begin
       available = fill - {1'b0, head[1:0]};
-    end else if (ram_ok) begin
+    end else if (ram_ok || copy_hit || copy_load || comb_split) begin
       available = 3'd4 - {1'b0, head[1:0]};
     end else begin
       available = 3'd0;
     end
   end
 
-  assign from_comb = comb_ok;
+  assign from_comb = {{3{comb_ok | comb_split}}, comb_ok};
   assign head_lane = head[1:0];
 
   always_ff @(posedge clk) begin
@@ -125,21 +152,26 @@ module aim_survivor_stage (
   end
 
   // STAGING MEMORY
-  logic [6:0] read_word;
-  logic       read_valid;
-  logic       read_hit;
-  logic       issue;
+  logic [255:0] ram_data;
+  logic [5:0]   address;
 
-  assign read_hit = read_valid && (read_word == head_word);
-  assign issue = head_in_ram & ~read_hit & ~write_now;
+  always_comb begin
+    if (write_now) begin
+      address = arrivals[7:2];
+    end else if (issue_next) begin
+      address = head_word_next[5:0];
+    end else begin
+      address = head_word[5:0];
+    end
+  end
 
   aim_ram_64x256 u_ram (
     .clk        (clk),
-    .enable     (write_now | issue),
+    .enable     (write_now | issue_head | issue_next),
     .write      (write_now),
-    .address    (write_now ? arrivals[7:2] : head_word[5:0]),
+    .address    (address),
     .write_data (comb_data),
-    .read_data  (read_data)
+    .read_data  (ram_data)
   );
 
   always_ff @(posedge clk) begin
@@ -147,15 +179,51 @@ module aim_survivor_stage (
       read_valid <= 1'b0;
     end else if (write_now) begin
       read_valid <= 1'b0;
-    end else if (issue) begin
+    end else if (issue_head || issue_next) begin
       read_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      read_word <= head_word;
+    if (issue_head || issue_next) begin
+      read_word <= issue_next ? head_word_next : head_word;
     end
+  end
+
+  // READ COPY
+  // The copy stays valid only while the head remains in its word. The head
+  // never returns to a word it has left before the word index wraps, so no
+  // stale word can match the tag. The select is held once for each 64-bit
+  // lane, as the packer holds its own.
+  logic         copy_clk;
+  logic [255:0] copy_data;
+  logic [3:0]   from_copy;
+
+  aim_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_load | comb_split),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_data[255:64] <= ram_data[255:64];
+    copy_data[63:0] <= comb_split ? comb_data[63:0] : ram_data[63:0];
+    copy_word <= head_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_valid <= 1'b0;
+      from_copy <= 4'd0;
+    end else begin
+      copy_valid <= copy_load | (copy_hit & ~comb_split);
+      from_copy <= {{3{~comb_ok & ~comb_split & (copy_hit | copy_load)}}, ~comb_ok & (copy_hit | copy_load | comb_split)};
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_read
+    assign read_data[64*lane +: 64] = from_copy[lane] ? copy_data[64*lane +: 64] : ram_data[64*lane +: 64];
   end
 
   // ROW ENDS AND MISSES

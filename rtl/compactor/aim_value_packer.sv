@@ -7,7 +7,7 @@ module aim_value_packer (
   // staging, pipe p in the p-th field
   input  logic [23:0]   available,
   input  logic [15:0]   head_lane,
-  input  logic [7:0]    from_comb,
+  input  logic [31:0]   from_comb,
   input  logic [2047:0] comb_data,
   input  logic [2047:0] read_data,
   output logic [23:0]   take,
@@ -272,7 +272,7 @@ module aim_value_packer (
   always_ff @(posedge clk) begin
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        route_source[pipe][lane] <= from_comb[pipe];
+        route_source[pipe][lane] <= from_comb[4*pipe + lane];
         route_rotate[pipe][lane] <= rotate[pipe];
       end
     end

@@ -53,7 +53,7 @@ module compactor (
   // STAGING
   logic [23:0]   available;
   logic [15:0]   head_lane;
-  logic [7:0]    from_comb;
+  logic [31:0]   from_comb;
   logic [2047:0] comb_data;
   logic [2047:0] read_data;
   logic [23:0]   take;
@@ -65,6 +65,7 @@ module compactor (
     aim_survivor_stage u_stage (
       .clk         (core_clk),
       .rst_n       (rst_n[STAGE_RESET + pipe]),
+      .scan_en     (scan_en),
       .surv_valid  (surv_valid[pipe]),
       .surv_hit    (surv_hit[pipe]),
       .surv_last   (surv_last[pipe]),
@@ -72,7 +73,7 @@ module compactor (
       .take        (take[3*pipe +: 3]),
       .available   (available[3*pipe +: 3]),
       .head_lane   (head_lane[2*pipe +: 2]),
-      .from_comb   (from_comb[pipe]),
+      .from_comb   (from_comb[4*pipe +: 4]),
       .comb_data   (comb_data[256*pipe +: 256]),
       .read_data   (read_data[256*pipe +: 256]),
       .miss        (miss[pipe]),
