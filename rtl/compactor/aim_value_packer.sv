@@ -86,11 +86,31 @@ module aim_value_packer (
   logic [1:0]  query;
   logic        head_half;
   logic [8:0]  next_beat;             // upper position bits of the second beat
+  logic [8:0]  third_beat;
   logic [28:0] window_beat_next;
 
   assign head_half = window_base[3];
   assign next_beat = window_base[11:3] + 9'd1;
+  assign third_beat = window_base[11:3] + 9'd2;
   assign window_beat_next = window_base[31:3] + 29'd1;
+
+  // WINDOW SHIFT
+  // The emit decision comes from registers, so the pipes already decide
+  // against the window after a beat that leaves in this cycle. Their lanes
+  // are routed in the next cycle, when the leaving beat's ring lanes are
+  // free. Without the shift the window moved two cycles after a beat was
+  // complete, and rows alternating 0 and 1 key ran past it.
+  logic emit;
+  logic last_head;
+  logic shift;
+  logic run_half;                     // ring half of the oldest beat after a shift
+  logic [8:0] head_beat_now;
+  logic [8:0] next_beat_now;
+
+  assign shift = emit & ~last_head;
+  assign run_half = head_half ^ shift;
+  assign head_beat_now = shift ? next_beat : window_base[11:3];
+  assign next_beat_now = shift ? third_beat : next_beat;
 
   // PIPE DECISIONS
   logic        loaded    [PIPES];
@@ -118,7 +138,7 @@ module aim_value_packer (
       next_run[start_lane] = 3'd0;
       for (int step = 0; step < 4; step++) begin
         if (start_lane + step < 8) begin
-          open = open & filled[8*head_half + start_lane + step];
+          open = open & filled[8*run_half + start_lane + step];
           next_run[start_lane] = next_run[start_lane] + 3'(open);
         end
       end
@@ -149,8 +169,8 @@ module aim_value_packer (
       active = loaded[pipe] | head_ok;
       start = loaded[pipe] ? position[pipe] : row_position[12*pipe +: 12];
       rest = loaded[pipe] ? remaining[pipe] : row_count[8*pipe +: 8];
-      in_head = active & (start[11:3] == window_base[11:3]);
-      in_next = active & (start[11:3] == next_beat);
+      in_head = active & (start[11:3] == head_beat_now);
+      in_next = active & (start[11:3] == next_beat_now);
       space = in_head ? 5'd8 - {2'd0, start[2:0]} + {2'd0, next_run[0]} : {2'd0, next_run[start[2:0]]};
 
       count = available[3*pipe +: 3];
@@ -173,7 +193,7 @@ module aim_value_packer (
 
       lane_end = {2'd0, start[2:0]} + {2'd0, count};
       if (lane_end[3]) begin
-        next_position[pipe] = {in_head ? next_beat : next_beat + 9'd1, lane_end[2:0]};
+        next_position[pipe] = {in_head ? next_beat_now : next_beat_now + 9'd1, lane_end[2:0]};
       end else begin
         next_position[pipe] = {start[11:3], lane_end[2:0]};
       end
@@ -193,7 +213,6 @@ module aim_value_packer (
   // last beat needs only the query's survivors beyond the full beats. The
   // fill register holds every lane decided up to the last cycle, whose data
   // is routed in this cycle, so completion is found from registers alone.
-  logic        last_head;
   logic [7:0]  needed_head;
   logic [RING-1:0] filled_now;
   logic [7:0]  head_filled;
@@ -210,7 +229,6 @@ module aim_value_packer (
   // the skid register. The decision never sees the ready input, which only
   // loads the output register and the skid flag.
   logic skid_full;
-  logic emit;
 
   assign emit = head_done & ~skid_full;
   assign total_pop = emit & last_head;
@@ -232,8 +250,9 @@ module aim_value_packer (
         filled <= '0;
         query <= query + 2'd1;
       end else if (emit) begin
+        // Lanes written in the leaving beat's half belong to the new second beat.
         window_base <= {window_beat_next, 3'd0};
-        filled <= head_half ? {8'd0, filled_now[7:0]} : {filled_now[15:8], 8'd0};
+        filled <= head_half ? {written_now[15:8], filled_now[7:0]} : {filled_now[15:8], written_now[7:0]};
       end else begin
         filled <= filled_now;
       end
@@ -462,7 +481,7 @@ module aim_value_packer (
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert ((filled & written_now) == '0)
+      assert (((shift ? (head_half ? {8'd0, filled[7:0]} : {filled[15:8], 8'd0}) : filled) & written_now) == '0)
         else $error("ring lane written twice");
       assert (merge_half == head_half)
         else $error("copy of the window half differs");
