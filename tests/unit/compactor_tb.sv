@@ -18,6 +18,8 @@ module compactor_tb;
   int dealer;                         // 1 deals like the top level, 0 at random
   int ready_toggle;                   // 1 toggles both readys every cycle, in opposite phase
   int ready_hold;                     // with ready_toggle, cycles both readys stay low in every 4
+  int alternate;                      // 1 gives every query max_rows rows of 0 and 1 key in turn
+  int min_rate_milli;                 // least elements a cycle, in thousandths, over the middle of the run
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -110,12 +112,16 @@ module compactor_tb;
     for (int query = 0; query < queries; query++) begin
       int rows;
       int survivors;
-      rows = $urandom_range(max_rows, 0);
+      rows = (alternate != 0) ? max_rows : $urandom_range(max_rows, 0);
       survivors = 0;
       expect_offset.push_back(0);
       for (int row = 0; row < rows; row++) begin
         int elements;
-        elements = ($urandom_range(99, 0) < empty_percent) ? 0 : $urandom_range(max_elements, 1);
+        if (alternate != 0) begin
+          elements = row % 2;
+        end else begin
+          elements = ($urandom_range(99, 0) < empty_percent) ? 0 : $urandom_range(max_elements, 1);
+        end
         slot_kind.push_back(elements == 0 ? int'(ORDER_EMPTY) : int'(ORDER_ROW));
         nonempty_rows += (elements != 0);
         slot_pipe.push_back($urandom_range(PIPES - 1, 0));
@@ -179,6 +185,7 @@ module compactor_tb;
   longint survivors_sent;
   longint first_element_cycle;
   longint last_element_cycle;
+  longint element_cycle [$];          // cycle of each element sent to the partition
 
   // Inputs change on the falling edge, so that the gated combining
   // registers never race the testbench.
@@ -233,6 +240,7 @@ module compactor_tb;
           first_element_cycle = cycle;
         end
         last_element_cycle = cycle;
+        element_cycle.push_back(cycle);
       end else begin
         surv_key[64*pipe +: 64] = random_key();
       end
@@ -339,6 +347,7 @@ module compactor_tb;
           first_element_cycle = cycle;
         end
         last_element_cycle = cycle;
+        element_cycle.push_back(cycle);
       end else begin
         surv_key[64*pipe +: 64] = random_key();
       end
@@ -652,6 +661,8 @@ module compactor_tb;
     if (!$value$plusargs("dealer=%d", dealer)) dealer = 0;
     if (!$value$plusargs("ready_toggle=%d", ready_toggle)) ready_toggle = 0;
     if (!$value$plusargs("ready_hold=%d", ready_hold)) ready_hold = 16;
+    if (!$value$plusargs("alternate=%d", alternate)) alternate = 0;
+    if (!$value$plusargs("min_rate_milli=%d", min_rate_milli)) min_rate_milli = 0;
     void'($urandom(seed));
     errors = 0;
     first_element_cycle = -1;
@@ -724,6 +735,21 @@ module compactor_tb;
                real'(elements_sent) / real'(last_element_cycle - first_element_cycle + 1));
       $display("measured survivors_per_cycle %0.3f",
                real'(survivors_sent) / real'(last_element_cycle - first_element_cycle + 1));
+    end
+    // The rate over the middle 80% of the elements leaves out the start and
+    // the drain, as the top-level bench does with its value beats.
+    if (element_cycle.size() >= 100) begin
+      int  first;
+      int  last;
+      real rate;
+      first = element_cycle.size() / 10;
+      last = element_cycle.size() * 9 / 10;
+      rate = real'(last - first) / real'(element_cycle[last] - element_cycle[first]);
+      $display("measured window_elements_per_cycle %0.3f", rate);
+      if (min_rate_milli > 0 && rate * 1000.0 < real'(min_rate_milli)) begin
+        $error("%0.3f elements a cycle, under %0.3f", rate, real'(min_rate_milli) / 1000.0);
+        errors++;
+      end
     end
     if (dealer != 0) begin
       $display("dealer stops: row credit %0d, row-end credit %0d, queue or staging %0d, element budget %0d",

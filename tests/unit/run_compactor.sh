@@ -43,6 +43,8 @@ run dealt_full   +seed=11 +dealer=1 +hit_percent=100 +empty_percent=0 +queries=2
 run dealt_empty  +seed=12 +dealer=1 +hit_percent=100 +empty_percent=50 +max_elements=1 +queries=10 +max_rows=2000
 run dealt_stall  +seed=13 +dealer=1 +hit_percent=80 +ready_percent=60 +queries=20 +max_rows=200
 run toggled      +seed=14 +dealer=1 +hit_percent=100 +empty_percent=0 +ready_toggle=1 +queries=20 +max_rows=200
+run alternate    +seed=15 +dealer=1 +alternate=1 +hit_percent=80 +queries=2 +max_rows=4000 +min_rate_milli=7920
+run alternate_full +seed=16 +dealer=1 +alternate=1 +hit_percent=100 +queries=2 +max_rows=4000 +min_rate_milli=7920
 # One workload in four states, so that unknown values reach the checks. The
 # four-state simulator's command comes from FOUR_STATE_SIM, and takes a file
 # list after -f and the top after --top.
