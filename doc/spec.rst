@@ -126,21 +126,56 @@ compares the copy with the queue.
 Credits
 ~~~~~~~
 
-======================== ======= ==============================================
-Credit                   Initial Returned
-======================== ======= ==============================================
-Staging, each pipe       256     For an element that does not survive, when it
-                                 reaches the compactor; for a survivor, when the
-                                 packer has taken it
-Row (order slots)        128     When the packer retires the slot
-Row end, each pipe       16      When the packer retires a non-empty row of
-                                 that pipe
-======================== ======= ==============================================
+=================== ======= ========================== ============ ==================
+Credit              Initial Returned                   Round trip   Carries
+=================== ======= ========================== ============ ==================
+Staging, each pipe  256     For an element that does   14 cycles    13 keys a pipe a
+                            not survive, when it       (miss), 19   cycle
+                            reaches the compactor; for (survivor)
+                            a survivor, when the
+                            packer has taken it
+Row (order slots)   256     When the offset packer     15 cycles,   16 slots a cycle
+                            retires the slot           16 after an
+                                                       offset beat
+                                                       edge
+Row end, each pipe  16      When the offset packer     15 cycles,   1.0 row a pipe a
+                            retires a non-empty row    16 after an  cycle
+                            of that pipe               offset beat
+                                                       edge
+=================== ======= ========================== ============ ==================
 
 An element is dealt only with a staging credit of its pipe. A row, empty or
 not, and the end marker of a query are put on ``order_`` only with a row
 credit. A non-empty row is given to a pipe only with that pipe's row-end
 credit.
+
+A round trip is counted from the cycle in which the dealer grants a
+segment. A row's end reaches the compactor's input register in cycle 11
+and can be retired in that cycle. The retire decision is registered in
+the offset packer (``retired`` for the row credits, ``consumed`` for the
+row-end credits), then in the compactor's credit port registers, in the
+dealer's input register and in its counter, so the credit can be granted
+again in cycle 15. A slot that lies past an offset beat edge retires one
+cycle later. The credits are taken from the packer's registers and not
+from its decision, because the decision is the compactor's longest logic
+path and lies 90 to 160 um from the credit pins.
+
+Rows alternating 0 and 1 key size the row credits and row-end credits. At
+7.92 keys a cycle the dealer starts 15.84 rows a cycle, and each pipe gets
+0.99 rows with a key, since the lists of a beat go to different pipes.
+With 256 row credits over 16 cycles the dealer can start 16 rows a cycle,
+and 16 row-end credits over 16 cycles give each pipe one row a cycle. With
+128 row credits, and the row-end credit returned only when the value
+packer had taken the row, the case ran at 4.00 keys a cycle.
+
+A retired row still waits for the value packer in the placed-row queue of
+its pipe. Eight rows a pipe fit there, and the offset packer retires a
+row only while its pipe has room, so the row-end credits and this
+reservation together bound the rows of a pipe between the dealer and the
+value packer. The dealer's idle (``STATUS`` bit ``IDLE``) means that every
+credit is back. As before, it can be set while the value packer still
+pops retired rows without survivors and while result beats are in the
+output registers, since none of these holds a credit.
 
 Epoch wrap
 ~~~~~~~~~~
@@ -213,6 +248,53 @@ when the stream is ready or holds no beat. The packer follows the order slots, t
 row's survivors from its pipe in row order and fills result beats of eight
 keys and sixteen offsets. It retires up to sixteen order slots and eight
 survivors a cycle.
+
+The order queue holds ``ROW_CREDITS`` slots in sixteen banks. The offset
+packer sums each batch of retired rows into offsets and places every row,
+and it hands each placed row its survivor count, taken as the step of the
+batch sums at the row's lane. The placed-row queue keeps the count with
+the row's position, because the count table entry is returned to the
+dealer when the row is retired.
+
+Staging read
+~~~~~~~~~~~~
+
+A write returns the old word on the staging memory's port, so a word read
+in a write cycle is lost. The value packer decides in one cycle which
+survivors it takes and routes them in the next, so without help every
+write cost the pipe one take. At 7.92 keys a cycle a pipe needs 0.99 rows
+a cycle and can finish one, so it cannot win a lost cycle back.
+
+Each pipe therefore keeps a copy of its head word (256 flip-flops) beside
+the memory:
+
+* The copy is loaded when the port holds the head word and the port is
+  about to be used, by a write or by a read of the next word.
+* The port reads the word after the head ahead of need whenever that word
+  is in the memory and the port is free.
+* The copy holds the index of its word and stays valid only while the head
+  remains in that word. The head never returns to a word it has left
+  before the 7-bit word index wraps, so a stale copy never matches.
+* A head in lane 0 of the word being written is saved in lane 0 of the
+  copy, because the combining register's lane 0 takes the next key in that
+  cycle. The other three lanes are read from the combining register.
+
+The packer's source select for each lane of a pipe picks the combining
+register or the staging read. The stage selects the staging read from the
+copy or from the memory's port by a register set in the cycle of the
+decision, so the packer's own select stays two-way.
+
+Value packer window
+~~~~~~~~~~~~~~~~~~~
+
+The value packer places survivors in a ring of sixteen lanes, which holds
+the oldest unsent beat and the one after it. The oldest beat leaves when
+the fill register shows its lanes complete. That decision comes from
+registers, so in the same cycle the pipes already decide against the
+window that follows the leaving beat. Their lanes are routed in the next
+cycle, when the leaving beat's ring lanes are free. Without this the
+window moved two cycles after a beat was complete, and on rows alternating
+0 and 1 key a pipe one row behind held the other pipes out of the window.
 
 Partition ports
 ---------------
@@ -390,9 +472,9 @@ synthesis note gives the counts at every depth.
 Level        Planned      Synthesized Utilization  Partition size
 ============ ============ =========== ============ ========================
 probe_tile   21,000       15,308      54%          102.6 x 113.7 um
-compactor    20,000       49,665      46%          236 x 197 um
+compactor    20,000       59,309      46%          236 x 197 um
 aim_slice    13,000       33,896      (channels)   518.2 x 332.7 um box
-Whole slice  117,000      144,793
+Whole slice  117,000      154,437
 ============ ============ =========== ============ ========================
 
 SLVT cells are 6.4% of the synthesized slice, against the limit of 28%.
@@ -423,6 +505,13 @@ aim_slice    518.2 x 332.74   172,426    170,536    L of 127,533 um2, channels o
 ============ ================ ========== ========== ================================
 
 The frozen RTL synthesizes to 49,514 cells in the compactor, against
-49,665 for the netlist of compactor route 13 that the top places. The
+49,665 for the netlist of compactor route 13 that the top places.
+
+The row-credit change was made after freeze, because the bench run
+``empty`` measured 4.00 keys a cycle against its goal of 7.92. It raised
+the row credits to 256 and changed the row-end credit, the staging read
+and the value packer's window (section Credits, and section Compactor).
+The compactor then synthesizes to 59,309 cells, which the sizes table
+gives, and places at 50.8% on the frozen die (compactor place 14). The
 areas are those of the signed-off layouts (probe_tile sign-off 4,
 compactor sign-off 2 and 3, aim_slice sign-off 1).
