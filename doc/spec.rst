@@ -265,8 +265,8 @@ survivors it takes and routes them in the next, so without help every
 write cost the pipe one take. At 7.92 keys a cycle a pipe needs 0.99 rows
 a cycle and can finish one, so it cannot win a lost cycle back.
 
-Each pipe therefore keeps a copy of its head word (256 flip-flops) beside
-the memory:
+Each pipe therefore keeps a copy of its head word (256 flip-flops) in its
+survivor stage, so the packer still gets one 256-bit staging read a pipe:
 
 * The copy is loaded when the port holds the head word and the port is
   about to be used, by a write or by a read of the next word.
