@@ -37,8 +37,13 @@ First review of the architecture
        at 4.0 elements a cycle.
      - serious
      - Empty lists go to no pipe and only take an order slot. The packer
-       retires up to 16 slots a cycle.
-     - ``empty``
+       retires up to 16 slots a cycle. The row credits (256) and row-end
+       credits, the staging read and the value packer's window are sized
+       for 16 rows a cycle, as the review of the row-credit change below
+       records.
+     - ``empty`` (FIGURE ``empty_elements_per_cycle`` 8.000, 4.00 before
+       the row-credit change, goal 7.92); compactor unit runs
+       ``alternate`` and ``alternate_full`` (8.000 each)
    * - 3
      - Results held off for 300 cycles while 4,800 empty or all-miss lists
        arrive: the order queue and row-end queues overflow.
@@ -231,6 +236,86 @@ by a reader who got only the requirements and the specification.
        packer latency.
      - ``latency``
 
+Review of the row-credit change
+-------------------------------
+
+The bench run ``empty`` gave 4.00 keys a cycle on rows alternating 0 and 1
+key, because 128 row credits over a 16-cycle loop carry only 8 rows a
+cycle. The plan that raised the credits and changed the staging read after
+RTL freeze was reviewed in the same way, by a reader who got only the
+requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - A copy of the last read staging word alone still finds the head in a
+       word not yet read in 1.8 of every 14.2 write cycles. That loses 2.5
+       to 3.2% of pipe-cycles, so a pipe finishes 0.968 to 0.975 rows a
+       cycle against the 0.99 needed.
+     - serious
+     - The port reads the word after the head ahead whenever it is free,
+       and the copy takes the head word whenever the port is about to be
+       used. A head in lane 0 of the word being written is saved from the
+       combining register. The value packer's pipes also decide against
+       the window after a leaving beat, which the staging change alone
+       left at 6.88 keys a cycle.
+     - ``empty`` (8.000); unit runs ``alternate`` (80% hits) and
+       ``alternate_full`` (100% hits, a write every fourth cycle in every
+       pipe), which fail under 7.92 and give 4.558 on the frozen RTL
+   * - 24
+     - The area estimate left out the growth from synthesis to placement,
+       so the plan's 50.0% was about 50.5%, and 51.25% with two rows a
+       pipe, beyond the floorplan check's 51% on a die that cannot grow.
+     - serious
+     - No second row a pipe. The change was synthesized and placed:
+       21,055 um2 in synthesis (+1,643 um2) and 50.8% placed by the
+       floorplan check, on the frozen 236 x 197 um die.
+     - Compactor place 14 and the floorplan check
+   * - 25
+     - Tightening the order queue's check to ``ROW_CREDITS`` slots fails
+       a correct design, because up to 15 retired slots below the fill
+       lane stay counted until the beat or the query ends (129 of 128
+       slots in ``backpressure``).
+     - moderate
+     - The check stays at ``ROW_CREDITS`` + 16 slots.
+     - ``backpressure`` with the order queue's assertion
+   * - 26
+     - Credits taken straight from the retire decision move the end of the
+       compactor's worst logic path to the credit pins 90 to 160 um away.
+     - moderate
+     - ``credit_row`` stays on the offset packer's ``retired`` register
+       and ``credit_rowend`` comes from its ``consumed`` register. The
+       loops are 15 cycles, 16 after an offset beat edge, so 256 row
+       credits carry 16 rows a cycle and 16 row-end credits one row a pipe.
+     - ``empty``; function-mode slack of compactor place 14 (+44.5 ps)
+   * - 27
+     - A copy with a word tag of its own that nothing clears matches a
+       stale word 64 or 128 words later, and four stale keys go out.
+     - moderate
+     - The copy stays valid only while the head remains in its word and is
+       cleared in the cycle after the head leaves, so the head cannot meet
+       it again before the 7-bit word index wraps. A word saved from the
+       combining register leaves the copy invalid.
+     - Every unit run and bench run checks each key against the model;
+       ``alternate_full`` writes every pipe's memory every fourth cycle.
+   * - 28
+     - The row-end queue's overflow check counts rows up to the value
+       packer's pop, so it fires on correct behaviour once the credit
+       returns at retirement.
+     - minor
+     - The check counts against the rows that the offset packer has read.
+       The dealer asserts that no row or row-end credit count passes its
+       reset value, which a credit returned twice would show.
+     - ``backpressure``; the row-end queue's and the dealer's assertions
+       in every run
+
 Review of the facing tiles
 --------------------------
 
@@ -249,7 +334,7 @@ it, from the requirements and the changed plan.
      - Severity
      - Fix
      - Covered by
-   * - 1
+   * - 29
      - The dealer's bus to the lower copy runs at least 353 um from the
        west strip (428 um to the copy's southern registers), with 238 um
        over the compactor and 105 um over u_tile2 where no buffer can
@@ -259,14 +344,14 @@ it, from the requirements and the changed plan.
        in function mode at the slow corner, ``build_key[511]`` to the
        lower copy).
      - Sign-off slack of the top; ``make flat-timing``
-   * - 2
+   * - 30
      - The tile had not been laid out with its pins on the east edge, and
        its memory columns stood on both vertical edges.
      - serious
      - The tile's memories moved to its west half and the tile was closed
        again through its own flow.
      - probe_tile sign-off 5 (SIGNOFF PASS, +42.4 ps, +8.5 ps)
-   * - 3
+   * - 31
      - The orientation rule picked the pin centroid nearest a feed below
        each tile, which gives R0 or R180 for every tile, and the floorplan
        check still wanted the tiles' pins facing south and north.
@@ -275,7 +360,7 @@ it, from the requirements and the changed plan.
        and its survivors toward the compactor, and the check holds the
        pairs to facing edges.
      - Floorplan check on the placed top
-   * - 4
+   * - 32
      - The channel keep-outs are soft, so detailed placement may still put
        repair buffers there, and they come off before the repair after
        the tree.
@@ -284,7 +369,7 @@ it, from the requirements and the changed plan.
        the trial route fell from 8,733 to 4,931 tracks with them. Whether
        buffers still enter them was not counted.
      - Placements 51 and 55
-   * - 5
+   * - 33
      - The mouth of the upper copy's channel has about 740 vertical
        tracks, against 718 copy inputs and 268 survivors if the bus comes
        along the channel above the compactor.
@@ -292,34 +377,34 @@ it, from the requirements and the changed plan.
      - The keep-out over that channel moved the bus's buffers out of it,
        and the hot spot there is gone in placement 55's trial route.
      - Placement 55
-   * - 6
+   * - 34
      - The tile's chains were cut in bands from the west, so chain 0
        ended 75 to 100 um from its pins on the east edge.
      - moderate
      - The tile's chains are cut from south to north and run from the
        east edge and back.
      - Scan flush of the tile (3,817 flops)
-   * - 7
+   * - 35
      - No stepping-B trial route on the new arrangement, though the
        results leave the compactor where the channel is most crowded.
      - moderate
      - Open.
      - Stepping-B ECO on the new stepping A
-   * - 8
+   * - 36
      - The tiles' pins stand 0.008 to 0.020 um off the top's M4 tracks,
        and a third of them beside a rail's via stack.
      - minor
      - None: the routes jog. The router ends with no violation in the
        tile channels.
      - aim_slice route 10
-   * - 9
+   * - 37
      - ``core_clk`` has signal pins 0.096 and 0.144 um away on the tile's
        edge.
      - minor
      - None: its neighbours ``cfg_seed0[63]`` and ``cfg_seed1[0]`` do not
        change in function.
      - Sign-off clock checks
-   * - 10
+   * - 38
      - The trial abstract of placement 50 kept the old pin order, with
        pipe 1's survivors at the north end.
      - minor
