@@ -275,7 +275,7 @@ requirements and the plan.
        pipe, beyond the floorplan check's 51% on a die that cannot grow.
      - serious
      - No second row a pipe. The change was synthesized and placed:
-       21,055 um2 in synthesis (+1,643 um2) and 50.8% placed by the
+       21,055 um2 in synthesis (+1,653 um2) and 50.8% placed by the
        floorplan check, on the frozen 236 x 197 um die.
      - Compactor place 14 and the floorplan check
    * - 25
