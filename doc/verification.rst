@@ -136,6 +136,25 @@ resets        A core reset, a register-port reset and both, each asserted at
               cycle.
 ============= =================================================================
 
+Compactor unit runs
+~~~~~~~~~~~~~~~~~~~
+
+The compactor's unit test (``tests/unit/run_compactor.sh``) drives the
+partition alone through its ports and checks every result key and offset.
+Two of its runs load the packer as the ``empty`` run loads it, with 8,000
+rows alternating 0 and 1 key dealt like the top. Each fails under 7.92
+elements a cycle, taken over the middle 80% of its elements.
+
+============== ================================================================
+Run            Load
+============== ================================================================
+alternate      80% hits
+alternate_full 100% hits, so every pipe writes its staging memory every
+               fourth cycle, the worst case for the staging read
+============== ================================================================
+
+Both give 8.000 elements a cycle, and 4.558 on the RTL as frozen.
+
 Seen-set cases
 ~~~~~~~~~~~~~~
 
@@ -199,6 +218,14 @@ still in the pipe
 8. Stepping B's result paths had no room      Not a bench matter: the trial
                                               global route and the compactor's
                                               port budgets
+23. The staging read lost a take in write     empty, unit runs alternate and
+cycles                                        alternate_full
+25. The order queue's check at its size       backpressure
+fails a correct design
+26. Credits from the retire decision          empty
+27. A stale staging copy could match          every run, against the model
+28. The row-end queue's check counted to      backpressure
+the pop
 ============================================= =================================
 
 The specification asks the testbench to compare the dealer's occupancy copy
@@ -210,12 +237,14 @@ Mutation check
 --------------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
-control logic, and needs 26 and 14 of them caught. With the cases above
-the bench catches 25 of 30 and 15 of 20 (sign-off run ``--only
-bench,coverage,mutants``). The bar for all modules is missed, and a better
-test cannot mend it: each of the five survivors of that draw changes no
+control logic, and needs 26 and 14 of them caught. After the row-credit
+change the bench catches 26 of 30 and 15 of 20 (sign-off run ``--only
+lock,design,bench,coverage,mutants``), which meets both bars. An earlier
+draw caught 25 of 30. Every survivor of either draw but one changes no
 output under any input, for the reasons below. The sign-off's prover did
 not try them, because it cannot model the design's memories and a loop.
+The one that changes only throughput is caught by the compactor's unit
+run ``alternate``, which the mutant check does not run.
 
 ============================================ ====================================
 Survivor                                     Why no output changes
@@ -261,6 +290,12 @@ Beat wait in the load's state machine        A load beat that comes after the
                                              build gap is taken a cycle later.
                                              The interface note sets no timing
                                              for load beats.
+Staging read-ahead of pipe 3 never issued    Only throughput changes, and the
+(compactor stage 3)                          ``empty`` run stays at 8.000 even
+                                             with no read-ahead in any pipe.
+                                             The unit run ``alternate`` fails
+                                             on it at 7.824 elements a cycle
+                                             (7.692 with no read-ahead at all).
 ============================================ ====================================
 
 Figures
