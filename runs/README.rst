@@ -137,6 +137,7 @@ aim_slice_b eco 2           detail route n/a        n/a        n/a    n/a       
 compactor place 11          placement    -162.3     -11,176    -4.2   n/a        n/a     21,154  compactor_place_2.rst
 compactor place 12          placement    +61.5      0          -3.1   n/a        n/a     21,194  compactor_place_2.rst
 compactor place 13          placement    +62.6      0          -3.2   n/a        n/a     21,204  compactor_place_2.rst
+compactor place 14          placement    +44.5      0          -3.3   n/a        n/a     23,154  rows_credits.rst
 compactor route 15          detail route -21.5      -516       +10.4  179        0       22,032  compactor_rebuild.rst
 compactor eco 2             detail route +12.9      0          +10.0  n/a        0       21,928  compactor_rebuild.rst
 compactor sign-off 3        sign-off     +12.9      0          +10.0  n/a        0       21,928  compactor_rebuild.rst (SIGNOFF PASS)
