@@ -1,10 +1,9 @@
 # NOTCH KEEP-OUT
 # The global router works on the die's bounding box and would route through
-# the notch, so every routing layer is blocked there. Each layer's blockage
-# stands two tracks off the die's edges, since the router counts the
-# blockage as metal, and stepping B's result pins and core_clk lie against
-# those edges. At one minimum spacing, the end of core_clk's M7 wire broke
-# the end-of-line rule against it.
+# the notch, so every routing layer is blocked there, flush with the die's
+# edges: sign-off holds every wire one spacing off them. core_clk's M7 pin
+# lies against the notch's lower edge, and a blockage abutting it broke the
+# end-of-line rule at the pin, so M7 leaves a gap of two tracks there.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
@@ -16,26 +15,33 @@ foreach {x y} $::env(DIE_AREA) {
 }
 set die_x1 [tcl::mathfunc::max {*}$xs]
 set die_y1 [tcl::mathfunc::max {*}$ys]
+set clock_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
+set clock_x0 [$clock_box xMin]
+set clock_x1 [$clock_box xMax]
 foreach {x y} $::env(DIE_AREA) {
   set x [expr { round($x * $dbu) }]
   set y [expr { round($y * $dbu) }]
   if { $x != [tcl::mathfunc::min {*}$xs] && $x != $die_x1 &&
        $y != [tcl::mathfunc::min {*}$ys] && $y != $die_y1 } {
-    foreach layer [$tech getLayers] {
-      if { [$layer getType] == "ROUTING" } {
-        set spacing [expr { 2 * [$layer getPitch] }]
-        odb::dbObstruction_create $block $layer [expr { $x + $spacing }] [expr { $y + $spacing }] \
-          $die_x1 $die_y1
-      }
-    }
-    # The polygon die brings its own blockage of every layer, flush with
-    # the notch's edges. On routing layers it stands in place of the
-    # blockages above, so that core_clk's pin does not abut it.
+    # The polygon die's own blockages give way to these.
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
       if { [$box xMin] == $x && [$box yMin] == $y && [[$box getTechLayer] getType] == "ROUTING" } {
         odb::dbObstruction_destroy $obstruction
       }
+    }
+    foreach layer [$tech getLayers] {
+      if { [$layer getType] != "ROUTING" } {
+        continue
+      }
+      if { [$layer getName] != "M7" || $clock_x0 < $x || [$clock_box yMax] != $y } {
+        odb::dbObstruction_create $block $layer $x $y $die_x1 $die_y1
+        continue
+      }
+      set gap [expr { 2 * [$layer getPitch] }]
+      odb::dbObstruction_create $block $layer $x [expr { $y + $gap }] $die_x1 $die_y1
+      odb::dbObstruction_create $block $layer $x $y [expr { $clock_x0 - $gap }] [expr { $y + $gap }]
+      odb::dbObstruction_create $block $layer [expr { $clock_x1 + $gap }] $y $die_x1 [expr { $y + $gap }]
     }
     odb::dbBlockage_create $block $x $y $die_x1 $die_y1
     utl::info FLW 121 [format "Notch from %.2f %.2f um blocked on every layer." \
