@@ -10,7 +10,7 @@ The top level `aim_slice` holds ingest, the dealer and the register bank,
 and places two hardened partitions: `probe_tile` four times (two pipes
 each, 24 memories in all) and `compactor` once (eight staging memories).
 
-![Top-level placement](runs/aim_slice_route_7.png)
+![Routed top level, route 12](runs/aim_slice_route_12.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the floorplan in
@@ -19,23 +19,25 @@ are in [doc/interface.rst](doc/interface.rst), and the floorplan in
 ## Status
 
 The design is **not signed off**. Both partitions are signed off: the
-probe tile (SIGNOFF PASS, probe_tile sign-off 4) and the compactor
-(SIGNOFF PASS, compactor sign-off 2, its timing ECO on route 13). The
-compactor rebuilt from the frozen RTL by the current flow, as `make
-signoff` builds it, passes too (compactor sign-off 3). The top level routes
-in stepping A (aim_slice route 7) and has had a whole sign-off run
-(aim_slice sign-off 1, SIGNOFF FAIL): 22 checks pass, among them the
-clock, constraint and exception checks, equivalence, gate simulation and
-the levels check. DRC and LVS fail where the router left 3,946 violations
-(325 shorts, among them one of `core_clk`), at the mouth of the channel
-between the lower tiles and beside the compactor's result pins. After its
-routed repair the top misses setup by 34.2 ps on 11 ends, hold by 1.4 ps on
-one scan input, the slew limit on 344 pins and the top's IR share (2.36%
-and 2.76% against 2%). Stepping B is made from it by the ECO, and its
-result paths meet their budgets (+34.3 ps); it has been run with `--only`
-only. The RTL is frozen at commit 6b3b537; later changes to it are for
-faults that sign-off or the bench finds. The open items are listed in
-[signoff/pending](signoff/pending).
+probe tile, now with every signal pin on its east edge (SIGNOFF PASS,
+probe_tile sign-off 5, +42.4 ps setup, +8.5 ps hold), and the compactor
+rebuilt from the frozen RTL (SIGNOFF PASS, compactor sign-off 3). At the
+top the tiles of each pair now face each other across their channel, where
+their repeater copy stands ([runs/aim_slice_floorplan_2.rst](runs/aim_slice_floorplan_2.rst)).
+Global-route overflow fell from 53,102 to about 6,500 tracks and the router
+ends with no violation (routes 12 and 13). The whole sign-off of route 12
+(aim_slice sign-off 2) passes DRC, LVS, IR drop (the partitions' own M6
+straps), clocks, equivalence and gate simulation; it still fails on 78
+wires held too close to the notch's edge (cured in route 13), setup by
+23.3 ps on 2 ends and 55 slew pins. Route 13, run with `--only
+routing,slack,electrical`, passes routing and timing (+9.3 ps setup, +1.2 ps
+hold) and misses the slew limit on 49 pins, which the next step mends by an
+ECO on the routed database. Its whole sign-off, stepping B on it, flat
+timing, the scan flush and `make targets` on it have not been run. The row
+credits were raised in the RTL after freeze for rows alternating 0 and 1
+key (bench `empty` 8.00 keys a cycle); the new compactor has been placed
+(50.8%) but not laid out, so the layouts above come from the RTL of commit
+6b3b537. The open items are listed in [signoff/pending](signoff/pending).
 
 The figures below come from the RTL of commit 6b3b537, the top's layout
 scripts of commit 60ea078 and the partitions' layouts named in each row,
