@@ -33,6 +33,12 @@ if {$mode eq "func"} {
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n surv_* order_* out_*_tready scan_en scan_in*}]
 set_load 4 [all_outputs]
+# The result outputs' buffers stand by the value and offset registers, up to
+# 160 um inside the pins, and with the top's repeater and channel wire on
+# the pin their slew reached 0.37 to 0.40 ns against the slice's 0.32 ns
+# (aim_slice route 14 and its repair). They are held to
+# 0.2 ns here, which leaves the top's load its share of the limit.
+set_max_transition 200 [get_ports {out_*_tdata* out_*_tkeep* out_*_tlast out_*_tvalid}]
 # The timing views are written with TIMING_VIEW set, because a driving cell on
 # the clock port would be counted into every arc of the view.
 if {![info exists ::env(TIMING_VIEW)]} {

@@ -69,6 +69,38 @@ if { $swapped == 0 } {
 }
 utl::info FLW 504 "$swapped lane gates of the value register swapped to SLVT."
 
+# VALUE REGISTER LANE GATE CLOCKS
+# Each lane gate takes its clock from a leaf high in the tree, about 180 ps
+# ahead of the port budgets' reference register, while its enable comes
+# from out_val_tready through the port's buffer and one gate. On the
+# row-credit netlist that left the enable 5.8 ps short of the gate's setup
+# at sign-off (compactor sign-off 4), and the ECO's three rounds could not
+# size it closed. The value register's lanes, which each gate clocks, stood
+# 8 to 20 ps ahead of that reference, and their outputs met their budgets
+# by 48.8 ps or more. A delay buffer ahead of each gate's clock pin moves
+# the gate and its lane that much later: the enable gains its delay, and
+# the lanes' output paths give it up from their margin. Hold into the lanes
+# is repaired with the rest.
+set delayed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [regexp {^u_values\.g_out\\\[(\d+)\\\]\.u_gate\.u_icg$} $name -> lane] } {
+    set pin [get_pins -quiet "$name/CLK"]
+    if { [llength $pin] != 1 } {
+      utl::error FLW 505 "The clock pin of lane gate $name was not found."
+    }
+    set location [$inst getLocation]
+    insert_buffer -buffer_cell $::env(ECO_LANE_CLOCK_CELL) -load_pins $pin \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+      -buffer_name lane_clock_delay_$lane -net_name lane_clock_$lane
+    incr delayed
+  }
+}
+if { $delayed == 0 } {
+  utl::error FLW 505 "No lane gate of the value register was found for its clock delay."
+}
+utl::info FLW 505 "$delayed lane gates of the value register clocked through $::env(ECO_LANE_CLOCK_CELL)."
+
 # REPAIR ROUNDS
 # Cells are sized and buffered where they stand, with cell moves skipped so
 # that the clock tree and every cell that keeps its size stay as routed.
