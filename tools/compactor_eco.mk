@@ -9,6 +9,8 @@ COMPACTOR_ECO_START  ?= $(call layout_results,compactor)/6_final.odb
 COMPACTOR_ECO_MARGIN ?= 10
 COMPACTOR_ECO_HOLD   ?= 3
 COMPACTOR_ECO_ROUNDS ?= 3
+# Delay cell ahead of each value register lane gate's clock pin
+COMPACTOR_ECO_LANE_CLOCK_CELL ?= BUFx2_ASAP7_75t_R
 # The repair's result depends on the thread count, so the count is fixed.
 COMPACTOR_ECO_CORES  ?= 2
 compactor_eco_results = $(COMPACTOR_ECO_WORK)/results/asap7/compactor/eco
@@ -19,6 +21,7 @@ compactor_eco_flow    = $(call layout_flow,compactor) WORK_HOME=$(COMPACTOR_ECO_
 compactor_eco_run = mkdir -p $(2)/results/asap7/compactor/eco $(2)/logs/asap7/compactor/eco && \
   $(compactor_eco_flow) WORK_HOME=$(2) ECO_START=$(abspath $(1)) ECO_OUT=$(2)/results/asap7/compactor/eco \
     ECO_SETUP_MARGIN=$(COMPACTOR_ECO_MARGIN) ECO_HOLD_MARGIN=$(COMPACTOR_ECO_HOLD) ECO_ROUNDS=$(COMPACTOR_ECO_ROUNDS) \
+    ECO_LANE_CLOCK_CELL=$(COMPACTOR_ECO_LANE_CLOCK_CELL) \
     RUN_SCRIPT=$(LAYOUT_ROOT)/flow/compactor/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run > /dev/null && \
   grep -E 'FLW-050[0-9]|^(worst slack|tns)|^(Before|After) the ECO' $(2)/logs/asap7/compactor/eco/5_4_eco.log && \
   ! grep -E '^\[ERROR|^Error' $(2)/logs/asap7/compactor/eco/5_4_eco.log && \
