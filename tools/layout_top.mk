@@ -146,13 +146,25 @@ $(addprefix final-,$(TOP_LAYOUTS)): final-%: place-%
 	cp $(call top_results,$*)/6_final.gds $(TOP_ROOT)/build/$*/final.gds
 
 # ROUTED REPAIR
-# flow/aim_slice/repair.tcl runs in laypnr on the routed stepping-A top,
-# swaps threshold voltages on the paths that miss setup, and leaves
+# flow/aim_slice/repair.tcl runs in laypnr on the routed stepping-A top:
+# rounds of sizing and buffering on the extracted wires while setup misses,
+# each legalized, routed and extracted again; a wide rule for the nets whose
+# pins still break a slew or load limit and for outputs that miss setup,
+# routed again, and a design repair of the nets still over a limit; a
+# threshold-voltage swap on the paths that still miss setup. It leaves
 # 5_route.odb and .sdc in the repair variant. The flow's finish and GDS
 # merge then run on that variant, and its final DEF and GDS become
 # build/aim_slice/final.def and final.gds. The result repeaters are
 # dont_touch, so the repair leaves them as stepping B's ECO expects them.
 TOP_REPAIR_MARGIN       ?= 10
+TOP_REPAIR_HOLD         ?= 5
+# Most rounds of sizing and buffering on the routed wires
+TOP_REPAIR_ROUNDS       ?= 3
+# Widths of the rules for nets over a slew or load limit and for late
+# outputs, in least widths, one round each while nets stay over; the nets
+# still over then get a design repair with this margin in percent
+TOP_REPAIR_WIDE_FACTORS ?= 3
+TOP_REPAIR_SLEW_MARGIN  ?= 20
 # laypnr's extraction refuses a layout with shorts unless told to keep it.
 TOP_REPAIR_EXTRACT_ARGS ?= -allow_connection_faults
 top_repair_results = $(call top_work,aim_slice)/results/asap7/aim_slice/repair
@@ -163,9 +175,11 @@ top_repair_flow    = $(call top_flow,aim_slice) FLOW_VARIANT=repair
 repair-aim_slice: final-aim_slice
 	mkdir -p $(top_repair_results) $(top_repair_logs)
 	$(top_repair_flow) REPAIR_START=$(call top_results,aim_slice)/6_final.odb REPAIR_OUT=$(top_repair_results) \
-	  REPAIR_SETUP_MARGIN=$(TOP_REPAIR_MARGIN) REPAIR_EXTRACT_ARGS="$(TOP_REPAIR_EXTRACT_ARGS)" \
+	  REPAIR_SETUP_MARGIN=$(TOP_REPAIR_MARGIN) REPAIR_HOLD_MARGIN=$(TOP_REPAIR_HOLD) \
+	  REPAIR_ROUNDS=$(TOP_REPAIR_ROUNDS) REPAIR_WIDE_FACTORS="$(TOP_REPAIR_WIDE_FACTORS)" \
+	  REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) REPAIR_EXTRACT_ARGS="$(TOP_REPAIR_EXTRACT_ARGS)" \
 	  RUN_SCRIPT=$(TOP_ROOT)/flow/aim_slice/repair.tcl RUN_LOG_NAME_STEM=5_4_repair run > /dev/null
-	grep -E 'FLW-016[23]|^(worst slack|tns)|^(Before|After) the repair' $(top_repair_logs)/5_4_repair.log
+	grep -E 'FLW-016[2-8]|^(worst slack|tns)|^(Before|After) the (repair|wide rule)' $(top_repair_logs)/5_4_repair.log
 	! grep -E '^\[ERROR|^Error' $(top_repair_logs)/5_4_repair.log
 	test -f $(top_repair_results)/5_route.odb
 	$(top_repair_flow) do-finish do-gds || { $(top_repair_flow) do-gds && echo "aim_slice: final report stopped, GDS merged from 6_final.def"; }
