@@ -29,6 +29,10 @@ extract $::env(REPAIR_OUT)/repair_before.spef
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
+# The slew limit is the library's 320 ps. Sign-off's extraction read one
+# pin 0.6 ps over it where this extraction read it under (route 16, second
+# repair), so the repair holds every pin to REPAIR_SLEW_LIMIT.
+set_max_transition $::env(REPAIR_SLEW_LIMIT) [current_design]
 
 proc report_function { title } {
   puts "$title, function mode:"
@@ -179,20 +183,25 @@ report_function "After the setup rounds"
 # the last width are then buffered and sized by a design repair that every
 # other net is dont_touch to, keeping REPAIR_SLEW_MARGIN percent of each
 # limit in hand.
+# The nets of the cells' pins over their slew or load limit. The ports are
+# left out, as sign-off checks the limits of cells' pins only. The count of
+# pins is left in ::over_pins.
 proc over_limit_nets { report } {
   report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
   set nets {}
+  set ::over_pins 0
   set file [open $report]
   while { [gets $file line] >= 0 } {
     if { [regexp {^\s*(\S+)\s+.*\(VIOLATED\)\s*$} $line -> name] } {
       set pattern [string map {[ \\[ ] \\]} $name]
       set pin [get_pins -quiet $pattern]
       if { [llength $pin] == 0 } {
-        set pin [get_ports -quiet $pattern]
-      }
-      if { [llength $pin] == 0 } {
+        if { [llength [get_ports -quiet $pattern]] == 1 } {
+          continue
+        }
         utl::error FLW 169 "Pin $name of the limit report was not found."
       }
+      incr ::over_pins
       foreach net [get_nets -quiet -of_objects $pin] {
         dict set nets [[sta::sta_to_db_net $net] getName] 1
       }
@@ -220,8 +229,8 @@ proc late_output_nets {} {
 
 set limit_nets [over_limit_nets $::env(REPAIR_OUT)/repair_limits_before.rpt]
 set late_nets [late_output_nets]
-utl::info FLW 165 [format "Before the wide rule: %d pins over their slew limit, %d over their load limit, on %d nets; %d outputs miss setup." \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength $limit_nets] [llength $late_nets]]
+utl::info FLW 165 [format "Before the wide rule: %d cell pins over their slew or load limit, on %d nets; %d outputs miss setup." \
+  $::over_pins [llength $limit_nets] [llength $late_nets]]
 
 set round 0
 set wide_nets [lsort -unique [concat $limit_nets $late_nets]]
@@ -247,8 +256,8 @@ foreach factor $::env(REPAIR_WIDE_FACTORS) {
   detailed_route -output_drc $::env(REPAIR_OUT)/repair_drc_wide_$round.rpt -droute_end_iter 64 -verbose 1
   extract $::env(REPAIR_OUT)/repair_wide_$round.spef
   set limit_nets [over_limit_nets $::env(REPAIR_OUT)/repair_limits_$round.rpt]
-  utl::info FLW 166 [format "Wide rule round %d: %d nets at %s times the least width; %d pins over their slew limit, %d over their load limit, on %d nets; setup %.1f ps." \
-    $round [llength $wide_nets] $factor [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength $limit_nets] [function_slack]]
+  utl::info FLW 166 [format "Wide rule round %d: %d nets at %s times the least width; %d cell pins over their slew or load limit, on %d nets; setup %.1f ps." \
+    $round [llength $wide_nets] $factor $::over_pins [llength $limit_nets] [function_slack]]
   set wide_nets $limit_nets
 }
 
@@ -276,11 +285,11 @@ if { [llength $limit_nets] > 0 } {
   }
   lassign [place_and_route_changes $before limits] cells nets
   set limit_nets [over_limit_nets $::env(REPAIR_OUT)/repair_limits_design.rpt]
-  utl::info FLW 168 [format "Design repair of the nets over a limit: %d cells new or resized, %d nets routed again; %d pins over their slew limit, %d over their load limit, on %d nets." \
-    $cells $nets [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength $limit_nets]]
+  utl::info FLW 168 [format "Design repair of the nets over a limit: %d cells new or resized, %d nets routed again; %d cell pins over their slew or load limit, on %d nets." \
+    $cells $nets $::over_pins [llength $limit_nets]]
 }
-utl::info FLW 167 [format "After the wide rule: %d pins over their slew limit, %d over their load limit, on %d nets." \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength $limit_nets]]
+utl::info FLW 167 [format "After the wide rule: %d cell pins over their slew or load limit, on %d nets." \
+  $::over_pins [llength $limit_nets]]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
