@@ -165,6 +165,9 @@ TOP_REPAIR_ROUNDS       ?= 3
 # still over then get a design repair with this margin in percent
 TOP_REPAIR_WIDE_FACTORS ?= 3
 TOP_REPAIR_SLEW_MARGIN  ?= 20
+# Slew limit that the repair holds every pin to, in ps, under the 320 ps
+# that sign-off checks
+TOP_REPAIR_SLEW_LIMIT   ?= 300
 # laypnr's extraction refuses a layout with shorts unless told to keep it.
 TOP_REPAIR_EXTRACT_ARGS ?= -allow_connection_faults
 top_repair_results = $(call top_work,aim_slice)/results/asap7/aim_slice/repair
@@ -177,7 +180,7 @@ repair-aim_slice: final-aim_slice
 	$(top_repair_flow) REPAIR_START=$(call top_results,aim_slice)/6_final.odb REPAIR_OUT=$(top_repair_results) \
 	  REPAIR_SETUP_MARGIN=$(TOP_REPAIR_MARGIN) REPAIR_HOLD_MARGIN=$(TOP_REPAIR_HOLD) \
 	  REPAIR_ROUNDS=$(TOP_REPAIR_ROUNDS) REPAIR_WIDE_FACTORS="$(TOP_REPAIR_WIDE_FACTORS)" \
-	  REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) REPAIR_EXTRACT_ARGS="$(TOP_REPAIR_EXTRACT_ARGS)" \
+	  REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) REPAIR_SLEW_LIMIT=$(TOP_REPAIR_SLEW_LIMIT) REPAIR_EXTRACT_ARGS="$(TOP_REPAIR_EXTRACT_ARGS)" \
 	  RUN_SCRIPT=$(TOP_ROOT)/flow/aim_slice/repair.tcl RUN_LOG_NAME_STEM=5_4_repair run > /dev/null
 	grep -E 'FLW-016[2-8]|^(worst slack|tns)|^(Before|After) the (repair|wide rule)' $(top_repair_logs)/5_4_repair.log
 	! grep -E '^\[ERROR|^Error' $(top_repair_logs)/5_4_repair.log
