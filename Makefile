@@ -100,10 +100,11 @@ signoff: $(addprefix signoff-,$(LEVELS)) signoff-aim_slice_b
 
 own-checks: $(addprefix scan-flush-,$(LEVELS)) reset-x reset-x-routed-aim_slice flat-timing check-floorplan-final targets
 
+# A level's miss passes only while signoff/pending lists it, as in CI.
 check-floorplan-final:
-	$(call check_level,probe_tile,build/probe_tile/placed.def,,)
-	$(call check_level,compactor,build/compactor/placed.def,,)
-	$(call check_level,aim_slice,build/aim_slice/placed.def,$(call partition_views,lef),south)
+	$(call own_check,floorplan-probe_tile,$(call check_level,probe_tile,build/probe_tile/placed.def,,))
+	$(call own_check,floorplan-compactor,$(call check_level,compactor,build/compactor/placed.def,,))
+	$(call own_check,floorplan-aim_slice,$(call check_level,aim_slice,build/aim_slice/placed.def,$(call partition_views,lef),south))
 
 signoff-aim_slice: $(addprefix signoff-,$(PARTITIONS))
 signoff-aim_slice_b: signoff-aim_slice
