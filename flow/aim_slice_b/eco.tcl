@@ -332,6 +332,35 @@ unset_dont_touch [get_nets *]
 set touched [dict merge $touched [buffer_nets [concat $moved $added]]]
 utl::info FLW 307 "[llength $added] cells added by repair, [dict size $touched] nets touched."
 
+# WIRES BESIDE THE NEW PINS
+# Stepping A's wires may run up to one spacing off the notch's edge, where
+# the new pins now stand. On route 16 the touched nets' new wires met them
+# there in 11 shorts and about 100 spacing and end-of-line faults within
+# 0.15 um of the edge (sign-off --only, aim_slice_b). Every signal net with
+# a wire within ECO_PIN_STRIP um of the edge, along the pins and 3 um
+# beyond, is therefore routed again with the touched nets. Clock nets keep
+# their wires.
+set strip_x0 [expr { int(($notch_x - $::env(ECO_PIN_STRIP)) * $dbu) }]
+set strip_x1 [expr { int($notch_x * $dbu) }]
+set strip_nets 0
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if { [dict exists $touched [$net getName]] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" } {
+    continue
+  }
+  $shapes begin [$net getWire]
+  while { [$shapes next $shape] } {
+    if { [$shape xMax] > $strip_x0 && [$shape xMin] < $strip_x1 &&
+         [$shape yMax] > $fill_y0 && [$shape yMin] < $fill_y1 } {
+      dict set touched [$net getName] $net
+      incr strip_nets
+      break
+    }
+  }
+}
+utl::info FLW 314 "$strip_nets nets with wires beside the new pins are routed again."
+
 # REROUTE THE TOUCHED NETS
 dict for {name net} $touched {
   if { [$net getWire] ne "NULL" } {
@@ -385,6 +414,59 @@ if { $routed } {
   }
 }
 
+# INGEST UNDER STEPPING B'S BUDGET
+# Stepping B gives the ingest inputs 450 ps where stepping A gives 400, and
+# on route 16 three paths from in_off_tvalid to the offset stream's slice
+# register missed by 7.4 ps at sign-off. The combinational cells on the
+# ingest paths with less than ECO_INGEST_MARGIN ps of setup slack, with
+# scan_en held low as in the function mode, take their SLVT twins. A setup
+# repair limited to threshold swaps changed none of them on the global
+# routes' estimate, since it goes by the worst end of the whole design.
+# That keeps every cell's place, size and wires: a repair that also sized
+# and buffered them moved 308 cells in legalization and rewired their nets,
+# which the frozen check refuses. The swap comes after the route, since the
+# incremental global route takes a changed cell's nets as touched and
+# routes them again. Registers keep their cells.
+# The global routes give the wires' estimate here; on placement estimates a
+# swap to 15 ps of slack left one end 0.35 ps short at sign-off.
+if { $routed } {
+  estimate_parasitics -global_routing
+}
+set ingest_inputs [get_ports {in_*_tdata* in_*_tkeep* in_*_tlast in_*_tvalid}]
+set_case_analysis 0 [get_ports scan_en]
+set ingest_free {}
+foreach path [find_timing_paths -from $ingest_inputs -path_delay max -slack_max $::env(ECO_INGEST_MARGIN) \
+                -group_path_count 2000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { $inst ne "NULL" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential] } {
+      dict set ingest_free [$inst getName] $inst
+    }
+  }
+}
+set ingest_resized {}
+dict for {name inst} $ingest_free {
+  set master [[$inst getMaster] getName]
+  if { ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster] } {
+    continue
+  }
+  if { [[ord::get_db] findMaster $faster] eq "NULL" } {
+    utl::error FLW 313 "$master has no SLVT twin."
+  }
+  replace_cell $name $faster
+  lappend ingest_resized $inst
+}
+unset_case_analysis [get_ports scan_en]
+utl::info FLW 313 [format "%d cells on ingest paths within %s ps of setup, %d swapped to SLVT." \
+  [dict size $ingest_free] $::env(ECO_INGEST_MARGIN) [llength $ingest_resized]]
+set_case_analysis 0 [get_ports scan_en]
+utl::info FLW 315 "Worst ingest path after the swap: [get_property [lindex [find_timing_paths -from $ingest_inputs -path_delay max] 0] slack] ps."
+unset_case_analysis [get_ports scan_en]
+
 # FILL
 filler_placement -prefix ECO_FILLER_ $fillers
 
@@ -432,7 +514,10 @@ close $nets
 # What the ECO moves, removes or reroutes, for the sign-off's frozen check.
 # Nets count only where the start database had wires to compare. Fillers
 # are left out, because the check does not count them.
+# A swap of threshold voltage is no change to the frozen check, so the
+# ingest cells are not listed.
 set except [concat [list "out_*"] [dict keys $moved_names] $removed_names]
+
 if { $routed } {
   set nets [lsort -unique [concat [dict keys $chain_nets] [dict keys $touched]]]
   lappend except {*}[lsearch -all -inline -not -glob $nets "out_*"]
