@@ -9,6 +9,12 @@
 # build/aim_slice_b/frozen.toml, which each ECO run writes again from the
 # database that it started from.
 ECO_CORES   ?= 4
+# Setup slack in ps below which the ECO repairs an ingest path, whose
+# input delay stepping B raises from 400 to 450 ps
+ECO_INGEST_MARGIN ?= 25
+# Width in um of the strip inside the notch's edge whose wires are routed
+# again with the new pins
+ECO_PIN_STRIP ?= 1.0
 ECO_VARIANT := eco
 final_variant_aim_slice_b := $(ECO_VARIANT)
 ECO_START   ?= $(call top_work,aim_slice)/results/asap7/aim_slice/repair/6_final.odb
@@ -17,11 +23,11 @@ eco_logs     = $(call top_work,aim_slice_b)/logs/asap7/aim_slice_b/$(ECO_VARIANT
 
 # One ECO run: start database, output folder
 eco_run = mkdir -p $(2) && \
-  ECO_START=$(1) ECO_OUT=$(2) ECO_SDC=constraints/aim_slice_b.sdc \
+  ECO_START=$(1) ECO_OUT=$(2) ECO_SDC=constraints/aim_slice_b.sdc ECO_INGEST_MARGIN=$(ECO_INGEST_MARGIN) ECO_PIN_STRIP=$(ECO_PIN_STRIP) \
   PARTITION_LIBS="$(call partition_views,lib)" FLOW_HOME=$(FLOW_HOME) \
   /usr/local/bin/laypnr -threads $(ECO_CORES) -exit flow/aim_slice_b/eco.tcl > $(2)/eco.log 2>&1 \
   || { tail -5 $(2)/eco.log; exit 1; }; \
-  grep -E 'FLW-03(0[6-9]|1[0-2])|GRT-(9011|9012|9014)' $(2)/eco.log
+  grep -E 'FLW-03(0[6-9]|1[0-5])|GRT-(9011|9012|9014)' $(2)/eco.log
 
 .PHONY: eco-aim_slice_b eco-trial
 
