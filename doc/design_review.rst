@@ -340,10 +340,14 @@ it, from the requirements and the changed plan.
        over the compactor and 105 um over u_tile2 where no buffer can
        stand. Placement 55 already misses by 37.0 ps on it.
      - serious
-     - Open. The lower feed is the top's worst path (-68.0 ps on 8 ends
-       in function mode at the slow corner, ``build_key[511]`` to the
-       lower copy).
-     - Sign-off slack of the top; ``make flat-timing``
+     - The routed repair sizes and buffers the lower feed on its extracted
+       routes, which turn round the compactor through the channels, gives
+       the nets still over the slew limit a wide rule, and repairs those
+       that stay over (``flow/aim_slice/repair.tcl``). Route 16 went from
+       -150.9 ps (flow) to +3.5 ps at sign-off, on ``build_key[11]`` to
+       the lower copy, with no pin over the slew limit.
+     - Sign-off slack and electrical of the top (aim_slice sign-off 3);
+       ``make flat-timing`` (+3.5 ps)
    * - 30
      - The tile had not been laid out with its pins on the east edge, and
        its memory columns stood on both vertical edges.
@@ -388,8 +392,14 @@ it, from the requirements and the changed plan.
      - No stepping-B trial route on the new arrangement, though the
        results leave the compactor where the channel is most crowded.
      - moderate
-     - Open.
-     - Stepping-B ECO on the new stepping A
+     - The stepping-B ECO ran on route 16: every result pin moved to the
+       notch edge, 2,316 nets and the 92 stepping-A nets with wires beside
+       the new pins were routed again with no router violation, and the
+       result paths met their budgets (+63.5 ps to the outputs, +185.3 ps
+       from the readys, flow). The ingest paths, whose budget stepping B
+       raises by 50 ps, take a threshold-voltage swap in the same ECO.
+     - Stepping-B ECO on route 16 with sign-off ``--only`` (routing,
+       slack, electrical, frozen); ``make eco-changes``
    * - 36
      - The tiles' pins stand 0.008 to 0.020 um off the top's M4 tracks,
        and a third of them beside a rail's via stack.
