@@ -346,7 +346,7 @@ it, from the requirements and the changed plan.
        that stay over (``flow/aim_slice/repair.tcl``). Route 16 went from
        -150.9 ps (flow) to +3.5 ps at sign-off, on ``build_key[11]`` to
        the lower copy, with no pin over the slew limit.
-     - Sign-off slack and electrical of the top (aim_slice sign-off 3);
+     - Sign-off slack and electrical of the top (aim_slice sign-offs 3 and 4);
        ``make flat-timing`` (+3.5 ps)
    * - 30
      - The tile had not been laid out with its pins on the east edge, and

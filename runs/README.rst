@@ -175,4 +175,21 @@ aim_slice route 9           detail route n/a        n/a        n/a    6,694     
 aim_slice route 10          detail route -68.0      -111       +4.7   6,314      3       n/a     aim_slice_floorplan_2.rst (sign-off --only)
 aim_slice route 11          detail route n/a        n/a        n/a    8,636      2       n/a     aim_slice_floorplan_2.rst
 aim_slice route 12          detail route -46.2      -189       +3.7   6,472      0       101,142 aim_slice_floorplan_2.rst
+probe_tile route 9          detail route +42.4      0          +8.5   n/a        0       n/a     aim_slice_closure.rst (rebuild of route 8)
+probe_tile sign-off 6       sign-off     +42.4      0          +8.5   n/a        0       n/a     aim_slice_closure.rst (SIGNOFF PASS)
+compactor route 16          detail route -48.5      -4,299     +9.0   664        0       n/a     aim_slice_closure.rst (row credits)
+compactor eco 3             detail route -6.6       -12.9      +10.7  n/a        0       n/a     aim_slice_closure.rst
+compactor sign-off 4        sign-off     -5.8       -11.2      n/a    n/a        0       n/a     aim_slice_closure.rst (stopped after power)
+compactor eco 4             detail route +6.2       0          +10.7  n/a        0       n/a     aim_slice_closure.rst (lane clock delay)
+compactor route 17          detail route -54.6      -4,569     +2.8   664        0       23,264  aim_slice_closure.rst (result transition limit)
+compactor eco 5             detail route -0.6       -0.6       +11.0  n/a        0       n/a     aim_slice_closure.rst
+compactor sign-off 5        sign-off     +4.5       0          +10.4  n/a        0       n/a     aim_slice_closure.rst (SIGNOFF PASS)
+aim_slice route 14          detail route -158.8     n/a        n/a    16,225     0       n/a     aim_slice_closure.rst (pre-route margins, sign-off --only)
+aim_slice route 15          detail route -128.8     n/a        n/a    10,694     0       n/a     aim_slice_closure.rst (sign-off --only)
+aim_slice route 15 repair   detail route -52.4      -339       +9.6   n/a        0       n/a     aim_slice_closure.rst (setup rounds, wide rule)
+aim_slice route 16          detail route -150.9     -733       +7.4   9,887      0       n/a     aim_slice_closure.rst
+aim_slice route 16 repair 1 detail route -13.1      -28        +10.3  n/a        0       n/a     aim_slice_closure.rst
+aim_slice route 16 repair 2 detail route +3.5       0          +10.2  n/a        0       n/a     aim_slice_closure.rst (sign-off --only, 1 slew pin)
+aim_slice route 16 repair 3 detail route +3.5       0          +10.2  n/a        0       n/a     aim_slice_closure.rst (sign-off --only)
+aim_slice_b eco 4           detail route +5.7       0          +10.2  n/a        0       n/a     aim_slice_closure.rst (sign-off --only)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================

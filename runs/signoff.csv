@@ -16,22 +16,22 @@ aim_slice,synth_cells,34318
 aim_slice,timed_endpoints,43728
 aim_slice,wire_length_um,1.60556e+06
 compactor,bench_elements_per_cycle,7.607
-compactor,bench_empty_elements_per_cycle,4
+compactor,bench_empty_elements_per_cycle,8
 compactor,bench_latency_cycles,14
-compactor,cell_area_um2,9319
+compactor,cell_area_um2,11788.4
 compactor,core_area_um2,45517.7
 compactor,die_area_um2,46492
 compactor,excepted_endpoints,0
 compactor,exceptions,2
-compactor,hold_slack_ns,0.010218
+compactor,hold_slack_ns,0.010425
 compactor,period_ns,1
-compactor,power_mw,66.432
-compactor,setup_slack_ns,0.006636
-compactor,synth_cells,49657
-compactor,timed_endpoints,49376
-compactor,wire_length_um,838428
+compactor,power_mw,67.7073
+compactor,setup_slack_ns,0.004536
+compactor,synth_cells,59301
+compactor,timed_endpoints,62440
+compactor,wire_length_um,919546
 probe_tile,bench_elements_per_cycle,7.607
-probe_tile,bench_empty_elements_per_cycle,4
+probe_tile,bench_empty_elements_per_cycle,8
 probe_tile,bench_latency_cycles,14
 probe_tile,cell_area_um2,3037.64
 probe_tile,core_area_um2,11200.1
@@ -40,7 +40,7 @@ probe_tile,excepted_endpoints,0
 probe_tile,exceptions,2
 probe_tile,hold_slack_ns,0.00852
 probe_tile,period_ns,1
-probe_tile,power_mw,39.8338
+probe_tile,power_mw,39.841
 probe_tile,setup_slack_ns,0.042438
 probe_tile,synth_cells,15302
 probe_tile,timed_endpoints,16780

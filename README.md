@@ -10,7 +10,7 @@ The top level `aim_slice` holds ingest, the dealer and the register bank,
 and places two hardened partitions: `probe_tile` four times (two pipes
 each, 24 memories in all) and `compactor` once (eight staging memories).
 
-![Routed top level, route 12](runs/aim_slice_route_12.png)
+![Routed top level, route 16 after its routed repair](runs/aim_slice_route_16.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the floorplan in
@@ -18,74 +18,67 @@ are in [doc/interface.rst](doc/interface.rst), and the floorplan in
 
 ## Status
 
-The design is **not signed off**. Both partitions are signed off: the
-probe tile, now with every signal pin on its east edge (SIGNOFF PASS,
-probe_tile sign-off 5, +42.4 ps setup, +8.5 ps hold), and the compactor
-rebuilt from the frozen RTL (SIGNOFF PASS, compactor sign-off 3). At the
-top the tiles of each pair now face each other across their channel, where
-their repeater copy stands ([runs/aim_slice_floorplan_2.rst](runs/aim_slice_floorplan_2.rst)).
-Global-route overflow fell from 53,102 to about 6,500 tracks and the router
-ends with no violation (routes 12 and 13). The whole sign-off of route 12
-(aim_slice sign-off 2) passes DRC, LVS, IR drop (the partitions' own M6
-straps), clocks, equivalence and gate simulation; it still fails on 78
-wires held too close to the notch's edge (cured in route 13), setup by
-23.3 ps on 2 ends and 55 slew pins. Route 13, run with `--only
-routing,slack,electrical`, passes routing and timing (+9.3 ps setup, +1.2 ps
-hold) and misses the slew limit on 49 pins, which the next step mends by an
-ECO on the routed database. Its whole sign-off, stepping B on it, flat
-timing, the scan flush and `make targets` on it have not been run. The row
-credits were raised in the RTL after freeze for rows alternating 0 and 1
-key (bench `empty` 8.00 keys a cycle); the new compactor has been placed
-(50.8%) but not laid out, so the layouts above come from the RTL of commit
-6b3b537. The open items are listed in [signoff/pending](signoff/pending).
+Both partitions are signed off from a clean build: the probe tile
+(SIGNOFF PASS, probe_tile sign-off 6, +42.4 ps setup, +8.5 ps hold) and the
+compactor with the row credits (SIGNOFF PASS, compactor sign-off 5, +4.5 ps,
++10.4 ps). The whole sign-off of the top (aim_slice sign-off 4, route 16 after its routed repair) had passed every check it had reported when these figures were taken: DRC, LVS, IR drop, routing, slack, electrical, equivalence, gate simulation, power, coverage and mutants. Its clock, SDC, constraint and exception audits were still running, so the top has no verdict yet and is **not signed off**. The top's setup and slew were closed by a routed
+repair that sizes and buffers on the extracted wires, gives the nets still
+over the slew limit a wide rule and repairs the rest
+([runs/aim_slice_closure.rst](runs/aim_slice_closure.rst)).
 
-The figures below come from the RTL of commit 6b3b537, the top's layout
-scripts of commit 60ea078 and the partitions' layouts named in each row,
-with the runs named in [runs/README.rst](runs/README.rst) and the top's
-sign-off in [runs/aim_slice_signoff.rst](runs/aim_slice_signoff.rst). The
-compactor inside the top is compactor route 13 with its timing ECO, whose
-netlist is synthesized from the RTL before the recoding of its register
-arrays in commit 6b3b537 (proved equal to it). Figures that rest on the
-memories' typical-only views, or on the partitions' views at the top
-level, are estimates.
+Stepping B, the ECO on that layout, passes routing, slack (+5.7 ps, +10.2
+ps), electrical and its frozen table in sign-off `--only`; its whole
+sign-off run has not been made. `make flat-timing`, `make budget-slack`,
+the floorplan check (but for the compactor's utilization, which is listed),
+`make eco-changes` and the scan flush of both
+partitions pass on the new layouts. Not run on them: the scan flush of the
+top (30 GB, which did not fit beside the sign-off runs), the four-state
+reset check of the routed top, `make targets` (it reads the top's finished
+sign-off report), flat timing of stepping B, `make handoff` and the release
+runs, so the hand-off views in [doc/integration.rst](doc/integration.rst)
+still come from route 7. Open items are listed in
+[signoff/pending](signoff/pending): throughput (7.607 against 7.92 after
+three attempts), the compactor's utilization (51.1% against 46% within 5
+points), the west strip's width, and the slice's IR drop summed over the
+levels, which is not yet measured on route 16.
+
+The figures below come from one build of every level from an empty
+`build/` at commit e813453 (RTL with the row credits, the layout scripts
+of that commit), with the runs named in [runs/README.rst](runs/README.rst)
+and recorded in [runs/aim_slice_closure.rst](runs/aim_slice_closure.rst).
+Figures that rest on the memories' typical-only views, or on the
+partitions' views at the top level, are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +48.3 ps setup, +8.2 ps hold; SIGNOFF PASS | probe_tile sign-off 3 and 4 | met |
-| Core clock, compactor | 1.0 GHz | +6.6 ps setup, +10.2 ps hold; SIGNOFF PASS. Rebuilt from the frozen RTL by the current flow: +12.9 ps, +10.0 ps; SIGNOFF PASS | compactor sign-off 2 (timing ECO 1 on route 13, used by the top); compactor sign-off 3 (route 15, ECO 2) | met |
-| Core clock, probe tile, placement | within 5% of the period | +8.3 ps function mode, estimate | probe_tile placement in CI at commit 6345435 | met |
-| Core clock, compactor, placement | within 5% of the period | +62.6 ps function mode (TNS 0), after the compactor's setup repair at placement, estimate | compactor place 13 | met |
-| Core clock, top level, placement | within 5% of the period | -8.9 ps (A), estimate | aim_slice route 7 (its placement) | met |
-| Core clock, top level, routed | 1.0 GHz | -34.2 ps setup (11 ends), -1.4 ps hold (1 end) in A; -34.2 ps and -0.8 ps in B (`--only`) | aim_slice sign-off 1 (route 7), aim_slice_b eco 2 | open |
-| Routing, top level | no overflow, no violations | overflow 53,102 tracks, 3,946 router violations (A, GDS merged), 325 shorts in LVS, 834 DRC markers on a sample of windows; B by the ECO carries them | aim_slice route 7, aim_slice sign-off 1, aim_slice_b eco 2 | open |
-| Throughput | at least 7.92 elements a cycle | 7.607 at `DISPATCH_DEPTH` 4 | bench `workload` | open |
+| Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +42.4 ps setup, +8.5 ps hold; SIGNOFF PASS | probe_tile sign-off 6 | met |
+| Core clock, compactor | 1.0 GHz | +4.5 ps setup, +10.4 ps hold; SIGNOFF PASS | compactor sign-off 5 (route 17, ECO 5) | met |
+| Core clock, top level, routed | 1.0 GHz | +3.5 ps setup, +10.2 ps hold (slow and fast corners, both modes) | aim_slice sign-off 4 (checks reported so far) | met in the checks run |
+| Routing, top level | no overflow, no violations | global-route overflow 9,887 tracks before detailed routing; no router violation after routing and after every step of the routed repair; sign-off routing passes | aim_slice route 16, aim_slice sign-off 4 (checks reported so far) | met in the checks run |
+| DRC and LVS, top level | no class of error beyond a stock block's, LVS clean | DRC passes its 3 items on 354 of the 1,768 windows (269,327 markers in 15 rules that stock blocks break too, not judged); LVS passes (metal and vias traced to the cells' pins) | aim_slice sign-off 4 (checks reported so far) | met in the checks run |
+| Slew, top level | 0.32 ns at the slow corner | no pin over (was 49 on route 13) | aim_slice sign-off 4 (checks reported so far) | met in the checks run |
+| Throughput | at least 7.92 elements a cycle | 7.607 at `DISPATCH_DEPTH` 4; three attempts in the dealer's model, best 7.88 (a second key bus, not taken into the RTL) | bench `workload` | open |
 | Latency, empty queue | at most 14 cycles | 14 | bench `latency` | met |
-| Rows alternating 0 and 1 key | 7.92 keys a cycle (review finding) | 4.00 | bench `empty` | open |
-| Size | about 117,000 cells | 144,793 after synthesis (4 x 15,308 + 49,665 + 33,896) | synthesis | over |
-| Utilization | tile 54%, compactor 46% | floorplans sized at 54% and 46%; 58.1% and 48.1% once placed with scan flops and repair | probe_tile sign-off 1, compactor sign-off 2 | met at the floorplan |
+| Rows alternating 0 and 1 key | 7.92 keys a cycle (review finding) | 8.00 | bench `empty` | met |
+| Size | about 117,000 cells | 154,827 after synthesis (4 x 15,302 + 59,301 + 34,318) | synthesis | over |
+| Utilization | tile 54%, compactor 46%, within 5 points | tile 55.6%, compactor 51.1% at placement | `make check-floorplan-final` | open for the compactor |
 | Channels | at most 12 um | 12 um between blocks; west strip 48 to 66.8 um | aim_slice place 31 | open |
-| Edges | ingest west, results south, register port and scan north | as targeted, floorplan check passes | aim_slice place 26 | met |
-| Layers | partitions M5, top M7 | routed partitions within M5 | probe_tile sign-off 1, compactor sign-off 2 | met for partitions |
-| SLVT | at most 28% of cells | 11.1% of the routed slice (top 19.9%, tile 6.2%, compactor 10.1%); 6.4% after synthesis | `make targets` on aim_slice route 7 | met |
-| Static IR drop | 3% a rail, 1% a partition and 2% at the top | tile 0.19%, compactor 0.40% at the workload's power; top 2.36% (VDD) and 2.76% (VSS) on route 7, 1.01% and 0.94% with the partitions' own M6 phase on route 7's placement; summed over the levels 2.75% and 3.16% on route 7, 1.40% and 1.34% with the new grid | probe_tile sign-off 1, compactor sign-off 2, aim_slice route 7, aim_slice ir 4, `make targets` | met with the new grid, open on route 7, estimate |
-| Clock skew across the levels | registers at the far end of a partition's port paths within 50 ps of its port registers | worst +42.3 ps (fast corner, u_tile2); core_clk insertion 378 to 430 ps at the top's registers (slow) | `make targets` on aim_slice route 7 | met, estimate |
-| Partition port budgets | every port group met inside, at the top and flat | met inside both partitions; at the top `build_valid[3]` -34.2 ps and `out_*_tready` -12.5 ps against the views (-28.7 and -14.0 ps flat); the results +7.6 ps against the views and -28.6 ps flat; flat hold -9.2 ps at `scan_in[1]` (table in [doc/budgets.rst](doc/budgets.rst)) | `make budget-slack` on aim_slice route 7 | open |
-| Coverage | 90% of lines and branches | lines 98.4%, branches 97.7%; most misses are the else of the assertions' reset counters, which a clean reset never takes | sign-off `coverage` at commit 6b3b537 | met |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 15 of 20 at the top, 27 of 30 and 15 of 20 in the compactor's own run | sign-off `mutants` at commit 6b3b537, compactor sign-off 1 | met |
-| Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, both signed-off partitions (the compactor's ECO netlist) and route 7 of the top | `make reset-x`, `make reset-x-routed-aim_slice`, aim_slice route 7 | met |
-| Scan chains | every chain shifts | all 24 chains of the top flush on route 7 with the probe tile's routed and the compactor's ECO netlists (34,390 flops), and the partitions' own | `make scan-flush-LEVEL`, aim_slice route 7 | met |
-| Flat timing of the slice | setup and hold met, both modes, slow and fast | function mode -33.8 ps setup (slow; the results -28.6 ps) and -9.2 ps hold (fast); shift mode -9.2 ps hold (fast), with sign-off's extraction of each level | `make flat-timing`, aim_slice route 7 | open |
-| Stepping B | results on the notch edge at 550 ps | ECO on the routed, repaired stepping A: result paths +34.3 ps, frozen check passes with the exceptions generated by the ECO | aim_slice_b eco 2, aim_slice_b eco 3 | met for the results |
-| Stepping-B ECO size | at most 12% of top cells and 2% of each partition's added or moved; new flops on existing clock leaves and chains; clock tree untouched | 1,174 of 52,130 top cells (2.25%), none in either partition, no flop added, 488 clock tree cells and 490 clock nets unchanged | `make eco-changes`, aim_slice_b eco 3 | met |
-| Flat timing of stepping B | setup and hold met, both modes, slow and fast | function mode -23.6 ps setup (slow) and -6.7 ps hold (fast), as in stepping A without the result paths; shift mode -6.7 ps hold (fast) | `make flat-timing-aim_slice_b`, aim_slice_b eco 3 | open |
+| Edges | ingest west, results south, register port and scan north | as targeted, floorplan check passes | `make check-floorplan-final` on route 16 | met |
+| Layers | partitions M5, top M7 | partitions within M5, top within M7 | probe_tile sign-off 6, compactor sign-off 5, aim_slice sign-off 4 (checks reported so far) | met |
+| SLVT, IR summed over the levels, clock skew across the levels | 28% of cells; 3% a rail; 50 ps | not measured on route 16 (`make targets` needs the top's finished sign-off report); the top's own IR check passes in sign-off | `make targets` | not run |
+| Partition port budgets | every port group met inside, at the top and flat | every group met: worst setup +3.5 ps (top and flat, `build_key[11]` to the lower copy), worst hold +0.1 ps flat (`in_off_tdata[377]`) | `make budget-slack` on route 16 | met |
+| Coverage | 90% of lines and branches | passes | sign-off `coverage`, aim_slice sign-off 4 (checks reported so far) | met |
+| Mutants | 26 of 30, 14 of 20 | passes, with the survivors listed by the run | sign-off `mutants`, aim_slice sign-off 3 (stopped later by the machine's memory) and aim_slice sign-off 4 (checks reported so far) | met |
+| Reset to known control outputs | no unknown control output after reset | passes on every level's RTL and the routed partitions (earlier runs); the routed top of route 16 not run | `make reset-x` | open for the routed top |
+| Scan chains | every chain shifts | compactor 13,709 flops on 4 chains and the tile's 3,817 on 4 flush; the top's 24 chains not run on route 16 | `make scan-flush-LEVEL` | open for the top |
+| Flat timing of the slice | setup and hold met, both modes, slow and fast | function mode +3.5 ps setup (slow), +0.1 ps hold (fast); shift mode +23.3 ps hold (slow), +0.1 ps (fast) | `make flat-timing` on route 16 | met |
+| Stepping B | results on the notch edge at 550 ps, ingest at 450 ps | ECO on route 16: routing, electrical and the frozen table pass; setup +5.7 ps, hold +10.2 ps; result paths +63.5 ps to the outputs and +185.3 ps from the readys (flow) | aim_slice_b eco 4, sign-off `--only` | met in the checks run |
+| Stepping-B ECO size | at most 12% of top cells and 2% of each partition's added or moved; new flops on existing clock leaves and chains; clock tree untouched | 1,158 of 54,429 top cells moved (2.13%), 148 resized, none in either partition, no flop added, 491 clock cells and 493 clock nets unchanged | `make eco-changes`, aim_slice_b eco 4 | met |
+| Flat timing of stepping B | setup and hold met, both modes, slow and fast | not run on stepping-B ECO 4 | `make flat-timing-aim_slice_b` | not run |
 
 The throughput misses because the depth that brings the slice nearest its
-planned size is 4, and the dealer's model gives 7.66 at that depth (7.90 at
-8). The top routes since every result has one fixed repeater beside its
-compactor pin and leaves over the compactor, the top's wires are estimated
-on M4 to M7, the logic regions come off before the clock tree, and the
-lower tiles' repeater copy stands between the lower tiles (runs, result
-repeaters and a routed stepping A).
+planned size is 4, and the dealer's model gives 7.66 at that depth; the
+best of three attempts, a second key bus, reached 7.88 in the model.
 
 ## Building and testing
 
@@ -110,7 +103,7 @@ layouts are not part of CI: the top's sign-off alone takes over two hours.
 | `make reset-x` | Four-state reset check of every level's RTL and the routed partitions |
 | `make scan-flush-LEVEL` | Scan flush of a level's final netlist through every chain |
 | `make flat-timing` | Timing of the whole slice across the hierarchy, both modes, slow and fast |
-| `make repair-aim_slice` | The top's routed repair (threshold-voltage swaps on the paths that miss setup) |
+| `make repair-aim_slice` | The top's routed repair: setup rounds of sizing and buffering on the extracted wires, a wide rule and a held design repair for nets over a slew limit, then threshold-voltage swaps |
 | `make eco-aim_slice_b` | The stepping-B ECO on the routed, repaired stepping-A top, which it builds first when it is missing |
 | `make signoff-aim_slice_b` | The ECO, the whole sign-off of stepping B and `make own-checks-aim_slice_b` |
 | `make own-checks-aim_slice_b` | The ECO's added and moved cells, new flops and clock tree (`make eco-changes`, bad case `make eco-changes-bad`), the result pin table (`make pin-table`), and the scan flush, reset check and flat timing of stepping B |
