@@ -288,10 +288,13 @@ as printed, in order::
             note: the deck ran on 354 of the die's 1768 windows; --seed draws others
             note: 269327 markers lie in 15 rules that stock blocks break too, and are not judged
 
-When this record was written the run's clock, SDC, constraint and
-exception audits had run for about two hours and had not reported, so the
-run has no verdict here; the README says what it ended in if it ended
-before the record landed.
+Then::
+
+    SIGNOFF OPEN aim_slice (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... synth_cells=34831 ... cell_area_um2=7801.8 wire_length_um=1.5157e+06 power_mw=250.56 period_ns=1 setup_slack_ns=0.003451 hold_slack_ns=0.0102 ...
+
+The one open item is the throughput goal (7.607 against 7.92), under its
+pending row.
 
 Own checks on the new layouts
 -----------------------------
@@ -308,6 +311,9 @@ Own checks on the new layouts
 * ``make scan-flush-compactor``: 13,709 flops on 4 chains flush (build
   2,606 s, simulation 553 s, one thread); the tile's 3,817 flops on 4
   chains flush.
+* ``make targets`` on route 16 with the three sign-off runs: PASS; SLVT
+  12.8% of the slice, IR drop summed over the levels 1.396% (VDD) and
+  1.320% (VSS), worst skew across the levels +38.1 ps (fast, u_tile1).
 * ``make eco-changes`` and ``make pin-table`` on stepping-B ECO 4: pass
   (pin table written again, see above).
 
@@ -318,7 +324,5 @@ What was not run
   of the routed top: neither fitted beside the sign-off runs in memory.
   The first scan flush of the compactor was killed by the memory limit
   beside the top's sign-off and passed when run again alone.
-* ``make targets`` (SLVT share, IR drop summed over the levels, clock skew
-  across the levels), which reads the top's finished sign-off report.
 * The whole sign-off of stepping B, flat timing of stepping B, ``make
   handoff`` and the release runs.

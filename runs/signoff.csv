@@ -1,20 +1,20 @@
 name,figure,value
 aim_slice,bench_elements_per_cycle,7.607
-aim_slice,bench_empty_elements_per_cycle,4
+aim_slice,bench_empty_elements_per_cycle,8
 aim_slice,bench_latency_cycles,14
-aim_slice,cell_area_um2,7635.6
+aim_slice,cell_area_um2,7801.79
 aim_slice,core_area_um2,170536
 aim_slice,die_area_um2,172426
 aim_slice,excepted_endpoints,312
 aim_slice,exceptions,8
-aim_slice,hold_slack_ns,-0.001413
+aim_slice,hold_slack_ns,0.0102
 aim_slice,max_delays_ns,1
 aim_slice,period_ns,1
-aim_slice,power_mw,250.26
-aim_slice,setup_slack_ns,-0.034225
-aim_slice,synth_cells,34318
-aim_slice,timed_endpoints,43728
-aim_slice,wire_length_um,1.60556e+06
+aim_slice,power_mw,250.558
+aim_slice,setup_slack_ns,0.003451
+aim_slice,synth_cells,34831
+aim_slice,timed_endpoints,43732
+aim_slice,wire_length_um,1.51572e+06
 compactor,bench_elements_per_cycle,7.607
 compactor,bench_empty_elements_per_cycle,8
 compactor,bench_latency_cycles,14

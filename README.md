@@ -21,7 +21,7 @@ are in [doc/interface.rst](doc/interface.rst), and the floorplan in
 Both partitions are signed off from a clean build: the probe tile
 (SIGNOFF PASS, probe_tile sign-off 6, +42.4 ps setup, +8.5 ps hold) and the
 compactor with the row credits (SIGNOFF PASS, compactor sign-off 5, +4.5 ps,
-+10.4 ps). The whole sign-off of the top (aim_slice sign-off 4, route 16 after its routed repair) had passed every check it had reported when these figures were taken: DRC, LVS, IR drop, routing, slack, electrical, equivalence, gate simulation, power, coverage and mutants. Its clock, SDC, constraint and exception audits were still running, so the top has no verdict yet and is **not signed off**. The top's setup and slew were closed by a routed
++10.4 ps). The whole sign-off of the top (aim_slice sign-off 4, route 16 after its routed repair) ends in **SIGNOFF OPEN** (28 checks pass, DRC, LVS, IR drop, routing, slack and electrical among them; only the throughput goal is open, under its pending row), so the top is not signed off by the bar of SIGNOFF PASS. The top's setup and slew were closed by a routed
 repair that sizes and buffers on the extracted wires, gives the nets still
 over the slew limit a wide rule and repairs the rest
 ([runs/aim_slice_closure.rst](runs/aim_slice_closure.rst)).
@@ -30,17 +30,15 @@ Stepping B, the ECO on that layout, passes routing, slack (+5.7 ps, +10.2
 ps), electrical and its frozen table in sign-off `--only`; its whole
 sign-off run has not been made. `make flat-timing`, `make budget-slack`,
 the floorplan check (but for the compactor's utilization, which is listed),
-`make eco-changes` and the scan flush of both
+`make targets`, `make eco-changes` and the scan flush of both
 partitions pass on the new layouts. Not run on them: the scan flush of the
 top (30 GB, which did not fit beside the sign-off runs), the four-state
-reset check of the routed top, `make targets` (it reads the top's finished
-sign-off report), flat timing of stepping B, `make handoff` and the release
+reset check of the routed top, flat timing of stepping B, `make handoff` and the release
 runs, so the hand-off views in [doc/integration.rst](doc/integration.rst)
 still come from route 7. Open items are listed in
 [signoff/pending](signoff/pending): throughput (7.607 against 7.92 after
 three attempts), the compactor's utilization (51.1% against 46% within 5
-points), the west strip's width, and the slice's IR drop summed over the
-levels, which is not yet measured on route 16.
+points) and the west strip's width.
 
 The figures below come from one build of every level from an empty
 `build/` at commit e813453 (RTL with the row credits, the layout scripts
@@ -53,22 +51,24 @@ partitions' views at the top level, are estimates.
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +42.4 ps setup, +8.5 ps hold; SIGNOFF PASS | probe_tile sign-off 6 | met |
 | Core clock, compactor | 1.0 GHz | +4.5 ps setup, +10.4 ps hold; SIGNOFF PASS | compactor sign-off 5 (route 17, ECO 5) | met |
-| Core clock, top level, routed | 1.0 GHz | +3.5 ps setup, +10.2 ps hold (slow and fast corners, both modes) | aim_slice sign-off 4 (checks reported so far) | met in the checks run |
-| Routing, top level | no overflow, no violations | global-route overflow 9,887 tracks before detailed routing; no router violation after routing and after every step of the routed repair; sign-off routing passes | aim_slice route 16, aim_slice sign-off 4 (checks reported so far) | met in the checks run |
-| DRC and LVS, top level | no class of error beyond a stock block's, LVS clean | DRC passes its 3 items on 354 of the 1,768 windows (269,327 markers in 15 rules that stock blocks break too, not judged); LVS passes (metal and vias traced to the cells' pins) | aim_slice sign-off 4 (checks reported so far) | met in the checks run |
-| Slew, top level | 0.32 ns at the slow corner | no pin over (was 49 on route 13) | aim_slice sign-off 4 (checks reported so far) | met in the checks run |
+| Core clock, top level, routed | 1.0 GHz | +3.5 ps setup, +10.2 ps hold (slow and fast corners, both modes) | aim_slice sign-off 4 | met |
+| Routing, top level | no overflow, no violations | global-route overflow 9,887 tracks before detailed routing; no router violation after routing and after every step of the routed repair; sign-off routing passes | aim_slice route 16, aim_slice sign-off 4 | met |
+| DRC and LVS, top level | no class of error beyond a stock block's, LVS clean | DRC passes its 3 items on 354 of the 1,768 windows (269,327 markers in 15 rules that stock blocks break too, not judged); LVS passes (metal and vias traced to the cells' pins) | aim_slice sign-off 4 | met |
+| Slew, top level | 0.32 ns at the slow corner | no pin over (was 49 on route 13) | aim_slice sign-off 4 | met |
 | Throughput | at least 7.92 elements a cycle | 7.607 at `DISPATCH_DEPTH` 4; three attempts in the dealer's model, best 7.88 (a second key bus, not taken into the RTL) | bench `workload` | open |
 | Latency, empty queue | at most 14 cycles | 14 | bench `latency` | met |
 | Rows alternating 0 and 1 key | 7.92 keys a cycle (review finding) | 8.00 | bench `empty` | met |
-| Size | about 117,000 cells | 154,827 after synthesis (4 x 15,302 + 59,301 + 34,318) | synthesis | over |
+| Size | about 117,000 cells | 155,340 after synthesis (4 x 15,302 + 59,301 + 34,831) | synthesis | over |
 | Utilization | tile 54%, compactor 46%, within 5 points | tile 55.6%, compactor 51.1% at placement | `make check-floorplan-final` | open for the compactor |
 | Channels | at most 12 um | 12 um between blocks; west strip 48 to 66.8 um | aim_slice place 31 | open |
 | Edges | ingest west, results south, register port and scan north | as targeted, floorplan check passes | `make check-floorplan-final` on route 16 | met |
-| Layers | partitions M5, top M7 | partitions within M5, top within M7 | probe_tile sign-off 6, compactor sign-off 5, aim_slice sign-off 4 (checks reported so far) | met |
-| SLVT, IR summed over the levels, clock skew across the levels | 28% of cells; 3% a rail; 50 ps | not measured on route 16 (`make targets` needs the top's finished sign-off report); the top's own IR check passes in sign-off | `make targets` | not run |
+| Layers | partitions M5, top M7 | partitions within M5, top within M7 | probe_tile sign-off 6, compactor sign-off 5, aim_slice sign-off 4 | met |
+| SLVT | at most 28% of cells | 12.8% of the slice (top 22.6%, tile 3.1%, compactor 15.5%) | `make targets` on route 16 | met |
+| Static IR drop | 3% a rail summed over the levels | 1.396% on VDD (top 1.028% + compactor 0.368%), 1.320% on VSS | `make targets`, aim_slice sign-off 4, compactor sign-off 5 | met, estimate |
+| Clock skew across the levels | far ends of a partition's port paths within 50 ps of its port registers | worst +38.1 ps (fast corner, u_tile1), +37.2 ps slow (u_compactor) | `make targets` on route 16 | met, estimate |
 | Partition port budgets | every port group met inside, at the top and flat | every group met: worst setup +3.5 ps (top and flat, `build_key[11]` to the lower copy), worst hold +0.1 ps flat (`in_off_tdata[377]`) | `make budget-slack` on route 16 | met |
-| Coverage | 90% of lines and branches | passes | sign-off `coverage`, aim_slice sign-off 4 (checks reported so far) | met |
-| Mutants | 26 of 30, 14 of 20 | passes, with the survivors listed by the run | sign-off `mutants`, aim_slice sign-off 3 (stopped later by the machine's memory) and aim_slice sign-off 4 (checks reported so far) | met |
+| Coverage | 90% of lines and branches | passes | sign-off `coverage`, aim_slice sign-off 4 | met |
+| Mutants | 26 of 30, 14 of 20 | passes, with the survivors listed by the run | sign-off `mutants`, aim_slice sign-off 3 (stopped later by the machine's memory) and aim_slice sign-off 4 | met |
 | Reset to known control outputs | no unknown control output after reset | passes on every level's RTL and the routed partitions (earlier runs); the routed top of route 16 not run | `make reset-x` | open for the routed top |
 | Scan chains | every chain shifts | compactor 13,709 flops on 4 chains and the tile's 3,817 on 4 flush; the top's 24 chains not run on route 16 | `make scan-flush-LEVEL` | open for the top |
 | Flat timing of the slice | setup and hold met, both modes, slow and fast | function mode +3.5 ps setup (slow), +0.1 ps hold (fast); shift mode +23.3 ps hold (slow), +0.1 ps (fast) | `make flat-timing` on route 16 | met |
