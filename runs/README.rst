@@ -192,6 +192,6 @@ aim_slice route 16 repair 1 detail route -13.1      -28        +10.3  n/a       
 aim_slice route 16 repair 2 detail route +3.5       0          +10.2  n/a        0       n/a     aim_slice_closure.rst (sign-off --only, 1 slew pin)
 aim_slice route 16 repair 3 detail route +3.5       0          +10.2  n/a        0       n/a     aim_slice_closure.rst (sign-off --only)
 aim_slice_b eco 4           detail route +5.7       0          +10.2  n/a        0       n/a     aim_slice_closure.rst (sign-off --only)
-=========================== ============ ========== ========== ====== ========== ======= ======= ========aim_slice sign-off 3        sign-off     n/a        n/a        n/a    n/a        n/a     n/a     aim_slice_closure.rst (ended by the memory limit)
+aim_slice sign-off 3        sign-off     n/a        n/a        n/a    n/a        n/a     n/a     aim_slice_closure.rst (ended by the memory limit)
 aim_slice sign-off 4        sign-off     +3.5       0          +10.2  n/a        0       7,802   aim_slice_closure.rst (SIGNOFF OPEN: goals)
-===========================
+=========================== ============ ========== ========== ====== ========== ======= ======= ===================================
