@@ -53,14 +53,14 @@ flat-timing: budget-libs
 	@$(call own_check,flat-timing,$(call flat_sessions,$(FLAT_DIR)/final,FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call budget_spef,TOP,$$process)))
 
 # STEPPING B
-# The ECO's netlist with the SPEF that the ECO extracted after its route,
-# against the stepping-B constraints
+# The ECO's netlist with sign-off's extraction of the ECO's layout at each
+# corner, against the stepping-B constraints
 FLAT_B_NETLIST ?= $(call final_netlist,aim_slice_b)
-FLAT_B_SPEF    ?= $(call flat_final,aim_slice_b)eco.spef
+FLAT_B_RUN     ?= build/signoff/aim_slice_b
 
 flat-timing-aim_slice_b: budget-libs
 	@mkdir -p $(FLAT_DIR)/aim_slice_b
-	@$(call own_check,flat-timing-aim_slice_b,$(call flat_sessions,$(FLAT_DIR)/aim_slice_b,FLAT_TOP_NETLIST=$(FLAT_B_NETLIST) FLAT_TOP_SPEF=$(FLAT_B_SPEF) FLAT_SDC=constraints/aim_slice_b.sdc))
+	@$(call own_check,flat-timing-aim_slice_b,$(call flat_sessions,$(FLAT_DIR)/aim_slice_b,FLAT_TOP_NETLIST=$(FLAT_B_NETLIST) FLAT_TOP_SPEF=$(FLAT_B_RUN)/parasitics/$$process.spef FLAT_SDC=constraints/aim_slice_b.sdc))
 
 # TRIAL ON THE PLACED TOP
 # Until the top is routed, its placed database stands in, copied first
