@@ -25,3 +25,8 @@ $(addprefix sim-,$(BENCH_RUNS)): sim-%: $(SIM_DIR)/sources.f
 	@grep -h '^FIGURE' $(SIM_DIR)/$*.log || true
 	@echo "$*: BENCH PASS"
 
+
+# SCAN FLUSH
+# checks/scan.mk runs its bench with this command; the scan flush script
+# puts in the file list, the top, the seed and the thread count.
+SCAN_SIM_COMMAND := poppy sim -f {files} --top {top} --seed {seed} --threads {threads}
