@@ -1,7 +1,11 @@
 # SCAN FLUSH
 # Every chain of a level's routed netlist is flushed, measured and checked
-# with a random pattern in Verilator. The top level is simulated with the
-# partitions' own routed netlists, since its netlist holds them as cells.
+# with a random pattern in the four-state simulator (SCAN_SIM_COMMAND, from
+# the simulation include), whose flops start unknown. The top level is
+# simulated with the partitions' own routed netlists, since its netlist
+# holds them as cells. With SCAN_SIM_COMMAND empty, Verilator builds and
+# runs the bench from a random start state instead; it took about an hour
+# and 30 GB at the top.
 SCAN_DIR     := build/scan
 SCAN_THREADS ?= 4
 
@@ -13,7 +17,7 @@ SCAN_NETLISTS_aim_slice  := $(call scan_netlist,aim_slice) \
                             $(call scan_netlist,probe_tile) $(call scan_netlist,compactor)
 
 scan_flush = python3 checks/scan_flush.py --top $(1) --out $(SCAN_DIR)/$(2) --threads $(SCAN_THREADS) \
-  $(addprefix --netlist ,$(SCAN_NETLISTS_$(1))) $(3)
+  $(if $(SCAN_SIM_COMMAND),--command '$(SCAN_SIM_COMMAND)') $(addprefix --netlist ,$(SCAN_NETLISTS_$(1))) $(3)
 
 .PHONY: scan-flush scan-flush-probe_tile scan-flush-compactor scan-flush-aim_slice scan-flush-aim_slice_b scan-flush-bad
 scan-flush: scan-flush-probe_tile scan-flush-compactor
@@ -29,7 +33,7 @@ SCAN_NETLISTS_aim_slice_b := $(call scan_netlist,aim_slice_b) \
 scan-flush-aim_slice_b:
 	@mkdir -p $(SCAN_DIR)
 	python3 checks/scan_flush.py --top aim_slice --out $(SCAN_DIR)/aim_slice_b --threads $(SCAN_THREADS) \
-	  $(addprefix --netlist ,$(SCAN_NETLISTS_aim_slice_b)) > $(SCAN_DIR)/aim_slice_b.log 2>&1; \
+	  $(if $(SCAN_SIM_COMMAND),--command '$(SCAN_SIM_COMMAND)') $(addprefix --netlist ,$(SCAN_NETLISTS_aim_slice_b)) > $(SCAN_DIR)/aim_slice_b.log 2>&1; \
 	  status=$$?; cat $(SCAN_DIR)/aim_slice_b.log; exit $$status
 
 # The check must fail on the tile's netlist with two chains' inputs crossed,

@@ -169,6 +169,10 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--bad", choices=["swap", "cut"])
+    parser.add_argument("--command",
+                        help="a four-state simulator's command that compiles and runs at once; "
+                             "{files}, {top}, {seed} and {threads} are replaced, and without it "
+                             "Verilator builds and runs the bench")
     arguments = parser.parse_args()
 
     out = os.path.abspath(arguments.out)
@@ -205,8 +209,12 @@ def main():
     write(os.path.join(out, "scan_flush_level.sv"), harness(arguments.top, top_ports, chains))
     sources += [os.path.join(out, "scan_flush_level.sv"), os.path.join(ROOT, "checks/scan_flush_tb.sv")]
 
-    # BUILD
     started = time.time()
+    if arguments.command:
+        simulate(arguments, out, sources, chains, flops, started)
+        return
+
+    # BUILD
     build = ["verilator", "--binary", "--timing", "--top-module", "scan_flush_tb",
              f"-GCHAINS={chains}", f"-GFLOPS={flops}", f"-GSEED={arguments.seed}",
              "--x-assign", "unique", "--x-initial", "unique",
@@ -233,15 +241,44 @@ def main():
     write(os.path.join(out, "run.log"), result.stdout + result.stderr)
     finished = time.time()
 
-    report = [line for line in result.stdout.splitlines()
+    print_verdict(result.stdout, result.returncode, out, f"build {built - started:.0f} s, simulation {finished - built:.0f} s")
+
+
+# A run passes only with its one verdict line PASS and exit 0.
+def print_verdict(stdout, returncode, out, times):
+    report = [line for line in stdout.splitlines()
               if line.startswith(("chain ", "flops on chains", "SCAN FLUSH"))]
     print("\n".join(report))
-    print(f"build {built - started:.0f} s, simulation {finished - built:.0f} s")
+    print(times)
     verdict = [line for line in report if line.startswith("SCAN FLUSH")]
-    if result.returncode != 0 or len(verdict) != 1 or not verdict[0].startswith("SCAN FLUSH PASS"):
+    if returncode != 0 or len(verdict) != 1 or not verdict[0].startswith("SCAN FLUSH PASS"):
         if not verdict:
-            fail(f"the simulation ended without a verdict (exit {result.returncode}), see {out}/run.log")
+            fail(f"the simulation ended without a verdict (exit {returncode}), see {out}/run.log")
         sys.exit(1)
+
+
+# FOUR-STATE SIMULATOR
+# Its flops start unknown rather than random, so the flush must clear them
+# as well. The bench's parameters are set in a module of their own, which
+# is the top of the run.
+def simulate(arguments, out, sources, chains, flops, started):
+    main_module = os.path.join(out, "scan_flush_main.sv")
+    write(main_module, "\n".join([
+        "`timescale 1ns/1ps",
+        "module scan_flush_main;",
+        f"  scan_flush_tb #(.CHAINS({chains}), .FLOPS({flops}), .SEED({arguments.seed})) u_tb ();",
+        "endmodule", ""]))
+    files = os.path.join(out, "files.f")
+    write(files, "\n".join(sources + [main_module]) + "\n")
+    command = arguments.command.format(files=files, top="scan_flush_main", seed=arguments.seed,
+                                       threads=arguments.threads)
+    try:
+        result = subprocess.run(command, shell=True, capture_output=True, text=True, cwd=out,
+                                timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"the simulation ran past {arguments.timeout} s")
+    write(os.path.join(out, "run.log"), result.stdout + result.stderr)
+    print_verdict(result.stdout, result.returncode, out, f"build and simulation {time.time() - started:.0f} s")
 
 
 if __name__ == "__main__":
