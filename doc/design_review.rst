@@ -398,8 +398,9 @@ it, from the requirements and the changed plan.
        result paths met their budgets (+63.5 ps to the outputs, +185.3 ps
        from the readys, flow). The ingest paths, whose budget stepping B
        raises by 50 ps, take a threshold-voltage swap in the same ECO.
-     - Stepping-B ECO on route 16 with sign-off ``--only`` (routing,
-       slack, electrical, frozen); ``make eco-changes``
+     - aim_slice_b sign-off 1 (whole run on stepping-B ECO 4: every
+       check passes but the throughput goal); ``make eco-changes``;
+       ``make flat-timing-aim_slice_b``
    * - 36
      - The tiles' pins stand 0.008 to 0.020 um off the top's M4 tracks,
        and a third of them beside a rail's via stack.

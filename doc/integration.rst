@@ -9,12 +9,13 @@ the notch's vertical edge, facing the controller. Everything else about
 the two is the same, and every view of either names its cell ``aim_slice``,
 so the chip takes one stepping's files.
 
-The slice is not signed off. The views below come from its best routed
-database, which sign-off failed on routing, DRC, LVS, setup (-34.2 ps),
-hold (-1.4 ps), slew and IR drop (the open list of the repository). Every
-timing figure here rests on the partitions' timing views, whose memories
-have typical views only, so every timing figure is an estimate. The
-outline, pins and straps are exact.
+The slice is not signed off. Both partitions are (SIGNOFF PASS). The
+whole sign-off runs of both steppings pass every check, routing, DRC,
+LVS, setup, hold, slew and IR drop among them, and end in SIGNOFF OPEN on
+one item, the throughput goal (7.607 elements a cycle against 7.92), which
+does not change a view. Every timing figure here rests on the partitions'
+timing views, whose memories have typical views only, so every timing
+figure is an estimate. The outline, pins and straps are exact.
 
 Views
 -----
@@ -24,12 +25,13 @@ and then runs the read-back checks below. The levels are ``probe_tile``,
 ``compactor``, ``aim_slice`` (stepping A) and ``aim_slice_b`` (stepping B).
 The figures in this note come from these runs:
 
-* stepping A: aim_slice route 7 after its routed repair, with the netlist
-  and extraction of aim_slice sign-off 1
-* stepping B: stepping-B ECO 2 on that database, with the netlist and
-  extraction of its sign-off run (``--only``)
-* the partitions: the views, netlists and extractions that aim_slice
-  sign-off 1 read (probe_tile sign-off 4 and the compactor's timing ECO)
+* stepping A: aim_slice route 16 after routed repair 3, with the netlist
+  and extraction of aim_slice sign-off 4
+* stepping B: stepping-B ECO 4 on that database, with the netlist and
+  extraction of aim_slice_b sign-off 1
+* the partitions: the views, netlists and extractions that both top
+  sign-off runs read (probe_tile sign-off 6, compactor sign-off 5 on its
+  route 17 and timing ECO 5)
 
 ============================ ===================================================
 File                         Contents
@@ -114,9 +116,10 @@ timed against the slow layout).
   uncertainty and the whole hold uncertainty, so the chip's uncertainty
   covers a model's error.
 
-Every check passed on both steppings. The largest difference was 7.8 ps
-of setup at the slow corner, on the ingest values, where the model is the
-pessimistic one (table "Timing models against the layout" below).
+Every check passed on both steppings at all three corners (hand-off 2).
+The largest difference was 1.1 ps of setup at the slow corner (stepping
+A), well inside the margins (table "Timing models against the layout"
+below).
 
 Outline and keep-outs
 ---------------------
@@ -157,10 +160,11 @@ those under the notch up to its lower edge. The M6 mesh under them and the
 partitions' M5 straps are the slice's own.
 
 The specification's 3% of static drop a rail is shared out as 1% inside
-each partition and 2% at the top level, from the M7 pins down. The slice
-already uses all of it with ideal supplies at its pins (VDD 2.75% and VSS
-3.16% summed over the levels, ``make targets`` on route 7), so any drop in
-the chip's grid down to the M7 pins comes on top and is an open item.
+each partition and 2% at the top level, from the M7 pins down. With ideal
+supplies at its pins the slice drops 1.396% on VDD and 1.320% on VSS
+summed over the levels (``make targets`` on route 16), which leaves about
+1.6% of the 3% for the chip's grid down to the M7 pins. These are
+estimates, since the memories' power comes from their typical views.
 
 Clocks and resets
 -----------------
@@ -170,7 +174,7 @@ corner, so that its insertion delay to the five partitions is about
 equal. ``reg_clk`` enters on M5 at the west end of the north edge. The
 clock tree paths of the models give the insertion delay at each corner
 (table "Clock insertion delay" below). At the slow corner ``core_clk``
-reaches the slice's registers 328 to 398 ps after its pin in stepping A.
+reaches the slice's registers 305 to 377 ps after its pin in stepping A.
 
 =========== ============== =========== ======================================
 Clock       Function       Scan shift  Requirement
@@ -227,12 +231,13 @@ below is read from the hand-off constraints of each stepping, with the
 registers whose clock arrival the budgets count from. Every minimum delay
 is 0 ps. Against these budgets, sign-off on the named runs found:
 
-* stepping A: the results meet their 450 ps by 7.6 ps at the top level,
-  and ``out_*_tready`` misses its 450 ps by 12.5 ps against the
-  compactor's view (+35.0 ps flat, partition port budgets note, section
-  "Slack against the budgets")
-* stepping B: the result paths meet 550 ps by 34.3 ps and the readies by
-  174.1 ps (stepping-B ECO 2)
+* stepping A: the results meet their 450 ps by 57.0 ps at the top level
+  and ``out_*_tready`` by 17.4 ps, against the compactor's view (``make
+  budget-slack`` on route 16); the ingest data meets its 400 ps by
+  42.4 ps
+* stepping B: the result paths meet 550 ps by 63.5 ps and the readies by
+  185.3 ps (the ECO's own timing report, stepping-B ECO 4); aim_slice_b
+  sign-off 1 passes every port budget
 
 Stepping differences
 --------------------
@@ -260,10 +265,10 @@ read from the layout and are exact.
 Open items
 ----------
 
-* The slice is not signed off (see above), and both steppings carry the
-  router's 3,946 violations of route 7.
-* The slice uses the whole static drop of 3% with ideal supplies at its M7
-  pins, which leaves none for the chip's grid.
+* The slice is not signed off (see above): the throughput goal is open in
+  both steppings.
+* The drop in the chip's grid down to the slice's M7 pins must stay within
+  the 1.6% that the slice leaves of the 3% a rail (see "Supplies").
 * The notch's obstruction on M1 to M7 in the abstract also blocks the
   chip's wires inside the notch, where stepping B's result pins face the
   controller. The controller must meet those pins from the notch edge.

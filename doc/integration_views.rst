@@ -4,7 +4,7 @@
 Outline
 ~~~~~~~
 
-From the abstracts of aim_slice route 7 (routed repair) and stepping-B ECO 2, whose outlines are the same.
+From the abstracts of aim_slice route 16 (routed repair 3) and stepping-B ECO 4, whose outlines are the same.
 
 ======================= =======================================================================
 Item                    Value (um)
@@ -24,12 +24,12 @@ Share of each layer that the abstract of stepping A blocks, sampled every 0.5 um
 Layer Over the L Over the notch
 ===== ========== ==============
 M1    99.0%      100.0%
-M2    99.1%      100.0%
-M3    98.6%      100.0%
-M4    98.8%      100.0%
-M5    98.8%      100.0%
-M6    98.8%      100.0%
-M7    98.6%      100.0%
+M2    99.2%      100.0%
+M3    98.7%      100.0%
+M4    99.1%      100.0%
+M5    98.9%      100.0%
+M6    99.1%      100.0%
+M7    98.7%      100.0%
 M8    0.0%       100.0%
 M9    0.0%       100.0%
 ===== ========== ==============
@@ -37,7 +37,7 @@ M9    0.0%       100.0%
 Signal pins, stepping A
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From the abstract of aim_slice route 7 (routed repair).
+From the abstract of aim_slice route 16 (routed repair 3).
 
 ================= ============== ===== ====== ================
 Edge              Pins           Count Layers Span (um)
@@ -80,7 +80,7 @@ south             out_off_tdata  512   M5 M7  x 270.8 to 319.9
 Signal pins, stepping B
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From the abstract of stepping-B ECO 2.
+From the abstract of stepping-B ECO 4.
 
 ==================== ============== ===== ====== ================
 Edge                 Pins           Count Layers Span (um)
@@ -108,11 +108,11 @@ north                scan_en        1     M5     x 7.0
 north                scan_in        24    M5 M7  x 7.1 to 291.8
 north                scan_out       24    M5 M7  x 7.1 to 291.9
 notch, lower edge    core_clk       1     M7     x 300.0
-notch, vertical edge out_off_tdata  512   M4     y 132.1 to 156.6
-notch, vertical edge out_off_tkeep  64    M4     y 156.6 to 159.7
-notch, vertical edge out_off_tlast  1     M4     y 159.7
-notch, vertical edge out_off_tvalid 1     M4     y 159.8
-notch, vertical edge out_off_tready 1     M4     y 159.8
+notch, vertical edge out_off_tdata  512   M4     y 138.3 to 162.8
+notch, vertical edge out_off_tkeep  64    M4     y 162.8 to 165.9
+notch, vertical edge out_off_tlast  1     M4     y 165.9
+notch, vertical edge out_off_tvalid 1     M4     y 165.9
+notch, vertical edge out_off_tready 1     M4     y 166.0
 notch, vertical edge out_val_tdata  512   M4     y 167.1 to 191.6
 notch, vertical edge out_val_tkeep  64    M4     y 191.6 to 194.7
 notch, vertical edge out_val_tlast  1     M4     y 194.7
@@ -125,12 +125,12 @@ Supply pins
 
 Vertical straps, each a pin shape in the abstract of stepping A. Stepping B has the same.
 
-=== ====== ===== ====== ========== ========== ===================
-Net Use    Layer Straps Width (um) Pitch (um) First centre x (um)
-=== ====== ===== ====== ========== ========== ===================
-VDD POWER  M7    48     0.544      10.8       4.42
-VSS GROUND M7    48     0.544      10.8       3.78
-=== ====== ===== ====== ========== ========== ===================
+=== ====== ===== ====== ========== ====================== ===================
+Net Use    Layer Straps Width (um) Pitch (um)             First centre x (um)
+=== ====== ===== ====== ========== ====================== ===================
+VDD POWER  M7    49     0.544      3.388 10.8             4.42
+VSS GROUND M7    50     0.544      4.668 5.188 5.612 10.8 3.78
+=== ====== ===== ====== ========== ====================== ===================
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -140,18 +140,18 @@ From the timing models' clock tree paths at a 20 ps clock transition, rising edg
 ======== ======= ======== ============= =========== ===================
 Stepping Corner  Clock    Earliest (ps) Latest (ps) Minimum period (ps)
 ======== ======= ======== ============= =========== ===================
-A        slow    core_clk 328.3         398.4       1034.7
-A        slow    reg_clk  27.4          32.2        545.8
-A        typical core_clk 242.3         301.7       761.9
-A        typical reg_clk  22.4          26.7        377.9
-A        fast    core_clk 193.8         255.2       638.5
-A        fast    reg_clk  19.6          23.6        286.6
-B        slow    core_clk 327.1         398.5       1034.0
-B        slow    reg_clk  27.4          32.2        545.8
-B        typical core_clk 241.4         301.8       745.1
-B        typical reg_clk  22.4          26.7        377.9
-B        fast    core_clk 192.9         254.2       618.2
-B        fast    reg_clk  19.6          23.6        286.6
+A        slow    core_clk 305.1         377.1       996.7
+A        slow    reg_clk  47.1          53.6        519.3
+A        typical core_clk 239.1         291.6       731.2
+A        typical reg_clk  37.0          42.4        360.7
+A        fast    core_clk 196.7         249.7       596.2
+A        fast    reg_clk  31.5          36.1        273.7
+B        slow    core_clk 308.7         379.4       994.7
+B        slow    reg_clk  47.1          53.6        519.3
+B        typical core_clk 241.9         301.1       731.2
+B        typical reg_clk  37.0          42.4        360.7
+B        fast    core_clk 198.0         258.8       592.9
+B        fast    reg_clk  31.5          36.1        273.7
 ======== ======= ======== ============= =========== ===================
 
 Port budgets
@@ -201,14 +201,14 @@ scan_out[23]         output reg_clk  400   0     400   0
 
 The budgets count from the clock's arrival at these registers:
 
-======== ======== ==========================================
+======== ======== ================================================
 Stepping Clock    Reference pin
-======== ======== ==========================================
-A        core_clk u_repeater_north.deal_key[341]$_DFF_P_/CLK
-A        reg_clk  u_reg_port.reg_rdata[22]$_DFFE_PP_/CLK
-B        core_clk u_repeater_north.deal_key[365]$_DFF_P_/CLK
-B        reg_clk  u_reg_port.reg_rdata[22]$_DFFE_PP_/CLK
-======== ======== ==========================================
+======== ======== ================================================
+A        core_clk u_dealer.new_pipe[3][2]$_DFFE_PP_/CLK
+A        reg_clk  u_reg_port.request_addr[3]$_DFFE_PP_/CLK
+B        core_clk u_ingest.u_off_slice.main_data[88]$_DFFE_PP_/CLK
+B        reg_clk  u_reg_port.request_addr[3]$_DFFE_PP_/CLK
+======== ======== ================================================
 
 Timing models against the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,10 +218,10 @@ Largest difference in worst slack over the port groups, in ps, between the timin
 ======== ======= ===== ==== =======
 Stepping Corner  Setup Hold Verdict
 ======== ======= ===== ==== =======
-A        slow    7.8   0.8  PASS
-A        typical 0.9   1.0  PASS
-A        fast    0.8   1.9  PASS
-B        slow    7.7   0.8  PASS
-B        typical 1.0   0.9  PASS
-B        fast    0.7   1.9  PASS
+A        slow    1.1   0.7  PASS
+A        typical 1.0   1.0  PASS
+A        fast    0.7   0.4  PASS
+B        slow    1.0   0.7  PASS
+B        typical 0.8   0.9  PASS
+B        fast    0.5   0.4  PASS
 ======== ======= ===== ==== =======

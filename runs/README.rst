@@ -194,4 +194,8 @@ aim_slice route 16 repair 3 detail route +3.5       0          +10.2  n/a       
 aim_slice_b eco 4           detail route +5.7       0          +10.2  n/a        0       n/a     aim_slice_closure.rst (sign-off --only)
 aim_slice sign-off 3        sign-off     n/a        n/a        n/a    n/a        n/a     n/a     aim_slice_closure.rst (ended by the memory limit)
 aim_slice sign-off 4        sign-off     +3.5       0          +10.2  n/a        0       7,802   aim_slice_closure.rst (SIGNOFF OPEN: goals)
+aim_slice_b sign-off 1      sign-off     +5.7       0          +10.2  n/a        0       7,801   release_1.rst (SIGNOFF OPEN: goals)
+probe_tile release 1        sign-off     +42.4      0          +8.5   n/a        0       n/a     release_1.rst (SIGNOFF PASS)
+compactor release 1         sign-off     +4.5       0          +10.4  n/a        0       n/a     release_1.rst (SIGNOFF PASS)
+aim_slice release 1         sign-off     +3.5       0          +10.2  n/a        0       7,802   release_1.rst (SIGNOFF FAIL: goals)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================

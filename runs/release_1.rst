@@ -1,0 +1,165 @@
+Stepping-B sign-off, hand-off 2 and the release runs
+====================================================
+
+These runs take the layouts of the closure record (probe_tile route 9,
+compactor route 17 with ECO 5, aim_slice route 16 with routed repair 3)
+and stepping-B ECO 4 on that top through the checks that were still
+missing: the whole sign-off of stepping B, the project's own checks of
+both steppings, the hand-off views and the release runs. No layout was
+made again. The scripts are those of the commit that adds this record.
+
+Whole sign-off of stepping B (aim_slice_b sign-off 1)
+-----------------------------------------------------
+
+``signoff run signoff/aim_slice_b.toml -j 8 --record``, about 2 h 30 min,
+with the partitions' release runs, flat timing, the scan flushes and the
+hand-off of stepping A beside it (the machine's memory peaked at about
+39 GB). Its lines as printed, in order::
+
+    PASS  lock, placement, size, structure, design, grid
+    PASS  parasitics   3 of 3 items passed, 302 s
+    PASS  electrical   13 of 13 items passed, 304 s
+    PASS  slack        36 of 36 items passed, 307 s
+    PASS  corners, equiv, crossings, bench, macros, coverage, power, rtl
+    PASS  routing      6 of 6 items passed, 734 s
+    PASS  gatesim      24 of 24 items passed, 846 s
+    PASS  ir           2 of 2 items passed, 1219 s
+    PASS  frozen       20 of 20 items passed, 1234 s
+    PASS  lvs          7 of 7 items passed, 2008 s
+    PASS  mutants      2 of 2 items passed, 2513 s
+    PASS  drc          3 of 3 items passed, 4804 s
+            note: the deck ran on 354 of the die's 1768 windows; --seed draws others
+            note: 268487 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  exceptions, clocks, constrained, sdc (9,086 s), levels
+    OPEN  goals        3 of 4 items passed, 0 s
+    SIGNOFF OPEN aim_slice_b (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+    figures: ... setup_slack_ns=0.005659 hold_slack_ns=0.0102 ... power_mw=249.48 ...
+
+Stepping B passes every check under stepping A's limits, its own budgets
+(ingest input delay 450 ps, results output delay 550 ps) and its frozen
+table, which lets 1,162 placement changes and 1,158 pin changes through
+and holds the clock tree, the partitions and the memories. The one open
+item is the throughput goal, which stepping B takes unchanged from
+stepping A's RTL; it is listed in signoff/pending under
+``aim_slice_b:goals:bench_elements_per_cycle`` with the same cause as
+stepping A's row. The run wrote stepping B's figures into
+runs/signoff.csv for the first time.
+
+Flat timing of stepping B
+-------------------------
+
+``make flat-timing-aim_slice_b`` stopped at once on a missing file: its
+rule still named the ECO's own SPEF through a helper that the rules no
+longer define. It now reads the sign-off run's extraction of the ECO's
+layout at each corner, as stepping A's reads its own. All four sessions
+pass:
+
+================== ============ ============ =====================================================
+Mode, corner       Setup (ps)   Hold (ps)    Worst path
+================== ============ ============ =====================================================
+function, slow     +5.3         +23.3        ``u_dealer.u_rows.held_offset`` to ``new_length_flat``
+function, fast     +198.7       +0.3         ``in_off_tdata[160]`` to the offset skid register (hold)
+shift, slow        +709.0       +23.3
+shift, fast        +862.0       +0.3
+================== ============ ============ =====================================================
+
+Its pending row (from stepping-B ECO 3: -23.6 ps setup, -6.7 ps hold) is
+removed.
+
+Scan flush in the four-state simulator
+--------------------------------------
+
+The scan flush built its bench in Verilator, which for the top took
+about 30 GB and an hour to build, so it could not run beside a sign-off
+run. The bench now runs in the four-state simulator, with the bench's
+parameters in a module of its own, and its flops start unknown instead
+of random, so the flush has to clear unknowns as well. With two threads:
+
+============== ========= ========================================= ===========
+Level          Flops     Chains                                    Time
+============== ========= ========================================= ===========
+probe_tile     3,817     954, 954, 954, 955                        47 s
+compactor      13,709    3,427, 3,427, 3,427, 3,428                622 s
+aim_slice      37,585    24; 956 or 957 through a tile, 3,429 or   2,967 s
+                         3,430 through the compactor, 2,829 on the
+                         top's core_clk chains, 81 on reg_clk
+aim_slice_b    37,585    as stepping A                             3,055 s
+============== ========= ========================================= ===========
+
+Every chain passes, and every flop of each netlist stands on exactly one
+chain. The tile's chain lengths and inversions equal the Verilator run's
+line for line. ``make scan-flush-bad`` still fails as expected on the
+tile's netlist with two scan inputs crossed and with one cut. The
+compactor took 622 s in all, against 3,159 s of build and simulation in
+Verilator, and the simulator used under 1 GB.
+
+Four-state reset check of the routed top
+----------------------------------------
+
+``make reset-x-routed-aim_slice`` and ``make reset-x-routed-aim_slice_b``
+(the top's netlist after routed repair 3, or stepping-B ECO 4, with both
+partitions' routed netlists): both pass, with 75 ``core_clk`` and 12
+``reg_clk`` samples checked and none unknown.
+
+Hand-off 2
+----------
+
+``make handoff`` on the same databases (the defaults of the hand-off
+rules now name them): every level got its GDS, abstract, three timing
+models, netlist, three SPEF files and the resolved constraints of both
+modes. The read-back checks, as printed:
+
+=============================== ============================================
+Check                           Result
+=============================== ============================================
+GDS of each level               PASS (probe_tile, compactor, aim_slice,
+                                aim_slice_b)
+Constraints, function mode      PASS; setup read back: tile +42.4 ps,
+                                compactor +4.1 ps, aim_slice +3.5 ps
+Constraints, shift mode         PASS at every level
+Model of stepping A             PASS at slow (setup 1.1 ps, hold 0.7 ps
+                                apart), typical and fast (0.7 ps, 0.4 ps)
+Model of stepping B             PASS at slow (1.0 ps, 0.7 ps), typical
+                                (0.8 ps, 0.9 ps) and fast (0.5 ps, 0.4 ps)
+Expected failures               ``make handoff-check-bad``: all four bad
+                                inputs rejected with the checks' verdicts
+=============================== ============================================
+
+On route 7 the models and the layout had been up to 7.8 ps of setup
+apart (aim_slice hand-off 1); the cause of the smaller difference on
+route 16 was not traced.
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release``, each with its own ``--out``,
+so that the whole runs' folders that the budget and hand-off rules read
+stay as they were:
+
+* probe_tile (``-j 2``): ``SIGNOFF PASS probe_tile: 29 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults``, +42.4 ps setup,
+  +8.5 ps hold, record within its figures.
+* compactor (``-j 2``): ``SIGNOFF PASS compactor: 29 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults``, +4.5 ps setup,
+  +10.4 ps hold, record within its figures.
+* aim_slice (``-j 8``, alone but for the stepping-B hand-off, about
+  2 h 15 min): DRC, LVS, slack, mutants and every other check pass as in
+  aim_slice sign-off 4; then::
+
+      FAIL  goals        3 of 4 items passed, 0 s
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF FAIL aim_slice (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+  The one failed item is the throughput goal, which the release bars do
+  not excuse under its pending row.
+
+Not run
+-------
+
+* The release run of stepping B. Each of the top's runs takes about
+  2 h 30 min and only one fits the machine's memory at a time; stepping
+  B's whole run above is its latest judgement, and its release verdict
+  cannot be better than SIGNOFF FAIL while the throughput goal is open.
+* ``make signoff`` from an empty ``build/`` as one run. The figures rest
+  on the build of the closure record, made from an empty ``build/`` at
+  e813453 and taken on stage by stage with the later scripts.

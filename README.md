@@ -18,34 +18,40 @@ are in [doc/interface.rst](doc/interface.rst), and the floorplan in
 
 ## Status
 
-Both partitions are signed off from a clean build: the probe tile
-(SIGNOFF PASS, probe_tile sign-off 6, +42.4 ps setup, +8.5 ps hold) and the
-compactor with the row credits (SIGNOFF PASS, compactor sign-off 5, +4.5 ps,
-+10.4 ps). The whole sign-off of the top (aim_slice sign-off 4, route 16 after its routed repair) ends in **SIGNOFF OPEN** (28 checks pass, DRC, LVS, IR drop, routing, slack and electrical among them; only the throughput goal is open, under its pending row), so the top is not signed off by the bar of SIGNOFF PASS. The top's setup and slew were closed by a routed
-repair that sizes and buffers on the extracted wires, gives the nets still
-over the slew limit a wide rule and repairs the rest
-([runs/aim_slice_closure.rst](runs/aim_slice_closure.rst)).
+Both partitions are signed off: the probe tile (SIGNOFF PASS, probe_tile
+sign-off 6 and its release run, +42.4 ps setup, +8.5 ps hold) and the
+compactor with the row credits (SIGNOFF PASS, compactor sign-off 5 and
+its release run, +4.5 ps, +10.4 ps). **The slice is not signed off.** The
+whole sign-off of the top (aim_slice sign-off 4, route 16 after its routed
+repair) and of stepping B (aim_slice_b sign-off 1, stepping-B ECO 4 on
+that layout) both end in **SIGNOFF OPEN**: every check passes, DRC, LVS,
+IR drop, routing, slack, electrical and stepping B's frozen table among
+them, and the only open item is the throughput goal (7.607 elements a
+cycle against 7.92 after three attempts), under its pending rows. The
+top's release run (aim_slice release 1) prints SIGNOFF FAIL for that item
+alone, since the release bars excuse no pending row.
 
-Stepping B, the ECO on that layout, passes routing, slack (+5.7 ps, +10.2
-ps), electrical and its frozen table in sign-off `--only`; its whole
-sign-off run has not been made. `make flat-timing`, `make budget-slack`,
-the floorplan check (but for the compactor's utilization, which is listed),
-`make targets`, `make eco-changes` and the scan flush of both
-partitions pass on the new layouts. Not run on them: the scan flush of the
-top (30 GB, which did not fit beside the sign-off runs), the four-state
-reset check of the routed top, flat timing of stepping B, `make handoff` and the release
-runs, so the hand-off views in [doc/integration.rst](doc/integration.rst)
-still come from route 7. Open items are listed in
-[signoff/pending](signoff/pending): throughput (7.607 against 7.92 after
-three attempts), the compactor's utilization (51.1% against 46% within 5
-points) and the west strip's width.
+The project's own checks pass on the signed-off layouts of both
+steppings: the scan flush of every chain of every level (now in the
+four-state simulator), the four-state reset check of the routed top,
+flat timing (stepping A +3.5 ps setup, +0.1 ps hold; stepping B +5.3 ps,
++0.3 ps), `make budget-slack`, `make targets`, `make eco-changes` and the
+floorplan check, which misses the compactor's utilization (listed).
+`make handoff` has written every level's views from these databases and
+its read-back checks pass ([doc/integration.rst](doc/integration.rst)).
+Open items are listed in [signoff/pending](signoff/pending): throughput
+(both steppings), the compactor's utilization (51.1% against 46% within
+5 points) and the west strip's width. Not run: the release run of
+stepping B, and `make signoff` as one run from an empty `build/`.
 
 The figures below come from one build of every level from an empty
 `build/` at commit e813453 (RTL with the row credits, the layout scripts
-of that commit), with the runs named in [runs/README.rst](runs/README.rst)
-and recorded in [runs/aim_slice_closure.rst](runs/aim_slice_closure.rst).
-Figures that rest on the memories' typical-only views, or on the
-partitions' views at the top level, are estimates.
+of that commit), taken on stage by stage with the scripts of this README's commit,
+with the runs named in [runs/README.rst](runs/README.rst) and recorded in
+[runs/aim_slice_closure.rst](runs/aim_slice_closure.rst) and
+[runs/release_1.rst](runs/release_1.rst). Figures that rest on the
+memories' typical-only views, or on the partitions' views at the top
+level, are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -69,12 +75,14 @@ partitions' views at the top level, are estimates.
 | Partition port budgets | every port group met inside, at the top and flat | every group met: worst setup +3.5 ps (top and flat, `build_key[11]` to the lower copy), worst hold +0.1 ps flat (`in_off_tdata[377]`) | `make budget-slack` on route 16 | met |
 | Coverage | 90% of lines and branches | passes | sign-off `coverage`, aim_slice sign-off 4 | met |
 | Mutants | 26 of 30, 14 of 20 | passes, with the survivors listed by the run | sign-off `mutants`, aim_slice sign-off 3 (stopped later by the machine's memory) and aim_slice sign-off 4 | met |
-| Reset to known control outputs | no unknown control output after reset | passes on every level's RTL and the routed partitions (earlier runs); the routed top of route 16 not run | `make reset-x` | open for the routed top |
-| Scan chains | every chain shifts | compactor 13,709 flops on 4 chains and the tile's 3,817 on 4 flush; the top's 24 chains not run on route 16 | `make scan-flush-LEVEL` | open for the top |
+| Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, the routed partitions and the routed top of both steppings | `make reset-x`, `make reset-x-routed-aim_slice`, `make reset-x-routed-aim_slice_b` | met |
+| Scan chains | every chain shifts | every chain of every level flushes: tile 3,817 flops on 4 chains, compactor 13,709 on 4, the top 37,585 on 24 in both steppings | `make scan-flush-LEVEL`, `make scan-flush-aim_slice_b` | met |
 | Flat timing of the slice | setup and hold met, both modes, slow and fast | function mode +3.5 ps setup (slow), +0.1 ps hold (fast); shift mode +23.3 ps hold (slow), +0.1 ps (fast) | `make flat-timing` on route 16 | met |
-| Stepping B | results on the notch edge at 550 ps, ingest at 450 ps | ECO on route 16: routing, electrical and the frozen table pass; setup +5.7 ps, hold +10.2 ps; result paths +63.5 ps to the outputs and +185.3 ps from the readys (flow) | aim_slice_b eco 4, sign-off `--only` | met in the checks run |
+| Stepping B | results on the notch edge at 550 ps, ingest at 450 ps | whole sign-off: every check passes under its own budgets and frozen table, setup +5.7 ps, hold +10.2 ps; SIGNOFF OPEN on the throughput goal alone | aim_slice_b sign-off 1 (stepping-B ECO 4) | met but for throughput |
 | Stepping-B ECO size | at most 12% of top cells and 2% of each partition's added or moved; new flops on existing clock leaves and chains; clock tree untouched | 1,158 of 54,429 top cells moved (2.13%), 148 resized, none in either partition, no flop added, 491 clock cells and 493 clock nets unchanged | `make eco-changes`, aim_slice_b eco 4 | met |
-| Flat timing of stepping B | setup and hold met, both modes, slow and fast | not run on stepping-B ECO 4 | `make flat-timing-aim_slice_b` | not run |
+| Flat timing of stepping B | setup and hold met, both modes, slow and fast | function mode +5.3 ps setup (slow), +0.3 ps hold (fast); shift mode +23.3 ps hold (slow), +0.3 ps (fast) | `make flat-timing-aim_slice_b` on stepping-B ECO 4 | met |
+| Hand-off views | GDS, LEF, Liberty (3 corners), netlist, SPEF, SDC a mode, each level and stepping | all written; GDS, constraints and models read back; the slice's models within 1.1 ps (setup) and 0.9 ps (hold) of the layout at every corner | `make handoff` (hand-off 2) | met, estimate |
+| Release | `signoff run --release` for each level and stepping | probe_tile and compactor SIGNOFF PASS; aim_slice SIGNOFF FAIL (goals: throughput alone); aim_slice_b not run | release runs 1 | open |
 
 The throughput misses because the depth that brings the slice nearest its
 planned size is 4, and the dealer's model gives 7.66 at that depth; the
@@ -100,7 +108,7 @@ layouts are not part of CI: the top's sign-off alone takes over two hours.
 | `make synth-LEVEL` | Synthesis of `probe_tile`, `compactor` or `aim_slice` |
 | `make place-LEVEL` | Floorplan and placement of a level |
 | `make check-floorplan` | Floorplan, pin, layer, orientation and scan-chain targets of the placed levels |
-| `make reset-x` | Four-state reset check of every level's RTL and the routed partitions |
+| `make reset-x` | Four-state reset check of every level's RTL and the routed partitions (`reset-x-routed-aim_slice` and `-aim_slice_b` for the routed top) |
 | `make scan-flush-LEVEL` | Scan flush of a level's final netlist through every chain |
 | `make flat-timing` | Timing of the whole slice across the hierarchy, both modes, slow and fast |
 | `make repair-aim_slice` | The top's routed repair: setup rounds of sizing and buffering on the extracted wires, a wide rule and a held design repair for nets over a slew limit, then threshold-voltage swaps |
