@@ -110,8 +110,15 @@ signoff-aim_slice: $(addprefix signoff-,$(PARTITIONS))
 signoff-aim_slice_b: signoff-aim_slice
 $(addprefix signoff-,$(PARTITIONS)): signoff-%: signed-%
 
+# Thread counts are fixed so that a run repeats exactly. A whole run of the
+# top peaks at about 33 GB with eight, so only one runs at a time.
+SIGNOFF_JOBS_probe_tile  ?= 4
+SIGNOFF_JOBS_compactor   ?= 4
+SIGNOFF_JOBS_aim_slice   ?= 8
+SIGNOFF_JOBS_aim_slice_b ?= 8
+
 $(addprefix signoff-,$(LEVELS)): signoff-%: build/%/final.def build/%/final.gds
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*)
 
 # HAND-OFF VIEWS
 # Views of every level and both steppings from the databases that

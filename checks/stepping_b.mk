@@ -12,7 +12,7 @@ ASAP7_LEF_DIR    ?= $(FLOW_HOME)/platforms/asap7/lef
         doc-stepping-b-pins pin-table pin-table-bad
 
 signoff-aim_slice_b: eco-aim_slice_b
-	signoff run signoff/aim_slice_b.toml
+	signoff run signoff/aim_slice_b.toml -j $(SIGNOFF_JOBS_aim_slice_b)
 	$(MAKE) --no-print-directory own-checks-aim_slice_b
 
 own-checks-aim_slice_b: eco-changes pin-table scan-flush-aim_slice_b reset-x-routed-aim_slice_b flat-timing-aim_slice_b
