@@ -6,7 +6,9 @@ compactor route 17 with ECO 5, aim_slice route 16 with routed repair 3)
 and stepping-B ECO 4 on that top through the checks that were still
 missing: the whole sign-off of stepping B, the project's own checks of
 both steppings, the hand-off views and the release runs. No layout was
-made again. The scripts are those of the commit that adds this record.
+changed; ``make signoff`` at the end of this record built them all again
+from an empty folder and got the same databases. The scripts are those
+of the commit that adds this record.
 
 Whole sign-off of stepping B (aim_slice_b sign-off 1)
 -----------------------------------------------------
@@ -153,13 +155,83 @@ stay as they were:
   The one failed item is the throughput goal, which the release bars do
   not excuse under its pending row.
 
+* aim_slice_b (``-j 8``, beside the first stages of ``make signoff``
+  below, about 2 h 48 min; the constraint checks ended 82 minutes after
+  DRC): every check passes as in aim_slice_b sign-off 1, the
+  frozen table (20 of 20) and the port budgets of stepping B among them,
+  with the same figures (setup +5.7 ps, hold +10.2 ps, 7,801 um2 of the
+  top's cells, 249.48 mW); then::
+
+      PASS  levels       2 of 2 items passed, 0 s
+      FAIL  goals        3 of 4 items passed, 0 s
+              fail bench_elements_per_cycle: 7.607 (at least 7.92) [open: ...]
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF FAIL aim_slice_b (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+
+  As at stepping A, the one failed item is the throughput goal.
+
+make signoff from an empty build folder
+---------------------------------------
+
+``make signoff`` ran as one command in a fresh clone of commit e759d2a
+with an empty ``build/`` of its own, on the same machine, from 15:10. It
+synthesised every level, built every layout with the committed scripts
+(the compactor through its ECO, the top through its routed repair) and
+ran the whole sign-off of each level with the thread counts that the
+Makefile now fixes. While stepping B's release run above still held the
+memory, the make process was held (stopped and continued by its process
+id) after the top's synthesis, and went on at 17:58 when that run ended.
+
+Every database that it built is the one that the sign-off runs of this
+record and of the closure record judged:
+
+============================ ============================================
+Level                        Compared with the stage-by-stage build
+============================ ============================================
+synthesis, all three levels  netlists equal byte for byte
+probe_tile                   placed and routed DEF equal byte for byte;
+                             GDS equal by ``strmcmp`` (the files differ
+                             only in their time stamps)
+compactor (after ECO 5)      as the tile
+aim_slice (after repair 3)   as the tile
+aim_slice_b (ECO 4)          DEF and frozen table equal byte for byte, GDS
+                             equal by ``strmcmp`` (``make
+                             eco-aim_slice_b`` in the clone, run by hand
+                             beside the top's sign-off)
+============================ ============================================
+
+Its sign-off runs, as printed:
+
+* probe_tile (``-j 4``): ``SIGNOFF PASS probe_tile: 29 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults``, setup
+  +42.4 ps, hold +8.5 ps.
+* compactor (``-j 4``): ``SIGNOFF PASS compactor: 29 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults``, setup +4.5 ps,
+  hold +10.4 ps.
+* aim_slice (``-j 8``, from 18:04): every check up to and including
+  DRC passes (LVS at 1,773 s, mutants at 3,045 s, DRC at 4,847 s); the
+  constraint checks were still running when this record was written, so
+  the run has no verdict here.
+
+The project's own checks that do not read a sign-off run's folder were
+run on the clone's layouts beside the top's sign-off, each by its own
+make target: the floorplan check (tile and top pass, the compactor's
+utilization open under its listed row), the four-state reset check of
+every level's RTL, of the routed partitions and of the routed top of both
+steppings, ``make eco-changes`` and ``make pin-table`` (both pass), and
+the scan flush of every level and stepping (every chain passes: probe_tile 3,817 flops on 4 chains in 34 s of
+build and simulation, compactor 13,709 on 4 in 629 s, aim_slice and
+aim_slice_b 37,585 on 24 in 2,901 s and 2,965 s).
+
 Not run
 -------
 
-* The release run of stepping B. Each of the top's runs takes about
-  2 h 30 min and only one fits the machine's memory at a time; stepping
-  B's whole run above is its latest judgement, and its release verdict
-  cannot be better than SIGNOFF FAIL while the throughput goal is open.
-* ``make signoff`` from an empty ``build/`` as one run. The figures rest
-  on the build of the closure record, made from an empty ``build/`` at
-  e813453 and taken on stage by stage with the later scripts.
+* The end of the top's sign-off run in the clone, and the rest of
+  ``make signoff`` there: stepping B's whole sign-off
+  and ``make own-checks`` after it (flat timing and ``make targets`` read
+  the sign-off runs' folders). The command needs about eight hours in all,
+  of which the top's two whole runs, which cannot run side by side in the
+  machine's memory, take five. Its layouts being equal to the ones above,
+  stepping B's whole sign-off and release run, flat timing and
+  ``make targets`` in this record stand for them, but they were not run
+  from the clone.

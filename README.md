@@ -28,8 +28,9 @@ that layout) both end in **SIGNOFF OPEN**: every check passes, DRC, LVS,
 IR drop, routing, slack, electrical and stepping B's frozen table among
 them, and the only open item is the throughput goal (7.607 elements a
 cycle against 7.92 after three attempts), under its pending rows. The
-top's release run (aim_slice release 1) prints SIGNOFF FAIL for that item
-alone, since the release bars excuse no pending row.
+release runs of both steppings (aim_slice release 1, aim_slice_b release
+1) print SIGNOFF FAIL for that item alone, since the release bars excuse
+no pending row.
 
 The project's own checks pass on the signed-off layouts of both
 steppings: the scan flush of every chain of every level (now in the
@@ -41,13 +42,19 @@ floorplan check, which misses the compactor's utilization (listed).
 its read-back checks pass ([doc/integration.rst](doc/integration.rst)).
 Open items are listed in [signoff/pending](signoff/pending): throughput
 (both steppings), the compactor's utilization (51.1% against 46% within
-5 points) and the west strip's width. Not run: the release run of
-stepping B, and `make signoff` as one run from an empty `build/`.
+5 points) and the west strip's width. `make signoff` from an empty
+`build/` (commit e759d2a, in a clone of its own) rebuilt every level's
+netlist, DEF and GDS equal to the signed-off ones and gave SIGNOFF PASS
+for both partitions; the top's run there had passed every check up to
+DRC, with its constraint checks still running, at this README's commit.
+Stepping B's whole run and the checks after it in that command were not
+run from that build (the command takes about eight hours, of which the top's two whole runs take five), and
+stand on the runs of the same databases below.
 
-The figures below come from one build of every level from an empty
-`build/` at commit e813453 (RTL with the row credits, the layout scripts
-of that commit), taken on stage by stage with the scripts of this README's commit,
-with the runs named in [runs/README.rst](runs/README.rst) and recorded in
+The figures below come from the databases that `make signoff` builds
+from an empty `build/` at commit e759d2a, whose layout scripts are this
+README's. The runs that judged these databases are named in
+[runs/README.rst](runs/README.rst) and recorded in
 [runs/aim_slice_closure.rst](runs/aim_slice_closure.rst) and
 [runs/release_1.rst](runs/release_1.rst). Figures that rest on the
 memories' typical-only views, or on the partitions' views at the top
@@ -82,7 +89,7 @@ level, are estimates.
 | Stepping-B ECO size | at most 12% of top cells and 2% of each partition's added or moved; new flops on existing clock leaves and chains; clock tree untouched | 1,158 of 54,429 top cells moved (2.13%), 148 resized, none in either partition, no flop added, 491 clock cells and 493 clock nets unchanged | `make eco-changes`, aim_slice_b eco 4 | met |
 | Flat timing of stepping B | setup and hold met, both modes, slow and fast | function mode +5.3 ps setup (slow), +0.3 ps hold (fast); shift mode +23.3 ps hold (slow), +0.3 ps (fast) | `make flat-timing-aim_slice_b` on stepping-B ECO 4 | met |
 | Hand-off views | GDS, LEF, Liberty (3 corners), netlist, SPEF, SDC a mode, each level and stepping | all written; GDS, constraints and models read back; the slice's models within 1.1 ps (setup) and 0.9 ps (hold) of the layout at every corner | `make handoff` (hand-off 2) | met, estimate |
-| Release | `signoff run --release` for each level and stepping | probe_tile and compactor SIGNOFF PASS; aim_slice SIGNOFF FAIL (goals: throughput alone); aim_slice_b not run | release runs 1 | open |
+| Release | `signoff run --release` for each level and stepping | probe_tile and compactor SIGNOFF PASS; aim_slice and aim_slice_b SIGNOFF FAIL (goals: throughput alone) | release runs 1 | open |
 
 The throughput misses because the depth that brings the slice nearest its
 planned size is 4, and the dealer's model gives 7.66 at that depth; the
