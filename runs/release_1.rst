@@ -208,10 +208,14 @@ Its sign-off runs, as printed:
 * compactor (``-j 4``): ``SIGNOFF PASS compactor: 29 passed; not
   applicable: frozen, antenna, rebuilt, levels, faults``, setup +4.5 ps,
   hold +10.4 ps.
-* aim_slice (``-j 8``, from 18:04): every check up to and including
-  DRC passes (LVS at 1,773 s, mutants at 3,045 s, DRC at 4,847 s); the
-  constraint checks were still running when this record was written, so
-  the run has no verdict here.
+* aim_slice (``-j 8``, 18:04 to 20:48): every check passes as in
+  aim_slice sign-off 4, with the same slack (setup +3.5 ps, hold
+  +10.2 ps); then::
+
+      OPEN  goals        3 of 4 items passed, 0 s
+      SIGNOFF OPEN aim_slice (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+  The open item is the throughput goal under its pending row.
 
 The project's own checks that do not read a sign-off run's folder were
 run on the clone's layouts beside the top's sign-off, each by its own
@@ -226,8 +230,7 @@ aim_slice_b 37,585 on 24 in 2,901 s and 2,965 s).
 Not run
 -------
 
-* The end of the top's sign-off run in the clone, and the rest of
-  ``make signoff`` there: stepping B's whole sign-off
+* The rest of ``make signoff`` in the clone: stepping B's whole sign-off
   and ``make own-checks`` after it (flat timing and ``make targets`` read
   the sign-off runs' folders). The command needs about eight hours in all,
   of which the top's two whole runs, which cannot run side by side in the

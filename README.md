@@ -45,8 +45,8 @@ Open items are listed in [signoff/pending](signoff/pending): throughput
 5 points) and the west strip's width. `make signoff` from an empty
 `build/` (commit e759d2a, in a clone of its own) rebuilt every level's
 netlist, DEF and GDS equal to the signed-off ones and gave SIGNOFF PASS
-for both partitions; the top's run there had passed every check up to
-DRC, with its constraint checks still running, at this README's commit.
+for both partitions and SIGNOFF OPEN for the top on the throughput goal
+alone (+3.5 ps setup, +10.2 ps hold, as aim_slice sign-off 4).
 Stepping B's whole run and the checks after it in that command were not
 run from that build (the command takes about eight hours, of which the top's two whole runs take five), and
 stand on the runs of the same databases below.
