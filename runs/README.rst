@@ -202,4 +202,5 @@ aim_slice_b release 1       sign-off     +5.7       0          +10.2  n/a       
 probe_tile make signoff 1   sign-off     +42.4      0          +8.5   n/a        0       n/a     release_1.rst (SIGNOFF PASS, empty build)
 compactor make signoff 1    sign-off     +4.5       0          +10.4  n/a        0       n/a     release_1.rst (SIGNOFF PASS, empty build)
 aim_slice make signoff 1    sign-off     +3.5       0          +10.2  n/a        0       7,802   release_1.rst (SIGNOFF OPEN: goals, empty build)
+aim_slice_b make signoff 1  sign-off     +5.7       0          +10.2  n/a        0       7,801   release_1.rst (SIGNOFF OPEN: goals, empty build)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================

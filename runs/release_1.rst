@@ -227,14 +227,100 @@ the scan flush of every level and stepping (every chain passes: probe_tile 3,817
 build and simulation, compactor 13,709 on 4 in 629 s, aim_slice and
 aim_slice_b 37,585 on 24 in 2,901 s and 2,965 s).
 
+The rest of make signoff in the same build folder
+-------------------------------------------------
+
+The command itself was stopped after the top's run (above), at stepping
+B's ECO, since stepping B's whole run could not end within that session.
+The steps of its recipe that were left were then run one by one, each by
+its own make target or by the sign-off command line of the
+``signoff-aim_slice_b`` rule, in the same clone and the same ``build/``,
+after the clone was brought to commit 92a3649 (it differs from e759d2a
+in the run records and the README alone). From 21:27:
+
+* ``make eco-aim_slice_b`` (21:27 to 21:30): the stopped command had
+  already removed the frozen table, so the ECO ran again. Its DEF and
+  frozen table are equal byte for byte to those of the stage-by-stage
+  build, its GDS equal by ``strmcmp``; its own lines are the ones of
+  stepping-B ECO 4 (worst result paths 63.5 ps to the outputs and
+  185.3 ps from the readys after the ECO, 148 cells on ingest paths
+  swapped to SLVT, worst ingest path +14.2 ps).
+* ``signoff run signoff/aim_slice_b.toml -j 8`` (21:30 to 00:20, the
+  machine's memory at most 31.4 GB with the own checks below beside it).
+  Its lines, the passing ones grouped in their printed order::
+
+      PASS  lock, placement, size, structure, design, grid, equiv
+      PASS  parasitics, electrical, slack, corners, crossings, macros
+      PASS  coverage, power, routing, bench, gatesim, ir
+      PASS  frozen       20 of 20 items passed, 1397 s
+      PASS  rtl, lvs, mutants
+      PASS  drc          3 of 3 items passed, 5342 s
+      PASS  clocks, exceptions, constrained, sdc, levels
+      OPEN  goals        3 of 4 items passed, 0 s
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF OPEN aim_slice_b (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, faults
+
+  Setup +5.7 ps, hold +10.2 ps, 0 router violations, cell area
+  7,801 um2, as in aim_slice_b sign-off 1 and its release run. The open
+  item is the throughput goal (7.607 elements a cycle) under its pending
+  row.
+* ``make own-checks`` (21:29 to 22:42, exit status 0), beside the run
+  above, since its checks read only the folders of the partitions' and
+  the top's finished runs:
+
+  ================================ ===========================================================
+  Check                            Result as printed
+  ================================ ===========================================================
+  scan flush, probe_tile           3,817 of 3,817 flops on 4 chains, PASS, 48 s
+  scan flush, compactor            13,709 of 13,709 on 4 chains, PASS, 736 s
+  scan flush, aim_slice            37,585 of 37,585 on 24 chains, PASS, 3,297 s
+  four-state reset                 RTL of all three levels, routed partitions, routed top: PASS
+  flat timing, function, slow      +3.5 ps setup, +23.3 ps hold, PASS
+  flat timing, function, fast      +147.5 ps, +0.1 ps, PASS
+  flat timing, shift, slow         +709.0 ps, +23.3 ps, PASS
+  flat timing, shift, fast         +862.0 ps, +0.1 ps, PASS
+  floorplan                        probe_tile and aim_slice PASS; compactor FAIL on its
+                                   utilization, open under its listed row
+  make targets                     TARGETS PASS: SLVT 12.8% of the slice; IR 1.396% (VDD)
+                                   and 1.320% (VSS) summed over the levels; clock arrival
+                                   at the partitions' ports within +38.1 ps of 50 ps
+  ================================ ===========================================================
+
+* ``make own-checks-aim_slice_b``, as two make commands: ``make
+  eco-changes pin-table scan-flush-aim_slice_b`` beside the run (21:30
+  to 22:24) and ``make reset-x-routed-aim_slice_b
+  flat-timing-aim_slice_b`` after it (00:27 to 00:28), both exit status
+  0:
+
+  ================================ ===========================================================
+  Check                            Result as printed
+  ================================ ===========================================================
+  eco-changes                      ECO CHECK PASS: 0 added and 1,158 moved of 54,429 top
+                                   cells (2.13%, at most 12%); 0 of each partition's cells;
+                                   no macro moved; no flop added; 491 clock cells and 493
+                                   clock nets unchanged
+  pin-table                        the table in the documents equals the one written from
+                                   the ECO's DEF
+  scan flush, aim_slice_b          37,585 of 37,585 on 24 chains, PASS, 3,227 s
+  four-state reset, routed         PASS
+  flat timing, function, slow      +5.3 ps setup, +23.3 ps hold, PASS
+  flat timing, function, fast      +198.7 ps, +0.3 ps, PASS
+  flat timing, shift, slow         +709.0 ps, +23.3 ps, PASS
+  flat timing, shift, fast         +862.0 ps, +0.3 ps, PASS
+  ================================ ===========================================================
+
+So every step of ``make signoff`` has now run from one empty build
+folder, with the same verdicts as the stage-by-stage runs: SIGNOFF PASS
+for both partitions, SIGNOFF OPEN for both steppings of the top on the
+throughput goal alone, and every own check passing except the
+compactor's utilization, which is listed.
+
 Not run
 -------
 
-* The rest of ``make signoff`` in the clone: stepping B's whole sign-off
-  and ``make own-checks`` after it (flat timing and ``make targets`` read
-  the sign-off runs' folders). The command needs about eight hours in all,
+* ``make signoff`` as one command to its end. It needs about eight hours,
   of which the top's two whole runs, which cannot run side by side in the
-  machine's memory, take five. Its layouts being equal to the ones above,
-  stepping B's whole sign-off and release run, flat timing and
-  ``make targets`` in this record stand for them, but they were not run
-  from the clone.
+  machine's memory, take five; its remaining steps were run by their own
+  targets as above.
+* The release runs (``--release``) were made on the stage-by-stage build,
+  not on the clone's; the databases are equal as shown above.

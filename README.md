@@ -44,12 +44,16 @@ Open items are listed in [signoff/pending](signoff/pending): throughput
 (both steppings), the compactor's utilization (51.1% against 46% within
 5 points) and the west strip's width. `make signoff` from an empty
 `build/` (commit e759d2a, in a clone of its own) rebuilt every level's
-netlist, DEF and GDS equal to the signed-off ones and gave SIGNOFF PASS
-for both partitions and SIGNOFF OPEN for the top on the throughput goal
-alone (+3.5 ps setup, +10.2 ps hold, as aim_slice sign-off 4).
-Stepping B's whole run and the checks after it in that command were not
-run from that build (the command takes about eight hours, of which the top's two whole runs take five), and
-stand on the runs of the same databases below.
+netlist, DEF and GDS, stepping B's included, equal to the signed-off
+ones, and gave SIGNOFF PASS for both partitions and SIGNOFF OPEN for the
+top on the throughput goal alone (+3.5 ps setup, +10.2 ps hold, as
+aim_slice sign-off 4). The command was stopped there, since it takes
+about eight hours, of which the top's two whole runs take five; the
+rest of its recipe then ran target by target in the same build (the
+clone at commit 92a3649, which differs in records alone): stepping B's
+whole run gave SIGNOFF OPEN on the throughput goal alone (+5.7 ps,
++10.2 ps), and `make own-checks` and `make own-checks-aim_slice_b`
+passed, the compactor's listed utilization aside.
 
 The figures below come from the databases that `make signoff` builds
 from an empty `build/` at commit e759d2a, whose layout scripts are this
@@ -85,7 +89,7 @@ level, are estimates.
 | Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, the routed partitions and the routed top of both steppings | `make reset-x`, `make reset-x-routed-aim_slice`, `make reset-x-routed-aim_slice_b` | met |
 | Scan chains | every chain shifts | every chain of every level flushes: tile 3,817 flops on 4 chains, compactor 13,709 on 4, the top 37,585 on 24 in both steppings | `make scan-flush-LEVEL`, `make scan-flush-aim_slice_b` | met |
 | Flat timing of the slice | setup and hold met, both modes, slow and fast | function mode +3.5 ps setup (slow), +0.1 ps hold (fast); shift mode +23.3 ps hold (slow), +0.1 ps (fast) | `make flat-timing` on route 16 | met |
-| Stepping B | results on the notch edge at 550 ps, ingest at 450 ps | whole sign-off: every check passes under its own budgets and frozen table, setup +5.7 ps, hold +10.2 ps; SIGNOFF OPEN on the throughput goal alone | aim_slice_b sign-off 1 (stepping-B ECO 4) | met but for throughput |
+| Stepping B | results on the notch edge at 550 ps, ingest at 450 ps | whole sign-off: every check passes under its own budgets and frozen table, setup +5.7 ps, hold +10.2 ps; SIGNOFF OPEN on the throughput goal alone | aim_slice_b sign-off 1 (stepping-B ECO 4), aim_slice_b make signoff 1 | met but for throughput |
 | Stepping-B ECO size | at most 12% of top cells and 2% of each partition's added or moved; new flops on existing clock leaves and chains; clock tree untouched | 1,158 of 54,429 top cells moved (2.13%), 148 resized, none in either partition, no flop added, 491 clock cells and 493 clock nets unchanged | `make eco-changes`, aim_slice_b eco 4 | met |
 | Flat timing of stepping B | setup and hold met, both modes, slow and fast | function mode +5.3 ps setup (slow), +0.3 ps hold (fast); shift mode +23.3 ps hold (slow), +0.3 ps (fast) | `make flat-timing-aim_slice_b` on stepping-B ECO 4 | met |
 | Hand-off views | GDS, LEF, Liberty (3 corners), netlist, SPEF, SDC a mode, each level and stepping | all written; GDS, constraints and models read back; the slice's models within 1.1 ps (setup) and 0.9 ps (hold) of the layout at every corner | `make handoff` (hand-off 2) | met, estimate |
