@@ -231,8 +231,9 @@ The rest of make signoff in the same build folder
 -------------------------------------------------
 
 The command itself was stopped after the top's run (above), at stepping
-B's ECO, since stepping B's whole run could not end within that session.
-The steps of its recipe that were left were then run one by one, each by
+B's ECO, since the top's two whole runs cannot run side by side in the
+machine's memory and the command as one takes about eight hours. The
+steps of its recipe that were left were then run one by one, each by
 its own make target or by the sign-off command line of the
 ``signoff-aim_slice_b`` rule, in the same clone and the same ``build/``,
 after the clone was brought to commit 92a3649 (it differs from e759d2a
