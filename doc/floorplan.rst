@@ -517,7 +517,13 @@ is 236 x 197 um (45.7%). The first netlist was over the partition's cell
 limit of 40,000. The present one (47,481 cells, 9,989 flops) reads 46% on
 this die at placement. The netlist of the RTL freeze (commit 6b3b537,
 49,514 cells) reads 46.5% at placement (compactor place 13), so this size
-stands.
+stands. The row credits, added after the freeze, brought the placement to
+50.8% (compactor place 14) and the signed-off layout to 51.06% (compactor
+route 17), just over the floorplan check's five points. The outline stays
+at its locked goal of 46,500 um2, and the miss is listed. At 46% the
+present cells would need a die of about 51,600 um2; three changes of the
+flow read 50.86 to 51.03% (runs, "Compactor utilization and the west
+strip, three attempts each").
 
 Memories
 ~~~~~~~~

@@ -203,4 +203,9 @@ probe_tile make signoff 1   sign-off     +42.4      0          +8.5   n/a       
 compactor make signoff 1    sign-off     +4.5       0          +10.4  n/a        0       n/a     release_1.rst (SIGNOFF PASS, empty build)
 aim_slice make signoff 1    sign-off     +3.5       0          +10.2  n/a        0       7,802   release_1.rst (SIGNOFF OPEN: goals, empty build)
 aim_slice_b make signoff 1  sign-off     +5.7       0          +10.2  n/a        0       7,801   release_1.rst (SIGNOFF OPEN: goals, empty build)
+compactor place 18          placement    +32.6      0          -3.2   n/a        n/a     23,173  floorplan_attempts.rst (50.86%, floorplan repair left out)
+compactor place 19          placement    +8.5       0          -2.9   n/a        n/a     23,188  floorplan_attempts.rst (50.89%, scan_en bounded)
+compactor place 20          placement    +2.7       0          -3.8   n/a        n/a     23,248  floorplan_attempts.rst (51.03%, no port buffers)
+aim_slice route 16 trial    global route -274.4     -11,414    n/a    7,959      n/a     n/a     floorplan_attempts.rst (route 16's placement, trial route)
+aim_slice place 57          global route -137.9     -4,128     n/a    13,910     n/a     n/a     floorplan_attempts.rst (32 um west strip)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================

@@ -42,7 +42,9 @@ floorplan check, which misses the compactor's utilization (listed).
 its read-back checks pass ([doc/integration.rst](doc/integration.rst)).
 Open items are listed in [signoff/pending](signoff/pending): throughput
 (both steppings), the compactor's utilization (51.1% against 46% within
-5 points) and the west strip's width. `make signoff` from an empty
+5 points) and the west strip's width, each with three attempts and its
+best figure; those of the two floorplan items are recorded in
+[runs/floorplan_attempts.rst](runs/floorplan_attempts.rst). `make signoff` from an empty
 `build/` (commit e759d2a, in a clone of its own) rebuilt every level's
 netlist, DEF and GDS, stepping B's included, equal to the signed-off
 ones, and gave SIGNOFF PASS for both partitions and SIGNOFF OPEN for the
@@ -76,8 +78,8 @@ level, are estimates.
 | Latency, empty queue | at most 14 cycles | 14 | bench `latency` | met |
 | Rows alternating 0 and 1 key | 7.92 keys a cycle (review finding) | 8.00 | bench `empty` | met |
 | Size | about 117,000 cells | 155,340 after synthesis (4 x 15,302 + 59,301 + 34,831) | synthesis | over |
-| Utilization | tile 54%, compactor 46%, within 5 points | tile 55.6%, compactor 51.1% at placement | `make check-floorplan-final` | open for the compactor |
-| Channels | at most 12 um | 12 um between blocks; west strip 48 to 66.8 um | aim_slice place 31 | open |
+| Utilization | tile 54%, compactor 46%, within 5 points | tile 55.6%, compactor 51.1% at placement; three attempts in the compactor's flow, best 50.86% (not taken; 46% needs an outline of about 51,600 um2 against the locked 46,500) | `make check-floorplan-final`, compactor place 18 to 20 | open for the compactor |
+| Channels | at most 12 um | 12 um between blocks; west strip 48 to 66.8 um; three floorplans tried (12, 48 and 32 um strips), the 48 um one signed off | aim_slice place 3, 31 and 57 | open |
 | Edges | ingest west, results south, register port and scan north | as targeted, floorplan check passes | `make check-floorplan-final` on route 16 | met |
 | Layers | partitions M5, top M7 | partitions within M5, top within M7 | probe_tile sign-off 6, compactor sign-off 5, aim_slice sign-off 4 | met |
 | SLVT | at most 28% of cells | 12.8% of the slice (top 22.6%, tile 3.1%, compactor 15.5%) | `make targets` on route 16 | met |
