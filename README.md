@@ -44,7 +44,10 @@ Open items are listed in [signoff/pending](signoff/pending): throughput
 (both steppings), the compactor's utilization (51.1% against 46% within
 5 points) and the west strip's width, each with three attempts and its
 best figure; those of the two floorplan items are recorded in
-[runs/floorplan_attempts.rst](runs/floorplan_attempts.rst). `make signoff` from an empty
+[runs/floorplan_attempts.rst](runs/floorplan_attempts.rst). Finding 24
+of the [design review](doc/design_review.rst) (the compactor's
+utilization) is marked open there, since its covering check fails on the
+signed-off layout. `make signoff` from an empty
 `build/` (commit e759d2a, in a clone of its own) rebuilt every level's
 netlist, DEF and GDS, stepping B's included, equal to the signed-off
 ones, and gave SIGNOFF PASS for both partitions and SIGNOFF OPEN for the
