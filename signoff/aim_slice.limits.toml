@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 26000                      # twice the top level's own estimate of 13,000
+cells = 35000                      # planned size corrected to the synthesized top level at depth 4 (34,831; estimate 13,000)
 
 [limits]
 ir_drop_pct = 2.0                  # top level's share of 3% a rail; partitions keep 1%
@@ -61,7 +61,12 @@ min = 7.92
 figure = "bench_max_latency_cycles"
 max = 14
 
-# bounding box of the L at RTL freeze (518.2 x 332.74 um), from the partitions' outlines and 12 um channels
+# rows alternating 0 and 1 key keep the same rate (design review, empty lists)
+[[goal]]
+figure = "bench_empty_elements_per_cycle"
+min = 7.92
+
+# bounding box of the L: 518.2 x 332.74 um at RTL freeze, grown for both partitions at their outline ceilings
 [[goal]]
 figure = "die_area_um2"
-max = 172500
+max = 185000

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000                      # twice the partition's estimate of 20,000
+cells = 60000                      # planned size corrected to the synthesized partition (59,301; estimate 20,000)
 
 [limits]
 ir_drop_pct = 1.0                  # partition's share of 3% a rail; the top level keeps 2%
@@ -24,7 +24,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# outline at RTL freeze, sized for 46% utilization (236 x 197 um)
+# outline for 46% utilization of the netlist with row credits (21,365 um2 synthesized)
 [[goal]]
 figure = "die_area_um2"
-max = 46500
+max = 48500

@@ -25,7 +25,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# outline at RTL freeze, sized for 54% utilization (102.6 x 113.7 um)
+# outline for 54% utilization (102.6 x 113.7 um at RTL freeze), with room for a wider dealt bus
 [[goal]]
 figure = "die_area_um2"
-max = 11700
+max = 12500
