@@ -91,19 +91,37 @@ As built                                8.000     8.000     7.607        7.583
 ``ROW_CREDITS`` 128                     4.000     4.000     7.607        7.583
 ``ROWEND_DEPTH`` 8                      4.000     4.000     7.369        7.381
 One more register in each repeater copy 7.529     7.530     7.607        7.583
+A key bus for each pair, lanes fixed    8.000     8.000     7.841        7.840
+(C1 below)
 ======================================= ========= ========= ============ =========
 
 The bench runs are ``tests/run_bench.sh empty workload`` in copies of the
-tree with the package or ``aim_repeater`` changed. The model's figures are
-``--depth 4 --credits --seeds 1-5`` with ``--workload empty`` or ``--rows
-800 --query-gap 3`` and the same credit counts or ``--deal-delay 1``. The
-model stays within 0.03 of the bench, and on ``workload`` it reads low.
-The copy with one more repeater register also measured
-``latency_cycles`` 15 and a long list at 1.014 keys a cycle.
+tree with the package, ``aim_repeater`` or the dealer changed. The model's
+figures are ``--depth 4 --credits --seeds 1-5`` with ``--workload empty``
+or ``--rows 800 --query-gap 3`` and the same credit counts, ``--deal-delay
+1`` or ``--bus pair``. The model stays within 0.03 of the bench in every
+case, and on the single bus as built it reads 0.024 low. The copy with one
+more repeater register also measured ``latency_cycles`` 15 and a long list
+at 1.014 keys a cycle.
+
+The last copy is the arrangement C1 below in RTL. The dealer keeps a
+second output register for the lower copy, and a held lane and a new lane
+on one bus lane are kept apart only when their pipes lie in the same tile
+pair. The build keys reach the lower copy's bus through the same OR gate.
+All twelve bench runs passed on it with ``latency_cycles`` 14 and a long
+list at 1.014. Its four queries ran at 7.936, 7.968, 7.937 and 7.935 keys
+a cycle between their first and last beats, against 7.932 for the model's
+endless query::
+
+    workload: 996 value beats, window of beats 99 to 896 over 812 cycles
+    query 0: 248 value beats at 7.936 keys a cycle
+    query 1: 251 value beats at 7.968 keys a cycle
+    FIGURE elements_per_cycle 7.841
 
 The loops have no spare cycle. At 16 rows a cycle the empty-row workload
-needs every one of the 256 row credits and 16 row-end credits: with 15
-row-end credits the model reads 7.500, and with 240 row credits 7.500.
+needs every one of the 256 row credits and 16 row-end credits. With 15
+row-end credits the model reads 7.500, and with 240 row credits also
+7.500.
 
 Arrangements
 ------------
@@ -194,8 +212,7 @@ source, and the steering into the dealer's output register.
 The cycle can be taken out at cycle 5, the tile's input register. The
 dispatch queue's entries then become the tile's input registers and take
 the keys from the pins. Grant to queue write keeps its cycle count, so
-latency stays at 14, the exact queue copy is unchanged and the loops stay
-at 15 and 16 cycles (the "cycle taken out" rows). This is easiest in C2,
+latency stays at 14, the exact queue copy is unchanged and the credit loops keep their present length (the "cycle taken out" rows). This is easiest in C2,
 where a pipe's entry takes one of its own two lanes, chosen by the queue's
 own write pointer against the pins' valid bits. In B1 and B2 the dealer
 would have to send decoded entry selects (4 and 8 lanes a queue entry).
@@ -209,8 +226,7 @@ dealer's worst path in synthesis (``new_rank_flat`` to ``new_length_flat``,
 runs, "Row credits for rows alternating 0 and 1 key"), and cycles 6 to 11
 hold the pipe's two hash halves, table read, compare and the one-cycle
 first-seen decision. If cycle 5 stays, latency is 15 (the scratch copy with
-one more repeater register measured 15), the loops become 16 and 17 cycles
-and the empty-row workload falls to 7.530 (bench copy 7.529). The model
+one more repeater register measured 15), every credit loop grows by a cycle and the empty-row workload falls to 7.530 (bench copy 7.529). The model
 gives 8.000 again only with 32 row-end credits and at least 272 row credits
 (``--deal-delay 1 --rowend-credits 32 --row-credits 512``), which doubles
 the compactor's order and row-end queues, since both must hold a power of
@@ -232,7 +248,7 @@ Arrangement  Flops (dealer, copies,   Tile pins   Queue entry  Wires a leg  Extr
 ============ ======================== =========== ============ ============ ============= ============================== =====================
 A            +592, +1,120, +544       1,398       16 lanes     1,024 keys   none          as today (held and new on      pins on a second edge
              (+3,888 in all)                                                              separate buses)                or one track a pin
-C1w          +1,250, 0, 0             854         8 lanes, as  512 keys     none          one step more (third beat),    about 560 um2 in the
+C1w          +1,250, 0, 0             854         8 lanes, as  512 keys     none          one step more (third beat),    about 850 um2 in the
                                                   today                                   the bus check compares pairs   dealer region
 B1s          +1,100, 0, -284          602         4 lanes      512 keys     taken out at  count of the tile's earlier    about 1,000 um2 in the
                                                                             cycle 5       grants, then the steering      dealer region
@@ -252,9 +268,17 @@ Notes on the table:
   granted key can still be read in the steering cycle. C1w adds a second
   output register (+512 keys and +16 flags, since ``deal_valid`` is
   already a pipe's) and the third beat (about 720, from the earlier
-  record). At the dealer region's density of 60% over 198.4 um, 560 um2
-  is 4.7 um more of the west strip and 1,000 um2 is 8.4 um. The strip is
+  record). At the dealer region's density of 60% over 198.4 um, 850 um2
+  is 7.1 um more of the west strip and 1,000 um2 is 8.4 um. The strip is
   already a listed miss.
+* C1 alone was synthesized from its scratch copy with the project's
+  script (partitions as black boxes, slow corner). The second output
+  register and the pair test cost 3,082 cells, 528 registers and 444 um2,
+  and the worst path stays the dealer's list work (-108.5 ps against
+  -120.5 ps as built). Timed with ideal clocks and no wires in OpenSTA on
+  both netlists, the grant to ``deal_key`` loses 10.7 ps (+137.4 to
+  +126.7 ps) and stays above the list work (+93.1 to +104.1 ps), whose own
+  logic is unchanged. C1w's figure adds the third beat to these 444 um2.
 * Repeater copies. Each copy still registers 512 key bits. In B1s, C2 and
   C2w each bit goes to one tile, so the copy drives half the wire ends
   across its channel.
@@ -293,10 +317,13 @@ at a gap of 1, within 0.002 of the input port's bound, and 8.000 on the
 empty-row workload. It needs no steering and no pipeline cycle, so latency
 stays at 14 and every credit loop stays as it is. The tiles, their pins and
 the repeater copies stay as they are, and the two legs to the copies
-already exist. From the floorplan it needs only about 560 um2 more in the
-dealer's region. Its risk is the dealer's grant path, which takes one more
-step for the third beat and is already the top's deepest logic. That must
-be synthesized before the change is planned.
+already exist. From the floorplan it needs only more room in the dealer's
+region, about 850 um2. The bus for each pair was checked in RTL in a
+scratch copy. The bench read 7.841 there, where the model reads 7.840,
+every bench run passed, and the grant lost about 11 ps in synthesis. Its
+risk is the third beat, which adds one more step to the dealer's grant path
+and was neither written in RTL nor synthesized. That must be done before
+the change is planned.
 
 If the grant path cannot take the step, C2 is next. It passes by only
 0.009, it needs cycle 5 taken out of the tile and the tile hardened again,
@@ -306,9 +333,11 @@ carries both risks.
 Not checked
 -----------
 
-* No arrangement was written in RTL, synthesized or placed. Flops, pins,
-  areas and wires are estimates, and the grant path depths are judged
-  from the present RTL, not timed.
+* Only C1 was written in RTL (a scratch copy, not committed), run in the
+  bench and synthesized. No arrangement was placed. The third beat, the
+  steering and the tile changes were not written, so their flops, pins,
+  areas and wires are estimates and their grant path depths are judged
+  from the present RTL.
 * The model's row end is one cycle later than the specification's account
   of the loop. It was set to match the scratch runs above, and the place
   of that cycle in the RTL was not traced.
