@@ -184,14 +184,14 @@ C2w, cycle kept              ``... --deal-delay 1``           8.000 (0)     7.98
 ============================ ================================ ============= ============= ============= ============= ============= ========== =========
 
 At a gap of 0, A, C1w, B1s, B2, C2 and C2w pass. C1 (7.928) and B1 with
-ties to the lower pipe (7.943) do not. With equal loads the ranking gives
-a beat's first lists to pipes 0 to 3, which share two tiles. C1w and C2w
-come within 0.002 of the input port's bound at every gap, so they pass
-at a gap of 1 as well (7.952). No arrangement passes at a gap of 2. C2
-passes by 0.009, which is less than the model's tracking of the bench.
-The long list runs at one key a cycle everywhere. The model counts it from
-the cycles in which its beats enter, which reads a little above 1 with
-three beats.
+ties to the lower pipe (7.943) do not. With equal loads the ranking gives a
+beat's first lists to pipes 0 to 3, which share two tiles. C1w and C2w come
+within 0.002 of the input port's bound at every gap of the bench's
+statistics, so they pass at a gap of 1 as well (7.952). No arrangement
+passes at a gap of 2. C2 passes by 0.009, which is less than the model's
+tracking of the bench. The long list runs at one key a cycle everywhere.
+The model counts it from the cycles in which its beats enter, which reads a
+little above 1 with three beats.
 
 Pipeline cycle and credit loops
 -------------------------------
@@ -212,12 +212,13 @@ source, and the steering into the dealer's output register.
 The cycle can be taken out at cycle 5, the tile's input register. The
 dispatch queue's entries then become the tile's input registers and take
 the keys from the pins. Grant to queue write keeps its cycle count, so
-latency stays at 14, the exact queue copy is unchanged and the credit loops keep their present length (the "cycle taken out" rows). This is easiest in C2,
-where a pipe's entry takes one of its own two lanes, chosen by the queue's
-own write pointer against the pins' valid bits. In B1 and B2 the dealer
-would have to send decoded entry selects (4 and 8 lanes a queue entry).
-Build keys then need a register of their own in the tile (256 or 512
-flops, loaded only in a load).
+latency stays at 14, the exact queue copy is unchanged and the credit loops
+keep their present length (the "cycle taken out" rows). This is easiest in
+C2, where a pipe's entry takes one of its own two lanes, chosen by the
+queue's own write pointer against the pins' valid bits. In B1 and B2 the
+dealer would have to send decoded entry selects (4 and 8 lanes a queue
+entry). Build keys then need a register of their own in the tile (256 or
+512 flops, loaded only in a load).
 
 No other cycle can go. Cycles 1, 12 and 13 are port and partition
 registers, cycle 4 splits the leg to the lower copy, which is the top's
@@ -226,7 +227,8 @@ dealer's worst path in synthesis (``new_rank_flat`` to ``new_length_flat``,
 runs, "Row credits for rows alternating 0 and 1 key"), and cycles 6 to 11
 hold the pipe's two hash halves, table read, compare and the one-cycle
 first-seen decision. If cycle 5 stays, latency is 15 (the scratch copy with
-one more repeater register measured 15), every credit loop grows by a cycle and the empty-row workload falls to 7.530 (bench copy 7.529). The model
+one more repeater register measured 15), every credit loop grows by a cycle
+and the empty-row workload falls to 7.530 (bench copy 7.529). The model
 gives 8.000 again only with 32 row-end credits and at least 272 row credits
 (``--deal-delay 1 --rowend-credits 32 --row-credits 512``), which doubles
 the compactor's order and row-end queues, since both must hold a power of
@@ -320,10 +322,12 @@ the repeater copies stay as they are, and the two legs to the copies
 already exist. From the floorplan it needs only more room in the dealer's
 region, about 850 um2. The bus for each pair was checked in RTL in a
 scratch copy. The bench read 7.841 there, where the model reads 7.840,
-every bench run passed, and the grant lost about 11 ps in synthesis. Its
-risk is the third beat, which adds one more step to the dealer's grant path
-and was neither written in RTL nor synthesized. That must be done before
-the change is planned.
+every bench run passed, and the grant lost about 11 ps in synthesis. The
+model's figures stay the same with the skid register that the RTL has
+(``--with skid`` gives 7.982 with the third beat at a gap of 0 and 7.840
+without it at a gap of 3). Its risk is the third beat, which adds one more
+step to the dealer's grant path and was neither written in RTL nor
+synthesized. That must be done before the change is planned.
 
 If the grant path cannot take the step, C2 is next. It passes by only
 0.009, it needs cycle 5 taken out of the tile and the tile hardened again,
