@@ -9,8 +9,8 @@ along the west edge, and its repeater stage in the channel above the
 compactor.
 
 With the partitions' present sizes (probe tile 102.6 x 113.7 um,
-compactor 236 x 197 um) the bounding box is 518.2 x 332.74 um and the notch
-is 222.2 x 202.04 um, from the notch corner at (296, 130.7) um to the box's
+compactor 236 x 202.5 um) the bounding box is 518.2 x 338.24 um and the notch
+is 222.2 x 207.54 um, from the notch corner at (296, 130.7) um to the box's
 corner, or 26% of the box. These figures follow from the rules below and change with the
 partitions' sizes.
 
@@ -58,10 +58,10 @@ With the present sizes this gives:
 * compactor: lowest result pin 127.01 um above its origin, so
   y = 130.7 + 1 - 127.01 = 4.69, raised to 5 um and to whole M4 tracks,
   5.04 um
-* height: 5.04 + 197 + 12 + 113.7 + 5 = 332.74 um
+* height: 5.04 + 202.5 + 12 + 113.7 + 5 = 338.24 um
 
-The L covers 127,533 um2. The partitions take 93,154 um2, which leaves
-34,378 um2 for the top's logic, halos and wires.
+The L covers 129,161 um2. The partitions take 94,452 um2, which leaves
+34,708 um2 for the top's logic, halos and wires.
 
 The west strip is sized from the top's own logic. Its first placement
 (runs, "Top level, placement with logic regions") gave 6,583 um2 of cells
@@ -69,8 +69,8 @@ after repair: ingest 1,424, dealer 3,242, command unit 331, register bank
 and port 281, repeater stage 331, and 971 of port buffers and taps. The
 ingest, dealer, command unit and register bank come to 4,761 um2 before
 repair. Their region spans the middle 60% of the compactor's and the upper
-tiles' heights (198.4 um), and at the placement density of 60% it needs
-4,761 / 0.60 / 198.4 = 40.0 um of rows. Repair adds about a tenth, and the
+tiles' heights (201.7 um), and at the placement density of 60% it needs
+4,761 / 0.60 / 201.7 = 39.3 um of rows. Repair adds about a tenth, and the
 core margin and the partitions' halo take 2.16 um, so the strip is 48 um.
 
 Partition placement
@@ -79,10 +79,11 @@ Partition placement
 =========== ====================== ========= ============= ============
 Instance    Lower-left corner (um) Size (um) Orientation   Pins face
 =========== ====================== ========= ============= ============
-u_compactor (48, 5.04)             236 x 197 R0            north, east
-u_tile0     (66.8, 214.04)         102.6 x   R0            south
+u_compactor (48, 5.04)             236 x     R0            north, east
+                                   202.5
+u_tile0     (66.8, 219.54)         102.6 x   R0            south
                                    113.7
-u_tile1     (181.4, 214.04)        102.6 x   MY            west
+u_tile1     (181.4, 219.54)        102.6 x   MY            west
                                    113.7
 u_tile2     (296, 5)               102.6 x   MX            east
                                    113.7
@@ -112,10 +113,10 @@ wire.
 ============== =================================== =============================
 Region         Box (um)                            Holds
 ============== =================================== =============================
-dealer         (1.08, 83.84) to (46.92, 282.26)    ingest, dealer, command unit,
+dealer         (1.08, 86.04) to (46.92, 287.76)    ingest, dealer, command unit,
                                                    register bank
-repeater       (170.48, 214.04) to (180.32,        the upper tiles' repeater copy
-               327.74)
+repeater       (170.48, 219.54) to (180.32,        the upper tiles' repeater copy
+               333.24)
 repeater_south (399.68, 5.0) to (409.52, 118.7)    the lower tiles' repeater copy
 ============== =================================== =============================
 
@@ -173,8 +174,8 @@ placement blockages keep the repair out of them until the clock tree:
 ================= ======================================
 Keep-out          Box (um)
 ================= ======================================
-upper_channel     (49.08, 202.04) to (296, 214.04)
-east_channel      (284, 98.7) to (296, 202.04)
+upper_channel     (49.08, 207.54) to (296, 219.54)
+east_channel      (284, 98.7) to (296, 207.54)
 ================= ======================================
 
 They are removed with the regions ahead of the clock tree, so that the tree
@@ -511,19 +512,28 @@ Total                                                 20,800
 
 At 46% this needs a core of 45,217 um2. The height is set by the four
 staging memories on the west edge (4 x 46.8 um), with a gap of about
-6.5 um between the second and third for rows of cells, so the core is
+6.5 um between the second and third for rows of cells, so the core was
 194.7 um tall (721 rows) and 233.8 um wide, and the die with its margins
-is 236 x 197 um (45.7%). The first netlist was over the partition's cell
-limit of 40,000. The present one (47,481 cells, 9,989 flops) reads 46% on
-this die at placement. The netlist of the RTL freeze (commit 6b3b537,
-49,514 cells) reads 46.5% at placement (compactor place 13), so this size
-stands. The row credits, added after the freeze, brought the placement to
-50.8% (compactor place 14) and the signed-off layout to 51.06% (compactor
-route 17), just over the floorplan check's five points. The outline stays
-at its locked goal of 46,500 um2, and the miss is listed. At 46% the
-present cells would need a die of about 51,600 um2; three changes of the
-flow read 50.86 to 51.03% (runs, "Compactor utilization and the west
-strip, three attempts each").
+was 236 x 197 um (45.7%). The first netlist was over the partition's cell
+limit of 40,000. A later one (47,481 cells, 9,989 flops) read 46% on
+that die at placement, and the netlist of the RTL freeze (commit 6b3b537,
+49,514 cells) 46.5% (compactor place 13). The row credits, added after
+the freeze, brought the placement to 50.8% (compactor place 14) and the
+layout signed off on that die to 51.06% (compactor route 17), just over
+the floorplan check's five points. Three changes of the flow read 50.86
+to 51.03% on that die (runs, "Compactor utilization and the west strip,
+three attempts each").
+
+The outline is therefore sized again for 46% of the netlist with the row
+credits (21,365 um2 synthesized): the die is 236 x 202.5 um (47,790 um2),
+5.5 um taller, and its core of 233.84 x 200.34 um (742 rows, 46,848 um2)
+holds the netlist at 45.6%. The width stays, because a wider compactor
+would widen the west strip beside u_tile0 by as much. The extra rows go
+between west_1 and west_2, whose gap grows from 6.7 to 12.2 um, and above
+the results on the east edge, whose pins keep their places from the
+south edge. The placement reads 49.6% (compactor place 21), since the
+scan swap, the taps and the placement's repairs come on top of the
+netlist.
 
 Memories
 ~~~~~~~~

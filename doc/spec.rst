@@ -472,8 +472,8 @@ synthesis note gives the counts at every depth.
 Level        Planned      Synthesized Utilization  Partition size
 ============ ============ =========== ============ ========================
 probe_tile   21,000       15,308      54%          102.6 x 113.7 um
-compactor    20,000       59,309      46%          236 x 197 um
-aim_slice    13,000       33,896      (channels)   518.2 x 332.7 um box
+compactor    20,000       59,309      46%          236 x 202.5 um
+aim_slice    13,000       33,896      (channels)   518.2 x 338.2 um box
 Whole slice  117,000      154,437
 ============ ============ =========== ============ ========================
 
@@ -515,3 +515,10 @@ The compactor then synthesizes to 59,309 cells, which the sizes table
 gives, and places at 50.8% on the frozen die (compactor place 14). The
 areas are those of the signed-off layouts (probe_tile sign-off 4,
 compactor sign-off 2 and 3, aim_slice sign-off 1).
+
+With the row credits the compactor's layout came to 51.06% on the frozen
+die, over the floorplan check's five points, so its outline was taken to
+236 x 202.5 um (47,790 um2). Its core of 46,848 um2 holds the synthesized
+netlist at 45.6%, and the placement reads 49.6% (compactor place 21). The
+top's outline follows from the partitions' sizes and grows to a box of
+518.2 x 338.24 um.

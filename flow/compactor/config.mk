@@ -23,10 +23,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Sized for 46% from the first synthesis (see the floorplan note). The core
-# keeps four rows (1.08 um) off every edge, clear of the pins.
-export DIE_AREA  = 0 0 236 197
-export CORE_AREA = 1.08 1.08 234.92 195.92
+# Sized for 46% of the netlist with the row credits (see the floorplan
+# note). The core keeps four rows (1.08 um) off every edge, clear of the
+# pins.
+export DIE_AREA  = 0 0 236 202.5
+export CORE_AREA = 1.08 1.08 234.92 201.42
 export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2
