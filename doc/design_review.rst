@@ -274,15 +274,15 @@ requirements and the plan.
        so the plan's 50.0% was about 50.5%, and 51.25% with two rows a
        pipe, beyond the floorplan check's 51% on a die that cannot grow.
      - serious
-     - Open. No second row a pipe. The change was synthesized and placed:
+     - No second row a pipe. The change was synthesized and placed:
        21,055 um2 in synthesis (+1,653 um2) and 50.8% placed by the
-       floorplan check, on the frozen 236 x 197 um die. The signed-off
-       layout (compactor route 17) reads 51.06%, over the check's 51%,
-       and three changes of the flow read 50.86 to 51.03%; the miss is
-       listed in ``signoff/pending``.
-     - Compactor place 14 and the floorplan check, which fails on the
-       signed-off layout (runs, "Compactor utilization and the west
-       strip, three attempts each")
+       floorplan check, on the frozen 236 x 197 um die, whose layout then
+       read 51.06% (compactor route 17). The outline was sized again for
+       46% of the netlist with the row credits, 236 x 202.5 um, on which
+       the placement reads 49.6%.
+     - The floorplan check on compactor place 21 and compactor sign-off 7
+       (runs, "Compactor outline for 46% of the netlist with row
+       credits")
    * - 25
      - Tightening the order queue's check to ``ROW_CREDITS`` slots fails
        a correct design, because up to 15 retired slots below the fill

@@ -208,4 +208,12 @@ compactor place 19          placement    +8.5       0          -2.9   n/a       
 compactor place 20          placement    +2.7       0          -3.8   n/a        n/a     23,248  floorplan_attempts.rst (51.03%, no port buffers)
 aim_slice route 16 trial    global route -274.4     -11,414    n/a    7,959      n/a     n/a     floorplan_attempts.rst (route 16's placement, trial route)
 aim_slice place 57          global route -137.9     -4,128     n/a    13,910     n/a     n/a     floorplan_attempts.rst (32 um west strip)
+compactor place 21          placement    +38.0      0          n/a    n/a        n/a     23,219  compactor_outline.rst (49.6%, 236 x 202.5 um)
+compactor route 18          detail route -75.5      -25,101    +2.0   216        0       n/a     compactor_outline.rst
+compactor eco 6             detail route 0.0        0          +9.4   n/a        0       n/a     compactor_outline.rst
+compactor sign-off 6        sign-off     +9.6       0          +9.5   n/a        0       n/a     compactor_outline.rst (record check alone fails)
+compactor sign-off 7        sign-off     +9.6       0          +9.5   n/a        0       n/a     compactor_outline.rst (SIGNOFF PASS)
+aim_slice place 58          global route -97.7      -6,968     +8.3   7,184      n/a     n/a     compactor_outline.rst (trial route, new compactor)
+aim_slice route 17          detail route -10.8      -39        +4.6   8,617      0       n/a     compactor_outline.rst
+aim_slice route 17 repair   sign-off     -11.4      -11        +9.4   n/a        0       n/a     compactor_outline.rst (sign-off --only slack,electrical)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================

@@ -34,9 +34,9 @@ aim_slice_b,wire_length_um,1.21295e+06
 compactor,bench_elements_per_cycle,7.607
 compactor,bench_empty_elements_per_cycle,8
 compactor,bench_latency_cycles,14
-compactor,cell_area_um2,11788.4
-compactor,core_area_um2,45517.7
-compactor,die_area_um2,46492
+compactor,cell_area_um2,11785.9
+compactor,core_area_um2,46843.5
+compactor,die_area_um2,47790
 compactor,excepted_endpoints,0
 compactor,exceptions,2
 compactor,hold_slack_ns,0.010425
