@@ -18,8 +18,12 @@ module aim_command (
   output logic         off_open_request,
   output logic         val_close,          // a pending command was replaced before its packet
   output logic         off_close,
+  output logic         val_keep,           // the next query follows the packet in progress
+  output logic         off_keep,
   input  logic         val_port_accept,    // a beat is taken at the port in this cycle
   input  logic         off_port_accept,
+  input  logic         val_port_end,       // the last beat of a packet is taken in this cycle
+  input  logic         off_port_end,
   input  logic         val_window_open,    // the value port admits the current packet
   input  logic         off_window_open,
   input  logic [511:0] val_data,
@@ -102,8 +106,13 @@ module aim_command (
   logic           next_armed;
   logic           next_started;
   logic           next_start;
-  logic           go_next;
   logic           any_start;
+  logic           val_follow;              // the next query is admitted behind the value packet in progress
+  logic           off_follow;
+  logic           val_ahead;               // the value port belongs to the next query
+  logic           off_ahead;
+  logic           val_running;             // the running query's value packet stays open
+  logic           off_running;
 
   assign query_command = (command_op == OP_QUERY) | (command_op == OP_STREAM);
   assign accepted_write = command_write & ~(query_command & ~loaded);
@@ -139,44 +148,76 @@ module aim_command (
   assign load_begin = (state == CONTROL_LOAD_ARMED) & val_port_accept;
   assign cancel = accepted_write
                   & (((state == CONTROL_QUERY_ARMED) & ~val_port_accept & ~off_port_accept)
-                     | ((state == CONTROL_QUERY) & next_armed & ~next_started & ~val_port_accept & ~off_port_accept)
+                     | ((state == CONTROL_QUERY) & next_armed & ~next_started & ~next_start)
                      | ((state == CONTROL_LOAD_ARMED) & ~val_port_accept)
                      | (state == CONTROL_DRAIN));
-  assign query_go = query_start | go_next;
+  assign query_go = query_start | next_start;
   assign any_start = query_start | next_start;
 
   // NEXT QUERY
-  // Once both packets of the query in the dealer have passed the ports, the
-  // ports open for the next query, whose first beats wait in the port
-  // registers. The dealer gets it in the cycle after it takes the last one,
-  // so back-to-back queries lose no cycle at the ports.
+  // The next query is armed while the running one still takes beats. A
+  // port still in the running packet stays open after its last beat, and a
+  // port already past it gets an open request, so each port can take the
+  // next query's first beat in the cycle after the last one. The start goes
+  // to the dealer at once. A write in the arming cycle defers the arming,
+  // because that write governs the next packet.
   assign next_available = loaded & (pending_valid ? (pending_op != OP_LOAD) : (stream_mode & ~stream_stop));
-  assign arm_next = (state == CONTROL_QUERY) & ~next_armed & ~val_window_open & ~off_window_open
-                    & ~val_open_request & ~off_open_request & next_available & ~query_taken;
-  assign next_start = (state == CONTROL_QUERY) & next_armed & ~next_started & (val_port_accept | off_port_accept);
+  assign arm_next = (state == CONTROL_QUERY) & ~next_armed & next_available & ~query_taken & ~command_write;
+  assign next_start = (state == CONTROL_QUERY) & next_armed & ~next_started
+                      & ((val_port_accept & val_ahead) | (off_port_accept & off_ahead));
+  assign val_running = val_window_open & ~val_port_end;
+  assign off_running = off_window_open & ~off_port_end;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       next_armed <= 1'b0;
       next_started <= 1'b0;
-      go_next <= 1'b0;
+    end else if (query_taken || (cancel && state == CONTROL_QUERY)) begin
+      next_armed <= 1'b0;
+      next_started <= 1'b0;
     end else begin
-      go_next <= (state == CONTROL_QUERY) & query_taken & (next_started | next_start);
-      if (query_taken || (cancel && state == CONTROL_QUERY)) begin
-        next_armed <= 1'b0;
-        next_started <= 1'b0;
-      end else begin
-        if (arm_next) begin
-          next_armed <= 1'b1;
-        end
-        if (next_start) begin
-          next_started <= 1'b1;
-        end
+      if (arm_next) begin
+        next_armed <= 1'b1;
+      end
+      if (next_start) begin
+        next_started <= 1'b1;
       end
     end
   end
-  assign val_close = cancel;
-  assign off_close = cancel;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      val_follow <= 1'b0;
+      off_follow <= 1'b0;
+      val_ahead <= 1'b0;
+      off_ahead <= 1'b0;
+    end else if (query_taken || (cancel && state == CONTROL_QUERY)) begin
+      val_follow <= 1'b0;
+      off_follow <= 1'b0;
+      val_ahead <= 1'b0;
+      off_ahead <= 1'b0;
+    end else if (arm_next) begin
+      val_follow <= val_running;
+      off_follow <= off_running;
+      val_ahead <= ~val_running;
+      off_ahead <= ~off_running;
+    end else begin
+      if (val_follow && val_port_end) begin
+        val_follow <= 1'b0;
+        val_ahead <= 1'b1;
+      end
+      if (off_follow && off_port_end) begin
+        off_follow <= 1'b0;
+        off_ahead <= 1'b1;
+      end
+    end
+  end
+
+  // A replaced next query closes only the ports that already belong to it.
+  assign val_keep = val_follow & ~cancel;
+  assign off_keep = off_follow & ~cancel;
+  assign val_close = cancel & ((state != CONTROL_QUERY) | val_ahead);
+  assign off_close = cancel & ((state != CONTROL_QUERY) | off_ahead);
 
   // COMMAND SLOT
   always_ff @(posedge core_clk) begin
@@ -208,7 +249,7 @@ module aim_command (
     end else if (any_start && pending_valid) begin
       stream_mode <= pending_op == OP_STREAM;
       stream_stop <= command_write & (pending_op == OP_STREAM);
-    end else if (load_begin || drop_query || end_stream || cancel) begin
+    end else if (load_begin || drop_query || end_stream || (cancel && state != CONTROL_QUERY)) begin
       stream_mode <= 1'b0;
       stream_stop <= 1'b0;
     end else if (state == CONTROL_IDLE && stream_stop) begin
@@ -396,8 +437,8 @@ module aim_command (
       val_open_request <= 1'b0;
       off_open_request <= 1'b0;
     end else begin
-      val_open_request <= arm_query | arm_next | ((state == CONTROL_DRAIN) & dealer_idle & ~cancel);
-      off_open_request <= arm_query | arm_next;
+      val_open_request <= arm_query | (arm_next & ~val_running) | ((state == CONTROL_DRAIN) & dealer_idle & ~cancel);
+      off_open_request <= arm_query | (arm_next & ~off_running);
     end
   end
 

@@ -40,6 +40,7 @@ module aim_dealer_rows
   localparam int ROWS = 2 * OFFSET_LANES;
 
   // STATE
+  logic [1:0]               base_count;         // started queries whose base is not taken
   logic                     base_pending;
   logic                     query_open;
   logic                     value_done;
@@ -49,8 +50,6 @@ module aim_dealer_rows
   logic [OFFSET_LANES-1:0]  held_valid;
   logic [3:0]               held_head;
   logic                     held_last;
-  logic                     value_last_taken;
-  logic                     offset_last_taken;
 
   // VALUE BEAT SIZE
   // The beat base moves by a full beat only. After the last beat it stays,
@@ -274,6 +273,20 @@ module aim_dealer_rows
   assign end_due = query_open && value_complete && all_visible && held_all && port_all
                    && !taken_full;
 
+  // NEXT BASE
+  // With every offset of the query held, the port register can only hold
+  // the next query's first offset beat, so its base is taken in the step
+  // that ends the query. The end is written out for that case, where it
+  // needs no port row, to keep the offset ready as short as the refill.
+  // A query can start at the ports before the one ahead of it has taken
+  // its base, when that one's offsets come late and its value packet is
+  // short, so the starts are counted.
+  logic end_held;
+
+  assign base_pending = base_count != '0;
+
+  assign end_held = held_last && (value_done || (beat_present && val_last)) && held_all && !held_count[4];
+
   // STEP
   logic step;
   logic take_base;
@@ -281,7 +294,7 @@ module aim_dealer_rows
   logic refill;
 
   assign step = query_open && (value_done || val_valid) && advance;
-  assign take_base = base_pending && !query_open && off_valid;
+  assign take_base = base_pending && off_valid && (!query_open || (step && end_held));
   assign beat_done = step && beat_present && complete;
   assign refill = step && port_visible && held_all;
 
@@ -301,17 +314,12 @@ module aim_dealer_rows
   assign seg_end = end_due;
 
   // QUERY FRAMING
-  logic value_last_now;
-  logic offset_last_now;
-
-  assign value_last_now = val_ready && val_valid && val_last;
-  assign offset_last_now = off_ready && off_valid && off_last;
-  assign query_taken = (value_last_now || value_last_taken) && (offset_last_now || offset_last_taken);
-  assign busy = base_pending || query_open || value_last_taken || offset_last_taken;
+  assign query_taken = step && end_due;
+  assign busy = base_pending || query_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      base_pending <= 1'b0;
+      base_count <= '0;
       query_open <= 1'b0;
       value_done <= 1'b0;
       segment_low <= '0;
@@ -319,27 +327,10 @@ module aim_dealer_rows
       held_valid <= '0;
       held_head <= '0;
       held_last <= 1'b0;
-      value_last_taken <= 1'b0;
-      offset_last_taken <= 1'b0;
     end else begin
-      if (query_go) begin
-        base_pending <= 1'b1;
-      end
-
-      if (query_taken) begin
-        value_last_taken <= 1'b0;
-        offset_last_taken <= 1'b0;
-      end else begin
-        if (value_last_now) begin
-          value_last_taken <= 1'b1;
-        end
-        if (offset_last_now) begin
-          offset_last_taken <= 1'b1;
-        end
-      end
+      base_count <= base_count + 2'(query_go) - 2'(take_base);
 
       if (take_base) begin
-        base_pending <= 1'b0;
         query_open <= 1'b1;
         value_done <= 1'b0;
         segment_low <= '0;

@@ -20,8 +20,12 @@ module aim_ingest (
   input  logic         off_open_request,   // one-cycle pulse: admit the next offset packet
   input  logic         val_close,          // withdraw an admission before its first beat
   input  logic         off_close,
+  input  logic         val_keep,           // the next packet is admitted: stay open after the last beat
+  input  logic         off_keep,
   output logic         val_port_accept,
   output logic         off_port_accept,
+  output logic         val_port_end,       // the last beat of a packet is taken in this cycle
+  output logic         off_port_end,
   output logic         val_window_open,
   output logic         off_window_open,
 
@@ -59,13 +63,17 @@ module aim_ingest (
   // PACKET WINDOWS
   assign val_port_accept = in_val_tvalid & in_val_tready;
   assign off_port_accept = in_off_tvalid & in_off_tready;
+  assign val_port_end = val_port_accept & in_val_tlast;
+  assign off_port_end = off_port_accept & in_off_tlast;
   assign val_window_open = val_open;
   assign off_window_open = off_open;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       val_open <= 1'b0;
-    end else if ((in_val_tvalid && in_val_tready && in_val_tlast) || val_close) begin
+    end else if (val_port_end) begin
+      val_open <= val_keep;
+    end else if (val_close) begin
       val_open <= 1'b0;
     end else if (val_open_request) begin
       val_open <= 1'b1;
@@ -75,7 +83,9 @@ module aim_ingest (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       off_open <= 1'b0;
-    end else if ((in_off_tvalid && in_off_tready && in_off_tlast) || off_close) begin
+    end else if (off_port_end) begin
+      off_open <= off_keep;
+    end else if (off_close) begin
       off_open <= 1'b0;
     end else if (off_open_request) begin
       off_open <= 1'b1;

@@ -70,8 +70,12 @@ module aim_slice (
   logic         off_open_request;
   logic         val_close;
   logic         off_close;
+  logic         val_keep;
+  logic         off_keep;
   logic         val_port_accept;
   logic         off_port_accept;
+  logic         val_port_end;
+  logic         off_port_end;
   logic         val_window_open;
   logic         off_window_open;
 
@@ -201,8 +205,12 @@ module aim_slice (
     .off_open_request (off_open_request),
     .val_close        (val_close),
     .off_close        (off_close),
+    .val_keep         (val_keep),
+    .off_keep         (off_keep),
     .val_port_accept  (val_port_accept),
     .off_port_accept  (off_port_accept),
+    .val_port_end     (val_port_end),
+    .off_port_end     (off_port_end),
     .val_window_open  (val_window_open),
     .off_window_open  (off_window_open),
     .val_data         (val_data),
@@ -236,8 +244,12 @@ module aim_slice (
     .off_open_request  (off_open_request),
     .val_close         (val_close),
     .off_close         (off_close),
+    .val_keep          (val_keep),
+    .off_keep          (off_keep),
     .val_port_accept   (val_port_accept),
     .off_port_accept   (off_port_accept),
+    .val_port_end      (val_port_end),
+    .off_port_end      (off_port_end),
     .val_window_open   (val_window_open),
     .off_window_open   (off_window_open),
     .val_data          (val_data),
