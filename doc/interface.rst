@@ -134,9 +134,10 @@ result offset ``i + 1`` minus offset ``i`` is the number of survivors of
 row ``i``. Results leave in query order.
 
 The two input streams are taken independently within limits. The offset
-stream may run ahead of the value stream by any amount, but a value beat is
-taken only once the offsets that cover it have been taken. A source must
-therefore never hold back offsets until its values are sent. Likewise, the
+stream may run ahead of the value stream by any amount within a query, and
+into the next query's packet once that query is armed (see "Commands"), but
+a value beat is taken only once the offsets that cover it have been taken.
+A source must therefore never hold back offsets until its values are sent. Likewise, the
 two result streams run independently only within the staging capacity, so
 a receiver must never wait for the end of one result packet before it takes
 beats of the other.
@@ -168,6 +169,15 @@ queue runs at one key a cycle. A key that finds its pipe's queue empty
 reaches output staging at most 14 cycles after its value beat was accepted
 (FIGURE ``latency_cycles``).
 
+Queries sent back to back in stream mode, or under a ``QUERY`` written
+during the query before them, follow each other at the ports with no idle
+cycle when the next query is armed in time (see "Commands"). The first
+value beat of the next query is taken in the cycle after the last value
+beat of the one before it. When the dealer takes the earlier query's last
+offset beat only in the cycle in which it takes that query's last value
+beat, the value port waits for one cycle shortly after the boundary while
+the dealer starts the next query.
+
 Commands
 --------
 
@@ -188,20 +198,34 @@ QUERY        2     The next value packet, with the next offset packet, is a
 STREAM       3     Every value packet from the next one on is a query.
 ============ ===== ============================================================
 
-Both input streams are closed between packets. A query opens both at its
-start, and a load opens only the value stream, so ``in_off_tready`` is 0
-during a load. Commands meet as follows.
+A query opens both input streams, and a load opens only the value stream,
+so ``in_off_tready`` is 0 during a load. A stream closes after the last beat
+of its packet unless the next query is already armed, and it then stays
+open for that query's packet, so the host can send each stream back to
+back. In stream mode, and with ``QUERY`` or ``STREAM`` pending during a
+query, the next query is armed while the running query's packets are
+taken, as soon as the dealer has taken every beat of the query before the
+running one. Only one query is armed ahead, so a stream whose packet ends
+before that (a query of one or two value beats, for example) closes and
+opens again a few cycles after the arming. Commands meet as follows.
 
 * A command is pending from its write until the first beat of its packet
-  is taken at a port (for a query, the first beat of either stream). A
-  second write while one is pending replaces it, even when the ports have
-  already been opened for the first. ``COMMAND`` reads the pending op. A
-  beat taken in the cycle of a write belongs to the pending command, and
-  the write then waits for the next boundary.
+  is taken at a port (for a query, the first beat of either stream). For a
+  query armed behind a running one this can be its first offset beat,
+  taken while the running value packet still runs. A second write while
+  one is pending replaces it, even when the ports have already been opened
+  for the first. ``COMMAND`` reads the pending op. A beat taken in the
+  cycle of a write belongs to the pending command, and the write then
+  waits for the next boundary.
 * A write during a packet, or during stream mode, is pending until the
   packet in progress ends. Stream mode ends at that boundary. A write in
   the cycle in which a stream-mode packet starts belongs to the next
   boundary.
+* Behind a running query the boundary is the start of the next query. A
+  write made before any beat of the armed next query is taken replaces it,
+  and a port that was already open for it closes. Once the next query has
+  taken a beat at either port it runs as armed, so a ``NONE`` written after
+  its first offset beat ends stream mode after that query.
 * ``QUERY`` or ``STREAM`` written while ``STATUS.LOADED`` is 0 is refused.
   It sets ``STATUS.REFUSED`` and leaves the pending slot as it was. Note
   that ``LOADED`` is 0 throughout a load, so a query must be written after

@@ -97,6 +97,33 @@ later lists in the same beat. So a value beat whose lanes are split by a
 long run of empty rows is dealt up to the run, the run's order slots follow
 as row credits allow, and the rest of the beat follows them.
 
+Query boundaries
+~~~~~~~~~~~~~~~~
+
+A query starts in the dealer when it takes the query's first offset beat,
+whose first offset is the base that the value positions are counted from.
+The command unit arms the next query while the running one still takes
+beats, and the ports stay open across the boundary, so the next query's
+first beats wait in the port registers. The start of a query goes to the
+dealer in the cycle in which its first beat is taken at a port. The dealer
+counts these starts, because a short query can start before the query
+ahead of it has taken its base.
+
+When the dealer already holds every offset of the running query, the
+offset port register can only hold the next query's first beat. The
+dealer then takes that base in the step that ends the running query, and
+splits the next query's first value beat in the following cycle, so the
+value stream runs on without a gap. That case is decided from the held
+offsets alone, with no port row, so the offset port's ready is no deeper
+than for a refill. When the running query's last offset beat is taken in
+its last step, the next base is taken one cycle later, and the value port
+waits for one cycle while its register slice fills.
+
+A query ends in the dealer (``query_taken``) in the step that cuts its
+last segment, with the query's end marker. The command unit then makes the
+next query the running one and arms the one after it, so only one query
+is armed ahead of the dealer.
+
 Pipe choice
 ~~~~~~~~~~~
 
