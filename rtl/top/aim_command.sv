@@ -40,8 +40,8 @@ module aim_command (
   output logic         epoch_load,
 
   // TILES
-  input  logic [511:0] dealer_key,
-  output logic [511:0] tile_key,           // build keys during a load, else the dealer's lanes
+  input  logic [1023:0] dealer_key,        // one bus a tile pair
+  output logic [1023:0] tile_key,          // build keys on both buses during a load, else the dealer's lanes
   output logic [7:0]   build_valid,
   output logic         build_start,
   output logic [63:0]  cfg_seed0,
@@ -413,11 +413,11 @@ module aim_command (
     build_key <= beat_taken ? val_data : '0;
   end
 
-  // KEY BUS
+  // KEY BUSES
   // Loads run only while the dealer is idle, and an idle dealer deals zero
-  // keys, so the two sources are merged by an OR beside the dealer. One bus
-  // then crosses the die, and no select reaches its 512 bits.
-  assign tile_key = build_key | dealer_key;
+  // keys, so the two sources are merged by an OR beside the dealer. Each
+  // pair's bus then leaves the dealer without a select on its bits.
+  assign tile_key = {2{build_key}} | dealer_key;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin

@@ -24,11 +24,11 @@ module aim_dealer
   input  logic         epoch_load,
   input  logic [15:0]  epoch_init,
 
-  // DEALT LANES
-  output logic [511:0] deal_key,
+  // DEALT LANES, ONE KEY BUS A TILE PAIR
+  output logic [1023:0] deal_key,
   output logic [63:0]  deal_valid,
-  output logic [7:0]   deal_first,
-  output logic [7:0]   deal_last,
+  output logic [15:0]  deal_first,
+  output logic [15:0]  deal_last,
   output logic [7:0]   deal_clear,
 
   // ORDER SLOTS
@@ -347,9 +347,13 @@ module aim_dealer
   logic [LANES-1:0] held_finish;
   logic [LANES-1:0] held_trickle;
   logic [LANES-1:0] held_go;
+  logic [LANES-1:0] held_pair;              // key bus of the held lane's pipe
+  logic [LANES-1:0] new_pair;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      held_pair[lane] = held_pipe[lane][PIPE_W-1];
+      new_pair[lane] = lane_pipe[lane][PIPE_W-1];
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         held_pipe_hot[lane][pipe] = held_lane[lane] && (held_pipe[lane] == 3'(pipe));
       end
@@ -368,8 +372,9 @@ module aim_dealer
   end
 
   // NEW LANES
-  // A lane of the new segment goes on its own bus lane when that lane is
-  // free, its pipe has no held lanes, and every lane earlier it in its list goes.
+  // A lane of the new segment goes on its own lane of its pair's bus when
+  // that lane is free, its pipe has no held lanes, and every lane earlier
+  // in its list goes. A held lane blocks the bus lane only for its own pair.
   logic [LANES-1:0] new_go;
 
   always_comb begin
@@ -378,12 +383,12 @@ module aim_dealer
       logic       blocked;
       logic       fits;
       index = '0;
-      blocked = held_finish[lane];
+      blocked = held_finish[lane] && (held_pair[lane] == new_pair[lane]);
       for (int earlier = 0; earlier < lane; earlier++) begin
         if (new_lane[earlier] && (new_cont[earlier] ? new_cont[lane]
                                                   : (!new_cont[lane] && new_rank[earlier] == new_rank[lane]))) begin
           index = index + 4'd1;
-          blocked = blocked || held_finish[earlier];
+          blocked = blocked || (held_finish[earlier] && (held_pair[earlier] == new_pair[lane]));
         end
       end
       fits = 1'b0;
@@ -396,18 +401,18 @@ module aim_dealer
 
   // TRICKLING HELD LANES
   // A held pipe that cannot finish sends what fits on bus lanes that no new
-  // lane takes, in lane order, and stops at the first bus lane that a new
-  // lane takes.
+  // lane of its pair takes, in lane order, and stops at the first bus lane
+  // that one takes.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [3:0] index;
       logic       clear;
       index = '0;
-      clear = !new_go[lane];
+      clear = !(new_go[lane] && (new_pair[lane] == held_pair[lane]));
       for (int earlier = 0; earlier < lane; earlier++) begin
         if (held_lane[earlier] && held_pipe[earlier] == held_pipe[lane]) begin
           index = index + 4'd1;
-          clear = clear && !new_go[earlier];
+          clear = clear && !(new_go[earlier] && (new_pair[earlier] == held_pair[lane]));
         end
       end
       held_trickle[lane] = held_lane[lane] && !finishing[held_pipe[lane]] && clear
@@ -639,9 +644,9 @@ module aim_dealer
 
   // DEALT BEAT
   logic [LANES*PIPES-1:0] deal_valid_next;
-  logic [BEAT_W-1:0]      deal_key_next;
-  logic [LANES-1:0]       deal_first_next;
-  logic [LANES-1:0]       deal_last_next;
+  logic [2*BEAT_W-1:0]    deal_key_next;
+  logic [2*LANES-1:0]     deal_first_next;
+  logic [2*LANES-1:0]     deal_last_next;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -649,20 +654,24 @@ module aim_dealer
         deal_valid_next[LANES*pipe + lane] = (held_go[lane] && held_pipe_hot[lane][pipe])
                                              || (new_go[lane] && lane_pipe_hot[lane][pipe]);
       end
-      // A held lane and a new lane on one bus lane never both go, so the
-      // held entry is the default and only the late new grant selects.
-      if (new_go[lane]) begin
-        deal_key_next[KEY_W*lane +: KEY_W] = new_key[lane];
-        deal_first_next[lane] = new_first[lane];
-        deal_last_next[lane] = new_last[lane];
-      end else if (held_lane[lane]) begin
-        deal_key_next[KEY_W*lane +: KEY_W] = held_key[lane];
-        deal_first_next[lane] = held_first[lane];
-        deal_last_next[lane] = held_last[lane];
-      end else begin
-        deal_key_next[KEY_W*lane +: KEY_W] = '0;
-        deal_first_next[lane] = 1'b0;
-        deal_last_next[lane] = 1'b0;
+      // A held lane and a new lane on one lane of a pair's bus never both
+      // go, so the held entry is the default and only the late new grant
+      // selects. A bus lane that no lane of its pair holds stays at zero for
+      // the OR with the build keys.
+      for (int pair = 0; pair < 2; pair++) begin
+        if (new_go[lane] && new_pair[lane] == 1'(pair)) begin
+          deal_key_next[BEAT_W*pair + KEY_W*lane +: KEY_W] = new_key[lane];
+          deal_first_next[LANES*pair + lane] = new_first[lane];
+          deal_last_next[LANES*pair + lane] = new_last[lane];
+        end else if (held_lane[lane] && held_pair[lane] == 1'(pair)) begin
+          deal_key_next[BEAT_W*pair + KEY_W*lane +: KEY_W] = held_key[lane];
+          deal_first_next[LANES*pair + lane] = held_first[lane];
+          deal_last_next[LANES*pair + lane] = held_last[lane];
+        end else begin
+          deal_key_next[BEAT_W*pair + KEY_W*lane +: KEY_W] = '0;
+          deal_first_next[LANES*pair + lane] = 1'b0;
+          deal_last_next[LANES*pair + lane] = 1'b0;
+        end
       end
     end
   end

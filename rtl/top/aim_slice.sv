@@ -88,10 +88,10 @@ module aim_slice (
   logic         query_taken;
   logic         dealer_idle;
   logic         epoch_load;
-  logic [511:0] dealer_key;
+  logic [1023:0] dealer_key;               // one bus a tile pair, pipes 0 to 3 in the low half
   logic [63:0]  dealer_valid;
-  logic [7:0]   dealer_first;
-  logic [7:0]   dealer_last;
+  logic [15:0]  dealer_first;
+  logic [15:0]  dealer_last;
   logic [7:0]   dealer_clear;
   logic [4:0]   order_count;
   logic [79:0]  order_slot;
@@ -103,7 +103,7 @@ module aim_slice (
   logic [3:0]   wraps_started;
 
   // LOAD PATH
-  logic [511:0] tile_key;
+  logic [1023:0] tile_key;
   logic [7:0]   build_valid;
   logic         build_start;
   logic [63:0]  load_seed0;
@@ -312,10 +312,10 @@ module aim_slice (
   ) u_repeater_north (
     .core_clk         (core_clk),
     .scan_en          (scan_en),
-    .tile_key         (tile_key),
+    .tile_key         (tile_key[511:0]),
     .dealer_valid     (dealer_valid[31:0]),
-    .dealer_first     (dealer_first),
-    .dealer_last      (dealer_last),
+    .dealer_first     (dealer_first[7:0]),
+    .dealer_last      (dealer_last[7:0]),
     .dealer_clear     (dealer_clear[3:0]),
     .build_valid      (build_valid),
     .build_start      (build_start),
@@ -339,10 +339,10 @@ module aim_slice (
   ) u_repeater_south (
     .core_clk         (core_clk),
     .scan_en          (scan_en),
-    .tile_key         (tile_key),
+    .tile_key         (tile_key[1023:512]),
     .dealer_valid     (dealer_valid[63:32]),
-    .dealer_first     (dealer_first),
-    .dealer_last      (dealer_last),
+    .dealer_first     (dealer_first[15:8]),
+    .dealer_last      (dealer_last[15:8]),
     .dealer_clear     (dealer_clear[7:4]),
     .build_valid      (build_valid),
     .build_start      (build_start),
