@@ -117,7 +117,9 @@ module aim_dealer
 
   // WINDOW REGISTERS
   // The new segment takes its pipes in the first cycle it is here and may be
-  // dealt in that cycle. The held segment keeps lanes that could not go yet.
+  // dealt in that cycle. The held segment keeps lanes that could not go yet,
+  // and the middle segment keeps those of a later segment that could not
+  // join the held one.
   logic                      new_valid;
   logic                      new_assigned;
   logic [LANES-1:0]          new_lane;
@@ -134,26 +136,34 @@ module aim_dealer
 
   logic [LANES-1:0]          held_lane;
   logic [2:0]                held_pipe [LANES];
+  logic [LANES-1:0]          mid_lane;
+  logic [2:0]                mid_pipe [LANES];
 
   // LANE STORE
-  // Every bus lane has three entries for the held, the new and the skid
-  // segment. Lanes keep their bus lane, so a segment that moves on only
-  // changes the roles of the entries, and no key is copied. The skid entry
-  // is always free when the boundary stage runs, so arriving lanes go there.
+  // Every bus lane has four entries for the held, the middle, the new and
+  // the skid segment. Lanes keep their bus lane, so a segment that moves on
+  // only changes the roles of the entries, and no key is copied. The skid
+  // entry is always free when the boundary stage runs, so arriving lanes go
+  // there.
   localparam int ENTRY_W = KEY_W + 2;
 
-  logic [ENTRY_W-1:0] entry [3][LANES];
+  logic [ENTRY_W-1:0] entry [4][LANES];
   logic [1:0]         held_entry [LANES];
+  logic [1:0]         mid_entry [LANES];
   logic [1:0]         new_entry [LANES];
   logic [1:0]         skid_entry [LANES];
   logic [KEY_W-1:0]   held_key [LANES];
   logic [LANES-1:0]   held_first;
   logic [LANES-1:0]   held_last;
+  logic [KEY_W-1:0]   mid_key [LANES];
+  logic [LANES-1:0]   mid_first;
+  logic [LANES-1:0]   mid_last;
   logic [KEY_W-1:0]   new_key [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       {held_first[lane], held_last[lane], held_key[lane]} = entry[held_entry[lane]][lane];
+      {mid_first[lane], mid_last[lane], mid_key[lane]} = entry[mid_entry[lane]][lane];
       new_key[lane] = entry[new_entry[lane]][lane][KEY_W-1:0];
     end
   end
@@ -371,10 +381,44 @@ module aim_dealer
     end
   end
 
+  // MIDDLE LANES
+  // A lane of the middle segment goes when its pipe has no held lanes, its
+  // bus lane is not taken by a finishing held pipe of its pair, and every
+  // lane earlier in its list goes.
+  logic [PIPES-1:0] mid_pipe_hot [LANES];
+  logic [PIPES-1:0] mid_has;
+  logic [LANES-1:0] mid_pair;
+  logic [LANES-1:0] mid_go;
+
+  always_comb begin
+    mid_has = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      mid_pair[lane] = mid_pipe[lane][PIPE_W-1];
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        mid_pipe_hot[lane][pipe] = mid_lane[lane] && (mid_pipe[lane] == 3'(pipe));
+      end
+      mid_has = mid_has | mid_pipe_hot[lane];
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [3:0] index;
+      logic       blocked;
+      index = '0;
+      blocked = held_finish[lane] && (held_pair[lane] == mid_pair[lane]);
+      for (int earlier = 0; earlier < lane; earlier++) begin
+        if (mid_lane[earlier] && mid_pipe[earlier] == mid_pipe[lane]) begin
+          index = index + 4'd1;
+          blocked = blocked || (held_finish[earlier] && (held_pair[earlier] == mid_pair[lane]));
+        end
+      end
+      mid_go[lane] = mid_lane[lane] && !held_has[mid_pipe[lane]] && fit[mid_pipe[lane]][index[2:0]] && !blocked;
+    end
+  end
+
   // NEW LANES
   // A lane of the new segment goes on its own lane of its pair's bus when
-  // that lane is free, its pipe has no held lanes, and every lane earlier
-  // in its list goes. A held lane blocks the bus lane only for its own pair.
+  // that lane is free, its pipe has no held or middle lanes, and every lane
+  // earlier in its list goes. An older lane blocks the bus lane only for
+  // its own pair.
   logic [LANES-1:0] new_go;
 
   always_comb begin
@@ -383,36 +427,40 @@ module aim_dealer
       logic       blocked;
       logic       fits;
       index = '0;
-      blocked = held_finish[lane] && (held_pair[lane] == new_pair[lane]);
+      blocked = (held_finish[lane] && (held_pair[lane] == new_pair[lane]))
+                || (mid_lane[lane] && (mid_pair[lane] == new_pair[lane]));
       for (int earlier = 0; earlier < lane; earlier++) begin
         if (new_lane[earlier] && (new_cont[earlier] ? new_cont[lane]
                                                   : (!new_cont[lane] && new_rank[earlier] == new_rank[lane]))) begin
           index = index + 4'd1;
-          blocked = blocked || (held_finish[earlier] && (held_pair[earlier] == new_pair[lane]));
+          blocked = blocked || (held_finish[earlier] && (held_pair[earlier] == new_pair[lane]))
+                    || (mid_lane[earlier] && (mid_pair[earlier] == new_pair[lane]));
         end
       end
       fits = 1'b0;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        fits = fits || (lane_pipe_hot[lane][pipe] && !held_has[pipe] && fit[pipe][index[2:0]]);
+        fits = fits || (lane_pipe_hot[lane][pipe] && !held_has[pipe] && !mid_has[pipe] && fit[pipe][index[2:0]]);
       end
       new_go[lane] = new_active && new_lane[lane] && fits && !blocked;
     end
   end
 
   // TRICKLING HELD LANES
-  // A held pipe that cannot finish sends what fits on bus lanes that no new
-  // lane of its pair takes, in lane order, and stops at the first bus lane
-  // that one takes.
+  // A held pipe that cannot finish sends what fits on bus lanes that no
+  // middle or new lane of its pair takes, in lane order, and stops at the
+  // first bus lane that one takes.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [3:0] index;
       logic       clear;
       index = '0;
-      clear = !(new_go[lane] && (new_pair[lane] == held_pair[lane]));
+      clear = !(new_go[lane] && (new_pair[lane] == held_pair[lane]))
+              && !(mid_go[lane] && (mid_pair[lane] == held_pair[lane]));
       for (int earlier = 0; earlier < lane; earlier++) begin
         if (held_lane[earlier] && held_pipe[earlier] == held_pipe[lane]) begin
           index = index + 4'd1;
-          clear = clear && !(new_go[earlier] && (new_pair[earlier] == held_pair[lane]));
+          clear = clear && !(new_go[earlier] && (new_pair[earlier] == held_pair[lane]))
+                  && !(mid_go[earlier] && (mid_pair[earlier] == held_pair[lane]));
         end
       end
       held_trickle[lane] = held_lane[lane] && !finishing[held_pipe[lane]] && clear
@@ -422,27 +470,47 @@ module aim_dealer
   end
 
   // WINDOW SHIFT
-  // Both segments may share the held register when their lanes and pipes
-  // are apart, so that the next segment can come in. A pipe keeps held lanes
-  // exactly when it cannot finish, and then none of its new lanes go, so the
-  // pipe test needs no grant.
+  // After the grants the segments move up, oldest first, and neighbours
+  // share a register when their lanes and pipes are apart. The new segment
+  // stays only when all three still differ. A pipe keeps lanes of an older
+  // segment exactly when none of its later lanes go, so the tests against
+  // the held segment need no grant.
   logic [LANES-1:0] held_left;
+  logic [LANES-1:0] mid_left;
   logic [LANES-1:0] new_left;
+  logic [PIPES-1:0] held_pipes_left;
+  logic [PIPES-1:0] mid_pipes_left;
   logic [PIPES-1:0] new_pipes;
-  logic             merge;
+  logic             held_mid_apart;
+  logic             held_new_apart;
+  logic             mid_new_apart;
+  logic             mid_to_held;
+  logic             new_to_held;
+  logic             new_to_mid;
   logic             new_moves;
 
   always_comb begin
     held_left = held_lane & ~held_go;
+    mid_left = mid_lane & ~mid_go;
     new_left = new_lane & ~new_go;
+    held_pipes_left = held_has & ~finishing;
+    mid_pipes_left = '0;
     new_pipes = '0;
     for (int lane = 0; lane < LANES; lane++) begin
+      if (mid_left[lane]) begin
+        mid_pipes_left = mid_pipes_left | mid_pipe_hot[lane];
+      end
       if (new_lane[lane]) begin
         new_pipes = new_pipes | lane_pipe_hot[lane];
       end
     end
-    merge = ((held_left & new_left) == '0) && ((held_has & ~finishing & new_pipes) == '0);
-    new_moves = new_active && merge;
+    held_mid_apart = ((held_left & mid_left) == '0) && ((held_pipes_left & mid_has) == '0);
+    held_new_apart = ((held_left & new_left) == '0) && ((held_pipes_left & new_pipes) == '0);
+    mid_new_apart = ((mid_left & new_left) == '0) && ((mid_pipes_left & new_pipes) == '0);
+    mid_to_held = held_mid_apart;
+    new_to_held = new_active && held_mid_apart && held_new_apart && mid_new_apart;
+    new_to_mid = new_active && (held_mid_apart ? !(held_new_apart && mid_new_apart) : mid_new_apart);
+    new_moves = new_to_held || new_to_mid;
   end
 
   // SKID REGISTER
@@ -513,7 +581,7 @@ module aim_dealer
 
   assign entry_write = !skid_valid && val_valid;
 
-  for (genvar index = 0; index < 3; index++) begin : g_entry
+  for (genvar index = 0; index < 4; index++) begin : g_entry
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       logic entry_clk;
 
@@ -534,23 +602,66 @@ module aim_dealer
     end
   end
 
+  // Entry roles after the shift. The held and middle roles take the entry
+  // of the lanes that move into them, else keep their own, and the skid
+  // role takes the entry left over. Each choice is a select on registered
+  // pointers, so the late shift decision passes only one multiplexer.
+  logic [1:0] held_entry_next [LANES];
+  logic [1:0] mid_entry_next [LANES];
+  logic [1:0] new_entry_next [LANES];
+  logic [1:0] skid_entry_next [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic mid_up;                            // middle lane moves to the held role
+      logic new_up;                            // new lane moves to the held role
+      logic new_middle;                        // new lane moves to the middle role
+      mid_up = mid_to_held && mid_left[lane];
+      new_up = new_to_held && new_left[lane];
+      new_middle = new_to_mid && new_left[lane];
+      if (mid_up) begin
+        held_entry_next[lane] = mid_entry[lane];
+      end else if (new_up) begin
+        held_entry_next[lane] = new_entry[lane];
+      end else begin
+        held_entry_next[lane] = held_entry[lane];
+      end
+      if (new_middle) begin
+        mid_entry_next[lane] = new_entry[lane];
+      end else if (mid_up) begin
+        mid_entry_next[lane] = held_entry[lane];
+      end else begin
+        mid_entry_next[lane] = mid_entry[lane];
+      end
+      if (!new_free) begin
+        new_entry_next[lane] = new_entry[lane];
+        skid_entry_next[lane] = skid_entry[lane];
+      end else begin
+        new_entry_next[lane] = skid_entry[lane];
+        if (new_up || (new_middle && mid_up)) begin
+          skid_entry_next[lane] = held_entry[lane];
+        end else if (new_middle) begin
+          skid_entry_next[lane] = mid_entry[lane];
+        end else begin
+          skid_entry_next[lane] = new_entry[lane];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       for (int lane = 0; lane < LANES; lane++) begin
         held_entry[lane] <= 2'd0;
-        new_entry[lane] <= 2'd1;
-        skid_entry[lane] <= 2'd2;
+        mid_entry[lane] <= 2'd1;
+        new_entry[lane] <= 2'd2;
+        skid_entry[lane] <= 2'd3;
       end
-    end else if (new_free) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        new_entry[lane] <= skid_entry[lane];
-        if (new_moves && new_left[lane]) begin
-          held_entry[lane] <= new_entry[lane];
-          skid_entry[lane] <= held_entry[lane];
-        end else begin
-          skid_entry[lane] <= new_entry[lane];
-        end
-      end
+    end else begin
+      held_entry <= held_entry_next;
+      mid_entry <= mid_entry_next;
+      new_entry <= new_entry_next;
+      skid_entry <= skid_entry_next;
     end
   end
 
@@ -584,12 +695,10 @@ module aim_dealer
       new_assigned <= 1'b0;
       new_lane <= '0;
       held_lane <= '0;
+      mid_lane <= '0;
     end else begin
-      if (new_moves) begin
-        held_lane <= held_left | new_left;
-      end else begin
-        held_lane <= held_left;
-      end
+      held_lane <= held_left | (mid_to_held ? mid_left : '0) | (new_to_held ? new_left : '0);
+      mid_lane <= (mid_to_held ? '0 : mid_left) | (new_to_mid ? new_left : '0);
       if (new_free) begin
         new_valid <= skid_valid || seg_valid;
         new_assigned <= 1'b0;
@@ -603,8 +712,13 @@ module aim_dealer
 
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (new_moves && new_left[lane]) begin
+      if (mid_to_held && mid_left[lane]) begin
+        held_pipe[lane] <= mid_pipe[lane];
+      end else if (new_to_held && new_left[lane]) begin
         held_pipe[lane] <= lane_pipe[lane];
+      end
+      if (new_to_mid && new_left[lane]) begin
+        mid_pipe[lane] <= lane_pipe[lane];
       end
     end
     if (from_skid || from_rows) begin
@@ -652,17 +766,22 @@ module aim_dealer
     for (int lane = 0; lane < LANES; lane++) begin
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         deal_valid_next[LANES*pipe + lane] = (held_go[lane] && held_pipe_hot[lane][pipe])
+                                             || (mid_go[lane] && mid_pipe_hot[lane][pipe])
                                              || (new_go[lane] && lane_pipe_hot[lane][pipe]);
       end
-      // A held lane and a new lane on one lane of a pair's bus never both
-      // go, so the held entry is the default and only the late new grant
-      // selects. A bus lane that no lane of its pair holds stays at zero for
-      // the OR with the build keys.
+      // Two lanes on one lane of a pair's bus never both go, so the held
+      // entry is the default and only the later grants select. A bus lane
+      // that no lane of its pair holds stays at zero for the OR with the
+      // build keys.
       for (int pair = 0; pair < 2; pair++) begin
         if (new_go[lane] && new_pair[lane] == 1'(pair)) begin
           deal_key_next[BEAT_W*pair + KEY_W*lane +: KEY_W] = new_key[lane];
           deal_first_next[LANES*pair + lane] = new_first[lane];
           deal_last_next[LANES*pair + lane] = new_last[lane];
+        end else if (mid_go[lane] && mid_pair[lane] == 1'(pair)) begin
+          deal_key_next[BEAT_W*pair + KEY_W*lane +: KEY_W] = mid_key[lane];
+          deal_first_next[LANES*pair + lane] = mid_first[lane];
+          deal_last_next[LANES*pair + lane] = mid_last[lane];
         end else if (held_lane[lane] && held_pair[lane] == 1'(pair)) begin
           deal_key_next[BEAT_W*pair + KEY_W*lane +: KEY_W] = held_key[lane];
           deal_first_next[LANES*pair + lane] = held_first[lane];
@@ -989,7 +1108,7 @@ module aim_dealer
     end
   end
 
-  assign idle = pipes_quiet && !rows_busy && !new_valid && !skid_valid && !order_valid && !placed_valid && (held_lane == '0) && (row_credit == ROW_W'(ROW_CREDITS))
+  assign idle = pipes_quiet && !rows_busy && !new_valid && !skid_valid && !order_valid && !placed_valid && (held_lane == '0) && (mid_lane == '0) && (row_credit == ROW_W'(ROW_CREDITS))
                 && (credit_stage_q == '0) && (credit_row_q == '0) && (credit_rowend_q == '0);
 
   // ASSERTIONS
@@ -1021,6 +1140,16 @@ module aim_dealer
     a_rowend_bound : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       rowend_credit[pipe] <= ROWEND_W'(ROWEND_DEPTH))
       else $error("row-end credits of pipe %0d above the row-end depth", pipe);
+  end
+
+  // The four roles of a bus lane's entries must stay a permutation, or two
+  // segments would share a key.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_roles
+    a_entry_roles : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      (held_entry[lane] != mid_entry[lane]) && (held_entry[lane] != new_entry[lane])
+      && (held_entry[lane] != skid_entry[lane]) && (mid_entry[lane] != new_entry[lane])
+      && (mid_entry[lane] != skid_entry[lane]) && (new_entry[lane] != skid_entry[lane]))
+      else $error("lane %0d: two roles on one lane store entry", lane);
   end
 
   a_row_bound : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
