@@ -276,16 +276,19 @@ module aim_dealer_rows
   // NEXT BASE
   // With every offset of the query held, the port register can only hold
   // the next query's first offset beat, so its base is taken in the step
-  // that ends the query. The end is written out for that case, where it
-  // needs no port row, to keep the offset ready as short as the refill.
-  // A query can start at the ports before the one ahead of it has taken
-  // its base, when that one's offsets come late and its value packet is
-  // short, so the starts are counted.
-  logic end_held;
+  // that ends the query. With no port row that end needs only held_all
+  // beyond registers, and the offset ready is written so that held_all
+  // meets it at the last gate, as for a refill. A query can start at the
+  // ports before the one ahead of it has taken its base, when that one's
+  // offsets come late and its value packet is short, so the starts are
+  // counted.
+  logic base_ready;
+  logic base_next;
 
   assign base_pending = base_count != '0;
-
-  assign end_held = held_last && (value_done || (beat_present && val_last)) && held_all && !held_count[4];
+  assign base_ready = base_pending && off_valid && !query_open;
+  assign base_next = base_pending && off_valid && held_last && (value_done || (beat_present && val_last))
+                     && !held_count[4];
 
   // STEP
   logic step;
@@ -294,12 +297,12 @@ module aim_dealer_rows
   logic refill;
 
   assign step = query_open && (value_done || val_valid) && advance;
-  assign take_base = base_pending && off_valid && (!query_open || (step && end_held));
+  assign take_base = base_ready || (step && held_all && base_next);
   assign beat_done = step && beat_present && complete;
   assign refill = step && port_visible && held_all;
 
   assign val_ready = beat_done;
-  assign off_ready = take_base || refill;
+  assign off_ready = base_ready || (step && held_all && (port_visible || base_next));
 
   // OUTPUTS
   assign seg_valid = step && ((|lane_in) || any_taken || end_due);
