@@ -510,7 +510,7 @@ module aim_dealer
     mid_to_held = held_mid_apart;
     new_to_held = new_active && held_mid_apart && held_new_apart && mid_new_apart;
     new_to_mid = new_active && (held_mid_apart ? !(held_new_apart && mid_new_apart) : mid_new_apart);
-    new_moves = new_to_held || new_to_mid;
+    new_moves = new_active && (held_mid_apart || mid_new_apart);
   end
 
   // SKID REGISTER
