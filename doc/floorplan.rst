@@ -134,7 +134,8 @@ other logic goes with the other logic, so that no dealer path crosses the
 channel twice in one cycle. In front of the repeater's registers only
 buffers and inverters stay in its region, and every gate goes with the
 dealer. The choice between build keys and dealt keys is then made beside
-the dealer, and one 512-bit key bus enters the channel instead of two.
+the dealer, so each of the dealer's two key buses enters its copy's channel
+without a second bus for the build keys.
 Buffers that the placement's repair puts inside a region join it, because
 detailed placement would move them out.
 
@@ -154,8 +155,9 @@ The data flow follows from these places:
 
 * Ingest values and offsets enter on the west edge at the height of the
   channel between the compactor and the upper tiles.
-* The dealer's bus runs east to the upper copy between the upper tiles,
-  and over the compactor and u_tile2 to the lower copy between the lower
+* The dealer has a 512-bit key bus for each tile pair. The upper pair's
+  bus runs east to the upper copy between the upper tiles, and the lower
+  pair's over the compactor and u_tile2 to the lower copy between the lower
   tiles. Each copy's outputs cross its channel to both tiles' pins.
 * Survivors of the upper tiles leave the foot of their channel and enter
   the compactor from the north. Those of the lower tiles leave the head of
@@ -164,10 +166,10 @@ The data flow follows from these places:
 Channel keep-outs
 ~~~~~~~~~~~~~~~~~
 
-The repair at placement buffers the dealer's bus to both copies and the
+The repair at placement buffers the dealer's buses to the copies and the
 results, and each buffer is legalized into the nearest row. Over a
 partition that was the channel above the compactor or the channel east of
-it, so the bus crowded into the mouths of the copies' channels. Two soft
+it, so the buses crowded into the mouths of the copies' channels. Two soft
 placement blockages keep the repair out of them until the clock tree:
 
 ================= ======================================

@@ -33,8 +33,11 @@ Data flow
 
 Ingest registers both input streams at the west edge. The dealer turns
 the offsets into list lengths, walks the value lanes against them and deals
-each whole list to one of the eight pipes. Every lane of a beat travels on
-one 512-bit bus that all four tiles see, with a valid mask for each pipe.
+each whole list to one of the eight pipes. Each tile pair has its own
+512-bit key bus, one for ``u_tile0`` and ``u_tile1`` (pipes 0 to 3) and one
+for ``u_tile2`` and ``u_tile3`` (pipes 4 to 7). A lane keeps its position
+from the value beat to its pair's bus, and a valid mask for each pipe marks
+the lanes that the pipe takes.
 The row order goes to the compactor on ``order_``. A pipe hashes each key,
 looks it up in its two cuckoo tables, decides whether the hit is seen for
 the first time in its list and passes the result to the compactor on
@@ -75,27 +78,60 @@ The repeater register has two copies. The one for ``u_tile0`` and
 ``u_tile1`` stands in the channel under them. The one for ``u_tile2`` and
 ``u_tile3`` is placed along its wires, so the wire from the dealer to a
 lower tile is split into two cycles instead of running up to 380 um in one
-cycle after a register beside the dealer. Both copies
-take the same key bus. During a load the bus carries the build keys, and
-in a query the dealt keys. Loads run only while the dealer is idle, an
-idle dealer deals zero keys, and a build key is cleared in the cycle after
-its beat, so the two sources are merged by an OR gate and no select
-reaches the bus (assertion ``a_one_key_source``).
+cycle after a register beside the dealer. Each copy
+takes the key bus of its own pair. During a load both buses carry the build
+keys, and in a query each carries the keys dealt to its pair's pipes. Loads
+run only while the dealer is idle, an idle dealer deals zero keys, and a
+build key is cleared in the cycle after its beat, so the two sources are
+merged by an OR gate on each bus and no select reaches either bus
+(assertion ``a_one_key_source``).
 
 Dealer
 ------
 
-The dealer holds a window of two value beats. A beat enters the window when
-its lanes' list boundaries are known from the offsets. New lists are given
-pipes in row order as their beat enters the window, and the lanes are then
-sent to their pipes as queue space allows, oldest beat first. Lanes of a
-later list can so go to another pipe while one pipe's queue is full.
+The dealer holds a window of three segments: the held, the middle and the
+new one. A value beat enters the window as the new segment when its lanes'
+list boundaries are known from the offsets. New lists are given pipes in
+row order as their beat enters the window, and the lanes are then sent to
+their pipes as queue space allows, oldest segment first. Lanes of a later
+list can so go to another pipe while one pipe's queue is full.
 
 Rows are walked in order. A list is given its pipe and its order slot as
 soon as its own boundaries are known, without waiting for the boundaries of
 later lists in the same beat. So a value beat whose lanes are split by a
 long run of empty rows is dealt up to the run, the run's order slots follow
 as row credits allow, and the rest of the beat follows them.
+
+Window
+~~~~~~
+
+A lane keeps its position on the key bus of its pipe's pair, so each lane
+of a bus carries at most one key a cycle. Lanes of the two pairs at the same
+position do not block each other. The lanes are granted in this order every
+cycle:
+
+1. held pipes whose held lanes all fit in their queues
+2. lanes of the middle segment
+3. lanes of the new segment
+4. held pipes that cannot finish, on the lanes of their pair's bus that no
+   earlier grant took, up to the first one taken
+
+A pipe takes its keys in list order, so it takes no lane of a later
+segment while an older segment holds lanes for it. A lane of the new
+segment also waits while the middle segment holds a lane of the same pair
+at its position, whether that lane goes or not. This keeps the middle
+segment's grants off the new segment's grant path. The workload run reads
+7.969 elements a cycle with this rule and with the rule that lets the new
+lane go when the middle lane waits (``tests/run_bench.sh workload``, seed
+1).
+
+After the grants, the segments that still hold lanes move up, oldest first.
+Two neighbouring segments share one register when their remaining lanes and
+pipes are apart. The new register takes the next beat unless three
+segments remain that cannot share. Every bus lane has four lane store
+entries, for the held, the middle, the new and the skid segment, and a
+segment that moves on changes only the roles of the entries (assertion
+``a_entry_roles``).
 
 Query boundaries
 ~~~~~~~~~~~~~~~~
@@ -338,7 +374,7 @@ Port             Dir  Bits  Meaning
 ================ ==== ===== ===================================================
 core_clk         in   1
 core_rst_n       in   1     Synchronous reset
-deal_key         in   512   Lane keys, broadcast to all tiles
+deal_key         in   512   Lane keys of the tile pair's bus
 deal_valid       in   16    Bit ``8p + l``: lane ``l`` goes to local pipe ``p``
 deal_first       in   8     Lane is the first element of its list
 deal_last        in   8     Lane is the last element of its list
