@@ -426,3 +426,138 @@ it, from the requirements and the changed plan.
      - minor
      - Placements 51 to 56 and the tile use the plan's order.
      - probe_tile route 8
+
+Review of the query ends
+------------------------
+
+The change that lets back-to-back queries meet at the input ports, with
+each stream kept open for an armed next query and the next base taken in
+the dealer's ending step, as the interface note ("Commands") and the
+specification ("Query boundaries") describe it, was reviewed in the same
+way, from the requirements and the changed plan, by a reader who had no
+part in it. Each case was run
+on the RTL in a unit testbench or a testbench run, and a case of severity
+none passed as the plan states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - Sixteen queries of one full value beat (three rows, eight keys)
+       sent back to back in stream mode take 47 input cycles for 128
+       keys, 2.7 keys a cycle. Only one query is armed ahead, so a port
+       closes after a packet that ends before the next arming. A query of
+       one key is followed by 3 idle value cycles, queries of two value
+       beats by 1, and the late offsets of a query behind a query of one
+       value beat wait a cycle. The interface note only says that such a
+       stream opens again "a few cycles" after the arming, which no
+       testbench can check.
+     - moderate
+     - Open. Either a second query is armed ahead (the dealer already
+       counts two starts), or the interface note gives the idle cycles
+       after a query of one and of two value beats and the rate of a
+       stream of them. The plan before the change took 46 cycles for the
+       same sixteen queries.
+     - ``tests/unit/run_query_ends.sh``, cases ``formats`` and
+       ``offsets`` (fail); ``tests/unit/run_query_writes.sh short``
+       (47 cycles)
+   * - 40
+     - Four queries in stream mode, and ``QUERY`` written two cycles
+       after the fourth query's first beat. Once the fourth query ends,
+       ``STATUS`` reads 0x1D1, with ``QUERY`` and ``STREAM`` set for as
+       long as the next query waits, although stream mode has ended at
+       that boundary and no packet is being accepted (``PENDING`` alone
+       is expected). The command unit goes from the running query
+       straight to the armed one and never passes the idle state that
+       clears a stopped stream mode.
+     - minor
+     - Open. A stopped stream mode must be cleared at the end of the
+       query that it governed, or read as off once stopped. Only the
+       status is wrong, since the next query's start clears stream mode.
+     - ``tests/unit/run_query_writes.sh writes`` (fails at 6 of its 228
+       ``NONE`` and ``QUERY`` points)
+   * - 41
+     - Stream mode, with query 1's first offset beat taken during query
+       0's value packet of five beats. ``NONE`` lands one cycle later,
+       one cycle before query 0's last value beat. The second rule of the
+       interface note's command list says that a write during a packet is
+       pending until the packet in progress ends and that stream mode
+       ends there, which would stop query 1. The new rule and the RTL run
+       query 1 and end stream mode after it.
+     - minor
+     - Open. The second rule must name the start of the next query as
+       the boundary behind a running query, as the new rule does.
+     - ``tests/unit/run_query_writes.sh writes`` (the RTL follows the
+       new rule)
+   * - 42
+     - ``NONE``, ``QUERY`` or ``LOAD`` written in each cycle from before
+       a stream's first query to after its fourth query starts (57 start
+       points, with the second query's offsets on time and three cycles
+       late), including the cycles of a last beat and of a first beat.
+     - none
+     - None needed. Every query whose first beat was taken at or before
+       the write cycle runs and no later one does, ``QUERY`` adds exactly
+       one query, and ``LOAD`` takes its first beat only on an idle
+       dealer, after which a query on the new set is exact. The plan
+       before the change started a query whose first beat came two cycles
+       after a ``NONE`` at 6 of these points.
+     - ``tests/unit/run_query_writes.sh writes``; testbench runs
+       ``modes`` and ``review``
+   * - 43
+     - A query that ends with lists of 25 and 30 keys at queue depth 4, a
+       list across the next query's first beat edge, and a query of 300
+       rows, mostly empty, whose end meets result ports held for 600
+       cycles, so that the row credits run out (the dealer's count reaches
+       0). An empty query and a
+       single list of 40 keys follow.
+     - none
+     - None needed. Every result packet is exact and in query order.
+     - ``tests/unit/run_query_writes.sh full``;
+       ``tests/unit/run_query_ends.sh stall``; testbench runs
+       ``backpressure``, ``empty`` and ``epoch``
+   * - 44
+     - A ``LOAD`` written behind a stream-mode query whose survivors are
+       held by the result ports, with the next query armed and both input
+       ports open. A ``QUERY`` written while that load runs.
+     - none
+     - None needed. The armed query is replaced and its ports close, the
+       load's first beat waits 400 cycles until the results are released
+       and the dealer is idle, and the ``QUERY`` is refused
+       (``STATUS.REFUSED`` set, ``COMMAND`` reads 0).
+     - ``tests/unit/run_query_writes.sh load``; testbench run ``modes``
+   * - 45
+     - Empty queries (one offset and one empty value beat) back to back
+       with each other and with normal queries, offsets offered 1 to 6
+       cycles after their values, and a whole offset packet taken during
+       the long value packet before it.
+     - none
+     - None needed beyond finding 39. Results are exact.
+     - ``tests/unit/run_query_writes.sh short``;
+       ``tests/unit/run_query_ends.sh offsets``
+   * - 46
+     - A core reset of 16 cycles, with the register-port reset, in each
+       of the 15 cycles from a query's first value beat to past the next
+       query's start.
+     - none
+     - None needed. Both input readys are 0 from the fifth cycle of the
+       reset to 6 cycles after it, the result valids are 0 during it, and
+       after a reload four queries, one of them empty, are exact. The
+       four-state reset check of the top's RTL passes with the new
+       registers.
+     - ``tests/unit/run_query_writes.sh resets``;
+       ``make reset-x-rtl-aim_slice``; testbench run ``resets``
+
+In every case above, each result packet was checked against its own query
+in query order, so results never mixed between queries. The new registers
+(the follow and ahead flags of each port and the dealer's start count) are
+plain ``core_clk`` registers with the synchronous core reset and no clock
+gate of their own, so they join the chains like the others. We read that
+from the RTL only. No scan flush was run on a netlist of the changed
+design, and the timing of the new paths from a port's accept to the
+dealer's start count was not checked.
