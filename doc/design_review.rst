@@ -533,12 +533,14 @@ none passed as the plan states.
      - ``tests/unit/run_query_writes.sh load``; testbench run ``modes``
    * - 45
      - Empty queries (one offset and one empty value beat) back to back
-       with each other and with normal queries, offsets offered 1 to 6
-       cycles after their values, and a whole offset packet taken during
-       the long value packet before it.
+       with each other and with normal queries. Offsets offered 1 to 6,
+       40 and 150 cycles after their values, a whole offset packet taken
+       during the long value packet before it, and single lists of 200
+       keys whose one offset beat ends more than 150 cycles before their
+       values.
      - none
      - None needed beyond finding 39. Results are exact.
-     - ``tests/unit/run_query_writes.sh short``;
+     - ``tests/unit/run_query_writes.sh short`` and ``late``;
        ``tests/unit/run_query_ends.sh offsets``
    * - 46
      - A core reset of 16 cycles, with the register-port reset, in each
@@ -551,10 +553,18 @@ none passed as the plan states.
        four-state reset check of the top's RTL passes with the new
        registers.
      - ``tests/unit/run_query_writes.sh resets``;
-       ``make reset-x-rtl-aim_slice``; testbench run ``resets``
+       ``make reset-x-rtl-aim_slice``; testbench run ``resets``, also
+       from a random start state
 
 In every case above, each result packet was checked against its own query
-in query order, so results never mixed between queries. The new registers
+in query order, so results never mixed between queries. The unit benches
+ran at seeds 1 to 4, except the write sweep, which ran at seed 1 only. At
+seed 3 the query-end bench's ``command`` case also fails with one idle
+value cycle at a boundary. There the dealer's newest segment waited a
+cycle for queue space on lanes of the beat before, three cycles ahead of
+the end segment, as segments did five times inside packets in that run.
+That wait is not caused by the query end, so it is not listed as a
+finding. The new registers
 (the follow and ahead flags of each port and the dealer's start count) are
 plain ``core_clk`` registers with the synchronous core reset and no clock
 gate of their own, so they join the chains like the others. We read that

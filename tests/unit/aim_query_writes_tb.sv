@@ -827,6 +827,22 @@ module aim_query_writes_tb;
                value_first[q], value_last[q], offset_first[q], offset_last[q]);
   endtask
 
+  // OFFSETS FAR BEHIND OR AHEAD OF VALUES
+  // Offsets 150 and 40 cycles behind their values, and single lists of 200
+  // keys whose one offset beat ends long before their values do.
+  task automatic run_late();
+    write_register(ADDR_COMMAND, OP_STREAM);
+    void'(add_query(10, 30, 0, 0, 150, 0));
+    void'(add_rows('{200}, 0, 0));
+    void'(add_query(12, 30, 1, 1, 40, 0));
+    void'(add_rows('{200}, 1, 0));
+    void'(add_rows('{3, 4, 1}, 0, 0));
+    wait_results(queries.size(), 4000);
+    write_register(ADDR_COMMAND, OP_NONE);
+    foreach (queries[q])
+      $display("query %0d: values %0d to %0d, offsets %0d to %0d", q, value_first[q], value_last[q], offset_first[q], offset_last[q]);
+  endtask
+
   initial begin
     void'($value$plusargs("case=%s", test_case));
     void'($value$plusargs("seed=%d", seed));
@@ -845,6 +861,7 @@ module aim_query_writes_tb;
       "load":   run_load();
       "short":  run_short();
       "full":   run_full();
+      "late":   run_late();
       default:  fail($sformatf("unknown case %s", test_case));
     endcase
 
