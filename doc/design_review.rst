@@ -496,6 +496,21 @@ none passed as the plan states.
      - ``tests/unit/run_query_writes.sh writes`` (the RTL follows the
        new rule)
    * - 42
+     - Short offset beats whose invalid lanes hold offsets within the
+       query's values, which the port must ignore. The run record "Idle
+       input cycles at query ends" gives the sign-off mutant check at 25
+       of 30 caught after the change (at least 85% is needed), with
+       ``row_valid[15]`` stuck at 1 in ``row_within`` surviving, because
+       the testbench fills invalid lanes with random data that never
+       ends within a value beat. With such lanes over 14 queries that
+       mutant gives 319 wrong result words, while the design is exact.
+     - moderate
+     - Open. The testbench must send invalid offset lanes within the
+       value range, as the unit case does, since the mutant check draws
+       on the testbench runs only.
+     - ``tests/unit/run_query_writes.sh lanes`` (passes; fails with 319
+       errors on that mutant)
+   * - 43
      - ``NONE``, ``QUERY`` or ``LOAD`` written in each cycle from before
        a stream's first query to after its fourth query starts (57 start
        points, with the second query's offsets on time and three cycles
@@ -509,7 +524,7 @@ none passed as the plan states.
        after a ``NONE`` at 6 of these points.
      - ``tests/unit/run_query_writes.sh writes``; testbench runs
        ``modes`` and ``review``
-   * - 43
+   * - 44
      - A query that ends with lists of 25 and 30 keys at queue depth 4, a
        list across the next query's first beat edge, and a query of 300
        rows, mostly empty, whose end meets result ports held for 600
@@ -521,7 +536,7 @@ none passed as the plan states.
      - ``tests/unit/run_query_writes.sh full``;
        ``tests/unit/run_query_ends.sh stall``; testbench runs
        ``backpressure``, ``empty`` and ``epoch``
-   * - 44
+   * - 45
      - A ``LOAD`` written behind a stream-mode query whose survivors are
        held by the result ports, with the next query armed and both input
        ports open. A ``QUERY`` written while that load runs.
@@ -531,7 +546,7 @@ none passed as the plan states.
        and the dealer is idle, and the ``QUERY`` is refused
        (``STATUS.REFUSED`` set, ``COMMAND`` reads 0).
      - ``tests/unit/run_query_writes.sh load``; testbench run ``modes``
-   * - 45
+   * - 46
      - Empty queries (one offset and one empty value beat) back to back
        with each other and with normal queries. Offsets offered 1 to 6,
        40 and 150 cycles after their values, a whole offset packet taken
@@ -542,7 +557,7 @@ none passed as the plan states.
      - None needed beyond finding 39. Results are exact.
      - ``tests/unit/run_query_writes.sh short`` and ``late``;
        ``tests/unit/run_query_ends.sh offsets``
-   * - 46
+   * - 47
      - A core reset of 16 cycles, with the register-port reset, in each
        of the 15 cycles from a query's first value beat to past the next
        query's start.
@@ -558,7 +573,8 @@ none passed as the plan states.
 
 In every case above, each result packet was checked against its own query
 in query order, so results never mixed between queries. The unit benches
-ran at seeds 1 to 4, except the write sweep, which ran at seed 1 only. At
+ran at seeds 1 to 4, except the write sweep, which ran at seed 1 only. The
+mutant check itself was not run here. At
 seed 3 the query-end bench's ``command`` case also fails with one idle
 value cycle at a boundary. There the dealer's newest segment waited a
 cycle for queue space on lanes of the beat before, three cycles ahead of

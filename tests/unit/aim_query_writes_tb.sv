@@ -305,6 +305,10 @@ module aim_query_writes_tb;
   end
 
   // QUERY BUILDER
+  // Invalid offset lanes carry offsets within the query's values when
+  // near_lanes is set, since the port must ignore them.
+  bit near_lanes = 0;
+
   // Rows of any length, given one by one
   int forced_lengths[$];
 
@@ -397,6 +401,11 @@ module aim_query_writes_tb;
       aim_format::make_beats(items, 16, offset_tail, random, query.tag, 0, beats);
       foreach (beats[b]) begin
         beats[b].gated = gated;
+        if (near_lanes) begin
+          for (int l = 0; l < 16; l++) begin
+            if (beats[b].keep[4*l] == 1'b0) beats[b].data[32*l +: 32] = query.base + 32'(random.below(query.keys.size() + 1));
+          end
+        end
         offset_queue.push_back(beats[b]);
       end
     end
@@ -843,6 +852,23 @@ module aim_query_writes_tb;
       $display("query %0d: values %0d to %0d, offsets %0d to %0d", q, value_first[q], value_last[q], offset_first[q], offset_last[q]);
   endtask
 
+  // INVALID OFFSET LANES NEAR THE VALUES
+  // Short offset beats, with their invalid lanes inside the value range, at
+  // both ends of a query and back to back.
+  task automatic run_lanes();
+    near_lanes = 1;
+    write_register(ADDR_COMMAND, OP_STREAM);
+    for (int q = 0; q < 12; q++) begin
+      int rows;
+      rows = random.range(1, 40);
+      void'(add_query(rows, random.range(rows, 3 * rows), random.chance(50), random.chance(50), 0, 0));
+    end
+    void'(add_query(0, 0, 0, 0, 0, 0));
+    void'(add_query(17, 40, 0, 0, 0, 0));
+    wait_results(queries.size(), 4000);
+    write_register(ADDR_COMMAND, OP_NONE);
+  endtask
+
   initial begin
     void'($value$plusargs("case=%s", test_case));
     void'($value$plusargs("seed=%d", seed));
@@ -862,6 +888,7 @@ module aim_query_writes_tb;
       "short":  run_short();
       "full":   run_full();
       "late":   run_late();
+      "lanes":  run_lanes();
       default:  fail($sformatf("unknown case %s", test_case));
     endcase
 

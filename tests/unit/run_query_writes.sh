@@ -8,7 +8,7 @@ build=${BUILD_DIR:-$root/build/unit/aim_query_writes}
 seed=${SEED:-1}
 mkdir -p "$build"
 
-cases=(writes resets load short full late)
+cases=(writes resets load short full late lanes)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
