@@ -435,9 +435,8 @@ each stream kept open for an armed next query and the next base taken in
 the dealer's ending step, as the interface note ("Commands") and the
 specification ("Query boundaries") describe it, was reviewed in the same
 way, from the requirements and the changed plan, by a reader who had no
-part in it. Each case was run
-on the RTL in a unit testbench or a testbench run, and a case of severity
-none passed as the plan states.
+part in it. Each case was run on the RTL in a unit testbench or a
+testbench run, and a case of severity none passed as the plan states.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +461,7 @@ none passed as the plan states.
      - Open. Either a second query is armed ahead (the dealer already
        counts two starts), or the interface note gives the idle cycles
        after a query of one and of two value beats and the rate of a
-       stream of them. The plan before the change took 46 cycles for the
+       stream of them. The RTL before the change took 46 cycles for the
        same sixteen queries.
      - ``tests/unit/run_query_ends.sh``, cases ``formats`` and
        ``offsets`` (fail); ``tests/unit/run_query_writes.sh short``
@@ -519,7 +518,7 @@ none passed as the plan states.
      - None needed. Every query whose first beat was taken at or before
        the write cycle runs and no later one does, ``QUERY`` adds exactly
        one query, and ``LOAD`` takes its first beat only on an idle
-       dealer, after which a query on the new set is exact. The plan
+       dealer, after which a query on the new set is exact. The RTL
        before the change started a query whose first beat came two cycles
        after a ``NONE`` at 6 of these points.
      - ``tests/unit/run_query_writes.sh writes``; testbench runs
@@ -529,8 +528,7 @@ none passed as the plan states.
        list across the next query's first beat edge, and a query of 300
        rows, mostly empty, whose end meets result ports held for 600
        cycles, so that the row credits run out (the dealer's count reaches
-       0). An empty query and a
-       single list of 40 keys follow.
+       0). An empty query and a single list of 40 keys follow.
      - none
      - None needed. Every result packet is exact and in query order.
      - ``tests/unit/run_query_writes.sh full``;
@@ -573,17 +571,19 @@ none passed as the plan states.
 
 In every case above, each result packet was checked against its own query
 in query order, so results never mixed between queries. The unit benches
-ran at seeds 1 to 4, except the write sweep, which ran at seed 1 only. The
-mutant check itself was not run here. At
-seed 3 the query-end bench's ``command`` case also fails with one idle
+ran at seeds 1 to 4, except the write sweep, which ran at seed 1 only.
+
+At seed 3 the query-end bench's ``command`` case also fails with one idle
 value cycle at a boundary. There the dealer's newest segment waited a
 cycle for queue space on lanes of the beat before, three cycles ahead of
-the end segment, as segments did five times inside packets in that run.
-That wait is not caused by the query end, so it is not listed as a
-finding. The new registers
-(the follow and ahead flags of each port and the dealer's start count) are
-plain ``core_clk`` registers with the synchronous core reset and no clock
-gate of their own, so they join the chains like the others. We read that
-from the RTL only. No scan flush was run on a netlist of the changed
-design, and the timing of the new paths from a port's accept to the
-dealer's start count was not checked.
+the end segment, as value beats waited five times inside packets in that
+run. That wait is not caused by the query end, so it is not listed as a
+finding.
+
+The new registers (the follow and ahead flags of each port and the
+dealer's start count) are plain ``core_clk`` registers with the
+synchronous core reset and no clock gate of their own, so they join the
+chains like the others. We read that from the RTL only. No scan flush was
+run on a netlist of the changed design, the timing of the new paths from
+a port's accept to the dealer's start count was not checked, and the
+mutant check was not run.
