@@ -255,6 +255,9 @@ module aim_command (
     end else if (state == CONTROL_IDLE && stream_stop) begin
       stream_mode <= 1'b0;
       stream_stop <= 1'b0;
+    end else if (state == CONTROL_QUERY && query_taken && stream_stop && !next_started && !next_start) begin
+      stream_mode <= 1'b0;
+      stream_stop <= 1'b0;
     end else if (command_write && stream_mode) begin
       stream_stop <= 1'b1;
     end
