@@ -476,11 +476,12 @@ testbench run, and a case of severity none passed as the plan states.
        straight to the armed one and never passes the idle state that
        clears a stopped stream mode.
      - minor
-     - Open. A stopped stream mode must be cleared at the end of the
-       query that it governed, or read as off once stopped. Only the
-       status is wrong, since the next query's start clears stream mode.
-     - ``tests/unit/run_query_writes.sh writes`` (fails at 6 of its 228
-       ``NONE`` and ``QUERY`` points)
+     - A stopped stream mode is cleared at the end of the query that it
+       governed also when the command unit goes straight to the armed
+       next query. Only the status was wrong, since the next query's
+       start cleared stream mode.
+     - ``tests/unit/run_query_writes.sh writes`` (failed at 6 of its 228
+       ``NONE`` and ``QUERY`` points before the fix, passes after it)
    * - 41
      - Stream mode, with query 1's first offset beat taken during query
        0's value packet of five beats. ``NONE`` lands one cycle later,
@@ -490,8 +491,8 @@ testbench run, and a case of severity none passed as the plan states.
        ends there, which would stop query 1. The new rule and the RTL run
        query 1 and end stream mode after it.
      - minor
-     - Open. The second rule must name the start of the next query as
-       the boundary behind a running query, as the new rule does.
+     - The second rule names the start of the next query as the boundary
+       behind a running query, as the new rule does.
      - ``tests/unit/run_query_writes.sh writes`` (the RTL follows the
        new rule)
    * - 42

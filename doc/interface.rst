@@ -218,9 +218,10 @@ opens again a few cycles after the arming. Commands meet as follows.
   cycle of a write belongs to the pending command, and the write then
   waits for the next boundary.
 * A write during a packet, or during stream mode, is pending until the
-  packet in progress ends. Stream mode ends at that boundary. A write in
-  the cycle in which a stream-mode packet starts belongs to the next
-  boundary.
+  next boundary: the end of the packet in progress, or behind a running
+  query the start of the next query (below). Stream mode ends at that
+  boundary. A write in the cycle in which a stream-mode packet starts
+  belongs to the next boundary.
 * Behind a running query the boundary is the start of the next query. A
   write made before any beat of the armed next query is taken replaces it,
   and a port that was already open for it closes. Once the next query has
