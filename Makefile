@@ -66,6 +66,8 @@ ci-unit:
 	BUILD_DIR=$(CURDIR)/build/unit/aim_dealer tests/unit/run_aim_dealer.sh > build/unit/aim_dealer.log
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" DEPTHS=4 SEEDS=1 BUILD_DIR=$(CURDIR)/build/unit/probe_tile tests/unit/run_probe_tile.sh
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" BUILD_DIR=$(CURDIR)/build/unit/compactor tests/unit/run_compactor.sh
+	BUILD_DIR=$(CURDIR)/build/unit/query_writes tests/unit/run_query_writes.sh > build/unit/query_writes.log
+	$(call own_check,query-ends,BUILD_DIR=$(CURDIR)/build/unit/query_ends tests/unit/run_query_ends.sh > build/unit/query_ends.log)
 
 # A miss of one of the project's own checks passes only while signoff/pending
 # lists it under the check's name, as the sign-off command does for its own.
