@@ -216,4 +216,8 @@ compactor sign-off 7        sign-off     +9.6       0          +9.5   n/a       
 aim_slice place 58          global route -97.7      -6,968     +8.3   7,184      n/a     n/a     compactor_outline.rst (trial route, new compactor)
 aim_slice route 17          detail route -10.8      -39        +4.6   8,617      0       n/a     compactor_outline.rst
 aim_slice route 17 repair   sign-off     -11.4      -11        +9.4   n/a        0       n/a     compactor_outline.rst (sign-off --only slack,electrical)
+aim_slice place 59          global route -530.6     -48,848    +6.8   13,249     n/a     n/a     dealer_pair_bus.rst (pair bus, trial route)
+aim_slice place 60          global route -250.4     -3,101     +6.5   4,634      n/a     n/a     dealer_pair_bus.rst (pair bus and window, trial route)
+aim_slice route 19          detail route -26.0      -133       +6.7   5,092      0       n/a     dealer_pair_bus.rst
+aim_slice route 19 repair   sign-off     -6.3       -6         +9.1   n/a        0       n/a     dealer_pair_bus.rst (sign-off --only slack,electrical)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================

@@ -109,15 +109,81 @@ Sign-off's function checks
 The draw and its five survivors are those of the query ends' fix
 ("Idle input cycles at query ends"). The control draw passes at 15 of 20.
 
+Top level, trial route and routing
+-----------------------------------
+
+We took the top through placement and the trial global route with each
+step, on the compactor's new outline (compactor eco 6) and the probe
+tile's views of probe_tile sign-off 6, with the layout scripts of the
+compactor's outline, in a build folder of their own (``make
+place-aim_slice``, ``make trial-route-aim_slice``, four threads). The
+window's layout then went through routing and the routed repair (``make
+repair-aim_slice``) and ``signoff run signoff/aim_slice.toml --only
+slack,electrical -j 4``. Setup is function mode at the slow corner, in ps.
+
+============================ ============ ========= ======== ==========
+Run                          Stage        Setup     Hold     Overflow
+                                                             (tracks)
+============================ ============ ========= ======== ==========
+aim_slice route 16 trial     trial route  -274.4    n/a      7,959
+aim_slice place 58 trial     trial route  -97.7     +8.3     7,184
+(one bus, new compactor)
+aim_slice place 59           placement    -225.3    -3.4     n/a
+(pair bus)
+aim_slice place 59 trial     trial route  -530.6    +6.8     13,249
+aim_slice place 60           placement    -25.4     n/a      n/a
+(pair bus, window)
+aim_slice place 60 trial     trial route  -250.4    +6.5     4,634
+aim_slice route 19           detail route -26.0     +6.7     5,092,
+                                                             router: 0
+                                                             violations
+aim_slice route 19 repair    sign-off     -6.3      +9.1     n/a
+                             --only
+============================ ============ ========= ======== ==========
+
+The pair bus alone placed badly. Its worst paths were the build keys to
+the lower copy (``u_command.build_key[443]`` to
+``u_repeater_south.deal_key[443]``, -225.3 ps at placement), and on the
+trial route the overflow moved from the channels to the south edge under
+the compactor (4,935 tracks against 334), the compactor's east channel
+(3,649 against 948) and the strip below the notch (2,979 against 177).
+The lower copy's key bus crosses all three: on the trial route, the nets
+driven by the gates that merge the build keys into the bus number 429,
+688 and 385 in those places (269, 692 and 411 with one bus).
+
+.. image:: aim_slice_congestion_59.png
+
+The window's placement of the same floorplan came out well: 4,634 tracks
+at the trial route, 42% under route 16's placement, with the same hot
+spots at a third of their weight (south edge 1,818, strip below the notch
+1,042, east channel 455)::
+
+    [INFO GRT-9038] Overflow: 4634 tracks on 4172 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9011] Tightest area (240.5, 8.0) (242.8, 10.3) um: 138% of what detailed routing can fill; 1.5% of the die is above 100%.
+
+.. image:: aim_slice_congestion_60.png
+
+Two placements of nearly the same netlist thus differ threefold, so the
+figure of one trial route does not judge the floorplan. The worst paths on
+the window's trial route are the epoch's start value from the lower copy
+into u_tile2 and u_tile3 (-250.4 ps), and after routing and the repair
+the build keys to the lower copy again::
+
+    fail setup/func/SS: -0.006315 ns (at least 0), u_command.build_key[247]$_SDFF_PP0_/QN to u_repeater_south.deal_key[247]$_DFF_P_/D; 1 of 22871 endpoints miss, by 0.006315 ns in all
+    figures: period_ns=1 setup_slack_ns=-0.006315 hold_slack_ns=0.009103
+
+Electrical passes. The same path missed by 11.4 ps with one bus on the new
+compactor (aim_slice route 17), and met by 3.5 ps on the signed-off route
+16: it is the longest leg of the slice, about 400 um from the command unit
+to the lower copy in one cycle.
+
 Not checked
 -----------
 
+* No whole sign-off of the top or of stepping B with either step.
 * The dealer's unit testbench builds with the wider ports but reads every
   pipe's keys and first and last flags from the low half, so lists dealt to
   pipes 4 to 7 read the other pair's lanes. It stops at the first of them
   (row 5, cycle 43) and checks nothing after it.
-* Neither change was placed or routed. The two buses keep 512 key wires a
-  leg to each copy, as before, and the window's 576 more flops stand in the
-  dealer's region.
 * The window was synthesized with one rule for the new segment's lanes
   against the middle one, and the bench was run with both.
