@@ -53,6 +53,8 @@ module aim_dealer_tb;
   int          errors = 0;
   int          queries_done = 0;
   int          next_key = 0;
+  int          key_row [logic [63:0]];
+  int          key_position [logic [63:0]];
 
   // Value beats and offset beats of one query, pushed as whole beats
   typedef struct {
@@ -65,6 +67,8 @@ module aim_dealer_tb;
   beat_t offset_queue [$];
   int    query_starts [$];          // number of queries waiting to start
 
+  int given_length [$];               // lengths for make_query to take before drawing any
+
   task automatic make_query(input int rows, input int min_length, input int max_length,
                             input int empty_percent);
     int          offsets [$];
@@ -76,11 +80,17 @@ module aim_dealer_tb;
     for (int row = 0; row < rows; row++) begin
       int length;
       logic [63:0] this_row [$];
-      length = ($urandom_range(0, 99) < empty_percent) ? 0 : $urandom_range(min_length, max_length);
+      if (given_length.size() > 0) begin
+        length = given_length.pop_front();
+      end else begin
+        length = ($urandom_range(0, 99) < empty_percent) ? 0 : $urandom_range(min_length, max_length);
+      end
       for (int element = 0; element < length; element++) begin
         logic [63:0] key;
         key = {16'hA11D, 16'(query_rows.size()), 32'(next_key)};
         next_key++;
+        key_row[key] = row_length.size();
+        key_position[key] = element;
         keys.push_back(key);
         this_row.push_back(key);
       end
@@ -205,10 +215,17 @@ module aim_dealer_tb;
   end
 
   // QUEUE MODELS
+  localparam int PAIR_PIPES = PIPES / 2;
+
+  // Pipes 0 to 3 take the low key bus, pipes 4 to 7 the high one
+  function automatic int pair_of(input int pipe);
+    return pipe / PAIR_PIPES;
+  endfunction
+
   logic [63:0] deal_valid_line [PIPE_DELAY];
-  logic [511:0] deal_key_line [PIPE_DELAY];
-  logic [7:0]  deal_first_line [PIPE_DELAY];
-  logic [7:0]  deal_last_line [PIPE_DELAY];
+  logic [1023:0] deal_key_line [PIPE_DELAY];
+  logic [15:0] deal_first_line [PIPE_DELAY];
+  logic [15:0] deal_last_line [PIPE_DELAY];
   logic [7:0]  deal_clear_line [PIPE_DELAY];
 
   typedef struct {
@@ -287,14 +304,14 @@ module aim_dealer_tb;
           end
         end
 
-        // Take the lanes of the beat in lane order
+        // Take the lanes of the beat in lane order, from the pair's own bus
         written = 0;
         for (int lane = 0; lane < LANES; lane++) begin
           if (deal_valid_line[PIPE_DELAY-1][LANES*pipe + lane]) begin
             entry_t entry;
-            entry.key = deal_key_line[PIPE_DELAY-1][64*lane +: 64];
-            entry.first = deal_first_line[PIPE_DELAY-1][lane];
-            entry.last = deal_last_line[PIPE_DELAY-1][lane];
+            entry.key = deal_key_line[PIPE_DELAY-1][BEAT_W*pair_of(pipe) + KEY_W*lane +: KEY_W];
+            entry.first = deal_first_line[PIPE_DELAY-1][LANES*pair_of(pipe) + lane];
+            entry.last = deal_last_line[PIPE_DELAY-1][LANES*pair_of(pipe) + lane];
             queue[pipe].push_back(entry);
             written++;
           end
@@ -333,6 +350,151 @@ module aim_dealer_tb;
         if (epoch_count[pipe] > 65535) begin
           $error("pipe %0d: epoch past 65535", pipe);
           errors++;
+        end
+      end
+    end
+  end
+
+  // DEALT LANE CHECKS
+  // Each key is followed from its value lane to the bus lane that deals it.
+  // The bench's keys are unique, so a key seen twice was dealt twice.
+  int waiting [logic [63:0]];               // value lane of each accepted key not yet dealt
+  int key_lane [logic [63:0]];
+  int dealt_pipe [logic [63:0]];
+  int row_pipe [int];
+  int filling_row [PIPES];                  // list that the pipe is taking, -1 between lists
+  int filling_next [PIPES];
+  int keys_dealt = 0;
+  int shared_cycles = 0;                    // both buses carry a key on one lane
+  int past_held_cycles = 0;                 // a bus lane used while the other pair holds it
+  int past_held_split [2] = '{0, 0};        // the same, by the pair that holds the lane
+  int past_held_split_start [2] = '{0, 0};
+
+  task automatic take_key(input int pipe, input int lane, input logic [63:0] key,
+                          input logic first, input logic last);
+    int row;
+    int position;
+    if (!key_row.exists(key)) begin
+      $error("pipe %0d lane %0d: key %h was never sent", pipe, lane, key);
+      errors++;
+      return;
+    end
+    if (dealt_pipe.exists(key)) begin
+      if (pair_of(dealt_pipe[key]) != pair_of(pipe)) begin
+        $error("key %h dealt to pipe %0d is valid again on the other pair's bus, for pipe %0d",
+               key, dealt_pipe[key], pipe);
+      end else begin
+        $error("key %h dealt twice, to pipe %0d and pipe %0d", key, dealt_pipe[key], pipe);
+      end
+      errors++;
+      return;
+    end
+    if (!key_lane.exists(key)) begin
+      $error("pipe %0d: key %h dealt before its value beat was taken", pipe, key);
+      errors++;
+    end else if (key_lane[key] != lane) begin
+      $error("key %h from value lane %0d dealt on bus lane %0d", key, key_lane[key], lane);
+      errors++;
+    end
+    dealt_pipe[key] = pipe;
+    waiting.delete(key);
+    keys_dealt++;
+
+    // Whole lists to one pipe, in list order
+    row = key_row[key];
+    position = key_position[key];
+    if (position == 0) begin
+      if (filling_row[pipe] >= 0) begin
+        $error("pipe %0d: row %0d started while row %0d still has keys to come", pipe, row, filling_row[pipe]);
+        errors++;
+      end
+      row_pipe[row] = pipe;
+    end else if (!row_pipe.exists(row)) begin
+      $error("row %0d: key %0d dealt to pipe %0d before the list's first key", row, position, pipe);
+      errors++;
+    end else if (row_pipe[row] != pipe) begin
+      $error("row %0d: key %0d dealt to pipe %0d, the list's pipe is %0d", row, position, pipe, row_pipe[row]);
+      errors++;
+    end else if (filling_row[pipe] != row || filling_next[pipe] != position) begin
+      $error("pipe %0d: key %0d of row %0d out of list order", pipe, position, row);
+      errors++;
+    end
+    if (first != (position == 0) || last != (position == row_length[row] - 1)) begin
+      $error("row %0d key %0d: flags first %0d last %0d", row, position, first, last);
+      errors++;
+    end
+    filling_row[pipe] = (position == row_length[row] - 1) ? -1 : row;
+    filling_next[pipe] = position + 1;
+  endtask
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      bit shared;
+      bit past_held;
+      bit past_pair [2];
+      shared = 0;
+      past_held = 0;
+      past_pair = '{0, 0};
+
+      // The build keys are ORed onto both buses while the dealer is idle
+      if (idle && deal_key != '0) begin
+        $error("idle dealer drives keys on its buses");
+        errors++;
+      end
+
+      // Lanes on each pair's bus
+      for (int lane = 0; lane < LANES; lane++) begin
+        int takers [2];
+        for (int pair = 0; pair < 2; pair++) begin
+          takers[pair] = 0;
+          for (int pipe = PAIR_PIPES*pair; pipe < PAIR_PIPES*(pair + 1); pipe++) begin
+            if (deal_valid[LANES*pipe + lane]) begin
+              takers[pair]++;
+              take_key(pipe, lane, deal_key[BEAT_W*pair + KEY_W*lane +: KEY_W],
+                       deal_first[LANES*pair + lane], deal_last[LANES*pair + lane]);
+            end
+          end
+          if (takers[pair] > 1) begin
+            $error("lane %0d of bus %0d valid for %0d pipes", lane, pair, takers[pair]);
+            errors++;
+          end
+        end
+        if (takers[0] > 0 && takers[1] > 0) begin
+          shared = 1;
+        end
+      end
+
+      // A key still waiting for a pipe that already took the start of its
+      // list is held for that pipe.
+      foreach (waiting[key]) begin
+        int row;
+        int other;
+        row = key_row[key];
+        if (row_pipe.exists(row)) begin
+          other = 1 - pair_of(row_pipe[row]);
+          for (int pipe = PAIR_PIPES*other; pipe < PAIR_PIPES*(other + 1); pipe++) begin
+            if (deal_valid[LANES*pipe + waiting[key]]) begin
+              past_held = 1;
+              past_pair[1 - other] = 1;
+            end
+          end
+        end
+      end
+      shared_cycles <= shared_cycles + int'(shared);
+      past_held_cycles <= past_held_cycles + int'(past_held);
+      for (int pair = 0; pair < 2; pair++) begin
+        past_held_split[pair] <= past_held_split[pair] + int'(past_pair[pair]);
+      end
+
+      // Keys taken at the value port
+      if (val_valid && val_ready) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (val_lanes[lane]) begin
+            logic [63:0] key;
+            key = val_data[KEY_W*lane +: KEY_W];
+            key_lane[key] = lane;
+            waiting[key] = lane;
+          end
         end
       end
     end
@@ -481,6 +643,17 @@ module aim_dealer_tb;
 
   int first_element;
   int first_cycle;
+  int shared_start = 0;
+  int past_held_start = 0;
+
+  // Bus lanes used by both pairs in one cycle, since the last report
+  task automatic report_lanes(input string phase);
+    $display("%s: %0d cycles with both buses on one lane, %0d with a lane used past the other pair's held key",
+             phase, shared_cycles - shared_start, past_held_cycles - past_held_start);
+    shared_start = shared_cycles;
+    past_held_start = past_held_cycles;
+    past_held_split_start = past_held_split;
+  endtask
 
   initial begin
     val_data = '0;
@@ -497,6 +670,8 @@ module aim_dealer_tb;
       rest[pipe] = 0;
       stage_waiting[pipe] = 0;
       rowend_waiting[pipe] = 0;
+      filling_row[pipe] = -1;
+      filling_next[pipe] = 0;
     end
     row_waiting = 0;
     repeat (16) @(posedge clk);
@@ -514,6 +689,7 @@ module aim_dealer_tb;
     end
     wait_done();
     $display("mixed queries: %0d rows, %0d queries", row_index, query_index);
+    report_lanes("mixed queries");
 
     // Empty queries and rows that are mostly empty
     valid_percent = 100;
@@ -524,6 +700,7 @@ module aim_dealer_tb;
     make_query(3, 1, 1, 0);
     wait_done();
     $display("empty rows: %0d rows, %0d queries", row_index, query_index);
+    report_lanes("empty rows");
 
     // Epoch wrap: every pipe wraps after five lists
     @(posedge clk);
@@ -537,22 +714,64 @@ module aim_dealer_tb;
     make_query(120, 1, DISPATCH_DEPTH, 10);
     wait_done();
     $display("epoch wrap: %0d clears", wraps_counted);
+    report_lanes("epoch wrap");
     if (wraps_counted < PIPES) begin
       $error("expected every pipe to wrap, saw %0d clears", wraps_counted);
       errors++;
     end
 
-    // Sustained lists of 1 to DISPATCH_DEPTH keys with prompt credits
+    // One pipe's queue full while the other pair has room. A beat-long list
+    // goes to the emptiest pipe and holds the lanes beyond its queue, and the
+    // single keys of the next beat go to the other pipes on the same lanes.
     credit_delay_max = 4;
+    for (int round = 0; round < 40; round++) begin
+      given_length.push_back(LANES);
+      for (int lane = 0; lane < LANES; lane++) begin
+        given_length.push_back(1);
+      end
+    end
+    first_element = next_key;
+    first_cycle = cycle;
+    make_query(given_length.size(), 1, 1, 0);
+    wait_done();
+    $display("held lanes: %0d keys in %0d cycles", next_key - first_element, cycle - first_cycle);
+    $display("held lanes: %0d cycles with bus 1 used past a key held for pipes 0 to 3, %0d with bus 0 past pipes 4 to 7",
+             past_held_split[0] - past_held_split_start[0], past_held_split[1] - past_held_split_start[1]);
+    if (past_held_split[0] == past_held_split_start[0]) begin
+      $error("held lanes: no lane of bus 1 used while a key on it was held for pipes 0 to 3");
+      errors++;
+    end
+    if (shared_cycles == shared_start) begin
+      $error("held lanes: no cycle with keys on one lane of both buses");
+      errors++;
+    end
+    report_lanes("held lanes");
+
+    // Sustained lists of 1 to DISPATCH_DEPTH keys with prompt credits
     for (int query = 0; query < 4; query++) begin
       make_query(2000, 1, DISPATCH_DEPTH, 0);
     end
     repeat (200) @(posedge clk);
     first_element = elements_counted;
     first_cycle = cycle;
-    repeat (4000) @(posedge clk);
+
+    // The window closes when the last value beat is on the port, so the
+    // stream was offered a beat in every cycle that it counts.
+    while (value_queue.size() > 0) begin
+      @(posedge clk);
+    end
+    $display("sustained lists: %0d keys in %0d cycles", elements_counted - first_element, cycle - first_cycle);
     $display("FIGURE elements_per_cycle %0.3f", real'(elements_counted - first_element) / real'(cycle - first_cycle));
     wait_done();
+    report_lanes("sustained lists");
+
+    // Every key dealt once
+    if (keys_dealt != next_key || waiting.size() != 0) begin
+      $error("%0d of %0d keys dealt, %0d still waiting", keys_dealt, next_key, waiting.size());
+      errors++;
+    end
+    $display("bus lanes: %0d cycles with both buses on one lane, %0d with a lane used past the other pair's held key",
+             shared_cycles, past_held_cycles);
 
     // Counters
     if (rows_counted != row_index) begin
