@@ -645,6 +645,7 @@ module aim_dealer_tb;
   int first_cycle;
   int shared_start = 0;
   int past_held_start = 0;
+  int held_rounds [2];                  // by pattern of the held-lane rounds
 
   // Bus lanes used by both pairs in one cycle, since the last report
   task automatic report_lanes(input string phase);
@@ -720,29 +721,41 @@ module aim_dealer_tb;
       errors++;
     end
 
-    // One pipe's queue full while the other pair has room. A beat-long list
-    // goes to the emptiest pipe and holds the lanes beyond its queue, and the
-    // single keys of the next beat go to the other pipes on the same lanes.
+    // A full queue of pair 0 while pair 1 has room. Each round starts from
+    // an idle dealer, so ties go to the lower pipes. A beat-long list fills
+    // pipe 0 and holds the lanes beyond its queue, and the single keys of
+    // the next beat go to pipes 1 to 7, those of pipes 4 to 7 on bus lanes
+    // that pipe 0 still holds. Odd rounds fill pipes 0 to 3 first. Whether
+    // their last beat still meets a held lane depends on the depth of the
+    // window, so those rounds are counted and not required.
     credit_delay_max = 4;
-    for (int round = 0; round < 40; round++) begin
-      given_length.push_back(LANES);
-      for (int lane = 0; lane < LANES; lane++) begin
-        given_length.push_back(1);
-      end
-    end
+    held_rounds = '{0, 0};
     first_element = next_key;
     first_cycle = cycle;
-    make_query(given_length.size(), 1, 1, 0);
-    wait_done();
+    for (int round = 0; round < 20; round++) begin
+      int shared_before;
+      int past_before;
+      shared_before = shared_cycles;
+      past_before = past_held_split[0];
+      if (round % 2 == 0) begin
+        given_length = '{LANES, 1, 1, 1, 1, 1, 1, 1, 1};
+      end else begin
+        given_length = '{LANES, LANES, LANES, LANES, LANES / 2, 1, 1, 1, 1};
+      end
+      make_query(given_length.size(), 1, 1, 0);
+      wait_done();
+      if (past_held_split[0] != past_before && shared_cycles != shared_before) begin
+        held_rounds[round % 2]++;
+      end
+    end
     $display("held lanes: %0d keys in %0d cycles", next_key - first_element, cycle - first_cycle);
     $display("held lanes: %0d cycles with bus 1 used past a key held for pipes 0 to 3, %0d with bus 0 past pipes 4 to 7",
              past_held_split[0] - past_held_split_start[0], past_held_split[1] - past_held_split_start[1]);
-    if (past_held_split[0] == past_held_split_start[0]) begin
-      $error("held lanes: no lane of bus 1 used while a key on it was held for pipes 0 to 3");
-      errors++;
-    end
-    if (shared_cycles == shared_start) begin
-      $error("held lanes: no cycle with keys on one lane of both buses");
+    $display("held lanes: bus 1 used on a lane held for pipes 0 to 3 in %0d of 10 rounds with pipe 0 full, %0d of 10 with pipes 0 to 3 full",
+             held_rounds[0], held_rounds[1]);
+    if (held_rounds[0] != 10) begin
+      $error("held lanes: %0d rounds with pipe 0 full in which bus 1 took no lane that pipe 0 held or the buses shared no lane",
+             10 - held_rounds[0]);
       errors++;
     end
     report_lanes("held lanes");
