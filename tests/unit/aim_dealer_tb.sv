@@ -358,7 +358,7 @@ module aim_dealer_tb;
   // DEALT LANE CHECKS
   // Each key is followed from its value lane to the bus lane that deals it.
   // The bench's keys are unique, so a key seen twice was dealt twice.
-  int waiting [logic [63:0]];               // value lane of each accepted key not yet dealt
+  int waiting [logic [63:0]];               // value lane of each offered key not yet dealt
   int key_lane [logic [63:0]];
   int dealt_pipe [logic [63:0]];
   int row_pipe [int];
@@ -390,7 +390,7 @@ module aim_dealer_tb;
       return;
     end
     if (!key_lane.exists(key)) begin
-      $error("pipe %0d: key %h dealt before its value beat was taken", pipe, key);
+      $error("pipe %0d: key %h dealt before its value beat was offered", pipe, key);
       errors++;
     end else if (key_lane[key] != lane) begin
       $error("key %h from value lane %0d dealt on bus lane %0d", key, key_lane[key], lane);
@@ -486,12 +486,14 @@ module aim_dealer_tb;
         past_held_split[pair] <= past_held_split[pair] + int'(past_pair[pair]);
       end
 
-      // Keys taken at the value port
-      if (val_valid && val_ready) begin
+      // Keys offered at the value port. The dealer may deal lanes of the
+      // port's beat before its ready takes the whole beat, so a key counts
+      // from the first cycle that it is offered.
+      if (val_valid) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          if (val_lanes[lane]) begin
-            logic [63:0] key;
-            key = val_data[KEY_W*lane +: KEY_W];
+          logic [63:0] key;
+          key = val_data[KEY_W*lane +: KEY_W];
+          if (val_lanes[lane] && !key_lane.exists(key)) begin
             key_lane[key] = lane;
             waiting[key] = lane;
           end
