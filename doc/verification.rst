@@ -155,6 +155,45 @@ alternate_full 100% hits, so every pipe writes its staging memory every
 
 Both give 8.000 elements a cycle, and 4.558 on the RTL as frozen.
 
+Extra top-level bench
+~~~~~~~~~~~~~~~~~~~~~
+
+A second bench of the top (``aim_slice_extra_tb``) stands ``aim_slice``
+once as ``dut`` and checks every result key and offset, the packet format
+and ``SURVIVORS`` against results that it works out from the interface
+note's rules. The sign-off's coverage and mutant checks run it as an extra
+bench, a release does not, and ``tests/unit/run_aim_slice_extra.sh``
+builds and runs it alone.
+
+Its input packets carry data in their invalid lanes, which the block must
+ignore. An invalid offset lane holds a position inside the query's values,
+mostly inside the last value beat, so a lane that is read by mistake ends
+a row in the beat being cut. The locked bench fills these lanes with
+random data, which never lands there. Invalid value lanes hold set keys
+and keys that never travel in a valid lane, and the invalid lanes of a
+load hold keys that must not be inserted.
+
+========= ====================================================================
+Run       What it checks
+========= ====================================================================
+lanes     Queries of 0 to 39 rows, one of each, which give every partial last
+          offset beat and the empty ``tlast`` beat, then 40 queries of up to
+          36 rows and six of 40 to 90 rows with idle cycles on both inputs.
+          Seeds 1 and 2.
+epoch     Loads at ``EPOCH_INIT`` 0xFFFA, 0x8000, 0xFFF0, 0xC001, 0xFFFF,
+          0x7FFF and 0xFFFE, each followed by 360 rows of one to four keys
+          with repeats. ``WRAPS`` must read 8 after each load that brings
+          the pipes to 65,535 within 15 lists, and 0 after the others.
+ranking   Twelve queries of 40 rows that mix lists of 20 to 60 keys with
+          lists of one and four keys, so that equal and widely different
+          pipe loads meet in the ranking.
+========= ====================================================================
+
+The four runs take 1.6 s together (walltime of the sign-off's mutant check,
+next to 12.8 s for the twelve runs of the main bench). The ``lanes`` and
+``epoch`` runs fail on the offset window with row 15 of the held beat
+taken as valid whatever its ``tkeep``, which the main bench lets pass.
+
 Seen-set cases
 ~~~~~~~~~~~~~~
 

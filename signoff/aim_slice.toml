@@ -10,6 +10,15 @@ synth = "build/synth/aim_slice/synth.v"
 def = "build/aim_slice/final.def"
 gds = "build/aim_slice/final.gds"
 
+# EXTRA BENCH
+# Invalid input lanes whose data would end rows inside the value beat,
+# loads with high EPOCH_INIT values and lists across the wrap, and lists
+# long enough to load pipes unevenly.
+[[extra_bench]]
+top = "aim_slice_extra_tb"
+files = ["model/aim_model.sv", "tb/aim_bench_pkg.sv", "tests/unit/aim_slice_extra_tb.sv"]
+plusargs = ["+test=lanes +seed=1", "+test=lanes +seed=2", "+test=epoch", "+test=ranking"]
+
 # PARTITIONS
 # Views are written by each partition's layout, one Liberty file a corner.
 [[macro]]
