@@ -187,10 +187,14 @@ epoch     Loads at ``EPOCH_INIT`` 0xFFFA, 0x8000, 0xFFF0, 0xC001, 0xFFFF,
 ranking   Twelve queries of 40 rows that mix lists of 20 to 60 keys with
           lists of one and four keys, so that equal and widely different
           pipe loads meet in the ranking.
+window    Sixteen queries that mix runs of 8 to 40 empty rows, lists of 9 to
+          30 keys and lists of one or two keys, with the offsets or the
+          values held back by idle cycles in turn and both result ports
+          stalled in 30% of the cycles.
 ========= ====================================================================
 
-The four runs take 1.6 s together (walltime of the sign-off's mutant check,
-next to 12.8 s for the twelve runs of the main bench). The ``lanes`` and
+The five runs take 1.8 s together (walltime in the sign-off's mutant check,
+next to 10.7 s for the twelve runs of the main bench). The ``lanes`` and
 ``epoch`` runs fail on the offset window with row 15 of the held beat
 taken as valid whatever its ``tkeep``, which the main bench lets pass.
 

@@ -12,12 +12,12 @@ gds = "build/aim_slice/final.gds"
 
 # EXTRA BENCH
 # Invalid input lanes whose data would end rows inside the value beat,
-# loads with high EPOCH_INIT values and lists across the wrap, and lists
-# long enough to load pipes unevenly.
+# loads with high EPOCH_INIT values and lists across the wrap, lists long
+# enough to load pipes unevenly, and the dealer's window under stalls.
 [[extra_bench]]
 top = "aim_slice_extra_tb"
 files = ["model/aim_model.sv", "tb/aim_bench_pkg.sv", "tests/unit/aim_slice_extra_tb.sv"]
-plusargs = ["+test=lanes +seed=1", "+test=lanes +seed=2", "+test=epoch", "+test=ranking"]
+plusargs = ["+test=lanes +seed=1", "+test=lanes +seed=2", "+test=epoch", "+test=ranking", "+test=window"]
 
 # PARTITIONS
 # Views are written by each partition's layout, one Liberty file a corner.

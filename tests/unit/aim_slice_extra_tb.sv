@@ -158,6 +158,20 @@ module aim_slice_extra_tb;
     end
   end
 
+  // Result readiness, random while stall_percent is above 0
+  int        stall_percent = 0;
+  aim_random stall_random;
+
+  always @(negedge core_clk) begin
+    if (stall_percent > 0) begin
+      out_val_tready = !stall_random.chance(stall_percent);
+      out_off_tready = !stall_random.chance(stall_percent);
+    end else begin
+      out_val_tready = 1'b1;
+      out_off_tready = 1'b1;
+    end
+  end
+
   always @(posedge core_clk) begin
     if (in_val_tvalid && in_val_tready) void'(value_queue.pop_front());
     if (in_off_tvalid && in_off_tready) void'(offset_queue.pop_front());
@@ -480,11 +494,35 @@ module aim_slice_extra_tb;
     run_queries(40000);
   endtask
 
+  // Long runs of empty rows inside a value beat, lists across several beats
+  // beside one-key lists, offsets far behind or ahead of the values, and
+  // result ports that stall at random.
+  task automatic run_window();
+    int lengths[$];
+    load(16'd0, 1);
+    stall_percent = 30;
+    for (int q = 0; q < 16; q++) begin
+      lengths.delete();
+      for (int r = 0; r < 60; r++) begin
+        case (random.below(5))
+          0: repeat (random.range(8, 40)) lengths.push_back(0);
+          1: lengths.push_back(random.range(9, 30));
+          default: lengths.push_back(random.range(1, 2));
+        endcase
+      end
+      if (q % 2 == 0) add_query(lengths, 60, 20, 1, 40, 5);
+      else add_query(lengths, 60, 20, 1, 5, 40);
+    end
+    run_queries(40000);
+    stall_percent = 0;
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random = new(seed);
+    stall_random = new(seed + 1000);
     source = new(random);
 
     repeat (40) @(posedge core_clk);
@@ -496,6 +534,7 @@ module aim_slice_extra_tb;
       "lanes":   run_lanes();
       "epoch":   run_epoch();
       "ranking": run_ranking();
+      "window":  run_window();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
 
