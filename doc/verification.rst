@@ -281,10 +281,12 @@ Mutation check
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic, and needs 26 and 14 of them caught. After the row-credit
-change the bench catches 26 of 30 and 15 of 20 (sign-off run ``--only
-lock,design,bench,coverage,mutants``), which meets both bars. An earlier
-draw caught 25 of 30. Every survivor of either draw but one changes no
-output under any input, for the reasons below. The sign-off's prover did
+change the bench caught 26 of 30 and 15 of 20. With the pair bus and the
+three-segment window the main bench alone catches 25 of 30, and the extra
+bench's ``lanes`` and ``epoch`` runs add the offset window's held row 15
+taken as valid, so the check catches 26 of 30 and 15 of 20 (sign-off run
+``--only coverage,mutants -j 4``). Every survivor of these draws but one
+changes no output under any input, for the reasons below. The sign-off's prover did
 not try them, because it cannot model the design's memories and a loop.
 The one that changes only throughput is caught by the compactor's unit
 run ``alternate``, which the mutant check does not run.
@@ -298,9 +300,11 @@ Seen-set idle view without stage 7           The dealer's queue copy is exact, s
                                              element is in stage 8 or later, and
                                              the pipe takes no element while the
                                              clear waits. A scratch probe of every
-                                             pipe in the epoch run found stage 7
-                                             empty in each of the 1,076 cycles
-                                             with a wrap pending.
+                                             pipe in the ``epoch`` runs of both
+                                             benches found the queue head and
+                                             stage 7 empty in each of the 2,212
+                                             cycles with a wrap pending, over 52
+                                             clears.
 Dealer rank compare, bit 1 of pipe 3's key   The mutated compare is the one of
                                              pipe 3 with itself, which is false
                                              whatever the bit.
