@@ -191,9 +191,15 @@ window    Sixteen queries that mix runs of 8 to 40 empty rows, lists of 9 to
           30 keys and lists of one or two keys, with the offsets or the
           values held back by idle cycles in turn and both result ports
           stalled in 30% of the cycles.
+commands  A ``LOAD`` that waits for the slice to drain behind a query whose
+          results are held, replaced by ``NONE``. The results are released
+          one core cycle earlier in each round, until the load has started
+          three times. A replaced load's packet must never be taken, and a
+          started one must load its own set (120 keys against 150), which
+          the next query then uses.
 ========= ====================================================================
 
-The five runs take 1.8 s together (walltime in the sign-off's mutant check,
+The six runs take RUNTIME together (walltime in the sign-off's mutant check,
 next to 10.7 s for the twelve runs of the main bench). The ``lanes`` and
 ``epoch`` runs fail on the offset window with row 15 of the held beat
 taken as valid whatever its ``tkeep``, which the main bench lets pass.

@@ -83,6 +83,7 @@ module aim_slice_extra_tb;
   localparam logic [7:0] ADDR_WRAPS      = 8'h3C;
   localparam logic [31:0] OP_NONE   = 32'd0;
   localparam logic [31:0] OP_LOAD   = 32'd1;
+  localparam logic [31:0] OP_QUERY  = 32'd2;
   localparam logic [31:0] OP_STREAM = 32'd3;
   localparam int LOAD_TAG = -10;
   localparam int WATCHDOG_CYCLES = 300000;
@@ -162,8 +163,13 @@ module aim_slice_extra_tb;
   int        stall_percent = 0;
   aim_random stall_random;
 
+  bit        hold_results = 0;
+
   always @(negedge core_clk) begin
-    if (stall_percent > 0) begin
+    if (hold_results) begin
+      out_val_tready = 1'b0;
+      out_off_tready = 1'b0;
+    end else if (stall_percent > 0) begin
       out_val_tready = !stall_random.chance(stall_percent);
       out_off_tready = !stall_random.chance(stall_percent);
     end else begin
@@ -517,6 +523,94 @@ module aim_slice_extra_tb;
     stall_percent = 0;
   endtask
 
+  // A LOAD waits for the slice to drain behind a query whose results are
+  // held, and a NONE write replaces it. The results are released one core
+  // cycle earlier each time, so that the write meets the cycle in which the
+  // drain ends. Either the load started first and its
+  // keys are the set, or its packet must never be taken.
+  task automatic run_commands();
+    key_t        sets[2][$];
+    int          active;
+    int          cancelled;
+    int          started;
+    int          lengths[$];
+
+    load(16'd0, 1);
+    sets[0] = source.members;
+    source.distinct(120, sets[1]);
+    active = 0;
+    cancelled = 0;
+    started = 0;
+    for (int offset = 10; offset >= -120 && started < 3; offset--) begin
+      int          offered;
+      int          write_edges;
+      logic [63:0] items[$];
+      beat_t       beats[$];
+      logic [31:0] value;
+      int          start;
+
+      // Query with held results
+      hold_results = 1;
+      random_lengths(60, 1, 4, 0, lengths);
+      add_query(lengths, 70, 20, 0, 0, 0);
+      write_register(ADDR_COMMAND, OP_QUERY);
+      start = cycle;
+      while ((value_queue.size() > 0 || offset_queue.size() > 0) && cycle - start < 2000) @(posedge core_clk);
+      write_register(ADDR_COMMAND, OP_LOAD);
+
+      // Load packet of the other set, offered from now on
+      items.delete();
+      foreach (sets[1 - active][k]) items.push_back(sets[1 - active][k]);
+      aim_format::make_beats(items, 8, 0, random, LOAD_TAG, 0, beats);
+      foreach (beats[b]) value_queue.push_back(beats[b]);
+      offered = value_queue.size();
+
+      // NONE write against the release of the results, which comes about
+      // offset core cycles after the write request rises
+      write_edges = (offset >= -5) ? 1 : (4 - offset) / 5;
+      @(posedge reg_clk);
+      fork
+        begin
+          repeat (offset + 5 * write_edges) @(posedge core_clk);
+          @(negedge core_clk);
+          hold_results = 0;
+        end
+        begin
+          repeat (write_edges - 1) @(posedge reg_clk);
+          write_register(ADDR_COMMAND, OP_NONE);
+        end
+      join
+      wait_results(3000);
+      repeat (100) @(posedge core_clk);
+
+      if (value_queue.size() == offered) begin
+        cancelled++;
+        started = 0;
+        value_queue.delete();
+        expect_register(ADDR_COMMAND, 32'd0, "COMMAND after NONE replaced the LOAD");
+        expect_register(ADDR_BUILD_KEYS, 32'(sets[active].size()), "BUILD_KEYS after the LOAD was replaced");
+      end else begin
+        started++;
+        start = cycle;
+        do read_register(ADDR_STATUS, value); while (!value[0] && !value[1] && cycle - start < 5000);
+        if (value_queue.size() != 0) fail($sformatf("offset %0d: load packet taken in part, %0d beats left", offset, value_queue.size()));
+        if (!value[0]) fail($sformatf("offset %0d: load not usable, STATUS %h", offset, value));
+        active = 1 - active;
+        expect_register(ADDR_BUILD_KEYS, 32'(sets[active].size()), "BUILD_KEYS after the load");
+        source.set_members(sets[active]);
+        build.delete();
+        foreach (sets[active][k]) build[sets[active][k]] = 1;
+      end
+      $display("offset %0d: LOAD %s", offset, (value_queue.size() == 0 && started > 0) ? "started" : "replaced");
+    end
+    if (cancelled == 0 || started == 0) fail($sformatf("the sweep saw %0d replaced and %0d started loads", cancelled, started));
+
+    // Last query on the set in use
+    random_lengths(40, 1, 4, 10, lengths);
+    add_query(lengths, 70, 20, 1, 0, 0);
+    run_queries(4000);
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -535,6 +629,7 @@ module aim_slice_extra_tb;
       "epoch":   run_epoch();
       "ranking": run_ranking();
       "window":  run_window();
+      "commands": run_commands();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
 
