@@ -155,6 +155,55 @@ alternate_full 100% hits, so every pipe writes its staging memory every
 
 Both give 8.000 elements a cycle, and 4.558 on the RTL as frozen.
 
+Extra top-level bench
+~~~~~~~~~~~~~~~~~~~~~
+
+A second bench of the top (``aim_slice_extra_tb``) stands ``aim_slice``
+once as ``dut`` and checks every result key and offset, the packet format
+and ``SURVIVORS`` against results that it works out from the interface
+note's rules. The sign-off's coverage and mutant checks run it as an extra
+bench, a release does not, and ``tests/unit/run_aim_slice_extra.sh``
+builds and runs it alone.
+
+Its input packets carry data in their invalid lanes, which the block must
+ignore. An invalid offset lane holds a position inside the query's values,
+mostly inside the last value beat, so a lane that is read by mistake ends
+a row in the beat being cut. The locked bench fills these lanes with
+random data, which never lands there. Invalid value lanes hold set keys
+and keys that never travel in a valid lane, and the invalid lanes of a
+load hold keys that must not be inserted.
+
+========= ====================================================================
+Run       What it checks
+========= ====================================================================
+lanes     Queries of 0 to 39 rows, one of each, which give every partial last
+          offset beat and the empty ``tlast`` beat, then 40 queries of up to
+          36 rows and six of 40 to 90 rows with idle cycles on both inputs.
+          Seeds 1 and 2.
+epoch     Loads at ``EPOCH_INIT`` 0xFFFA, 0x8000, 0xFFF0, 0xC001, 0xFFFF,
+          0x7FFF and 0xFFFE, each followed by 360 rows of one to four keys
+          with repeats. ``WRAPS`` must read 8 after each load that brings
+          the pipes to 65,535 within 15 lists, and 0 after the others.
+ranking   Twelve queries of 40 rows that mix lists of 20 to 60 keys with
+          lists of one and four keys, so that equal and widely different
+          pipe loads meet in the ranking.
+window    Sixteen queries that mix runs of 8 to 40 empty rows, lists of 9 to
+          30 keys and lists of one or two keys, with the offsets or the
+          values held back by idle cycles in turn and both result ports
+          stalled in 30% of the cycles.
+commands  A ``LOAD`` that waits for the slice to drain behind a query whose
+          results are held, replaced by ``NONE``. The results are released
+          one core cycle earlier in each round, until the load has started
+          three times. A replaced load's packet must never be taken, and a
+          started one must load its own set (120 keys against 150), which
+          the next query then uses.
+========= ====================================================================
+
+The six runs take RUNTIME together (walltime in the sign-off's mutant check,
+next to 10.7 s for the twelve runs of the main bench). The ``lanes`` and
+``epoch`` runs fail on the offset window with row 15 of the held beat
+taken as valid whatever its ``tkeep``, which the main bench lets pass.
+
 Seen-set cases
 ~~~~~~~~~~~~~~
 
@@ -238,10 +287,12 @@ Mutation check
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic, and needs 26 and 14 of them caught. After the row-credit
-change the bench catches 26 of 30 and 15 of 20 (sign-off run ``--only
-lock,design,bench,coverage,mutants``), which meets both bars. An earlier
-draw caught 25 of 30. Every survivor of either draw but one changes no
-output under any input, for the reasons below. The sign-off's prover did
+change the bench caught 26 of 30 and 15 of 20. With the pair bus and the
+three-segment window the main bench alone catches 25 of 30, and the extra
+bench's ``lanes`` and ``epoch`` runs add the offset window's held row 15
+taken as valid, so the check catches 26 of 30 and 15 of 20 (sign-off run
+``--only coverage,mutants -j 4``). Every survivor of these draws but one
+changes no output under any input, for the reasons below. The sign-off's prover did
 not try them, because it cannot model the design's memories and a loop.
 The one that changes only throughput is caught by the compactor's unit
 run ``alternate``, which the mutant check does not run.
@@ -255,9 +306,11 @@ Seen-set idle view without stage 7           The dealer's queue copy is exact, s
                                              element is in stage 8 or later, and
                                              the pipe takes no element while the
                                              clear waits. A scratch probe of every
-                                             pipe in the epoch run found stage 7
-                                             empty in each of the 1,076 cycles
-                                             with a wrap pending.
+                                             pipe in the ``epoch`` runs of both
+                                             benches found the queue head and
+                                             stage 7 empty in each of the 2,212
+                                             cycles with a wrap pending, over 52
+                                             clears.
 Dealer rank compare, bit 1 of pipe 3's key   The mutated compare is the one of
                                              pipe 3 with itself, which is false
                                              whatever the bit.
