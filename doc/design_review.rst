@@ -505,11 +505,14 @@ testbench run, and a case of severity none passed as the plan states.
        ends within a value beat. With such lanes over 14 queries that
        mutant gives 319 wrong result words, while the design is exact.
      - moderate
-     - Open. The testbench must send invalid offset lanes within the
-       value range, as the unit case does, since the mutant check draws
-       on the testbench runs only.
+     - The extra top-level bench sends such lanes and is run by the
+       mutant and coverage checks beside the locked testbench, which
+       cannot change; it catches that mutant, and the check passes at 26
+       of 30. A release counts the locked testbench alone, so there the
+       bar is still missed.
      - ``tests/unit/run_query_writes.sh lanes`` (passes; fails with 319
-       errors on that mutant)
+       errors on that mutant); ``aim_slice_extra_tb`` in the sign-off
+       mutant check
    * - 43
      - ``NONE``, ``QUERY`` or ``LOAD`` written in each cycle from before
        a stream's first query to after its fourth query starts (57 start

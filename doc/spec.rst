@@ -529,15 +529,17 @@ pin order and the power grid from the partitions' sizes.
 
 The sizes below are from synthesis at ``DISPATCH_DEPTH`` 4, the depth in
 4 to 16 that brings the whole slice nearest its planned 117,000 cells. The
-synthesis note gives the counts at every depth.
+synthesis note gives the counts at every depth, with one key bus. The
+top's count here is that of the dealer with a key bus for each tile pair
+and a three-beat window (33,896 with one bus).
 
 ============ ============ =========== ============ ========================
 Level        Planned      Synthesized Utilization  Partition size
 ============ ============ =========== ============ ========================
 probe_tile   21,000       15,308      54%          102.6 x 113.7 um
 compactor    20,000       59,309      46%          236 x 202.5 um
-aim_slice    13,000       33,896      (channels)   518.2 x 338.2 um box
-Whole slice  117,000      154,437
+aim_slice    13,000       42,777      (channels)   518.2 x 338.2 um box
+Whole slice  117,000      163,286
 ============ ============ =========== ============ ========================
 
 SLVT cells are 6.4% of the synthesized slice, against the limit of 28%.

@@ -204,6 +204,30 @@ next to 10.7 s for the twelve runs of the main bench). The ``lanes`` and
 ``epoch`` runs fail on the offset window with row 15 of the held beat
 taken as valid whatever its ``tkeep``, which the main bench lets pass.
 
+Query-end unit runs
+~~~~~~~~~~~~~~~~~~~
+
+Two unit testbenches of the top check how queries meet at the ports in
+stream mode. Each loads a random build set through the register port and
+compares every result packet with its own computation from the interface
+note.
+
+* ``tests/unit/run_query_ends.sh`` sends queries back to back with every
+  beat offered at once and the result ports ready, and fails on any cycle
+  between a query's last value beat and the next one's first in which the
+  value port does not take an offered beat. Its cases vary the last beat
+  (full, one lane, an empty ``tlast`` beat), stall the result ports around
+  a query end, send offsets ahead of and behind their values, and write
+  ``QUERY`` and ``NONE`` during a query. It fails on the RTL before the
+  change at every end (2 or 3 idle cycles), and on the present RTL only
+  after queries of one or two value beats (listed, design review finding
+  39).
+* ``tests/unit/run_query_writes.sh`` writes ``NONE``, ``QUERY`` and
+  ``LOAD`` at each cycle around a query end, resets the core around one,
+  loads behind held results and sends short queries, full queues, late
+  offsets and offset beats whose invalid lanes hold offsets within the
+  query's values. It covers design review findings 40 to 47.
+
 Seen-set cases
 ~~~~~~~~~~~~~~
 

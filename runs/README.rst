@@ -221,3 +221,10 @@ aim_slice place 60          global route -250.4     -3,101     +6.5   4,634     
 aim_slice route 19          detail route -26.0      -133       +6.7   5,092      0       n/a     dealer_pair_bus.rst
 aim_slice route 19 repair   sign-off     -6.3       -6         +9.1   n/a        0       n/a     dealer_pair_bus.rst (sign-off --only slack,electrical)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================
+
+The records of the dealer's throughput have no layout rows of their own
+but for the last one: ``dealer_model.rst`` (the model at depth 4 and two
+attempts), ``query_ends.rst`` (the idle input cycles at query ends, traced
+and removed), ``dealer_bandwidth.rst`` (the dealt buses judged in the
+model) and ``dealer_pair_bus.rst`` (the key bus for each tile pair and the
+three-beat window in the RTL, then at the top's trial route and routing).
