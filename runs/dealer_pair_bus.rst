@@ -177,13 +177,20 @@ compactor (aim_slice route 17), and met by 3.5 ps on the signed-off route
 16: it is the longest leg of the slice, about 400 um from the command unit
 to the lower copy in one cycle.
 
+The dealer's unit testbench was first built with the wider ports alone
+and read every pipe from the low half, so it stopped at the first list
+dealt to pipes 4 to 7. It now reads each pipe from its own pair's bus,
+follows every key from its value lane to its bus lane and pipe, and checks
+that a pair with free queues keeps using the bus lanes that the other pair
+holds (``tests/unit/run_aim_dealer.sh``, seeds 1 to 24 pass)::
+
+    held lanes: bus 1 used on a lane held for pipes 0 to 3 in 10 of 10 rounds with pipe 0 full, 10 of 10 with pipes 0 to 3 full
+    FIGURE elements_per_cycle 7.935
+    PASS aim_dealer_tb
+
 Not checked
 -----------
 
 * No whole sign-off of the top or of stepping B with either step.
-* The dealer's unit testbench builds with the wider ports but reads every
-  pipe's keys and first and last flags from the low half, so lists dealt to
-  pipes 4 to 7 read the other pair's lanes. It stops at the first of them
-  (row 5, cycle 43) and checks nothing after it.
 * The window was synthesized with one rule for the new segment's lanes
   against the middle one, and the bench was run with both.
