@@ -31,7 +31,7 @@ aim_slice_b,setup_slack_ns,0.005659
 aim_slice_b,synth_cells,34831
 aim_slice_b,timed_endpoints,43732
 aim_slice_b,wire_length_um,1.21295e+06
-compactor,bench_elements_per_cycle,7.607
+compactor,bench_elements_per_cycle,7.969
 compactor,bench_empty_elements_per_cycle,8
 compactor,bench_latency_cycles,14
 compactor,cell_area_um2,11785.9
@@ -46,7 +46,7 @@ compactor,setup_slack_ns,0.004536
 compactor,synth_cells,59301
 compactor,timed_endpoints,62440
 compactor,wire_length_um,919546
-probe_tile,bench_elements_per_cycle,7.607
+probe_tile,bench_elements_per_cycle,7.969
 probe_tile,bench_empty_elements_per_cycle,8
 probe_tile,bench_latency_cycles,14
 probe_tile,cell_area_um2,3037.64

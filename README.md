@@ -19,9 +19,9 @@ are in [doc/interface.rst](doc/interface.rst), and the floorplan in
 ## Status
 
 **The slice is not signed off.** Both partitions are: the probe tile
-(SIGNOFF PASS, probe_tile sign-off 7, TILE_SETUP setup, TILE_HOLD hold, on the
+(SIGNOFF PASS, probe_tile sign-off 7, +42.4 ps setup, +8.5 ps hold, on the
 layout of probe_tile sign-off 6) and the compactor on its new outline of
-236 x 202.5 um (SIGNOFF PASS, compactor sign-off 8, CMP_SETUP, CMP_HOLD, on
+236 x 202.5 um (SIGNOFF PASS, compactor sign-off 8, +9.6 ps setup, +9.5 ps hold, on
 compactor route 18 after ECO 6), both run at commit b1472b9, whose RTL
 and layout scripts are this README's. The top level and stepping B have
 not been signed off on this RTL.
@@ -81,7 +81,7 @@ estimates.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +42.4 ps setup, +8.5 ps hold; SIGNOFF PASS | probe_tile sign-off 7 | met |
-| Core clock, compactor | 1.0 GHz | CMP_ROW; SIGNOFF PASS | compactor sign-off 8 (route 18, ECO 6) | met |
+| Core clock, compactor | 1.0 GHz | +9.6 ps setup, +9.5 ps hold; SIGNOFF PASS | compactor sign-off 8 (route 18, ECO 6) | met |
 | Core clock, top level, routed | 1.0 GHz | -6.3 ps setup on one path (a build key to the lower copy), +9.1 ps hold, electrical passes (`--only slack,electrical`) | aim_slice route 19 after its routed repair | open |
 | Routing, top level | no overflow, no violations | trial route 4,634 tracks (7,959 on route 16's placement), the flow's global route 5,092; no router violation after routing and the routed repair; sign-off routing not run | aim_slice place 60, route 19 | open (no whole sign-off) |
 | DRC and LVS, top level | no class of error beyond a stock block's, LVS clean | not run on route 19; passed on route 16 (aim_slice sign-off 4) | aim_slice sign-off 4 (superseded) | open |
