@@ -220,8 +220,8 @@ aim_slice place 59          global route -530.6     -48,848    +6.8   13,249    
 aim_slice place 60          global route -250.4     -3,101     +6.5   4,634      n/a     n/a     dealer_pair_bus.rst (pair bus and window, trial route)
 aim_slice route 19          detail route -26.0      -133       +6.7   5,092      0       n/a     dealer_pair_bus.rst
 aim_slice route 19 repair   sign-off     -6.3       -6         +9.1   n/a        0       n/a     dealer_pair_bus.rst (sign-off --only slack,electrical)
-probe_tile sign-off 7       sign-off     +42.4      0          +8.5   n/a        0       n/a     README status (SIGNOFF PASS, layout of sign-off 6, RTL of b1472b9)
-compactor sign-off 8        sign-off     +9.6       0          +9.5   n/a        0       n/a     README status (SIGNOFF PASS, ECO 6, RTL of b1472b9)
+probe_tile sign-off 7       sign-off     +42.4      0          +8.5   n/a        0       n/a     dealer_pair_bus.rst (SIGNOFF PASS, layout of sign-off 6)
+compactor sign-off 8        sign-off     +9.6       0          +9.5   n/a        0       n/a     dealer_pair_bus.rst (SIGNOFF PASS, ECO 6)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================
 
 The records of the dealer's throughput have no layout rows of their own

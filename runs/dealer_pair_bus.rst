@@ -188,6 +188,24 @@ holds (``tests/unit/run_aim_dealer.sh``, seeds 1 to 24 pass)::
     FIGURE elements_per_cycle 7.935
     PASS aim_dealer_tb
 
+Partitions on the new RTL
+-------------------------
+
+Neither partition's RTL or layout changed, but their sign-off runs the
+top-level testbench through the level above, whose figures moved. We
+wrote the bench's new figures into the sign-off record (``--only
+bench,record --record``) and ran both whole sign-offs at commit b1472b9,
+on the layouts of probe_tile sign-off 6 and compactor ECO 6::
+
+    figures: bench_elements_per_cycle=7.969 ... setup_slack_ns=0.042438 hold_slack_ns=0.00852
+    SIGNOFF PASS probe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: bench_elements_per_cycle=7.969 ... setup_slack_ns=0.009589 hold_slack_ns=0.009543
+    SIGNOFF PASS compactor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+These are probe_tile sign-off 7 and compactor sign-off 8. On the
+compactor's new layout ``make scan-flush-compactor`` (13,709 flops on 4
+chains) and ``make reset-x-routed-compactor`` pass as well.
+
 Not checked
 -----------
 
