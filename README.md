@@ -21,8 +21,8 @@ are in [doc/interface.rst](doc/interface.rst), and the floorplan in
 **The slice is not signed off.** Both partitions are: the probe tile
 (SIGNOFF PASS, probe_tile sign-off 7, +42.4 ps setup, +8.5 ps hold, on the
 layout of probe_tile sign-off 6) and the compactor on its new outline of
-236 x 202.5 um (SIGNOFF PASS, compactor sign-off 8, +9.6 ps setup, +9.5 ps hold, on
-compactor route 18 after ECO 6), both run at commit b1472b9, whose RTL
+236 x 202.5 um (SIGNOFF PASS, compactor sign-off 8, +9.6 ps setup,
++9.5 ps hold, on compactor route 18 after ECO 6), both run at commit b1472b9, whose RTL
 and layout scripts are this README's. The top level and stepping B have
 not been signed off on this RTL.
 
@@ -45,7 +45,8 @@ Since the last whole sign-offs the dealer was redesigned for throughput:
 
 The top on this RTL and outline was placed, trial-routed at 4,634 tracks
 of overflow (7,959 on route 16's placement), routed clean and repaired
-(aim_slice route 19). Its sign-off timing and electrical checks (`--only
+(aim_slice route 19, on the RTL of commit 8344f39, which lacks only the
+three-line status fix of design review finding 40). Its sign-off timing and electrical checks (`--only
 slack,electrical`) leave one path, a build key to the lower repeater
 copy, at -6.3 ps, with hold at +9.1 ps. Open, in this order: closing the
 top on route 19's floorplan and its whole sign-off, the stepping-B ECO on
@@ -55,9 +56,10 @@ empty `build/`, the release runs and `make handoff`.
 The last whole sign-offs of the top (aim_slice sign-off 4, route 16) and
 of stepping B (aim_slice_b sign-off 1) ran on the RTL and floorplan of
 commit e759d2a, with one key bus and the compactor at 236 x 197 um. Both
-ended in SIGNOFF OPEN on the throughput goal alone (7.607), and the
-project's own checks, flat timing, `make handoff` and `make signoff` from
-an empty `build/` passed on those layouts (runs, "Release 1"). Those
+ended in SIGNOFF OPEN on the throughput goal alone (7.607). The
+project's own checks, flat timing and `make handoff` passed on those
+layouts, which `make signoff` rebuilt from an empty `build/` (runs,
+"Stepping-B sign-off, hand-off 2 and the release runs"). Those
 layouts are superseded, and their figures stand in the table below only
 where it says so.
 
@@ -70,8 +72,8 @@ counts the locked testbench alone, will miss that bar.
 
 The table gives each target against the latest run that measured it.
 Runs at commit b1472b9 (the RTL, scripts and outlines of this README)
-are the partitions' sign-offs, the bench and CI's checks, and the top's
-route 19; rows that name route 16, stepping-B ECO 4 or release 1 come
+are the partitions' sign-offs, the bench and CI's checks; the top's route
+19 ran on the RTL of 8344f39 (above); rows that name route 16, stepping-B ECO 4 or release 1 come
 from the superseded layouts that `make signoff` built at commit e759d2a
 with one key bus and the compactor's frozen die. The runs are named in
 [runs/README.rst](runs/README.rst). Figures that rest on the memories'
