@@ -199,8 +199,8 @@ commands  A ``LOAD`` that waits for the slice to drain behind a query whose
           the next query then uses.
 ========= ====================================================================
 
-The six runs take RUNTIME together (walltime in the sign-off's mutant check,
-next to 10.7 s for the twelve runs of the main bench). The ``lanes`` and
+The six runs take 2.9 s together (walltime in the sign-off's mutant check,
+next to 13.9 s for the twelve runs of the main bench). The ``lanes`` and
 ``epoch`` runs fail on the offset window with row 15 of the held beat
 taken as valid whatever its ``tkeep``, which the main bench lets pass.
 
