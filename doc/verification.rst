@@ -203,6 +203,10 @@ The six runs take 2.9 s together (walltime in the sign-off's mutant check,
 next to 13.9 s for the twelve runs of the main bench). The ``lanes`` and
 ``epoch`` runs fail on the offset window with row 15 of the held beat
 taken as valid whatever its ``tkeep``, which the main bench lets pass.
+The ``commands`` run fails when the value port still opens for a load
+that a write replaced in the last cycle of its drain. We saw this on a
+scratch copy of the command unit with that term removed, the mutant that
+the check draws with ``--seed 2``.
 
 Seen-set cases
 ~~~~~~~~~~~~~~
