@@ -591,3 +591,158 @@ chains like the others. We read that from the RTL only. No scan flush was
 run on a netlist of the changed design, the timing of the new paths from
 a port's accept to the dealer's start count was not checked, and the
 mutant check was not run.
+
+Review of the pair buses and the window
+---------------------------------------
+
+The change that gives each tile pair its own key bus and the dealer a
+window of three segments, as the specification describes it ("Data flow",
+"Pipeline and latency" and "Window"), was reviewed in the same way, from
+the requirements and the changed plan, by a reader who had no part in it.
+Each case was run on the RTL in a unit testbench or a testbench run, and a
+case of severity none passed as the plan states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 48
+     - At ``DISPATCH_DEPTH`` 4, the staging credits of one pair are held,
+       so that its queues stay full and its lanes wait in the window,
+       while the other pair runs. The held pair changes at random every 10
+       to 80 cycles over 30 queries of up to 60 rows. Also a list of one
+       beat that fills pipe 0, followed by single keys for pipes 1 to 7.
+     - none
+     - None needed. The free pair keeps taking the bus lanes that the
+       full pair holds (10 of 10 rounds with pipe 0 full, 10 of 10 with
+       pipes 0 to 3 full), no queue holds more than 4 entries, and every
+       key is dealt once, on its value lane and in list order.
+     - ``tests/unit/run_aim_dealer.sh`` (seeds 1 to 4);
+       ``tests/unit/run_aim_dealer_window.sh`` (seeds 1 to 8)
+   * - 49
+     - Lists across a beat edge, and lists of up to 20 keys over three
+       value beats, so that one pipe has lanes in the held, the middle and
+       the new segment at once (58 cycles at seed 1, 44 to 82 at seeds 2
+       to 8) while the held pair's credits stop and start.
+     - none
+     - None needed. Every pipe takes its keys in list order with the
+       right first and last flags, and no list of a pipe starts before the
+       one ahead of it has ended.
+     - ``tests/unit/run_aim_dealer_window.sh``;
+       ``tests/unit/run_aim_dealer.sh``; testbench runs ``workload`` and
+       ``longlist``
+   * - 50
+     - A query end behind a stall. In the window bench 30 of the 30 query
+       ends at seed 1 are cut while lanes still wait in the held or middle
+       segment, with the row credits also held now and then. At the top,
+       result ports held until the row credits run out.
+     - none
+     - None needed. The order slots leave in query and row order, the slot
+       of every non-empty row names the pipe that took its keys, and every
+       query closes with its end marker. At the top every result packet is
+       exact and in query order.
+     - ``tests/unit/run_aim_dealer_window.sh``;
+       ``tests/unit/run_query_writes.sh full``; testbench runs
+       ``backpressure``, ``empty`` and ``modes``
+   * - 51
+     - A load written after a query. The OR with the build keys is exact
+       only if all 1,024 bits from the dealer are 0 while it is idle, and
+       the lower copy must then carry the build keys to ``u_tile2`` and
+       ``u_tile3``.
+     - none
+     - None needed. In both dealer benches ``deal_key`` is 0 in every
+       cycle in which ``idle`` is set, ``a_one_key_source`` holds in all
+       12 testbench runs, and queries after a load are exact on pipes 4 to
+       7, which see the build keys through the lower copy alone.
+     - ``tests/unit/run_aim_dealer.sh``;
+       ``tests/unit/run_aim_dealer_window.sh``; ``tests/run_bench.sh``
+       (all 12 runs, ``build`` and ``modes`` among them)
+   * - 52
+     - A core reset of 16 cycles while the held, middle and new segments
+       and the skid register all hold lanes, with every staging credit
+       held and the value port stalled for 10 cycles before it. Queries
+       follow at once after the reset.
+     - none
+     - None needed. ``deal_valid``, ``deal_clear``, ``order_count`` and
+       both readys are 0 from the first reset cycle, both buses are 0 by
+       its end, and 4 cycles after it the dealer is idle with an empty
+       window and its four entry roles apart. No key of the two queries
+       cut by the reset is dealt after it, and the 11 queries after it are
+       exact.
+     - ``tests/unit/run_aim_dealer_window.sh``;
+       ``tests/unit/run_query_writes.sh resets``; testbench run
+       ``resets``; ``make reset-x-rtl-aim_slice``
+   * - 53
+     - Scan and reset of the new registers (the middle segment's lanes,
+       pipes and entry roles, and the fourth lane store entry).
+     - none
+     - None needed. ``mid_lane`` and ``mid_entry`` take the synchronous
+       core reset, and ``mid_pipe`` has none, as ``held_pipe``, because the
+       lanes that use it are reset. The fourth entry is clocked through
+       ``aim_clock_gate`` with ``scan_en`` on its test enable, so every
+       new register shifts. Synthesis counts 9,714 registers, the 9,138 of
+       the pair bus plus 528 for the fourth entry and 48 for the middle
+       segment. We read this from the RTL and the count only.
+     - ``make synth-aim_slice``; ``make reset-x-rtl-aim_slice``
+   * - 54
+     - Epoch wrap and row-end credits with the third beat. The epochs start
+       at 65,500, so every pipe wraps while lanes wait in all three
+       segments (8 clears), with the row and row-end credits held at
+       random. Rows alternating 0 and 1 key at the top.
+     - none
+     - None needed. No clear meets a queue that is not empty, no pipe is
+       dealt to during its 144-cycle hold, the row-end bound holds, and
+       the ``empty`` run reads 8.000 elements a cycle.
+     - ``tests/unit/run_aim_dealer_window.sh``;
+       ``tests/unit/run_aim_dealer.sh``; testbench runs ``epoch`` and
+       ``empty``
+   * - 55
+     - The specification says that the new register takes the next beat
+       unless three segments remain that cannot share ("Window"), and that
+       the lists beyond the eligible pipes wait ("Pipe choice"). In the RTL
+       a segment gets its pipes only once every one of its new lists has an
+       eligible pipe and its order slots have row credits. Until then the
+       whole segment waits in the new register, and the next beat waits in
+       the skid register, even with the held and middle segments empty. The
+       window bench counts 64, 89 and 118 such cycles at seeds 2, 3 and 8.
+     - minor
+     - Open. Both sections should give the RTL's rule. The results are
+       exact under it, and the bench figures were measured with it.
+     - ``tests/unit/run_aim_dealer_window.sh`` (count printed)
+   * - 56
+     - The sizes table ("Floorplan and sizes") gives the top 42,777 cells
+       with no run named, and its whole slice of 163,286 is not the sum of
+       its rows (4 x 15,308 + 59,309 + 42,777 is 163,318). Synthesis of
+       the top at this commit, with the partitions as black boxes, gives
+       42,060 cells and 9,714 registers in 6,079.4 um2. Its layout
+       estimate misses the clock by 14 ps, as in the run record "Dealer, a
+       key bus for each tile pair and a three-beat window", but its worst
+       slack is -207.5 ps (``u_rows.beat_start`` to ``new_length_flat``)
+       against the record's -139.2 ps, outside the 60 ps spread that the
+       record allows between runs.
+     - minor
+     - Open. The table needs the run behind its top count and a total of
+       its own rows, and the record's slack needs the run that made it.
+     - ``make synth-aim_slice``
+
+The dealer benches ran at the seeds given, ``tests/run_bench.sh`` at seed 1
+only, with all 12 runs passing (``workload`` 7.969, ``latency`` 14,
+``empty`` 8.000). The extra top-level bench and the query-write bench
+passed in full. The window bench (``tests/unit/aim_dealer_window_tb.sv``)
+was seen to fail twice on scratch copies of the dealer. With the middle
+segment's reset dropped it stops at the end of the reset with keys on the
+buses and then deals keys of a cut query, and with the middle lanes let go
+past the held lanes of their pipe it reports keys out of list order and a
+queue of 5 entries.
+
+We did not run a scan flush or a four-state reset check on a netlist of
+the changed design, the mutant and coverage checks, ``RANDOM_START``, or
+any layout step. The route and repair in the run record above end with the
+build keys' leg to the lower copy 6.3 ps short of the clock, and that was
+not run again. The rule that lets a new lane go when the middle lane at
+its position waits was not built.
