@@ -732,16 +732,17 @@ case of severity none passed as the plan states.
 
 The dealer benches ran at the seeds given, ``tests/run_bench.sh`` at seed 1
 only, with all 12 runs passing (``workload`` 7.969, ``latency`` 14,
-``empty`` 8.000), and again with ``RANDOM_START=1``. The extra top-level bench and the query-write bench
-passed in full. The window bench (``tests/unit/aim_dealer_window_tb.sv``)
-was seen to fail twice on scratch copies of the dealer. With the middle
-segment's reset dropped it stops at the end of the reset with keys on the
-buses and then deals keys of a cut query, and with the middle lanes let go
-past the held lanes of their pipe it reports keys out of list order and a
-queue of 5 entries.
+``empty`` 8.000), and again with ``RANDOM_START=1``. The extra top-level
+bench and the query-write bench passed in full. The window bench
+(``tests/unit/aim_dealer_window_tb.sv``) was seen to fail twice on scratch
+copies of the dealer. With the middle segment's reset dropped it stops at
+the end of the reset with keys on the buses and then deals keys of a cut
+query, and with the middle lanes let go past the held lanes of their pipe
+it reports keys out of list order and a queue of 5 entries.
 
-We did not run a scan flush or a four-state reset check on a netlist of
-the changed design, the mutant and coverage checks, or any layout step. The route and repair in the run record above end with the
-build keys' leg to the lower copy 6.3 ps short of the clock, and that was
-not run again. The rule that lets a new lane go when the middle lane at
-its position waits was not built.
+We did not run a scan flush or a four-state reset check on a netlist of the
+changed design, the mutant and coverage checks, or any layout step. The
+route and repair in the run record above end with the build keys' leg to
+the lower copy 6.3 ps short of the clock, and that was not run again. The
+rule that lets a new lane go when the middle lane at its position waits was
+not built.
