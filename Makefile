@@ -64,6 +64,7 @@ ci-bench:
 ci-unit:
 	BUILD_DIR=$(CURDIR)/build/unit/aim_slice_smoke tests/unit/run_aim_slice_smoke.sh
 	BUILD_DIR=$(CURDIR)/build/unit/aim_dealer tests/unit/run_aim_dealer.sh > build/unit/aim_dealer.log
+	BUILD_DIR=$(CURDIR)/build/unit/aim_dealer_window tests/unit/run_aim_dealer_window.sh > build/unit/aim_dealer_window.log
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" DEPTHS=4 SEEDS=1 BUILD_DIR=$(CURDIR)/build/unit/probe_tile tests/unit/run_probe_tile.sh
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" BUILD_DIR=$(CURDIR)/build/unit/compactor tests/unit/run_compactor.sh
 	BUILD_DIR=$(CURDIR)/build/unit/query_writes tests/unit/run_query_writes.sh > build/unit/query_writes.log

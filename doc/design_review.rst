@@ -726,8 +726,12 @@ case of severity none passed as the plan states.
        against the record's -139.2 ps, outside the 60 ps spread that the
        record allows between runs.
      - minor
-     - Open. The table needs the run behind its top count and a total of
-       its own rows, and the record's slack needs the run that made it.
+     - The table names the synthesis behind the top's count (that of
+       aim_slice place 60, with the partitions' views) and totals its own
+       rows (163,318). Open: the spread of the dealer's worst slack between
+       synthesis runs (-139.2 and -207.5 ps on the same RTL) is not
+       explained; the layout estimate and route 19 are the figures that
+       judge it.
      - ``make synth-aim_slice``
 
 The dealer benches ran at the seeds given, ``tests/run_bench.sh`` at seed 1

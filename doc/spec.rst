@@ -531,7 +531,8 @@ The sizes below are from synthesis at ``DISPATCH_DEPTH`` 4, the depth in
 4 to 16 that brings the whole slice nearest its planned 117,000 cells. The
 synthesis note gives the counts at every depth, with one key bus. The
 top's count here is that of the dealer with a key bus for each tile pair
-and a three-beat window (33,896 with one bus).
+and a three-beat window, from the synthesis that aim_slice place 60 started
+from, with the partitions' timing views (33,896 with one bus).
 
 ============ ============ =========== ============ ========================
 Level        Planned      Synthesized Utilization  Partition size
@@ -539,7 +540,7 @@ Level        Planned      Synthesized Utilization  Partition size
 probe_tile   21,000       15,308      54%          102.6 x 113.7 um
 compactor    20,000       59,309      46%          236 x 202.5 um
 aim_slice    13,000       42,777      (channels)   518.2 x 338.2 um box
-Whole slice  117,000      163,286
+Whole slice  117,000      163,318
 ============ ============ =========== ============ ========================
 
 SLVT cells are 6.4% of the synthesized slice, against the limit of 28%.
