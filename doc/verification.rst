@@ -232,6 +232,18 @@ note.
   offsets and offset beats whose invalid lanes hold offsets within the
   query's values. It covers design review findings 40 to 47.
 
+Dealer unit runs
+~~~~~~~~~~~~~~~~
+
+The dealer's unit testbench (``tests/unit/run_aim_dealer.sh``) reads each
+pipe from its own pair's key bus, follows every key from its value lane to
+its bus lane and pipe, and checks that a pair with free queues keeps using
+the bus lanes that the other pair holds. The window testbench
+(``tests/unit/run_aim_dealer_window.sh``) holds one pair's staging credits
+at random, fills the held, middle and new segments and the skid register,
+resets the dealer there and runs epoch wraps. Both cover design review
+findings 48 to 54.
+
 Seen-set cases
 ~~~~~~~~~~~~~~
 

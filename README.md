@@ -39,6 +39,11 @@ Since the last whole sign-offs the dealer was redesigned for throughput:
 * The bench's `workload` run reads 7.969 elements a cycle (goal 7.92,
   7.953 and 7.970 at seeds 2 and 3), `empty` 8.000 and `latency` 14. The
   throughput rows are off the pending list.
+* Both changes were reviewed from the requirements and the changed plan
+  (design review findings 39 to 56). Two findings on the command unit and
+  the interface note were fixed; the short queries (39), a wording of the
+  window's rule (55) and the spread of the dealer's synthesis slack (56)
+  stay open.
 * The compactor's outline was sized again for 46% of its netlist with
   the row credits, and the floorplan check reads 49.6% (runs, "Compactor
   outline for 46% of the netlist with row credits").
@@ -120,7 +125,8 @@ cell counts were corrected to the synthesized levels.
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks on the top level
 (the last two also over the extra top-level bench), the unit tests (among
-them the dealer's and the query-end and query-write benches) with the
+them the dealer's, the dealer window's and the query-end and query-write
+benches) with the
 compactor's stalled-beat bad cases, the four-state
 reset check of every level's RTL with its expected failure, synthesis and
 placement of the probe tile with an equivalence check of the placed
