@@ -222,6 +222,9 @@ aim_slice route 19          detail route -26.0      -133       +6.7   5,092     
 aim_slice route 19 repair   sign-off     -6.3       -6         +9.1   n/a        0       n/a     dealer_pair_bus.rst (sign-off --only slack,electrical)
 probe_tile sign-off 7       sign-off     +42.4      0          +8.5   n/a        0       n/a     dealer_pair_bus.rst (SIGNOFF PASS, layout of sign-off 6)
 compactor sign-off 8        sign-off     +9.6       0          +9.5   n/a        0       n/a     dealer_pair_bus.rst (SIGNOFF PASS, ECO 6)
+aim_slice place 61          global route -176.1     -523       +6.8   8,074      n/a     n/a     dealer_pair_bus.rst (final RTL, trial route)
+aim_slice route 20          detail route -54.7      -455       +7.0   7,001      0       n/a     dealer_pair_bus.rst (final RTL)
+aim_slice route 20 repair   sign-off     -2.6       -10        +9.3   n/a        0       n/a     dealer_pair_bus.rst (sign-off --only slack,electrical)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================
 
 The records of the dealer's throughput have no layout rows of their own

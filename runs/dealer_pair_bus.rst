@@ -188,6 +188,25 @@ holds (``tests/unit/run_aim_dealer.sh``, seeds 1 to 24 pass)::
     FIGURE elements_per_cycle 7.935
     PASS aim_dealer_tb
 
+The final RTL, with the command unit's status fix (design review finding
+40), was taken the same way at commit 78b1301 (aim_slice place 61 and
+route 20). Its synthesis reads 41,891 cells and misses the clock by 91 ps
+in the layout estimate, against 14 ps for the window's run above, on a
+three-line change outside the dealer. Placement reads +18.2 ps, the trial
+route 8,074 tracks and -176.1 ps (tightest spot again over the compactor's
+south-east corner, 121%), and the router leaves no violation after the
+routed repair. Sign-off's timing and electrical checks::
+
+    fail setup/func/SS: -0.002569 ns (at least 0), u_dealer.u_rows.beat_start[0]$_DFFE_PP_/QN to u_dealer.new_length_flat[2]$_DFFE_PP_/D; 6 of 22871 endpoints miss, by 0.01031 ns in all
+    figures: period_ns=1 setup_slack_ns=-0.002569 hold_slack_ns=0.00934
+    PASS  electrical   13 of 13 items passed, 542 s
+
+The miss has moved from the build keys to the dealer's list work, the
+worst path of synthesis. The two placements of one floorplan read 4,634
+and 8,074 tracks on the trial route, so that figure moves with the
+netlist by more than the changes between floorplans that earlier records
+judged by it.
+
 Partitions on the new RTL
 -------------------------
 

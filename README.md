@@ -10,7 +10,7 @@ The top level `aim_slice` holds ingest, the dealer and the register bank,
 and places two hardened partitions: `probe_tile` four times (two pipes
 each, 24 memories in all) and `compactor` once (eight staging memories).
 
-![Routed top level with the pair key buses, route 19 after its routed repair (not signed off)](runs/aim_slice_route_19.png)
+![Routed top level with the pair key buses, route 20 after its routed repair (not signed off)](runs/aim_slice_route_20.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the floorplan in
@@ -48,13 +48,16 @@ Since the last whole sign-offs the dealer was redesigned for throughput:
   the row credits, and the floorplan check reads 49.6% (runs, "Compactor
   outline for 46% of the netlist with row credits").
 
-The top on this RTL and outline was placed, trial-routed at 4,634 tracks
-of overflow (7,959 on route 16's placement), routed clean and repaired
-(aim_slice route 19, on the RTL of commit 8344f39, which lacks only the
-three-line status fix of design review finding 40). Its sign-off timing and electrical checks (`--only
-slack,electrical`) leave one path, a build key to the lower repeater
-copy, at -6.3 ps, with hold at +9.1 ps. Open, in this order: closing the
-top on route 19's floorplan and its whole sign-off, the stepping-B ECO on
+The top on this RTL and outline was placed, trial-routed, routed clean
+and repaired twice. On the RTL of commit 8344f39, which lacks only the
+three-line status fix of design review finding 40, the trial route read
+4,634 tracks of overflow (7,959 on route 16's placement), and sign-off's
+timing and electrical checks (`--only slack,electrical`) left one build
+key to the lower repeater copy at -6.3 ps (aim_slice route 19). On this
+README's RTL (aim_slice route 20) the trial route read 8,074 tracks, and
+the same checks leave six endpoints of the dealer's list work at -2.6 ps
+(10.3 ps in all), with hold at +9.3 ps and electrical passing.  Open, in this order: closing the
+top on this floorplan and its whole sign-off, the stepping-B ECO on
 that layout with its sign-off and own checks, `make signoff` from an
 empty `build/`, the release runs and `make handoff`.
 
@@ -77,8 +80,8 @@ counts the locked testbench alone, will miss that bar.
 
 The table gives each target against the latest run that measured it.
 Runs at commit b1472b9 (the RTL, scripts and outlines of this README)
-are the partitions' sign-offs, the bench and CI's checks; the top's route
-19 ran on the RTL of 8344f39 (above); rows that name route 16, stepping-B ECO 4 or release 1 come
+are the partitions' sign-offs, the bench and CI's checks, and the top's
+route 20 (commit 78b1301, the same RTL and scripts); rows that name route 16, stepping-B ECO 4 or release 1 come
 from the superseded layouts that `make signoff` built at commit e759d2a
 with one key bus and the compactor's frozen die. The runs are named in
 [runs/README.rst](runs/README.rst). Figures that rest on the memories'
@@ -89,10 +92,10 @@ estimates.
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +42.4 ps setup, +8.5 ps hold; SIGNOFF PASS | probe_tile sign-off 7 | met |
 | Core clock, compactor | 1.0 GHz | +9.6 ps setup, +9.5 ps hold; SIGNOFF PASS | compactor sign-off 8 (route 18, ECO 6) | met |
-| Core clock, top level, routed | 1.0 GHz | -6.3 ps setup on one path (a build key to the lower copy), +9.1 ps hold, electrical passes (`--only slack,electrical`) | aim_slice route 19 after its routed repair | open |
-| Routing, top level | no overflow, no violations | trial route 4,634 tracks (7,959 on route 16's placement), the flow's global route 5,092; no router violation after routing and the routed repair; sign-off routing not run | aim_slice place 60, route 19 | open (no whole sign-off) |
-| DRC and LVS, top level | no class of error beyond a stock block's, LVS clean | not run on route 19; passed on route 16 (aim_slice sign-off 4) | aim_slice sign-off 4 (superseded) | open |
-| Slew, top level | 0.32 ns at the slow corner | no pin over (sign-off electrical) | aim_slice route 19 | met |
+| Core clock, top level, routed | 1.0 GHz | -2.6 ps setup on 6 endpoints of the dealer's list work, +9.3 ps hold, electrical passes (`--only slack,electrical`) | aim_slice route 20 after its routed repair | open |
+| Routing, top level | no overflow, no violations | trial route 8,074 tracks (4,634 on place 60, 7,959 on route 16's placement), the flow's global route 7,001; no router violation after the routed repair; sign-off routing not run | aim_slice place 61, route 20 | open (no whole sign-off) |
+| DRC and LVS, top level | no class of error beyond a stock block's, LVS clean | not run on route 20; passed on route 16 (aim_slice sign-off 4) | aim_slice sign-off 4 (superseded) | open |
+| Slew, top level | 0.32 ns at the slow corner | no pin over (sign-off electrical) | aim_slice route 20 | met |
 | Throughput | at least 7.92 elements a cycle | 7.969 at `DISPATCH_DEPTH` 4 (7.953 and 7.970 at seeds 2 and 3) | bench `workload` | met |
 | Latency, empty queue | at most 14 cycles | 14 | bench `latency` | met |
 | Rows alternating 0 and 1 key | at least 7.92 keys a cycle | 8.00 | bench `empty` | met |
