@@ -8,10 +8,10 @@ all: $(addprefix synth-,$(LEVELS))
 
 # SIGNED-OFF LAYOUTS
 # The compactor is signed off after its timing ECO and the top level after
-# its routed repair. The project's own checks read these netlists.
+# its routed repair and closing ECO. The project's own checks read these netlists.
 final_variant_probe_tile := base
 final_variant_compactor  := eco
-final_variant_aim_slice  := repair
+final_variant_aim_slice  := close
 final_netlist = build/$(1)/pnr/results/asap7/$(1)/$(final_variant_$(1))/6_final.v
 
 # SYNTHESIS, EQUIVALENCE AND BENCH RUNS

@@ -15,7 +15,7 @@ HANDOFF_MODES   := func shift
 # The slice's routed databases, each level's GDS, the sign-off runs that
 # wrote the netlists and extracted the parasitics, and the partitions'
 # abstracts that the top's sign-off read.
-HANDOFF_ODB_aim_slice       ?= build/aim_slice/pnr/results/asap7/aim_slice/repair/6_final.odb
+HANDOFF_ODB_aim_slice       ?= build/aim_slice/pnr/results/asap7/aim_slice/close/6_final.odb
 HANDOFF_ODB_aim_slice_b     ?= build/aim_slice_b/pnr/results/asap7/aim_slice_b/eco/6_final.odb
 HANDOFF_GDS_probe_tile      ?= build/probe_tile/final.gds
 HANDOFF_GDS_compactor       ?= build/compactor/final.gds

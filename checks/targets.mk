@@ -6,7 +6,7 @@ TARGETS_DIR           ?= build/targets
 TARGETS_TOP_RUN       ?= build/signoff/aim_slice
 TARGETS_TILE_RUN      ?= build/signoff/probe_tile
 TARGETS_COMPACTOR_RUN ?= build/signoff/compactor
-TARGETS_TOP_NETLIST   ?= build/aim_slice/pnr/results/asap7/aim_slice/repair/6_final.v
+TARGETS_TOP_NETLIST   ?= build/aim_slice/pnr/results/asap7/aim_slice/close/6_final.v
 
 targets_corner_SS := slow
 targets_corner_FF := fast
