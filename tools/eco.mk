@@ -1,5 +1,5 @@
 # STEPPING-B ECO
-# flow/aim_slice_b/eco.tcl runs in laypnr on the routed and repaired
+# flow/aim_slice_b/eco.tcl runs in laypnr on the routed, repaired and closed
 # stepping-A top and leaves 5_route.odb and .sdc, the top's SPEF and its own
 # list of frozen exceptions in the eco variant of the aim_slice_b layout.
 # The flow's finish and GDS merge then run on that variant; while the route
@@ -17,7 +17,7 @@ ECO_INGEST_MARGIN ?= 25
 ECO_PIN_STRIP ?= 1.0
 ECO_VARIANT := eco
 final_variant_aim_slice_b := $(ECO_VARIANT)
-ECO_START   ?= $(call top_work,aim_slice)/results/asap7/aim_slice/repair/6_final.odb
+ECO_START   ?= $(call top_work,aim_slice)/results/asap7/aim_slice/close/6_final.odb
 eco_results  = $(call top_work,aim_slice_b)/results/asap7/aim_slice_b/$(ECO_VARIANT)
 eco_logs     = $(call top_work,aim_slice_b)/logs/asap7/aim_slice_b/$(ECO_VARIANT)
 
@@ -32,10 +32,10 @@ eco_run = mkdir -p $(2) && \
 .PHONY: eco-aim_slice_b eco-trial
 
 # The stepping-A top is built by its own stages, partitions first, when its
-# repaired database is missing, so that a clean checkout rebuilds it.
+# closed database is missing, so that a clean checkout rebuilds it.
 $(ECO_START):
 	$(MAKE) --no-print-directory signed-probe_tile signed-compactor
-	$(MAKE) --no-print-directory repair-aim_slice
+	$(MAKE) --no-print-directory close-aim_slice
 
 eco-aim_slice_b: TOP_CORES = $(ECO_CORES)
 # The last run's exceptions are removed first, so that sign-off can never

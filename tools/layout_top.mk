@@ -152,10 +152,9 @@ $(addprefix final-,$(TOP_LAYOUTS)): final-%: place-%
 # pins still break a slew or load limit and for outputs that miss setup,
 # routed again, and a design repair of the nets still over a limit; a
 # threshold-voltage swap on the paths that still miss setup. It leaves
-# 5_route.odb and .sdc in the repair variant. The flow's finish and GDS
-# merge then run on that variant, and its final DEF and GDS become
-# build/aim_slice/final.def and final.gds. The result repeaters are
-# dont_touch, so the repair leaves them as stepping B's ECO expects them.
+# 5_route.odb and .sdc in the repair variant, which the closing ECO below
+# reads. The result repeaters are dont_touch, so the repair leaves them as
+# stepping B's ECO expects them.
 TOP_REPAIR_MARGIN       ?= 10
 TOP_REPAIR_HOLD         ?= 5
 # Most rounds of sizing and buffering on the routed wires
@@ -185,11 +184,39 @@ repair-aim_slice: final-aim_slice
 	grep -E 'FLW-016[2-8]|^(worst slack|tns)|^(Before|After) the (repair|wide rule)' $(top_repair_logs)/5_4_repair.log
 	! grep -E '^\[ERROR|^Error' $(top_repair_logs)/5_4_repair.log
 	test -f $(top_repair_results)/5_route.odb
-	$(top_repair_flow) do-finish do-gds || { $(top_repair_flow) do-gds && echo "aim_slice: final report stopped, GDS merged from 6_final.def"; }
-	cp $(top_repair_results)/6_final.def $(TOP_ROOT)/build/aim_slice/final.def
-	cp $(top_repair_results)/6_final.gds $(TOP_ROOT)/build/aim_slice/final.gds
 
-build/aim_slice/final.def build/aim_slice/final.gds: repair-aim_slice
+# CLOSING ECO
+# flow/aim_slice/close.tcl runs in laypnr on the repaired database: the
+# registers at both ends of the paths within TOP_CLOSE_MARGIN ps of setup
+# take their SLVT twins, with no cell moved and no wire changed, and any
+# that would then leave less than TOP_CLOSE_HOLD ps of hold returns to its
+# old cell. It leaves 5_route.odb and .sdc in the close variant, on which
+# the flow's finish and GDS merge run. The repaired database is made by
+# repair-aim_slice when it is missing, so that a clean checkout rebuilds it.
+TOP_CLOSE_MARGIN ?= 20
+TOP_CLOSE_HOLD   ?= 5
+top_close_results = $(call top_work,aim_slice)/results/asap7/aim_slice/close
+top_close_logs    = $(call top_work,aim_slice)/logs/asap7/aim_slice/close
+top_close_flow    = $(call top_flow,aim_slice) FLOW_VARIANT=close
+
+$(top_repair_results)/5_route.odb:
+	$(MAKE) --no-print-directory repair-aim_slice
+
+.PHONY: close-aim_slice
+close-aim_slice: $(top_repair_results)/5_route.odb
+	mkdir -p $(top_close_results) $(top_close_logs)
+	$(top_close_flow) CLOSE_START=$(top_repair_results)/5_route.odb CLOSE_OUT=$(top_close_results) \
+	  CLOSE_SETUP_MARGIN=$(TOP_CLOSE_MARGIN) CLOSE_HOLD_MARGIN=$(TOP_CLOSE_HOLD) \
+	  CLOSE_EXTRACT_ARGS="$(TOP_REPAIR_EXTRACT_ARGS)" \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/aim_slice/close.tcl RUN_LOG_NAME_STEM=5_5_close run > /dev/null
+	grep -E 'FLW-017[01]|^(worst slack|tns)|^(Before|After) the swap' $(top_close_logs)/5_5_close.log
+	! grep -E '^\[ERROR|^Error' $(top_close_logs)/5_5_close.log
+	test -f $(top_close_results)/5_route.odb
+	$(top_close_flow) do-finish do-gds || { $(top_close_flow) do-gds && echo "aim_slice: final report stopped, GDS merged from 6_final.def"; }
+	cp $(top_close_results)/6_final.def $(TOP_ROOT)/build/aim_slice/final.def
+	cp $(top_close_results)/6_final.gds $(TOP_ROOT)/build/aim_slice/final.gds
+
+build/aim_slice/final.def build/aim_slice/final.gds: close-aim_slice
 
 # FLOORPLAN AND SCAN CHECKS
 # One OpenROAD session a level, each on its placed DEF and flow settings
