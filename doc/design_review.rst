@@ -711,8 +711,10 @@ case of severity none passed as the plan states.
        the skid register, even with the held and middle segments empty. The
        window bench counts 64, 89 and 118 such cycles at seeds 2, 3 and 8.
      - minor
-     - Open. Both sections should give the RTL's rule. The results are
-       exact under it, and the bench figures were measured with it.
+     - Both sections now give the RTL's rule (the new segment gets all
+       its pipes and order slots in one cycle, or waits whole). The
+       results are exact under it, and the bench figures were measured
+       with it.
      - ``tests/unit/run_aim_dealer_window.sh`` (count printed)
    * - 56
      - The sizes table ("Floorplan and sizes") gives the top 42,777 cells

@@ -125,10 +125,16 @@ segment's grants off the new segment's grant path. The workload run reads
 lane go when the middle lane waits (``tests/run_bench.sh workload``, seed
 1).
 
+The new segment is given its pipes and its order slots all at once, in
+the first cycle in which each of its new lists has an eligible pipe and the
+row credits cover its order slots. Until then the whole segment waits in
+the new register and grants nothing, even with the held and middle
+segments empty, and the segment behind it waits in the skid register.
+
 After the grants, the segments that still hold lanes move up, oldest first.
 Two neighbouring segments share one register when their remaining lanes and
-pipes are apart. The new register takes the next beat unless three
-segments remain that cannot share. Every bus lane has four lane store
+pipes are apart. Once the new segment has its pipes, the new register takes
+the next segment unless three segments remain that cannot share. Every bus lane has four lane store
 entries, for the held, the middle, the new and the skid segment, and a
 segment that moves on changes only the roles of the entries (assertion
 ``a_entry_roles``).
@@ -168,8 +174,9 @@ registered counts, ties to the lower pipe number. The count of a pipe
 includes the lanes already committed to it and not yet sent, in the window
 and in lists that continue into the next beat, so a pipe that has just
 taken a long list is not chosen again at once. The k-th new list of a beat
-goes to the k-th ranked pipe. When fewer pipes are eligible than a beat has
-new lists, the lists beyond them wait for the next cycle. A pipe is left out of the ranking while
+goes to the k-th ranked pipe. When fewer pipes are eligible than the
+segment has new lists, no list of the segment is given a pipe, and the
+ranking is made again in the next cycle (see "Window"). A pipe is left out of the ranking while
 it has no row-end credit, while it waits for an epoch-wrap clear, or while
 its epoch copy is 65,535. The ranking needs one sort of eight counts a
 cycle, not eight dependent maximum searches, so it fits in the cycle. The
