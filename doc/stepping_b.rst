@@ -45,12 +45,12 @@ worst result paths and the list of what it changed.
 The ECO is a make stage on the routed stepping-A database, whose RTL,
 constraints and scripts stay as they are. ``make eco-aim_slice_b`` runs
 the ECO, the flow's final report and GDS merge on its ``eco`` variant, and
-the floorplan check on the result. Where the repaired stepping-A database
+the floorplan check on the result. Where the closed stepping-A database
 is missing, as in a clean checkout, make first builds both partitions as
-signed off and then the stepping-A top through its routed repair. A
-database without wires (a placement) is routed globally first, and the
-detailed route is left out, so that the ECO can be tried before stepping A
-is routed (``make eco-trial``).
+signed off and then the stepping-A top through its routed repair and
+closing ECO. A database without wires (a placement) is routed globally
+first, and the detailed route is left out, so that the ECO can be tried
+before stepping A is routed (``make eco-trial``).
 
 Stepping B changes no RTL and no test. The result ports keep their names
 and function, only their places and budgets change, and the new budgets

@@ -225,6 +225,9 @@ compactor sign-off 8        sign-off     +9.6       0          +9.5   n/a       
 aim_slice place 61          global route -176.1     -523       +6.8   8,074      n/a     n/a     dealer_pair_bus.rst (final RTL, trial route)
 aim_slice route 20          detail route -54.7      -455       +7.0   7,001      0       n/a     dealer_pair_bus.rst (final RTL)
 aim_slice route 20 repair   sign-off     -2.6       -10        +9.3   n/a        0       n/a     dealer_pair_bus.rst (sign-off --only slack,electrical)
+aim_slice route 20 close    sign-off     +2.0       0          +4.3   n/a        0       n/a     aim_slice_close.rst (closing ECO, sign-off --only slack,electrical)
+aim_slice_b eco 5           sign-off     +2.1       0          +4.3   n/a        0       n/a     aim_slice_close.rst (sign-off --only frozen,slack,electrical)
+aim_slice_b sign-off 2      sign-off     n/a        n/a        n/a    n/a        n/a     n/a     aim_slice_close.rst (ended by the memory limit beside sign-off 5)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================
 
 The records of the dealer's throughput have no layout rows of their own

@@ -150,11 +150,12 @@ layouts are not part of CI: the top's sign-off alone takes over two hours.
 | `make scan-flush-LEVEL` | Scan flush of a level's final netlist through every chain |
 | `make flat-timing` | Timing of the whole slice across the hierarchy, both modes, slow and fast |
 | `make repair-aim_slice` | The top's routed repair: setup rounds of sizing and buffering on the extracted wires, a wide rule and a held design repair for nets over a slew limit, then threshold-voltage swaps |
-| `make eco-aim_slice_b` | The stepping-B ECO on the routed, repaired stepping-A top, which it builds first when it is missing |
+| `make close-aim_slice` | The top's closing ECO on the repaired database: registers at both ends of the paths within 20 ps of setup take their SLVT twins, unless hold would fall under 5 ps |
+| `make eco-aim_slice_b` | The stepping-B ECO on the closed stepping-A top, which it builds first when it is missing |
 | `make signoff-aim_slice_b` | The ECO, the whole sign-off of stepping B and `make own-checks-aim_slice_b` |
 | `make own-checks-aim_slice_b` | The ECO's added and moved cells, new flops and clock tree (`make eco-changes`, bad case `make eco-changes-bad`), the result pin table (`make pin-table`), and the scan flush, reset check and flat timing of stepping B |
 | `make eco-compactor` | The compactor's timing ECO on its routed layout (then `abstract-eco-compactor` and `install-eco-compactor`) |
-| `make signoff` | Every level to GDS as signed off (the compactor through its ECO, the top through its routed repair), the whole sign-off run of each (partitions first), then `make own-checks` |
+| `make signoff` | Every level to GDS as signed off (the compactor through its ECO, the top through its routed repair and closing ECO), the whole sign-off run of each (partitions first), then `make own-checks` |
 | `make own-checks` | The scan flush of every level, the four-state reset checks, flat timing, the floorplan check and `make targets` on the signed-off layouts |
 | `make targets` | SLVT share, IR drop summed over the levels and clock skew across the levels (bad case: `make targets-bad`) |
 | `make budget-slack` | Slack of every partition port group inside, at the top and flat |
