@@ -190,11 +190,16 @@ repair-aim_slice: final-aim_slice
 # registers at both ends of the paths within TOP_CLOSE_MARGIN ps of setup
 # take their SLVT twins, with no cell moved and no wire changed, and any
 # that would then leave less than TOP_CLOSE_HOLD ps of hold returns to its
-# old cell. It leaves 5_route.odb and .sdc in the close variant, on which
+# old cell. The buffers on paths into a partition's input within
+# TOP_CLOSE_PARTITION_MARGIN ps are then resized and their nets routed
+# again. It leaves 5_route.odb and .sdc in the close variant, on which
 # the flow's finish and GDS merge run. The repaired database is made by
 # repair-aim_slice when it is missing, so that a clean checkout rebuilds it.
 TOP_CLOSE_MARGIN ?= 20
 TOP_CLOSE_HOLD   ?= 5
+# Setup slack in ps below which the buffers on a path into a partition's
+# input are resized, for the difference between its view and flat timing
+TOP_CLOSE_PARTITION_MARGIN ?= 15
 top_close_results = $(call top_work,aim_slice)/results/asap7/aim_slice/close
 top_close_logs    = $(call top_work,aim_slice)/logs/asap7/aim_slice/close
 top_close_flow    = $(call top_flow,aim_slice) FLOW_VARIANT=close
@@ -207,9 +212,10 @@ close-aim_slice: $(top_repair_results)/5_route.odb
 	mkdir -p $(top_close_results) $(top_close_logs)
 	$(top_close_flow) CLOSE_START=$(top_repair_results)/5_route.odb CLOSE_OUT=$(top_close_results) \
 	  CLOSE_SETUP_MARGIN=$(TOP_CLOSE_MARGIN) CLOSE_HOLD_MARGIN=$(TOP_CLOSE_HOLD) \
+	  CLOSE_PARTITION_MARGIN=$(TOP_CLOSE_PARTITION_MARGIN) \
 	  CLOSE_EXTRACT_ARGS="$(TOP_REPAIR_EXTRACT_ARGS)" \
 	  RUN_SCRIPT=$(TOP_ROOT)/flow/aim_slice/close.tcl RUN_LOG_NAME_STEM=5_5_close run > /dev/null
-	grep -E 'FLW-017[01]|^(worst slack|tns)|^(Before|After) the swap' $(top_close_logs)/5_5_close.log
+	grep -E 'FLW-017[012]|^Partition input|^(worst slack|tns)|^(Before|After) the (swap|partition inputs)' $(top_close_logs)/5_5_close.log
 	! grep -E '^\[ERROR|^Error' $(top_close_logs)/5_5_close.log
 	test -f $(top_close_results)/5_route.odb
 	$(top_close_flow) do-finish do-gds || { $(top_close_flow) do-gds && echo "aim_slice: final report stopped, GDS merged from 6_final.def"; }
