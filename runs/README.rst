@@ -228,6 +228,11 @@ aim_slice route 20 repair   sign-off     -2.6       -10        +9.3   n/a       
 aim_slice route 20 close    sign-off     +2.0       0          +4.3   n/a        0       n/a     aim_slice_close.rst (closing ECO, sign-off --only slack,electrical)
 aim_slice_b eco 5           sign-off     +2.1       0          +4.3   n/a        0       n/a     aim_slice_close.rst (sign-off --only frozen,slack,electrical)
 aim_slice_b sign-off 2      sign-off     n/a        n/a        n/a    n/a        n/a     n/a     aim_slice_close.rst (ended by the memory limit beside sign-off 5)
+probe_tile release 2        sign-off     +42.4      0          +8.5   n/a        0       n/a     aim_slice_close.rst (SIGNOFF PASS, layout of sign-off 6)
+compactor release 2         sign-off     +9.6       0          +9.5   n/a        0       n/a     aim_slice_close.rst (SIGNOFF PASS, ECO 6)
+aim_slice sign-off 5        sign-off     +2.0       0          +4.3   n/a        0       8,984   aim_slice_close.rst (route 20 close; SIGNOFF FAIL: levels alone)
+aim_slice route 20 close 2  sign-off     +2.1       0          +4.3   n/a        0       n/a     aim_slice_close.rst (partition inputs, sign-off --only slack,electrical)
+aim_slice_b eco 6           sign-off     +2.1       0          +4.3   n/a        0       n/a     aim_slice_close.rst (on close 2, sign-off --only frozen,slack,electrical)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================
 
 The records of the dealer's throughput have no layout rows of their own

@@ -97,11 +97,110 @@ the two runs' own processes hold about 12 GB each, and a netlist
 simulation's compile took 8.6 GB more. The kernel ended stepping B's run,
 whose processes had been marked to go first, and the top's went on.
 
+Whole sign-off of the closed top (aim_slice sign-off 5)
+-------------------------------------------------------
+
+``signoff run signoff/aim_slice.toml -j 8 --record`` on route 20 close
+took 3 h 11 min, most of it in the constraint audit, which traces each of
+the 2,336 ports before and after the exceptions. Every check passed but
+one::
+
+    PASS  slack        36 of 36 items passed, 403 s
+    PASS  routing      6 of 6 items passed, 1056 s
+    PASS  lvs          7 of 7 items passed, 1513 s
+    PASS  mutants      2 of 2 items passed, 3886 s
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+    PASS  drc          3 of 3 items passed, 4512 s
+    PASS  constrained  19 of 19 items passed, 11463 s
+    FAIL  levels       0 of 2 items passed, 0 s
+            fail probe_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL aim_slice (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partitions' GDS files are those that probe_tile sign-off 7 and
+compactor sign-off 8 judged (same SHA-256), but those runs were linked
+into ``build/signoff`` 23 minutes after this run had started, and the
+run reads them at its start. The same check alone then passed (``--only
+levels``: 2 of 2 items). Without the partitions' runs the power check
+also counted the top's own cells alone (24.2 mW against about 250 mW
+with the partitions' runs), and static IR drop read 0.347% on VDD, so
+those two figures stand for the top's cells only. The record that this
+run wrote was not kept for the same reason.
+
+The project's own checks on the same layout (the sign-off run's netlist
+and extraction) gave:
+
+================================ ============================================
+Check                            Result
+================================ ============================================
+``make scan-flush-aim_slice``    38,691 flops on 24 chains shift, 2,743 s
+``make reset-x-routed-aim_slice`` pass
+``make check-floorplan-final``   pass (the west strip under its pending row)
+``make targets``                 pass: SLVT 14.1% of the slice (top 24.2%);
+                                 port skew worst +26.6 ps slow
+                                 (``u_compactor``), +35.9 ps fast
+                                 (``u_tile1``); IR drop from this run is
+                                 the top's cells alone
+``make flat-timing``             FAIL in function mode at the slow corner:
+                                 -5.6 ps, TNS -12.5 ps
+``make budget-slack``            the same path, group ``out_tready``: +2.0 ps
+                                 at the top, -5.6 ps flat
+================================ ============================================
+
+Flat timing failed on the stepping-A result ready::
+
+    FIGURE func slow setup_wns_ps -5.6 setup_tns_ps -12.5 hold_wns_ps 12.8 hold_tns_ps 0.0
+    WORST setup -5.6 out_val_tready -> u_compactor/u_values.g_out[4].u_gate.u_icg/ENA
+    WORST setup -3.3 out_val_tready -> u_compactor/u_values.g_out[6].u_gate.u_icg/ENA
+
+At the top the same path meets by 2.0 ps at the compactor's pin, so the
+compactor's timing view of that pin is 7.6 ps more optimistic than its
+own extraction behind it. The top's part of the path runs from the south
+edge to the compactor's pin through one BUFx2 and three BUFx3, 209 ps in
+all. Stepping B brings the ready from the notch and passed.
+
+Partition inputs (route 20 close 2)
+-----------------------------------
+
+The closing ECO now also takes every path into a partition's input with
+less than 15 ps of setup slack in the flow, and gives each buffer on it
+the drive of the same threshold that leaves the path the most slack.
+Only those buffers are legalized, with every other cell locked, and only
+their nets are routed again. On route 20 it found the ready alone::
+
+    Partition input u_compactor/out_val_tready: 43.0 ps after sizing.
+    [INFO FLW-0172] 4 buffers on 1 paths into partitions resized, 5 nets routed again.
+
+The BUFx2 became a BUFx6f and the BUFx3 a BUFx6f and two BUFx12f. The
+router ended with no violation. Run a second time, the stage wrote the
+same DEF.
+
+========================= ============================== ============================
+Check                     Route 20 close                 Route 20 close 2
+========================= ============================== ============================
+Flow, ready at the pin    +1.0 ps                        +43.0 ps
+Sign-off, setup           +2.0 ps (the ready)            +2.1 ps (the dealer's list
+                                                         length)
+Sign-off, hold            +4.3 ps                        +4.3 ps
+Flat, function, slow      -5.6 ps                        +2.0 ps
+Flat, both modes, fast    +4.3 ps hold                   +4.3 ps hold
+========================= ============================== ============================
+
+Stepping-B ECO 6 on route 20 close 2 moved the same 1,158 port buffers
+and swapped the same 169 ingest cells. Its sign-off frozen, timing and
+electrical checks pass (+2.1 ps, +4.3 ps), and so do ``make
+eco-changes`` (1.83% of the top's cells moved) and ``make
+flat-timing-aim_slice_b`` (+2.0 ps setup, +4.3 ps hold).
+
 Not checked
 -----------
 
-* The ECO's threshold is the flow's slack, whose extraction differs from
-  sign-off's by up to 5 ps on the dealer's paths. The sign-off margin
-  left is 2.0 ps.
+* No whole sign-off of route 20 close 2 or of stepping-B ECO 6, and none
+  of stepping B at all since ECO 5 was ended by the memory limit.
+* The ECO's register threshold is the flow's slack, whose extraction
+  differs from sign-off's by up to 5 ps on the dealer's paths. The
+  sign-off margin left is 2.1 ps.
+* Flat timing judges the partitions' views only against the top. The
+  7.6 ps by which the compactor's view of its ready was optimistic was
+  not traced to its cause.
 * The swap adds the leakage of 302 SLVT registers. Power is read at the
   typical corner by sign-off's power check.
