@@ -10,12 +10,16 @@ the two is the same, and every view of either names its cell ``aim_slice``,
 so the chip takes one stepping's files.
 
 The slice is not signed off. Both partitions are (SIGNOFF PASS). The
-whole sign-off runs of both steppings pass every check, routing, DRC,
-LVS, setup, hold, slew and IR drop among them, and end in SIGNOFF OPEN on
-one item, the throughput goal (7.607 elements a cycle against 7.92), which
-does not change a view. Every timing figure here rests on the partitions'
-timing views, whose memories have typical views only, so every timing
-figure is an estimate. The outline, pins and straps are exact.
+views below come from stepping A's route 20 after its routed repair and
+closing ECO (close 2), and from stepping-B ECO 6 on it. Both passed
+sign-off's frozen, timing and electrical checks and the project's flat
+timing. The whole sign-off of the same route before the closing ECO's
+last step (aim_slice sign-off 5) passed DRC, LVS, routing and every other
+check but one, which failed on the run's setup. Neither stepping has had
+a whole sign-off of these views' layouts, so they may still change.
+Every timing figure here rests on the partitions' timing views, whose
+memories have typical views only, so every timing figure is an estimate.
+The outline, pins and straps are exact.
 
 Views
 -----
@@ -25,13 +29,14 @@ and then runs the read-back checks below. The levels are ``probe_tile``,
 ``compactor``, ``aim_slice`` (stepping A) and ``aim_slice_b`` (stepping B).
 The figures in this note come from these runs:
 
-* stepping A: aim_slice route 16 after routed repair 3, with the netlist
-  and extraction of aim_slice sign-off 4
-* stepping B: stepping-B ECO 4 on that database, with the netlist and
-  extraction of aim_slice_b sign-off 1
+* stepping A: aim_slice route 20 close 2 (the routed repair and the
+  closing ECO), with the netlist and extraction of sign-off's timing and
+  electrical run on it
+* stepping B: stepping-B ECO 6 on that database, with the netlist and
+  extraction of sign-off's frozen, timing and electrical run on it
 * the partitions: the views, netlists and extractions that both top
-  sign-off runs read (probe_tile sign-off 6, compactor sign-off 5 on its
-  route 17 and timing ECO 5)
+  runs read (probe_tile sign-off 7, compactor sign-off 8 on its route 18
+  and timing ECO 6)
 
 ============================ ===================================================
 File                         Contents
@@ -116,10 +121,10 @@ timed against the slow layout).
   uncertainty and the whole hold uncertainty, so the chip's uncertainty
   covers a model's error.
 
-Every check passed on both steppings at all three corners (hand-off 2).
-The largest difference was 1.1 ps of setup at the slow corner (stepping
-A), well inside the margins (table "Timing models against the layout"
-below).
+Every check passed on both steppings at all three corners (hand-off 3,
+on route 20 close 2 and stepping-B ECO 6). The largest difference was
+1.2 ps of setup at the slow corner (stepping A), well inside the margins
+(table "Timing models against the layout" below).
 
 Outline and keep-outs
 ---------------------
@@ -162,9 +167,11 @@ partitions' M5 straps are the slice's own.
 The specification's 3% of static drop a rail is shared out as 1% inside
 each partition and 2% at the top level, from the M7 pins down. With ideal
 supplies at its pins the slice drops 1.396% on VDD and 1.320% on VSS
-summed over the levels (``make targets`` on route 16), which leaves about
-1.6% of the 3% for the chip's grid down to the M7 pins. These are
-estimates, since the memories' power comes from their typical views.
+summed over the levels (``make targets`` on route 16, of the earlier
+RTL), which leaves about 1.6% of the 3% for the chip's grid down to the M7
+pins. The drop was not measured again on route 20, whose top-level run
+left the partitions' currents out. These are estimates, since the
+memories' power comes from their typical views.
 
 Clocks and resets
 -----------------
@@ -231,13 +238,15 @@ below is read from the hand-off constraints of each stepping, with the
 registers whose clock arrival the budgets count from. Every minimum delay
 is 0 ps. Against these budgets, sign-off on the named runs found:
 
-* stepping A: the results meet their 450 ps by 57.0 ps at the top level
-  and ``out_*_tready`` by 17.4 ps, against the compactor's view (``make
-  budget-slack`` on route 16); the ingest data meets its 400 ps by
-  42.4 ps
-* stepping B: the result paths meet 550 ps by 63.5 ps and the readies by
-  185.3 ps (the ECO's own timing report, stepping-B ECO 4); aim_slice_b
-  sign-off 1 passes every port budget
+* stepping A: the results meet their 450 ps by 49.3 ps at the top level
+  and ``out_*_tready`` by 2.0 ps against the compactor's view, and the
+  ingest data meets its 400 ps by 50.2 ps (``make budget-slack`` on
+  aim_slice sign-off 5, before the closing ECO resized the ready's
+  buffers). Flat, the ready missed by 5.6 ps there, and passes on route 20
+  close 2 (flat timing +2.0 ps worst, on another path)
+* stepping B: the result paths meet 550 ps by 62.0 ps and the readies by
+  192.1 ps (the ECO's own timing report, stepping-B ECO 6), and its
+  sign-off timing check passes every port budget
 
 Stepping differences
 --------------------

@@ -4,15 +4,15 @@
 Outline
 ~~~~~~~
 
-From the abstracts of aim_slice route 16 (routed repair 3) and stepping-B ECO 4, whose outlines are the same.
+From the abstracts of aim_slice route 20 close 2 and stepping-B ECO 6, whose outlines are the same.
 
 ======================= =======================================================================
 Item                    Value (um)
 ======================= =======================================================================
-Bounding box (LEF SIZE) 518.200 x 332.740
-Die polygon             (0, 0) (0, 332.74) (296, 332.74) (296, 130.7) (518.2, 130.7) (518.2, 0)
-Notch                   x 296 to 518.2, y 130.7 to 332.74
-Notch size              222.2 x 202.04
+Bounding box (LEF SIZE) 518.200 x 338.240
+Die polygon             (0, 0) (0, 338.24) (296, 338.24) (296, 130.7) (518.2, 130.7) (518.2, 0)
+Notch                   x 296 to 518.2, y 130.7 to 338.24
+Notch size              222.2 x 207.54
 ======================= =======================================================================
 
 Obstructions
@@ -25,9 +25,9 @@ Layer Over the L Over the notch
 ===== ========== ==============
 M1    99.0%      100.0%
 M2    99.2%      100.0%
-M3    98.7%      100.0%
-M4    99.1%      100.0%
-M5    98.9%      100.0%
+M3    98.6%      100.0%
+M4    99.0%      100.0%
+M5    98.8%      100.0%
 M6    99.1%      100.0%
 M7    98.7%      100.0%
 M8    0.0%       100.0%
@@ -37,21 +37,21 @@ M9    0.0%       100.0%
 Signal pins, stepping A
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From the abstract of aim_slice route 16 (routed repair 3).
+From the abstract of aim_slice route 20 close 2.
 
 ================= ============== ===== ====== ================
 Edge              Pins           Count Layers Span (um)
 ================= ============== ===== ====== ================
-west              in_off_tdata   512   M4 M6  y 171.0 to 203.7
-west              in_off_tkeep   64    M4 M6  y 203.8 to 207.8
-west              in_off_tlast   1     M4     y 207.9
-west              in_off_tvalid  1     M6     y 207.9
-west              in_off_tready  1     M4     y 208.0
-west              in_val_tdata   512   M4 M6  y 208.0 to 240.7
-west              in_val_tkeep   64    M4 M6  y 240.8 to 244.9
-west              in_val_tlast   1     M6     y 244.9
-west              in_val_tvalid  1     M4     y 245.0
-west              in_val_tready  1     M6     y 245.0
+west              in_off_tdata   512   M4 M6  y 176.5 to 209.2
+west              in_off_tkeep   64    M4 M6  y 209.2 to 213.3
+west              in_off_tlast   1     M4     y 213.4
+west              in_off_tvalid  1     M6     y 213.4
+west              in_off_tready  1     M4     y 213.5
+west              in_val_tdata   512   M4 M6  y 213.5 to 246.3
+west              in_val_tkeep   64    M4 M6  y 246.3 to 250.3
+west              in_val_tlast   1     M6     y 250.4
+west              in_val_tvalid  1     M4     y 250.5
+west              in_val_tready  1     M6     y 250.5
 north             reg_clk        1     M5     x 2.0
 north             reg_rst_n      1     M7     x 2.1
 north             reg_req        1     M5     x 2.1
@@ -80,21 +80,21 @@ south             out_off_tdata  512   M5 M7  x 270.8 to 319.9
 Signal pins, stepping B
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From the abstract of stepping-B ECO 4.
+From the abstract of stepping-B ECO 6.
 
 ==================== ============== ===== ====== ================
 Edge                 Pins           Count Layers Span (um)
 ==================== ============== ===== ====== ================
-west                 in_off_tdata   512   M4 M6  y 171.0 to 203.7
-west                 in_off_tkeep   64    M4 M6  y 203.8 to 207.8
-west                 in_off_tlast   1     M4     y 207.9
-west                 in_off_tvalid  1     M6     y 207.9
-west                 in_off_tready  1     M4     y 208.0
-west                 in_val_tdata   512   M4 M6  y 208.0 to 240.7
-west                 in_val_tkeep   64    M4 M6  y 240.8 to 244.9
-west                 in_val_tlast   1     M6     y 244.9
-west                 in_val_tvalid  1     M4     y 245.0
-west                 in_val_tready  1     M6     y 245.0
+west                 in_off_tdata   512   M4 M6  y 176.5 to 209.2
+west                 in_off_tkeep   64    M4 M6  y 209.2 to 213.3
+west                 in_off_tlast   1     M4     y 213.4
+west                 in_off_tvalid  1     M6     y 213.4
+west                 in_off_tready  1     M4     y 213.5
+west                 in_val_tdata   512   M4 M6  y 213.5 to 246.3
+west                 in_val_tkeep   64    M4 M6  y 246.3 to 250.3
+west                 in_val_tlast   1     M6     y 250.4
+west                 in_val_tvalid  1     M4     y 250.5
+west                 in_val_tready  1     M6     y 250.5
 north                reg_clk        1     M5     x 2.0
 north                reg_rst_n      1     M7     x 2.1
 north                reg_req        1     M5     x 2.1
@@ -140,18 +140,18 @@ From the timing models' clock tree paths at a 20 ps clock transition, rising edg
 ======== ======= ======== ============= =========== ===================
 Stepping Corner  Clock    Earliest (ps) Latest (ps) Minimum period (ps)
 ======== ======= ======== ============= =========== ===================
-A        slow    core_clk 305.1         377.1       996.7
-A        slow    reg_clk  47.1          53.6        519.3
-A        typical core_clk 239.1         291.6       731.2
-A        typical reg_clk  37.0          42.4        360.7
-A        fast    core_clk 196.7         249.7       596.2
-A        fast    reg_clk  31.5          36.1        273.7
-B        slow    core_clk 308.7         379.4       994.7
-B        slow    reg_clk  47.1          53.6        519.3
-B        typical core_clk 241.9         301.1       731.2
-B        typical reg_clk  37.0          42.4        360.7
-B        fast    core_clk 198.0         258.8       592.9
-B        fast    reg_clk  31.5          36.1        273.7
+A        slow    core_clk 312.4         390.1       998.0
+A        slow    reg_clk  26.7          31.3        610.6
+A        typical core_clk 248.3         300.6       746.4
+A        typical reg_clk  21.6          25.8        413.2
+A        fast    core_clk 202.5         254.5       606.9
+A        fast    reg_clk  18.8          22.7        308.9
+B        slow    core_clk 315.0         391.8       998.0
+B        slow    reg_clk  26.7          31.3        610.6
+B        typical core_clk 250.3         302.5       746.4
+B        typical reg_clk  21.6          25.8        413.2
+B        fast    core_clk 204.2         256.1       606.9
+B        fast    reg_clk  18.8          22.7        308.9
 ======== ======= ======== ============= =========== ===================
 
 Port budgets
@@ -201,14 +201,14 @@ scan_out[23]         output reg_clk  400   0     400   0
 
 The budgets count from the clock's arrival at these registers:
 
-======== ======== ================================================
+======== ======== ====================================================
 Stepping Clock    Reference pin
-======== ======== ================================================
-A        core_clk u_dealer.new_pipe[3][2]$_DFFE_PP_/CLK
-A        reg_clk  u_reg_port.request_addr[3]$_DFFE_PP_/CLK
-B        core_clk u_ingest.u_off_slice.main_data[88]$_DFFE_PP_/CLK
-B        reg_clk  u_reg_port.request_addr[3]$_DFFE_PP_/CLK
-======== ======== ================================================
+======== ======== ====================================================
+A        core_clk u_dealer.g_entry[0].g_lane[4].stored[17]$_DFF_P_/CLK
+A        reg_clk  u_reg_port.request_write$_DFFE_PP_/CLK
+B        core_clk u_repeater_north.deal_key[394]$_DFF_P_/CLK
+B        reg_clk  u_reg_port.request_write$_DFFE_PP_/CLK
+======== ======== ====================================================
 
 Timing models against the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,10 +218,10 @@ Largest difference in worst slack over the port groups, in ps, between the timin
 ======== ======= ===== ==== =======
 Stepping Corner  Setup Hold Verdict
 ======== ======= ===== ==== =======
-A        slow    1.1   0.7  PASS
-A        typical 1.0   1.0  PASS
-A        fast    0.7   0.4  PASS
-B        slow    1.0   0.7  PASS
-B        typical 0.8   0.9  PASS
-B        fast    0.5   0.4  PASS
+A        slow    1.2   0.5  PASS
+A        typical 0.8   0.7  PASS
+A        fast    0.7   0.3  PASS
+B        slow    1.1   0.5  PASS
+B        typical 0.6   0.6  PASS
+B        fast    0.6   0.3  PASS
 ======== ======= ===== ==== =======

@@ -118,9 +118,9 @@ one::
 
 The partitions' GDS files are those that probe_tile sign-off 7 and
 compactor sign-off 8 judged (same SHA-256), but those runs were linked
-into ``build/signoff`` 23 minutes after this run had started, and the
-run reads them at its start. The same check alone then passed (``--only
-levels``: 2 of 2 items). Without the partitions' runs the power check
+into ``build/signoff`` 23 minutes after this run had started, so the run
+cannot have found them where it looked first. The same check alone then
+passed (``--only levels``: 2 of 2 items). Without the partitions' runs the power check
 also counted the top's own cells alone (24.2 mW against about 250 mW
 with the partitions' runs), and static IR drop read 0.347% on VDD, so
 those two figures stand for the top's cells only. The record that this
