@@ -233,6 +233,7 @@ compactor release 2         sign-off     +9.6       0          +9.5   n/a       
 aim_slice sign-off 5        sign-off     +2.0       0          +4.3   n/a        0       8,984   aim_slice_close.rst (route 20 close; SIGNOFF FAIL: levels alone)
 aim_slice route 20 close 2  sign-off     +2.1       0          +4.3   n/a        0       n/a     aim_slice_close.rst (partition inputs, sign-off --only slack,electrical)
 aim_slice_b eco 6           sign-off     +2.1       0          +4.3   n/a        0       n/a     aim_slice_close.rst (on close 2, sign-off --only frozen,slack,electrical)
+aim_slice close 2 partial    sign-off     +2.1       0          +4.3   n/a        0       8,984   aim_slice_close.rst (23 checks pass; no constraint audit, mutants or coverage)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================
 
 The records of the dealer's throughput have no layout rows of their own

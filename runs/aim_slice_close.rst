@@ -191,11 +191,58 @@ electrical checks pass (+2.1 ps, +4.3 ps), and so do ``make
 eco-changes`` (1.83% of the top's cells moved) and ``make
 flat-timing-aim_slice_b`` (+2.0 ps setup, +4.3 ps hold).
 
+Hand-off 3
+----------
+
+``make handoff`` on route 20 close 2 and stepping-B ECO 6, with the
+netlists and extractions of their ``--only`` sign-off runs and the
+partitions' of probe_tile sign-off 7 and compactor sign-off 8. Every
+level got its views, and every read-back check passed::
+
+    HANDOFF GDS PASS aim_slice
+    HANDOFF SDC PASS aim_slice_func.sdc
+    WORST slow setup 1.2 ps against 15 ps
+    WORST slow hold 0.5 ps against 8 ps
+    HANDOFF MODEL PASS slow
+
+The models of stepping A are within 1.2 ps of setup and 0.7 ps of hold of
+the layout at every corner, those of stepping B within 1.1 ps and 0.6 ps.
+``make handoff-check-bad`` rejected all four bad inputs. The box is now
+518.2 x 338.24 um, 5.5 um taller than the hand-off of route 16, because
+the compactor's outline grew.
+
+Sign-off of route 20 close 2 without the constraint audit
+---------------------------------------------------------
+
+``signoff run signoff/aim_slice.toml --only lock,design,bench,gatesim,
+size,equiv,rtl,structure,crossings,placement,macros,grid,routing,power,
+ir,drc,lvs,corners,parasitics,slack,electrical,levels,goals -j 8``, with
+the partitions' runs in place from the start. It leaves out the
+constraint audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``),
+which took 3 h at sign-off 5, and the RTL's mutants and coverage, which
+passed there on the same RTL. Every check that ran passed::
+
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed, 2084 s
+    PASS  drc          3 of 3 items passed, 4353 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... cell_area_um2=8984.3 wire_length_um=1.5867e+06 power_mw=250.32 period_ns=1 setup_slack_ns=0.002084 hold_slack_ns=0.004327
+    SIGNOFF PARTIAL aim_slice (not signed off): 23 passed; not run: coverage, mutants, frozen, antenna, clocks, sdc, constrained, exceptions, rebuilt, faults, record
+
+With the partitions' runs found, power reads 250.3 mW and static IR drop
+1.026% on VDD at the top. ``make targets`` on this run passes: IR drop
+1.360% on VDD and 1.322% on VSS summed with the compactor's, SLVT 14.1%
+of the slice, port skew as on route 20 close. ``make
+scan-flush-aim_slice`` and ``make reset-x-routed-aim_slice`` pass on
+this netlist too (38,691 flops on 24 chains).
+
 Not checked
 -----------
 
-* No whole sign-off of route 20 close 2 or of stepping-B ECO 6, and none
-  of stepping B at all since ECO 5 was ended by the memory limit.
+* No whole sign-off of route 20 close 2 (its constraint audit, mutants
+  and coverage were not run on it) or of stepping-B ECO 6, and none of
+  stepping B at all since sign-off 2 was ended by the memory limit.
 * The ECO's register threshold is the flow's slack, whose extraction
   differs from sign-off's by up to 5 ps on the dealer's paths. The
   sign-off margin left is 2.1 ps.

@@ -10,7 +10,7 @@ The top level `aim_slice` holds ingest, the dealer and the register bank,
 and places two hardened partitions: `probe_tile` four times (two pipes
 each, 24 memories in all) and `compactor` once (eight staging memories).
 
-![Routed top level with the pair key buses, route 20 after its routed repair (not signed off)](runs/aim_slice_route_20.png)
+![Routed top level with the pair key buses (aim_slice route 20)](runs/aim_slice_route_20.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the floorplan in
@@ -18,15 +18,52 @@ are in [doc/interface.rst](doc/interface.rst), and the floorplan in
 
 ## Status
 
-**The slice is not signed off.** Both partitions are: the probe tile
-(SIGNOFF PASS, probe_tile sign-off 7, +42.4 ps setup, +8.5 ps hold, on the
-layout of probe_tile sign-off 6) and the compactor on its new outline of
-236 x 202.5 um (SIGNOFF PASS, compactor sign-off 8, +9.6 ps setup,
-+9.5 ps hold, on compactor route 18 after ECO 6), both run at commit b1472b9, whose RTL
-and layout scripts are this README's. The top level and stepping B have
-not been signed off on this RTL.
+**The slice is not signed off.** Both partitions are, and the top level
+passed every check of its whole sign-off on the closing ECO but one,
+which failed on how the run was set up:
 
-Since the last whole sign-offs the dealer was redesigned for throughput:
+* probe_tile: SIGNOFF PASS (probe_tile sign-off 7, +42.4 ps setup,
+  +8.5 ps hold), and its release run passes (probe_tile release 2).
+* compactor, 236 x 202.5 um: SIGNOFF PASS (compactor sign-off 8,
+  +9.6 ps, +9.5 ps, route 18 after ECO 6), and its release run passes
+  (compactor release 2).
+* aim_slice, stepping A, on route 20 after the routed repair and the
+  closing ECO's register swap (aim_slice sign-off 5): 28 checks pass,
+  DRC, LVS, routing, mutants and the constraint audit among them, with
+  +2.0 ps setup and +4.3 ps hold. It ended in SIGNOFF FAIL on `levels`
+  alone, because the partitions' own sign-off runs were linked into
+  `build/signoff` after the run had started. The same check passes alone
+  with them in place.
+* The project's flat timing of that layout missed by 5.6 ps, from
+  `out_val_tready` to the compactor's lane gates: sign-off reads the
+  path at the compactor's pin through its timing view (+2.0 ps), which
+  is 7.6 ps more optimistic there than the flat path. The closing ECO now
+  also resizes the four buffers on the path (route 20 close 2, this
+  README's layout). On it sign-off's timing and electrical checks pass
+  (+2.1 ps, +4.3 ps) and flat timing passes in both modes at both
+  corners (+2.0 ps setup, +4.3 ps hold). A sign-off run of every check
+  but the constraint audit and the RTL's mutants and coverage passes on
+  it too: 23 checks, DRC, LVS, routing, power (250.3 mW), IR drop and
+  `levels` among them.
+* Stepping B: ECO 6 on route 20 close 2 passes sign-off's frozen, timing
+  and electrical checks (+2.1 ps, +4.3 ps), the ECO's size check (1.83%
+  of the top's cells moved), the pin table, flat timing and the
+  four-state reset check, and its scan flush passed on ECO 5 (38,691
+  flops on 24 chains). Its first whole sign-off on this RTL (aim_slice_b
+  sign-off 2, on ECO 5) was ended by the machine's memory beside stepping
+  A's, and none has run since.
+* Hand-off 3 (`make handoff` on route 20 close 2 and stepping-B ECO 6)
+  writes every view and passes every read-back check. The slice's models
+  are within 1.2 ps of setup and 0.7 ps of hold of the layout.
+
+Open, in this order: the whole sign-off of both steppings on route 20
+close 2, `make signoff` from an empty `build/` and the release runs of
+both steppings. A release run of the top will miss its mutant bar,
+because it counts the locked testbench alone, which catches 83.3% of the
+30 mutants against 85% (aim_slice sign-off 5).
+
+Since the whole sign-offs of commit e759d2a the dealer was redesigned for
+throughput:
 
 * The ports take the next query's first value beat in the cycle after the
   last beat of the query before, and its offsets while that query's
@@ -40,29 +77,26 @@ Since the last whole sign-offs the dealer was redesigned for throughput:
   7.953 and 7.970 at seeds 2 and 3), `empty` 8.000 and `latency` 14. The
   throughput rows are off the pending list.
 * Both changes were reviewed from the requirements and the changed plan
-  (design review findings 39 to 56). Two findings on the command unit and
-  the interface note were fixed; the short queries (39), a wording of the
-  window's rule (55) and the spread of the dealer's synthesis slack (56)
-  stay open.
+  (design review findings 39 to 56). Findings on the command unit, the
+  interface note and the specification's wording of the window's rule
+  (55) were fixed. The short queries (39) and the spread of the dealer's
+  synthesis slack (56) stay open.
 * The compactor's outline was sized again for 46% of its netlist with
   the row credits, and the floorplan check reads 49.6% (runs, "Compactor
   outline for 46% of the netlist with row credits").
 
-The top on this RTL and outline was placed, trial-routed, routed clean
-and repaired twice. On the RTL of commit 8344f39, which lacks only the
-three-line status fix of design review finding 40, the trial route read
-4,634 tracks of overflow (7,959 on route 16's placement), and sign-off's
-timing and electrical checks (`--only slack,electrical`) left one build
-key to the lower repeater copy at -6.3 ps (aim_slice route 19). On this
-README's RTL (aim_slice route 20) the trial route read 8,074 tracks, and
-the same checks leave six endpoints of the dealer's list work at -2.6 ps
-(10.3 ps in all), with hold at +9.3 ps and electrical passing.  Open, in this order: closing the
-top on this floorplan and its whole sign-off, the stepping-B ECO on
-that layout with its sign-off and own checks, `make signoff` from an
-empty `build/`, the release runs and `make handoff`.
+The top on this RTL was placed, trial-routed, routed clean and repaired
+twice before the closing ECO (runs, "Dealer, a key bus for each tile pair
+and a three-beat window", and "Top closing ECO on the pair-bus layout").
+After the routed repair six registers of the dealer's list work missed by
+up to 2.6 ps. Their registers kept the threshold that synthesis gave them,
+because the repair's threshold swap changes only the cells that drive a
+path, and the closing ECO gives the registers at both ends of the late
+paths their SLVT twins.
 
-The last whole sign-offs of the top (aim_slice sign-off 4, route 16) and
-of stepping B (aim_slice_b sign-off 1) ran on the RTL and floorplan of
+The whole sign-offs before this RTL, of the top (aim_slice sign-off 4,
+route 16) and of stepping B (aim_slice_b sign-off 1), ran on the RTL and
+floorplan of
 commit e759d2a, with one key bus and the compactor at 236 x 197 um. Both
 ended in SIGNOFF OPEN on the throughput goal alone (7.607). The
 project's own checks, flat timing and `make handoff` passed on those
@@ -79,45 +113,47 @@ catches 25 of 30 mutants after the RTL change; a release run, which
 counts the locked testbench alone, will miss that bar.
 
 The table gives each target against the latest run that measured it.
-Runs at commit b1472b9 (the RTL, scripts and outlines of this README)
-are the partitions' sign-offs, the bench and CI's checks, and the top's
-route 20 (commit 78b1301, the same RTL and scripts); rows that name route 16, stepping-B ECO 4 or release 1 come
-from the superseded layouts that `make signoff` built at commit e759d2a
-with one key bus and the compactor's frozen die. The runs are named in
+Route 20 close 2 and stepping-B ECO 6 were built by this README's RTL and
+scripts (commit 4a2c343). aim_slice sign-off 5 and the own checks that
+name it ran on route 20 close, built by the scripts of commit 60a727b,
+whose closing ECO had no partition-input step. The partitions' sign-offs
+ran at commit b1472b9, on the same RTL and layouts, and their release runs
+at commit 8949e68. Rows that name route 16, stepping-B ECO 4 or release 1
+come from the superseded layouts of commit e759d2a. The runs are named in
 [runs/README.rst](runs/README.rst). Figures that rest on the memories'
 typical-only views, or on the partitions' views at the top level, are
 estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +42.4 ps setup, +8.5 ps hold; SIGNOFF PASS | probe_tile sign-off 7 | met |
-| Core clock, compactor | 1.0 GHz | +9.6 ps setup, +9.5 ps hold; SIGNOFF PASS | compactor sign-off 8 (route 18, ECO 6) | met |
-| Core clock, top level, routed | 1.0 GHz | -2.6 ps setup on 6 endpoints of the dealer's list work, +9.3 ps hold, electrical passes (`--only slack,electrical`) | aim_slice route 20 after its routed repair | open |
-| Routing, top level | no overflow, no violations | trial route 8,074 tracks (4,634 on place 60, 7,959 on route 16's placement), the flow's global route 7,001; no router violation after the routed repair; sign-off routing not run | aim_slice place 61, route 20 | open (no whole sign-off) |
-| DRC and LVS, top level | no class of error beyond a stock block's, LVS clean | not run on route 20; passed on route 16 (aim_slice sign-off 4) | aim_slice sign-off 4 (superseded) | open |
-| Slew, top level | 0.32 ns at the slow corner | no pin over (sign-off electrical) | aim_slice route 20 | met |
-| Throughput | at least 7.92 elements a cycle | 7.969 at `DISPATCH_DEPTH` 4 (7.953 and 7.970 at seeds 2 and 3) | bench `workload` | met |
+| Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +42.4 ps setup, +8.5 ps hold; SIGNOFF PASS | probe_tile sign-off 7, release 2 | met |
+| Core clock, compactor | 1.0 GHz | +9.6 ps setup, +9.5 ps hold; SIGNOFF PASS | compactor sign-off 8 (route 18, ECO 6), release 2 | met |
+| Core clock, top level, routed | 1.0 GHz | +2.0 ps setup, +4.3 ps hold, every timing and electrical check passes; the whole run SIGNOFF FAIL on `levels` alone. Route 20 close 2: +2.1 ps, +4.3 ps (`--only slack,electrical`) | aim_slice sign-off 5 (route 20 close); route 20 close 2 | met at the top; whole run open |
+| Routing, top level | no overflow, no violations | sign-off routing passes, no router violation | aim_slice sign-off 5; route 20 close 2 (23 checks) | met |
+| DRC and LVS, top level | no class of error beyond a stock block's, LVS clean | pass (the deck on 354 of 1,768 windows) | aim_slice sign-off 5; route 20 close 2 (23 checks) | met |
+| Slew, top level | 0.32 ns at the slow corner | no pin over (sign-off electrical) | aim_slice sign-off 5, route 20 close 2 | met |
+| Throughput | at least 7.92 elements a cycle | 7.969 at `DISPATCH_DEPTH` 4 (7.953 and 7.970 at seeds 2 and 3) | bench `workload`; aim_slice sign-off 5 | met |
 | Latency, empty queue | at most 14 cycles | 14 | bench `latency` | met |
-| Rows alternating 0 and 1 key | at least 7.92 keys a cycle | 8.00 | bench `empty` | met |
-| Size | about 117,000 cells | 163,286 after synthesis (4 x 15,302 + 59,301 + 42,777) | synthesis | over |
+| Rows alternating 0 and 1 key | at least 7.92 keys a cycle | 8.00 | bench `empty`; aim_slice sign-off 5 (goal) | met |
+| Size | about 117,000 cells | 162,395 after synthesis (4 x 15,302 + 59,301 + 41,886) | synthesis in the sign-off runs | over |
 | Utilization | tile 54%, compactor 46%, within 5 points | tile 55.6%, compactor 49.6% at placement (45.6% of the synthesized netlist on the core) | floorplan check on probe_tile sign-off 6 and compactor place 21 | met |
-| Channels | at most 12 um | 12 um between blocks; west strip 48 to 66.8 um; three floorplans tried (12, 48 and 32 um strips), the 48 um one kept | aim_slice place 3, 31, 57 and 60 | open |
-| Edges | ingest west, results south, register port and scan north | as targeted, floorplan check passes | floorplan check on aim_slice place 60 | met |
-| Layers | partitions M5, top M7 | partitions within M5, top within M7 | probe_tile sign-off 7, compactor sign-off 8, aim_slice sign-off 4 (superseded) | met; top not rerun |
-| SLVT | at most 28% of cells | 12.8% of the slice (top 22.6%, tile 3.1%, compactor 15.5%) | `make targets` on route 16 (superseded) | not rerun |
-| Static IR drop | 3% a rail summed over the levels | 1.396% on VDD (top 1.028% + compactor 0.368%), 1.320% on VSS; the new compactor alone 0.334% (compactor sign-off 8) | `make targets`, aim_slice sign-off 4, compactor sign-off 5 (superseded) | not rerun |
-| Clock skew across the levels | far ends of a partition's port paths within 50 ps of its port registers | worst +38.1 ps (fast corner, u_tile1), +37.2 ps slow (u_compactor) | `make targets` on route 16 (superseded) | not rerun |
-| Partition port budgets | every port group met inside, at the top and flat | every group met: worst setup +3.5 ps (top and flat, `build_key[11]` to the lower copy), worst hold +0.1 ps flat (`in_off_tdata[377]`) | `make budget-slack` on route 16 (superseded) | not rerun |
-| Coverage | 90% of lines and branches | passes | CI (sign-off `coverage`) at commit b1472b9 | met |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 15 of 20 with the extra top-level bench; 25 of 30 with the locked testbench alone | CI (sign-off `mutants`) at commit b1472b9 | met, not at a release |
-| Reset to known control outputs | no unknown control output after reset | passes on every level's RTL and the routed partitions (the compactor on route 18); the routed top on route 16 of both steppings | `make reset-x`, `make reset-x-routed-compactor`; route 16 (superseded) | met; top not rerun |
-| Scan chains | every chain shifts | tile 3,817 flops on 4 chains, compactor 13,709 on 4 (route 18); the top 37,585 on 24 in both steppings on route 16 | `make scan-flush-compactor` on ECO 6, `make scan-flush-LEVEL` on the superseded layouts | met; top not rerun |
-| Flat timing of the slice | setup and hold met, both modes, slow and fast | function mode +3.5 ps setup (slow), +0.1 ps hold (fast); shift mode +23.3 ps hold (slow), +0.1 ps (fast) | `make flat-timing` on route 16 (superseded) | not rerun |
-| Stepping B | results on the notch edge at 550 ps, ingest at 450 ps | whole sign-off: every check passes under its own budgets and frozen table, setup +5.7 ps, hold +10.2 ps; SIGNOFF OPEN on the throughput goal alone | aim_slice_b sign-off 1 (stepping-B ECO 4, superseded) | not rerun |
-| Stepping-B ECO size | at most 12% of top cells and 2% of each partition's added or moved; new flops on existing clock leaves and chains; clock tree untouched | 1,158 of 54,429 top cells moved (2.13%), 148 resized, none in either partition, no flop added, 491 clock cells and 493 clock nets unchanged | `make eco-changes`, aim_slice_b eco 4 (superseded) | not rerun |
-| Flat timing of stepping B | setup and hold met, both modes, slow and fast | function mode +5.3 ps setup (slow), +0.3 ps hold (fast); shift mode +23.3 ps hold (slow), +0.3 ps (fast) | `make flat-timing-aim_slice_b` on stepping-B ECO 4 (superseded) | not rerun |
-| Hand-off views | GDS, LEF, Liberty (3 corners), netlist, SPEF, SDC a mode, each level and stepping | all written; GDS, constraints and models read back; the slice's models within 1.1 ps (setup) and 0.9 ps (hold) of the layout at every corner | `make handoff` (hand-off 2) (superseded) | not rerun |
-| Release | `signoff run --release` for each level and stepping | not run at this commit; release 1 (superseded) gave SIGNOFF PASS for both partitions and SIGNOFF FAIL for both steppings on throughput alone | release runs 1 | open |
+| Channels | at most 12 um | 12 um between blocks; west strip 48 to 66.8 um; three floorplans tried (12, 48 and 32 um strips), the 48 um one kept | aim_slice place 3, 31, 57 and 61 | open |
+| Edges | ingest west, results south, register port and scan north | as targeted, floorplan check passes | `make check-floorplan-final` on aim_slice place 61 | met |
+| Layers | partitions M5, top M7 | partitions within M5, top within M7 | probe_tile sign-off 7, compactor sign-off 8, aim_slice sign-off 5 | met |
+| SLVT | at most 28% of cells | 14.1% of the slice (top 24.2%, tile 3.1%, compactor 16.9%) | `make targets` on route 20 close 2 | met |
+| Static IR drop | 3% a rail summed over the levels | 1.360% on VDD (top 1.026% + compactor 0.334%), 1.322% on VSS | `make targets` on route 20 close 2 (23 checks) | met |
+| Clock skew across the levels | far ends of a partition's port paths within 50 ps of its port registers | worst +35.9 ps (fast corner, u_tile1), +26.6 ps slow (u_compactor) | `make targets` on route 20 close 2 | met |
+| Partition port budgets | every port group met inside, at the top and flat | every group met inside and at the top; flat, `out_tready` -5.6 ps on route 20 close, the path that route 20 close 2 mends (flat timing +2.0 ps) | `make budget-slack` on aim_slice sign-off 5 | open (not rerun on close 2) |
+| Coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | aim_slice sign-off 5 | met |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 15 of 20 with the extra top-level bench; 25 of 30 (83.3%) with the locked testbench alone | aim_slice sign-off 5 | met, not at a release |
+| Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, the routed partitions and the routed top of both steppings | `make reset-x`, `make reset-x-routed-LEVEL` on route 20 close 2 and stepping-B ECO 6 | met |
+| Scan chains | every chain shifts | tile 3,817 flops on 4 chains, compactor 13,709 on 4, the top 38,691 on 24 | `make scan-flush-LEVEL` on ECO 6 of the compactor, route 20 close 2 and stepping-B ECO 5 | met |
+| Flat timing of the slice | setup and hold met, both modes, slow and fast | route 20 close 2: function mode +2.0 ps setup (slow), +4.3 ps hold (fast); shift mode +12.8 ps hold (slow), +4.3 ps (fast). Route 20 close: -5.6 ps setup | `make flat-timing` on the `--only` runs of route 20 close 2 and on aim_slice sign-off 5 | met on close 2 |
+| Stepping B | results on the notch edge at 550 ps, ingest at 450 ps | ECO 6: frozen, timing and electrical checks pass, +2.1 ps setup, +4.3 ps hold; no whole sign-off on this RTL | aim_slice_b eco 6 (`--only`) | open |
+| Stepping-B ECO size | at most 12% of top cells and 2% of each partition's added or moved; new flops on existing clock leaves and chains; clock tree untouched | 1,158 of 63,179 top cells moved (1.83%), 169 resized, 5 removed, none in either partition, no flop added, 536 clock cells and 538 clock nets unchanged | `make eco-changes`, aim_slice_b eco 6 | met |
+| Flat timing of stepping B | setup and hold met, both modes, slow and fast | function mode +2.0 ps setup (slow), +4.3 ps hold (fast); shift mode +12.8 ps hold (slow), +4.3 ps (fast) | `make flat-timing-aim_slice_b`, aim_slice_b eco 6 | met |
+| Hand-off views | GDS, LEF, Liberty (3 corners), netlist, SPEF, SDC a mode, each level and stepping | all written; GDS, constraints and models read back; the slice's models within 1.2 ps (setup) and 0.7 ps (hold) of the layout at every corner | `make handoff` (hand-off 3) on route 20 close 2 and stepping-B ECO 6 | met; the layouts still lack their whole sign-off |
+| Release | `signoff run --release` for each level and stepping | SIGNOFF PASS for both partitions; not run for either stepping, whose runs will miss the mutant bar | probe_tile release 2, compactor release 2 | open |
 
 The synthesized size is over the planned 117,000 cells because every level
 came out larger than its estimate (synthesis note); the specification's
