@@ -747,8 +747,9 @@ query, and with the middle lanes let go past the held lanes of their pipe
 it reports keys out of list order and a queue of 5 entries.
 
 We did not run a scan flush or a four-state reset check on a netlist of the
-changed design, the mutant and coverage checks, or any layout step. The
-route and repair in the run record above end with the build keys' leg to
-the lower copy 6.3 ps short of the clock, and that was not run again. The
-rule that lets a new lane go when the middle lane at its position waits was
-not built.
+changed design, the mutant and coverage checks, or any layout step. These
+have since been run on the routed top of this RTL (runs, "Top closing ECO
+on the pair-bus layout"). The route and repair in the run record above end
+with the build keys' leg to the lower copy 6.3 ps short of the clock, and
+that was not run again. The rule that lets a new lane go when the middle
+lane at its position waits was not built.
