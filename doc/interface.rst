@@ -31,7 +31,7 @@ A core reset clears the dealer, the queues, the pipes, the compactor, the
 command slot, the counters and the status. The build set is lost, so
 ``STATUS.LOADED`` is 0 and a load must precede the next query. The seed and
 ``EPOCH_INIT`` registers return to their reset values. ``out_val_tvalid``
-and ``out_off_tvalid`` are 0 from at most four ``core_clk`` cycles after
+and ``out_off_tvalid`` are 0 from at most five ``core_clk`` cycles after
 ``core_rst_n`` falls until results of a new query are ready. A result packet that was being sent is cut short,
 so the receiver of the result streams must be reset with the core.
 
@@ -133,11 +133,11 @@ row ``i``. The result offsets start at 0 and count survivors, so the
 result offset ``i + 1`` minus offset ``i`` is the number of survivors of
 row ``i``. Results leave in query order.
 
-The two input streams are taken independently within limits. The offset
-stream may run ahead of the value stream by any amount within a query, and
-into the next query's packet once that query is armed (see "Commands"), but
-a value beat is taken only once the offsets that cover it have been taken.
-A source must therefore never hold back offsets until its values are sent. Likewise, the
+The two input streams are taken independently within limits. The value
+port takes at most two beats beyond the offsets that cover them, and the
+offset port at most three beats from the one that holds the first row that
+the values taken do not complete. A source must send both streams side by
+side and never hold back one until the other's packet is sent. Likewise, the
 two result streams run independently only within the staging capacity, so
 a receiver must never wait for the end of one result packet before it takes
 beats of the other.
@@ -173,10 +173,8 @@ Queries sent back to back in stream mode, or under a ``QUERY`` written
 during the query before them, follow each other at the ports with no idle
 cycle when the next query is armed in time (see "Commands"). The first
 value beat of the next query is taken in the cycle after the last value
-beat of the one before it. When the dealer takes the earlier query's last
-offset beat only in the cycle in which it takes that query's last value
-beat, the value port waits for one cycle shortly after the boundary while
-the dealer starts the next query.
+beat of the one before it. The value port may wait for one cycle shortly
+after each boundary while the dealer starts the next query.
 
 Commands
 --------
@@ -232,11 +230,12 @@ opens again a few cycles after the arming. Commands meet as follows.
   that ``LOADED`` is 0 throughout a load, so a query must be written after
   the load has finished.
 * ``LOAD`` opens the value stream only once the queries before it have
-  left the pipes and the compactor and every epoch-wrap clear has ended.
-  Their results may still be waiting at the result ports. The load starts
-  when its first beat is taken, and ``STATUS.LOADED`` falls then. A query
-  command written while the load is still pending is accepted and
-  replaces it.
+  left the pipes and the compactor's staging and every epoch-wrap clear has
+  ended. Their results may still be waiting in the packers and at the
+  result ports, so the result receiver must keep taking results for the
+  load to start. The load starts when its first beat is taken, and
+  ``STATUS.LOADED`` falls then. A query command written while the load is
+  still pending is accepted and replaces it.
 * A query command written in the cycle in which the load's first beat is
   taken stays pending behind the load, because that beat belongs to the
   load. It is started once the load has finished and ``STATUS.LOADED`` has
@@ -277,7 +276,8 @@ Registers
 ---------
 
 All registers are 32 bits. A read of an address that is not listed
-returns 0, and a write there is ignored.
+returns 0, and a write there is ignored. Bits that are not listed read 0,
+and writes to them are ignored.
 
 ======= =========== ==== ====================== ===============================
 Address Name        Mode Reset                  Contents
@@ -293,15 +293,19 @@ Address Name        Mode Reset                  Contents
 0x20    EPOCH_INIT  RW   0                      Bits 15:0, each pipe's list
                                                 epoch after a load
 0x24    BUILD_KEYS  RO   0                      Distinct keys of the last load
-0x30    ROWS        RC   0                      Rows accepted
-0x34    ELEMENTS    RC   0                      Keys accepted in queries
+0x30    ROWS        RC   0                      Rows placed in the row order
+                                                by the dealer
+0x34    ELEMENTS    RC   0                      Keys of the value beats that
+                                                the dealer has taken, up to
+                                                two beats after the port
 0x38    SURVIVORS   RC   0                      Keys sent on ``out_val``
 0x3C    WRAPS       RC   0                      Seen-set clears after an epoch
                                                 wrap, all pipes
 ======= =========== ==== ====================== ===============================
 
 RC counters count up and wrap at 2^32. Any write clears the counter, and
-events of the cycle of the write are not counted.
+events of the cycle of the write are not counted. ``ROWS`` and
+``ELEMENTS`` are exact once the block is idle.
 
 STATUS bits:
 
@@ -314,15 +318,22 @@ Bit Name         Meaning
 3   REFUSED      A query command was refused; cleared by an accepted command
 4   PENDING      A command waits for its packet
 5   LOADING      A load is in progress
-6   QUERY        A query packet is being accepted, or stream mode is on
-7   STREAM       Stream mode is on
-8   IDLE         No query is in the pipes or the compactor
+6   QUERY        A query has started at a port and the dealer has not yet
+                 taken all its beats, or stream mode is on
+7   STREAM       Stream mode is on, from the first beat of its first packet
+8   IDLE         Every credit of the dealer is back and no epoch-wrap clear
+                 runs. Result beats may still wait to leave.
 === ============ ================================================================
 
+``LOAD_FAILED`` and ``OVERFLOW`` both clear when a load starts.
+``OVERFLOW`` can rise while the load runs.
+
 ``BUILD_KEYS`` counts the distinct keys that the last load inserted, up to
-its failure if it failed. Writes to the seeds take effect at the start of the next load, so a seed
-written during a query never changes its lookups. ``EPOCH_INIT`` takes
-effect at the start of the next load too. A value of 65,530, for example,
+its failure if it failed. A key counts when its insertion ends in a free
+slot, so the key whose insertion fails is not counted. Writes to the seeds
+take effect at the start of the next load, so a seed written during a
+query never changes its lookups. ``EPOCH_INIT`` takes effect at the start
+of the next load too. A value of 65,530, for example,
 brings every pipe to an epoch wrap after five lists.
 
 Scan

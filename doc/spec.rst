@@ -243,9 +243,10 @@ its pipe. Eight rows a pipe fit there, and the offset packer retires a
 row only while its pipe has room, so the row-end credits and this
 reservation together bound the rows of a pipe between the dealer and the
 value packer. The dealer's idle (``STATUS`` bit ``IDLE``) means that every
-credit is back. As before, it can be set while the value packer still
-pops retired rows without survivors and while result beats are in the
-output registers, since none of these holds a credit.
+credit is back and no pipe waits for an epoch-wrap clear. As before, it can
+be set while the value packer still pops retired rows without survivors
+and while result beats are in the output registers, since none of these
+holds a credit.
 
 Epoch wrap
 ~~~~~~~~~~
@@ -271,10 +272,10 @@ Pipe
 * Hashes h0 and h1 (``aim_pkg::seeded_hash``), one with each seed. The
   key XOR the seed passes a chi step (each bit XOR the inverse of the bit
   one place below it ANDed with the bit two places below, cyclically) and
-  is XORed with its
-  rotations by 29 and 47 bits. A second chi step follows, and the eight
-  bytes of the result are XORed into the 8-bit slot address. The first
-  half is the pipe's cycle 6 and the second half cycle 7.
+  is XORed with its rotations left (towards bit 63) by 29 and 47 bits. A
+  second chi step follows, and the eight bytes of the result are XORed into
+  the 8-bit slot address. The first half is the pipe's cycle 6 and the
+  second half cycle 7.
 * Two 256x64 tables, T0 addressed by h0 and T1 by h1, and a valid bit for
   each slot in flip-flops. A key is in the set when a valid slot at its
   address in either table holds it. The hit slot is the table bit and the
@@ -467,11 +468,12 @@ one core period in the constraints.
 Each reset is synchronized into its own domain by two flip-flops and used
 synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
 The core reset then passes one register stage to the partitions, which
-take it as an ordinary synchronous input. So a core reset reaches every
-register within four ``core_clk`` cycles of its assertion, and the minimum
-length of 16 cycles leaves room for the packer's and the dealer's state to
-be cleared with the streams held idle. The register port's reset reaches
-its registers within three ``reg_clk`` cycles, and its minimum length is 4.
+take it into a register first like every other input. So a core reset
+reaches every register within five ``core_clk`` cycles of its assertion,
+and the minimum length of 16 cycles leaves room for the packer's and the
+dealer's state to be cleared with the streams held idle. The register
+port's reset reaches its registers within three ``reg_clk`` cycles, and its
+minimum length is 4.
 
 The memories are not reset. Slot valid bits are flip-flops, and the
 seen-sets are cleared at every load, so no memory word is read before it is
@@ -506,11 +508,16 @@ test enable on ``scan_en``, so every register shifts in scan mode.
 Measured figures
 ----------------
 
-The sustained workload loads a full build set and then sends queries of
-back-to-back lists of 1 to ``DISPATCH_DEPTH`` keys with both result
-streams always ready. ``elements_per_cycle`` is the number of value keys
-accepted at ``in_val`` divided by the cycles of the measuring window,
-which leaves out the start and the tail of the run.
+The sustained workload loads a full build set and then sends four queries
+of 800 rows in stream mode, each row a list of 1 to ``DISPATCH_DEPTH``
+keys, with both result streams always ready. ``elements_per_cycle`` is the
+number of value keys accepted at ``in_val`` divided by the cycles of the
+measuring window, which leaves out the start and the tail of the run.
+Rows alternating 0 and 1 key are measured in the same way on one query of
+8,000 rows (``empty_elements_per_cycle``). The figures are for these query
+lengths. Each query can cost a cycle at its boundary, and one more for an
+empty last offset beat when its offset count is a multiple of 16, so
+shorter queries run slower.
 
 ``latency_cycles`` is counted from the cycle in which the value beat is in
 the port register to the cycle in which the survivor is in the compactor's

@@ -132,9 +132,9 @@ estimates.
 | Routing, top level | no overflow, no violations | sign-off routing passes, no router violation | aim_slice sign-off 5; route 20 close 2 (23 checks) | met |
 | DRC and LVS, top level | no class of error beyond a stock block's, LVS clean | pass (the deck on 354 of 1,768 windows) | aim_slice sign-off 5; route 20 close 2 (23 checks) | met |
 | Slew, top level | 0.32 ns at the slow corner | no pin over (sign-off electrical) | aim_slice sign-off 5, route 20 close 2 | met |
-| Throughput | at least 7.92 elements a cycle | 7.969 at `DISPATCH_DEPTH` 4 (7.953 and 7.970 at seeds 2 and 3) | bench `workload`; aim_slice sign-off 5 | met |
+| Throughput | at least 7.92 elements a cycle on queries of 800 rows of 1 to `DISPATCH_DEPTH` keys | 7.969 at `DISPATCH_DEPTH` 4 (7.953 and 7.970 at seeds 2 and 3) | bench `workload`; aim_slice sign-off 5 | met |
 | Latency, empty queue | at most 14 cycles | 14 | bench `latency` | met |
-| Rows alternating 0 and 1 key | at least 7.92 keys a cycle | 8.00 | bench `empty`; aim_slice sign-off 5 (goal) | met |
+| Rows alternating 0 and 1 key | at least 7.92 keys a cycle on one query of 8,000 rows | 8.00 | bench `empty`; aim_slice sign-off 5 (goal) | met |
 | Size | about 117,000 cells | 162,395 after synthesis (4 x 15,302 + 59,301 + 41,886) | synthesis in the sign-off runs | over |
 | Utilization | tile 54%, compactor 46%, within 5 points | tile 55.6%, compactor 49.6% at placement (45.6% of the synthesized netlist on the core) | floorplan check on probe_tile sign-off 6 and compactor place 21 | met |
 | Channels | at most 12 um | 12 um between blocks; west strip 48 to 66.8 um; three floorplans tried (12, 48 and 32 um strips), the 48 um one kept | aim_slice place 3, 31, 57 and 61 | open |
