@@ -36,6 +36,7 @@ include tools/sim.mk
 
 # UNIT TESTS
 -include tests/unit/compactor_bad.mk
+-include tests/unit/query_ends_bad.mk
 
 .PHONY: unit
 unit: ci-unit
@@ -56,7 +57,7 @@ $(addprefix early-,$(LEVELS)): early-%: $$(call early_input,$$*)
 # placed tile. The floorplan check must also reject a floorplan with a fault
 # of each kind and a missing DEF.
 .PHONY: ci ci-bench ci-unit ci-floorplan ci-floorplan-bad
-ci: ci-bench ci-unit unit-compactor-bad ci-reset-x place-probe_tile equiv-placed-probe_tile $(addprefix early-,$(LEVELS)) ci-floorplan ci-floorplan-bad targets-bad eco-changes-bad
+ci: ci-bench ci-unit unit-compactor-bad unit-query-ends-bad ci-reset-x place-probe_tile equiv-placed-probe_tile $(addprefix early-,$(LEVELS)) ci-floorplan ci-floorplan-bad targets-bad eco-changes-bad
 
 ci-bench:
 	signoff run signoff/aim_slice.toml --only lock,design,bench,coverage,mutants -j 8
@@ -68,7 +69,8 @@ ci-unit:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" DEPTHS=4 SEEDS=1 BUILD_DIR=$(CURDIR)/build/unit/probe_tile tests/unit/run_probe_tile.sh
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" BUILD_DIR=$(CURDIR)/build/unit/compactor tests/unit/run_compactor.sh
 	BUILD_DIR=$(CURDIR)/build/unit/query_writes tests/unit/run_query_writes.sh > build/unit/query_writes.log
-	$(call own_check,query-ends,BUILD_DIR=$(CURDIR)/build/unit/query_ends tests/unit/run_query_ends.sh > build/unit/query_ends.log)
+	BUILD_DIR=$(CURDIR)/build/unit/query_ends tests/unit/run_query_ends.sh > build/unit/query_ends.log
+	$(call own_check,query-ends,! grep '^EXPECTED MISS query-ends:' build/unit/query_ends.log)
 
 # A miss of one of the project's own checks passes only while signoff/pending
 # lists it under the check's name, as the sign-off command does for its own.

@@ -464,7 +464,7 @@ testbench run, and a case of severity none passed as the plan states.
        stream of them. The RTL before the change took 46 cycles for the
        same sixteen queries.
      - ``tests/unit/run_query_ends.sh``, cases ``formats`` and
-       ``offsets`` (fail); ``tests/unit/run_query_writes.sh short``
+       ``offsets`` (expected misses, listed); ``tests/unit/run_query_writes.sh short``
        (47 cycles)
    * - 40
      - Four queries in stream mode, and ``QUERY`` written two cycles

@@ -217,15 +217,17 @@ compares every result packet with its own computation from the interface
 note.
 
 * ``tests/unit/run_query_ends.sh`` sends queries back to back with every
-  beat offered at once and the result ports ready, and fails on any cycle
+  beat offered at once and the result ports ready. It fails on any cycle
   between a query's last value beat and the next one's first in which the
-  value port does not take an offered beat. Its cases vary the last beat
-  (full, one lane, an empty ``tlast`` beat), stall the result ports around
-  a query end, send offsets ahead of and behind their values, and write
-  ``QUERY`` and ``NONE`` during a query. It fails on the RTL before the
-  change at every end (2 or 3 idle cycles), and on the present RTL only
-  after queries of one or two value beats (listed, design review finding
-  39).
+  value port does not take an offered beat, and on late offsets that wait
+  at the port. The ends after a query of one or two value beats are the
+  exception (design review finding 39). Each of them may lose up to 3
+  cycles, which the script reports as expected misses on a line of its
+  own, and only that line is held against the pending list. Its cases
+  vary the last beat (full, one lane, an empty ``tlast`` beat), stall the
+  result ports around a query end, send offsets ahead of and behind their
+  values, and write ``QUERY`` and ``NONE`` during a query. It failed on
+  the RTL before the change at every end (2 or 3 idle cycles).
 * ``tests/unit/run_query_writes.sh`` writes ``NONE``, ``QUERY`` and
   ``LOAD`` at each cycle around a query end, resets the core around one,
   loads behind held results and sends short queries, full queues, late

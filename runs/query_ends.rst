@@ -1,5 +1,5 @@
 Idle input cycles at query ends
-==============================
+===============================
 
 The bench run ``workload`` (``tests/run_bench.sh workload``, seed 1,
 ``DISPATCH_DEPTH`` 4) read 7.607 elements a cycle, and the dealer's model
@@ -160,5 +160,92 @@ Not checked
   bus of the model record holds the dealer.
 * The fix was not placed, so no wire or flat timing was checked.
 * Queries of one or two value beats in stream mode still close a stream
-  for a few cycles, since only one query is armed ahead. No run measures
-  that case.
+  for a few cycles, since only one query is armed ahead. No bench run
+  measures that case. The query-end unit testbench does (see below).
+
+Expected misses of the query-end testbench
+------------------------------------------
+
+The query-end unit testbench (``tests/unit/run_query_ends.sh``) sends
+queries back to back in stream mode with every beat offered at once. CI
+ran it under the pending row ``query-ends``, which let any failure of the
+script pass. A wrong survivor, ``tkeep`` or ``tlast``, a missing packet or
+the watchdog would have passed in the same way as the idle cycles that the
+row is for.
+
+The testbench now judges each idle finding by the query that ends. An
+idle value cycle, or a wait of late offsets, after a query of one or two
+value beats is printed as an expected miss when it is at most 3 cycles.
+Every other finding fails its case as before: results, offsets, keep and
+last, packet counts, beats never taken, the watchdog, and idle cycles
+after a longer query. Value idle cycles are now also checked at the ends
+where only the next query's offsets come late. The script sums the
+expected misses on a line of its own and exits 0 when nothing else
+fails, and ``STRICT_ENDS=1`` turns the expected misses into failures.
+
+CI runs the script without the pending escape and then holds only the
+expected-miss line against the row::
+
+    BUILD_DIR=$(CURDIR)/build/unit/query_ends tests/unit/run_query_ends.sh > build/unit/query_ends.log
+    $(call own_check,query-ends,! grep '^EXPECTED MISS query-ends:' build/unit/query_ends.log)
+
+We ran the script at seed 1 on the landed RTL (commit 84f7240) with the
+old and the new testbench:
+
+========= ============================== ==================================
+Case      Before                         After
+========= ============================== ==================================
+formats   FAIL, 3 idle findings          PASS, 3 expected misses
+stall     PASS                           PASS
+offsets   FAIL, 1 late-offset finding    PASS, 3 expected misses at 2 ends
+command   PASS                           PASS
+none      PASS                           PASS
+Script    exit 1                         exit 0
+========= ============================== ==================================
+
+The expected misses, each after a query of one or two value beats::
+
+    formats: EXPECTED MISS query-ends: 3 idle value cycles between query 9 and 10, query 9 has 1 value beat
+    formats: EXPECTED MISS query-ends: 1 idle value cycles between query 10 and 11, query 10 has 2 value beats
+    formats: EXPECTED MISS query-ends: 1 idle value cycles between query 11 and 12, query 11 has 2 value beats
+    offsets: EXPECTED MISS query-ends: 1 idle value cycles between query 5 and 6, query 5 has 2 value beats
+    offsets: EXPECTED MISS query-ends: 2 idle value cycles between query 10 and 11, query 10 has 1 value beat
+    offsets: EXPECTED MISS query-ends: late offsets of query 11 waited 1 cycles, query 10 has 1 value beat
+    EXPECTED MISS query-ends: 5 ends after queries of one or two value beats, 8 idle value cycles, 1 offset wait cycles (seed 1)
+    PASS aim_query_ends_tb
+
+Query 9 holds one key, query 10 of the formats case eight keys and an
+empty ``tlast`` beat, queries 11 and 5 nine keys each, and query 10 of the
+offsets case four keys. The late offsets of query 11 wait behind that
+four-key query, which design review finding 39 also names. Every one of
+the 39 checked ends after a longer query took the next value beat in the
+cycle after the last one, and no late offsets behind a longer query
+waited. With ``STRICT_ENDS=1`` the formats and offsets cases fail on the
+six findings and the script exits 1.
+
+A copy of the RTL whose value packer drops ``tlast`` of a beat held in its
+skid register (``make unit-query-ends-bad``) fails the stall case while
+formats and offsets still pass with their expected misses::
+
+    stall: ERROR: cycle 1537: query 1: value beat 1 of 3 has tlast 1
+    stall: ERROR: cycle 1539: query 2: value beat 0 keep 000000000000ffff, expected 8 lanes
+    FAIL  stall
+    FAIL aim_query_ends_tb (1 of 5 cases failed, seed 1)
+
+The new CI lines stop at the script on that copy with the row in place.
+The former line, with the former testbench, ended on the same copy in
+``query-ends: open`` and exit 0. The expected-miss line alone fails
+against a pending list without the row.
+
+Not checked
+~~~~~~~~~~~
+
+* Seed 1 only.
+* Ends within 200 cycles of a result stall, ends behind a query held for
+  its command, and ends where the host offered nothing are listed but not
+  checked for idle cycles.
+* Offsets that wait at an end without a lag are not checked, since the
+  next offset packet is offered while the running values still arrive.
+* Waits inside value packets are counted (4, 382, 17, 2 and 2 in the five
+  cases, most of the stall case's under held result ports) but not
+  bounded. The interface note allows one shortly after each boundary.
