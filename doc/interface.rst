@@ -334,7 +334,11 @@ slot, so the key whose insertion fails is not counted. Writes to the seeds
 take effect at the start of the next load, so a seed written during a
 query never changes its lookups. ``EPOCH_INIT`` takes effect at the start
 of the next load too. A value of 65,530, for example,
-brings every pipe to an epoch wrap after five lists.
+brings every pipe to an epoch wrap after five lists. At 65,535 every pipe
+wraps at the load itself, and the load's seen-set clear serves the wrap,
+so the results are the same as for any other value. The dealer then
+holds the pipes for 144 cycles from the load's start, and a query that
+follows at once waits for them.
 
 Scan
 ----

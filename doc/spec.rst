@@ -258,6 +258,14 @@ is zero the dealer pulses ``deal_clear`` for it and waits ``WRAP_HOLD``
 writes 0 to the 128 words and sets the epoch to 0. The dealer then sets
 its copy to 0 and ranks the pipe again.
 
+A request that reaches the tile while a load clears the seen-set is served
+by that clear, which then ends with the epoch at 0. It happens when
+``EPOCH_INIT`` is 65,535, since the load puts every pipe at the wrap.
+A wrap clear started only after the load's clear would end about 260
+cycles after the load, past the dealer's hold, and wipe the lists dealt
+in between. The tile asserts that the clear serving a request ends
+within ``WRAP_HOLD`` cycles of it.
+
 Probe tile
 ----------
 

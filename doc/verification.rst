@@ -234,6 +234,27 @@ note.
   offsets and offset beats whose invalid lanes hold offsets within the
   query's values. It covers design review findings 40 to 47.
 
+Epoch and rate unit runs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two unit testbenches of the top cover cases that the main bench does not
+reach. Each computes the expected results from the interface note alone.
+
+* ``tests/unit/run_epoch_load.sh`` loads 1 to 16 keys with ``EPOCH_INIT``
+  at 65,535 and offers a query of 16 rows of three keys (two in the set)
+  on both inputs at once. It writes ``QUERY`` 0 to 125 cycles after
+  ``LOADED`` and shifts the load beat by 0 to 4 cycles, so that the query's
+  first value beat is taken at every distance from 187 to 253 cycles after
+  the load's beat, which it checks. ``EPOCH_INIT`` values of 65,534, 0 and
+  32,767 are controls. It fails on any wrong row and on any assertion
+  message of the RTL. Two seeds, 1,248 runs each.
+* ``tests/unit/run_survivor_rate.sh`` loads 200 keys and sends five
+  queries of 800 rows in stream mode in which every key survives, first
+  rows of three keys and then rows of 1 to 4 keys, with both inputs valid
+  and both result ports ready in every cycle. It prints both rates (keys
+  taken at ``in_val`` less 300 cycles at each end) and fails below 7.92 or
+  on any wrong result key, offset or beat format.
+
 Dealer unit runs
 ~~~~~~~~~~~~~~~~
 

@@ -132,10 +132,16 @@ module aim_seen_set
 
   // CLEARS
   // A wrap clear waits until the pipe has drained, so that the last element
-  // of the pipe has written before the first word is cleared.
+  // of the pipe has written before the first word is cleared. A wrap request
+  // that meets a load clear is served by it, and the epoch restarts from 0
+  // when it ends. Deferred behind the load clear instead, the wrap clear
+  // would outlast the dealer's WRAP_HOLD and wipe the next lists.
+  logic wrap_served;
+
   assign clear_start = wrap_pending && pipe_idle && !clearing;
   assign clear_done = clearing && (clear_address == WORD_ADDRESS_W'(SEEN_WORDS - 1));
   assign load_clear_busy = clearing && clear_for_load;
+  assign wrap_served = clear_for_load && (wrap_pending || wrap_request);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -146,7 +152,7 @@ module aim_seen_set
     end else if (load_start) begin
       clearing <= 1'b1;
       clear_for_load <= 1'b1;
-      wrap_pending <= 1'b0;
+      wrap_pending <= wrap_request;
       clear_address <= '0;
     end else if (clear_start) begin
       clearing <= 1'b1;
@@ -161,6 +167,9 @@ module aim_seen_set
         clearing <= 1'b0;
         clear_for_load <= 1'b0;
       end
+      if (clear_done && clear_for_load) begin
+        wrap_pending <= 1'b0;
+      end
       if (clearing) begin
         clear_address <= clear_address + 1'b1;
       end
@@ -173,7 +182,7 @@ module aim_seen_set
       epoch <= '0;
     end else if (load_start) begin
       epoch <= epoch_init;
-    end else if (clear_done && !clear_for_load) begin
+    end else if (clear_done && (!clear_for_load || wrap_served)) begin
       epoch <= '0;
     end else if (element_valid && element_first) begin
       epoch <= element_epoch;
@@ -203,6 +212,25 @@ module aim_seen_set
   a_no_epoch_wrap : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     element_valid && element_first |-> epoch != '1)
     else $error("list started on an epoch of all ones");
+
+  // The dealer deals to the pipe again WRAP_HOLD cycles after its request,
+  // so the clear that serves the request must end within them.
+  logic        wrap_open = 1'b0;
+  int unsigned wrap_age = 0;
+
+  always_ff @(posedge clk) begin
+    if (reset_n !== 1'b1 || (clear_done && (!clear_for_load || wrap_served))) begin
+      wrap_open <= 1'b0;
+      wrap_age <= 0;
+    end else if (wrap_request || wrap_open) begin
+      wrap_open <= 1'b1;
+      wrap_age <= wrap_age + 1;
+    end
+  end
+
+  a_wrap_served_in_hold : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
+    wrap_open |-> wrap_age < WRAP_HOLD)
+    else $error("epoch-wrap clear still running when the dealer's hold ends");
 
   a_idle_while_clearing : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     clearing |-> !element_valid && !read_enable)
