@@ -70,6 +70,7 @@ ci-unit:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" BUILD_DIR=$(CURDIR)/build/unit/compactor tests/unit/run_compactor.sh
 	BUILD_DIR=$(CURDIR)/build/unit/query_writes tests/unit/run_query_writes.sh > build/unit/query_writes.log
 	BUILD_DIR=$(CURDIR)/build/unit/epoch_load tests/unit/run_epoch_load.sh > build/unit/epoch_load.log
+	BUILD_DIR=$(CURDIR)/build/unit/survivor_rate tests/unit/run_survivor_rate.sh > build/unit/survivor_rate.log
 	BUILD_DIR=$(CURDIR)/build/unit/query_ends tests/unit/run_query_ends.sh > build/unit/query_ends.log
 	$(call own_check,query-ends,! grep '^EXPECTED MISS query-ends:' build/unit/query_ends.log)
 

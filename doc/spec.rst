@@ -363,6 +363,24 @@ register or the staging read. The stage selects the staging read from the
 copy or from the memory's port by a register set in the cycle of the
 decision, so the packer's own select stays two-way.
 
+A take may run past the end of the head word, up to four survivors, so a
+row whose survivors cross a staging word needs no second take. The lanes
+below the head lane then hold the word after the head, from one of three
+places:
+
+* the port, when the copy holds the head word and the port holds the next
+  word, read ahead or read in this cycle, with no write;
+* the copy, in a write cycle, which loses the word read ahead. Its lanes
+  below the head lane are loaded from the port in that cycle, where the
+  head word's own survivors are already taken, so each lane of the copy
+  has a clock gate of its own;
+* the combining register, which offers only the survivors before the
+  current one, so that its lane select stays out of the packer's decision.
+
+The packer still takes at most four survivors from a pipe a cycle. At a
+``DISPATCH_DEPTH`` above 4, rows of more than four survivors therefore
+need two takes and run below 8 keys a cycle.
+
 Value packer window
 ~~~~~~~~~~~~~~~~~~~
 
@@ -518,7 +536,9 @@ Measured figures
 
 The sustained workload loads a full build set and then sends four queries
 of 800 rows in stream mode, each row a list of 1 to ``DISPATCH_DEPTH``
-keys, with both result streams always ready. ``elements_per_cycle`` is the
+keys, with both result streams always ready. The rate holds at any share
+of surviving keys, which ``tests/unit/run_survivor_rate.sh`` measures with
+every key surviving. ``elements_per_cycle`` is the
 number of value keys accepted at ``in_val`` divided by the cycles of the
 measuring window, which leaves out the start and the tail of the run.
 Rows alternating 0 and 1 key are measured in the same way on one query of

@@ -116,17 +116,45 @@ module aim_survivor_stage (
   assign comb_split = head_in_comb & lane_zero_hazard & write_now;
   assign ram_ok = head_in_ram & ~write_now;
 
+  // NEXT WORD
+  // A take may run past the end of the head word into the word after it.
+  // Its lanes below the head lane then come from the port, which holds that
+  // word while the copy holds the head, or from the combining register.
+  logic       next_in_port;
+  logic       next_in_copy;
+  logic       next_in_comb;
+  logic [2:0] comb_reach;
+  logic [3:0] below_head;             // lanes below the head lane
+
+  assign below_head = (4'd1 << head[1:0]) - 4'd1;
+
+  assign next_in_port = (copy_hit & read_ahead & ~write_now) | issue_next;
+
+  // A write loses the word read ahead, so its lanes below the head lane are
+  // saved in the copy, where the head word's own lanes are already taken.
+  assign next_in_copy = copy_hit & read_ahead & write_now;
+
+  // Only the survivors before the current one are offered from the
+  // combining register, which keeps its lane select out of the packer's
+  // decision. A write overwrites lane 0 at the end of the cycle.
+  assign next_in_comb = (head_word_next == arrivals[8:2]) & (arrivals[1:0] != 2'd0) & ~write_now;
+  assign comb_reach = 3'd4 - {1'b0, head[1:0]} + {1'b0, arrivals[1:0]};
+
   always_comb begin
     if (comb_ok) begin
       available = fill - {1'b0, head[1:0]};
-    end else if (ram_ok || copy_hit || copy_load || comb_split) begin
+    end else if (next_in_port || next_in_copy) begin
+      available = 3'd4;
+    end else if (next_in_comb) begin
+      available = (head[1:0] <= arrivals[1:0]) ? 3'd4 : comb_reach;
+    end else if (copy_hit || copy_load || ram_ok || comb_split) begin
       available = 3'd4 - {1'b0, head[1:0]};
     end else begin
       available = 3'd0;
     end
   end
 
-  assign from_comb = {{3{comb_ok | comb_split}}, comb_ok};
+  assign from_comb = {{3{comb_ok | comb_split}}, comb_ok} | ({4{next_in_comb}} & below_head);
   assign head_lane = head[1:0];
 
   always_ff @(posedge clk) begin
@@ -139,8 +167,8 @@ module aim_survivor_stage (
     end
   end
 
-  // The packer never takes past the end of the head word, so the lane sum
-  // carries into the word index at most once.
+  // The packer takes at most four survivors, so the lane sum carries into
+  // the word index at most once.
   always_ff @(posedge clk) begin
     logic [2:0] lane_sum;
     lane_sum = {1'b0, head[1:0]} + take;
@@ -195,21 +223,37 @@ module aim_survivor_stage (
   // never returns to a word it has left before the word index wraps, so no
   // stale word can match the tag. The select is held once for each 64-bit
   // lane, as the packer holds its own.
-  logic         copy_clk;
   logic [255:0] copy_data;
+  logic [3:0]   copy_enable;
   logic [3:0]   from_copy;
 
-  aim_clock_gate u_copy_gate (
-    .clk         (clk),
-    .enable      (copy_load | comb_split),
-    .test_enable (scan_en),
-    .gated_clk   (copy_clk)
-  );
+  assign copy_enable = {4{copy_load}} | {3'd0, comb_split} | ({4{next_in_copy}} & below_head);
 
-  always_ff @(posedge copy_clk) begin
-    copy_data[255:64] <= ram_data[255:64];
-    copy_data[63:0] <= comb_split ? comb_data[63:0] : ram_data[63:0];
-    copy_word <= head_word;
+  // Each lane is a register with a gate of its own, since the lanes below
+  // the head load apart from the others.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_copy
+    logic        lane_clk;
+    logic [63:0] lane_value;
+
+    aim_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (copy_enable[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    if (lane == 0) begin : g_first
+      always_ff @(posedge lane_clk) begin
+        lane_value <= comb_split ? comb_data[63:0] : ram_data[63:0];
+        copy_word <= head_word;
+      end
+    end else begin : g_other
+      always_ff @(posedge lane_clk) begin
+        lane_value <= ram_data[64*lane +: 64];
+      end
+    end
+
+    assign copy_data[64*lane +: 64] = lane_value;
   end
 
   always_ff @(posedge clk) begin
@@ -218,7 +262,8 @@ module aim_survivor_stage (
       from_copy <= 4'd0;
     end else begin
       copy_valid <= copy_load | (copy_hit & ~comb_split);
-      from_copy <= {{3{~comb_ok & ~comb_split & (copy_hit | copy_load)}}, ~comb_ok & (copy_hit | copy_load | comb_split)};
+      from_copy <= {{3{~comb_ok & ~comb_split & (copy_hit | copy_load)}}, ~comb_ok & (copy_hit | copy_load | comb_split)}
+                 & ~({4{next_in_port}} & below_head);
     end
   end
 
@@ -269,6 +314,8 @@ module aim_survivor_stage (
         else $error("staging of a pipe holds more than 256 survivors");
       assert (take <= available)
         else $error("packer takes a survivor that is not available");
+      assert (!(next_in_port && next_in_comb))
+        else $error("word after the head offered from both port and combining register");
     end
   end
 `endif
