@@ -10,7 +10,7 @@
 LAYOUT_LEVELS := probe_tile compactor
 FLOW_HOME     ?= /opt/orfs/flow
 LAYOUT_ROOT   := $(CURDIR)
-LAYOUT_CORES  ?= 3
+LAYOUT_CORES  ?= 4
 
 layout_work    = $(LAYOUT_ROOT)/build/$(1)/pnr
 layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
@@ -28,6 +28,7 @@ layout_flow = cd $(LAYOUT_ROOT) && \
     NUM_CORES=$(LAYOUT_CORES) \
     LEVEL_NETLIST=$(LAYOUT_ROOT)/$(SYNTH_DIR)/$(1)/synth.v \
     LEVEL_SDC=$(LAYOUT_ROOT)/constraints/$(1).sdc \
+    REPAIR_SETTINGS=$(LAYOUT_ROOT)/tools/repair_settings.tcl \
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*' \
     -o $(call layout_results,$(1))/1_2_yosys.v \
     -o $(call layout_results,$(1))/1_2_yosys.sdc

@@ -44,6 +44,7 @@ top_flow = cd $(TOP_ROOT) && \
     CTS_ARGS="$(TOP_CTS_ARGS)" \
     TOP_NETLIST=$(TOP_NETLIST_FILE) \
     TOP_SDC=$(TOP_ROOT)/constraints/aim_slice.sdc \
+    REPAIR_SETTINGS=$(TOP_ROOT)/tools/repair_settings.tcl \
     PARTITION_LEFS="$(call partition_views,lef)" \
     PARTITION_LIBS="$(call partition_views,lib)" \
     PARTITION_FAST_LIBS="$(call partition_fast_views)" \
