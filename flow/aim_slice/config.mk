@@ -48,7 +48,12 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# At a target density of 0.60 the placement on the compactor's new views
+# left 24,900 tracks of overflow on the global route, at the west strip's
+# north end and at the compactor's east survivor pins, and detailed routing
+# stalled near 500 violations. At 0.55 the same netlist left 5,445 and
+# routed clean.
+export PLACE_DENSITY = 0.55
 export GLOBAL_PLACEMENT_ARGS = -timing_driven
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/result_repeaters.tcl
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl

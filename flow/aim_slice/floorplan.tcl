@@ -1,9 +1,3 @@
-# REPAIR SETTINGS
-# Kept in the database, so every later stage repairs with them
-if {[info exists ::env(REPAIR_SETTINGS)]} {
-  source $::env(REPAIR_SETTINGS)
-}
-
 # NOTCH KEEP-OUT
 # The global router works on the die's bounding box and would route through
 # the notch, so every routing layer is blocked there, flush with the die's

@@ -7,6 +7,12 @@ set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# REPAIR SETTINGS
+# Kept in the database, so the closing ECO and stepping B's repair with them
+if {[info exists ::env(REPAIR_SETTINGS)]} {
+  source $::env(REPAIR_SETTINGS)
+}
+
 # PARASITICS
 # Extracted before the constraints are read, because the port budgets take
 # their reference register from the clock arrivals at that moment. The
