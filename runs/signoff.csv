@@ -34,18 +34,18 @@ aim_slice_b,wire_length_um,1.21295e+06
 compactor,bench_elements_per_cycle,7.969
 compactor,bench_empty_elements_per_cycle,8
 compactor,bench_latency_cycles,14
-compactor,cell_area_um2,11785.9
+compactor,cell_area_um2,12159.7
 compactor,core_area_um2,46843.5
 compactor,die_area_um2,47790
 compactor,excepted_endpoints,0
 compactor,exceptions,2
-compactor,hold_slack_ns,0.010425
+compactor,hold_slack_ns,0.00894
 compactor,period_ns,1
-compactor,power_mw,67.7073
-compactor,setup_slack_ns,0.004536
-compactor,synth_cells,59301
-compactor,timed_endpoints,62440
-compactor,wire_length_um,919546
+compactor,power_mw,68.9183
+compactor,setup_slack_ns,0.001669
+compactor,synth_cells,59244
+compactor,timed_endpoints,62488
+compactor,wire_length_um,916787
 probe_tile,bench_elements_per_cycle,7.969
 probe_tile,bench_empty_elements_per_cycle,8
 probe_tile,bench_latency_cycles,14
