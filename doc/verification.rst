@@ -173,34 +173,41 @@ random data, which never lands there. Invalid value lanes hold set keys
 and keys that never travel in a valid lane, and the invalid lanes of a
 load hold keys that must not be inserted.
 
-========= ====================================================================
-Run       What it checks
-========= ====================================================================
-lanes     Queries of 0 to 39 rows, one of each, which give every partial last
-          offset beat and the empty ``tlast`` beat, then 40 queries of up to
-          36 rows and six of 40 to 90 rows with idle cycles on both inputs.
-          Seeds 1 and 2.
-epoch     Loads at ``EPOCH_INIT`` 0xFFFA, 0x8000, 0xFFF0, 0xC001, 0xFFFF,
-          0x7FFF and 0xFFFE, each followed by 360 rows of one to four keys
-          with repeats. ``WRAPS`` must read 8 after each load that brings
-          the pipes to 65,535 within 15 lists, and 0 after the others.
-ranking   Twelve queries of 40 rows that mix lists of 20 to 60 keys with
-          lists of one and four keys, so that equal and widely different
-          pipe loads meet in the ranking.
-window    Sixteen queries that mix runs of 8 to 40 empty rows, lists of 9 to
-          30 keys and lists of one or two keys, with the offsets or the
-          values held back by idle cycles in turn and both result ports
-          stalled in 30% of the cycles.
-commands  A ``LOAD`` that waits for the slice to drain behind a query whose
-          results are held, replaced by ``NONE``. The results are released
-          one core cycle earlier in each round, until the load has started
-          three times. A replaced load's packet must never be taken, and a
-          started one must load its own set (120 keys against 150), which
-          the next query then uses.
-========= ====================================================================
+========== ====================================================================
+Run        What it checks
+========== ====================================================================
+lanes      Queries of 0 to 39 rows, one of each, which give every partial last
+           offset beat and the empty ``tlast`` beat, then 40 queries of up to
+           36 rows and six of 40 to 90 rows with idle cycles on both inputs.
+           Seeds 1 and 2.
+epoch      Loads at ``EPOCH_INIT`` 0xFFFA, 0x8000, 0xFFF0, 0xC001, 0xFFFF,
+           0x7FFF and 0xFFFE, each followed by 360 rows of one to four keys
+           with repeats. ``WRAPS`` must read 8 after each load that brings
+           the pipes to 65,535 within 15 lists, and 0 after the others.
+ranking    Twelve queries of 40 rows that mix lists of 20 to 60 keys with
+           lists of one and four keys, so that equal and widely different
+           pipe loads meet in the ranking.
+window     Sixteen queries that mix runs of 8 to 40 empty rows, lists of 9 to
+           30 keys and lists of one or two keys, with the offsets or the
+           values held back by idle cycles in turn and both result ports
+           stalled in 30% of the cycles.
+commands   A ``LOAD`` that waits for the slice to drain behind a query whose
+           results are held, replaced by ``NONE``. The results are released
+           one core cycle earlier in each round, until the load has started
+           three times. A replaced load's packet must never be taken, and a
+           started one must load its own set (120 keys against 150), which
+           the next query then uses.
+epoch_load Thirteen loads of one to four keys at ``EPOCH_INIT`` 0xFFFF, each
+           followed by a query of 16 rows of three keys offered at once and
+           started 0 to 60 cycles after ``LOADED``, so that its first value
+           beat is taken 191 to 271 cycles after the load's beat. Half the
+           rows repeat a key, which shows a lost seen-set write. At least six
+           first beats must fall 187 to 248 cycles after the load's beat.
+========== ====================================================================
 
-The six runs take 2.9 s together (walltime in the sign-off's mutant check,
-next to 13.9 s for the twelve runs of the main bench). The ``lanes`` and
+The first six runs take 2.9 s together (walltime in the sign-off's mutant
+check, next to 13.9 s for the twelve runs of the main bench), and
+``epoch_load`` 0.27 s alone (built with the mutant check's options). The ``lanes`` and
 ``epoch`` runs fail on the offset window with row 15 of the held beat
 taken as valid whatever its ``tkeep``, which the main bench lets pass.
 The ``commands`` run fails when the value port still opens for a load
@@ -360,6 +367,15 @@ not try them, because it cannot model the design's memories and a loop.
 The one that changes only throughput is caught by the compactor's unit
 run ``alternate``, which the mutant check does not run.
 
+aim_slice sign-off 6 left one more survivor, the seen-set's load-clear
+flag falling a cycle into the load's clear (``u_tile2`` pipe 0). Since a
+wrap request that meets the load's clear is served by it, that mutant
+runs a second clear after the load's and wipes lists dealt in between,
+which shows only after a short load at ``EPOCH_INIT`` 65,535. The extra
+bench's ``epoch_load`` run was added for it. On a scratch copy with the
+mutant the run failed at 6 of its 13 distances at seed 1, and at 6 to 10
+at seeds 2 to 6, with assertions off as in the mutant check.
+
 ============================================ ====================================
 Survivor                                     Why no output changes
 ============================================ ====================================
@@ -387,13 +403,6 @@ Staging credit bit 3 of pipe 0               A pipe returns at most five staging
                                              credits a cycle, one for a miss and
                                              four survivors of one staging word.
 Register address bit 1 inverted              Address bits 1:0 are ignored.
-Load clear flag of the seen-set              The flag falls a cycle into the
-(``u_tile2`` pipe 0)                         load's clear, so the epoch is set to
-                                             0 at its end instead of kept at
-                                             ``EPOCH_INIT``, which no decision
-                                             shows, as above. The tile's other
-                                             pipe keeps ``stat_busy`` up for the
-                                             whole clear.
 Reset value of the seen-set clear address    Every clear loads the address before
                                              it starts.
 Staging ``empty`` with a survivor arriving   It differs only while nothing of the

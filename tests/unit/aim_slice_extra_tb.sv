@@ -178,8 +178,14 @@ module aim_slice_extra_tb;
     end
   end
 
+  // Cycle in which each packet's first value beat was taken, by tag
+  int first_taken[int];
+
   always @(posedge core_clk) begin
-    if (in_val_tvalid && in_val_tready) void'(value_queue.pop_front());
+    if (in_val_tvalid && in_val_tready) begin
+      if (value_queue[0].first) first_taken[value_queue[0].tag] = cycle;
+      void'(value_queue.pop_front());
+    end
     if (in_off_tvalid && in_off_tready) void'(offset_queue.pop_front());
   end
 
@@ -300,11 +306,6 @@ module aim_slice_extra_tb;
   function automatic void add_query(int lengths[$], int hit_percent, int repeat_percent, bit spoil,
                                     int value_gap_percent, int offset_gap_percent);
     query_record query;
-    logic [63:0] items[$];
-    beat_t       beats[$];
-    logic [31:0] offset;
-    int          position;
-    bit          seen[key_t];
 
     query = new();
     query.tag = queries.size();
@@ -315,6 +316,18 @@ module aim_slice_extra_tb;
       source.row(lengths[r], hit_percent, repeat_percent, row);
       foreach (row[e]) query.keys.push_back(row[e]);
     end
+    queue_query(query, spoil, value_gap_percent, offset_gap_percent);
+  endfunction
+
+  function automatic void queue_query(query_record query, bit spoil, int value_gap_percent, int offset_gap_percent);
+    int          lengths[$];
+    logic [63:0] items[$];
+    beat_t       beats[$];
+    logic [31:0] offset;
+    int          position;
+    bit          seen[key_t];
+
+    lengths = query.lengths;
 
     // Expected result
     query.offsets.push_back(32'd0);
@@ -390,18 +403,23 @@ module aim_slice_extra_tb;
     if (!value[8]) fail($sformatf("STATUS %h: not idle after %0d cycles", value, limit));
   endtask
 
-  // A load of 150 keys. Its last beat is partial and its invalid lanes
-  // carry outsiders, which must never be inserted.
+  // LOADS
   task automatic load(logic [15:0] epoch_init, bit new_set);
+    start_load(epoch_init, new_set, 150);
+    wait_loaded();
+    expect_register(ADDR_BUILD_KEYS, 32'(source.members.size()), "BUILD_KEYS");
+  endtask
+
+  // The last load beat is partial and its invalid lanes carry outsiders,
+  // which must never be inserted.
+  task automatic start_load(logic [15:0] epoch_init, bit new_set, int size);
     key_t        keys[$];
     logic [63:0] items[$];
     beat_t       beats[$];
-    logic [31:0] value;
-    int          start;
 
     if (new_set) begin
       source.clear_members();
-      source.distinct(150, keys);
+      source.distinct(size, keys);
       source.set_members(keys);
       build.delete();
       foreach (keys[k]) build[keys[k]] = 1;
@@ -420,11 +438,14 @@ module aim_slice_extra_tb;
     write_register(ADDR_WRAPS, 32'd0);
     write_register(ADDR_COMMAND, OP_LOAD);
     foreach (beats[b]) value_queue.push_back(beats[b]);
+  endtask
+
+  task automatic wait_loaded();
+    logic [31:0] value;
+    int          start;
     start = cycle;
     do read_register(ADDR_STATUS, value); while (!value[0] && !value[1] && cycle - start < 5000);
-    if (!value[0]) fail($sformatf("load of 150 keys not usable, STATUS %h", value));
-    read_register(ADDR_BUILD_KEYS, value);
-    if (value != 150) fail($sformatf("BUILD_KEYS reads %0d, expected 150", value));
+    if (!value[0]) fail($sformatf("load of %0d keys not usable, STATUS %h", source.members.size(), value));
   endtask
 
   task automatic run_queries(int limit);
@@ -611,6 +632,63 @@ module aim_slice_extra_tb;
     run_queries(4000);
   endtask
 
+  // Loads of 1 to 4 keys at EPOCH_INIT 65535, so that every pipe wraps at
+  // the load and the load's clear must serve the wrap. A query of rows
+  // {a, x, b} waits at both ports and is written at growing delays after
+  // LOADED. A wrap clear deferred behind the load's clear wipes lists that
+  // are dealt while it runs, 187 to 248 cycles after the load beat. Half the
+  // rows repeat a as b, so that a lost seen-set write shows as a survivor.
+  task automatic run_epoch_load();
+    int distances[$];
+    int in_window;
+
+    for (int extra = 0; extra <= 60; extra += 5) begin
+      query_record query;
+      int          size;
+      int          distance;
+      int          errors_before;
+
+      errors_before = errors;
+      size = 1 + distances.size() % 4;
+      start_load(16'hFFFF, 1, size);
+
+      // Query of 16 rows
+      query = new();
+      query.tag = queries.size();
+      query.base = 32'(random.next());
+      for (int r = 0; r < 16; r++) begin
+        key_t first;
+        key_t second;
+        first = source.hit();
+        if (size == 1 || random.chance(50)) second = first;
+        else do second = source.hit(); while (second == first);
+        query.keys.push_back(first);
+        query.keys.push_back(source.fresh());
+        query.keys.push_back(second);
+        query.lengths.push_back(3);
+      end
+      queue_query(query, 0, 0, 0);
+
+      wait_loaded();
+      repeat (extra) @(posedge core_clk);
+      write_register(ADDR_COMMAND, OP_QUERY);
+      wait_results(3000);
+      expect_register(ADDR_BUILD_KEYS, 32'(size), "BUILD_KEYS");
+
+      distance = first_taken[query.tag] - first_taken[LOAD_TAG];
+      distances.push_back(distance);
+      $display("%0d keys, QUERY %0d cycles after LOADED: query beat %0d cycles after the load beat, %0d errors",
+               size, extra, distance, errors - errors_before);
+    end
+
+    // The sweep is only of use while it meets that window.
+    in_window = 0;
+    foreach (distances[d]) begin
+      if (distances[d] >= 187 && distances[d] <= 248) in_window++;
+    end
+    if (in_window < 6) fail($sformatf("only %0d query beats taken 187 to 248 cycles after the load beat", in_window));
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -630,6 +708,7 @@ module aim_slice_extra_tb;
       "ranking": run_ranking();
       "window":  run_window();
       "commands": run_commands();
+      "epoch_load": run_epoch_load();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
 
