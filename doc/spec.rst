@@ -573,19 +573,19 @@ The sizes below are from synthesis at ``DISPATCH_DEPTH`` 4, the depth in
 4 to 16 that brings the whole slice nearest its planned 117,000 cells. The
 synthesis note gives the counts at every depth, with one key bus. The
 top's count here is that of the dealer with a key bus for each tile pair
-and a three-beat window, from the synthesis that aim_slice place 60 started
+and a three-beat window, from the synthesis that aim_slice route 21 started
 from, with the partitions' timing views (33,896 with one bus).
 
 ============ ============ =========== ============ ========================
 Level        Planned      Synthesized Utilization  Partition size
 ============ ============ =========== ============ ========================
-probe_tile   21,000       15,308      54%          102.6 x 113.7 um
-compactor    20,000       59,309      46%          236 x 202.5 um
-aim_slice    13,000       42,777      (channels)   518.2 x 338.2 um box
-Whole slice  117,000      163,318
+probe_tile   21,000       15,401      54%          102.6 x 113.7 um
+compactor    20,000       59,252      46%          236 x 202.5 um
+aim_slice    13,000       42,374      (channels)   518.2 x 338.2 um box
+Whole slice  117,000      163,230
 ============ ============ =========== ============ ========================
 
-SLVT cells are 6.4% of the synthesized slice, against the limit of 28%.
+SLVT cells are 8.5% of the synthesized slice, against the limit of 28%.
 
 The IR-drop limit of 3% a rail is shared out as 1% inside each partition
 and 2% at the top level, because the drops add. The partitions' port
@@ -619,8 +619,8 @@ The row-credit change was made after freeze, because the bench run
 ``empty`` measured 4.00 keys a cycle against its goal of 7.92. It raised
 the row credits to 256 and changed the row-end credit, the staging read
 and the value packer's window (section Credits, and section Compactor).
-The compactor then synthesizes to 59,309 cells, which the sizes table
-gives, and places at 50.8% on the frozen die (compactor place 14). The
+The compactor then synthesized to 59,309 cells and placed at 50.8% on
+the frozen die (compactor place 14). The
 areas are those of the signed-off layouts (probe_tile sign-off 4,
 compactor sign-off 2 and 3, aim_slice sign-off 1).
 

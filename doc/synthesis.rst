@@ -26,29 +26,27 @@ Cell counts
 -----------
 
 The depth table below was taken at the first synthesis, which set
-``DISPATCH_DEPTH``. The present counts, at depth 4 and on the RTL after the
-timing changes of the compactor and the top level, are these. The worst
-slack is with ideal clocks and wires by fan-out, before any repair.
+``DISPATCH_DEPTH``. The present counts, at depth 4, are those of the
+synthesis that aim_slice route 21 started from, the top with the
+partitions' timing views. The worst slack is with ideal clocks and wires
+by fan-out, before any repair.
 
 ============ ======== ========= ====== ===== ====== ===========
 Level        Cells    Registers SLVT   LVT   RVT    Worst slack
 ============ ======== ========= ====== ===== ====== ===========
-probe_tile   15,308   3,817     1.7%   3.3%  94.9%  -63 ps
-compactor    49,665   10,515    5.0%   9.9%  85.1%  -252 ps
-aim_slice    33,896   8,607     17.1%  11.7% 71.2%  -173 ps
+probe_tile   15,401   3,817     1.8%   3.1%  95.1%  -56 ps
+compactor    59,252   13,709    7.7%   8.2%  84.1%  -149 ps
+aim_slice    42,374   9,714     19.5%  11.8% 68.7%  -275 ps
 ============ ======== ========= ====== ===== ====== ===========
 
-The whole slice is 4 x 15,308 + 49,665 + 33,896 = 144,793 cells, against
+The whole slice is 4 x 15,401 + 59,252 + 42,374 = 163,230 cells, against
 the estimate of 117,000. The tile is under its estimate of 21,000, the
-compactor is 2.5 times its 20,000 and the top level 2.6 times its 13,000.
-The top grew by 2,423 cells with the lower tiles' repeater copy, the
-dealer's registered lists and the scan-stage registers (runs, top level,
-placement timing closed in the RTL and the placement).
+compactor is 3.0 times its 20,000 and the top level 3.3 times its 13,000.
 Both stay within 1.5 times the specification's planned sizes (60,000 and
 39,000), which the sign-off size check allows. The compactor's size is
 mostly its value packer's crossbar from eight staging memories into the
 output lanes and its offset packer, which retires sixteen order slots a
-cycle. SLVT is 5.5% of the whole slice.
+cycle. SLVT is 8.5% of the whole slice.
 
 Dispatch queue depth
 --------------------
