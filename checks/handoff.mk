@@ -199,8 +199,8 @@ handoff-check-bad: $(HANDOFF_SEQ_LIBS)
 # The tables of the integration notes, from the hand-off views and the
 # model checks. The run names go into the text, so they must be given
 # again for other databases.
-HANDOFF_RUN_aim_slice   ?= aim_slice route 20 close 2
-HANDOFF_RUN_aim_slice_b ?= stepping-B ECO 6
+HANDOFF_RUN_aim_slice   ?= aim_slice route 21 close
+HANDOFF_RUN_aim_slice_b ?= stepping-B ECO 7
 
 .PHONY: doc-integration
 doc-integration:

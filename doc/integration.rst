@@ -10,13 +10,13 @@ the two is the same, and every view of either names its cell ``aim_slice``,
 so the chip takes one stepping's files.
 
 The slice is not signed off. Both partitions are (SIGNOFF PASS). The
-views below come from stepping A's route 20 after its routed repair and
-closing ECO (close 2), and from stepping-B ECO 6 on it. Both passed
-sign-off's frozen, timing and electrical checks and the project's flat
-timing. The whole sign-off of the same route before the closing ECO's
-last step (aim_slice sign-off 5) passed DRC, LVS, routing and every other
-check but one, which failed on the run's setup. Neither stepping has had
-a whole sign-off of these views' layouts, so they may still change.
+views below come from stepping A's route 21 after its routed repair and
+closing ECO, and from stepping-B ECO 7 on it. Both passed sign-off's
+frozen, timing and electrical checks and the project's flat timing.
+Stepping A's whole sign-off of this layout had passed DRC, LVS, routing,
+timing and 17 other checks and had no verdict yet when these notes were
+written. Stepping B has had no whole sign-off of this layout, so its
+views may still change.
 Every timing figure here rests on the partitions' timing views, whose
 memories have typical views only, so every timing figure is an estimate.
 The outline, pins and straps are exact.
@@ -29,14 +29,14 @@ and then runs the read-back checks below. The levels are ``probe_tile``,
 ``compactor``, ``aim_slice`` (stepping A) and ``aim_slice_b`` (stepping B).
 The figures in this note come from these runs:
 
-* stepping A: aim_slice route 20 close 2 (the routed repair and the
+* stepping A: aim_slice route 21 close (the routed repair and the
   closing ECO), with the netlist and extraction of sign-off's timing and
   electrical run on it
-* stepping B: stepping-B ECO 6 on that database, with the netlist and
+* stepping B: stepping-B ECO 7 on that database, with the netlist and
   extraction of sign-off's frozen, timing and electrical run on it
 * the partitions: the views, netlists and extractions that both top
-  runs read (probe_tile sign-off 7, compactor sign-off 8 on its route 18
-  and timing ECO 6)
+  runs read (probe_tile sign-off 8, compactor sign-off 9 on its route 20
+  and timing ECO 8)
 
 ============================ ===================================================
 File                         Contents
@@ -121,9 +121,10 @@ timed against the slow layout).
   uncertainty and the whole hold uncertainty, so the chip's uncertainty
   covers a model's error.
 
-Every check passed on both steppings at all three corners (hand-off 3,
-on route 20 close 2 and stepping-B ECO 6). The largest difference was
-1.2 ps of setup at the slow corner (stepping A), well inside the margins
+Every check passed on both steppings at all three corners (hand-off 4,
+on route 21 close and stepping-B ECO 7). The largest differences were
+1.2 ps of setup at the slow corner and 1.1 ps of hold at the typical
+one (stepping A), well inside the margins
 (table "Timing models against the layout" below).
 
 Outline and keep-outs
@@ -169,8 +170,9 @@ each partition and 2% at the top level, from the M7 pins down. With ideal
 supplies at its pins the slice drops 1.396% on VDD and 1.320% on VSS
 summed over the levels (``make targets`` on route 16, of the earlier
 RTL), which leaves about 1.6% of the 3% for the chip's grid down to the M7
-pins. The drop was not measured again on route 20, whose top-level run
-left the partitions' currents out. These are estimates, since the
+pins. On route 21 the top level alone drops 1.05% on VDD and 0.99% on VSS
+with the partitions' currents (aim_slice sign-off 6), the compactor 0.431%
+and the tile 0.210% inside, and the sum was not taken again. These are estimates, since the
 memories' power comes from their typical views.
 
 Clocks and resets
@@ -238,14 +240,14 @@ below is read from the hand-off constraints of each stepping, with the
 registers whose clock arrival the budgets count from. Every minimum delay
 is 0 ps. Against these budgets, sign-off on the named runs found:
 
-* stepping A: the results meet their 450 ps by 49.3 ps at the top level
-  and ``out_*_tready`` by 2.0 ps against the compactor's view, and the
-  ingest data meets its 400 ps by 50.2 ps (``make budget-slack`` on
-  aim_slice sign-off 5, before the closing ECO resized the ready's
-  buffers). Flat, the ready missed by 5.6 ps there, and passes on route 20
-  close 2 (flat timing +2.0 ps worst, on another path)
-* stepping B: the result paths meet 550 ps by 62.0 ps and the readies by
-  192.1 ps (the ECO's own timing report, stepping-B ECO 6), and its
+* stepping A: the results meet their 450 ps by 51.5 ps at the top level
+  and ``out_*_tready`` by 17.1 ps against the compactor's view, and the
+  ingest data meets its 400 ps by 60.9 ps (``make budget-slack`` on route
+  21 close, with the extraction of sign-off's timing and electrical run).
+  Flat, the results meet theirs by 29.6 ps, the ready by 16.1 ps and the
+  ingest by 60.3 ps
+* stepping B: the result paths meet 550 ps by 66.0 ps and the readies by
+  166.9 ps (the ECO's own timing report, stepping-B ECO 7), and its
   sign-off timing check passes every port budget
 
 Stepping differences

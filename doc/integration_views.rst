@@ -4,7 +4,7 @@
 Outline
 ~~~~~~~
 
-From the abstracts of aim_slice route 20 close 2 and stepping-B ECO 6, whose outlines are the same.
+From the abstracts of aim_slice route 21 close and stepping-B ECO 7, whose outlines are the same.
 
 ======================= =======================================================================
 Item                    Value (um)
@@ -24,10 +24,10 @@ Share of each layer that the abstract of stepping A blocks, sampled every 0.5 um
 Layer Over the L Over the notch
 ===== ========== ==============
 M1    99.0%      100.0%
-M2    99.2%      100.0%
-M3    98.6%      100.0%
+M2    99.1%      100.0%
+M3    98.7%      100.0%
 M4    99.0%      100.0%
-M5    98.8%      100.0%
+M5    98.9%      100.0%
 M6    99.1%      100.0%
 M7    98.7%      100.0%
 M8    0.0%       100.0%
@@ -37,7 +37,7 @@ M9    0.0%       100.0%
 Signal pins, stepping A
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From the abstract of aim_slice route 20 close 2.
+From the abstract of aim_slice route 21 close.
 
 ================= ============== ===== ====== ================
 Edge              Pins           Count Layers Span (um)
@@ -80,7 +80,7 @@ south             out_off_tdata  512   M5 M7  x 270.8 to 319.9
 Signal pins, stepping B
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From the abstract of stepping-B ECO 6.
+From the abstract of stepping-B ECO 7.
 
 ==================== ============== ===== ====== ================
 Edge                 Pins           Count Layers Span (um)
@@ -108,11 +108,11 @@ north                scan_en        1     M5     x 7.0
 north                scan_in        24    M5 M7  x 7.1 to 291.8
 north                scan_out       24    M5 M7  x 7.1 to 291.9
 notch, lower edge    core_clk       1     M7     x 300.0
-notch, vertical edge out_off_tdata  512   M4     y 138.3 to 162.8
-notch, vertical edge out_off_tkeep  64    M4     y 162.8 to 165.9
-notch, vertical edge out_off_tlast  1     M4     y 165.9
-notch, vertical edge out_off_tvalid 1     M4     y 165.9
-notch, vertical edge out_off_tready 1     M4     y 166.0
+notch, vertical edge out_off_tdata  512   M4     y 137.4 to 162.0
+notch, vertical edge out_off_tkeep  64    M4     y 162.0 to 165.0
+notch, vertical edge out_off_tlast  1     M4     y 165.1
+notch, vertical edge out_off_tvalid 1     M4     y 165.1
+notch, vertical edge out_off_tready 1     M4     y 165.2
 notch, vertical edge out_val_tdata  512   M4     y 167.1 to 191.6
 notch, vertical edge out_val_tkeep  64    M4     y 191.6 to 194.7
 notch, vertical edge out_val_tlast  1     M4     y 194.7
@@ -140,18 +140,18 @@ From the timing models' clock tree paths at a 20 ps clock transition, rising edg
 ======== ======= ======== ============= =========== ===================
 Stepping Corner  Clock    Earliest (ps) Latest (ps) Minimum period (ps)
 ======== ======= ======== ============= =========== ===================
-A        slow    core_clk 312.4         390.1       998.0
-A        slow    reg_clk  26.7          31.3        610.6
-A        typical core_clk 248.3         300.6       746.4
-A        typical reg_clk  21.6          25.8        413.2
-A        fast    core_clk 202.5         254.5       606.9
-A        fast    reg_clk  18.8          22.7        308.9
-B        slow    core_clk 315.0         391.8       998.0
-B        slow    reg_clk  26.7          31.3        610.6
-B        typical core_clk 250.3         302.5       746.4
-B        typical reg_clk  21.6          25.8        413.2
-B        fast    core_clk 204.2         256.1       606.9
-B        fast    reg_clk  18.8          22.7        308.9
+A        slow    core_clk 322.5         395.2       990.2
+A        slow    reg_clk  28.0          32.2        625.3
+A        typical core_clk 249.9         307.5       746.9
+A        typical reg_clk  23.1          26.7        427.7
+A        fast    core_clk 202.6         261.8       614.2
+A        fast    reg_clk  20.3          23.7        321.4
+B        slow    core_clk 320.1         394.1       990.2
+B        slow    reg_clk  28.0          32.2        625.3
+B        typical core_clk 248.2         305.5       746.9
+B        typical reg_clk  23.1          26.7        427.7
+B        fast    core_clk 200.9         260.0       614.2
+B        fast    reg_clk  20.3          23.7        321.4
 ======== ======= ======== ============= =========== ===================
 
 Port budgets
@@ -204,10 +204,10 @@ The budgets count from the clock's arrival at these registers:
 ======== ======== ====================================================
 Stepping Clock    Reference pin
 ======== ======== ====================================================
-A        core_clk u_dealer.g_entry[0].g_lane[4].stored[17]$_DFF_P_/CLK
-A        reg_clk  u_reg_port.request_write$_DFFE_PP_/CLK
-B        core_clk u_repeater_north.deal_key[394]$_DFF_P_/CLK
-B        reg_clk  u_reg_port.request_write$_DFFE_PP_/CLK
+A        core_clk u_dealer.rowend_credit[2][2]$_SDFF_PP0_/CLK
+A        reg_clk  u_core_reset_reg_sync.u_sync.first_stage$_DFF_P_/CLK
+B        core_clk u_dealer.rowend_credit[2][3]$_SDFF_PP0_/CLK
+B        reg_clk  u_core_reset_reg_sync.u_sync.first_stage$_DFF_P_/CLK
 ======== ======== ====================================================
 
 Timing models against the layout
@@ -218,10 +218,10 @@ Largest difference in worst slack over the port groups, in ps, between the timin
 ======== ======= ===== ==== =======
 Stepping Corner  Setup Hold Verdict
 ======== ======= ===== ==== =======
-A        slow    1.2   0.5  PASS
-A        typical 0.8   0.7  PASS
-A        fast    0.7   0.3  PASS
-B        slow    1.1   0.5  PASS
-B        typical 0.6   0.6  PASS
-B        fast    0.6   0.3  PASS
+A        slow    1.2   1.0  PASS
+A        typical 1.0   1.1  PASS
+A        fast    0.8   0.3  PASS
+B        slow    1.1   0.9  PASS
+B        typical 0.7   1.1  PASS
+B        fast    0.5   0.4  PASS
 ======== ======= ===== ==== =======
