@@ -374,7 +374,9 @@ runs a second clear after the load's and wipes lists dealt in between,
 which shows only after a short load at ``EPOCH_INIT`` 65,535. The extra
 bench's ``epoch_load`` run was added for it. On a scratch copy with the
 mutant the run failed at 6 of its 13 distances at seed 1, and at 6 to 10
-at seeds 2 to 6, with assertions off as in the mutant check.
+at seeds 2 to 6, with assertions off as in the mutant check. The
+sign-off's mutant check in CI at commit 7fd1774 caught it, 26 of 30 and
+16 of 20 with the extra bench.
 
 ============================================ ====================================
 Survivor                                     Why no output changes

@@ -234,6 +234,17 @@ aim_slice sign-off 5        sign-off     +2.0       0          +4.3   n/a       
 aim_slice route 20 close 2  sign-off     +2.1       0          +4.3   n/a        0       n/a     aim_slice_close.rst (partition inputs, sign-off --only slack,electrical)
 aim_slice_b eco 6           sign-off     +2.1       0          +4.3   n/a        0       n/a     aim_slice_close.rst (on close 2, sign-off --only frozen,slack,electrical)
 aim_slice close 2 partial    sign-off     +2.1       0          +4.3   n/a        0       8,984   aim_slice_close.rst (23 checks pass; no constraint audit, mutants or coverage)
+probe_tile sign-off 8       sign-off     +34.7      0          +7.5   n/a        0       n/a     slice_relayout.rst (SIGNOFF PASS, route 10, seen-set wrap at a load)
+compactor route 19          detail route -84.4      -27,534    +2.2   n/a        0       n/a     compactor_survivor_stage.rst (survivor stage across words)
+compactor eco 7             sign-off     -20.3      n/a        n/a    n/a        0       n/a     compactor_survivor_stage.rst (sign-off --only slack)
+compactor route 20          detail route -22.4      -361       +6.6   n/a        0       n/a     compactor_survivor_stage.rst (repair price 20)
+compactor eco 8             detail route +0.1       0          +8.8   n/a        0       n/a     compactor_survivor_stage.rst
+compactor sign-off 9        sign-off     +1.7       0          +8.9   n/a        0       n/a     compactor_survivor_stage.rst (SIGNOFF PASS, ECO 8)
+aim_slice place 62          global route -12.3      -14        n/a    32,799     n/a     n/a     slice_relayout.rst (density 0.60, price from floorplan; router stopped)
+aim_slice place 63          global route +6.7       0          n/a    24,916     n/a     n/a     slice_relayout.rst (density 0.60; router stopped at 561)
+aim_slice route 21          detail route -5.1       -33        +8.7   5,445      0       103,809 slice_relayout.rst (density 0.55)
+aim_slice route 21 close    sign-off     +10.5      0          +4.6   n/a        0       n/a     slice_relayout.rst (sign-off --only slack,electrical)
+aim_slice_b eco 7           sign-off     +10.5      0          +4.6   n/a        0       n/a     slice_relayout.rst (frozen,slack,electrical)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================
 
 The records of the dealer's throughput have no layout rows of their own

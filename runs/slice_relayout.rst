@@ -1,0 +1,180 @@
+Layout of the slice on the mended seen-set and survivor stage
+=============================================================
+
+The seen-set's wrap at a load (runs, "Epoch wrap at a load with EPOCH_INIT
+at 65,535") changed the probe tile, and the survivor stage's takes across
+staging words (runs, "Rate with every key surviving") changed the
+compactor. The top's RTL did not change. We laid out every level again
+from the committed scripts, on an empty build folder, at four layout
+threads.
+
+Probe tile
+----------
+
+``make signed-probe_tile`` (probe_tile route 10) and ``make
+signoff-probe_tile`` (probe tile sign-off 8, 13 minutes at four jobs)::
+
+    figures: bench_elements_per_cycle=7.969 bench_latency_cycles=14 bench_empty_elements_per_cycle=8 synth_cells=15395 ... power_mw=39.654 period_ns=1 setup_slack_ns=0.03466 hold_slack_ns=0.007481 ...
+    SIGNOFF PASS probe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its IR drop is 0.210% and its mutant score 86.7%. ``make
+scan-flush-probe_tile`` passes (3,817 flops on 4 chains).
+
+Compactor
+---------
+
+See "Compactor on the survivor stage that takes across staging words":
+compactor sign-off 9, SIGNOFF PASS, +1.7 ps setup and +8.9 ps hold, with
+the repair's price of area stored from the floorplan. ``make
+scan-flush-compactor`` passes (13,709 flops on 4 chains).
+
+Top level
+---------
+
+The top's first placement on the new views, at the committed target
+density of 0.60, met timing (+6.7 ps at placement, +17.2 ps after the
+tree) but left 24,916 tracks of overflow on the global route (place 63),
+against 4,136 for the same netlist on the views of the compactor's first
+run. The overflow sat at the north end of the west strip, beside the
+compactor's order, credit and pipe-0 pins, and at the compactor's east
+edge, where the survivors of pipes 4 to 7 enter (picture below, left).
+Detailed routing fell from 12,091 violations to 372 after ten rounds and
+rose again to 561, and we stopped it. With the repair's price stored from
+the top's floorplan as well (place 62) the overflow was 32,799 and the
+router stalled near 600, so the top reads the price only from its routed
+repair on.
+
+At a target density of 0.55 (place 64) the same netlist left 5,445 tracks
+of overflow, and detailed routing ended clean after nine rounds (route
+21)::
+
+    12091 5408 3529 2156 1423 71 7 7 0 0 0 0
+
+.. image:: aim_slice_congestion_63.png
+.. image:: aim_slice_congestion_64.png
+
+============================= ========== ========== ========= ==========
+Run                           Placement  After tree Overflow  Router
+============================= ========== ========== ========= ==========
+place 62 (0.60, price 20)     -12.3 ps   +9.5 ps    32,799    stopped at
+                                                              about 600
+place 63 (0.60)               +6.7 ps    +17.2 ps   24,916    stopped at
+                                                              561
+place 64, route 21 (0.55)     -56.2 ps   +20.5 ps   5,445     0
+============================= ========== ========== ========= ==========
+
+The routed repair (``make repair-aim_slice``) and the closing ECO (``make
+close-aim_slice``) then ran as committed. The flow's figures, function
+mode at the slow corner::
+
+    Before the repair, function mode:   worst slack max -5.1   tns max -32.9
+    [INFO FLW-0164] Setup round 3: 17 cells new or resized, 34 nets routed again, setup -2.0 ps.
+    [INFO FLW-0162] 1 cells changed threshold voltage.
+    [INFO FLW-0170] 454 ends within 20 ps of setup; 460 registers at their ends, 395 swapped to SLVT, 11 of them returned for hold.
+    After the swap, function mode:      worst slack max 3.0    tns max 0.0
+    [INFO FLW-0172] 0 buffers on 0 paths into partitions resized, 0 nets routed again.
+
+The closing ECO's partition-input step found no path within its 15 ps
+and changed nothing. ``signoff run signoff/aim_slice.toml --only
+slack,electrical -j 4`` on route 21 close::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed, 683 s
+    figures: period_ns=1 setup_slack_ns=0.010515 hold_slack_ns=0.004563
+
+Own checks on route 21 close, with the SPEF of that run:
+
+================================== ============================================
+Check                              Result
+================================== ============================================
+``make flat-timing``               function slow +9.8 ps setup, fast +4.6 ps
+                                   hold; shift slow +14.1 ps, fast +4.6 ps
+                                   hold; PASS in all four
+``make budget-slack``              every group met inside, at the top and
+                                   flat; worst compactor setup +1.7 ps
+                                   (``out_off_tready``), top +10.5 ps, flat
+                                   +9.8 ps
+``make check-floorplan-final``     PASS at every level (tile 55.6%,
+                                   compactor 49.6%)
+``make reset-x-routed-aim_slice``  RESET X PASS
+================================== ============================================
+
+The whole sign-off on route 21 close (aim_slice sign-off 6, ``signoff run
+signoff/aim_slice.toml -j 12 --record``, started with the partitions' runs
+of probe tile sign-off 8 and compactor sign-off 9 in ``build/signoff``)
+had passed these checks when this record was written, 3 h 20 min in, and
+was still in its constraint audit::
+
+    PASS  bench        16 of 16 items passed, 138 s
+    PASS  coverage     3 of 3 items passed, 192 s
+    PASS  slack        36 of 36 items passed, 598 s
+    PASS  gatesim      24 of 24 items passed, 678 s
+    PASS  routing      6 of 6 items passed, 1290 s
+    PASS  power        4 of 4 items passed, 1347 s
+    PASS  ir           2 of 2 items passed, 1561 s
+    PASS  mutants      2 of 2 items passed, 1628 s
+    PASS  lvs          7 of 7 items passed, 2327 s
+    PASS  drc          3 of 3 items passed, 4152 s
+
+with lock, placement, size, design, structure, grid, crossings, macros,
+equiv, parasitics, electrical, corners and rtl passed too. Its drop check
+read 1.05% on VDD and 0.99% on VSS for the top level with the partitions'
+currents. The mutant check caught 26 of 30 and 15 of 20. Eight of its nine
+survivors are those whose reasons the verification note gives
+("Mutation check"); the ninth, the seen-set's load-clear flag, now shows
+after a short load at ``EPOCH_INIT`` 65,535, and the extra bench's new
+``epoch_load`` run catches it (CI at commit 7fd1774: 26 of 30, 16 of
+20).
+
+Stepping B
+----------
+
+``make eco-aim_slice_b`` on route 21 close (stepping-B ECO 7)::
+
+    [INFO FLW-0309] Worst result paths at placement: 61.1 ps to the outputs, 172.7 ps from the readys.
+    [INFO FLW-0313] 55 cells on ingest paths within 25 ps of setup, 32 swapped to SLVT.
+    [INFO FLW-0310] Worst result paths after the ECO: 66.0 ps to the outputs, 166.9 ps from the readys.
+
+``signoff run signoff/aim_slice_b.toml --only frozen,slack,electrical -j
+4`` passes all three (+10.5 ps setup, +4.6 ps hold, 20 of 20 frozen
+items). ``make eco-changes`` passes: 1,158 of 62,752 top cells moved
+(1.85%), 32 resized, 4 removed, none in either partition, no flop added,
+443 clock cells and 445 clock nets unchanged. ``make
+flat-timing-aim_slice_b`` passes (function slow +9.8 ps setup, fast
++4.6 ps hold). The result pins of the offset stream on the notch edge
+came out 0.816 um lower than on ECO 6, so the pin table in the documents
+was written again (``make doc-stepping-b-pins``), and ``make pin-table``
+passes on it.
+
+``make reset-x-routed-aim_slice_b`` passes. Stepping B's whole sign-off
+(``signoff run signoff/aim_slice_b.toml -j 4 --record``) was started
+beside stepping A's and stopped by hand after 7 minutes, when the two
+runs and the top's scan flush left 9 GB of the machine's 47 GB free and
+the run could not have ended within the session. Its scan flush was not
+run.
+
+Hand-off 4 (``make handoff`` on route 21 close and stepping-B ECO 7, with
+the extraction of the ``--only`` runs above) writes every view and passes
+every read-back check. The models are within 1.2 ps of setup and 1.1 ps
+of hold of the layout at every corner::
+
+    WORST slow setup 1.2 ps against 15 ps
+    WORST typical hold 1.1 ps against 8 ps
+    HANDOFF MODEL PASS fast
+
+``make doc-integration`` wrote the integration note's tables again.
+
+Not run
+-------
+
+* Stepping B's whole sign-off and its scan flush.
+* The top's scan flush: ``make scan-flush-aim_slice`` ran past its
+  3,600 s limit twice, first beside both steppings' sign-off runs and CI,
+  then beside stepping A's constraint audit, so it has no verdict on
+  route 21. It took 3,114 s on route 20 close 2 on a quieter machine.
+* ``make signoff`` from an empty build folder as one command, and the
+  release runs. The levels here were built stage by stage from an empty
+  folder on this machine.
+* Why the top's first placement on the new compactor views crowded the
+  west strip and the compactor's east edge, where the views of the
+  compactor's first run did not.
