@@ -1,20 +1,20 @@
 name,figure,value
-aim_slice,bench_elements_per_cycle,7.607
+aim_slice,bench_elements_per_cycle,7.969
 aim_slice,bench_empty_elements_per_cycle,8
 aim_slice,bench_latency_cycles,14
-aim_slice,cell_area_um2,7801.79
-aim_slice,core_area_um2,170536
-aim_slice,die_area_um2,172426
+aim_slice,cell_area_um2,9193.67
+aim_slice,core_area_um2,173322
+aim_slice,die_area_um2,175276
 aim_slice,excepted_endpoints,312
 aim_slice,exceptions,8
-aim_slice,hold_slack_ns,0.0102
+aim_slice,hold_slack_ns,0.004563
 aim_slice,max_delays_ns,1
 aim_slice,period_ns,1
-aim_slice,power_mw,250.558
-aim_slice,setup_slack_ns,0.003451
-aim_slice,synth_cells,34831
-aim_slice,timed_endpoints,43732
-aim_slice,wire_length_um,1.51572e+06
+aim_slice,power_mw,252.159
+aim_slice,setup_slack_ns,0.010515
+aim_slice,synth_cells,42369
+aim_slice,timed_endpoints,48172
+aim_slice,wire_length_um,1.56206e+06
 aim_slice_b,bench_elements_per_cycle,7.607
 aim_slice_b,bench_empty_elements_per_cycle,8
 aim_slice_b,bench_latency_cycles,14

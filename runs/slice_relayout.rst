@@ -100,31 +100,30 @@ Check                              Result
 ================================== ============================================
 
 The whole sign-off on route 21 close (aim_slice sign-off 6, ``signoff run
-signoff/aim_slice.toml -j 12 --record``, started with the partitions' runs
-of probe tile sign-off 8 and compactor sign-off 9 in ``build/signoff``)
-had passed these checks when this record was written, 3 h 20 min in, and
-was still in its constraint audit::
+signoff/aim_slice.toml -j 12 --record``, 3 h 46 min, most of it in the
+constraint audit), started with the partitions' runs of probe tile
+sign-off 8 and compactor sign-off 9 in ``build/signoff``::
 
-    PASS  bench        16 of 16 items passed, 138 s
-    PASS  coverage     3 of 3 items passed, 192 s
-    PASS  slack        36 of 36 items passed, 598 s
-    PASS  gatesim      24 of 24 items passed, 678 s
-    PASS  routing      6 of 6 items passed, 1290 s
-    PASS  power        4 of 4 items passed, 1347 s
-    PASS  ir           2 of 2 items passed, 1561 s
-    PASS  mutants      2 of 2 items passed, 1628 s
-    PASS  lvs          7 of 7 items passed, 2327 s
     PASS  drc          3 of 3 items passed, 4152 s
+    PASS  constrained  19 of 19 items passed, 13511 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: bench_elements_per_cycle=7.969 bench_latency_cycles=14 bench_empty_elements_per_cycle=8 synth_cells=42369 ... power_mw=252.16 period_ns=1 setup_slack_ns=0.010515 hold_slack_ns=0.004563 ...
+    SIGNOFF PASS aim_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-with lock, placement, size, design, structure, grid, crossings, macros,
-equiv, parasitics, electrical, corners and rtl passed too. Its drop check
-read 1.05% on VDD and 0.99% on VSS for the top level with the partitions'
-currents. The mutant check caught 26 of 30 and 15 of 20. Eight of its nine
-survivors are those whose reasons the verification note gives
-("Mutation check"); the ninth, the seen-set's load-clear flag, now shows
-after a short load at ``EPOCH_INIT`` 65,535, and the extra bench's new
-``epoch_load`` run catches it (CI at commit 7fd1774: 26 of 30, 16 of
-20).
+Its drop check read 1.05% on VDD and 0.99% on VSS for the top level with
+the partitions' currents. The mutant check caught 26 of 30 and 15 of 20.
+Eight of its nine survivors are those whose reasons the verification note
+gives ("Mutation check"); the ninth, the seen-set's load-clear flag, now
+shows after a short load at ``EPOCH_INIT`` 65,535, and the extra bench's
+new ``epoch_load`` run catches it (CI at commit 7fd1774: 26 of 30, 16 of
+20). ``make targets`` on it::
+
+    PASS  slvt/slice  37,741 SLVT of 228,701 cells (16.5%; LVT 25,249, RVT 165,711), at most 28%; ...
+    PASS  ir/VDD  top 1.046% + compactor 0.336% = 1.382%, at most 3%
+    PASS  ir/VSS  top 0.989% + compactor 0.431% = 1.420%, at most 3%
+    PASS  skew/FF/u_tile1  711 far ends of its port paths arrive 254.4 to 272.1 ps against its port registers' 229.1 ps; worst +43.1 ps ..., at most 50 ps
+    TARGETS PASS
 
 Stepping B
 ----------
