@@ -9,13 +9,13 @@ the notch's vertical edge, facing the controller. Everything else about
 the two is the same, and every view of either names its cell ``aim_slice``,
 so the chip takes one stepping's files.
 
-The slice is not signed off. Both partitions are (SIGNOFF PASS). The
+Stepping A is signed off, stepping B not yet. Both partitions pass
+their sign-off (SIGNOFF PASS). The
 views below come from stepping A's route 21 after its routed repair and
 closing ECO, and from stepping-B ECO 7 on it. Both passed sign-off's
 frozen, timing and electrical checks and the project's flat timing.
-Stepping A's whole sign-off of this layout had passed DRC, LVS, routing,
-timing and 17 other checks and had no verdict yet when these notes were
-written. Stepping B has had no whole sign-off of this layout, so its
+Stepping A's layout passes its whole sign-off (aim_slice sign-off 6,
+SIGNOFF PASS). Stepping B has had no whole sign-off of this layout, so its
 views may still change.
 Every timing figure here rests on the partitions' timing views, whose
 memories have typical views only, so every timing figure is an estimate.
@@ -170,9 +170,8 @@ each partition and 2% at the top level, from the M7 pins down. With ideal
 supplies at its pins the slice drops 1.396% on VDD and 1.320% on VSS
 summed over the levels (``make targets`` on route 16, of the earlier
 RTL), which leaves about 1.6% of the 3% for the chip's grid down to the M7
-pins. On route 21 the top level alone drops 1.05% on VDD and 0.99% on VSS
-with the partitions' currents (aim_slice sign-off 6), the compactor 0.431%
-and the tile 0.210% inside, and the sum was not taken again. These are estimates, since the
+pins. On route 21 the sum is 1.382% on VDD and 1.420% on VSS (``make
+targets`` on aim_slice sign-off 6), which leaves about 1.6% again. These are estimates, since the
 memories' power comes from their typical views.
 
 Clocks and resets
@@ -276,8 +275,7 @@ read from the layout and are exact.
 Open items
 ----------
 
-* The slice is not signed off (see above): the throughput goal is open in
-  both steppings.
+* Stepping B has no whole sign-off of this layout yet (see above).
 * The drop in the chip's grid down to the slice's M7 pins must stay within
   the 1.6% that the slice leaves of the 3% a rail (see "Supplies").
 * The notch's obstruction on M1 to M7 in the abstract also blocks the

@@ -18,10 +18,10 @@ are in [doc/interface.rst](doc/interface.rst), and the floorplan in
 
 ## Status
 
-**The slice is not signed off.** Both partitions are, on the mended RTL.
-Stepping A's whole sign-off on its new layout was still running at this
-commit, with every check that it had finished passed, and stepping B has
-no whole sign-off on this layout.
+**Stepping A is signed off; stepping B is not.** Both partitions and the
+top level of stepping A pass their whole sign-off on the mended RTL
+(SIGNOFF PASS at every level of stepping A). Stepping B has no whole
+sign-off on this layout yet.
 
 * probe_tile: SIGNOFF PASS (probe tile sign-off 8, +34.7 ps setup,
   +7.5 ps hold), on the seen-set that serves an epoch wrap by the load's
@@ -30,11 +30,10 @@ no whole sign-off on this layout.
   +8.9 ps, route 20 after ECO 8), on the survivor stage that takes across
   staging words.
 * aim_slice, stepping A, route 21 after the routed repair and the closing
-  ECO: sign-off's timing and electrical checks pass (+10.5 ps setup,
-  +4.6 ps hold, route 21 close). Its whole sign-off (aim_slice sign-off 6,
-  `-j 12 --record`) had passed 21 checks after 3 h 20 min, DRC, LVS,
-  routing, power, IR drop, coverage and mutants among them, and was still
-  in the constraint audit at this commit, so it has no verdict.
+  ECO: SIGNOFF PASS (aim_slice sign-off 6, route 21 close, +10.5 ps
+  setup, +4.6 ps hold, 29 checks, `-j 12 --record`, 3 h 46 min). `make
+  targets` passes on it (SLVT 16.5%, IR drop 1.382% on VDD and 1.420% on
+  VSS summed over the levels, port skew +43.1 ps worst).
 * Stepping B: ECO 7 on route 21 close passes sign-off's frozen, timing
   and electrical checks (+10.5 ps, +4.6 ps), the ECO's size check (1.85%
   of the top's cells moved), the pin table, flat timing and the
@@ -44,8 +43,7 @@ no whole sign-off on this layout.
   writes every view and passes every read-back check. The slice's models
   are within 1.2 ps of setup and 1.1 ps of hold of the layout.
 
-Open, in this order: the end of aim_slice sign-off 6 and `make targets`
-on it, the whole sign-off of stepping B on ECO 7, the top's scan flush on
+Open, in this order: the whole sign-off of stepping B on ECO 7, the top's scan flush on
 route 21 (which ran past its time limit twice beside the sign-off runs),
 `make signoff` from an empty `build/` and
 the release runs of both steppings. A release run of the top will miss
@@ -97,7 +95,7 @@ estimates.
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, probe tile | 1.0 GHz | +34.7 ps setup, +7.5 ps hold; SIGNOFF PASS | probe_tile sign-off 8 | met |
 | Core clock, compactor | 1.0 GHz | +1.7 ps setup, +8.9 ps hold; SIGNOFF PASS | compactor sign-off 9 (route 20, ECO 8) | met |
-| Core clock, top level, routed | 1.0 GHz | +10.5 ps setup, +4.6 ps hold, every timing and electrical check passes; the whole run had no verdict at this commit | aim_slice sign-off 6 (route 21 close) | met at the top; whole run open |
+| Core clock, top level, routed | 1.0 GHz | +10.5 ps setup, +4.6 ps hold; SIGNOFF PASS | aim_slice sign-off 6 (route 21 close) | met |
 | Routing, top level | no overflow, no violations | sign-off routing passes, no router violation | aim_slice sign-off 6 | met |
 | DRC and LVS, top level | no class of error beyond a stock block's, LVS clean | pass | aim_slice sign-off 6 | met |
 | Slew, top level | 0.32 ns at the slow corner | no pin over (sign-off electrical) | aim_slice sign-off 6 | met |
@@ -109,9 +107,9 @@ estimates.
 | Channels | at most 12 um | 12 um between blocks; west strip 48 to 66.8 um; three floorplans tried (12, 48 and 32 um strips), the 48 um one kept | aim_slice place 3, 31, 57 and 61 | open |
 | Edges | ingest west, results south, register port and scan north | as targeted, floorplan check passes | `make check-floorplan-final` on aim_slice place 64 (route 21) | met |
 | Layers | partitions M5, top M7 | partitions within M5, top within M7 | probe_tile sign-off 8, compactor sign-off 9, aim_slice sign-off 6 | met |
-| SLVT | at most 28% of cells | not measured on route 21: `make targets` reads the top's finished sign-off run | none | open |
-| Static IR drop | 3% a rail summed over the levels | top level 1.05% on VDD and 0.99% on VSS, compactor 0.431%, tile 0.210%; the sum that `make targets` takes was not computed on route 21 | aim_slice sign-off 6 (ir), compactor sign-off 9, probe tile sign-off 8 | open |
-| Clock skew across the levels | far ends of a partition's port paths within 50 ps of its port registers | not measured on route 21 | none | open |
+| SLVT | at most 28% of cells | 16.5% of the slice (top 25.5%, tile 4.6%, compactor 21.3%) | `make targets` on aim_slice sign-off 6 | met |
+| Static IR drop | 3% a rail summed over the levels | 1.382% on VDD (top 1.046% + compactor 0.336%), 1.420% on VSS (top 0.989% + compactor 0.431%) | `make targets` on aim_slice sign-off 6 | met |
+| Clock skew across the levels | far ends of a partition's port paths within 50 ps of its port registers | worst +43.1 ps (fast corner, u_tile1), +24.5 ps slow (u_compactor) | `make targets` on aim_slice sign-off 6 | met |
 | Partition port budgets | every port group met inside, at the top and flat | every group met; worst compactor +1.7 ps inside, top +10.5 ps, flat +9.8 ps; results +51.5 ps at the top, +29.6 ps flat | `make budget-slack` on route 21 close (`--only slack,electrical` run) | met |
 | Coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches with the locked testbench alone; the check passes | aim_slice sign-off 6 | met |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30 and 15 of 20 with the extra top-level bench (sign-off 6), 26 of 30 and 16 of 20 with its new `epoch_load` run (CI at commit 7fd1774); 25 of 30 (83.3%) with the locked testbench alone | aim_slice sign-off 6; CI at commit 7fd1774 | met, not at a release |
