@@ -18,7 +18,6 @@ but the ECO stopped after its first round::
     [INFO FLW-0501] Round 1: 1584 cells new or resized, 1769 nets routed again, setup -30.2 ps.
     [INFO FLW-0501] Round 2: 57 cells new or resized, 113 nets routed again, setup -30.2 ps.
     [INFO FLW-0501] Round 3: 15 cells new or resized, 30 nets routed again, setup -30.2 ps.
-    [INFO RSZ-9933] Room was not short (21123 um^2 free, 180.2 % of the cells): further steps gained less than they cost (rows marked x).
 
 Sign-off's timing (``--only slack``) read -20.3 ps on 261 endpoints:
 162 combining-register inputs, 128 of them of pipe 5, whose registers
@@ -28,12 +27,13 @@ read-copy select of pipe 6 through the packer's data multiplexer). The
 ECO's own worst ends were result outputs at -30.5 ps, which sign-off
 reads at +15.8 ps: the ECO's session takes the port budgets from a
 register whose clock arrives 34 ps earlier than the one sign-off takes
-(273 against 307 ps). We did not trace that difference further.
+(273 against 307 ps).
 
-The repair of every stage from the clock tree on ended on ``RSZ-9933``:
-laypnr prices 1% of period at 1.2% of area by default and stops once a
-step gains less than that, while the core still had 180 to 280% of the
-cells' area free. The compactor's floorplan hook now stores a price of
+The repair of every stage from the clock tree on stopped because a
+further step gained less period than its price in area (1% of period for
+1.2% of area by default), while the core still had 180 to 280% of the
+cells' area free (tools note, section "Repair settings", which names the
+message). The compactor's floorplan hook now stores a price of
 20 (``tools/repair_settings.tcl``), which every later stage and the ECO
 read from the database.
 
@@ -77,10 +77,41 @@ power 68.9 mW, against 67.7 mW at compactor sign-off 8. The 24 new lane
 gates and the larger repair added 373.8 um2 of cell area (12,159.7 um2).
 Setup is 7.9 ps thinner than at sign-off 8 (+9.6 ps).
 
+Port budgets in the flow and in sign-off
+----------------------------------------
+
+The first run's database, on which the ECO's session and sign-off took
+their port budgets from registers 34 ps apart, was replaced by the last
+row's, so that difference can no longer be read. On the last row's
+database (``build/compactor/pnr/results/asap7/compactor/eco/6_final.odb``)
+a scratch session of the layout tool, with the SDC read after the parasitics as in
+the ECO, gave:
+
+================================== ============ ============ ==============
+Session                            Slow mean    Fast mean    Reference
+================================== ============ ============ ==============
+Slow and fast, the flow's          270.9 ps     178.7 ps     within 0.1 ps
+extraction                                                   of both means
+Slow and fast, sign-off's SS       270.0 ps     178.8 ps     within 0.1 ps
+extraction
+Slow alone, the kit's and          270.0 ps     n/a          270.0 ps
+sign-off's register libraries
+================================== ============ ============ ==============
+
+The mean counts 13,717 register clock pins at each corner. Sign-off's
+slow-corner reference register (``u_offsets.out_data_inverted[433]``)
+arrives at 248.8 ps early and 291.2 ps late there, midway 270.0 ps. So on
+this database the flow and sign-off take their budgets from the same
+mean, and the reference register that the two-corner session picks is
+another register at the same arrival. The ECO's session still reads the
+worst output (``out_val_tdata[389]``) at -0.8 ps with both corners and
+-2.7 ps at the slow corner alone, while sign-off's five worst paths are
+inputs from ``out_off_tready`` at +1.7 to +9.2 ps and no output is among
+them; that gap of at least 10 ps on the outputs was not traced.
+
 Not checked
 -----------
 
-* The difference between the ECO's port budgets and sign-off's.
 * The probe tile's flow does not read the repair settings; its layout on
   the seen-set's change passed sign-off without them (probe tile sign-off
   8, +34.7 ps setup, +7.5 ps hold).
