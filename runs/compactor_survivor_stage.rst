@@ -25,9 +25,7 @@ stand 140 to 170 um from its pins on the east edge, and the value and
 offset packers' decisions (-13.1 ps at the value register, from the
 read-copy select of pipe 6 through the packer's data multiplexer). The
 ECO's own worst ends were result outputs at -30.5 ps, which sign-off
-reads at +15.8 ps: the ECO's session takes the port budgets from a
-register whose clock arrives 34 ps earlier than the one sign-off takes
-(273 against 307 ps).
+reads at +15.8 ps (section "Port budgets in the flow and in sign-off").
 
 The repair of every stage from the clock tree on stopped because a
 further step gained less period than its price in area (1% of period for
@@ -80,34 +78,42 @@ Setup is 7.9 ps thinner than at sign-off 8 (+9.6 ps).
 Port budgets in the flow and in sign-off
 ----------------------------------------
 
-The first run's database, on which the ECO's session and sign-off took
-their port budgets from registers 34 ps apart, was replaced by the last
-row's, so that difference can no longer be read. On the last row's
-database (``build/compactor/pnr/results/asap7/compactor/eco/6_final.odb``)
-a scratch session of the layout tool, with the SDC read after the parasitics as in
-the ECO, gave:
+Scratch sessions of the layout tool, with the compactor's flow settings
+and the SDC read after the parasitics as in the ECO, read the reference
+register of the port budgets on the first run's and on the last row's
+final database. The mean counts 13,717 register clock pins at each
+corner; the two-corner session picks one register for both corners, a
+session of one corner the register nearest its mean.
 
-================================== ============ ============ ==============
-Session                            Slow mean    Fast mean    Reference
-================================== ============ ============ ==============
-Slow and fast, the flow's          270.9 ps     178.7 ps     within 0.1 ps
-extraction                                                   of both means
-Slow and fast, sign-off's SS       270.0 ps     178.8 ps     within 0.1 ps
-extraction
-Slow alone, the kit's and          270.0 ps     n/a          270.0 ps
-sign-off's register libraries
-================================== ============ ============ ==============
+=================================== =========== =========== ==============
+Database, parasitics                Slow mean   Fast mean   Worst output
+                                                            (flow, slow)
+=================================== =========== =========== ==============
+First run, its own extraction       284.9 ps    181.7 ps    -31.0 ps (two
+                                                            corners),
+                                                            -30.9 ps (slow
+                                                            alone)
+Last row, its own extraction        270.9 ps    178.7 ps    n/a
+Last row, sign-off's SS extraction  270.0 ps    178.8 ps    -0.8 ps (two
+                                                            corners),
+                                                            -2.7 ps (slow
+                                                            alone)
+=================================== =========== =========== ==============
 
-The mean counts 13,717 register clock pins at each corner. Sign-off's
-slow-corner reference register (``u_offsets.out_data_inverted[433]``)
-arrives at 248.8 ps early and 291.2 ps late there, midway 270.0 ps. So on
-this database the flow and sign-off take their budgets from the same
-mean, and the reference register that the two-corner session picks is
-another register at the same arrival. The ECO's session still reads the
-worst output (``out_val_tdata[389]``) at -0.8 ps with both corners and
--2.7 ps at the slow corner alone, while sign-off's five worst paths are
-inputs from ``out_off_tready`` at +1.7 to +9.2 ps and no output is among
-them; that gap of at least 10 ps on the outputs was not traced.
+In every session the chosen register's arrival lies within 0.1 ps of the
+mean at each corner. Sign-off's slow-corner reference on the last row
+(``u_offsets.out_data_inverted[433]``) arrives at 248.8 ps early and
+291.2 ps late in the same session, midway 270.0 ps, the mean. So the
+flow and sign-off take their budgets from the same mean, and the
+difference at the outputs is not in the reference register, as the first
+run's account above supposed. It lies in the launch side or in the
+timing of the outputs themselves: on the first run the flow's worst
+output (``out_val_tdata[301]``) launches from a register clocked at
+318.8 ps through its lane gate and misses by 31.0 ps, where sign-off read
+the outputs at +15.8 ps; on the last row the flow reads -0.8 ps, while no
+output is among sign-off's five worst paths (inputs from
+``out_off_tready``, +1.7 to +9.2 ps). Sign-off's own path to those
+outputs was not read, so the cause stays untraced.
 
 Not checked
 -----------

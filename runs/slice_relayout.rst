@@ -176,4 +176,11 @@ Not run
   folder on this machine.
 * Why the top's first placement on the new compactor views crowded the
   west strip and the compactor's east edge, where the views of the
-  compactor's first run did not.
+  compactor's first run did not. Read so far: the two runs' compactor
+  abstracts are the same file, byte for byte, and the new slow timing
+  view is no harder on any port group (mean setup of the survivor keys
+  -22.7 ps against -2.2 ps, of ``order_slot`` 6.3 against 24.8 ps; mean
+  clock-to-output of the offset data 740.5 against 764.1 ps, of the value
+  data 790.9 against 790.6 ps), so the compactor's views alone do not
+  explain it. The probe tile's views and the top's netlist, which also
+  changed, were not compared.
