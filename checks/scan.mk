@@ -8,6 +8,10 @@
 # and 30 GB at the top.
 SCAN_DIR     := build/scan
 SCAN_THREADS ?= 4
+# The top's flush took 2,743 to 3,297 s on a quiet machine and ran past
+# 3,600 s beside a sign-off run, so the limit, which stops a run that
+# hangs, is twice that.
+SCAN_TIMEOUT ?= 7200
 
 scan_netlist = $(call final_netlist,$(1))
 
@@ -17,7 +21,7 @@ SCAN_NETLISTS_aim_slice  := $(call scan_netlist,aim_slice) \
                             $(call scan_netlist,probe_tile) $(call scan_netlist,compactor)
 
 scan_flush = python3 checks/scan_flush.py --top $(1) --out $(SCAN_DIR)/$(2) --threads $(SCAN_THREADS) \
-  $(if $(SCAN_SIM_COMMAND),--command '$(SCAN_SIM_COMMAND)') $(addprefix --netlist ,$(SCAN_NETLISTS_$(1))) $(3)
+  --timeout $(SCAN_TIMEOUT) $(if $(SCAN_SIM_COMMAND),--command '$(SCAN_SIM_COMMAND)') $(addprefix --netlist ,$(SCAN_NETLISTS_$(1))) $(3)
 
 .PHONY: scan-flush scan-flush-probe_tile scan-flush-compactor scan-flush-aim_slice scan-flush-aim_slice_b scan-flush-bad
 scan-flush: scan-flush-probe_tile scan-flush-compactor
@@ -32,7 +36,7 @@ SCAN_NETLISTS_aim_slice_b := $(call scan_netlist,aim_slice_b) \
 
 scan-flush-aim_slice_b:
 	@mkdir -p $(SCAN_DIR)
-	python3 checks/scan_flush.py --top aim_slice --out $(SCAN_DIR)/aim_slice_b --threads $(SCAN_THREADS) \
+	python3 checks/scan_flush.py --top aim_slice --out $(SCAN_DIR)/aim_slice_b --threads $(SCAN_THREADS) --timeout $(SCAN_TIMEOUT) \
 	  $(if $(SCAN_SIM_COMMAND),--command '$(SCAN_SIM_COMMAND)') $(addprefix --netlist ,$(SCAN_NETLISTS_aim_slice_b)) > $(SCAN_DIR)/aim_slice_b.log 2>&1; \
 	  status=$$?; cat $(SCAN_DIR)/aim_slice_b.log; exit $$status
 
