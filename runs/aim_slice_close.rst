@@ -129,22 +129,22 @@ run wrote was not kept for the same reason.
 The project's own checks on the same layout (the sign-off run's netlist
 and extraction) gave:
 
-================================ ============================================
-Check                            Result
-================================ ============================================
-``make scan-flush-aim_slice``    38,691 flops on 24 chains shift, 2,743 s
-``make reset-x-routed-aim_slice`` pass
-``make check-floorplan-final``   pass (the west strip under its pending row)
-``make targets``                 pass: SLVT 14.1% of the slice (top 24.2%);
-                                 port skew worst +26.6 ps slow
-                                 (``u_compactor``), +35.9 ps fast
-                                 (``u_tile1``); IR drop from this run is
-                                 the top's cells alone
-``make flat-timing``             FAIL in function mode at the slow corner:
-                                 -5.6 ps, TNS -12.5 ps
-``make budget-slack``            the same path, group ``out_tready``: +2.0 ps
-                                 at the top, -5.6 ps flat
-================================ ============================================
+================================== ============================================
+Check                              Result
+================================== ============================================
+``make scan-flush-aim_slice``      38,691 flops on 24 chains shift, 2,743 s
+``make reset-x-routed-aim_slice``  pass
+``make check-floorplan-final``     pass (the west strip under its pending row)
+``make targets``                   pass: SLVT 14.1% of the slice (top 24.2%);
+                                   port skew worst +26.6 ps slow
+                                   (``u_compactor``), +35.9 ps fast
+                                   (``u_tile1``); IR drop from this run is
+                                   the top's cells alone
+``make flat-timing``               FAIL in function mode at the slow corner:
+                                   -5.6 ps, TNS -12.5 ps
+``make budget-slack``              the same path, group ``out_tready``: +2.0 ps
+                                   at the top, -5.6 ps flat
+================================== ============================================
 
 Flat timing failed on the stepping-A result ready::
 

@@ -35,16 +35,16 @@ message). The compactor's floorplan hook now stores a price of
 20 (``tools/repair_settings.tcl``), which every later stage and the ECO
 read from the database.
 
-============================== ============ ============ ================
-Run                            Route        After ECO    Sign-off setup
-============================== ============ ============ ================
-Price 1.2 (first run)          -84.4 ps     -30.5 ps     -20.3 ps, 261
-                               (TNS -27,534)             ends
-Price 20 in the ECO alone      -84.4 ps     -39.5 ps     -8.7 ps, 13 ends,
-                                            (TNS -382)   one output -6.3
-Price 20 from the floorplan    -22.4 ps     +0.1 ps      +1.7 ps
+============================== ============= ============ ================
+Run                            Route         After ECO    Sign-off setup
+============================== ============= ============ ================
+Price 1.2 (first run)          -84.4 ps      -30.5 ps     -20.3 ps, 261
+                               (TNS -27,534)              ends
+Price 20 in the ECO alone      -84.4 ps      -39.5 ps     -8.7 ps, 13 ends,
+                                             (TNS -382)   one output -6.3
+Price 20 from the floorplan    -22.4 ps      +0.1 ps      +1.7 ps
                                (TNS -361)
-============================== ============ ============ ================
+============================== ============= ============ ================
 
 The route and ECO figures are the flow's, function mode at the slow
 corner. The last row's ECO took two rounds and 7,035 cells::
