@@ -425,6 +425,81 @@ Staging read-ahead of pipe 3 never issued    Only throughput changes, and the
                                              (7.692 with no read-ahead at all).
 ============================================ ====================================
 
+Survivors at the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition's sign-off draws its own mutants in its own RTL and runs
+them through the top's bench. On the mended seen-set and survivor stage
+(probe tile sign-off 8, compactor sign-off 9) both meet the bars, and
+the survivors are these. The reasons marked "read" come from reading the
+RTL; those marked "run" from scratch copies of the RTL with the mutation
+in every instance, through the unit tests named.
+
+====================================== =========================================
+Survivor                               Outcome
+====================================== =========================================
+Tile 4: epoch cleared at the end of    Read. The tile's epoch restarts at 0 after
+a clear only for a load                every load instead of at ``EPOCH_INIT``,
+                                       and keeps its value after a wrap clear.
+                                       Every list still gets a new epoch, and
+                                       decisions compare epochs for equality
+                                       only, so a list is lost only when the
+                                       tile's own count reaches all ones,
+                                       65,535 lists in one pipe after a load.
+                                       No run here is that long.
+Tile 11: load-clear flag stuck at 0    Caught by the extra bench's ``epoch``
+                                       and ``epoch_load`` runs, which the tile's
+                                       configuration now lists.
+Tile 16: write flag also set during a  Read. It differs only for an element in
+clear                                  the pipe during a clear, which the
+                                       dealer's hold excludes (assertion
+                                       ``a_idle_while_clearing``).
+Tile 19: wrap request flag without     Read. A random start may begin a wrap
+reset                                  clear after reset; nothing is dealt
+                                       before the first load, whose clear
+                                       restarts the clear state and sets the
+                                       epoch to ``EPOCH_INIT``.
+Tile control 104: busy status without  Not analysed in full. A build beat is
+the registered build beats             taken only while the build engine is
+                                       idle, so the term covers one cycle a
+                                       beat.
+Tile control 105: wrap clear may start Run. A request that meets the load's
+during a clear                         clear restarts it as a wrap clear, which
+                                       the load's busy status does not count,
+                                       so ``LOADED`` rises about 120 cycles
+                                       early while the clear runs on under the
+                                       dealer's hold. Every result stays right
+                                       in all 2,496 runs of
+                                       ``tests/unit/run_epoch_load.sh``, which
+                                       fails on it because its queries then
+                                       start 67 to 250 cycles after the load
+                                       beat and miss the distances it must
+                                       sweep. The benches of the mutant check
+                                       do not time ``LOADED``.
+Compactor 12: read copy kept only on   Run. Throughput only: every result is
+a split take                           right, and rows of 1 to 4 keys run at
+                                       5.844 keys a cycle
+                                       (``tests/unit/run_survivor_rate.sh``
+                                       fails) and ``alternate_full`` at 7.656
+                                       (``tests/unit/run_compactor.sh``
+                                       fails).
+Compactor 14: bit 2 of a pipe's        Run. No unit run and no result differs
+available count inverted               with it in all eight stages; not
+                                       analysed further.
+Compactor 17: placed-row entry gate    Read. The entry it also opens is the
+also open with no row placed           one beyond the stored rows, which the
+                                       next placed row writes before it is read.
+Compactor control 104: read port       Run. Throughput only: 4.758 and 4.874
+never hits the head word               keys a cycle in the survivor-rate runs,
+                                       ``alternate`` at 6.337; both unit tests
+                                       fail.
+Compactor control 107: row's query tag Not analysed in full.
+loaded when no row goes to the head
+Compactor control 108: row end without Read. The tile raises ``surv_last`` only
+its valid                              with ``surv_valid`` (a register of both,
+                                       and an assertion in the pipe).
+====================================== =========================================
+
 Figures
 -------
 
