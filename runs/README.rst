@@ -245,6 +245,10 @@ aim_slice place 63          global route +6.7       0          n/a    24,916    
 aim_slice route 21          detail route -5.1       -33        +8.7   5,445      0       103,809 slice_relayout.rst (density 0.55)
 aim_slice route 21 close    sign-off     +10.5      0          +4.6   n/a        0       n/a     slice_relayout.rst (sign-off --only slack,electrical)
 aim_slice_b eco 7           sign-off     +10.5      0          +4.6   n/a        0       n/a     slice_relayout.rst (frozen,slack,electrical)
+aim_slice sign-off 6        sign-off     +10.5      0          +4.6   n/a        0       9,194   slice_relayout.rst (SIGNOFF PASS, route 21 close)
+aim_slice_b sign-off 3      sign-off     n/a        n/a        n/a    n/a        n/a     n/a     slice_relayout.rst (stopped after 7 minutes beside sign-off 6)
+probe_tile release 3        sign-off     +34.7      0          +7.5   n/a        0       n/a     slice_relayout.rst (SIGNOFF PASS, --release, route 10)
+compactor release 3         sign-off     +1.7       0          +8.9   n/a        0       n/a     slice_relayout.rst (SIGNOFF PASS, --release, ECO 8)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================
 
 The records of the dealer's throughput have no layout rows of their own

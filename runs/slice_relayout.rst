@@ -149,8 +149,8 @@ passes on it.
 (``signoff run signoff/aim_slice_b.toml -j 4 --record``) was started
 beside stepping A's and stopped by hand after 7 minutes, when the two
 runs and the top's scan flush left 9 GB of the machine's 47 GB free and
-the run could not have ended within the session. Its scan flush was not
-run.
+the run could not have ended within the session (aim_slice_b sign-off
+3).
 
 Hand-off 4 (``make handoff`` on route 21 close and stepping-B ECO 7, with
 the extraction of the ``--only`` runs above) writes every view and passes
@@ -163,17 +163,52 @@ of hold of the layout at every corner::
 
 ``make doc-integration`` wrote the integration note's tables again.
 
+Scan flushes and partition release runs
+---------------------------------------
+
+The top's scan flush ran past its 3,600 s limit twice beside the sign-off
+runs, and took 2,743 to 3,297 s on earlier layouts on a quieter machine.
+The limit, which only stops a run that hangs, is now 7,200 s
+(``SCAN_TIMEOUT``, commit d6b611f). Both flushes then ran side by side,
+beside stepping B's whole sign-off and the partitions' release runs:
+
+================================== ============================================
+Run                                Result
+================================== ============================================
+``make scan-flush-aim_slice``      route 21 close with probe tile route 10 and
+                                   compactor ECO 8: 38,691 of 38,691 flops on
+                                   24 chains, SCAN FLUSH PASS, 4,281 s
+``make scan-flush-aim_slice_b``    stepping-B ECO 7 with the same partitions:
+                                   the same 24 chains and lengths, SCAN FLUSH
+                                   PASS, 4,320 s
+================================== ============================================
+
+Probe tile release 3 (``signoff run signoff/probe_tile.toml -j 3
+--release``, own output folder) on route 10::
+
+    PASS  mutants      2 of 2 items passed, 1650 s
+    figures: ... power_mw=39.654 period_ns=1 setup_slack_ns=0.03466 hold_slack_ns=0.007481 ...
+    SIGNOFF PASS probe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Compactor release 3 (``signoff run signoff/compactor.toml -j 4
+--release``, own output folder, 68 minutes) on ECO 8::
+
+    PASS  mutants      2 of 2 items passed, 4076 s
+    figures: ... power_mw=68.918 period_ns=1 setup_slack_ns=0.001669 hold_slack_ns=0.00894 ...
+    SIGNOFF PASS compactor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The partitions' mutant checks caught 26 of 30 and 18 of 20 (tile) and 27
+of 30 and 17 of 20 (compactor), the same draws as their sign-offs 8 and
+9. Their survivors and what was learnt of each are in the verification
+note ("Survivors at the partitions").
+
 Not run
 -------
 
-* Stepping B's whole sign-off and its scan flush.
-* The top's scan flush: ``make scan-flush-aim_slice`` ran past its
-  3,600 s limit twice, first beside both steppings' sign-off runs and CI,
-  then beside stepping A's constraint audit, so it has no verdict on
-  route 21. It took 3,114 s on route 20 close 2 on a quieter machine.
 * ``make signoff`` from an empty build folder as one command, and the
-  release runs. The levels here were built stage by stage from an empty
-  folder on this machine.
+  release runs of the top. The levels here were built stage by stage
+  from an empty folder on this machine. A whole run of the top takes
+  about four hours, and one at a time fits the machine's memory.
 * Why the top's first placement on the new compactor views crowded the
   west strip and the compactor's east edge, where the views of the
   compactor's first run did not. Read so far: the two runs' compactor
