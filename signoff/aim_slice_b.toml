@@ -27,6 +27,19 @@ keep = ["ports", "logic", "clock_tree", "placement", "outline", "pins"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 reason = "stepping B moves the result pins to the notch's vertical edge, with their port buffers, and reroutes their nets"
 
+# EXTRA BENCH
+# The same as stepping A's, since the RTL is the same.
+# Invalid input lanes whose data would end rows inside the value beat,
+# loads with high EPOCH_INIT values and lists across the wrap, lists long
+# enough to load pipes unevenly, the dealer's window under stalls, a LOAD
+# replaced in each cycle of its drain, and short loads at EPOCH_INIT 65535
+# with a query started at a range of delays after LOADED.
+[[extra_bench]]
+top = "aim_slice_extra_tb"
+files = ["model/aim_model.sv", "tb/aim_bench_pkg.sv", "tests/unit/aim_slice_extra_tb.sv"]
+plusargs = ["+test=lanes +seed=1", "+test=lanes +seed=2", "+test=epoch", "+test=ranking", "+test=window",
+            "+test=commands", "+test=epoch_load"]
+
 # PARTITIONS
 [[macro]]
 name = "probe_tile"
