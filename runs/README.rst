@@ -249,6 +249,8 @@ aim_slice sign-off 6        sign-off     +10.5      0          +4.6   n/a       
 aim_slice_b sign-off 3      sign-off     n/a        n/a        n/a    n/a        n/a     n/a     slice_relayout.rst (stopped after 7 minutes beside sign-off 6)
 probe_tile release 3        sign-off     +34.7      0          +7.5   n/a        0       n/a     slice_relayout.rst (SIGNOFF PASS, --release, route 10)
 compactor release 3         sign-off     +1.7       0          +8.9   n/a        0       n/a     slice_relayout.rst (SIGNOFF PASS, --release, ECO 8)
+aim_slice_b sign-off 4      sign-off     +10.5      0          +4.6   n/a        0       9,193   slice_relayout.rst (ECO 7; SIGNOFF FAIL: mutants alone, no extra bench)
+probe_tile sign-off 9       sign-off     +34.7      0          +7.5   n/a        0       n/a     slice_relayout.rst (SIGNOFF PASS, route 10, extra bench)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================
 
 The records of the dealer's throughput have no layout rows of their own

@@ -15,22 +15,22 @@ aim_slice,setup_slack_ns,0.010515
 aim_slice,synth_cells,42369
 aim_slice,timed_endpoints,48172
 aim_slice,wire_length_um,1.56206e+06
-aim_slice_b,bench_elements_per_cycle,7.607
+aim_slice_b,bench_elements_per_cycle,7.969
 aim_slice_b,bench_empty_elements_per_cycle,8
 aim_slice_b,bench_latency_cycles,14
-aim_slice_b,cell_area_um2,7801.22
-aim_slice_b,core_area_um2,170536
-aim_slice_b,die_area_um2,172426
+aim_slice_b,cell_area_um2,9193.2
+aim_slice_b,core_area_um2,173322
+aim_slice_b,die_area_um2,175276
 aim_slice_b,excepted_endpoints,312
 aim_slice_b,exceptions,8
-aim_slice_b,hold_slack_ns,0.0102
+aim_slice_b,hold_slack_ns,0.004563
 aim_slice_b,max_delays_ns,1
 aim_slice_b,period_ns,1
-aim_slice_b,power_mw,249.481
-aim_slice_b,setup_slack_ns,0.005659
-aim_slice_b,synth_cells,34831
-aim_slice_b,timed_endpoints,43732
-aim_slice_b,wire_length_um,1.21295e+06
+aim_slice_b,power_mw,251.22
+aim_slice_b,setup_slack_ns,0.010515
+aim_slice_b,synth_cells,42369
+aim_slice_b,timed_endpoints,48172
+aim_slice_b,wire_length_um,1.29871e+06
 compactor,bench_elements_per_cycle,7.969
 compactor,bench_empty_elements_per_cycle,8
 compactor,bench_latency_cycles,14

@@ -152,6 +152,41 @@ runs and the top's scan flush left 9 GB of the machine's 47 GB free and
 the run could not have ended within the session (aim_slice_b sign-off
 3).
 
+Stepping B's whole sign-off on ECO 7 (aim_slice_b sign-off 4, ``signoff
+run signoff/aim_slice_b.toml -j 12 --record``, 4 h 8 min, the constraint
+audit most of it, beside the scan flushes and the partitions' release
+runs) passed every check but the mutant check::
+
+    FAIL  mutants      1 of 2 items passed, 1716 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  frozen       20 of 20 items passed, 1755 s
+    PASS  drc          3 of 3 items passed, 4970 s
+    PASS  constrained  19 of 19 items passed, 14876 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: bench_elements_per_cycle=7.969 ... power_mw=251.22 period_ns=1 setup_slack_ns=0.010515 hold_slack_ns=0.004563 ...
+    SIGNOFF FAIL aim_slice_b (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, faults, record
+
+Stepping B's configuration did not list the extra top-level bench, which
+stepping A's does, so its mutant check ran the locked bench alone, which
+catches 25 of the 30 (as at aim_slice sign-off 6). Its ten survivors are
+those of stepping A's draw: the verification note gives the reason for
+each, and the extra bench catches the offset window's held row taken as
+valid and the seen-set's load-clear flag. The configuration now lists
+the same extra bench as stepping A's, and its mutant check alone
+(``signoff run signoff/aim_slice_b.toml --only mutants -j 12``, own
+output folder, 487 s) then passes::
+
+    PASS  mutants      2 of 2 items passed, 487 s
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+
+It caught 26 of 30 and 16 of 20, as stepping A's check in CI does. A
+whole run of stepping B with the extra bench was not made: it takes about
+four hours, and one whole run of the top at a time fits the machine's
+memory. The run's figures went into the record
+(``runs/signoff.csv``) in place of those of the earlier stepping-B
+layout.
+
 Hand-off 4 (``make handoff`` on route 21 close and stepping-B ECO 7, with
 the extraction of the ``--only`` runs above) writes every view and passes
 every read-back check. The models are within 1.2 ps of setup and 1.1 ps
@@ -199,12 +234,23 @@ Compactor release 3 (``signoff run signoff/compactor.toml -j 4
 
 The partitions' mutant checks caught 26 of 30 and 18 of 20 (tile) and 27
 of 30 and 17 of 20 (compactor), the same draws as their sign-offs 8 and
-9. Their survivors and what was learnt of each are in the verification
+9. The tile's configuration now lists the top's extra bench (its
+``epoch`` and ``epoch_load`` runs). Probe tile sign-off 9 (``signoff run
+signoff/probe_tile.toml -j 4``, own output folder, commit 0508696) on
+route 10::
+
+    PASS  mutants      2 of 2 items passed, 1278 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+    SIGNOFF PASS probe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It caught 27 of 30 and 18 of 20: the extra bench catches the seen-set's
+load-clear flag stuck at 0. Their survivors and what was learnt of each are in the verification
 note ("Survivors at the partitions").
 
 Not run
 -------
 
+* A whole sign-off of stepping B with the extra bench listed.
 * ``make signoff`` from an empty build folder as one command, and the
   release runs of the top. The levels here were built stage by stage
   from an empty folder on this machine. A whole run of the top takes
