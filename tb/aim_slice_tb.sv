@@ -1644,7 +1644,53 @@ module aim_slice_tb;
     register_expect(ADDR_WRAPS, 32'(PIPES), "WRAPS after a load at 65535");
     register_write(ADDR_COMMAND, {30'h0, OP_NONE});
     wait_drained("end of stream");
+    query_after_wrap_load();
     repeat_after_gap();
+  endtask
+
+  // At 65535 every pipe wraps at the load itself, and a query may follow as
+  // soon as LOADED rises. Loads of one to four keys end soon after their
+  // seen-set clear, and the QUERY goes in at a range of delays after
+  // LOADED, so that lists reach the pipes through the whole of the wrap's
+  // hold. A repeat in half the rows shows a lost seen-set write.
+  task automatic query_after_wrap_load();
+    key_t     load_keys[$];
+    aim_query query;
+    register_write(ADDR_EPOCH_INIT, 32'd65535);
+    for (int round = 0; round < 13; round++) begin
+      logic [31:0] status;
+      int          polls;
+      do keys.distinct(1 + round % 4, load_keys); while (!predict_load(load_keys));
+      register_write(ADDR_COMMAND, {30'h0, OP_LOAD});
+      push_load(load_keys, 1'b0);
+      wait_sent(DRAIN_CYCLES);
+      polls = 0;
+      do begin
+        register_read(ADDR_STATUS, status);
+        polls++;
+      end while (!status[STATUS_LOADED] && polls < LOAD_POLLS);
+      if (polls >= LOAD_POLLS) fail($sformatf("epoch 65535 round %0d: load not finished, STATUS %h", round, status));
+      control.load_done(!build_set.usable, build_set.overflow);
+      keys.set_members(load_keys);
+      wait_core(5 * round);
+
+      query = new_query();
+      for (int r = 0; r < 16; r++) begin
+        key_t row[$];
+        key_t first;
+        key_t second;
+        first = keys.hit();
+        second = random.chance(50) ? first : keys.hit();
+        row = {first, keys.fresh(), second};
+        query.add_row(row);
+      end
+      fork
+        register_write(ADDR_COMMAND, {30'h0, OP_QUERY});
+      join_none
+      push_query(query);
+      wait_drained("query right after a load at EPOCH_INIT 65535");
+      status_expect("after a query right after a load at EPOCH_INIT 65535");
+    end
   endtask
 
   // Each query has three one-key rows and then a row whose last key, a
