@@ -84,9 +84,9 @@ build         Exactly 200 keys (with keys 0 and all ones), 200 strided keys
               (``OVERFLOW``, ``LOAD_FAILED``, queries refused), repeated keys
               (``BUILD_KEYS``), 210 keys of which 150 distinct, all-zero
               seeds with two keys (works) and three keys of equal h0 and h1
-              (fails), a reload
-              with new seeds, a load of 180 keys with 60 idle cycles before
-              each beat, longer than the build gap, and an empty load. The model then searches
+              (fails), a reload with new seeds, a load of 180 keys with 60
+              idle cycles before each beat, longer than the build gap, and an
+              empty load. The model then searches
               random sets and seeds for the longest displacement chain and
               for a set that fails by itself, and both are loaded. Then a
               failing load waits behind a query whose results are held.
@@ -110,8 +110,12 @@ backpressure  Both result streams held for 700 cycles while 7,400 rows of
               eligible pipe, so row-end credits bind before row credits.
 epoch         ``EPOCH_INIT`` 65530 with lists that repeat three keys, so every
               pipe wraps with repeats in flight. ``WRAPS`` must read 8. Then a
-              load at 65535, where every pipe clears before its first list.
-              Last, a load at 65530 and seven queries sent from idle, each
+              load at 65535, where every pipe clears before its first list,
+              and thirteen loads of one to four keys at 65535, each with a
+              query of 16 rows {a, x, b} (b equal to a in half the rows)
+              written 0 to 60 cycles after ``LOADED`` reads 1, so that lists
+              reach the pipes through the wrap's hold. Last, a load at 65530
+              and seven queries sent from idle, each
               of three one-key rows and a row whose last key repeats its
               first and comes alone after 12 idle cycles. The fourth row
               goes to pipe 3, so its last list before the wrap ends with
@@ -356,12 +360,10 @@ Mutation check
 --------------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
-control logic, and needs 26 and 14 of them caught. After the row-credit
-change the bench caught 26 of 30 and 15 of 20. With the pair bus and the
-three-segment window the main bench alone catches 25 of 30, and the extra
-bench's ``lanes`` and ``epoch`` runs add the offset window's held row 15
-taken as valid, so the check catches 26 of 30 and 15 of 20 (sign-off run
-``--only coverage,mutants -j 4``). Every survivor of these draws but one
+control logic, and needs 26 and 14 of them caught. On the present RTL the
+locked testbench alone catches 25 of 30, and the extra bench's ``lanes``
+run adds the offset window's held row 15 taken as valid, so the check
+catches 26 of 30. Every survivor of these draws but one
 changes no output under any input, for the reasons below. The sign-off's prover did
 not try them, because it cannot model the design's memories and a loop.
 The one that changes only throughput is caught by the compactor's unit
@@ -371,12 +373,17 @@ aim_slice sign-off 6 left one more survivor, the seen-set's load-clear
 flag falling a cycle into the load's clear (``u_tile2`` pipe 0). Since a
 wrap request that meets the load's clear is served by it, that mutant
 runs a second clear after the load's and wipes lists dealt in between,
-which shows only after a short load at ``EPOCH_INIT`` 65,535. The extra
-bench's ``epoch_load`` run was added for it. On a scratch copy with the
-mutant the run failed at 6 of its 13 distances at seed 1, and at 6 to 10
-at seeds 2 to 6, with assertions off as in the mutant check. The
-sign-off's mutant check in CI at commit 7fd1774 caught it, 26 of 30 and
-16 of 20 with the extra bench.
+which shows only after a short load at ``EPOCH_INIT`` 65,535. Two runs
+catch it: the extra bench's ``epoch_load`` run (on a scratch copy with
+the mutant it failed at 6 of its 13 distances at seed 1, and at 6 to 10
+at seeds 2 to 6, with assertions off as in the mutant check) and the
+locked testbench's ``epoch`` run, which now sends thirteen short loads
+at 65,535 with a query at a range of delays after ``LOADED``. The locked
+testbench alone catches 25 of 30 and 16 of 20; with the extra bench the
+check catches 26 of 30 and 16 of 20 (run record "Mutant check with the
+locked testbench alone"). A release counts the locked testbench alone,
+so the top's release misses the bar over all modules (83.3% against
+85%).
 
 ============================================ ====================================
 Survivor                                     Why no output changes

@@ -247,6 +247,32 @@ It caught 27 of 30 and 18 of 20: the extra bench catches the seen-set's
 load-clear flag stuck at 0. Their survivors and what was learnt of each are in the verification
 note ("Survivors at the partitions").
 
+Mutant check with the locked testbench alone
+--------------------------------------------
+
+The locked top-level testbench's ``epoch`` run now also sends thirteen
+short loads at ``EPOCH_INIT`` 65,535, each followed by a query at a range
+of delays after ``LOADED``. Its mutant check alone was run on a scratch
+checkout of this commit whose stepping-B configuration lists no extra
+bench (``signoff run signoff/aim_slice_b.toml --only mutants -j 12``, own
+output folder; the same draw as aim_slice sign-off 6 and aim_slice_b
+sign-off 4)::
+
+    FAIL  mutants      1 of 2 items passed, 458 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+It catches 25 of 30 and 16 of 20. Against sign-off 4's locked-bench run,
+the seen-set's load-clear flag (control mutant 91, ``clear_done`` stuck
+at 1 in ``u_tile2`` pipe 0) is now caught by the ``epoch`` run, and
+mutant 21 (the offset skid's data enable inverted) fails the ``empty``
+run where it hung before. The draw over all modules keeps its five
+survivors: the seen-set idle view without stage 7, pipe 3's rank
+compare, the offset window's held row 15 taken as valid, ``EPOCH_INIT``
+bit 15 to the south repeater and the staging credit bit 3 of pipe 0. A
+release run of the top counts the locked testbench alone and so misses
+the bar of 85% over all modules (83.3%) while it meets the control bar
+(80% against 70%).
+
 Not run
 -------
 

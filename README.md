@@ -53,8 +53,10 @@ Open, in this order: a whole sign-off of stepping B with the extra bench
 (about four hours, one whole run at a time in the machine's memory),
 `make signoff` from an empty `build/` and the release runs of both
 steppings of the top. A release run of the top will miss its mutant bar,
-because it counts the locked testbench alone, which catches 83.3% of the
-30 mutants against 85% (aim_slice sign-off 6, aim_slice_b sign-off 4).
+because it counts the locked testbench alone, which catches 25 of the 30
+mutants drawn over all modules (83.3% against 85%) and 16 of the 20 in
+control logic (run record "Mutant check with the locked testbench
+alone").
 
 Two RTL faults were mended after freeze, each with a unit test that failed
 before the mend and passes after it, and every level was laid out again
@@ -87,8 +89,8 @@ the west strip's width (three floorplans tried) and the short queries'
 idle cycles, which the query-end unit test reports as expected misses.
 The sign-off mutant check needs the extra top-level testbench
 (`tests/unit/aim_slice_extra_tb.sv`), since the locked testbench alone
-catches 25 of 30 mutants; a release run, which counts the locked
-testbench alone, will miss that bar.
+catches 25 of 30 mutants (and 16 of 20 in control logic); a release run,
+which counts the locked testbench alone, will miss that bar.
 
 The table gives each target against the latest run that measured it. The
 layouts and the runs on them were built from the RTL and scripts of
@@ -121,7 +123,7 @@ estimates.
 | Clock skew across the levels | far ends of a partition's port paths within 50 ps of its port registers | worst +43.1 ps (fast corner, u_tile1), +24.5 ps slow (u_compactor) | `make targets` on aim_slice sign-off 6 | met |
 | Partition port budgets | every port group met inside, at the top and flat | every group met; worst compactor +1.7 ps inside, top +10.5 ps, flat +9.8 ps; results +51.5 ps at the top, +29.6 ps flat | `make budget-slack` on route 21 close (`--only slack,electrical` run) | met |
 | Coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches with the locked testbench alone; the check passes | aim_slice sign-off 6 | met |
-| Mutants | 26 of 30, 14 of 20 | top: 26 of 30 and 15 of 20 with the extra top-level bench (sign-off 6), 26 of 30 and 16 of 20 with its new `epoch_load` run (CI at commit 7fd1774), 25 of 30 (83.3%) with the locked testbench alone; tile 26 of 30 and 18 of 20 (27 of 30 with the extra bench), compactor 27 of 30 and 17 of 20; the partitions' survivors are listed in the verification note | aim_slice sign-off 6; CI at commit 7fd1774; probe_tile release 3 and its `--only mutants` run; compactor release 3 | met, not at the top's release |
+| Mutants | 26 of 30, 14 of 20 | top: 26 of 30 and 15 of 20 with the extra top-level bench (sign-off 6), 26 of 30 and 16 of 20 with its new `epoch_load` run (CI at commit 7fd1774), 25 of 30 (83.3%) and 16 of 20 with the locked testbench alone, whose `epoch` run now catches the seen-set's load-clear flag; tile 26 of 30 and 18 of 20 (27 of 30 with the extra bench), compactor 27 of 30 and 17 of 20; the partitions' survivors are listed in the verification note | aim_slice sign-off 6; CI at commit 7fd1774; aim_slice_b locked-bench mutants; probe_tile release 3 and its `--only mutants` run; compactor release 3 | met, not at the top's release |
 | Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, the routed partitions and the routed top of both steppings | `make reset-x`, `make reset-x-routed-LEVEL` on route 21 close and stepping-B ECO 7 | met |
 | Scan chains | every chain shifts | tile 3,817 flops on 4 chains, compactor 13,709 on 4, top 38,691 on 24 in both steppings (4,281 s and 4,320 s, under the flush's 7,200 s limit) | `make scan-flush-LEVEL` on probe_tile sign-off 8, compactor ECO 8, route 21 close and stepping-B ECO 7 (check at commit d6b611f) | met |
 | Flat timing of the slice | setup and hold met, both modes, slow and fast | function mode +9.8 ps setup (slow), +4.6 ps hold (fast); shift mode +14.1 ps hold (slow), +4.6 ps (fast) | `make flat-timing` on route 21 close | met |
