@@ -466,10 +466,25 @@ reset                                  clear after reset; nothing is dealt
                                        before the first load, whose clear
                                        restarts the clear state and sets the
                                        epoch to ``EPOCH_INIT``.
-Tile control 104: busy status without  Not analysed in full. A build beat is
-the registered build beats             taken only while the build engine is
-                                       idle, so the term covers one cycle a
-                                       beat.
+Tile control 104: busy status without  Run. The flag rises two cycles after the
+the registered build beats             tile's input register takes a build beat
+                                       instead of one, within the three cycles
+                                       that the partition ports allow, and falls
+                                       in the same cycle as before. The command
+                                       unit reads it only once the build gap has
+                                       run out, and sees the change while three
+                                       cycles of the gap remain. With the
+                                       change, ``tests/unit/run_probe_tile.sh``
+                                       passes all nine runs, and in two of them
+                                       all 276 beats raise the flag after two
+                                       cycles. The six top-level unit tests pass
+                                       with the same figures. In
+                                       ``tests/unit/run_epoch_load.sh`` (seed 1)
+                                       the command unit's state, STATUS and load
+                                       ready match in every cycle around its
+                                       1,274 build beats. The tile's bench would
+                                       catch it with a limit of one cycle, which
+                                       the specification does not set.
 Tile control 105: wrap clear may start Run. A request that meets the load's
 during a clear                         clear restarts it as a wrap clear, which
                                        the load's busy status does not count,
@@ -490,9 +505,24 @@ a split take                           right, and rows of 1 to 4 keys run at
                                        fails) and ``alternate_full`` at 7.656
                                        (``tests/unit/run_compactor.sh``
                                        fails).
-Compactor 14: bit 2 of a pipe's        Run. No unit run and no result differs
-available count inverted               with it in all eight stages; not
-                                       analysed further.
+Compactor 14: bit 2 of a pipe's        Read. In that branch the head is in the
+available count inverted               combining register's word, so its lane is
+                                       below the fill, and a fill of 4 with the
+                                       head in lane 0 is the lane-zero hazard,
+                                       which the branch leaves out. The
+                                       difference is therefore 1 to 3, and the
+                                       change makes it 5 to 7. The value packer
+                                       takes no more than the rest of its row,
+                                       whose survivors have all arrived by then,
+                                       so the take and the row end stay the
+                                       same. A copy with the change in all eight
+                                       stages gives the same figures in
+                                       ``tests/unit/run_compactor.sh`` and in
+                                       the six top-level unit tests. A monitor
+                                       in it counted 25,810 cycles in the branch
+                                       over the 17 compactor runs, 2,904 with a
+                                       take, and none with a take above the
+                                       unchanged count.
 Compactor 17: placed-row entry gate    Read. The entry it also opens is the
 also open with no row placed           one beyond the stored rows, which the
                                        next placed row writes before it is read.
@@ -500,8 +530,23 @@ Compactor control 104: read port       Run. Throughput only: 4.758 and 4.874
 never hits the head word               keys a cycle in the survivor-rate runs,
                                        ``alternate`` at 6.337; both unit tests
                                        fail.
-Compactor control 107: row's query tag Not analysed in full.
-loaded when no row goes to the head
+Compactor control 107: row's query tag Run. The head register keeps its old tag
+loaded when no row goes to the head    when a placed row goes straight to it,
+                                       and takes the newest placement's tag in
+                                       every other cycle, so a row of a later
+                                       query that waits at the head loses its
+                                       own tag. ``tests/unit/run_compactor.sh``
+                                       fails on it. With the change in pipe 3
+                                       alone, 8 of its 17 runs time out with
+                                       result packets missing (``basic``: 24 of
+                                       40 value packets), and with it in every
+                                       pipe 9 runs do. In every pipe it also
+                                       fails
+                                       ``tests/unit/run_aim_slice_extra.sh``,
+                                       ``tests/unit/run_query_writes.sh`` and
+                                       ``tests/unit/run_query_ends.sh``. The
+                                       mutant check runs only the top's bench,
+                                       which passes with it.
 Compactor control 108: row end without Read. The tile raises ``surv_last`` only
 its valid                              with ``surv_valid`` (a register of both,
                                        and an assertion in the pipe).
