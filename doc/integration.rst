@@ -249,6 +249,20 @@ is 0 ps. Against these budgets, sign-off on the named runs found:
   166.9 ps (the ECO's own timing report, stepping-B ECO 7), and its
   sign-off timing check passes every port budget
 
+An output budget counts from a reference register's clock arrival, and
+timers read that arrival in two ways. OpenSTA, which the sign-off checks
+and ``make budget-slack`` at the partition and top levels run, takes the
+reference's late arrival for a setup check and gives no credit for the
+clock path it shares with the launching register. The layout flow's
+timer and the flat timing take the early arrival and add that credit
+back, which is about 30 ps harder on the compactor's results. Timed that
+way, the compactor's result outputs miss their partition budget by 0.8
+to 1.0 ps at the slow corner (compactor ECO 8, sign-off's extraction),
+where sign-off passes them at +29.6 ps; flat, the same paths meet the
+slice's result budget by 29.6 ps (run record "Compactor on the survivor
+stage that takes across staging words", section "Port budgets in the
+flow and in sign-off").
+
 Stepping differences
 --------------------
 
@@ -278,6 +292,9 @@ Open items
 * Stepping B has no whole sign-off of this layout yet (see above).
 * The drop in the chip's grid down to the slice's M7 pins must stay within
   the 1.6% that the slice leaves of the 3% a rail (see "Supplies").
+* The compactor's result outputs miss their partition budget by 0.8 to
+  1.0 ps when the reference clock is read early with the common-path
+  credit (see "Port budgets"); the slice's flat timing meets them.
 * The notch's obstruction on M1 to M7 in the abstract also blocks the
   chip's wires inside the notch, where stepping B's result pins face the
   controller. The controller must meet those pins from the notch edge.

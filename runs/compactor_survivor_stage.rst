@@ -105,15 +105,62 @@ mean at each corner. Sign-off's slow-corner reference on the last row
 (``u_offsets.out_data_inverted[433]``) arrives at 248.8 ps early and
 291.2 ps late in the same session, midway 270.0 ps, the mean. So the
 flow and sign-off take their budgets from the same mean, and the
-difference at the outputs is not in the reference register, as the first
-run's account above supposed. It lies in the launch side or in the
-timing of the outputs themselves: on the first run the flow's worst
+difference at the outputs is not in the choice of reference register,
+as the first run's account above supposed, but in which of its arrivals
+each timer uses (below). On the first run the flow's worst
 output (``out_val_tdata[301]``) launches from a register clocked at
 318.8 ps through its lane gate and misses by 31.0 ps, where sign-off read
 the outputs at +15.8 ps; on the last row the flow reads -0.8 ps, while no
 output is among sign-off's five worst paths (inputs from
-``out_off_tready``, +1.7 to +9.2 ps). Sign-off's own path to those
-outputs was not read, so the cause stays untraced.
+``out_off_tready``, +1.7 to +9.2 ps).
+
+The last row's outputs were then read on both sides with sign-off's own
+slow extraction: ``signoff run signoff/compactor.toml --only slack -v
+-j 2`` (own output folder, 948 s; PASS, output setup at the slow corner
++29.6 ps on ``out_val_tdata[389]``, register setup +1.7 ps), an OpenSTA
+session on sign-off's generated constraints and extraction with full
+clock paths reported, and a
+session of the layout tool on the final database with the flow's
+settings and the same extraction. The worst output is the same on both
+sides (``out_val_tdata[389]``, launched from
+``u_values.out_data_inverted[389]`` through lane gate ``g_out[6]``), and
+every term but one agrees within 0.05 ps:
+
+======================================== ============ ============
+Term, slow corner                        Flow session Sign-off
+======================================== ============ ============
+Launch clock at the output register      316.13 ps    316.18 ps
+Clock to output, buffers, wire to port   255.41 ps    255.38 ps
+Data arrival                             571.54 ps    571.56 ps
+Output delay; uncertainty                660; 30 ps   660; 30 ps
+Reference's arrival, early               249.0 ps     248.8 ps
+Reference's arrival, late                291.0 ps     291.2 ps
+Reference arrival used                   early        late
+Common-path credit                       +11.8 ps     0
+Slack                                    -0.8 ps      +29.6 ps
+======================================== ============ ============
+
+The flow's timer times an output's budget against the reference
+register's early clock arrival and adds back the clock path it shares
+with the launching register; OpenSTA, which sign-off and ``make
+budget-slack`` run, takes the reference's late arrival for a setup check
+and gives no credit. The difference is the reference's early-to-late
+spread less the credit, 30.5 ps on most outputs (26 ps on
+``out_val_tdata[171]``, credit 15.9 ps). With the reference set to the
+same pin in both sessions only this term moves, and with the launching
+register as its own reference (credit 43.9 ps against a spread of
+43.9 ps) both read +54.6 ps. The 1.9 ps between the flow's two-corner
+and slow-only readings is the early arrival of the two registers that
+they pick at the same mean. The first run's database was not kept, so
+its 46.8 ps gap was not timed again; hold at the outputs, and the
+typical and fast corners, were not compared.
+
+Timed the flow's way on sign-off's extraction, the last row's result
+outputs miss their budget by 0.8 to 1.0 ps (on the flow's own extraction
+the ECO read +0.1 ps); sign-off passes them at +29.6 ps. The flat
+timing of the slice, whose timer treats the reference as the flow does,
+meets the result budgets by 29.6 ps (``make budget-slack`` on route 21
+close).
 
 Not checked
 -----------
