@@ -728,13 +728,28 @@ case of severity none passed as the plan states.
        against the record's -139.2 ps, outside the 60 ps spread that the
        record allows between runs.
      - minor
-     - The table names the synthesis behind the top's count (that of
-       aim_slice place 60, with the partitions' views) and totals its own
-       rows (163,318). Open: the spread of the dealer's worst slack between
-       synthesis runs (-139.2 and -207.5 ps on the same RTL) is not
-       explained; the layout estimate and route 19 are the figures that
-       judge it.
-     - ``make synth-aim_slice``
+     - The table names the synthesis behind the top's count and totals its
+       own rows. The spread is explained, and the figure is not one to
+       judge the dealer by. Synthesis is repeatable: the same inputs give
+       the same netlist, byte for byte, at four threads and at one. The
+       two runs differed in their inputs: the record's run was made before
+       the command unit's stream-stop change (finding 40), outside the
+       dealer, and both figures come back exactly on their own RTL
+       (-139.2 and -207.5 ps, both with the partitions as black boxes).
+       The ideal-clock slack is not what synthesis optimizes: it closes
+       its layout estimate, which counts the buffers that layout adds on
+       nets of high fan-out, and any change of the text redraws the cells.
+       On the two RTLs the dealer's paths by the layout estimate agree
+       within 0.1 ps (-12.5 and -12.4 ps) while the ideal-clock figure
+       moves by 68 ps, and with only the synthesis seed changed the
+       ideal-clock figure spreads over 109 to 267 ps. With the partitions'
+       timing views in place of black boxes, as the present build reads
+       them, the top's worst ideal-clock slack is -275.5 ps and its layout
+       estimate meets the clock by 3 ps. The layout estimate and the
+       routed slack judge the dealer.
+     - ``make synth-aim_slice`` twice and at one thread (same netlist);
+       the review's and the record's RTL with black boxes; five seeds
+       each on three inputs
 
 The dealer benches ran at the seeds given, ``tests/run_bench.sh`` at seed 1
 only, with all 12 runs passing (``workload`` 7.969, ``latency`` 14,

@@ -29,7 +29,11 @@ The depth table below was taken at the first synthesis, which set
 ``DISPATCH_DEPTH``. The present counts, at depth 4, are those of the
 synthesis that aim_slice route 21 started from, the top with the
 partitions' timing views. The worst slack is with ideal clocks and wires
-by fan-out, before any repair.
+by fan-out, before any repair. Synthesis closes its layout estimate,
+which counts the buffers that layout adds on nets of high fan-out, and
+not this figure: the top's layout estimate meets the clock by 3 ps,
+and with only the synthesis seed changed the ideal-clock figure moves
+by 100 to 270 ps (design review, finding 56).
 
 ============ ======== ========= ====== ===== ====== ===========
 Level        Cells    Registers SLVT   LVT   RVT    Worst slack

@@ -273,6 +273,24 @@ release run of the top counts the locked testbench alone and so misses
 the bar of 85% over all modules (83.3%) while it meets the control bar
 (80% against 70%).
 
+Stepping A's configuration with its extra bench and the new locked
+testbench (``signoff run signoff/aim_slice.toml --only
+lock,design,bench,coverage,mutants -j 8``, own output folder, beside
+stepping B's whole run)::
+
+    PASS  bench        16 of 16 items passed, 125 s
+    PASS  coverage     3 of 3 items passed, 154 s
+            note: lines: 98.4% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 605 s
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+            note: control: 80.0% by the design's own bench alone, which is what binds at a release
+    figures: bench_elements_per_cycle=7.969 bench_latency_cycles=14 bench_empty_elements_per_cycle=8
+
+The same RTL passes the new locked testbench in all its runs, with the
+same bench figures, and the mutant check catches 26 of 30 and 16 of 20.
+aim_slice sign-off 6 ran the locked testbench before its epoch run
+gained the short loads; no whole run of stepping A has used the new one.
+
 Not run
 -------
 

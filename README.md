@@ -83,8 +83,10 @@ inputs found no path within its margin on route 21.
 The dealer redesign before these (a key bus for each tile pair and a
 three-beat window) stays as described in the runs. Queries of one or two
 value beats still lose 1 to 3 cycles at their ends (design review
-finding 39), and the spread of the dealer's synthesis slack (finding 56)
-stays open. Open items are listed in [signoff/pending](signoff/pending):
+finding 39, open). The spread of the dealer's synthesis slack between
+runs (finding 56) comes from the runs' inputs and from the ideal-clock
+figure itself, which moves by 100 to 270 ps with the synthesis seed;
+synthesis is repeatable ([runs/synthesis_spread.rst](runs/synthesis_spread.rst)). Open items are listed in [signoff/pending](signoff/pending):
 the west strip's width (three floorplans tried) and the short queries'
 idle cycles, which the query-end unit test reports as expected misses.
 The sign-off mutant check needs the extra top-level testbench
