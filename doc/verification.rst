@@ -454,9 +454,11 @@ a clear only for a load                every load instead of at ``EPOCH_INIT``,
                                        tile's own count reaches all ones,
                                        65,535 lists in one pipe after a load.
                                        No run here is that long.
-Tile 11: load-clear flag stuck at 0    Caught by the extra bench's ``epoch``
-                                       and ``epoch_load`` runs, which the tile's
-                                       configuration now lists.
+Tile 11: load-clear flag stuck at 0    Caught by the locked testbench's
+                                       ``epoch`` run, with its short loads at
+                                       65,535 (probe_tile release 4), and by
+                                       the extra bench's ``epoch`` and
+                                       ``epoch_load`` runs.
 Tile 16: write flag also set during a  Read. It differs only for an element in
 clear                                  the pipe during a clear, which the
                                        dealer's hold excludes (assertion
@@ -545,8 +547,10 @@ loaded when no row goes to the head    when a placed row goes straight to it,
                                        ``tests/unit/run_aim_slice_extra.sh``,
                                        ``tests/unit/run_query_writes.sh`` and
                                        ``tests/unit/run_query_ends.sh``. The
-                                       mutant check runs only the top's bench,
-                                       which passes with it.
+                                       extra bench's ``lanes`` runs, which the
+                                       compactor's configuration now lists,
+                                       catch it in its mutant check (27 of 30,
+                                       18 of 20).
 Compactor control 108: row end without Read. The tile raises ``surv_last`` only
 its valid                              with ``surv_valid`` (a register of both,
                                        and an assertion in the pipe).

@@ -22,6 +22,40 @@ model = ["macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# EXTRA BENCH
+# The top's extra bench, with the rest of the top as in the design's bench:
+# invalid input lanes whose data would end rows inside the value beat,
+# which reach the row-end queues' query tags when rows of a later query
+# wait at a queue's head.
+[[extra_bench]]
+top = "aim_slice_extra_tb"
+files = ["rtl/common/aim_sync.sv",
+         "rtl/common/aim_reset_sync.sv",
+         "rtl/common/aim_ram_256x64.sv",
+         "rtl/common/aim_regfile_128x64.sv",
+         "rtl/tile/aim_dispatch_queue.sv",
+         "rtl/tile/aim_hash_partial.sv",
+         "rtl/tile/aim_seen_set.sv",
+         "rtl/tile/aim_probe_pipe.sv",
+         "rtl/tile/aim_build_engine.sv",
+         "rtl/tile/probe_tile.sv",
+         "rtl/top/aim_stream_slice.sv",
+         "rtl/top/aim_ingest.sv",
+         "rtl/top/aim_command.sv",
+         "rtl/top/aim_dealer_rows.sv",
+         "rtl/top/aim_dealer_rank.sv",
+         "rtl/top/aim_dealer_lists.sv",
+         "rtl/top/aim_dealer.sv",
+         "rtl/top/aim_repeater.sv",
+         "rtl/top/aim_scan_stage.sv",
+         "rtl/top/aim_reg_port.sv",
+         "rtl/top/aim_reg_bank.sv",
+         "rtl/top/aim_slice.sv",
+         "model/aim_model.sv",
+         "tb/aim_bench_pkg.sv",
+         "tests/unit/aim_slice_extra_tb.sv"]
+plusargs = ["+test=lanes +seed=1", "+test=lanes +seed=2"]
+
 # PORT BUDGETS
 # Every port but the results has a register behind it, and the top level
 # takes 670 ps of the period outside the partition.
