@@ -159,7 +159,7 @@ obstruction (DRT-9950) and no wire mends. The flow's final report then
 stopped on the extraction's 905 faults (RCX-0577), and the GDS was merged
 from the final DEF. The hold misses after the tree are on scan inputs in
 the dealer (``u_dealer.u_rows.held_offset[1][29]/SI``, -144.2 ps): the
-hold repair placed 11,442 buffers and stopped at its limit (RSZ-0508),
+hold repair placed 11,442 buffers and stopped at its buffer limit,
 because the tree leaves about 200 ps of skew.
 
 Sign-off's checks on the stepping-B trial route

@@ -92,7 +92,7 @@ x 3 to 12 um, y 158 to 179 um, with 276 ps of slew at them::
     clknet_leaf_2__09291_ driver clkbuf_leaf_2__09291_ BUFx16f_ASAP7_75t_SL at 47.806 204.255
     clknet_leaf_2__09291_ sinks 61 x 3.013..12.214 y 158.36..179.139
 
-Hold repair then stopped at its limit (RSZ-0508). Grouping the chains by
+Hold repair then stopped at its buffer limit. Grouping the chains by
 clock gate took 650 of the remaining hold buffers away.
 
 Routes 4 and 5
