@@ -9,14 +9,11 @@ the notch's vertical edge, facing the controller. Everything else about
 the two is the same, and every view of either names its cell ``aim_slice``,
 so the chip takes one stepping's files.
 
-Stepping A is signed off, stepping B not yet. Both partitions pass
-their sign-off (SIGNOFF PASS). The
-views below come from stepping A's route 21 after its routed repair and
-closing ECO, and from stepping-B ECO 7 on it. Both passed sign-off's
-frozen, timing and electrical checks and the project's flat timing.
-Stepping A's layout passes its whole sign-off (aim_slice sign-off 6,
-SIGNOFF PASS). Stepping B has had no whole sign-off of this layout, so its
-views may still change.
+Both steppings are signed off, and both partitions pass their sign-off
+(SIGNOFF PASS). The views below come from stepping A's route 21 after
+its routed repair and closing ECO (aim_slice sign-off 6), and from
+stepping-B ECO 7 on it (aim_slice_b sign-off 5). Both also pass the
+project's flat timing.
 Every timing figure here rests on the partitions' timing views, whose
 memories have typical views only, so every timing figure is an estimate.
 The outline, pins and straps are exact.
@@ -289,7 +286,6 @@ read from the layout and are exact.
 Open items
 ----------
 
-* Stepping B has no whole sign-off of this layout yet (see above).
 * The drop in the chip's grid down to the slice's M7 pins must stay within
   the 1.6% that the slice leaves of the 3% a rail (see "Supplies").
 * The compactor's result outputs miss their partition budget by 0.8 to

@@ -252,6 +252,9 @@ compactor release 3         sign-off     +1.7       0          +8.9   n/a       
 aim_slice_b sign-off 4      sign-off     +10.5      0          +4.6   n/a        0       9,193   slice_relayout.rst (ECO 7; SIGNOFF FAIL: mutants alone, no extra bench)
 probe_tile sign-off 9       sign-off     +34.7      0          +7.5   n/a        0       n/a     slice_relayout.rst (SIGNOFF PASS, route 10, extra bench)
 aim_slice_b locked mutants  sign-off     n/a        n/a        n/a    n/a        n/a     n/a     slice_relayout.rst (--only mutants, locked bench alone: 25/30, 16/20)
+aim_slice_b sign-off 5      sign-off     +10.5      0          +4.6   n/a        0       9,193   slice_relayout.rst (SIGNOFF PASS, ECO 7, new locked bench)
+probe_tile release 4        sign-off     +34.7      0          +7.5   n/a        0       n/a     slice_relayout.rst (SIGNOFF PASS, --release, new locked bench)
+compactor release 4         sign-off     +1.7       0          +8.9   n/a        0       n/a     slice_relayout.rst (SIGNOFF PASS, --release, new locked bench)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================
 
 The records of the dealer's throughput have no layout rows of their own

@@ -180,12 +180,34 @@ output folder, 487 s) then passes::
     PASS  mutants      2 of 2 items passed, 487 s
             note: all: 83.3% by the design's own bench alone, which is what binds at a release
 
-It caught 26 of 30 and 16 of 20, as stepping A's check in CI does. A
-whole run of stepping B with the extra bench was not made: it takes about
-four hours, and one whole run of the top at a time fits the machine's
-memory. The run's figures went into the record
-(``runs/signoff.csv``) in place of those of the earlier stepping-B
-layout.
+It caught 26 of 30 and 16 of 20, as stepping A's check in CI does. The
+run's figures went into the record (``runs/signoff.csv``) in place of
+those of the earlier stepping-B layout.
+
+aim_slice_b sign-off 5 (``signoff run signoff/aim_slice_b.toml -j 12
+--record``, commit 93924a3, with the new locked testbench and the
+extra bench, 3 h 47 min, alone on the machine but for ``--only`` runs and
+the partitions' release runs beside its constraint audit) on the same
+layout, route 21 close and ECO 7::
+
+    PASS  bench        16 of 16 items passed, 150 s
+    PASS  coverage     3 of 3 items passed, 235 s
+    PASS  frozen       20 of 20 items passed, 1549 s
+    PASS  mutants      2 of 2 items passed, 1678 s
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+            note: control: 80.0% by the design's own bench alone, which is what binds at a release
+    PASS  drc          3 of 3 items passed, 4522 s
+    PASS  constrained  19 of 19 items passed, 13632 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: bench_elements_per_cycle=7.969 ... power_mw=251.22 period_ns=1 setup_slack_ns=0.010515 hold_slack_ns=0.004563 ...
+    SIGNOFF PASS aim_slice_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Stepping B is signed off: +10.5 ps setup, +4.6 ps hold, power 251.2 mW,
+static IR drop 1.046% at the top level, coverage 98.4% of lines and
+97.7% of branches, mutants 26 of 30 and 16 of 20 (the locked bench alone
+25 of 30 and 16 of 20). The recorded figures are the same as sign-off
+4's, so ``runs/signoff.csv`` did not change.
 
 Hand-off 4 (``make handoff`` on route 21 close and stepping-B ECO 7, with
 the extraction of the ``--only`` runs above) writes every view and passes
@@ -244,7 +266,34 @@ route 10::
     SIGNOFF PASS probe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 It caught 27 of 30 and 18 of 20: the extra bench catches the seen-set's
-load-clear flag stuck at 0. Their survivors and what was learnt of each are in the verification
+load-clear flag stuck at 0.
+
+With the new locked testbench (its ``epoch`` run now with short loads at
+``EPOCH_INIT`` 65,535), both partitions' release runs were made again at
+commit dbb5992, each with its own output folder, beside stepping B's
+constraint audit. Probe tile release 4 (``signoff run
+signoff/probe_tile.toml --release -j 4``) on route 10::
+
+    PASS  mutants      2 of 2 items passed, 1186 s
+    SIGNOFF PASS probe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It catches 27 of 30 and 18 of 20 with the locked testbench alone: the
+seen-set's load-clear flag stuck at 0 (tile 11) is now caught by the
+``epoch`` run. Compactor release 4 (``signoff run signoff/compactor.toml
+--release -j 4``, 60 minutes) on ECO 8::
+
+    PASS  drc          3 of 3 items passed, 3436 s
+    PASS  mutants      2 of 2 items passed, 3594 s
+    figures: ... power_mw=68.918 period_ns=1 setup_slack_ns=0.001669 hold_slack_ns=0.00894 ...
+    SIGNOFF PASS compactor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It catches 27 of 30 and 17 of 20, as release 3. Its control survivor 107
+(a row-end queue's query tag loaded when no row goes to the head) fails
+the compactor's unit test and the extra bench's ``lanes`` runs, so the
+compactor's configuration now lists those runs as its extra bench. Its
+mutant check with them (``signoff run signoff/compactor.toml --only
+mutants -j 3``, own output folder, 674 s) catches 27 of 30 and 18 of
+20. Their survivors and what was learnt of each are in the verification
 note ("Survivors at the partitions").
 
 Mutant check with the locked testbench alone
@@ -294,7 +343,6 @@ gained the short loads; no whole run of stepping A has used the new one.
 Not run
 -------
 
-* A whole sign-off of stepping B with the extra bench listed.
 * ``make signoff`` from an empty build folder as one command, and the
   release runs of the top. The levels here were built stage by stage
   from an empty folder on this machine. A whole run of the top takes

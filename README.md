@@ -18,45 +18,51 @@ are in [doc/interface.rst](doc/interface.rst), and the floorplan in
 
 ## Status
 
-**Stepping A is signed off; stepping B is not.** Both partitions and the
-top level of stepping A pass their whole sign-off on the mended RTL
-(SIGNOFF PASS at every level of stepping A). Stepping B's whole sign-off
-passed every check but the mutant check, because its configuration left
-out the extra top-level bench that stepping A's lists.
+**Both steppings are signed off.** Both partitions and the top level of
+stepping A, and stepping B's top level, pass their whole sign-off on the
+mended RTL (SIGNOFF PASS at every level). The release runs of the top
+are not made; they would miss the mutant bar (below).
 
 * probe_tile: SIGNOFF PASS (probe tile sign-off 8, +34.7 ps setup,
   +7.5 ps hold), on the seen-set that serves an epoch wrap by the load's
-  clear; release 3 and sign-off 9 (with the extra bench in its mutant
-  check) pass too.
+  clear; sign-off 9 (with the extra bench in its mutant check) and
+  release 4 (with the new locked testbench: 27 of 30, 18 of 20) pass too.
 * compactor, 236 x 202.5 um: SIGNOFF PASS (compactor sign-off 9, +1.7 ps,
   +8.9 ps, route 20 after ECO 8), on the survivor stage that takes across
-  staging words; release 3 passes too.
+  staging words; release 4 (with the new locked testbench: 27 of 30, 17 of
+  20) passes too, and its configuration now lists the extra bench's
+  `lanes` runs, which catch one more control mutant (18 of 20).
 * aim_slice, stepping A, route 21 after the routed repair and the closing
   ECO: SIGNOFF PASS (aim_slice sign-off 6, route 21 close, +10.5 ps
   setup, +4.6 ps hold, 29 checks, `-j 12 --record`, 3 h 46 min). `make
   targets` passes on it (SLVT 16.5%, IR drop 1.382% on VDD and 1.420% on
-  VSS summed over the levels, port skew +43.1 ps worst).
-* Stepping B, ECO 7 on route 21 close: aim_slice_b sign-off 4 (whole,
-  `-j 12 --record`, 4 h 8 min) passes 29 checks, among them frozen,
-  timing (+10.5 ps, +4.6 ps), DRC, LVS and levels, and ends SIGNOFF FAIL
-  on the mutant check alone: 25 of 30 (83.3%) with the locked bench
-  alone, against 85%. Its configuration now lists the extra bench, with
-  which the mutant check passes: 26 of 30 and 16 of 20 (`signoff run
-  signoff/aim_slice_b.toml --only mutants -j 12`, commit f47c8a7). The ECO's size check
-  (1.85% of the top's cells moved), the pin table, flat timing, the
-  four-state reset check and the scan flush pass.
+  VSS summed over the levels, port skew +43.1 ps worst). It ran the
+  locked testbench before its `epoch` run gained short loads at
+  `EPOCH_INIT` 65,535; with the new one the same RTL passes the bench,
+  coverage and mutant checks (26 of 30, 16 of 20; `--only
+  lock,design,bench,coverage,mutants`).
+* Stepping B, ECO 7 on route 21 close: SIGNOFF PASS (aim_slice_b sign-off
+  5, whole, `-j 12 --record`, 3 h 47 min, with the new locked testbench
+  and the extra bench): 30 checks, among them frozen, timing (+10.5 ps,
+  +4.6 ps), DRC, LVS, levels and mutants (26 of 30, 16 of 20); power
+  251.2 mW. The ECO's size check (1.85% of the top's cells moved), the
+  pin table, flat timing, the four-state reset check and the scan flush
+  pass.
 * Hand-off 4 (`make handoff` on route 21 close and stepping-B ECO 7)
   writes every view and passes every read-back check. The slice's models
   are within 1.2 ps of setup and 1.1 ps of hold of the layout.
 
-Open, in this order: a whole sign-off of stepping B with the extra bench
-(about four hours, one whole run at a time in the machine's memory),
-`make signoff` from an empty `build/` and the release runs of both
-steppings of the top. A release run of the top will miss its mutant bar,
-because it counts the locked testbench alone, which catches 25 of the 30
-mutants drawn over all modules (83.3% against 85%) and 16 of the 20 in
-control logic (run record "Mutant check with the locked testbench
-alone").
+Open: `make signoff` from an empty `build/`, and the release runs of both
+steppings of the top (about four hours each, one whole run at a time in
+the machine's memory). A release run of the top will miss its mutant
+bar, because it counts the locked testbench alone, which catches 25 of
+the 30 mutants drawn over all modules (83.3% against 85%) and 16 of the
+20 in control logic (run record "Mutant check with the locked testbench
+alone"). Timed with the reference register's early clock arrival and the
+common-path credit, as the layout flow and the flat timing do, the
+compactor's result outputs miss their partition budget by 0.8 to 1.0 ps;
+sign-off times that budget from the late arrival and passes it (see the
+targets table).
 
 Two RTL faults were mended after freeze, each with a unit test that failed
 before the mend and passes after it, and every level was laid out again
@@ -98,8 +104,9 @@ The table gives each target against the latest run that measured it. The
 layouts and the runs on them were built from the RTL and scripts of
 commit b0dd958. Later commits changed no RTL or layout script: the scan
 flushes ran with the time limit of commit d6b611f, probe tile sign-off 9
-with the tile's extra bench at commit 0508696, and stepping B's mutant
-check with its extra bench at commit f47c8a7. The runs are named in
+with the tile's extra bench at commit 0508696, stepping B's sign-off 5
+with the new locked testbench at commit 93924a3, and the partitions'
+release 4 runs at commit dbb5992. The runs are named in
 [runs/README.rst](runs/README.rst). Figures that rest on the memories'
 typical-only views, or on the partitions' views at the top level, are
 estimates.
@@ -123,17 +130,17 @@ estimates.
 | SLVT | at most 28% of cells | 16.5% of the slice (top 25.5%, tile 4.6%, compactor 21.3%) | `make targets` on aim_slice sign-off 6 | met |
 | Static IR drop | 3% a rail summed over the levels | 1.382% on VDD (top 1.046% + compactor 0.336%), 1.420% on VSS (top 0.989% + compactor 0.431%) | `make targets` on aim_slice sign-off 6 | met |
 | Clock skew across the levels | far ends of a partition's port paths within 50 ps of its port registers | worst +43.1 ps (fast corner, u_tile1), +24.5 ps slow (u_compactor) | `make targets` on aim_slice sign-off 6 | met |
-| Partition port budgets | every port group met inside, at the top and flat | every group met; worst compactor +1.7 ps inside, top +10.5 ps, flat +9.8 ps; results +51.5 ps at the top, +29.6 ps flat | `make budget-slack` on route 21 close (`--only slack,electrical` run) | met |
-| Coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches with the locked testbench alone; the check passes | aim_slice sign-off 6 | met |
-| Mutants | 26 of 30, 14 of 20 | top: 26 of 30 and 15 of 20 with the extra top-level bench (sign-off 6), 26 of 30 and 16 of 20 with its new `epoch_load` run (CI at commit 7fd1774), 25 of 30 (83.3%) and 16 of 20 with the locked testbench alone, whose `epoch` run now catches the seen-set's load-clear flag; tile 26 of 30 and 18 of 20 (27 of 30 with the extra bench), compactor 27 of 30 and 17 of 20; the partitions' survivors are listed in the verification note | aim_slice sign-off 6; CI at commit 7fd1774; aim_slice_b locked-bench mutants; probe_tile release 3 and its `--only mutants` run; compactor release 3 | met, not at the top's release |
+| Partition port budgets | every port group met inside, at the top and flat | every group met as sign-off times them; worst compactor +1.7 ps inside, top +10.5 ps, flat +9.8 ps; results +51.5 ps at the top, +29.6 ps flat. Timed with the reference register's early arrival and the common-path credit, as the flow and the flat timing do, the compactor's results miss their partition budget by 0.8 to 1.0 ps (sign-off and `make budget-slack` take the late arrival, 30.5 ps easier) | `make budget-slack` on route 21 close (`--only slack,electrical` run); compactor ECO 8 outputs read both ways (run record "Compactor on the survivor stage that takes across staging words") | met at sign-off; compactor results 1 ps short the flow's way |
+| Coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches with the locked testbench alone; the check passes | aim_slice_b sign-off 5 (aim_slice sign-off 6 the same) | met |
+| Mutants | 26 of 30, 14 of 20 | top: 26 of 30 and 16 of 20 with the extra top-level bench, 25 of 30 (83.3%) and 16 of 20 with the locked testbench alone; tile 27 of 30 and 18 of 20 with the locked testbench alone; compactor 27 of 30 and 17 of 20 with the locked testbench alone, 27 of 30 and 18 of 20 with the extra bench's `lanes` runs; the survivors are listed in the verification note | aim_slice_b sign-off 5; aim_slice_b locked-bench mutants; probe_tile release 4; compactor release 4 and its `--only mutants` run with the extra bench | met, not at the top's release |
 | Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, the routed partitions and the routed top of both steppings | `make reset-x`, `make reset-x-routed-LEVEL` on route 21 close and stepping-B ECO 7 | met |
 | Scan chains | every chain shifts | tile 3,817 flops on 4 chains, compactor 13,709 on 4, top 38,691 on 24 in both steppings (4,281 s and 4,320 s, under the flush's 7,200 s limit) | `make scan-flush-LEVEL` on probe_tile sign-off 8, compactor ECO 8, route 21 close and stepping-B ECO 7 (check at commit d6b611f) | met |
 | Flat timing of the slice | setup and hold met, both modes, slow and fast | function mode +9.8 ps setup (slow), +4.6 ps hold (fast); shift mode +14.1 ps hold (slow), +4.6 ps (fast) | `make flat-timing` on route 21 close | met |
-| Stepping B | results on the notch edge at 550 ps, ingest at 450 ps | ECO 7: +10.5 ps setup, +4.6 ps hold; 29 checks pass, SIGNOFF FAIL on the mutant check alone (locked bench alone, 25 of 30); with the extra bench now listed, the mutant check passes alone (26 of 30, 16 of 20) | aim_slice_b sign-off 4; its `--only mutants` run | open |
+| Stepping B | results on the notch edge at 550 ps, ingest at 450 ps | ECO 7: +10.5 ps setup, +4.6 ps hold; SIGNOFF PASS, 30 checks, mutants 26 of 30 and 16 of 20 | aim_slice_b sign-off 5 | met |
 | Stepping-B ECO size | at most 12% of top cells and 2% of each partition's added or moved; new flops on existing clock leaves and chains; clock tree untouched | 1,158 of 62,752 top cells moved (1.85%), 32 resized, 4 removed, none in either partition, no flop added, 443 clock cells and 445 clock nets unchanged | `make eco-changes`, aim_slice_b eco 7 | met |
 | Flat timing of stepping B | setup and hold met, both modes, slow and fast | function mode +9.8 ps setup (slow), +4.6 ps hold (fast); shift mode +14.1 ps hold (slow), +4.6 ps (fast) | `make flat-timing-aim_slice_b`, aim_slice_b eco 7 | met |
-| Hand-off views | GDS, LEF, Liberty (3 corners), netlist, SPEF, SDC a mode, each level and stepping | all written; GDS, constraints and models read back; the slice's models within 1.2 ps (setup) and 1.1 ps (hold) of the layout at every corner | `make handoff` (hand-off 4) on route 21 close and stepping-B ECO 7 | met; stepping B is not signed off |
-| Release | `signoff run --release` for each level and stepping | probe_tile and compactor SIGNOFF PASS; the top's runs not made on these layouts, and they will miss the mutant bar | probe_tile release 3, compactor release 3 | open (top) |
+| Hand-off views | GDS, LEF, Liberty (3 corners), netlist, SPEF, SDC a mode, each level and stepping | all written; GDS, constraints and models read back; the slice's models within 1.2 ps (setup) and 1.1 ps (hold) of the layout at every corner | `make handoff` (hand-off 4) on route 21 close and stepping-B ECO 7 | met |
+| Release | `signoff run --release` for each level and stepping | probe_tile and compactor SIGNOFF PASS with the new locked testbench; the top's runs not made on these layouts, and they will miss the mutant bar (25 of 30 with the locked testbench alone) | probe_tile release 4, compactor release 4 | open (top) |
 
 The synthesized size is over the planned 117,000 cells because every level
 came out larger than its estimate (synthesis note); the specification's
