@@ -550,7 +550,7 @@ loaded when no row goes to the head    when a placed row goes straight to it,
                                        extra bench's ``lanes`` runs, which the
                                        compactor's configuration now lists,
                                        catch it in its mutant check (27 of 30,
-                                       18 of 20).
+                                       18 of 20; compactor sign-off 10).
 Compactor control 108: row end without Read. The tile raises ``surv_last`` only
 its valid                              with ``surv_valid`` (a register of both,
                                        and an assertion in the pipe).

@@ -296,6 +296,21 @@ mutants -j 3``, own output folder, 674 s) catches 27 of 30 and 18 of
 20. Their survivors and what was learnt of each are in the verification
 note ("Survivors at the partitions").
 
+Compactor sign-off 10 is the whole run with that configuration
+(``signoff run signoff/compactor.toml -j 2``, own output folder, commit
+8ff69cc, 16:15 to 18:14, beside stepping A's release run) on ECO 8::
+
+    PASS  drc          3 of 3 items passed, 6764 s
+    PASS  mutants      2 of 2 items passed, 7181 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+    figures: ... power_mw=68.918 period_ns=1 setup_slack_ns=0.001669 hold_slack_ns=0.00894 ...
+    SIGNOFF PASS compactor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutant check catches 27 of 30 and 18 of 20, with survivors 12, 14
+and 17 over all modules and 104 and 108 in control logic. The other
+figures equal sign-off 9's.
+
 Mutant check with the locked testbench alone
 --------------------------------------------
 
@@ -339,6 +354,35 @@ The same RTL passes the new locked testbench in all its runs, with the
 same bench figures, and the mutant check catches 26 of 30 and 16 of 20.
 aim_slice sign-off 6 ran the locked testbench before its epoch run
 gained the short loads; no whole run of stepping A has used the new one.
+
+Layouts rebuilt from an empty build folder
+------------------------------------------
+
+``make eco-aim_slice_b`` ran in a fresh clone of commit 8ff69cc with an
+empty ``build/`` of its own (16:40 to 17:18, at the lowest scheduling
+priority beside stepping A's release run and compactor sign-off 10). It
+synthesised every level and built every layout with the committed
+scripts: the probe tile, the compactor through its ECO, the top through
+its routed repair and closing ECO, and the stepping-B ECO, whose
+floorplan checks passed. Compared with the stage-by-stage build that the
+sign-off runs judged:
+
+============================ ============================================
+Files                        Compared with the stage-by-stage build
+============================ ============================================
+Synthesis, all three levels  netlists equal byte for byte
+probe_tile (route 10)        final DEF equal byte for byte, GDS equal by
+                             ``strmcmp``
+compactor (ECO 8)            as the tile
+aim_slice (route 21 close)   as the tile
+aim_slice_b (ECO 7)          final DEF and frozen table equal byte for
+                             byte, GDS equal by ``strmcmp``
+============================ ============================================
+
+``make signoff`` would go on to run the four whole sign-offs and the own
+checks on these same files. As one command it takes about ten hours
+here, since each top run takes nearly four and the two cannot share the
+machine's memory, so it was not run.
 
 Not run
 -------
