@@ -9,8 +9,11 @@ the notch's vertical edge, facing the controller. Everything else about
 the two is the same, and every view of either names its cell ``aim_slice``,
 so the chip takes one stepping's files.
 
-Both steppings are signed off, and both partitions pass their sign-off
-(SIGNOFF PASS). The views below come from stepping A's route 21 after
+Both steppings and both partitions pass their whole sign-off (SIGNOFF
+PASS). One ``make signoff`` run over every level, after which the design
+counts as signed off, and stepping B's release run have not been made,
+and stepping A's release run misses the mutant bar of the locked
+testbench. The views below come from stepping A's route 21 after
 its routed repair and closing ECO (aim_slice sign-off 6), and from
 stepping-B ECO 7 on it (aim_slice_b sign-off 5). Both also pass the
 project's flat timing.

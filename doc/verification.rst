@@ -383,7 +383,7 @@ testbench alone catches 25 of 30 and 16 of 20; with the extra bench the
 check catches 26 of 30 and 16 of 20 (run record "Mutant check with the
 locked testbench alone"). A release counts the locked testbench alone,
 so the top's release misses the bar over all modules (83.3% against
-85%).
+85%; aim_slice release 2).
 
 ============================================ ====================================
 Survivor                                     Why no output changes

@@ -355,6 +355,38 @@ same bench figures, and the mutant check catches 26 of 30 and 16 of 20.
 aim_slice sign-off 6 ran the locked testbench before its epoch run
 gained the short loads; no whole run of stepping A has used the new one.
 
+Release run of stepping A
+-------------------------
+
+aim_slice release 2 (``signoff run signoff/aim_slice.toml --release -j
+12``, own output folder, commit 8ff69cc, 16:00 to 19:38) is the first
+whole run of stepping A with the new locked testbench, on route 21 close.
+It counts the locked testbench alone::
+
+    PASS  coverage     3 of 3 items passed, 135 s
+    FAIL  mutants      1 of 2 items passed, 1459 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); see .../mutants/mutants.csv
+    PASS  lvs          7 of 7 items passed, 2115 s
+    PASS  drc          3 of 3 items passed, 3729 s
+    PASS  constrained  19 of 19 items passed, 13021 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_elements_per_cycle=7.969 bench_latency_cycles=14 bench_empty_elements_per_cycle=8 ... power_mw=252.16 period_ns=1 setup_slack_ns=0.010515 hold_slack_ns=0.004563 ...
+    SIGNOFF FAIL aim_slice (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+Every check but the mutant check passes, with the figures of aim_slice
+sign-off 6 (+10.5 ps setup, +4.6 ps hold, 252.16 mW, bench 7.969, 14 and
+8.000). The mutant check catches 25 of 30 and 16 of 20, the draw and
+survivors of the locked-bench run above, so the release misses the bar
+over all modules (83.3% against 85%) and meets the control bar (80%
+against 70%). Of the five survivors over all modules, the extra bench
+catches the offset window's held row 15 taken as valid, and the other
+four change no output (verification note, "Mutation check"). The locked
+testbench cannot change, so the top's release stays short of the bar.
+Stepping B's release run counts the same draw and was not made, since it
+cannot share the machine's memory with this one.
+
 Layouts rebuilt from an empty build folder
 ------------------------------------------
 
@@ -387,10 +419,9 @@ machine's memory, so it was not run.
 Not run
 -------
 
-* ``make signoff`` from an empty build folder as one command, and the
-  release runs of the top. The levels here were built stage by stage
-  from an empty folder on this machine. A whole run of the top takes
-  about four hours, and one at a time fits the machine's memory.
+* ``make signoff`` as one command, and stepping B's release run. A
+  whole run of the top takes about four hours, and one at a time fits
+  the machine's memory.
 * Why the top's first placement on the new compactor views crowded the
   west strip and the compactor's east edge, where the views of the
   compactor's first run did not. Read so far: the two runs' compactor

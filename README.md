@@ -18,10 +18,13 @@ are in [doc/interface.rst](doc/interface.rst), and the floorplan in
 
 ## Status
 
-**Both steppings are signed off.** Both partitions and the top level of
-stepping A, and stepping B's top level, pass their whole sign-off on the
-mended RTL (SIGNOFF PASS at every level). The release runs of the top
-are not made; they would miss the mutant bar (below).
+**Every level passes its whole sign-off.** Both partitions, the top level
+of stepping A and stepping B's top level give SIGNOFF PASS on the mended
+RTL, on layouts that the committed scripts rebuild byte for byte from an
+empty build folder. The design counts as signed off once one `make
+signoff` run passes at every level; that run, about ten hours here, has
+not been made (below). Stepping A's release run misses only the mutant
+bar, as expected; stepping B's release run is not made.
 
 * probe_tile: SIGNOFF PASS (probe tile sign-off 8, +34.7 ps setup,
   +7.5 ps hold), on the seen-set that serves an epoch wrap by the load's
@@ -30,8 +33,9 @@ are not made; they would miss the mutant bar (below).
 * compactor, 236 x 202.5 um: SIGNOFF PASS (compactor sign-off 9, +1.7 ps,
   +8.9 ps, route 20 after ECO 8), on the survivor stage that takes across
   staging words; release 4 (with the new locked testbench: 27 of 30, 17 of
-  20) passes too, and its configuration now lists the extra bench's
-  `lanes` runs, which catch one more control mutant (18 of 20).
+  20) passes too. Its configuration now lists the extra bench's `lanes`
+  runs, which catch one more control mutant: compactor sign-off 10, the
+  whole run with them, passes with 27 of 30 and 18 of 20.
 * aim_slice, stepping A, route 21 after the routed repair and the closing
   ECO: SIGNOFF PASS (aim_slice sign-off 6, route 21 close, +10.5 ps
   setup, +4.6 ps hold, 29 checks, `-j 12 --record`, 3 h 46 min). `make
@@ -40,7 +44,8 @@ are not made; they would miss the mutant bar (below).
   locked testbench before its `epoch` run gained short loads at
   `EPOCH_INIT` 65,535; with the new one the same RTL passes the bench,
   coverage and mutant checks (26 of 30, 16 of 20; `--only
-  lock,design,bench,coverage,mutants`).
+  lock,design,bench,coverage,mutants`), and its release run (aim_slice
+  release 2) passes every check but the mutant bar.
 * Stepping B, ECO 7 on route 21 close: SIGNOFF PASS (aim_slice_b sign-off
   5, whole, `-j 12 --record`, 3 h 47 min, with the new locked testbench
   and the extra bench): 30 checks, among them frozen, timing (+10.5 ps,
@@ -52,13 +57,17 @@ are not made; they would miss the mutant bar (below).
   writes every view and passes every read-back check. The slice's models
   are within 1.2 ps of setup and 1.1 ps of hold of the layout.
 
-Open: `make signoff` from an empty `build/`, and the release runs of both
-steppings of the top (about four hours each, one whole run at a time in
-the machine's memory). A release run of the top will miss its mutant
-bar, because it counts the locked testbench alone, which catches 25 of
-the 30 mutants drawn over all modules (83.3% against 85%) and 16 of the
-20 in control logic (run record "Mutant check with the locked testbench
-alone"). Timed with the reference register's early clock arrival and the
+Open: `make signoff` as one run, and stepping B's release run. `make
+eco-aim_slice_b` from an empty `build/` rebuilds every netlist, DEF and
+GDS that the sign-off runs judged, equal to them; the command as one
+would add the four whole sign-offs and the own checks, about ten hours
+here, since each top run takes nearly four and the two cannot share the
+machine's memory. A release run of the top misses its mutant bar,
+because it counts the locked testbench alone, which catches 25 of the 30
+mutants drawn over all modules (83.3% against 85%) and 16 of the 20 in
+control logic. Stepping A's release run (aim_slice release 2) failed on
+that alone (run record "Release run of stepping A"); stepping B's would
+count the same draw. Timed with the reference register's early clock arrival and the
 common-path credit, as the layout flow and the flat timing do, the
 compactor's result outputs miss their partition budget by 0.8 to 1.0 ps;
 sign-off times that budget from the late arrival and passes it (see the
@@ -106,7 +115,8 @@ commit b0dd958. Later commits changed no RTL or layout script: the scan
 flushes ran with the time limit of commit d6b611f, probe tile sign-off 9
 with the tile's extra bench at commit 0508696, stepping B's sign-off 5
 with the new locked testbench at commit 93924a3, and the partitions'
-release 4 runs at commit dbb5992. The runs are named in
+release 4 runs at commit dbb5992, and compactor sign-off 10, stepping A's
+release 2 and the rebuild from an empty folder at commit 8ff69cc. The runs are named in
 [runs/README.rst](runs/README.rst). Figures that rest on the memories'
 typical-only views, or on the partitions' views at the top level, are
 estimates.
@@ -132,7 +142,7 @@ estimates.
 | Clock skew across the levels | far ends of a partition's port paths within 50 ps of its port registers | worst +43.1 ps (fast corner, u_tile1), +24.5 ps slow (u_compactor) | `make targets` on aim_slice sign-off 6 | met |
 | Partition port budgets | every port group met inside, at the top and flat | every group met as sign-off times them; worst compactor +1.7 ps inside, top +10.5 ps, flat +9.8 ps; results +51.5 ps at the top, +29.6 ps flat. Timed with the reference register's early arrival and the common-path credit, as the flow and the flat timing do, the compactor's results miss their partition budget by 0.8 to 1.0 ps (sign-off and `make budget-slack` take the late arrival, 30.5 ps easier) | `make budget-slack` on route 21 close (`--only slack,electrical` run); compactor ECO 8 outputs read both ways (run record "Compactor on the survivor stage that takes across staging words") | met at sign-off; compactor results 1 ps short the flow's way |
 | Coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches with the locked testbench alone; the check passes | aim_slice_b sign-off 5 (aim_slice sign-off 6 the same) | met |
-| Mutants | 26 of 30, 14 of 20 | top: 26 of 30 and 16 of 20 with the extra top-level bench, 25 of 30 (83.3%) and 16 of 20 with the locked testbench alone; tile 27 of 30 and 18 of 20 with the locked testbench alone; compactor 27 of 30 and 17 of 20 with the locked testbench alone, 27 of 30 and 18 of 20 with the extra bench's `lanes` runs; the survivors are listed in the verification note | aim_slice_b sign-off 5; aim_slice_b locked-bench mutants; probe_tile release 4; compactor release 4 and its `--only mutants` run with the extra bench | met, not at the top's release |
+| Mutants | 26 of 30, 14 of 20 | top: 26 of 30 and 16 of 20 with the extra top-level bench, 25 of 30 (83.3%) and 16 of 20 with the locked testbench alone; tile 27 of 30 and 18 of 20 with the locked testbench alone; compactor 27 of 30 and 17 of 20 with the locked testbench alone, 27 of 30 and 18 of 20 with the extra bench's `lanes` runs; the survivors are listed in the verification note | aim_slice_b sign-off 5; aim_slice release 2; probe_tile release 4; compactor release 4 and sign-off 10 | met, not at the top's release |
 | Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, the routed partitions and the routed top of both steppings | `make reset-x`, `make reset-x-routed-LEVEL` on route 21 close and stepping-B ECO 7 | met |
 | Scan chains | every chain shifts | tile 3,817 flops on 4 chains, compactor 13,709 on 4, top 38,691 on 24 in both steppings (4,281 s and 4,320 s, under the flush's 7,200 s limit) | `make scan-flush-LEVEL` on probe_tile sign-off 8, compactor ECO 8, route 21 close and stepping-B ECO 7 (check at commit d6b611f) | met |
 | Flat timing of the slice | setup and hold met, both modes, slow and fast | function mode +9.8 ps setup (slow), +4.6 ps hold (fast); shift mode +14.1 ps hold (slow), +4.6 ps (fast) | `make flat-timing` on route 21 close | met |
@@ -140,7 +150,7 @@ estimates.
 | Stepping-B ECO size | at most 12% of top cells and 2% of each partition's added or moved; new flops on existing clock leaves and chains; clock tree untouched | 1,158 of 62,752 top cells moved (1.85%), 32 resized, 4 removed, none in either partition, no flop added, 443 clock cells and 445 clock nets unchanged | `make eco-changes`, aim_slice_b eco 7 | met |
 | Flat timing of stepping B | setup and hold met, both modes, slow and fast | function mode +9.8 ps setup (slow), +4.6 ps hold (fast); shift mode +14.1 ps hold (slow), +4.6 ps (fast) | `make flat-timing-aim_slice_b`, aim_slice_b eco 7 | met |
 | Hand-off views | GDS, LEF, Liberty (3 corners), netlist, SPEF, SDC a mode, each level and stepping | all written; GDS, constraints and models read back; the slice's models within 1.2 ps (setup) and 1.1 ps (hold) of the layout at every corner | `make handoff` (hand-off 4) on route 21 close and stepping-B ECO 7 | met |
-| Release | `signoff run --release` for each level and stepping | probe_tile and compactor SIGNOFF PASS with the new locked testbench; the top's runs not made on these layouts, and they will miss the mutant bar (25 of 30 with the locked testbench alone) | probe_tile release 4, compactor release 4 | open (top) |
+| Release | `signoff run --release` for each level and stepping | probe_tile and compactor SIGNOFF PASS with the new locked testbench; stepping A SIGNOFF FAIL on the mutant bar alone (25 of 30, 83.3%, with the locked testbench); stepping B not run | probe_tile release 4, compactor release 4, aim_slice release 2 | open (top) |
 
 The synthesized size is over the planned 117,000 cells because every level
 came out larger than its estimate (synthesis note); the specification's
