@@ -106,8 +106,8 @@ the west strip's width (three floorplans tried) and the short queries'
 idle cycles, which the query-end unit test reports as expected misses.
 The sign-off mutant check needs the extra top-level testbench
 (`tests/unit/aim_slice_extra_tb.sv`), since the locked testbench alone
-catches 25 of 30 mutants (and 16 of 20 in control logic); a release run,
-which counts the locked testbench alone, will miss that bar.
+catches 25 of 30 mutants (and 16 of 20 in control logic), so a release
+run, which counts the locked testbench alone, misses that bar.
 
 The table gives each target against the latest run that measured it. The
 layouts and the runs on them were built from the RTL and scripts of
