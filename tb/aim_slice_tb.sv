@@ -64,6 +64,7 @@ module aim_slice_tb;
   aim_random    off_source_random;
   aim_random    val_sink_random;
   aim_random    off_sink_random;
+  aim_random    lane_random;
   aim_keys      keys;
   aim_build_set build_set;
   aim_control   control;
@@ -815,19 +816,52 @@ module aim_slice_tb;
   // the last beat of each packet waits until the run opens the gates.
   task automatic push_query(aim_query query, bit gate_last = 1'b0);
     logic [63:0] items[$];
+    int          first_offset_beat;
+    int          first_value_beat;
     query.expected = query_result(build_set, query.keys, query.lengths, query.tag);
     expected_value_packets.push_back(query.expected);
     expected_offset_packets.push_back(query.expected);
     query.offsets(items);
+    first_offset_beat = off_beats.size();
     aim_format::make_beats(items, OFFSET_LANES, query.offset_tail, random, query.tag, 0, off_beats);
     if (gate_last) off_beats[off_beats.size() - 1].gated = 1'b1;
     query.values(items);
+    first_value_beat = val_beats.size();
     aim_format::make_beats(items, LANES, query.value_tail, random, query.tag, 0, val_beats);
     if (gate_last) val_beats[val_beats.size() - 1].gated = 1'b1;
+    fill_invalid_lanes(query, first_offset_beat, first_value_beat);
     val_packets_pushed++;
     tally_rows += query.rows();
     tally_elements += query.keys.size();
   endtask
+
+  // The block must ignore invalid lanes, so those of a query's beats carry
+  // data that would change its results if read: offsets inside the query's
+  // values, mostly inside its last value beat, and set keys or the query's
+  // own keys. They come from a generator of their own, which leaves every
+  // other draw of the run as it was.
+  function automatic void fill_invalid_lanes(aim_query query, int first_offset_beat, int first_value_beat);
+    int values;
+    int last_start;
+    values = query.keys.size();
+    last_start = (values > 0) ? ((values - 1) / LANES) * LANES : 0;
+    for (int b = first_offset_beat; b < off_beats.size(); b++) begin
+      for (int l = aim_format::keep_lanes(off_beats[b].keep, OFFSET_LANES); l < OFFSET_LANES; l++) begin
+        int pick;
+        pick = lane_random.below(20);
+        if (pick < 12) off_beats[b].data[32*l +: 32] = query.base + 32'(lane_random.range(last_start, values));
+        else if (pick < 17) off_beats[b].data[32*l +: 32] = query.base + 32'(lane_random.range(0, values));
+      end
+    end
+    for (int b = first_value_beat; b < val_beats.size(); b++) begin
+      for (int l = aim_format::keep_lanes(val_beats[b].keep, LANES); l < LANES; l++) begin
+        int pick;
+        pick = lane_random.below(4);
+        if (pick < 2 && keys.members.size() > 0) val_beats[b].data[64*l +: 64] = keys.members[lane_random.below(keys.members.size())];
+        else if (pick == 2 && values > 0) val_beats[b].data[64*l +: 64] = query.keys[lane_random.below(values)];
+      end
+    end
+  endfunction
 
   // Idle cycles before each value beat from index first on
   function automatic void space_values(int first, int gap);
@@ -2149,6 +2183,7 @@ module aim_slice_tb;
     off_source_random = new(seed + 202);
     val_sink_random = new(seed + 303);
     off_sink_random = new(seed + 404);
+    lane_random = new(seed + 505);
     keys = new(random);
     build_set = new();
     control = new();
