@@ -501,18 +501,19 @@ testbench run, and a case of severity none passed as the plan states.
        input cycles at query ends" gives the sign-off mutant check at 25
        of 30 caught after the change (at least 85% is needed), with
        ``row_valid[15]`` stuck at 1 in ``row_within`` surviving, because
-       the testbench fills invalid lanes with random data that never
-       ends within a value beat. With such lanes over 14 queries that
-       mutant gives 319 wrong result words, while the design is exact.
+       the testbench then filled invalid lanes with random data that
+       never ends within a value beat. With such lanes over 14 queries
+       that mutant gives 319 wrong result words, while the design is
+       exact.
      - moderate
      - The extra top-level bench sends such lanes and is run by the
-       mutant and coverage checks beside the locked testbench, which
-       cannot change; it catches that mutant, and the check passes at 26
-       of 30. A release counts the locked testbench alone, so there the
-       bar is still missed.
+       mutant and coverage checks beside the locked testbench. The
+       locked testbench now fills its invalid lanes with positions
+       inside the query and with set keys, and catches that mutant
+       alone, so a release meets the bar at 26 of 30.
      - ``tests/unit/run_query_writes.sh lanes`` (passes; fails with 319
-       errors on that mutant); ``aim_slice_extra_tb`` in the sign-off
-       mutant check
+       errors on that mutant); the locked testbench's ``review`` run and
+       ``aim_slice_extra_tb`` in the sign-off mutant check
    * - 43
      - ``NONE``, ``QUERY`` or ``LOAD`` written in each cycle from before
        a stream's first query to after its fourth query starts (57 start

@@ -10,10 +10,10 @@ the two is the same, and every view of either names its cell ``aim_slice``,
 so the chip takes one stepping's files.
 
 Both steppings and both partitions pass their whole sign-off (SIGNOFF
-PASS). One ``make signoff`` run over every level, after which the design
-counts as signed off, and stepping B's release run have not been made,
-and stepping A's release run misses the mutant bar of the locked
-testbench. The views below come from stepping A's route 21 after
+PASS), and both steppings pass their release runs on the locked
+testbench (aim_slice release 3, aim_slice_b release 2). One ``make
+signoff`` run over every level, after which the design counts as signed
+off, has not been made. The views below come from stepping A's route 21 after
 its routed repair and closing ECO (aim_slice sign-off 6), and from
 stepping-B ECO 7 on it (aim_slice_b sign-off 5). Both also pass the
 project's flat timing.

@@ -22,9 +22,19 @@ The bench has these parts:
 * Two stream sources, one for values and one for offsets. They build
   packets in every form that the interface note allows for inputs (partial
   last beat, full last beat, full beat followed by an empty ``tlast`` beat)
-  and fill unused lanes with random data. While ``tvalid`` is 0 they drive
+  and fill unused lanes with data that would change the results if it
+  were read (below). While ``tvalid`` is 0 they drive
   random ``tdata``, ``tkeep`` and ``tlast``, which the block must ignore.
   A run can hold back any value beat for a given number of idle cycles.
+* Invalid lanes of a query's beats, the empty ``tlast`` beat among them,
+  carry data of their own generator (seeded from ``+seed`` plus 505, so
+  every other draw is as it would be without it). An invalid offset lane
+  holds a position inside the query's values: in 12 of 20 lanes inside
+  the query's last value beat, in 5 of 20 anywhere in the query, and
+  random data in the rest. An invalid value lane holds a set key in 2 of
+  4 lanes, a key of the same query in 1 of 4, and random data in the
+  rest. The interface note (section Streams) has the block ignore them,
+  so an invalid lane that is read ends a row early or adds a key.
 * Two result monitors. Each checks the packet format (full beats, then a
   last beat of ``n mod W`` lanes, ``tkeep`` a whole-lane prefix), that a
   stalled beat holds, and the contents against the model, in query order.
@@ -172,10 +182,9 @@ builds and runs it alone.
 Its input packets carry data in their invalid lanes, which the block must
 ignore. An invalid offset lane holds a position inside the query's values,
 mostly inside the last value beat, so a lane that is read by mistake ends
-a row in the beat being cut. The locked bench fills these lanes with
-random data, which never lands there. Invalid value lanes hold set keys
-and keys that never travel in a valid lane, and the invalid lanes of a
-load hold keys that must not be inserted.
+a row in the beat being cut, as the locked testbench's do. Invalid value
+lanes hold set keys and keys that never travel in a valid lane, and the
+invalid lanes of a load hold keys that must not be inserted.
 
 ========== ====================================================================
 Run        What it checks
@@ -361,13 +370,16 @@ Mutation check
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic, and needs 26 and 14 of them caught. On the present RTL the
-locked testbench alone catches 25 of 30, and the extra bench's ``lanes``
-run adds the offset window's held row 15 taken as valid, so the check
-catches 26 of 30. Every survivor of these draws but one
-changes no output under any input, for the reasons below. The sign-off's prover did
-not try them, because it cannot model the design's memories and a loop.
-The one that changes only throughput is caught by the compactor's unit
-run ``alternate``, which the mutant check does not run.
+locked testbench alone catches 26 of 30 and 16 of 20, and the extra bench
+adds none in this draw. The offset window's held row 15 taken as valid
+(``row_valid[15]`` stuck at 1 in ``row_within``) ends a row at row 15 of
+the held offset beat whatever its ``tkeep``; the locked testbench's
+invalid offset lanes hold positions inside the query, so its ``review``
+run now catches it. Every survivor of these draws but one changes no output
+under any input, for the reasons below. The sign-off's prover did not try
+them, because it cannot model the design's memories and a loop. The one
+that changes only throughput is caught by the compactor's unit run
+``alternate``, which the mutant check does not run.
 
 aim_slice sign-off 6 left one more survivor, the seen-set's load-clear
 flag falling a cycle into the load's clear (``u_tile2`` pipe 0). Since a
@@ -378,12 +390,11 @@ catch it: the extra bench's ``epoch_load`` run (on a scratch copy with
 the mutant it failed at 6 of its 13 distances at seed 1, and at 6 to 10
 at seeds 2 to 6, with assertions off as in the mutant check) and the
 locked testbench's ``epoch`` run, which now sends thirteen short loads
-at 65,535 with a query at a range of delays after ``LOADED``. The locked
-testbench alone catches 25 of 30 and 16 of 20; with the extra bench the
-check catches 26 of 30 and 16 of 20 (run record "Mutant check with the
-locked testbench alone"). A release counts the locked testbench alone,
-so the top's release misses the bar over all modules (83.3% against
-85%; aim_slice release 2).
+at 65,535 with a query at a range of delays after ``LOADED``. A release
+counts the locked testbench alone; both steppings' release runs catch 26
+of 30 and 16 of 20 and meet both bars (86.7% against 85%, 80% against
+70%; aim_slice release 3 and aim_slice_b release 2, run record "Locked
+testbench with invalid-lane data").
 
 ============================================ ====================================
 Survivor                                     Why no output changes
@@ -456,8 +467,8 @@ a clear only for a load                every load instead of at ``EPOCH_INIT``,
                                        No run here is that long.
 Tile 11: load-clear flag stuck at 0    Caught by the locked testbench's
                                        ``epoch`` run, with its short loads at
-                                       65,535 (probe_tile release 4), and by
-                                       the extra bench's ``epoch`` and
+                                       65,535 (probe_tile releases 4 and 5),
+                                       and by the extra bench's ``epoch`` and
                                        ``epoch_load`` runs.
 Tile 16: write flag also set during a  Read. It differs only for an element in
 clear                                  the pipe during a clear, which the

@@ -258,6 +258,11 @@ compactor release 4         sign-off     +1.7       0          +8.9   n/a       
 compactor sign-off 10       sign-off     +1.7       0          +8.9   n/a        0       n/a     slice_relayout.rst (SIGNOFF PASS, ECO 8, extra bench)
 rebuild from empty build    make         n/a        n/a        n/a    n/a        n/a     n/a     slice_relayout.rst (every level equal to the stage-by-stage build)
 aim_slice release 2         sign-off     +10.5      0          +4.6   n/a        0       9,194   slice_relayout.rst (SIGNOFF FAIL: mutants alone, new locked bench)
+aim_slice_b lock mutants 2  sign-off     n/a        n/a        n/a    n/a        n/a     n/a     slice_relayout.rst (--only mutants, locked bench with invalid-lane data: 26/30, 16/20)
+aim_slice_b release 2       sign-off     +10.5      0          +4.6   n/a        0       9,193   slice_relayout.rst (SIGNOFF PASS, --release, invalid-lane data)
+probe_tile release 5        sign-off     +34.7      0          +7.5   n/a        0       n/a     slice_relayout.rst (SIGNOFF PASS, --release, invalid-lane data)
+compactor release 5         sign-off     +1.7       0          +8.9   n/a        0       n/a     slice_relayout.rst (SIGNOFF PASS, --release, invalid-lane data)
+aim_slice release 3         sign-off     +10.5      0          +4.6   n/a        0       9,194   slice_relayout.rst (SIGNOFF PASS, --release, invalid-lane data)
 =========================== ============ ========== ========== ====== ========== ======= ======= ===================================
 
 The records of the dealer's throughput have no layout rows of their own

@@ -382,10 +382,10 @@ survivors of the locked-bench run above, so the release misses the bar
 over all modules (83.3% against 85%) and meets the control bar (80%
 against 70%). Of the five survivors over all modules, the extra bench
 catches the offset window's held row 15 taken as valid, and the other
-four change no output (verification note, "Mutation check"). The locked
-testbench cannot change, so the top's release stays short of the bar.
-Stepping B's release run counts the same draw and was not made, since it
-cannot share the machine's memory with this one.
+four change no output (verification note, "Mutation check"). On that
+testbench the top's release stayed short of the bar; the locked
+testbench that followed catches the held row (section "Locked testbench
+with invalid-lane data").
 
 Layouts rebuilt from an empty build folder
 ------------------------------------------
@@ -413,15 +413,135 @@ aim_slice_b (ECO 7)          final DEF and frozen table equal byte for
 
 ``make signoff`` would go on to run the four whole sign-offs and the own
 checks on these same files. As one command it takes about ten hours
-here, since each top run takes nearly four and the two cannot share the
-machine's memory, so it was not run.
+here, since each top run takes nearly four and the command runs them
+one after the other, so it was not run.
+
+Locked testbench with invalid-lane data
+---------------------------------------
+
+The locked top-level testbench now fills the invalid lanes of a query's
+beats, the empty ``tlast`` beat among them, with data that would change
+the results if it were read: an invalid offset lane holds a position
+inside the query's values (in 12 of 20 lanes inside the query's last
+value beat, in 5 of 20 anywhere in the query), an invalid value lane a
+set key (2 of 4) or a key of the same query (1 of 4), and the rest random
+data as before. These come from a generator of their own (``+seed`` plus
+505), so every other draw of a run is as it was. Commit e934334 copies it
+into ``tb/``; nothing else changed, and every run below is on the
+layouts that the earlier sections signed off (route 21 close, stepping-B
+ECO 7, probe tile route 10, compactor ECO 8).
+
+CI (``.ci/run`` with an empty ``HOME``, clean clone of e934334, 21:15 to
+21:38) passes. Its top-level checks run stepping A's configuration with
+the extra bench::
+
+    PASS  bench        16 of 16 items passed, 100 s
+    PASS  coverage     3 of 3 items passed, 143 s
+    PASS  mutants      2 of 2 items passed, 620 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+    figures: bench_elements_per_cycle=7.969 bench_latency_cycles=14 bench_empty_elements_per_cycle=8
+
+The top's mutant check with the locked testbench alone ran on a scratch
+checkout whose stepping-B configuration lists no extra bench
+(``signoff run signoff/aim_slice_b.toml --only mutants -j 12``, own
+output folder, the same draw as before, 490 s)::
+
+    PASS  mutants      2 of 2 items passed, 490 s
+
+It catches 26 of 30 and 16 of 20. Mutant 14 of the draw over all
+modules, the offset window's held row 15 taken as valid (``row_valid[15]``
+stuck at 1 in ``row_within``), which ends a row at row 15 of the held
+offset beat whatever its ``tkeep``, is now caught by the ``review`` run.
+The other survivors are those of the earlier draws (0, 6, 17 and 19 over
+all modules, 93, 99, 105 and 109 in control logic), none of which the
+extra bench catches either; the verification note gives the reason for
+each.
+
+aim_slice_b release 2 (``signoff run signoff/aim_slice_b.toml --release
+-j 12``, own output folder, commit e934334, 21:26 to 01:14, 3 h 48 min)
+on ECO 7::
+
+    PASS  bench        16 of 16 items passed, 280 s
+    PASS  coverage     3 of 3 items passed, 262 s
+    PASS  frozen       20 of 20 items passed, 1384 s
+    PASS  mutants      2 of 2 items passed, 1522 s
+    PASS  lvs          7 of 7 items passed, 2321 s
+    PASS  drc          3 of 3 items passed, 4283 s
+    PASS  constrained  19 of 19 items passed, 13670 s
+    PASS  sdc          23 of 23 items passed, 13672 s
+            note: the design's flow.sdc names constraints/aim_slice.sdc, which the main [[mode]] does not list
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_elements_per_cycle=7.969 bench_latency_cycles=14 bench_empty_elements_per_cycle=8 ... power_mw=251.22 period_ns=1 setup_slack_ns=0.010515 hold_slack_ns=0.004563 ...
+    SIGNOFF PASS aim_slice_b: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every figure equals aim_slice_b sign-off 5's, and the mutant check
+catches 26 of 30 and 16 of 20. The note on the SDC check was in sign-off
+5 too: the design description, which both steppings share, names
+stepping A's constraints as the layout flow's, and stepping B's
+constraints source that file with ``STEPPING`` set to B.
+
+aim_slice release 3 (``signoff run signoff/aim_slice.toml --release -j
+6``, own output folder, commit e934334, 22:18 to 02:23, 4 h 5 min) on
+route 21 close::
+
+    PASS  bench        16 of 16 items passed, 956 s
+    PASS  coverage     3 of 3 items passed, 1414 s
+    PASS  lvs          7 of 7 items passed, 2355 s
+    PASS  mutants      2 of 2 items passed, 6759 s
+    PASS  drc          3 of 3 items passed, 8690 s
+    PASS  constrained  19 of 19 items passed, 14721 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_elements_per_cycle=7.969 bench_latency_cycles=14 bench_empty_elements_per_cycle=8 ... power_mw=252.16 period_ns=1 setup_slack_ns=0.010515 hold_slack_ns=0.004563 ...
+    SIGNOFF PASS aim_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure equals aim_slice release 2's and sign-off 6's, coverage is
+98.4% of lines and 97.7% of branches, and the mutant check catches 26 of
+30 and 16 of 20 with the survivors of stepping B's run. Both steppings'
+releases now pass.
+
+The two top runs ran side by side: stepping B's at twelve jobs, and
+stepping A's at six, started 52 minutes later once B's run had passed
+its heaviest checks. With both in their constraint audits the machine's
+47 GB held about 36 GB; a 16 GB swap file, added to the machine for
+these runs, held up to 9.4 GB while the partitions' releases also ran.
+Stepping A's checks took longer than in release 2 (mutants 6,759 s
+against 1,459 s, DRC 8,690 s against 3,729 s) at half the jobs beside
+the other run, and its audit 14,721 s against 13,021 s.
+
+The partitions are tested where they stand, by the top's bench, so
+their release runs were made again on the same testbench, each with its
+own output folder at commit e934334, beside the top's release runs.
+Probe tile release 5 (``signoff run signoff/probe_tile.toml --release -j
+3``, 00:54 to 01:20) on route 10::
+
+    PASS  mutants      2 of 2 items passed, 1550 s
+    figures: ... power_mw=39.654 period_ns=1 setup_slack_ns=0.03466 hold_slack_ns=0.007481 ...
+    SIGNOFF PASS probe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Compactor release 5 (``signoff run signoff/compactor.toml --release -j
+4``, 00:54 to 01:54) on ECO 8::
+
+    PASS  drc          3 of 3 items passed, 3385 s
+    PASS  mutants      2 of 2 items passed, 3589 s
+    figures: ... power_mw=68.918 period_ns=1 setup_slack_ns=0.001669 hold_slack_ns=0.00894 ...
+    SIGNOFF PASS compactor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both give release 4's figures and catch what it caught: the tile 27 of 30
+and 18 of 20 (survivors 4, 16 and 19; 104 and 105 in control logic), the
+compactor 27 of 30 and 17 of 20 (survivors 12, 14 and 17; 104, 107 and
+108). The compactor's control survivor 107 still needs the extra bench's
+``lanes`` runs (compactor sign-off 10).
 
 Not run
 -------
 
-* ``make signoff`` as one command, and stepping B's release run. A
-  whole run of the top takes about four hours, and one at a time fits
-  the machine's memory.
+* ``make signoff`` as one command. A whole run of the top takes about
+  four hours, and the command runs the two steppings' one after the
+  other, so it would take about ten hours here.
 * Why the top's first placement on the new compactor views crowded the
   west strip and the compactor's east edge, where the views of the
   compactor's first run did not. Read so far: the two runs' compactor

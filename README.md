@@ -23,17 +23,19 @@ of stepping A and stepping B's top level give SIGNOFF PASS on the mended
 RTL, on layouts that the committed scripts rebuild byte for byte from an
 empty build folder. The design counts as signed off once one `make
 signoff` run passes at every level; that run, about ten hours here, has
-not been made (below). Stepping A's release run misses only the mutant
-bar, as expected; stepping B's release run is not made.
+not been made (below). The release runs of every level and both
+steppings pass on the present locked testbench, whose invalid lanes
+carry data that would change the results if read (probe_tile and
+compactor release 5, aim_slice release 3, aim_slice_b release 2).
 
 * probe_tile: SIGNOFF PASS (probe tile sign-off 8, +34.7 ps setup,
   +7.5 ps hold), on the seen-set that serves an epoch wrap by the load's
   clear; sign-off 9 (with the extra bench in its mutant check) and
-  release 4 (with the new locked testbench: 27 of 30, 18 of 20) pass too.
+  release 5 (27 of 30, 18 of 20) pass too.
 * compactor, 236 x 202.5 um: SIGNOFF PASS (compactor sign-off 9, +1.7 ps,
   +8.9 ps, route 20 after ECO 8), on the survivor stage that takes across
-  staging words; release 4 (with the new locked testbench: 27 of 30, 17 of
-  20) passes too. Its configuration now lists the extra bench's `lanes`
+  staging words; release 5 (27 of 30, 17 of 20) passes too. Its
+  configuration now lists the extra bench's `lanes`
   runs, which catch one more control mutant: compactor sign-off 10, the
   whole run with them, passes with 27 of 30 and 18 of 20.
 * aim_slice, stepping A, route 21 after the routed repair and the closing
@@ -42,32 +44,27 @@ bar, as expected; stepping B's release run is not made.
   targets` passes on it (SLVT 16.5%, IR drop 1.382% on VDD and 1.420% on
   VSS summed over the levels, port skew +43.1 ps worst). It ran the
   locked testbench before its `epoch` run gained short loads at
-  `EPOCH_INIT` 65,535; with the new one the same RTL passes the bench,
-  coverage and mutant checks (26 of 30, 16 of 20; `--only
-  lock,design,bench,coverage,mutants`), and its release run (aim_slice
-  release 2) passes every check but the mutant bar.
+  `EPOCH_INIT` 65,535. Its release run on the present locked testbench
+  (aim_slice release 3, `--release -j 6`) gives SIGNOFF PASS with the
+  same figures and mutants 26 of 30 and 16 of 20.
 * Stepping B, ECO 7 on route 21 close: SIGNOFF PASS (aim_slice_b sign-off
-  5, whole, `-j 12 --record`, 3 h 47 min, with the new locked testbench
-  and the extra bench): 30 checks, among them frozen, timing (+10.5 ps,
+  5, whole, `-j 12 --record`, 3 h 47 min, with the extra bench and the
+  locked testbench before its invalid-lane data): 30 checks, among them frozen, timing (+10.5 ps,
   +4.6 ps), DRC, LVS, levels and mutants (26 of 30, 16 of 20); power
   251.2 mW. The ECO's size check (1.85% of the top's cells moved), the
   pin table, flat timing, the four-state reset check and the scan flush
-  pass.
+  pass. Its release run on the present locked testbench (aim_slice_b
+  release 2, `--release -j 12`) gives SIGNOFF PASS with the same figures.
 * Hand-off 4 (`make handoff` on route 21 close and stepping-B ECO 7)
   writes every view and passes every read-back check. The slice's models
   are within 1.2 ps of setup and 1.1 ps of hold of the layout.
 
-Open: `make signoff` as one run, and stepping B's release run. `make
-eco-aim_slice_b` from an empty `build/` rebuilds every netlist, DEF and
-GDS that the sign-off runs judged, equal to them; the command as one
-would add the four whole sign-offs and the own checks, about ten hours
-here, since each top run takes nearly four and the two cannot share the
-machine's memory. A release run of the top misses its mutant bar,
-because it counts the locked testbench alone, which catches 25 of the 30
-mutants drawn over all modules (83.3% against 85%) and 16 of the 20 in
-control logic. Stepping A's release run (aim_slice release 2) failed on
-that alone (run record "Release run of stepping A"); stepping B's would
-count the same draw. Timed with the reference register's early clock arrival and the
+Open: `make signoff` as one run. `make eco-aim_slice_b` from an empty
+`build/` rebuilds every netlist, DEF and GDS that the sign-off runs
+judged, equal to them; the command as one would add the four whole
+sign-offs and the own checks, about ten hours here, since each top run
+takes nearly four and the command runs them one after the other (a whole
+top run peaks at about 33 GB of the machine's 47 GB). Timed with the reference register's early clock arrival and the
 common-path credit, as the layout flow and the flat timing do, the
 compactor's result outputs miss their partition budget by 0.8 to 1.0 ps;
 sign-off times that budget from the late arrival and passes it (see the
@@ -104,19 +101,22 @@ figure itself, which moves by 100 to 270 ps with the synthesis seed;
 synthesis is repeatable ([runs/synthesis_spread.rst](runs/synthesis_spread.rst)). Open items are listed in [signoff/pending](signoff/pending):
 the west strip's width (three floorplans tried) and the short queries'
 idle cycles, which the query-end unit test reports as expected misses.
-The sign-off mutant check needs the extra top-level testbench
-(`tests/unit/aim_slice_extra_tb.sv`), since the locked testbench alone
-catches 25 of 30 mutants (and 16 of 20 in control logic), so a release
-run, which counts the locked testbench alone, misses that bar.
+The locked testbench alone catches 26 of the 30 mutants drawn over all
+modules and 16 of the 20 in control logic, which meets both bars; the
+extra top-level testbench (`tests/unit/aim_slice_extra_tb.sv`), which
+the sign-off's coverage and mutant checks also run, adds none in this
+draw.
 
 The table gives each target against the latest run that measured it. The
 layouts and the runs on them were built from the RTL and scripts of
 commit b0dd958. Later commits changed no RTL or layout script: the scan
 flushes ran with the time limit of commit d6b611f, probe tile sign-off 9
 with the tile's extra bench at commit 0508696, stepping B's sign-off 5
-with the new locked testbench at commit 93924a3, and the partitions'
-release 4 runs at commit dbb5992, and compactor sign-off 10, stepping A's
-release 2 and the rebuild from an empty folder at commit 8ff69cc. The runs are named in
+with the locked testbench's short epoch loads at commit 93924a3,
+compactor sign-off 10 and the rebuild from an empty folder at commit
+8ff69cc, and the release runs of every level (probe_tile and compactor
+release 5, aim_slice release 3, aim_slice_b release 2) with the locked
+testbench's invalid-lane data at commit e934334. The runs are named in
 [runs/README.rst](runs/README.rst). Figures that rest on the memories'
 typical-only views, or on the partitions' views at the top level, are
 estimates.
@@ -141,8 +141,8 @@ estimates.
 | Static IR drop | 3% a rail summed over the levels | 1.382% on VDD (top 1.046% + compactor 0.336%), 1.420% on VSS (top 0.989% + compactor 0.431%) | `make targets` on aim_slice sign-off 6 | met |
 | Clock skew across the levels | far ends of a partition's port paths within 50 ps of its port registers | worst +43.1 ps (fast corner, u_tile1), +24.5 ps slow (u_compactor) | `make targets` on aim_slice sign-off 6 | met |
 | Partition port budgets | every port group met inside, at the top and flat | every group met as sign-off times them; worst compactor +1.7 ps inside, top +10.5 ps, flat +9.8 ps; results +51.5 ps at the top, +29.6 ps flat. Timed with the reference register's early arrival and the common-path credit, as the flow and the flat timing do, the compactor's results miss their partition budget by 0.8 to 1.0 ps (sign-off and `make budget-slack` take the late arrival, 30.5 ps easier) | `make budget-slack` on route 21 close (`--only slack,electrical` run); compactor ECO 8 outputs read both ways (run record "Compactor on the survivor stage that takes across staging words") | met at sign-off; compactor results 1 ps short the flow's way |
-| Coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches with the locked testbench alone; the check passes | aim_slice_b sign-off 5 (aim_slice sign-off 6 the same) | met |
-| Mutants | 26 of 30, 14 of 20 | top: 26 of 30 and 16 of 20 with the extra top-level bench, 25 of 30 (83.3%) and 16 of 20 with the locked testbench alone; tile 27 of 30 and 18 of 20 with the locked testbench alone; compactor 27 of 30 and 17 of 20 with the locked testbench alone, 27 of 30 and 18 of 20 with the extra bench's `lanes` runs; the survivors are listed in the verification note | aim_slice_b sign-off 5; aim_slice release 2; probe_tile release 4; compactor release 4 and sign-off 10 | met, not at the top's release |
+| Coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches with the locked testbench alone; the check passes | aim_slice_b release 2 (aim_slice_b sign-off 5 and aim_slice sign-off 6 the same) | met |
+| Mutants | 26 of 30, 14 of 20 | top: 26 of 30 and 16 of 20 with the locked testbench alone, the extra top-level bench adding none in this draw; tile 27 of 30 and 18 of 20 with the locked testbench alone; compactor 27 of 30 and 17 of 20 with the locked testbench alone, 27 of 30 and 18 of 20 with the extra bench's `lanes` runs; the survivors are listed in the verification note | aim_slice release 3; aim_slice_b release 2; probe_tile release 5; compactor release 5 and sign-off 10 | met |
 | Reset to known control outputs | no unknown control output after reset | passes on every level's RTL, the routed partitions and the routed top of both steppings | `make reset-x`, `make reset-x-routed-LEVEL` on route 21 close and stepping-B ECO 7 | met |
 | Scan chains | every chain shifts | tile 3,817 flops on 4 chains, compactor 13,709 on 4, top 38,691 on 24 in both steppings (4,281 s and 4,320 s, under the flush's 7,200 s limit) | `make scan-flush-LEVEL` on probe_tile sign-off 8, compactor ECO 8, route 21 close and stepping-B ECO 7 (check at commit d6b611f) | met |
 | Flat timing of the slice | setup and hold met, both modes, slow and fast | function mode +9.8 ps setup (slow), +4.6 ps hold (fast); shift mode +14.1 ps hold (slow), +4.6 ps (fast) | `make flat-timing` on route 21 close | met |
@@ -150,7 +150,7 @@ estimates.
 | Stepping-B ECO size | at most 12% of top cells and 2% of each partition's added or moved; new flops on existing clock leaves and chains; clock tree untouched | 1,158 of 62,752 top cells moved (1.85%), 32 resized, 4 removed, none in either partition, no flop added, 443 clock cells and 445 clock nets unchanged | `make eco-changes`, aim_slice_b eco 7 | met |
 | Flat timing of stepping B | setup and hold met, both modes, slow and fast | function mode +9.8 ps setup (slow), +4.6 ps hold (fast); shift mode +14.1 ps hold (slow), +4.6 ps (fast) | `make flat-timing-aim_slice_b`, aim_slice_b eco 7 | met |
 | Hand-off views | GDS, LEF, Liberty (3 corners), netlist, SPEF, SDC a mode, each level and stepping | all written; GDS, constraints and models read back; the slice's models within 1.2 ps (setup) and 1.1 ps (hold) of the layout at every corner | `make handoff` (hand-off 4) on route 21 close and stepping-B ECO 7 | met |
-| Release | `signoff run --release` for each level and stepping | probe_tile and compactor SIGNOFF PASS with the new locked testbench; stepping A SIGNOFF FAIL on the mutant bar alone (25 of 30, 83.3%, with the locked testbench); stepping B not run | probe_tile release 4, compactor release 4, aim_slice release 2 | open (top) |
+| Release | `signoff run --release` for each level and stepping | SIGNOFF PASS at every level and in both steppings, on the locked testbench with its invalid-lane data | probe_tile release 5, compactor release 5, aim_slice release 3, aim_slice_b release 2 | met |
 
 The synthesized size is over the planned 117,000 cells because every level
 came out larger than its estimate (synthesis note); the specification's
