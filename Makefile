@@ -72,6 +72,7 @@ ci-unit:
 	BUILD_DIR=$(CURDIR)/build/unit/epoch_load tests/unit/run_epoch_load.sh > build/unit/epoch_load.log
 	BUILD_DIR=$(CURDIR)/build/unit/survivor_rate tests/unit/run_survivor_rate.sh > build/unit/survivor_rate.log
 	BUILD_DIR=$(CURDIR)/build/unit/query_ends tests/unit/run_query_ends.sh > build/unit/query_ends.log
+	BUILD_DIR=$(CURDIR)/build/unit/aim_slice_extra tests/unit/run_aim_slice_extra.sh test=reset_load,seed=2
 	$(call own_check,query-ends,! grep '^EXPECTED MISS query-ends:' build/unit/query_ends.log)
 
 # A miss of one of the project's own checks passes only while signoff/pending

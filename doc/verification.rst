@@ -216,17 +216,41 @@ epoch_load Thirteen loads of one to four keys at ``EPOCH_INIT`` 0xFFFF, each
            beat is taken 191 to 271 cycles after the load's beat. Half the
            rows repeat a key, which shows a lost seen-set write. At least six
            first beats must fall 187 to 248 cycles after the load's beat.
+reset_load 56 rounds of a load of one beat of eight keys that share both
+           hashes under the reset seeds (so the third and later keys run
+           ``MAX_KICKS`` displacements), cut by a core reset of the minimum
+           16 cycles raised 120 to 175 cycles after the port took the beat.
+           The beat reaches the tiles about 135 cycles after that, so the
+           reset meets the build engine before the beat, at its first keys
+           and through the displacements. A load of 60 new keys is written
+           as soon as the reset ends; it must load, ``BUILD_KEYS`` must read
+           60, and a query of 16 rows with the crowd's keys among the new
+           set's must find the new set's keys alone.
 ========== ====================================================================
 
 The first six runs take 2.9 s together (walltime in the sign-off's mutant
 check, next to 13.9 s for the twelve runs of the main bench), and
-``epoch_load`` 0.27 s alone (built with the mutant check's options). The ``lanes`` and
+``epoch_load`` 0.27 s alone (built with the mutant check's options), and
+``reset_load`` 3.7 s alone (built by ``tests/unit/run_aim_slice_extra.sh``).
+``make ci`` runs ``reset_load`` at seed 2 on its own too. The ``lanes`` and
 ``epoch`` runs fail on the offset window with row 15 of the held beat
 taken as valid whatever its ``tkeep``, which the main bench lets pass.
 The ``commands`` run fails when the value port still opens for a load
 that a write replaced in the last cycle of its drain. We saw this on a
 scratch copy of the command unit with that term removed, the mutant that
 the check draws with ``--seed 2``.
+The ``reset_load`` run fails when the build engine's state and pending
+lanes keep running through a reset (in ``aim_build_engine``, the clear of
+``state`` and ``pending`` taken only when the reset and ``load_start`` meet,
+``!reset_n && load_start`` for ``!reset_n || load_start``). On a scratch
+copy with that change it failed at the same 20 of its 56 delays at each
+of seeds 1, 2 and 3: at 134 cycles the new load fails
+(``STATUS.LOAD_FAILED``, ``BUILD_KEYS`` 2), and at 135 to 142 and then
+every third delay up to 175 ``BUILD_KEYS`` reads 62 or 61 and the query
+finds the crowd's keys. At the other delays the engine ends its work
+before the new load starts, and the run passes. The extra bench's seven
+other runs pass on that copy, since none of them resets the core during
+a build.
 
 Query-end unit runs
 ~~~~~~~~~~~~~~~~~~~

@@ -33,12 +33,13 @@ reason = "stepping B moves the result pins to the notch's vertical edge, with th
 # loads with high EPOCH_INIT values and lists across the wrap, lists long
 # enough to load pipes unevenly, the dealer's window under stalls, a LOAD
 # replaced in each cycle of its drain, and short loads at EPOCH_INIT 65535
-# with a query started at a range of delays after LOADED.
+# with a query started at a range of delays after LOADED, and a core reset
+# that meets the build engine inside a beat, followed at once by a load.
 [[extra_bench]]
 top = "aim_slice_extra_tb"
 files = ["model/aim_model.sv", "tb/aim_bench_pkg.sv", "tests/unit/aim_slice_extra_tb.sv"]
 plusargs = ["+test=lanes +seed=1", "+test=lanes +seed=2", "+test=epoch", "+test=ranking", "+test=window",
-            "+test=commands", "+test=epoch_load"]
+            "+test=commands", "+test=epoch_load", "+test=reset_load"]
 
 # PARTITIONS
 [[macro]]

@@ -26,7 +26,8 @@ model = ["macros/fakeram7_64x256.sv"]
 # The top's extra bench, with the rest of the top as in the design's bench:
 # loads with high EPOCH_INIT values and lists across the wrap, and short
 # loads at EPOCH_INIT 65535 with a query started at a range of delays after
-# LOADED, which reach the seen-set's clear and wrap logic.
+# LOADED, which reach the seen-set's clear and wrap logic, and a core reset
+# that meets the build engine inside a beat, followed at once by a load.
 [[extra_bench]]
 top = "aim_slice_extra_tb"
 files = ["rtl/common/aim_sync.sv",
@@ -53,7 +54,7 @@ files = ["rtl/common/aim_sync.sv",
          "model/aim_model.sv",
          "tb/aim_bench_pkg.sv",
          "tests/unit/aim_slice_extra_tb.sv"]
-plusargs = ["+test=epoch", "+test=epoch_load"]
+plusargs = ["+test=epoch", "+test=epoch_load", "+test=reset_load"]
 
 # PORT BUDGETS
 # Every port has a register behind it, and the top level takes 670 ps of the

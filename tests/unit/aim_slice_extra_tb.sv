@@ -1,4 +1,4 @@
-// Top-level cases on invalid input lanes, list epochs near the wrap and uneven pipe loads.
+// Top-level cases on invalid input lanes, list epochs near the wrap, uneven pipe loads and a reset during a build.
 module aim_slice_extra_tb;
 
   import aim_pkg::*;
@@ -689,6 +689,95 @@ module aim_slice_extra_tb;
     if (in_window < 6) fail($sformatf("only %0d query beats taken 187 to 248 cycles after the load beat", in_window));
   endtask
 
+  // Eight keys that share both hashes under the reset seeds, found by a
+  // generator of their own. Two of them fill both candidate slots, so the
+  // third and every later one runs MAX_KICKS displacements and fails.
+  function automatic void find_crowd(int size, ref key_t crowd[$]);
+    aim_random search;
+    key_t      bucket[int][$];
+    search = new(seed + 707);
+    forever begin
+      key_t key;
+      int   code;
+      key = search.next();
+      code = {seeded_hash(key, SEED0_RESET), seeded_hash(key, SEED1_RESET)};
+      foreach (bucket[code][k]) begin
+        if (bucket[code][k] == key) key = '0;
+      end
+      if (key != '0) bucket[code].push_back(key);
+      if (bucket[code].size() == size) begin
+        crowd = bucket[code];
+        return;
+      end
+    end
+  endfunction
+
+  // A load of one beat of such keys starts, and a core reset of the minimum
+  // length follows 120 to 175 cycles after the port took the beat. The beat
+  // reaches the tiles once the load's seen-set clear is done, about 135
+  // cycles after it was taken, so the reset meets the build engine before
+  // the beat, at each of its first keys and through the displacements. A
+  // load of a new set is written as soon as the reset ends. A reset leaves
+  // the engine idle, so the new set loads, BUILD_KEYS counts its keys alone
+  // and a query finds none of the crowd's keys. An engine left running
+  // after the reset goes on placing the crowd's keys into the new set's
+  // tables, or fails the new load.
+  task automatic run_reset_load();
+    key_t crowd[$];
+
+    find_crowd(8, crowd);
+    for (int delay = 120; delay < 176; delay++) begin
+      logic [63:0] items[$];
+      beat_t       beats[$];
+      query_record query;
+      logic [31:0] value;
+      int          errors_before;
+      int          start;
+
+      errors_before = errors;
+
+      // Load of the crowd, cut by the reset
+      items.delete();
+      foreach (crowd[k]) items.push_back(crowd[k]);
+      aim_format::make_beats(items, 8, 0, random, LOAD_TAG, 0, beats);
+      write_register(ADDR_COMMAND, OP_LOAD);
+      foreach (beats[b]) value_queue.push_back(beats[b]);
+      start = cycle;
+      while (value_queue.size() > 0 && cycle - start < 2000) @(posedge core_clk);
+      if (value_queue.size() > 0) fail($sformatf("delay %0d: the crowd's load beat was not taken", delay));
+      repeat (delay) @(posedge core_clk);
+      core_rst_n <= 1'b0;
+      repeat (16) @(posedge core_clk);
+      core_rst_n <= 1'b1;
+      value_queue.delete();
+      survivors_sent = 0;
+
+      // New set, loaded at once
+      start_load(16'd0, 1, 60);
+      wait_loaded();
+      expect_register(ADDR_BUILD_KEYS, 32'(source.members.size()), "BUILD_KEYS after the reset");
+
+      // Rows of the crowd's keys among the new set's
+      read_register(ADDR_STATUS, value);
+      if (value[0]) begin
+        query = new();
+        query.tag = queries.size();
+        query.base = 32'(random.next());
+        for (int r = 0; r < 16; r++) begin
+          query.keys.push_back(crowd[r % 8]);
+          query.keys.push_back(source.hit());
+          query.keys.push_back(crowd[(r + 3) % 8]);
+          query.keys.push_back(source.fresh());
+          query.lengths.push_back(4);
+        end
+        queue_query(query, 0, 0, 0);
+        write_register(ADDR_COMMAND, OP_QUERY);
+        wait_results(3000);
+      end
+      $display("reset %0d cycles after the crowd's beat: STATUS %h, %0d errors", delay, value, errors - errors_before);
+    end
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -709,6 +798,7 @@ module aim_slice_extra_tb;
       "window":  run_window();
       "commands": run_commands();
       "epoch_load": run_epoch_load();
+      "reset_load": run_reset_load();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -20,7 +20,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("test=lanes,seed=1" "test=lanes,seed=2" "test=epoch,seed=1" "test=ranking,seed=1" "test=window,seed=1"
-        "test=commands,seed=1" "test=epoch_load,seed=1")
+        "test=commands,seed=1" "test=epoch_load,seed=1" "test=reset_load,seed=1")
 fi
 
 passed=0
