@@ -270,6 +270,7 @@ but for the last one: ``dealer_model.rst`` (the model at depth 4 and two
 attempts), ``query_ends.rst`` (the idle input cycles at query ends, traced
 and removed), ``dealer_bandwidth.rst`` (the dealt buses judged in the
 model) and ``dealer_pair_bus.rst`` (the key bus for each tile pair and the
-three-beat window in the RTL, then at the top's trial route and routing). ``synthesis_spread.rst``
+three-beat window in the RTL, then at the top's trial route and routing). ``reset_during_build.rst``
+records the extra bench's core reset during a build. ``synthesis_spread.rst``
 explains the spread of the top's ideal-clock synthesis slack between
 runs (design review finding 56).

@@ -116,7 +116,13 @@ with the locked testbench's short epoch loads at commit 93924a3,
 compactor sign-off 10 and the rebuild from an empty folder at commit
 8ff69cc, and the release runs of every level (probe_tile and compactor
 release 5, aim_slice release 3, aim_slice_b release 2) with the locked
-testbench's invalid-lane data at commit e934334. The runs are named in
+testbench's invalid-lane data at commit e934334. Commit d764f28 added the
+extra bench's `reset_load` run, a core reset that meets the build engine
+inside a beat (run record `runs/reset_during_build.rst`); no whole
+sign-off has run with it. With it, CI's coverage and mutant checks on the
+top at d764f28 give the same figures as before (98.4% and 97.7% by the
+locked testbench; 26 of 30 and 16 of 20), and probe_tile's (`signoff run
+--only coverage,mutants -j 4`) pass with 27 of 30 and 18 of 20. The runs are named in
 [runs/README.rst](runs/README.rst). Figures that rest on the memories'
 typical-only views, or on the partitions' views at the top level, are
 estimates.
@@ -162,7 +168,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks on the top level
 (the last two also over the extra top-level bench), the unit tests (among
 them the dealer's, the dealer window's, the query-end and query-write,
-the epoch-load and the survivor-rate benches) with the compactor's
+the epoch-load and the survivor-rate benches, and the extra top-level
+bench's run of a core reset during a build) with the compactor's
 stalled-beat bad cases and the query-end bench's bad case, the four-state
 reset check of every level's RTL with its expected failure, synthesis and
 placement of the probe tile with an equivalence check of the placed
